@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, and again in a second round that worked further cases through the plan. Each row gives the failing case, its severity, the fix that was made or the reason for none, and the test or run that covers it. Bench runs are named as in the verification plan (``+test=NAME``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - With only a 24-bit window the EAV is recognised at its code word, after FFFh, 000h, 000h have entered the skew FIFO. Each lane then delivers 515 words, pair 256 of lane k overwrites pair 0 of lane k+1 in the block map, and the odd word shifts the next line by one column.
+     - serious
+     - The front end counts W/8 pixels after each active SAV, holds pixels four words back, marks the first and last pixel and checks the EAV where it is expected. A mismatch is loss of lock. The pair former restarts at every first-pixel marker.
+     - bench ``r1_edge`` (last pixels FFFh and 000h, both lane maps, bit exact)
+   * - R2
+     - Skew FIFO pointers reset by one domain only. ``rx_rst_n`` alone mid-line forces the Gray write pointer from 01101 to 00000, the core sees stale words and a bogus line reaches the packer. ``core_rst_n`` alone is the mirror case.
+     - serious
+     - Each FIFO side is cleared by its own domain's reset and, synchronously, by the other domain's reset brought across by a synchronizer (link clear). The deskew discards words to the next SAV after either.
+     - bench ``resets`` (each reset alone mid-line at its minimum length, swept over the phases of a pointer update; next frame bit exact)
+   * - R3
+     - ``hresetn`` behind a synchronizer. AHB-Lite releases HRESETn on an HCLK edge and a master may start a transfer in the next cycle, while a two-stage synchronizer still holds the slave in reset. The write is lost.
+     - serious
+     - ``hresetn`` is used directly in the ``hclk`` domain, with its release timed by recovery and removal against the AHB input budget. Synchronized copies go to the rx and core domains only.
+     - bench ``resets`` (write and read in the first cycle after release), sign-off recovery and removal timing
+   * - R4
+     - A PHY start count of 6 is below the D-PHY minimum (about 17 byte clocks at 1.248 Gb/s per lane), and a TxReadyHS that never comes holds a line half for ever.
+     - serious
+     - ``PHY_START`` register (reset 20, at least 7). The first read is issued ``PHY_START`` - 6 cycles after the request. Ready is checked at the expected cycle and through the burst, and a late, dropped or missing ready ends the packet, is counted and frees the half.
+     - bench ``phy`` (late, dropped and missing ready), ``FIGURE packet_cycles`` in the workload runs
+   * - R5
+     - Settings applied live. A width change mid-packet gives a header that disagrees with the payload, block-map bases move mid-line, and a bit-wise crossing shows a mix of old and new values for a cycle.
+     - serious
+     - The whole setting set crosses by request and acknowledge and takes effect at the next frame start. Each line half keeps the width, data type and virtual channel of its line.
+     - bench ``cfg_change`` (width, lane map, data type and virtual channel written mid-frame, ``hresetn`` alone mid-frame)
+   * - R6
+     - One lane's missing SAV or loss of lock stalls all eight lanes while the other FIFOs overflow, and the next line is built from two lines.
+     - serious
+     - The deskew aborts the line on loss of lock, a FIFO overflow, a SAV on one lane while others are mid-line, or first pixels spread more than 10 words. It flushes every lane to its next SAV and counts the line.
+     - bench ``r6`` (corrupted SAV, bit slip mid-line, skew of 10 words passes, 11 is dropped)
+   * - R7
+     - A missed EAV on lane 7 in the block map lets pair 2,048 land in the other line half.
+     - minor
+     - Pairs beyond W/16 on a lane are dropped and counted, and a short lane is padded to W/8 pixels and counted. With the four-word hold a missing EAV is loss of lock and the line is dropped.
+     - bench ``r7`` (early EAV on one lane, missing EAV on one lane)
+   * - R8
+     - A tapped clock trunk along 5 mm puts the far tap about 2.4 ns after the near one at the slow corner, against 0.7 ns of core skew.
+     - serious
+     - Balanced trees: a common spine and a symmetric binary tree to eight taps for ``core_clk``, an H-tree along the north band for ``rx_clk``. The skew is split into 0.35 ns nominal and 0.35 ns OCV.
+     - clock tree stage report at both corners, the project's skew check, sign-off ``clocks``
+   * - R9
+     - The outline can be shorter than the macro row. Eight macros of 683.1 um with channels need about 5,855 um, which a 6:1 strip at 46% reaches only with 0.35 mm2 of cells or more.
+     - serious
+     - The core length is computed from the macro row by LEF query, the height from the area at 46%.
+     - floorplan stage and the floorplan check in CI (macros legal, utilization, orientation)
+   * - R10
+     - In orientation FS, ``addr1[8:7]`` sit on the north face and ``addr1[6:2]`` on the east edge. The read address climbs the channel east of each bank on a one-cycle path of up to 6 mm.
+     - minor
+     - Pin faces are stated from the LEF, and the channels are sized for the read address and write control.
+     - placed timing of the read address paths at the slow corner
+   * - R11
+     - The reorder queue never holds more than about 4 pairs, so a depth of 16 adds cells that hold nothing, and the size table sums to 28,000.
+     - minor
+     - No change. The queue depth is the sizing parameter, set after the first synthesis and before the outline. If the count is still off at the end of the range the planned size is corrected.
+     - first synthesis count, ``FIGURE queue_peak``, bench builds at depths 4 and 16
+   * - R12
+     - The cell ceiling of 70,000 is twice the 35,000 estimate.
+     - minor
+     - No change. The ceiling guards against a gross blow-up, and the size against the estimate is reported separately.
+     - first synthesis count against 35,000
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Nothing sets the time between the clock lane request and the first data lane request. D-PHY needs about 356 ns (28 byte clocks) of clock lane start before a data lane leaves LP, so a frame start packet sent PHY_START cycles after a joint request is lost.
+     - serious
+     - ``CLK_START`` (reset 32, at least 28) cycles between ``ppi_clk_request`` and the first ``ppi_request`` of a frame, and ``CLK_POST`` cycles of clock lane after the frame end packet.
+     - bench ``phy`` (clock lane timing checked on every frame of every run)
+   * - S2
+     - ``rx_rst_n`` alone cleared the deskew asynchronously while the queues and line control kept running, so one queue flop could see a push that another missed.
+     - serious
+     - The other domain's reset enters each domain through a synchronizer and acts as a synchronous clear of the FIFO side, deskew, queues, scheduler and the open line. The minimum reset length covers it.
+     - bench ``resets``
+   * - S3
+     - Front ends and core could use different line widths in one frame when the width changes mid-frame.
+     - serious
+     - The core receives the new set first, into a second slot. The rx domain switches all lanes together in vertical blanking and tags each first pixel with the set number, by which the core picks its slot.
+     - bench ``cfg_change``
+   * - S4
+     - Settings and the handshake were undefined after a reset of rx or core alone, and a pulse between request and acknowledge could block every later update.
+     - serious
+     - The rx and core resets are synchronized into ``hclk``. After either ends, the crossing restarts and resends the whole set. No line is accepted until both domains hold a set.
+     - bench ``resets``
+   * - S5
+     - Narrow lines at minimum blanking arrive faster than their packets leave, and the case of no free line half was undefined.
+     - moderate
+     - A line that finds no free half is dropped whole and counted. The minimum line period for full rate is stated for each width in the specification.
+     - bench ``narrow``

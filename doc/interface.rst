@@ -1,0 +1,577 @@
+Dalea-BRG interface
+===================
+
+Dalea-BRG takes eight lanes of 12-bit sensor words on ``rx_clk``, and sends each active line as one CSI-2 RAW12 long packet, framed by frame start and frame end short packets, over a 16-bit-per-lane PPI to a four-lane D-PHY transmitter on ``core_clk``. An AHB-Lite slave on ``hclk`` holds the settings, status, error counters and the interrupt. This document states what is seen at the ports and registers. The structure behind it is given in the Dalea-BRG specification.
+
+Ports
+-----
+
+The three clocks are asynchronous to each other. Input and output budgets count from the mean clock arrival at the registers. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and every output sees 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 9 16 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function and budget
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - receiver word clock, 48 MHz (20.83 ns)
+   * - ``rx_word``
+     - in
+     - 96
+     - ``rx_clk``
+     - raw word of lane k in bits 12k+11:12k, input delay 8.3 ns
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - D-PHY byte clock, 78 MHz (12.8 ns)
+   * - ``ppi_data``
+     - out
+     - 64
+     - ``core_clk``
+     - TxDataHS of lane k in bits 16k+15:16k, first byte in the low half, output delay 5.8 ns
+   * - ``ppi_valid``
+     - out
+     - 8
+     - ``core_clk``
+     - byte valids, bit 2k for the low byte and bit 2k+1 for the high byte of lane k, 5.8 ns
+   * - ``ppi_request``
+     - out
+     - 4
+     - ``core_clk``
+     - TxRequestHS of each data lane, 5.8 ns
+   * - ``ppi_clk_request``
+     - out
+     - 1
+     - ``core_clk``
+     - high-speed request of the clock lane, 5.8 ns
+   * - ``ppi_ready``
+     - in
+     - 4
+     - ``core_clk``
+     - TxReadyHS of each data lane, input delay 5.8 ns
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 40 MHz (25.0 ns)
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB reset, active low, asserted asynchronously and released on an ``hclk`` edge, 13.75 ns
+   * - ``hsel``, ``hwrite``, ``hready``
+     - in
+     - 1 each
+     - ``hclk``
+     - AHB-Lite, 13.75 ns
+   * - ``haddr``
+     - in
+     - 12
+     - ``hclk``
+     - byte address, 13.75 ns
+   * - ``htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type, 13.75 ns
+   * - ``hsize``
+     - in
+     - 3
+     - ``hclk``
+     - not decoded, 13.75 ns
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data, 13.75 ns
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data, 13.75 ns
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - always 1 (no wait states)
+   * - ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - always 0 (OKAY)
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, active high, 13.75 ns
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the rx domain, active low
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the core domain, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - static in each mode
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static in each mode
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - per chain
+     - chain i, chains 0 to 2 on ``rx_clk``, 3 to 6 on ``core_clk``, 7 on ``hclk``, 20% of the period
+   * - ``scan_out``
+     - out
+     - 8
+     - per chain
+     - chain i, tied low in the RTL until the chains are stitched, 20% of the period
+
+No AHB output depends combinationally on an AHB input: ``hrdata`` and ``irq`` come from registers, and ``hreadyout`` and ``hresp`` are constants.
+
+In the ``func`` mode ``scan_en`` and ``test_mode`` are 0. In the ``shift`` mode every clock runs at 50 ns, ``scan_en`` and ``test_mode`` are 1, the resets are held inactive, and every port has 20% of the period.
+
+Sensor stream
+-------------
+
+Each lane delivers one 12-bit word per ``rx_clk`` cycle. Bits are sent MSB first, and the receiver cuts words at a bit offset o (0 to 11) of its own, which stays fixed until the receiver slips. With a[] the aligned word stream of a lane, raw word n is ((a[n] << o) | (a[n+1] >> (12 - o))) & FFFh. The block finds o by itself on every lane.
+
+A sync sequence is FFFh, 000h, 000h and a code word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - code word
+     - name
+     - use
+   * - 800h
+     - SAV active
+     - starts an active line, followed by W/8 pixel words
+   * - 9D0h
+     - EAV active
+     - ends an active line
+   * - AB0h
+     - SAV blanking
+     - starts a blanking line, followed by W/8 blanking words (040h)
+   * - B60h
+     - EAV blanking
+     - ends a blanking line
+
+Horizontal blanking follows every EAV, with any number of words (zero included) that never form FFFh 000h 000h. A frame is at least one blanking line, the active lines, and at least one blanking line. The frame start is the first active SAV after a blanking line, and the frame end is the first blanking SAV after active lines. W, the line width in pixels, is a multiple of 16 from 16 to 4,096, and each lane carries W/8 pixels of a line.
+
+The lane map (``CTRL.LANE_MAP``) tells which columns each lane carries. Pixel pair p covers columns 2p and 2p+1, and a lane sends the even column of a pair first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - lane map
+     - lane k carries pairs
+     - columns
+   * - 0, interleaved
+     - 8j + k, for j = 0 to W/16 - 1
+     - 16j + 2k and 16j + 2k + 1
+   * - 1, block
+     - kW/16 + j, for j = 0 to W/16 - 1
+     - kW/8 to kW/8 + W/8 - 1 in order
+
+Lane alignment and line checks
+------------------------------
+
+An unlocked lane searches all twelve bit offsets for a sync sequence with one of the four code words and locks the offset at which it finds one. ``STATUS.LOCKED`` shows the lock of each lane. Once locked, a lane counts W/8 pixels after each active SAV and expects FFFh 000h 000h 9D0h right after them. The outcome of each case is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - EAV at the expected place
+     - the lane's part of the line is complete
+   * - EAV early on a lane (short line)
+     - the lane ends at its last real pixel, is padded with zero pixels to W/8, and counts one in ``SHORT_LINES``
+   * - wrong or missing EAV at the expected place
+     - the line is dropped and counted in ``ABORTED_LINES``, the lane loses lock and counts one in ``LOCK_LOSSES``
+   * - FFFh 000h 000h and an invalid code word at the locked offset
+     - the lane loses lock (``LOCK_LOSSES``), and a line in progress is dropped (``ABORTED_LINES``)
+   * - more than W/16 pairs on a lane
+     - the extra pairs are dropped and the lane counts one in ``LONG_LINES``
+   * - first pixels of the eight lanes spread by up to 10 words
+     - the line is taken
+   * - first pixels spread by 11 words or more, a SAV on one lane while others are mid-line, or an overflow of a lane's skew FIFO
+     - the line is dropped and counted in ``ABORTED_LINES``
+
+An unlocked lane relocks at the next valid sync sequence at any offset. After a dropped line every lane is flushed to its next SAV, so the next line is taken whole. ``SHORT_LINES`` and ``LONG_LINES`` count lanes, so one line can add up to eight.
+
+Line buffer
+-----------
+
+The block holds two lines. A line is taken when it starts while a line half is free, ``CTRL.ENABLE`` is 1 in the setting set in force, and both domains hold a setting set. Otherwise the whole line is dropped and counted in ``DROPPED_LINES``, and later lines are taken again as soon as a half is free. A half is freed when its packet ends, complete or ended by a PPI error. While ``CTRL.ENABLE`` is 0 the lanes still lock, but no line is taken and none is counted.
+
+Output packets
+--------------
+
+For each frame the block sends a frame start short packet, one long packet for each line taken, and a frame end short packet. The frame start packet is sent before the first line taken in the frame, so a frame of which no line is taken sends nothing. The frame end packet follows the last line of the frame when the frame end is seen, if the frame start packet was sent. If a frame start packet is due while a frame is still open (its frame end was lost in a reset), the frame end packet of the open frame is sent first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - packet
+     - DI
+     - WC
+   * - frame start
+     - {VC, 00h} (data type 00h)
+     - frame number
+   * - long packet
+     - {VC, DT}
+     - 1.5 W bytes
+   * - frame end
+     - {VC, 01h} (data type 01h)
+     - frame number of the frame start
+
+VC is the two-bit virtual channel in DI bits 7:6 and DT the six-bit data type in bits 5:0, both from the setting set of the frame (reset values DT = 2Ch, RAW12, and VC = 0). The frame number is 1 for the first frame after a reset of the core domain and increments by one at each frame start packet, wrapping from FFFFh to 1.
+
+Every packet begins with the header DI, WC[7:0], WC[15:8], ECC. ECC bits 5:0 are the CSI-2 Hamming code over D[23:0] = {WC[15:8], WC[7:0], DI}, with D0 the LSB of DI, and bits 7:6 are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - bit
+     - parity of
+   * - P0
+     - D0 D1 D2 D4 D5 D7 D10 D11 D13 D16 D20 D21 D22 D23
+   * - P1
+     - D0 D1 D3 D4 D6 D8 D10 D12 D14 D17 D20 D21 D22 D23
+   * - P2
+     - D0 D2 D3 D5 D6 D9 D11 D12 D15 D18 D20 D21 D22
+   * - P3
+     - D1 D2 D3 D7 D8 D9 D13 D14 D15 D19 D20 D21 D23
+   * - P4
+     - D4 D5 D6 D7 D8 D9 D16 D17 D18 D19 D20 D22 D23
+   * - P5
+     - D10 D11 D12 D13 D14 D15 D16 D17 D18 D19 D21 D22 D23
+
+The long packet payload is the line in column order, RAW12: for each pair with pixels P0 (even column) and P1 the bytes are P0[11:4], P1[11:4] and {P1[3:0], P0[3:0]}. The payload is followed by its CRC-16, low byte first. The CRC uses the polynomial x^16 + x^12 + x^5 + 1 in its reflected form (8408h), starts from FFFFh, takes each byte LSB first and is not inverted at the end.
+
+PPI
+---
+
+A packet's bytes are spread over the four data lanes in turn. In burst cycle c, lane k carries byte 8c + k in ``ppi_data`` bits 16k+7:16k and byte 8c + 4 + k in bits 16k+15:16k+8, with ``ppi_valid`` bit 2k and 2k+1 flagging the two bytes. A short packet takes one cycle in which only the low byte of each lane is valid. A long packet of W pixels takes ceil((1.5 W + 6) / 8) cycles, 769 for W = 4,096, whose last has six valid bytes. ``ppi_valid`` is 0 outside accepted words.
+
+The PHY timing comes from ``PHY_TIMING`` in the frame's setting set. All counts are ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - timing
+   * - ``ppi_clk_request`` rises
+     - at the frame start packet, if not already high
+   * - first ``ppi_request`` of a frame
+     - ``CLK_START`` cycles after ``ppi_clk_request`` rose
+   * - ``ppi_request`` rises
+     - on all four lanes together, at least ``LP_GAP`` cycles after the previous ``ppi_request`` fell
+   * - ``ppi_ready`` expected
+     - on all four lanes exactly ``PHY_START`` cycles after ``ppi_request`` rose
+   * - first valid word
+     - in the cycle in which ``ppi_ready`` is first expected, then one word in every cycle with no gap
+   * - ``ppi_request`` falls
+     - in the cycle after the last word
+   * - ``ppi_clk_request`` falls
+     - ``CLK_POST`` cycles after the ``ppi_request`` of the frame end packet fell
+
+If ``ppi_ready`` is not high on all four lanes in the expected cycle, or falls on any lane during the burst, the packet is ended at once: ``ppi_request`` falls in the next cycle, ``ppi_valid`` is 0 from then on, the error is counted in ``PPI_ERRORS`` and the line half is freed. The following packets are sent as usual.
+
+The first read of a line is issued ``PHY_START`` - 6 cycles after ``ppi_request`` rises, and reaches ``ppi_data`` 6 cycles after it is issued.
+
+Registers
+---------
+
+The registers are 32 bits wide at word offsets of ``haddr[11:0]``. ``haddr[1:0]`` and ``hsize`` are not decoded, so software uses 32-bit transfers. A transfer is taken in a cycle with ``hsel``, ``htrans[1]`` and ``hready`` all 1. Every transfer has zero wait states and an OKAY response. Bits not named read 0 and ignore writes, and offsets not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 14 14 45
+
+   * - offset
+     - name
+     - access
+     - reset
+     - function
+   * - 000h
+     - ``CTRL``
+     - RW
+     - 0000_0000h
+     - setting: enable and lane map
+   * - 004h
+     - ``LINE_WIDTH``
+     - RW
+     - 0000_1000h
+     - setting: line width W
+   * - 008h
+     - ``DATA_FORMAT``
+     - RW
+     - 0000_002Ch
+     - setting: data type and virtual channel
+   * - 00Ch
+     - ``PHY_TIMING``
+     - RW
+     - 0D10_2014h
+     - setting: PPI timing counts
+   * - 010h
+     - ``STATUS``
+     - RO
+     - see below
+     - crossing state and lane lock
+   * - 014h
+     - ``QUEUE_PEAK``
+     - RO, write clears
+     - 0
+     - largest reorder queue occupancy
+   * - 018h
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - event flags
+   * - 01Ch
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - interrupt enables
+   * - 020h
+     - ``ABORTED_LINES``
+     - RO, write clears
+     - 0
+     - lines dropped by the deskew
+   * - 024h
+     - ``DROPPED_LINES``
+     - RO, write clears
+     - 0
+     - lines dropped for lack of a free half or of a setting set
+   * - 028h
+     - ``SHORT_LINES``
+     - RO, write clears
+     - 0
+     - lanes padded, one count per lane and line
+   * - 02Ch
+     - ``LONG_LINES``
+     - RO, write clears
+     - 0
+     - lanes cut, one count per lane and line
+   * - 030h
+     - ``LOCK_LOSSES``
+     - RO, write clears
+     - 0
+     - loss-of-lock events, summed over the lanes
+   * - 034h
+     - ``PPI_ERRORS``
+     - RO, write clears
+     - 0
+     - packets ended by a late, dropped or missing ``ppi_ready``
+   * - 038h
+     - ``FRAMES_SENT``
+     - RO, write clears
+     - 0
+     - frame end packets sent
+   * - 03Ch
+     - ``LINES_SENT``
+     - RO, write clears
+     - 0
+     - long packets sent complete
+   * - 040h
+     - ``ID``
+     - RO
+     - B2C5_0001h
+     - block identifier and revision
+
+Settings
+~~~~~~~~
+
+``CTRL``, ``LINE_WIDTH``, ``DATA_FORMAT`` and ``PHY_TIMING`` form the setting set. A read returns the stored value at once. The set reaches the data path through the configuration crossing and takes effect as described under configuration changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - register
+     - bits
+     - field
+   * - ``CTRL``
+     - 0
+     - ``ENABLE``: 1 takes lines, 0 takes none
+   * -
+     - 1
+     - ``LANE_MAP``: 0 interleaved, 1 block
+   * - ``LINE_WIDTH``
+     - 12:4
+     - W/16, 1 to 256 (bits 3:0 read 0)
+   * - ``DATA_FORMAT``
+     - 5:0
+     - ``DATA_TYPE``
+   * -
+     - 9:8
+     - ``VIRTUAL_CHANNEL``
+   * - ``PHY_TIMING``
+     - 7:0
+     - ``PHY_START``, at least 7
+   * -
+     - 15:8
+     - ``CLK_START``, at least 28
+   * -
+     - 23:16
+     - ``CLK_POST``
+   * -
+     - 31:24
+     - ``LP_GAP``
+
+A write to ``LINE_WIDTH`` is taken only if the written word, as an unsigned number, lies from 16 to 4,096. It then stores bits 12:4 and drops bits 3:0. Any other write leaves the register as it was. A write to ``PHY_TIMING`` stores 7 for a ``PHY_START`` below 7 and 28 for a ``CLK_START`` below 28.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - bit
+     - field
+     - meaning
+   * - 0
+     - ``CFG_BUSY``
+     - 1 while a setting set is waiting to be carried or is being carried to the rx and core domains
+   * - 1
+     - ``RX_READY``
+     - 1 when the rx domain has received a setting set since its last reset
+   * - 2
+     - ``CORE_READY``
+     - 1 when the core domain has received a setting set since its last reset
+   * - 15:8
+     - ``LOCKED``
+     - bit 8 + k is 1 while lane k is locked, two ``hclk`` cycles behind the lane
+
+``STATUS`` reads 0000_0001h in the first cycle after ``hresetn`` is released, because the reset values are carried to both domains at once (see resets).
+
+Queue peak
+~~~~~~~~~~
+
+``QUEUE_PEAK`` bits 4:0 hold the largest reorder queue occupancy of any lane since ``hresetn`` or since the last write to the register. Occupancies reach the register within 20 ``hclk`` cycles.
+
+Interrupts
+~~~~~~~~~~
+
+``IRQ_STATUS`` and ``IRQ_ENABLE`` have the same bits. An event sets its ``IRQ_STATUS`` bit whenever it adds to the counter named below, and writing 1 to a bit clears it. ``irq`` is the OR over the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``. It comes from a register and changes in the same cycle as the registers it is formed from, so ``irq`` always equals what the two registers read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - bit
+     - name
+     - set by an event that adds to
+   * - 0
+     - ``ABORTED``
+     - ``ABORTED_LINES``
+   * - 1
+     - ``DROPPED``
+     - ``DROPPED_LINES``
+   * - 2
+     - ``SHORT``
+     - ``SHORT_LINES``
+   * - 3
+     - ``LONG``
+     - ``LONG_LINES``
+   * - 4
+     - ``LOCK_LOST``
+     - ``LOCK_LOSSES``
+   * - 5
+     - ``PPI_ERROR``
+     - ``PPI_ERRORS``
+   * - 6
+     - ``FRAME_END``
+     - ``FRAMES_SENT`` (frame end packet sent)
+
+Counters
+~~~~~~~~
+
+The eight event counters are 16 bits wide in bits 15:0 and stop at FFFFh. A write of any value clears a counter. Events from the rx and core domains reach the counters and ``IRQ_STATUS`` within 20 ``hclk`` cycles of the event, and an isolated event within 8. Several events can arrive in one ``hclk`` cycle and add together. No event is lost while ``hclk`` runs and the domains are out of reset.
+
+Configuration changes
+---------------------
+
+A write to a setting register starts a transfer of the whole setting set. The set is taken from the registers in one ``hclk`` cycle, carried first into the core domain and then into the rx domain, which switches all eight lanes to it together at the next frame boundary: when every lane is in a blanking line or unlocked. A frame therefore uses one whole set from its first line to its frame end packet, and the set is one that the registers held in one ``hclk`` cycle. ``CFG_BUSY`` is 1 from the cycle after the write until the rx domain has switched. When no lane is locked, or the lanes are in vertical blanking, and the core has finished the packets that use the set before last, a transfer takes about 25 ``hclk`` cycles.
+
+Each line half keeps the width, lane map, data type, virtual channel and PHY counts of its line, so lines and packets already under way are not changed by a transfer.
+
+Resets
+------
+
+Each of ``rx_rst_n``, ``core_rst_n`` and ``hresetn`` must be held low for at least 200 ns (8 ``hclk``, 9.6 ``rx_clk`` and 15.6 ``core_clk`` cycles). The resets may be asserted in any order and at any time, alone or together. ``rx_rst_n`` and ``core_rst_n`` are asserted asynchronously and released two cycles of their clock after the port rises. ``hresetn`` acts directly on the ``hclk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - while low
+     - after release
+   * - ``rx_rst_n``
+     - Lanes unlock and ``rx_word`` is ignored. The line being received is lost without a count. Lines already complete in the line buffer are sent, and the PPI works on. ``STATUS.RX_READY`` and ``LOCKED`` read 0.
+     - The crossing sends the whole setting set again. ``RX_READY`` returns to 1 within about 25 ``hclk`` cycles. The lanes relock at the next sync sequence, and the next frame is sent whole. ``LOCK_LOSSES`` does not count the reset.
+   * - ``core_rst_n``
+     - ``ppi_request``, ``ppi_clk_request``, ``ppi_valid`` and ``ppi_data`` are 0 from the assertion on, and ``ppi_ready`` is ignored. The line buffer is emptied without counts, and the rx side discards its words. ``STATUS.CORE_READY`` reads 0.
+     - The crossing sends the whole setting set again. Lines that start before the rx domain has switched to it are dropped and counted in ``DROPPED_LINES``. The frame number starts again at 1 with the next frame, which is sent whole.
+   * - ``hresetn``
+     - ``hrdata`` and ``irq`` are 0, ``hreadyout`` is 1 and ``hresp`` 0. The rx and core domains return to the reset setting set (``ENABLE`` = 0) at once, so no new line is taken. Lines already taken are sent. Events are not counted.
+     - Registers hold their reset values. A transfer in the first cycle after release is taken as usual, and a read of ``STATUS`` there returns 0000_0001h. The reset values are carried to both domains, which takes about 25 ``hclk`` cycles. Counters count events from the release on.
+
+``test_mode`` = 1 bypasses the reset synchronizers, so the reset ports then act directly on every register of their domain.
+
+Outcomes of meeting requests
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests that meet
+     - outcome
+   * - a read in the cycle after a write to the same register (the read's address phase during the write's data phase)
+     - the read returns the value after the write, including the effect of the write's rules (a refused ``LINE_WIDTH``, a raised ``PHY_TIMING`` count, a cleared counter or ``IRQ_STATUS`` bit). In general ``hrdata`` shows the register's value at the end of the read's address phase.
+   * - a write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its event arrives
+     - the bit stays set
+   * - a write to a counter in the cycle in which events arrive
+     - the counter holds the number of events of that cycle
+   * - a write to ``QUEUE_PEAK`` while the queues are occupied
+     - the register restarts from the occupancies that arrive after the write
+   * - ``STATUS`` read in the cycle after a write to a setting register
+     - ``CFG_BUSY`` reads 1
+   * - a setting written while ``CFG_BUSY`` is 1
+     - the write is stored and read back at once. If the pending set is still waiting for the rx domain's frame boundary it is replaced, and the new values take effect at that boundary. Otherwise the new set follows in a second transfer
+   * - two setting writes before a frame start
+     - both take effect at that frame start if the rx domain has not switched between them. Writes during the active lines of a frame always apply together at the next frame start. Writes during vertical blanking, or while no lane is locked, can take effect one at a time, each frame using a whole set
+   * - a line starts while no line half is free
+     - the line is dropped whole and counted in ``DROPPED_LINES`` (``IRQ_STATUS.DROPPED``), and the packets of the two lines in the buffer are sent unchanged
+   * - ``ppi_ready`` late, dropped or missing
+     - the packet ends, ``PPI_ERRORS`` counts one, the half is freed, and later packets are sent as usual
+   * - a frame start while a frame is still open
+     - the frame end packet of the open frame is sent first

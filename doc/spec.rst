@@ -1,0 +1,220 @@
+Dalea-BRG specification
+=======================
+
+Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip. It receives eight lanes of raw 12-bit words from a Sub-LVDS receiver, finds the word alignment of each lane, deskews the lanes, writes each line into a two-line buffer of eight 512x32 SRAMs at its true column addresses, and sends each line as one RAW12 long packet over a 16-bit-per-lane PPI to a 4-lane D-PHY transmitter. Both PHYs lie outside the block. The block is implemented flat on sky130hd (``sky130_fd_sc_hd``, restricted to the yield-approved cell list) with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, at about 35,000 standard cells. The level and the top module are named ``dalea_brg``.
+
+What is seen at the ports and registers is specified in the interface document (Dalea-BRG interface). This document gives the structure behind it.
+
+Data path
+---------
+
+Data flows from the north edge to the south edge through eight lane slices and then eastward to the packer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - domain
+     - function
+   * - ``brg_lane_align`` (x8)
+     - rx
+     - 24-bit window of the last two raw words, search of all twelve bit offsets for FFFh 000h 000h and a code word, lock, loss of lock, W/8 pixel count after each active SAV, four-word hold, first and last pixel markers, EAV check
+   * - ``brg_skew_fifo`` (x8)
+     - rx to core
+     - asynchronous FIFO of 16 words of 17 bits, Gray pointers, storage in flops written on ``rx_clk`` with one clock gate per row
+   * - ``brg_deskew``
+     - core
+     - pops the eight FIFOs together once every head is a first pixel, aborts bad lines and flushes to the next SAV
+   * - ``brg_reorder_queue`` (x8)
+     - core
+     - pixel pairs, bank and word address from the lane map, ``REORDER_DEPTH`` entries, out-of-order release to the scheduler's slot, padding and cutting
+   * - ``brg_write_sched``, ``brg_write_xbar``
+     - core
+     - one write per bank per cycle, identity map or rotating map
+   * - ``brg_bank`` (x8)
+     - core
+     - SRAM wrapper with the write register at the write pins and the read capture register at the read pins
+   * - ``brg_line_ctrl``
+     - core
+     - two line halves, line settings, frame tracking, command queue to the reader
+   * - ``brg_read_ctrl``, ``brg_gather``
+     - core
+     - reads all eight banks at one address every third cycle and brings 8 x 24 bits to the packer
+   * - ``brg_packer``, ``brg_crc16``, ``brg_ecc``
+     - core
+     - PPI handshake, short packets, long packet header with ECC, RAW12 packing, CRC-16 over 64 bits a cycle, byte distribution over four lanes, PPI registers
+   * - ``brg_ahb_regs``
+     - hclk
+     - AHB-Lite slave, settings, status, counters, interrupt
+   * - ``brg_cfg_cdc``
+     - hclk to rx and core
+     - carries the setting set by request and acknowledge, and the event pulses back
+
+Lane front end
+~~~~~~~~~~~~~~
+
+Each front end keeps the last two raw words as a 24-bit window and forms the twelve candidate aligned words, one for each bit offset. While unlocked it looks at every offset for the sequence FFFh, 000h, 000h followed by one of the four code words (800h, 9D0h, AB0h, B60h), and locks the offset at which it is found. Once locked, only the locked offset is used.
+
+After an active SAV (800h) the front end counts W/8 pixels. The pixels pass through a four-word hold, so that when the count ends the next four aligned words, which must be FFFh 000h 000h 9D0h, are checked before the last pixel is pushed. An EAV found early ends the line at the last real pixel (a short line). A wrong or missing EAV marks the last word with ``abort`` and drops the lock. An invalid code word after FFFh 000h 000h at the locked offset also drops the lock. Pixels of blanking lines are not pushed. The first blanking SAV after active lines pushes a ``frame_end`` marker word.
+
+The rx setting set (enable, W/16 and the set number) is shared by the eight lanes and changes only while every lane is in a blanking line. Each first pixel carries the set number (``epoch``) to the core.
+
+Skew FIFO and deskew
+~~~~~~~~~~~~~~~~~~~~
+
+Each FIFO word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``.
+
+The deskew starts a line when every head is a first pixel and no FIFO holds more than 11 words, so first pixels spread by up to 10 words are taken. It pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line if a lane holds 12 words while another has no first pixel yet, on any word with ``abort``, or on a first pixel on one lane while others are mid-line. An abort drops the line in line control, flushes every lane to its next first pixel or frame end marker, and is counted. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state.
+
+Reorder queues and write scheduling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pixel pair p (columns 2p and 2p+1) is stored in bank p mod 8 at word address 256 h + p div 8, where h is the line half. Bits 23:0 hold the two pixels, the even column in bits 11:0. Bits 31:24 are masked on write.
+
+In the interleaved map lane k carries pairs 8j + k, so it always writes bank k, and the scheduler gives bank b to lane b. In the block map lane k carries pairs kW/16 + j. At W = 4,096 every lane then wants the same bank at once, so the scheduler rotates: in cycle c bank b takes lane (b - c) mod 8, which gives every lane one chance at every bank in each eight cycles without a conflict. The queue of each lane holds up to ``REORDER_DEPTH`` pairs and releases the one whose bank the slot names, out of order. A lane receives a pair about every 3.25 core cycles and waits at most 8 cycles for a bank, so about 4 entries are used in the block map and 1 in the interleaved map.
+
+At the last pixel of a lane the queue pads the lane with zero pairs up to W/16 pairs if it delivered fewer, and drops pairs beyond W/16, so no write leaves its line half. Both are counted.
+
+Line buffer
+~~~~~~~~~~~
+
+The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order, so a frame start packet precedes the first written line of a frame and a frame end packet follows its last.
+
+Reader, packer and PPI
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reader reads all eight banks at one address every third cycle, 16 pixels or 24 bytes, which matches the PPI's 8 bytes a cycle. The read pipeline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - stage
+   * - 0
+     - read address register (issue)
+   * - 1
+     - SRAM clock edge, data after the falling edge
+   * - 2
+     - capture register at the macro's read pins
+   * - 3
+     - gather register at the packer
+   * - 4
+     - RAW12 packing and header merge
+   * - 5
+     - CRC and lane distribution
+   * - 6
+     - PPI output register
+
+The CRC-16 (x^16+x^12+x^5+1) takes 64 payload bits a cycle. Its data term is computed one stage ahead, so that only the 16-bit state term lies in the one-cycle loop. Without XOR3 cells the XOR trees are built from two-input cells. The payload of a line is 1.5 W bytes, a multiple of 8, so the CRC works on the payload's own 8-byte words and the 4-byte header only shifts them in the PPI words.
+
+The packer raises ``ppi_clk_request`` at frame start and the first ``ppi_request`` ``CLK_START`` cycles later. For each packet it raises ``ppi_request`` at least ``LP_GAP`` cycles after the previous one fell, issues the first read ``PHY_START`` - 6 cycles after the request, and presents the first word in the cycle at which ``ppi_ready`` is expected. A late, dropped or missing ready ends the packet, is counted and frees the half.
+
+Registers and configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave holds the programmed settings. A change starts a transfer of the whole set: first the core set into the core's spare slot (the slot of the next set number), then the rx set with the same number into the rx domain, which applies it to all lanes together in vertical blanking and then acknowledges. Lines carry the set number from the rx domain, so every line of a frame uses one set in both domains. The core takes a set only into a slot that no open line uses. Counter events return to ``hclk`` through toggle synchronizers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - frequency
+     - period
+     - source
+     - setup uncertainty
+   * - core
+     - ``core_clk``
+     - 78 MHz
+     - 12.8 ns
+     - D-PHY byte clock (TxByteClkHS)
+     - 0.4 ns
+   * - receive
+     - ``rx_clk``
+     - 48 MHz
+     - 20.83 ns
+     - Sub-LVDS receiver word clock
+     - 0.6 ns
+   * - register
+     - ``hclk``
+     - 40 MHz
+     - 25.0 ns
+     - housekeeping AHB fabric
+     - 0.8 ns
+
+The three clocks are asynchronous to each other. Hold uncertainty is 50 ps on every clock.
+
+``rx_rst_n`` and ``core_rst_n`` are asserted asynchronously and released through a reset synchronizer in their domain. ``hresetn`` is used directly in the ``hclk`` domain, because AHB-Lite releases it on an ``hclk`` edge and a master may start a transfer in the next cycle. Synchronized copies of ``hresetn`` reset the configuration receivers in the rx and core domains.
+
+Each domain's internal reset also reaches the other data domain through a two-flop synchronizer and acts there as a synchronous clear (link clear). In the core domain it clears the FIFO read sides, the deskew, the reorder queues, the scheduler and the line being written. In the rx domain it clears the FIFO write sides and the front ends' line state. So the two pointer sets of every FIFO are zero together, and no unit sees a signal change under an asynchronous reset of another domain. The rx and core resets are also synchronized into ``hclk``, where their release restarts the configuration transfer.
+
+Every reset input must be held for at least 200 ns. That covers two ``hclk`` cycles for the synchronizers into ``hclk``, three cycles of the slower data clock for the link clears, and the two-stage release of each reset synchronizer.
+
+In ``func`` the clocks run at the rates above with ``scan_en`` = 0 and ``test_mode`` = 0. In ``shift`` every clock runs at 20 MHz (50 ns) with ``scan_en`` = 1 and ``test_mode`` = 1, the resets held inactive. ``test_mode`` bypasses the reset synchronizers, and the clock gates' test enable is ``scan_en``.
+
+Rates and latency
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - figure
+     - derivation
+     - value
+   * - input rate
+     - 8 lanes x 1 pixel x 48 MHz
+     - 384 Mpixel/s
+   * - line time at full rate
+     - (4,096 / 8 + 8 sync words) = 520 rx cycles = 10.83 us
+     - 845 core cycles
+   * - long packet
+     - 4 + 4,096 x 1.5 + 2 = 6,150 bytes at 8 bytes a cycle
+     - 769 cycles, limit 780
+   * - line cost at the PPI
+     - ``PHY_START`` + 769 + ``LP_GAP`` = 20 + 769 + 13
+     - 802 cycles
+   * - read rate
+     - 8 banks x 2 pixels every third cycle
+     - 8 bytes a cycle
+   * - write load
+     - 2,048 pairs in 845 cycles over 8 bank ports
+     - 30% of the ports
+   * - read latency
+     - issue to PPI register
+     - 6 cycles, limit 6
+
+The pixel payload alone of a 4,096-pixel line takes 512 rx cycles, 832 core cycles. With the eight sync words the shortest line period is 520 rx cycles. The packet and its PPI overheads take 802 cycles, which leaves 43 cycles a line against the shortest line period.
+
+For a narrower line the packet's fixed cost dominates. A line of W pixels takes W/8 + 8 rx cycles, that is 1.625 (W/8 + 8) core cycles, and costs ``PHY_START`` + ceil((1.5 W + 6) / 8) + ``LP_GAP`` core cycles at the PPI. Full rate is held when the second is not larger than the first, which at the reset values holds for W of about 1,400 and more. Narrower lines at minimum blanking need more horizontal blanking, or some lines are dropped for lack of a free half.
+
+Size
+----
+
+``REORDER_DEPTH`` (4 to 16, planned 8) is the sizing parameter. It is set after the first synthesis, so that the synthesized cell count without buffers and ties comes nearest the planned 35,000, and before the outline is computed.
+
+Floorplan
+---------
+
+The block is a strip of about 6:1 between the receiver (north) and the transmitter (south). The core length comes from the macro row: eight macro widths read from the LEF, seven channels between them and two end channels. The height comes from the area: (standard-cell area + 2,276,308 um2 of SRAM) / 0.46. The eight SRAMs stand in one row across the middle, each flipped about the x axis (FS), bank k under lane k. In that orientation the write pins face north and the read data faces south.
+
+- North band: the eight lane slices in lane order, each above its bank: front end, skew FIFO, reorder queue, the bank's crossbar mux and write register at the write pins.
+- South band: the read capture register of each bank at its read pins, the gather bus eastward, the reader and the packer in the east third beside the PPI pins.
+- West end: AHB-Lite slave, reset synchronizers, scan ports.
+
+Signals route on met1 to met4. The power grid is met1 followpins, met4 vertical straps over the standard cells and met5 horizontal straps over the whole strip, which cross each SRAM's met4 rings. The block is fed at the west and east ends of the met5 straps.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the south edge in the east third. A buffered spine takes it to the middle of the strip, and a symmetric binary tree of equal branch lengths takes it to eight taps, one per bank. Each tap feeds its bank's SRAM clock pins, the south-band registers of its slice and the lane slice above. ``rx_clk`` enters at the middle of the north edge and reaches one tap per lane slice through an H-tree along the north band. ``hclk`` serves only the west end. A tapped trunk along 5 mm would differ by about 2.4 ns from first to last tap at the slow corner, so both long clocks are balanced trees. Core-domain skew must stay within 0.7 ns.
+
+Scan
+----
+
+Eight chains, each within one clock domain and edge: three on ``rx_clk``, four on ``core_clk`` and one on ``hclk``, balanced within a domain. ``scan_in[i]`` and ``scan_out[i]`` belong to chain i (0 to 2 rx, 3 to 6 core, 7 hclk). Chains are stitched by location after placement and never end on a synchronizer's first stage. There are no lockup latches, because latches are not on the approved list.

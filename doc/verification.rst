@@ -1,0 +1,237 @@
+Dalea-BRG verification
+======================
+
+The block is checked by a self-checking top-level testbench. It drives the eight lanes from prepared streams, programs the registers over AHB-Lite, plays the D-PHY transmitter on the PPI and compares every packet byte that leaves the block with the output of a reference model. The model, the generator of the streams and their self-checks are Python 3.11 programs in ``model/`` that use only the standard library.
+
+Reference model
+---------------
+
+``model/dalea_model.py`` takes the raw lane words of a case and its setting sets, and computes the packet byte stream and the line counters that the block must produce. It is written from the rules of the Dalea-BRG interface document and works only from the raw words. Alignment, lines, faults and frames are found in the stream as the block finds them, and nothing is taken from the way the stream was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - what the model does
+   * - lane front end
+     - While a lane is unlocked, the model forms the twelve candidate words of the window {raw[m-1], raw[m]} in every cycle m and locks the first offset that shows FFFh 000h 000h and one of the four code words. Once locked, it counts W/8 pixels after an active SAV. An EAV found earlier gives a short lane line. Anything other than FFFh 000h 000h 9D0h at the expected place aborts the lane's line and drops the lock, and so does FFFh 000h 000h with an invalid code word. Blanking SAVs are recorded as frame markers.
+   * - deskew
+     - Lane lines are grouped by the cycle of their first pixel. A lane's next line belongs to the line in progress if its first pixel comes within W/8 words of the earliest lane's. The line is dropped and counted if a lane has no line in the group, if the first pixels spread more than 10 words, or if a lane aborted.
+   * - placement
+     - A short lane is padded with zero pixels to W/8. Pairs beyond W/16 are cut and counted. Pairs are placed into columns by the lane map.
+   * - frames
+     - The first blanking SAV after active lines ends a frame, and the first line after blanking opens one. The frame uses the setting set that its lines were received with.
+   * - packets
+     - A frame start packet goes before the first line sent in a frame, a long packet follows for each line kept, and a frame end packet follows the frame's last line if the frame start packet was sent. Header ECC, RAW12 payload and CRC-16 are formed as the interface document gives them. The frame number counts frame start packets from 1.
+
+The model has no clocks. It assumes that every line kept by the deskew is sent, so it does not predict lines dropped for lack of a free line half (``DROPPED_LINES``), PPI errors, resets, ``CTRL.ENABLE`` = 0 or a skew FIFO overflow. Time enters only as the rx cycle number, for the skew between lanes and for the second setting set. The lanes switch to that set at the first frame start after the rx cycle at which it is written. The cases write it during the active lines of a frame, at least 200 rx cycles away from any frame boundary, so the time the crossing takes does not change the outcome. The interface document leaves some lane faults open, such as an early sync sequence with a code word other than 9D0h, or lanes that disagree about a blanking line. The model treats the first as a wrong EAV and takes frame markers from any lane, and no case contains either.
+
+Self-checks
+~~~~~~~~~~~
+
+``python3 -m unittest discover -s model`` runs the checks below. They need no simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - method
+   * - CRC-16
+     - the two checksum examples of the MIPI CSI-2 specification, version 1.x (section 9.6), and agreement with a separate bit-serial divider (register shifted MSB first with 1021h, result bit-reversed) on random payloads up to 6,144 bytes
+   * - ECC
+     - four DSI short-packet headers of DCS commands (the same Hamming code), agreement with the code written as the column of each data bit on 5,000 random headers, and distinct odd-weight columns (single error corrected, double detected)
+   * - packing and placement
+     - RAW12 byte order, the 6,150-byte packet of a 4,096-pixel line, both lane maps and zero padding on small hand-made lines
+   * - front end
+     - one lane at every bit offset, pixels that look like sync words, early, missing and wrong EAVs, an invalid code word
+   * - cases
+     - for every case the model's packets and counters equal those that the generator derives from its own pixel images and intended faults, and the files in ``tests/cases`` equal a fresh generation
+   * - PPI
+     - byte order over the four lanes, the 769 cycles of a 4,096-pixel packet with six bytes in the last, and the rebuilding of packets from PPI cycles
+
+``python3 model/dalea_model.py tests/cases/*/`` runs the model on the committed files alone and compares its result with ``expected.hex`` and ``info.hex``.
+
+PPI decoder
+~~~~~~~~~~~
+
+``model/ppi_decode.py`` rebuilds packets from PPI cycles, given one cycle a line as ``ppi_data`` and ``ppi_valid`` in hex, optionally followed by ``ppi_request``. A cycle with no valid byte, or with ``ppi_request`` low, ends a packet. Each packet is listed with its ECC, length and CRC checked, and with ``--expected`` the packets are compared with a case's ``expected.hex`` or ``candidates.hex``. ``--encode`` writes the PPI cycles of a case's packets instead, with one idle cycle between packets.
+
+Case files
+----------
+
+``model/gen_cases.py`` writes every case into ``tests/cases/<case>/``, and ``--check`` compares the files on disk with a fresh generation instead. The streams are made from pixel images with fixed seeds. Each file begins with a comment line that names the generator, which ``$readmemh`` skips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - content
+   * - ``rx.hex``
+     - one line per ``rx_clk`` cycle, the 96-bit ``rx_word`` in 24 hex digits, lane 0 in the low 12 bits
+   * - ``expected.hex``
+     - the packet byte stream in the order the packets leave the block, one entry per byte in 3 hex digits, 100h added to the first byte of each packet
+   * - ``info.hex``
+     - 32-bit words, one per line in 8 hex digits (table below)
+   * - ``candidates.hex``
+     - only where the outcome is not predicted: every packet that may leave, in order, in the format of ``expected.hex``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - word
+     - content
+   * - 0
+     - number of rx cycles in ``rx.hex``
+   * - 1
+     - number of entries in ``expected.hex``
+   * - 2 to 5
+     - setting set written before traffic: W, lane map (0 interleaved, 1 block), data type, virtual channel
+   * - 6
+     - rx cycle (line index in ``rx.hex``) at which the testbench writes the second setting set, 0 for none
+   * - 7 to 10
+     - second setting set: W, lane map, data type, virtual channel
+   * - 11
+     - expected ``ABORTED_LINES``
+   * - 12
+     - expected ``SHORT_LINES``
+   * - 13
+     - expected ``LONG_LINES``
+   * - 14
+     - expected ``LOCK_LOSSES`` (sum over the lanes)
+   * - 15
+     - number of 4,096-pixel long packets expected
+   * - 16
+     - number of entries in ``candidates.hex``, 0 when the case has none
+
+Words 11 to 15 read FFFF_FFFFh where the case makes no prediction. The testbench configures the block before the first lane traffic and writes the second set at the cycle in word 6. Every other setting keeps its reset value.
+
+Every stream begins with at least 96 idle cycles of 000h on every lane, which leaves time for the register writes. Each lane has its own bit offset and its own delay in words, both fixed for the case. Horizontal blanking words are 200h and blanking line words 040h, and a frame has at least one blanking line before and after its active lines. The generator checks that FFFh 000h 000h appears at no bit offset of any lane except where the case places a sync sequence, so the search of an unlocked lane can only find the intended ones. The lines of the small cases are followed by 60 words of horizontal blanking, so that each packet leaves well before the next line ends.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 13 45 13 12
+
+   * - case
+     - lines
+     - stream and what it covers
+     - packets
+     - counters
+   * - ``workload_interleaved``
+     - 32 at W = 4,096, map 0
+     - Full input rate: active lines back to back with only the EAV and SAV between them (520 rx cycles a line), lane delays up to 3 words, random pixels. Throughput and ``packet_cycles``.
+     - 32 lines, 1 FS, 1 FE
+     - all 0
+   * - ``workload_block``
+     - 32 at W = 4,096, map 1
+     - As above in the block map, where every lane wants the same bank.
+     - 32 lines, 1 FS, 1 FE
+     - all 0
+   * - ``r1_edge``
+     - 2 frames of 6 at W = 256
+     - Every lane ends each line with FFFh 000h or 000h FFFh and starts it with 000h or FFFh, so the pixels next to the EAV look like sync words (review finding R1). The second set switches to the block map and virtual channel 1 for the second frame.
+     - 12 lines, 2 FS, 2 FE
+     - all 0
+   * - ``r6_bad_sav``
+     - 8 at W = 256, map 0
+     - Lane 3 begins line 4 with 7FFh 000h 000h 800h, which is no sync sequence. That line is dropped and the later lines are whole (R6).
+     - 7 lines, 1 FS, 1 FE
+     - aborted 1
+   * - ``r6_lock_loss``
+     - 8 at W = 256, map 1
+     - The receiver of lane 6 slips by one bit in the middle of line 4 and keeps the new offset. The EAV check fails, the line is dropped, and the lane relocks for line 5 (R6).
+     - 7 lines, 1 FS, 1 FE
+     - aborted 1, lock losses 1
+   * - ``r6_skew10``
+     - 8 at W = 256, map 0
+     - Lane delays from 0 to 10 words, so the first pixels of every line spread exactly 10 words. Every line is kept (R6).
+     - 8 lines, 1 FS, 1 FE
+     - all 0
+   * - ``r6_skew11``
+     - 8 at W = 256, map 1
+     - Lane delays from 0 to 10 words, and on line 5 the lane at 10 comes one word later, a spread of 11. Only line 5 is dropped (R6).
+     - 7 lines, 1 FS, 1 FE
+     - aborted 1
+   * - ``r7_short_eav``
+     - 8 at W = 256, map 1
+     - Lane 2 sends its EAV 4 words early on line 3, which is padded with four zero pixels on that lane. Lane 7 sends no EAV on line 6, which is dropped with a loss of lock (R7).
+     - 7 lines, 1 FS, 1 FE
+     - aborted 1, short 1, lock losses 1
+   * - ``cfg_change``
+     - 4 at W = 4,096, then 4 at W = 2,048
+     - The second set (W = 2,048, block map, data type 30h, virtual channel 3) is written during line 2 of the first frame, and the stream carries 2,048-pixel lines from the second frame on. Every packet of a frame uses one set (R5, S3).
+     - 8 lines, 2 FS, 2 FE
+     - all 0
+   * - ``narrow``
+     - 32 at W = 256, map 0
+     - Minimum blanking, 40 rx cycles a line, so packets leave more slowly than lines arrive and some lines find no free half (S5). ``expected.hex`` is empty. ``candidates.hex`` holds the frame start, all 32 line packets and the frame end, and the testbench checks that the packets that leave are among them, in order, and that ``DROPPED_LINES`` and the line packets add up to 32.
+     - not predicted
+     - not predicted
+
+Every frame of every case begins after blanking with a frame start packet, so the clock lane start (S1) is exercised in each case, and ``r1_edge`` and ``cfg_change`` stop and restart the clock lane between two frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - case
+     - rx cycles
+     - expected entries
+     - size
+     - bit offsets present
+   * - ``workload_interleaved``
+     - 18,883
+     - 196,808
+     - 1,230 KiB
+     - 2, 5, 6, 8, 10, 11
+   * - ``workload_block``
+     - 18,883
+     - 196,808
+     - 1,230 KiB
+     - 0, 2, 3, 4, 5, 8
+   * - ``r1_edge``
+     - 2,099
+     - 4,696
+     - 69 KiB
+     - 2, 3, 4, 5
+   * - ``r6_bad_sav``
+     - 1,499
+     - 2,738
+     - 47 KiB
+     - 1, 2, 4, 5, 8, 9
+   * - ``r6_lock_loss``
+     - 1,499
+     - 2,738
+     - 47 KiB
+     - 1, 3, 4, 5, 7 (8 after the slip), 9, 10
+   * - ``r6_skew10``
+     - 1,506
+     - 3,128
+     - 49 KiB
+     - 1, 5, 6, 9
+   * - ``r6_skew11``
+     - 1,506
+     - 2,738
+     - 47 KiB
+     - 1, 2, 4, 5, 6, 10
+   * - ``r7_short_eav``
+     - 1,499
+     - 2,738
+     - 47 KiB
+     - 2, 6, 7, 10, 11
+   * - ``cfg_change``
+     - 5,739
+     - 36,928
+     - 284 KiB
+     - 2, 4, 5, 7, 8, 10
+   * - ``narrow``
+     - 1,939
+     - 0 (12,488 candidates)
+     - 96 KiB
+     - 0, 1, 3, 4, 5, 7, 8, 11

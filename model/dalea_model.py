@@ -1,0 +1,405 @@
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field
+
+LANES = 8
+SYNC_PREFIX = (0xFFF, 0x000, 0x000)
+SAV_ACTIVE = 0x800
+EAV_ACTIVE = 0x9D0
+SAV_BLANK = 0xAB0
+EAV_BLANK = 0xB60
+CODE_WORDS = (SAV_ACTIVE, EAV_ACTIVE, SAV_BLANK, EAV_BLANK)
+SKEW_LIMIT = 10
+FRAME_START_TYPE = 0x00
+FRAME_END_TYPE = 0x01
+NOT_CHECKED = 0xFFFFFFFF
+INFO_WORDS = 17
+
+
+@dataclass(frozen=True)
+class Settings:
+    width: int = 4096
+    lane_map: int = 0
+    data_type: int = 0x2C
+    virtual_channel: int = 0
+
+
+@dataclass(frozen=True)
+class Program:
+    first: Settings
+    second_cycle: int = 0
+    second: Settings = None
+
+    def at(self, cycle):
+        if self.second_cycle and cycle > self.second_cycle:
+            return self.second
+        return self.first
+
+
+# packet formatting
+
+def _crc_table():
+    table = []
+    for index in range(256):
+        crc = index
+        for _ in range(8):
+            crc = (crc >> 1) ^ 0x8408 if crc & 1 else crc >> 1
+        table.append(crc)
+    return table
+
+
+CRC_TABLE = _crc_table()
+
+ECC_PARITY_BITS = (
+    (0, 1, 2, 4, 5, 7, 10, 11, 13, 16, 20, 21, 22, 23),
+    (0, 1, 3, 4, 6, 8, 10, 12, 14, 17, 20, 21, 22, 23),
+    (0, 2, 3, 5, 6, 9, 11, 12, 15, 18, 20, 21, 22),
+    (1, 2, 3, 7, 8, 9, 13, 14, 15, 19, 20, 21, 23),
+    (4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 20, 22, 23),
+    (10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 21, 22, 23),
+)
+ECC_MASKS = tuple(sum(1 << bit for bit in bits) for bits in ECC_PARITY_BITS)
+
+
+def crc16(data):
+    crc = 0xFFFF
+    for byte in data:
+        crc = (crc >> 8) ^ CRC_TABLE[(crc ^ byte) & 0xFF]
+    return crc
+
+
+def ecc(header24):
+    code = 0
+    for index, mask in enumerate(ECC_MASKS):
+        code |= (bin(header24 & mask).count("1") & 1) << index
+    return code
+
+
+def header(data_id, word_count):
+    value = data_id | (word_count & 0xFFFF) << 8
+    return bytes((data_id, word_count & 0xFF, word_count >> 8 & 0xFF, ecc(value)))
+
+
+def short_packet(data_id, value):
+    return header(data_id, value)
+
+
+def long_packet(data_id, payload):
+    crc = crc16(payload)
+    return header(data_id, len(payload)) + payload + bytes((crc & 0xFF, crc >> 8))
+
+
+def pack_raw12(columns):
+    payload = bytearray()
+    for index in range(0, len(columns), 2):
+        even, odd = columns[index], columns[index + 1]
+        payload += bytes((even >> 4, odd >> 4, (odd & 0xF) << 4 | (even & 0xF)))
+    return bytes(payload)
+
+
+def data_id(settings, data_type):
+    return (settings.virtual_channel & 3) << 6 | (data_type & 0x3F)
+
+
+# lane front end
+
+@dataclass
+class LaneLine:
+    lane: int
+    sav: int
+    width: int
+    pixels: list
+    status: str
+    end: int
+    epoch: int
+
+    @property
+    def first(self):
+        return self.sav + 1
+
+
+@dataclass
+class LaneResult:
+    lines: list = field(default_factory=list)
+    blanks: list = field(default_factory=list)
+    losses: list = field(default_factory=list)
+
+
+def split_lanes(rx_words):
+    return [[word >> 12 * lane & 0xFFF for word in rx_words] for lane in range(LANES)]
+
+
+def parse_lane(lane, raw, program):
+    # word at shift s in cycle m is bits s..s+11 of {raw[m-1], raw[m]}
+    def word(cycle, shift):
+        previous = raw[cycle - 1] if cycle > 0 else 0
+        return (previous << 12 | raw[cycle]) >> shift & 0xFFF
+
+    def sync_code(cycle, shift):
+        if cycle < 3:
+            return None
+        if (word(cycle - 3, shift), word(cycle - 2, shift), word(cycle - 1, shift)) != SYNC_PREFIX:
+            return None
+        return word(cycle, shift)
+
+    result = LaneResult()
+    shift = None
+    line = None
+    after_blank = False
+    epoch = 0
+    width = program.first.width
+
+    for cycle in range(len(raw)):
+
+        # search every offset while unlocked
+        if shift is None:
+            for candidate in range(12):
+                code = sync_code(cycle, candidate)
+                if code in CODE_WORDS:
+                    shift = candidate
+                    break
+            else:
+                continue
+        else:
+            code = sync_code(cycle, shift)
+
+        # pixels of an active line
+        if line is not None:
+            sync_at = cycle - 3 - line.first
+            expected_end = line.first + line.width // 8 + 3
+            if code is not None and sync_at < line.width // 8:
+                line.pixels = [word(m, shift) for m in range(line.first, cycle - 3)]
+                line.status = "short" if code == EAV_ACTIVE else "abort"
+            elif cycle == expected_end:
+                line.pixels = [word(m, shift) for m in range(line.first, line.first + line.width // 8)]
+                line.status = "complete" if code == EAV_ACTIVE else "abort"
+            else:
+                continue
+            line.end = cycle
+            result.lines.append(line)
+            line = None
+            if result.lines[-1].status == "abort":
+                result.losses.append(cycle)
+                shift = None
+            continue
+
+        # sync codes outside active lines
+        if code is None:
+            continue
+        if code not in CODE_WORDS:
+            result.losses.append(cycle)
+            shift = None
+        elif code == SAV_BLANK:
+            result.blanks.append(cycle)
+            after_blank = True
+        elif code == SAV_ACTIVE:
+            if after_blank:
+                settings = program.at(cycle)
+                width = settings.width
+                epoch = int(settings is not program.first)
+                after_blank = False
+            line = LaneLine(lane, cycle, width, [], "open", cycle, epoch)
+
+    return result
+
+
+# deskew, line buffer and packer
+
+@dataclass
+class Slot:
+    start: int
+    lines: dict
+    aborted: bool
+    reason: str
+
+
+def deskew(lanes):
+    queues = [list(result.lines) for result in lanes]
+    heads = [0] * LANES
+    slots = []
+    while True:
+        waiting = [queues[lane][heads[lane]] for lane in range(LANES) if heads[lane] < len(queues[lane])]
+        if not waiting:
+            return slots
+        earliest = min(waiting, key=lambda line: line.first)
+        start = earliest.first
+        members = {}
+        for lane in range(LANES):
+            if heads[lane] < len(queues[lane]):
+                line = queues[lane][heads[lane]]
+                if line.first <= start + earliest.width // 8:
+                    members[lane] = line
+                    heads[lane] += 1
+        reason = ""
+        if len(members) < LANES or max(line.first for line in members.values()) - start > SKEW_LIMIT:
+            reason = "skew"
+        elif any(line.status == "abort" for line in members.values()):
+            reason = "lane abort"
+        slots.append(Slot(start, members, bool(reason), reason))
+
+
+def place(lines, settings):
+    width = settings.width
+    per_lane = width // 8
+    columns = [0] * width
+    for lane in range(LANES):
+        pixels = lines[lane].pixels[:per_lane]
+        pixels = pixels + [0] * (per_lane - len(pixels))
+        for pair in range(per_lane // 2):
+            if settings.lane_map:
+                index = lane * (width // 16) + pair
+            else:
+                index = 8 * pair + lane
+            columns[2 * index] = pixels[2 * pair]
+            columns[2 * index + 1] = pixels[2 * pair + 1]
+    return columns
+
+
+@dataclass
+class Packet:
+    kind: str
+    data: bytes
+    frame: int
+    width: int = 0
+    columns: list = None
+    start: int = 0
+
+
+@dataclass
+class Result:
+    packets: list
+    aborted_lines: int
+    short_lines: int
+    long_lines: int
+    lock_losses: int
+    slots: list
+
+    @property
+    def wide_packets(self):
+        return sum(1 for packet in self.packets if packet.kind == "line" and packet.width == 4096)
+
+    def stream(self):
+        entries = []
+        for packet in self.packets:
+            entries.append(0x100 | packet.data[0])
+            entries.extend(packet.data[1:])
+        return entries
+
+
+def run(rx_words, program):
+    raw_lanes = split_lanes(rx_words)
+    lanes = [parse_lane(lane, raw_lanes[lane], program) for lane in range(LANES)]
+    slots = deskew(lanes)
+
+    events = [(cycle, 0, None) for result in lanes for cycle in result.blanks]
+    events += [(slot.start, 1, slot) for slot in slots]
+    events.sort(key=lambda event: (event[0], event[1]))
+
+    packets = []
+    aborted = short = long = 0
+    in_frame = blank_seen = start_sent = False
+    frame_number = 0
+    settings = program.first
+    for cycle, _, slot in events:
+
+        # frame end marker
+        if slot is None:
+            blank_seen = True
+            if in_frame and start_sent:
+                packets.append(Packet("end", short_packet(data_id(settings, FRAME_END_TYPE), frame_number), frame_number, start=cycle))
+            in_frame = False
+            continue
+
+        # frame start marker, with the set that the lanes used
+        if not in_frame and blank_seen:
+            in_frame = True
+            start_sent = False
+            epoch = min(slot.lines.values(), key=lambda line: line.first).epoch
+            settings = program.second if epoch else program.first
+        if slot.aborted:
+            aborted += 1
+            continue
+        if not in_frame:
+            continue
+
+        # line packet
+        per_lane = settings.width // 8
+        short += sum(1 for line in slot.lines.values() if line.status == "short")
+        long += sum(1 for line in slot.lines.values() if len(line.pixels) > per_lane)
+        if not start_sent:
+            frame_number = frame_number % 0xFFFF + 1
+            packets.append(Packet("start", short_packet(data_id(settings, FRAME_START_TYPE), frame_number), frame_number, start=slot.start))
+            start_sent = True
+        columns = place(slot.lines, settings)
+        data = long_packet(data_id(settings, settings.data_type), pack_raw12(columns))
+        packets.append(Packet("line", data, frame_number, settings.width, columns, slot.start))
+
+    losses = sum(len(result.losses) for result in lanes)
+    return Result(packets, aborted, short, long, losses, slots)
+
+
+# case files
+
+def read_hex(path):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("//")[0].strip()
+            if text:
+                values.append(int(text, 16))
+    return values
+
+
+def program_from_info(info):
+    first = Settings(info[2], info[3], info[4], info[5])
+    if info[6]:
+        return Program(first, info[6], Settings(info[7], info[8], info[9], info[10]))
+    return Program(first)
+
+
+def check_case(folder):
+    info = read_hex(os.path.join(folder, "info.hex"))
+    rx_words = read_hex(os.path.join(folder, "rx.hex"))
+    expected = read_hex(os.path.join(folder, "expected.hex"))
+    result = run(rx_words, program_from_info(info))
+    problems = []
+    if len(rx_words) != info[0]:
+        problems.append(f"rx.hex holds {len(rx_words)} words, info says {info[0]}")
+    if len(expected) != info[1]:
+        problems.append(f"expected.hex holds {len(expected)} entries, info says {info[1]}")
+    counts = (result.aborted_lines, result.short_lines, result.long_lines, result.lock_losses, result.wide_packets)
+    if info[11] == NOT_CHECKED:
+        candidates = read_hex(os.path.join(folder, "candidates.hex"))
+        if expected:
+            problems.append("expected.hex is not empty in a case without a prediction")
+        if candidates != result.stream():
+            problems.append("candidates.hex differs from the model")
+    else:
+        if expected != result.stream():
+            problems.append("expected.hex differs from the model")
+        if tuple(info[11:16]) != counts:
+            problems.append(f"counters {tuple(info[11:16])} in info.hex, model {counts}")
+    return result, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the Dalea-BRG reference model on case folders and compare with their files.")
+    parser.add_argument("folders", nargs="+")
+    arguments = parser.parse_args()
+    failures = 0
+    for folder in arguments.folders:
+        result, problems = check_case(folder)
+        kinds = [packet.kind for packet in result.packets]
+        print(f"{os.path.basename(os.path.normpath(folder))}: {kinds.count('line')} line packets, "
+              f"{kinds.count('start')} frame start, {kinds.count('end')} frame end, "
+              f"aborted {result.aborted_lines}, short {result.short_lines}, long {result.long_lines}, "
+              f"lock losses {result.lock_losses}: {'FAIL' if problems else 'match'}")
+        for problem in problems:
+            print(f"  {problem}")
+        failures += bool(problems)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

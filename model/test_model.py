@@ -1,0 +1,218 @@
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dalea_model as model
+import gen_cases
+import ppi_decode
+
+# MIPI Alliance Specification for Camera Serial Interface 2 (CSI-2), section 9.6, checksum examples
+CRC_EXAMPLES = (
+    ("FF 00 00 02 B9 DC F3 72 BB D4 B8 5A C8 75 C2 7C 81 F8 05 DF FF 00 00 01", 0x00F0),
+    ("FF 00 00 00 1E F0 1E C7 4F 82 78 C5 82 E0 8C 70 D2 3C 78 E9 FF 00 00 01", 0xE569),
+)
+
+# DCS short writes as sent to MIPI DSI panels, whose packet header carries the same ECC
+ECC_EXAMPLES = (
+    ((0x05, 0x11, 0x00), 0x36),
+    ((0x05, 0x29, 0x00), 0x1C),
+    ((0x05, 0x10, 0x00), 0x2C),
+    ((0x05, 0x28, 0x00), 0x06),
+)
+
+# parity bits touched by data bits D0..D23, as the columns of the ECC table
+ECC_COLUMNS = (
+    0x07, 0x0B, 0x0D, 0x0E, 0x13, 0x15, 0x16, 0x19, 0x1A, 0x1C, 0x23, 0x25,
+    0x26, 0x29, 0x2A, 0x2C, 0x31, 0x32, 0x34, 0x38, 0x1F, 0x2F, 0x37, 0x3B,
+)
+
+
+def crc_bit_serial(data):
+    register = 0xFFFF
+    for byte in data:
+        for bit in range(8):
+            feedback = (register >> 15 & 1) ^ (byte >> bit & 1)
+            register = register << 1 & 0xFFFF
+            if feedback:
+                register ^= 0x1021
+    return int(format(register, "016b")[::-1], 2)
+
+
+def ecc_by_columns(value):
+    code = 0
+    for bit, column in enumerate(ECC_COLUMNS):
+        if value >> bit & 1:
+            code ^= column
+    return code
+
+
+def lane_stream(words, offset):
+    padded = words + [0, 0]
+    return [(padded[n] << offset | padded[n + 1] >> (12 - offset)) & 0xFFF for n in range(len(words))]
+
+
+def active_line(pixels, end=(0xFFF, 0x000, 0x000, model.EAV_ACTIVE)):
+    return [0xFFF, 0x000, 0x000, model.SAV_ACTIVE] + pixels + list(end)
+
+
+BLANK_LINE = [0xFFF, 0x000, 0x000, model.SAV_BLANK] + [0x040] * 32 + [0xFFF, 0x000, 0x000, model.EAV_BLANK]
+
+
+class Checksums(unittest.TestCase):
+
+    def test_crc_examples(self):
+        for text, crc in CRC_EXAMPLES:
+            data = bytes.fromhex(text)
+            self.assertEqual(model.crc16(data), crc)
+            self.assertEqual(crc_bit_serial(data), crc)
+
+    def test_crc_against_bit_serial(self):
+        rng = random.Random(11)
+        for length in list(range(0, 40)) + [384, 6144]:
+            data = bytes(rng.getrandbits(8) for _ in range(length))
+            self.assertEqual(model.crc16(data), crc_bit_serial(data))
+
+    def test_ecc_examples(self):
+        for (data_id, low, high), code in ECC_EXAMPLES:
+            self.assertEqual(model.ecc(data_id | low << 8 | high << 16), code)
+
+    def test_ecc_against_columns(self):
+        rng = random.Random(12)
+        values = [1 << bit for bit in range(24)] + [rng.getrandbits(24) for _ in range(5000)]
+        for value in values:
+            self.assertEqual(model.ecc(value), ecc_by_columns(value))
+
+    def test_ecc_corrects_one_and_detects_two(self):
+        # odd-weight distinct columns make a single-error-correcting, double-error-detecting code
+        self.assertEqual(len(set(ECC_COLUMNS)), 24)
+        for column in ECC_COLUMNS:
+            self.assertEqual(bin(column).count("1") % 2, 1)
+            self.assertGreater(bin(column).count("1"), 1)
+
+    def test_short_packet(self):
+        self.assertEqual(model.short_packet(0x00, 1), bytes((0x00, 0x01, 0x00, 0x1A)))
+
+
+class Packing(unittest.TestCase):
+
+    def test_raw12(self):
+        self.assertEqual(model.pack_raw12([0xABC, 0x123]), bytes((0xAB, 0x12, 0x3C)))
+
+    def test_long_packet_length(self):
+        packet = model.long_packet(0x2C, model.pack_raw12([0] * 4096))
+        self.assertEqual(len(packet), 6150)
+        self.assertEqual(packet[1:3], bytes((0x00, 0x18)))
+
+    def test_placement(self):
+        lines = {lane: model.LaneLine(lane, 0, 32, [lane << 8 | index for index in range(4)], "complete", 0, 0) for lane in range(8)}
+        interleaved = model.place(lines, model.Settings(32, 0))
+        self.assertEqual(interleaved[:4], [0x000, 0x001, 0x100, 0x101])
+        self.assertEqual(interleaved[16:18], [0x002, 0x003])
+        block = model.place(lines, model.Settings(32, 1))
+        self.assertEqual(block[:8], [0x000, 0x001, 0x002, 0x003, 0x100, 0x101, 0x102, 0x103])
+
+    def test_padding(self):
+        lines = {lane: model.LaneLine(lane, 0, 32, [0xFFF] * 4, "complete", 0, 0) for lane in range(8)}
+        lines[3].pixels = [0xFFF] * 3
+        columns = model.place(lines, model.Settings(32, 1))
+        self.assertEqual(columns[12:16], [0xFFF, 0xFFF, 0xFFF, 0])
+
+
+class Ppi(unittest.TestCase):
+
+    def test_wide_packet_cycles(self):
+        packet = bytes(random.Random(13).getrandbits(8) for _ in range(6150))
+        cycles = ppi_decode.encode(packet)
+        self.assertEqual(len(cycles), 769)
+        self.assertEqual(cycles[-1][1], 0x5F)
+        self.assertEqual(ppi_decode.decode(cycles + [(0, 0)]), [packet])
+
+    def test_byte_order(self):
+        cycles = ppi_decode.encode(bytes(range(8)))
+        self.assertEqual(cycles, [(0x0703_0602_0501_0400, 0xFF)])
+
+    def test_short_packet_cycle(self):
+        self.assertEqual(ppi_decode.encode(bytes((1, 2, 3, 4)))[0][1], 0x55)
+
+    def test_split_by_idle_cycles(self):
+        first, second = bytes(range(4)), bytes(range(20))
+        cycles = ppi_decode.encode(first) + [(0, 0)] * 3 + ppi_decode.encode(second)
+        self.assertEqual(ppi_decode.decode(cycles), [first, second])
+
+    def test_gap_is_rejected(self):
+        with self.assertRaises(ValueError):
+            ppi_decode.decode([(0, 0x03)])
+
+
+class FrontEnd(unittest.TestCase):
+
+    def parse(self, words, offset=0, width=256):
+        raw = lane_stream([0] * 8 + words + [0x200] * 8, offset)
+        return model.parse_lane(0, raw, model.Program(model.Settings(width)))
+
+    def test_every_offset(self):
+        pixels = [0x123 + index for index in range(32)]
+        for offset in range(12):
+            result = self.parse(BLANK_LINE + active_line(pixels), offset)
+            self.assertEqual(len(result.lines), 1, offset)
+            self.assertEqual(result.lines[0].pixels, pixels)
+            self.assertEqual(result.lines[0].status, "complete")
+            self.assertEqual(result.losses, [])
+
+    def test_sync_like_pixels(self):
+        pixels = [0x000] + [0x5A5] * 29 + [0xFFF, 0x000]
+        result = self.parse(BLANK_LINE + active_line(pixels), 5)
+        self.assertEqual(result.lines[0].pixels, pixels)
+        self.assertEqual(result.lines[0].status, "complete")
+
+    def test_early_eav(self):
+        result = self.parse(BLANK_LINE + active_line([0x321] * 28))
+        self.assertEqual(result.lines[0].status, "short")
+        self.assertEqual(len(result.lines[0].pixels), 28)
+
+    def test_early_sync_with_wrong_code(self):
+        result = self.parse(BLANK_LINE + active_line([0x321] * 28, (0xFFF, 0x000, 0x000, model.EAV_BLANK)) + [0x200] * 4)
+        self.assertEqual(result.lines[0].status, "abort")
+        self.assertEqual(len(result.losses), 1)
+
+    def test_missing_eav(self):
+        result = self.parse(BLANK_LINE + active_line([0x321] * 32, (0x200,) * 4) + active_line([0x321] * 32), 7)
+        self.assertEqual([line.status for line in result.lines], ["abort", "complete"])
+        self.assertEqual(len(result.losses), 1)
+
+    def test_invalid_code_word(self):
+        result = self.parse(BLANK_LINE + [0xFFF, 0x000, 0x000, 0x123] + active_line([0x321] * 32))
+        self.assertEqual(len(result.losses), 1)
+        self.assertEqual([line.status for line in result.lines], ["complete"])
+
+
+class Cases(unittest.TestCase):
+
+    def test_cases_match_intent_and_files(self):
+        # generate() raises when the model and the generator's intent disagree
+        for case in gen_cases.all_cases():
+            texts, _ = gen_cases.generate(case)
+            folder = os.path.join(gen_cases.CASES_FOLDER, case.name)
+            for name, text in texts.items():
+                with self.subTest(case=case.name, file=name):
+                    with open(os.path.join(folder, name)) as handle:
+                        self.assertEqual(handle.read(), text)
+
+    def test_case_folders(self):
+        for case in gen_cases.all_cases():
+            with self.subTest(case=case.name):
+                _, problems = model.check_case(os.path.join(gen_cases.CASES_FOLDER, case.name))
+                self.assertEqual(problems, [])
+
+    def test_committed_packets_are_well_formed(self):
+        for case in gen_cases.all_cases():
+            folder = os.path.join(gen_cases.CASES_FOLDER, case.name)
+            name = "expected.hex" if case.predictable else "candidates.hex"
+            for packet in ppi_decode.split_stream(model.read_hex(os.path.join(folder, name))):
+                self.assertNotIn("BAD", ppi_decode.describe(packet))
+
+
+if __name__ == "__main__":
+    unittest.main()
