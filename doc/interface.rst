@@ -223,7 +223,7 @@ An unlocked lane relocks at the next valid sync sequence at any offset. After a 
 Line buffer
 -----------
 
-The block holds two lines. A line is taken when it starts while a line half is free, ``CTRL.ENABLE`` is 1 in the setting set in force, and both domains hold a setting set. Otherwise the whole line is dropped and counted in ``DROPPED_LINES``, and later lines are taken again as soon as a half is free. A half is freed when its packet ends, complete or ended by a PPI error. While ``CTRL.ENABLE`` is 0 the lanes still lock, but no line is taken and none is counted.
+The block holds two lines. A line is taken when it starts while a line half is free, ``CTRL.ENABLE`` is 1 in the setting set in force, both domains hold a setting set, and the core has seen the start of the line's frame since its last reset or link clear. Otherwise the whole line is dropped and counted in ``DROPPED_LINES``, and later lines are taken again as soon as this holds. A half is freed when its packet ends, complete or ended by a PPI error. While ``CTRL.ENABLE`` is 0 the lanes still lock, but no line is taken and none is counted.
 
 Output packets
 --------------
@@ -518,7 +518,7 @@ The eight event counters are 16 bits wide in bits 15:0 and stop at FFFFh. A writ
 Configuration changes
 ---------------------
 
-A write to a setting register starts a transfer of the whole setting set. The set is taken from the registers in one ``hclk`` cycle, carried first into the core domain and then into the rx domain, which switches all eight lanes to it together at the next frame boundary: when every lane is in a blanking line or unlocked. A frame therefore uses one whole set from its first line to its frame end packet, and the set is one that the registers held in one ``hclk`` cycle. ``CFG_BUSY`` is 1 from the cycle after the write until the rx domain has switched. When no lane is locked, or the lanes are in vertical blanking, and the core has finished the packets that use the set before last, a transfer takes about 25 ``hclk`` cycles.
+A write to a setting register starts a transfer of the whole setting set. The set is taken from the registers in one ``hclk`` cycle, carried first into the core domain and then into the rx domain, which switches all eight lanes to it together at the next frame boundary: when every lane is in a blanking line or unlocked. A frame therefore uses one whole set from its first line to its frame end packet, and the set is one that the registers held in one ``hclk`` cycle. ``CFG_BUSY`` is 1 from the cycle after the write until the rx domain has switched. When no lane is locked, or the lanes are in vertical blanking, and the core has finished the packets that use the set before last, a transfer takes about 20 ``hclk`` cycles.
 
 Each line half keeps the width, lane map, data type, virtual channel and PHY counts of its line, so lines and packets already under way are not changed by a transfer.
 
@@ -536,13 +536,13 @@ Each of ``rx_rst_n``, ``core_rst_n`` and ``hresetn`` must be held low for at lea
      - after release
    * - ``rx_rst_n``
      - Lanes unlock and ``rx_word`` is ignored. The line being received is lost without a count. Lines already complete in the line buffer are sent, and the PPI works on. ``STATUS.RX_READY`` and ``LOCKED`` read 0.
-     - The crossing sends the whole setting set again. ``RX_READY`` returns to 1 within about 25 ``hclk`` cycles. The lanes relock at the next sync sequence, and the next frame is sent whole. ``LOCK_LOSSES`` does not count the reset.
+     - The crossing sends the whole setting set again, and ``RX_READY`` returns to 1 within about 20 ``hclk`` cycles. The open frame is closed by its frame end packet after the lines already in the buffer. The lanes relock at the next sync sequence. Lines before the next frame start are dropped and counted in ``DROPPED_LINES``, and the next frame is sent whole. ``LOCK_LOSSES`` does not count the reset.
    * - ``core_rst_n``
      - ``ppi_request``, ``ppi_clk_request``, ``ppi_valid`` and ``ppi_data`` are 0 from the assertion on, and ``ppi_ready`` is ignored. The line buffer is emptied without counts, and the rx side discards its words. ``STATUS.CORE_READY`` reads 0.
-     - The crossing sends the whole setting set again. Lines that start before the rx domain has switched to it are dropped and counted in ``DROPPED_LINES``. The frame number starts again at 1 with the next frame, which is sent whole.
+     - The crossing sends the whole setting set again. Lines before the next frame start, and lines that start before the rx domain has switched to the resent set, are dropped and counted in ``DROPPED_LINES``. The frame number starts again at 1 with the next frame, which is sent whole.
    * - ``hresetn``
      - ``hrdata`` and ``irq`` are 0, ``hreadyout`` is 1 and ``hresp`` 0. The rx and core domains return to the reset setting set (``ENABLE`` = 0) at once, so no new line is taken. Lines already taken are sent. Events are not counted.
-     - Registers hold their reset values. A transfer in the first cycle after release is taken as usual, and a read of ``STATUS`` there returns 0000_0001h. The reset values are carried to both domains, which takes about 25 ``hclk`` cycles. Counters count events from the release on.
+     - Registers hold their reset values. A transfer in the first cycle after release is taken as usual, and a read of ``STATUS`` there returns 0000_0001h. The reset values are carried to both domains, which takes about 20 ``hclk`` cycles. Counters count events from the release on.
 
 ``test_mode`` = 1 bypasses the reset synchronizers, so the reset ports then act directly on every register of their domain.
 

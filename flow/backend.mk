@@ -1,0 +1,138 @@
+# corners
+SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+TYPICAL_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)
+FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+RCX_RULES = $(SC_DIR)/rcx_patterns.rules
+
+# clock trees
+CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CLOCK_SEGMENT = 750
+CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -repair_clock_nets -apply_ndr none \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+CLOCK_BALANCE_TOLERANCE = 0.09
+CLOCK_BALANCE_PASSES = 3
+HOLD_MARGIN = 0.1
+
+# routing
+ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+MACRO_ANTENNA_GATE_AREA = 0.06
+DETAILED_ROUTE_ITERATIONS = 64
+ANTENNA_ROUNDS = 3
+ROUTE_THREADS ?= $(if $(filter command line environment,$(origin THREADS)),$(THREADS),8)
+
+# finishing
+FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_CELL).gds
+ECO_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
+
+BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES CLOCK_BUFFER CLOCK_SEGMENT \
+  CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS \
+  MACRO_ANTENNA_GATE_AREA DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS FILL_CELLS ECO_SPEF_DIR
+BACKEND_ENV = $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))') REPORT_DIR=$(PNR)/reports
+
+.PHONY: cts route finish eco clock-report
+
+cts: $(PNR)/4_1_cts.odb $(PNR)/4_1_cts.proof $(PNR)/reports/4_1_cts.clock.rpt
+route: $(PNR)/5_2_route.odb $(PNR)/5_2_route.proof
+finish: $(PNR)/6_final.odb $(PNR)/6_final.proof $(PNR)/6_final.gds $(PNR)/reports/6_final.clock.rpt
+eco: $(PNR)/7_eco.odb $(PNR)/7_eco.proof $(PNR)/7_eco.gds $(PNR)/reports/7_eco.clock.rpt
+
+# clock trees and repair against them
+CTS_INPUTS = $(PNR)/3_3_dplace.odb flow/common.tcl flow/cts.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+CTS_SETTINGS = CLOCK_BUFFER CLOCK_SEGMENT CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN
+
+$(PNR)/4_1_cts.md5: $(CTS_INPUTS) $(PNR)/3_3_dplace.proof FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(PNR)/4_1_cts.odb: $(PNR)/4_1_cts.md5
+	@mkdir -p $(PNR)/reports
+	$(call openroad,cts.tcl,$(PNR)/3_3_dplace.odb,cts,$(BACKEND_ENV))
+	@grep -E '^(clock|leaf|balance)' $(PNR)/logs/4_1_cts.log
+
+# Global routing is where a run is judged: overflow, timing and antennas
+# are in its log before the long detailed routing starts.
+GROUTE_INPUTS = $(PNR)/4_1_cts.odb flow/common.tcl flow/route.tcl $(SDC_FILE)
+GROUTE_SETTINGS = ROUTING_LAYER_ADJUSTMENTS MACRO_ANTENNA_GATE_AREA HOLD_MARGIN MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
+
+$(PNR)/5_1_groute.md5: $(GROUTE_INPUTS) $(PNR)/4_1_cts.proof FORCE
+	$(call stamp,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))
+
+$(PNR)/5_1_groute.odb: $(PNR)/5_1_groute.md5
+	@mkdir -p $(PNR)/reports
+	$(call openroad,route.tcl,$(PNR)/4_1_cts.odb,global,$(BACKEND_ENV))
+	@grep -E 'Total|overflow|antenna|violat' $(PNR)/logs/5_1_groute.log | tail -12
+
+DROUTE_INPUTS = $(PNR)/5_1_groute.odb flow/common.tcl flow/route.tcl
+DROUTE_SETTINGS = DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(PNR)/5_2_route.md5: $(DROUTE_INPUTS) $(PNR)/5_1_groute.proof FORCE
+	$(call stamp,$(DROUTE_INPUTS),$(DROUTE_SETTINGS))
+
+$(PNR)/5_2_route.odb: private THREADS := $(ROUTE_THREADS)
+$(PNR)/5_2_route.odb: $(PNR)/5_2_route.md5
+	@mkdir -p $(PNR)/reports
+	$(call openroad,route.tcl,$(PNR)/5_1_groute.odb,detailed,$(BACKEND_ENV))
+	@grep -E 'violations|routing:|antenna' $(PNR)/logs/5_2_route.log | tail -6
+
+# fill, final database, DEF, netlist and parasitics
+FINISH_INPUTS = $(PNR)/5_2_route.odb flow/common.tcl flow/finish.tcl $(SDC_FILE)
+
+$(PNR)/6_final.md5: $(FINISH_INPUTS) $(PNR)/5_2_route.proof FORCE
+	$(call stamp,$(FINISH_INPUTS),FILL_CELLS)
+
+$(PNR)/6_final.odb: $(PNR)/6_final.md5
+	$(call openroad,finish.tcl,$(PNR)/5_2_route.odb,finish,$(BACKEND_ENV))
+
+$(PNR)/6_final.def $(PNR)/6_final.v: $(PNR)/6_final.odb
+
+# repair of what sign-off still finds, on the routed database
+ECO_INPUTS = $(PNR)/6_final.odb flow/common.tcl flow/eco.tcl $(SDC_FILE)
+
+$(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
+	$(call stamp,$(ECO_INPUTS) $(wildcard $(ECO_SPEF_DIR)/*.spef),HOLD_MARGIN)
+
+$(PNR)/7_eco.odb: private THREADS := $(ROUTE_THREADS)
+$(PNR)/7_eco.odb: $(PNR)/7_eco.md5
+	@mkdir -p $(PNR)/reports
+	$(call openroad,eco.tcl,$(PNR)/6_final.odb,eco,$(BACKEND_ENV))
+
+$(PNR)/7_eco.def $(PNR)/7_eco.v: $(PNR)/7_eco.odb
+
+# The technology file names its LEFs relative to the DEF's folder; from
+# anywhere else the GDS would lose its vias.
+$(PNR)/klayout.lyt: $(SC_DIR)/sky130hd.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --reference-dir $(PNR)
+
+$(PNR)/%.gds: $(PNR)/%.odb $(PNR)/klayout.lyt $(CELL_GDS) $(SRAM_GDS)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(PNR)/$*.def \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$@.part -rd tech_file=$(PNR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR)/logs/$*_gds.log 2>&1 \
+	  || { tail -20 $(PNR)/logs/$*_gds.log; exit 1; }
+	! grep -E '^\[ERROR\]|WARNING' $(PNR)/logs/$*_gds.log
+	mv $@.part $@
+
+# clock latency, skew and slew at each corner in each mode
+CLOCK_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+
+$(PNR)/reports/%.clock.rpt: $(PNR)/%.odb flow/common.tcl flow/checks/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	@rm -f $@.part; failed=0; \
+	for mode in $(CLOCK_MODES); do for corner in slow typical fast; do \
+	  log=$(PNR)/logs/$*_clock_$${mode%%:*}_$$corner.log; \
+	  env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$< CORNER=$$corner SDC_FILE=$${mode#*:} SPEF=$(wildcard $(PNR)/$*.spef) \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/checks/clock_report.tcl \
+	    > $$log 2>&1 || failed=1; \
+	  echo "mode $${mode%%:*}" >> $@.part; \
+	  grep -E '^(clock report|tap|clock|sram|PASS|FAIL|\[ERROR)' $$log >> $@.part || failed=1; \
+	done; done; \
+	grep -E '^(PASS|FAIL)|^clock .*(slow|fast):' $@.part || true; \
+	if [ $$failed = 1 ]; then echo "clock report failed: $@.part"; exit 1; fi
+	@mv $@.part $@
+
+CLOCK_DB ?= $(PNR)/6_final.odb
+clock-report: $(PNR)/reports/$(notdir $(basename $(CLOCK_DB))).clock.rpt

@@ -1,0 +1,171 @@
+set_thread_count $::env(THREADS)
+
+proc read_libraries {} {
+  foreach liberty $::env(LIB_FILES) {
+    read_liberty $liberty
+  }
+}
+
+# Cells off the approved list are never picked by buffering or sizing.
+proc exclude_cells {} {
+  set handle [open $::env(DONT_USE_FILE)]
+  set names [split [string trim [read $handle]]]
+  close $handle
+  set_dont_use [get_lib_cells -quiet [lmap name $names {expr {"*/$name"}}]]
+}
+
+proc open_stage {} {
+  read_libraries
+  read_db $::env(INPUT_DB)
+  exclude_cells
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# A constraint that matches nothing only warns in OpenSTA, so the flow
+# collects the messages and stops on any of them.
+proc read_constraints {} {
+  utl::redirectStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  foreach line [split $messages "\n"] {
+    if {[regexp {WARNING|ERROR} $line]} {
+      utl::error FLW 901 "constraints: $line"
+    }
+  }
+}
+
+# Scan data pins stay open until the chains are stitched, and only they may
+# be left out.
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set messages [utl::redirectStringEnd]
+  set problems {}
+  foreach line [split $messages "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} {
+      continue
+    }
+    if {[regexp {^(.+)/SCD$} $line -> name]} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst ne "NULL" && [[$inst findITerm SCD] getNet] eq "NULL"} {
+        continue
+      }
+    }
+    lappend problems $line
+  }
+  if {$problems ne ""} {
+    puts [join $problems "\n"]
+    utl::error FLW 902 "check_setup found [llength $problems] unconstrained or unclocked items"
+  }
+}
+
+proc check_supplies {} {
+  foreach net {VPWR VGND} {
+    check_power_grid -net $net
+  }
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    utl::error FLW 903 "$unconnected supply pins are unconnected"
+  }
+}
+
+proc report_slack_by_clock {} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    set clock [get_property $path endpoint_clock]
+    puts [format "slack %s %.3f ns at %s" [get_name $clock] [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  report_tns
+  report_wns
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {master} {
+  regexp {__(buf|clkbuf|dlygate|clkdlybuf\w*|dlymetal\w*)_\d+$} [$master getName]
+}
+
+proc is_inverter {master} {
+  regexp {__(inv|clkinv|clkinvlp)_\d+$} [$master getName]
+}
+
+# Source port and edge of a flop's clock, through buffers, inverters and
+# clock gates.
+proc clock_of {flop} {
+  set edge [expr {[regexp {n_\d+$} [[$flop getMaster] getName]] ? "fall" : "rise"}]
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      utl::error FLW 301 "[$flop getName] has an unconnected clock"
+    }
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      utl::error FLW 302 "clock net [$net getName] of [$flop getName] has no driver"
+    }
+    if {[$source isa dbBTerm]} {
+      return [list [$source getName] $edge]
+    }
+    set inst [$source getInst]
+    set master [$inst getMaster]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[is_inverter $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      utl::error FLW 303 "clock of [$flop getName] passes through [$inst getName] ([$master getName])"
+    }
+  }
+}
+
+proc is_flop {inst} {
+  regexp {__s?e?df\w+_\d+$} [[$inst getMaster] getName]
+}
+
+proc is_scan_flop {inst} {
+  regexp {__se?df\w+_\d+$} [[$inst getMaster] getName]
+}
+
+# A synchronizer's first stage takes its data from a flop of another clock,
+# or a constant behind an asynchronous clear (reset synchronizer).
+proc synchronizer_first_stages {domain_of} {
+  set stages {}
+  dict for {inst clock} $domain_of {
+    set source [driver [[$inst findITerm D] getNet]]
+    if {$source eq "NULL" || [$source isa dbBTerm]} {
+      continue
+    }
+    set from [$source getInst]
+    set constant [regexp {__conb_\d+$} [[$from getMaster] getName]]
+    set cleared [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+    set foreign [expr {[dict exists $domain_of $from] && [dict get $domain_of $from] ne $clock}]
+    if {$foreign || ($constant && $cleared)} {
+      lappend stages $inst
+    }
+  }
+  return $stages
+}

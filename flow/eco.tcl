@@ -1,0 +1,132 @@
+source [file dirname [info script]]/common.tcl
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach liberty $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $liberty
+  }
+}
+read_db $::env(INPUT_DB)
+exclude_cells
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set output [file rootname $::env(OUTPUT_DB)]
+
+# Sign-off's own parasitics when it has run on this layout, else extracted
+# here. Its corners are named by the kit.
+set spefs [list slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef]
+if {[file exists [lindex $spefs 1]] && [file exists [lindex $spefs 3]]
+    && [file mtime [lindex $spefs 1]] > [file mtime $::env(INPUT_DB)]} {
+  foreach {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+  puts "eco: parasitics from $::env(ECO_SPEF_DIR)"
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $output.before.spef
+  read_spef $output.before.spef
+  puts "eco: parasitics extracted"
+}
+report_slack_by_clock
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# what each net connects and where each cell stands before the repair
+proc connections {net} {
+  lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] [connections $net]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+      && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed or moved
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set moved [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [connections $net]}]
+  if {!$moved} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict get $before_cells [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        set moved 1
+        break
+      }
+    }
+  }
+  if {$moved && [$net getSigType] ni {POWER GROUND}} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
+
+set route_arguments [list -output_drc $::env(REPORT_DIR)/7_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  detailed_route {*}$route_arguments
+}
+check_antennas -report_file $::env(REPORT_DIR)/7_eco_antennas.rpt
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supplies
+write_db $::env(OUTPUT_DB)
+write_def $output.def
+
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[llength [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1}}]] == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $output.v
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $output.spef
+read_spef $output.spef
+report_slack_by_clock
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,48 @@
+source [file dirname [info script]]/common.tcl
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach liberty $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $liberty
+  }
+}
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+
+# fill
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supplies
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def
+
+# The netlist leaves out cells without signal pins: taps, fill and decap.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical [file rootname $::env(OUTPUT_DB)].v
+
+# timing on extracted parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(OUTPUT_DB)].spef
+read_spef [file rootname $::env(OUTPUT_DB)].spef
+report_slack_by_clock
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,55 @@
+source [file dirname [info script]]/common.tcl
+open_stage
+
+switch $::env(STEP) {
+  global {
+    read_constraints
+    buffer_ports -buffer_cell $::env(PORT_BUFFER)
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+    estimate_parasitics -placement
+    check_constraints
+    report_slack_by_clock
+    write_db $::env(OUTPUT_DB)
+  }
+
+  detailed {
+    read_constraints
+    estimate_parasitics -placement
+    repair_design
+
+    # A tie cell beside some cells breaks npc.2, so it gets a site of room on
+    # each side.
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+
+    estimate_parasitics -placement
+    check_constraints
+    report_design_area
+    report_slack_by_clock
+    write_db $::env(OUTPUT_DB)
+  }
+
+  congestion {
+    global_route -allow_congestion -congestion_report_file $::env(CONGESTION_REPORT).markers.rpt \
+      -verbose
+  }
+
+  picture {
+    proc save_picture {} {
+      gui::set_display_controls "*" visible false
+      gui::set_display_controls "Layers/*" visible true
+      gui::set_display_controls "Instances/*" visible true
+      gui::set_display_controls "Nets/*" visible true
+      gui::set_display_controls "Nets/Power" visible false
+      gui::set_display_controls "Nets/Ground" visible false
+      gui::set_display_controls "Misc/Instances/Blockages" visible true
+      gui::set_display_controls "Shape Types/*" visible true
+      gui::fit
+      set width [expr {double([[[ord::get_db_block] getDieArea] dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+      save_image -resolution [expr {$width / 2400}] $::env(PICTURE)
+    }
+    gui::show save_picture false
+  }
+}

@@ -1,0 +1,111 @@
+source [file dirname [info script]]/common.tcl
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach liberty $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $liberty
+  }
+}
+read_db $::env(INPUT_DB)
+exclude_cells
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc legalize_and_reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
+}
+
+switch $::env(STEP) {
+  global {
+    # The SRAM's LEF gives its inputs no gate area, so antenna repair would
+    # leave the nets into it unprotected. Each input gets the area of a
+    # small gate here, as in the LEF copy that sign-off reads.
+    set area $::env(MACRO_ANTENNA_GATE_AREA)
+    foreach library [[ord::get_db] getLibs] {
+      foreach master [$library getMasters] {
+        if {![$master isBlock]} {
+          continue
+        }
+        set count 0
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {![$mterm hasDefaultAntennaModel]} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+            incr count
+          }
+        }
+        puts "antenna gate area $area um2 on $count inputs of [$master getName]"
+      }
+    }
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+
+    estimate_parasitics -global_routing
+    report_slack_by_clock
+    report_worst_slack -min
+
+    # repair against routed parasitics
+    repair_design
+    legalize_and_reroute
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    legalize_and_reroute
+
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    check_antennas -report_file $::env(REPORT_DIR)/5_1_groute_antennas.rpt
+
+    estimate_parasitics -global_routing
+    report_slack_by_clock
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+    write_db $::env(OUTPUT_DB)
+  }
+
+  detailed {
+    set route_arguments [list -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
+    detailed_route {*}$route_arguments
+
+    # Diodes for the antennas that routing leaves, and the routes again
+    for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+      if {![check_antennas]} {
+        break
+      }
+      repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+      detailed_route {*}$route_arguments
+    }
+    check_antennas -report_file $::env(REPORT_DIR)/5_2_route_antennas.rpt
+    check_placement -verbose
+
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
+          && [$net getWire] eq "NULL"} {
+        incr unrouted
+      }
+    }
+    puts "routing: $unrouted unrouted nets"
+    if {$unrouted > 0} {
+      utl::error FLW 601 "$unrouted nets are not routed"
+    }
+    report_design_area
+    write_db $::env(OUTPUT_DB)
+  }
+}

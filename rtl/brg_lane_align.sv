@@ -1,0 +1,303 @@
+module brg_lane_align
+  import brg_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic [11:0]  raw_word,
+  input  rx_settings_t settings,
+  output logic         push,
+  output fifo_word_t   push_word,
+  output logic         locked,
+  output logic         lock_lost,
+  output logic         in_blanking
+);
+
+  localparam int OFFSETS = 12;
+  localparam int HOLD = 4;
+
+  localparam logic [11:0] SAV_ACTIVE   = 12'h800;
+  localparam logic [11:0] EAV_ACTIVE   = 12'h9D0;
+  localparam logic [11:0] SAV_BLANKING = 12'hAB0;
+  localparam logic [11:0] EAV_BLANKING = 12'hB60;
+
+  logic [11:0]        current_word_q;
+  logic [11:0]        previous_word_q;
+  logic [23:0]        window;
+  logic [11:0]        candidate [OFFSETS];
+
+  logic [OFFSETS-1:0] all_ones;
+  logic [OFFSETS-1:0] all_zeros;
+  logic [OFFSETS-1:0] sav_active;
+  logic [OFFSETS-1:0] eav_active;
+  logic [OFFSETS-1:0] sav_blanking;
+  logic [OFFSETS-1:0] eav_blanking;
+  logic [OFFSETS-1:0] code_valid;
+  logic [OFFSETS-1:0] seen_ones_q;
+  logic [OFFSETS-1:0] seen_ones_zero_q;
+  logic [OFFSETS-1:0] seen_prefix_q;
+  logic [OFFSETS-1:0] sync;
+  logic [OFFSETS-1:0] first_sync;
+  logic [OFFSETS-1:0] lower_sync;
+
+  logic               locked_q;
+  logic [OFFSETS-1:0] offset_q;
+  logic [OFFSETS-1:0] event_offset;
+  logic [11:0]        aligned_word;
+  logic               locked_sync;
+  logic               locked_bad_code;
+  logic               locked_eav;
+  logic               other_sync;
+  logic               eav_seen;
+  logic               expected_end;
+  logic               fault;
+  logic               relock;
+  logic               event_valid;
+  logic               event_sav_active;
+  logic               event_sav_blanking;
+  logic               event_eav_blanking;
+
+  logic               line_open_q;
+  logic [9:0]         count_q;
+  logic               first_pending_q;
+  logic               line_frame_start_q;
+  logic               open_line;
+  logic               close;
+  logic               line_fault;
+  logic               push_first;
+  logic               entering;
+
+  logic [HOLD-1:0]    held_valid_q;
+  logic [HOLD-1:0]    held_first_q;
+  logic [HOLD-1:0]    held_end_q;
+  logic [11:0]        held_pixel_q [HOLD];
+
+  logic               frame_active_q;
+  logic               frame_blanking_q;
+  logic               frame_end_pending_q;
+  logic               frame_known;
+
+  logic               push_q;
+  logic               push_epoch_q;
+  logic               push_frame_end_q;
+  logic               push_frame_start_q;
+  logic               push_abort_q;
+  logic               push_last_q;
+  logic               push_first_q;
+  logic [11:0]        push_pixel_q;
+
+  // raw word window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_word_q  <= '0;
+      previous_word_q <= '0;
+    end else begin
+      current_word_q  <= raw_word;
+      previous_word_q <= current_word_q;
+    end
+  end
+
+  assign window = {previous_word_q, current_word_q};
+
+  // candidate words and code classes per offset
+  always_comb begin
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      candidate[offset]    = window[offset +: 12];
+      all_ones[offset]     = &candidate[offset];
+      all_zeros[offset]    = ~|candidate[offset];
+      sav_active[offset]   = (candidate[offset] == SAV_ACTIVE);
+      eav_active[offset]   = (candidate[offset] == EAV_ACTIVE);
+      sav_blanking[offset] = (candidate[offset] == SAV_BLANKING);
+      eav_blanking[offset] = (candidate[offset] == EAV_BLANKING);
+      code_valid[offset]   = sav_active[offset] | eav_active[offset] | sav_blanking[offset] | eav_blanking[offset];
+    end
+  end
+
+  // FFFh 000h 000h history per offset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_ones_q      <= '0;
+      seen_ones_zero_q <= '0;
+      seen_prefix_q    <= '0;
+    end else begin
+      seen_ones_q      <= all_ones;
+      seen_ones_zero_q <= seen_ones_q & all_zeros;
+      seen_prefix_q    <= seen_ones_zero_q & all_zeros;
+    end
+  end
+
+  assign sync = seen_prefix_q & code_valid;
+
+  // lowest offset with a sync sequence
+  always_comb begin
+    lower_sync = '0;
+    for (int offset = 1; offset < OFFSETS; offset++) begin
+      lower_sync[offset] = |(sync & OFFSETS'((1 << offset) - 1));
+    end
+  end
+
+  assign first_sync = sync & ~lower_sync;
+
+  // locked offset
+  always_comb begin
+    aligned_word = '0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      aligned_word = aligned_word | (candidate[offset] & {12{offset_q[offset]}});
+    end
+  end
+
+  assign locked_sync     = |(sync & offset_q);
+  assign locked_bad_code = |(seen_prefix_q & ~code_valid & offset_q);
+  assign locked_eav      = |(eav_active & offset_q);
+  assign other_sync      = |(sync & ~offset_q);
+
+  // line end check
+  assign eav_seen     = locked_sync & locked_eav;
+  assign expected_end = held_valid_q[HOLD-1] & held_end_q[HOLD-1];
+  assign fault        = locked_q & (locked_bad_code | other_sync
+                                    | (line_open_q & locked_sync & ~locked_eav)
+                                    | (expected_end & ~eav_seen));
+  assign close        = line_open_q & (fault | eav_seen);
+  assign line_fault   = line_open_q & fault;
+
+  // an aborted word is never a first pixel, so the deskew drops the line on every lane
+  assign push_first   = held_first_q[HOLD-1] & ~line_fault;
+
+  // sync events, at the locked offset or at a new one
+  assign relock             = (~locked_q | fault) & (|sync);
+  assign event_offset       = relock ? first_sync : offset_q;
+  assign event_valid        = relock | (locked_q & ~fault & locked_sync);
+  assign event_sav_active   = event_valid & (|(event_offset & sav_active));
+  assign event_sav_blanking = event_valid & (|(event_offset & sav_blanking));
+  assign event_eav_blanking = event_valid & (|(event_offset & eav_blanking));
+
+  assign open_line = event_sav_active & frame_known & settings.enable;
+  assign entering  = (count_q != 10'd0) & ~close;
+
+  // lock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_q  <= 1'b0;
+      offset_q  <= '0;
+      lock_lost <= 1'b0;
+    end else begin
+      locked_q  <= relock | (locked_q & ~fault);
+      lock_lost <= fault;
+      if (relock) begin
+        offset_q <= first_sync;
+      end
+    end
+  end
+
+  // line state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_open_q     <= 1'b0;
+      count_q         <= '0;
+      first_pending_q <= 1'b0;
+    end else if (clear) begin
+      line_open_q <= 1'b0;
+      count_q     <= '0;
+    end else begin
+      line_open_q     <= open_line | (line_open_q & ~close);
+      first_pending_q <= open_line | (first_pending_q & ~entering);
+      if (open_line) begin
+        count_q <= {settings.width16, 1'b0};
+      end else if (close) begin
+        count_q <= '0;
+      end else if (entering) begin
+        count_q <= count_q - 10'd1;
+      end
+    end
+  end
+
+  // four-word hold, so the EAV is checked before the last pixel leaves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid_q <= '0;
+      held_first_q <= '0;
+      held_end_q   <= '0;
+    end else if (clear | close) begin
+      held_valid_q <= '0;
+      held_first_q <= '0;
+      held_end_q   <= '0;
+    end else begin
+      held_valid_q <= {held_valid_q[HOLD-2:0], entering};
+      held_first_q <= {held_first_q[HOLD-2:0], entering & first_pending_q};
+      held_end_q   <= {held_end_q[HOLD-2:0], entering & (count_q == 10'd1)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_pixel_q[0] <= aligned_word;
+    for (int stage = 1; stage < HOLD; stage++) begin
+      held_pixel_q[stage] <= held_pixel_q[stage - 1];
+    end
+  end
+
+  // frame state, unknown after a reset or clear until the next blanking code
+  assign frame_known = frame_active_q | frame_blanking_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_active_q      <= 1'b0;
+      frame_blanking_q    <= 1'b0;
+      line_frame_start_q  <= 1'b0;
+      frame_end_pending_q <= 1'b0;
+    end else if (clear) begin
+      frame_active_q      <= 1'b0;
+      frame_blanking_q    <= 1'b0;
+      frame_end_pending_q <= 1'b0;
+    end else begin
+      frame_end_pending_q <= event_sav_blanking & frame_active_q & settings.enable;
+      if (event_sav_active & frame_known) begin
+        frame_active_q     <= 1'b1;
+        frame_blanking_q   <= 1'b0;
+        line_frame_start_q <= frame_blanking_q;
+      end else if (event_sav_blanking | event_eav_blanking) begin
+        frame_active_q   <= 1'b0;
+        frame_blanking_q <= 1'b1;
+      end
+    end
+  end
+
+  // push register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_q             <= 1'b0;
+      push_epoch_q       <= 1'b0;
+      push_frame_end_q   <= 1'b0;
+      push_frame_start_q <= 1'b0;
+      push_abort_q       <= 1'b0;
+      push_last_q        <= 1'b0;
+      push_first_q       <= 1'b0;
+    end else begin
+      push_q             <= held_valid_q[HOLD-1] | frame_end_pending_q;
+      push_epoch_q       <= settings.epoch;
+      push_frame_end_q   <= frame_end_pending_q;
+      push_frame_start_q <= push_first & line_frame_start_q;
+      push_abort_q       <= line_fault;
+      push_last_q        <= close;
+      push_first_q       <= push_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_pixel_q <= held_pixel_q[HOLD-1];
+  end
+
+  always_comb begin
+    push_word.epoch       = push_epoch_q;
+    push_word.frame_end   = push_frame_end_q;
+    push_word.frame_start = push_frame_start_q;
+    push_word.abort       = push_abort_q;
+    push_word.last        = push_last_q;
+    push_word.first       = push_first_q;
+    push_word.pixel       = push_pixel_q;
+  end
+
+  assign push        = push_q;
+  assign locked      = locked_q;
+  assign in_blanking = frame_blanking_q;
+
+endmodule

@@ -1,0 +1,58 @@
+package brg_pkg;
+
+  localparam int LANES = 8;
+  localparam int REORDER_DEPTH = 8;
+
+  // skew fifo word
+  typedef struct packed {
+    logic        epoch;
+    logic        frame_end;
+    logic        frame_start;
+    /* verilator lint_off SYMRSVDWORD */
+    logic        abort;
+    /* verilator lint_on SYMRSVDWORD */
+    logic        last;
+    logic        first;
+    logic [11:0] pixel;
+  } fifo_word_t;
+
+  // settings in force in the rx domain
+  typedef struct packed {
+    logic       enable;
+    logic [8:0] width16;
+    logic       epoch;
+  } rx_settings_t;
+
+  // settings of one core slot
+  typedef struct packed {
+    logic       enable;
+    logic       lane_map;
+    logic [8:0] width16;
+    logic [5:0] data_type;
+    logic [1:0] virtual_channel;
+    logic [7:0] phy_start;
+    logic [7:0] clk_start;
+    logic [7:0] clk_post;
+    logic [7:0] lp_gap;
+  } core_settings_t;
+
+  // register reset values
+  localparam core_settings_t CORE_SETTINGS_RESET = '{
+    enable:          1'b0,
+    lane_map:        1'b0,
+    width16:         9'd256,
+    data_type:       6'h2C,
+    virtual_channel: 2'd0,
+    phy_start:       8'd20,
+    clk_start:       8'd32,
+    clk_post:        8'd16,
+    lp_gap:          8'd13
+  };
+
+  localparam rx_settings_t RX_SETTINGS_RESET = '{
+    enable:  1'b0,
+    width16: 9'd256,
+    epoch:   1'b0
+  };
+
+endpackage
