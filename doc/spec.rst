@@ -63,9 +63,9 @@ The rx setting set (enable, W/16 and the set number) is shared by the eight lane
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
 
-Each FIFO word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``.
+Each FIFO has 16 rows and a head register, and each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``.
 
-The deskew starts a line when every head is a first pixel and no FIFO holds more than 11 words, so first pixels spread by up to 10 words are taken. It pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line if a lane holds 12 words while another has no first pixel yet, on any word with ``abort``, or on a first pixel on one lane while others are mid-line. An abort drops the line in line control, flushes every lane to its next first pixel or frame end marker, and is counted. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state.
+The deskew starts a line when every head is a first pixel and no FIFO holds more than 11 words, so first pixels spread by up to 10 words are taken. It pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line if a lane holds 12 words while another has no first pixel yet, on any word with ``abort``, or on a first pixel on one lane while others are mid-line. An abort drops the line in line control, flushes every lane to its next first pixel or frame end marker, and is counted. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state. After a reset or a link clear the front ends open no line until they have seen a blanking code, so the lanes restart together at the next frame.
 
 Reorder queues and write scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,7 +79,7 @@ At the last pixel of a lane the queue pads the lane with zero pairs up to W/16 p
 Line buffer
 ~~~~~~~~~~~
 
-The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order, so a frame start packet precedes the first written line of a frame and a frame end packet follows its last.
+The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order. The frame start command is queued when the first line of a frame opens in a half, so the frame start packet leaves while that line is still being written and costs the line no time. The frame end command follows the frame's last line.
 
 Reader, packer and PPI
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -101,9 +101,9 @@ The reader reads all eight banks at one address every third cycle, 16 pixels or 
    * - 3
      - gather register at the packer
    * - 4
-     - RAW12 packing and header merge
+     - RAW12 chunk selection and the CRC data term
    * - 5
-     - CRC and lane distribution
+     - header merge, lane layout and the CRC state update
    * - 6
      - PPI output register
 
@@ -114,7 +114,7 @@ The packer raises ``ppi_clk_request`` at frame start and the first ``ppi_request
 Registers and configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave holds the programmed settings. A change starts a transfer of the whole set: first the core set into the core's spare slot (the slot of the next set number), then the rx set with the same number into the rx domain, which applies it to all lanes together in vertical blanking and then acknowledges. Lines carry the set number from the rx domain, so every line of a frame uses one set in both domains. The core takes a set only into a slot that no open line uses. Counter events return to ``hclk`` through toggle synchronizers.
+The AHB-Lite slave holds the programmed settings. A change starts a transfer of the whole set: first the core set into the core's spare slot (the slot of the next set number), then the rx set with the same number into the rx domain, which applies it to all lanes together in vertical blanking and then acknowledges. Lines carry the set number from the rx domain, so every line of a frame uses one set in both domains. The core takes a set only into a slot that no open line uses. The rx domain switches when every lane is in a blanking line or unlocked, so one dead lane cannot hold a change back. A settings write while a set waits for the frame boundary withdraws that set and sends the new one, so a frame never gets part of a set. Event counts return to ``hclk`` through four-phase handshakes that carry a count of events, so no event is lost while a handshake is in flight.
 
 Clocks, resets and modes
 ------------------------

@@ -17,15 +17,15 @@ Reference model
    * - lane front end
      - While a lane is unlocked, the model forms the twelve candidate words of the window {raw[m-1], raw[m]} in every cycle m and locks the first offset that shows FFFh 000h 000h and one of the four code words. Once locked, it counts W/8 pixels after an active SAV. An EAV found earlier gives a short lane line. Anything other than FFFh 000h 000h 9D0h at the expected place aborts the lane's line and drops the lock, and so does FFFh 000h 000h with an invalid code word. Blanking SAVs are recorded as frame markers.
    * - deskew
-     - Lane lines are grouped by the cycle of their first pixel. A lane's next line belongs to the line in progress if its first pixel comes within W/8 words of the earliest lane's. The line is dropped and counted if a lane has no line in the group, if the first pixels spread more than 10 words, or if a lane aborted.
+     - Lane lines are grouped by the cycle of their first pixel. A lane's next line belongs to the line in progress if its first pixel comes within W/8 words of the earliest lane's, or within 10 words where W/8 is smaller. The deskew starts the line when every lane of the group has its first pixel, the first pixels spread at most 10 words, and no lane has aborted before the last first pixel. A line that is not started, or in which a lane aborts later, is dropped and counted.
    * - placement
      - A short lane is padded with zero pixels to W/8. Pairs beyond W/16 are cut and counted. Pairs are placed into columns by the lane map.
    * - frames
      - The first blanking SAV after active lines ends a frame, and the first line after blanking opens one. The frame uses the setting set that its lines were received with.
    * - packets
-     - A frame start packet goes before the first line sent in a frame, a long packet follows for each line kept, and a frame end packet follows the frame's last line if the frame start packet was sent. Header ECC, RAW12 payload and CRC-16 are formed as the interface document gives them. The frame number counts frame start packets from 1.
+     - The frame start packet is sent when the deskew starts the first line of a frame, even if a lane aborts that line later. Lines that are not started do not send it, so it moves to the next started line of the frame, and a frame in which no line is started sends nothing. A long packet follows for each line kept, and a frame end packet follows at the frame end if the frame start packet was sent, with or without long packets between them. Header ECC, RAW12 payload and CRC-16 are formed as the interface document gives them. The frame number counts frame start packets from 1.
 
-The model has no clocks. It assumes that every line kept by the deskew is sent, so it does not predict lines dropped for lack of a free line half (``DROPPED_LINES``), PPI errors, resets, ``CTRL.ENABLE`` = 0 or a skew FIFO overflow. Time enters only as the rx cycle number, for the skew between lanes and for the second setting set. The lanes switch to that set at the first frame start after the rx cycle at which it is written. The cases write it during the active lines of a frame, at least 200 rx cycles away from any frame boundary, so the time the crossing takes does not change the outcome. The interface document leaves some lane faults open, such as an early sync sequence with a code word other than 9D0h, or lanes that disagree about a blanking line. The model treats the first as a wrong EAV and takes frame markers from any lane, and no case contains either.
+The model has no clocks. It assumes that every line started by the deskew finds a free line half (so the frame start packet goes with the first started line) and that every line kept is sent, so it does not predict lines dropped for lack of a free line half (``DROPPED_LINES``), PPI errors, resets, ``CTRL.ENABLE`` = 0 or a skew FIFO overflow. Time enters only as the rx cycle number, for the skew between lanes and for the second setting set. The lanes switch to that set at the first frame start after the rx cycle at which it is written. The cases write it during the active lines of a frame, at least 200 rx cycles away from any frame boundary, so the time the crossing takes does not change the outcome. The interface document leaves some lane faults open, such as an early sync sequence with a code word other than 9D0h, or lanes that disagree about a blanking line. The model treats the first as a wrong EAV and takes frame markers from any lane, and no case contains either. Whether a lane aborted before the last lane's first pixel is decided on rx cycles of the raw stream, without the front end's four-word hold. This matters only for an abort inside the skew window (a missing EAV at W of 48 or less, or an early sync sequence), which no case contains.
 
 Self-checks
 ~~~~~~~~~~~
@@ -46,6 +46,8 @@ Self-checks
      - RAW12 byte order, the 6,150-byte packet of a 4,096-pixel line, both lane maps and zero padding on small hand-made lines
    * - front end
      - one lane at every bit offset, pixels that look like sync words, early, missing and wrong EAVs, an invalid code word
+   * - frame start
+     - eight hand-made lanes: a frame whose only line loses a lane's EAV sends a frame start and a frame end packet, a line with a corrupted SAV sends nothing, the frame start packet moves to the next started line, skews of 10 and 11 words, and at W = 16 a missing EAV before or after the last lane's first pixel
    * - cases
      - for every case the model's packets and counters equal those that the generator derives from its own pixel images and intended faults, and the files in ``tests/cases`` equal a fresh generation
    * - PPI
@@ -159,10 +161,10 @@ Cases
      - 7 lines, 1 FS, 1 FE
      - aborted 1
    * - ``r7_short_eav``
-     - 8 at W = 256, map 1
-     - Lane 2 sends its EAV 4 words early on line 3, which is padded with four zero pixels on that lane. Lane 7 sends no EAV on line 6, which is dropped with a loss of lock (R7).
-     - 7 lines, 1 FS, 1 FE
-     - aborted 1, short 1, lock losses 1
+     - 4 frames of 8, 1, 2 and 1 at W = 256, map 1
+     - Lane 2 sends its EAV 4 words early on line 3, which is padded with four zero pixels on that lane. Lane 7 sends no EAV on line 6, which is dropped with a loss of lock (R7). In the second frame lane 5 sends no EAV on the only line. The deskew has started that line, so the frame sends its frame start and frame end packets with no line between them. In the third frame lane 1 corrupts the SAV of the first line, which is never started, so the frame start packet goes with the second line. In the fourth frame lane 4 corrupts the SAV of the only line, and the frame sends nothing.
+     - 8 lines, 3 FS, 3 FE
+     - aborted 4, short 1, lock losses 2
    * - ``cfg_change``
      - 4 at W = 4,096, then 4 at W = 2,048
      - The second set (W = 2,048, block map, data type 30h, virtual channel 3) is written during line 2 of the first frame, and the stream carries 2,048-pixel lines from the second frame on. Every packet of a frame uses one set (R5, S3).
@@ -174,7 +176,7 @@ Cases
      - not predicted
      - not predicted
 
-Every frame of every case begins after blanking with a frame start packet, so the clock lane start (S1) is exercised in each case, and ``r1_edge`` and ``cfg_change`` stop and restart the clock lane between two frames.
+Every case has frames that send a frame start packet, so the clock lane start (S1) is exercised in each case, and ``r1_edge``, ``r7_short_eav`` and ``cfg_change`` stop and restart the clock lane between frames.
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +223,9 @@ Every frame of every case begins after blanking with a frame start packet, so th
      - 47 KiB
      - 1, 2, 4, 5, 6, 10
    * - ``r7_short_eav``
-     - 1,499
-     - 2,738
-     - 47 KiB
+     - 2,199
+     - 3,144
+     - 66 KiB
      - 2, 6, 7, 10, 11
    * - ``cfg_change``
      - 5,739

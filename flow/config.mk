@@ -37,7 +37,10 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_L
 # synthesis
 # the adder map would place full adders, which are banned
 export ADDER_MAP_FILE :=
-export ABC_AREA = 1
+# ABC_AREA = 1 bought 0.46 ns of core slack in the zero-wire estimate for 13,000
+# more cells (44,174 against 31,025 at REORDER_DEPTH 8); the core has 3.6 ns of
+# margin without it
+export ABC_AREA = 0
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export ABC_CLOCK_PERIOD_IN_PS = 12800

@@ -212,6 +212,7 @@ class Slot:
     lines: dict
     aborted: bool
     reason: str
+    started: bool
 
 
 def deskew(lanes):
@@ -224,19 +225,25 @@ def deskew(lanes):
             return slots
         earliest = min(waiting, key=lambda line: line.first)
         start = earliest.first
+        window = max(earliest.width // 8, SKEW_LIMIT)
         members = {}
         for lane in range(LANES):
             if heads[lane] < len(queues[lane]):
                 line = queues[lane][heads[lane]]
-                if line.first <= start + earliest.width // 8:
+                if line.first <= start + window:
                     members[lane] = line
                     heads[lane] += 1
+        latest = max(line.first for line in members.values())
+        aborts = [line.end for line in members.values() if line.status == "abort"]
+
+        # a lane that aborts before the last first pixel keeps the line from starting
+        started = len(members) == LANES and latest - start <= SKEW_LIMIT and min(aborts, default=latest) >= latest
         reason = ""
-        if len(members) < LANES or max(line.first for line in members.values()) - start > SKEW_LIMIT:
-            reason = "skew"
-        elif any(line.status == "abort" for line in members.values()):
+        if not started:
+            reason = "not started"
+        elif aborts:
             reason = "lane abort"
-        slots.append(Slot(start, members, bool(reason), reason))
+        slots.append(Slot(start, members, bool(reason), reason, started))
 
 
 def place(lines, settings):
@@ -317,6 +324,12 @@ def run(rx_words, program):
             start_sent = False
             epoch = min(slot.lines.values(), key=lambda line: line.first).epoch
             settings = program.second if epoch else program.first
+
+        # frame start at the first line that the deskew starts, whether or not it is kept
+        if in_frame and slot.started and not start_sent:
+            frame_number = frame_number % 0xFFFF + 1
+            packets.append(Packet("start", short_packet(data_id(settings, FRAME_START_TYPE), frame_number), frame_number, start=slot.start))
+            start_sent = True
         if slot.aborted:
             aborted += 1
             continue
@@ -327,10 +340,6 @@ def run(rx_words, program):
         per_lane = settings.width // 8
         short += sum(1 for line in slot.lines.values() if line.status == "short")
         long += sum(1 for line in slot.lines.values() if len(line.pixels) > per_lane)
-        if not start_sent:
-            frame_number = frame_number % 0xFFFF + 1
-            packets.append(Packet("start", short_packet(data_id(settings, FRAME_START_TYPE), frame_number), frame_number, start=slot.start))
-            start_sent = True
         columns = place(slot.lines, settings)
         data = long_packet(data_id(settings, settings.data_type), pack_raw12(columns))
         packets.append(Packet("line", data, frame_number, settings.width, columns, slot.start))

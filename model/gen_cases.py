@@ -171,6 +171,12 @@ def line_starts(case):
 
 # intended output, from the images
 
+def started(line):
+    # a line dropped by a lane's EAV check was started by the deskew, so it opens the frame
+    faults = [fault for fault, _ in line.faults.values()]
+    return not line.dropped or all(fault in ("slip", "missing_eav") for fault in faults)
+
+
 def intent(case):
     packets = []
     frame_number = 0
@@ -179,11 +185,11 @@ def intent(case):
 
     def close(frame):
         nonlocal frame_number
-        sent = [line for line in frame if not line.dropped]
-        if not sent:
+        if not any(started(line) for line in frame):
             return []
         frame_number += 1
-        settings = sent[0].settings
+        settings = frame[0].settings
+        sent = [line for line in frame if not line.dropped]
         result = [model.short_packet(model.data_id(settings, model.FRAME_START_TYPE), frame_number)]
         for line in sent:
             image = list(line.image)
@@ -300,6 +306,14 @@ def r7_short_eav():
     case.lines[4].faults[2] = ("short", 0)
     case.lines[7].faults[7] = ("missing_eav", 0)
     case.lines[7].dropped = True
+
+    # frames whose first line is dropped, before and after the deskew starts it
+    rng = random.Random(18)
+    frames = [frame_lines(rng, case.program.first, count, SMALL_HBLANK, 0, 1) for count in (1, 2, 1)]
+    for frame, lane, fault in ((frames[0], 5, "missing_eav"), (frames[1], 1, "bad_sav"), (frames[2], 4, "bad_sav")):
+        frame[0].faults[lane] = (fault, 0)
+        frame[0].dropped = True
+        case.lines += frame
     return case
 
 

@@ -188,6 +188,58 @@ class FrontEnd(unittest.TestCase):
         self.assertEqual([line.status for line in result.lines], ["complete"])
 
 
+class FrameStart(unittest.TestCase):
+
+    def run_lanes(self, lines, delays=(0,) * 8, width=64):
+        # lines: per line, a dict of lane to (start words, end words) that differ from a clean line
+        lanes = []
+        for lane in range(8):
+            words = [0] * (8 + delays[lane]) + BLANK_LINE + [0x200] * 4
+            for number, faults in enumerate(lines):
+                start, end = faults.get(lane, ((0xFFF, 0x000, 0x000, model.SAV_ACTIVE), (0xFFF, 0x000, 0x000, model.EAV_ACTIVE)))
+                words += list(start) + [number << 8 | lane << 4 | index for index in range(width // 8)] + list(end) + [0x200] * 20
+            words += BLANK_LINE + [0x200] * 8
+            lanes.append(words)
+        length = max(len(words) for words in lanes) + 8
+        lanes = [words + [0x200] * (length - len(words)) for words in lanes]
+        rx_words = [sum(lanes[lane][cycle] << 12 * lane for lane in range(8)) for cycle in range(length)]
+        return model.run(rx_words, model.Program(model.Settings(width)))
+
+    def kinds(self, result):
+        return [packet.kind for packet in result.packets]
+
+    def test_first_line_dropped_at_its_end(self):
+        result = self.run_lanes([{3: ((0xFFF, 0x000, 0x000, model.SAV_ACTIVE), (0x200,) * 4)}])
+        self.assertEqual(self.kinds(result), ["start", "end"])
+        self.assertEqual((result.aborted_lines, result.lock_losses), (1, 1))
+
+    def test_line_never_started(self):
+        result = self.run_lanes([{3: ((0x7FF, 0x000, 0x000, model.SAV_ACTIVE), (0xFFF, 0x000, 0x000, model.EAV_ACTIVE))}])
+        self.assertEqual(self.kinds(result), [])
+        self.assertEqual(result.aborted_lines, 1)
+
+    def test_frame_start_carried_to_next_started_line(self):
+        bad_sav = {3: ((0x7FF, 0x000, 0x000, model.SAV_ACTIVE), (0xFFF, 0x000, 0x000, model.EAV_ACTIVE))}
+        result = self.run_lanes([bad_sav, {}])
+        self.assertEqual(self.kinds(result), ["start", "line", "end"])
+        self.assertEqual(result.packets[0].data, model.short_packet(0x00, 1))
+        self.assertGreater(result.packets[0].start, result.slots[0].start)
+
+    def test_skew_of_eleven(self):
+        result = self.run_lanes([{}], (0, 11, 0, 0, 0, 0, 0, 0))
+        self.assertEqual(self.kinds(result), [])
+        result = self.run_lanes([{}], (0, 10, 0, 0, 0, 0, 0, 0))
+        self.assertEqual(self.kinds(result), ["start", "line", "end"])
+
+    def test_abort_before_last_first_pixel(self):
+        # lane 0 misses its EAV, which at W = 16 is found before a late lane's first pixel
+        missing_eav = {0: ((0xFFF, 0x000, 0x000, model.SAV_ACTIVE), (0x200,) * 4)}
+        result = self.run_lanes([missing_eav], (0, 6, 0, 0, 0, 0, 0, 0), width=16)
+        self.assertEqual(self.kinds(result), [])
+        result = self.run_lanes([missing_eav], (0, 4, 0, 0, 0, 0, 0, 0), width=16)
+        self.assertEqual(self.kinds(result), ["start", "end"])
+
+
 class Cases(unittest.TestCase):
 
     def test_cases_match_intent_and_files(self):
