@@ -27,29 +27,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.8, "target_ns": 12.8},
-    {"port": "rx_clk", "period_ns": 20.83, "target_ns": 20.83},
-    {"port": "hclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 20.83,
+      "target_ns": 20.83
+    },
+    {
+      "port": "hclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dalea_brg_tb",
-    "files": ["tb/dalea_brg_tb.sv"],
+    "files": [
+      "tb/dalea_brg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload_interleaved"]
+    "plusargs": [
+      "+test=workload_interleaved",
+      "+test=workload_block",
+      "+test=r1_edge",
+      "+test=r6",
+      "+test=r7",
+      "+test=cfg_change",
+      "+test=phy",
+      "+test=resets",
+      "+test=regs",
+      "+test=narrow"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dalea_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_packet_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_packet_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

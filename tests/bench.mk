@@ -1,0 +1,80 @@
+BENCH_DIR = build/bench
+BENCH_TOP = dalea_brg_tb
+BENCH_SOURCES = tb/dalea_brg_tb.sv
+BENCH_RUNS = workload_interleaved workload_block r1_edge r6 r7 cfg_change phy resets regs narrow
+BENCH_CORE_PERIOD = 12.8
+BENCH_THREADS ?= 4
+SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+DEPTH_RUNS = workload_interleaved workload_block
+
+# the design's file list, package first
+RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+  || echo rtl/brg_pkg.sv $(filter-out rtl/brg_pkg.sv,$(wildcard rtl/*.sv)))
+
+VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  -j $(BENCH_THREADS) --top-module $(BENCH_TOP)
+
+# the kit's clock gate model is built from UDPs, which Verilator does not read, so the
+# bench uses this functional one (the sign-off bench brings its own kit models)
+define CLOCK_GATE_MODEL
+module sky130_fd_sc_hd__sdlclkp_2 (output logic GCLK, input logic SCE, input logic GATE, input logic CLK);
+  logic enable;
+  always_latch begin
+    if (!CLK) enable = GATE | SCE;
+  end
+  assign GCLK = CLK & enable;
+endmodule
+endef
+export CLOCK_GATE_MODEL
+
+# the kit's SRAM model prints every access, so the bench uses a copy with VERBOSE at 0
+# $(1) build folder, $(2) RTL files
+define bench_build
+	@mkdir -p $(1)
+	sed 's/VERBOSE = 1 ;/VERBOSE = 0 ;/' $(SRAM_MODEL) > $(1)/sram_model.v
+	printf '%s\n' "$$CLOCK_GATE_MODEL" > $(1)/clock_gate_model.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(1)/obj -o $(BENCH_TOP) $(2) $(1)/sram_model.v $(1)/clock_gate_model.sv \
+	  $(BENCH_SOURCES) > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+endef
+
+# $(1) build folder, $(2) runs; each run's last line must be BENCH PASS
+define bench_runs
+	@failed=0; \
+	for run in $(2); do \
+	  start=$$(date +%s.%N); \
+	  $(1)/obj/$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_CORE_PERIOD) > $(1)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  result=$$(grep -v '^- \|^FIGURE ' $(1)/$$run.log | tail -1); \
+	  if [ "$$result" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|file not found" $(1)/$$run.log; then \
+	    printf '%-22s PASS %6.1f s\n' $$run $$seconds; \
+	  else \
+	    printf '%-22s FAIL %6.1f s\n' $$run $$seconds; failed=1; \
+	    grep -m 5 "BENCH FAIL" $(1)/$$run.log || tail -5 $(1)/$$run.log; \
+	  fi; \
+	  grep "^FIGURE" $(1)/$$run.log | sed 's/^/    /' || true; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: bench bench-build test-depth
+
+bench-build:
+	$(call bench_build,$(BENCH_DIR),$(RTL_SOURCES))
+
+bench: bench-build
+	$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
+
+# REORDER_DEPTH at both ends of its range, from a copy of the package
+test-depth:
+	@for depth in 4 16; do \
+	  folder=$(BENCH_DIR)/depth$$depth; mkdir -p $$folder; \
+	  sed -E "s/(localparam int REORDER_DEPTH = )[0-9]+;/\1$$depth;/" rtl/brg_pkg.sv > $$folder/brg_pkg.sv; \
+	  grep -q "REORDER_DEPTH = $$depth;" $$folder/brg_pkg.sv || { echo "REORDER_DEPTH not found in rtl/brg_pkg.sv"; exit 1; }; \
+	  $(MAKE) --no-print-directory -f tests/bench.mk bench-depth BENCH_DEPTH=$$depth \
+	    RTL_SOURCES="$$(echo $(RTL_SOURCES) | sed "s|rtl/brg_pkg.sv|$$folder/brg_pkg.sv|")" || exit 1; \
+	done
+
+bench-depth:
+	$(call bench_build,$(BENCH_DIR)/depth$(BENCH_DEPTH),$(RTL_SOURCES))
+	@echo "REORDER_DEPTH $(BENCH_DEPTH)"
+	$(call bench_runs,$(BENCH_DIR)/depth$(BENCH_DEPTH),$(DEPTH_RUNS))
