@@ -84,6 +84,7 @@ module brg_cfg_cdc
   logic           core_epoch_sync;
   logic           core_take;
   logic           core_acknowledge_q;
+  logic [1:0]     claim_stale_q;
   core_settings_t [1:0] slot_q;
   logic           aborted_q;
   logic           dropped_q;
@@ -243,13 +244,19 @@ module brg_cfg_cdc
   );
 
   // a slot is written only while no line or frame uses it
-  assign core_take = core_request_sync & ~core_acknowledge_q & ~slot_in_use[core_epoch_sync];
+  // claims held when this receiver leaves reset are ignored until the slot is first seen
+  // free: after hresetn alone the rx drops to the reset set mid-frame and never sends that
+  // frame's end, so the open frame would keep its slot until a frame start that needs this transfer
+  assign core_take = core_request_sync & ~core_acknowledge_q
+                   & (~slot_in_use[core_epoch_sync] | claim_stale_q[core_epoch_sync]);
 
   always_ff @(posedge core_clk or negedge core_receiver_rst_n) begin
     if (!core_receiver_rst_n) begin
       core_acknowledge_q <= 1'b0;
+      claim_stale_q <= 2'b11;
       slot_q <= {CORE_SETTINGS_RESET, CORE_SETTINGS_RESET};
     end else begin
+      claim_stale_q <= claim_stale_q & slot_in_use;
       if (core_take) begin
         slot_q[core_epoch_sync] <= send_q;
         core_acknowledge_q <= 1'b1;

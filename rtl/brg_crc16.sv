@@ -23,32 +23,33 @@ module brg_crc16 (
     return next;
   endfunction
 
-  function automatic logic [15:0][15:0] state_masks();
-    logic [15:0][15:0] masks;
+  // xor masks, one row per crc bit: row t of a mask picks the source bits that feed bit t
+  function automatic logic [255:0] state_masks();
+    logic [255:0] masks;
     logic [15:0] column;
     for (int source = 0; source < 16; source++) begin
       column = advance(16'd1 << source, 64'd0);
       for (int target = 0; target < 16; target++) begin
-        masks[target][source] = column[target];
+        masks[16 * target + source] = column[target];
       end
     end
     return masks;
   endfunction
 
-  function automatic logic [15:0][63:0] data_masks();
-    logic [15:0][63:0] masks;
+  function automatic logic [1023:0] data_masks();
+    logic [1023:0] masks;
     logic [15:0] column;
     for (int source = 0; source < 64; source++) begin
       column = advance(16'd0, 64'd1 << source);
       for (int target = 0; target < 16; target++) begin
-        masks[target][source] = column[target];
+        masks[64 * target + source] = column[target];
       end
     end
     return masks;
   endfunction
 
-  localparam logic [15:0][15:0] STATE_MASK = state_masks();
-  localparam logic [15:0][63:0] DATA_MASK = data_masks();
+  localparam logic [255:0] STATE_MASK = state_masks();
+  localparam logic [1023:0] DATA_MASK = data_masks();
 
   logic [15:0] data_term;
   logic [15:0] data_term_q;
@@ -59,7 +60,7 @@ module brg_crc16 (
   // data term, one stage ahead of the loop
   always_comb begin
     for (int target = 0; target < 16; target++) begin
-      data_term[target] = ^(data & DATA_MASK[target]);
+      data_term[target] = ^(data & DATA_MASK[64 * target +: 64]);
     end
   end
 
@@ -78,7 +79,7 @@ module brg_crc16 (
   // state loop, reseeded between packets
   always_comb begin
     for (int target = 0; target < 16; target++) begin
-      state_term[target] = ^(crc_q & STATE_MASK[target]);
+      state_term[target] = ^(crc_q & STATE_MASK[16 * target +: 16]);
     end
   end
 

@@ -1,23 +1,23 @@
 module brg_deskew
   import brg_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             clear,
-  input  fifo_word_t       head [LANES],
-  input  logic [LANES-1:0] valid,
-  input  logic [4:0]       count [LANES],
-  output logic [LANES-1:0] pop,
-  output logic [LANES-1:0] pixel_valid,
-  output logic [11:0]      pixel [LANES],
-  output logic             pixel_first,
-  output logic [LANES-1:0] pixel_last,
-  output logic             line_start,
-  output logic             line_frame_start,
-  output logic             line_epoch,
-  output logic             line_abort,
-  output logic             frame_end,
-  output logic             aborted_event
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   clear,
+  input  fifo_word_t [LANES-1:0] head,
+  input  logic [LANES-1:0]       valid,
+  input  logic [4:0]             count [LANES],
+  output logic [LANES-1:0]       pop,
+  output logic [LANES-1:0]       pixel_valid,
+  output logic [11:0]            pixel [LANES],
+  output logic                   pixel_first,
+  output logic [LANES-1:0]       pixel_last,
+  output logic                   line_start,
+  output logic                   line_frame_start,
+  output logic                   line_epoch,
+  output logic                   line_abort,
+  output logic                   frame_end,
+  output logic                   aborted_event
 );
 
   localparam logic [4:0] SPREAD_WORDS = 5'd12;

@@ -36,23 +36,23 @@ package brg_pkg;
     logic [7:0] lp_gap;
   } core_settings_t;
 
-  // register reset values
+  // register reset values, fields in declaration order
   localparam core_settings_t CORE_SETTINGS_RESET = '{
-    enable:          1'b0,
-    lane_map:        1'b0,
-    width16:         9'd256,
-    data_type:       6'h2C,
-    virtual_channel: 2'd0,
-    phy_start:       8'd20,
-    clk_start:       8'd32,
-    clk_post:        8'd16,
-    lp_gap:          8'd13
+    1'b0,     // enable
+    1'b0,     // lane_map
+    9'd256,   // width16
+    6'h2C,    // data_type
+    2'd0,     // virtual_channel
+    8'd20,    // phy_start
+    8'd32,    // clk_start
+    8'd16,    // clk_post
+    8'd13     // lp_gap
   };
 
   localparam rx_settings_t RX_SETTINGS_RESET = '{
-    enable:  1'b0,
-    width16: 9'd256,
-    epoch:   1'b0
+    1'b0,     // enable
+    9'd256,   // width16
+    1'b0      // epoch
   };
 
 endpackage

@@ -53,7 +53,7 @@ module dalea_brg
   logic [LANES-1:0]       lock_lost;
   logic [LANES-1:0]       in_blanking;
 
-  fifo_word_t             head [LANES];
+  fifo_word_t [LANES-1:0] head;
   logic [LANES-1:0]       head_valid;
   logic [4:0]             count [LANES];
   logic [LANES-1:0]       pop;
