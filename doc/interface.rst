@@ -225,10 +225,16 @@ Line buffer
 
 The block holds two lines. A line is taken when it starts while a line half is free, ``CTRL.ENABLE`` is 1 in the setting set in force, both domains hold a setting set, and the core has seen the start of the line's frame since its last reset or link clear. Otherwise the whole line is dropped and counted in ``DROPPED_LINES``, and later lines are taken again as soon as this holds. A half is freed when its packet ends, complete or ended by a PPI error. While ``CTRL.ENABLE`` is 0 the lanes still lock, but no line is taken and none is counted.
 
+A line is also dropped and counted in ``DROPPED_LINES`` when it starts in one of these cases:
+
+- the writes of the previous line are still draining into the banks. At full rate the drain ends before the next line starts, but the padding of a short line can outlast the gap between lines.
+- the frame end of the previous frame is waiting to be queued behind that frame's last line.
+- a frame start packet is still waiting for room among the four commands queued for the packer. This only happens when the packets fall far behind the lines, with large PHY counts and narrow lines.
+
 Output packets
 --------------
 
-For each frame the block sends a frame start short packet, one long packet for each line taken, and a frame end short packet. The frame start packet is sent before the first line taken in the frame, so a frame of which no line is taken sends nothing. The frame end packet follows the last line of the frame when the frame end is seen, if the frame start packet was sent. If a frame start packet is due while a frame is still open (its frame end was lost in a reset), the frame end packet of the open frame is sent first.
+For each frame the block sends a frame start short packet, one long packet for each line taken and written whole, and a frame end short packet. The frame start packet is sent when the first line of the frame is taken into a line half, while that line is being written, so its cost does not fall on the first long packet. A frame whose first taken line is later dropped (aborted by the deskew or lost in a link clear) still sends its frame start packet and, at its end, its frame end packet. A frame none of whose lines is taken sends nothing. The frame end packet follows the last line of the frame when the frame end is seen. If a frame start packet is due while a frame is still open (its frame end was lost in a reset), the frame end packet of the open frame is sent first.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +281,7 @@ The long packet payload is the line in column order, RAW12: for each pair with p
 PPI
 ---
 
-A packet's bytes are spread over the four data lanes in turn. In burst cycle c, lane k carries byte 8c + k in ``ppi_data`` bits 16k+7:16k and byte 8c + 4 + k in bits 16k+15:16k+8, with ``ppi_valid`` bit 2k and 2k+1 flagging the two bytes. A short packet takes one cycle in which only the low byte of each lane is valid. A long packet of W pixels takes ceil((1.5 W + 6) / 8) cycles, 769 for W = 4,096, whose last has six valid bytes. ``ppi_valid`` is 0 outside accepted words.
+A packet's bytes are spread over the four data lanes in turn. In burst cycle c, lane k carries byte 8c + k in ``ppi_data`` bits 16k+7:16k and byte 8c + 4 + k in bits 16k+15:16k+8, with ``ppi_valid`` bit 2k and 2k+1 flagging the two bytes. A short packet takes one cycle in which only the low byte of each lane is valid. A long packet of W pixels takes ceil((1.5 W + 6) / 8) cycles, 769 for W = 4,096, whose last has six valid bytes. ``ppi_valid`` flags the bytes of every word presented, including the word presented in a cycle in which ``ppi_ready`` was expected but low, after which the packet ends. It is 0 between packets.
 
 The PHY timing comes from ``PHY_TIMING`` in the frame's setting set. All counts are ``core_clk`` cycles.
 
@@ -367,7 +373,7 @@ The registers are 32 bits wide at word offsets of ``haddr[11:0]``. ``haddr[1:0]`
      - ``DROPPED_LINES``
      - RO, write clears
      - 0
-     - lines dropped for lack of a free half or of a setting set
+     - lines not taken into the line buffer
    * - 028h
      - ``SHORT_LINES``
      - RO, write clears
@@ -439,12 +445,12 @@ Settings
      - ``CLK_START``, at least 28
    * -
      - 23:16
-     - ``CLK_POST``
+     - ``CLK_POST``, at least 1
    * -
      - 31:24
      - ``LP_GAP``
 
-A write to ``LINE_WIDTH`` is taken only if the written word, as an unsigned number, lies from 16 to 4,096. It then stores bits 12:4 and drops bits 3:0. Any other write leaves the register as it was. A write to ``PHY_TIMING`` stores 7 for a ``PHY_START`` below 7 and 28 for a ``CLK_START`` below 28.
+A write to ``LINE_WIDTH`` is taken only if the written word, as an unsigned number, lies from 16 to 4,096. It then stores bits 12:4 and drops bits 3:0. Any other write leaves the register as it was. A write to ``PHY_TIMING`` stores 7 for a ``PHY_START`` below 7, 28 for a ``CLK_START`` below 28 and 1 for a ``CLK_POST`` of 0.
 
 Status
 ~~~~~~

@@ -130,6 +130,9 @@ module brg_ahb_regs
     if (hwdata[15:8] < 8'd28) begin
       phy_timing_write[15:8] = 8'd28;
     end
+    if (hwdata[23:16] == 8'd0) begin
+      phy_timing_write[23:16] = 8'd1;
+    end
   end
 
   // setting registers, one clock gate each

@@ -24,7 +24,7 @@ module brg_gather
     .gated_clk   (gated_clk)
   );
 
-  // the register at the packer holds each read for its three chunks
+  // each read is held for its three chunks
   always_ff @(posedge gated_clk) begin
     data_q <= read_data;
   end

@@ -25,7 +25,7 @@ module brg_line_ctrl import brg_pkg::*; (
   input  logic                 half_release_index
 );
 
-  localparam int CMD_DEPTH = 3;
+  localparam int CMD_DEPTH = 4;
 
   typedef struct packed {
     logic           frame_end;
@@ -40,6 +40,9 @@ module brg_line_ctrl import brg_pkg::*; (
   core_settings_t line_settings_q;
   logic           line_taken_q;
   logic           line_frame_start_q;
+  logic           start_repeat_q;
+  logic           start_due_q;
+  logic           start_pending_q;
   logic           in_frame_q;
   logic           frame_open_q;
   logic           frame_epoch_q;
@@ -48,17 +51,19 @@ module brg_line_ctrl import brg_pkg::*; (
   command_t       command_q [CMD_DEPTH];
   logic [1:0]     write_ptr_q;
   logic [1:0]     read_ptr_q;
-  logic [1:0]     command_count_q;
+  logic [2:0]     command_count_q;
 
   core_settings_t start_settings;
   logic           open_half;
   logic           accept;
+  logic           new_frame_start;
+  logic           open_frame;
   logic           abort_line;
   logic           drop_line;
   logic           command_full;
   logic           line_complete;
-  logic           split_frame;
-  logic           push_line;
+  logic           push_start;
+  logic           push_end;
   logic           close_frame;
   logic           push;
   logic           pop;
@@ -69,19 +74,25 @@ module brg_line_ctrl import brg_pkg::*; (
   assign start_settings = slot_settings[line_epoch];
   assign open_half      = half_busy_q[0];
   assign accept         = line_start & ~clear & ~line_active & ~&half_busy_q & start_settings.enable
-                        & (in_frame_q | line_frame_start) & ~frame_end_pending_q;
+                        & (in_frame_q | line_frame_start) & ~frame_end_pending_q & ~start_pending_q;
+
+  // the deskew passes the frame start of an aborted line on to the next line, which then
+  // belongs to the same frame, so only a frame start that follows no such abort opens a frame
+  assign new_frame_start = line_start & line_frame_start & ~start_repeat_q;
+  assign open_frame      = accept & (new_frame_start | start_due_q);
 
   // line end
   assign abort_line    = line_abort & line_taken_q;
   assign drop_line     = line_active & (clear | abort_line);
-  assign command_full  = (command_count_q == 2'(CMD_DEPTH));
-  assign line_complete = line_active & (&lane_done) & ~command_full & ~clear & ~abort_line;
+  assign command_full  = (command_count_q == 3'(CMD_DEPTH));
+  assign line_complete = line_active & (&lane_done) & ~start_pending_q & ~command_full & ~clear & ~abort_line;
 
-  // a frame end waits for the frame's last line and is queued only after a frame start
+  // frame start and frame end commands
   // a frame start while a frame is open (its frame end was lost) closes that frame first
-  assign close_frame = frame_end_pending_q & ~line_active & ~command_full;
-  assign split_frame = line_complete & line_frame_start_q & frame_open_q;
-  assign push_line   = line_complete & ~(line_frame_start_q & frame_open_q);
+  // a frame end waits for the frame's last line and for its frame start, and is queued only after a frame start
+  assign push_start  = start_pending_q & ~frame_open_q & ~command_full;
+  assign close_frame = frame_end_pending_q & ~line_active & ~start_pending_q & ~command_full;
+  assign push_end    = start_pending_q & frame_open_q & ~command_full | close_frame & frame_open_q;
 
   always_comb begin
     half_busy_next = half_busy_q;
@@ -104,6 +115,9 @@ module brg_line_ctrl import brg_pkg::*; (
       line_settings_q     <= CORE_SETTINGS_RESET;
       line_taken_q        <= 1'b0;
       line_frame_start_q  <= 1'b0;
+      start_repeat_q      <= 1'b0;
+      start_due_q         <= 1'b0;
+      start_pending_q     <= 1'b0;
       in_frame_q          <= 1'b0;
       frame_open_q        <= 1'b0;
       frame_epoch_q       <= 1'b0;
@@ -114,20 +128,33 @@ module brg_line_ctrl import brg_pkg::*; (
       dropped_event <= line_start & ~accept;
       if (clear) begin
         line_active         <= 1'b0;
+        start_repeat_q      <= 1'b0;
         in_frame_q          <= 1'b0;
         frame_end_pending_q <= 1'b1;
       end else begin
         if (accept) begin
           line_active             <= 1'b1;
           line_half               <= open_half;
-          line_frame_start_q      <= line_frame_start;
           line_settings_q         <= start_settings;
           half_epoch_q[open_half] <= line_epoch;
-        end else if (drop_line | push_line) begin
+        end else if (drop_line | line_complete) begin
           line_active <= 1'b0;
         end
         if (line_start) begin
-          line_taken_q <= accept;
+          line_taken_q       <= accept;
+          line_frame_start_q <= line_frame_start;
+        end
+        if (frame_end) begin
+          start_repeat_q <= 1'b0;
+        end else if (line_abort) begin
+          start_repeat_q <= line_frame_start_q;
+        end else if (line_start) begin
+          start_repeat_q <= 1'b0;
+        end
+        if (open_frame) begin
+          start_due_q <= 1'b0;
+        end else if (new_frame_start) begin
+          start_due_q <= 1'b1;
         end
         if (frame_end) begin
           in_frame_q <= 1'b0;
@@ -140,30 +167,35 @@ module brg_line_ctrl import brg_pkg::*; (
           frame_end_pending_q <= 1'b0;
         end
       end
-      if (push_line & ~frame_open_q) begin
+      if (open_frame) begin
+        start_pending_q <= 1'b1;
+      end else if (push_start) begin
+        start_pending_q <= 1'b0;
+      end
+      if (push_start) begin
         frame_open_q  <= 1'b1;
         frame_epoch_q <= half_epoch_q[line_half];
-      end else if (close_frame | split_frame) begin
+      end else if (push_end) begin
         frame_open_q <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_line & ~frame_open_q) begin
+    if (push_start) begin
       frame_settings_q <= line_settings_q;
     end
   end
 
   // command queue to the reader
-  assign push = push_line | close_frame & frame_open_q | split_frame;
+  assign push = push_start | push_end | line_complete;
   assign pop  = cmd_take & cmd_valid;
 
   always_comb begin
-    push_command.frame_end   = ~push_line;
-    push_command.frame_start = push_line & ~frame_open_q;
+    push_command.frame_end   = push_end;
+    push_command.frame_start = push_start;
     push_command.half        = line_half;
-    push_command.settings    = push_line ? line_settings_q : frame_settings_q;
+    push_command.settings    = push_end ? frame_settings_q : line_settings_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,7 +205,7 @@ module brg_line_ctrl import brg_pkg::*; (
       end
       write_ptr_q     <= 2'd0;
       read_ptr_q      <= 2'd0;
-      command_count_q <= 2'd0;
+      command_count_q <= 3'd0;
     end else begin
       for (int i = 0; i < CMD_DEPTH; i++) begin
         if (push & (write_ptr_q == 2'(i))) begin
@@ -181,17 +213,17 @@ module brg_line_ctrl import brg_pkg::*; (
         end
       end
       if (push) begin
-        write_ptr_q <= (write_ptr_q == 2'(CMD_DEPTH - 1)) ? 2'd0 : write_ptr_q + 2'd1;
+        write_ptr_q <= write_ptr_q + 2'd1;
       end
       if (pop) begin
-        read_ptr_q <= (read_ptr_q == 2'(CMD_DEPTH - 1)) ? 2'd0 : read_ptr_q + 2'd1;
+        read_ptr_q <= read_ptr_q + 2'd1;
       end
-      command_count_q <= command_count_q + 2'(push) - 2'(pop);
+      command_count_q <= command_count_q + 3'(push) - 3'(pop);
     end
   end
 
   assign head_command    = command_q[read_ptr_q];
-  assign cmd_valid       = (command_count_q != 2'd0);
+  assign cmd_valid       = (command_count_q != 3'd0);
   assign cmd_frame_end   = head_command.frame_end;
   assign cmd_frame_start = head_command.frame_start;
   assign cmd_half        = head_command.half;

@@ -170,19 +170,12 @@ module brg_packer
         if (ready_error || burst_finish) begin
           request_next = 1'b0;
           gap_next = cmd_settings.lp_gap;
-          case (kind_q)
-            KIND_FRAME_START: begin
-              kind_next = KIND_LINE;
-              state_next = STATE_GAP;
-            end
-            KIND_LINE: begin
-              state_next = STATE_DONE;
-            end
-            default: begin
-              wait_next = cmd_settings.clk_post;
-              state_next = STATE_POST;
-            end
-          endcase
+          if (kind_q == KIND_FRAME_END) begin
+            wait_next = cmd_settings.clk_post;
+            state_next = STATE_POST;
+          end else begin
+            state_next = STATE_DONE;
+          end
         end
       end
       STATE_POST: begin
@@ -226,7 +219,7 @@ module brg_packer
 
   // command queue and reader
   assign cmd_take = (state_q == STATE_DONE);
-  assign half_release = (state_q == STATE_DONE) && !cmd_frame_end;
+  assign half_release = (state_q == STATE_DONE) && (kind_q == KIND_LINE);
   assign half_release_index = cmd_half;
   assign read_start = (state_q == STATE_REQUEST) && (kind_q == KIND_LINE) && (wait_q == READ_LEAD);
   assign read_half = cmd_half;
