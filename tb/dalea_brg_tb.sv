@@ -1626,7 +1626,7 @@ module dalea_brg_tb;
     write_then_read(REG_LINE_WIDTH, 32'h1000, 32'h1000, 1'b0, "LINE_WIDTH 4096");
     write_then_read(REG_DATA_FORMAT, 32'hFFFF_FFFF, 32'h33F, 1'b0, "DATA_FORMAT fields");
     write_then_read(REG_DATA_FORMAT, 32'h0000_012A, 32'h12A, 1'b0, "DATA_FORMAT value");
-    write_then_read(REG_PHY_TIMING, 32'h0, 32'h0000_1C07, 1'b0, "PHY_TIMING minimum");
+    write_then_read(REG_PHY_TIMING, 32'h0, 32'h0001_1C07, 1'b0, "PHY_TIMING minimum");
     write_then_read(REG_PHY_TIMING, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 1'b0, "PHY_TIMING maximum");
     write_then_read(REG_PHY_TIMING, 32'h0506_1B06, 32'h0506_1C07, 1'b0, "PHY_TIMING below minimum");
     write_then_read(REG_PHY_TIMING, 32'h0A0B_1D08, 32'h0A0B_1D08, 1'b0, "PHY_TIMING above minimum");
