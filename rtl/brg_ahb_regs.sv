@@ -86,6 +86,9 @@ module brg_ahb_regs
   logic [REORDER_DEPTH-1:0] peak_next;
   logic [4:0]  peak_value;
   logic [31:0] read_value;
+  core_settings_t reset_settings;
+
+  assign reset_settings = CORE_SETTINGS_RESET;
 
   // address phase
   assign transfer = hsel & htrans[1] & hready;
@@ -182,7 +185,7 @@ module brg_ahb_regs
 
   always_ff @(posedge line_width_clk or negedge hresetn) begin
     if (!hresetn) begin
-      width16_q <= CORE_SETTINGS_RESET.width16;
+      width16_q <= reset_settings.width16;
     end else begin
       width16_q <= hwdata[12:4];
     end
@@ -190,8 +193,8 @@ module brg_ahb_regs
 
   always_ff @(posedge data_format_clk or negedge hresetn) begin
     if (!hresetn) begin
-      data_type_q <= CORE_SETTINGS_RESET.data_type;
-      virtual_channel_q <= CORE_SETTINGS_RESET.virtual_channel;
+      data_type_q <= reset_settings.data_type;
+      virtual_channel_q <= reset_settings.virtual_channel;
     end else begin
       data_type_q <= hwdata[5:0];
       virtual_channel_q <= hwdata[9:8];
@@ -200,8 +203,8 @@ module brg_ahb_regs
 
   always_ff @(posedge phy_timing_clk or negedge hresetn) begin
     if (!hresetn) begin
-      phy_timing_q <= {CORE_SETTINGS_RESET.lp_gap, CORE_SETTINGS_RESET.clk_post,
-                       CORE_SETTINGS_RESET.clk_start, CORE_SETTINGS_RESET.phy_start};
+      phy_timing_q <= {reset_settings.lp_gap, reset_settings.clk_post,
+                       reset_settings.clk_start, reset_settings.phy_start};
     end else begin
       phy_timing_q <= phy_timing_write;
     end
@@ -250,7 +253,14 @@ module brg_ahb_regs
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       counter_sum[i] = {1'b0, write_counter[i] ? 16'd0 : counter_q[i]} + {9'd0, event_count[i]};
-      counter_next[i] = counter_sum[i][15:0] | {16{counter_sum[i][16]}};
+    end
+  end
+
+  always_comb begin
+    logic [16:0] sum;
+    for (int i = 0; i < 8; i++) begin
+      sum = counter_sum[i];
+      counter_next[i] = sum[15:0] | {16{sum[16]}};
     end
   end
 

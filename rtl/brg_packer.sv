@@ -142,7 +142,11 @@ module brg_packer
             wait_next = cmd_settings.clk_start;
             state_next = STATE_CLK_WAIT;
           end else begin
-            kind_next = cmd_frame_end ? KIND_FRAME_END : KIND_LINE;
+            if (cmd_frame_end) begin
+              kind_next = KIND_FRAME_END;
+            end else begin
+              kind_next = KIND_LINE;
+            end
             state_next = STATE_GAP;
           end
         end
@@ -257,10 +261,12 @@ module brg_packer
 
   // raw12 bytes of one read, pair b in bytes 3b to 3b+2
   always_comb begin
+    logic [23:0] pair;
     for (int bank = 0; bank < LANES; bank++) begin
-      payload[24*bank +: 8] = gather_data[bank][11:4];
-      payload[24*bank+8 +: 8] = gather_data[bank][23:16];
-      payload[24*bank+16 +: 8] = {gather_data[bank][15:12], gather_data[bank][3:0]};
+      pair = gather_data[bank];
+      payload[24*bank +: 8] = pair[11:4];
+      payload[24*bank+8 +: 8] = pair[23:16];
+      payload[24*bank+16 +: 8] = {pair[15:12], pair[3:0]};
     end
   end
 
