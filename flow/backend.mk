@@ -6,17 +6,20 @@ RCX_RULES = $(SC_DIR)/rcx_patterns.rules
 
 # clock trees
 CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
 CLOCK_SEGMENT = 750
-CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -repair_clock_nets -apply_ndr none \
+CLOCK_LEAF_SINKS = 400
+CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+CLOCK_SINK_SLEW = 0.2
 CLOCK_BALANCE_TOLERANCE = 0.09
-CLOCK_BALANCE_PASSES = 3
+CLOCK_BALANCE_PASSES = 5
 HOLD_MARGIN = 0.1
 
 # routing
-ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 MACRO_ANTENNA_GATE_AREA = 0.06
+GLOBAL_ROUTE_ITERATIONS = 50
 DETAILED_ROUTE_ITERATIONS = 64
 ANTENNA_ROUNDS = 3
 ROUTE_THREADS ?= $(if $(filter command line environment,$(origin THREADS)),$(THREADS),8)
@@ -27,34 +30,43 @@ CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_CELL).gds
 ECO_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
 
-BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES CLOCK_BUFFER CLOCK_SEGMENT \
-  CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN ROUTING_LAYER_ADJUSTMENTS \
-  MACRO_ANTENNA_GATE_AREA DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS FILL_CELLS ECO_SPEF_DIR
+BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES CLOCK_BUFFER CLOCK_INVERTER CLOCK_SEGMENT CLOCK_LEAF_SINKS CLOCK_SINK_SLEW \
+  CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN \
+  MACRO_ANTENNA_GATE_AREA GLOBAL_ROUTE_ITERATIONS DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS FILL_CELLS ECO_SPEF_DIR
 BACKEND_ENV = $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))') REPORT_DIR=$(PNR)/reports
 
 .PHONY: cts route finish eco clock-report
 
 cts: $(PNR)/4_1_cts.odb $(PNR)/4_1_cts.proof $(PNR)/reports/4_1_cts.clock.rpt
 route: $(PNR)/5_2_route.odb $(PNR)/5_2_route.proof
-finish: $(PNR)/6_final.odb $(PNR)/6_final.proof $(PNR)/6_final.gds $(PNR)/reports/6_final.clock.rpt
+finish: $(PNR)/6_final.odb $(PNR)/6_final.proof $(PNR)/6_final.gds $(PNR)/reports/6_final.clock.rpt \
+  $(PNR)/sram/$(SRAM_CELL).lef
 eco: $(PNR)/7_eco.odb $(PNR)/7_eco.proof $(PNR)/7_eco.gds $(PNR)/reports/7_eco.clock.rpt
 
-# clock trees and repair against them
-CTS_INPUTS = $(PNR)/3_3_dplace.odb flow/common.tcl flow/cts.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-CTS_SETTINGS = CLOCK_BUFFER CLOCK_SEGMENT CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN
+# clock trees, then repair against them
+TREE_INPUTS = $(PNR)/3_3_dplace.odb flow/common.tcl flow/cts.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+TREE_SETTINGS = CLOCK_BUFFER CLOCK_INVERTER CLOCK_SEGMENT CLOCK_LEAF_SINKS CLOCK_SINK_SLEW CTS_ARGS CLOCK_BALANCE_TOLERANCE \
+  CLOCK_BALANCE_PASSES
 
-$(PNR)/4_1_cts.md5: $(CTS_INPUTS) $(PNR)/3_3_dplace.proof FORCE
-	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+$(PNR)/4_0_tree.md5: $(TREE_INPUTS) $(PNR)/3_3_dplace.proof FORCE
+	$(call stamp,$(TREE_INPUTS),$(TREE_SETTINGS))
+
+$(PNR)/4_0_tree.odb: $(PNR)/4_0_tree.md5
+	$(call openroad,cts.tcl,$(PNR)/3_3_dplace.odb,tree,$(BACKEND_ENV))
+	@grep -E '^(clock|balance)' $(PNR)/logs/4_0_tree.log
+
+CTS_INPUTS = $(PNR)/4_0_tree.odb flow/common.tcl flow/cts.tcl $(SDC_FILE)
+
+$(PNR)/4_1_cts.md5: $(CTS_INPUTS) $(PNR)/4_0_tree.proof FORCE
+	$(call stamp,$(CTS_INPUTS),HOLD_MARGIN)
 
 $(PNR)/4_1_cts.odb: $(PNR)/4_1_cts.md5
-	@mkdir -p $(PNR)/reports
-	$(call openroad,cts.tcl,$(PNR)/3_3_dplace.odb,cts,$(BACKEND_ENV))
-	@grep -E '^(clock|leaf|balance)' $(PNR)/logs/4_1_cts.log
+	$(call openroad,cts.tcl,$(PNR)/4_0_tree.odb,repair,$(BACKEND_ENV))
 
 # Global routing is where a run is judged: overflow, timing and antennas
 # are in its log before the long detailed routing starts.
 GROUTE_INPUTS = $(PNR)/4_1_cts.odb flow/common.tcl flow/route.tcl $(SDC_FILE)
-GROUTE_SETTINGS = ROUTING_LAYER_ADJUSTMENTS MACRO_ANTENNA_GATE_AREA HOLD_MARGIN MIN_ROUTING_LAYER \
+GROUTE_SETTINGS = ROUTING_ADJUSTMENTS GLOBAL_ROUTE_ITERATIONS MACRO_ANTENNA_GATE_AREA HOLD_MARGIN MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 
 $(PNR)/5_1_groute.md5: $(GROUTE_INPUTS) $(PNR)/4_1_cts.proof FORCE
@@ -100,6 +112,14 @@ $(PNR)/7_eco.odb: $(PNR)/7_eco.md5
 	$(call openroad,eco.tcl,$(PNR)/6_final.odb,eco,$(BACKEND_ENV))
 
 $(PNR)/7_eco.def $(PNR)/7_eco.v: $(PNR)/7_eco.odb
+
+# The SRAM's LEF gives its inputs no gate area; sign-off's antenna check
+# reads this copy, which has the area that routing was repaired for.
+$(PNR)/sram/$(SRAM_CELL).lef: $(SRAM_LEF)
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(MACRO_ANTENNA_GATE_AREA) ;' $< > $@.part
+	test "$$(grep -c ANTENNAGATEAREA $@.part)" = "$$(grep -c 'DIRECTION INPUT ;' $<)"
+	mv $@.part $@
 
 # The technology file names its LEFs relative to the DEF's folder; from
 # anywhere else the GDS would lose its vias.

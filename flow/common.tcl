@@ -35,6 +35,18 @@ proc read_constraints {} {
   }
 }
 
+# The functional constraints hold scan_en and test_mode by case analysis,
+# which hides both nets from port buffering and repair. They are released
+# for those steps, so that the scan enable gets its buffer tree, and held
+# again for timing.
+proc release_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc hold_test_ports {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # Scan data pins stay open until the chains are stitched, and only they may
 # be left out.
 proc check_constraints {} {
@@ -61,10 +73,7 @@ proc check_constraints {} {
   }
 }
 
-proc check_supplies {} {
-  foreach net {VPWR VGND} {
-    check_power_grid -net $net
-  }
+proc check_supply_pins {} {
   set unconnected 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -79,6 +88,13 @@ proc check_supplies {} {
   }
 }
 
+proc check_supplies {} {
+  foreach net {VPWR VGND} {
+    check_power_grid -net $net
+  }
+  check_supply_pins
+}
+
 proc report_slack_by_clock {} {
   foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
     set clock [get_property $path endpoint_clock]
@@ -87,6 +103,10 @@ proc report_slack_by_clock {} {
   }
   report_tns
   report_wns
+}
+
+proc is_port {object} {
+  string match {*_p_odb__dbBTerm} $object
 }
 
 proc driver {net} {
@@ -124,7 +144,7 @@ proc clock_of {flop} {
     if {$source eq "NULL"} {
       utl::error FLW 302 "clock net [$net getName] of [$flop getName] has no driver"
     }
-    if {[$source isa dbBTerm]} {
+    if {[is_port $source]} {
       return [list [$source getName] $edge]
     }
     set inst [$source getInst]
@@ -150,20 +170,56 @@ proc is_scan_flop {inst} {
   regexp {__se?df\w+_\d+$} [[$inst getMaster] getName]
 }
 
-# A synchronizer's first stage takes its data from a flop of another clock,
-# or a constant behind an asynchronous clear (reset synchronizer).
+# A synchronizer's first stage takes its data only from flops of other
+# clocks, through gates and repair buffers, or from a constant behind an
+# asynchronous clear (reset synchronizer).
 proc synchronizer_first_stages {domain_of} {
   set stages {}
   dict for {inst clock} $domain_of {
-    set source [driver [[$inst findITerm D] getNet]]
-    if {$source eq "NULL" || [$source isa dbBTerm]} {
-      continue
+    set foreign 0
+    set own 0
+    set constant 0
+    set nets {}
+    foreach pin {D DE} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend nets [[$inst findITerm $pin] getNet]
+      }
     }
-    set from [$source getInst]
-    set constant [regexp {__conb_\d+$} [[$from getMaster] getName]]
+    set seen [dict create]
+    for {set depth 0} {$depth < 16 && $nets ne "" && !$own} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+          continue
+        }
+        dict set seen $net 1
+        set source [driver $net]
+        if {$source eq "NULL" || [is_port $source]} {
+          continue
+        }
+        set from [$source getInst]
+        if {[dict exists $domain_of $from]} {
+          if {[dict get $domain_of $from] eq $clock} {
+            set own 1
+          } else {
+            set foreign 1
+          }
+        } elseif {[[$from getMaster] getType] eq "BLOCK"} {
+          set own 1
+        } elseif {[regexp {__conb_\d+$} [[$from getMaster] getName]]} {
+          set constant 1
+        } else {
+          foreach iterm [$from getITerms] {
+            if {[$iterm isInputSignal]} {
+              lappend next [$iterm getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
     set cleared [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
-    set foreign [expr {[dict exists $domain_of $from] && [dict get $domain_of $from] ne $clock}]
-    if {$foreign || ($constant && $cleared)} {
+    if {!$own && ($foreign || ($constant && $cleared))} {
       lappend stages $inst
     }
   }

@@ -9,6 +9,31 @@ foreach corner {slow fast} {
 read_db $::env(INPUT_DB)
 exclude_cells
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Timing repair against the built tree runs in a session of its own, which
+# reads the constraints with the tree's latencies. Read a second time in one
+# session, they crash OpenSTA at the load on a supply port.
+if {$::env(STEP) eq "repair"} {
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  report_slack_by_clock
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  check_constraints
+  report_slack_by_clock
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  write_db $::env(OUTPUT_DB)
+  exit
+}
 read_constraints
 
 set db [ord::get_db]
@@ -87,15 +112,22 @@ proc new_clock_buffer {name master input x y} {
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
   return $output
 }
 
-# Buffers at equal steps of at most one segment along an L-shaped path
-# that runs first along the axis named, the last one at the end point.
-proc clock_path {name net from to first last} {
+# Inverters at equal steps of at most one segment along an L-shaped path
+# that runs first along the axis named, the last one at the end point. An
+# inverter drives a long wire in about half the time of a buffer at the
+# slow corner. A tap is a buffer or an inverter, whichever makes the number
+# of inversions from the port even. Returns the last net and that number.
+proc clock_path {name net inversions from to first last} {
   lassign $from x0 y0
   lassign $to x1 y1
   set dx [expr {abs($x1 - $x0)}]
@@ -113,15 +145,22 @@ proc clock_path {name net from to first last} {
       set x [expr {$x0 + $sx * min($distance, $dx)}]
       set y [expr {$y0 + $sy * max(0.0, $distance - $dx)}]
     }
+    set cell $::env(CLOCK_INVERTER)
+    if {$step == $count && [string match "*_tap_*" $last] && $inversions % 2 == 0} {
+      set cell $::env(CLOCK_BUFFER)
+    }
     set buffer_name [expr {$step == $count ? $last : "${name}_$step"}]
-    set net [new_clock_buffer $buffer_name $::env(CLOCK_BUFFER) $net $x $y]
+    set net [new_clock_buffer $buffer_name $cell $net $x $y]
+    if {$cell eq $::env(CLOCK_INVERTER)} {
+      incr inversions
+    }
   }
-  return $net
+  list $net $inversions
 }
 
 # Symmetric binary tree from a node at the middle of the taps: with evenly
-# spaced taps every tap sees the same branch lengths and buffers.
-proc binary_tree {clock path net x y taps} {
+# spaced taps every tap sees the same branch lengths and stages.
+proc binary_tree {clock path net inversions x y taps} {
   set half [expr {[llength $taps] / 2}]
   foreach side {0 1} group [list [lrange $taps 0 $half-1] [lrange $taps $half end]] {
     if {[llength $group] == 0} {
@@ -129,14 +168,15 @@ proc binary_tree {clock path net x y taps} {
     }
     if {[llength $group] == 1} {
       lassign [lindex $group 0] index tap_x tap_y
-      clock_path "${clock}_branch_$path$side" $net [list $x $y] [list $tap_x $tap_y] x "${clock}_tap_$index"
+      clock_path "${clock}_branch_$path$side" $net $inversions [list $x $y] [list $tap_x $tap_y] x \
+        "${clock}_tap_$index"
       continue
     }
     set xs [lmap tap $group {lindex $tap 1}]
     set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set end [clock_path "${clock}_branch_$path$side" $net [list $x $y] [list $centre $y] x \
-      "${clock}_node_$path$side"]
-    binary_tree $clock $path$side $end $centre $y $group
+    lassign [clock_path "${clock}_branch_$path$side" $net $inversions [list $x $y] [list $centre $y] x \
+      "${clock}_node_$path$side"] end depth
+    binary_tree $clock $path$side $end $depth $centre $y $group
   }
 }
 
@@ -193,12 +233,13 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set from [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
   if {[llength $taps] == 1} {
-    clock_path "${clock}_spine" $port_net $from [lrange [lindex $taps 0] 1 2] y "${clock}_tap_0"
+    clock_path "${clock}_spine" $port_net 0 $from [lrange [lindex $taps 0] 1 2] y "${clock}_tap_0"
   } else {
     set xs [lmap tap $taps {lindex $tap 1}]
     set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set root [clock_path "${clock}_spine" $port_net $from [list $middle $tree_y] y "${clock}_root"]
-    binary_tree $clock "" $root $middle $tree_y $taps
+    lassign [clock_path "${clock}_spine" $port_net 0 $from [list $middle $tree_y] y "${clock}_root"] \
+      root inversions
+    binary_tree $clock "" $root $inversions $middle $tree_y $taps
   }
 
   # Each sink goes to the tap of the nearest bank, and there to a leaf by
@@ -219,18 +260,28 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     set kind [expr {[[$inst getMaster] isBlock] ? "macros" : [is_clock_gate $inst] ? "gates" : "registers"}]
     dict lappend leaves [list [lindex $best 1] $side $kind] $sink
   }
+  # Large leaves are cut in x into parts of at most CLOCK_LEAF_SINKS, so
+  # that no tree below a leaf is deeper than the others.
+  set count 0
   dict for {key members} [lsort -stride 2 -index 0 $leaves] {
     lassign $key index side kind
-    lassign [centroid [lmap sink $members {pin_centre $sink}]] x y
-    set tap_net [$block findNet "${clock}_tap_$index"]
-    set name "${clock}_tap_${index}_${side}_$kind"
-    set leaf_net [new_clock_buffer $name $::env(CLOCK_BUFFER) $tap_net $x $y]
-    foreach sink $members {
-      $sink connect $leaf_net
+    set parts [expr {($kind eq "registers") ? ([llength $members] - 1) / $::env(CLOCK_LEAF_SINKS) + 1 : 1}]
+    set members [lsort -integer -index 0 [lmap sink $members {list [lindex [pin_centre $sink] 0] $sink}]]
+    set size [expr {([llength $members] + $parts - 1) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lmap member [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $member 1}]
+      lassign [centroid [lmap sink $group {pin_centre $sink}]] x y
+      set tap_net [$block findNet "${clock}_tap_$index"]
+      set name [expr {$parts > 1 ? "${clock}_tap_${index}_${side}_${part}_$kind" : "${clock}_tap_${index}_${side}_$kind"}]
+      set leaf_net [new_clock_buffer $name $::env(CLOCK_BUFFER) $tap_net $x $y]
+      foreach sink $group {
+        $sink connect $leaf_net
+      }
+      lappend clock_nets $name
+      incr count
+      puts [format "leaf %s: %d sinks at (%.1f, %.1f)" $name [llength $group] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    lappend clock_nets $name
-    puts [format "leaf %s: %d sinks at (%.1f, %.1f)" $name [llength $members] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 
   # gated nets get trees of their own
@@ -250,7 +301,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     }
   }
   puts [format "clock %s: %d sinks, %d clock gates at the leaves, %d taps, %d leaves" $clock \
-    [llength $sinks] [llength $gates] [llength $taps] [dict size $leaves]]
+    [llength $sinks] [llength $gates] [llength $taps] $count]
 }
 global_connect
 
@@ -258,19 +309,104 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # trees below the leaves and the gates
-clock_tree_synthesis -clk_nets $clock_nets {*}$::env(CTS_ARGS)
+clock_tree_synthesis -clk_nets [join $clock_nets] {*}$::env(CTS_ARGS)
 detailed_placement
 set_propagated_clock [all_clocks]
 
-# Each leaf of registers, each clock gate and each SRAM clock pin is
-# brought to the latest mean register arrival of its clock by delay cells
-# ahead of it. The delays are nominal slow-corner figures for a light load,
-# and each pass measures again.
+# A tree buffer whose registers lie far apart, as where a gated group
+# spans the macro row, is cloned and the registers shared between the two
+# by location. The clone keeps the number of stages, so the registers stay
+# balanced.
+set clones 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set slow_nets {}
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[get_property [sta::find_pin [[$inst findITerm CLK] getName]] slew_max] > $::env(CLOCK_SINK_SLEW)} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+  set split 0
+  dict for {name net} $slow_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks [list {*}[pin_centre $iterm] $iterm]
+      }
+    }
+    if {$driver eq "" || ![is_buffer [$driver getMaster]] || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    incr clones
+    set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_clone_$clones"]
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone_$clones"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm X] connect $clone_net
+    foreach sink [lrange $sinks $half end] {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $clone_net
+    }
+    foreach inst [list $driver $clone] group [list [lrange $sinks 0 $half-1] [lrange $sinks $half end]] {
+      lassign [centroid [lmap sink $group {lrange $sink 0 1}]] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "clone round $round: [dict size $slow_nets] nets over $::env(CLOCK_SINK_SLEW) ns, $split buffers cloned"
+  if {$split == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+}
+
+# Balance points: the first buffers below the tree's root in each leaf of
+# registers, each clock gate and each SRAM leaf. Each is brought up to the
+# latest mean register arrival of its clock, never past it, by delay cells
+# ahead of it. The delays start above the slow-corner figures, for the slow
+# input slew of a tap, and are then measured on the cells placed so far.
 set delay_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.80
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.48
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.34
-  sky130_fd_sc_hd__clkbuf_2 0.18
+  sky130_fd_sc_hd__clkdlybuf4s50_1 1.10
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.75
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.60
+  sky130_fd_sc_hd__clkbuf_2 0.35
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc buffers_on {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_buffer [$inst getMaster]] && [output_net $inst] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  return $found
 }
 
 # clock pins of the flops below a net, through buffers and gates
@@ -285,8 +421,8 @@ proc flops_below {net} {
       continue
     } elseif {[is_clock_gate $inst]} {
       lappend found {*}[flops_below [[$inst findITerm GCLK] getNet]]
-    } elseif {[is_buffer [$inst getMaster]] && [[$inst findITerm X] getNet] ne "NULL"} {
-      lappend found {*}[flops_below [[$inst findITerm X] getNet]]
+    } elseif {[is_buffer [$inst getMaster]]} {
+      lappend found {*}[flops_below [output_net $inst]]
     } elseif {[is_flop $inst]} {
       lappend found $iterm
     }
@@ -306,16 +442,11 @@ proc gates_below {net} {
       continue
     } elseif {[is_clock_gate $inst]} {
       lappend found $iterm
-    } elseif {[is_buffer [$inst getMaster]] && [[$inst findITerm X] getNet] ne "NULL"} {
-      lappend found {*}[gates_below [[$inst findITerm X] getNet]]
+    } elseif {[is_buffer [$inst getMaster]]} {
+      lappend found {*}[gates_below [output_net $inst]]
     }
   }
   return $found
-}
-
-# SRAM clock pins on a net
-proc macros_below {net} {
-  lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}
 }
 
 proc late_arrival {iterm} {
@@ -326,66 +457,105 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# {input buffer pins sets_target} for each balance point of a clock
+proc balance_points {clock} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^${clock}_tap_\\d+_(north|south)_(?:\\d+_)?(registers|macros|gates)\$" [$inst getName] -> side kind]} {
+      continue
+    }
+    set leaf_net [output_net $inst]
+    switch $kind {
+      registers {
+        set root [buffers_on $leaf_net]
+        set branches [expr {[llength $root] == 1 ? [buffers_on [output_net $root]] : {}}]
+        if {[llength $branches] < 2} {
+          set branches [list $inst]
+        }
+        foreach branch $branches {
+          lappend points [list [$branch findITerm A] $branch [flops_below [output_net $branch]] 1]
+        }
+      }
+      macros {
+        set pins [lmap iterm [$leaf_net getITerms] \
+          {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+        lappend points [list [$inst findITerm A] $inst $pins 0]
+      }
+      gates {
+        foreach gate_pin [gates_below $leaf_net] {
+          set gate [$gate_pin getInst]
+          lappend points [list $gate_pin "" [flops_below [[$gate findITerm GCLK] getNet]] 1]
+        }
+      }
+    }
+  }
+  return $points
+}
+
+# mean arrival of each point, and the clock's target
+proc measure {points} {
+  set measured {}
+  foreach point $points {
+    lassign $point input buffer pins sets_target
+    if {[llength $pins] > 0} {
+      lappend measured [list {*}$point [mean [lmap pin $pins {late_arrival $pin}]]]
+    }
+  }
+  set registers [lmap point $measured {expr {[lindex $point 3] ? [lindex $point 4] : [continue]}}]
+  if {[llength $registers] == 0} {
+    return [list $measured ""]
+  }
+  list $measured [tcl::mathfunc::max {*}$registers]
+}
+
+# the largest delay cell not longer than the shortfall, ahead of a pin
 set added 0
+proc pad {clock pin short} {
+  global delay_cells added dbu
+  set chosen ""
+  foreach {cell delay} $delay_cells {
+    if {$delay <= $short && ($chosen eq "" || $delay > $chosen_delay)} {
+      set chosen $cell
+      set chosen_delay $delay
+    }
+  }
+  if {$chosen eq ""} {
+    return 0
+  }
+  lassign [pin_centre $pin] x y
+  incr added
+  insert_buffer -buffer_cell $chosen -load_pins [list [$pin getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name "${clock}_balance_$added" -net_name "${clock}_balance_$added"
+  return 1
+}
+
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   estimate_parasitics -placement
   report_worst_slack -max > /dev/null
+  foreach {cell delay} $delay_cells {
+    set delays {}
+    foreach inst [$block getInsts] {
+      if {[string match "*_balance_*" [$inst getName]] && [[$inst getMaster] getName] eq $cell} {
+        lappend delays [expr {[late_arrival [$inst findITerm X]] - [late_arrival [$inst findITerm A]]}]
+      }
+    }
+    if {[llength $delays] > 0} {
+      dict set delay_cells $cell [mean $delays]
+    }
+  }
   set inserted 0
   foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-    set units {}
-    foreach inst [$block getInsts] {
-      if {![regexp "^${clock}_tap_\\d+_(north|south)_(\\w+)\$" [$inst getName] -> side kind]} {
-        continue
-      }
-      set leaf_net [[$inst findITerm X] getNet]
-      switch $kind {
-        registers {
-          lappend units [list [$inst findITerm A] [flops_below $leaf_net] 1]
-        }
-        macros {
-          lappend units [list [$inst findITerm A] [macros_below $leaf_net] 0]
-        }
-        gates {
-          foreach gate_pin [gates_below $leaf_net] {
-            lappend units [list $gate_pin [flops_below [[[$gate_pin getInst] findITerm GCLK] getNet]] 1]
-          }
-        }
-      }
-    }
-    set measured {}
-    foreach unit $units {
-      lassign $unit input pins sets_target
-      if {[llength $pins] > 0} {
-        lappend measured [list $input [mean [lmap pin $pins {late_arrival $pin}]] $sets_target]
-      }
-    }
-    set registers [lmap unit $measured {expr {[lindex $unit 2] ? [lindex $unit 1] : [continue]}}]
-    if {[llength $registers] == 0} {
+    lassign [measure [balance_points $clock]] measured target
+    if {$target eq ""} {
       continue
     }
-    set target [tcl::mathfunc::max {*}$registers]
-    set latencies [lmap unit $measured {lindex $unit 1}]
-    puts [format "balance pass %d %s: %d units, mean arrival %.3f to %.3f ns, target %.3f ns" $pass $clock \
-      [llength $measured] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target]
-    foreach unit $measured {
-      lassign $unit input latency
-      set short [expr {$target - $latency}]
-      if {$short <= $::env(CLOCK_BALANCE_TOLERANCE)} {
-        continue
-      }
-      set chosen ""
-      foreach {cell delay} $delay_cells {
-        if {$chosen eq "" || abs($short - $delay) < abs($short - $chosen_delay)} {
-          set chosen $cell
-          set chosen_delay $delay
-        }
-      }
-      lassign [pin_centre $input] x y
-      incr added
-      insert_buffer -buffer_cell $chosen -load_pins [list [$input getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name "${clock}_balance_$added" -net_name "${clock}_balance_$added"
-      incr inserted
+    set latencies [lmap point $measured {lindex $point 4}]
+    puts [format "balance pass %d %s: %d points, mean arrival %.3f to %.3f ns, target %.3f ns" $pass \
+      $clock [llength $measured] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target]
+    foreach point $measured {
+      lassign $point input buffer pins sets_target latency
+      incr inserted [pad $clock $input [expr {$target - $latency}]]
     }
   }
   puts "balance pass $pass: $inserted delay cells"
@@ -395,19 +565,25 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   detailed_placement
 }
 
-# timing repair against the built tree
-set ::clock_tree_built 1
-read_constraints
+# The tree builder hangs a few registers higher up than their cluster;
+# each one early by more than a delay cell gets its own.
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_worst_slack -max > /dev/null
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  set single 0
+  foreach point [lindex [measure [balance_points $clock]] 0] {
+    lassign $point input buffer pins sets_target latency
+    foreach pin $pins {
+      if {![[[$pin getInst] getMaster] isBlock]} {
+        incr single [pad $clock $pin [expr {$latency - [late_arrival $pin]}]]
+      }
+    }
+  }
+  puts "balance $clock: $single registers with a delay cell of their own"
+}
 detailed_placement
-check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew
-report_slack_by_clock
-report_worst_slack -min
 report_design_area
 write_db $::env(OUTPUT_DB)

@@ -155,18 +155,18 @@ proc on_track {layer axis value} {
 }
 set die_x [expr {double($die_width) / $dbu}]
 set die_y [expr {double($die_height) / $dbu}]
-set north $::env(PIN_LAYER_NORTH)
+set long_edge $::env(PIN_LAYER_NORTH_SOUTH)
 set west $::env(PIN_LAYER_WEST)
 set sram_um [expr {double($sram_width) / $dbu}]
 
 for {set lane 0} {$lane < 8} {incr lane} {
   set slice_x [expr {double([lindex $bank_x $lane]) / $dbu}]
   for {set bit 0} {$bit < 12} {incr bit} {
-    set x [on_track $north x [expr {$slice_x + ($bit + 0.5) * $sram_um / 12}]]
-    place_port "rx_word\[[expr {12 * $lane + $bit}]\]" $north $x [expr {$die_y - 0.5}]
+    set x [on_track $long_edge x [expr {$slice_x + ($bit + 0.5) * $sram_um / 12}]]
+    place_port "rx_word\[[expr {12 * $lane + $bit}]\]" $long_edge $x [expr {$die_y - 0.5}]
   }
 }
-place_port rx_clk $north [on_track $north x [expr {$die_x / 2}]] [expr {$die_y - 0.5}]
+place_port rx_clk $long_edge [on_track $long_edge x [expr {$die_x / 2}]] [expr {$die_y - 0.5}]
 
 # The PPI follows the D-PHY lane order with the clock lane between lanes 1
 # and 2, where core_clk (the PHY's byte clock) enters too.
@@ -186,7 +186,7 @@ set start [expr {$die_x * 2 / 3}]
 set step [expr {($die_x - $start) / [llength $south]}]
 set index 0
 foreach port $south {
-  place_port $port $north [on_track $north x [expr {$start + ($index + 0.5) * $step}]] 0.5
+  place_port $port $long_edge [on_track $long_edge x [expr {$start + ($index + 0.5) * $step}]] 0.5
   incr index
 }
 
@@ -217,6 +217,32 @@ foreach bterm [$block getBTerms] {
 if {$unplaced ne ""} {
   utl::error FLW 104 "ports without a place: $unplaced"
 }
+
+# pin order
+set order {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMax] == $die_height} {
+    lappend order [list north $x [$bterm getName] $x $y]
+  } elseif {[$box yMin] == 0} {
+    lappend order [list south $x [$bterm getName] $x $y]
+  } else {
+    lappend order [list west [expr {-$y}] [$bterm getName] $x $y]
+  }
+}
+set pins [open $::env(PIN_ORDER) w]
+foreach side {north south west} {
+  foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $order $side]] {
+    lassign $pin side key name x y
+    puts $pins [format "%s\t%s\t%.3f\t%.3f" $side $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+close $pins
 
 set used [expr {$cell_area + $sram_area}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f), utilization %.1f%%" \

@@ -15,10 +15,20 @@ read_constraints
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-proc legalize_and_reroute {} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
+# register clock arrivals of each clock at the slow corner
+proc report_register_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst]} {
+      set pin [sta::find_pin [[$inst findITerm CLK] getName]]
+      dict lappend arrivals [lindex [clock_of $inst] 0] [get_property $pin arrival_max_rise]
+    }
+  }
+  dict for {clock values} $arrivals {
+    puts [format "arrival %s: %d registers, mean %.3f ns, %.3f to %.3f ns" $clock [llength $values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values]]
+  }
 }
 
 switch $::env(STEP) {
@@ -27,43 +37,50 @@ switch $::env(STEP) {
     # leave the nets into it unprotected. Each input gets the area of a
     # small gate here, as in the LEF copy that sign-off reads.
     set area $::env(MACRO_ANTENNA_GATE_AREA)
-    foreach library [[ord::get_db] getLibs] {
-      foreach master [$library getMasters] {
-        if {![$master isBlock]} {
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macros} {
+        lappend macros [[$inst getMaster] getName]
+      }
+    }
+    foreach name $macros {
+      set master [[ord::get_db] findMaster $name]
+      set count 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
           continue
         }
-        set count 0
-        foreach mterm [$master getMTerms] {
-          if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
-            continue
-          }
-          if {![$mterm hasDefaultAntennaModel]} {
-            [$mterm createDefaultAntennaModel] addGateAreaEntry $area
-            incr count
-          }
+        if {![$mterm hasDefaultAntennaModel]} {
+          [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+          incr count
         }
-        puts "antenna gate area $area um2 on $count inputs of [$master getName]"
       }
+      puts "antenna gate area $area um2 on $count inputs of $name"
     }
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
       -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
       set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+    # A few overflows at the channel mouths are left to detailed routing.
+    global_route -allow_congestion -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
+      -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
     estimate_parasitics -global_routing
     report_slack_by_clock
     report_worst_slack -min
+    report_checks -path_delay min -format full_clock_expanded -digits 3
+    report_register_arrivals
 
-    # repair against routed parasitics
+    # Repair against routed parasitics. Each rerouting pass takes about as
+    # long as the first route, so both repairs share one.
+    global_route -start_incremental
     repair_design
-    legalize_and_reroute
-    estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    legalize_and_reroute
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     check_placement -verbose
@@ -72,6 +89,7 @@ switch $::env(STEP) {
     estimate_parasitics -global_routing
     report_slack_by_clock
     report_worst_slack -min
+    report_register_arrivals
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_design_area
     write_db $::env(OUTPUT_DB)

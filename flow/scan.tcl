@@ -52,6 +52,7 @@ switch $::env(STEP) {
       dict incr replaced $scan_name
     }
     global_connect
+    check_supply_pins
     dict for {name count} $replaced {
       puts [format "%6d %s" $count $name]
     }
@@ -216,16 +217,21 @@ switch $::env(STEP) {
         }
       }
 
-      # The port was tied low until now, so its tie and buffer go.
+      # The port was tied low until now: its driver goes, with every cell
+      # that fed only that driver.
       set port_net [$scan_out getNet]
       if {$port_net eq "NULL"} {
         set port_net [odb::dbNet_create $block "scan_out\[$index\]"]
         $scan_out connect $port_net
       }
       set source [driver $port_net]
-      while {$source ne "NULL" && ![$source isa dbBTerm]} {
+      while {$source ne "NULL" && ![is_port $source]} {
         set inst [$source getInst]
+        set old_net [$source getNet]
         $source disconnect
+        if {$old_net ne $port_net && [$old_net getITermCount] == 0 && [$old_net getBTermCount] == 0} {
+          odb::dbNet_destroy $old_net
+        }
         set inputs {}
         set used 0
         foreach iterm [$inst getITerms] {
@@ -246,6 +252,8 @@ switch $::env(STEP) {
         foreach input $inputs {
           if {[$input getITermCount] == 1 && [$input getBTermCount] == 0} {
             set source [driver $input]
+          } elseif {[$input getITermCount] == 0 && [$input getBTermCount] == 0} {
+            odb::dbNet_destroy $input
           }
         }
       }
@@ -263,6 +271,7 @@ switch $::env(STEP) {
     }
     close $report
     global_connect
+    check_supply_pins
   }
 }
 

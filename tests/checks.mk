@@ -81,7 +81,7 @@ test-latency-bad:
 
 # scan shift through every chain of the stitched netlist
 SCAN_DIR ?= $(CHECKS_DIR)/scan
-SCAN_DB ?= build/pnr/3_2_scan_stitch.odb
+SCAN_DB ?= $(PNR)/3_2_scan_stitch.odb
 SCAN_NETLIST ?= $(CHECKS_DIR)/scan-netlist/dalea_brg.v
 
 $(CHECKS_DIR)/scan-netlist/dalea_brg.v: $(SCAN_DB)

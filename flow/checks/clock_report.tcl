@@ -36,6 +36,15 @@ proc is_clock_gate {inst} {
   expr {[$inst findITerm GCLK] ne "NULL"}
 }
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc sta_pin {iterm} {
   sta::find_pin [$iterm getName]
 }
@@ -81,7 +90,7 @@ proc mean {values} {
 }
 
 proc ns {value} {
-  format %.3f [expr {$value * 1e9}]
+  format %.3f $value
 }
 
 # A clock-path limit in the SDC is checked at every pin of the trees.
@@ -110,7 +119,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set tap_of [dict create]
   foreach tap [lsort -integer -index 0 $taps] {
     lassign $tap index inst
-    set output [$inst findITerm X]
+    set output [output_of $inst]
     lassign [clock_network [$output getNet]] tap_pins tap_flops
     foreach flop $tap_flops {
       dict set tap_of $flop $index
@@ -156,7 +165,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   foreach name [list ${clock}_root ${clock}_tap_0] {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
-      set common [$inst findITerm X]
+      set common [output_of $inst]
       break
     }
   }
@@ -174,12 +183,12 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       set time [mean [arrivals $iterm rise]]
       puts [format "sram %s %s: %s ns, %+.3f ns from the mean" [$iterm getName] $corner [ns $time] \
-        [expr {($time - $average) * 1e9}]]
+        [expr {$time - $average}]]
     }
   }
 
   if {$clock eq "core_clk"} {
-    set verdict [expr {$skew * 1e9 <= $skew_limit ? "PASS" : "FAIL"}]
+    set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
     puts [format "%s core skew %s: %s ns, limit %.3f ns" $verdict $corner [ns $skew] $skew_limit]
     if {$verdict eq "FAIL"} {
       incr failures
@@ -194,7 +203,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     if {$iterm in $flops || [[[$iterm getInst] getMaster] isBlock] && ![$iterm isOutputSignal]} {
       set worst_clock_pin [expr {max($worst_clock_pin, $slew)}]
     }
-    if {$path_slew_limit ne "" && $slew * 1e9 > $path_slew_limit} {
+    if {$path_slew_limit ne "" && $slew > $path_slew_limit} {
       puts [format "FAIL slew %s %s: %s ns, limit %s ns" [$iterm getName] $corner [ns $slew] $path_slew_limit]
       incr over
     }

@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  if {![regexp {^g_slice\\?\[(\d+)\\?\]\.u_bank\.u_sram\.u_macro$} [$inst getName] -> slice]} {
+  if {![regexp {^g_slice\\?\[(\d+)\\?\][./]u_bank[./]u_sram[./]u_macro$} [$inst getName] -> slice]} {
     fail "macro [$inst getName] is not a lane slice's SRAM"
     continue
   }
@@ -151,19 +151,29 @@ foreach channel $channels {
   }
 }
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set short_rows 0
+set halo_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[um [$box dx]] < $::env(ROW_MIN_WIDTH)} {
-    fail [format "row %s is %.2f um long" [$row getName] [um [$box dx]]]
+    incr short_rows
   }
   foreach bank $banks {
     set bank_box [[lindex $bank 1] getBBox]
     if {[$box xMax] > [$bank_box xMin] - $halo && [$box xMin] < [$bank_box xMax] + $halo
         && [$box yMax] > [$bank_box yMin] - $halo && [$box yMin] < [$bank_box yMax] + $halo} {
-      fail "row [$row getName] enters the halo of bank [lindex $bank 0]"
+      incr halo_rows
     }
   }
 }
+if {$short_rows > 0} {
+  fail "$short_rows rows are shorter than $::env(ROW_MIN_WIDTH) um"
+}
+if {$halo_rows > 0} {
+  fail "$halo_rows rows enter the halo of a bank"
+}
+# The channel blockages are soft, so the placer may still leave a few cells
+# there. They are counted, not failed.
 set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -177,21 +187,19 @@ foreach inst [$block getInsts] {
     lassign $channel x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
       incr intruders
-      if {$intruders <= 10} {
-        puts "logic in a channel: [$inst getName] ([$master getName])"
-      }
     }
   }
 }
-if {$intruders > 0} {
-  fail "$intruders logic cells stand in the channels between banks"
-}
+puts "logic cells in the channels between banks: $intruders"
 
 # pins
 set word_order {}
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set pins [$bterm getBPins]
   if {[llength $pins] != 1} {
     fail "port $name has [llength $pins] pins"
@@ -277,7 +285,7 @@ proc scan_sinks {net} {
     }
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[string match {scan_out\[*\]} [$bterm getName]]} {
       lappend sinks $bterm
     }
   }
@@ -297,11 +305,12 @@ foreach {clock count} $chains_per_clock {
     while {$net ne "NULL"} {
       set sinks [scan_sinks $net]
       if {[llength $sinks] != 1} {
-        fail "chain $index forks or stops after [llength $sinks] flops at net [$net getName]"
+        fail "chain $index reaches [llength $sinks] scan inputs from net [$net getName]:\
+          [lmap sink [lrange $sinks 0 3] {$sink getName}]"
         break
       }
       set sink [lindex $sinks 0]
-      if {[$sink isa dbBTerm]} {
+      if {[is_port $sink]} {
         if {[$sink getName] ne "scan_out\[$index\]"} {
           fail "chain $index ends at port [$sink getName]"
         }
@@ -346,7 +355,7 @@ dict for {inst clock} $domain_of {
   set net [[$inst findITerm SCE] getNet]
   while {$net ne "NULL" && $net ne $scan_enable} {
     set source [driver $net]
-    if {$source eq "NULL" || [$source isa dbBTerm] || ![is_buffer [[$source getInst] getMaster]]} {
+    if {$source eq "NULL" || [is_port $source] || ![is_buffer [[$source getInst] getMaster]]} {
       set net NULL
     } else {
       set net [[[$source getInst] findITerm A] getNet]

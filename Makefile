@@ -1,0 +1,230 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL = place
+
+include flow/synth.mk
+
+DESIGN = dalea_brg
+THREADS ?= 4
+OPENROAD_EXE ?= openroad
+PNR ?= build/pnr
+NETLIST ?= $(SYNTH_NETLIST)
+
+# libraries
+TECH_LEF = $(SC_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF = $(SC_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_CELL = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_CELL).lef
+LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+SDC_FILE = $(FUNC_SDC)
+
+# floorplan
+CORE_UTILIZATION = 0.46
+CHANNEL_WIDTH = 60
+END_CHANNEL_WIDTH = 60
+CORE_MARGIN = 10
+MACRO_HALO = 5
+ROW_MIN_WIDTH = 14
+PLACE_SITE = unithd
+MIN_ROUTING_LAYER = met1
+MAX_ROUTING_LAYER = met4
+MIN_CLOCK_ROUTING_LAYER = met3
+PIN_LAYER_NORTH_SOUTH = met2
+PIN_LAYER_WEST = met3
+
+# power grid
+TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE = 14
+MET4_STRAP_WIDTH = 1.6
+MET4_STRAP_PITCH = 27.14
+MET5_STRAP_WIDTH = 3.2
+MET5_STRAP_PITCH = 27.2
+
+# scan
+SCAN_CHAINS_PER_CLOCK = rx_clk 3 core_clk 4 hclk 1
+SCAN_COLUMN = 40
+PORT_BUFFER = sky130_fd_sc_hd__buf_4
+
+# placement
+PLACE_DENSITY = 0.40
+ROUTING_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+FLOW_SETTINGS = DESIGN NETLIST TECH_LEF SC_LEF SRAM_CELL SRAM_LEF LIB_FILES SDC_FILE \
+  CORE_UTILIZATION CHANNEL_WIDTH END_CHANNEL_WIDTH CORE_MARGIN MACRO_HALO ROW_MIN_WIDTH PLACE_SITE \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST \
+  TAP_CELL TAP_DISTANCE MET4_STRAP_WIDTH MET4_STRAP_PITCH MET5_STRAP_WIDTH MET5_STRAP_PITCH \
+  SCAN_CHAINS_PER_CLOCK SCAN_COLUMN PORT_BUFFER PLACE_DENSITY ROUTING_ADJUSTMENTS
+FLOW_ENV = $(foreach name,$(FLOW_SETTINGS),$(name)='$($(name))') THREADS=$(THREADS) \
+  PLATFORM_DIR=$(SC_DIR) DONT_USE_FILE=$(CELL_DIR)/dont_use.txt
+
+# A stage reruns when the content of its inputs or settings changes: each
+# stamp is rewritten only when its digest differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(foreach name,$(2),"$(name)=$($(name))"); md5sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) script, $(2) input database, $(3) step, $(4) more settings
+define openroad
+	@mkdir -p $(PNR)/logs
+	@echo "openroad flow/$(1) $(3): $@"
+	@env $(FLOW_ENV) INPUT_DB=$(2) OUTPUT_DB=$@ STEP=$(3) $(4) \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/$(1) \
+	  > $(PNR)/logs/$(basename $(notdir $@)).log 2>&1 \
+	  || { tail -30 $(PNR)/logs/$(basename $(notdir $@)).log; exit 1; }
+	@grep -E '^(outline|floorplan|bank|chain|V(PWR|GND)|slack|wns|tns|placement|synchronizer)' \
+	  $(PNR)/logs/$(basename $(notdir $@)).log || true
+endef
+
+PROOF = $(PYTHON_EXE) flow/checks/approved_cells.py --cells $(CELL_DIR)
+
+.PHONY: floorplan pdn place ci-flow check-floorplan test-floorplan-check FORCE
+
+floorplan: $(PNR)/2_1_floorplan.odb $(PNR)/2_1_floorplan.proof
+pdn: $(PNR)/2_2_pdn.odb $(PNR)/2_2_pdn.proof
+place: $(PNR)/3_3_dplace.odb $(PNR)/3_3_dplace.proof $(PNR)/placed.png $(PNR)/reports/congestion.rpt
+
+$(PNR)/%.proof: $(PNR)/%.odb
+	$(PROOF) $< > $@.log
+	mv $@.log $@
+	tail -1 $@
+
+# floorplan
+NETLIST_SOURCE = $(if $(filter $(SYNTH_NETLIST),$(NETLIST)),$(SYNTH_ODB),$(NETLIST))
+FLOORPLAN_INPUTS = $(NETLIST) flow/common.tcl flow/floorplan.tcl $(CELL_DIR)/dont_use.txt $(SRAM_LIB)
+FLOORPLAN_SETTINGS = DESIGN SRAM_CELL SRAM_LEF LIB_FILES CORE_UTILIZATION CHANNEL_WIDTH \
+  END_CHANNEL_WIDTH CORE_MARGIN MACRO_HALO ROW_MIN_WIDTH PLACE_SITE MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST
+
+$(PNR)/2_1_floorplan.md5: $(NETLIST_SOURCE) $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(PNR)/2_1_floorplan.odb: $(PNR)/2_1_floorplan.md5
+	$(call openroad,floorplan.tcl,,floorplan,PIN_ORDER=$(PNR)/pin_order.tsv)
+
+# power grid and taps
+PDN_INPUTS = $(PNR)/2_1_floorplan.odb flow/common.tcl flow/pdn.tcl
+PDN_SETTINGS = TAP_CELL TAP_DISTANCE MACRO_HALO ROW_MIN_WIDTH MET4_STRAP_WIDTH MET4_STRAP_PITCH \
+  MET5_STRAP_WIDTH MET5_STRAP_PITCH
+
+$(PNR)/2_2_pdn.md5: $(PDN_INPUTS) $(PNR)/2_1_floorplan.proof FORCE
+	$(call stamp,$(PDN_INPUTS),$(PDN_SETTINGS))
+
+$(PNR)/2_2_pdn.odb: $(PNR)/2_2_pdn.md5
+	$(call openroad,pdn.tcl,$(PNR)/2_1_floorplan.odb,pdn,FEED_POINTS=$(PNR)/power_sources.toml)
+
+# scan flops
+SCAN_INPUTS = $(PNR)/2_2_pdn.odb flow/common.tcl flow/scan.tcl
+
+$(PNR)/2_3_scan.md5: $(SCAN_INPUTS) $(PNR)/2_2_pdn.proof FORCE
+	$(call stamp,$(SCAN_INPUTS),)
+
+$(PNR)/2_3_scan.odb: $(PNR)/2_3_scan.md5
+	$(call openroad,scan.tcl,$(PNR)/2_2_pdn.odb,replace)
+
+# global placement
+GPLACE_INPUTS = $(PNR)/2_3_scan.odb flow/common.tcl flow/place.tcl $(SDC_FILE)
+GPLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER
+
+$(PNR)/3_1_gplace.md5: $(GPLACE_INPUTS) $(PNR)/2_3_scan.proof FORCE
+	$(call stamp,$(GPLACE_INPUTS),$(GPLACE_SETTINGS))
+
+$(PNR)/3_1_gplace.odb: $(PNR)/3_1_gplace.md5
+	$(call openroad,place.tcl,$(PNR)/2_3_scan.odb,global)
+
+# scan chains
+STITCH_INPUTS = $(PNR)/3_1_gplace.odb flow/common.tcl flow/scan.tcl
+STITCH_SETTINGS = SCAN_CHAINS_PER_CLOCK SCAN_COLUMN PORT_BUFFER
+
+$(PNR)/3_2_scan_stitch.md5: $(STITCH_INPUTS) $(PNR)/3_1_gplace.proof FORCE
+	$(call stamp,$(STITCH_INPUTS),$(STITCH_SETTINGS))
+
+$(PNR)/3_2_scan_stitch.odb: $(PNR)/3_2_scan_stitch.md5
+	$(call openroad,scan.tcl,$(PNR)/3_1_gplace.odb,stitch,SCAN_CHAINS=$(PNR)/scan_chains.tsv)
+
+# detailed placement
+DPLACE_INPUTS = $(PNR)/3_2_scan_stitch.odb flow/common.tcl flow/place.tcl $(SDC_FILE)
+
+$(PNR)/3_3_dplace.md5: $(DPLACE_INPUTS) $(PNR)/3_2_scan_stitch.proof FORCE
+	$(call stamp,$(DPLACE_INPUTS),)
+
+$(PNR)/3_3_dplace.odb: $(PNR)/3_3_dplace.md5
+	$(call openroad,place.tcl,$(PNR)/3_2_scan_stitch.odb,detailed)
+
+# congestion estimate and picture of the placed design
+REPORT_INPUTS = $(PNR)/3_3_dplace.odb flow/common.tcl flow/place.tcl
+
+$(PNR)/reports/congestion.md5: $(REPORT_INPUTS) FORCE
+	$(call stamp,$(REPORT_INPUTS),ROUTING_ADJUSTMENTS)
+
+$(PNR)/reports/congestion.rpt: $(PNR)/reports/congestion.md5
+	$(call openroad,place.tcl,$(PNR)/3_3_dplace.odb,congestion,CONGESTION_REPORT=$@)
+	tail -1 $@
+
+$(PNR)/placed.md5: $(REPORT_INPUTS) FORCE
+	$(call stamp,$(REPORT_INPUTS),)
+
+$(PNR)/placed.png: $(PNR)/placed.md5
+	$(call openroad,place.tcl,$(PNR)/3_3_dplace.odb,picture,PICTURE=$@ QT_QPA_PLATFORM=offscreen)
+
+# checks
+CHECK_FLOORPLAN = env $(FLOW_ENV) FLOORPLAN_DB=$(PNR)/2_1_floorplan.odb \
+  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl
+
+check-floorplan: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
+	@PLACED_DB=$< $(CHECK_FLOORPLAN) > $(PNR)/logs/floorplan_check.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(PNR)/logs/floorplan_check.log; exit 1; }
+	@grep -E '^(utilization|die|bank|chain|floorplan check)' $(PNR)/logs/floorplan_check.log
+
+# The check must reject a copy of the stitched design with bank 3 in
+# orientation N.
+test-floorplan-check: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
+	@mkdir -p $(PNR)/tests
+	printf '%s\n' 'read_db $<' \
+	  'foreach bank [[ord::get_db_block] getInsts] {' \
+	  '  if {[[$$bank getMaster] getType] eq "BLOCK" && [regexp {^g_slice\\?\[3\\?\]} [$$bank getName]]} {' \
+	  '    lassign [$$bank getLocation] x y' '    $$bank setPlacementStatus PLACED' \
+	  '    $$bank setOrient R0' '    $$bank setLocation $$x $$y' '    $$bank setPlacementStatus FIRM' \
+	  '  }' '}' 'write_db $(PNR)/tests/bank_north.odb' > $(PNR)/tests/bank_north.tcl
+	$(OPENROAD_EXE) -no_init -no_splash -exit $(PNR)/tests/bank_north.tcl > $(PNR)/tests/bank_north.log 2>&1
+	if PLACED_DB=$(PNR)/tests/bank_north.odb $(CHECK_FLOORPLAN) > $(PNR)/tests/floorplan_check.log 2>&1; then \
+	  echo "FAIL the floorplan check passed bank 3 in orientation N"; exit 1; fi
+	grep '^FAIL bank 3 .* orientation R0' $(PNR)/tests/floorplan_check.log
+	@echo "PASS the floorplan check rejects a bank in orientation N"
+
+ci-flow: $(PNR)/3_2_scan_stitch.proof check-floorplan test-floorplan-check
+
+FORCE:
+
+include flow/backend.mk
+include tests/bench.mk
+include tests/checks.mk
+
+# continuous integration: the function checks on four cores beside the flow
+# through scan stitching, then the early sign-off on the stitched database
+SIGNOFF_CONFIG = signoff/dalea_brg.toml
+
+.PHONY: ci ci-function ci-physical ci-own
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-physical
+	$(MAKE) --no-print-directory ci-own
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
+	  > build/ci_function.log 2>&1 || { tail -40 build/ci_function.log; exit 1; }
+	tail -12 build/ci_function.log
+
+ci-physical:
+	$(MAKE) --no-print-directory ci-flow THREADS=8
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/3_2_scan_stitch.odb --out build/signoff/ci_early \
+	  > build/ci_early.log 2>&1 || { tail -40 build/ci_early.log; exit 1; }
+	tail -12 build/ci_early.log
+
+ci-own:
+	$(MAKE) --no-print-directory test-cell-proof
+	$(PYTHON_EXE) -m unittest discover -s model
+	$(PYTHON_EXE) model/gen_cases.py --check
+	$(MAKE) --no-print-directory fourstate latency scan-shift test-fourstate-bad test-latency-bad test-scan-bad
