@@ -77,6 +77,7 @@
       "+test=r1_edge",
       "+test=r6",
       "+test=r7",
+      "+test=offsets",
       "+test=cfg_change",
       "+test=phy",
       "+test=resets",

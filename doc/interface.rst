@@ -216,7 +216,7 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
    * - first pixels of the eight lanes spread by up to 10 words
      - the line is taken
    * - first pixels spread by 11 words or more, a SAV on one lane while others are mid-line, or an overflow of a lane's skew FIFO
-     - the line is dropped and counted in ``ABORTED_LINES``
+     - the line is dropped and counted in ``ABORTED_LINES``. A skew FIFO can overflow only if ``core_clk`` stops while lines arrive, and no line is then sent with words missing
 
 An unlocked lane relocks at the next valid sync sequence at any offset. After a dropped line every lane is flushed to its next SAV, so the next line is taken whole. ``SHORT_LINES`` and ``LONG_LINES`` count lanes, so one line can add up to eight.
 
@@ -296,7 +296,7 @@ The PHY timing comes from ``PHY_TIMING`` in the frame's setting set. All counts 
    * - first ``ppi_request`` of a frame
      - ``CLK_START`` cycles after ``ppi_clk_request`` rose
    * - ``ppi_request`` rises
-     - on all four lanes together, at least ``LP_GAP`` cycles after the previous ``ppi_request`` fell
+     - on all four lanes together, at least ``LP_GAP`` cycles after the previous ``ppi_request`` fell. When the next packet is ready as ``ppi_request`` falls, it rises again exactly ``LP_GAP`` + 1 cycles after the fall, or 3 cycles after for an ``LP_GAP`` of 0 or 1
    * - ``ppi_ready`` expected
      - on all four lanes exactly ``PHY_START`` cycles after ``ppi_request`` rose
    * - first valid word
@@ -519,7 +519,7 @@ Interrupts
 Counters
 ~~~~~~~~
 
-The eight event counters are 16 bits wide in bits 15:0 and stop at FFFFh. A write of any value clears a counter. Events from the rx and core domains reach the counters and ``IRQ_STATUS`` within 20 ``hclk`` cycles of the event, and an isolated event within 8. Several events can arrive in one ``hclk`` cycle and add together. No event is lost while ``hclk`` runs and the domains are out of reset.
+The eight event counters are 16 bits wide in bits 15:0 and stop at FFFFh. A write of any value clears a counter. Events from the rx and core domains reach the counters and ``IRQ_STATUS`` within 20 ``hclk`` cycles of the event, and an isolated event within 8, counted from the ``rx_clk`` or ``core_clk`` edge that completes the event. Several events can arrive in one ``hclk`` cycle and add together. No event is lost while ``hclk`` runs and the domains are out of reset.
 
 Configuration changes
 ---------------------

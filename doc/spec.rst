@@ -196,7 +196,29 @@ For a narrower line the packet's fixed cost dominates. A line of W pixels takes 
 Size
 ----
 
-``REORDER_DEPTH`` (4 to 16, planned 8) is the sizing parameter. It is set after the first synthesis, so that the synthesized cell count without buffers and ties comes nearest the planned 35,000, and before the outline is computed.
+``REORDER_DEPTH`` (4 to 16, planned 8) is the sizing parameter. It was set after the first synthesis, so that the synthesized cell count without buffers and ties comes nearest the planned 35,000, and before the outline was computed. With ABC's default mapping script the count is 31,025 at depth 8, 33,872 at 12 and 35,226 at 14, so the depth is 14 (run r01). The queues hold at most 3 pairs at full rate, so most entries stay empty in normal operation and serve only as margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - synthesized cells at depth 14, buffers included
+   * - lane front ends
+     - 8,120
+   * - skew FIFOs and deskew
+     - 7,680
+   * - reorder queues
+     - 12,151
+   * - crossbar, scheduler, banks
+     - 2,790
+   * - line control, reader, gather, packer, CRC, ECC
+     - 2,820
+   * - registers, crossings, resets
+     - 3,845
+   * - clock gates
+     - 249
+   * - total
+     - 37,655
 
 Floorplan
 ---------

@@ -111,7 +111,7 @@ Case files
 
 Words 11 to 15 read FFFF_FFFFh where the case makes no prediction. The testbench configures the block before the first lane traffic and writes the second set at the cycle in word 6. Every other setting keeps its reset value.
 
-Every stream begins with at least 96 idle cycles of 000h on every lane, which leaves time for the register writes. Each lane has its own bit offset and its own delay in words, both fixed for the case. Horizontal blanking words are 200h and blanking line words 040h, and a frame has at least one blanking line before and after its active lines. The generator checks that FFFh 000h 000h appears at no bit offset of any lane except where the case places a sync sequence, so the search of an unlocked lane can only find the intended ones. The lines of the small cases are followed by 60 words of horizontal blanking, so that each packet leaves well before the next line ends.
+Every stream begins with at least 96 idle cycles on every lane, which leaves time for the register writes. They are 000h except for the near misses of ``offsets``. Each lane has its own bit offset and its own delay in words, both fixed for the case. Horizontal blanking words are 200h and blanking line words 040h, and a frame has at least one blanking line before and after its active lines. The generator checks that FFFh 000h 000h appears at no bit offset of any lane except where the case places a sync sequence, so the search of an unlocked lane can only find the intended ones. The lines of the small cases are followed by 60 words of horizontal blanking, so that each packet leaves well before the next line ends.
 
 Cases
 -----
@@ -160,6 +160,11 @@ Cases
      - Lane delays from 0 to 10 words, and on line 5 the lane at 10 comes one word later, a spread of 11. Only line 5 is dropped (R6).
      - 7 lines, 1 FS, 1 FE
      - aborted 1
+   * - ``r6_overflow``
+     - 8 at W = 256, map 0
+     - Lane 4 leads the other lanes by 8 words, so its skew FIFO holds the most words. The testbench stops ``core_clk`` in lines 2 to 8, which overflows that FIFO (R6).
+     - 8 lines, 1 FS, 1 FE
+     - all 0
    * - ``r7_short_eav``
      - 4 frames of 8, 1, 2 and 1 at W = 256, map 1
      - Lane 2 sends its EAV 4 words early on line 3, which is padded with four zero pixels on that lane. Lane 7 sends no EAV on line 6, which is dropped with a loss of lock (R7). In the second frame lane 5 sends no EAV on the only line. The deskew has started that line, so the frame sends its frame start and frame end packets with no line between them. In the third frame lane 1 corrupts the SAV of the first line, which is never started, so the frame start packet goes with the second line. In the fourth frame lane 4 corrupts the SAV of the only line, and the frame sends nothing.
@@ -175,6 +180,11 @@ Cases
      - Minimum blanking, 40 rx cycles a line, so packets leave more slowly than lines arrive and some lines find no free half (S5). ``expected.hex`` is empty. ``candidates.hex`` holds the frame start, all 32 line packets and the frame end, and the testbench checks that the packets that leave are among them, in order, and that ``DROPPED_LINES`` and the line packets add up to 32.
      - not predicted
      - not predicted
+   * - ``offsets``
+     - 6 at W = 64, map 1
+     - The lead-in holds near misses while every lane is unlocked: FFFh 000h 000h with the invalid code words 123h and 801h, 7FFh 000h 000h 800h, and FFFh 000h 008h AB0h. Lanes 5 and 2 send no EAV on lines 3 and 5. After the frame, lane k sends FFFh 000h 000h and the invalid code word 810h + 20h k at its locked offset, 60 words after lane k - 1, so each lane loses its lock alone.
+     - 4 lines, 1 FS, 1 FE
+     - aborted 2, lock losses 10
 
 Every case has frames that send a frame start packet, so the clock lane start (S1) is exercised in each case, and ``r1_edge``, ``r7_short_eav`` and ``cfg_change`` stop and restart the clock lane between frames.
 
@@ -237,3 +247,47 @@ Every case has frames that send a frame start packet, so the clock lane start (S
      - 0 (12,488 candidates)
      - 96 KiB
      - 0, 1, 3, 4, 5, 7, 8, 11
+   * - ``r6_overflow``
+     - 1,504
+     - 3,128
+     - 49 KiB
+     - 1, 2, 6, 7, 8
+   * - ``offsets``
+     - 1,089
+     - 416
+     - 28 KiB
+     - 0, 1, 3, 7, 9, 11 (every offset on every lane in the testbench)
+
+Testbench runs
+--------------
+
+The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with all three resets asserted together, programs the case's settings and plays its stream. Every packet is checked at the PPI for its ECC, CRC, frame order, frame number and virtual channel, and then against the case's packets. The PHY model raises ``ppi_ready`` exactly ``PHY_START`` cycles after ``ppi_request`` and checks ``CLK_START``, ``CLK_POST`` and ``LP_GAP``. A run ends with the counters, ``IRQ_STATUS``, ``irq`` and ``STATUS`` against what was seen. ``tests/bench.mk`` builds the testbench with Verilator and runs the list below, and ``design.json`` gives the same list to the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it adds to the checks above
+   * - ``workload_interleaved``, ``workload_block``
+     - The 32-line frame at full rate in each lane map, bit for bit. Prints ``FIGURE packet_cycles`` and ``FIGURE queue_peak``.
+   * - ``r1_edge``
+     - Lines that end with sync-like pixels. The second set is written during the first frame after another set that it must replace while ``CFG_BUSY`` is 1, and both are read back at once.
+   * - ``r6``
+     - ``r6_bad_sav``, ``r6_lock_loss``, ``r6_skew10`` and ``r6_skew11`` bit for bit, then ``r6_overflow`` with ``core_clk`` stopped for 8 rx cycles in the middle of lines 2 to 8. There a line may be dropped, but every line packet that leaves must equal a line of the stream, and ``ABORTED_LINES`` and the line packets add up to 8.
+   * - ``r7``
+     - ``r7_short_eav`` bit for bit: short line, missing EAVs, frames whose first line is dropped before or after the deskew starts it.
+   * - ``offsets``
+     - ``offsets`` played 12 times, each play cut one bit later on every lane, so every lane runs at every bit offset. Each play checks that no lane locks on a near miss (``STATUS.LOCKED`` is 0 before the first sync sequence) and that ``LOCK_LOSSES`` gains exactly 2 in the frame. Each lock loss after the frame must reach ``IRQ_STATUS`` (seen on ``irq``) at most 8 ``hclk`` edges after the ``rx_clk`` edge that samples its code word. One in three is met by back-to-back writes of 1 to ``IRQ_STATUS.LOCK_LOST`` and one in three by back-to-back writes to ``LOCK_LOSSES``, whose last data phase ends about when the event arrives. After them the bit and the counter must be 1 if the last write ended in or before the event's cycle and 0 otherwise, and the run fails unless both kinds of write met an event in its own cycle at least once.
+   * - ``cfg_change``
+     - A width, lane map, data type and virtual channel change written mid-frame. In the second frame ``QUEUE_PEAK`` is written four times while the queues fill, and must read less than before at least once and rise again within 40 ``hclk`` cycles. With the queues empty it reads 0 after a write. Then ``hresetn`` alone in the first frame, after which the next frame is bit for bit.
+   * - ``phy``
+     - The minimum PHY counts with late, dropped, missing and single-lane ``ppi_ready``, and the long counts. Then ``r1_edge`` with ``PHY_TIMING`` 1210_205Ah, where each line packet is ready before the previous one ends. A line packet whose line was received at least 500 ns before ``ppi_request`` fell must rise exactly ``LP_GAP`` + 1 cycles after the fall (3 cycles for an ``LP_GAP`` of 0 or 1), and at least 6 of them must be checked.
+   * - ``resets``
+     - Each reset alone and all three together mid-line and across a settings transfer, on ``r6_skew10`` played over and over. The next frame after each reset must be bit for bit.
+   * - ``regs``
+     - Reset values, fields, refused and raised writes, read after write, bursts, ignored transfers, ``haddr[1:0]``, ``hresetn`` with a transfer in the first cycle after it, and the interrupt on ``r6_skew11``. Then every lane locks and loses its lock every 8 rx cycles for 65,568 cycles, and ``LOCK_LOSSES`` must stop at FFFFh, stay there and count 8 again after a clear.
+   * - ``narrow``
+     - Packets slower than lines: every packet that leaves is a line of the stream, in order, and ``DROPPED_LINES`` and the line packets add up to 32.
+
+The runs take about 12 s together. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.

@@ -27,6 +27,7 @@ SAV_BLANK = 0xAB0
 EAV_BLANK = 0xB60
 LARGEST_SKEW = 10
 LANES = 8
+TAIL_GAP = 60
 
 
 @dataclass
@@ -48,6 +49,8 @@ class Case:
     offsets: list
     lead_out: int
     predictable: bool = True
+    lead_patterns: list = field(default_factory=list)
+    tail_spacing: int = 0
 
 
 # image and lane order
@@ -78,6 +81,13 @@ def lane_words(case):
         stream = [IDLE_WORD] * (LEAD_IN + case.skews[lane])
         starts = []
         slip = None
+
+        # patterns in the idle lead-in, while the lane is unlocked
+        for position, pattern in case.lead_patterns:
+            stream[position:position + len(pattern)] = pattern
+            if tuple(pattern[:3]) == SYNC:
+                starts.append(position)
+
         for line in case.lines:
             fault, argument = line.faults.get(lane, (None, 0))
             per_lane = line.settings.width // 8
@@ -116,10 +126,22 @@ def lane_words(case):
                 starts.append(len(stream))
                 stream += [*SYNC, EAV_ACTIVE]
             stream += [HBLANK_WORD] * hblank
+
+        # a sync sequence with an invalid code word at the locked offset, one lane at a time
+        if case.tail_spacing:
+            stream += [HBLANK_WORD] * (TAIL_GAP + lane * case.tail_spacing)
+            starts.append(len(stream))
+            stream += [*SYNC, invalid_code(lane)]
         words.append(stream)
         syncs.append(starts)
         slips.append(slip)
     return words, syncs, slips
+
+
+def invalid_code(lane):
+    code = 0x810 + 0x20 * lane
+    assert code not in model.CODE_WORDS
+    return code
 
 
 # receiver word cut
@@ -214,6 +236,8 @@ def intent(case):
         losses += faults.count("slip") + faults.count("missing_eav")
     if frame:
         raise ValueError(f"{case.name}: the stream must end in blanking")
+    if case.tail_spacing:
+        losses += LANES
     return packets, (aborted, short, 0, losses)
 
 
@@ -301,6 +325,14 @@ def r6_skew11():
     return case
 
 
+def r6_overflow():
+    # lane 4 leads the others by 8 words, so its skew FIFO is the fullest
+    case = small_case("r6_overflow", 12, 0)
+    case.skews = [8] * LANES
+    case.skews[4] = 0
+    return case
+
+
 def r7_short_eav():
     case = small_case("r7_short_eav", 8, 1)
     case.lines[4].faults[2] = ("short", 0)
@@ -336,6 +368,27 @@ def narrow():
     return Case("narrow", model.Program(settings), lines, skews, offsets(rng), 400, predictable=False)
 
 
+def offsets_case():
+    rng = random.Random(11)
+    settings = model.Settings(64, 1)
+    lines = frame_lines(rng, settings, 6, 40, 1, 1)
+    for line, lane in ((lines[3], 5), (lines[5], 2)):
+        line.faults[lane] = ("missing_eav", 0)
+        line.dropped = True
+
+    # skews of 0 to 2 words, so that a lane cut one word earlier keeps the spread small
+    skews = [rng.randrange(3) for _ in range(LANES)]
+    case = Case("offsets", model.Program(settings), lines, skews, offsets(rng), 60)
+    case.lead_patterns = [
+        (16, [*SYNC, 0x123]),
+        (32, [*SYNC, SAV_ACTIVE | 0x001]),
+        (48, [*CORRUPT_SYNC, SAV_ACTIVE]),
+        (64, [0xFFF, 0x000, 0x008, SAV_BLANK]),
+    ]
+    case.tail_spacing = 60
+    return case
+
+
 def all_cases():
     return [
         workload("workload_interleaved", 1, 0),
@@ -345,9 +398,11 @@ def all_cases():
         r6_lock_loss(),
         r6_skew10(),
         r6_skew11(),
+        r6_overflow(),
         r7_short_eav(),
         cfg_change(),
         narrow(),
+        offsets_case(),
     ]
 
 

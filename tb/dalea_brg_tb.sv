@@ -119,6 +119,7 @@ module dalea_brg_tb;
 
   string test_name;
   bit log_packets;
+  bit peak_check;
   int error_count;
   logic [31:0] random_state;
   real watchdog_ns;
@@ -177,6 +178,7 @@ module dalea_brg_tb;
   real core_phase;
   real rx_phase;
   real hclk_phase;
+  bit core_stopped;
 
   initial begin : core_clock
     core_clk = 1'b0;
@@ -184,7 +186,9 @@ module dalea_brg_tb;
     #(core_phase);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !core_stopped) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -298,6 +302,55 @@ module dalea_brg_tb;
     end
   endfunction
 
+  // aligned word of a lane that ends in raw word n, at a bit offset
+  function automatic logic [11:0] aligned_at(input int lane, input int offset, input int n);
+    logic [23:0] window;
+    window = {(n > 0) ? rx_memory[n - 1][12 * lane +: 12] : 12'h000, rx_memory[n][12 * lane +: 12]};
+    return window[offset +: 12];
+  endfunction
+
+  function automatic bit code_word(input logic [11:0] word);
+    return word == 12'h800 || word == 12'h9D0 || word == 12'hAB0 || word == 12'hB60;
+  endfunction
+
+  function automatic bit prefix_at(input int lane, input int offset, input int n);
+    return n >= 3 && aligned_at(lane, offset, n - 3) == 12'hFFF && aligned_at(lane, offset, n - 2) == 12'h000
+           && aligned_at(lane, offset, n - 1) == 12'h000;
+  endfunction
+
+  // offset of the first sync sequence of a lane, -1 if none
+  function automatic int lane_offset(input int lane);
+    int first;
+    int offset;
+    first = rx_length;
+    offset = -1;
+    for (int o = 0; o < 12; o++) begin
+      for (int n = 3; n < first; n++) begin
+        if (prefix_at(lane, o, n) && code_word(aligned_at(lane, o, n))) begin
+          first = n;
+          offset = o;
+        end
+      end
+    end
+    return offset;
+  endfunction
+
+  // raw word that completes the first invalid code word after a lane has locked, -1 if none
+  function automatic int invalid_code_position(input int lane, input int offset);
+    bit locked;
+    locked = 1'b0;
+    for (int n = 3; n < rx_length; n++) begin
+      if (prefix_at(lane, offset, n)) begin
+        if (code_word(aligned_at(lane, offset, n))) begin
+          locked = 1'b1;
+        end else if (locked) begin
+          return n;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic load_case(input string name);
     string folder;
     case_name = name;
@@ -344,11 +397,36 @@ module dalea_brg_tb;
   int rx_plays_left;
   int rx_play_number;
   bit rx_running;
+  int rx_shift_step;
+  real rx_play_start_time;
+
+  // each play cuts every lane rx_shift_step bits later than the one before, so that a lane's
+  // offset moves on by that much (and the lane comes one word earlier where it passes 11)
+  function automatic logic [95:0] played_word(input int position, input int play_number);
+    logic [95:0] word;
+    logic [95:0] next;
+    logic [23:0] pair;
+    int shift;
+    word = rx_memory[position];
+    shift = (play_number * rx_shift_step) % 12;
+    if (shift == 0) begin
+      return word;
+    end
+    next = (position + 1 < rx_length) ? rx_memory[position + 1] : '0;
+    for (int k = 0; k < 8; k++) begin
+      pair = {word[12 * k +: 12], next[12 * k +: 12]} << shift;
+      word[12 * k +: 12] = pair[23:12];
+    end
+    return word;
+  endfunction
 
   always @(posedge rx_clk) begin
     #(SKEW);
     if (rx_running) begin
-      rx_word = rx_memory[rx_position];
+      if (rx_position == 0) begin
+        rx_play_start_time = $realtime;
+      end
+      rx_word = played_word(rx_position, rx_play_number);
       rx_position++;
       if (rx_position == rx_length) begin
         rx_position = 0;
@@ -468,6 +546,14 @@ module dalea_brg_tb;
   longint burst_last_word;
   logic [7:0] burst_byte [0:BURST_DEPTH-1];
   longint last_fall;
+  real last_fall_time;
+
+  // exact gap to a packet whose line was received this long before ppi_request fell
+  localparam real READY_MARGIN_NS = 500.0;
+  bit gap_check;
+  int gap_measured;
+  real gap_fall_time;
+  int gaps_checked;
   longint clock_rise;
   bit awaiting_first_request;
   bit first_packet_of_clock;
@@ -581,6 +667,32 @@ module dalea_brg_tb;
     end
     fail($sformatf("long packet %0d (DI %02h WC %0d) is no line of the stream at or after expected packet %0d",
                    packets_seen, burst_byte[0], {burst_byte[2], burst_byte[1]}, loose_packet));
+  endfunction
+
+  // a line packet that was ready when ppi_request fell rises LP_GAP + 1 cycles later, and never
+  // earlier than 3; lines_seen names the packet's line, so only cases without dropped lines use this
+  function automatic void check_gap();
+    real ready_time;
+    int width;
+    int expected;
+    if (gap_measured < 0 || lines_seen >= active_line_count) begin
+      return;
+    end
+    width = (info[7] > info[2]) ? int'(info[7]) : int'(info[2]);
+    ready_time = rx_play_start_time + (active_line_start[lines_seen] + width / 8 + 4 + 10) * rx_period;
+    if (log_packets) begin
+      note($sformatf("gap %0d to line %0d, ready %0.1f ns before the fall", gap_measured, lines_seen + 1,
+                     gap_fall_time - ready_time));
+    end
+    if (gap_fall_time - ready_time < READY_MARGIN_NS) begin
+      return;
+    end
+    gaps_checked++;
+    expected = (lp_gap_now + 1 < 3) ? 3 : lp_gap_now + 1;
+    if (gap_measured != expected) begin
+      fail($sformatf("line packet %0d rose %0d cycles after the previous ppi_request fell, LP_GAP %0d",
+                     lines_seen + 1, gap_measured, lp_gap_now));
+    end
   endfunction
 
   function automatic void judge_faulted();
@@ -698,6 +810,9 @@ module dalea_brg_tb;
       end
       if (word_count == 0 || word_count % 24 != 0 || word_count > 6144) begin
         fail($sformatf("long packet %0d: word count %0d is not 1.5 W for a legal W", packets_seen, word_count));
+      end
+      if (gap_check) begin
+        check_gap();
       end
       frame_has_long = 1'b1;
       frame_long_id = data_id;
@@ -881,6 +996,7 @@ module dalea_brg_tb;
 
     // data lanes; a frame start inside CLK_POST finds the clock lane still high
     if (high && !request_previous) begin
+      gap_measured = -1;
       if (frame_end_fall >= 0) begin
         frame_end_fall = -1;
         first_packet_of_clock = 1'b1;
@@ -891,14 +1007,19 @@ module dalea_brg_tb;
                          core_cycle - clock_rise, clk_start_now));
         end
         awaiting_first_request = 1'b0;
-      end else if (last_fall >= 0 && core_cycle - last_fall < lp_gap_now) begin
-        fail($sformatf("ppi_request rose %0d cycles after it fell, LP_GAP %0d", core_cycle - last_fall, lp_gap_now));
+      end else if (last_fall >= 0) begin
+        gap_measured = int'(core_cycle - last_fall);
+        gap_fall_time = last_fall_time;
+        if (gap_measured < lp_gap_now) begin
+          fail($sformatf("ppi_request rose %0d cycles after it fell, LP_GAP %0d", gap_measured, lp_gap_now));
+        end
       end
       start_burst();
     end
     if (!high && request_previous) begin
       end_burst();
       last_fall = core_cycle;
+      last_fall_time = $realtime;
       if (last_packet_frame_end) begin
         frame_end_fall = core_cycle;
       end
@@ -959,6 +1080,20 @@ module dalea_brg_tb;
   logic [1:0] sequence_trans [0:15];
   logic [31:0] sequence_wdata [0:15];
   logic [31:0] sequence_rdata [0:15];
+  longint sequence_end_edge [0:15];
+
+  // hclk edges so far, and the first edge after which irq was seen high once armed
+  longint hclk_edges;
+  bit irq_armed;
+  longint irq_rise_edge;
+
+  always @(posedge hclk) begin
+    hclk_edges++;
+    #(SKEW);
+    if (irq_armed && irq === 1'b1 && irq_rise_edge < 0) begin
+      irq_rise_edge = hclk_edges;
+    end
+  end
 
   // idle cycles carry selected IDLE transfers and junk, which the slave must ignore
   task automatic hclk_step();
@@ -984,6 +1119,7 @@ module dalea_brg_tb;
         sequence_rdata[e - 1] = hrdata;
       end
       if (e < count) begin
+        sequence_end_edge[e] = hclk_edges + 2;
         hsel = 1'b1;
         haddr = sequence_address[e];
         htrans = sequence_trans[e];
@@ -1237,6 +1373,53 @@ module dalea_brg_tb;
     end
   endtask
 
+  // the case's second set during active lines, after another set that it must replace
+  task automatic program_second_set();
+    logic [31:0] status;
+    program_settings(int'(info[7]) == 32 ? 48 : 32, 1 - int'(info[8]), 6'h12, 2);
+    ahb_read(REG_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("STATUS %08h during active lines after a setting write: CFG_BUSY not set", status));
+    end
+    program_settings(int'(info[7]), int'(info[8]), int'(info[9]), int'(info[10]));
+    expect_register(REG_LINE_WIDTH, written_width, "LINE_WIDTH written while CFG_BUSY");
+    expect_register(REG_DATA_FORMAT, written_format, "DATA_FORMAT written while CFG_BUSY");
+    expect_register(REG_CTRL, written_ctrl, "CTRL written while CFG_BUSY");
+  endtask
+
+  // a write to QUEUE_PEAK while the queues fill restarts it from the occupancies after the write
+  task automatic check_peak_restart();
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [31:0] lowest;
+    ahb_read(REG_QUEUE_PEAK, earlier);
+    lowest = 32'hFFFF_FFFF;
+    for (int i = 0; i < 4; i++) begin
+      sequence_address[0] = REG_QUEUE_PEAK;
+      sequence_write[0] = 1'b1;
+      sequence_trans[0] = HTRANS_NONSEQ;
+      sequence_wdata[0] = random32();
+      sequence_address[1] = REG_QUEUE_PEAK;
+      sequence_write[1] = 1'b0;
+      sequence_trans[1] = HTRANS_NONSEQ;
+      ahb_run(2, 1'b0);
+      lowest = (sequence_rdata[1] < lowest) ? sequence_rdata[1] : lowest;
+      repeat (7) begin
+        hclk_step();
+      end
+    end
+    if (earlier == 0 || earlier > 16 || lowest >= earlier) begin
+      fail($sformatf("QUEUE_PEAK %0d before writes while the queues fill, %0d at least after them", earlier, lowest));
+    end
+    repeat (40) begin
+      hclk_step();
+    end
+    ahb_read(REG_QUEUE_PEAK, value);
+    if (value == 0 || value > 16) begin
+      fail($sformatf("QUEUE_PEAK %0d 40 hclk cycles after a write while the queues fill", value));
+    end
+  endtask
+
   // plain case run: configure, play once, compare bit for bit
   task automatic run_case(input string name, input logic [31:0] phy_timing);
     begin_case(name, phy_timing, 32'h7F);
@@ -1245,11 +1428,22 @@ module dalea_brg_tb;
     play(1);
     if (info[6] != 0) begin
       wait_rx_position(0, int'(info[6]));
-      program_settings(int'(info[7]), int'(info[8]), int'(info[9]), int'(info[10]));
+      program_second_set();
+    end
+    if (peak_check) begin
+      wait_rx_position(0, active_line_start[active_line_count - 2]);
+      check_peak_restart();
     end
     wait_stream_end();
     drain(expected_count, 100000.0);
     check_counters(32'd0, 1'b1);
+    if (peak_check) begin
+      write_then_read(REG_QUEUE_PEAK, 32'h0, 32'h0, 1'b0, "QUEUE_PEAK written with the queues empty");
+      repeat (40) begin
+        hclk_step();
+      end
+      expect_register(REG_QUEUE_PEAK, 32'h0, "QUEUE_PEAK with the queues empty");
+    end
   endtask
 
   task automatic report_figures();
@@ -1291,6 +1485,43 @@ module dalea_brg_tb;
     run_case("r6_lock_loss", PHY_TIMING_RESET);
     run_case("r6_skew10", PHY_TIMING_RESET);
     run_case("r6_skew11", PHY_TIMING_RESET);
+    test_overflow();
+  endtask
+
+  // core_clk stops for eight rx words in the middle of every line but the first. Lane 4 leads the
+  // others by 8 words, so its skew FIFO overflows. A line may then be dropped and counted, but
+  // every line packet that leaves must be a whole line of the stream.
+  task automatic test_overflow();
+    logic [31:0] aborted;
+    begin_case("r6_overflow", PHY_TIMING_RESET, 32'h7F);
+    check_mode = MODE_LOOSE;
+    expected_wraps = 1'b0;
+    exact_after_frame_start = 1'b0;
+    loose_packet = 0;
+    set_watchdog(rx_length * rx_period * 1.5 + 200000.0);
+    play(1);
+    for (int line = 1; line < active_line_count; line++) begin
+      wait_rx_position(0, active_line_start[line] + 16);
+      core_stopped = 1'b1;
+      #(8.0 * rx_period);
+      core_stopped = 1'b0;
+    end
+    wait_stream_end();
+    while ((in_burst || ppi_clk_request) && $realtime < watchdog_ns - 10000.0) begin
+      @(posedge core_clk);
+    end
+    wait_core_cycles(400);
+    if (frame_ends_seen != 1) begin
+      fail($sformatf("r6_overflow: %0d frame end packets, expected 1", frame_ends_seen));
+    end
+    ahb_read(REG_ABORTED_LINES, aborted);
+    note($sformatf("r6_overflow: %0d lines sent, %0d dropped", lines_seen, aborted));
+    if (aborted + lines_seen != active_line_count) begin
+      fail($sformatf("r6_overflow: ABORTED_LINES %0d and %0d line packets, expected %0d lines in all", aborted,
+                     lines_seen, active_line_count));
+    end
+    info[11] = aborted;
+    check_counters(32'd0, 1'b1);
   endtask
 
   // narrow lines at minimum blanking: drops are allowed, each packet must be a line of the stream in order
@@ -1337,10 +1568,171 @@ module dalea_brg_tb;
     check_counters(dropped, 1'b1);
   endtask
 
+  // every lane at every bit offset, one play per offset step. Each play ends with an invalid code word
+  // at the locked offset on one lane after another, each an isolated event whose arrival at the
+  // registers is timed by irq and met by writes to IRQ_STATUS or LOCK_LOSSES.
+  task automatic test_offsets();
+    int plays;
+    int offset [0:7];
+    int tail_position [0:7];
+    int tail_first;
+    int position;
+    int shift;
+    int variant;
+    int writes;
+    int latency;
+    int latency_last;
+    int latency_max;
+    int met [0:2];
+    longint event_edge;
+    longint last_write_edge;
+    logic [31:0] value;
+    logic [31:0] losses;
+    logic [31:0] losses_after_tail;
+    bit flag_expected;
+
+    plays = 12;
+    begin_case("offsets", PHY_TIMING_RESET, 32'h10);
+    tail_first = rx_length;
+    for (int k = 0; k < 8; k++) begin
+      offset[k] = lane_offset(k);
+      tail_position[k] = (offset[k] < 0) ? -1 : invalid_code_position(k, offset[k]);
+      if (tail_position[k] < 0) begin
+        fail($sformatf("offsets: no lock loss found on lane %0d", k));
+        return;
+      end
+      if (k > 0 && tail_position[k] <= tail_position[k - 1] + 40) begin
+        fail("offsets: the lock losses of the lanes are not spread out in lane order");
+        return;
+      end
+      tail_first = (tail_position[k] < tail_first) ? tail_position[k] : tail_first;
+    end
+    set_exact(1'b1);
+    rx_shift_step = 1;
+    set_watchdog(rx_length * rx_period * plays * 1.5 + 200000.0);
+    latency_last = 6;
+    latency_max = 0;
+    met = '{0, 0, 0};
+    losses_after_tail = 0;
+    play(plays);
+
+    for (int p = 0; p < plays; p++) begin
+      shift = (p * rx_shift_step) % 12;
+
+      // near misses in the lead-in: no lane may lock before the first sync sequence
+      wait_rx_position(p, 90);
+      ahb_read(REG_STATUS, value);
+      if (value[15:8] != 8'h00) begin
+        fail($sformatf("offsets play %0d: STATUS %08h, a lane locked on a near miss", p, value));
+      end
+
+      // the frame's two missing EAVs
+      wait_rx_position(p, tail_first - 30);
+      ahb_read(REG_LOCK_LOSSES, losses);
+      if (losses != losses_after_tail + 2) begin
+        fail($sformatf("offsets play %0d: LOCK_LOSSES %0d after the frame, expected %0d", p, losses,
+                       losses_after_tail + 2));
+      end
+      ahb_write(REG_IRQ_STATUS, 32'h10);
+
+      for (int k = 0; k < 8; k++) begin
+        position = tail_position[k] - ((offset[k] + shift >= 12) ? 1 : 0);
+        if (rx_play_number != p || rx_position > position) begin
+          fail($sformatf("offsets play %0d lane %0d: the bench came too late for the lock loss", p, k));
+          continue;
+        end
+        if (irq !== 1'b0) begin
+          fail($sformatf("offsets play %0d lane %0d: irq high before the lock loss", p, k));
+        end
+        irq_rise_edge = -1;
+        irq_armed = 1'b1;
+        wait_rx_position(p, position + 1);
+
+        // an hclk edge in the same time step as the sampling edge counts as before the event
+        #(0.001);
+        event_edge = hclk_edges;
+
+        // writes whose last data phase ends about when the event arrives
+        variant = (p * 8 + k) % 3;
+        writes = latency_last - 3 + random_below(3);
+        writes = (writes < 1) ? 1 : writes;
+        if (variant != 0) begin
+          for (int w = 0; w < writes; w++) begin
+            sequence_address[w] = (variant == 1) ? REG_IRQ_STATUS : REG_LOCK_LOSSES;
+            sequence_write[w] = 1'b1;
+            sequence_trans[w] = HTRANS_NONSEQ;
+            sequence_wdata[w] = (variant == 1) ? 32'h10 : 32'h0;
+          end
+          ahb_run(writes, 1'b0);
+          last_write_edge = sequence_end_edge[writes - 1];
+        end
+        while (irq_rise_edge < 0 && hclk_edges < event_edge + 40) begin
+          hclk_step();
+        end
+        irq_armed = 1'b0;
+
+        // an isolated event reaches the registers within 8 hclk cycles
+        latency = int'(irq_rise_edge - event_edge);
+        if (irq_rise_edge < 0) begin
+          fail($sformatf("offsets play %0d lane %0d: the lock loss never set IRQ_STATUS.LOCK_LOST", p, k));
+          continue;
+        end
+        if (latency < 1 || latency > 8) begin
+          fail($sformatf("offsets play %0d lane %0d: the lock loss reached IRQ_STATUS %0d hclk cycles after it",
+                         p, k, latency));
+        end
+        latency_last = latency;
+        latency_max = (latency > latency_max) ? latency : latency_max;
+
+        // a set wins over a clear in the same cycle, and a counter cleared then holds that cycle's events
+        flag_expected = 1'b1;
+        if (variant != 0 && last_write_edge == irq_rise_edge) begin
+          met[variant]++;
+        end
+        if (variant == 1) begin
+          flag_expected = last_write_edge <= irq_rise_edge;
+        end
+        if (variant == 2) begin
+          losses = (last_write_edge <= irq_rise_edge) ? 1 : 0;
+        end else begin
+          losses++;
+        end
+        expect_counter(REG_LOCK_LOSSES, losses, $sformatf("offsets play %0d lane %0d: LOCK_LOSSES", p, k));
+        ahb_read(REG_IRQ_STATUS, value);
+        if (value[4] !== flag_expected || irq !== flag_expected) begin
+          fail($sformatf("offsets play %0d lane %0d: IRQ_STATUS %02h and irq %b after writes that ended at edge %0d, event at %0d",
+                         p, k, value, irq, last_write_edge - event_edge, latency));
+        end
+        ahb_write(REG_IRQ_STATUS, 32'h10);
+      end
+      losses_after_tail = losses;
+    end
+    wait_stream_end();
+    drain(expected_count, 100000.0);
+
+    expect_counter(REG_ABORTED_LINES, info[11] * plays, "ABORTED_LINES");
+    expect_counter(REG_SHORT_LINES, 0, "SHORT_LINES");
+    expect_counter(REG_LONG_LINES, 0, "LONG_LINES");
+    expect_counter(REG_DROPPED_LINES, 0, "DROPPED_LINES");
+    expect_counter(REG_PPI_ERRORS, 0, "PPI_ERRORS");
+    expect_counter(REG_FRAMES_SENT, plays, "FRAMES_SENT");
+    expect_counter(REG_LINES_SENT, lines_seen, "LINES_SENT");
+    if (frame_ends_seen != plays || exact_frames != plays) begin
+      fail($sformatf("offsets: %0d frames, %0d exact, expected %0d", frame_ends_seen, exact_frames, plays));
+    end
+    if (met[1] == 0 || met[2] == 0) begin
+      fail($sformatf("offsets: no write met an event in its own cycle (IRQ_STATUS %0d, LOCK_LOSSES %0d)", met[1], met[2]));
+    end
+    note($sformatf("offsets: %0d plays, lock loss at most %0d hclk cycles to IRQ_STATUS, writes met events %0d + %0d times",
+                   plays, latency_max, met[1], met[2]));
+  endtask
+
   // settings written mid-frame, then hresetn alone mid-frame
   task automatic test_cfg_change();
     int position;
+    peak_check = 1'b1;
     run_case("cfg_change", PHY_TIMING_RESET);
+    peak_check = 1'b0;
     if (active_line_count < 6) begin
       fail("cfg_change has too few lines for the hresetn test");
       return;
@@ -1419,7 +1811,7 @@ module dalea_brg_tb;
     set_watchdog(rx_length * rx_period * 3.0 + 200000.0);
     play(1);
     wait_rx_position(0, int'(info[6]));
-    program_settings(int'(info[7]), int'(info[8]), int'(info[9]), int'(info[10]));
+    program_second_set();
     wait_stream_end();
     drain(expected_count, 100000.0);
     if (faulted_seen != 6) begin
@@ -1438,11 +1830,30 @@ module dalea_brg_tb;
     set_watchdog(rx_length * rx_period * 3.0 + 200000.0);
     play(1);
     wait_rx_position(0, int'(info[6]));
-    program_settings(int'(info[7]), int'(info[8]), int'(info[9]), int'(info[10]));
+    program_second_set();
     wait_stream_end();
     drain(expected_count, 100000.0);
     check_counters(32'd0, 1'b1);
     clear_interrupts();
+
+    // packets slower than lines, so that each line waits for the packet before it, and an
+    // LP_GAP with bit 3 clear; the gap to a waiting packet is exact
+    begin_case("r1_edge", 32'h1210_205A, 32'h7F);
+    set_exact(1'b0);
+    gap_check = 1'b1;
+    gaps_checked = 0;
+    set_watchdog(rx_length * rx_period * 3.0 + 200000.0);
+    play(1);
+    wait_rx_position(0, int'(info[6]));
+    program_second_set();
+    wait_stream_end();
+    drain(expected_count, 100000.0);
+    gap_check = 1'b0;
+    check_counters(32'd0, 1'b1);
+    note($sformatf("phy: %0d gaps to a waiting line packet checked", gaps_checked));
+    if (gaps_checked < 6) begin
+      fail($sformatf("only %0d gaps to a waiting line packet, too few to check LP_GAP", gaps_checked));
+    end
   endtask
 
   // one reset scenario: a reset mid-line in one play, then the next play bit exact
@@ -1809,6 +2220,44 @@ module dalea_brg_tb;
     if (value[15:8] != 8'hFF) begin
       fail($sformatf("STATUS %08h: lanes not locked after a frame", value));
     end
+    test_saturation();
+  endtask
+
+  // every lane locks on an EAV of a blanking line and loses the lock on an invalid code word
+  // eight rx cycles later, so LOCK_LOSSES gains eight in every eight rx cycles
+  task automatic test_saturation();
+    logic [11:0] pattern [0:7];
+    int plays;
+    pattern = '{12'hFFF, 12'h000, 12'h000, 12'hB60, 12'hFFF, 12'h000, 12'h000, 12'h810};
+    for (int i = 0; i < 8; i++) begin
+      rx_memory[i] = {8{pattern[i]}};
+    end
+    rx_length = 8;
+    plays = 65536 / 8 + 4;
+    set_watchdog(plays * 8 * rx_period * 1.5 + 200000.0);
+    ahb_write(REG_IRQ_STATUS, 32'h7F);
+    ahb_write(REG_LOCK_LOSSES, 32'h0);
+    play(plays);
+    wait_stream_end();
+    repeat (30) begin
+      hclk_step();
+    end
+    expect_register(REG_LOCK_LOSSES, 32'hFFFF, "LOCK_LOSSES after 65,568 lock losses");
+    expect_register(REG_IRQ_STATUS, 32'h10, "IRQ_STATUS after lock losses");
+    play(2);
+    wait_stream_end();
+    repeat (30) begin
+      hclk_step();
+    end
+    expect_register(REG_LOCK_LOSSES, 32'hFFFF, "LOCK_LOSSES held at FFFFh");
+    write_then_read(REG_LOCK_LOSSES, 32'h0, 32'h0, 1'b0, "LOCK_LOSSES cleared from FFFFh");
+    play(1);
+    wait_stream_end();
+    repeat (30) begin
+      hclk_step();
+    end
+    expect_register(REG_LOCK_LOSSES, 32'h8, "LOCK_LOSSES after one lock loss on each lane");
+    expect_register(REG_ABORTED_LINES, 32'h0, "ABORTED_LINES with no line");
   endtask
 
   // main
@@ -1819,6 +2268,8 @@ module dalea_brg_tb;
 
     error_count = 0;
     watchdog_ns = 1.0e9;
+    core_stopped = 1'b0;
+    peak_check = 1'b0;
     core_period = 12.8;
     rx_period = 20.83;
     hclk_period = 25.0;
@@ -1858,10 +2309,16 @@ module dalea_brg_tb;
     test_mode = 1'b0;
     scan_in = '0;
     rx_running = 1'b0;
+    rx_shift_step = 0;
     rx_position = 0;
     rx_plays_left = 0;
     rx_play_number = 0;
     core_cycle = 0;
+    gap_check = 1'b0;
+    gaps_checked = 0;
+    hclk_edges = 0;
+    irq_armed = 1'b0;
+    irq_rise_edge = -1;
     core_reset_acted = 1'b0;
     core_reset_event = 1'b0;
     host_reset_acted = 1'b0;
@@ -1890,6 +2347,7 @@ module dalea_brg_tb;
       "resets": test_resets();
       "regs": test_regs();
       "narrow": test_narrow();
+      "offsets": test_offsets();
       default: begin
         if (file_exists({"tests/cases/", test_name, "/info.hex"})) begin
           run_case(test_name, PHY_TIMING_RESET);

@@ -1,7 +1,7 @@
 BENCH_DIR = build/bench
 BENCH_TOP = dalea_brg_tb
 BENCH_SOURCES = tb/dalea_brg_tb.sv
-BENCH_RUNS = workload_interleaved workload_block r1_edge r6 r7 cfg_change phy resets regs narrow
+BENCH_RUNS = workload_interleaved workload_block r1_edge r6 r7 offsets cfg_change phy resets regs narrow
 BENCH_CORE_PERIOD = 12.8
 BENCH_THREADS ?= 4
 SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
