@@ -2,10 +2,14 @@ include = ["signoff/dalea_brg.limits.toml", "signoff/dalea_brg.power.toml"]
 design = "design.json"
 patience = 4
 
+# the place-and-route folder, as the Makefile's PNR
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/results/sky130hd/dalea_brg/base/1_2_yosys.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+odb = "$pnr/6_final.odb"
+gds = "$pnr/6_final.gds"
 
 # modes
 [[mode]]
@@ -17,8 +21,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # memories
+# the run-time copy of the LEF gives each input pin an antenna gate area
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$pnr/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_sram/u_macro/addr0*", "*u_sram/u_macro/addr1*", "*u_sram/u_macro/wmask0*"]
