@@ -70,6 +70,9 @@ $(SRAM_LIB): $(SRAM_VIEW)
 # synthesis
 synth: $(SYNTH_ODB)
 
+$(SYNTH_NETLIST) $(SYNTH_SDC): $(SYNTH_ODB)
+	test -f $@
+
 $(SYNTH_ODB): $(CELL_DIR)/dont_use.txt $(SRAM_LIB) flow/config.mk $(FUNC_SDC) $(wildcard design.json) \
   $(SYNTH_SOURCES)
 	mkdir -p $(SYNTH_WORK)/logs
