@@ -209,6 +209,7 @@ SIGNOFF_CONFIG = signoff/dalea_brg.toml
 .PHONY: ci ci-function ci-physical ci-own
 
 ci:
+	mkdir -p build
 	$(MAKE) --no-print-directory -j 2 ci-function ci-physical
 	$(MAKE) --no-print-directory ci-own
 
