@@ -229,3 +229,4 @@ ci-own:
 	$(PYTHON_EXE) -m unittest discover -s model
 	$(PYTHON_EXE) model/gen_cases.py --check
 	$(MAKE) --no-print-directory fourstate latency scan-shift test-fourstate-bad test-latency-bad test-scan-bad
+include flow/views.mk

@@ -1,0 +1,147 @@
+# hand-off views
+# The ECO database is handed off once it is newer than the final one.
+ifeq ($(origin FINAL_DB),undefined)
+FINAL_DB := $(if $(shell test $(PNR)/7_eco.odb -nt $(PNR)/6_final.odb && echo newer),7_eco,6_final)
+endif
+VIEW_DB = $(PNR)/$(FINAL_DB).odb
+VIEW_DIR = $(PNR)/views
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_LIB_FILES_ss_100C_1v60 = $(SLOW_LIB_FILES)
+VIEW_LIB_FILES_tt_025C_1v80 = $(TYPICAL_LIB_FILES)
+VIEW_LIB_FILES_ff_n40C_1v95 = $(FAST_LIB_FILES)
+VIEW_SDC = $(PNR)/views_model.sdc
+
+LAYOUT_VIEWS = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pins.tsv
+LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+SPEF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
+VIEWS = $(VIEW_DIR)/$(DESIGN).gds $(LAYOUT_VIEWS) $(LIBERTY_VIEWS) $(SPEF_VIEWS) \
+  $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
+
+.PHONY: views check-views
+
+views: $(VIEWS) $(PNR)/reports/views.rpt
+check-views: $(PNR)/reports/views.rpt
+
+$(VIEW_DIR)/$(DESIGN).gds: $(PNR)/$(FINAL_DB).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract, netlist and pin order
+$(LAYOUT_VIEWS) &: $(VIEW_DB) flow/common.tcl flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(PNR)/logs
+	@echo "openroad flow/views.tcl layout: $(LAYOUT_VIEWS)"
+	@env $(FLOW_ENV) INPUT_DB=$(VIEW_DB) STEP=layout LEF_FILE=$(VIEW_DIR)/$(DESIGN).lef \
+	  NETLIST_FILE=$(VIEW_DIR)/$(DESIGN).v PIN_FILE=$(VIEW_DIR)/$(DESIGN)_pins.tsv \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	  > $(PNR)/logs/views_layout.log 2>&1 || { tail -30 $(PNR)/logs/views_layout.log; exit 1; }
+	@grep -E '^(abstract|pins):' $(PNR)/logs/views_layout.log
+
+# write_timing_model counts a port's driving cell into every arc, so the
+# model is written from the functional constraints without them
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	test "$$(grep -c set_driving_cell $<)" = 1
+	grep -v '^set_driving_cell ' $< > $@.part
+	! grep -n set_driving_cell $@.part
+	mv $@.part $@
+
+# One session per corner: with several corners loaded, every model gets the
+# slow corner's clock-to-output delays.
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB) $(VIEW_SDC) flow/common.tcl flow/views.tcl \
+  $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)
+	@mkdir -p $(VIEW_DIR) $(PNR)/logs
+	@test -n "$(VIEW_LIB_FILES_$*)" || { echo "no libraries for corner $*"; exit 1; }
+	@echo "openroad flow/views.tcl timing $*: $(VIEW_DIR)/$(DESIGN)_$*.lib"
+	@env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(VIEW_DB) STEP=timing CORNER_LIB_FILES='$(VIEW_LIB_FILES_$*)' \
+	  SDC_FILE=$(VIEW_SDC) LIBRARY_NAME=$(DESIGN)_$* LIBERTY_FILE=$(VIEW_DIR)/$(DESIGN)_$*.lib \
+	  SPEF_FILE=$(VIEW_DIR)/$(DESIGN)_$*.spef \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
+	  > $(PNR)/logs/views_$*.log 2>&1 || { tail -30 $(PNR)/logs/views_$*.log; exit 1; }
+	@grep -E '^(slack|wns|tns|worst slack)' $(PNR)/logs/views_$*.log || true
+
+# models read back into OpenSTA
+# constant outputs, and the test inputs that the functional constraints hold
+VIEW_UNTIMED_PORTS = hreadyout hresp scan_en test_mode
+
+$(PNR)/reports/views.rpt: $(LIBERTY_VIEWS) $(VIEW_DIR)/$(DESIGN)_pins.tsv flow/checks/views_check.tcl
+	@mkdir -p $(@D)
+	@env DESIGN=$(DESIGN) VIEW_CORNERS='$(VIEW_CORNERS)' LIBERTY_FILES='$(LIBERTY_VIEWS)' \
+	  PIN_FILE=$(VIEW_DIR)/$(DESIGN)_pins.tsv UNTIMED_PORTS='$(VIEW_UNTIMED_PORTS)' \
+	  WRAPPER_FILE=$(PNR)/reports/views_wrapper.v \
+	  sta -no_init -no_splash -exit flow/checks/views_check.tcl > $@.part 2>&1 || { cat $@.part; exit 1; }
+	@cat $@.part
+	@! grep -E '^(Warning|Error)' $@.part
+	@mv $@.part $@
+
+# sign-off
+# The flow is built first. Every check then runs whatever the others give,
+# and one that cannot run fails. An own check that fails while
+# signoff/pending has a row under its name is open.
+SIGNOFF_DIR = $(PNR)/signoff
+SIGNOFF_STAGES = 2_1_floorplan 2_2_pdn 2_3_scan 3_1_gplace 3_2_scan_stitch 3_3_dplace 4_0_tree 4_1_cts \
+  5_1_groute 5_2_route 6_final $(filter 7_eco,$(FINAL_DB))
+LAYOUT_CHECKS = signoff cell-proof check-floorplan clock-report scan-shift check-views
+RTL_CHECKS = fourstate latency
+SIGNOFF_MAKE = $(MAKE) --no-print-directory PNR=$(PNR) FINAL_DB=$(FINAL_DB) CHECKS_DIR=$(SIGNOFF_DIR)/checks
+
+.PHONY: signoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/*.verdict
+	@verdict=FAIL; \
+	if $(SIGNOFF_MAKE) $(VIEWS) $(PNR)/sram/$(SRAM_CELL).lef 2>&1 | tee $(SIGNOFF_DIR)/flow.log; then verdict=PASS; fi; \
+	echo $$verdict > $(SIGNOFF_DIR)/flow.verdict
+	@checks="$(RTL_CHECKS)"; \
+	if grep -qx PASS $(SIGNOFF_DIR)/flow.verdict; then checks="$(LAYOUT_CHECKS) $$checks"; fi; \
+	$(SIGNOFF_MAKE) -k $$(printf 'signoff-%s ' $$checks) || true
+	@for check in flow $(LAYOUT_CHECKS) $(RTL_CHECKS); do \
+	  verdict=$$(cat $(SIGNOFF_DIR)/$$check.verdict 2>/dev/null || echo FAIL); \
+	  log=$(SIGNOFF_DIR)/$$check.log; \
+	  if [ ! -f $(SIGNOFF_DIR)/$$check.verdict ]; then log="not run"; fi; \
+	  if [ $$verdict = FAIL ] && [ $$check != signoff ] && grep -qE "^$$check\s" signoff/pending 2>/dev/null; then \
+	    verdict=OPEN; fi; \
+	  printf '%-16s %-8s %s\n' $$check $$verdict "$$log"; \
+	done > $(SIGNOFF_DIR)/summary.txt
+	@echo; printf '%-16s %-8s %s\n' check verdict log; cat $(SIGNOFF_DIR)/summary.txt
+	@! grep -qw FAIL $(SIGNOFF_DIR)/summary.txt
+
+SIGNOFF_COMMAND_cell-proof = failed=0; \
+  $(PROOF) $(SYNTH_NETLIST) || failed=1; \
+  for stage in $(SIGNOFF_STAGES); do \
+    $(SIGNOFF_MAKE) $(PNR)/$$stage.proof && grep '^PASS ' $(PNR)/$$stage.proof || failed=1; \
+  done; \
+  $(PROOF) $(VIEW_DIR)/$(DESIGN).v || failed=1; \
+  test $$failed = 0
+SIGNOFF_COMMAND_check-floorplan = $(SIGNOFF_MAKE) check-floorplan
+SIGNOFF_COMMAND_clock-report = $(SIGNOFF_MAKE) clock-report CLOCK_DB=$(VIEW_DB)
+SIGNOFF_COMMAND_scan-shift = $(SIGNOFF_MAKE) scan-shift SCAN_DB=$(VIEW_DB)
+SIGNOFF_COMMAND_check-views = $(SIGNOFF_MAKE) check-views
+SIGNOFF_COMMAND_fourstate = $(SIGNOFF_MAKE) fourstate
+SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
+
+# The command exits 0 on OPEN as on PASS, so its verdict is read from its
+# last line.
+signoff-signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: $(SIGNOFF_DIR)/signoff.log"
+	@signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR) -j $(THREADS) > $(SIGNOFF_DIR)/signoff.log 2>&1 || true
+	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1 | cut -c1-160 || true
+	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1 | sed -nE 's/^SIGNOFF (PASS|OPEN) .*/\1/p' | grep . \
+	  > $(SIGNOFF_DIR)/signoff.verdict || echo FAIL > $(SIGNOFF_DIR)/signoff.verdict
+
+signoff-%:
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "$*: $(SIGNOFF_DIR)/$*.log"
+	@$(if $(SIGNOFF_COMMAND_$*),true,echo "no check named $*"; false)
+	@if { $(SIGNOFF_COMMAND_$*); } > $(SIGNOFF_DIR)/$*.log 2>&1; then echo PASS; else echo FAIL; fi \
+	  > $(SIGNOFF_DIR)/$*.verdict
+	@cat $(SIGNOFF_DIR)/$*.verdict
