@@ -2,28 +2,39 @@
 
 Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip. It takes eight lanes of raw 12-bit sensor words at 48 MHz, finds each lane's word alignment, deskews the lanes, writes every line at its true column addresses into a two-line buffer of eight 512x32 SRAMs, and sends it as one RAW12 long packet with header ECC and CRC-16 over a 16-bit-per-lane PPI to a four-lane D-PHY transmitter at 78 MHz. An AHB-Lite slave holds the settings, status and error counters. The block is closed flat on sky130hd, restricted to the fab's yield-approved cells, with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros in one row across a 6:1 strip.
 
-![placed design](doc/images/placed.png)
+![routed design](doc/images/routed.png)
 
-The picture shows the placed design of run r02: the SRAM row across the middle, the lane logic in the north band, the receiver pins along the north edge in lane order, and the PPI pins in the east third of the south edge.
+The routed layout of run r02: the SRAM row across the middle, the receiver pins along the north edge in lane order, the PPI pins in the east third of the south edge and the AHB-Lite, reset and scan pins on the west edge.
 
-**Status: not signed off.** The results below are from the runs named in each row; `signoff/pending` and `tb/pending` list every open item with its figure.
+**Status: not signed off.** The last whole sign-off run (r02, `signoff run signoff/dalea_brg.toml -D pnr=build/run02`) passed 24 checks, among them drc, lvs, routing, gatesim, equivalence, crossings and IR drop, and failed setup slack by 0.386 ns, slew and capacitance limits, one antenna ratio and the recorded figures. The configuration fixes for structure and crossings were confirmed in a later run of those two checks. `signoff/pending` lists every open item with its figure, and `runs/` records each run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 12.8 ns (78 MHz) | see below | |
-| throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps | bench `workload_interleaved`, `workload_block` |
-| packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | bench, figure `bench_packet_cycles` |
+| core clock | 12.8 ns at ss, 1.60 V, 100 C with 5% OCV | setup -0.386 ns (47 endpoints, total -9.6 ns), open | r02 sign-off |
+| rx and AHB clocks | 20.83 ns and 25.0 ns | met | r02 sign-off |
+| hold | 50 ps uncertainty, slow and fast corners | +0.030 ns worst | r02 sign-off |
+| shift mode | every clock at 50 ns | setup +5.14 ns, hold +0.033 ns | r02 sign-off |
+| throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, RTL and both netlists | r02 sign-off bench and gatesim |
+| packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | r02 sign-off, `bench_max_packet_cycles` |
 | read issue to PPI word | at most 6 core cycles | 6 cycles | `make latency` |
-| size | about 35,000 cells | 35,216 logic cells (37,655 with buffers and ties), `REORDER_DEPTH` 14 | r01, r02 synthesis |
-| approved cells | no banned cell at any checkpoint | 0 banned cells at synthesis, floorplan, grid, scan, placement | r02 |
-| reorder queue occupancy | rates hold at depths 4 to 16 | peak 1 (interleaved), 3 (block); rates hold at 4 and 16 | bench, `make test-depth` |
-| outline | strip of about 6:1, 46% starting utilization | die 6022.32 x 981.92 um, aspect 6.13, 45.9% | r02 floorplan |
+| core-domain skew | within 0.7 ns | 0.686 ns after the tree (r02 cts), 1.03 ns on the routed layout at the slow corner, open | `flow/checks/clock_report.tcl` |
+| registers at port paths | within 300 ps of the mean arrival (500 ps with macros) | 0.298 ns | r02 sign-off `clocks` |
+| static IR drop | within 3% per rail at 6 mW per SRAM | 0.81% (14.6 mV) | r02 sign-off `ir` |
+| power | | 143.6 mW on the workload, of which 82.8 mW in the SRAMs (estimate: typical-only SRAM view) | r02 sign-off `power` |
+| size | about 35,000 cells | 35,208 logic cells (37,647 with buffers and ties), `REORDER_DEPTH` 14 | r01, r02 sign-off `size` |
+| approved cells | no banned cell at any checkpoint | 0 banned cells at every stage database | r02 `.proof` files |
+| outline | strip of about 6:1, 46% starting utilization | die 6022.32 x 995.52 um (5,995,340 um2), aspect 6.05, 46.0% at the floorplan, 50.8% placed | r02 sign-off `placement` |
+| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | r02 sign-off |
+| coverage | 90% of lines and branches | 99.6% lines, 98.6% branches | r02 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | r02 sign-off |
+
+Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. Detailed results are in `runs/`.
 
 ## Building
 
-The tools are the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts, Yosys with its slang front end, Verilator, Icarus Verilog, KLayout and Python 3. The PDK is sky130A from `$PDK_ROOT`.
+The tools are the installed `signoff` command, which is the project's sign-off, OpenROAD and OpenROAD-flow-scripts, Yosys with its slang front end, Verilator, Icarus Verilog, KLayout, Magic and Python 3. The PDK is sky130A from `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
@@ -31,6 +42,16 @@ The tools are the installed `signoff` command (the project's sign-off), OpenROAD
 | `make synth` | ORFS synthesis on the approved cells, with the approved-cell proof |
 | `make place` | floorplan, power grid, taps, scan flops, global placement, scan stitching and detailed placement |
 | `make cts route finish` | clock trees, timing repair, routing, fill and the final database, DEF and GDS |
-| `make bench` | the testbench's ten runs in Verilator |
+| `make eco` | the closing ECO on the routed database |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty at three corners, netlist, SPEF, SDC and the pin table |
+| `make signoff` | every stage from a clean checkout, then `signoff run` and the project's own checks |
+| `make bench` | the testbench's eleven runs in Verilator |
 
-Results go to `build/`, which is not committed.
+Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with the floorplan, clocking and the derivation of sizes, rates and margins.
+- `doc/interface.rst`: what is seen at the ports and registers.
+- `doc/verification.rst`: the reference model, the test cases and the bench runs.
+- `doc/design_review.rst`: the review findings and what covers each.
