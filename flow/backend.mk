@@ -21,7 +21,7 @@ HOLD_MARGIN = 0.1
 MACRO_ANTENNA_GATE_AREA = 0.06
 GLOBAL_ROUTE_ITERATIONS = 50
 DETAILED_ROUTE_ITERATIONS = 64
-ANTENNA_ROUNDS = 3
+ANTENNA_ROUNDS = 6
 ROUTE_THREADS ?= $(if $(filter command line environment,$(origin THREADS)),$(THREADS),8)
 
 # finishing
@@ -98,10 +98,10 @@ $(PNR)/6_final.md5: $(FINISH_INPUTS) $(PNR)/5_2_route.proof FORCE
 $(PNR)/6_final.odb: $(PNR)/6_final.md5
 	$(call openroad,finish.tcl,$(PNR)/5_2_route.odb,finish,$(BACKEND_ENV))
 
-$(PNR)/6_final.def $(PNR)/6_final.v: $(PNR)/6_final.odb
+$(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final.spef: $(PNR)/6_final.odb
 
 # repair of what sign-off still finds, on the routed database
-ECO_INPUTS = $(PNR)/6_final.odb flow/common.tcl flow/eco.tcl $(SDC_FILE)
+ECO_INPUTS = $(PNR)/6_final.odb $(PNR)/6_final.spef flow/common.tcl flow/eco.tcl flow/cts.tcl $(SDC_FILE)
 
 $(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
 	$(call stamp,$(ECO_INPUTS) $(wildcard $(ECO_SPEF_DIR)/*.spef),HOLD_MARGIN)
@@ -130,11 +130,11 @@ $(PNR)/klayout.lyt: $(SC_DIR)/sky130hd.lyt
 $(PNR)/%.gds: $(PNR)/%.odb $(PNR)/klayout.lyt $(CELL_GDS) $(SRAM_GDS)
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(PNR)/$*.def \
 	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$@.part -rd tech_file=$(PNR)/klayout.lyt \
+	  -rd out_file=$(PNR)/$*.part.gds -rd tech_file=$(PNR)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR)/logs/$*_gds.log 2>&1 \
 	  || { tail -20 $(PNR)/logs/$*_gds.log; exit 1; }
-	! grep -E '^\[ERROR\]|WARNING' $(PNR)/logs/$*_gds.log
-	mv $@.part $@
+	! grep -E '^\[ERROR\]|ERROR|WARNING' $(PNR)/logs/$*_gds.log
+	mv $(PNR)/$*.part.gds $@
 
 # clock latency, skew and slew at each corner in each mode
 CLOCK_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)

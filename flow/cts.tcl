@@ -1,46 +1,5 @@
 source [file dirname [info script]]/common.tcl
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach liberty $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $liberty
-  }
-}
-read_db $::env(INPUT_DB)
-exclude_cells
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Timing repair against the built tree runs in a session of its own, which
-# reads the constraints with the tree's latencies. Read a second time in one
-# session, they crash OpenSTA at the load on a supply port.
-if {$::env(STEP) eq "repair"} {
-  set ::clock_tree_built 1
-  read_constraints
-  estimate_parasitics -placement
-  report_slack_by_clock
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  check_placement -verbose
-
-  estimate_parasitics -placement
-  check_constraints
-  report_slack_by_clock
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_design_area
-  write_db $::env(OUTPUT_DB)
-  exit
-}
-read_constraints
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [[$db getTech] getDbUnitsPerMicron]
-set segment [expr {round($::env(CLOCK_SEGMENT) * $dbu)}]
-
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -109,7 +68,7 @@ proc new_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   foreach iterm [$inst getITerms] {
@@ -178,203 +137,6 @@ proc binary_tree {clock path net inversions x y taps} {
       "${clock}_node_$path$side"] end depth
     binary_tree $clock $path$side $end $depth $centre $y $group
   }
-}
-
-# macro row
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend banks [$inst getBBox]
-  }
-}
-set banks [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $banks]
-set core [$block getCoreArea]
-set row_bottom [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
-set row_top [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
-set row_middle [expr {($row_bottom + $row_top) / 2}]
-set channel [expr {[[lindex $banks 1] xMin] - [[lindex $banks 0] xMax]}]
-
-set clock_nets {}
-foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-  set port [$block findBTerm $clock]
-  set port_net [$port getNet]
-  set sinks [unbuffer $port_net]
-  foreach sink $sinks {
-    $sink disconnect
-  }
-
-  # The core taps stand in the channel west of each bank at the row's
-  # middle, fed from a tree in the south band, so that the north and south
-  # leaves of a tap are about equally far from it. The rx taps stand over
-  # the banks' centres in the north band, and hclk has one tap at its sinks.
-  set taps {}
-  switch $clock {
-    core_clk {
-      set tree_y [expr {([$core yMin] + $row_bottom) / 2}]
-      foreach box $banks {
-        lappend taps [list [llength $taps] [expr {[$box xMin] - $channel / 2}] $row_middle \
-          [expr {([$box xMin] + [$box xMax]) / 2}]]
-      }
-    }
-    rx_clk {
-      set tree_y [expr {($row_top + [$core yMax]) / 2}]
-      foreach box $banks {
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend taps [list [llength $taps] $centre $tree_y $centre]
-      }
-    }
-    default {
-      lassign [centroid [lmap sink $sinks {pin_centre $sink}]] x tree_y
-      lappend taps [list 0 $x $tree_y $x]
-    }
-  }
-
-  set port_box [$port getBBox]
-  set from [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
-    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-  if {[llength $taps] == 1} {
-    clock_path "${clock}_spine" $port_net 0 $from [lrange [lindex $taps 0] 1 2] y "${clock}_tap_0"
-  } else {
-    set xs [lmap tap $taps {lindex $tap 1}]
-    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    lassign [clock_path "${clock}_spine" $port_net 0 $from [list $middle $tree_y] y "${clock}_root"] \
-      root inversions
-    binary_tree $clock "" $root $inversions $middle $tree_y $taps
-  }
-
-  # Each sink goes to the tap of the nearest bank, and there to a leaf by
-  # its side of the macro row and by kind, so that clock gates and SRAMs
-  # are balanced apart from the registers.
-  set leaves [dict create]
-  foreach sink $sinks {
-    lassign [pin_centre $sink] x y
-    set best ""
-    foreach tap $taps {
-      set distance [expr {abs($x - [lindex $tap 3])}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance [lindex $tap 0]]
-      }
-    }
-    set side [expr {$y > $row_middle ? "north" : "south"}]
-    set inst [$sink getInst]
-    set kind [expr {[[$inst getMaster] isBlock] ? "macros" : [is_clock_gate $inst] ? "gates" : "registers"}]
-    dict lappend leaves [list [lindex $best 1] $side $kind] $sink
-  }
-  # Large leaves are cut in x into parts of at most CLOCK_LEAF_SINKS, so
-  # that no tree below a leaf is deeper than the others.
-  set count 0
-  dict for {key members} [lsort -stride 2 -index 0 $leaves] {
-    lassign $key index side kind
-    set parts [expr {($kind eq "registers") ? ([llength $members] - 1) / $::env(CLOCK_LEAF_SINKS) + 1 : 1}]
-    set members [lsort -integer -index 0 [lmap sink $members {list [lindex [pin_centre $sink] 0] $sink}]]
-    set size [expr {([llength $members] + $parts - 1) / $parts}]
-    for {set part 0} {$part < $parts} {incr part} {
-      set group [lmap member [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $member 1}]
-      lassign [centroid [lmap sink $group {pin_centre $sink}]] x y
-      set tap_net [$block findNet "${clock}_tap_$index"]
-      set name [expr {$parts > 1 ? "${clock}_tap_${index}_${side}_${part}_$kind" : "${clock}_tap_${index}_${side}_$kind"}]
-      set leaf_net [new_clock_buffer $name $::env(CLOCK_BUFFER) $tap_net $x $y]
-      foreach sink $group {
-        $sink connect $leaf_net
-      }
-      lappend clock_nets $name
-      incr count
-      puts [format "leaf %s: %d sinks at (%.1f, %.1f)" $name [llength $group] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-  }
-
-  # gated nets get trees of their own
-  set gates [lmap sink $sinks {expr {[is_clock_gate [$sink getInst]] ? [$sink getInst] : [continue]}}]
-  set pending $gates
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending gate]
-    set gated [[$gate findITerm GCLK] getNet]
-    if {$gated eq "NULL"} {
-      continue
-    }
-    lappend clock_nets [$gated getName]
-    foreach sink [unbuffer $gated] {
-      if {[is_clock_gate [$sink getInst]]} {
-        lappend pending [$sink getInst]
-      }
-    }
-  }
-  puts [format "clock %s: %d sinks, %d clock gates at the leaves, %d taps, %d leaves" $clock \
-    [llength $sinks] [llength $gates] [llength $taps] $count]
-}
-global_connect
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-
-# trees below the leaves and the gates
-clock_tree_synthesis -clk_nets [join $clock_nets] {*}$::env(CTS_ARGS)
-detailed_placement
-set_propagated_clock [all_clocks]
-
-# A tree buffer whose registers lie far apart, as where a gated group
-# spans the macro row, is cloned and the registers shared between the two
-# by location. The clone keeps the number of stages, so the registers stay
-# balanced.
-set clones 0
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  report_worst_slack -max > /dev/null
-  set slow_nets {}
-  foreach inst [$block getInsts] {
-    if {![is_flop $inst]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {[get_property [sta::find_pin [[$inst findITerm CLK] getName]] slew_max] > $::env(CLOCK_SINK_SLEW)} {
-      dict set slow_nets [$net getName] $net
-    }
-  }
-  set split 0
-  dict for {name net} $slow_nets {
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lappend sinks [list {*}[pin_centre $iterm] $iterm]
-      }
-    }
-    if {$driver eq "" || ![is_buffer [$driver getMaster]] || [llength $sinks] < 2} {
-      continue
-    }
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    incr clones
-    set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_clone_$clones"]
-    set clone_net [odb::dbNet_create $block "[$net getName]_clone_$clones"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect [[$driver findITerm A] getNet]
-    [$clone findITerm X] connect $clone_net
-    foreach sink [lrange $sinks $half end] {
-      [lindex $sink 2] disconnect
-      [lindex $sink 2] connect $clone_net
-    }
-    foreach inst [list $driver $clone] group [list [lrange $sinks 0 $half-1] [lrange $sinks $half end]] {
-      lassign [centroid [lmap sink $group {lrange $sink 0 1}]] x y
-      set master [$inst getMaster]
-      $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-      $inst setPlacementStatus PLACED
-    }
-    incr split
-  }
-  puts "clone round $round: [dict size $slow_nets] nets over $::env(CLOCK_SINK_SLEW) ns, $split buffers cloned"
-  if {$split == 0} {
-    break
-  }
-  global_connect
-  detailed_placement
 }
 
 # Balance points: the first buffers below the tree's root in each leaf of
@@ -511,7 +273,7 @@ proc measure {points} {
 # the largest delay cell not longer than the shortfall, ahead of a pin
 set added 0
 proc pad {clock pin short} {
-  global delay_cells added dbu
+  global delay_cells added
   set chosen ""
   foreach {cell delay} $delay_cells {
     if {$delay <= $short && ($chosen eq "" || $delay > $chosen_delay)} {
@@ -525,62 +287,318 @@ proc pad {clock pin short} {
   lassign [pin_centre $pin] x y
   incr added
   insert_buffer -buffer_cell $chosen -load_pins [list [$pin getName]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name "${clock}_balance_$added" -net_name "${clock}_balance_$added"
   return 1
 }
 
-for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
-  estimate_parasitics -placement
-  report_worst_slack -max > /dev/null
-  foreach {cell delay} $delay_cells {
-    set delays {}
-    foreach inst [$block getInsts] {
-      if {[string match "*_balance_*" [$inst getName]] && [[$inst getMaster] getName] eq $cell} {
-        lappend delays [expr {[late_arrival [$inst findITerm X]] - [late_arrival [$inst findITerm A]]}]
+# Passes of measurement and delay cells. The tree stage estimates the
+# parasitics from placement and legalizes after each pass; the ECO reads
+# them from extraction and legalizes once at its end.
+proc balance_clocks {passes estimate legalize} {
+  global delay_cells
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    {*}$estimate
+    report_worst_slack -max > /dev/null
+    foreach {cell delay} $delay_cells {
+      set delays {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "*_balance_*" [$inst getName]] && [[$inst getMaster] getName] eq $cell} {
+          lappend delays [expr {[late_arrival [$inst findITerm X]] - [late_arrival [$inst findITerm A]]}]
+        }
+      }
+      if {[llength $delays] > 0} {
+        dict set delay_cells $cell [mean $delays]
       }
     }
-    if {[llength $delays] > 0} {
-      dict set delay_cells $cell [mean $delays]
+    set inserted 0
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+      lassign [measure [balance_points $clock]] measured target
+      if {$target eq ""} {
+        continue
+      }
+      set latencies [lmap point $measured {lindex $point 4}]
+      puts [format "balance pass %d %s: %d points, mean arrival %.3f to %.3f ns, target %.3f ns" $pass \
+        $clock [llength $measured] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target]
+      foreach point $measured {
+        lassign $point input buffer pins sets_target latency
+        incr inserted [pad $clock $input [expr {$target - $latency}]]
+      }
+    }
+    puts "balance pass $pass: $inserted delay cells"
+    if {$inserted == 0} {
+      break
+    }
+    if {$legalize} {
+      detailed_placement
     }
   }
-  set inserted 0
-  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-    lassign [measure [balance_points $clock]] measured target
-    if {$target eq ""} {
-      continue
-    }
-    set latencies [lmap point $measured {lindex $point 4}]
-    puts [format "balance pass %d %s: %d points, mean arrival %.3f to %.3f ns, target %.3f ns" $pass \
-      $clock [llength $measured] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $target]
-    foreach point $measured {
-      lassign $point input buffer pins sets_target latency
-      incr inserted [pad $clock $input [expr {$target - $latency}]]
-    }
-  }
-  puts "balance pass $pass: $inserted delay cells"
-  if {$inserted == 0} {
-    break
-  }
-  detailed_placement
 }
 
 # The tree builder hangs a few registers higher up than their cluster;
 # each one early by more than a delay cell gets its own.
-estimate_parasitics -placement
-report_worst_slack -max > /dev/null
+proc pad_early_registers {estimate} {
+  {*}$estimate
+  report_worst_slack -max > /dev/null
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set single 0
+    foreach point [lindex [measure [balance_points $clock]] 0] {
+      lassign $point input buffer pins sets_target latency
+      foreach pin $pins {
+        if {![[[$pin getInst] getMaster] isBlock]} {
+          incr single [pad $clock $pin [expr {$latency - [late_arrival $pin]}]]
+        }
+      }
+    }
+    puts "balance $clock: $single registers with a delay cell of their own"
+  }
+}
+
+# The ECO sources the procedures above and stops here.
+if {[info exists ::clock_procedures_only]} {
+  return
+}
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach liberty $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $liberty
+  }
+}
+read_db $::env(INPUT_DB)
+exclude_cells
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Timing repair against the built tree runs in a session of its own, which
+# reads the constraints with the tree's latencies. Read a second time in one
+# session, they crash OpenSTA at the load on a supply port.
+if {$::env(STEP) eq "repair"} {
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  report_slack_by_clock
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  check_constraints
+  report_slack_by_clock
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set segment [expr {round($::env(CLOCK_SEGMENT) * $dbu)}]
+
+# macro row
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [$inst getBBox]
+  }
+}
+set banks [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $banks]
+set core [$block getCoreArea]
+set row_bottom [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
+set row_top [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+set channel [expr {[[lindex $banks 1] xMin] - [[lindex $banks 0] xMax]}]
+
+set clock_nets {}
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
-  set single 0
-  foreach point [lindex [measure [balance_points $clock]] 0] {
-    lassign $point input buffer pins sets_target latency
-    foreach pin $pins {
-      if {![[[$pin getInst] getMaster] isBlock]} {
-        incr single [pad $clock $pin [expr {$latency - [late_arrival $pin]}]]
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set sinks [unbuffer $port_net]
+  foreach sink $sinks {
+    $sink disconnect
+  }
+
+  # The core taps stand in the channel west of each bank at the row's
+  # middle, fed from a tree in the south band, so that the north and south
+  # leaves of a tap are about equally far from it. The rx taps stand over
+  # the banks' centres in the north band, and hclk has one tap at its sinks.
+  set taps {}
+  switch $clock {
+    core_clk {
+      set tree_y [expr {([$core yMin] + $row_bottom) / 2}]
+      foreach box $banks {
+        lappend taps [list [llength $taps] [expr {[$box xMin] - $channel / 2}] $row_middle \
+          [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+    rx_clk {
+      set tree_y [expr {($row_top + [$core yMax]) / 2}]
+      foreach box $banks {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend taps [list [llength $taps] $centre $tree_y $centre]
+      }
+    }
+    default {
+      lassign [centroid [lmap sink $sinks {pin_centre $sink}]] x tree_y
+      lappend taps [list 0 $x $tree_y $x]
+    }
+  }
+
+  set port_box [$port getBBox]
+  set from [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  if {[llength $taps] == 1} {
+    clock_path "${clock}_spine" $port_net 0 $from [lrange [lindex $taps 0] 1 2] y "${clock}_tap_0"
+  } else {
+    set xs [lmap tap $taps {lindex $tap 1}]
+    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    lassign [clock_path "${clock}_spine" $port_net 0 $from [list $middle $tree_y] y "${clock}_root"] \
+      root inversions
+    binary_tree $clock "" $root $inversions $middle $tree_y $taps
+  }
+
+  # Each sink goes to the tap of the nearest bank, and there to a leaf by
+  # its side of the macro row and by kind, so that clock gates and SRAMs
+  # are balanced apart from the registers.
+  set leaves [dict create]
+  foreach sink $sinks {
+    lassign [pin_centre $sink] x y
+    set best ""
+    foreach tap $taps {
+      set distance [expr {abs($x - [lindex $tap 3])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance [lindex $tap 0]]
+      }
+    }
+    set side [expr {$y > $row_middle ? "north" : "south"}]
+    set inst [$sink getInst]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macros" : [is_clock_gate $inst] ? "gates" : "registers"}]
+    dict lappend leaves [list [lindex $best 1] $side $kind] $sink
+  }
+  # Large leaves are cut in x into parts of at most CLOCK_LEAF_SINKS, so
+  # that no tree below a leaf is deeper than the others.
+  set count 0
+  dict for {key members} [lsort -stride 2 -index 0 $leaves] {
+    lassign $key index side kind
+    set parts [expr {($kind eq "registers") ? ([llength $members] - 1) / $::env(CLOCK_LEAF_SINKS) + 1 : 1}]
+    set members [lsort -integer -index 0 [lmap sink $members {list [lindex [pin_centre $sink] 0] $sink}]]
+    set size [expr {([llength $members] + $parts - 1) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lmap member [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $member 1}]
+      lassign [centroid [lmap sink $group {pin_centre $sink}]] x y
+      set tap_net [$block findNet "${clock}_tap_${index}_net"]
+      set name [expr {$parts > 1 ? "${clock}_tap_${index}_${side}_${part}_$kind" : "${clock}_tap_${index}_${side}_$kind"}]
+      set leaf_net [new_clock_buffer $name $::env(CLOCK_BUFFER) $tap_net $x $y]
+      foreach sink $group {
+        $sink connect $leaf_net
+      }
+      lappend clock_nets [$leaf_net getName]
+      incr count
+      puts [format "leaf %s: %d sinks at (%.1f, %.1f)" $name [llength $group] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+
+  # gated nets get trees of their own
+  set gates [lmap sink $sinks {expr {[is_clock_gate [$sink getInst]] ? [$sink getInst] : [continue]}}]
+  set pending $gates
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending gate]
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    lappend clock_nets [$gated getName]
+    foreach sink [unbuffer $gated] {
+      if {[is_clock_gate [$sink getInst]]} {
+        lappend pending [$sink getInst]
       }
     }
   }
-  puts "balance $clock: $single registers with a delay cell of their own"
+  puts [format "clock %s: %d sinks, %d clock gates at the leaves, %d taps, %d leaves" $clock \
+    [llength $sinks] [llength $gates] [llength $taps] $count]
 }
+global_connect
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# trees below the leaves and the gates
+clock_tree_synthesis -clk_nets [join $clock_nets] {*}$::env(CTS_ARGS)
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# A tree buffer whose registers lie far apart, as where a gated group
+# spans the macro row, is cloned and the registers shared between the two
+# by location. The clone keeps the number of stages, so the registers stay
+# balanced.
+set clones 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set slow_nets {}
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[get_property [sta::find_pin [[$inst findITerm CLK] getName]] slew_max] > $::env(CLOCK_SINK_SLEW)} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+  set split 0
+  dict for {name net} $slow_nets {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks [list {*}[pin_centre $iterm] $iterm]
+      }
+    }
+    if {$driver eq "" || ![is_buffer [$driver getMaster]] || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    incr clones
+    set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_clone_$clones"]
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone_$clones"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm X] connect $clone_net
+    foreach sink [lrange $sinks $half end] {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $clone_net
+    }
+    foreach inst [list $driver $clone] group [list [lrange $sinks 0 $half-1] [lrange $sinks $half end]] {
+      lassign [centroid [lmap sink $group {lrange $sink 0 1}]] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+      $inst setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "clone round $round: [dict size $slow_nets] nets over $::env(CLOCK_SINK_SLEW) ns, $split buffers cloned"
+  if {$split == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+}
+
+balance_clocks $::env(CLOCK_BALANCE_PASSES) {estimate_parasitics -placement} 1
+pad_early_registers {estimate_parasitics -placement}
 detailed_placement
 
 estimate_parasitics -placement

@@ -15,8 +15,9 @@ read_constraints
 set block [ord::get_db_block]
 set output [file rootname $::env(OUTPUT_DB)]
 
-# Sign-off's own parasitics when it has run on this layout, else extracted
-# here. Its corners are named by the kit.
+# Sign-off's own parasitics when it has run on this layout, else those
+# that the finishing stage extracted. Extraction here would change the
+# router's wires, which detailed routing then rejects (DRT-1010).
 set spefs [list slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef]
 if {[file exists [lindex $spefs 1]] && [file exists [lindex $spefs 3]]
     && [file mtime [lindex $spefs 1]] > [file mtime $::env(INPUT_DB)]} {
@@ -25,10 +26,8 @@ if {[file exists [lindex $spefs 1]] && [file exists [lindex $spefs 3]]
   }
   puts "eco: parasitics from $::env(ECO_SPEF_DIR)"
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $output.before.spef
-  read_spef $output.before.spef
-  puts "eco: parasitics extracted"
+  read_spef [file rootname $::env(INPUT_DB)].spef
+  puts "eco: parasitics from [file rootname $::env(INPUT_DB)].spef"
 }
 report_slack_by_clock
 report_worst_slack -min
@@ -50,7 +49,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
-repair_design
+
+# One more pass of clock balancing, on extracted parasitics, takes up what
+# the routes around the macros changed.
+set ::clock_procedures_only 1
+source [file dirname [info script]]/cts.tcl
+balance_clocks 1 {} 0
+
+# No repair_design here: on nets whose parasitics the edits dropped, it
+# buffered a long wire with clkbuf_1 and lost 1.7 ns of setup.
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
@@ -77,7 +84,8 @@ foreach net [$block getNets] {
   if {!$moved} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[dict get $before_cells [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      set now [list [$inst getLocation] [[$inst getMaster] getName]]
+      if {![dict exists $before_cells [$inst getName]] || [dict get $before_cells [$inst getName]] ne $now} {
         set moved 1
         break
       }
@@ -93,8 +101,9 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_arguments [list -output_drc $::env(REPORT_DIR)/7_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
@@ -106,6 +115,13 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
 }
 check_antennas -report_file $::env(REPORT_DIR)/7_eco_antennas.rpt
 
+# Verilog keeps nets and instances in one name space.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
@@ -113,10 +129,17 @@ check_supplies
 write_db $::env(OUTPUT_DB)
 write_def $output.def
 
+# The netlist leaves out cells without signal pins: taps, fill and decap.
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
-    if {[llength [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1}}]] == 0} {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
       lappend physical [$master getName]
     }
   }

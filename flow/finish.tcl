@@ -13,6 +13,14 @@ read_constraints
 
 set block [ord::get_db_block]
 
+# Verilog keeps nets and instances in one name space: a net that shares its
+# name with an instance is renamed, or the written netlist does not read
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # fill
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

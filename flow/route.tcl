@@ -73,12 +73,13 @@ switch $::env(STEP) {
     report_checks -path_delay min -format full_clock_expanded -digits 3
     report_register_arrivals
 
-    # Repair against routed parasitics. Each rerouting pass takes about as
-    # long as the first route, so both repairs share one.
-    global_route -start_incremental
+    # Repair against routed parasitics, then one incremental route for what
+    # it changed. Repair inside the incremental window stopped the router
+    # (GRT-0229).
     repair_design
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 
@@ -96,8 +97,9 @@ switch $::env(STEP) {
   }
 
   detailed {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set route_arguments [list -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
-      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
       -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
     detailed_route {*}$route_arguments
 
