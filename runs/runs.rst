@@ -31,5 +31,41 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - +0.10
      - 0 (estimate at placement)
      -
-     - 
+     -
      - r02_placed_and_trees
+   * - r02
+     - routed, whole sign-off
+     - -0.386 (core_clk)
+     - -9.6
+     - +0.030
+     - 0
+     - 0
+     - 649,139
+     - r02_placed_and_trees
+   * - r03
+     - placement with regions
+     - -0.14 (core_clk, ideal clocks)
+     - -3.76
+     -
+     - 2 to 47 (estimates)
+     -
+     -
+     - r03_placement_regions
+   * - r04
+     - closing ECO, whole sign-off
+     - -0.031 (core_clk)
+     - -0.037
+     - +0.057
+     - 0
+     - 0
+     - 651,338
+     - r04_closing_eco
+   * - r04 variant
+     - ECO with repair_design
+     - -1.706 (core_clk)
+     - -101.5
+     - +0.056
+     - 0
+     - 0
+     - 652,500
+     - r04_closing_eco
