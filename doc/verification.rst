@@ -291,3 +291,37 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
      - Packets slower than lines: every packet that leaves is a line of the stream, in order, and ``DROPPED_LINES`` and the line packets add up to 32.
 
 The runs take about 12 s together. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
+
+Known weaknesses
+----------------
+
+These were found by unit tests, by probes that looked inside the design, or by reasoning, and no run of the testbench shows them as failures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - weakness
+     - why it stands
+   * - At a first-pixel spread of exactly 10 words the write side of the early lane's skew FIFO holds 15 of its 16 words, one word from a false overflow.
+     - seen in a probe of the ``r6_skew10`` case; a larger FIFO or an earlier start would change the RTL
+   * - The 10/11-word spread boundary is exact in simulation, but the pointer synchronizers can move it by one word on silicon.
+     - inherent in measuring the spread through synchronized Gray pointers
+   * - A lane 12 or more words out of step on one line counts two aborted lines instead of one.
+     - the flush stops at the late lane's own first pixel, which then starts a second abort
+   * - At widths under 96 pixels a lane that misses a whole line is caught only at the frame end.
+     - the spread check needs at least 12 words of the early lane
+   * - If a frame end is lost while a frame start is being carried past an aborted first line, the next frame joins the open one.
+     - the deskew gives line control no way to tell the two apart
+   * - At full rate in the block map a line's writes finish 2 cycles before the next line starts.
+     - a line whose lanes end very early and need long padding makes the next line drop (counted)
+   * - After ``hresetn`` alone, a slot claim from before the core receiver's reset is ignored until the slot is seen free, so one later transfer may write that slot before the packets that use it have left.
+     - the fix for the deadlock of a frame left open by ``hresetn``; the data are not affected, because taken lines carry their own settings
+   * - If the lanes stop mid-frame and never send a frame end, the second settings transfer after that waits until a frame start closes the frame.
+     - the open frame holds its setting slot
+   * - Event counts wrap if ``hclk`` stops while the other domains keep producing events.
+     - the handshakes carry 8-bit counts
+   * - Bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word).
+     - allowed by the interface; the pack register has no reset, so they are unknown before the first long packet in a four-state simulation
+   * - Surviving mutants: entries 12 and 13 of lane 3's reorder queue (never used at the specified rates), bank 1's write enable held high (rewrites the held word, no effect at the ports), and an equivalent comparison in the deskew; in control logic, lane 6's push held high and the configuration reset synchronizer's first stage without reset.
+     - no test at the ports can reach them; the bars are met with them

@@ -45,4 +45,43 @@ The whole sign-off of ``7_eco`` (``build/signoff/run02eco``, 45 minutes on eight
 
 Its last line was ``SIGNOFF FAIL dalea_brg (not signed off): 26 passed; failed: antenna, record; open: slack, electrical``. The two failures were pending rows under which nothing failed any more (the antenna net and the missing record), which were then removed. Every other failure of this run stands on the pending list, but no run has been made since to show that verdict. Hold was +0.057 ns at the fast corner, IR drop 0.81% and power 144.2 mW.
 
+The check lines of that run:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  equiv        6 of 6 items passed, 53 s
+   PASS  bench        16 of 16 items passed, 93 s
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  crossings    9 of 9 items passed, 147 s
+   FAIL  antenna      1 of 2 items passed, 250 s
+   PASS  parasitics   3 of 3 items passed, 283 s
+   OPEN  electrical   9 of 19 items passed, 284 s
+   PASS  corners      12 of 12 items passed, 288 s
+   PASS  placement    4 of 4 items passed, 288 s
+   OPEN  slack        41 of 42 items passed, 289 s
+   PASS  grid         7 of 7 items passed, 356 s
+   PASS  power        5 of 5 items passed, 510 s
+   PASS  constrained  19 of 19 items passed, 514 s
+   PASS  clocks       22 of 22 items passed, 515 s
+   PASS  exceptions   3 of 3 items passed, 515 s
+   PASS  sdc          24 of 24 items passed, 515 s
+   PASS  routing      6 of 6 items passed, 520 s
+   PASS  macros       7 of 7 items passed, 555 s
+   PASS  ir           2 of 2 items passed, 658 s
+   PASS  gatesim      22 of 22 items passed, 748 s
+   PASS  rtl          7 of 7 items passed, 826 s
+   PASS  mutants      2 of 2 items passed, 891 s
+   PASS  lvs          10 of 10 items passed, 1081 s
+   PASS  drc          3 of 3 items passed, 1716 s
+   N/A   levels       no macro is a hardened block with a gds a
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+
 What is left is a slew repair that buffers the crossbar broadcast nets with wire parasitics in hand, before detailed routing, so that the closing ECO only has to take up the last tens of picoseconds.
