@@ -99,3 +99,8 @@ max = 780
 [[goal]]
 figure = "macro_area_um2"
 min = 2276000
+
+# outline fixed at RTL freeze: die 6022.32 x 995.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 5995341
