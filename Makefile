@@ -202,16 +202,18 @@ include flow/backend.mk
 include tests/bench.mk
 include tests/checks.mk
 
-# continuous integration: the function checks on four cores beside the flow
-# through scan stitching, then the early sign-off on the stitched database
+# continuous integration: the function checks, the project's RTL checks and
+# the flow through scan stitching side by side, then the checks that need
+# the stitched database
 SIGNOFF_CONFIG = signoff/dalea_brg.toml
 
-.PHONY: ci ci-function ci-physical ci-own
+.PHONY: ci ci-function ci-physical ci-rtl-own ci-layout-own
 
 ci:
 	mkdir -p build
-	$(MAKE) --no-print-directory -j 2 ci-function ci-physical
-	$(MAKE) --no-print-directory ci-own
+	$(MAKE) --no-print-directory cells sram-views $(CHECK_SRAM_MODEL)
+	$(MAKE) --no-print-directory -j 3 ci-function ci-physical ci-rtl-own
+	$(MAKE) --no-print-directory ci-layout-own
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
@@ -224,9 +226,14 @@ ci-physical:
 	  > build/ci_early.log 2>&1 || { tail -40 build/ci_early.log; exit 1; }
 	tail -12 build/ci_early.log
 
-ci-own:
-	$(MAKE) --no-print-directory test-cell-proof
-	$(PYTHON_EXE) -m unittest discover -s model
-	$(PYTHON_EXE) model/gen_cases.py --check
-	$(MAKE) --no-print-directory fourstate latency scan-shift test-fourstate-bad test-latency-bad test-scan-bad
-include flow/views.mk
+ci-rtl-own:
+	$(MAKE) --no-print-directory test-cell-proof > build/ci_rtl_own.log 2>&1 \
+	  || { tail -40 build/ci_rtl_own.log; exit 1; }
+	$(PYTHON_EXE) -m unittest discover -s model >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
+	$(PYTHON_EXE) model/gen_cases.py --check >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
+	$(MAKE) --no-print-directory fourstate latency test-fourstate-bad test-latency-bad >> build/ci_rtl_own.log 2>&1 \
+	  || { tail -40 build/ci_rtl_own.log; exit 1; }
+	grep -E '^(PASS|FAIL)|PASS$$' build/ci_rtl_own.log
+
+ci-layout-own:
+	$(MAKE) --no-print-directory scan-shift test-scan-bad

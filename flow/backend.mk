@@ -28,7 +28,7 @@ ROUTE_THREADS ?= $(if $(filter command line environment,$(origin THREADS)),$(THR
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_CELL).gds
-ECO_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
+ECO_SPEF_DIR = $(PNR)/signoff_eco/parasitics
 
 BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES CLOCK_BUFFER CLOCK_INVERTER CLOCK_SEGMENT CLOCK_LEAF_SINKS CLOCK_SINK_SLEW \
   CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN \
@@ -101,10 +101,22 @@ $(PNR)/6_final.odb: $(PNR)/6_final.md5
 $(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final.spef: $(PNR)/6_final.odb
 
 # repair of what sign-off still finds, on the routed database
-ECO_INPUTS = $(PNR)/6_final.odb $(PNR)/6_final.spef flow/common.tcl flow/eco.tcl flow/cts.tcl $(SDC_FILE)
+# Sign-off extracts the final layout first, so that the ECO repairs
+# against the parasitics that sign-off will judge.
+ECO_SPEFS = $(ECO_SPEF_DIR)/ss_100C_1v60.spef $(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+
+$(ECO_SPEFS) &: $(PNR)/6_final.odb $(PNR)/6_final.proof $(PNR)/sram/$(SRAM_CELL).lef
+	@mkdir -p $(PNR)/logs
+	@echo "signoff run --only parasitics: $(PNR)/signoff_eco"
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D pnr=$(PNR) -D final=6_final -j $(THREADS) \
+	  --out $(PNR)/signoff_eco > $(PNR)/logs/signoff_eco.log 2>&1 || { tail -20 $(PNR)/logs/signoff_eco.log; exit 1; }
+	grep -q '^SIGNOFF PARTIAL' $(PNR)/logs/signoff_eco.log
+	test -s $(word 1,$(ECO_SPEFS)) && test -s $(word 2,$(ECO_SPEFS))
+
+ECO_INPUTS = $(PNR)/6_final.odb $(PNR)/6_final.spef $(ECO_SPEFS) flow/common.tcl flow/eco.tcl flow/cts.tcl $(SDC_FILE)
 
 $(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
-	$(call stamp,$(ECO_INPUTS) $(wildcard $(ECO_SPEF_DIR)/*.spef),HOLD_MARGIN)
+	$(call stamp,$(ECO_INPUTS),HOLD_MARGIN)
 
 $(PNR)/7_eco.odb: private THREADS := $(ROUTE_THREADS)
 $(PNR)/7_eco.odb: $(PNR)/7_eco.md5

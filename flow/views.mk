@@ -1,8 +1,6 @@
 # hand-off views
-# The ECO database is handed off once it is newer than the final one.
-ifeq ($(origin FINAL_DB),undefined)
-FINAL_DB := $(if $(shell test $(PNR)/7_eco.odb -nt $(PNR)/6_final.odb && echo newer),7_eco,6_final)
-endif
+# the closing ECO's database is the one handed off
+FINAL_DB ?= 7_eco
 VIEW_DB = $(PNR)/$(FINAL_DB).odb
 VIEW_DIR = $(PNR)/views
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -133,7 +131,8 @@ SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
 signoff-signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: $(SIGNOFF_DIR)/signoff.log"
-	@signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR) -j $(THREADS) > $(SIGNOFF_DIR)/signoff.log 2>&1 || true
+	@signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR) -D final=$(FINAL_DB) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/signoff.log 2>&1 || true
 	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1 | cut -c1-160 || true
 	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1 | sed -nE 's/^SIGNOFF (PASS|OPEN) .*/\1/p' | grep . \
 	  > $(SIGNOFF_DIR)/signoff.verdict || echo FAIL > $(SIGNOFF_DIR)/signoff.verdict
