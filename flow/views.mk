@@ -11,18 +11,33 @@ VIEW_LIB_FILES_tt_025C_1v80 = $(TYPICAL_LIB_FILES)
 VIEW_LIB_FILES_ff_n40C_1v95 = $(FAST_LIB_FILES)
 VIEW_SDC = $(PNR)/views_model.sdc
 
-LAYOUT_VIEWS = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pins.tsv
+# parasitics as sign-off extracts them: max RC slow, nominal typical, min RC fast
+VIEW_RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+VIEW_RCX_RULES_ss_100C_1v60 = $(VIEW_RCX_DIR)/rules.openrcx.sky130A.max.calibre
+VIEW_RCX_RULES_tt_025C_1v80 = $(VIEW_RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+VIEW_RCX_RULES_ff_n40C_1v95 = $(VIEW_RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+# A database linked in from another run is read where the link points.
+# Named through the link, it would be rebuilt by the flow's own rules.
+view_input = $(if $(shell test -L $(1) && echo linked),$(realpath $(1)),$(1))
+VIEW_DB_INPUT = $(call view_input,$(VIEW_DB))
+VIEW_DEF_INPUT = $(call view_input,$(PNR)/$(FINAL_DB).def)
+VIEW_GDS_INPUT = $(call view_input,$(PNR)/$(FINAL_DB).gds)
+
+LAYOUT_VIEWS = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v
+PIN_VIEW = $(VIEW_DIR)/$(DESIGN)_pins.tsv
+CELL_VIEWS = $(addprefix $(VIEW_DIR)/cells/,approved.tsv banned.tsv dont_use.txt cell_list.py)
 LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 SPEF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
-VIEWS = $(VIEW_DIR)/$(DESIGN).gds $(LAYOUT_VIEWS) $(LIBERTY_VIEWS) $(SPEF_VIEWS) \
+VIEWS = $(VIEW_DIR)/$(DESIGN).gds $(LAYOUT_VIEWS) $(PIN_VIEW) $(CELL_VIEWS) $(LIBERTY_VIEWS) $(SPEF_VIEWS) \
   $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 
-.PHONY: views check-views
+.PHONY: views check-views test-views-check
 
 views: $(VIEWS) $(PNR)/reports/views.rpt
 check-views: $(PNR)/reports/views.rpt
 
-$(VIEW_DIR)/$(DESIGN).gds: $(PNR)/$(FINAL_DB).gds
+$(VIEW_DIR)/$(DESIGN).gds: $(VIEW_GDS_INPUT)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -34,15 +49,30 @@ $(VIEW_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# abstract, netlist and pin order
-$(LAYOUT_VIEWS) &: $(VIEW_DB) flow/common.tcl flow/views.tcl
+# approved cells, with the script that derives them
+$(VIEW_DIR)/cells/cell_list.py: flow/cell_list.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/cells/%: $(CELL_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# pin order, generated from the DEF of the handed-off database
+$(PIN_VIEW): $(VIEW_DEF_INPUT) flow/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/pin_order.py $< --source $(FINAL_DB).def --out $@.part
+	mv $@.part $@
+
+# abstract and netlist
+$(LAYOUT_VIEWS) &: $(VIEW_DB_INPUT) flow/common.tcl flow/views.tcl
 	@mkdir -p $(VIEW_DIR) $(PNR)/logs
 	@echo "openroad flow/views.tcl layout: $(LAYOUT_VIEWS)"
-	@env $(FLOW_ENV) INPUT_DB=$(VIEW_DB) STEP=layout LEF_FILE=$(VIEW_DIR)/$(DESIGN).lef \
-	  NETLIST_FILE=$(VIEW_DIR)/$(DESIGN).v PIN_FILE=$(VIEW_DIR)/$(DESIGN)_pins.tsv \
+	@env $(FLOW_ENV) INPUT_DB=$(VIEW_DB_INPUT) STEP=layout LEF_FILE=$(VIEW_DIR)/$(DESIGN).lef \
+	  NETLIST_FILE=$(VIEW_DIR)/$(DESIGN).v \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
 	  > $(PNR)/logs/views_layout.log 2>&1 || { tail -30 $(PNR)/logs/views_layout.log; exit 1; }
-	@grep -E '^(abstract|pins):' $(PNR)/logs/views_layout.log
+	@grep -E '^abstract' $(PNR)/logs/views_layout.log
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # model is written from the functional constraints without them
@@ -55,31 +85,60 @@ $(VIEW_SDC): $(FUNC_SDC)
 
 # One session per corner: with several corners loaded, every model gets the
 # slow corner's clock-to-output delays.
-$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB) $(VIEW_SDC) flow/common.tcl flow/views.tcl \
+$(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB_INPUT) $(VIEW_SDC) flow/common.tcl flow/views.tcl \
   $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)
 	@mkdir -p $(VIEW_DIR) $(PNR)/logs
 	@test -n "$(VIEW_LIB_FILES_$*)" || { echo "no libraries for corner $*"; exit 1; }
+	@test -f "$(VIEW_RCX_RULES_$*)" || { echo "no extraction rules for corner $*"; exit 1; }
 	@echo "openroad flow/views.tcl timing $*: $(VIEW_DIR)/$(DESIGN)_$*.lib"
-	@env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(VIEW_DB) STEP=timing CORNER_LIB_FILES='$(VIEW_LIB_FILES_$*)' \
-	  SDC_FILE=$(VIEW_SDC) LIBRARY_NAME=$(DESIGN)_$* LIBERTY_FILE=$(VIEW_DIR)/$(DESIGN)_$*.lib \
-	  SPEF_FILE=$(VIEW_DIR)/$(DESIGN)_$*.spef \
+	@env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(VIEW_DB_INPUT) STEP=timing CORNER_LIB_FILES='$(VIEW_LIB_FILES_$*)' \
+	  RCX_RULES=$(VIEW_RCX_RULES_$*) SDC_FILE=$(VIEW_SDC) LIBRARY_NAME=$(DESIGN)_$* \
+	  LIBERTY_FILE=$(VIEW_DIR)/$(DESIGN)_$*.lib SPEF_FILE=$(VIEW_DIR)/$(DESIGN)_$*.spef \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
 	  > $(PNR)/logs/views_$*.log 2>&1 || { tail -30 $(PNR)/logs/views_$*.log; exit 1; }
 	@grep -E '^(slack|wns|tns|worst slack)' $(PNR)/logs/views_$*.log || true
 
-# models read back into OpenSTA
+# views held to the design
 # constant outputs, and the test inputs that the functional constraints hold
 VIEW_UNTIMED_PORTS = hreadyout hresp scan_en test_mode
+VIEW_CHECK_FILES = $(LIBERTY_VIEWS) $(VIEW_DIR)/$(DESIGN).lef $(PIN_VIEW) $(VIEW_DEF_INPUT) rtl/$(DESIGN).sv \
+  flow/checks/views_check.tcl
+VIEW_CHECK = env DESIGN=$(DESIGN) VIEW_CORNERS='$(VIEW_CORNERS)' UNTIMED_PORTS='$(VIEW_UNTIMED_PORTS)' \
+  RTL_TOP=rtl/$(DESIGN).sv DEF_FILE=$(VIEW_DEF_INPUT) SIGNAL_LAYERS='met1 met2 met3 met4' SUPPLY_LAYER=met5 \
+  sta -no_init -no_splash -exit flow/checks/views_check.tcl
 
-$(PNR)/reports/views.rpt: $(LIBERTY_VIEWS) $(VIEW_DIR)/$(DESIGN)_pins.tsv flow/checks/views_check.tcl
+$(PNR)/reports/views.rpt: $(VIEW_CHECK_FILES)
 	@mkdir -p $(@D)
-	@env DESIGN=$(DESIGN) VIEW_CORNERS='$(VIEW_CORNERS)' LIBERTY_FILES='$(LIBERTY_VIEWS)' \
-	  PIN_FILE=$(VIEW_DIR)/$(DESIGN)_pins.tsv UNTIMED_PORTS='$(VIEW_UNTIMED_PORTS)' \
-	  WRAPPER_FILE=$(PNR)/reports/views_wrapper.v \
-	  sta -no_init -no_splash -exit flow/checks/views_check.tcl > $@.part 2>&1 || { cat $@.part; exit 1; }
+	@LIBERTY_FILES='$(LIBERTY_VIEWS)' LEF_FILE=$(VIEW_DIR)/$(DESIGN).lef PIN_FILE=$(PIN_VIEW) \
+	  WRAPPER_FILE=$(PNR)/reports/views_wrapper.v $(VIEW_CHECK) > $@.part 2>&1 || { cat $@.part; exit 1; }
 	@cat $@.part
 	@! grep -E '^(Warning|Error)' $@.part
 	@mv $@.part $@
+
+# The check must reject an abstract with one pin renamed and a fast model
+# with one output turned into an input.
+VIEW_BAD = $(PNR)/tests/views-bad
+
+test-views-check: $(VIEW_CHECK_FILES)
+	rm -rf $(VIEW_BAD)
+	mkdir -p $(VIEW_BAD)
+	sed 's/\birq\b/irq_n/' $(VIEW_DIR)/$(DESIGN).lef > $(VIEW_BAD)/renamed.lef
+	test "$$(grep -c 'PIN irq_n' $(VIEW_BAD)/renamed.lef)" = 1
+	if LIBERTY_FILES='$(LIBERTY_VIEWS)' LEF_FILE=$(VIEW_BAD)/renamed.lef PIN_FILE=$(PIN_VIEW) \
+	  WRAPPER_FILE=$(VIEW_BAD)/wrapper.v $(VIEW_CHECK) > $(VIEW_BAD)/renamed.log 2>&1; then \
+	  echo "FAIL the views check passed an abstract with irq renamed"; exit 1; fi
+	grep '^FAIL abstract: .*irq' $(VIEW_BAD)/renamed.log
+
+	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"(pin\s*\(\s*\"?irq\"?\s*\)\s*\{\s*direction\s*:\s*)output", r"\1input", text); \
+	  sys.exit("no irq pin to flip") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(VIEW_DIR)/$(DESIGN)_ff_n40C_1v95.lib $(VIEW_BAD)/flipped.lib
+	if LIBERTY_FILES='$(filter-out %ff_n40C_1v95.lib,$(LIBERTY_VIEWS)) $(VIEW_BAD)/flipped.lib' \
+	  LEF_FILE=$(VIEW_DIR)/$(DESIGN).lef PIN_FILE=$(PIN_VIEW) WRAPPER_FILE=$(VIEW_BAD)/wrapper.v \
+	  $(VIEW_CHECK) > $(VIEW_BAD)/flipped.log 2>&1; then \
+	  echo "FAIL the views check passed a model with irq as an input"; exit 1; fi
+	grep '^FAIL ff_n40C_1v95: irq is input' $(VIEW_BAD)/flipped.log
+	@echo "PASS the views check rejects a renamed pin and a flipped direction"
 
 # sign-off
 # The flow is built first. Every check then runs whatever the others give,

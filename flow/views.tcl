@@ -4,14 +4,25 @@ proc microns {value} {
   format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# layout views: abstract, netlist and pin order
+# layout views: abstract and netlist
 if {$::env(STEP) eq "layout"} {
   read_db $::env(INPUT_DB)
   set block [ord::get_db_block]
 
   # Routing and grid cover the whole strip, so each layer in use is
-  # obstructed over the full die.
+  # obstructed over the full die. The met5 obstruction is then taken out
+  # again: met5 holds only the supply straps, which are pins, and the
+  # chip may route between them.
   write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+  set handle [open $::env(LEF_FILE)]
+  set abstract_text [read $handle]
+  close $handle
+  if {[regsub {(\n  OBS\n(?:[^\n]*\n)*?)    LAYER met5 ;\n(?:     RECT[^\n]*\n)+} $abstract_text {\1} abstract_text] != 1} {
+    utl::error FLW 705 "the abstract has no met5 obstruction to take out"
+  }
+  set handle [open $::env(LEF_FILE) w]
+  puts -nonewline $handle $abstract_text
+  close $handle
 
   # abstract read back
   read_lef -library $::env(LEF_FILE)
@@ -34,10 +45,13 @@ if {$::env(STEP) eq "layout"} {
     lappend obstructed [[$box getTechLayer] getName]
   }
   set obstructed [lsort -unique $obstructed]
-  foreach layer {met1 met2 met3 met4 met5} {
+  foreach layer {met1 met2 met3 met4} {
     if {$layer ni $obstructed} {
       utl::error FLW 703 "the abstract has no obstruction on $layer"
     }
+  }
+  if {"met5" in $obstructed} {
+    utl::error FLW 706 "the abstract obstructs met5 over the supply pins"
   }
   puts [format "abstract: %s %s x %s um, %d pins, obstructions on %s" [$abstract getName] \
     [microns [$abstract getWidth]] [microns [$abstract getHeight]] [llength [$abstract getMTerms]] \
@@ -59,62 +73,6 @@ if {$::env(STEP) eq "layout"} {
     }
   }
   write_verilog -remove_cells $physical $::env(NETLIST_FILE)
-
-  # pin order
-  # A supply strap is listed once at each edge it reaches.
-  set die [$block getDieArea]
-  set rows {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set found 0
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[$box yMax] == [$die yMax]} {
-          lappend rows [list north $x $name $layer $x [$die yMax] [$box getDX]]
-          incr found
-        }
-        if {[$box xMax] == [$die xMax]} {
-          lappend rows [list east [expr {-$y}] $name $layer [$die xMax] $y [$box getDY]]
-          incr found
-        }
-        if {[$box yMin] == [$die yMin]} {
-          lappend rows [list south $x $name $layer $x [$die yMin] [$box getDX]]
-          incr found
-        }
-        if {[$box xMin] == [$die xMin]} {
-          lappend rows [list west [expr {-$y}] $name $layer [$die xMin] $y [$box getDY]]
-          incr found
-        }
-      }
-    }
-    if {$found == 0} {
-      utl::error FLW 704 "port $name has no pin on the die edge"
-    }
-  }
-  set table [open $::env(PIN_FILE) w]
-  puts $table [join {port direction use side layer x_um y_um width_um} "\t"]
-  set ports {}
-  foreach side {north east south west} {
-    set listed {}
-    foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $side]] {
-      lassign $row side key name layer x y width
-      if {[dict exists $listed $name,$layer,$x,$y]} {
-        continue
-      }
-      dict set listed $name,$layer,$x,$y 1
-      dict set ports $name 1
-      set bterm [$block findBTerm $name]
-      set direction [string tolower [$bterm getIoType]]
-      set use [string tolower [$bterm getSigType]]
-      puts $table [join [list $name $direction $use $side $layer [microns $x] [microns $y] [microns $width]] "\t"]
-    }
-    puts "pins: $side [dict size $listed]"
-  }
-  close $table
-  puts "pins: [dict size $ports] ports of [llength [$block getBTerms]]"
 }
 
 # timing views at one corner: parasitics and timing model

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""Pin order of the block, one row per pin shape on the die edge, from the routed DEF."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+INTERFACES = [
+    (r'^(rx_clk|rx_word\[\d+\])$', 'receiver'),
+    (r'^(core_clk|ppi_\w+(\[\d+\])?)$', 'ppi'),
+    (r'^(hclk|hresetn|hsel|hwrite|hready|haddr|htrans|hsize|hwdata|hrdata|hreadyout|hresp|irq)(\[\d+\])?$', 'ahb'),
+    (r'^(rx_rst_n|core_rst_n)$', 'reset'),
+    (r'^(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$', 'scan'),
+    (r'^(VPWR|VGND)$', 'supply'),
+]
+
+SIDES = ['north', 'east', 'south', 'west']
+
+
+def interface_of(name):
+    for pattern, interface in INTERFACES:
+        if re.match(pattern, name):
+            return interface
+    sys.exit(f'FAIL pin {name} belongs to no interface')
+
+
+def orient(x, y, orientation):
+    return {
+        'N': (x, y), 'S': (-x, -y), 'W': (-y, x), 'E': (y, -x),
+        'FN': (-x, y), 'FS': (x, -y), 'FW': (y, x), 'FE': (-y, -x),
+    }[orientation]
+
+
+def read_pins(path):
+    """Die box, units and pins of a DEF: [(name, direction, use, [(layer, x0, y0, x1, y1)])]."""
+    units = die = None
+    text = []
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith('UNITS DISTANCE MICRONS'):
+                units = int(line.split()[3])
+            elif line.startswith('DIEAREA'):
+                numbers = [int(value) for value in re.findall(r'-?\d+', line)]
+                die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif line.startswith('PINS '):
+                inside = True
+            elif line.startswith('END PINS'):
+                break
+            elif inside:
+                text.append(line)
+    if units is None or die is None or not text:
+        sys.exit(f'FAIL {path} has no units, die area or pins')
+
+    pins = []
+    for entry in ' '.join(text).split(' ;'):
+        entry = entry.strip()
+        if not entry.startswith('- '):
+            continue
+        name = entry.split()[1]
+        direction = re.search(r'\+ DIRECTION (\w+)', entry)
+        use = re.search(r'\+ USE (\w+)', entry)
+        shapes = []
+        ports = re.split(r'\+ PORT\b', entry)
+        if len(ports) == 1:
+            ports = ['', entry]
+        for port in ports[1:]:
+            place = re.search(r'\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)', port)
+            if not place:
+                sys.exit(f'FAIL pin {name} is not placed')
+            origin_x, origin_y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+            for layer, x0, y0, x1, y1 in re.findall(
+                    r'\+ LAYER (\w+)(?: \+ \w+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', port):
+                corners = [orient(int(x), int(y), orientation) for x, y in ((x0, y0), (x1, y1))]
+                xs = [origin_x + x for x, _ in corners]
+                ys = [origin_y + y for _, y in corners]
+                shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
+        if not shapes:
+            sys.exit(f'FAIL pin {name} has no shape')
+        pins.append((name, (direction.group(1) if direction else 'INPUT').lower(),
+                     (use.group(1) if use else 'SIGNAL').lower(), shapes))
+    return units, die, pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('def_file')
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--source', help='name of the DEF as printed in the table')
+    arguments = parser.parse_args()
+
+    units, die, pins = read_pins(arguments.def_file)
+    rows = []
+    for name, direction, use, shapes in pins:
+        sides = set()
+        for layer, x0, y0, x1, y1 in shapes:
+            touches = {'north': y1 == die[3], 'east': x1 == die[2], 'south': y0 == die[1], 'west': x0 == die[0]}
+            for side, touching in touches.items():
+                if not touching:
+                    continue
+                # a supply strap spans the die, so each end is listed at its own edge
+                if side in ('north', 'south'):
+                    x, y, width = (x0 + x1) / 2, (die[3] if side == 'north' else die[1]), x1 - x0
+                    key = x
+                else:
+                    x, y, width = (die[2] if side == 'east' else die[0]), (y0 + y1) / 2, y1 - y0
+                    key = -y
+                row = (SIDES.index(side), key, name, direction, use, interface_of(name), side, layer,
+                       x / units, y / units, width / units)
+                if row not in rows:
+                    rows.append(row)
+                sides.add(side)
+        if not sides:
+            sys.exit(f'FAIL pin {name} has no shape on the die edge')
+
+    source = arguments.source or arguments.def_file
+    with open(arguments.out, 'w') as table:
+        table.write(f'# generated by flow/pin_order.py from {source}, not edited by hand\n')
+        table.write('# north and south run west to east, east and west run north to south\n')
+        table.write('\t'.join(['port', 'direction', 'use', 'interface', 'side', 'layer', 'x_um', 'y_um',
+                               'width_um']) + '\n')
+        for row in sorted(rows, key=lambda row: (row[0], row[1], row[2])):
+            table.write('\t'.join(list(row[2:8]) + [f'{value:.3f}' for value in row[8:]]) + '\n')
+
+    counts = {side: sum(1 for row in rows if row[6] == side) for side in SIDES}
+    print(f'pins: {len(pins)} ports, ' + ', '.join(f'{side} {count}' for side, count in counts.items()))
+
+
+if __name__ == '__main__':
+    main()
