@@ -31,11 +31,13 @@ LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner)
 SPEF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS = $(VIEW_DIR)/$(DESIGN).gds $(LAYOUT_VIEWS) $(PIN_VIEW) $(CELL_VIEWS) $(LIBERTY_VIEWS) $(SPEF_VIEWS) \
   $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
+VIEW_COMPARISON = $(PNR)/reports/views_compare.rpt
 
-.PHONY: views check-views test-views-check
+.PHONY: views check-views compare-views test-views-check
 
-views: $(VIEWS) $(PNR)/reports/views.rpt
+views: $(VIEWS) $(PNR)/reports/views.rpt $(VIEW_COMPARISON)
 check-views: $(PNR)/reports/views.rpt
+compare-views: $(VIEW_COMPARISON)
 
 $(VIEW_DIR)/$(DESIGN).gds: $(VIEW_GDS_INPUT)
 	@mkdir -p $(@D)
@@ -97,6 +99,31 @@ $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB_INPUT) $(VIE
 	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl \
 	  > $(PNR)/logs/views_$*.log 2>&1 || { tail -30 $(PNR)/logs/views_$*.log; exit 1; }
 	@grep -E '^(slack|wns|tns|worst slack)' $(PNR)/logs/views_$*.log || true
+
+# models against the block's own timing, one corner at a time, without
+# derates and with them
+$(PNR)/reports/views_compare_%.tsv: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_DIR)/$(DESIGN).v \
+  $(VIEW_SDC) flow/checks/views_compare.tcl flow/checks/views_compare.py
+	@mkdir -p $(@D)/compare $(PNR)/logs
+	@rm -f $@.part
+	@for basis in plain derated; do for view in block model; do \
+	  env DESIGN=$(DESIGN) VIEW=$$view CORNER=$* DERATES=$$([ $$basis = derated ] && echo 1 || echo 0) \
+	    CORNER_LIB_FILES='$(VIEW_LIB_FILES_$*)' NETLIST_FILE=$(VIEW_DIR)/$(DESIGN).v \
+	    SPEF_FILE=$(VIEW_DIR)/$(DESIGN)_$*.spef SDC_FILE=$(VIEW_SDC) LIBERTY_FILE=$(VIEW_DIR)/$(DESIGN)_$*.lib \
+	    FIGURE_FILE=$(@D)/compare/$${view}_$${basis}_$*.tsv \
+	    sta -no_init -no_splash -exit flow/checks/views_compare.tcl > $(PNR)/logs/views_compare_$${view}_$${basis}_$*.log 2>&1 \
+	    || { tail -20 $(PNR)/logs/views_compare_$${view}_$${basis}_$*.log; exit 1; }; \
+	  if grep -E '^(Warning|Error)' $(PNR)/logs/views_compare_$${view}_$${basis}_$*.log; then exit 1; fi; \
+	done; \
+	$(PYTHON_EXE) flow/checks/views_compare.py --corner $* --basis $$basis --block $(@D)/compare/block_$${basis}_$*.tsv \
+	  --model $(@D)/compare/model_$${basis}_$*.tsv --out $(@D)/compare/$${basis}_$*.txt; \
+	cat $(@D)/compare/$${basis}_$*.txt >> $@.part; echo >> $@.part; done
+	mv $@.part $@
+
+$(VIEW_COMPARISON): $(foreach corner,$(VIEW_CORNERS),$(PNR)/reports/views_compare_$(corner).tsv) flow/checks/views_compare.py
+	$(PYTHON_EXE) flow/checks/views_compare.py --summary $(filter %.tsv,$^) --out $@.part
+	mv $@.part $@
+	cat $@
 
 # views held to the design
 # constant outputs, and the test inputs that the functional constraints hold
