@@ -1,0 +1,303 @@
+Dalea-BRG integration notes
+===========================
+
+Dalea-BRG is handed to the chip as a hard block of 6,022.32 x 995.52 um on sky130hd. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in one row across the middle and, in the r04 netlist, 44,931 logic, flop and buffer cells from the yield-approved list, besides 262 ties and 19,582 antenna diodes. Signals are routed on met1 to met4. The power grid uses met1 followpins, met4 vertical straps and met5 horizontal straps over the whole block, and the chip connects to it on met5. The receiver sits north of the block and the D-PHY transmitter south of it.
+
+Every view below is written by ``make views`` from one routed database, and ``make check-views`` holds the views to the design. The views described here were written from the closing ECO database of run r04 (``7_eco``). That run is not signed off (see the run record of r04), so a later release run will replace these views and every figure marked r04.
+
+Views
+-----
+
+``make views`` writes the views to ``build/pnr/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``dalea_brg.gds``
+     - layout with the kit's standard-cell and SRAM layouts merged in, as in the flow's own GDS (eight instances of ``sky130_sram_2kbyte_1rw1r_32x512_8``)
+   * - ``dalea_brg.lef``
+     - abstract: outline, 288 signal pins with layer and shape, ``VPWR`` and ``VGND`` as pins on every met5 strap, obstructions over the whole outline on li1, met1 to met4 and the wells, and none on met5
+   * - ``dalea_brg_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+     - timing model of each corner with area, pins, setup and hold at the inputs, clock-to-output at the outputs and the clock insertion delay, each written in a session of its own
+   * - ``dalea_brg.v``
+     - netlist without taps, fill and decap cells
+   * - ``dalea_brg_ss_100C_1v60.spef`` and the others
+     - parasitics of each corner, extracted with the kit's OpenRCX rules: maximum at ss, nominal at tt, minimum at ff
+   * - ``dalea_brg_func.sdc``, ``dalea_brg_shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``dalea_brg_pins.tsv``
+     - pin order, generated from the final DEF by ``flow/pin_order.py``
+   * - ``cells/``
+     - the approved-cell list (``approved.tsv``, ``banned.tsv`` with the reason for each cell, ``dont_use.txt``) and ``cell_list.py``, which derives them from the kit's Liberty
+
+The timing models are written from the functional constraints without ``set_driving_cell``, because the model writer would otherwise count the clock port's driver into every arc. The models carry no on-chip-variation derate.
+
+Pin order
+---------
+
+``dalea_brg_pins.tsv`` gives each pin with its direction, interface, side, layer and position. North and south pins are listed west to east, east and west pins north to south, and a supply strap appears once at each edge it reaches. Positions are the centre of the pin on the block edge. Signal pins are 1 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 8 60
+
+   * - interface
+     - side
+     - layer
+     - pins
+     - placement
+   * - receiver
+     - north
+     - met2
+     - 97
+     - ``rx_word`` in lane order from x = 97.75 um (``rx_word[0]``) to 5,924.57 um (``rx_word[95]``), lane k above bank k, ``rx_clk`` in the middle at x = 3,011.39 um
+   * - PPI
+     - south
+     - met2
+     - 82
+     - ``ppi_data``, ``ppi_valid``, ``ppi_request``, ``ppi_clk_request`` and ``ppi_ready`` in the east third, x = 4,027.07 to 6,010.13 um, ``core_clk`` at x = 5,006.41 um
+   * - AHB-Lite
+     - west
+     - met3
+     - 89
+     - y = 192.10 to 982.94 um, ``hclk`` at the north end (y = 982.94 um)
+   * - resets
+     - west
+     - met3
+     - 2
+     - ``rx_rst_n`` at y = 183.26 um, ``core_rst_n`` at y = 174.42 um
+   * - scan
+     - west
+     - met3
+     - 18
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``, y = 12.58 to 165.58 um
+   * - supply
+     - west and east
+     - met5
+     - 36 straps a net
+     - ``VPWR`` and ``VGND`` straps across the whole length, both ends on the edge
+
+The east edge carries only the supply straps. Signal pins on met2 are 0.14 um wide and on met3 0.30 um.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Every crossing between them is inside the block, behind synchronizers and handshakes, and is timed by the block's own constraints. The chip must therefore declare the three clocks asynchronous (for example ``set_clock_groups -asynchronous``) and must not time any path from a port of one clock to a port of another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - source
+     - registers
+     - insertion ss (ns)
+     - insertion tt (ns)
+     - insertion ff (ns)
+   * - core
+     - ``core_clk``
+     - 12.8 ns (78 MHz)
+     - D-PHY byte clock (TxByteClkHS)
+     - 7,131
+     - 5.673
+     - 3.382
+     - 2.404
+   * - receive
+     - ``rx_clk``
+     - 20.83 ns (48 MHz)
+     - Sub-LVDS receiver word clock
+     - 3,898
+     - 4.239
+     - 2.474
+     - 1.738
+   * - register
+     - ``hclk``
+     - 25.0 ns (40 MHz)
+     - housekeeping AHB fabric
+     - 421
+     - 3.556
+     - 2.071
+     - 1.438
+
+Insertion delay is the mean clock arrival at the registers in the functional mode, from the project's clock report of the r04 database (``7_eco``, with the flow's own extraction). The same report gives a core-domain skew of 0.680 ns at ss against the limit of 0.7 ns. Each model carries the insertion delay of its corner in its clock arcs, so the chip's tree must allow for it. The port budgets of the interface document count from this mean arrival.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+``make compare-views`` times every port of each model in a wrapper and the routed block itself (OpenSTA on the netlist and the SPEF of the corner), both with the clock edge at the pin, zero port delays and no uncertainty, and compares setup and hold at each input and clock-to-output at each output, per clock. Without derates on either side the setup and hold figures agree exactly. The clock-to-output arcs are slightly late, which is pessimistic for setup and optimistic for hold at the chip.
+
+The second comparison puts the constraints' derates (5% on cells and nets, 10% on the SRAM) on the block and the constraints' global cell derates on the model, as a chip timing the model as one cell would. A cell derate does not reach the setup and hold arcs of the model, so these come out optimistic. The chip must add that margin to the model's setup and hold checks, or time the block flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest difference, no derates
+     - setup with derates
+     - hold with derates
+     - clock-to-output with derates
+   * - ss_100C_1v60
+     - +0.085 ns (clock-to-output, ``ppi_data[15]``)
+     - -0.573 ns (``hwdata[26]``)
+     - -0.401 ns (``ppi_ready[3]``)
+     - +0.089 ns
+   * - tt_025C_1v80
+     - +0.051 ns (clock-to-output, ``ppi_request[2]``)
+     - -0.306 ns (``hresetn``)
+     - -0.230 ns (``ppi_ready[3]``)
+     - +0.054 ns
+   * - ff_n40C_1v95
+     - +0.038 ns (clock-to-output, ``ppi_data[15]``)
+     - -0.199 ns (``hresetn``)
+     - -0.150 ns (``ppi_ready[3]``)
+     - +0.039 ns
+
+Differences are model minus block, from the views of the r04 database (``build/pnr/reports/views_compare.rpt``). The resets ``rx_rst_n`` and ``core_rst_n`` have no hold arc in the model, because their constraints carry no hold check.
+
+Constraints the chip must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ports
+     - constraint
+   * - ``rx_word``
+     - input delay at most 8.3 ns from the mean ``rx_clk`` arrival, driven as by ``sky130_fd_sc_hd__buf_4``
+   * - ``ppi_ready``, PPI outputs
+     - 5.8 ns each way on ``core_clk``
+   * - AHB-Lite, ``hresetn`` included
+     - 13.75 ns each way on ``hclk``. No AHB output depends combinationally on an AHB input.
+   * - ``rx_rst_n``, ``core_rst_n``
+     - asserted asynchronously and released through the block's reset synchronizers, so the chip needs only the minimum length. Inside the block their paths to the synchronizers are bounded to 12.8 ns.
+   * - scan ports
+     - 20% of the period of the chain's clock in the shift mode
+
+The worst hold slack of the block at ff is +0.057 ns (sign-off of r04), and the ``rx_word`` paths are among the closest. The view-writing session, which has no driving cell, shows them at -0.11 ns at ff (``build/pnr/logs/views_ff_n40C_1v95.log``), because the delay of the ``buf_4`` driver is then missing. The chip must therefore not deliver ``rx_word`` sooner after the ``rx_clk`` edge than a ``buf_4`` with zero input delay would.
+
+Resets
+------
+
+Each domain has its own active-low reset. Every reset must be held low for at least 200 ns, with all three clocks running, which is 8 ``hclk``, 9.6 ``rx_clk`` and 15.6 ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - reset
+     - assertion
+     - release
+   * - ``rx_rst_n``
+     - asynchronous
+     - at any time, released inside the block two ``rx_clk`` cycles after the pin rises
+   * - ``core_rst_n``
+     - asynchronous
+     - at any time, released inside the block two ``core_clk`` cycles after the pin rises
+   * - ``hresetn``
+     - asynchronous
+     - on an ``hclk`` edge, as AHB-Lite requires, within the 13.75 ns input budget, because the register domain uses it directly
+
+The resets may be asserted and released in any order, alone or together. The block brings its domains back into step by itself: after any release the setting set is carried to the other domains again and the packer starts at the next frame start. With ``test_mode`` = 1 the reset synchronizers are bypassed.
+
+D-PHY transmitter
+-----------------
+
+``core_clk`` must be the transmitter's byte clock (TxByteClkHS), 78 MHz at 1.248 Gb/s per lane. The block raises ``ppi_request`` on all four data lanes together and then expects ``ppi_ready`` (TxReadyHS) high on all four lanes exactly ``PHY_START`` cycles later and in every cycle of the burst, since it presents one word a cycle without gaps. If ready is late, drops or never comes, the packet is ended and counted as a PPI error.
+
+The counts are fields of the ``PHY_TIMING`` register (reset value 0D10_2014h), all in ``core_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - reset value
+     - least value
+     - meaning
+   * - ``PHY_START``
+     - 20
+     - 7
+     - ``ppi_request`` to the expected ``ppi_ready``
+   * - ``CLK_START``
+     - 32
+     - 28
+     - ``ppi_clk_request`` to the first ``ppi_request`` of a frame
+   * - ``CLK_POST``
+     - 16
+     - 1
+     - end of the frame end packet to ``ppi_clk_request`` falling
+   * - ``LP_GAP``
+     - 13
+     -
+     - least gap between two requests
+
+The D-PHY start sequence (LPX, HS-prepare, HS-zero and sync) takes at least 17 byte clocks at this rate, so the transmitter must either answer at the reset count of 20 or software must program its own count. The clock lane stays in high-speed mode from the frame start packet to the frame end packet.
+
+Power
+-----
+
+The block has one supply, ``VPWR`` at 1.8 V, and its ground ``VGND``. The grid is built from met1 followpins, met4 vertical straps 1.6 um wide at a pitch of 27.14 um, and met5 horizontal straps 3.2 um wide at a pitch of 27.2 um for each net, ``VPWR`` and ``VGND`` alternating 13.6 um apart. The met5 straps cross the met4 rings of every SRAM. The chip feeds the grid at the west and east ends of the met5 straps, at 36 straps a net and two ends each. The abstract exposes these straps as pins over their whole length, and met5 between them is free for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off of run r04, tt, functional workload)
+     - ``VPWR``
+     - ``VGND``
+   * - worst static IR drop
+     - 14.7 mV (0.81%)
+     - 13.3 mV (0.74%)
+   * - average IR drop
+     - 8.5 mV
+     - 8.0 mV
+   * - largest current in one grid segment
+     - 5.5 mA
+     - 6.6 mA
+
+Total power is 144.2 mW, of which the SRAMs take 82.8 mW: each SRAM is given 6 mW on top of its own Liberty power, 10.3 mW in all. The rail current is therefore about 80 mA, fed through 72 points a net. The drop limit of 3% per rail is shared between the block and the chip, since their drops add, so the chip's own drop up to the feed points must stay within 3% less the block's 0.81%, that is 2.19%. These figures come from the sign-off run of r04 (``build/signoff/run02eco``, ``power`` and ``ir``) and will be replaced by the release run.
+
+Scan
+----
+
+Eight chains are stitched by location, each within one clock domain and edge. No chain has a lockup latch, because latches are not on the approved list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops (r04 database)
+   * - 0, 1, 2
+     - ``rx_clk``
+     - 1,300, 1,299, 1,299
+   * - 3, 4, 5, 6
+     - ``core_clk``
+     - 1,783, 1,783, 1,783, 1,782
+   * - 7
+     - ``hclk``
+     - 421
+
+``scan_in[i]`` and ``scan_out[i]`` belong to chain i. In the shift mode ``scan_en`` and ``test_mode`` are 1, every clock runs at 20 MHz (50 ns), the resets are held inactive and every scan port has 20% of the period (10 ns). ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` is the test enable of every clock gate. Both must be 0 in the functional mode. The shift constraints are ``dalea_brg_shift.sdc``.
+
+Approved cells
+--------------
+
+Every cell inside the block, clock and hold buffers included, is on the yield-approved list, and each stage of the flow is checked against it. The list leaves out every cell with four or more transistors in series (four-input NAND, NOR, AND and OR with their variants, and every AOI and OAI with a four-input group or five inputs), three-input XOR and XNOR, the 4:1 mux, and every latch except the clock gates. Taps, fill, decap, ties, clock gates, scan flops, clock buffers and delay cells remain. ``cells/cell_list.py`` derives the list from the kit's Liberty and LEF, and a chip-level ECO inside the block must use only ``cells/approved.tsv``.
+
+Estimates
+---------
+
+The SRAM has only a typical view (TT, 1.8 V, 25 C). It is used at every corner with a derate of 10% both ways, so every SRAM path in the ss and ff models is an estimate. The SRAM's power is the stated 6 mW per instance added to that view's own, so the power and IR figures are estimates as well.
+
+What was not checked
+--------------------
+
+- Sign-off's LVS of run r04 passed, but it checks that each pin and port extracted from the GDS is on the net that the database gives it. It compares no devices, so the SRAMs are black boxes to it and their layouts were not compared with a schematic. The flow's own ``make lvs`` does not run as installed.
+- The abstract has not been placed or routed in a chip. In particular, pin access through the full obstructions on met2 and met3, which overlap the pins, has not been tried with a router.
+- The chip has not been timed flat with the block, so the margins given above for the model's setup and hold checks are not confirmed at the chip.
+- The SPEF of the views comes from OpenRCX with the kit's rules, not from sign-off's extraction. The slow-corner setup of the view session (-0.030 ns, ``build/pnr/logs/views_ss_100C_1v60.log``) agrees with sign-off's -0.031 ns of r04.
+- The r04 database is not signed off. Its setup at ss misses by 0.031 ns, and 2,816 pins are over the 1.5 ns slew limit at ss, as the run record of r04 states.

@@ -46,7 +46,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make place` | floorplan, power grid, taps, scan flops, global placement, scan stitching and detailed placement |
 | `make cts route finish` | clock trees, timing repair, routing, fill and the final database, DEF and GDS |
 | `make eco` | the closing ECO on the routed database, against the parasitics of the last sign-off run on it (`ECO_SPEF_DIR`) |
-| `make views` | the hand-off views: GDS, LEF abstract, Liberty at three corners, netlist, SPEF, SDC and the pin table |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's own timing |
 | `make signoff` | every stage from a clean checkout, then `signoff run` and the project's own checks |
 | `make bench` | the testbench's eleven runs in Verilator |
 
@@ -58,3 +58,4 @@ Results go to `build/`, which is not committed. The cell-list script is `flow/ce
 - `doc/interface.rst`: what is seen at the ports and registers.
 - `doc/verification.rst`: the reference model, the test cases and the bench runs.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/integration.rst`: the integration notes, with the views, pin order, clocks, resets, PHY timing, power and scan.
