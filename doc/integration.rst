@@ -178,7 +178,7 @@ Constraints the chip must keep
    * - scan ports
      - 20% of the period of the chain's clock in the shift mode
 
-The worst hold slack of the block at ff is +0.057 ns (sign-off of r04), and the ``rx_word`` paths are among the closest. The view-writing session, which has no driving cell, shows them at -0.11 ns at ff (``build/pnr/logs/views_ff_n40C_1v95.log``), because the delay of the ``buf_4`` driver is then missing. The chip must therefore not deliver ``rx_word`` sooner after the ``rx_clk`` edge than a ``buf_4`` with zero input delay would.
+The worst hold slack of the block at ff is +0.057 ns (sign-off of r04), and the ``rx_word`` paths are among the closest. The view-writing sessions, which have no driving cell, show them at -0.12 ns at tt and -0.11 ns at ff (``build/pnr/logs/views_tt_025C_1v80.log`` and ``views_ff_n40C_1v95.log``), because the delay of the ``buf_4`` driver is then missing. The chip must therefore not deliver ``rx_word`` sooner after the ``rx_clk`` edge than a ``buf_4`` with zero input delay would.
 
 Resets
 ------
