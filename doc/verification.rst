@@ -274,7 +274,7 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
    * - ``r1_edge``
      - Lines that end with sync-like pixels. The second set is written during the first frame after another set that it must replace while ``CFG_BUSY`` is 1, and both are read back at once.
    * - ``r6``
-     - ``r6_bad_sav``, ``r6_lock_loss``, ``r6_skew10`` and ``r6_skew11`` bit for bit, then ``r6_overflow`` with ``core_clk`` stopped for 8 rx cycles in the middle of lines 2 to 8. There a line may be dropped, but every line packet that leaves must equal a line of the stream, and ``ABORTED_LINES`` and the line packets add up to 8.
+     - ``r6_bad_sav``, ``r6_lock_loss``, ``r6_skew10`` and ``r6_skew11`` bit for bit. Then ``r6_bad_sav`` again with ``core_clk`` stopped for 48 rx cycles from 40 words before each active SAV, also bit for bit, because a lane pushes no word in horizontal blanking and the stop ends a few words into the line. Then ``r6_overflow`` with ``core_clk`` stopped for 8 rx cycles in the middle of lines 2 to 8. There a line may be dropped, but every line packet that leaves must equal a line of the stream, and ``ABORTED_LINES`` and the line packets add up to 8.
    * - ``r7``
      - ``r7_short_eav`` bit for bit: short line, missing EAVs, frames whose first line is dropped before or after the deskew starts it.
    * - ``offsets``
@@ -323,5 +323,40 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - the handshakes carry 8-bit counts
    * - Bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word).
      - allowed by the interface; the pack register has no reset, so they are unknown before the first long packet in a four-state simulation
-   * - Surviving mutants: entries 12 and 13 of lane 3's reorder queue (never used at the specified rates), bank 1's write enable held high (rewrites the held word, no effect at the ports), and an equivalent comparison in the deskew; in control logic, lane 6's push held high and the configuration reset synchronizer's first stage without reset.
-     - no test at the ports can reach them; the bars are met with them
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants below survive every run of the testbench. No sequence at the ports can make them visible, for the reasons given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 12 43
+
+   * - mutant
+     - draw
+     - change
+   * - ``g_slice[3].u_queue.g_entry[12].u_gate.enable`` held at 0
+     - all
+     - entry 12 of lane 3's reorder queue is never written
+   * - bit 6 of entry 9's term in ``g_slice[3].u_queue.release_addr`` held at 0
+     - all
+     - the release address loses bit 6 when entry 9 of lane 3 is released
+   * - ``g_slice[1].u_bank.u_sram.write_enable`` held at 1 in ``csb0``
+     - all
+     - the write port of bank 1 is selected in every cycle
+   * - bit 0 of lane 7's count held at 1 in the deskew's spread check
+     - all
+     - the count is compared with 12 as if it were odd
+   * - ``u_cfg.u_core_cfg_reset.stage1_q`` without reset
+     - control
+     - the first stage of the core configuration receiver's reset synchronizer is not cleared by ``hresetn``
+
+A reorder queue never holds more than 8 pairs, so entries 9 to 13 of every queue are never written, and both reorder queue mutants change nothing. In the interleaved map every pair of lane k goes to bank k, which is the lane's slot in every cycle, so a pair leaves in the cycle after it is written. In the block map consecutive pairs of a lane go to consecutive banks and the lane's slot moves on by one bank every cycle, so the slot names every bank once in the 8 cycles after a pair is written. Pairs that wait for the same bank are a multiple of 8 pairs apart, and at most one pair is written in a cycle (padding pairs every cycle, pixel pairs every second cycle at most), so the later pair is written only after the earlier one has left. Every pair therefore leaves within 8 cycles, and at most 8 are held at once. A new pair takes the lowest free entry, so entry 9 is never valid, its term of the release address is always 0, and entry 12 never needs its clock. Note that this holds for any input, and that entries 9 to 13 serve no function at any rate.
+
+With the write enable of bank 1 held at 1 in ``csb0``, the macro writes the word of the bank's write register again in every cycle without a write. That register holds the last word written, which the macro already holds, so the contents do not change. Before the first write after power-up the macro takes an unknown word at an unknown address, but the reader reads only words that the line in the half has written. A write and a read of the same word in one cycle are undefined in the SRAM itself, but the kit's model returns the stored word and prints a warning, so no output changes.
+
+The deskew aborts a line when a lane whose head is a first pixel holds 12 words or more. For an even count c, both c and c + 1 lie on the same side of 12, because 12 is even, so holding bit 0 of the count at 1 never changes the decision. The mutant is equivalent for as long as the threshold is even. The sign-off proof does not always finish within its time, and it then stays a survivor.
+
+Without a reset of its first stage, the core configuration receiver's reset synchronizer releases the receiver at the first ``core_clk`` edge after the registered ``hresetn`` rises, instead of the second. The receiver still takes each request through its own two-flop synchronizer, so the transfer of the reset values after ``hresetn`` ends at most one core cycle sooner, well within the about 20 ``hclk`` cycles that the interface document gives. The only other change is that a core event in that one cycle is counted, and counters must count events from the release on. A test that caught this mutant would have to require that an event be lost, or fix the latency of an asynchronous crossing.
+

@@ -1485,7 +1485,26 @@ module dalea_brg_tb;
     run_case("r6_lock_loss", PHY_TIMING_RESET);
     run_case("r6_skew10", PHY_TIMING_RESET);
     run_case("r6_skew11", PHY_TIMING_RESET);
+    test_blanking_stop();
     test_overflow();
+  endtask
+
+  // core_clk stops from 40 words before each active SAV until 12 words after it. A lane pushes no
+  // word in horizontal blanking and only a few of the new line by then, so every line is sent whole.
+  task automatic test_blanking_stop();
+    begin_case("r6_bad_sav", PHY_TIMING_RESET, 32'h7F);
+    set_exact(1'b0);
+    set_watchdog(rx_length * rx_period * 1.5 + 200000.0);
+    play(1);
+    for (int line = 0; line < active_line_count; line++) begin
+      wait_rx_position(0, active_line_start[line] - 40);
+      core_stopped = 1'b1;
+      #(48.0 * rx_period);
+      core_stopped = 1'b0;
+    end
+    wait_stream_end();
+    drain(expected_count, 100000.0);
+    check_counters(32'd0, 1'b1);
   endtask
 
   // core_clk stops for eight rx words in the middle of every line but the first. Lane 4 leads the
