@@ -327,7 +327,7 @@ These were found by unit tests, by probes that looked inside the design, or by r
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The mutants below survive every run of the testbench. No sequence at the ports can make them visible, for the reasons given here.
+The testbench catches none of the mutants below. No sequence at the ports can make them visible, for the reasons given here.
 
 .. list-table::
    :header-rows: 1
