@@ -63,9 +63,20 @@ The rx setting set (enable, W/16 and the set number) is shared by the eight lane
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
 
-Each FIFO has 16 rows and a head register, and each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``.
+Each FIFO has 16 rows and two output registers, the head and the word behind it (``next``), and each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a registered count of the words it holds, rows and output registers together.
 
 The deskew starts a line when every head is a first pixel and no FIFO holds more than 11 words, so first pixels spread by up to 10 words are taken. It pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line if a lane holds 12 words while another has no first pixel yet, on any word with ``abort``, or on a first pixel on one lane while others are mid-line. An abort drops the line in line control, flushes every lane to its next first pixel or frame end marker, and is counted. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state. After a reset or a link clear the front ends open no line until they have seen a blanking code, so the lanes restart together at the next frame.
+
+Pop pipeline
+^^^^^^^^^^^^
+
+The lane slices span the whole strip, about 5.5 mm from lane 0 to lane 7, so a decision that gathers eight heads and returns a pop to each head register in the same cycle would cross the strip twice in one core cycle. The pop is therefore pipelined. The deskew, placed mid-strip, decides from registers only: each lane's head, next, their valid bits and the count. Its decision for lane k is captured in a pop register inside lane k's FIFO, so a decision taken in cycle t pops in cycle t+1. In one cycle the status crosses half the strip to the deskew, and the pop crosses half the strip back to a register.
+
+While a pop of lane k is in flight, the lane's registers still show the word being popped, so the deskew keeps its own copy of the pops in flight and, for such a lane, decides on ``next`` and on the count less one. The two output registers therefore let every lane pop in consecutive cycles, which the rate needs: 48 MHz in against 78 MHz out is 0.62 pops a cycle on average.
+
+Every rule above is applied to this effective head and count, so the start, spread and abort rules are unchanged. The popped word's pixel leaves the FIFO's head register in the cycle of the pop and is registered in the lane, and the line start, first, last, abort and frame end outputs of the deskew are delayed to match. Every deskew output therefore leaves one core cycle later than in a single-cycle pop, which moves no packet boundary at the PPI and no figure in the latency budget.
+
+FIFO depth at the largest skew. The spread rule compares counts that every lane sees through the same write-pointer synchronizer, so with a skew of s words the early lane shows s + 1 words when the late lane's first pixel reaches its head: 11 at s = 10 (line taken) and 12 at s = 11 (aborted). The words that arrive unseen are bounded by the synchronizer and view register (3 core cycles, at most 2 words at 48 MHz) and the pop register (1 core cycle, at most 1 word), so the early lane holds at most 14 words when its first pop lands. Two of them sit in the output registers, so the rows hold at most 12. The write side sees the read pointer up to 3 rx cycles late, so it may count up to 3 more rows as filled, 15 of 16, and no push is dropped at a skew of 10 words. After the start the FIFO drains at up to one word a cycle against 0.62 in, so the occupancy falls.
 
 Reorder queues and write scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
