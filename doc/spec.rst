@@ -63,20 +63,24 @@ The rx setting set (enable, W/16 and the set number) is shared by the eight lane
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
 
-Each FIFO has 16 rows and two output registers, the head and the word behind it (``next``), and each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a registered count of the words it holds, rows and output registers together.
+Each FIFO has 16 rows and two output registers, the head and the word behind it (``next``), and each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a count of the words it holds, rows and output registers together, as defined under Pop pipeline.
 
 The deskew starts a line when every head is a first pixel and no FIFO holds more than 11 words, so first pixels spread by up to 10 words are taken. It pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line if a lane holds 12 words while another has no first pixel yet, on any word with ``abort``, or on a first pixel on one lane while others are mid-line. An abort drops the line in line control, flushes every lane to its next first pixel or frame end marker, and is counted. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state. After a reset or a link clear the front ends open no line until they have seen a blanking code, so the lanes restart together at the next frame.
 
 Pop pipeline
 ^^^^^^^^^^^^
 
-The lane slices span the whole strip, about 5.5 mm from lane 0 to lane 7, so a decision that gathers eight heads and returns a pop to each head register in the same cycle would cross the strip twice in one core cycle. The pop is therefore pipelined. The deskew, placed mid-strip, decides from registers only: each lane's head, next, their valid bits and the count. Its decision for lane k is captured in a pop register inside lane k's FIFO, so a decision taken in cycle t pops in cycle t+1. In one cycle the status crosses half the strip to the deskew, and the pop crosses half the strip back to a register.
+The lane slices span the whole strip, about 5.5 mm from lane 0 to lane 7. A decision that gathers eight heads and returns a pop to each head register in the same cycle would cross the strip twice in one core cycle, with the head enable, the read pointer and the 16:1 row select still behind it. The pop is therefore pipelined through a pop register in each FIFO, on its core side. The pop register holds two bits, pop and keep. Keep is set only for a line start or a line pop, and only kept words are presented to the reorder queue. The deskew, placed mid-strip, decides in cycle t, the lane captures the decision at the end of t, and the pop lands in the head at the end of t+1. The core reset and the core link clear clear the pop register.
 
-While a pop of lane k is in flight, the lane's registers still show the word being popped, so the deskew keeps its own copy of the pops in flight and, for such a lane, decides on ``next`` and on the count less one. The two output registers therefore let every lane pop in consecutive cycles, which the rate needs: 48 MHz in against 78 MHz out is 0.62 pops a cycle on average.
+While a pop is in flight the head still holds the word being popped. Each lane therefore selects its own effective head from its pop register, ``next`` while a pop is in flight and the head otherwise. It sends the deskew the effective valid, the markers, the epoch and a single bit that is set when the FIFO holds 12 words or more without the popped word. The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from a lane's output registers through its head select, across half the strip to the deskew and back to a pop register. The head enable, the read pointer and the row select act in the following cycle, within the lane.
 
-Every rule above is applied to this effective head and count, so the start, spread and abort rules are unchanged. The popped word's pixel leaves the FIFO's head register in the cycle of the pop and is registered in the lane, and the line start, first, last, abort and frame end outputs of the deskew are delayed to match. Every deskew output therefore leaves one core cycle later than in a single-cycle pop, which moves no packet boundary at the PPI and no figure in the latency budget.
+The count in a cycle is the number of rows that the write-pointer view showed in the previous cycle, less the rows fetched since, plus the valid output registers. It is therefore taken at the same instant as the head and ``next`` on every lane. The lane subtracts its pop in flight and nothing else.
 
-FIFO depth at the largest skew. The spread rule compares counts that every lane sees through the same write-pointer synchronizer, so with a skew of s words the early lane shows s + 1 words when the late lane's first pixel reaches its head: 11 at s = 10 (line taken) and 12 at s = 11 (aborted). The words that arrive unseen are bounded by the synchronizer and view register (3 core cycles, at most 2 words at 48 MHz) and the pop register (1 core cycle, at most 1 word), so the early lane holds at most 14 words when its first pop lands. Two of them sit in the output registers, so the rows hold at most 12. The write side sees the read pointer up to 3 rx cycles late, so it may count up to 3 more rows as filled, 15 of 16, and no push is dropped at a skew of 10 words. After the start the FIFO drains at up to one word a cycle against 0.62 in, so the occupancy falls.
+At most one row is fetched each cycle. It goes into the head if the head is empty after the landing pop, and otherwise into ``next`` if ``next`` is empty or moving to the head. A lane can then pop in consecutive cycles, which the rate needs, because 48 MHz in against 78 MHz out is 0.62 pops a cycle.
+
+The rules above are applied to the effective head and count, so the start, spread, abort and discard rules keep their meaning. Every output of one deskew decision leaves in the same cycle, two cycles after the decision, including the frame start, epoch, pixel valid and aborted-line event. In that cycle each lane presents the kept word's pixel from a register of its own, loaded from the head in which the pop landed. The whole output stream of the deskew is therefore one core cycle later than with a single-cycle pop. No packet boundary at the PPI and no figure in the latency budget moves.
+
+FIFO depth at the largest skew. The spread rule compares counts that every lane takes through a write-pointer synchronizer of the same length, so with a skew of s words the early lane shows s + 1 words when the late lane's first pixel reaches its head: 11 at s = 10 (line taken) and 12 at s = 11 (aborted). In simulation the boundary lies exactly between 10 and 11 words. On silicon each lane's own synchronizer can move it by one word. The words that arrive unseen are bounded by the synchronizer and view register (3 core cycles, at most 2 words at 48 MHz) and the pop register (1 core cycle, at most 1 word), so the early lane holds at most 14 words when its first pop lands. Because every lane of the line pops at the late lane's rate, the early lane holds this many words for the whole line, and the bound must hold in every cycle, not only at the start. Two of the 14 words sit in the output registers, so the rows hold at most 12. The write side sees the read pointer up to 3 rx cycles late and may count up to 3 more rows as filled, 15 of 16, so no push is dropped at a skew of 10 words.
 
 Reorder queues and write scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
