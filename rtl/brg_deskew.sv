@@ -1,27 +1,36 @@
 module brg_deskew
   import brg_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   clear,
-  input  fifo_word_t [LANES-1:0] head,
-  input  logic [LANES-1:0]       valid,
-  input  logic [4:0]             count [LANES],
-  output logic [LANES-1:0]       pop,
-  output logic [LANES-1:0]       pixel_valid,
-  output logic [11:0]            pixel [LANES],
-  output logic                   pixel_first,
-  output logic [LANES-1:0]       pixel_last,
-  output logic                   line_start,
-  output logic                   line_frame_start,
-  output logic                   line_epoch,
-  output logic                   line_abort,
-  output logic                   frame_end,
-  output logic                   aborted_event
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     clear,
+  input  lane_status_t [LANES-1:0] status,
+  output logic [LANES-1:0]         pop,
+  output logic [LANES-1:0]         keep,
+  output logic [LANES-1:0]         pixel_valid,
+  output logic                     pixel_first,
+  output logic [LANES-1:0]         pixel_last,
+  output logic                     line_start,
+  output logic                     line_frame_start,
+  output logic                     line_epoch,
+  output logic                     line_abort,
+  output logic                     frame_end,
+  output logic                     aborted_event
 );
 
-  localparam logic [4:0] SPREAD_WORDS = 5'd12;
+  typedef struct packed {
+    logic [LANES-1:0] pixel_valid;
+    logic             pixel_first;
+    logic [LANES-1:0] pixel_last;
+    logic             line_start;
+    logic             line_frame_start;
+    logic             line_epoch;
+    logic             line_abort;
+    logic             frame_end;
+    logic             aborted_event;
+  } decision_t;
 
+  logic [LANES-1:0] head_valid;
   logic [LANES-1:0] head_first;
   logic [LANES-1:0] head_last;
   logic [LANES-1:0] head_abort;
@@ -38,16 +47,20 @@ module brg_deskew
   logic             frame_start_pending_q;
   logic             line_opens_frame_q;
   logic             opens_frame;
+  decision_t        decision;
+  decision_t        decision_q;
+  decision_t        output_q;
 
-  // head flags
+  // effective head flags of each lane
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_first[lane]       = valid[lane] & head[lane].first;
-      head_last[lane]        = head[lane].last;
-      head_abort[lane]       = valid[lane] & head[lane].abort;
-      head_frame_end[lane]   = valid[lane] & head[lane].frame_end;
-      head_frame_start[lane] = head_first[lane] & head[lane].frame_start;
-      head_spread[lane]      = head_first[lane] & (count[lane] >= SPREAD_WORDS);
+      head_valid[lane]       = status[lane].valid;
+      head_first[lane]       = status[lane].valid & status[lane].first;
+      head_last[lane]        = status[lane].last;
+      head_abort[lane]       = status[lane].valid & status[lane].abort;
+      head_frame_end[lane]   = status[lane].valid & status[lane].frame_end;
+      head_frame_start[lane] = head_first[lane] & status[lane].frame_start;
+      head_spread[lane]      = head_first[lane] & status[lane].holds_twelve;
     end
   end
 
@@ -61,7 +74,7 @@ module brg_deskew
   // decisions within a line
   // abort on a first word means that the lane lost the end of the line in its FIFO
   assign running_abort = line_running & (|(in_line_q & head_abort));
-  assign running_pop   = line_running & ~running_abort & (&(valid | ~in_line_q));
+  assign running_pop   = line_running & ~running_abort & (&(head_valid | ~in_line_q));
 
   assign opens_frame = (|head_frame_start) | frame_start_pending_q;
 
@@ -70,11 +83,13 @@ module brg_deskew
     if (line_running) begin
       pop = in_line_q & {LANES{running_pop}};
     end else if (waiting_frame_end | waiting_abort | waiting_start) begin
-      pop = valid;
+      pop = head_valid;
     end else begin
-      pop = valid & ~head_first & ~head_frame_end;
+      pop = head_valid & ~head_first & ~head_frame_end;
     end
   end
+
+  assign keep = pop & {LANES{waiting_start | running_pop}};
 
   // line state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,34 +121,40 @@ module brg_deskew
   end
 
   // outputs to the reorder queues and line control
+  always_comb begin
+    decision.pixel_valid      = keep;
+    decision.pixel_first      = waiting_start;
+    decision.pixel_last       = head_last;
+    decision.line_start       = waiting_start;
+    decision.line_frame_start = opens_frame;
+    decision.line_epoch       = status[0].epoch;
+    decision.line_abort       = running_abort;
+    decision.frame_end        = waiting_frame_end;
+    decision.aborted_event    = waiting_abort | running_abort;
+  end
+
+  // every output of a decision is delayed two cycles, to leave with the pixels that the lanes register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_valid      <= '0;
-      pixel_first      <= 1'b0;
-      pixel_last       <= '0;
-      line_start       <= 1'b0;
-      line_frame_start <= 1'b0;
-      line_epoch       <= 1'b0;
-      line_abort       <= 1'b0;
-      frame_end        <= 1'b0;
-      aborted_event    <= 1'b0;
+      decision_q <= '0;
+      output_q   <= '0;
+    end else if (clear) begin
+      decision_q <= '0;
+      output_q   <= '0;
     end else begin
-      pixel_valid      <= pop & {LANES{waiting_start | running_pop}};
-      pixel_first      <= waiting_start;
-      pixel_last       <= head_last;
-      line_start       <= waiting_start;
-      line_frame_start <= opens_frame;
-      line_epoch       <= head[0].epoch;
-      line_abort       <= running_abort;
-      frame_end        <= waiting_frame_end;
-      aborted_event    <= waiting_abort | running_abort;
+      decision_q <= decision;
+      output_q   <= decision_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      pixel[lane] <= head[lane].pixel;
-    end
-  end
+  assign pixel_valid      = output_q.pixel_valid;
+  assign pixel_first      = output_q.pixel_first;
+  assign pixel_last       = output_q.pixel_last;
+  assign line_start       = output_q.line_start;
+  assign line_frame_start = output_q.line_frame_start;
+  assign line_epoch       = output_q.line_epoch;
+  assign line_abort       = output_q.line_abort;
+  assign frame_end        = output_q.frame_end;
+  assign aborted_event    = output_q.aborted_event;
 
 endmodule

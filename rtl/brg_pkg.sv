@@ -16,6 +16,20 @@ package brg_pkg;
     logic [11:0] pixel;
   } fifo_word_t;
 
+  // effective head of a skew fifo, as the deskew sees it
+  typedef struct packed {
+    logic holds_twelve;
+    logic valid;
+    logic epoch;
+    logic frame_end;
+    logic frame_start;
+    /* verilator lint_off SYMRSVDWORD */
+    logic abort;
+    /* verilator lint_on SYMRSVDWORD */
+    logic last;
+    logic first;
+  } lane_status_t;
+
   // settings in force in the rx domain
   typedef struct packed {
     logic       enable;

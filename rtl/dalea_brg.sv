@@ -53,10 +53,9 @@ module dalea_brg
   logic [LANES-1:0]       lock_lost;
   logic [LANES-1:0]       in_blanking;
 
-  fifo_word_t [LANES-1:0] head;
-  logic [LANES-1:0]       head_valid;
-  logic [4:0]             count [LANES];
+  lane_status_t [LANES-1:0] lane_status;
   logic [LANES-1:0]       pop;
+  logic [LANES-1:0]       keep;
   logic [LANES-1:0]       pixel_valid;
   logic [11:0]            pixel [LANES];
   logic                   pixel_first;
@@ -184,9 +183,9 @@ module dalea_brg
       .rd_rst_n  (core_rst_int_n),
       .rd_clear  (core_link_clear),
       .pop       (pop[k]),
-      .head      (head[k]),
-      .valid     (head_valid[k]),
-      .count     (count[k]),
+      .keep      (keep[k]),
+      .status    (lane_status[k]),
+      .pixel     (pixel[k]),
       .scan_en   (scan_en)
     );
 
@@ -233,12 +232,10 @@ module dalea_brg
     .clk              (core_clk),
     .rst_n            (core_rst_int_n),
     .clear            (core_link_clear),
-    .head             (head),
-    .valid            (head_valid),
-    .count            (count),
+    .status           (lane_status),
     .pop              (pop),
+    .keep             (keep),
     .pixel_valid      (pixel_valid),
-    .pixel            (pixel),
     .pixel_first      (pixel_first),
     .pixel_last       (pixel_last),
     .line_start       (line_start),
