@@ -54,8 +54,8 @@ reason = "registers are whole words at word offsets, and a NONSEQ and a SEQ tran
 [[crossing]]
 scheme = "qualified"
 from = ["g_slice[*].u_fifo.g_row[*].row_q"]
-to = ["g_slice[*].u_fifo.head"]
-reason = "skew FIFO rows are written on rx_clk and read into the head register only when the synchronized Gray write pointer shows them full"
+to = ["g_slice[*].u_fifo.head_q", "g_slice[*].u_fifo.next_q"]
+reason = "skew FIFO rows are written on rx_clk and read into the head and next registers only when the synchronized Gray write pointer shows them full"
 
 [[crossing]]
 scheme = "qualified"
