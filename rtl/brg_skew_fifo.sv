@@ -138,7 +138,6 @@ module brg_skew_fifo
   assign row_word         = storage[read_binary_q[3:0]];
   assign read_binary_next = read_binary_q + 5'd1;
 
-  // the count lags the view by a cycle, so that it describes the rows that head and next were loaded from
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       write_view_q  <= '0;
@@ -169,6 +168,7 @@ module brg_skew_fifo
         head_valid_q <= head_valid_q | fetch;
         next_valid_q <= next_valid_q | (head_valid_q & fetch);
       end
+      // one cycle behind the view, as are the head and next that were loaded from it
       count_q <= write_view_q - read_binary_q + 5'(head_valid_q) + 5'(next_valid_q) - 5'(pop_q);
       if (fetch) begin
         read_binary_q <= read_binary_next;
