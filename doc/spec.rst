@@ -63,9 +63,24 @@ The rx setting set (enable, W/16 and the set number) is shared by the eight lane
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
 
-Each FIFO has 16 rows and a head register, and each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``.
+Each FIFO has 16 rows and two output registers, the head and the word behind it (``next``), and each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a count of the words it holds, rows and output registers together, as defined under Pop pipeline.
 
 The deskew starts a line when every head is a first pixel and no FIFO holds more than 11 words, so first pixels spread by up to 10 words are taken. It pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line if a lane holds 12 words while another has no first pixel yet, on any word with ``abort``, or on a first pixel on one lane while others are mid-line. An abort drops the line in line control, flushes every lane to its next first pixel or frame end marker, and is counted. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state. After a reset or a link clear the front ends open no line until they have seen a blanking code, so the lanes restart together at the next frame.
+
+Pop pipeline
+^^^^^^^^^^^^
+
+The lane slices span the whole strip, about 5.5 mm from lane 0 to lane 7. A decision that gathers eight heads and returns a pop to each head register in the same cycle would cross the strip twice in one core cycle, with the head enable, the read pointer and the 16:1 row select still behind it. The pop is therefore pipelined through a pop register in each FIFO, on its core side. The pop register holds two bits, pop and keep. Keep is set only for a line start or a line pop, and only kept words are presented to the reorder queue. The deskew, placed mid-strip, decides in cycle t, the lane captures the decision at the end of t, and the pop lands in the head at the end of t+1. The core reset and the core link clear clear the pop register.
+
+While a pop is in flight the head still holds the word being popped. Each lane therefore selects its own effective head from its pop register, ``next`` while a pop is in flight and the head otherwise. It sends the deskew the effective valid, the markers, the epoch and a single bit that is set when the FIFO holds 12 words or more without the popped word. The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from a lane's output registers through its head select, across half the strip to the deskew and back to a pop register. The head enable, the read pointer and the row select act in the following cycle, within the lane.
+
+The count in a cycle is the number of rows that the write-pointer view showed in the previous cycle, less the rows fetched since, plus the valid output registers. It is therefore taken at the same instant as the head and ``next`` on every lane. The lane subtracts its pop in flight and nothing else.
+
+At most one row is fetched each cycle. It goes into the head if the head is empty after the landing pop, and otherwise into ``next`` if ``next`` is empty or moving to the head. A lane can then pop in consecutive cycles, which the rate needs, because 48 MHz in against 78 MHz out is 0.62 pops a cycle.
+
+The rules above are applied to the effective head and count, so the start, spread, abort and discard rules keep their meaning. Every output of one deskew decision leaves in the same cycle, two cycles after the decision, including the frame start, epoch, pixel valid and aborted-line event. In that cycle each lane presents the kept word's pixel from a register of its own, loaded from the head in which the pop landed. The whole output stream of the deskew is therefore one core cycle later than with a single-cycle pop. No packet boundary at the PPI and no figure in the latency budget moves.
+
+FIFO depth at the largest skew. The spread rule compares counts that every lane takes through a write-pointer synchronizer of the same length, so with a skew of s words the early lane shows s + 1 words when the late lane's first pixel reaches its head: 11 at s = 10 (line taken) and 12 at s = 11 (aborted). In simulation the boundary lies exactly between 10 and 11 words. On silicon each lane's own synchronizer can move it by one word. The words that arrive unseen are bounded by the synchronizer and view register (3 core cycles, at most 2 words at 48 MHz) and the pop register (1 core cycle, at most 1 word), so the early lane holds at most 14 words when its first pop lands. Because every lane of the line pops at the late lane's rate, the early lane holds this many words for the whole line, and the bound must hold in every cycle, not only at the start. Two of the 14 words sit in the output registers, so the rows hold at most 12. The write side sees the read pointer up to 3 rx cycles late and may count up to 3 more rows as filled, 15 of 16, so no push is dropped at a skew of 10 words.
 
 Reorder queues and write scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +213,8 @@ Size
 
 ``REORDER_DEPTH`` (4 to 16, planned 8) is the sizing parameter. It was set after the first synthesis, so that the synthesized cell count without buffers and ties comes nearest the planned 35,000, and before the outline was computed. With ABC's default mapping script the count is 31,025 at depth 8, 33,872 at 12 and 35,226 at 14, so the depth is 14 (run r01). The queues hold at most 3 pairs at full rate, so most entries stay empty in normal operation and serve only as margin.
 
+The pipelined deskew pop (Pop pipeline) raised the count at depth 14 from 35,208 to 35,921 logic cells in a trial synthesis with ``make synth``. In the table the skew FIFO and deskew row carries the 692 cells of the change, and the register row the 75 cells by which the unchanged AHB slave came out larger in the same synthesis. The depth stays at 14, because the outline was computed from it and is frozen.
+
 .. list-table::
    :header-rows: 1
 
@@ -206,7 +223,7 @@ Size
    * - lane front ends
      - 8,120
    * - skew FIFOs and deskew
-     - 7,680
+     - 8,372
    * - reorder queues
      - 12,151
    * - crossbar, scheduler, banks
@@ -214,11 +231,11 @@ Size
    * - line control, reader, gather, packer, CRC, ECC
      - 2,820
    * - registers, crossings, resets
-     - 3,845
+     - 3,920
    * - clock gates
      - 249
    * - total
-     - 37,655
+     - 38,422
 
 Floorplan
 ---------
