@@ -240,3 +240,180 @@ Scan
 ----
 
 Eight chains, each within one clock domain and edge: three on ``rx_clk``, four on ``core_clk`` and one on ``hclk``, balanced within a domain. ``scan_in[i]`` and ``scan_out[i]`` belong to chain i (0 to 2 rx, 3 to 6 core, 7 hclk). Chains are stitched by location after placement and never end on a synchronizer's first stage. There are no lockup latches, because latches are not on the approved list.
+
+Wire parasitics
+---------------
+
+Sign-off extracts the routed layout with the PDK's OpenRCX rules (``rules.openrcx.sky130A.max.calibre`` at the slow corner, ``nom`` at typical, ``min`` at fast) and with the kit's via resistance (mcon 9.3, via 4.5, via2 3.41, via3 3.41 and via4 0.38 ohm a cut). The finishing stage extracts in the same way, with the max rules into ``6_final.spef`` and the min rules into ``6_final.fast.spef``. On the closing ECO database of r04 (``7_eco.odb``) this extraction equals sign-off's on every net, at both corners, to the last digit of the SPEF.
+
+Before the layout is routed, repair works on estimates. The global-route estimate takes the RC of each layer and via from ``set_layer_rc``, and the placement estimate takes one RC per micron of Steiner wire from ``set_wire_rc``. Both are set by ``set_parasitic_rc`` in ``flow/common.tcl``, with one set of values for each corner. A stage with the slow library alone gets the slow set. The platform's own ``setRC.tcl`` is nominal, and it gives via3 and via4 a tenth and a sixtieth of the kit's resistance.
+
+The values were fitted to sign-off's SPEF of the r04 database (``build/signoff/run02eco/parasitics``). Each net's wire capacitance and resistance were fitted by least squares to its routed length on each layer and its via count, read from ``7_eco.def``, over the 36,060 nets longer than 5 um. The fitted via resistances came within 6% of the kit's, and the kit's are used. Metal 1 and metal 2 have the same width and sheet resistance, so their fitted resistance is the same.
+
+.. list-table:: Layer RC (capacitance in fF/um, resistance in ohm/um)
+   :header-rows: 1
+
+   * - layer
+     - platform C
+     - slow C
+     - typical C
+     - fast C
+     - platform R
+     - slow R
+     - typical R
+     - fast R
+   * - met1
+     - 0.172
+     - 0.180
+     - 0.173
+     - 0.154
+     - 0.893
+     - 1.666
+     - 1.239
+     - 0.938
+   * - met2
+     - 0.136
+     - 0.178
+     - 0.155
+     - 0.140
+     - 0.893
+     - 1.666
+     - 1.239
+     - 0.938
+   * - met3
+     - 0.215
+     - 0.214
+     - 0.205
+     - 0.179
+     - 0.157
+     - 0.232
+     - 0.171
+     - 0.127
+   * - met4
+     - 0.148
+     - 0.206
+     - 0.189
+     - 0.172
+     - 0.157
+     - 0.233
+     - 0.171
+     - 0.127
+
+The placement estimate sees neither detours nor vias. Its capacitance per Steiner micron is fitted by least squares to the sign-off capacitance of each net. Its resistance is then set so that the median Elmore delay of the nets over 200 um matches sign-off's. The long nets carry the slew misses, so the fit follows them, and nets under 30 um read about 25% high.
+
+.. list-table:: Placement wire RC
+   :header-rows: 1
+
+   * - nets
+     - platform
+     - slow
+     - typical
+     - fast
+   * - signal, fF/um
+     - 0.172 (met1)
+     - 0.228
+     - 0.214
+     - 0.190
+   * - signal, ohm/um
+     - 0.893
+     - 1.063
+     - 0.818
+     - 0.662
+   * - clock, fF/um
+     - 0.215 (met3)
+     - 0.209
+     - 0.195
+     - 0.173
+   * - clock, ohm/um
+     - 0.157
+     - 0.202
+     - 0.157
+     - 0.135
+
+Agreement
+~~~~~~~~~
+
+A sample of 200 nets of the r04 database (50 each of nets under 30 um, nets over 1 mm, clock nets and nets to the SRAMs) was compared with sign-off's slow-corner SPEF. The table gives the median ratio to sign-off of wire capacitance, resistance and Elmore delay (wire capacitance only), over the whole sample and over the long nets.
+
+.. list-table:: Median ratio to sign-off at the slow corner
+   :header-rows: 1
+
+   * - estimate
+     - C, all
+     - R, all
+     - delay, all
+     - C, long
+     - R, long
+     - delay, long
+   * - placement, platform RC
+     - 0.88
+     - 0.69
+     - 0.77
+     - 0.67
+     - 0.79
+     - 0.82
+   * - placement, fitted RC
+     - 1.12
+     - 0.76
+     - 1.09
+     - 0.89
+     - 0.92
+     - 1.29
+   * - global route, platform RC
+     - 0.98
+     - 0.92
+     - 0.86
+     - 0.90
+     - 0.65
+     - 0.76
+   * - global route, fitted RC
+     - 1.07
+     - 1.24
+     - 1.51
+     - 1.01
+     - 1.01
+     - 1.40
+   * - extraction, ``rcx_patterns.rules``
+     - 0.96
+     - 0.83
+     - 0.77
+     - 0.97
+     - 0.78
+     - 0.70
+   * - extraction, max rules and kit vias
+     - 1.00
+     - 1.00
+     - 1.00
+     - 1.00
+     - 1.00
+     - 1.00
+
+With the fitted values the global-route estimate matches the capacitance and resistance of the long nets. Its delay still reads high, most of all on short nets, because it puts a full via stack at every pin and routes through the centres of the routing cells.
+
+The slew and capacitance checks of the flow (``report_check_types``, slow corner, the SDC's 1.5 ns limit) on the same database found the pins below, as counted in its reports. Sign-off found 2,816 pins over the slew limit and 118 over their capacitance limit. The figure in parentheses is how many of the pins that sign-off lists by name are among them.
+
+.. list-table:: Pins over their limits on the r04 database, slow corner
+   :header-rows: 1
+
+   * - parasitics
+     - slew, platform RC
+     - slew, fitted RC
+     - capacitance, platform RC
+     - capacitance, fitted RC
+   * - placement estimate
+     - 281 (85 of sign-off's)
+     - 1,576 (975)
+     - 0
+     - 86 (27)
+   * - global-route estimate
+     - 2,511 (1,982)
+     - 3,881 (2,605)
+     - 83 (59)
+     - 150 (89)
+   * - extraction
+     - 2,403 (2,352)
+     - 2,816 (all)
+     - 110 (100)
+     - 118 (all)
+
+The figures come from ``flow/checks/parasitics_estimates.tcl``, run on the r04 database with the platform values (``RC=platform``) and with the fitted ones, and from ``flow/checks/parasitics_compare.py``, which reads the DEF and the SPEF files and fits the tables above.

@@ -2,7 +2,8 @@
 SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 TYPICAL_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIB)
 FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
-RCX_RULES = $(SC_DIR)/rcx_patterns.rules
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # clock trees
 CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
@@ -30,7 +31,7 @@ CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_CELL).gds
 ECO_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
 
-BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES CLOCK_BUFFER CLOCK_INVERTER CLOCK_SEGMENT CLOCK_LEAF_SINKS CLOCK_SINK_SLEW \
+BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES RCX_RULES_FAST CLOCK_BUFFER CLOCK_INVERTER CLOCK_SEGMENT CLOCK_LEAF_SINKS CLOCK_SINK_SLEW \
   CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN \
   MACRO_ANTENNA_GATE_AREA GLOBAL_ROUTE_ITERATIONS DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS FILL_CELLS ECO_SPEF_DIR
 BACKEND_ENV = $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))') REPORT_DIR=$(PNR)/reports
@@ -93,12 +94,12 @@ $(PNR)/5_2_route.odb: $(PNR)/5_2_route.md5
 FINISH_INPUTS = $(PNR)/5_2_route.odb flow/common.tcl flow/finish.tcl $(SDC_FILE)
 
 $(PNR)/6_final.md5: $(FINISH_INPUTS) $(PNR)/5_2_route.proof FORCE
-	$(call stamp,$(FINISH_INPUTS),FILL_CELLS)
+	$(call stamp,$(FINISH_INPUTS),FILL_CELLS RCX_RULES RCX_RULES_FAST)
 
 $(PNR)/6_final.odb: $(PNR)/6_final.md5
 	$(call openroad,finish.tcl,$(PNR)/5_2_route.odb,finish,$(BACKEND_ENV))
 
-$(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final.spef: $(PNR)/6_final.odb
+$(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final.spef $(PNR)/6_final.fast.spef: $(PNR)/6_final.odb
 
 # repair of what sign-off still finds, on the routed database
 ECO_INPUTS = $(PNR)/6_final.odb $(PNR)/6_final.spef flow/common.tcl flow/eco.tcl flow/cts.tcl $(SDC_FILE)

@@ -14,11 +14,47 @@ proc exclude_cells {} {
   set_dont_use [get_lib_cells -quiet [lmap name $names {expr {"*/$name"}}]]
 }
 
+# Wire RC fitted to sign-off's extraction of the r04 database, max rules at
+# the slow corner and min rules at the fast one (cap in pF/um, resistance in
+# kohm/um). The platform's setRC.tcl is nominal and gives via3 a tenth of
+# the kit's resistance. A session with one corner gets the slow values.
+set corner_rc {
+  slow {
+    layers {met1 {1.802e-4 1.666e-3} met2 {1.781e-4 1.666e-3} met3 {2.137e-4 2.32e-4} met4 {2.063e-4 2.33e-4}}
+    signal {2.28e-4 1.063e-3}
+    clock {2.09e-4 2.02e-4}
+  }
+  fast {
+    layers {met1 {1.536e-4 0.938e-3} met2 {1.396e-4 0.938e-3} met3 {1.793e-4 1.27e-4} met4 {1.719e-4 1.27e-4}}
+    signal {1.90e-4 0.662e-3}
+    clock {1.73e-4 1.35e-4}
+  }
+}
+set via_resistance {mcon 9.3e-3 via 4.5e-3 via2 3.41e-3 via3 3.41e-3 via4 0.38e-3}
+
+proc set_parasitic_rc {{corners {}}} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach {via resistance} $::via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  foreach corner [expr {$corners eq "" ? "slow" : $corners}] {
+    set scope [expr {$corners eq "" ? {} : [list -corner $corner]}]
+    set values [dict get $::corner_rc $corner]
+    dict for {layer rc} [dict get $values layers] {
+      set_layer_rc -layer $layer -capacitance [lindex $rc 0] -resistance [lindex $rc 1] {*}$scope
+    }
+    foreach kind {signal clock} {
+      lassign [dict get $values $kind] capacitance resistance
+      set_wire_rc -$kind -capacitance $capacitance -resistance $resistance {*}$scope
+    }
+  }
+}
+
 proc open_stage {} {
   read_libraries
   read_db $::env(INPUT_DB)
   exclude_cells
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_parasitic_rc
 }
 
 # A constraint that matches nothing only warns in OpenSTA, so the flow

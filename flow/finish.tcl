@@ -7,7 +7,7 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(INPUT_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_parasitic_rc {slow fast}
 set ::clock_tree_built 1
 read_constraints
 
@@ -46,10 +46,16 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical [file rootname $::env(OUTPUT_DB)].v
 
-# timing on extracted parasitics
+# Parasitics with the kit's max rules for the slow corner and its min rules
+# for the fast one, with the kit's via resistance from set_parasitic_rc, as
+# sign-off extracts them.
+set output [file rootname $::env(OUTPUT_DB)]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $::env(OUTPUT_DB)].spef
-read_spef [file rootname $::env(OUTPUT_DB)].spef
+write_spef $output.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES_FAST)
+write_spef $output.fast.spef
+read_spef -corner slow $output.spef
+read_spef -corner fast $output.fast.spef
 report_slack_by_clock
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
