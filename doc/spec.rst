@@ -248,7 +248,7 @@ Sign-off extracts the routed layout with the PDK's OpenRCX rules (``rules.openrc
 
 Before the layout is routed, repair works on estimates. The global-route estimate takes the RC of each layer and via from ``set_layer_rc``, and the placement estimate takes one RC per micron of Steiner wire from ``set_wire_rc``. Both are set by ``set_parasitic_rc`` in ``flow/common.tcl``, with one set of values for each corner. A stage with the slow library alone gets the slow set. The platform's own ``setRC.tcl`` is nominal, and it gives via3 and via4 a tenth and a sixtieth of the kit's resistance.
 
-The values were fitted to sign-off's SPEF of the r04 database (``build/signoff/run02eco/parasitics``). Each net's wire capacitance and resistance were fitted by least squares to its routed length on each layer and its via count, read from ``7_eco.def``, over the 36,060 nets longer than 5 um. The fitted via resistances came within 6% of the kit's, and the kit's are used. Metal 1 and metal 2 have the same width and sheet resistance, so their fitted resistance is the same.
+The values were fitted to sign-off's SPEF of the r04 database (``build/signoff/run02eco/parasitics``). Each net's wire capacitance and resistance were fitted by least squares to its routed length on each layer and its via count, read from ``7_eco.def``, over the 36,060 nets longer than 5 um. The fitted via resistances came within 8% of the kit's, and the kit's are used. The flow's sessions load the slow and fast corners only, so the typical values are not set. Metal 1 and metal 2 have the same width and sheet resistance, so their fitted resistance is the same.
 
 .. list-table:: Layer RC (capacitance in fF/um, resistance in ohm/um)
    :header-rows: 1
@@ -388,7 +388,7 @@ A sample of 200 nets of the r04 database (50 each of nets under 30 um, nets over
      - 1.00
      - 1.00
 
-With the fitted values the global-route estimate matches the capacitance and resistance of the long nets. Its delay still reads high, most of all on short nets, because it puts a full via stack at every pin and routes through the centres of the routing cells.
+With the fitted values the global-route estimate matches the capacitance and resistance of the long nets. Its delay still reads high, most of all on short nets, because it puts a full via stack at every pin and routes through the centers of the routing cells.
 
 The slew and capacitance checks of the flow (``report_check_types``, slow corner, the SDC's 1.5 ns limit) on the same database found the pins below, as counted in its reports. Sign-off found 2,816 pins over the slew limit and 118 over their capacitance limit. The figure in parentheses is how many of the pins that sign-off lists by name are among them.
 
@@ -415,5 +415,9 @@ The slew and capacitance checks of the flow (``report_check_types``, slow corner
      - 2,816 (all)
      - 110 (100)
      - 118 (all)
+
+The placement estimate still misses most of them, since the crossbar broadcast nets detour around the macros once they are routed, so slew and capacitance are repaired again after global routing. In r02 the repair after global routing found 209 nets over the slew limit. The antenna repair that followed inserted 9,132 diodes in its first round alone, and the stage ended with about 3,000 pins over the limit, which no later step repaired. The routing stage therefore repairs the design a second time after the antenna repair.
+
+The SRAM inputs are held to 0.5 ns at the slow corner, the default limit of the SRAM's Liberty view, although the SDC allows them 1.5 ns. The view's setup tables end at an input slew of 0.04 ns, and beyond that the timer extrapolates. After each repair, every address, data, mask and control input over 0.5 ns gets a ``sky130_fd_sc_hd__buf_4`` at its pin, and the second repair takes care of the wire up to the buffers placed after the first. The routing stage prints the largest slew at these pins after each step (``sram inputs:``).
 
 The figures come from ``flow/checks/parasitics_estimates.tcl``, run on the r04 database with the platform values (``RC=platform``) and with the fitted ones, and from ``flow/checks/parasitics_compare.py``, which reads the DEF and the SPEF files and fits the tables above.

@@ -8,7 +8,7 @@ foreach corner {slow fast} {
 }
 read_db $::env(INPUT_DB)
 exclude_cells
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_parasitic_rc {slow fast}
 set ::clock_tree_built 1
 read_constraints
 
@@ -29,6 +29,75 @@ proc report_register_arrivals {} {
       [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
       [tcl::mathfunc::max {*}$values]]
   }
+}
+
+# SRAM data and control inputs with their slew at the slow corner
+proc sram_input_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [regexp {^(addr|din|wmask|csb|web)} [[$iterm getMTerm] getName]]} {
+        lappend slews [list $iterm [get_property [sta::find_pin [$iterm getName]] slew_max]]
+      }
+    }
+  }
+  return $slews
+}
+
+proc report_sram_input_slew {} {
+  set worst 0
+  set worst_pin ""
+  set over 0
+  set slews [sram_input_slews]
+  foreach item $slews {
+    lassign $item iterm slew
+    if {$slew > $::sram_input_slew} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [$iterm getName]
+    }
+  }
+  puts [format "sram inputs: largest slew %.3f ns at %s, %d of %d over %.2f ns" $worst $worst_pin $over \
+    [llength $slews] $::sram_input_slew]
+}
+
+# The macro's setup tables end at 0.04 ns of input slew and the timer
+# extrapolates beyond, so each SRAM input over the limit gets a buffer at
+# its pin, and repair takes care of the wire up to that buffer. The buffers
+# are made in odb, because insert_buffer crashes in its legalization next to
+# a macro (signal 8 in pointOffMacro).
+proc buffer_sram_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::sram_input_buffer]
+  set count 0
+  set index 0
+  foreach item [sram_input_slews] {
+    lassign $item iterm slew
+    if {$slew <= $::sram_input_slew} {
+      continue
+    }
+    while {[$block findInst sram_input_buffer_$index] ne "NULL" || [$block findNet sram_input_$index] ne "NULL"} {
+      incr index
+    }
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master sram_input_buffer_$index]
+    set output [odb::dbNet_create $block sram_input_$index]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "sram inputs: $count buffers inserted"
 }
 
 switch $::env(STEP) {
@@ -79,11 +148,29 @@ switch $::env(STEP) {
     repair_design
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+    # SRAM inputs are held to 0.5 ns, the view's default limit, well inside
+    # the SDC's 1.5 ns for the rest of the design.
+    set sram_input_slew 0.5
+    set sram_input_buffer sky130_fd_sc_hd__buf_4
+    report_sram_input_slew
     global_route -start_incremental
+    buffer_sram_inputs
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+    # Diodes and jumpers load nets after the first repair (r02: 209 nets
+    # over the slew limit before it, about 3,000 pins after the antenna
+    # repair), so the design is repaired once more on the rerouted nets.
+    estimate_parasitics -global_routing
+    report_sram_input_slew
+    repair_design
+    global_route -start_incremental
+    buffer_sram_inputs
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
     check_placement -verbose
     check_antennas -report_file $::env(REPORT_DIR)/5_1_groute_antennas.rpt
 
@@ -91,6 +178,7 @@ switch $::env(STEP) {
     report_slack_by_clock
     report_worst_slack -min
     report_register_arrivals
+    report_sram_input_slew
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_design_area
     write_db $::env(OUTPUT_DB)
