@@ -8,7 +8,7 @@ foreach corner {slow fast} {
 }
 read_db $::env(INPUT_DB)
 exclude_cells
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_parasitic_rc {slow fast}
 set ::clock_tree_built 1
 read_constraints
 
@@ -148,7 +148,10 @@ write_verilog -remove_cells $physical $output.v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $output.spef
-read_spef $output.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES_FAST)
+write_spef $output.fast.spef
+read_spef -corner slow $output.spef
+read_spef -corner fast $output.fast.spef
 report_slack_by_clock
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
