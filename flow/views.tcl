@@ -81,6 +81,7 @@ if {$::env(STEP) eq "timing"} {
     read_liberty $liberty
   }
   read_db $::env(INPUT_DB)
+  set_parasitic_rc
 
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(SPEF_FILE)
