@@ -6,6 +6,10 @@ BENCH_CORE_PERIOD = 12.8
 BENCH_THREADS ?= 4
 SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 DEPTH_RUNS = workload_interleaved workload_block
+FIFO_BENCH_DIR ?= build/bench/fifo
+FIFO_RTL_SOURCES ?= rtl/brg_pkg.sv rtl/brg_sync.sv rtl/brg_clock_gate.sv rtl/brg_skew_fifo.sv
+FIFO_BENCH_TOP = brg_skew_fifo_tb
+FIFO_BENCH_RUNS = random.1 random.2 random.3 full.1 full.2
 
 # the design's file list, package first
 RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
@@ -56,13 +60,33 @@ define bench_runs
 	exit $$failed
 endef
 
-.PHONY: bench bench-build test-depth
+.PHONY: bench bench-build bench-fifo test-depth
 
 bench-build:
 	$(call bench_build,$(BENCH_DIR),$(RTL_SOURCES))
 
-bench: bench-build
+bench: bench-build bench-fifo
 	$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
+
+# skew FIFO unit bench; a run named TEST.SEED gets +test=TEST +seed=SEED
+bench-fifo:
+	@mkdir -p $(FIFO_BENCH_DIR)
+	printf '%s\n' "$$CLOCK_GATE_MODEL" > $(FIFO_BENCH_DIR)/clock_gate_model.sv
+	verilator $(filter-out --top-module $(BENCH_TOP),$(VERILATOR_FLAGS)) --top-module $(FIFO_BENCH_TOP) \
+	  -Mdir $(FIFO_BENCH_DIR)/obj -o $(FIFO_BENCH_TOP) $(FIFO_RTL_SOURCES) \
+	  $(FIFO_BENCH_DIR)/clock_gate_model.sv tb/brg_skew_fifo_tb.sv \
+	  > $(FIFO_BENCH_DIR)/build.log 2>&1 || { tail -40 $(FIFO_BENCH_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(FIFO_BENCH_RUNS); do \
+	  log=$(FIFO_BENCH_DIR)/$$run.log; \
+	  $(FIFO_BENCH_DIR)/obj/$(FIFO_BENCH_TOP) +test=$${run%.*} +seed=$${run#*.} +period_ns=$(BENCH_CORE_PERIOD) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    printf 'fifo %-17s PASS\n' $$run; \
+	  else \
+	    printf 'fifo %-17s FAIL\n' $$run; failed=1; grep -m 5 "BENCH FAIL\|%Error" $$log || tail -5 $$log; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # REORDER_DEPTH at both ends of its range, from a copy of the package
 test-depth:
