@@ -1,6 +1,6 @@
 BENCH_DIR = build/bench
 BENCH_TOP = dalea_brg_tb
-BENCH_SOURCES = tb/dalea_brg_tb.sv
+BENCH_SOURCES = tb/dalea_brg_tb.sv tb/brg_checks.sv
 BENCH_RUNS = workload_interleaved workload_block r1_edge r6 r7 offsets cfg_change phy resets regs narrow
 BENCH_CORE_PERIOD = 12.8
 BENCH_THREADS ?= 4
