@@ -14,6 +14,7 @@ module dalea_brg_tb;
   // inputs are driven, and outputs sampled, this long after each rising edge. A drive made at
   // the edge itself can reach the design's flops in the same time step under Verilator.
   localparam real SKEW = 1.0;
+  localparam int PHASE_STEPS = 16;
 
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_LINE_WIDTH = 12'h004;
@@ -192,6 +193,11 @@ module dalea_brg_tb;
     end
   end
 
+  // rx_stretch_ns lengthens the next low phase of rx_clk once
+  real rx_stretch_ns;
+  real rx_rise_time;
+  real core_rise_time;
+
   initial begin : rx_clock
     rx_clk = 1'b0;
     #(0.001);
@@ -199,7 +205,17 @@ module dalea_brg_tb;
     forever begin
       #(rx_period / 2.0);
       rx_clk = ~rx_clk;
+      if (rx_clk) begin
+        rx_rise_time = $realtime;
+      end else if (rx_stretch_ns > 0.0) begin
+        #(rx_stretch_ns);
+        rx_stretch_ns = 0.0;
+      end
     end
+  end
+
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
   end
 
   initial begin : host_clock
@@ -1483,10 +1499,50 @@ module dalea_brg_tb;
   task automatic test_r6();
     run_case("r6_bad_sav", PHY_TIMING_RESET);
     run_case("r6_lock_loss", PHY_TIMING_RESET);
-    run_case("r6_skew10", PHY_TIMING_RESET);
-    run_case("r6_skew11", PHY_TIMING_RESET);
+    run_phase_steps("r6_skew10");
+    run_phase_steps("r6_skew11");
     test_blanking_stop();
     test_overflow();
+  endtask
+
+  // the first rx edge of the next play lands offset_ns after a core_clk edge
+  task automatic set_rx_start_phase(input real offset_ns);
+    real next_rise;
+    real stretch;
+    @(posedge rx_clk);
+    next_rise = rx_rise_time + rx_period;
+    stretch = offset_ns - (next_rise - core_rise_time);
+    while (stretch < 0.0) begin
+      stretch += core_period;
+    end
+    while (stretch >= core_period) begin
+      stretch -= core_period;
+    end
+    rx_stretch_ns = stretch;
+  endtask
+
+  // one play for each of 16 rx start phases across a core period, every play bit for bit.
+  // The 3 ps keeps rx and core edges apart, since both periods are multiples of 10 ps.
+  task automatic run_phase_steps(input string name);
+    begin_case(name, PHY_TIMING_RESET, 32'h7F);
+    set_exact(1'b1);
+    set_watchdog(PHASE_STEPS * (rx_length * rx_period + 2000.0) + 200000.0);
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      set_rx_start_phase(0.003 + step * core_period / PHASE_STEPS);
+      play(1);
+      wait_stream_end();
+      drain(expected_count, 100000.0);
+      if (error_count > 0) begin
+        note($sformatf("%s failed at rx start phase %0.3f ns", name, 0.003 + step * core_period / PHASE_STEPS));
+      end
+    end
+    for (int i = 11; i <= 15; i++) begin
+      if (info[i] != NOT_CHECKED) begin
+        info[i] = info[i] * PHASE_STEPS;
+      end
+    end
+    check_counters(32'd0, 1'b1);
+    note($sformatf("%s: %0d plays, %0d line packets", name, PHASE_STEPS, lines_seen));
   endtask
 
   // core_clk stops from 40 words before each active SAV until 12 words after it. A lane pushes no
@@ -2288,6 +2344,9 @@ module dalea_brg_tb;
     error_count = 0;
     watchdog_ns = 1.0e9;
     core_stopped = 1'b0;
+    rx_stretch_ns = 0.0;
+    rx_rise_time = 0.0;
+    core_rise_time = 0.0;
     peak_check = 1'b0;
     core_period = 12.8;
     rx_period = 20.83;
