@@ -130,22 +130,22 @@ Pipelined deskew pop
      - The count was defined loosely. If it is registered in step with the write-pointer view, the late lane's first pixel that becomes visible in cycle v reaches the head in v+1, while the early lane's count already includes the words visible in v+1. The early lane then shows 12 words instead of 11 for about 31% of the rx-to-core phases, and lines at a skew of 10 words are aborted.
      - serious
      - The count is the number of rows that the view showed in the previous cycle, less the rows fetched since, plus the valid output registers, so it is taken at the same instant as the head and ``next`` on every lane. Only the pop in flight is subtracted from it.
-     - skew FIFO unit bench (count against view and pointers every cycle), bench ``r6`` at skews of 10 and 11 words with the rx start phase stepped across one core period (every line kept at 10, the line dropped at 11)
+     - skew FIFO unit bench ``brg_skew_fifo_tb`` (``random`` and ``full``, count against view and pointers every cycle), bench ``r6`` with ``r6_skew10`` and ``r6_skew11`` each at 16 rx start phases across one core period (every line kept at 10, line 5 dropped at 11)
    * - P2
      - The line frame start, epoch, pixel valid and aborted-line event were left off the outputs delayed to match the pop. A start decided in cycle t reaches line control at t+2, when the frame start output already shows cycle t+1 with the pending frame start cleared. The first line of every frame is dropped, no frame opens and no frame start or frame end packet leaves. The epoch comes from lane 0's second pixel and picks the wrong setting slot after a change.
      - serious
      - Every output of one deskew decision leaves in the same cycle, two cycles after the decision.
-     - bench ``workload_interleaved``, ``r1_edge`` and ``cfg_change`` bit for bit, an assertion that ``line_frame_start`` is set with the first ``line_start`` of each frame
+     - bench ``workload_interleaved``, ``r1_edge`` and ``cfg_change`` bit for bit, assertion ``frame_start_with_first_line`` in every run of ``make bench``
    * - P3
      - Whether a discarded word reaches the reorder queue was not said. As written, flushed words and frame end marker words reach the queues as valid pixels. After an abort of a running line in cycle t the first discarded word reaches the queue input at t+4, on the same edge at which the abort returns the queue to idle.
      - minor
      - The pop register holds pop and keep. Keep is set only for a line start or a line pop, and only kept words are presented to the reorder queue.
-     - bench ``r6`` (corrupted SAV) and ``r7`` with an assertion that no pixel valid reaches a queue while the deskew discards
+     - bench ``r6`` (corrupted SAV) and ``r7`` with assertion ``no_pixel_while_discarding``, which holds in every run of ``make bench``
    * - P4
      - The text said that the occupancy falls after the start. Every lane of a line pops at the late lane's rate, so the early lane keeps its occupancy at the start for the whole line, and for every later line at a constant skew. The depth figures stand.
      - minor
      - The specification states that the bound of 14 words held and 15 of 16 rows seen by the write side must hold in every cycle of the line.
-     - ``FIGURE fifo_peak`` from bench ``r6`` at a skew of 10 words over the swept phases, at most 15
+     - ``FIGURE fifo_peak`` from bench ``r6`` over the 16 plays of ``r6_skew10``, with assertion ``fifo_rows_at_skew_10`` at most 15
    * - P5
      - The 10/11-word spread boundary was stated as exact, although each lane has its own synchronizer. In a cycle model with metastable synchronizer stages a line at a skew of 11 words was taken on about 0.7% of the phases. The verification plan already lists this as a known weakness.
      - minor
@@ -155,7 +155,7 @@ Pipelined deskew pop
      - The rule for filling the two output registers was missing. If ``next`` is loaded from a row only when the head is popped, it is empty whenever a pop is in flight. A lane then pops at most every other cycle, 0.5 pops a cycle against the 0.62 needed, and the FIFOs overflow.
      - minor
      - At most one row is fetched each cycle. It goes into the head if the head is empty after the landing pop, and otherwise into ``next`` if ``next`` is empty or moving to the head.
-     - bench ``workload_interleaved`` and ``workload_block`` at full rate, skew FIFO unit bench with a pop every cycle over a full FIFO
+     - bench ``workload_interleaved`` and ``workload_block`` at full rate, skew FIFO unit bench ``full`` (18 held words out in 18 consecutive cycles)
    * - P7
      - The timing gain was not shown. The one-cycle path still crosses half the strip twice. A deskew that keeps its own copy of the pops in flight adds a head select, a count decrement and twice the status wires to that path, and only the head enable fanout and the pointer update leave it.
      - minor

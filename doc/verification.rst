@@ -274,7 +274,7 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
    * - ``r1_edge``
      - Lines that end with sync-like pixels. The second set is written during the first frame after another set that it must replace while ``CFG_BUSY`` is 1, and both are read back at once.
    * - ``r6``
-     - ``r6_bad_sav``, ``r6_lock_loss``, ``r6_skew10`` and ``r6_skew11`` bit for bit. Then ``r6_bad_sav`` again with ``core_clk`` stopped for 48 rx cycles from 40 words before each active SAV, also bit for bit, because a lane pushes no word in horizontal blanking and the stop ends a few words into the line. Then ``r6_overflow`` with ``core_clk`` stopped for 8 rx cycles in the middle of lines 2 to 8. There a line may be dropped, but every line packet that leaves must equal a line of the stream, and ``ABORTED_LINES`` and the line packets add up to 8.
+     - ``r6_bad_sav`` and ``r6_lock_loss`` bit for bit. ``r6_skew10`` and ``r6_skew11`` are each played 16 times, and before each play the rx clock's low phase is stretched once, so that the play's first rx edge falls 0.003 ns + k x 0.8 ns after a ``core_clk`` edge (k = 0 to 15). Every play must be bit for bit, so every line is kept at a skew of 10 words and only line 5 is dropped at 11, and ``ABORTED_LINES`` must read 16 times the case's count. Both periods are multiples of 10 ps, so the 3 ps keep the two clocks' edges apart. Then ``r6_bad_sav`` again with ``core_clk`` stopped for 48 rx cycles from 40 words before each active SAV, also bit for bit, because a lane pushes no word in horizontal blanking and the stop ends a few words into the line. Then ``r6_overflow`` with ``core_clk`` stopped for 8 rx cycles in the middle of lines 2 to 8. There a line may be dropped, but every line packet that leaves must equal a line of the stream, and ``ABORTED_LINES`` and the line packets add up to 8.
    * - ``r7``
      - ``r7_short_eav`` bit for bit: short line, missing EAVs, frames whose first line is dropped before or after the deskew starts it.
    * - ``offsets``
@@ -290,7 +290,68 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
    * - ``narrow``
      - Packets slower than lines: every packet that leaves is a line of the stream, in order, and ``DROPPED_LINES`` and the line packets add up to 32.
 
-The runs take about 12 s together. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
+The runs take about 11 s together, 2.4 s of them in ``r6``. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
+
+Checks inside the design
+------------------------
+
+The testbench itself sees only the ports, because the sign-off bench runs it unchanged on the synthesized and final netlists. ``tb/brg_checks.sv`` holds the checks that look inside. It is bound to ``brg_deskew`` and ``brg_skew_fifo`` and compiled into the testbench by ``tests/bench.mk``. A failed check stops the run with an assertion error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - rule
+   * - ``frame_start_with_first_line``
+     - At the deskew outputs, ``line_frame_start`` is 1 with the first ``line_start`` after a reset, a link clear or a ``frame_end``.
+   * - ``no_pixel_while_discarding``
+     - A lane's ``pixel_valid`` reaches its reorder queue only with ``line_start`` or while the lane is in a line, that is after ``line_start`` and before its own ``pixel_last`` or a ``line_abort``.
+   * - ``fifo_rows_at_skew_10``
+     - While ``r6_skew10`` is played, the rows that the write side of each FIFO counts as filled (write pointer less the read pointer view) never exceed 15. The largest count is printed as ``FIGURE fifo_peak``.
+
+The skew FIFO also has a unit bench, ``tb/brg_skew_fifo_tb.sv``, run by ``make -f tests/bench.mk bench-fifo`` and as part of ``bench``. Each word carries its sequence number as the pixel, and in every core cycle the bench checks the count against the definition in the specification: the write-pointer view of the previous cycle, less the read pointer, plus the valid output registers. It also checks the 12-word bit against that count less the pop in flight, the effective head's markers against the next word to pop, and each kept pixel two cycles after its pop. The count, view, read pointer and valid bits are read inside the FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it does
+   * - ``random``
+     - 4,096 words with random gaps on both sides and random keep bits, never more than 10 words apart, so that no push finds the FIFO full. Seeds 1 to 3 in ``make``.
+   * - ``full``
+     - 18 words pushed with no pop, the count must read 18, and a push into the full FIFO is dropped. The 18 words must then leave in 18 consecutive cycles with a pop in every cycle. After that a word is pushed in every write cycle and popped as soon as it is seen, up to 600 words. The first word after the dropped one must carry ``abort``, and no other word may be lost, repeated or out of order. Seeds 1 and 2 in ``make``.
+
+Both benches also run under the sign-off coverage and mutants checks as extra benches, the unit bench with ``random`` seeds 1 and 2 and ``full``, and the testbench with the bound checks in ``workload_interleaved``, ``r1_edge``, ``r6`` and ``r7``.
+
+Each check was shown to fail on a copy of the RTL with one change, and to pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 38
+
+   * - change in the copy
+     - check and run
+     - result on the copy
+   * - count registered in step with the view
+     - unit bench, all runs
+     - "count 1, expected 0" from the first words on, in every run
+   * - count registered in step with the view
+     - ``r6``, 16 start phases
+     - lines of ``r6_skew10`` dropped at the start phases of 0.003 and 0.803 ns, 21 failures
+   * - ``next`` loaded from a row only when a pop lands or the head is empty
+     - unit bench ``full``
+     - 17 of 18 words held, then "in runs of at most 1 cycles, expected one pop every cycle"
+   * - ``line_frame_start`` taken one stage early
+     - ``frame_start_with_first_line``, ``r1_edge``
+     - assertion failed at the first line of the first frame
+   * - keep set on every pop, discards included
+     - ``no_pixel_while_discarding``, ``r6`` and ``r7``
+     - assertion failed on lane 0 in ``r6`` and in ``r7``
+   * - read pointer view one rx cycle later on the write side
+     - ``fifo_rows_at_skew_10``, ``r6``
+     - assertion failed with 31 rows, a wrap after the reset of the case, because the added stage has no reset; a copy in which the view stays correct through reset and only lags was not run
 
 Known weaknesses
 ----------------
@@ -304,7 +365,7 @@ These were found by unit tests, by probes that looked inside the design, or by r
    * - weakness
      - why it stands
    * - At a first-pixel spread of exactly 10 words the write side of the early lane's skew FIFO holds 15 of its 16 words, one word from a false overflow.
-     - seen in a probe of the ``r6_skew10`` case; a larger FIFO or an earlier start would change the RTL
+     - seen in a probe of the ``r6_skew10`` case before the pop was pipelined. With the pipelined pop, bench ``r6`` prints ``FIGURE fifo_peak 14`` over its 16 plays of the case. A larger FIFO or an earlier start would change the RTL
    * - The 10/11-word spread boundary is exact in simulation, but the pointer synchronizers can move it by one word on silicon.
      - inherent in measuring the spread through synchronized Gray pointers
    * - A lane 12 or more words out of step on one line counts two aborted lines instead of one.
