@@ -375,6 +375,44 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(STEP) eq "repair"} {
   set ::clock_tree_built 1
   read_constraints
+
+  # One buffer beside each SRAM read data pin. The pin's capacitance limit
+  # is 27.6 fF, which a routed net to several loads can exceed. The
+  # buffers are kept out of later sizing and removal.
+  set block [ord::get_db_block]
+  set read_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set read_buffers {}
+  foreach bank [$block getInsts] {
+    if {![[$bank getMaster] isBlock] || ![regexp {^g_slice\\?\[(\d+)\\?\]\.u_bank/} [$bank getName] -> index]} {
+      continue
+    }
+    foreach iterm [$bank getITerms] {
+      set net [$iterm getNet]
+      if {![regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || $net eq "NULL"} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $read_master "bank_${index}_read_buffer_$bit"]
+      set data [odb::dbNet_create $block "bank_${index}_read_data_$bit"]
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          $load disconnect
+          $load connect $data
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $data
+      lassign [pin_centre $iterm] x y
+      $buffer setLocation [expr {$x - [$read_master getWidth] / 2}] [expr {$y - [$read_master getHeight]}]
+      $buffer setPlacementStatus PLACED
+      lappend read_buffers $buffer
+    }
+  }
+  global_connect
+  foreach buffer $read_buffers {
+    $buffer setDoNotTouch 1
+  }
+  puts "read data buffers: [llength $read_buffers]"
+
   estimate_parasitics -placement
   report_slack_by_clock
   repair_design
