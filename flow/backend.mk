@@ -8,6 +8,10 @@ RCX_RULES = $(SC_DIR)/rcx_patterns.rules
 CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
 CLOCK_SEGMENT = 750
+# kohm and pF per micron on met3 and met4, from sign-off's slow-corner
+# extraction of the routed trunk nets
+CLOCK_WIRE_RESISTANCE = 2.9e-4
+CLOCK_WIRE_CAPACITANCE = 1.85e-4
 CLOCK_LEAF_SINKS = 400
 CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -31,6 +35,7 @@ SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_CELL).gds
 ECO_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
 
 BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES CLOCK_BUFFER CLOCK_INVERTER CLOCK_SEGMENT CLOCK_LEAF_SINKS CLOCK_SINK_SLEW \
+  CLOCK_WIRE_RESISTANCE CLOCK_WIRE_CAPACITANCE \
   CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN \
   MACRO_ANTENNA_GATE_AREA GLOBAL_ROUTE_ITERATIONS DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS FILL_CELLS ECO_SPEF_DIR
 BACKEND_ENV = $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))') REPORT_DIR=$(PNR)/reports
@@ -45,8 +50,8 @@ eco: $(PNR)/7_eco.odb $(PNR)/7_eco.proof $(PNR)/7_eco.gds $(PNR)/reports/7_eco.c
 
 # clock trees, then repair against them
 TREE_INPUTS = $(PNR)/3_3_dplace.odb flow/common.tcl flow/cts.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-TREE_SETTINGS = CLOCK_BUFFER CLOCK_INVERTER CLOCK_SEGMENT CLOCK_LEAF_SINKS CLOCK_SINK_SLEW CTS_ARGS CLOCK_BALANCE_TOLERANCE \
-  CLOCK_BALANCE_PASSES
+TREE_SETTINGS = CLOCK_BUFFER CLOCK_INVERTER CLOCK_SEGMENT CLOCK_WIRE_RESISTANCE CLOCK_WIRE_CAPACITANCE CLOCK_LEAF_SINKS \
+  CLOCK_SINK_SLEW CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES
 
 $(PNR)/4_0_tree.md5: $(TREE_INPUTS) $(PNR)/3_3_dplace.proof FORCE
 	$(call stamp,$(TREE_INPUTS),$(TREE_SETTINGS))
@@ -58,7 +63,7 @@ $(PNR)/4_0_tree.odb: $(PNR)/4_0_tree.md5
 CTS_INPUTS = $(PNR)/4_0_tree.odb flow/common.tcl flow/cts.tcl $(SDC_FILE)
 
 $(PNR)/4_1_cts.md5: $(CTS_INPUTS) $(PNR)/4_0_tree.proof FORCE
-	$(call stamp,$(CTS_INPUTS),HOLD_MARGIN)
+	$(call stamp,$(CTS_INPUTS),CLOCK_WIRE_RESISTANCE CLOCK_WIRE_CAPACITANCE HOLD_MARGIN)
 
 $(PNR)/4_1_cts.odb: $(PNR)/4_1_cts.md5
 	$(call openroad,cts.tcl,$(PNR)/4_0_tree.odb,repair,$(BACKEND_ENV))

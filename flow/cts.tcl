@@ -369,6 +369,11 @@ read_db $::env(INPUT_DB)
 exclude_cells
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Clock nets are routed on met3 and met4, where extraction at the slow
+# corner gives nearly twice the resistance per micron that the platform
+# estimates.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)
+
 # Timing repair against the built tree runs in a session of its own, which
 # reads the constraints with the tree's latencies. Read a second time in one
 # session, they crash OpenSTA at the load on a supply port.

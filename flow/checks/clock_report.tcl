@@ -8,6 +8,7 @@ foreach liberty $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)
 set ::clock_tree_built 1
 read_constraints
 
@@ -209,6 +210,22 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     }
   }
   puts [format "clock %s %s: largest clock pin slew %s ns" $clock $corner [ns $worst_clock_pin]]
+
+  # cells of the tree, balancing cells apart
+  set buffers 0
+  set balancing 0
+  foreach iterm $pins {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] || !([is_buffer $master] || [is_inverter $master])} {
+      continue
+    }
+    if {[string match "*_balance_*" [[$iterm getInst] getName]] || [string match "*__clkdlybuf*" [$master getName]]} {
+      incr balancing
+    } else {
+      incr buffers
+    }
+  }
+  puts [format "clock %s %s: %d buffers and inverters, %d balancing cells" $clock $corner $buffers $balancing]
   if {$path_slew_limit ne ""} {
     puts [format "%s clock path slew %s %s: %d of %d pins over %s ns" [expr {$over ? "FAIL" : "PASS"}] \
       $clock $corner $over [llength $pins] $path_slew_limit]
