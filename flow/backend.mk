@@ -7,7 +7,7 @@ RCX_RULES = $(SC_DIR)/rcx_patterns.rules
 # clock trees
 CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_INVERTER = sky130_fd_sc_hd__clkinv_16
-CLOCK_SEGMENT = 750
+CLOCK_SEGMENT = 1000
 # kohm and pF per micron on met3 and met4, from sign-off's slow-corner
 # extraction of the routed trunk nets
 CLOCK_WIRE_RESISTANCE = 2.9e-4

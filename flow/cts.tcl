@@ -81,12 +81,13 @@ proc new_clock_buffer {name master input x y} {
   return $output
 }
 
-# Inverters at equal steps of at most one segment along an L-shaped path
-# that runs first along the axis named, the last one at the end point. An
-# inverter drives a long wire in about half the time of a buffer at the
-# slow corner. A tap is a buffer or an inverter, whichever makes the number
-# of inversions from the port even. Returns the last net and that number.
-proc clock_path {name net inversions from to first last} {
+# Inverters along an L-shaped path that runs first along the axis named,
+# the last one at the end point. The first stands at most lead from the
+# start, the others at equal steps of at most one segment. An inverter
+# drives a long wire in about 60% of the time of a buffer at the slow
+# corner. A tap is a buffer or an inverter, whichever makes the number of
+# inversions from the port even. Returns the last net and that number.
+proc clock_path {name net inversions from to first last lead} {
   lassign $from x0 y0
   lassign $to x1 y1
   set dx [expr {abs($x1 - $x0)}]
@@ -94,9 +95,10 @@ proc clock_path {name net inversions from to first last} {
   set sx [expr {$x1 >= $x0 ? 1 : -1}]
   set sy [expr {$y1 >= $y0 ? 1 : -1}]
   set length [expr {$dx + $dy}]
-  set count [expr {max(1, int(ceil(double($length) / $::segment)))}]
+  set lead [expr {min($lead, $length)}]
+  set count [expr {1 + int(ceil(double($length - $lead) / $::segment))}]
   for {set step 1} {$step <= $count} {incr step} {
-    set distance [expr {double($length) * $step / $count}]
+    set distance [expr {$step == 1 ? $lead : $lead + double($length - $lead) * ($step - 1) / ($count - 1)}]
     if {$first eq "y"} {
       set y [expr {$y0 + $sy * min($distance, $dy)}]
       set x [expr {$x0 + $sx * max(0.0, $distance - $dy)}]
@@ -118,9 +120,12 @@ proc clock_path {name net inversions from to first last} {
 }
 
 # Symmetric binary tree from a node at the middle of the taps: with evenly
-# spaced taps every tap sees the same branch lengths and stages.
+# spaced taps every tap sees the same branch lengths and stages. A node
+# drives two branches, so the first inverter of each stands half a segment
+# from it, and the node sees the wire of one segment.
 proc binary_tree {clock path net inversions x y taps} {
   set half [expr {[llength $taps] / 2}]
+  set lead [expr {$::segment / 2}]
   foreach side {0 1} group [list [lrange $taps 0 $half-1] [lrange $taps $half end]] {
     if {[llength $group] == 0} {
       continue
@@ -128,13 +133,13 @@ proc binary_tree {clock path net inversions x y taps} {
     if {[llength $group] == 1} {
       lassign [lindex $group 0] index tap_x tap_y
       clock_path "${clock}_branch_$path$side" $net $inversions [list $x $y] [list $tap_x $tap_y] x \
-        "${clock}_tap_$index"
+        "${clock}_tap_$index" $lead
       continue
     }
     set xs [lmap tap $group {lindex $tap 1}]
     set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     lassign [clock_path "${clock}_branch_$path$side" $net $inversions [list $x $y] [list $centre $y] x \
-      "${clock}_node_$path$side"] end depth
+      "${clock}_node_$path$side" $lead] end depth
     binary_tree $clock $path$side $end $depth $centre $y $group
   }
 }
@@ -495,12 +500,24 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set port_box [$port getBBox]
   set from [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+  # The constraints drive each clock port from a small buffer, so the first
+  # inverter stands just inside the core at the pin, not a segment away.
+  lassign $from port_x port_y
+  if {$port_x <= [$core xMin] || $port_x >= [$core xMax]} {
+    set first x
+    set stub [expr {max([$core xMin] - $port_x, $port_x - [$core xMax])}]
+  } else {
+    set first y
+    set stub [expr {max([$core yMin] - $port_y, $port_y - [$core yMax])}]
+  }
+  set stub [expr {$stub + 10 * $dbu}]
   if {[llength $taps] == 1} {
-    clock_path "${clock}_spine" $port_net 0 $from [lrange [lindex $taps 0] 1 2] y "${clock}_tap_0"
+    clock_path "${clock}_spine" $port_net 0 $from [lrange [lindex $taps 0] 1 2] $first "${clock}_tap_0" $stub
   } else {
     set xs [lmap tap $taps {lindex $tap 1}]
     set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    lassign [clock_path "${clock}_spine" $port_net 0 $from [list $middle $tree_y] y "${clock}_root"] \
+    lassign [clock_path "${clock}_spine" $port_net 0 $from [list $middle $tree_y] $first "${clock}_root" $stub] \
       root inversions
     binary_tree $clock "" $root $inversions $middle $tree_y $taps
   }
