@@ -13,9 +13,9 @@ CLOCK_SEGMENT = 1000
 CLOCK_WIRE_RESISTANCE = 2.9e-4
 CLOCK_WIRE_CAPACITANCE = 1.85e-4
 CLOCK_LEAF_SINKS = 400
-CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none \
+CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -balance_levels -repair_clock_nets -apply_ndr none \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 CLOCK_SINK_SLEW = 0.2
 CLOCK_BALANCE_TOLERANCE = 0.09
 CLOCK_BALANCE_PASSES = 5

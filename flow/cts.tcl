@@ -228,6 +228,15 @@ proc mean {values} {
 proc balance_points {clock} {
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${clock}_tap_\\d+\$" [$inst getName]]} {
+      foreach gate_pin [[output_net $inst] getITerms] {
+        set gate [$gate_pin getInst]
+        if {![$gate_pin isOutputSignal] && [is_clock_gate $gate]} {
+          lappend points [list $gate_pin "" [flops_below [[$gate findITerm GCLK] getNet]] 1]
+        }
+      }
+      continue
+    }
     if {![regexp "^${clock}_tap_\\d+_(north|south)_(?:\\d+_)?(registers|macros|gates)\$" [$inst getName] -> side kind]} {
       continue
     }
@@ -356,6 +365,38 @@ proc pad_early_registers {estimate} {
       }
     }
     puts "balance $clock: $single registers with a delay cell of their own"
+  }
+}
+
+# A clock gate later than most points of its clock, as one with a deep
+# tree below it, would set the target for all of them. It is moved to the
+# net ahead of its leaf buffer, which takes that buffer's delay off it.
+proc lift_late_gates {estimate} {
+  {*}$estimate
+  report_worst_slack -max > /dev/null
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set measured [lindex [measure [balance_points $clock]] 0]
+    set latencies [lsort -real [lmap point $measured {expr {[lindex $point 3] ? [lindex $point 4] : [continue]}}]]
+    if {[llength $latencies] == 0} {
+      continue
+    }
+    set bulk [lindex $latencies [expr {int(0.9 * ([llength $latencies] - 1))}]]
+    set lifted 0
+    foreach point $measured {
+      lassign $point input buffer pins sets_target latency
+      if {$latency <= $bulk + $::env(CLOCK_BALANCE_TOLERANCE) || ![is_clock_gate [$input getInst]]} {
+        continue
+      }
+      set leaf [[driver [$input getNet]] getInst]
+      if {![is_buffer [$leaf getMaster]]} {
+        continue
+      }
+      $input disconnect
+      $input connect [[$leaf findITerm A] getNet]
+      incr lifted
+    }
+    puts [format "balance %s: %d clock gates later than %.3f ns moved ahead of their leaf" $clock $lifted \
+      [expr {$bulk + $::env(CLOCK_BALANCE_TOLERANCE)}]]
   }
 }
 
@@ -657,6 +698,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
 }
 
+lift_late_gates {estimate_parasitics -placement}
 balance_clocks $::env(CLOCK_BALANCE_PASSES) {estimate_parasitics -placement} 1
 pad_early_registers {estimate_parasitics -placement}
 detailed_placement
