@@ -284,13 +284,17 @@ proc measure {points} {
   list $measured [tcl::mathfunc::max {*}$registers]
 }
 
-# the largest delay cell not longer than the shortfall, ahead of a pin
+# The largest delay cell not longer than the shortfall, ahead of a pin, or
+# with fit nearest the one closest to it that overshoots by no more than
+# the tolerance.
 set added 0
-proc pad {clock pin short} {
+proc pad {clock pin short {fit below}} {
   global delay_cells added
   set chosen ""
   foreach {cell delay} $delay_cells {
-    if {$delay <= $short && ($chosen eq "" || $delay > $chosen_delay)} {
+    if {$fit eq "below" && $delay <= $short && ($chosen eq "" || $delay > $chosen_delay) ||
+        $fit eq "nearest" && $delay - $short <= $::env(CLOCK_BALANCE_TOLERANCE) &&
+        abs($delay - $short) < min($short, $chosen eq "" ? $short : abs($chosen_delay - $short))} {
       set chosen $cell
       set chosen_delay $delay
     }
@@ -350,7 +354,7 @@ proc balance_clocks {passes estimate legalize} {
 }
 
 # The tree builder hangs a few registers higher up than their cluster;
-# each one early by more than a delay cell gets its own.
+# each one that a delay cell brings closer to its point gets one.
 proc pad_early_registers {estimate} {
   {*}$estimate
   report_worst_slack -max > /dev/null
@@ -360,7 +364,7 @@ proc pad_early_registers {estimate} {
       lassign $point input buffer pins sets_target latency
       foreach pin $pins {
         if {![[[$pin getInst] getMaster] isBlock]} {
-          incr single [pad $clock $pin [expr {$latency - [late_arrival $pin]}]]
+          incr single [pad $clock $pin [expr {$latency - [late_arrival $pin]}] nearest]
         }
       }
     }
