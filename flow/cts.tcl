@@ -81,12 +81,13 @@ proc new_clock_buffer {name master input x y} {
   return $output
 }
 
-# Inverters at equal steps of at most one segment along an L-shaped path
-# that runs first along the axis named, the last one at the end point. An
-# inverter drives a long wire in about half the time of a buffer at the
-# slow corner. A tap is a buffer or an inverter, whichever makes the number
-# of inversions from the port even. Returns the last net and that number.
-proc clock_path {name net inversions from to first last} {
+# Inverters along an L-shaped path that runs first along the axis named,
+# the last one at the end point. The first stands at most lead from the
+# start, the others at equal steps of at most one segment. An inverter
+# drives a long wire in about 60% of the time of a buffer at the slow
+# corner. A tap is a buffer or an inverter, whichever makes the number of
+# inversions from the port even. Returns the last net and that number.
+proc clock_path {name net inversions from to first last lead} {
   lassign $from x0 y0
   lassign $to x1 y1
   set dx [expr {abs($x1 - $x0)}]
@@ -94,9 +95,10 @@ proc clock_path {name net inversions from to first last} {
   set sx [expr {$x1 >= $x0 ? 1 : -1}]
   set sy [expr {$y1 >= $y0 ? 1 : -1}]
   set length [expr {$dx + $dy}]
-  set count [expr {max(1, int(ceil(double($length) / $::segment)))}]
+  set lead [expr {min($lead, $length)}]
+  set count [expr {1 + int(ceil(double($length - $lead) / $::segment))}]
   for {set step 1} {$step <= $count} {incr step} {
-    set distance [expr {double($length) * $step / $count}]
+    set distance [expr {$step == 1 ? $lead : $lead + double($length - $lead) * ($step - 1) / ($count - 1)}]
     if {$first eq "y"} {
       set y [expr {$y0 + $sy * min($distance, $dy)}]
       set x [expr {$x0 + $sx * max(0.0, $distance - $dy)}]
@@ -118,9 +120,12 @@ proc clock_path {name net inversions from to first last} {
 }
 
 # Symmetric binary tree from a node at the middle of the taps: with evenly
-# spaced taps every tap sees the same branch lengths and stages.
+# spaced taps every tap sees the same branch lengths and stages. A node
+# drives two branches, so the first inverter of each stands half a segment
+# from it, and the node sees the wire of one segment.
 proc binary_tree {clock path net inversions x y taps} {
   set half [expr {[llength $taps] / 2}]
+  set lead [expr {$::segment / 2}]
   foreach side {0 1} group [list [lrange $taps 0 $half-1] [lrange $taps $half end]] {
     if {[llength $group] == 0} {
       continue
@@ -128,13 +133,13 @@ proc binary_tree {clock path net inversions x y taps} {
     if {[llength $group] == 1} {
       lassign [lindex $group 0] index tap_x tap_y
       clock_path "${clock}_branch_$path$side" $net $inversions [list $x $y] [list $tap_x $tap_y] x \
-        "${clock}_tap_$index"
+        "${clock}_tap_$index" $lead
       continue
     }
     set xs [lmap tap $group {lindex $tap 1}]
     set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     lassign [clock_path "${clock}_branch_$path$side" $net $inversions [list $x $y] [list $centre $y] x \
-      "${clock}_node_$path$side"] end depth
+      "${clock}_node_$path$side" $lead] end depth
     binary_tree $clock $path$side $end $depth $centre $y $group
   }
 }
@@ -223,6 +228,15 @@ proc mean {values} {
 proc balance_points {clock} {
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${clock}_tap_\\d+\$" [$inst getName]]} {
+      foreach gate_pin [[output_net $inst] getITerms] {
+        set gate [$gate_pin getInst]
+        if {![$gate_pin isOutputSignal] && [is_clock_gate $gate]} {
+          lappend points [list $gate_pin "" [flops_below [[$gate findITerm GCLK] getNet]] 1]
+        }
+      }
+      continue
+    }
     if {![regexp "^${clock}_tap_\\d+_(north|south)_(?:\\d+_)?(registers|macros|gates)\$" [$inst getName] -> side kind]} {
       continue
     }
@@ -270,13 +284,17 @@ proc measure {points} {
   list $measured [tcl::mathfunc::max {*}$registers]
 }
 
-# the largest delay cell not longer than the shortfall, ahead of a pin
+# The largest delay cell not longer than the shortfall, ahead of a pin, or
+# with fit nearest the one closest to it that overshoots by no more than
+# the tolerance.
 set added 0
-proc pad {clock pin short} {
+proc pad {clock pin short {fit below}} {
   global delay_cells added
   set chosen ""
   foreach {cell delay} $delay_cells {
-    if {$delay <= $short && ($chosen eq "" || $delay > $chosen_delay)} {
+    if {$fit eq "below" && $delay <= $short && ($chosen eq "" || $delay > $chosen_delay) ||
+        $fit eq "nearest" && $delay - $short <= $::env(CLOCK_BALANCE_TOLERANCE) &&
+        abs($delay - $short) < min($short, $chosen eq "" ? $short : abs($chosen_delay - $short))} {
       set chosen $cell
       set chosen_delay $delay
     }
@@ -336,7 +354,7 @@ proc balance_clocks {passes estimate legalize} {
 }
 
 # The tree builder hangs a few registers higher up than their cluster;
-# each one early by more than a delay cell gets its own.
+# each one that a delay cell brings closer to its point gets one.
 proc pad_early_registers {estimate} {
   {*}$estimate
   report_worst_slack -max > /dev/null
@@ -346,11 +364,43 @@ proc pad_early_registers {estimate} {
       lassign $point input buffer pins sets_target latency
       foreach pin $pins {
         if {![[[$pin getInst] getMaster] isBlock]} {
-          incr single [pad $clock $pin [expr {$latency - [late_arrival $pin]}]]
+          incr single [pad $clock $pin [expr {$latency - [late_arrival $pin]}] nearest]
         }
       }
     }
     puts "balance $clock: $single registers with a delay cell of their own"
+  }
+}
+
+# A clock gate later than most points of its clock, as one with a deep
+# tree below it, would set the target for all of them. It is moved to the
+# net ahead of its leaf buffer, which takes that buffer's delay off it.
+proc lift_late_gates {estimate} {
+  {*}$estimate
+  report_worst_slack -max > /dev/null
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set measured [lindex [measure [balance_points $clock]] 0]
+    set latencies [lsort -real [lmap point $measured {expr {[lindex $point 3] ? [lindex $point 4] : [continue]}}]]
+    if {[llength $latencies] == 0} {
+      continue
+    }
+    set bulk [lindex $latencies [expr {int(0.9 * ([llength $latencies] - 1))}]]
+    set lifted 0
+    foreach point $measured {
+      lassign $point input buffer pins sets_target latency
+      if {$latency <= $bulk + $::env(CLOCK_BALANCE_TOLERANCE) || ![is_clock_gate [$input getInst]]} {
+        continue
+      }
+      set leaf [[driver [$input getNet]] getInst]
+      if {![is_buffer [$leaf getMaster]]} {
+        continue
+      }
+      $input disconnect
+      $input connect [[$leaf findITerm A] getNet]
+      incr lifted
+    }
+    puts [format "balance %s: %d clock gates later than %.3f ns moved ahead of their leaf" $clock $lifted \
+      [expr {$bulk + $::env(CLOCK_BALANCE_TOLERANCE)}]]
   }
 }
 
@@ -367,7 +417,12 @@ foreach corner {slow fast} {
 }
 read_db $::env(INPUT_DB)
 exclude_cells
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_parasitic_rc {slow fast}
+
+# Clock nets are routed on met3 and met4, where extraction at the slow
+# corner gives nearly twice the resistance per micron that the platform
+# estimates.
+set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RESISTANCE) -capacitance $::env(CLOCK_WIRE_CAPACITANCE)
 
 # Timing repair against the built tree runs in a session of its own, which
 # reads the constraints with the tree's latencies. Read a second time in one
@@ -375,6 +430,44 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(STEP) eq "repair"} {
   set ::clock_tree_built 1
   read_constraints
+
+  # One buffer beside each SRAM read data pin. The pin's capacitance limit
+  # is 27.6 fF, which a routed net to several loads can exceed. The
+  # buffers are kept out of later sizing and removal.
+  set block [ord::get_db_block]
+  set read_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set read_buffers {}
+  foreach bank [$block getInsts] {
+    if {![[$bank getMaster] isBlock] || ![regexp {^g_slice\\?\[(\d+)\\?\]\.u_bank/} [$bank getName] -> index]} {
+      continue
+    }
+    foreach iterm [$bank getITerms] {
+      set net [$iterm getNet]
+      if {![regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || $net eq "NULL"} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $read_master "bank_${index}_read_buffer_$bit"]
+      set data [odb::dbNet_create $block "bank_${index}_read_data_$bit"]
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          $load disconnect
+          $load connect $data
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $data
+      lassign [pin_centre $iterm] x y
+      $buffer setLocation [expr {$x - [$read_master getWidth] / 2}] [expr {$y - [$read_master getHeight]}]
+      $buffer setPlacementStatus PLACED
+      lappend read_buffers $buffer
+    }
+  }
+  global_connect
+  foreach buffer $read_buffers {
+    $buffer setDoNotTouch 1
+  }
+  puts "read data buffers: [llength $read_buffers]"
+
   estimate_parasitics -placement
   report_slack_by_clock
   repair_design
@@ -452,12 +545,24 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set port_box [$port getBBox]
   set from [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+  # The constraints drive each clock port from a small buffer, so the first
+  # inverter stands just inside the core at the pin, not a segment away.
+  lassign $from port_x port_y
+  if {$port_x <= [$core xMin] || $port_x >= [$core xMax]} {
+    set first x
+    set stub [expr {max([$core xMin] - $port_x, $port_x - [$core xMax])}]
+  } else {
+    set first y
+    set stub [expr {max([$core yMin] - $port_y, $port_y - [$core yMax])}]
+  }
+  set stub [expr {$stub + 10 * $dbu}]
   if {[llength $taps] == 1} {
-    clock_path "${clock}_spine" $port_net 0 $from [lrange [lindex $taps 0] 1 2] y "${clock}_tap_0"
+    clock_path "${clock}_spine" $port_net 0 $from [lrange [lindex $taps 0] 1 2] $first "${clock}_tap_0" $stub
   } else {
     set xs [lmap tap $taps {lindex $tap 1}]
     set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    lassign [clock_path "${clock}_spine" $port_net 0 $from [list $middle $tree_y] y "${clock}_root"] \
+    lassign [clock_path "${clock}_spine" $port_net 0 $from [list $middle $tree_y] $first "${clock}_root" $stub] \
       root inversions
     binary_tree $clock "" $root $inversions $middle $tree_y $taps
   }
@@ -597,6 +702,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
 }
 
+lift_late_gates {estimate_parasitics -placement}
 balance_clocks $::env(CLOCK_BALANCE_PASSES) {estimate_parasitics -placement} 1
 pad_early_registers {estimate_parasitics -placement}
 detailed_placement
