@@ -58,7 +58,7 @@ First round
    * - R9
      - The outline can be shorter than the macro row. Eight macros of 683.1 um with channels need about 5,855 um, which a 6:1 strip at 46% reaches only with 0.35 mm2 of cells or more.
      - serious
-     - The core length is computed from the macro row by LEF query, the height from the area at 46%.
+     - The core length was computed from the macro row by LEF query and the height from the area at 46%. Since the RTL freeze the outline is given as numbers, and the floorplan script stops if the macro row does not fill the core length.
      - floorplan stage and the floorplan check in CI (macros legal, utilization, orientation)
    * - R10
      - In orientation FS, ``addr1[8:7]`` sit on the north face and ``addr1[6:2]`` on the east edge. The read address climbs the channel east of each bank on a one-cycle path of up to 6 mm.

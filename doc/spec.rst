@@ -223,7 +223,7 @@ Size
 Floorplan
 ---------
 
-The block is a strip of about 6:1 between the receiver (north) and the transmitter (south). The core length comes from the macro row: eight macro widths read from the LEF, seven channels between them and two end channels. The height comes from the area: (standard-cell area + 2,276,308 um2 of SRAM) / 0.46. The eight SRAMs stand in one row across the middle, each flipped about the x axis (FS), bank k under lane k. In that orientation the write pins face north and the read data faces south.
+The block is a strip of about 6:1 between the receiver (north) and the transmitter (south). The outline is fixed at the RTL freeze and is given to the flow as numbers: a die of 6022.32 x 995.52 um (5,995,340 um2) around a core of 6003.00 x 979.20 um with its origin at (9.66, 8.16) um. The specification's goal on die area holds it, so an RTL change cannot move the die. The core length is the macro row, which the floorplan script reads from the LEF: eight macro widths of 683.10 um, seven channels and two end channels of 59.80 um. The height was derived from the area of the frozen netlist (run r02): (427,415 um2 of standard cells + 2,276,308 um2 of SRAM) / 0.46 gives 979.12 um, rounded up to 360 rows. The eight SRAMs stand in one row across the middle, each flipped about the x axis (FS), bank k under lane k. In that orientation the write pins face north and the read data faces south.
 
 - North band: the eight lane slices in lane order, each above its bank: front end, skew FIFO, reorder queue, the bank's crossbar mux and write register at the write pins.
 - South band: the read capture register of each bank at its read pins, the gather bus eastward, the reader and the packer in the east third beside the PPI pins.

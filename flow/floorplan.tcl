@@ -32,20 +32,30 @@ set sram [[lindex $banks 0 1] getMaster]
 set sram_width [$sram getWidth]
 set sram_height [$sram getHeight]
 
-# outline
-foreach library [$db getLibs] {
-  if {[$library findSite $::env(PLACE_SITE)] ne "NULL"} {
-    set site [$library findSite $::env(PLACE_SITE)]
-  }
-}
+# outline, fixed at the RTL freeze
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
+set core [$block getCoreArea]
+set margin_x [$core xMin]
+set margin_y [$core yMin]
+set core_width [$core dx]
+set core_height [$core dy]
+set die_width [[$block getDieArea] dx]
+set die_height [[$block getDieArea] dy]
+
+# The macro row must fill the core length exactly: eight macros, seven
+# channels and two end channels, all on the site grid.
+set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
-set row_height [$site getHeight]
 proc snap {value grid} {
   expr {round(double($value) / $grid) * $grid}
 }
 set channel [snap [expr {$::env(CHANNEL_WIDTH) * $dbu}] $site_width]
 set end_channel [snap [expr {$::env(END_CHANNEL_WIDTH) * $dbu}] $site_width]
-set core_width [expr {8 * $sram_width + 7 * $channel + 2 * $end_channel}]
+set row_width [expr {8 * $sram_width + 7 * $channel + 2 * $end_channel}]
+if {$row_width != $core_width} {
+  utl::error FLW 103 [format "macro row of %.2f um does not fill the core length of %.2f um" \
+    [expr {double($row_width) / $dbu}] [expr {double($core_width) / $dbu}]]
+}
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -55,21 +65,15 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_area [expr {8.0 * $sram_width * $sram_height}]
-set core_area [expr {($cell_area + $sram_area) / $::env(CORE_UTILIZATION)}]
-set core_height [expr {int(ceil($core_area / $core_width / $row_height)) * $row_height}]
-set aspect [expr {double($core_width) / $core_height}]
 puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, aspect ratio %.2f" \
   [expr {$cell_area / $dbu / $dbu}] [expr {$sram_area / $dbu / $dbu}] \
-  [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] $aspect]
-if {$aspect < 5.5 || $aspect > 6.5} {
-  utl::error FLW 103 [format "aspect ratio %.2f is outside 5.5 to 6.5" $aspect]
-}
+  [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] \
+  [expr {double($core_width) / $core_height}]]
 
-# The core origin lies on the site and row grid. Of the row boundaries near
-# the middle, the SRAMs' bottom edges take the one that puts their top edges
-# nearest 0.8 um above a multiple of 6.9 um, where their pins routed cleanly.
-set margin_x [expr {int(ceil($::env(CORE_MARGIN) * $dbu / $site_width)) * $site_width}]
-set margin_y [expr {int(ceil($::env(CORE_MARGIN) * $dbu / $row_height)) * $row_height}]
+# The SRAMs' bottom edges take the row boundary near the middle that puts
+# their top edges nearest 0.8 um above a multiple of 6.9 um, where their
+# pins routed cleanly.
+set row_height [$site getHeight]
 set pitch_top [expr {round(6.9 * $dbu)}]
 set offset_top [expr {round(0.8 * $dbu)}]
 set middle [expr {($core_height - $sram_height) / 2 / $row_height}]
@@ -84,13 +88,7 @@ for {set row [expr {$middle - 10}]} {$row <= $middle + 10} {incr row} {
 }
 set bottom_edge [lindex $best 1]
 set top_edge [expr {$bottom_edge + $sram_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan \
-  -die_area [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]] \
-  -core_area [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
-    [expr {double($margin_x + $core_width) / $dbu}] [expr {double($margin_y + $core_height) / $dbu}]] \
-  -site $::env(PLACE_SITE)
+
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -126,8 +124,9 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
 for {set slice 0} {$slice < 7} {incr slice} {
   set left [expr {[lindex $bank_x $slice] + $sram_width}]
   set right [lindex $bank_x [expr {$slice + 1}]]
-  set blockage [odb::dbBlockage_create $block $left $bottom_edge $right $top_edge]
-  $blockage setSoft
+  create_blockage -soft -region [lmap value [list $left $bottom_edge $right $top_edge] {
+    expr {double($value) / $dbu}
+  }]
 }
 
 # pins

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../common.tcl
 
 # targets
+set die_size {6022.32 995.52}
 set target_utilization 0.46
 set utilization_tolerance 0.01
 set aspect_range {5.5 6.5}
@@ -22,8 +23,7 @@ proc um {value} {
 
 # settings
 foreach {name value} [list MIN_ROUTING_LAYER [lindex $routing_layers 0] \
-    MAX_ROUTING_LAYER [lindex $routing_layers 1] CORE_UTILIZATION $target_utilization \
-    SCAN_CHAINS_PER_CLOCK $chains_per_clock] {
+    MAX_ROUTING_LAYER [lindex $routing_layers 1] SCAN_CHAINS_PER_CLOCK $chains_per_clock] {
   if {$::env($name) ne $value} {
     fail "setting $name is '$::env($name)', the target is '$value'"
   }
@@ -58,6 +58,10 @@ set dbu [$tech getDbUnitsPerMicron]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um, aspect ratio %.2f" \
   [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] $aspect]
+if {abs([um [$die dx]] - [lindex $die_size 0]) > 0.005 || abs([um [$die dy]] - [lindex $die_size 1]) > 0.005} {
+  fail [format "die is %.2f x %.2f um, the frozen outline %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+    {*}$die_size]
+}
 if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
   fail [format "aspect ratio %.2f is outside %s to %s" $aspect {*}$aspect_range]
 }
