@@ -229,6 +229,8 @@ The block is a strip of about 6:1 between the receiver (north) and the transmitt
 - South band: the read capture register of each bank at its read pins, the gather bus eastward, the reader and the packer in the east third beside the PPI pins.
 - West end: AHB-Lite slave, reset synchronizers, scan ports.
 
+Global placement holds these areas as regions. Each lane slice, with its bank's crossbar mux (the crossbar's part of the fan-in of the bank's write register), lies between its bank's west edge and the next bank, from 40 um above the macro row to the top of the core. Each read capture register is placed in the first row below its bank, under the read data pin that drives it, and held there through global placement. The reader, gather and packer lie south of the row and east of the first PPI pin, and the register block, configuration crossing and reset synchronizers south of bank 0. The deskew, write scheduler and line control are placed freely. The regions are removed after global placement, so that clock and repair buffers can be legalized anywhere. The floorplan check holds every unit to its area with a tolerance of 20 um (read capture to the 60 um below its bank). Buffers and inverters are left out of that count, and up to 1% of a unit's other cells may lie outside.
+
 Signals route on met1 to met4. The power grid is met1 followpins, met4 vertical straps over the standard cells and met5 horizontal straps over the whole strip, which cross each SRAM's met4 rings. The block is fed at the west and east ends of the met5 straps.
 
 Clock structure
