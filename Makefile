@@ -81,7 +81,7 @@ endef
 
 PROOF = $(PYTHON_EXE) flow/checks/approved_cells.py --cells $(CELL_DIR)
 
-.PHONY: floorplan pdn place ci-flow check-floorplan test-floorplan-check FORCE
+.PHONY: floorplan pdn place ci-flow check-floorplan test-floorplan-check test-floorplan-slice FORCE
 
 floorplan: $(PNR)/2_1_floorplan.odb $(PNR)/2_1_floorplan.proof
 pdn: $(PNR)/2_2_pdn.odb $(PNR)/2_2_pdn.proof
@@ -177,7 +177,7 @@ CHECK_FLOORPLAN = env $(FLOW_ENV) FLOORPLAN_DB=$(PNR)/2_1_floorplan.odb \
 check-floorplan: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
 	@PLACED_DB=$< $(CHECK_FLOORPLAN) > $(PNR)/logs/floorplan_check.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(PNR)/logs/floorplan_check.log; exit 1; }
-	@grep -E '^(utilization|die|bank|chain|floorplan check)' $(PNR)/logs/floorplan_check.log
+	@grep -E '^(utilization|die|bank|placement|chain|floorplan check)' $(PNR)/logs/floorplan_check.log
 
 # The check must reject a copy of the stitched design with bank 3 in
 # orientation N.
@@ -195,7 +195,20 @@ test-floorplan-check: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
 	grep '^FAIL bank 3 .* orientation R0' $(PNR)/tests/floorplan_check.log
 	@echo "PASS the floorplan check rejects a bank in orientation N"
 
-ci-flow: $(PNR)/3_2_scan_stitch.proof check-floorplan test-floorplan-check
+# The check must reject a copy of the stitched design with lane slice 2
+# above bank 5.
+test-floorplan-slice: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
+	@mkdir -p $(PNR)/tests
+	INPUT_DB=$< OUTPUT_DB=$(PNR)/tests/slice_moved.odb $(OPENROAD_EXE) -no_init -no_splash -exit \
+	  tests/cases/slice_moved.tcl > $(PNR)/tests/slice_moved.log 2>&1
+	grep '^moved [1-9]' $(PNR)/tests/slice_moved.log
+	if PLACED_DB=$(PNR)/tests/slice_moved.odb $(CHECK_FLOORPLAN) > $(PNR)/tests/floorplan_check_slice.log 2>&1; then \
+	  echo "FAIL the floorplan check passed lane slice 2 above bank 5"; exit 1; fi
+	grep '^FAIL slice 2: ' $(PNR)/tests/floorplan_check_slice.log
+	! grep -v '^FAIL slice 2: ' $(PNR)/tests/floorplan_check_slice.log | grep -q '^FAIL'
+	@echo "PASS the floorplan check rejects a lane slice above another bank"
+
+ci-flow: $(PNR)/3_2_scan_stitch.proof check-floorplan test-floorplan-check test-floorplan-slice
 
 FORCE:
 

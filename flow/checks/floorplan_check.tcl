@@ -9,6 +9,9 @@ set routing_layers {met1 met4}
 set pin_layers {met2 met3}
 set chains_per_clock {rx_clk 3 core_clk 4 hclk 1}
 set bank_orientation MX
+set capture_reach 60
+set position_tolerance 20
+set outside_share 0.01
 
 set failures 0
 proc fail {message} {
@@ -137,6 +140,73 @@ foreach bank $banks {
   set previous $box
   puts [format "bank %d: %s at (%.3f, %.3f), %s" $slice [$inst getName] [um [$box xMin]] [um [$box yMin]] \
     [$inst getOrient]]
+}
+
+# unit placement
+# Buffers and inverters that placement adds join no unit's area, so they
+# are left out, and up to 1% of a unit's other cells may lie outside it.
+set centres [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [is_buffer $master] || [is_inverter $master]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(g_slice\[\d\]\.u_bank/write)_} $name -> unit]
+      && ![regexp {^(g_slice\[\d\]\.u_bank/read_data)\[} $name -> unit]
+      && ![regexp {^([^/]+)/} $name -> unit]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend centres $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc hold_units {label units box} {
+  global centres position_tolerance outside_share
+  set reach [expr {round($position_tolerance * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  lassign $box x0 y0 x1 y1
+  set count 0
+  set outside 0
+  foreach unit $units {
+    if {![dict exists $centres $unit]} {
+      fail "$label: no cells of $unit"
+      continue
+    }
+    foreach centre [dict get $centres $unit] {
+      lassign $centre x y
+      incr count
+      if {$x < $x0 - $reach || $x > $x1 + $reach || $y < $y0 - $reach || $y > $y1 + $reach} {
+        incr outside
+      }
+    }
+  }
+  puts [format "placement %s: %d cells, %d outside (%.2f, %.2f) to (%.2f, %.2f)" $label $count $outside \
+    {*}[lmap value $box {um $value}]]
+  if {$outside > $outside_share * $count} {
+    fail [format "%s: %d of %d cells lie outside (%.2f, %.2f) to (%.2f, %.2f)" $label $outside $count \
+      {*}[lmap value $box {um $value}]]
+  }
+}
+
+if {[llength $banks] == 8} {
+  set row_top [[[lindex $banks 0 1] getBBox] yMax]
+  set row_bottom [[[lindex $banks 0 1] getBBox] yMin]
+  for {set slice 0} {$slice < 8} {incr slice} {
+    set box [[lindex $banks $slice 1] getBBox]
+    set east [$core xMax]
+    if {$slice < 7} {
+      set east [[[lindex $banks [expr {$slice + 1}] 1] getBBox] xMin]
+    }
+    hold_units "slice $slice" [lmap unit {u_align u_fifo u_queue u_bank/write} {expr {"g_slice\[$slice\].$unit"}}] \
+      [list [$box xMin] $row_top $east [$core yMax]]
+    hold_units "read capture $slice" [list "g_slice\[$slice\].u_bank/read_data"] \
+      [list [$box xMin] [expr {$row_bottom - round($capture_reach * $dbu)}] [$box xMax] $row_bottom]
+  }
+  hold_units crossbar u_xbar [list [$core xMin] $row_top [$core xMax] [$core yMax]]
+  hold_units "reader, gather and packer" {u_read u_gather u_packer} \
+    [list [expr {[$die xMin] + [$die dx] * 2 / 3}] [$core yMin] [$core xMax] $row_bottom]
+  hold_units "registers and configuration crossing" {u_regs u_cfg} \
+    [list [$core xMin] [$core yMin] [[[lindex $banks 0 1] getBBox] xMax] $row_bottom]
 }
 
 # keep-outs
