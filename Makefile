@@ -20,10 +20,10 @@ LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 SDC_FILE = $(FUNC_SDC)
 
 # floorplan
-CORE_UTILIZATION = 0.46
+DIE_AREA = 0 0 6022.32 995.52
+CORE_AREA = 9.66 8.16 6012.66 987.36
 CHANNEL_WIDTH = 60
 END_CHANNEL_WIDTH = 60
-CORE_MARGIN = 10
 MACRO_HALO = 5
 ROW_MIN_WIDTH = 14
 PLACE_SITE = unithd
@@ -48,13 +48,14 @@ PORT_BUFFER = sky130_fd_sc_hd__buf_4
 
 # placement
 PLACE_DENSITY = 0.40
+REGION_MARGIN = 40
 ROUTING_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
 FLOW_SETTINGS = DESIGN NETLIST TECH_LEF SC_LEF SRAM_CELL SRAM_LEF LIB_FILES SDC_FILE \
-  CORE_UTILIZATION CHANNEL_WIDTH END_CHANNEL_WIDTH CORE_MARGIN MACRO_HALO ROW_MIN_WIDTH PLACE_SITE \
+  DIE_AREA CORE_AREA CHANNEL_WIDTH END_CHANNEL_WIDTH MACRO_HALO ROW_MIN_WIDTH PLACE_SITE \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST \
   TAP_CELL TAP_DISTANCE MET4_STRAP_WIDTH MET4_STRAP_PITCH MET5_STRAP_WIDTH MET5_STRAP_PITCH \
-  SCAN_CHAINS_PER_CLOCK SCAN_COLUMN PORT_BUFFER PLACE_DENSITY ROUTING_ADJUSTMENTS
+  SCAN_CHAINS_PER_CLOCK SCAN_COLUMN PORT_BUFFER PLACE_DENSITY REGION_MARGIN ROUTING_ADJUSTMENTS
 FLOW_ENV = $(foreach name,$(FLOW_SETTINGS),$(name)='$($(name))') THREADS=$(THREADS) \
   PLATFORM_DIR=$(SC_DIR) DONT_USE_FILE=$(CELL_DIR)/dont_use.txt
 
@@ -80,7 +81,7 @@ endef
 
 PROOF = $(PYTHON_EXE) flow/checks/approved_cells.py --cells $(CELL_DIR)
 
-.PHONY: floorplan pdn place ci-flow check-floorplan test-floorplan-check FORCE
+.PHONY: floorplan pdn place ci-flow check-floorplan test-floorplan-check test-floorplan-slice FORCE
 
 floorplan: $(PNR)/2_1_floorplan.odb $(PNR)/2_1_floorplan.proof
 pdn: $(PNR)/2_2_pdn.odb $(PNR)/2_2_pdn.proof
@@ -94,8 +95,8 @@ $(PNR)/%.proof: $(PNR)/%.odb
 # floorplan
 NETLIST_SOURCE = $(if $(filter $(SYNTH_NETLIST),$(NETLIST)),$(SYNTH_ODB),$(NETLIST))
 FLOORPLAN_INPUTS = $(NETLIST) flow/common.tcl flow/floorplan.tcl $(CELL_DIR)/dont_use.txt $(SRAM_LIB)
-FLOORPLAN_SETTINGS = DESIGN SRAM_CELL SRAM_LEF LIB_FILES CORE_UTILIZATION CHANNEL_WIDTH \
-  END_CHANNEL_WIDTH CORE_MARGIN MACRO_HALO ROW_MIN_WIDTH PLACE_SITE MIN_ROUTING_LAYER \
+FLOORPLAN_SETTINGS = DESIGN SRAM_CELL SRAM_LEF LIB_FILES DIE_AREA CORE_AREA CHANNEL_WIDTH \
+  END_CHANNEL_WIDTH MACRO_HALO ROW_MIN_WIDTH PLACE_SITE MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST
 
 $(PNR)/2_1_floorplan.md5: $(NETLIST_SOURCE) $(FLOORPLAN_INPUTS) FORCE
@@ -126,7 +127,7 @@ $(PNR)/2_3_scan.odb: $(PNR)/2_3_scan.md5
 
 # global placement
 GPLACE_INPUTS = $(PNR)/2_3_scan.odb flow/common.tcl flow/place.tcl $(SDC_FILE)
-GPLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER
+GPLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER REGION_MARGIN
 
 $(PNR)/3_1_gplace.md5: $(GPLACE_INPUTS) $(PNR)/2_3_scan.proof FORCE
 	$(call stamp,$(GPLACE_INPUTS),$(GPLACE_SETTINGS))
@@ -176,7 +177,7 @@ CHECK_FLOORPLAN = env $(FLOW_ENV) FLOORPLAN_DB=$(PNR)/2_1_floorplan.odb \
 check-floorplan: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
 	@PLACED_DB=$< $(CHECK_FLOORPLAN) > $(PNR)/logs/floorplan_check.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(PNR)/logs/floorplan_check.log; exit 1; }
-	@grep -E '^(utilization|die|bank|chain|floorplan check)' $(PNR)/logs/floorplan_check.log
+	@grep -E '^(utilization|die|bank|placement|chain|floorplan check)' $(PNR)/logs/floorplan_check.log
 
 # The check must reject a copy of the stitched design with bank 3 in
 # orientation N.
@@ -194,7 +195,20 @@ test-floorplan-check: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
 	grep '^FAIL bank 3 .* orientation R0' $(PNR)/tests/floorplan_check.log
 	@echo "PASS the floorplan check rejects a bank in orientation N"
 
-ci-flow: $(PNR)/3_2_scan_stitch.proof check-floorplan test-floorplan-check
+# The check must reject a copy of the stitched design with lane slice 2
+# above bank 5.
+test-floorplan-slice: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
+	@mkdir -p $(PNR)/tests
+	INPUT_DB=$< OUTPUT_DB=$(PNR)/tests/slice_moved.odb $(OPENROAD_EXE) -no_init -no_splash -exit \
+	  tests/cases/slice_moved.tcl > $(PNR)/tests/slice_moved.log 2>&1
+	grep '^moved [1-9]' $(PNR)/tests/slice_moved.log
+	if PLACED_DB=$(PNR)/tests/slice_moved.odb $(CHECK_FLOORPLAN) > $(PNR)/tests/floorplan_check_slice.log 2>&1; then \
+	  echo "FAIL the floorplan check passed lane slice 2 above bank 5"; exit 1; fi
+	grep '^FAIL slice 2: ' $(PNR)/tests/floorplan_check_slice.log
+	! grep -v '^FAIL slice 2: ' $(PNR)/tests/floorplan_check_slice.log | grep -q '^FAIL'
+	@echo "PASS the floorplan check rejects a lane slice above another bank"
+
+ci-flow: $(PNR)/3_2_scan_stitch.proof check-floorplan test-floorplan-check test-floorplan-slice
 
 FORCE:
 

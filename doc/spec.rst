@@ -240,11 +240,13 @@ The pipelined deskew pop (Pop pipeline) raised the count at depth 14 from 35,208
 Floorplan
 ---------
 
-The block is a strip of about 6:1 between the receiver (north) and the transmitter (south). The core length comes from the macro row: eight macro widths read from the LEF, seven channels between them and two end channels. The height comes from the area: (standard-cell area + 2,276,308 um2 of SRAM) / 0.46. The eight SRAMs stand in one row across the middle, each flipped about the x axis (FS), bank k under lane k. In that orientation the write pins face north and the read data faces south.
+The block is a strip of about 6:1 between the receiver (north) and the transmitter (south). The outline is fixed at the RTL freeze and is given to the flow as numbers: a die of 6022.32 x 995.52 um (5,995,340 um2) around a core of 6003.00 x 979.20 um with its origin at (9.66, 8.16) um. The specification's goal on die area holds it, so an RTL change cannot move the die. The core length is the macro row, which the floorplan script reads from the LEF: eight macro widths of 683.10 um, seven channels and two end channels of 59.80 um. The height was derived from the area of the frozen netlist (run r02): (427,415 um2 of standard cells + 2,276,308 um2 of SRAM) / 0.46 gives 979.12 um, rounded up to 360 rows. The eight SRAMs stand in one row across the middle, each flipped about the x axis (FS), bank k under lane k. In that orientation the write pins face north and the read data faces south.
 
 - North band: the eight lane slices in lane order, each above its bank: front end, skew FIFO, reorder queue, the bank's crossbar mux and write register at the write pins.
 - South band: the read capture register of each bank at its read pins, the gather bus eastward, the reader and the packer in the east third beside the PPI pins.
 - West end: AHB-Lite slave, reset synchronizers, scan ports.
+
+Global placement holds these areas as regions. Each lane slice, with its bank's crossbar mux (the crossbar's part of the fan-in of the bank's write register), lies between its bank's west edge and the next bank, from 40 um above the macro row to the top of the core. Each read capture register is placed in the first row below its bank, under the read data pin that drives it, and held there through global placement. The reader, gather and packer lie south of the row and east of the first PPI pin, and the register block, configuration crossing and reset synchronizers south of bank 0. The deskew, write scheduler and line control are placed freely. The regions are removed after global placement, so that clock and repair buffers can be legalized anywhere. The floorplan check holds every unit to its area with a tolerance of 20 um (read capture to the 60 um below its bank). Buffers and inverters are left out of that count, and up to 1% of a unit's other cells may lie outside.
 
 Signals route on met1 to met4. The power grid is met1 followpins, met4 vertical straps over the standard cells and met5 horizontal straps over the whole strip, which cross each SRAM's met4 rings. The block is fed at the west and east ends of the met5 straps.
 
