@@ -251,3 +251,4 @@ ci-rtl-own:
 
 ci-layout-own:
 	$(MAKE) --no-print-directory scan-shift test-scan-bad
+include flow/views.mk

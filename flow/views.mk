@@ -182,7 +182,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.verdict
 	@verdict=FAIL; \
-	if $(SIGNOFF_MAKE) $(VIEWS) $(PNR)/sram/$(SRAM_CELL).lef 2>&1 | tee $(SIGNOFF_DIR)/flow.log; then verdict=PASS; fi; \
+	if $(SIGNOFF_MAKE) $(VIEWS) $(VIEW_COMPARISON) $(PNR)/sram/$(SRAM_CELL).lef 2>&1 | tee $(SIGNOFF_DIR)/flow.log; then verdict=PASS; fi; \
 	echo $$verdict > $(SIGNOFF_DIR)/flow.verdict
 	@checks="$(RTL_CHECKS)"; \
 	if grep -qx PASS $(SIGNOFF_DIR)/flow.verdict; then checks="$(LAYOUT_CHECKS) $$checks"; fi; \
@@ -212,8 +212,12 @@ SIGNOFF_COMMAND_check-views = $(SIGNOFF_MAKE) check-views
 SIGNOFF_COMMAND_fourstate = $(SIGNOFF_MAKE) fourstate
 SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
 
-# The command exits 0 on OPEN as on PASS, so its verdict is read from its
-# last line.
+# The run renews runs/signoff.csv, and is a release run once
+# signoff/pending holds no row. The command exits 0 on OPEN as on PASS, so
+# its verdict is read from its last line.
+PENDING_ROWS = $(shell grep -cvE '^[[:space:]]*(\#|$$)' signoff/pending 2>/dev/null)
+SIGNOFF_FLAGS ?= --record $(if $(filter 0,$(PENDING_ROWS)),--release)
+
 signoff-signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: $(SIGNOFF_DIR)/signoff.log"
