@@ -217,17 +217,16 @@ include tests/bench.mk
 include tests/checks.mk
 
 # continuous integration: the function checks, the project's RTL checks and
-# the flow through scan stitching side by side, then the checks that need
-# the stitched database
+# the flow through scan stitching side by side, and the checks of the
+# stitched database side by side once it is built
 SIGNOFF_CONFIG = signoff/dalea_brg.toml
 
-.PHONY: ci ci-function ci-physical ci-rtl-own ci-layout-own
+.PHONY: ci ci-function ci-physical ci-early ci-rtl-own
 
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory cells sram-views $(CHECK_SRAM_MODEL)
 	$(MAKE) --no-print-directory -j 3 ci-function ci-physical ci-rtl-own
-	$(MAKE) --no-print-directory ci-layout-own
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
@@ -235,7 +234,11 @@ ci-function:
 	tail -12 build/ci_function.log
 
 ci-physical:
-	$(MAKE) --no-print-directory ci-flow THREADS=8
+	$(MAKE) --no-print-directory $(PNR)/3_2_scan_stitch.proof THREADS=8
+	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan test-floorplan-check test-floorplan-slice \
+	  scan-shift test-scan-bad
+
+ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/3_2_scan_stitch.odb --out build/signoff/ci_early \
 	  > build/ci_early.log 2>&1 || { tail -40 build/ci_early.log; exit 1; }
 	tail -12 build/ci_early.log
@@ -249,6 +252,4 @@ ci-rtl-own:
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }
 	grep -E '^(PASS|FAIL)|PASS$$' build/ci_rtl_own.log
 
-ci-layout-own:
-	$(MAKE) --no-print-directory scan-shift test-scan-bad
 include flow/views.mk
