@@ -253,7 +253,11 @@ Signals route on met1 to met4. The power grid is met1 followpins, met4 vertical 
 Clock structure
 ---------------
 
-``core_clk`` enters at the south edge in the east third. A buffered spine takes it to the middle of the strip, and a symmetric binary tree of equal branch lengths takes it to eight taps, one per bank. Each tap feeds its bank's SRAM clock pins, the south-band registers of its slice and the lane slice above. ``rx_clk`` enters at the middle of the north edge and reaches one tap per lane slice through an H-tree along the north band. ``hclk`` serves only the west end. A tapped trunk along 5 mm would differ by about 2.4 ns from first to last tap at the slow corner, so both long clocks are balanced trees. Core-domain skew must stay within 0.7 ns.
+``core_clk`` enters at the south edge in the east third. A buffered spine takes it to the middle of the strip, and a symmetric binary tree of equal branch lengths takes it to eight taps, one per bank. Each tap feeds its bank's SRAM clock pins, the south-band registers of its slice and the lane slice above. ``rx_clk`` enters at the middle of the north edge and reaches one tap per lane slice through an H-tree along the north band. ``hclk`` serves only the west end, from one tap at the middle of its registers. A tapped trunk along 5 mm would differ by about 2.4 ns from first to last tap at the slow corner, so both long clocks are balanced trees. Core-domain skew must stay within 0.7 ns, and clock pins must see at most 150 ps of slew at the typical corner.
+
+The trunks are chains of ``clkinv_16``. The first inverter stands just inside the core at the clock pin, because the port's driving cell (``buf_4``) cannot drive a segment of wire. Segments are 1,000 um long: a chain of ``clkinv_16`` timed at the slow corner gives 0.326 ns/mm with 0.265 ns of slew at that length, against 0.348 ns/mm at 750 um. After each fork the first inverter stands half a segment out, so that no node drives more than one segment. Clock wires are estimated with 0.29 ohm/um and 0.185 fF/um, taken from sign-off's extraction of the met3 trunk at the slow corner, since the platform's 0.157 ohm/um is nominal.
+
+Below each tap the tree builder clusters up to 20 sinks within 60 um and balances the levels. A clock gate that lies far later than the rest of its clock is moved above its leaf buffer before balancing, and a register that arrives early on its own is padded with the delay cell nearest its shortfall. The SRAMs' clock pins hang on their bank's tap.
 
 Scan
 ----
