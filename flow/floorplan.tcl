@@ -70,13 +70,16 @@ puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, aspe
   [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] \
   [expr {double($core_width) / $core_height}]]
 
-# The SRAMs' bottom edges take the row boundary near the middle that puts
-# their top edges nearest 0.8 um above a multiple of 6.9 um, where their
-# pins routed cleanly.
+# The macro row stands MACRO_ROW_SHIFT south of the middle, because the
+# north band carries the lane slices and the crossbar's broadcast along the
+# strip, and the south band little but the read side. The SRAMs' bottom
+# edges take the row boundary near there that puts their top edges nearest
+# 0.8 um above a multiple of 6.9 um, where their pins routed cleanly.
 set row_height [$site getHeight]
 set pitch_top [expr {round(6.9 * $dbu)}]
 set offset_top [expr {round(0.8 * $dbu)}]
-set middle [expr {($core_height - $sram_height) / 2 / $row_height}]
+set shift [expr {round($::env(MACRO_ROW_SHIFT) * $dbu)}]
+set middle [expr {($core_height - $sram_height - 2 * $shift) / 2 / $row_height}]
 set best ""
 for {set row [expr {$middle - 10}]} {$row <= $middle + 10} {incr row} {
   set bottom [expr {$margin_y + $row * $row_height}]

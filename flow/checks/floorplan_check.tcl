@@ -121,8 +121,9 @@ foreach bank $banks {
     fail "bank $slice is off the manufacturing grid"
   }
   set middle [expr {([$box yMin] + [$box yMax]) / 2 - ([$core yMin] + [$core yMax]) / 2}]
-  if {abs($middle) > [$core dy] / 10} {
-    fail [format "bank %d is %.1f um off the middle of the strip" $slice [um $middle]]
+  set shift [expr {-$::env(MACRO_ROW_SHIFT) * $dbu}]
+  if {abs($middle - $shift) > 10 * [[[lindex [$block getRows] 0] getSite] getHeight]} {
+    fail [format "bank %d is %.1f um off the middle of the strip, planned %.1f um" $slice [um $middle] [um $shift]]
   }
   if {$previous ne ""} {
     set gap [expr {[$box xMin] - [$previous xMax]}]
