@@ -69,3 +69,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 652,500
      - r04_closing_eco
+   * - r05
+     - global routing, stopped
+     - -5.127 (core_clk, global-route estimate)
+     - -680.6
+     - -0.54
+     - 509
+     -
+     -
+     - r05_bands_first_pass
