@@ -27,6 +27,11 @@ MACRO_ANTENNA_GATE_AREA = 0.06
 GLOBAL_ROUTE_ITERATIONS = 50
 DETAILED_ROUTE_ITERATIONS = 64
 ANTENNA_ROUNDS = 6
+# Each round of diodes in the routing stage was followed by a whole
+# detailed route of 13 to 20 minutes, and four rounds went from 249 nets to
+# 117 (run r06). The closing ECO reroutes only the nets it touches, so the
+# diodes are left to its rounds.
+ROUTE_ANTENNA_ROUNDS = 0
 ROUTE_THREADS ?= $(if $(filter command line environment,$(origin THREADS)),$(THREADS),8)
 
 # finishing
@@ -85,6 +90,8 @@ $(PNR)/5_1_groute.odb: $(PNR)/5_1_groute.md5
 
 DROUTE_INPUTS = $(PNR)/5_1_groute.odb flow/common.tcl flow/route.tcl
 DROUTE_SETTINGS = DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(PNR)/5_2_route.md5 $(PNR)/5_2_route.odb: ANTENNA_ROUNDS = $(ROUTE_ANTENNA_ROUNDS)
 
 $(PNR)/5_2_route.md5: $(DROUTE_INPUTS) $(PNR)/5_1_groute.proof FORCE
 	$(call stamp,$(DROUTE_INPUTS),$(DROUTE_SETTINGS))
