@@ -91,7 +91,7 @@ $(PNR)/5_1_groute.odb: $(PNR)/5_1_groute.md5
 DROUTE_INPUTS = $(PNR)/5_1_groute.odb flow/common.tcl flow/route.tcl
 DROUTE_SETTINGS = DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-$(PNR)/5_2_route.md5 $(PNR)/5_2_route.odb: ANTENNA_ROUNDS = $(ROUTE_ANTENNA_ROUNDS)
+$(PNR)/5_2_route.md5 $(PNR)/5_2_route.odb: private ANTENNA_ROUNDS = $(ROUTE_ANTENNA_ROUNDS)
 
 $(PNR)/5_2_route.md5: $(DROUTE_INPUTS) $(PNR)/5_1_groute.proof FORCE
 	$(call stamp,$(DROUTE_INPUTS),$(DROUTE_SETTINGS))
