@@ -27,11 +27,13 @@ MACRO_ANTENNA_GATE_AREA = 0.06
 GLOBAL_ROUTE_ITERATIONS = 50
 DETAILED_ROUTE_ITERATIONS = 64
 ANTENNA_ROUNDS = 6
-# Each round of diodes in the routing stage was followed by a whole
-# detailed route of 13 to 20 minutes, and four rounds went from 249 nets to
-# 117 (run r06). The closing ECO reroutes only the nets it touches, so the
-# diodes are left to its rounds.
+# Each round of diodes after detailed routing was followed by a whole
+# detailed route of 13 to 20 minutes, in the routing stage and in the ECO
+# alike, and four rounds went from 249 nets to 117 (run r06), most of them
+# nets that already had a diode from global routing (GRT-0243). The rounds
+# are left out until the repair at global routing covers those nets.
 ROUTE_ANTENNA_ROUNDS = 0
+ECO_ANTENNA_ROUNDS = 0
 ROUTE_THREADS ?= $(if $(filter command line environment,$(origin THREADS)),$(THREADS),8)
 
 # finishing
@@ -128,8 +130,10 @@ $(ECO_SPEFS) &: $(PNR)/6_final.odb $(PNR)/6_final.proof $(PNR)/sram/$(SRAM_CELL)
 
 ECO_INPUTS = $(PNR)/6_final.odb $(PNR)/6_final.spef $(ECO_SPEFS) flow/common.tcl flow/eco.tcl flow/cts.tcl $(SDC_FILE)
 
+$(PNR)/7_eco.md5 $(PNR)/7_eco.odb: private ANTENNA_ROUNDS = $(ECO_ANTENNA_ROUNDS)
+
 $(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
-	$(call stamp,$(ECO_INPUTS),HOLD_MARGIN)
+	$(call stamp,$(ECO_INPUTS),HOLD_MARGIN ANTENNA_ROUNDS)
 
 $(PNR)/7_eco.odb: private THREADS := $(ROUTE_THREADS)
 $(PNR)/7_eco.odb: $(PNR)/7_eco.md5
