@@ -82,7 +82,7 @@ endef
 
 PROOF = $(PYTHON_EXE) flow/checks/approved_cells.py --cells $(CELL_DIR)
 
-.PHONY: floorplan pdn place ci-flow check-floorplan test-floorplan-check test-floorplan-slice FORCE
+.PHONY: floorplan pdn place images ci-flow check-floorplan test-floorplan-check test-floorplan-slice FORCE
 
 floorplan: $(PNR)/2_1_floorplan.odb $(PNR)/2_1_floorplan.proof
 pdn: $(PNR)/2_2_pdn.odb $(PNR)/2_2_pdn.proof
@@ -170,6 +170,14 @@ $(PNR)/placed.md5: $(REPORT_INPUTS) FORCE
 
 $(PNR)/placed.png: $(PNR)/placed.md5
 	$(call openroad,place.tcl,$(PNR)/3_3_dplace.odb,picture,PICTURE=$@ QT_QPA_PLATFORM=offscreen)
+
+# pictures for the documents, from the placed and the handed-off database
+# (make images FINAL_DB=7_eco), reduced to 1,600 pixels and 64 colours
+images: $(PNR)/placed.png
+	$(call openroad,place.tcl,$(PNR)/$(FINAL_DB).odb,picture,PICTURE=$(PNR)/routed.png QT_QPA_PLATFORM=offscreen)
+	mkdir -p doc/images
+	convert $(PNR)/placed.png -resize 1600x -colors 64 PNG8:doc/images/placed.png
+	convert $(PNR)/routed.png -resize 1600x -colors 64 PNG8:doc/images/routed.png
 
 # checks
 CHECK_FLOORPLAN = env $(FLOW_ENV) FLOORPLAN_DB=$(PNR)/2_1_floorplan.odb \
