@@ -160,4 +160,4 @@ Pipelined deskew pop
      - The timing gain was not shown. The one-cycle path still crosses half the strip twice. A deskew that keeps its own copy of the pops in flight adds a head select, a count decrement and twice the status wires to that path, and only the head enable fanout and the pointer update leave it.
      - minor
      - Each lane selects its own effective head from its pop register and sends the effective valid, markers, epoch and one bit for 12 words or more. The deskew keeps no copy of the pops and does no arithmetic on the count, so there is no copy to keep equal to the pop registers.
-     - runs r05 and r06 with the lane slices held in their bands. At detailed placement with ideal clocks the pop path from lane 7's pop register to lane 2's keep register was -1.58 ns in r05 and no longer the worst core path in r06. On the final database of r06 it is the worst core path at +0.022 ns at the slow corner (``g_slice[0].u_fifo/keep_q``), where the single-cycle pop of r04 missed by 0.031 ns with the slices held nowhere
+     - runs r05 and r06 with the lane slices held in their bands. At detailed placement with ideal clocks the pop path from lane 7's pop register to lane 2's keep register was -1.58 ns in r05 and no longer the worst core path in r06. On the final database of r06 it is the worst core path at +0.022 ns at the slow corner (``g_slice[0].u_fifo/keep_q``), where the single-cycle pop of r04, with the slices left in the middle of the strip, missed by 0.031 ns
