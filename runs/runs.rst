@@ -78,3 +78,21 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      - r05_bands_first_pass
+   * - r06
+     - global routing
+     - -0.396 (core_clk, global-route estimate)
+     - -1.07
+     - +0.10
+     - 0
+     -
+     -
+     - r06_release_run
+   * - r06
+     - closing ECO, whole sign-off
+     - +0.022 (core_clk)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 677,048
+     - r06_release_run
