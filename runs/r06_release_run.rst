@@ -94,7 +94,7 @@ The ECO's first antenna round rerouted the whole block as well (46,855 violation
      - 249
      - 252
 
-The slew misses are on the crossbar's broadcast buffers (worst 1.77 ns at ``u_xbar/place13050``) and the diodes on the same nets. The routing stage repairs slew on the global-route estimate, and detailed routing lengthens these nets; r04 had 2,816 such pins with the platform's RC. The ECO does not run ``repair_design``, because in r04 it buffered long wires whose parasitics the edits had dropped and lost 1.7 ns of setup. Both items stand in ``signoff/pending`` with these figures.
+The slew misses are on the nets of the crossbar broadcast: the reorder queues' write data, the crossbar's buffers (worst 1.77 ns at ``u_xbar/place13050``), the diodes on those nets and the banks' write registers they reach. The routing stage repairs slew on the global-route estimate, and detailed routing lengthens these nets; r04 had 2,816 such pins with the platform's RC. The ECO does not run ``repair_design``, because in r04 it buffered long wires whose parasitics the edits had dropped and lost 1.7 ns of setup. Both items stand in ``signoff/pending`` with these figures.
 
 Sign-off
 --------
