@@ -159,7 +159,7 @@ The project's own checks after sign-off passed (approved cells at every stage, f
 Open
 ----
 
-- Slew and capacitance on the crossbar's broadcast buffers (411 and 19 pins). The cause is that these nets are repaired on the global-route estimate and lengthened by detailed routing, and that the ECO runs no ``repair_design``. The next step is ``repair_design`` in the ECO on sign-off's parasitics with the fitted RC, which was not tried on this database.
+- Slew and capacitance on the crossbar broadcast nets (411 and 19 pins). The cause is that these nets are repaired on the global-route estimate and lengthened by detailed routing, and that the ECO runs no ``repair_design``. The next step is ``repair_design`` in the ECO on sign-off's parasitics with the fitted RC, which was not tried on this database.
 - Antenna ratios on 252 nets. Diode rounds after detailed routing rerouted the whole block each time and did not converge. The next step is a stronger repair at global routing, where the nets left already have a diode (GRT-0243).
 - Core-domain skew with derates of 0.703 ns at the slow corner against 0.7 ns, in the project's clock report. The ECO's balancing pass works to the latest point of each clock, and the spread it left is 0.332 ns. A balancing pass that also trims the earliest points was not tried.
 - Not tried in this run: a second closing ECO round, and a release run. Three attempts at each open item have not been made.
