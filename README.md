@@ -53,6 +53,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's own timing |
 | `make signoff` | every stage from a clean checkout, the views, `signoff run` (with `--record`, and `--release` once `signoff/pending` is empty) and the project's own checks |
+| `make images` | the pictures in `doc/images` from the placed and the handed-off database (needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs and the skew FIFO unit bench in Verilator |
 
 Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
