@@ -178,7 +178,7 @@ Constraints the chip must keep
    * - scan ports
      - 20% of the period of the chain's clock in the shift mode
 
-The worst hold slack of the block is +0.084 ns at ff (sign-off of r06, ``build/pnr/signoff/run/report.json``). The closest input paths are the removal checks from ``hresetn`` to the reset pins of the register file (``u_regs``). The view-writing sessions, which have no driving cell, show them at -0.14 ns at ss, -0.03 ns at tt and -0.01 ns at ff (``worst slack min`` in ``build/pnr/logs/views_ss_100C_1v60.log``, ``views_tt_025C_1v80.log`` and ``views_ff_n40C_1v95.log`` of r06), because the delay of the ``buf_4`` driver is then missing. Timed again in OpenSTA on the r06 view netlist and SPEF with the same constraints, each of these worst paths starts at ``hresetn``, and the closest ``rx_word`` path has +0.72 ns at ss. The chip must therefore not deliver ``hresetn``, or any other input, sooner after its clock edge than a ``buf_4`` with zero input delay would.
+The worst hold slack of the block is +0.084 ns at ff (sign-off of r06, ``build/pnr/signoff/run/report.json``). The view-writing sessions, which have no driving cell, show a worst hold slack of -0.14 ns at ss, -0.03 ns at tt and -0.01 ns at ff (``worst slack min`` in ``build/pnr/logs/views_ss_100C_1v60.log``, ``views_tt_025C_1v80.log`` and ``views_ff_n40C_1v95.log`` of r06), because the delay of the ``buf_4`` driver is then missing. Timed again in OpenSTA on the r06 view netlist and SPEF with the same constraints, these worst paths are the removal checks from ``hresetn`` to the reset pins of the register file (``u_regs``), and the closest ``rx_word`` path has +0.72 ns at ss. The chip must therefore not deliver ``hresetn``, or any other input, sooner after its clock edge than a ``buf_4`` with zero input delay would.
 
 Resets
 ------
