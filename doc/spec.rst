@@ -240,7 +240,7 @@ The pipelined deskew pop (Pop pipeline) raised the count at depth 14 from 35,208
 Floorplan
 ---------
 
-The block is a strip of about 6:1 between the receiver (north) and the transmitter (south). The outline is fixed at the RTL freeze and is given to the flow as numbers: a die of 6022.32 x 995.52 um (5,995,340 um2) around a core of 6003.00 x 979.20 um with its origin at (9.66, 8.16) um. The specification's goal on die area holds it, so an RTL change cannot move the die. The core length is the macro row, which the floorplan script reads from the LEF: eight macro widths of 683.10 um, seven channels and two end channels of 59.80 um. The height was derived from the area of the frozen netlist (run r02): (427,415 um2 of standard cells + 2,276,308 um2 of SRAM) / 0.46 gives 979.12 um, rounded up to 360 rows. The eight SRAMs stand in one row across the strip, each flipped about the x axis (FS), bank k under lane k. In that orientation the write pins face north and the read data faces south. The row stands 89.76 um (33 rows) south of the middle, so that the north band is 358.7 um tall and the south band 204.0 um. The north band carries the lane slices and the crossbar's broadcast, in which every lane's 33-bit write bus runs along the strip to all eight banks, while the south band holds only the read side, the registers and the packer. With the row in the middle (north band 269 um) global routing of run r05 left 509 overflowing edges, 381 of them horizontal in the north band, most on crossbar nets.
+The block is a strip of about 6:1 between the receiver (north) and the transmitter (south). The outline is fixed at the RTL freeze and is given to the flow as numbers: a die of 6022.32 x 995.52 um (5,995,340 um2) around a core of 6003.00 x 979.20 um with its origin at (9.66, 8.16) um. The specification's goal on die area holds it, so an RTL change cannot move the die. The core length is the macro row, which the floorplan script reads from the LEF: eight macro widths of 683.10 um, seven channels and two end channels of 59.80 um. The height was derived from the area of the frozen netlist (run r02): (427,415 um2 of standard cells + 2,276,308 um2 of SRAM) / 0.46 gives 979.12 um, rounded up to 360 rows. The eight SRAMs stand in one row across the strip, each flipped about the x axis (FS), bank k under lane k. In that orientation the write pins face north and the read data faces south. The flow asks for the row 90 um south of the middle (``MACRO_ROW_SHIFT``), and the nearest row that puts the SRAMs' top edges 0.8 um above a multiple of 6.9 um has its centre 77.33 um south of the middle, 89.76 um (33 rows) south of where the row stood in r02 to r05. The north band is then 358.7 um tall and the south band 204.0 um. The north band carries the lane slices and the crossbar's broadcast, in which every lane's 33-bit write bus runs along the strip to all eight banks, while the south band holds only the read side, the registers and the packer. With the row in the middle (north band 269 um) global routing of run r05 left 509 overflowing edges, 381 of them horizontal in the north band, most on crossbar nets.
 
 - North band: the eight lane slices in lane order, each above its bank: front end, skew FIFO, reorder queue, the bank's crossbar mux and write register at the write pins.
 - South band: the read capture register of each bank at its read pins, the gather bus eastward, the reader and the packer in the east third beside the PPI pins.

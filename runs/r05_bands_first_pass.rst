@@ -36,6 +36,6 @@ The router ran all 50 extra iterations (19 minutes) and left 509 overflowing edg
 Fix
 ---
 
-The macro row was moved 89.76 um (33 rows) south of the middle. The north band grows from 269 um to 358.7 um, a third more horizontal tracks, and the south band keeps 204 um for the read side, the registers and the packer. The SRAMs' top edges stay 0.80 um above a multiple of 6.9 um. The floorplan check holds the row at the planned offset. Run r06 repeats the whole run with this floorplan.
+The macro row was moved 89.76 um (33 rows) south, so that its centre lies 77.33 um south of the middle of the strip. The north band grows from 269 um to 358.7 um, a third more horizontal tracks, and the south band keeps 204 um for the read side, the registers and the packer. The SRAMs' top edges stay 0.80 um above a multiple of 6.9 um. The floorplan check holds the row at the planned offset. Run r06 repeats the whole run with this floorplan.
 
 Not done in this run: detailed routing, the closing ECO, the views and the sign-off run.

@@ -4,7 +4,7 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of run r06 after the closing ECO, made by `make images`: the eight SRAMs in one row 89.76 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the register block at the west end, the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement in the same bands.
+The routed layout of run r06 after the closing ECO, made by `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the register block at the west end, the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement in the same bands.
 
 **Status: not signed off, not released.** The release run r06 (`make signoff THREADS=12` on a clean checkout of commit fa5c3d3 in an empty build folder) ended with `SIGNOFF OPEN dalea_brg (not signed off): 26 passed; open: antenna, electrical`. Setup, hold, recovery and removal are met in both modes at every corner, and drc, lvs, routing, gatesim, equiv, rtl, crossings, clocks, power and ir pass. Two sign-off checks stay open, each with its row in `signoff/pending`. 411 pins exceed the 1.5 ns slew limit at the slow corner (worst 1.77 ns) and 19 exceed their capacitance limit, on the nets of the crossbar broadcast, from the reorder queues' write data through the crossbar's buffers to the banks' write registers. 252 nets exceed the antenna ratio. Of the project's own checks, the clock report finds the core-domain skew with derates at 0.703 ns at the slow corner, 3 ps over the 0.7 ns limit, and that row is pending too. The other own checks (approved cells at every stage, floorplan bands, scan shift, views, four-state and latency) pass. With items open, release 1.0 was not made.
 
