@@ -213,7 +213,7 @@ Size
 
 ``REORDER_DEPTH`` (4 to 16, planned 8) is the sizing parameter. It was set after the first synthesis, so that the synthesized cell count without buffers and ties comes nearest the planned 35,000, and before the outline was computed. With ABC's default mapping script the count is 31,025 at depth 8, 33,872 at 12 and 35,226 at 14, so the depth is 14 (run r01). The queues hold at most 3 pairs at full rate, so most entries stay empty in normal operation and serve only as margin.
 
-The pipelined deskew pop (Pop pipeline) raised the count at depth 14 from 35,208 to 35,921 logic cells in a trial synthesis with ``make synth``. In the table the skew FIFO and deskew row carries the 692 cells of the change, and the register row the 75 cells by which the unchanged AHB slave came out larger in the same synthesis. The depth stays at 14, because the outline was computed from it and is frozen.
+The pipelined deskew pop (Pop pipeline) raised the count at depth 14 from 35,208 to 35,921 logic cells (sign-off's ``size`` check in run r06, 38,414 cells with buffers and ties). In the table the skew FIFO and deskew row carries the 692 cells of the change, and the register row the 75 cells by which the unchanged AHB slave came out larger in the same synthesis. The depth stays at 14, because the outline was computed from it and is frozen.
 
 .. list-table::
    :header-rows: 1
