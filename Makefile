@@ -227,7 +227,9 @@ include tests/checks.mk
 
 # continuous integration: the function checks, the project's RTL checks and
 # the flow through scan stitching side by side, and the checks of the
-# stitched database side by side once it is built
+# stitched database side by side once it is built. Global placement is most
+# of the time, so the flow takes the eleven cores that the four jobs of the
+# function checks leave.
 SIGNOFF_CONFIG = signoff/dalea_brg.toml
 
 .PHONY: ci ci-function ci-physical ci-early ci-rtl-own
@@ -243,7 +245,7 @@ ci-function:
 	tail -12 build/ci_function.log
 
 ci-physical:
-	$(MAKE) --no-print-directory $(PNR)/3_2_scan_stitch.proof THREADS=8
+	$(MAKE) --no-print-directory $(PNR)/3_2_scan_stitch.proof THREADS=11
 	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan test-floorplan-check test-floorplan-slice \
 	  scan-shift test-scan-bad
 
