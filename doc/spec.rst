@@ -253,9 +253,9 @@ Signals route on met1 to met4. The power grid is met1 followpins, met4 vertical 
 Repeaters
 ---------
 
-A net whose loads lie in three or more bank columns gets repeaters planned by distance after global placement (``flow/repeaters.tcl``). The crossbar's broadcast is most of them: each lane's write data, address and valid (272 nets) reach a multiplexer leaf in each of the eight slices. The read address and enable, the receiver settings and a few line-control nets follow the same rule. A bank column runs from one bank's west edge to the next bank's, about 743 um. For each such net the placer's timing buffers are taken out, a repeater (``buf_8``) is put beside the driver, and from it a chain runs east and a chain west with one repeater in every column that holds loads, placed at the centroid of that column's loads. Each repeater drives its column's loads and the next repeater, so no net of the broadcast is longer than about one bank pitch and two taps. A net with less than 2.0 ns of slack at the slow corner after global placement keeps the placer's timing-driven buffers: the lane status into the deskew, the slot bank and one bit of the line width are among them.
+A net whose loads lie in three or more bank columns gets repeaters planned by distance after global placement (``flow/repeaters.tcl``). The crossbar's broadcast is most of them: each lane's write data, address and valid (272 nets) reach a multiplexer leaf in each of the eight slices. The read address and enable, the receiver settings and a few line-control nets follow the same rule. A bank column runs from one bank's west edge to the next bank's, about 743 um. For each such net the placer's timing buffers are taken out. A repeater (``buf_8``) beside the driver takes the loads of the driver's own column. Each side that holds loads gets a launch repeater beside the driver, and from it a chain with one repeater in every column that holds loads, placed at the centroid of that column's loads. Where two repeaters of a chain would stand more than 800 um apart (Manhattan), evenly spaced repeaters are put between them. Each repeater drives its column's loads and the next repeater, so no net of the broadcast is longer than about one bank pitch and two taps: after detailed placement the largest half-perimeter of a repeater net is 1,098 um (run r10). A net with less than 2.0 ns of slack at the slow corner after global placement keeps the placer's timing-driven buffers: the lane status into the deskew, the slot bank and one bit of the line width are among them.
 
-The reason is in runs r02 to r06. The placer's buffer trees on the broadcast left nets of 1 to 2 mm on met3 with three or four small gates on them. Such a net breaks the side-area antenna rule of met3 (400, or 2,609 plus about 400 per um2 of diode, 0.43 um2 a diode) by more than a few diodes can cover, and global routing put up to 34 diodes on one of them (r06: 124 crossbar nets over the ratio, 20,462 diodes in the block). The diodes and long taps then broke the 1.5 ns slew limit after detailed routing (411 pins in r06). A repeater's input (0.74 um2 of gate) behind one bank pitch of met3 needs one diode at most.
+The reason is in runs r02 to r06. The placer's buffer trees on the broadcast left nets of 1 to 2 mm on met3 with three or four small gates on them. Such a net breaks the side-area antenna rule of met3 (400, or 2,609 plus about 400 per um2 of diode, 0.43 um2 a diode) by more than a few diodes can cover, and global routing put up to 34 diodes on one of them (r06: 124 crossbar nets over the ratio, 20,462 diodes in the block). The diodes and long taps then broke the 1.5 ns slew limit after detailed routing (411 pins in r06). A repeater's input (0.74 um2 of gate) behind one bank pitch of met3 needs one diode at most. In run r09 one repeater beside the driver still fed both chains, so 155 nets ran from one column's centroid to the other side's, with half-perimeters up to 2.1 mm. Those nets held all five pins over the slew limit at sign-off (up to 1.664 ns) and the one net over the antenna ratio, and 24 of them were over 1.2 ns at the slow corner; no other repeater net was over 1.23 ns. The launch repeater for each side and the repeaters between columns (3,351 repeaters in r10 against 2,366) remove those nets.
 
 Clock structure
 ---------------

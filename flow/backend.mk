@@ -147,12 +147,24 @@ $(PNR)/7_eco.md5 $(PNR)/7_eco.odb: private ANTENNA_ROUNDS = $(ECO_ANTENNA_ROUNDS
 $(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
 	$(call stamp,$(ECO_INPUTS),HOLD_MARGIN ANTENNA_ROUNDS ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN DIODE_CELL)
 
-# $(1) step, $(2) input database, $(3) output database, $(4) log name
+# $(1) step, $(2) input database, $(3) output database, $(4) log name.
+# Exit code 3: a pin had no access point in detailed routing (DRT-1231),
+# and the step runs again from its input with that cell's nets and its
+# neighbours' routed again (flow/eco.tcl), at most four times.
 define eco_step
 	@echo "openroad flow/eco.tcl $(1): $(3)"
-	@env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) STEP=$(1) ROUND=$(5) \
-	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl \
-	  > $(PNR)/logs/$(4).log 2>&1 || { tail -30 $(PNR)/logs/$(4).log; exit 1; }
+	@rm -f $(PNR)/reports/$(4).access
+	@attempt=1; while :; do \
+	  env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) STEP=$(1) ROUND=$(5) ACCESS_FILE=$(PNR)/reports/$(4).access \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl \
+	    > $(PNR)/logs/$(4).log 2>&1; status=$$?; \
+	  if [ $$status -eq 3 ] && [ $$attempt -lt 4 ]; then \
+	    mv $(PNR)/logs/$(4).log $(PNR)/logs/$(4).attempt$$attempt.log; \
+	    echo "$(4): no access point for a pin of $$(tail -1 $(PNR)/reports/$(4).access), attempt $$((attempt + 1))"; \
+	    attempt=$$((attempt + 1)); continue; \
+	  fi; \
+	  [ $$status -eq 0 ] || { tail -30 $(PNR)/logs/$(4).log; exit 1; }; break; \
+	done
 
 endef
 

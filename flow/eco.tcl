@@ -86,6 +86,7 @@ proc add_diodes {report} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  access_nets
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_antenna_congestion.rpt
   puts "eco antenna round: $added diodes on [llength [lsort -unique $nets]] nets"
 }
@@ -136,23 +137,67 @@ proc neighbour_nets {changed} {
 # The incremental route keeps the wires of untouched nets, and they can
 # cover every access point of a pin whose net is routed again (DRT-1231 in
 # r07, on a register's reset pin whose cell and neighbours had not changed).
-# The route then starts again with every signal wire removed.
+# A second detailed_route in the same session routes every net again, and
+# on a copy of r07 that left 685 violations. So the step writes the cell
+# into ACCESS_FILE and stops with exit code 3, and the Makefile runs the
+# step again from its input database; each cell in that file has its own
+# nets and its neighbours' nets routed again with the changed ones.
+proc access_nets {} {
+  set block [ord::get_db_block]
+  if {![file exists $::env(ACCESS_FILE)]} {
+    return {}
+  }
+  set handle [open $::env(ACCESS_FILE)]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  set nets {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 802 "cell $name in $::env(ACCESS_FILE) not found"
+    }
+    foreach net [neighbour_nets [list $inst]] {
+      lappend nets $net
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[llength $names] > 0} {
+    puts "eco: [llength $nets] nets at [llength $names] cells that lacked an access point are routed again"
+  }
+  return $nets
+}
+
 proc route_changed {arguments} {
   if {![catch {detailed_route {*}$arguments} message]} {
     return
   }
-  if {![string match *DRT-1231* $message]} {
+  if {![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name term]} {
     error $message
   }
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  puts "eco: a pin without access point in the incremental route, all $removed routed nets are routed again"
-  detailed_route {*}$arguments
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set handle [open $::env(ACCESS_FILE) a]
+  puts $handle [$inst getName]
+  close $handle
+  puts "eco: no access point for [$inst getName]/$term; the step runs again with its nets routed again"
+  exit 3
 }
 
 switch $::env(STEP) {
@@ -273,6 +318,7 @@ switch $::env(STEP) {
       }
     }
     puts "eco: $changed nets to route again"
+    access_nets
     global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

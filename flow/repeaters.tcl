@@ -80,8 +80,32 @@ proc free_bin {x y} {
   utl::error FLW 702 "no free square for a repeater near ($x, $y)"
 }
 
+# A repeater on the input net, driving the given loads from a net of its own,
+# at the nearest free square to (x, y). Returns its output net.
+proc add_repeater {input x y loads} {
+  global repeater_index
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(REPEATER_CELL)]
+  while {[$block findInst repeater_$repeater_index] ne "NULL" || [$block findNet repeater_net_$repeater_index] ne "NULL"} {
+    incr repeater_index
+  }
+  set repeater [odb::dbInst_create $block $master repeater_$repeater_index]
+  set output [odb::dbNet_create $block repeater_net_$repeater_index]
+  [$repeater findITerm A] connect $input
+  [$repeater findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [free_bin $x $y] x y
+  $repeater setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $repeater setPlacementStatus PLACED
+  return $output
+}
+
 proc plan_repeaters {} {
-  global repeater_bins
+  global repeater_bins repeater_index
+  set repeater_index 0
   set repeater_bins [dict create]
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(REPEATER_CELL)]
@@ -142,9 +166,10 @@ proc plan_repeaters {} {
     lappend plans [list $net $source $leaves $buffers $columns]
   }
 
+  set span [expr {$::env(REPEATER_MAX_SPAN) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set removed 0
   set added 0
-  set index 0
+  set between 0
   foreach plan $plans {
     lassign $plan net source leaves buffers columns
     # the placer's buffers out, every leaf back on the root net
@@ -165,53 +190,46 @@ proc plan_repeaters {} {
 
     lassign [$source getAvgXY] found driver_x driver_y
     set home [column_of $driver_x $edges]
-    # launch repeater beside the driver, then a chain each way
-    set order [list $home]
-    foreach column [lsort -integer -decreasing [dict keys $columns]] {
-      if {$column < $home} {
-        lappend order $column
-      }
+    # The driver's own column gets a repeater beside the driver for its
+    # loads. Each side gets a launch repeater beside the driver, then a
+    # chain with one repeater at the centroid of each column's loads. In
+    # run r09 one repeater beside the driver fed both chains, and those
+    # nets, 1.4 to 1.75 mm long, held the five pins over the slew limit and
+    # the net over the antenna ratio.
+    if {[dict exists $columns $home]} {
+      add_repeater $net $driver_x $driver_y [dict get $columns $home]
+      incr added
     }
-    foreach column [lsort -integer [dict keys $columns]] {
-      if {$column > $home} {
-        lappend order $column
+    foreach side {west east} {
+      set chain [lsort -integer [expr {$side eq "west" ? "-decreasing" : "-increasing"}] \
+        [lmap column [dict keys $columns] {expr {($side eq "west" ? $column < $home : $column > $home) ? $column : [continue]}}]]
+      if {[llength $chain] == 0} {
+        continue
       }
-    }
-    set previous(west) $net
-    set previous(east) $net
-    foreach column $order {
-      set side [expr {$column < $home ? "west" : "east"}]
-      set loads [expr {[dict exists $columns $column] ? [dict get $columns $column] : {}}]
-      if {$column == $home} {
-        set x $driver_x
-        set y $driver_y
-      } else {
+      set previous [add_repeater $net $driver_x $driver_y {}]
+      incr added
+      set px $driver_x
+      set py $driver_y
+      foreach column $chain {
+        set loads [dict get $columns $column]
         set x [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 1}]] / double([llength $loads]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 2}]] / double([llength $loads]))}]
-      }
-      while {[$block findInst repeater_$index] ne "NULL" || [$block findNet repeater_net_$index] ne "NULL"} {
-        incr index
-      }
-      set repeater [odb::dbInst_create $block $master repeater_$index]
-      set output [odb::dbNet_create $block repeater_net_$index]
-      [$repeater findITerm A] connect $previous($side)
-      [$repeater findITerm X] connect $output
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      lassign [free_bin $x $y] x y
-      $repeater setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $repeater setPlacementStatus PLACED
-      incr added
-      if {$column == $home} {
-        set previous(west) $output
-        set previous(east) $output
-      } else {
-        set previous($side) $output
+        # evenly spaced repeaters where two in the chain would stand more
+        # than REPEATER_MAX_SPAN apart
+        set steps [expr {max(1, int(ceil((abs($x - $px) + abs($y - $py)) / double($span))))}]
+        for {set step 1} {$step < $steps} {incr step} {
+          set previous [add_repeater $previous [expr {round($px + ($x - $px) * $step / double($steps))}] \
+            [expr {round($py + ($y - $py) * $step / double($steps))}] {}]
+          incr added
+          incr between
+        }
+        set previous [add_repeater $previous $x $y $loads]
+        incr added
+        set px $x
+        set py $y
       }
     }
   }
-  puts [format "repeaters: %d nets over %d or more columns, %d left to repair with under %.1f ns of slack, %d placer buffers removed, %d repeaters added" \
-    [llength $plans] $min_columns $critical $min_slack $removed $added]
+  puts [format "repeaters: %d nets over %d or more columns, %d left to repair with under %.1f ns of slack, %d placer buffers removed, %d repeaters added, %d of them between columns" \
+    [llength $plans] $min_columns $critical $min_slack $removed $added $between]
 }
