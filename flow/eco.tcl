@@ -138,8 +138,9 @@ proc neighbour_nets {changed} {
 # cover every access point of a pin whose net is routed again (DRT-1231 in
 # r07, on a register's reset pin whose cell and neighbours had not changed).
 # A second detailed_route in the same session routes every net again, and
-# on a copy of r07 that left 685 violations. So the step writes the cell
-# into ACCESS_FILE and stops with exit code 3, and the Makefile runs the
+# on a copy of r07 that left 685 violations. So the step stops with exit
+# code 3, the Makefile adds the cell that the router named (its message
+# "Pin CELL/PIN does not have access point") to ACCESS_FILE and runs the
 # step again from its input database; each cell in that file has its own
 # nets and its neighbours' nets routed again with the changed ones.
 proc access_nets {} {
@@ -182,21 +183,10 @@ proc route_changed {arguments} {
   if {![catch {detailed_route {*}$arguments} message]} {
     return
   }
-  if {![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name term]} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  set handle [open $::env(ACCESS_FILE) a]
-  puts $handle [$inst getName]
-  close $handle
-  puts "eco: no access point for [$inst getName]/$term; the step runs again with its nets routed again"
+  puts "eco: a pin without access point; the step runs again with its cell's nets routed again"
   exit 3
 }
 
