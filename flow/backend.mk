@@ -161,7 +161,7 @@ define eco_step
 	  if [ $$status -eq 3 ] && [ $$attempt -lt 4 ]; then \
 	    mv $(PNR)/logs/$(4).log $(PNR)/logs/$(4).attempt$$attempt.log; \
 	    cell=$$(sed -nE 's/.*DRT-1231\] Pin (.*)\/[^/]+ does not have access point.*/\1/p' \
-	      $(PNR)/logs/$(4).attempt$$attempt.log | tr -d '\\' | head -1); \
+	      $(PNR)/logs/$(4).attempt$$attempt.log | head -1); \
 	    [ -n "$$cell" ] || { echo "$(4): DRT-1231 without a pin in the log"; exit 1; }; \
 	    echo "$$cell" >> $(PNR)/reports/$(4).access; \
 	    echo "$(4): no access point for a pin of $$cell, attempt $$((attempt + 1))"; \

@@ -95,8 +95,11 @@ proc add_diodes {report} {
 # their row. The router keeps the wires of untouched nets, and a new cell
 # beside an old one can take the access point of the old cell's pin: the
 # first ECO of r07 stopped with DRT-1231 on a register's reset pin next to
-# its new cells. Those nets are routed again with the changed ones.
-proc neighbour_nets {changed} {
+# its new cells. Those nets are routed again with the changed ones. Nets
+# with more than max_pins pins keep their wires: routed again, a reset
+# branch of 37 registers needs an access point at each of them among
+# wires that stay, and r10's ECO stopped with DRT-1231 at one of them.
+proc neighbour_nets {changed {max_pins 8}} {
   set block [ord::get_db_block]
   set bucket 20000
   set gap [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -124,7 +127,8 @@ proc neighbour_nets {changed} {
         }
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}
+              && [$net getITermCount] + [llength [$net getBTerms]] <= $max_pins} {
             dict set nets $net 1
           }
         }
@@ -153,18 +157,33 @@ proc access_nets {} {
   close $handle
   set nets {}
   foreach name $names {
+    # the router's message may escape the brackets of the name, or not
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+    }
     if {$inst eq "NULL"} {
       utl::error FLW 802 "cell $name in $::env(ACCESS_FILE) not found"
     }
-    foreach net [neighbour_nets [list $inst]] {
-      lappend nets $net
-    }
+    # the cell's own nets, and the short nets of the cells beside every
+    # cell on them, since each of their pins needs an access point again
+    set cells [list $inst]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         lappend nets $net
+        if {[$net getITermCount] <= 64} {
+          foreach peer [$net getITerms] {
+            lappend cells [$peer getInst]
+          }
+        }
       }
+    }
+    foreach net [neighbour_nets [lsort -unique $cells]] {
+      lappend nets $net
     }
   }
   set nets [lsort -unique $nets]
