@@ -157,7 +157,7 @@ define eco_step
 	@attempt=1; while :; do \
 	  env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) STEP=$(1) ROUND=$(5) ACCESS_FILE=$(PNR)/reports/$(4).access \
 	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl \
-	    > $(PNR)/logs/$(4).log 2>&1; status=$$?; \
+	    > $(PNR)/logs/$(4).log 2>&1 && status=0 || status=$$?; \
 	  if [ $$status -eq 3 ] && [ $$attempt -lt 4 ]; then \
 	    mv $(PNR)/logs/$(4).log $(PNR)/logs/$(4).attempt$$attempt.log; \
 	    cell=$$(sed -nE 's/.*DRT-1231\] Pin (.*)\/[^/]+ does not have access point.*/\1/p' \
