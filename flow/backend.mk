@@ -26,6 +26,10 @@ HOLD_MARGIN = 0.1
 ECO_CLOCK_TAIL = 0.1
 ECO_TAIL_CLOCKS = core_clk
 ECO_SETUP_MARGIN = 0.2
+# the final round on the ECO's own extraction of its routed layout: setup
+# margin and antenna rounds after it
+ECO_FINAL_SETUP_MARGIN = 0.05
+ECO_FINAL_ANTENNA_ROUNDS = 2
 # percent of the slew and capacitance limits held back at global routing
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
@@ -57,7 +61,7 @@ BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES RCX
   CLOCK_WIRE_RESISTANCE CLOCK_WIRE_CAPACITANCE \
   CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN \
   MACRO_ANTENNA_GATE_AREA GLOBAL_ROUTE_ITERATIONS DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS FILL_CELLS ECO_SPEF_DIR \
-  SLEW_MARGIN CAP_MARGIN ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN DIODE_CELL
+  SLEW_MARGIN CAP_MARGIN ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN ECO_FINAL_SETUP_MARGIN DIODE_CELL
 BACKEND_ENV = $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))') REPORT_DIR=$(PNR)/reports
 
 .PHONY: cts route finish eco clock-report
@@ -145,7 +149,8 @@ ECO_INPUTS = $(PNR)/6_final.odb $(PNR)/6_final.spef $(ECO_SPEFS) flow/common.tcl
 $(PNR)/7_eco.md5 $(PNR)/7_eco.odb: private ANTENNA_ROUNDS = $(ECO_ANTENNA_ROUNDS)
 
 $(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
-	$(call stamp,$(ECO_INPUTS),HOLD_MARGIN ANTENNA_ROUNDS ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN DIODE_CELL)
+	$(call stamp,$(ECO_INPUTS),HOLD_MARGIN ANTENNA_ROUNDS ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN \
+	  ECO_FINAL_SETUP_MARGIN ECO_FINAL_ANTENNA_ROUNDS DIODE_CELL)
 
 # $(1) step, $(2) input database, $(3) output database, $(4) log name.
 # Exit code 3: a pin had no access point in detailed routing (DRT-1231),
@@ -155,7 +160,7 @@ define eco_step
 	@echo "openroad flow/eco.tcl $(1): $(3)"
 	@rm -f $(PNR)/reports/$(4).access
 	@attempt=1; while :; do \
-	  env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) STEP=$(1) ROUND=$(5) ACCESS_FILE=$(PNR)/reports/$(4).access \
+	  env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) STEP=$(1) ROUND=$(5) ACCESS_FILE=$(PNR)/reports/$(4).access $(6) \
 	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl \
 	    > $(PNR)/logs/$(4).log 2>&1 && status=0 || status=$$?; \
 	  if [ $$status -eq 3 ] && [ $$attempt -lt 4 ]; then \
@@ -181,6 +186,12 @@ $(PNR)/7_eco.odb: $(PNR)/7_eco.md5
 	@grep -E '^(eco|balance pass|clock tails|slack|wns|tns)' $(PNR)/logs/7_eco.log || true
 	$(foreach round,$(shell seq 1 $(ANTENNA_ROUNDS)),$(call eco_step,antenna,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_antenna_$(round),$(round)))
 	@grep -hE "^eco antenna|ANT-0002" $(PNR)/logs/7_eco_antenna_*.log 2>/dev/null || true
+	$(call eco_step,extract,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_extract,,EXTRACT_SPEF=$(PNR)/7_eco_round.spef)
+	@grep -E '^(slack|wns|tns)' $(PNR)/logs/7_eco_extract.log || true
+	$(call eco_step,repair,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_final,,ECO_PARASITICS='slow $(PNR)/7_eco_round.spef fast $(PNR)/7_eco_round.fast.spef')
+	@grep -E '^(eco|slack|wns|tns)' $(PNR)/logs/7_eco_final.log || true
+	$(foreach round,$(shell seq 1 $(ECO_FINAL_ANTENNA_ROUNDS)),$(call eco_step,antenna,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_final_antenna_$(round),f$(round)))
+	@grep -hE "^eco antenna|ANT-0002" $(PNR)/logs/7_eco_final_antenna_*.log 2>/dev/null || true
 	$(call eco_step,finish,$(PNR)/7_eco_routed.odb,$@,7_eco_finish)
 	@grep -E 'ANT-0002|^(slack|wns|tns)' $(PNR)/logs/7_eco_finish.log || true
 

@@ -214,8 +214,16 @@ switch $::env(STEP) {
     # Sign-off's own parasitics when it has run on this layout, else those
     # that the finishing stage extracted. Extraction here would change the
     # router's wires, which detailed routing then rejects (DRT-1010).
+    # The final round reads the ECO's own extraction of its routed layout
+    # (ECO_PARASITICS, corner and file pairs), and leaves the clocks alone.
+    set final [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""}]
     set spefs [list slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef]
-    if {[file exists [lindex $spefs 1]] && [file exists [lindex $spefs 3]]
+    if {$final} {
+      foreach {corner spef} $::env(ECO_PARASITICS) {
+        read_spef -corner $corner $spef
+      }
+      puts "eco: final round, parasitics from $::env(ECO_PARASITICS)"
+    } elseif {[file exists [lindex $spefs 1]] && [file exists [lindex $spefs 3]]
         && [file mtime [lindex $spefs 1]] > [file mtime $::env(INPUT_DB)]} {
       foreach {corner spef} $spefs {
         read_spef -corner $corner $spef
@@ -248,11 +256,15 @@ switch $::env(STEP) {
 
     # One more pass of clock balancing, on extracted parasitics, takes up what
     # the routes around the macros changed.
-    set ::clock_procedures_only 1
-    source [file dirname [info script]]/cts.tcl
-    balance_clocks 1 {} 0
-    foreach clock $::env(ECO_TAIL_CLOCKS) {
-      pad_clock_tails $clock $::env(ECO_CLOCK_TAIL)
+    set margin $::env(ECO_FINAL_SETUP_MARGIN)
+    if {!$final} {
+      set ::clock_procedures_only 1
+      source [file dirname [info script]]/cts.tcl
+      balance_clocks 1 {} 0
+      foreach clock $::env(ECO_TAIL_CLOCKS) {
+        pad_clock_tails $clock $::env(ECO_CLOCK_TAIL)
+      }
+      set margin $::env(ECO_SETUP_MARGIN)
     }
 
     # No repair_design here. In run r04 it lost 1.7 ns of setup on nets
@@ -264,8 +276,12 @@ switch $::env(STEP) {
     # The new nets are estimated until they are routed, and in r08 the pop
     # path from lane 7 to lane 0 lost 0.13 ns between this estimate and the
     # ECO's own extraction (+0.012 to -0.118 ns), so setup is repaired with
-    # a margin.
-    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    # a margin. In r10 the balancing cells and the padded clock tails moved
+    # both clock ends of the pop path (launch +0.14 ns, capture +0.40 ns)
+    # and it went from +0.17 ns in this estimate to -0.039 ns routed, so a
+    # final round repairs again on the routed layout's own extraction, where
+    # only its few resized or new cells are estimated.
+    repair_timing -setup -repair_tns 100 -setup_margin $margin
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
     # Only new and resized cells move in legalization, with a site of room
@@ -336,6 +352,19 @@ switch $::env(STEP) {
       -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
     route_changed $route_arguments
     write_db $::env(OUTPUT_DB)
+  }
+
+  extract {
+    # the routed ECO layout's parasitics for the final round, in a session
+    # of their own (extraction changes the router's wires, DRT-1010)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(EXTRACT_SPEF)
+    extract_parasitics -ext_model_file $::env(RCX_RULES_FAST)
+    write_spef [file rootname $::env(EXTRACT_SPEF)].fast.spef
+    read_spef -corner slow $::env(EXTRACT_SPEF)
+    read_spef -corner fast [file rootname $::env(EXTRACT_SPEF)].fast.spef
+    report_slack_by_clock
+    report_worst_slack -min
   }
 
   antenna {

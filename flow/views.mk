@@ -212,11 +212,14 @@ SIGNOFF_COMMAND_check-views = $(SIGNOFF_MAKE) check-views
 SIGNOFF_COMMAND_fourstate = $(SIGNOFF_MAKE) fourstate
 SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
 
-# The run renews runs/signoff.csv, and is a release run once
-# signoff/pending holds no row. The command exits 0 on OPEN as on PASS, so
-# its verdict is read from its last line.
+# With rows in signoff/pending the run renews runs/signoff.csv. Once
+# signoff/pending holds no row it is a release run, which compares its
+# figures with the committed runs/signoff.csv; the command refuses to
+# record in a release run, so the record comes from a run of its own
+# (make signoff SIGNOFF_FLAGS=--record). The command exits 0 on OPEN as on
+# PASS, so its verdict is read from its last line.
 PENDING_ROWS = $(shell grep -cvE '^[[:space:]]*(\#|$$)' signoff/pending 2>/dev/null)
-SIGNOFF_FLAGS ?= --record $(if $(filter 0,$(PENDING_ROWS)),--release)
+SIGNOFF_FLAGS ?= $(if $(filter 0,$(PENDING_ROWS)),--release,--record)
 
 signoff-signoff:
 	@mkdir -p $(SIGNOFF_DIR)
