@@ -257,6 +257,11 @@ A net whose loads lie in three or more bank columns gets repeaters planned by di
 
 The reason is in runs r02 to r06. The placer's buffer trees on the broadcast left nets of 1 to 2 mm on met3 with three or four small gates on them. Such a net breaks the side-area antenna rule of met3 (400, or 2,609 plus about 400 per um2 of diode, 0.43 um2 a diode) by more than a few diodes can cover, and global routing put up to 34 diodes on one of them (r06: 124 crossbar nets over the ratio, 20,462 diodes in the block). The diodes and long taps then broke the 1.5 ns slew limit after detailed routing (411 pins in r06). A repeater's input (0.74 um2 of gate) behind one bank pitch of met3 needs one diode at most. In run r09 one repeater beside the driver still fed both chains, so 155 nets ran from one column's centroid to the other side's, with half-perimeters up to 2.1 mm. Those nets held all five pins over the slew limit at sign-off (up to 1.664 ns) and the one net over the antenna ratio, and 24 of them were over 1.2 ns at the slow corner; no other repeater net was over 1.23 ns. The launch repeater for each side and the repeaters between columns (3,351 repeaters in r10 against 2,366) remove those nets.
 
+Closing ECO
+-----------
+
+The closing ECO (``flow/eco.tcl``, ``make eco``) works on the routed database against sign-off's own extraction of it. Its first round balances the clocks once more, pads the early end of the core clock (see Clock structure), repairs setup with a 0.2 ns margin and hold with a 0.1 ns margin, legalizes only new and resized cells with a site of room on each side, and routes again the changed nets and the nets of at most 8 pins of the cells beside them. Four antenna rounds follow, each in a session of its own: one diode beside each violating gate pin, and only those nets routed again. During the first round the nets of its new clock cells are estimated, and in r10 the pop path lost 0.21 ns between that estimate and the routed layout. The ECO therefore extracts its routed layout with the rules that sign-off uses and repairs setup (0.05 ns margin) and hold once more on those parasitics, without clock edits, followed by two more antenna rounds. Where the router finds no access point for a pin (``DRT-1231``), the step stops and runs again from its input database, with that cell's nets and the short nets beside every cell on them routed again, at most four times.
+
 Clock structure
 ---------------
 

@@ -276,11 +276,11 @@ switch $::env(STEP) {
     # The new nets are estimated until they are routed, and in r08 the pop
     # path from lane 7 to lane 0 lost 0.13 ns between this estimate and the
     # ECO's own extraction (+0.012 to -0.118 ns), so setup is repaired with
-    # a margin. In r10 the balancing cells and the padded clock tails moved
-    # both clock ends of the pop path (launch +0.14 ns, capture +0.40 ns)
-    # and it went from +0.17 ns in this estimate to -0.039 ns routed, so a
-    # final round repairs again on the routed layout's own extraction, where
-    # only its few resized or new cells are estimated.
+    # a margin. In r10 the pop path went from +0.17 ns in this estimate to
+    # -0.039 ns routed, with the nets of the new clock and repair cells
+    # estimated (EST-0027), so a final round repairs again on the routed
+    # layout's own extraction, where only its few new or resized cells are
+    # estimated.
     repair_timing -setup -repair_tns 100 -setup_margin $margin
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
