@@ -1,9 +1,9 @@
 Dalea-BRG integration notes
 ===========================
 
-Dalea-BRG is handed to the chip as a hard block of 6,022.32 x 995.52 um on sky130hd. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in one row across the strip and, in the netlist of release 1.0 (run r09, ``build/pnr/views/dalea_brg.v``), 47,177 logic, flop and buffer cells from the yield-approved list, besides 262 ties and 15,066 antenna diodes. The macro row stands 77.33 um south of the middle of the strip (y = 212.16 to 628.70 um, ``build/pnr/logs/2_1_floorplan.log`` of r09), so the band north of it, which carries the crossbar's broadcast, is 358.7 um tall and the band south of it 204.0 um. Signals are routed on met1 to met4. The power grid uses met1 followpins, met4 vertical straps and met5 horizontal straps over the whole block, and the chip connects to it on met5. The receiver sits north of the block and the D-PHY transmitter south of it.
+Dalea-BRG is handed to the chip as a hard block of 6,022.32 x 995.52 um on sky130hd. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in one row across the strip and, in the netlist of release 1.1 (run r11, ``build/pnr/views/dalea_brg.v``), 48,171 logic, flop and buffer cells from the yield-approved list, besides 262 ties and 13,076 antenna diodes, for 61,517 instances in all with the SRAMs. The macro row stands 77.33 um south of the middle of the strip (y = 212.16 to 628.70 um, ``build/pnr/logs/2_1_floorplan.log`` of run r11), so the band north of it, which carries the crossbar's broadcast, is 358.7 um tall and the band south of it 204.0 um. Signals are routed on met1 to met4. The power grid uses met1 followpins, met4 vertical straps and met5 horizontal straps over the whole block, and the chip connects to it on met5. The receiver sits north of the block and the D-PHY transmitter south of it.
 
-Every view below is written by ``make views`` from one routed database, and ``make check-views`` holds the views to the design. The views described here are those of release 1.0, written from the closing ECO database (``7_eco``) of the release run r09 at commit 27706fc, and every figure below comes from that run unless another run is named. Release 1.0 is not signed off. Sign-off ended with ``SIGNOFF OPEN dalea_brg (not signed off): 26 passed; open: antenna, electrical`` (``build/pnr/signoff/signoff.log``), and the open items are listed under What was not checked. Every one of the project's own checks in the same run passed (``build/pnr/signoff/summary.txt``).
+Every view below is written by ``make views`` from one routed database, and ``make check-views`` holds the views to the design. The views described here are those of release 1.1, written from the closing ECO database (``7_eco``) of the release run r11, and every figure below comes from that run unless another run is named. Release 1.1 is signed off. Sign-off ended with ``SIGNOFF PASS dalea_brg: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (``build/pnr/signoff/signoff.log``), and no check is open. The worst setup slack is +0.034 ns at ss, in the functional mode on ``core_clk``, on the deskew's pop path from ``g_slice[1].u_fifo/head_valid_q`` to ``g_slice[7].u_fifo/keep_q`` (``build/pnr/signoff/run/report.json``). Every one of the project's own checks in the same run passed (``build/pnr/signoff/summary.txt``).
 
 Views
 -----
@@ -38,7 +38,7 @@ The timing models are written from the functional constraints without ``set_driv
 Pin order
 ---------
 
-``dalea_brg_pins.tsv`` gives each pin with its direction, interface, side, layer and position. The positions below are those of run r09 (``build/pnr/views/dalea_brg_pins.tsv``), the same as in r06. North and south pins are listed west to east, east and west pins north to south, and a supply strap appears once at each edge it reaches. Positions are the centre of the pin on the block edge. Signal pins are 1 um deep.
+``dalea_brg_pins.tsv`` gives each pin with its direction, interface, side, layer and position. The positions below are those of run r11 (``build/pnr/views/dalea_brg_pins.tsv``), the same as in r09 and r06. North and south pins are listed west to east, east and west pins north to south, and a supply strap appears once at each edge it reaches. Positions are the centre of the pin on the block edge. Signal pins are 1 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -103,27 +103,27 @@ The three clocks are asynchronous to each other. Every crossing between them is 
      - 12.8 ns (78 MHz)
      - D-PHY byte clock (TxByteClkHS)
      - 7,321
-     - 4.997
-     - 2.989
-     - 1.951
+     - 5.049
+     - 3.012
+     - 1.961
    * - receive
      - ``rx_clk``
      - 20.83 ns (48 MHz)
      - Sub-LVDS receiver word clock
      - 3,898
-     - 4.286
-     - 2.577
-     - 1.630
+     - 4.407
+     - 2.706
+     - 1.684
    * - register
      - ``hclk``
      - 25.0 ns (40 MHz)
      - housekeeping AHB fabric
      - 421
-     - 2.453
-     - 1.439
-     - 0.948
+     - 2.471
+     - 1.450
+     - 0.956
 
-Insertion delay is the mean clock arrival at the registers in the functional mode, from the project's clock report of run r09 (``build/pnr/reports/7_eco.clock.rpt``, on ``7_eco`` with the flow's own extraction). The core-domain skew with derates is 0.649 ns at ss against the limit of 0.7 ns, 0.448 ns at tt and 0.254 ns at ff. The core tree has 521 balancing cells and the rx tree 280. Each model carries the insertion delay of its corner in its clock arcs, so the chip's tree must allow for it. The port budgets of the interface document count from this mean arrival.
+Insertion delay is the mean clock arrival at the registers in the functional mode, from the project's clock report of run r11 (``build/pnr/reports/7_eco.clock.rpt``, on ``7_eco`` with the flow's own extraction). The core-domain skew with derates is 0.639 ns at ss against the limit of 0.7 ns, 0.445 ns at tt and 0.264 ns at ff. The core tree has 564 balancing cells and the rx tree 304. Each model carries the insertion delay of its corner in its clock arcs, so the chip's tree must allow for it. The port budgets of the interface document count from this mean arrival.
 
 Model accuracy
 ~~~~~~~~~~~~~~
@@ -141,22 +141,22 @@ The second comparison puts the constraints' derates (5% on cells and nets, 10% o
      - hold with derates
      - clock-to-output with derates
    * - ss_100C_1v60
-     - +0.080 ns (clock-to-output, ``ppi_data[23]`` and ``scan_out[1]``)
-     - -0.482 ns (``haddr[9]``)
-     - -0.324 ns (``ppi_ready[3]``)
+     - +0.083 ns (clock-to-output, ``scan_out[6]``)
+     - -0.491 ns (``haddr[10]``)
+     - -0.328 ns (``scan_in[4]``)
      - +0.084 ns
    * - tt_025C_1v80
-     - +0.049 ns (clock-to-output, ``scan_out[1]``)
-     - -0.264 ns (``hresetn``)
-     - -0.186 ns (``ppi_ready[3]``)
-     - +0.050 ns
+     - +0.049 ns (clock-to-output, ``scan_out[6]``)
+     - -0.266 ns (``hresetn``)
+     - -0.185 ns (``ppi_ready[3]``)
+     - +0.051 ns
    * - ff_n40C_1v95
-     - +0.036 ns (clock-to-output, ``scan_out[1]``)
-     - -0.173 ns (``hresetn``)
-     - -0.123 ns (``ppi_ready[3]``)
-     - +0.037 ns
+     - +0.037 ns (clock-to-output, ``scan_out[6]``)
+     - -0.175 ns (``hresetn``)
+     - -0.122 ns (``ppi_ready[3]``)
+     - +0.039 ns
 
-Differences are model minus block, from the views of run r09 (``build/pnr/reports/views_compare.rpt``). The resets ``rx_rst_n`` and ``core_rst_n`` have no hold arc in the model, because their constraints carry no hold check.
+Differences are model minus block, from the views of run r11 (``build/pnr/reports/views_compare.rpt``). The resets ``rx_rst_n`` and ``core_rst_n`` have no hold arc in the model, because their constraints carry no hold check.
 
 Constraints the chip must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ Constraints the chip must keep
    * - scan ports
      - 20% of the period of the chain's clock in the shift mode
 
-The worst hold slack of the block is +0.093 ns at ff (sign-off of r09, ``build/pnr/signoff/run/report.json``). The view-writing sessions, which have no driving cell, show a worst hold slack of -0.19 ns at ss, -0.06 ns at tt and -0.02 ns at ff (``worst slack min`` in ``build/pnr/logs/views_ss_100C_1v60.log``, ``views_tt_025C_1v80.log`` and ``views_ff_n40C_1v95.log`` of r09), because the delay of the ``buf_4`` driver is then missing. In r06, timed again in OpenSTA on the view netlist and SPEF with the same constraints, these worst paths were the removal checks from ``hresetn`` to the reset pins of the register file (``u_regs``), and the closest ``rx_word`` path had +0.72 ns at ss. The paths of r09 were not timed again in this way. The chip must therefore not deliver ``hresetn``, or any other input, sooner after its clock edge than a ``buf_4`` with zero input delay would.
+The worst hold slack of the block is +0.100 ns at ff (sign-off of run r11, ``build/pnr/signoff/run/report.json``). The view-writing sessions, which have no driving cell, show a worst hold slack of -0.17 ns at ss, -0.05 ns at tt and -0.02 ns at ff (``worst slack min`` in ``build/pnr/logs/views_ss_100C_1v60.log``, ``views_tt_025C_1v80.log`` and ``views_ff_n40C_1v95.log`` of run r11), because the delay of the ``buf_4`` driver is then missing. In r06, timed again in OpenSTA on the view netlist and SPEF with the same constraints, these worst paths were the removal checks from ``hresetn`` to the reset pins of the register file (``u_regs``), and the closest ``rx_word`` path had +0.72 ns at ss. The paths of run r11 were not timed again in this way. The chip must therefore not deliver ``hresetn``, or any other input, sooner after its clock edge than a ``buf_4`` with zero input delay would.
 
 Resets
 ------
@@ -245,20 +245,20 @@ The block has one supply, ``VPWR`` at 1.8 V, and its ground ``VGND``. The grid i
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off of run r09, tt, functional workload)
+   * - figure (sign-off of run r11, tt, functional workload)
      - ``VPWR``
      - ``VGND``
    * - worst static IR drop
-     - 12.6 mV (0.70%)
-     - 13.4 mV (0.74%)
+     - 12.7 mV (0.70%)
+     - 13.5 mV (0.75%)
    * - average IR drop
-     - 7.3 mV
-     - 7.6 mV
+     - 7.35 mV
+     - 7.68 mV
    * - largest current in one grid segment
-     - 6.3 mA
-     - 5.9 mA
+     - 6.36 mA
+     - 5.96 mA
 
-Total power is 145.7 mW, of which the SRAMs take 82.7 mW: each SRAM is given 6 mW on top of its own Liberty power. The rail current is therefore about 81 mA, fed through 72 points a net, and sign-off's IR analysis feeds both rails at all 72 (``signoff/dalea_brg.power.toml``, generated from the power grid stage and checked before every sign-off run). The drop limit of 3% per rail is shared between the block and the chip, since their drops add, so the chip's own drop up to the feed points must stay within 3% less the block's drop, that is 2.30% on ``VPWR`` and 2.26% on ``VGND``. These figures come from sign-off of run r09 (``build/pnr/signoff/run``, ``power``, ``ir`` and ``report.json``).
+Total power is 147.0 mW, of which the SRAMs take 82.7 mW: each SRAM is given 6 mW on top of its own Liberty power. The rail current is therefore about 82 mA, fed through 72 points a net, and sign-off's IR analysis feeds both rails at all 72 (``signoff/dalea_brg.power.toml``, generated from the power grid stage and checked before every sign-off run). The drop limit of 3% per rail is shared between the block and the chip, since their drops add, so the chip's own drop up to the feed points must stay within 3% less the block's drop, that is 2.30% on ``VPWR`` and 2.25% on ``VGND``. These figures come from sign-off of run r11 (``build/pnr/signoff/run``, ``power``, ``ir`` and ``report.json``).
 
 Scan
 ----
@@ -270,7 +270,7 @@ Eight chains are stitched by location, each within one clock domain and edge. No
 
    * - chain
      - clock
-     - flops (r09, ``build/pnr/scan_chains.tsv``)
+     - flops (run r11, ``build/pnr/scan_chains.tsv``)
    * - 0, 1, 2
      - ``rx_clk``
      - 1,300, 1,299, 1,299
@@ -296,8 +296,8 @@ The SRAM has only a typical view (TT, 1.8 V, 25 C). It is used at every corner w
 What was not checked
 --------------------
 
-- Sign-off's LVS of run r09 passed, but it checks that each pin and port extracted from the GDS is on the net that the database gives it. It compares no devices, so the SRAMs are black boxes to it and their layouts were not compared with a schematic. The flow's own ``make lvs`` does not run as installed.
+- Sign-off's LVS of run r11 passed, but it checks that each pin and port extracted from the GDS is on the net that the database gives it. It compares no devices, so the SRAMs are black boxes to it and their layouts were not compared with a schematic. The flow's own ``make lvs`` does not run as installed.
 - The abstract has not been placed or routed in a chip. In particular, pin access through the full obstructions on met2 and met3, which overlap the pins, has not been tried with a router.
 - The chip has not been timed flat with the block, so the margins given above for the model's setup and hold checks are not confirmed at the chip.
-- The SPEF of the views comes from OpenRCX with the kit's rules, not from sign-off's extraction. The slow-corner setup of the view session (+0.164 ns, ``build/pnr/logs/views_ss_100C_1v60.log``) agrees with sign-off's +0.164 ns of r09.
-- Release 1.0 is not signed off, because sign-off leaves two checks open (``build/pnr/signoff/signoff.log`` of r09). At ss, 5 pins are over the 1.5 ns slew limit in both modes (worst 1.664 ns at ``antenna_diode_96/DIODE`` and ``repeater_866/A``), on crossbar repeater nets, and one net is over the antenna ratio (``repeater_net_1705`` on met3 at ``u_xbar/_3269_/A0``, 9,777.8 against 2,947.8 with two diodes). The same counts are in the flow's own ``build/pnr/logs/7_eco_finish.log``.
+- The SPEF of the views comes from OpenRCX with the kit's rules, not from sign-off's extraction. The slow-corner setup of the view session (+0.034 ns, ``build/pnr/logs/views_ss_100C_1v60.log``) agrees with sign-off's +0.034 ns of run r11.
+- Sign-off of run r11 leaves no check open (``build/pnr/signoff/signoff.log``). No pin is over the 1.5 ns slew limit at ss in either mode, and the worst is 0.4962 ns at an SRAM address pin (``g_slice[6].u_bank/u_sram/u_macro/addr0[8]``), within the 0.5 ns to which the flow holds the SRAM inputs (specification, section Wire parasitics). No net is over the antenna ratio, and the flow's own ``build/pnr/logs/7_eco_finish.log`` finds no antenna violation either. The SRAM's Liberty view limits its address and mask inputs to 0.04 ns, which no cell can meet, so sign-off holds these 176 pins to the slew limit of the constraints instead, and their timing at the actual slews is extrapolated.

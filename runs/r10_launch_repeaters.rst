@@ -88,3 +88,92 @@ Resumed at 919e495 with ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``, the 
      - no violation in either
    * - finish (flow extraction)
      - core_clk +0.034 ns, hold +0.10 ns, no pin over the slew limit, no net over the antenna ratio, 51% utilization
+
+Views, the feed point check and ``signoff run --record`` followed, and then the project's own checks, 77 minutes after the resume in all (ECO 35, views and feed point check 6, sign-off 29, own checks 7):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 163 s
+   PASS  electrical   19 of 19 items passed, 416 s
+   PASS  slack        42 of 42 items passed, 424 s
+   PASS  clocks       22 of 22 items passed, 577 s
+   PASS  lvs          10 of 10 items passed, 1147 s
+   PASS  drc          3 of 3 items passed, 1757 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dalea_brg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other check passed as well, and so did all of the project's own checks (``build/pnr/signoff/summary.txt``). ``runs/signoff.csv`` was taken from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r09
+     - r10
+   * - setup, func ss (ns)
+     - +0.164
+     - +0.034
+   * - hold, func ff (ns)
+     - +0.093
+     - +0.100
+   * - pins over 1.5 ns slew at ss
+     - 5
+     - 0
+   * - worst slew at ss (ns)
+     - 1.664
+     - 0.496
+   * - nets over the antenna ratio
+     - 1
+     - 0
+   * - antenna diodes in the netlist
+     - 15,066
+     - 13,076
+   * - repeaters (``buf_8`` in the netlist)
+     - 2,298
+     - 3,362
+   * - core skew with derates at ss (ns)
+     - 0.649
+     - 0.639
+   * - core mean insertion at ss (ns)
+     - 5.00
+     - 5.05
+   * - cell area (um2)
+     - 680,693
+     - 688,706
+   * - wire length (m)
+     - 5.83
+     - 6.02
+   * - power (mW)
+     - 145.7
+     - 147.0
+   * - IR drop, worst rail
+     - 0.74%
+     - 0.75%
+
+The setup slack fell from +0.164 ns to +0.034 ns on the same pop path, and is now the smallest margin of the block. The added repeaters cost 8,000 um2 of cells and 0.19 m of wire.
+
+Retry on the r07 database
+-------------------------
+
+The access retry was also run on a copy of r07's ``6_final`` (the scripts of commit 613e47a, the repair step's retry loop run in a plain shell, three threads), where the ECO had first met ``DRT-1231``. The first attempt stopped at ``g_slice[5].u_align/seen_ones_q[0]`` (reset pin), the second at ``u_line/frame_end_pending_q`` (reset pin), and the third routed with 0 violations. Neither fault recurred in the next attempt.
+
+Run r11: release 1.1
+--------------------
+
+A clean checkout of commit dbf283e, which adds r10's record (``runs/signoff.csv``), documents and a reworded comment in ``flow/eco.tcl`` to the scripts r10 ended with, was taken through ``make signoff THREADS=12`` in ``/work/r11`` with an empty build folder, so that sign-off's lock check could read the locked limits beside the project. With ``signoff/pending`` empty, sign-off ran with ``--release`` and compared its figures with the record. The run took 123 minutes.
+
+Every database up to ``6_final`` is byte for byte the same as r10's, and so are ``7_eco.def`` and ``7_eco.v``. The ECO met ``DRT-1231`` at the same pin in its first attempt and completed in the second, as in r10, and its final round made the same pin swap.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 152 s
+   PASS  electrical   19 of 19 items passed, 295 s
+   PASS  slack        42 of 42 items passed, 296 s
+   PASS  clocks       22 of 22 items passed, 416 s
+   PASS  lvs          10 of 10 items passed, 940 s
+   PASS  drc          3 of 3 items passed, 1545 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dalea_brg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other check of sign-off passed too, and every figure that it compares with the record was equal to r10's (``build/pnr/signoff/run/report.json`` of both runs). The project's own checks all passed (``build/pnr/signoff/summary.txt``), with the clock report and the model comparison line for line the same as r10's. The routed picture in the README and ``doc/images/placed.png`` were made from this run (``make images FINAL_DB=7_eco``).

@@ -141,3 +141,21 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 680,693
      - r09_release_run
+   * - r10
+     - whole sign-off, resumed three times at the closing ECO
+     - +0.034 (core_clk)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 688,706
+     - r10_launch_repeaters
+   * - r11
+     - release 1.1, whole sign-off
+     - +0.034 (core_clk)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 688,706
+     - r10_launch_repeaters

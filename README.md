@@ -4,9 +4,9 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of the release run r09 after the closing ECO, made by `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the register block at the west end, the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement in the same bands.
+The routed layout of the release run r11 after the closing ECO, made by `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the register block at the west end, the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement in the same bands.
 
-**Release 1.0 is commit 27706fc. It is not signed off.** The release run r09 (`make signoff THREADS=12` on a clean checkout of 27706fc in an empty build folder, 122 minutes) ended with `SIGNOFF OPEN dalea_brg (not signed off): 26 passed; open: antenna, electrical`. Two items stay open, each with its row in `signoff/pending` after three different attempts (`runs/r07_repeaters_and_eco.rst`, `runs/r09_release_run.rst`). At the slow corner 5 pins exceed the 1.5 ns slew limit in both modes (worst 1.664 ns), on nets of the crossbar's repeaters that the closing ECO's antenna rounds rerouted with diodes, and no pin exceeds its capacitance limit. One net (`repeater_net_1705`) exceeds the antenna ratio on met3, by a margin that diodes cannot cover. Setup, hold, recovery and removal are met in both modes at every corner, DRC and LVS are clean, and every other sign-off check and every one of the project's own checks passes, the clock report included. Because items are open, sign-off was run with `--record` and not with `--release`.
+**Release 1.1 is commit dbf283e, and it is signed off.** The release run r11 (`make signoff THREADS=12` on a clean checkout of dbf283e in an empty build folder, 123 minutes, with `--release`) ended with `SIGNOFF PASS dalea_brg: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and every one of the project's own checks passed. It ran in a checkout beside the locked limits, so the lock check passed, and its figures matched the record. `signoff/pending` is empty. Against release 1.0 (commit 27706fc, run r09, two items open) the crossbar's repeaters now start one chain each way from the driver, and the closing ECO repairs once more on its own extraction of the routed layout and runs again when the router finds a pin without an access point (`runs/r10_launch_repeaters.rst`). The record that the release run compares with, `runs/signoff.csv`, was written by run r10 from the same flow.
 
 The RTL is frozen at commit 74027e5, the last change to `rtl/` (the deskew pop pipelined through a register in each lane's skew FIFO). The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
@@ -14,36 +14,36 @@ The RTL is frozen at commit 74027e5, the last change to `rtl/` (the deskew pop p
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.164 ns (`g_slice[7].u_fifo/keep_q`, the pipelined pop) | r09 sign-off |
-| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +6.53 ns, hclk +0.84 ns, recovery +1.87 ns | r09 flow extraction of `7_eco`, equal to sign-off's |
-| hold | 50 ps uncertainty, ss and ff, both modes | +0.093 ns worst (ff), +0.201 ns (tt), +0.425 ns (ss) | r09 sign-off |
-| shift mode | every clock at 50 ns | setup +5.14 ns, hold +0.093 ns | r09 sign-off |
-| slew, capacitance | Liberty's and the SDC's 1.5 ns | 5 pins over at ss in both modes (worst 1.664 ns at `antenna_diode_96` and `repeater_866/A`), none over capacitance, open | r09 sign-off |
-| antenna | no violation | 1 net over the ratio (`repeater_net_1705` on met3 at `u_xbar/_3269_/A0`, 9,777.8 against 2,947.8 with two diodes), open | r09 sign-off |
-| throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the RTL and on both netlists | r09 sign-off bench and gatesim |
-| packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | r09 sign-off `bench_max_packet_cycles` |
-| read issue to PPI word | 6 core cycles | 6 cycles | r09 own check `latency` |
-| core-domain skew | within 0.7 ns at every corner | 0.649 ns at ss, 0.448 ns at tt, 0.254 ns at ff (with derates below the spine) | r09 own check `clock-report` |
-| clock-pin slew | at most 150 ps at tt | 122 ps core, 126 ps rx, 127 ps hclk | r09 own check `clock-report` |
-| insertion delay | | mean arrival at ss / tt / ff: core 5.00 / 2.99 / 1.95 ns, rx 4.29 / 2.58 / 1.63 ns, hclk 2.45 / 1.44 / 0.95 ns, with 521 balancing cells on core and 280 on rx | r09 own check `clock-report` |
-| registers at port paths | within 300 ps of the mean arrival | 0.136 ns | r09 sign-off `clocks` |
-| static IR drop | within 3% per rail at 6 mW per SRAM | 0.74% (13.4 mV) on VGND, 0.70% on VPWR, fed at the west and east ends of the 72 met5 straps | r09 sign-off `ir` |
-| power | | 145.7 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | r09 sign-off `power` |
-| size | about 35,000 cells | 35,921 logic cells (38,414 with buffers and ties), `REORDER_DEPTH` 14 | r09 sign-off `size` |
-| approved cells | no banned cell at any checkpoint | 0 banned cells in the synthesized netlist, at every stage database from the floorplan to the ECO (481,050 instances of 170 kinds in `7_eco`, repeaters, clock, hold and ECO cells included) and in the hand-off netlist | r09 own check `cell-proof` |
-| outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, die 6022.32 x 995.52 um, 51.3% utilization | r09 sign-off `goals`, `placement` |
-| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | r09 sign-off |
-| coverage | 90% of lines and branches | 99.6% lines, 98.6% branches | r09 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | r09 sign-off |
+| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.034 ns (`g_slice[1].u_fifo/head_valid_q` to `g_slice[7].u_fifo/keep_q`, the pop decision) | r11 sign-off |
+| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +6.19 ns, hclk +0.67 ns, recovery +1.82 ns | r11 flow extraction of `7_eco`, sign-off for recovery |
+| hold | 50 ps uncertainty, ss and ff, both modes | +0.100 ns worst (ff), +0.205 ns (tt), +0.402 ns (ss) | r11 sign-off |
+| shift mode | every clock at 50 ns | setup +5.24 ns, hold +0.100 ns | r11 sign-off |
+| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.496 ns at ss (`addr0[8]` of bank 6, an SRAM input held to 1.5 ns by the SDC), worst capacitance 23.8 fF against 27.5 fF | r11 sign-off |
+| antenna | no violation | 0 nets over the ratio | r11 sign-off |
+| throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the RTL and on both netlists | r11 sign-off bench and gatesim |
+| packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | r11 sign-off `bench_max_packet_cycles` |
+| read issue to PPI word | 6 core cycles | 6 cycles | r11 own check `latency` |
+| core-domain skew | within 0.7 ns at every corner | 0.639 ns at ss, 0.445 ns at tt, 0.264 ns at ff (with derates below the spine) | r11 own check `clock-report` |
+| clock-pin slew | at most 150 ps at tt | 124.8 ps worst | r11 sign-off `clocks` |
+| insertion delay | | mean arrival at ss / tt / ff: core 5.05 / 3.01 / 1.96 ns, rx 4.41 / 2.71 / 1.68 ns, hclk 2.47 / 1.45 / 0.96 ns, with 564 balancing cells on core and 304 on rx | r11 own check `clock-report` |
+| registers at port paths | within 300 ps of the mean arrival | 0.116 ns | r11 sign-off `clocks` |
+| static IR drop | within 3% per rail at 6 mW per SRAM | 0.75% (13.5 mV) on VGND, 0.70% on VPWR, fed at the west and east ends of the 72 met5 straps | r11 sign-off `ir` |
+| power | | 147.0 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | r11 sign-off `power` |
+| size | about 35,000 cells | 35,921 logic cells (38,414 with buffers and ties), `REORDER_DEPTH` 14 | r11 sign-off `size` |
+| approved cells | no banned cell at any checkpoint | 0 banned cells in the synthesized netlist, at every stage database from the floorplan to the ECO (479,468 instances of 169 kinds in `7_eco`, repeaters, clock, hold and ECO cells included) and in the hand-off netlist | r11 own check `cell-proof` |
+| outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, die 6022.32 x 995.52 um, 51.4% utilization | r11 sign-off `goals`, `placement` |
+| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | r11 sign-off |
+| coverage | 90% of lines and branches | 99.6% lines, 98.6% branches | r11 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | r11 sign-off |
 
-Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. Detailed results are in `runs/`, and `runs/signoff.csv` holds the figures that sign-off recorded in run r09.
+Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. Detailed results are in `runs/`, and `runs/signoff.csv` holds the figures that sign-off recorded in run r10, which the release run matched.
 
-Open items and known weaknesses (the two sign-off items each after three attempts, `runs/r07_repeaters_and_eco.rst`):
+Known weaknesses:
 
-- Slew: 5 pins over 1.5 ns at ss, worst 1.664 ns, on crossbar repeater nets that the ECO's later antenna rounds rerouted with diodes. The attempts were the fitted wire RC without ECO repair (r06, 411 pins), `repair_design` in the ECO on sign-off's parasitics (on a copy of r06, 1,031 pins), and repeaters with a 20% margin at global routing and the scan enable released (r08, 0 pins after two antenna rounds; 5 in r09 after four rounds and the setup margin).
-- Antenna: 1 net over the ratio. The attempts were the global router's five passes with rounds of `repair_antennas` after routing (r06, 252 nets), one diode at each violating pin in the ECO (on a copy of r06, 19 nets), and repeaters with four such rounds (r09, 217, 27, 7, then 1 net). The ratio of the last net is beyond what diodes can cover, and its cause was not found.
-- CI (`.ci/run` in a clean clone with an empty HOME) passed on commit d2cf2cc in 24 minutes 49 seconds, against the target of about 20, most of it in global placement. It was 22 minutes 25 seconds on commit 9c02bfc.
-- The ECO's fallback to a full route after `DRT-1231` left 685 routing violations when it was tried (r07), so it does not give a clean database. The release run did not need it.
+- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path at +0.034 ns. It was +0.125 ns before the closing ECO and -0.039 ns after its first round, so the final round on the ECO's own extraction is what closes it (`runs/r10_launch_repeaters.rst`).
+- The ECO's incremental route meets `DRT-1231` (a pin without an access point) on reset pins of registers: once in r10 and in r11, and twice on a copy of the r07 database. Each time the step ran again with the nets around that cell routed again and then completed. The step is tried at most four times, and a fourth miss stops the run.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 27 minutes 24 seconds when commit 4bbde08 landed, against the target of about 20. Global placement is most of it, and nearly all of that is the `repair_design` calls of timing-driven placement: in a timed log of the placement step at three threads, the first call began 20 seconds in and was still running ten minutes later, when the step was stopped. A clean clone of commit dbf283e passed `.ci/run` with an empty HOME in 23 minutes 0 seconds, with the release run r11 in global placement beside it.
+- LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 
 ## Building
 
@@ -56,9 +56,9 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make place` | floorplan, power grid, taps, scan flops, global placement in the plan's bands, scan stitching, repeaters on the nets that cross the strip and detailed placement |
 | `make power-sources` | rewrites `signoff/dalea_brg.power.toml` from the feed points of the power grid stage (generated file) |
 | `make cts route finish` | clock trees, timing repair, routing, fill and the final database, DEF and GDS |
-| `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it |
+| `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with a final round on the ECO's own extraction |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's own timing |
-| `make signoff` | every stage from a clean checkout, the views, `signoff run` (with `--record`, and `--release` once `signoff/pending` is empty) and the project's own checks |
+| `make signoff` | every stage from a clean checkout, the views, `signoff run` (with `--record` while `signoff/pending` holds rows, with `--release` once it is empty; `SIGNOFF_FLAGS=--record` renews the record) and the project's own checks |
 | `make images` | the pictures in `doc/images` from the placed and the handed-off database (needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs and the skew FIFO unit bench in Verilator |
 
