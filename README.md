@@ -42,7 +42,7 @@ Known weaknesses:
 
 - The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path at +0.034 ns. It was +0.125 ns before the closing ECO and -0.039 ns after its first round, so the final round on the ECO's own extraction is what closes it (`runs/r10_launch_repeaters.rst`).
 - The ECO's incremental route meets `DRT-1231` (a pin without an access point) on reset pins of registers: once in r10 and in r11, and twice on a copy of the r07 database. Each time the step ran again with the nets around that cell routed again and then completed. The step is tried at most four times, and a fourth miss stops the run.
-- CI (`.ci/run` in a clean clone with an empty HOME) took 27 minutes 24 seconds when commit 4bbde08 landed, against the target of about 20. Global placement is most of it, and nearly all of that is the `repair_design` calls of timing-driven placement: in a timed log of the placement step at three threads, the first call began 20 seconds in and was still running ten minutes later, when the step was stopped. A clean clone of commit dbf283e passed `.ci/run` with an empty HOME in 23 minutes 0 seconds, with the release run r11 in global placement beside it.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 27 minutes 24 seconds when commit 4bbde08 landed, against the target of about 20. Global placement is most of it, and nearly all of that is the `repair_design` calls of timing-driven placement: in a timed log of the placement step at three threads, the first call began 20 seconds in and was still running ten minutes later, when the step was stopped. A clean clone of commit dbf283e passed `.ci/run` with an empty HOME in 23 minutes 0 seconds, with the release run r11 in global placement beside it, and one of commit 3a4a2a1 in 21 minutes 55 seconds with nothing beside it.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 
 ## Building
