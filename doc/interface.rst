@@ -283,6 +283,8 @@ PPI
 
 A packet's bytes are spread over the four data lanes in turn. In burst cycle c, lane k carries byte 8c + k in ``ppi_data`` bits 16k+7:16k and byte 8c + 4 + k in bits 16k+15:16k+8, with ``ppi_valid`` bit 2k and 2k+1 flagging the two bytes. A short packet takes one cycle in which only the low byte of each lane is valid. A long packet of W pixels takes ceil((1.5 W + 6) / 8) cycles, 769 for W = 4,096, whose last has six valid bytes. ``ppi_valid`` flags the bytes of every word presented, including the word presented in a cycle in which ``ppi_ready`` was expected but low, after which the packet ends. It is 0 between packets.
 
+From release 1.2 on, every byte of ``ppi_data`` whose ``ppi_valid`` bit is 0 is 0, in every cycle from the end of the core reset on: bytes 4 to 7 of a short packet, bytes 6 and 7 of a long packet's last word, and every byte between packets. Flagged bytes, ``ppi_valid``, the requests and the packet timing are the same as in release 1.1, in which unflagged bytes hold whatever the PPI register last took, and are unknown in a four-state simulation from the first short packet after reset until the first long packet.
+
 The PHY timing comes from ``PHY_TIMING`` in the frame's setting set. All counts are ``core_clk`` cycles.
 
 .. list-table::

@@ -51,14 +51,14 @@ Self-checks
    * - cases
      - for every case the model's packets and counters equal those that the generator derives from its own pixel images and intended faults, and the files in ``tests/cases`` equal a fresh generation
    * - PPI
-     - byte order over the four lanes, the 769 cycles of a 4,096-pixel packet with six bytes in the last, and the rebuilding of packets from PPI cycles
+     - byte order over the four lanes, the 769 cycles of a 4,096-pixel packet with six bytes in the last, and the rebuilding of packets from PPI cycles. Encoded cycles hold 0 in every unflagged byte, and ``--unflagged-zero`` rejects a short packet with a non-zero high byte and an idle cycle that holds the previous word, which the default decoding accepts
 
 ``python3 model/dalea_model.py tests/cases/*/`` runs the model on the committed files alone and compares its result with ``expected.hex`` and ``info.hex``.
 
 PPI decoder
 ~~~~~~~~~~~
 
-``model/ppi_decode.py`` rebuilds packets from PPI cycles, given one cycle a line as ``ppi_data`` and ``ppi_valid`` in hex, optionally followed by ``ppi_request``. A cycle with no valid byte, or with ``ppi_request`` low, ends a packet. Each packet is listed with its ECC, length and CRC checked, and with ``--expected`` the packets are compared with a case's ``expected.hex`` or ``candidates.hex``. ``--encode`` writes the PPI cycles of a case's packets instead, with one idle cycle between packets.
+``model/ppi_decode.py`` rebuilds packets from PPI cycles, given one cycle a line as ``ppi_data`` and ``ppi_valid`` in hex, optionally followed by ``ppi_request``. A cycle with no valid byte, or with ``ppi_request`` low, ends a packet. Each packet is listed with its ECC, length and CRC checked, and with ``--expected`` the packets are compared with a case's ``expected.hex`` or ``candidates.hex``. ``--encode`` writes the PPI cycles of a case's packets instead, with one idle cycle between packets. Every byte that ``ppi_valid`` does not flag is written as 0, in idle cycles too. With ``--unflagged-zero`` the decoder stops at the first cycle in which such a byte is not 0. The option is off by default, because only release 1.2 meets that rule.
 
 Case files
 ----------
@@ -353,6 +353,76 @@ Each check was shown to fail on a copy of the RTL with one change, and to pass o
      - ``fifo_rows_at_skew_10``, ``r6``
      - assertion failed with 31 rows, a wrap after the reset of the case, because the added stage has no reset; a copy in which the view stays correct through reset and only lags was not run
 
+Unflagged PPI bytes from release 1.2
+------------------------------------
+
+Release 1.2 is an ECO on release 1.1. The RTL, the testbench and the cases of release 1.1 stay as they are in the repository and must still pass. The changes of release 1.2 are patches in ``eco/``, which ``make eco-src`` applies in name order to a copy of ``rtl/``, ``tb/``, ``tests/fourstate``, ``tests/latency`` and ``tests/scan`` in ``build/eco/src``, together with a ``design.json`` that names the copy. The sign-off configuration of the ECO runs the testbench from that copy. ``eco/unflagged_bytes_tests.patch`` adds the checks below to the testbench and to the four-state simulation, for the rule of the interface document (section PPI) that a byte of ``ppi_data`` whose ``ppi_valid`` bit is 0 reads 0. Byte i is ``ppi_data[8i+7:8i]`` and is flagged by ``ppi_valid[i]``.
+
+The patched testbench checks all eight bytes in every ``core_clk`` cycle in which its PPI monitor runs, from the first sample with ``core_rst_n`` high after the core reset of the run's start, and after every later core reset, to the end of the run. While ``core_rst_n`` is low the testbench already requires the whole of ``ppi_data`` to be 0. A byte whose ``ppi_valid`` bit is not 1 must equal 00h under a four-state compare, so an X or Z bit fails as well. The failure goes through the testbench's usual error path and names the byte, the core cycle, the value and ``ppi_valid``::
+
+   BENCH FAIL r7 at 8880.244 ns (core cycle 694): ppi_data byte 2 is 01 in core cycle 694 without its ppi_valid bit (ppi_valid 00000000)
+
+The patched four-state simulation (Icarus) reads ``ppi_data`` in the middle of every ``core_clk`` cycle after the resets end, as it reads the control outputs. All 64 bits must be known, and in a known word every byte whose ``ppi_valid`` bit is not 1 must be 0. An unknown word prints ``FAIL ppi_data is`` and its value, and a non-zero byte ``FAIL ppi_data byte`` with its index and value. Non-zero bytes are counted apart and print up to ten lines of their own, because the unknown words of a faulty packer can use up the ten lines that the unknown outputs share.
+
+``tests/eco_checks.mk`` runs the patched checks on the patched RTL, and again on the RTL of release 1.1 in ``rtl/``, where they must fail with their own message. Each check has its own folder under ``build/eco/checks`` (``ECO_CHECKS_DIR``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - target
+     - RTL
+     - passes when
+   * - ``eco-fourstate``
+     - release 1.2
+     - the patched four-state simulation ends with ``FOURSTATE PASS``
+   * - ``test-eco-fourstate-base``
+     - release 1.1
+     - the patched four-state simulation fails, with both an unknown ``ppi_data`` word and a non-zero unflagged byte, and with no other ``FAIL`` line
+   * - ``eco-bench-short``
+     - release 1.2
+     - run ``r7`` of the patched testbench ends with ``BENCH PASS``
+   * - ``test-eco-bench-base``
+     - release 1.1
+     - run ``r7`` of the patched testbench ends with ``BENCH FAIL``, and every failure is an unflagged byte
+
+Release 1.1 leaves the header of the first frame start packet in the unflagged bytes once the packet has left, so every run shows the fault at its first packet. ``r7`` is one of the shortest runs (0.1 s) and sends three frame start and three frame end packets, one pair with no long packet between them.
+
+Results
+~~~~~~~
+
+The runs below were made on the patched copy of the repository as it stands, with the ECO's RTL patch and the test patch applied. The times are wall-clock times on a shared machine with at most 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - run
+     - result
+     - time
+   * - ``make eco-fourstate``
+     - ``FOURSTATE PASS``, 1,559 core samples after reset, 28 PPI words, 2 lines and 1 frame sent
+     - 1 s
+   * - ``make test-eco-fourstate-base``
+     - passes. On release 1.1 the simulation prints ``FAIL ppi_data is xx1axx00xx01xx00 at 10099 ns`` from the frame start packet on (its header in the low bytes, the high bytes unknown), then ``FAIL ppi_data byte 5 is 16 without its ppi_valid bit at 10701 ns`` after the first long packet, and ``FOURSTATE FAIL``
+     - 1 s
+   * - ``make eco-bench-short``
+     - ``r7`` passes
+     - 3.4 min build, 0.1 s run
+   * - ``make test-eco-bench-base``
+     - passes. On release 1.1 run ``r7`` stops at the testbench's limit of 20 failures, the first ``ppi_data byte 2 is 01 in core cycle 694 without its ppi_valid bit`` (the word count of the frame start packet) and ``ppi_data byte 6 is 1a`` (its ECC), and ends with ``BENCH FAIL``
+     - 3.3 min build, 0.02 s run
+   * - ``signoff run signoff/dalea_brg_eco.toml --only design,bench`` on the patched copy
+     - design 14 of 14 and bench 16 of 16 items passed, with ``BENCH PASS`` in all 11 runs, ``bench_packet_cycles`` 769
+     - 46 s
+   * - ``python3 -m unittest discover -s model`` and ``python3 model/gen_cases.py --check``
+     - 31 tests pass, and the case files equal a fresh generation
+     - 4 s
+
+The coverage and mutants checks and the gate-level runs of the sign-off bench were not run for release 1.2.
+
+Verilator, which builds the testbench, has two-state values, so the unknown bytes of release 1.1 reach the testbench as 0 and only its stale known bytes fail there. The unknown bytes are seen only by the four-state simulation, which sends one frame of two lines at W = 64, with no reset in traffic and no PPI error. The unflagged bytes after a packet ended by a PPI error (run ``phy``) and after a reset in traffic (run ``resets``) are therefore checked in two-state values only.
+
 Known weaknesses
 ----------------
 
@@ -382,8 +452,8 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - the open frame holds its setting slot
    * - Event counts wrap if ``hclk`` stops while the other domains keep producing events.
      - the handshakes carry 8-bit counts
-   * - Bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word).
-     - allowed by the interface; the pack register has no reset, so they are unknown before the first long packet in a four-state simulation
+   * - In release 1.1 only, bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word, and the last word between packets).
+     - allowed by the interface document for release 1.1. The pack register has no reset, so these bytes are unknown before the first long packet in a four-state simulation. Release 1.2 sets them to 0, and its patched testbench and four-state check require it
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

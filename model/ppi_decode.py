@@ -36,13 +36,22 @@ def cycle_bytes(data, valid):
     return [data >> slot_position(slot)[0] & 0xFF for slot in range(count)]
 
 
-def decode(cycles):
+def unflagged_bytes(data, valid):
+    return [(byte, data >> 8 * byte & 0xFF) for byte in range(BYTES_PER_CYCLE)
+            if not valid >> byte & 1 and data >> 8 * byte & 0xFF]
+
+
+def decode(cycles, unflagged_zero=False):
     packets = []
     current = None
     partial = False
     for index, cycle in enumerate(cycles):
         data, valid = cycle[0], cycle[1]
         request = cycle[2] if len(cycle) > 2 else None
+        stale = unflagged_bytes(data, valid) if unflagged_zero else []
+        if stale:
+            byte, value = stale[0]
+            raise ValueError(f"cycle {index}: byte {byte} is {value:02x} without its ppi_valid bit")
         if valid == 0 or request == 0:
             if current:
                 packets.append(bytes(current))
@@ -103,6 +112,7 @@ def main():
     parser.add_argument("cycles", nargs="?", help="file of PPI cycles")
     parser.add_argument("--expected", help="expected.hex or candidates.hex to compare with")
     parser.add_argument("--encode", help="write the PPI words of this expected.hex instead, one idle cycle between packets")
+    parser.add_argument("--unflagged-zero", action="store_true", help="require every byte without its ppi_valid bit to be 0 (release 1.2 on)")
     arguments = parser.parse_args()
 
     if arguments.encode:
@@ -114,7 +124,7 @@ def main():
 
     if not arguments.cycles:
         parser.error("a file of PPI cycles is needed")
-    packets = decode(read_cycles(arguments.cycles))
+    packets = decode(read_cycles(arguments.cycles), arguments.unflagged_zero)
     for index, packet in enumerate(packets):
         print(f"packet {index}: {len(packet)} bytes, {describe(packet)}")
     if not arguments.expected:

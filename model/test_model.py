@@ -145,6 +145,28 @@ class Ppi(unittest.TestCase):
         with self.assertRaises(ValueError):
             ppi_decode.decode([(0, 0x03)])
 
+    def test_unflagged_bytes_encode_as_zero(self):
+        for length in (4, 14, 6150):
+            for data, valid in ppi_decode.encode(bytes([0xFF]) * length):
+                self.assertEqual(ppi_decode.unflagged_bytes(data, valid), [])
+
+    def test_unflagged_zero_option(self):
+        packet = bytes((0x00, 0x01, 0x00, 0x1A))
+        data, valid = ppi_decode.encode(packet)[0]
+        self.assertEqual(ppi_decode.decode([(data, valid), (0, 0)], unflagged_zero=True), [packet])
+
+        # byte 1 is the high byte of lane 0, unflagged in a short packet
+        stale = [(data | 0x5A << 8, valid), (0, 0)]
+        self.assertEqual(ppi_decode.decode(stale), [packet])
+        with self.assertRaisesRegex(ValueError, "cycle 0: byte 1 is 5a"):
+            ppi_decode.decode(stale, unflagged_zero=True)
+
+        # the short packet's word held on an idle cycle
+        held = [(data, valid), (data, 0)]
+        self.assertEqual(ppi_decode.decode(held), [packet])
+        with self.assertRaisesRegex(ValueError, "cycle 1: byte 2 is 01"):
+            ppi_decode.decode(held, unflagged_zero=True)
+
 
 class FrontEnd(unittest.TestCase):
 

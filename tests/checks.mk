@@ -23,12 +23,13 @@ $(CHECK_SRAM_MODEL): $(CHECK_SRAM_KIT)
 # four-state simulation of the RTL
 FOURSTATE_DIR ?= $(CHECKS_DIR)/fourstate
 FOURSTATE_RTL ?= $(CHECK_RTL)
+FOURSTATE_TB ?= tests/fourstate/fourstate_tb.sv
 
 fourstate: $(CHECK_SRAM_MODEL)
 	@mkdir -p $(FOURSTATE_DIR)
 	@test -n "$(strip $(FOURSTATE_RTL))"
 	$(ICARUS) -s fourstate_tb -o $(FOURSTATE_DIR)/fourstate.vvp $(FOURSTATE_RTL) $(CHECK_SRAM_MODEL) \
-	  $(CHECK_CELL_MODELS) tests/fourstate/fourstate_tb.sv > $(FOURSTATE_DIR)/build.log 2>&1 \
+	  $(CHECK_CELL_MODELS) $(FOURSTATE_TB) > $(FOURSTATE_DIR)/build.log 2>&1 \
 	  || { grep -v 'sorry: constant selects' $(FOURSTATE_DIR)/build.log | head -20; exit 1; }
 	timeout 300 vvp -n $(FOURSTATE_DIR)/fourstate.vvp > $(FOURSTATE_DIR)/run.log 2>&1 \
 	  || { tail -20 $(FOURSTATE_DIR)/run.log; exit 1; }
