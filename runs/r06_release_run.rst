@@ -1,7 +1,7 @@
 r06: first release attempt
 ==========================
 
-A clean checkout at commit fa5c3d3 was taken through ``make signoff THREADS=12`` in an empty build folder (``/var/cache/dalea_brg/r06/main``). The command builds every stage from synthesis to the closing ECO, extracts the final layout with sign-off before the ECO, writes the views, runs ``signoff run`` with ``--record`` (and ``--release``, since ``signoff/pending`` was empty) and then the project's own checks. The design is that of r05 with the macro row 89.76 um further south, its centre 77.33 um south of the middle of the strip.
+A clean checkout at commit fa5c3d3 was taken through ``make signoff THREADS=12`` in an empty build folder. Logs and reports named below are relative to that build folder. The command builds every stage from synthesis to the closing ECO, extracts the final layout with sign-off before the ECO, writes the views, runs ``signoff run`` with ``--record`` (and ``--release``, since ``signoff/pending`` was empty) and then the project's own checks. The design is that of r05 with the macro row 89.76 um further south, its centre 77.33 um south of the middle of the strip.
 
 Placement and clock trees
 -------------------------

@@ -1,7 +1,7 @@
 r09: release 1.0
 ================
 
-A clean checkout of commit 27706fc was taken through ``make signoff THREADS=12`` in an empty build folder (``/var/cache/dalea_brg/r09/main``), in 122 minutes. The command builds every stage from synthesis to the closing ECO, extracts the final layout with sign-off before the ECO, writes and compares the views, checks the power feed points, runs ``signoff run`` with ``--record`` (``signoff/pending`` held two rows, so not ``--release``) and then the project's own checks. Against r06 the flow plans repeaters on the nets that cross the strip, repairs slew with a 20% margin at global routing with the scan enable released, and closes with an ECO that pads the early end of the core clock, repairs setup with a 0.2 ns margin and adds diodes in four rounds of its own (``runs/r07_repeaters_and_eco.rst``).
+A clean checkout of commit 27706fc was taken through ``make signoff THREADS=12`` in an empty build folder, in 122 minutes. Logs and reports named below are relative to that build folder. The command builds every stage from synthesis to the closing ECO, extracts the final layout with sign-off before the ECO, writes and compares the views, checks the power feed points, runs ``signoff run`` with ``--record`` (``signoff/pending`` held two rows, so not ``--release``) and then the project's own checks. Against r06 the flow plans repeaters on the nets that cross the strip, repairs slew with a 20% margin at global routing with the scan enable released, and closes with an ECO that pads the early end of the core clock, repairs setup with a 0.2 ns margin and adds diodes in four rounds of its own (``runs/r07_repeaters_and_eco.rst``).
 
 Every stage reproduced the run that predicted it, line for line in the logs compared: global placement and stitching those of r06, detailed placement to detailed routing those of r07 and r08, and the ECO that of r08e.
 

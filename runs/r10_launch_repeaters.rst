@@ -1,7 +1,7 @@
 r10: a launch repeater for each side, the ECO's access retry and its final round
 ==============================================================================
 
-Run r09 (release 1.0) ended with two open items: 5 pins over the 1.5 ns slew limit at ss and one net over the antenna ratio. This record holds the cause, the change, and run r10, which took a clean checkout through ``make signoff THREADS=12`` and was resumed three times at the closing ECO after faults in the ECO's own scripts. Figures are quoted from the logs named, in ``/var/cache/dalea_brg/r10/main/build/pnr``.
+Run r09 (release 1.0) ended with two open items: 5 pins over the 1.5 ns slew limit at ss and one net over the antenna ratio. This record holds the cause, the change, and run r10, which took a clean checkout through ``make signoff THREADS=12`` and was resumed three times at the closing ECO after faults in the ECO's own scripts. Figures are quoted from the logs named, in the run's ``build/pnr`` folder.
 
 Cause
 -----
@@ -160,7 +160,7 @@ The access retry was also run on a copy of r07's ``6_final`` (the scripts of com
 Run r11: release 1.1
 --------------------
 
-A clean checkout of commit dbf283e, which adds r10's record (``runs/signoff.csv``), documents and a reworded comment in ``flow/eco.tcl`` to the scripts r10 ended with, was taken through ``make signoff THREADS=12`` in ``/work/r11`` with an empty build folder, so that sign-off's lock check could read the locked limits beside the project. With ``signoff/pending`` empty, sign-off ran with ``--release`` and compared its figures with the record. The run took 123 minutes.
+A clean checkout of commit dbf283e, which adds r10's record (``runs/signoff.csv``), documents and a reworded comment in ``flow/eco.tcl`` to the scripts r10 ended with, was taken through ``make signoff THREADS=12`` with an empty build folder, in a checkout beside the locked limits, so that sign-off's lock check could read them. With ``signoff/pending`` empty, sign-off ran with ``--release`` and compared its figures with the record. The run took 123 minutes.
 
 Every database up to ``6_final`` is byte for byte the same as r10's, and so are ``7_eco.def`` and ``7_eco.v``. The ECO met ``DRT-1231`` at the same pin in its first attempt and completed in the second, as in r10, and its final round made the same pin swap.
 
