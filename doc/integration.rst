@@ -21,7 +21,7 @@ Views
    * - ``dalea_brg.lef``
      - abstract: outline, 288 signal pins with layer and shape, ``VPWR`` and ``VGND`` as pins on every met5 strap, obstructions over the whole outline on li1, met1 to met4 and the wells, and none on met5
    * - ``dalea_brg_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
-     - timing model of each corner with area, pins, setup and hold at the inputs, clock-to-output at the outputs and the clock insertion delay, each written in a session of its own
+     - timing model of each corner with area, pins, setup and hold at the inputs, the latest and the earliest clock-to-output at the outputs and the clock insertion delay, each written in a session of its own
    * - ``dalea_brg.v``
      - netlist without taps, fill and decap cells
    * - ``dalea_brg_ss_100C_1v60.spef`` and the others
@@ -33,7 +33,7 @@ Views
    * - ``cells/``
      - the approved-cell list (``approved.tsv``, ``banned.tsv`` with the reason for each cell, ``dont_use.txt``) and ``cell_list.py``, which derives them from the kit's Liberty
 
-The timing models are written from the functional constraints without ``set_driving_cell``, because the model writer would otherwise count the clock port's driver into every arc. The models carry no on-chip-variation derate.
+The timing models are written from the functional constraints without ``set_driving_cell``, because the model writer would otherwise count the clock port's driver into every arc. The models carry the block's own on-chip variation (see Model accuracy), so the chip need not derate their arcs. A derate that the chip puts on them as well only adds pessimism.
 
 Pin order
 ---------
@@ -128,35 +128,37 @@ Insertion delay is the mean clock arrival at the registers in the functional mod
 Model accuracy
 ~~~~~~~~~~~~~~
 
-``make compare-views`` times every port of each model in a wrapper and the routed block itself (OpenSTA on the netlist and the SPEF of the corner), both with the clock edge at the pin, zero port delays and no uncertainty, and compares setup and hold at each input and clock-to-output at each output, per clock. Without derates on either side the setup and hold figures agree exactly. The clock-to-output arcs are slightly late, which is pessimistic for setup and optimistic for hold at the chip.
+OpenSTA's ``write_timing_model`` times the block without the constraints' derates, which it sets aside together with the port delays and loads, and it writes only the latest clock-to-output of each output. The view session therefore times the block's ports itself after writing the model, with the constraints' derates (5% on cells and nets, 10% on the SRAM) and without them, and moves every arc to the derated timing. Each setup and hold arc takes the block's derated figure. Each clock-to-output table is scaled by the ratio of the latest arrival with derates to that without, so that the output driver's delay into the chip's load is derated too. Every output also gets a second pair of clock-to-output arcs, one for each transition, which carry the earliest derated arrival and are marked ``min_delay_flag``. OpenSTA times max paths through the later arc and min paths through the earlier one. The clock tree arcs give the insertion delay without derates.
 
-The second comparison puts the constraints' derates (5% on cells and nets, 10% on the SRAM) on the block and the constraints' global cell derates on the model, as a chip timing the model as one cell would. A cell derate does not reach the setup and hold arcs of the model, so these come out optimistic. The chip must add that margin to the model's setup and hold checks, or time the block flat.
+``make compare-views`` holds every model to the routed block with the constraints' derates. Both are timed in OpenSTA, the model in a wrapper and the block on the netlist and the SPEF of the corner, with every port at its clock's edge, zero port delays and no uncertainty, per port, clock and transition. A model must be at least as pessimistic as the block in every figure. Its setup, hold and latest clock-to-output must not be smaller than the block's, and its earliest clock-to-output must not be larger. A model figure may be optimistic by at most 0.5 ps, because the model gives its pin capacitances to 0.1 fF and the figures are compared to 0.1 ps. The check prints a FAIL line for each corner and figure that breaks this, and ``make views`` fails with it. ``make test-compare-views`` shows that it rejects a model with one setup arc lowered by 0.1 ns and one without the early arcs of an output.
+
+The margin below is how much more pessimistic the model is than the block, in ps, as the least and the largest over all ports, clocks and transitions. It is model minus block for setup, hold and the latest clock-to-output, and block minus model for the earliest clock-to-output. The figures come from ``make compare-views`` on release 1.1's handed-off database (run r11, ``7_eco``), with the models written by the current flow.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - largest difference, no derates
-     - setup with derates
-     - hold with derates
-     - clock-to-output with derates
+     - setup (312)
+     - hold (310)
+     - clock-to-output max (236)
+     - clock-to-output min (236)
    * - ss_100C_1v60
-     - +0.083 ns (clock-to-output, ``scan_out[6]``)
-     - -0.491 ns (``haddr[10]``)
-     - -0.328 ns (``scan_in[4]``)
-     - +0.084 ns
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+     - -0.3 to +0.3
+     - -0.3 to +0.3
    * - tt_025C_1v80
-     - +0.049 ns (clock-to-output, ``scan_out[6]``)
-     - -0.266 ns (``hresetn``)
-     - -0.185 ns (``ppi_ready[3]``)
-     - +0.051 ns
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+     - -0.2 to +0.2
+     - -0.2 to +0.2
    * - ff_n40C_1v95
-     - +0.037 ns (clock-to-output, ``scan_out[6]``)
-     - -0.175 ns (``hresetn``)
-     - -0.122 ns (``ppi_ready[3]``)
-     - +0.039 ns
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+     - -0.1 to +0.2
+     - -0.1 to +0.1
 
-Differences are model minus block, from the views of run r11 (``build/pnr/reports/views_compare.rpt``). The resets ``rx_rst_n`` and ``core_rst_n`` have no hold arc in the model, because their constraints carry no hold check.
+The numbers of figures compared are given in parentheses. The models handed off with release 1.1 were written without derates and with the latest clock-to-output alone. Held to the block in the same way, every one of their figures is optimistic, at ss by up to 0.491 ns of setup (``haddr[10]``), 0.336 ns of hold (``ppi_ready[3]``), 0.333 ns of latest clock-to-output (``ppi_data[59]``) and 0.450 ns of earliest clock-to-output (``ppi_data[62]``). They must be replaced by models from the current flow. The resets ``rx_rst_n`` and ``core_rst_n`` have no hold arc in the model, because their constraints carry no hold check.
 
 Constraints the chip must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,6 +300,6 @@ What was not checked
 
 - Sign-off's LVS of run r11 passed, but it checks that each pin and port extracted from the GDS is on the net that the database gives it. It compares no devices, so the SRAMs are black boxes to it and their layouts were not compared with a schematic. The flow's own ``make lvs`` does not run as installed.
 - The abstract has not been placed or routed in a chip. In particular, pin access through the full obstructions on met2 and met3, which overlap the pins, has not been tried with a router.
-- The chip has not been timed flat with the block, so the margins given above for the model's setup and hold checks are not confirmed at the chip.
+- The chip has not been timed flat with the block. The comparison times each output at the block's own load only, so the scaled slope of the clock-to-output tables into a larger load was not compared with the block. The ``min_delay_flag`` arcs have been read by OpenSTA only.
 - The SPEF of the views comes from OpenRCX with the kit's rules, not from sign-off's extraction. The slow-corner setup of the view session (+0.034 ns, ``build/pnr/logs/views_ss_100C_1v60.log``) agrees with sign-off's +0.034 ns of run r11.
 - Sign-off of run r11 leaves no check open (``build/pnr/signoff/signoff.log``). No pin is over the 1.5 ns slew limit at ss in either mode, and the worst is 0.4962 ns at an SRAM address pin (``g_slice[6].u_bank/u_sram/u_macro/addr0[8]``), within the 0.5 ns to which the flow holds the SRAM inputs (specification, section Wire parasitics). No net is over the antenna ratio, and the flow's own ``build/pnr/logs/7_eco_finish.log`` finds no antenna violation either. The SRAM's Liberty view limits its address and mask inputs to 0.04 ns, which no cell can meet, so sign-off holds these 176 pins to the slew limit of the constraints instead, and their timing at the actual slews is extrapolated.

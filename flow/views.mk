@@ -31,7 +31,7 @@ VIEWS = $(VIEW_DIR)/$(DESIGN).gds $(LAYOUT_VIEWS) $(PIN_VIEW) $(CELL_VIEWS) $(LI
   $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 VIEW_COMPARISON = $(PNR)/reports/views_compare.rpt
 
-.PHONY: views check-views compare-views test-views-check
+.PHONY: views check-views compare-views test-views-check test-compare-views
 
 views: $(VIEWS) $(PNR)/reports/views.rpt $(VIEW_COMPARISON)
 check-views: $(PNR)/reports/views.rpt
@@ -98,30 +98,74 @@ $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB_INPUT) $(VIE
 	  > $(PNR)/logs/views_$*.log 2>&1 || { tail -30 $(PNR)/logs/views_$*.log; exit 1; }
 	@grep -E '^(slack|wns|tns|worst slack)' $(PNR)/logs/views_$*.log || true
 
-# models against the block's own timing, one corner at a time, without
-# derates and with them
-$(PNR)/reports/views_compare_%.tsv: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_DIR)/$(DESIGN).v \
-  $(VIEW_SDC) flow/checks/views_compare.tcl flow/checks/views_compare.py
-	@mkdir -p $(@D)/compare $(PNR)/logs
-	@rm -f $@.part
-	@for basis in plain derated; do for view in block model; do \
-	  env DESIGN=$(DESIGN) VIEW=$$view CORNER=$* DERATES=$$([ $$basis = derated ] && echo 1 || echo 0) \
-	    CORNER_LIB_FILES='$(VIEW_LIB_FILES_$*)' NETLIST_FILE=$(VIEW_DIR)/$(DESIGN).v \
-	    SPEF_FILE=$(VIEW_DIR)/$(DESIGN)_$*.spef SDC_FILE=$(VIEW_SDC) LIBERTY_FILE=$(VIEW_DIR)/$(DESIGN)_$*.lib \
-	    FIGURE_FILE=$(@D)/compare/$${view}_$${basis}_$*.tsv \
-	    sta -no_init -no_splash -exit flow/checks/views_compare.tcl > $(PNR)/logs/views_compare_$${view}_$${basis}_$*.log 2>&1 \
-	    || { tail -20 $(PNR)/logs/views_compare_$${view}_$${basis}_$*.log; exit 1; }; \
-	  if grep -E '^(Warning|Error)' $(PNR)/logs/views_compare_$${view}_$${basis}_$*.log; then exit 1; fi; \
-	done; \
-	$(PYTHON_EXE) flow/checks/views_compare.py --corner $* --basis $$basis --block $(@D)/compare/block_$${basis}_$*.tsv \
-	  --model $(@D)/compare/model_$${basis}_$*.tsv --out $(@D)/compare/$${basis}_$*.txt; \
-	cat $(@D)/compare/$${basis}_$*.txt >> $@.part; echo >> $@.part; done
+# models against the block's own timing with the constraints' derates, one
+# corner at a time
+VIEW_FIGURES = $(PNR)/reports/compare
+VIEW_COMPARE = sta -no_init -no_splash -exit flow/checks/views_compare.tcl
+
+$(VIEW_FIGURES)/block_%.tsv: $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_DIR)/$(DESIGN).v $(VIEW_SDC) flow/checks/views_compare.tcl
+	@mkdir -p $(@D) $(PNR)/logs
+	@echo "sta flow/checks/views_compare.tcl block $*: $@"
+	@env DESIGN=$(DESIGN) VIEW=block CORNER=$* CORNER_LIB_FILES='$(VIEW_LIB_FILES_$*)' NETLIST_FILE=$(VIEW_DIR)/$(DESIGN).v \
+	  SPEF_FILE=$< SDC_FILE=$(VIEW_SDC) FIGURE_FILE=$@.part \
+	  $(VIEW_COMPARE) > $(PNR)/logs/views_compare_block_$*.log 2>&1 || { tail -20 $(PNR)/logs/views_compare_block_$*.log; exit 1; }
+	@! grep -E '^(Warning|Error)' $(PNR)/logs/views_compare_block_$*.log
+	@mv $@.part $@
+
+# figures of a model: corner, Liberty file, figure file
+model_figures = env DESIGN=$(DESIGN) VIEW=model CORNER=$(1) CORNER_LIB_FILES='$(VIEW_LIB_FILES_$(1))' LIBERTY_FILE=$(2) \
+  SDC_FILE=$(VIEW_SDC) FIGURE_FILE=$(3) $(VIEW_COMPARE)
+
+$(VIEW_FIGURES)/model_%.tsv: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_SDC) flow/checks/views_compare.tcl
+	@mkdir -p $(@D) $(PNR)/logs
+	@echo "sta flow/checks/views_compare.tcl model $*: $@"
+	@$(call model_figures,$*,$<,$@.part) > $(PNR)/logs/views_compare_model_$*.log 2>&1 \
+	  || { tail -20 $(PNR)/logs/views_compare_model_$*.log; exit 1; }
+	@! grep -E '^(Warning|Error)' $(PNR)/logs/views_compare_model_$*.log
+	@mv $@.part $@
+
+VIEW_FIGURE_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_FIGURES)/block_$(corner).tsv $(VIEW_FIGURES)/model_$(corner).tsv)
+
+$(VIEW_COMPARISON): $(VIEW_FIGURE_FILES) flow/checks/views_compare.py
+	$(PYTHON_EXE) flow/checks/views_compare.py --out $@.part \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_FIGURES)/block_$(corner).tsv $(VIEW_FIGURES)/model_$(corner).tsv)
 	mv $@.part $@
 
-$(VIEW_COMPARISON): $(foreach corner,$(VIEW_CORNERS),$(PNR)/reports/views_compare_$(corner).tsv) flow/checks/views_compare.py
-	$(PYTHON_EXE) flow/checks/views_compare.py --summary $(filter %.tsv,$^) --out $@.part
-	mv $@.part $@
-	cat $@
+# The comparison must reject a slow model with the setup of one input
+# lowered and a fast one without the early clock-to-output of one output.
+COMPARE_BAD = $(PNR)/tests/compare-bad
+
+test-compare-views: $(VIEW_FIGURE_FILES) $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.lib $(VIEW_DIR)/$(DESIGN)_ff_n40C_1v95.lib \
+  flow/checks/views_compare.py
+	rm -rf $(COMPARE_BAD)
+	mkdir -p $(COMPARE_BAD)
+	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  pin = re.search(r"pin\(\"haddr\[10\]\"\) \{.*?\n    \}", text, re.S).group(0); \
+	  lowered, count = re.subn(r"(setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(\")([-0-9.]+)", \
+	    lambda match: match.group(1) + "%.5f" % (float(match.group(2)) - 0.1), pin); \
+	  sys.exit("no setup arc of haddr[10] to lower") if count != 1 else \
+	    open(sys.argv[2], "w").write(text.replace(pin, lowered))' \
+	  $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.lib $(COMPARE_BAD)/lowered.lib
+	$(call model_figures,ss_100C_1v60,$(COMPARE_BAD)/lowered.lib,$(COMPARE_BAD)/lowered.tsv) \
+	  > $(COMPARE_BAD)/lowered_figures.log 2>&1
+	if $(PYTHON_EXE) flow/checks/views_compare.py --out $(COMPARE_BAD)/lowered.rpt \
+	  --corner ss_100C_1v60 $(VIEW_FIGURES)/block_ss_100C_1v60.tsv $(COMPARE_BAD)/lowered.tsv > /dev/null; then \
+	  echo "FAIL the comparison passed a model with the setup of haddr[10] lowered"; exit 1; fi
+	grep '^FAIL ss_100C_1v60 setup: .*haddr\[10\] (hclk, rise)$$' $(COMPARE_BAD)/lowered.rpt
+
+	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  pin = re.search(r"pin\(\"ppi_clk_request\"\) \{.*?\n    \}", text, re.S).group(0); \
+	  late, count = re.subn(r"\n      timing\(\) \{[^{}]*min_delay_flag : true;(?:[^{}]*\{[^{}]*\})*\s*\}", "", pin); \
+	  sys.exit("no early arcs of ppi_clk_request to remove") if count != 2 else \
+	    open(sys.argv[2], "w").write(text.replace(pin, late))' \
+	  $(VIEW_DIR)/$(DESIGN)_ff_n40C_1v95.lib $(COMPARE_BAD)/late.lib
+	$(call model_figures,ff_n40C_1v95,$(COMPARE_BAD)/late.lib,$(COMPARE_BAD)/late.tsv) \
+	  > $(COMPARE_BAD)/late_figures.log 2>&1
+	if $(PYTHON_EXE) flow/checks/views_compare.py --out $(COMPARE_BAD)/late.rpt \
+	  --corner ff_n40C_1v95 $(VIEW_FIGURES)/block_ff_n40C_1v95.tsv $(COMPARE_BAD)/late.tsv > /dev/null; then \
+	  echo "FAIL the comparison passed a model without the early clock-to-output of ppi_clk_request"; exit 1; fi
+	grep '^FAIL ff_n40C_1v95 clock-to-output min: .*ppi_clk_request (core_clk, \(rise\|fall\))$$' $(COMPARE_BAD)/late.rpt
+	@echo "PASS the comparison rejects a lowered setup arc and a missing early clock-to-output arc"
 
 # views held to the design
 # constant outputs, and the test inputs that the functional constraints hold
@@ -208,7 +252,7 @@ SIGNOFF_COMMAND_cell-proof = failed=0; \
 SIGNOFF_COMMAND_check-floorplan = $(SIGNOFF_MAKE) check-floorplan
 SIGNOFF_COMMAND_clock-report = $(SIGNOFF_MAKE) clock-report CLOCK_DB=$(VIEW_DB)
 SIGNOFF_COMMAND_scan-shift = $(SIGNOFF_MAKE) scan-shift SCAN_DB=$(VIEW_DB)
-SIGNOFF_COMMAND_check-views = $(SIGNOFF_MAKE) check-views
+SIGNOFF_COMMAND_check-views = $(SIGNOFF_MAKE) check-views test-views-check test-compare-views
 SIGNOFF_COMMAND_fourstate = $(SIGNOFF_MAKE) fourstate
 SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
 

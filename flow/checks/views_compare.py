@@ -1,105 +1,100 @@
 #!/usr/bin/env python3
-"""Port figures of a timing model against the routed block's own timing at one corner."""
+"""Timing models against the routed block's own timing with the constraints' derates."""
 
 import argparse
 import csv
 import sys
 
-KINDS = ['setup', 'hold', 'output_max', 'output_min']
-BASES = {'plain': 'no derates on either side',
-         'derated': "the constraints' derates on the block, their global cell derates on the model"}
+FIGURES = ['setup', 'hold', 'output_max', 'output_min']
 LABELS = {'setup': 'setup', 'hold': 'hold', 'output_max': 'clock-to-output max',
           'output_min': 'clock-to-output min'}
+COLUMNS = ['port', 'clock', 'kind', 'transition', 'ns']
+
+# The model's pin capacitance is written to 0.1 fF, which moves its
+# clock-to-output by up to 0.4 ps, and the figures to 0.1 ps.
+TOLERANCE = 0.0005
 
 
 def read_figures(path):
     with open(path) as handle:
-        rows = list(csv.DictReader(handle, delimiter='\t'))
-    if not rows:
+        reader = csv.DictReader(handle, delimiter='\t')
+        if reader.fieldnames != COLUMNS:
+            sys.exit(f'FAIL {path}: unexpected columns {reader.fieldnames}')
+        figures = {}
+        for row in reader:
+            if None in row.values() or row['kind'] not in FIGURES or row['transition'] not in ('rise', 'fall'):
+                sys.exit(f'FAIL {path}: line {reader.line_num} not understood')
+            figures[(row['port'], row['clock'], row['kind'], row['transition'])] = float(row['ns'])
+    if not figures:
         sys.exit(f'FAIL {path} holds no figures')
-    return {(row['port'], row['clock'], row['kind']): float(row['ns']) for row in rows}
+    return figures
 
 
-def compare(arguments):
-    block = read_figures(arguments.block)
-    model = read_figures(arguments.model)
-    common = sorted(set(block) & set(model))
-    lines = [f'corner {arguments.corner}, {BASES[arguments.basis]}', '',
-             'clock\tfigure\tports\tblock worst ns\tmodel worst ns\tlargest difference ns\tat port']
-    rows = []
-    for clock in sorted({key[1] for key in common}):
-        for kind in KINDS:
-            keys = [key for key in common if key[1] == clock and key[2] == kind]
-            if not keys:
-                continue
-            pick = min if kind == 'output_min' else max
-            largest = max(keys, key=lambda key: abs(model[key] - block[key]))
-            difference = model[largest] - block[largest]
-            lines.append(f'{clock}\t{LABELS[kind]}\t{len(keys)}\t{pick(block[key] for key in keys):.3f}\t'
-                         f'{pick(model[key] for key in keys):.3f}\t{difference:+.3f}\t{largest[0]}')
-            rows.append((arguments.corner, arguments.basis, clock, kind, len(keys), difference, largest[0]))
-
-    only_block = sorted(set(block) - set(model))
-    only_model = sorted(set(model) - set(block))
-    lines.append('')
-    for label, keys in (('block only', only_block), ('model only', only_model)):
-        lines.append(f'{label}: {len(keys)}' + ''.join(f'\n  {port} {clock} {LABELS[kind]}'
-                                                       for port, clock, kind in keys))
-    with open(arguments.out, 'w') as handle:
-        handle.write('\n'.join(lines) + '\n')
-        handle.write('# corner\tbasis\tclock\tfigure\tports\tdifference_ns\tport\n')
-        for corner, basis, clock, kind, count, difference, port in rows:
-            handle.write(f'# {corner}\t{basis}\t{clock}\t{kind}\t{count}\t{difference:+.4f}\t{port}\n')
-    if not common:
-        sys.exit(f'FAIL {arguments.corner}: the model and the block share no port figure')
+def margin(kind, block, model):
+    """How much more pessimistic the model is than the block."""
+    return block - model if kind == 'output_min' else model - block
 
 
-def summary(arguments):
-    lines = ['Timing models against the routed block (OpenSTA on the netlist and the extracted SPEF of',
-             'each corner). Difference is model minus block, per port and clock; the largest in size is given.',
-             '', 'corner\tbasis\tfigure\tports\tlargest difference ns\tclock\tport']
-    details = []
-    problems = 0
-    for path in arguments.summary:
-        with open(path) as handle:
-            text = handle.read()
-        rows = [line[2:].split('\t') for line in text.splitlines() if line.startswith('# ') and '\t' in line]
-        rows = [row for row in rows if row[0] != 'corner']
-        if not rows:
-            print(f'FAIL {path} has no figures')
-            problems += 1
+def place(key):
+    port, clock, _, transition = key
+    return f'{port} ({clock}, {transition})'
+
+
+def compare(corner, block, model, rows, failures):
+    for kind in FIGURES:
+        block_keys = {key for key in block if key[2] == kind}
+        model_keys = {key for key in model if key[2] == kind}
+        for keys, missing_in in ((block_keys - model_keys, 'model'), (model_keys - block_keys, 'block')):
+            if keys:
+                failures.append(f'FAIL {corner} {LABELS[kind]}: {len(keys)} figures missing in the {missing_in}, '
+                                f'first {place(min(keys))}')
+        common = sorted(block_keys & model_keys)
+        if not common:
+            failures.append(f'FAIL {corner} {LABELS[kind]}: no figure to compare')
             continue
-        corner = rows[0][0]
-        for basis in BASES:
-            for kind in KINDS:
-                picked = [row for row in rows if row[1] == basis and row[3] == kind]
-                if not picked:
-                    print(f'FAIL {corner}: no {LABELS[kind]} figure, {BASES[basis]}')
-                    problems += 1
-                    continue
-                worst = max(picked, key=lambda row: abs(float(row[5])))
-                count = sum(int(row[4]) for row in picked)
-                lines.append(f'{corner}\t{basis}\t{LABELS[kind]}\t{count}\t{float(worst[5]):+.3f}\t{worst[2]}\t{worst[6]}')
-        details.append('\n'.join(line for line in text.splitlines() if not line.startswith('# ')))
-    with open(arguments.out, 'w') as handle:
-        handle.write('\n'.join(lines) + '\n\n' + '\n\n'.join(details) + '\n')
-    if problems:
-        sys.exit(1)
+        margins = {key: margin(kind, block[key], model[key]) for key in common}
+        least = min(common, key=margins.get)
+        largest = max(common, key=margins.get)
+        rows.append([corner, LABELS[kind], str(len(common)), f'{margins[least]:+.4f}', place(least),
+                     f'{margins[largest]:+.4f}', place(largest)])
+        optimistic = [key for key in common if margins[key] < -TOLERANCE]
+        if optimistic:
+            failures.append(f'FAIL {corner} {LABELS[kind]}: {len(optimistic)} of {len(common)} figures optimistic, '
+                            f'the most by {-margins[least]:.4f} ns at {place(least)}')
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--corner')
-    parser.add_argument('--basis', choices=BASES)
-    parser.add_argument('--block')
-    parser.add_argument('--model')
-    parser.add_argument('--summary', nargs='+')
+    parser.add_argument('--corner', nargs=3, action='append', required=True, metavar=('NAME', 'BLOCK', 'MODEL'),
+                        help='corner name, figures of the block and of the model')
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
-    if arguments.summary:
-        summary(arguments)
+
+    rows = []
+    failures = []
+    for corner, block_file, model_file in arguments.corner:
+        compare(corner, read_figures(block_file), read_figures(model_file), rows, failures)
+
+    lines = ['Timing models against the routed block with the constraints\' derates (OpenSTA on the netlist and',
+             'the extracted SPEF of each corner, every port at its clock\'s edge). Margin is how much more',
+             'pessimistic the model is than the block: model minus block for setup, hold and clock-to-output',
+             'max, block minus model for clock-to-output min. It must not fall below '
+             f'-{TOLERANCE * 1000:.1f} ps.', '',
+             '\t'.join(['corner', 'figure', 'figures', 'least margin ns', 'at', 'largest margin ns', 'at'])]
+    lines += ['\t'.join(row) for row in rows]
+    lines.append('')
+    lines += failures
+    if failures:
+        lines.append(f'FAIL views compare: {len(failures)} problems')
     else:
-        compare(arguments)
+        lines.append(f'PASS views compare: {len(arguments.corner)} corners, every model figure at least as '
+                     'pessimistic as the block\'s')
+    report = '\n'.join(lines) + '\n'
+    with open(arguments.out, 'w') as handle:
+        handle.write(report)
+    print(report, end='')
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == '__main__':

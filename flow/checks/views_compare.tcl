@@ -11,13 +11,10 @@ if {$::env(VIEW) eq "block"} {
   read_verilog $::env(NETLIST_FILE)
   link_design $::env(DESIGN)
 
-  # Port delays, loads, uncertainties and port exceptions are left out, so
-  # that every port is timed from the clock edge at its pin, as in the
-  # model. Clocks and case analysis stay, and the derates if asked for.
-  set left_out {^\s*(set_input_delay|set_output_delay|set_clock_uncertainty|set_load|set_max_delay|set_false_path|source)\M|at_mean_arrival}
-  if {!$::env(DERATES)} {
-    append left_out {|^\s*set_timing_derate\M}
-  }
+  # Port delays, loads, uncertainties and the delay bounds are left out, so
+  # that every port is timed from the clock edge at its pin, as in the model.
+  # Clocks, case analysis, false paths and the derates stay.
+  set left_out {^\s*(set_input_delay|set_output_delay|set_clock_uncertainty|set_load|set_max_delay|source)\M|at_mean_arrival}
   set kept [lsearch -all -inline -not -regexp $constraints $left_out]
   set trimmed [file rootname $::env(FIGURE_FILE)].sdc
   set handle [open $trimmed w]
@@ -60,14 +57,6 @@ if {$::env(VIEW) eq "block"} {
   foreach line $clock_lines {
     eval $line
   }
-
-  # The model holds no derates, so the chip's own are put on it as on any
-  # cell: here the constraints' global ones.
-  if {$::env(DERATES)} {
-    foreach line [lsearch -all -inline -regexp $constraints {^set_timing_derate [^$\[]*$}] {
-      eval $line
-    }
-  }
 }
 
 # every port at the edge of every clock, each clock alone
@@ -93,45 +82,49 @@ foreach port [get_ports *] {
   if {$name in $clock_ports || $direction ni {input output}} {
     continue
   }
-  foreach delay {max min} {
-    if {$direction eq "input"} {
-      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    } else {
-      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    }
-    foreach end $ends {
-      set clock [get_property $end endpoint_clock]
-      if {[get_property $end startpoint_clock] ne $clock} {
-        puts "Error: $name: a path from another clock is timed"
-        exit 1
-      }
+  foreach transition {rise fall} {
+    foreach delay {max min} {
       if {$direction eq "input"} {
-        set slack [get_property $end slack]
-        if {$delay eq "max"} {
-          set kind setup
-          set value [expr {[get_property $clock period] - $slack}]
-        } else {
-          set kind hold
-          set value [expr {-$slack}]
-        }
+        set ends [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 1 \
+          -endpoint_path_count 1]
       } else {
-        set kind [expr {$delay eq "max" ? "output_max" : "output_min"}]
-        set value [get_property [lindex [get_property $end points] end] arrival]
+        set ends [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 1 \
+          -endpoint_path_count 1]
       }
-      set key [list $name [get_name $clock] $kind]
-      # the earliest output, and otherwise the latest
-      set sign [expr {$kind eq "output_min" ? -1 : 1}]
-      if {![dict exists $figures $key] || $sign * $value > $sign * [dict get $figures $key]} {
-        dict set figures $key $value
+      foreach end $ends {
+        set clock [get_property $end endpoint_clock]
+        if {[get_property $end startpoint_clock] ne $clock} {
+          puts "Error: $name: a path from another clock is timed"
+          exit 1
+        }
+        if {$direction eq "input"} {
+          set slack [get_property $end slack]
+          if {$delay eq "max"} {
+            set kind setup
+            set value [expr {[get_property $clock period] - $slack}]
+          } else {
+            set kind hold
+            set value [expr {-$slack}]
+          }
+        } else {
+          set kind [expr {$delay eq "max" ? "output_max" : "output_min"}]
+          set value [get_property [lindex [get_property $end points] end] arrival]
+        }
+        set key [list $name [get_name $clock] $kind $transition]
+        # the earliest output, and otherwise the latest
+        set sign [expr {$kind eq "output_min" ? -1 : 1}]
+        if {![dict exists $figures $key] || $sign * $value > $sign * [dict get $figures $key]} {
+          dict set figures $key $value
+        }
       }
     }
   }
 }
 
 set handle [open $::env(FIGURE_FILE) w]
-puts $handle [join {port clock kind ns} "\t"]
+puts $handle [join {port clock kind transition ns} "\t"]
 dict for {key value} $figures {
   puts $handle [join [concat $key [format %.4f $value]] "\t"]
 }
 close $handle
-puts "$::env(VIEW) $::env(CORNER) derates $::env(DERATES): [dict size $figures] figures"
+puts "$::env(VIEW) $::env(CORNER): [dict size $figures] figures"
