@@ -262,11 +262,11 @@ include flow/backend.mk
 include tests/bench.mk
 include tests/checks.mk
 
-# continuous integration: the function checks, the project's RTL checks and
-# the flow through scan stitching side by side, and the checks of the
-# stitched database side by side once it is built. Global placement is most
-# of the time, so the flow takes the eleven cores that the four jobs of the
-# function checks leave.
+# continuous integration: the function checks of release 1.1 and then of
+# the ECO's patched copy, the project's RTL checks and the flow through scan
+# stitching side by side, and the checks of the stitched database side by
+# side once it is built. Global placement is most of the time, so the flow
+# takes the eleven cores that the four jobs of the function checks leave.
 SIGNOFF_CONFIG = signoff/dalea_brg.toml
 
 .PHONY: ci ci-function ci-physical ci-early ci-rtl-own
@@ -280,6 +280,10 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
 	  > build/ci_function.log 2>&1 || { tail -40 build/ci_function.log; exit 1; }
 	tail -12 build/ci_function.log
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco_function \
+	  > build/ci_eco_function.log 2>&1 || { tail -40 build/ci_eco_function.log; exit 1; }
+	tail -12 build/ci_eco_function.log
 
 ci-physical:
 	$(MAKE) --no-print-directory $(PNR)/3_2_scan_stitch.proof THREADS=11
@@ -298,6 +302,10 @@ ci-rtl-own:
 	$(PYTHON_EXE) model/gen_cases.py --check >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(MAKE) --no-print-directory fourstate latency test-fourstate-bad test-latency-bad >> build/ci_rtl_own.log 2>&1 \
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }
+	$(MAKE) --no-print-directory eco-fourstate test-eco-fourstate-base test-eco-bench-base >> build/ci_rtl_own.log 2>&1 \
+	  || { tail -40 build/ci_rtl_own.log; exit 1; }
 	grep -E '^(PASS|FAIL)|PASS$$' build/ci_rtl_own.log
 
 include flow/views.mk
+include eco/eco.mk
+include tests/eco_checks.mk

@@ -161,3 +161,38 @@ Pipelined deskew pop
      - minor
      - Each lane selects its own effective head from its pop register and sends the effective valid, markers, epoch and one bit for 12 words or more. The deskew keeps no copy of the pops and does no arithmetic on the count, so there is no copy to keep equal to the pop registers.
      - runs r05 and r06 with the lane slices held in their bands. At detailed placement with ideal clocks the pop path from lane 7's pop register to lane 2's keep register was -1.58 ns in r05 and no longer the worst core path in r06. On the final database of r06 it is the worst core path at +0.022 ns at the slow corner (``g_slice[0].u_fifo/keep_q``), where the single-cycle pop of r04, with the slices left in the middle of the strip, missed by 0.031 ns
+
+Release 1.1
+-----------
+
+The signed-off release 1.1 (run r11) was read again before the functional ECO of release 1.2: its run records, pictures, constraints, flow and integration notes, and a rebuild of it from a clean checkout, which gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The worst core path is one cycle from lane 1's FIFO head through the deskew to lane 7's pop register, at +0.034 ns at ss, reached only by the closing ECO's final pin swap. Its data path is 11.4 ns across most of the strip: 1.8 ns of single-drive cells in lane 1 after the flop, an ``a31oi_4`` in the deskew at 1.19 ns of slew, 2 ns in three placer buffers that fan the decision out to 34 loads, and a capture clock at tap 7 that arrives 0.5 ns before the launch clock at tap 2. The next paths are the scheduler's slot broadcast into lane 6's queue (+0.183 ns) and lane 7's pop into lane 0 (+0.186 ns).
+     - moderate
+     - None in release 1.2, which must not move it. The ECO routes nothing again north of the PPI rows, and its slack after the ECO is reported. It stays the first known weakness of the README, since a faster grade or a later change meets it first.
+     - sign-off slack of both configurations in the release run, and the ECO's own report before and after the change (``8_eco_gates.log``, ``8_eco_cost.log``)
+   * - G2
+     - The timing models' setup, hold and clock-to-output arcs carry no on-chip-variation derate. At ss the model is optimistic by up to 0.491 ns of setup (``haddr[10]``) and 0.328 ns of hold (``scan_in[4]``) against the block's own derated timing, and its earliest clock-to-output is later than the block's.
+     - serious
+     - The view session moves every arc of each model to the block's derated timing and adds earliest clock-to-output arcs. ``make compare-views`` fails on any model figure that is more optimistic than the block's, and fails on the models of release 1.1.
+     - ``compare-views`` and ``test-compare-views`` in the release run, for release 1.1's views and for those of release 1.2
+   * - G3
+     - The records of runs r06, r09 and r10 named their build folders by absolute paths on one machine.
+     - minor
+     - Named relative to the run's checkout.
+     - the run records
+   * - G4
+     - CI took 22 to 27 minutes against the aim of about 20, nearly all in global placement's timing-driven repairs.
+     - moderate
+     - None. Any change to global placement moves every later stage of the signed-off layout. The ECO's function checks run after release 1.1's, beside global placement.
+     - the CI time of each landing, listed in the README

@@ -220,13 +220,24 @@ LAYOUT_CHECKS = signoff cell-proof check-floorplan clock-report scan-shift check
 RTL_CHECKS = fourstate latency
 SIGNOFF_MAKE = $(MAKE) --no-print-directory PNR=$(PNR) FINAL_DB=$(FINAL_DB) CHECKS_DIR=$(SIGNOFF_DIR)/checks
 
-.PHONY: signoff
+SIGNOFF_FLOW_TARGETS = $(VIEWS) $(VIEW_COMPARISON) $(PNR)/sram/$(SRAM_CELL).lef check-power-sources
 
+.PHONY: signoff signoff-level
+
+# release 1.1's layout, then the ECO of release 1.2 on it (eco/eco.mk)
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo; echo "release 1.1, $(SIGNOFF_CONFIG) in $(PNR)"; cat $(SIGNOFF_DIR)/summary.txt || status=1; \
+	echo; echo "release 1.2, $(ECO_CONFIG) in $(ECO_PNR)"; cat $(ECO_PNR)/signoff/summary.txt || status=1; \
+	exit $$status
+
+signoff-level:
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/*.verdict
 	@verdict=FAIL; \
-	if $(SIGNOFF_MAKE) $(VIEWS) $(VIEW_COMPARISON) $(PNR)/sram/$(SRAM_CELL).lef check-power-sources 2>&1 | tee $(SIGNOFF_DIR)/flow.log; then verdict=PASS; fi; \
+	if $(SIGNOFF_MAKE) $(SIGNOFF_FLOW_TARGETS) 2>&1 | tee $(SIGNOFF_DIR)/flow.log; then verdict=PASS; fi; \
 	echo $$verdict > $(SIGNOFF_DIR)/flow.verdict
 	@checks="$(RTL_CHECKS)"; \
 	if grep -qx PASS $(SIGNOFF_DIR)/flow.verdict; then checks="$(LAYOUT_CHECKS) $$checks"; fi; \
@@ -265,10 +276,12 @@ SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
 PENDING_ROWS = $(shell grep -cvE '^[[:space:]]*(\#|$$)' signoff/pending 2>/dev/null)
 SIGNOFF_FLAGS ?= $(if $(filter 0,$(PENDING_ROWS)),--release,--record)
 
+SIGNOFF_DEFINES = -D pnr=$(PNR) -D final=$(FINAL_DB)
+
 signoff-signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@echo "signoff: $(SIGNOFF_DIR)/signoff.log"
-	@signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR) -D final=$(FINAL_DB) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/signoff.log 2>&1 || true
 	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1 | cut -c1-160 || true
 	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1 | sed -nE 's/^SIGNOFF (PASS|OPEN) .*/\1/p' | grep . \

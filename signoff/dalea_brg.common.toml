@@ -1,0 +1,78 @@
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories
+# the run-time copy of the LEF gives each input pin an antenna gate area
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$pnr/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_sram/u_macro/addr0*", "*u_sram/u_macro/addr1*", "*u_sram/u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets; they are held to the SDC's clock-domain transition limit"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the AHB-Lite slave has no wait states and never answers ERROR"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "registers are whole words at word offsets, and a NONSEQ and a SEQ transfer are taken alike"
+
+# crossings: held data first, so that the synchronizer entry takes only two-flop chains
+[[crossing]]
+scheme = "qualified"
+from = ["g_slice[*].u_fifo.g_row[*].row_q"]
+to = ["g_slice[*].u_fifo.head_q", "g_slice[*].u_fifo.next_q"]
+reason = "skew FIFO rows are written on rx_clk and read into the head and next registers only when the synchronized Gray write pointer shows them full"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.send_q", "u_cfg.epoch_q"]
+to = ["u_cfg.rx_settings", "u_cfg.slot_settings"]
+reason = "the setting set is held in hclk while the synchronized request is high, and taken only after it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.rx_applied_q"]
+to = ["u_cfg.epoch_q", "u_cfg.rx_ready"]
+reason = "held in rx until the synchronized acknowledge reaches hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_rx_events.u_handshake.hold_q", "u_cfg.u_core_events.u_handshake.hold_q", "u_cfg.u_peak.hold_q"]
+to = ["u_cfg.u_rx_events.u_handshake.dst_data", "u_cfg.u_core_events.u_handshake.dst_data", "u_cfg.u_peak.dst_data"]
+reason = "event counts and the queue peak are held at the source during a four-phase handshake and taken after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_slice[*].u_align.locked", "g_slice[*].u_fifo.read_binary_q", "g_slice[*].u_fifo.read_gray_q", "g_slice[*].u_fifo.write_binary_q", "g_slice[*].u_fifo.write_gray_q", "u_cfg.core_acknowledge_q", "u_cfg.core_request_q", "u_cfg.rx_abort_q", "u_cfg.rx_acknowledge_q", "u_cfg.rx_request_q", "u_cfg.u_core_events.u_handshake.acknowledge_q", "u_cfg.u_core_events.u_handshake.request_q", "u_cfg.u_peak.acknowledge_q", "u_cfg.u_peak.request_q", "u_cfg.u_rx_events.u_handshake.acknowledge_q", "u_cfg.u_rx_events.u_handshake.request_q", "u_cfg.epoch_q"]
+reason = "Gray pointers, lock status, handshake requests and acknowledges; the epoch is stable for the whole handshake and crosses beside the request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through their reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg.hresetn_q", "u_core_reset.stage2_q", "u_rx_reset.stage2_q"]
+modes = ["func"]
+reason = "each domain's internal reset reaches the other domains only through reset synchronizers and two-flop synchronizers (link clears and the configuration resend)"
