@@ -159,3 +159,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 688,706
      - r10_launch_repeaters
+   * - r12
+     - release 1.2 ECO on r11's ``7_eco``, sign-off with ``--record``
+     - +0.034 (core_clk)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 689,158
+     - r12_unflagged_bytes_eco
