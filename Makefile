@@ -209,9 +209,12 @@ $(PNR)/placed.png: $(PNR)/placed.md5
 	$(call openroad,place.tcl,$(PNR)/3_3_dplace.odb,picture,PICTURE=$@ QT_QPA_PLATFORM=offscreen)
 
 # pictures for the documents, from the placed and the handed-off database
-# (make images FINAL_DB=7_eco), reduced to 1,600 pixels and 64 colours
+# (make images ROUTED_DB=build/eco/pnr/8_eco.odb), reduced to 1,600 pixels
+# and 64 colours
+ROUTED_DB ?= $(PNR)/$(FINAL_DB).odb
+
 images: $(PNR)/placed.png
-	$(call openroad,place.tcl,$(PNR)/$(FINAL_DB).odb,picture,PICTURE=$(PNR)/routed.png QT_QPA_PLATFORM=offscreen)
+	$(call openroad,place.tcl,$(ROUTED_DB),picture,PICTURE=$(PNR)/routed.png QT_QPA_PLATFORM=offscreen)
 	mkdir -p doc/images
 	convert $(PNR)/placed.png -resize 1600x -colors 64 PNG8:doc/images/placed.png
 	convert $(PNR)/routed.png -resize 1600x -colors 64 PNG8:doc/images/routed.png

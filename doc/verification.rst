@@ -419,7 +419,7 @@ The runs below were made on the patched copy of the repository as it stands, wit
      - 31 tests pass, and the case files equal a fresh generation
      - 4 s
 
-The coverage and mutants checks and the gate-level runs of the sign-off bench were not run for release 1.2.
+Sign-off of the ECO's configuration in run r12 ran the testbench, coverage and mutants on the patched RTL and the gate-level runs on both netlists of release 1.2: coverage 99.6% of lines and 98.6% of branches, mutants 90% and 95% in control, with the same four survivors as release 1.1 (``runs/r12_unflagged_bytes_eco.rst``). None of the mutants drawn lay in the byte gates.
 
 Verilator, which builds the testbench, has two-state values, so the unknown bytes of release 1.1 reach the testbench as 0 and only its stale known bytes fail there. The unknown bytes are seen only by the four-state simulation, which sends one frame of two lines at W = 64, with no reset in traffic and no PPI error. The unflagged bytes after a packet ended by a PPI error (run ``phy``) and after a reset in traffic (run ``resets``) are therefore checked in two-state values only.
 
