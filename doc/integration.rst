@@ -1,14 +1,14 @@
 Dalea-BRG integration notes
 ===========================
 
-Dalea-BRG is handed to the chip as a hard block of 6,022.32 x 995.52 um on sky130hd. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in one row across the strip and, in the netlist of release 1.1 (run r11, ``build/pnr/views/dalea_brg.v``), 48,171 logic, flop and buffer cells from the yield-approved list, besides 262 ties and 13,076 antenna diodes, for 61,517 instances in all with the SRAMs. The macro row stands 77.33 um south of the middle of the strip (y = 212.16 to 628.70 um, ``build/pnr/logs/2_1_floorplan.log`` of run r11), so the band north of it, which carries the crossbar's broadcast, is 358.7 um tall and the band south of it 204.0 um. Signals are routed on met1 to met4. The power grid uses met1 followpins, met4 vertical straps and met5 horizontal straps over the whole block, and the chip connects to it on met5. The receiver sits north of the block and the D-PHY transmitter south of it.
+Dalea-BRG is handed to the chip as a hard block of 6,022.32 x 995.52 um on sky130hd. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in one row across the strip and, in the netlist of release 1.2 (run r13, ``build/eco/pnr/views/dalea_brg.v``), 48,235 logic, flop and buffer cells from the yield-approved list, besides 262 ties and 13,097 antenna diodes, for 61,602 instances in all with the SRAMs. The macro row stands 77.33 um south of the middle of the strip (y = 212.16 to 628.70 um, ``build/pnr/logs/2_1_floorplan.log`` of run r13), so the band north of it, which carries the crossbar's broadcast, is 358.7 um tall and the band south of it 204.0 um. Signals are routed on met1 to met4. The power grid uses met1 followpins, met4 vertical straps and met5 horizontal straps over the whole block, and the chip connects to it on met5. The receiver sits north of the block and the D-PHY transmitter south of it.
 
-Every view below is written by ``make views`` from one routed database, and ``make check-views`` holds the views to the design. The views described here are those of release 1.1, written from the closing ECO database (``7_eco``) of the release run r11, and every figure below comes from that run unless another run is named. Release 1.1 is signed off. Sign-off ended with ``SIGNOFF PASS dalea_brg: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (``build/pnr/signoff/signoff.log``), and no check is open. The worst setup slack is +0.034 ns at ss, in the functional mode on ``core_clk``, on the deskew's pop path from ``g_slice[1].u_fifo/head_valid_q`` to ``g_slice[7].u_fifo/keep_q`` (``build/pnr/signoff/run/report.json``). Every one of the project's own checks in the same run passed (``build/pnr/signoff/summary.txt``).
+Every view below is written from one routed database, and ``make check-views`` holds the views to the design. The views described here are those of release 1.2, written from the functional ECO's database (``8_eco``) of the release run r13, and every figure below comes from that run unless another run is named. Release 1.2 is release 1.1's layout with 64 AND gates that set every byte of ``ppi_data`` that ``ppi_valid`` does not flag to 0 (interface document, section PPI). Its pins, outline, clock tree and placement are release 1.1's, and its views replace release 1.1's. Release 1.2 is signed off. Sign-off of the ECO's configuration ended with ``SIGNOFF PASS dalea_brg-eco: 31 passed; not applicable: rebuilt, levels, faults`` (``build/eco/pnr/signoff/signoff.log``), and no check is open. The worst setup slack is +0.034 ns at ss, in the functional mode on ``core_clk``, on the deskew's pop path from ``g_slice[1].u_fifo/head_valid_q`` to ``g_slice[7].u_fifo/keep_q`` (``build/eco/pnr/signoff/run/report.json``), as in release 1.1. Every one of the project's own checks in the same run passed (``build/eco/pnr/signoff/summary.txt``).
 
 Views
 -----
 
-``make views`` writes the views to ``build/pnr/views``.
+``make signoff`` and ``make eco-signoff`` write release 1.2's views to ``build/eco/pnr/views``. ``make views`` writes those of release 1.1's database to ``build/pnr/views``.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ The timing models are written from the functional constraints without ``set_driv
 Pin order
 ---------
 
-``dalea_brg_pins.tsv`` gives each pin with its direction, interface, side, layer and position. The positions below are those of run r11 (``build/pnr/views/dalea_brg_pins.tsv``), the same as in r09 and r06. North and south pins are listed west to east, east and west pins north to south, and a supply strap appears once at each edge it reaches. Positions are the centre of the pin on the block edge. Signal pins are 1 um deep.
+``dalea_brg_pins.tsv`` gives each pin with its direction, interface, side, layer and position. The positions below are those of run r13 (``build/eco/pnr/views/dalea_brg_pins.tsv``), the same as in r11, r09 and r06. North and south pins are listed west to east, east and west pins north to south, and a supply strap appears once at each edge it reaches. Positions are the centre of the pin on the block edge. Signal pins are 1 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ The three clocks are asynchronous to each other. Every crossing between them is 
      - 1.450
      - 0.956
 
-Insertion delay is the mean clock arrival at the registers in the functional mode, from the project's clock report of run r11 (``build/pnr/reports/7_eco.clock.rpt``, on ``7_eco`` with the flow's own extraction). The core-domain skew with derates is 0.639 ns at ss against the limit of 0.7 ns, 0.445 ns at tt and 0.264 ns at ff. The core tree has 564 balancing cells and the rx tree 304. Each model carries the insertion delay of its corner in its clock arcs, so the chip's tree must allow for it. The port budgets of the interface document count from this mean arrival.
+Insertion delay is the mean clock arrival at the registers in the functional mode, from the project's clock report of run r13 (``build/eco/pnr/reports/8_eco.clock.rpt``, on ``8_eco`` with the flow's own extraction). The core-domain skew with derates is 0.639 ns at ss against the limit of 0.7 ns, 0.445 ns at tt and 0.264 ns at ff. The core tree has 564 balancing cells and the rx tree 304. Each model carries the insertion delay of its corner in its clock arcs, so the chip's tree must allow for it. The port budgets of the interface document count from this mean arrival.
 
 Model accuracy
 ~~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ OpenSTA's ``write_timing_model`` times the block without the constraints' derate
 
 ``make compare-views`` holds every model to the routed block with the constraints' derates. Both are timed in OpenSTA, the model in a wrapper and the block on the netlist and the SPEF of the corner, with every port at its clock's edge, zero port delays and no uncertainty, per port, clock and transition. A model must be at least as pessimistic as the block in every figure. Its setup, hold and latest clock-to-output must not be smaller than the block's, and its earliest clock-to-output must not be larger. A model figure may be optimistic by at most 0.5 ps, because the model gives its pin capacitances to 0.1 fF and the figures are compared to 0.1 ps. The check prints a FAIL line for each corner and figure that breaks this, and ``make views`` fails with it. ``make test-compare-views`` shows that it rejects a model with one setup arc lowered by 0.1 ns and one without the early arcs of an output.
 
-The margin below is how much more pessimistic the model is than the block, in ps, as the least and the largest over all ports, clocks and transitions. It is model minus block for setup, hold and the latest clock-to-output, and block minus model for the earliest clock-to-output. The figures come from ``make compare-views`` on release 1.1's handed-off database (run r11, ``7_eco``), with the models written by the current flow.
+The margin below is how much more pessimistic the model is than the block, in ps, as the least and the largest over all ports, clocks and transitions. It is model minus block for setup, hold and the latest clock-to-output, and block minus model for the earliest clock-to-output. The figures come from the comparison of release 1.2's views in run r13 (``build/eco/pnr/reports/views_compare.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +155,8 @@ The margin below is how much more pessimistic the model is than the block, in ps
    * - ff_n40C_1v95
      - -0.1 to +0.1
      - -0.1 to +0.1
+     - -0.2 to +0.2
      - -0.1 to +0.2
-     - -0.1 to +0.1
 
 The numbers of figures compared are given in parentheses. The models handed off with release 1.1 were written without derates and with the latest clock-to-output alone. Held to the block in the same way, every one of their figures is optimistic, at ss by up to 0.491 ns of setup (``haddr[10]``), 0.336 ns of hold (``ppi_ready[3]``), 0.333 ns of latest clock-to-output (``ppi_data[59]``) and 0.450 ns of earliest clock-to-output (``ppi_data[62]``). They must be replaced by models from the current flow. The resets ``rx_rst_n`` and ``core_rst_n`` have no hold arc in the model, because their constraints carry no hold check.
 
@@ -180,7 +180,7 @@ Constraints the chip must keep
    * - scan ports
      - 20% of the period of the chain's clock in the shift mode
 
-The worst hold slack of the block is +0.100 ns at ff (sign-off of run r11, ``build/pnr/signoff/run/report.json``). The view-writing sessions, which have no driving cell, show a worst hold slack of -0.17 ns at ss, -0.05 ns at tt and -0.02 ns at ff (``worst slack min`` in ``build/pnr/logs/views_ss_100C_1v60.log``, ``views_tt_025C_1v80.log`` and ``views_ff_n40C_1v95.log`` of run r11), because the delay of the ``buf_4`` driver is then missing. In r06, timed again in OpenSTA on the view netlist and SPEF with the same constraints, these worst paths were the removal checks from ``hresetn`` to the reset pins of the register file (``u_regs``), and the closest ``rx_word`` path had +0.72 ns at ss. The paths of run r11 were not timed again in this way. The chip must therefore not deliver ``hresetn``, or any other input, sooner after its clock edge than a ``buf_4`` with zero input delay would.
+The worst hold slack of the block is +0.100 ns at ff (sign-off of run r13, ``build/eco/pnr/signoff/run/report.json``). The view-writing sessions, which have no driving cell, show a worst hold slack of -0.17 ns at ss, -0.05 ns at tt and -0.02 ns at ff (``worst slack min`` in ``build/eco/pnr/logs/views_ss_100C_1v60.log``, ``views_tt_025C_1v80.log`` and ``views_ff_n40C_1v95.log`` of run r13), because the delay of the ``buf_4`` driver is then missing. In r06, timed again in OpenSTA on the view netlist and SPEF with the same constraints, these worst paths were the removal checks from ``hresetn`` to the reset pins of the register file (``u_regs``), and the closest ``rx_word`` path had +0.72 ns at ss. The paths of runs r11 and r13 were not timed again in this way. The chip must therefore not deliver ``hresetn``, or any other input, sooner after its clock edge than a ``buf_4`` with zero input delay would.
 
 Resets
 ------
@@ -209,7 +209,7 @@ The resets may be asserted and released in any order, alone or together. The blo
 D-PHY transmitter
 -----------------
 
-``core_clk`` must be the transmitter's byte clock (TxByteClkHS), 78 MHz at 1.248 Gb/s per lane. The block raises ``ppi_request`` on all four data lanes together and then expects ``ppi_ready`` (TxReadyHS) high on all four lanes exactly ``PHY_START`` cycles later and in every cycle of the burst, since it presents one word a cycle without gaps. If ready is late, drops or never comes, the packet is ended and counted as a PPI error.
+``core_clk`` must be the transmitter's byte clock (TxByteClkHS), 78 MHz at 1.248 Gb/s per lane. The block raises ``ppi_request`` on all four data lanes together and then expects ``ppi_ready`` (TxReadyHS) high on all four lanes exactly ``PHY_START`` cycles later and in every cycle of the burst, since it presents one word a cycle without gaps. If ready is late, drops or never comes, the packet is ended and counted as a PPI error. From release 1.2 on, every byte of ``ppi_data`` that ``ppi_valid`` does not flag is 0 from the end of the core reset on, so a chip-level gate simulation sees no unknown on those wires between packets.
 
 The counts are fields of the ``PHY_TIMING`` register (reset value 0D10_2014h), all in ``core_clk`` cycles.
 
@@ -247,7 +247,7 @@ The block has one supply, ``VPWR`` at 1.8 V, and its ground ``VGND``. The grid i
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off of run r11, tt, functional workload)
+   * - figure (sign-off of run r13, tt, functional workload)
      - ``VPWR``
      - ``VGND``
    * - worst static IR drop
@@ -260,7 +260,7 @@ The block has one supply, ``VPWR`` at 1.8 V, and its ground ``VGND``. The grid i
      - 6.36 mA
      - 5.96 mA
 
-Total power is 147.0 mW, of which the SRAMs take 82.7 mW: each SRAM is given 6 mW on top of its own Liberty power. The rail current is therefore about 82 mA, fed through 72 points a net, and sign-off's IR analysis feeds both rails at all 72 (``signoff/dalea_brg.power.toml``, generated from the power grid stage and checked before every sign-off run). The drop limit of 3% per rail is shared between the block and the chip, since their drops add, so the chip's own drop up to the feed points must stay within 3% less the block's drop, that is 2.30% on ``VPWR`` and 2.25% on ``VGND``. These figures come from sign-off of run r11 (``build/pnr/signoff/run``, ``power``, ``ir`` and ``report.json``).
+Total power is 147.0 mW, of which the SRAMs take 82.7 mW: each SRAM is given 6 mW on top of its own Liberty power. The rail current is therefore about 82 mA, fed through 72 points a net, and sign-off's IR analysis feeds both rails at all 72 (``signoff/dalea_brg.power.toml``, generated from the power grid stage and checked before every sign-off run). The drop limit of 3% per rail is shared between the block and the chip, since their drops add, so the chip's own drop up to the feed points must stay within 3% less the block's drop, that is 2.30% on ``VPWR`` and 2.25% on ``VGND``. These figures come from sign-off of run r13 (``build/eco/pnr/signoff/run``, ``power``, ``ir`` and ``report.json``).
 
 Scan
 ----
@@ -272,7 +272,7 @@ Eight chains are stitched by location, each within one clock domain and edge. No
 
    * - chain
      - clock
-     - flops (run r11, ``build/pnr/scan_chains.tsv``)
+     - flops (run r13, ``build/pnr/scan_chains.tsv``)
    * - 0, 1, 2
      - ``rx_clk``
      - 1,300, 1,299, 1,299
@@ -298,8 +298,8 @@ The SRAM has only a typical view (TT, 1.8 V, 25 C). It is used at every corner w
 What was not checked
 --------------------
 
-- Sign-off's LVS of run r11 passed, but it checks that each pin and port extracted from the GDS is on the net that the database gives it. It compares no devices, so the SRAMs are black boxes to it and their layouts were not compared with a schematic. The flow's own ``make lvs`` does not run as installed.
+- Sign-off's LVS of run r13 passed, but it checks that each pin and port extracted from the GDS is on the net that the database gives it. It compares no devices, so the SRAMs are black boxes to it and their layouts were not compared with a schematic. The flow's own ``make lvs`` does not run as installed.
 - The abstract has not been placed or routed in a chip. In particular, pin access through the full obstructions on met2 and met3, which overlap the pins, has not been tried with a router.
 - The chip has not been timed flat with the block. The comparison times each output at the block's own load only, so the scaled slope of the clock-to-output tables into a larger load was not compared with the block. The ``min_delay_flag`` arcs have been read by OpenSTA only.
-- The SPEF of the views comes from OpenRCX with the kit's rules, not from sign-off's extraction. The slow-corner setup of the view session (+0.034 ns, ``build/pnr/logs/views_ss_100C_1v60.log``) agrees with sign-off's +0.034 ns of run r11.
-- Sign-off of run r11 leaves no check open (``build/pnr/signoff/signoff.log``). No pin is over the 1.5 ns slew limit at ss in either mode, and the worst is 0.4962 ns at an SRAM address pin (``g_slice[6].u_bank/u_sram/u_macro/addr0[8]``), within the 0.5 ns to which the flow holds the SRAM inputs (specification, section Wire parasitics). No net is over the antenna ratio, and the flow's own ``build/pnr/logs/7_eco_finish.log`` finds no antenna violation either. The SRAM's Liberty view limits its address and mask inputs to 0.04 ns, which no cell can meet, so sign-off holds these 176 pins to the slew limit of the constraints instead, and their timing at the actual slews is extrapolated.
+- The SPEF of the views comes from OpenRCX with the kit's rules, not from sign-off's extraction. The slow-corner setup of the view session (+0.034 ns, ``build/eco/pnr/logs/views_ss_100C_1v60.log``) agrees with sign-off's +0.034 ns of run r13.
+- Sign-off of run r13 leaves no check open at either level (``build/pnr/signoff/signoff.log``, ``build/eco/pnr/signoff/signoff.log``). No pin is over the 1.5 ns slew limit at ss in either mode, and the worst is 0.4962 ns at an SRAM address pin (``g_slice[6].u_bank/u_sram/u_macro/addr0[8]``), within the 0.5 ns to which the flow holds the SRAM inputs (specification, section Wire parasitics). No net is over the antenna ratio, and the flow's own ``build/eco/pnr/logs/8_eco_finish.log`` finds no antenna violation either. The SRAM's Liberty view limits its address and mask inputs to 0.04 ns, which no cell can meet, so sign-off holds these 176 pins to the slew limit of the constraints instead, and their timing at the actual slews is extrapolated.

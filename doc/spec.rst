@@ -267,7 +267,7 @@ The closing ECO (``flow/eco.tcl``, ``make eco``) works on the routed database ag
 Functional ECO
 --------------
 
-Release 1.2 is release 1.1's handed-off layout with the byte gates of the PPI added by an ECO. The RTL, testbench, cases and scripts of release 1.1 stay as they are, so ``make`` still builds release 1.1's database byte for byte. The change is in ``eco/``:
+Release 1.2 is release 1.1's handed-off layout with the byte gates of the PPI added by an ECO. The RTL, testbench, cases and scripts of release 1.1 stay as they are, so ``make`` still builds release 1.1's database, with the DEF and netlist of run r11 byte for byte (run r13). The change is in ``eco/``:
 
 .. list-table::
    :header-rows: 1

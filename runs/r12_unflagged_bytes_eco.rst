@@ -1,7 +1,7 @@
 Run r12: the functional ECO of release 1.2 and its record
 ==========================================================
 
-Release 1.2 makes every byte of ``ppi_data`` that ``ppi_valid`` does not flag read 0 (interface document, section PPI), as an ECO on release 1.1's signed-off layout (specification, section Functional ECO). Run r12 developed the ECO on release 1.1's handed-off database of run r11 (``7_eco``, which ``make`` rebuilds byte for byte) and wrote the ECO configuration's record in ``runs/signoff.csv`` with ``--record``. It used the scripts of commit 52b2323 at four threads, with ``ECO_BASE_PNR`` pointing at r11's ``build/pnr``. Logs named below are in the ECO's folder, ``build/eco/pnr``.
+Release 1.2 makes every byte of ``ppi_data`` that ``ppi_valid`` does not flag read 0 (interface document, section PPI), as an ECO on release 1.1's signed-off layout (specification, section Functional ECO). Run r12 developed the ECO on release 1.1's handed-off database of run r11 (``7_eco``, whose DEF and netlist ``make`` rebuilds byte for byte) and wrote the ECO configuration's record in ``runs/signoff.csv`` with ``--record``. It used the scripts of commit 52b2323 at four threads, with ``ECO_BASE_PNR`` pointing at r11's ``build/pnr``. Logs named below are in the ECO's folder, ``build/eco/pnr``.
 
 Netlist difference
 ------------------

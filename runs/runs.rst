@@ -168,3 +168,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 689,158
      - r12_unflagged_bytes_eco
+   * - r13
+     - release 1.2, whole sign-off of both levels
+     - +0.034 (core_clk)
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 689,158
+     - r13_release_1_2

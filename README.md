@@ -4,46 +4,58 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of the release run r11 after the closing ECO, made by `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the register block at the west end, the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement in the same bands.
+The routed layout of release 1.2 from the release run r13, made by `make images ROUTED_DB=build/eco/pnr/8_eco.odb`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the register block at the west end, the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement in the same bands.
 
-**Release 1.1 is commit dbf283e, and it is signed off.** The release run r11 (`make signoff THREADS=12` on a clean checkout of dbf283e in an empty build folder, 123 minutes, with `--release`) ended with `SIGNOFF PASS dalea_brg: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and every one of the project's own checks passed. It ran in a checkout beside the locked limits, so the lock check passed, and its figures matched the record. `signoff/pending` is empty. Against release 1.0 (commit 27706fc, run r09, two items open) the crossbar's repeaters now start one chain each way from the driver, and the closing ECO repairs once more on its own extraction of the routed layout and runs again when the router finds a pin without an access point (`runs/r10_launch_repeaters.rst`). The record that the release run compares with, `runs/signoff.csv`, was written by run r10 from the same flow.
+**Release 1.2 is commit b05d65c, and it is signed off.** It is release 1.1's layout with one change made as an ECO: every byte of `ppi_data` that `ppi_valid` does not flag reads 0 (interface document, section PPI). The release run r13 took a clean checkout of b05d65c through `make signoff THREADS=12` in an empty build folder (197 minutes). It built and signed release 1.1's layout with its own configuration, `SIGNOFF PASS dalea_brg: 30 passed; not applicable: frozen, rebuilt, levels, faults`, then applied the ECO to that layout and signed it with the ECO's configuration, `SIGNOFF PASS dalea_brg-eco: 31 passed; not applicable: rebuilt, levels, faults`, and every one of the project's own checks passed at both levels. `signoff/pending` is empty, so both ran with `--release` against the record in `runs/signoff.csv` (release 1.1's rows from run r10, the ECO's from run r12).
 
-The RTL is frozen at commit 74027e5, the last change to `rtl/` (the deskew pop pipelined through a register in each lane's skew FIFO). The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
+The ECO (`eco/`, specification section Functional ECO) adds 64 `and2_1` between the PPI registers and the port buffers of `ppi_data`, with their second inputs on the nets of the `ppi_valid` registers, and places and routes them alone on release 1.1's handed-off database. Sign-off's `[frozen]` check holds the ECO's layout to release 1.1's ports, pin shapes, pin order, outline, clock tree and placement: 64 cells added, none moved, removed or resized, 144 nets routed again, with 21 antenna diodes that the frozen figures do not count. The RTL and test changes are patches that `make` applies to a copy, so the repository's RTL, testbench and cases are release 1.1's, and `make` still builds release 1.1's database: in r13 its DEF and netlist were byte for byte those of r11.
+
+**Release 1.1** (commit dbf283e, run r11) is the base of release 1.2 and stays signed off. Its RTL is frozen at commit 74027e5, the last change to `rtl/`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.034 ns (`g_slice[1].u_fifo/head_valid_q` to `g_slice[7].u_fifo/keep_q`, the pop decision) | r11 sign-off |
-| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +6.19 ns, hclk +0.67 ns, recovery +1.82 ns | r11 flow extraction of `7_eco`, sign-off for recovery |
-| hold | 50 ps uncertainty, ss and ff, both modes | +0.100 ns worst (ff), +0.205 ns (tt), +0.402 ns (ss) | r11 sign-off |
-| shift mode | every clock at 50 ns | setup +5.24 ns, hold +0.100 ns | r11 sign-off |
-| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.496 ns at ss (`addr0[8]` of bank 6, an SRAM input held to 1.5 ns by the SDC), worst capacitance 23.8 fF against 27.5 fF | r11 sign-off |
-| antenna | no violation | 0 nets over the ratio | r11 sign-off |
-| throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the RTL and on both netlists | r11 sign-off bench and gatesim |
-| packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | r11 sign-off `bench_max_packet_cycles` |
-| read issue to PPI word | 6 core cycles | 6 cycles | r11 own check `latency` |
-| core-domain skew | within 0.7 ns at every corner | 0.639 ns at ss, 0.445 ns at tt, 0.264 ns at ff (with derates below the spine) | r11 own check `clock-report` |
-| clock-pin slew | at most 150 ps at tt | 124.8 ps worst | r11 sign-off `clocks` |
-| insertion delay | | mean arrival at ss / tt / ff: core 5.05 / 3.01 / 1.96 ns, rx 4.41 / 2.71 / 1.68 ns, hclk 2.47 / 1.45 / 0.96 ns, with 564 balancing cells on core and 304 on rx | r11 own check `clock-report` |
-| registers at port paths | within 300 ps of the mean arrival | 0.116 ns | r11 sign-off `clocks` |
-| static IR drop | within 3% per rail at 6 mW per SRAM | 0.75% (13.5 mV) on VGND, 0.70% on VPWR, fed at the west and east ends of the 72 met5 straps | r11 sign-off `ir` |
-| power | | 147.0 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | r11 sign-off `power` |
-| size | about 35,000 cells | 35,921 logic cells (38,414 with buffers and ties), `REORDER_DEPTH` 14 | r11 sign-off `size` |
-| approved cells | no banned cell at any checkpoint | 0 banned cells in the synthesized netlist, at every stage database from the floorplan to the ECO (479,468 instances of 169 kinds in `7_eco`, repeaters, clock, hold and ECO cells included) and in the hand-off netlist | r11 own check `cell-proof` |
-| outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, die 6022.32 x 995.52 um, 51.4% utilization | r11 sign-off `goals`, `placement` |
-| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | r11 sign-off |
-| coverage | 90% of lines and branches | 99.6% lines, 98.6% branches | r11 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | r11 sign-off |
+Every figure is from run r13, for release 1.2's layout (`build/eco/pnr`) unless the row says otherwise. Release 1.1's figures in the same run equal those of r11.
 
-Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. Detailed results are in `runs/`, and `runs/signoff.csv` holds the figures that sign-off recorded in run r10, which the release run matched.
+| target | specification | measured | source in r13 |
+|---|---|---|---|
+| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.034 ns (`g_slice[1].u_fifo/head_valid_q` to `g_slice[7].u_fifo/keep_q`, the pop decision), the same before and after the ECO | sign-off `slack`, both levels |
+| PPI outputs | 5.8 ns output delay | worst `ppi_data` setup +3.15 ns (+3.39 ns before the ECO), hold +0.34 ns at ss | flow extraction, `8_eco_gates.log` and `8_eco_cost.log` |
+| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +6.19 ns, hclk +0.67 ns, recovery +1.82 ns | flow extraction of `8_eco`, sign-off for recovery |
+| hold | 50 ps uncertainty, ss and ff, both modes | +0.100 ns worst (ff), +0.205 ns (tt), +0.402 ns (ss) | sign-off `slack` |
+| shift mode | every clock at 50 ns | setup +5.24 ns, hold +0.100 ns | sign-off `slack` |
+| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.496 ns at ss (`addr0[8]` of bank 6, an SRAM input held to 1.5 ns by the SDC), worst capacitance 23.8 fF against 27.5 fF | sign-off `electrical` |
+| antenna | no violation | 0 nets over the ratio | sign-off `antenna` |
+| frozen layout | ports, pins, pin order, outline, clock tree and placement of release 1.1; goals from the netlist difference | 0 changes; 64 cells added (at most 69), 0 removed, moved or resized, 144 nets routed again (at most 200) | sign-off `frozen`, `goals` |
+| equivalence | the layout equals the patched RTL's synthesis | 112 outputs and 11,640 registers proved | sign-off `equiv` |
+| unflagged PPI bytes | 0 in every cycle after the core reset | every run of the patched testbench, and the four-state simulation; both fail on release 1.1's RTL | sign-off `bench`, own checks `fourstate`, `eco-tests` |
+| throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the patched RTL and on both netlists | sign-off `bench`, `gatesim` |
+| packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
+| read issue to PPI word | 6 core cycles | 6 cycles | own check `latency` |
+| core-domain skew | within 0.7 ns at every corner | 0.639 ns at ss, 0.445 ns at tt, 0.264 ns at ff (with derates below the spine) | own check `clock-report` |
+| clock-pin slew | at most 150 ps at tt | 124.8 ps worst | sign-off `clocks` |
+| insertion delay | | mean arrival at ss / tt / ff: core 5.05 / 3.01 / 1.96 ns, rx 4.41 / 2.71 / 1.68 ns, hclk 2.47 / 1.45 / 0.96 ns, with 564 balancing cells on core and 304 on rx | own check `clock-report` |
+| registers at port paths | within 300 ps of the mean arrival | 0.116 ns | sign-off `clocks` |
+| static IR drop | within 3% per rail at 6 mW per SRAM | 0.75% (13.5 mV) on VGND, 0.70% on VPWR, fed at the west and east ends of the 72 met5 straps | sign-off `ir` |
+| power | | 147.0 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | sign-off `power` |
+| size | about 35,000 cells | 35,987 logic cells in the patched synthesis (35,921 in release 1.1's), `REORDER_DEPTH` 14 | sign-off `size` |
+| approved cells | no banned cell at any checkpoint | 0 banned cells in both synthesized netlists, at every stage database from the floorplan to the ECO (479,560 instances of 169 kinds in `8_eco`) and in both hand-off netlists | own check `cell-proof`, both levels |
+| outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, die 6022.32 x 995.52 um, 51.45% utilization (51.4% in release 1.1) | sign-off `goals`, `placement` |
+| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 99.6% lines, 98.6% branches on the patched RTL | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) on the patched RTL | sign-off `mutants` |
+| timing models | no more optimistic than the block's derated timing | every setup, hold and clock-to-output figure at every port and corner within 0.3 ps of the block's, none optimistic by more than 0.5 ps | own check `compare-views`, both levels |
+
+Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. Detailed results are in `runs/` (`runs/r13_release_1_2.rst` for this run), and `runs/signoff.csv` holds the figures that the release run matched.
 
 Known weaknesses:
 
-- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path at +0.034 ns. It was +0.125 ns before the closing ECO and -0.039 ns after its first round, so the final round on the ECO's own extraction is what closes it (`runs/r10_launch_repeaters.rst`).
-- The ECO's incremental route meets `DRT-1231` (a pin without an access point) on reset pins of registers: once in r10 and in r11, and twice on a copy of the r07 database. Each time the step ran again with the nets around that cell routed again and then completed. The step is tried at most four times, and a fourth miss stops the run.
-- CI (`.ci/run` in a clean clone with an empty HOME) took 27 minutes 24 seconds when commit 4bbde08 landed, against the target of about 20. Global placement is most of it, and nearly all of that is the `repair_design` calls of timing-driven placement: in a timed log of the placement step at three threads, the first call began 20 seconds in and was still running ten minutes later, when the step was stopped. A clean clone of commit dbf283e passed `.ci/run` with an empty HOME in 23 minutes 0 seconds, with the release run r11 in global placement beside it, and one of commit 3a4a2a1 in 21 minutes 55 seconds with nothing beside it.
+- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). The functional ECO routes nothing north of the PPI rows and leaves it as it was. A faster grade or a later change meets it first.
+- The closing ECO's incremental route meets `DRT-1231` (a pin without an access point) on a register's reset pin, once in each of r10, r11 and r13 at the same cell. The step then runs again with the nets around that cell routed again and completes. It is tried at most four times, and a fourth miss stops the run. The functional ECO has not met it.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 21 minutes 9 seconds on commit 716b1a7, with the release run r13 beside it, against the target of about 20 minutes. Release 1.1's function checks took 7 minutes and the ECO's 8 minutes after them, all done 3 minutes before global placement ended. Global placement is most of it, nearly all in the `repair_design` calls of timing-driven placement. The ECO's function checks run after release 1.1's, beside global placement, and its RTL checks beside them. No change was made to global placement, since it would move every later stage of the signed-off layout.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
+- The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
+- The floorplan check is not run on the ECO's database, since it traces the scan chains of the stitched database. The floorplan is release 1.1's, checked there, and kept by `[frozen]`.
+- The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
 
 ## Building
 
@@ -51,27 +63,30 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the project's RTL checks, the flow through scan stitching, and then sign-off's early check, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of release 1.1 and then of the ECO's patched copy, the project's RTL checks of both, the flow through scan stitching, and then sign-off's early check, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
 | `make synth` | ORFS synthesis on the approved cells, with the approved-cell proof |
 | `make place` | floorplan, power grid, taps, scan flops, global placement in the plan's bands, scan stitching, repeaters on the nets that cross the strip and detailed placement |
 | `make power-sources` | rewrites `signoff/dalea_brg.power.toml` from the feed points of the power grid stage (generated file) |
 | `make cts route finish` | clock trees, timing repair, routing, fill and the final database, DEF and GDS |
-| `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with a final round on the ECO's own extraction |
-| `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's own timing |
-| `make signoff` | every stage from a clean checkout, the views, `signoff run` (with `--record` while `signoff/pending` holds rows, with `--release` once it is empty; `SIGNOFF_FLAGS=--record` renews the record) and the project's own checks |
-| `make images` | the pictures in `doc/images` from the placed and the handed-off database (needs ImageMagick's `convert`) |
+| `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with a final round on the ECO's own extraction: release 1.1's handed-off database |
+| `make eco-src eco-synth eco-netlist-diff` | release 1.2's patched copy in `build/eco/src`, its synthesis, and the cells by which it differs from release 1.1's |
+| `make eco-layout` | the functional ECO of release 1.2 on release 1.1's database, in `build/eco/pnr` |
+| `make views` | the hand-off views of release 1.1: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's derated timing |
+| `make signoff` | every stage of release 1.1 from a clean checkout, its views, `signoff run` and the project's own checks, then the same for the ECO of release 1.2 with its own configuration; the summary gives both verdicts. `signoff run` takes `--record` while `signoff/pending` holds rows and `--release` once it is empty (`SIGNOFF_FLAGS=--record` renews the record) |
+| `make eco-signoff` | the ECO's part of `make signoff` alone, on an existing release 1.1 database |
+| `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs and the skew FIFO unit bench in Verilator |
 
 Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
 
 ## Hand-off views
 
-`make views` (and `make signoff`) writes them to `build/pnr/views` from the closing ECO's database: `dalea_brg.gds`, the LEF abstract `dalea_brg.lef`, Liberty models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist `dalea_brg.v`, `dalea_brg_func.sdc` and `dalea_brg_shift.sdc`, the pin order `dalea_brg_pins.tsv` and the approved-cell list with its script in `cells/`. `doc/integration.rst` describes them.
+`make signoff` writes release 1.2's views to `build/eco/pnr/views` from the ECO's database (`8_eco`), and release 1.1's to `build/pnr/views`: `dalea_brg.gds`, the LEF abstract `dalea_brg.lef`, Liberty models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist `dalea_brg.v`, `dalea_brg_func.sdc` and `dalea_brg_shift.sdc`, the pin order `dalea_brg_pins.tsv` and the approved-cell list with its script in `cells/`. The timing models now carry the block's derated timing, so release 1.1's models as first handed off must be replaced by these. `doc/integration.rst` describes the views.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan, clocking, wire parasitics and the derivation of sizes, rates and margins.
+- `doc/spec.rst`: the specification, with the floorplan, clocking, wire parasitics, the closing and functional ECOs, and the derivation of sizes, rates and margins.
 - `doc/interface.rst`: what is seen at the ports and registers.
-- `doc/verification.rst`: the reference model, the test cases, the bench runs and the known weaknesses.
+- `doc/verification.rst`: the reference model, the test cases, the bench runs, the checks of release 1.2 and the known weaknesses.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: the integration notes, with the views, pin order, clocks, resets, PHY timing, power and scan.
