@@ -31,7 +31,7 @@ The three clocks are asynchronous to each other. Input and output budgets count 
      - in
      - 1
      -
-     - D-PHY byte clock, 78 MHz (12.8 ns)
+     - D-PHY byte clock, 78 MHz (12.8 ns) or 83.3 MHz (12.0 ns)
    * - ``ppi_data``
      - out
      - 64
@@ -444,7 +444,7 @@ Settings
      - ``PHY_START``, at least 7
    * -
      - 15:8
-     - ``CLK_START``, at least 28
+     - ``CLK_START``, at least 30
    * -
      - 23:16
      - ``CLK_POST``, at least 1
@@ -452,7 +452,7 @@ Settings
      - 31:24
      - ``LP_GAP``
 
-A write to ``LINE_WIDTH`` is taken only if the written word, as an unsigned number, lies from 16 to 4,096. It then stores bits 12:4 and drops bits 3:0. Any other write leaves the register as it was. A write to ``PHY_TIMING`` stores 7 for a ``PHY_START`` below 7, 28 for a ``CLK_START`` below 28 and 1 for a ``CLK_POST`` of 0.
+A write to ``LINE_WIDTH`` is taken only if the written word, as an unsigned number, lies from 16 to 4,096. It then stores bits 12:4 and drops bits 3:0. Any other write leaves the register as it was. A write to ``PHY_TIMING`` stores 7 for a ``PHY_START`` below 7, 30 for a ``CLK_START`` below 30 and 1 for a ``CLK_POST`` of 0.
 
 Status
 ~~~~~~

@@ -130,8 +130,8 @@ module brg_ahb_regs
     if (hwdata[7:0] < 8'd7) begin
       phy_timing_write[7:0] = 8'd7;
     end
-    if (hwdata[15:8] < 8'd28) begin
-      phy_timing_write[15:8] = 8'd28;
+    if (hwdata[15:8] < 8'd30) begin
+      phy_timing_write[15:8] = 8'd30;
     end
     if (hwdata[23:16] == 8'd0) begin
       phy_timing_write[23:16] = 8'd1;

@@ -1066,6 +1066,18 @@ module dalea_brg_tb;
     endcase
   endfunction
 
+  // unflagged ppi bytes
+  function automatic void check_unflagged_bytes();
+    logic [7:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value = ppi_data[8 * i +: 8];
+      if (ppi_valid[i] !== 1'b1 && value !== 8'h00) begin
+        fail($sformatf("ppi_data byte %0d is %02h in core cycle %0d without its ppi_valid bit (ppi_valid %08b)", i,
+                       value, core_cycle, ppi_valid));
+      end
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     #(SKEW);
     core_cycle++;
@@ -1085,6 +1097,7 @@ module dalea_brg_tb;
       ppi_ready = random32();
     end else begin
       monitor_cycle();
+      check_unflagged_bytes();
     end
   end
 
