@@ -265,14 +265,32 @@ include flow/backend.mk
 include tests/bench.mk
 include tests/checks.mk
 
-# continuous integration: the function checks of release 1.1 and then of
-# the ECO's patched copy, the project's RTL checks and the flow through scan
-# stitching side by side, and the checks of the stitched database side by
-# side once it is built. Global placement is most of the time, so the flow
-# takes the eleven cores that the four jobs of the function checks leave.
+# the 83.3 MHz grade's design description: design.json with that grade's
+# core period and constraints
+GRADE_CONFIG = signoff/dalea_brg_83mhz.toml
+GRADE_DESIGN = build/design_83mhz.json
+
+.PHONY: design-83mhz
+design-83mhz: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): design.json constraints/grade_83mhz.sdc
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) -c 'import json, re, sys; design = json.load(open("design.json")); \
+	  period = float(re.search(r"^set core_period (\S+)", open(sys.argv[1]).read(), re.M).group(1)); \
+	  clock = next(clock for clock in design["clocks"] if clock["port"] == "core_clk"); \
+	  clock["period_ns"] = clock["target_ns"] = period; \
+	  design["flow"]["sdc"] = [sys.argv[1], "constraints/func.sdc"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' constraints/grade_83mhz.sdc $@.part
+	mv $@.part $@
+
+# continuous integration: the function checks of both grades, the project's
+# RTL checks and the flow through scan stitching side by side, and the checks
+# of the stitched database side by side once it is built. Global placement
+# is most of the time, so the flow takes the eleven cores that the four jobs
+# of the function checks leave.
 SIGNOFF_CONFIG = signoff/dalea_brg.toml
 
-.PHONY: ci ci-function ci-physical ci-early ci-rtl-own
+.PHONY: ci ci-function ci-physical ci-early ci-early-83mhz ci-rtl-own
 
 ci:
 	mkdir -p build
@@ -283,20 +301,25 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
 	  > build/ci_function.log 2>&1 || { tail -40 build/ci_function.log; exit 1; }
 	tail -12 build/ci_function.log
-	$(MAKE) --no-print-directory eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco_function \
-	  > build/ci_eco_function.log 2>&1 || { tail -40 build/ci_eco_function.log; exit 1; }
-	tail -12 build/ci_eco_function.log
+	$(MAKE) --no-print-directory $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_function_83mhz \
+	  > build/ci_function_83mhz.log 2>&1 || { tail -40 build/ci_function_83mhz.log; exit 1; }
+	tail -12 build/ci_function_83mhz.log
 
 ci-physical:
 	$(MAKE) --no-print-directory $(PNR)/3_2_scan_stitch.proof THREADS=11
-	$(MAKE) --no-print-directory -j 4 ci-early check-floorplan test-floorplan-check test-floorplan-slice \
+	$(MAKE) --no-print-directory -j 4 ci-early ci-early-83mhz check-floorplan test-floorplan-check test-floorplan-slice \
 	  scan-shift test-scan-bad check-power-sources test-power-sources
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/3_2_scan_stitch.odb --out build/signoff/ci_early \
 	  > build/ci_early.log 2>&1 || { tail -40 build/ci_early.log; exit 1; }
 	tail -12 build/ci_early.log
+
+ci-early-83mhz: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --early $(PNR)/3_2_scan_stitch.odb --out build/signoff/ci_early_83mhz \
+	  > build/ci_early_83mhz.log 2>&1 || { tail -40 build/ci_early_83mhz.log; exit 1; }
+	tail -12 build/ci_early_83mhz.log
 
 ci-rtl-own:
 	$(MAKE) --no-print-directory test-cell-proof > build/ci_rtl_own.log 2>&1 \
@@ -305,10 +328,6 @@ ci-rtl-own:
 	$(PYTHON_EXE) model/gen_cases.py --check >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(MAKE) --no-print-directory fourstate latency test-fourstate-bad test-latency-bad >> build/ci_rtl_own.log 2>&1 \
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }
-	$(MAKE) --no-print-directory eco-fourstate test-eco-fourstate-base test-eco-bench-base >> build/ci_rtl_own.log 2>&1 \
-	  || { tail -40 build/ci_rtl_own.log; exit 1; }
 	grep -E '^(PASS|FAIL)|PASS$$' build/ci_rtl_own.log
 
 include flow/views.mk
-include eco/eco.mk
-include tests/eco_checks.mk

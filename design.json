@@ -94,6 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/grade_78mhz.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name core_clk -period 12.8 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk -period 20.83 [get_ports rx_clk]
 create_clock -name hclk -period 25.0 [get_ports hclk]
 
@@ -69,10 +69,11 @@ set rx_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$rx_outside -max 4.166 $rx_scan_out
 set_output_delay {*}$rx_outside -min 0.0 $rx_scan_out
 set core_scan_in [get_ports {scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_outside -max 2.56 $core_scan_in
+set core_scan_budget [expr {0.2 * $core_period}]
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set core_scan_out [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_outside -max 2.56 $core_scan_out
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 set_input_delay {*}$ahb_outside -max 5.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ahb_outside -min 0.0 [get_ports {scan_in[7]}]
@@ -82,20 +83,20 @@ set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[7]}]
 # asynchronous resets
 # rx_rst_n and core_rst_n are asserted asynchronously and reach only the reset
 # synchronizers, so their paths get a bound in place of a clock
-set_max_delay 12.8 -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rx_rst_n core_rst_n}]
 # no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n}]
 
 # clock domain crossings
 # synchronizers and handshakes carry every crossing into core_clk, bounded by one core period
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks {rx_clk hclk}] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx_clk hclk}] -to [get_clocks core_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks {rx_clk hclk}] -to [get_clocks core_clk]
 # synchronizers and handshakes carry every crossing into rx_clk, bounded by one core period
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks {core_clk hclk}] -to [get_clocks rx_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {core_clk hclk}] -to [get_clocks rx_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks {core_clk hclk}] -to [get_clocks rx_clk]
 # synchronizers and handshakes carry every crossing into hclk, bounded by one core period
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks {rx_clk core_clk}] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx_clk core_clk}] -to [get_clocks hclk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks {rx_clk core_clk}] -to [get_clocks hclk]

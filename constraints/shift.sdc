@@ -65,15 +65,15 @@ set_output_delay {*}$ahb_outside -max 10.0 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # clock domain crossings
-# chains stay within one domain, and functional crossings keep their bound of one core period
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks {rx_clk hclk}] -to [get_clocks core_clk]
+# chains stay within one domain, and functional crossings keep their bound of one functional core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx_clk hclk}] -to [get_clocks core_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks {rx_clk hclk}] -to [get_clocks core_clk]
-# chains stay within one domain, and functional crossings keep their bound of one core period
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks {core_clk hclk}] -to [get_clocks rx_clk]
+# chains stay within one domain, and functional crossings keep their bound of one functional core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {core_clk hclk}] -to [get_clocks rx_clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks {core_clk hclk}] -to [get_clocks rx_clk]
-# chains stay within one domain, and functional crossings keep their bound of one core period
-set_max_delay 12.8 -ignore_clock_latency -from [get_clocks {rx_clk core_clk}] -to [get_clocks hclk]
+# chains stay within one domain, and functional crossings keep their bound of one functional core period
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {rx_clk core_clk}] -to [get_clocks hclk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks {rx_clk core_clk}] -to [get_clocks hclk]

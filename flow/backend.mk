@@ -153,16 +153,16 @@ $(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
 	  ECO_FINAL_SETUP_MARGIN ECO_FINAL_ANTENNA_ROUNDS DIODE_CELL)
 
 # $(1) step, $(2) input database, $(3) output database, $(4) log name,
-# $(5) round, $(6) more settings, $(7) script if not flow/eco.tcl.
+# $(5) round, $(6) more settings.
 # Exit code 3: a pin had no access point in detailed routing (DRT-1231),
 # and the step runs again from its input with that cell's nets and its
 # neighbours' routed again (flow/eco.tcl), at most four times.
 define eco_step
-	@echo "openroad $(or $(7),flow/eco.tcl) $(1): $(3)"
+	@echo "openroad flow/eco.tcl $(1): $(3)"
 	@rm -f $(PNR)/reports/$(4).access
 	@attempt=1; while :; do \
 	  env $(FLOW_ENV) $(BACKEND_ENV) INPUT_DB=$(2) OUTPUT_DB=$(3) STEP=$(1) ROUND=$(5) ACCESS_FILE=$(PNR)/reports/$(4).access $(6) \
-	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) $(or $(7),flow/eco.tcl) \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl \
 	    > $(PNR)/logs/$(4).log 2>&1 && status=0 || status=$$?; \
 	  if [ $$status -eq 3 ] && [ $$attempt -lt 4 ]; then \
 	    mv $(PNR)/logs/$(4).log $(PNR)/logs/$(4).attempt$$attempt.log; \

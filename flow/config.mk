@@ -11,7 +11,7 @@ ifeq ($(strip $(VERILOG_FILES)),)
   $(error design.json lists no RTL files)
 endif
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# SDC_FILE comes from the Makefile, joined from the grade and the mode
 
 # approved cells
 CELL_DIR = $(PROJECT_ROOT)/build/synth/cells

@@ -9,22 +9,41 @@ SYNTH_REPORTS = $(SYNTH_WORK)/reports/sky130hd/dalea_brg/base
 SYNTH_NETLIST = $(SYNTH_RESULTS)/1_2_yosys.v
 SYNTH_ODB = $(SYNTH_RESULTS)/1_synth.odb
 SYNTH_SDC = $(SYNTH_RESULTS)/1_synth.sdc
-FUNC_SDC = constraints/func.sdc
-SHIFT_SDC = constraints/shift.sdc
+
+# The flow works to one grade. Its constraints are the grade's core period
+# followed by the mode's shared constraints, joined into one file for the
+# tools that read a single SDC, in the order in which sign-off reads them.
+GRADE ?= 78mhz
+GRADE_SDC = constraints/grade_$(GRADE).sdc
+FUNC_SDC = build/constraints/$(GRADE)/func.sdc
+SHIFT_SDC = build/constraints/$(GRADE)/shift.sdc
 CELL_DIR = $(SYNTH_WORK)/cells
 SRAM_LIB = $(SYNTH_WORK)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SYNTH_SOURCES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell $(PYTHON_EXE) -c \
   "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_WORK) NUM_CORES=4
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(SYNTH_WORK) NUM_CORES=4 \
+  SDC_FILE=$(CURDIR)/$(FUNC_SDC)
 
 SC_DIR = $(FLOW_HOME)/platforms/sky130hd
 SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_VIEW = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 STAGE ?= $(SYNTH_NETLIST)
 
-.PHONY: cells synth check-cells test-cell-proof sram-views
+.PHONY: cells synth check-cells test-cell-proof sram-views constraints
+
+# constraints of every grade
+constraints: $(foreach grade,$(patsubst constraints/grade_%.sdc,%,$(wildcard constraints/grade_*.sdc)),\
+  build/constraints/$(grade)/func.sdc build/constraints/$(grade)/shift.sdc)
+
+build/constraints/%/func.sdc: constraints/grade_%.sdc constraints/func.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+build/constraints/%/shift.sdc: constraints/grade_%.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
 
 # approved cells
 cells: $(CELL_DIR)/dont_use.txt

@@ -222,16 +222,24 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory PNR=$(PNR) FINAL_DB=$(FINAL_DB) CHEC
 
 SIGNOFF_FLOW_TARGETS = $(VIEWS) $(VIEW_COMPARISON) $(PNR)/sram/$(SRAM_CELL).lef check-power-sources
 
-.PHONY: signoff signoff-level
+.PHONY: signoff signoff-level signoff-grade
 
-# release 1.1's layout, then the ECO of release 1.2 on it (eco/eco.mk)
+# One layout, signed off at 78 MHz with the project's own checks, and by
+# the command again under the 83.3 MHz grade's configuration.
+GRADE_SIGNOFF_DIR = $(PNR)/signoff_83mhz
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo; echo "release 1.1, $(SIGNOFF_CONFIG) in $(PNR)"; cat $(SIGNOFF_DIR)/summary.txt || status=1; \
-	echo; echo "release 1.2, $(ECO_CONFIG) in $(ECO_PNR)"; cat $(ECO_PNR)/signoff/summary.txt || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	echo; echo "$(SIGNOFF_CONFIG) in $(SIGNOFF_DIR)"; cat $(SIGNOFF_DIR)/summary.txt || status=1; \
+	echo; echo "$(GRADE_CONFIG) in $(GRADE_SIGNOFF_DIR)"; grep '^SIGNOFF ' $(GRADE_SIGNOFF_DIR)/signoff.log | tail -1 || status=1; \
+	grep -qxE 'PASS|OPEN' $(GRADE_SIGNOFF_DIR)/signoff.verdict || status=1; \
 	exit $$status
+
+signoff-grade: $(GRADE_DESIGN) $(SIGNOFF_FLOW_TARGETS)
+	@rm -f $(GRADE_SIGNOFF_DIR)/signoff.verdict
+	$(MAKE) --no-print-directory signoff-signoff SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR)
 
 signoff-level:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -267,22 +275,25 @@ SIGNOFF_COMMAND_check-views = $(SIGNOFF_MAKE) check-views test-views-check test-
 SIGNOFF_COMMAND_fourstate = $(SIGNOFF_MAKE) fourstate
 SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
 
-# With rows in signoff/pending the run renews runs/signoff.csv. Once
-# signoff/pending holds no row it is a release run, which compares its
-# figures with the committed runs/signoff.csv; the command refuses to
+# With rows in signoff/pending under the configuration's own name, the run
+# renews its rows of runs/signoff.csv. With none it is a release run, which
+# compares its figures with the committed ones; the command refuses to
 # record in a release run, so the record comes from a run of its own
-# (make signoff SIGNOFF_FLAGS=--record). The command exits 0 on OPEN as on
-# PASS, so its verdict is read from its last line.
-PENDING_ROWS = $(shell grep -cvE '^[[:space:]]*(\#|$$)' signoff/pending 2>/dev/null)
+# (make signoff SIGNOFF_FLAGS=--record). A row of one grade thus never
+# turns the other grade's run into a record. The command exits 0 on OPEN
+# as on PASS, so its verdict is read from its last line.
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+PENDING_ROWS = $(shell $(PYTHON_EXE) flow/pending_rows.py $(SIGNOFF_NAME) signoff/pending)
 SIGNOFF_FLAGS ?= $(if $(filter 0,$(PENDING_ROWS)),--release,--record)
 
 SIGNOFF_DEFINES = -D pnr=$(PNR) -D final=$(FINAL_DB)
 
 signoff-signoff:
 	@mkdir -p $(SIGNOFF_DIR)
-	@echo "signoff: $(SIGNOFF_DIR)/signoff.log"
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_DIR)/run > $(SIGNOFF_DIR)/signoff.log 2>&1 || true
+	@echo "signoff $(SIGNOFF_NAME) $(SIGNOFF_FLAGS): $(SIGNOFF_DIR)/signoff.log"
+	@{ echo "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(THREADS) $(SIGNOFF_FLAGS)"; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/run 2>&1; } > $(SIGNOFF_DIR)/signoff.log || true
 	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1 | cut -c1-160 || true
 	@grep '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1 | sed -nE 's/^SIGNOFF (PASS|OPEN) .*/\1/p' | grep . \
 	  > $(SIGNOFF_DIR)/signoff.verdict || echo FAIL > $(SIGNOFF_DIR)/signoff.verdict

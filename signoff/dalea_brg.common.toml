@@ -1,11 +1,13 @@
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+# benches beside the design's own, for coverage and mutants
+[[extra_bench]]
+top = "brg_skew_fifo_tb"
+files = ["tb/brg_skew_fifo_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=full +seed=1"]
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+[[extra_bench]]
+top = "dalea_brg_tb"
+files = ["tb/dalea_brg_tb.sv", "tb/brg_checks.sv"]
+plusargs = ["+test=workload_interleaved", "+test=r1_edge", "+test=r6", "+test=r7"]
 
 # memories
 # the run-time copy of the LEF gives each input pin an antenna gate area

@@ -13,14 +13,11 @@ synth = "build/synth/results/sky130hd/dalea_brg/base/1_2_yosys.v"
 odb = "$pnr/$final.odb"
 gds = "$pnr/$final.gds"
 
-# benches beside the design's own, for coverage and mutants
-[[extra_bench]]
-top = "brg_skew_fifo_tb"
-files = ["tb/brg_skew_fifo_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=full +seed=1"]
+# modes, with the core period of the 78 MHz grade
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_78mhz.sdc", "constraints/func.sdc"]
 
-[[extra_bench]]
-top = "dalea_brg_tb"
-files = ["tb/dalea_brg_tb.sv", "tb/brg_checks.sv"]
-plusargs = ["+test=workload_interleaved", "+test=r1_edge", "+test=r6", "+test=r7"]
-
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_78mhz.sdc", "constraints/shift.sdc"]

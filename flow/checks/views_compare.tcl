@@ -5,7 +5,7 @@ foreach liberty $::env(CORNER_LIB_FILES) {
 set handle [open $::env(SDC_FILE)]
 set constraints [split [read $handle] "\n"]
 close $handle
-set clock_lines [lsearch -all -inline -regexp $constraints {^create_clock }]
+set clock_lines [lsearch -all -inline -regexp $constraints {^(set core_period|create_clock) }]
 
 if {$::env(VIEW) eq "block"} {
   read_verilog $::env(NETLIST_FILE)
