@@ -283,6 +283,24 @@ $(GRADE_DESIGN): design.json constraints/grade_83mhz.sdc
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' constraints/grade_83mhz.sdc $@.part
 	mv $@.part $@
 
+# A routed database timed at ss at each grade's period, with sign-off's
+# slow-corner extraction, and the failing core endpoints sorted into classes
+# by unit (run r14 timed release 1.2's 8_eco).
+GRADE_PATHS_DB ?= $(PNR)/$(FINAL_DB).odb
+GRADE_PATHS_SPEF ?= $(PNR)/signoff/run/parasitics/ss_100C_1v60.spef
+GRADE_PATHS_DIR = build/grade_paths
+
+.PHONY: grade-paths
+grade-paths:
+	@mkdir -p $(GRADE_PATHS_DIR)
+	for grade in 78mhz 83mhz; do \
+	  env INPUT_DB=$(GRADE_PATHS_DB) SPEF=$(GRADE_PATHS_SPEF) REPORT_DIR=$(GRADE_PATHS_DIR)/$$grade \
+	    SDC_FILES="constraints/grade_$$grade.sdc constraints/func.sdc" \
+	    $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/checks/grade_paths.tcl \
+	    > $(GRADE_PATHS_DIR)/$$grade.log 2>&1 || { tail -20 $(GRADE_PATHS_DIR)/$$grade.log; exit 1; }; \
+	  $(PYTHON_EXE) flow/checks/grade_paths.py $(GRADE_PATHS_DIR)/$$grade || exit 1; \
+	done
+
 # continuous integration: the function checks of both grades, the project's
 # RTL checks and the flow through scan stitching side by side, and the checks
 # of the stitched database side by side once it is built. Global placement

@@ -177,3 +177,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 689,158
      - r13_release_1_2
+   * - r14
+     - release 1.2's ``8_eco`` timed at 12.0 ns, STA at ss and sign-off's timing checks under both configurations
+     - -0.766 (core_clk)
+     - -29.73
+     - +0.100
+     -
+     -
+     - 689,158
+     - r14_paths_at_12ns
