@@ -527,7 +527,7 @@ module dalea_brg_tb;
 
   function automatic void set_phy_timing_now(input logic [31:0] value);
     phy_start_now = (value[7:0] < 7) ? 7 : int'(value[7:0]);
-    clk_start_now = (value[15:8] < 28) ? 28 : int'(value[15:8]);
+    clk_start_now = (value[15:8] < 30) ? 30 : int'(value[15:8]);
     clk_post_now = int'(value[23:16]);
     lp_gap_now = int'(value[31:24]);
   endfunction
@@ -1859,12 +1859,15 @@ module dalea_brg_tb;
 
   // phy at the register's counts, with late, dropped and missing ready
   task automatic test_phy();
+    localparam int SLOW_LP_GAP = 18;
     int line_packets [0:15];
     int lines;
+    int line_cycles;
+    int phy_start;
 
     // minimum counts: values below the minimum are stored as the minimum
     begin_case("r1_edge", 32'h0905_0A03, 32'h7F);
-    expect_register(REG_PHY_TIMING, 32'h0905_1C07, "PHY_TIMING minimum");
+    expect_register(REG_PHY_TIMING, 32'h0905_1E07, "PHY_TIMING minimum");
     lines = 0;
     for (int p = 0; p < expected_count && lines < 16; p++) begin
       if (expected_memory[expected_start[p]][5:0] >= 6'h10) begin
@@ -1925,8 +1928,12 @@ module dalea_brg_tb;
     clear_interrupts();
 
     // packets slower than lines, so that each line waits for the packet before it, and an
-    // LP_GAP with bit 3 clear; the gap to a waiting packet is exact
-    begin_case("r1_edge", 32'h1210_205A, 32'h7F);
+    // LP_GAP with bit 3 clear; the gap to a waiting packet is exact. A line packet repeats
+    // every PHY_START + 49 words + LP_GAP + 1 cycles, and PHY_START makes that 4 cycles longer
+    // than a line (100 rx cycles, 2,083 ns): 99 at 12.8 ns and 110 at 12.0 ns, about 2,137 ns.
+    line_cycles = int'($ceil((active_line_start[1] - active_line_start[0]) * rx_period / core_period));
+    phy_start = line_cycles + 4 - (expected_length[line_packets[0]] + 7) / 8 - (SLOW_LP_GAP + 1);
+    begin_case("r1_edge", {8'(SLOW_LP_GAP), 8'h10, 8'h20, 8'(phy_start)}, 32'h7F);
     set_exact(1'b0);
     gap_check = 1'b1;
     gaps_checked = 0;
@@ -1938,7 +1945,8 @@ module dalea_brg_tb;
     drain(expected_count, 100000.0);
     gap_check = 1'b0;
     check_counters(32'd0, 1'b1);
-    note($sformatf("phy: %0d gaps to a waiting line packet checked", gaps_checked));
+    note($sformatf("PHY_TIMING %08h at %0.1f ns", {8'(SLOW_LP_GAP), 8'h10, 8'h20, 8'(phy_start)}, core_period));
+    $display("FIGURE lp_gaps_checked %0d", gaps_checked);
     if (gaps_checked < 6) begin
       fail($sformatf("only %0d gaps to a waiting line packet, too few to check LP_GAP", gaps_checked));
     end
@@ -2125,10 +2133,10 @@ module dalea_brg_tb;
     write_then_read(REG_LINE_WIDTH, 32'h1000, 32'h1000, 1'b0, "LINE_WIDTH 4096");
     write_then_read(REG_DATA_FORMAT, 32'hFFFF_FFFF, 32'h33F, 1'b0, "DATA_FORMAT fields");
     write_then_read(REG_DATA_FORMAT, 32'h0000_012A, 32'h12A, 1'b0, "DATA_FORMAT value");
-    write_then_read(REG_PHY_TIMING, 32'h0, 32'h0001_1C07, 1'b0, "PHY_TIMING minimum");
+    write_then_read(REG_PHY_TIMING, 32'h0, 32'h0001_1E07, 1'b0, "PHY_TIMING minimum");
     write_then_read(REG_PHY_TIMING, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 1'b0, "PHY_TIMING maximum");
-    write_then_read(REG_PHY_TIMING, 32'h0506_1B06, 32'h0506_1C07, 1'b0, "PHY_TIMING below minimum");
-    write_then_read(REG_PHY_TIMING, 32'h0A0B_1D08, 32'h0A0B_1D08, 1'b0, "PHY_TIMING above minimum");
+    write_then_read(REG_PHY_TIMING, 32'h0506_1D06, 32'h0506_1E07, 1'b0, "PHY_TIMING below minimum");
+    write_then_read(REG_PHY_TIMING, 32'h0A0B_1F08, 32'h0A0B_1F08, 1'b0, "PHY_TIMING above minimum");
     write_then_read(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h7F, 1'b0, "IRQ_ENABLE fields");
     write_then_read(REG_IRQ_ENABLE, 32'h0000_0015, 32'h15, 1'b0, "IRQ_ENABLE value");
     write_then_read(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, 1'b0, "IRQ_STATUS with no event");
