@@ -91,7 +91,7 @@ Second round
    * - S1
      - Nothing sets the time between the clock lane request and the first data lane request. D-PHY needs about 356 ns (28 byte clocks) of clock lane start before a data lane leaves LP, so a frame start packet sent PHY_START cycles after a joint request is lost.
      - serious
-     - ``CLK_START`` (reset 32, at least 28) cycles between ``ppi_clk_request`` and the first ``ppi_request`` of a frame, and ``CLK_POST`` cycles of clock lane after the frame end packet.
+     - ``CLK_START`` (reset 32, at least 28, raised to 30 for the 83.3 MHz grade in S5) cycles between ``ppi_clk_request`` and the first ``ppi_request`` of a frame, and ``CLK_POST`` cycles of clock lane after the frame end packet.
      - bench ``phy`` (clock lane timing checked on every frame of every run)
    * - S2
      - ``rx_rst_n`` alone cleared the deskew asynchronously while the queues and line control kept running, so one queue flop could see a push that another missed.
@@ -196,3 +196,48 @@ The signed-off release 1.1 (run r11) was read again before the functional ECO of
      - moderate
      - None. Any change to global placement moves every later stage of the signed-off layout. The ECO's function checks run after release 1.1's, beside global placement.
      - the CI time of each landing, listed in the README
+
+Speed grade (release 2.0)
+-------------------------
+
+The plan for the 83.3 MHz grade was reviewed against its budgets and both grades' limits before any change for speed. The review found the timing budgets held: the SRAM's read output takes about 0.6 ns of its 6.0 ns half cycle, PPI outputs keep more than 2 ns, hold, skew, rx and AHB paths do not depend on the core period, and the three known core paths of release 1.2 miss by 0.6 to 0.8 ns at 12.0 ns. Run r14 timed release 1.2's layout at 12.0 ns and confirmed the three paths (-0.766, -0.617 and -0.615 ns) and the PPI outputs (+3.23 to +2.43 ns), and found two more classes of failing core endpoints, one of them at the ``ppi_ready`` inputs (S6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - One sign-off flag for both grades. ``make signoff`` gave ``--release`` only while ``signoff/pending`` was empty, for every configuration. A row of the 12.0 ns grade, such as a setup miss left open, would turn the 78 MHz sign-off into ``--record``, which compares no record and counts the extra benches for mutants and coverage: a pass at lower bars.
+     - serious
+     - The flag is chosen for each configuration from the rows under its own name (``flow/pending_rows.py``). A release run signs ``dalea_brg`` with ``--release`` whenever it has no row of its own, and a record is a run of its own with ``SIGNOFF_FLAGS=--record``. Each sign-off log starts with the command line and its flag.
+     - the release run's two sign-off logs, each naming its flag
+   * - S2
+     - A better test beside the locked testbench does not count. At ``--release`` only the design's own testbench counts for mutants. Release 1.2 caught 27 of 30 (bar 26), and new RTL redraws the mutants, so two more survivors fail whatever an extra bench catches.
+     - moderate
+     - Checks added after the testbench is locked go into bound checker files on the design testbench's own file list. Mutants are scored with that testbench alone after each RTL change.
+     - sign-off ``mutants`` and ``coverage`` with ``--release``
+   * - S3
+     - Constraints shared but for the period. The shift constraints bounded the three crossings by 12.8 ns, which fails the 12.0 ns grade's ``max_delay_ns`` in every mode. The reset ports carried a 12.8 ns bound, and the shared configuration file held the modes with the 12.8 ns constraints, which an including file cannot override.
+     - moderate
+     - Each grade's constraints are its core period followed by the mode's shared file, and every crossing, reset-port and core scan-port bound is derived from that period in both modes. Each configuration holds its own modes.
+     - sign-off ``sdc`` and ``crossings`` under both configurations
+   * - S4
+     - Cycles between lines. The plan scaled 832 core cycles a line to 896 (84 MHz). At 12.0 ns a line is 889 core cycles for its 512 payload rx cycles and 903 with the 8 sync words.
+     - minor
+     - Specification corrected (section Speed grades): 889 and 903, about 100 cycles above what a line's packet and gaps need.
+     - bench workloads at 12.0 ns, ``bench_max_packet_cycles``
+   * - S5
+     - D-PHY counts were 78 MHz figures. The floor of ``CLK_START`` was 28, the 78 MHz minimum (356.4 ns / 12.8 ns). At 12.0 ns the minimum is 30, so a write of 28 gives 336 ns, 20 ns short. The start sequence needs 18 byte clocks at 12.0 ns, not the 17 that the integration notes gave.
+     - minor
+     - The floor is 30 at both grades, two cycles at each frame start at 78 MHz. The integration notes give each grade's least counts.
+     - bench ``regs`` and ``phy`` runs at both periods
+   * - S6
+     - ``ppi_ready`` misses its budget at 12.0 ns. With 5.8 ns outside, the block has 6.2 ns from ``ppi_ready`` to the reader's address and last-word registers. On release 1.2's layout the path from ``ppi_ready[3]`` misses by 0.258 ns, with 3.985 ns in seven cells of the packer and the reader (run r14). The review counted the PPI outputs only.
+     - moderate
+     - To be fixed at the cause in the closure of the grade: the reader computes its next address and last flag for both values of ``ppi_ready``, which selects at the registers' inputs. Found by run r14, not by the review.
+     - sign-off ``slack`` under ``dalea_brg_83mhz``

@@ -8,7 +8,7 @@ Every view below is written from one routed database, and ``make check-views`` h
 Views
 -----
 
-``make signoff`` and ``make eco-signoff`` write release 1.2's views to ``build/eco/pnr/views``. ``make views`` writes those of release 1.1's database to ``build/pnr/views``.
+At commit b05d65c, ``make signoff`` writes release 1.2's views to ``build/eco/pnr/views``. Later commits prepare release 2.0, one layout for both speed grades, and ``make signoff`` and ``make views`` write its views to ``build/pnr/views``. Those views are not signed off yet, and release 1.2's stay the ones to use.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ Views
    * - ``dalea_brg_ss_100C_1v60.spef`` and the others
      - parasitics of each corner, extracted with the kit's OpenRCX rules: maximum at ss, nominal at tt, minimum at ff
    * - ``dalea_brg_func.sdc``, ``dalea_brg_shift.sdc``
-     - constraints of the functional and the scan shift mode
+     - constraints of the functional and the scan shift mode, each the grade's core period followed by the mode's shared constraints (release 1.2: 78 MHz only)
    * - ``dalea_brg_pins.tsv``
      - pin order, generated from the final DEF by ``flow/pin_order.py``
    * - ``cells/``
@@ -209,7 +209,7 @@ The resets may be asserted and released in any order, alone or together. The blo
 D-PHY transmitter
 -----------------
 
-``core_clk`` must be the transmitter's byte clock (TxByteClkHS), 78 MHz at 1.248 Gb/s per lane. The block raises ``ppi_request`` on all four data lanes together and then expects ``ppi_ready`` (TxReadyHS) high on all four lanes exactly ``PHY_START`` cycles later and in every cycle of the burst, since it presents one word a cycle without gaps. If ready is late, drops or never comes, the packet is ended and counted as a PPI error. From release 1.2 on, every byte of ``ppi_data`` that ``ppi_valid`` does not flag is 0 from the end of the core reset on, so a chip-level gate simulation sees no unknown on those wires between packets.
+``core_clk`` must be the transmitter's byte clock (TxByteClkHS): 78 MHz at 1.248 Gb/s per lane, or 83.3 MHz at 1.333 Gb/s per lane in the faster grade. The block raises ``ppi_request`` on all four data lanes together and then expects ``ppi_ready`` (TxReadyHS) high on all four lanes exactly ``PHY_START`` cycles later and in every cycle of the burst, since it presents one word a cycle without gaps. If ready is late, drops or never comes, the packet is ended and counted as a PPI error. From release 1.2 on, every byte of ``ppi_data`` that ``ppi_valid`` does not flag is 0 from the end of the core reset on, so a chip-level gate simulation sees no unknown on those wires between packets.
 
 The counts are fields of the ``PHY_TIMING`` register (reset value 0D10_2014h), all in ``core_clk`` cycles.
 
@@ -226,7 +226,7 @@ The counts are fields of the ``PHY_TIMING`` register (reset value 0D10_2014h), a
      - ``ppi_request`` to the expected ``ppi_ready``
    * - ``CLK_START``
      - 32
-     - 28
+     - 30
      - ``ppi_clk_request`` to the first ``ppi_request`` of a frame
    * - ``CLK_POST``
      - 16
@@ -237,7 +237,22 @@ The counts are fields of the ``PHY_TIMING`` register (reset value 0D10_2014h), a
      -
      - least gap between two requests
 
-The D-PHY start sequence (LPX, HS-prepare, HS-zero and sync) takes at least 17 byte clocks at this rate, so the transmitter must either answer at the reset count of 20 or software must program its own count. The clock lane stays in high-speed mode from the frame start packet to the frame end packet.
+D-PHY minimums are times, so the least counts depend on the grade. The data lanes' start sequence (LPX, HS-prepare, HS-zero and sync) takes at least 209 ns, and the clock lane's start (LPX, HS-prepare and HS-zero, and 8 UI) 356.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - 78 MHz (12.8 ns)
+     - 83.3 MHz (12.0 ns)
+   * - ``PHY_START``
+     - 17
+     - 18
+   * - ``CLK_START``
+     - 28
+     - 30
+
+The register's floor for ``CLK_START`` is 30 at both grades, so at 78 MHz each frame start takes two cycles more than the D-PHY needs. The transmitter must either answer at the reset count of ``PHY_START`` (20) or software must program its own count. The clock lane stays in high-speed mode from the frame start packet to the frame end packet.
 
 Power
 -----

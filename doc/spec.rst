@@ -124,7 +124,7 @@ The reader reads all eight banks at one address every third cycle, 16 pixels or 
 
 The CRC-16 (x^16+x^12+x^5+1) takes 64 payload bits a cycle. Its data term is computed one stage ahead, so that only the 16-bit state term lies in the one-cycle loop. Without XOR3 cells the XOR trees are built from two-input cells. The payload of a line is 1.5 W bytes, a multiple of 8, so the CRC works on the payload's own 8-byte words and the 4-byte header only shifts them in the PPI words.
 
-From release 1.2 on, each byte of ``ppi_data`` leaves through an AND gate with its ``ppi_valid`` bit, so a byte that is not flagged reads 0 (interface document, section PPI). The gate lies between the PPI register and the port, in the same cycle, so the latency and the packet timing are those of release 1.1. Release 1.2 is made as an ECO on release 1.1's layout (see Functional ECO).
+Each byte of ``ppi_data`` leaves through an AND gate with its ``ppi_valid`` bit, so a byte that is not flagged reads 0 (interface document, section PPI). The gate lies between the PPI register and the port, in the same cycle, so the latency and the packet timing are those of release 1.1. Release 1.2 added these gates as an ECO on release 1.1's layout (see Releases), and from release 2.0 on they are part of the RTL.
 
 The packer raises ``ppi_clk_request`` at frame start and the first ``ppi_request`` ``CLK_START`` cycles later. For each packet it raises ``ppi_request`` at least ``LP_GAP`` cycles after the previous one fell, issues the first read ``PHY_START`` - 6 cycles after the request, and presents the first word in the cycle at which ``ppi_ready`` is expected. A late, dropped or missing ready ends the packet, is counted and frees the half.
 
@@ -147,8 +147,8 @@ Clocks, resets and modes
      - setup uncertainty
    * - core
      - ``core_clk``
-     - 78 MHz
-     - 12.8 ns
+     - 78 MHz or 83.3 MHz
+     - 12.8 or 12.0 ns
      - D-PHY byte clock (TxByteClkHS)
      - 0.4 ns
    * - receive
@@ -210,6 +210,42 @@ The pixel payload alone of a 4,096-pixel line takes 512 rx cycles, 832 core cycl
 
 For a narrower line the packet's fixed cost dominates. A line of W pixels takes W/8 + 8 rx cycles, that is 1.625 (W/8 + 8) core cycles, and costs ``PHY_START`` + ceil((1.5 W + 6) / 8) + ``LP_GAP`` core cycles at the PPI. Full rate is held when the second is not larger than the first, which at the reset values holds for W of about 1,400 and more. Narrower lines at minimum blanking need more horizontal blanking, or some lines are dropped for lack of a free half.
 
+Speed grades
+------------
+
+The part is sold at two grades that differ only in the core clock, which is the D-PHY transmitter's byte clock: 78 MHz (12.8 ns) at 1.248 Gb/s per lane, and 83.3 MHz (12.0 ns) at 1.333 Gb/s per lane. Both grades have one RTL and one layout, in the same outline with the same pin order and pin sides. A part that passes at 83.3 MHz can be sold at either grade. Every other figure is the same at both grades: the rx and AHB clocks and budgets, the PPI budget of 5.8 ns (which leaves the block 6.2 ns of the 12.0 ns cycle), uncertainties, hold, scan shift at 20 MHz, core skew, IR drop, read latency and the packet limit of 780 cycles.
+
+Each grade is signed off with its own configuration (``signoff/dalea_brg.toml`` and ``signoff/dalea_brg_83mhz.toml``) and its own locked limits. Its constraints are its core period (``constraints/grade_78mhz.sdc`` or ``constraints/grade_83mhz.sdc``) followed by the mode's shared file, so every bound that follows from the core period comes from the grade in both modes: the crossing bounds, the bound on the ``rx_rst_n`` and ``core_rst_n`` ports, and the 20% budget of the core scan ports in ``func``. The flow reads the same files joined into one per mode (``make constraints``).
+
+The faster core leaves more cycles for a line, while a packet costs the same number of cycles at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - derivation
+     - 12.8 ns
+     - 12.0 ns
+   * - payload of a 4,096-pixel line
+     - 512 rx cycles
+     - 832 core cycles
+     - 889 core cycles
+   * - shortest line period
+     - 520 rx cycles
+     - 845 core cycles
+     - 903 core cycles
+   * - line cost at the PPI
+     - ``PHY_START`` + 769 + ``LP_GAP`` at the reset values
+     - 802 cycles
+     - 802 cycles
+   * - margin per line
+     -
+     - 43 cycles
+     - 101 cycles
+
+D-PHY minimums are times, so their counts in byte clocks grow with the clock. The clock lane's start (LPX, HS-prepare and HS-zero, with 8 UI) takes 356.4 ns, which is 28 cycles at 12.8 ns and 30 at 12.0 ns. ``CLK_START`` therefore has a floor of 30 at both grades, which costs two cycles at each frame start at 78 MHz. The integration notes give each grade's least counts.
+
 Size
 ----
 
@@ -264,33 +300,12 @@ Closing ECO
 
 The closing ECO (``flow/eco.tcl``, ``make eco``) works on the routed database against sign-off's own extraction of it. Its first round balances the clocks once more, pads the early end of the core clock (see Clock structure), repairs setup with a 0.2 ns margin and hold with a 0.1 ns margin, legalizes only new and resized cells with a site of room on each side, and routes again the changed nets and the nets of at most 8 pins of the cells beside them. Four antenna rounds follow, each in a session of its own: one diode beside each violating gate pin, and only those nets routed again. During the first round the nets of its new clock cells are estimated, and in r10 the pop path lost 0.21 ns between that estimate and the routed layout. The ECO therefore extracts its routed layout with the rules that sign-off uses and repairs setup (0.05 ns margin) and hold once more on those parasitics, without clock edits, followed by two more antenna rounds. Where the router finds no access point for a pin (``DRT-1231``), the step stops and runs again from its input database, with that cell's nets and the short nets beside every cell on them routed again, at most four times.
 
-Functional ECO
---------------
+Releases
+--------
 
-Release 1.2 is release 1.1's handed-off layout with the byte gates of the PPI added by an ECO. The RTL, testbench, cases and scripts of release 1.1 stay as they are, so ``make`` still builds release 1.1's database, with the DEF and netlist of run r11 byte for byte (run r13). The change is in ``eco/``:
+Release 1.1 (run r11) was the first signed-off layout. Release 1.2 (commit b05d65c, run r13) added the byte gates of the PPI to release 1.1's handed-off layout as an ECO. Its RTL and test changes were patches applied to a copy of the sources, and its layout change a script on release 1.1's ``7_eco`` database with a sign-off configuration of its own and a ``[frozen]`` table. Nothing north of the PPI rows was routed again. That commit still builds release 1.2 with ``make signoff``, and its run record gives the ECO's figures.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
-
-   * - file
-     - contents
-   * - ``unflagged_bytes_rtl.patch``
-     - the packer's byte gates
-   * - ``unflagged_bytes_tests.patch``
-     - the testbench's and the four-state simulation's checks of the rule (verification document, section Unflagged PPI bytes from release 1.2)
-   * - ``unflagged_bytes.tcl``
-     - the layout ECO
-   * - ``netlist_diff.py``
-     - the cells by which the patched synthesis differs from release 1.1's
-   * - ``eco.mk``
-     - the patched copy, its synthesis, the layout ECO and its sign-off
-
-``make eco-src`` applies both patches to a copy of the RTL, testbench and checks in ``build/eco/src``, and ``make eco-synth`` synthesizes the copy with the flow's settings. That netlist is the one with which sign-off's equivalence check compares the ECO's layout. Against release 1.1's netlist the fan-in of ``ppi_data`` gains 64 ``and2_1`` and 5 ``clkbuf_1`` that share out the valid bits (``make eco-netlist-diff``). The rest of the difference is ABC's new mapping of the packer module (73 cells more in all) and buffers in one skew FIFO, with the same function, and a different choice among the scheduler's equal registers that synthesis merges.
-
-``make eco-layout`` starts from release 1.1's ``7_eco`` database. For each data bit one ``and2_1`` is put beside the bit's port buffer. Its inputs are the nets at the inputs of that port buffer and of the byte's ``ppi_valid`` port buffer, which carry the registers' values through the placer's buffers, and its output drives the port buffer. The valid bits are not buffered: each of their five nets in the layout is already driven by a ``buf_4`` or ``buf_8`` and takes 8 or 16 gate inputs more, spread over at most 662 um along the PPI pins. The fill within 20 um of the port buffers is taken out, only the new gates are legalized, with a site of room on each side, and the rest of the fill is left in place. The changed nets (64 register nets, 64 gate outputs and the 5 valid nets) and the nets of at most 8 pins of the cells beside the gates are routed again, with the closing ECO's retry for a pin without an access point. The closing ECO's antenna rounds, extraction and finishing step follow. Between the last two, the slack through every gate is read on the ECO's own extraction, and a miss stops the run, since no repair is written for it. Nothing north of the PPI rows is routed again, so the core's worst path (the pop decision from lane 1 to lane 7) keeps its slack.
-
-The ECO has its own sign-off configuration, ``signoff/dalea_brg_eco.toml`` (named ``dalea_brg-eco``, a variant of ``dalea_brg``), with the same locked limits. Its ``[frozen]`` table starts from release 1.1's ``7_eco`` database and keeps the ports, pin shapes, pin order, outline, clock tree and placement, with no exception. Its goals, set from the netlist difference, allow 69 cells added (the 64 gates and 5 buffers of the difference), none removed, moved or resized, and 200 nets routed again (the 136 nets that the difference changes, and one short net of a neighbour for each gate). The floorplan check is not run on the ECO's database: it traces the scan chains of the stitched database and fails on the routed one, whose hold buffers lie on them. The floorplan is release 1.1's, checked there, and kept by ``[frozen]``.
+Release 2.0 is a new implementation of the same RTL with the byte gates and the ``CLK_START`` floor of 30, signed off at both speed grades from one layout (see Speed grades). The ECO's scripts are not part of it.
 
 Clock structure
 ---------------

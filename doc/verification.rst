@@ -282,7 +282,7 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
    * - ``cfg_change``
      - A width, lane map, data type and virtual channel change written mid-frame. In the second frame ``QUEUE_PEAK`` is written four times while the queues fill, and must read less than before at least once and rise again within 40 ``hclk`` cycles. With the queues empty it reads 0 after a write. Then ``hresetn`` alone in the first frame, after which the next frame is bit for bit.
    * - ``phy``
-     - The minimum PHY counts with late, dropped, missing and single-lane ``ppi_ready``, and the long counts. Then ``r1_edge`` with ``PHY_TIMING`` 1210_205Ah, where each line packet is ready before the previous one ends. A line packet whose line was received at least 500 ns before ``ppi_request`` fell must rise exactly ``LP_GAP`` + 1 cycles after the fall (3 cycles for an ``LP_GAP`` of 0 or 1), and at least 6 of them must be checked.
+     - The minimum PHY counts with late, dropped, missing and single-lane ``ppi_ready``, and the long counts. Then ``r1_edge`` with packets slower than lines, so that each line packet is ready before the previous one ends. ``LP_GAP`` is 18 (bit 3 clear), ``CLK_POST`` 16 and ``CLK_START`` 32, and ``PHY_START`` is taken from the core period so that a line packet repeats 4 cycles later than a line of 100 rx cycles: ``PHY_TIMING`` is 1210_2063h at 12.8 ns and 1210_206Eh at 12.0 ns. A line packet whose line was received at least 500 ns before ``ppi_request`` fell must rise exactly ``LP_GAP`` + 1 cycles after the fall (3 cycles for an ``LP_GAP`` of 0 or 1), and at least 6 of them must be checked. The run prints ``FIGURE lp_gaps_checked``.
    * - ``resets``
      - Each reset alone and all three together mid-line and across a settings transfer, on ``r6_skew10`` played over and over. The next frame after each reset must be bit for bit.
    * - ``regs``
@@ -290,7 +290,9 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
    * - ``narrow``
      - Packets slower than lines: every packet that leaves is a line of the stream, in order, and ``DROPPED_LINES`` and the line packets add up to 32.
 
-The runs take about 11 s together, 2.4 s of them in ``r6``. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
+The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``.
+
+Every run must pass at both core periods, 12.8 ns and 12.0 ns, since sign-off gives the testbench ``+period_ns`` from each grade's design description. The testbench takes every cycle count that depends on the period from ``+period_ns``. Until release 2.0 the ``phy`` run used fixed counts (1210_205Ah), with which a line packet repeats every 158 cycles, 2,022 ns at 12.8 ns and 1,896 ns at 12.0 ns, against a line of 2,083 ns. Lines then waited only because of the frame's head start, which shrank by 61 ns a line at 12.8 ns and by 187 ns at 12.0 ns, where only 4 gaps were checked and the run failed. With the counts of the table the wait grows by about 54 ns a line at both periods. The run checks 12 gaps at 12.8 ns and at 12.0 ns, and at every 0.1 ns step between them, with no line dropped. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
 
 Checks inside the design
 ------------------------
@@ -353,75 +355,20 @@ Each check was shown to fail on a copy of the RTL with one change, and to pass o
      - ``fifo_rows_at_skew_10``, ``r6``
      - assertion failed with 31 rows, a wrap after the reset of the case, because the added stage has no reset; a copy in which the view stays correct through reset and only lags was not run
 
-Unflagged PPI bytes from release 1.2
-------------------------------------
+Unflagged PPI bytes
+-------------------
 
-Release 1.2 is an ECO on release 1.1. The RTL, the testbench and the cases of release 1.1 stay as they are in the repository and must still pass. The changes of release 1.2 are patches in ``eco/``, which ``make eco-src`` applies in name order to a copy of ``rtl/``, ``tb/``, ``tests/fourstate``, ``tests/latency`` and ``tests/scan`` in ``build/eco/src``, together with a ``design.json`` that names the copy. The sign-off configuration of the ECO runs the testbench from that copy. ``eco/unflagged_bytes_tests.patch`` adds the checks below to the testbench and to the four-state simulation, for the rule of the interface document (section PPI) that a byte of ``ppi_data`` whose ``ppi_valid`` bit is 0 reads 0. Byte i is ``ppi_data[8i+7:8i]`` and is flagged by ``ppi_valid[i]``.
+A byte of ``ppi_data`` whose ``ppi_valid`` bit is 0 reads 0 (interface document, section PPI). Byte i is ``ppi_data[8i+7:8i]`` and is flagged by ``ppi_valid[i]``. Release 1.2 added the rule as an ECO with its checks as patches. From release 2.0 on the byte gates are in the packer's RTL and the checks below are in the testbench and the four-state simulation.
 
-The patched testbench checks all eight bytes in every ``core_clk`` cycle in which its PPI monitor runs, from the first sample with ``core_rst_n`` high after the core reset of the run's start, and after every later core reset, to the end of the run. While ``core_rst_n`` is low the testbench already requires the whole of ``ppi_data`` to be 0. A byte whose ``ppi_valid`` bit is not 1 must equal 00h under a four-state compare, so an X or Z bit fails as well. The failure goes through the testbench's usual error path and names the byte, the core cycle, the value and ``ppi_valid``::
+The testbench checks all eight bytes in every ``core_clk`` cycle in which its PPI monitor runs, from the first sample with ``core_rst_n`` high after the core reset of the run's start, and after every later core reset, to the end of the run. While ``core_rst_n`` is low the testbench already requires the whole of ``ppi_data`` to be 0. A byte whose ``ppi_valid`` bit is not 1 must equal 00h under a four-state compare, so an X or Z bit fails as well. The failure goes through the testbench's usual error path and names the byte, the core cycle, the value and ``ppi_valid``::
 
    BENCH FAIL r7 at 8880.244 ns (core cycle 694): ppi_data byte 2 is 01 in core cycle 694 without its ppi_valid bit (ppi_valid 00000000)
 
-The patched four-state simulation (Icarus) reads ``ppi_data`` in the middle of every ``core_clk`` cycle after the resets end, as it reads the control outputs. All 64 bits must be known, and in a known word every byte whose ``ppi_valid`` bit is not 1 must be 0. An unknown word prints ``FAIL ppi_data is`` and its value, and a non-zero byte ``FAIL ppi_data byte`` with its index and value. Non-zero bytes are counted apart and print up to ten lines of their own, because the unknown words of a faulty packer can use up the ten lines that the unknown outputs share.
+The four-state simulation (Icarus) reads ``ppi_data`` in the middle of every ``core_clk`` cycle after the resets end, as it reads the control outputs. All 64 bits must be known, and in a known word every byte whose ``ppi_valid`` bit is not 1 must be 0. An unknown word prints ``FAIL ppi_data is`` and its value, and a non-zero byte ``FAIL ppi_data byte`` with its index and value. Non-zero bytes are counted apart and print up to ten lines of their own, because the unknown words of a faulty packer can use up the ten lines that the unknown outputs share.
 
-``tests/eco_checks.mk`` runs the patched checks on the patched RTL, and again on the RTL of release 1.1 in ``rtl/``, where they must fail with their own message. Each check has its own folder under ``build/eco/checks`` (``ECO_CHECKS_DIR``).
+Both checks were seen to fail on release 1.1's RTL, which has no byte gates, in the checks of release 1.2 (runs r12 and r13, at commit b05d65c). The four-state simulation printed ``FAIL ppi_data is xx1axx00xx01xx00 at 10099 ns`` from the frame start packet on (its header in the low bytes, the high bytes unknown), then ``FAIL ppi_data byte 5 is 16 without its ppi_valid bit at 10701 ns``, and ``FOURSTATE FAIL``. Run ``r7`` of the testbench stopped at its limit of 20 failures, the first the line above (the word count of the frame start packet), and ended with ``BENCH FAIL``. Release 1.1 leaves the header of the first frame start packet in the unflagged bytes once the packet has left, so every run shows the fault at its first packet.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 16 58
-
-   * - target
-     - RTL
-     - passes when
-   * - ``eco-fourstate``
-     - release 1.2
-     - the patched four-state simulation ends with ``FOURSTATE PASS``
-   * - ``test-eco-fourstate-base``
-     - release 1.1
-     - the patched four-state simulation fails, with both an unknown ``ppi_data`` word and a non-zero unflagged byte, and with no other ``FAIL`` line
-   * - ``eco-bench-short``
-     - release 1.2
-     - run ``r7`` of the patched testbench ends with ``BENCH PASS``
-   * - ``test-eco-bench-base``
-     - release 1.1
-     - run ``r7`` of the patched testbench ends with ``BENCH FAIL``, and every failure is an unflagged byte
-
-Release 1.1 leaves the header of the first frame start packet in the unflagged bytes once the packet has left, so every run shows the fault at its first packet. ``r7`` is one of the shortest runs (0.1 s) and sends three frame start and three frame end packets, one pair with no long packet between them.
-
-Results
-~~~~~~~
-
-The runs below were made on the patched copy of the repository as it stands, with the ECO's RTL patch and the test patch applied. The times are wall-clock times on a shared machine with at most 4 threads.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 52 18
-
-   * - run
-     - result
-     - time
-   * - ``make eco-fourstate``
-     - ``FOURSTATE PASS``, 1,559 core samples after reset, 28 PPI words, 2 lines and 1 frame sent
-     - 1 s
-   * - ``make test-eco-fourstate-base``
-     - passes. On release 1.1 the simulation prints ``FAIL ppi_data is xx1axx00xx01xx00 at 10099 ns`` from the frame start packet on (its header in the low bytes, the high bytes unknown), then ``FAIL ppi_data byte 5 is 16 without its ppi_valid bit at 10701 ns`` after the first long packet, and ``FOURSTATE FAIL``
-     - 1 s
-   * - ``make eco-bench-short``
-     - ``r7`` passes
-     - 3.4 min build, 0.1 s run
-   * - ``make test-eco-bench-base``
-     - passes. On release 1.1 run ``r7`` stops at the testbench's limit of 20 failures, the first ``ppi_data byte 2 is 01 in core cycle 694 without its ppi_valid bit`` (the word count of the frame start packet) and ``ppi_data byte 6 is 1a`` (its ECC), and ends with ``BENCH FAIL``
-     - 3.3 min build, 0.02 s run
-   * - ``signoff run signoff/dalea_brg_eco.toml --only design,bench`` on the patched copy
-     - design 14 of 14 and bench 16 of 16 items passed, with ``BENCH PASS`` in all 11 runs, ``bench_packet_cycles`` 769
-     - 46 s
-   * - ``python3 -m unittest discover -s model`` and ``python3 model/gen_cases.py --check``
-     - 31 tests pass, and the case files equal a fresh generation
-     - 4 s
-
-Sign-off of the ECO's configuration in run r12 ran the testbench, coverage and mutants on the patched RTL and the gate-level runs on both netlists of release 1.2: coverage 99.6% of lines and 98.6% of branches, mutants 90% and 95% in control, with the same four survivors as release 1.1 (``runs/r12_unflagged_bytes_eco.rst``). None of the mutants drawn lay in the byte gates.
-
-Verilator, which builds the testbench, has two-state values, so the unknown bytes of release 1.1 reach the testbench as 0 and only its stale known bytes fail there. The unknown bytes are seen only by the four-state simulation, which sends one frame of two lines at W = 64, with no reset in traffic and no PPI error. The unflagged bytes after a packet ended by a PPI error (run ``phy``) and after a reset in traffic (run ``resets``) are therefore checked in two-state values only.
+Verilator, which builds the testbench, has two-state values, so unknown bytes reach the testbench as 0 and only stale known bytes fail there. Unknown bytes are seen only by the four-state simulation, which sends one frame of two lines at W = 64, with no reset in traffic and no PPI error. The unflagged bytes after a packet ended by a PPI error (run ``phy``) and after a reset in traffic (run ``resets``) are therefore checked in two-state values only.
 
 Known weaknesses
 ----------------
@@ -453,12 +400,14 @@ These were found by unit tests, by probes that looked inside the design, or by r
    * - Event counts wrap if ``hclk`` stops while the other domains keep producing events.
      - the handshakes carry 8-bit counts
    * - In release 1.1 only, bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word, and the last word between packets).
-     - allowed by the interface document for release 1.1. The pack register has no reset, so these bytes are unknown before the first long packet in a four-state simulation. Release 1.2 sets them to 0, and its patched testbench and four-state check require it
+     - allowed by the interface document for release 1.1. The pack register has no reset, so these bytes are unknown before the first long packet in a four-state simulation. Release 1.2 sets them to 0, and the testbench and four-state check require it (section Unflagged PPI bytes)
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The testbench catches none of the mutants below. No sequence at the ports can make them visible, for the reasons given here.
+
+At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. With the byte gates and the ``CLK_START`` floor in the RTL, sign-off at 12.8 ns drew the same mutants with and without the extra benches: 27 of 30 caught overall (bar 26) and 19 of 20 in control logic (bar 14), with 99.6% of lines and 98.6% of branches covered, and the same four survivors as below. Checks added after the testbench is locked go into bound checker files on the design testbench's own file list, so that they count at a release.
 
 .. list-table::
    :header-rows: 1

@@ -1,20 +1,25 @@
 # Dalea-BRG
 
-Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip. It takes eight lanes of raw 12-bit sensor words at 48 MHz, finds each lane's word alignment, deskews the lanes, writes every line at its true column addresses into a two-line buffer of eight 512x32 SRAMs, and sends it as one RAW12 long packet with header ECC and CRC-16 over a 16-bit-per-lane PPI to a four-lane D-PHY transmitter at 78 MHz. An AHB-Lite slave holds the settings, status and error counters. The block is closed flat on sky130hd, restricted to the fab's yield-approved cells, with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros in one row across a 6:1 strip.
+Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip. It takes eight lanes of raw 12-bit sensor words at 48 MHz, finds each lane's word alignment, deskews the lanes, writes every line at its true column addresses into a two-line buffer of eight 512x32 SRAMs, and sends it as one RAW12 long packet with header ECC and CRC-16 over a 16-bit-per-lane PPI to a four-lane D-PHY transmitter at 78 MHz, or at 83.3 MHz in the faster speed grade. An AHB-Lite slave holds the settings, status and error counters. The block is closed flat on sky130hd, restricted to the fab's yield-approved cells, with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros in one row across a 6:1 strip.
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of release 1.2 from the release run r13, made by `make images ROUTED_DB=build/eco/pnr/8_eco.odb`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the register block at the west end, the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement in the same bands.
+The routed layout of release 1.2 from the release run r13, made at commit b05d65c by `make images ROUTED_DB=build/eco/pnr/8_eco.odb`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the register block at the west end, the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement in the same bands.
 
-**Release 1.2 is commit b05d65c, and it is signed off.** It is release 1.1's layout with one change made as an ECO: every byte of `ppi_data` that `ppi_valid` does not flag reads 0 (interface document, section PPI). The release run r13 took a clean checkout of b05d65c through `make signoff THREADS=12` in an empty build folder (197 minutes). It built and signed release 1.1's layout with its own configuration, `SIGNOFF PASS dalea_brg: 30 passed; not applicable: frozen, rebuilt, levels, faults`, then applied the ECO to that layout and signed it with the ECO's configuration, `SIGNOFF PASS dalea_brg-eco: 31 passed; not applicable: rebuilt, levels, faults`, and every one of the project's own checks passed at both levels. `signoff/pending` is empty, so both ran with `--release` against the record in `runs/signoff.csv` (release 1.1's rows from run r10, the ECO's from run r12).
+**Release 1.2 is commit b05d65c, and it is signed off.** It is release 1.1's layout with one change made as an ECO: every byte of `ppi_data` that `ppi_valid` does not flag reads 0 (interface document, section PPI). The release run r13 took a clean checkout of b05d65c through `make signoff THREADS=12` in an empty build folder (197 minutes). It built and signed release 1.1's layout with its own configuration, `SIGNOFF PASS dalea_brg: 30 passed; not applicable: frozen, rebuilt, levels, faults`, then applied the ECO to that layout and signed it with the ECO's configuration, `SIGNOFF PASS dalea_brg-eco: 31 passed; not applicable: rebuilt, levels, faults`, and every one of the project's own checks passed at both levels. `signoff/pending` was empty at that commit, so both ran with `--release` against the record in `runs/signoff.csv` (release 1.1's rows from run r10, the ECO's from run r12). A clean checkout of b05d65c still builds and signs release 1.2 with `make signoff`.
 
-The ECO (`eco/`, specification section Functional ECO) adds 64 `and2_1` between the PPI registers and the port buffers of `ppi_data`, with their second inputs on the nets of the `ppi_valid` registers, and places and routes them alone on release 1.1's handed-off database. Sign-off's `[frozen]` check holds the ECO's layout to release 1.1's ports, pin shapes, pin order, outline, clock tree and placement: 64 cells added, none moved, removed or resized, 144 nets routed again, with 21 antenna diodes that the frozen figures do not count. The RTL and test changes are patches that `make` applies to a copy, so the repository's RTL, testbench and cases are release 1.1's, and `make` still builds release 1.1's database: in r13 its DEF and netlist were byte for byte those of r11.
+The ECO (specification, section Releases) added 64 `and2_1` between the PPI registers and the port buffers of `ppi_data`, with their second inputs on the nets of the `ppi_valid` registers, and placed and routed them alone on release 1.1's handed-off database. Sign-off's `[frozen]` check held the ECO's layout to release 1.1's ports, pin shapes, pin order, outline, clock tree and placement: 64 cells added, none moved, removed or resized, 144 nets routed again, with 21 antenna diodes that the frozen figures do not count. Its scripts and patches are in the tree at b05d65c.
 
-**Release 1.1** (commit dbf283e, run r11) is the base of release 1.2 and stays signed off. Its RTL is frozen at commit 74027e5, the last change to `rtl/`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
+**Release 1.1** (commit dbf283e, run r11) is the base of release 1.2. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
-## Targets and results
+**Release 2.0 is in preparation and is not signed off.** It will be one RTL and one layout in release 1.2's outline, pin order and pin sides, signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). At this commit:
 
-Every figure is from run r13, for release 1.2's layout (`build/eco/pnr`) unless the row says otherwise. Release 1.1's figures in the same run equal those of r11.
+- Closed: the byte gates of release 1.2 are in the packer's RTL and their checks in the testbench and the four-state simulation. A write to `PHY_TIMING` stores 30 for a `CLK_START` below 30. Each grade has its own configuration, modes and constraints, and `make signoff` chooses each configuration's flag from its own pending rows. The testbench passes every run at 12.8 ns and at 12.0 ns. Its `phy` run takes its slow-packet counts from the period and checks 12 `LP_GAP` gaps at each. Both configurations pass `signoff run --only lock,design,bench`, and CI runs them.
+- Open: no layout of release 2.0 has been built, so `make signoff` has not been run at this commit and nothing of it is signed off. On release 1.2's layout the 83.3 MHz grade misses setup at ss by 0.766 ns on the pop decision, with 125 core endpoints failing (run r14, `runs/r14_paths_at_12ns.rst`), and `signoff/pending` holds that row for `dalea_brg_83mhz`. The run record sorts the failing paths into classes and proposes a fix at the cause of each. That closure is the next work.
+
+## Targets and results of release 1.2
+
+Every figure is from run r13 of commit b05d65c, for release 1.2's layout (`build/eco/pnr` of that commit) unless the row says otherwise. Release 1.1's figures in the same run equal those of r11.
 
 | target | specification | measured | source in r13 |
 |---|---|---|---|
@@ -49,13 +54,30 @@ Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW a
 
 Known weaknesses:
 
-- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). The functional ECO routes nothing north of the PPI rows and leaves it as it was. A faster grade or a later change meets it first.
-- The closing ECO's incremental route meets `DRT-1231` (a pin without an access point) on a register's reset pin, once in each of r10, r11 and r13 at the same cell. The step then runs again with the nets around that cell routed again and completes. It is tried at most four times, and a fourth miss stops the run. The functional ECO has not met it.
+- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path of release 1.2 at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). At 12.0 ns it misses by 0.766 ns (run r14).
+- The closing ECO's incremental route meets `DRT-1231` (a pin without an access point) on a register's reset pin, once in each of r10, r11 and r13 at the same cell. The step then runs again with the nets around that cell routed again and completes. It is tried at most four times, and a fourth miss stops the run.
 - CI (`.ci/run` in a clean clone with an empty HOME) took 21 minutes 9 seconds on commit 716b1a7, with the release run r13 beside it, against the target of about 20 minutes. Release 1.1's function checks took 7 minutes and the ECO's 8 minutes after them, all done 3 minutes before global placement ended. Global placement is most of it, nearly all in the `repair_design` calls of timing-driven placement. The ECO's function checks run after release 1.1's, beside global placement, and its RTL checks beside them. No change was made to global placement, since it would move every later stage of the signed-off layout.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
-- The floorplan check is not run on the ECO's database, since it traces the scan chains of the stitched database. The floorplan is release 1.1's, checked there, and kept by `[frozen]`.
 - The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
+- The project's own checks (clock report, views and their comparison, scan shift, floorplan, four-state and latency) run once in `make signoff`, with the flow's 78 MHz constraints. Only the sign-off command runs under the 83.3 MHz configuration, and no hand-off SDC or model comparison is written for that grade yet.
+
+## The 83.3 MHz grade
+
+Release 2.0's layout does not exist yet, so the timing figures below are those of release 1.2's layout (`8_eco` of a build of b05d65c) at 12.0 ns with sign-off's slow-corner extraction, from run r14 (`runs/r14_paths_at_12ns.rst`). The function figures are from `signoff run signoff/dalea_brg_83mhz.toml --only lock,design,bench` at this commit.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock | 12.0 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup -0.766 ns (the pop decision); 125 endpoints miss, -29.73 ns in all, in five classes: pop decision 6 (-0.766), slot broadcast 110 (-0.617), line settings 5 (-0.441), `ppi_ready` into the reader 2 (-0.258), lane status into the deskew 2 (-0.147) | r14, sign-off `slack` and `make grade-paths` |
+| PPI outputs and `ppi_ready` | 5.8 ns, the block keeps 6.2 ns | outputs +2.43 ns, `ppi_ready` -0.258 ns | r14 |
+| rx and AHB clocks | 20.83 ns and 25.0 ns, as at 78 MHz | rx_clk +6.19 ns, hclk +0.67 ns, recovery +1.82 ns, unchanged | r14 |
+| crossings and reset ports | bounded by 12.0 ns in both modes | crossings +4.44 ns worst (into hclk), reset ports +11.17 ns; `sdc`, `constrained`, `exceptions` and `crossings` pass | r14, sign-off under `dalea_brg_83mhz` |
+| hold | 50 ps, ss and ff | +0.100 ns (ff), unchanged | r14, sign-off `slack` |
+| testbench | every run at 12.0 ns | 11 of 11 runs pass, 12 `LP_GAP` gaps checked in `phy` | sign-off `bench` |
+| packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
+| `CLK_START` | at least 356.4 ns, 30 cycles | a write below 30 stores 30 | `regs` and `phy` runs at both periods |
+
+Run r14 proposes a change at the cause of each class of core misses (RTL retiming or pipelining for all five). None has been tried at this commit.
 
 ## Building
 
@@ -63,17 +85,16 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks of release 1.1 and then of the ECO's patched copy, the project's RTL checks of both, the flow through scan stitching, and then sign-off's early check, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks under `dalea_brg` and its lock, design and bench checks under `dalea_brg_83mhz`, the project's RTL checks, the flow through scan stitching, and then sign-off's early check under both configurations, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
+| `make constraints` | each grade's constraints by mode in `build/constraints`, the grade's core period followed by the mode's shared file; the flow reads those of `GRADE` (78mhz) |
+| `make design-83mhz` | the 83.3 MHz grade's design description `build/design_83mhz.json`, generated from `design.json` with that grade's core period |
 | `make synth` | ORFS synthesis on the approved cells, with the approved-cell proof |
 | `make place` | floorplan, power grid, taps, scan flops, global placement in the plan's bands, scan stitching, repeaters on the nets that cross the strip and detailed placement |
 | `make power-sources` | rewrites `signoff/dalea_brg.power.toml` from the feed points of the power grid stage (generated file) |
 | `make cts route finish` | clock trees, timing repair, routing, fill and the final database, DEF and GDS |
-| `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with a final round on the ECO's own extraction: release 1.1's handed-off database |
-| `make eco-src eco-synth eco-netlist-diff` | release 1.2's patched copy in `build/eco/src`, its synthesis, and the cells by which it differs from release 1.1's |
-| `make eco-layout` | the functional ECO of release 1.2 on release 1.1's database, in `build/eco/pnr` |
-| `make views` | the hand-off views of release 1.1: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's derated timing |
-| `make signoff` | every stage of release 1.1 from a clean checkout, its views, `signoff run` and the project's own checks, then the same for the ECO of release 1.2 with its own configuration; the summary gives both verdicts. `signoff run` takes `--record` while `signoff/pending` holds rows and `--release` once it is empty (`SIGNOFF_FLAGS=--record` renews the record) |
-| `make eco-signoff` | the ECO's part of `make signoff` alone, on an existing release 1.1 database |
+| `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with a final round on the ECO's own extraction: the handed-off database |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's derated timing |
+| `make signoff` | every stage from a clean checkout, the views, `signoff run` under `dalea_brg` with the project's own checks, then `signoff run` under `dalea_brg_83mhz` on the same layout; the summary gives both verdicts. Each configuration takes `--record` while `signoff/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs and the skew FIFO unit bench in Verilator |
 
@@ -81,12 +102,12 @@ Results go to `build/`, which is not committed. The cell-list script is `flow/ce
 
 ## Hand-off views
 
-`make signoff` writes release 1.2's views to `build/eco/pnr/views` from the ECO's database (`8_eco`), and release 1.1's to `build/pnr/views`: `dalea_brg.gds`, the LEF abstract `dalea_brg.lef`, Liberty models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist `dalea_brg.v`, `dalea_brg_func.sdc` and `dalea_brg_shift.sdc`, the pin order `dalea_brg_pins.tsv` and the approved-cell list with its script in `cells/`. The timing models now carry the block's derated timing, so release 1.1's models as first handed off must be replaced by these. `doc/integration.rst` describes the views.
+At commit b05d65c, `make signoff` writes release 1.2's views to `build/eco/pnr/views` from the ECO's database (`8_eco`). At this commit `make views` writes the views of the one layout to `build/pnr/views`, which are not signed off: `dalea_brg.gds`, the LEF abstract `dalea_brg.lef`, Liberty models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist `dalea_brg.v`, `dalea_brg_func.sdc` and `dalea_brg_shift.sdc`, the pin order `dalea_brg_pins.tsv` and the approved-cell list with its script in `cells/`. The timing models carry the block's derated timing, so release 1.1's models as first handed off must be replaced by release 1.2's. The SDC views are those of the flow's grade, 78 MHz. `doc/integration.rst` describes the views.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan, clocking, wire parasitics, the closing and functional ECOs, and the derivation of sizes, rates and margins.
+- `doc/spec.rst`: the specification, with the floorplan, clocking, speed grades, wire parasitics, the closing ECO, the releases, and the derivation of sizes, rates and margins.
 - `doc/interface.rst`: what is seen at the ports and registers.
-- `doc/verification.rst`: the reference model, the test cases, the bench runs, the checks of release 1.2 and the known weaknesses.
+- `doc/verification.rst`: the reference model, the test cases, the bench runs at both core periods, the checks of unflagged PPI bytes and the known weaknesses.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: the integration notes, with the views, pin order, clocks, resets, PHY timing, power and scan.
