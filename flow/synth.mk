@@ -14,7 +14,6 @@ SYNTH_SDC = $(SYNTH_RESULTS)/1_synth.sdc
 # followed by the mode's shared constraints, joined into one file for the
 # tools that read a single SDC, in the order in which sign-off reads them.
 GRADE ?= 78mhz
-GRADE_SDC = constraints/grade_$(GRADE).sdc
 FUNC_SDC = build/constraints/$(GRADE)/func.sdc
 SHIFT_SDC = build/constraints/$(GRADE)/shift.sdc
 CELL_DIR = $(SYNTH_WORK)/cells
