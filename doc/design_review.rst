@@ -215,7 +215,7 @@ The plan for the 83.3 MHz grade was reviewed against its budgets and both grades
      - One sign-off flag for both grades. ``make signoff`` gave ``--release`` only while ``signoff/pending`` was empty, for every configuration. A row of the 12.0 ns grade, such as a setup miss left open, would turn the 78 MHz sign-off into ``--record``, which compares no record and counts the extra benches for mutants and coverage: a pass at lower bars.
      - serious
      - The flag is chosen for each configuration from the rows under its own name (``flow/pending_rows.py``). A release run signs ``dalea_brg`` with ``--release`` whenever it has no row of its own, and a record is a run of its own with ``SIGNOFF_FLAGS=--record``. Each sign-off log starts with the command line and its flag.
-     - the release run's two sign-off logs, each naming its flag
+     - the release run's two sign-off logs, each naming its flag. In run r15, with a row under ``dalea_brg_83mhz`` only, ``dalea_brg`` ran with ``--release`` and ``dalea_brg_83mhz`` with ``--record``
    * - S2
      - A better test beside the locked testbench does not count. At ``--release`` only the design's own testbench counts for mutants. Release 1.2 caught 27 of 30 (bar 26), and new RTL redraws the mutants, so two more survivors fail whatever an extra bench catches.
      - moderate
@@ -225,7 +225,7 @@ The plan for the 83.3 MHz grade was reviewed against its budgets and both grades
      - Constraints shared but for the period. The shift constraints bounded the three crossings by 12.8 ns, which fails the 12.0 ns grade's ``max_delay_ns`` in every mode. The reset ports carried a 12.8 ns bound, and the shared configuration file held the modes with the 12.8 ns constraints, which an including file cannot override.
      - moderate
      - Each grade's constraints are its core period followed by the mode's shared file, and every crossing, reset-port and core scan-port bound is derived from that period in both modes. Each configuration holds its own modes.
-     - sign-off ``sdc`` and ``crossings`` under both configurations
+     - sign-off ``sdc`` and ``crossings`` under both configurations, passed on release 1.2's layout (run r14) and on this commit's (run r15), where shift-mode setup is +5.42 ns at 78 MHz and +4.62 ns at 83.3 MHz
    * - S4
      - Cycles between lines. The plan scaled 832 core cycles a line to 896 (84 MHz). At 12.0 ns a line is 889 core cycles for its 512 payload rx cycles and 903 with the 8 sync words.
      - minor

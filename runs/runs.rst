@@ -186,3 +186,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      - 689,158
      - r14_paths_at_12ns
+   * - r15
+     - first layout with the byte gates in the RTL, whole sign-off under both grades
+     - -0.088 (core_clk, 12.8 ns); -0.888 (12.0 ns)
+     - -0.09; -44.16
+     - +0.098
+     - 0
+     - 0
+     - 692,125
+     - r15_grades_first_layout

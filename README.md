@@ -15,7 +15,7 @@ The ECO (specification, section Releases) added 64 `and2_1` between the PPI regi
 **Release 2.0 is in preparation and is not signed off.** It will be one RTL and one layout in release 1.2's outline, pin order and pin sides, signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). At this commit:
 
 - Closed: the byte gates of release 1.2 are in the packer's RTL and their checks in the testbench and the four-state simulation. A write to `PHY_TIMING` stores 30 for a `CLK_START` below 30. Each grade has its own configuration, modes and constraints, and `make signoff` chooses each configuration's flag from its own pending rows. The testbench passes every run at 12.8 ns and at 12.0 ns. Its `phy` run takes its slow-packet counts from the period and checks 12 `LP_GAP` gaps at each. Both configurations pass `signoff run --only lock,design,bench`, and CI runs them.
-- Open: no layout of release 2.0 has been built, so `make signoff` has not been run at this commit and nothing of it is signed off. On release 1.2's layout the 83.3 MHz grade misses setup at ss by 0.766 ns on the pop decision, with 125 core endpoints failing (run r14, `runs/r14_paths_at_12ns.rst`), and `signoff/pending` holds that row for `dalea_brg_83mhz`. The run record sorts the failing paths into classes and proposes a fix at the cause of each. That closure is the next work.
+- Open: neither grade is signed off. Run r15 took a clean checkout of fb05e59 through `make signoff` (162 minutes), the first layout with the byte gates in the RTL (`runs/r15_grades_first_layout.rst`). Under `dalea_brg` (`--release`) every check passed but `slack`, -0.088 ns at ss on the pop decision, and `record`, against release 1.1's rows. Every own check passed. Under `dalea_brg_83mhz` (`--record`) every check passed but `slack`, -0.888 ns with 157 core endpoints failing. Release 1.2's layout gave -0.766 ns and 125 endpoints at 12.0 ns (run r14, `runs/r14_paths_at_12ns.rst`). Both runs sort the misses into classes, and r14 proposes a fix at the cause of each. `signoff/pending` holds each grade's setup miss. Closing both grades is the next work.
 
 ## Targets and results of release 1.2
 
@@ -54,7 +54,7 @@ Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW a
 
 Known weaknesses:
 
-- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path of release 1.2 at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). At 12.0 ns it misses by 0.766 ns (run r14).
+- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path of release 1.2 at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). At 12.0 ns it misses by 0.766 ns (run r14). The first layout of this commit's RTL misses it by 0.088 ns at 12.8 ns and 0.888 ns at 12.0 ns (run r15).
 - The closing ECO's incremental route meets `DRT-1231` (a pin without an access point) on a register's reset pin, once in each of r10, r11 and r13 at the same cell. The step then runs again with the nets around that cell routed again and completes. It is tried at most four times, and a fourth miss stops the run.
 - CI (`.ci/run` in a clean clone with an empty HOME) took 26 minutes 30 seconds on commit f617781, against the target of about 20 minutes (21 minutes 9 seconds on commit 716b1a7). Global placement took 18 minutes 41 seconds of it, nearly all in the `repair_design` calls of timing-driven placement, and the early checks of both configurations 4 minutes after it. The function checks of both grades (10 minutes for `dalea_brg` with coverage and mutants, then 1 minute for `dalea_brg_83mhz`) and the RTL checks end beside synthesis and global placement. No change was made to global placement in this step, which moves no layout.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
@@ -64,15 +64,15 @@ Known weaknesses:
 
 ## The 83.3 MHz grade
 
-Release 2.0's layout does not exist yet, so the timing figures below are those of release 1.2's layout (`8_eco` of a build of b05d65c) at 12.0 ns with sign-off's slow-corner extraction, from run r14 (`runs/r14_paths_at_12ns.rst`). The function figures are from `signoff run signoff/dalea_brg_83mhz.toml --only lock,design,bench` at this commit.
+Neither layout below is signed off at 12.0 ns. The timing figures are sign-off's at 12.0 ns on release 1.2's layout (`8_eco` of a build of b05d65c, run r14) and on this commit's layout (run r15), with sign-off's slow-corner extraction. The function figures are from sign-off under `dalea_brg_83mhz` at this commit.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 12.0 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup -0.766 ns (the pop decision); 125 endpoints miss, -29.73 ns in all, in five classes: pop decision 6 (-0.766), slot broadcast 110 (-0.617), line settings 5 (-0.441), `ppi_ready` into the reader 2 (-0.258), lane status into the deskew 2 (-0.147) | r14, sign-off `slack` and `make grade-paths` |
+| core clock | 12.0 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup -0.766 ns (the pop decision); 125 endpoints miss, -29.73 ns in all, in five classes: pop decision 6 (-0.766), slot broadcast 110 (-0.617), line settings 5 (-0.441), `ppi_ready` into the reader 2 (-0.258), lane status into the deskew 2 (-0.147). On this commit's layout -0.888 ns, 157 endpoints, -44.16 ns, the same classes and 22 on the write crossbar (-0.335) | r14 and r15, sign-off `slack` and `make grade-paths` |
 | PPI outputs and `ppi_ready` | 5.8 ns, the block keeps 6.2 ns | outputs +2.43 ns, `ppi_ready` -0.258 ns | r14 |
 | rx and AHB clocks | 20.83 ns and 25.0 ns, as at 78 MHz | rx_clk +6.19 ns, hclk +0.67 ns, recovery +1.82 ns, unchanged | r14 |
 | crossings and reset ports | bounded by 12.0 ns in both modes | crossings +4.44 ns worst (into hclk), reset ports +11.17 ns; `sdc`, `constrained`, `exceptions` and `crossings` pass | r14, sign-off under `dalea_brg_83mhz` |
-| hold | 50 ps, ss and ff | +0.100 ns (ff), unchanged | r14, sign-off `slack` |
+| hold | 50 ps, ss and ff | +0.100 ns (ff), unchanged; +0.098 ns on this commit's layout | r14 and r15, sign-off `slack` |
 | testbench | every run at 12.0 ns | 11 of 11 runs pass, 12 `LP_GAP` gaps checked in `phy` | sign-off `bench` |
 | packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
 | `CLK_START` | at least 356.4 ns, 30 cycles | a write below 30 stores 30 | `regs` and `phy` runs at both periods |
