@@ -56,7 +56,7 @@ Known weaknesses:
 
 - The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path of release 1.2 at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). At 12.0 ns it misses by 0.766 ns (run r14). The first layout of this commit's RTL misses it by 0.088 ns at 12.8 ns and 0.888 ns at 12.0 ns (run r15).
 - The closing ECO's incremental route meets `DRT-1231` (a pin without an access point) on a register's reset pin, once in each of r10, r11 and r13 at the same cell. The step then runs again with the nets around that cell routed again and completes. It is tried at most four times, and a fourth miss stops the run.
-- CI (`.ci/run` in a clean clone with an empty HOME) took 26 minutes 30 seconds on commit f617781, against the target of about 20 minutes (21 minutes 9 seconds on commit 716b1a7). Global placement took 18 minutes 41 seconds of it, nearly all in the `repair_design` calls of timing-driven placement, and the early checks of both configurations 4 minutes after it. The function checks of both grades (10 minutes for `dalea_brg` with coverage and mutants, then 1 minute for `dalea_brg_83mhz`) and the RTL checks end beside synthesis and global placement. No change was made to global placement in this step, which moves no layout.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 24 minutes 10 seconds on commit 8a88e4c and 26 minutes 30 seconds on f617781, against the target of about 20 minutes (21 minutes 9 seconds on commit 716b1a7). Global placement took 18 minutes 5 seconds and 18 minutes 41 seconds of it, nearly all in the `repair_design` calls of timing-driven placement, and the early checks of both configurations about 4 minutes after it. The function checks of both grades (7 to 10 minutes for `dalea_brg` with coverage and mutants, then 1 minute for `dalea_brg_83mhz`) and the RTL checks end beside synthesis and global placement. No change was made to global placement in this step, which moves no layout.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
 - The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
