@@ -212,7 +212,7 @@ test-views-check: $(VIEW_CHECK_FILES)
 # sign-off
 # The flow is built first. Every check then runs whatever the others give,
 # and one that cannot run fails. An own check that fails while
-# signoff/pending has a row under its name is open.
+# tb/pending has a row under its name is open.
 SIGNOFF_DIR = $(PNR)/signoff
 SIGNOFF_STAGES = 2_1_floorplan 2_2_pdn 2_3_scan 3_1_gplace 3_2_scan_stitch 3_3_dplace 4_0_tree 4_1_cts \
   5_1_groute 5_2_route 6_final $(filter 7_eco,$(FINAL_DB))
@@ -254,7 +254,7 @@ signoff-level:
 	  verdict=$$(cat $(SIGNOFF_DIR)/$$check.verdict 2>/dev/null || echo FAIL); \
 	  log=$(SIGNOFF_DIR)/$$check.log; \
 	  if [ ! -f $(SIGNOFF_DIR)/$$check.verdict ]; then log="not run"; fi; \
-	  if [ $$verdict = FAIL ] && [ $$check != signoff ] && grep -qE "^$$check\s" signoff/pending 2>/dev/null; then \
+	  if [ $$verdict = FAIL ] && [ $$check != signoff ] && grep -qE "^$$check\s" tb/pending 2>/dev/null; then \
 	    verdict=OPEN; fi; \
 	  printf '%-16s %-8s %s\n' $$check $$verdict "$$log"; \
 	done > $(SIGNOFF_DIR)/summary.txt
@@ -275,7 +275,7 @@ SIGNOFF_COMMAND_check-views = $(SIGNOFF_MAKE) check-views test-views-check test-
 SIGNOFF_COMMAND_fourstate = $(SIGNOFF_MAKE) fourstate
 SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
 
-# With rows in signoff/pending under the configuration's own name, the run
+# With rows in tb/pending under the configuration's own name, the run
 # renews its rows of runs/signoff.csv. With none it is a release run, which
 # compares its figures with the committed ones; the command refuses to
 # record in a release run, so the record comes from a run of its own
@@ -283,7 +283,7 @@ SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
 # turns the other grade's run into a record. The command exits 0 on OPEN
 # as on PASS, so its verdict is read from its last line.
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
-PENDING_ROWS = $(shell $(PYTHON_EXE) flow/pending_rows.py $(SIGNOFF_NAME) signoff/pending)
+PENDING_ROWS = $(shell $(PYTHON_EXE) flow/pending_rows.py $(SIGNOFF_NAME) tb/pending)
 SIGNOFF_FLAGS ?= $(if $(filter 0,$(PENDING_ROWS)),--release,--record)
 
 SIGNOFF_DEFINES = -D pnr=$(PNR) -D final=$(FINAL_DB)

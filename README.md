@@ -15,7 +15,7 @@ The ECO (specification, section Releases) added 64 `and2_1` between the PPI regi
 **Release 2.0 is in preparation and is not signed off.** It will be one RTL and one layout in release 1.2's outline, pin order and pin sides, signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). At this commit:
 
 - Closed: the byte gates of release 1.2 are in the packer's RTL and their checks in the testbench and the four-state simulation. A write to `PHY_TIMING` stores 30 for a `CLK_START` below 30. Each grade has its own configuration, modes and constraints, and `make signoff` chooses each configuration's flag from its own pending rows. The testbench passes every run at 12.8 ns and at 12.0 ns. Its `phy` run takes its slow-packet counts from the period and checks 12 `LP_GAP` gaps at each. Both configurations pass `signoff run --only lock,design,bench`, and CI runs them.
-- Open: neither grade is signed off. Run r15 took a clean checkout of fb05e59 through `make signoff` (162 minutes), the first layout with the byte gates in the RTL (`runs/r15_grades_first_layout.rst`). Under `dalea_brg` (`--release`) every check passed but `slack`, -0.088 ns at ss on the pop decision, and `record`, against release 1.1's rows. Every own check passed. Under `dalea_brg_83mhz` (`--record`) every check passed but `slack`, -0.888 ns with 157 core endpoints failing. Release 1.2's layout gave -0.766 ns and 125 endpoints at 12.0 ns (run r14, `runs/r14_paths_at_12ns.rst`). Both runs sort the misses into classes, and r14 proposes a fix at the cause of each. `signoff/pending` holds each grade's setup miss. Closing both grades is the next work.
+- Open: neither grade is signed off. Run r15 took a clean checkout of fb05e59 through `make signoff` (162 minutes), the first layout with the byte gates in the RTL (`runs/r15_grades_first_layout.rst`). Under `dalea_brg` (`--release`) every check passed but `slack`, -0.088 ns at ss on the pop decision, and `record`, against release 1.1's rows. Every own check passed. Under `dalea_brg_83mhz` (`--record`) every check passed but `slack`, -0.888 ns with 157 core endpoints failing. Release 1.2's layout gave -0.766 ns and 125 endpoints at 12.0 ns (run r14, `runs/r14_paths_at_12ns.rst`). Both runs sort the misses into classes, and r14 proposes a fix at the cause of each. `tb/pending` holds each grade's setup miss. Closing both grades is the next work.
 
 ## Targets and results of release 1.2
 
@@ -94,7 +94,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make cts route finish` | clock trees, timing repair, routing, fill and the final database, DEF and GDS |
 | `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with a final round on the ECO's own extraction: the handed-off database |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's derated timing |
-| `make signoff` | every stage from a clean checkout, the views, `signoff run` under `dalea_brg` with the project's own checks, then `signoff run` under `dalea_brg_83mhz` on the same layout; the summary gives both verdicts. Each configuration takes `--record` while `signoff/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
+| `make signoff` | every stage from a clean checkout, the views, `signoff run` under `dalea_brg` with the project's own checks, then `signoff run` under `dalea_brg_83mhz` on the same layout; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs and the skew FIFO unit bench in Verilator |
 
