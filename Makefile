@@ -50,13 +50,14 @@ PORT_BUFFER = sky130_fd_sc_hd__buf_4
 # placement
 PLACE_DENSITY = 0.40
 REGION_MARGIN = 40
+SHARED_UNIT_ROWS = u_deskew 90 u_sched 30 u_line 120
 ROUTING_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
 FLOW_SETTINGS = DESIGN NETLIST TECH_LEF SC_LEF SRAM_CELL SRAM_LEF LIB_FILES SDC_FILE \
   DIE_AREA CORE_AREA CHANNEL_WIDTH MACRO_ROW_SHIFT END_CHANNEL_WIDTH MACRO_HALO ROW_MIN_WIDTH PLACE_SITE \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST \
   TAP_CELL TAP_DISTANCE MET4_STRAP_WIDTH MET4_STRAP_PITCH MET5_STRAP_WIDTH MET5_STRAP_PITCH \
-  SCAN_CHAINS_PER_CLOCK SCAN_COLUMN PORT_BUFFER PLACE_DENSITY REGION_MARGIN ROUTING_ADJUSTMENTS
+  SCAN_CHAINS_PER_CLOCK SCAN_COLUMN PORT_BUFFER PLACE_DENSITY REGION_MARGIN SHARED_UNIT_ROWS ROUTING_ADJUSTMENTS
 FLOW_ENV = $(foreach name,$(FLOW_SETTINGS),$(name)='$($(name))') THREADS=$(THREADS) \
   PLATFORM_DIR=$(SC_DIR) DONT_USE_FILE=$(CELL_DIR)/dont_use.txt
 
@@ -82,7 +83,8 @@ endef
 
 PROOF = $(PYTHON_EXE) flow/checks/approved_cells.py --cells $(CELL_DIR)
 
-.PHONY: floorplan pdn place images ci-flow check-floorplan test-floorplan-check test-floorplan-slice FORCE
+.PHONY: floorplan pdn place images ci-flow check-floorplan test-floorplan-check test-floorplan-slice \
+  test-floorplan-deskew FORCE
 
 floorplan: $(PNR)/2_1_floorplan.odb $(PNR)/2_1_floorplan.proof
 pdn: $(PNR)/2_2_pdn.odb $(PNR)/2_2_pdn.proof
@@ -155,7 +157,7 @@ $(PNR)/2_3_scan.odb: $(PNR)/2_3_scan.md5
 
 # global placement
 GPLACE_INPUTS = $(PNR)/2_3_scan.odb flow/common.tcl flow/place.tcl $(SDC_FILE)
-GPLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER REGION_MARGIN
+GPLACE_SETTINGS = PLACE_DENSITY PORT_BUFFER REGION_MARGIN SHARED_UNIT_ROWS
 
 $(PNR)/3_1_gplace.md5: $(GPLACE_INPUTS) $(PNR)/2_3_scan.proof FORCE
 	$(call stamp,$(GPLACE_INPUTS),$(GPLACE_SETTINGS))
@@ -175,7 +177,9 @@ $(PNR)/3_2_scan_stitch.odb: $(PNR)/3_2_scan_stitch.md5
 
 # detailed placement, with repeaters planned by distance on the nets that
 # cross the strip (flow/repeaters.tcl)
-REPEATER_CELL = sky130_fd_sc_hd__buf_8
+REPEATER_CELL = sky130_fd_sc_hd__inv_16
+REPEATER_TAP_BUFFER = sky130_fd_sc_hd__buf_6
+REPEATER_TAP_INVERTER = sky130_fd_sc_hd__inv_6
 REPEATER_MIN_COLUMNS = 3
 REPEATER_MAX_LOADS = 64
 REPEATER_MIN_SLACK = 2.0
@@ -183,7 +187,7 @@ REPEATER_BIN = 50
 REPEATER_BIN_CAP = 12
 # um between two repeaters of a chain, Manhattan (a bank column is about 743)
 REPEATER_MAX_SPAN = 800
-REPEATER_SETTINGS = REPEATER_CELL REPEATER_MIN_COLUMNS REPEATER_MAX_LOADS REPEATER_MIN_SLACK REPEATER_BIN REPEATER_BIN_CAP REPEATER_MAX_SPAN
+REPEATER_SETTINGS = REPEATER_CELL REPEATER_TAP_BUFFER REPEATER_TAP_INVERTER REPEATER_MIN_COLUMNS REPEATER_MAX_LOADS REPEATER_MIN_SLACK REPEATER_BIN REPEATER_BIN_CAP REPEATER_MAX_SPAN
 DPLACE_INPUTS = $(PNR)/3_2_scan_stitch.odb flow/common.tcl flow/place.tcl flow/repeaters.tcl $(SDC_FILE)
 
 $(PNR)/3_3_dplace.md5: $(DPLACE_INPUTS) $(PNR)/3_2_scan_stitch.proof FORCE
@@ -257,7 +261,20 @@ test-floorplan-slice: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
 	! grep -v '^FAIL slice 2: ' $(PNR)/tests/floorplan_check_slice.log | grep -q '^FAIL'
 	@echo "PASS the floorplan check rejects a lane slice above another bank"
 
-ci-flow: $(PNR)/3_2_scan_stitch.proof check-floorplan test-floorplan-check test-floorplan-slice
+# The check must reject a copy of the stitched design with the deskew in
+# the south band under bank 2.
+test-floorplan-deskew: $(PNR)/3_2_scan_stitch.odb $(PNR)/2_1_floorplan.odb
+	@mkdir -p $(PNR)/tests
+	INPUT_DB=$< OUTPUT_DB=$(PNR)/tests/deskew_moved.odb $(OPENROAD_EXE) -no_init -no_splash -exit \
+	  tests/cases/deskew_moved.tcl > $(PNR)/tests/deskew_moved.log 2>&1
+	grep '^moved [1-9]' $(PNR)/tests/deskew_moved.log
+	if PLACED_DB=$(PNR)/tests/deskew_moved.odb $(CHECK_FLOORPLAN) > $(PNR)/tests/floorplan_check_deskew.log 2>&1; then \
+	  echo "FAIL the floorplan check passed the deskew under bank 2"; exit 1; fi
+	grep '^FAIL deskew: ' $(PNR)/tests/floorplan_check_deskew.log
+	! grep -v '^FAIL deskew: ' $(PNR)/tests/floorplan_check_deskew.log | grep -q '^FAIL'
+	@echo "PASS the floorplan check rejects the deskew outside its place"
+
+ci-flow: $(PNR)/3_2_scan_stitch.proof check-floorplan test-floorplan-check test-floorplan-slice test-floorplan-deskew
 
 FORCE:
 
@@ -326,7 +343,7 @@ ci-function:
 
 ci-physical:
 	$(MAKE) --no-print-directory $(PNR)/3_2_scan_stitch.proof THREADS=11
-	$(MAKE) --no-print-directory -j 4 ci-early ci-early-83mhz check-floorplan test-floorplan-check test-floorplan-slice \
+	$(MAKE) --no-print-directory -j 4 ci-early ci-early-83mhz check-floorplan test-floorplan-check test-floorplan-slice test-floorplan-deskew \
 	  scan-shift test-scan-bad check-power-sources test-power-sources
 
 ci-early:
@@ -345,6 +362,9 @@ ci-rtl-own:
 	$(PYTHON_EXE) -m unittest discover -s model >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(PYTHON_EXE) model/gen_cases.py --check >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(MAKE) --no-print-directory fourstate latency test-fourstate-bad test-latency-bad >> build/ci_rtl_own.log 2>&1 \
+	  || { tail -40 build/ci_rtl_own.log; exit 1; }
+	$(MAKE) --no-print-directory fourstate latency CHECK_PERIOD_NS=$(call grade_period,83mhz) \
+	  FOURSTATE_DIR=build/checks/fourstate_83mhz LATENCY_DIR=build/checks/latency_83mhz >> build/ci_rtl_own.log 2>&1 \
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }
 	grep -E '^(PASS|FAIL)|PASS$$' build/ci_rtl_own.log
 

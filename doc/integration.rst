@@ -26,14 +26,14 @@ At commit b05d65c, ``make signoff`` writes release 1.2's views to ``build/eco/pn
      - netlist without taps, fill and decap cells
    * - ``dalea_brg_ss_100C_1v60.spef`` and the others
      - parasitics of each corner, extracted with the kit's OpenRCX rules: maximum at ss, nominal at tt, minimum at ff
-   * - ``dalea_brg_func.sdc``, ``dalea_brg_shift.sdc``
-     - constraints of the functional and the scan shift mode, each the grade's core period followed by the mode's shared constraints (release 1.2: 78 MHz only)
+   * - ``dalea_brg_func_78mhz.sdc``, ``dalea_brg_shift_78mhz.sdc``, ``dalea_brg_func_83mhz.sdc``, ``dalea_brg_shift_83mhz.sdc``
+     - constraints of each mode and grade, each the grade's core period followed by the mode's shared constraints (release 1.2 has ``dalea_brg_func.sdc`` and ``dalea_brg_shift.sdc``, at 78 MHz only)
    * - ``dalea_brg_pins.tsv``
      - pin order, generated from the final DEF by ``flow/pin_order.py``
    * - ``cells/``
      - the approved-cell list (``approved.tsv``, ``banned.tsv`` with the reason for each cell, ``dont_use.txt``) and ``cell_list.py``, which derives them from the kit's Liberty
 
-The timing models are written from the functional constraints without ``set_driving_cell``, because the model writer would otherwise count the clock port's driver into every arc. The models carry the block's own on-chip variation (see Model accuracy), so the chip need not derate their arcs. A derate that the chip puts on them as well only adds pessimism.
+The timing models are written from the functional constraints of the 83.3 MHz grade without ``set_driving_cell``, because the model writer would otherwise count the clock port's driver into every arc. The model's arcs do not depend on the core period, and ``make compare-views`` compares them with the block's own timing under the constraints of each grade. The models carry the block's own on-chip variation (see Model accuracy), so the chip need not derate their arcs. A derate that the chip puts on them as well only adds pessimism.
 
 Pin order
 ---------

@@ -222,9 +222,12 @@ $(PNR)/%.gds: $(PNR)/%.odb $(PNR)/klayout.lyt $(CELL_GDS) $(SRAM_GDS)
 	mv $(PNR)/$*.part.gds $@
 
 # clock latency, skew and slew at each corner in each mode
-CLOCK_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+# at each grade
+CLOCK_MODES = $(foreach grade,$(GRADES),func_$(grade):build/constraints/$(grade)/func.sdc \
+  shift_$(grade):build/constraints/$(grade)/shift.sdc)
 
-$(PNR)/reports/%.clock.rpt: $(PNR)/%.odb flow/common.tcl flow/checks/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(PNR)/reports/%.clock.rpt: $(PNR)/%.odb flow/common.tcl flow/checks/clock_report.tcl \
+  $(foreach grade,$(GRADES),build/constraints/$(grade)/func.sdc build/constraints/$(grade)/shift.sdc)
 	@mkdir -p $(@D)
 	@rm -f $@.part; failed=0; \
 	for mode in $(CLOCK_MODES); do for corner in slow typical fast; do \

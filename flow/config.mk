@@ -43,4 +43,5 @@ export ADDER_MAP_FILE :=
 export ABC_AREA = 0
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
-export ABC_CLOCK_PERIOD_IN_PS = 12800
+# the 83.3 MHz grade's period, to which the layout is built
+export ABC_CLOCK_PERIOD_IN_PS = 12000

@@ -133,6 +133,19 @@ switch $::env(STEP) {
     add_region west [list [$core xMin] [$core yMin] [[lindex $banks 0] xMax] $south] \
       [get_cells "u_regs/* u_cfg/* u_rx_reset/* u_core_reset/*"]
 
+    # The deskew, the write scheduler and line control serve every lane, so
+    # they are stacked in the north band over the middle channel, deskew
+    # lowest, each box as wide as one bank pitch and as tall as its setting.
+    set middle [expr {([[lindex $banks 3] xMax] + [[lindex $banks 4] xMin]) / 2}]
+    set half [expr {([[lindex $banks 4] xMin] - [[lindex $banks 3] xMin]) / 2}]
+    set bottom $north
+    foreach {unit height} $::env(SHARED_UNIT_ROWS) {
+      set top [expr {$bottom + round($height * $dbu)}]
+      add_region [string map {u_ {}} $unit] [list [expr {$middle - $half}] $bottom [expr {$middle + $half}] $top] \
+        [get_cells "$unit/*"]
+      set bottom $top
+    }
+
     # Port buffers and tie cells join the region of the only unit that they
     # connect to, or the placer would push them out of it, away from their
     # pins and loads.

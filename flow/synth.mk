@@ -13,7 +13,10 @@ SYNTH_SDC = $(SYNTH_RESULTS)/1_synth.sdc
 # The flow works to one grade. Its constraints are the grade's core period
 # followed by the mode's shared constraints, joined into one file for the
 # tools that read a single SDC, in the order in which sign-off reads them.
-GRADE ?= 78mhz
+# The layout is built to the faster grade and signed off at both.
+GRADES = 78mhz 83mhz
+GRADE ?= 83mhz
+grade_period = $(shell sed -nE 's/^set core_period ([0-9.]+).*/\1/p' constraints/grade_$(1).sdc)
 FUNC_SDC = build/constraints/$(GRADE)/func.sdc
 SHIFT_SDC = build/constraints/$(GRADE)/shift.sdc
 CELL_DIR = $(SYNTH_WORK)/cells

@@ -7,7 +7,9 @@ VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_LIB_FILES_ss_100C_1v60 = $(SLOW_LIB_FILES)
 VIEW_LIB_FILES_tt_025C_1v80 = $(TYPICAL_LIB_FILES)
 VIEW_LIB_FILES_ff_n40C_1v95 = $(FAST_LIB_FILES)
-VIEW_SDC = $(PNR)/views_model.sdc
+# the timing models are written with the constraints of the grade that the
+# layout is built to, and compared with the block at every grade
+VIEW_SDC = $(PNR)/views_model_$(GRADE).sdc
 
 # parasitics as sign-off extracts them: max RC slow, nominal typical, min RC fast
 VIEW_RCX_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -27,9 +29,9 @@ PIN_VIEW = $(VIEW_DIR)/$(DESIGN)_pins.tsv
 CELL_VIEWS = $(addprefix $(VIEW_DIR)/cells/,approved.tsv banned.tsv dont_use.txt cell_list.py)
 LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 SPEF_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
-VIEWS = $(VIEW_DIR)/$(DESIGN).gds $(LAYOUT_VIEWS) $(PIN_VIEW) $(CELL_VIEWS) $(LIBERTY_VIEWS) $(SPEF_VIEWS) \
-  $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
-VIEW_COMPARISON = $(PNR)/reports/views_compare.rpt
+SDC_VIEWS = $(foreach grade,$(GRADES),$(VIEW_DIR)/$(DESIGN)_func_$(grade).sdc $(VIEW_DIR)/$(DESIGN)_shift_$(grade).sdc)
+VIEWS = $(VIEW_DIR)/$(DESIGN).gds $(LAYOUT_VIEWS) $(PIN_VIEW) $(CELL_VIEWS) $(LIBERTY_VIEWS) $(SPEF_VIEWS) $(SDC_VIEWS)
+VIEW_COMPARISON = $(foreach grade,$(GRADES),$(PNR)/reports/views_compare_$(grade).rpt)
 
 .PHONY: views check-views compare-views test-views-check test-compare-views
 
@@ -41,11 +43,12 @@ $(VIEW_DIR)/$(DESIGN).gds: $(VIEW_GDS_INPUT)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(DESIGN)_func.sdc: $(FUNC_SDC)
+# one SDC for each mode and grade
+$(VIEW_DIR)/$(DESIGN)_func_%.sdc: build/constraints/%/func.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
+$(VIEW_DIR)/$(DESIGN)_shift_%.sdc: build/constraints/%/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -76,7 +79,7 @@ $(LAYOUT_VIEWS) &: $(VIEW_DB_INPUT) flow/common.tcl flow/views.tcl
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # model is written from the functional constraints without them
-$(VIEW_SDC): $(FUNC_SDC)
+$(PNR)/views_model_%.sdc: build/constraints/%/func.sdc
 	@mkdir -p $(@D)
 	test "$$(grep -c set_driving_cell $<)" = 1
 	grep -v '^set_driving_cell ' $< > $@.part
@@ -99,37 +102,41 @@ $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DB_INPUT) $(VIE
 	@grep -E '^(slack|wns|tns|worst slack)' $(PNR)/logs/views_$*.log || true
 
 # models against the block's own timing with the constraints' derates, one
-# corner at a time
+# corner at a time, at each grade
 VIEW_FIGURES = $(PNR)/reports/compare
 VIEW_COMPARE = sta -no_init -no_splash -exit flow/checks/views_compare.tcl
 
-$(VIEW_FIGURES)/block_%.tsv: $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_DIR)/$(DESIGN).v $(VIEW_SDC) flow/checks/views_compare.tcl
-	@mkdir -p $(@D) $(PNR)/logs
-	@echo "sta flow/checks/views_compare.tcl block $*: $@"
-	@env DESIGN=$(DESIGN) VIEW=block CORNER=$* CORNER_LIB_FILES='$(VIEW_LIB_FILES_$*)' NETLIST_FILE=$(VIEW_DIR)/$(DESIGN).v \
-	  SPEF_FILE=$< SDC_FILE=$(VIEW_SDC) FIGURE_FILE=$@.part \
-	  $(VIEW_COMPARE) > $(PNR)/logs/views_compare_block_$*.log 2>&1 || { tail -20 $(PNR)/logs/views_compare_block_$*.log; exit 1; }
-	@! grep -E '^(Warning|Error)' $(PNR)/logs/views_compare_block_$*.log
-	@mv $@.part $@
-
-# figures of a model: corner, Liberty file, figure file
+# figures of a model: corner, Liberty file, figure file, constraints
 model_figures = env DESIGN=$(DESIGN) VIEW=model CORNER=$(1) CORNER_LIB_FILES='$(VIEW_LIB_FILES_$(1))' LIBERTY_FILE=$(2) \
-  SDC_FILE=$(VIEW_SDC) FIGURE_FILE=$(3) $(VIEW_COMPARE)
+  SDC_FILE=$(4) FIGURE_FILE=$(3) $(VIEW_COMPARE)
 
-$(VIEW_FIGURES)/model_%.tsv: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_SDC) flow/checks/views_compare.tcl
-	@mkdir -p $(@D) $(PNR)/logs
-	@echo "sta flow/checks/views_compare.tcl model $*: $@"
-	@$(call model_figures,$*,$<,$@.part) > $(PNR)/logs/views_compare_model_$*.log 2>&1 \
-	  || { tail -20 $(PNR)/logs/views_compare_model_$*.log; exit 1; }
-	@! grep -E '^(Warning|Error)' $(PNR)/logs/views_compare_model_$*.log
-	@mv $@.part $@
+define grade_comparison
+$(VIEW_FIGURES)/$(1)/block_%.tsv: $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_DIR)/$(DESIGN).v $(PNR)/views_model_$(1).sdc flow/checks/views_compare.tcl
+	@mkdir -p $$(@D) $(PNR)/logs
+	@echo "sta flow/checks/views_compare.tcl block $$* $(1): $$@"
+	@env DESIGN=$(DESIGN) VIEW=block CORNER=$$* CORNER_LIB_FILES='$$(VIEW_LIB_FILES_$$*)' NETLIST_FILE=$(VIEW_DIR)/$(DESIGN).v \
+	  SPEF_FILE=$$< SDC_FILE=$(PNR)/views_model_$(1).sdc FIGURE_FILE=$$@.part \
+	  $(VIEW_COMPARE) > $(PNR)/logs/views_compare_block_$$*_$(1).log 2>&1 || { tail -20 $(PNR)/logs/views_compare_block_$$*_$(1).log; exit 1; }
+	@! grep -E '^(Warning|Error)' $(PNR)/logs/views_compare_block_$$*_$(1).log
+	@mv $$@.part $$@
 
-VIEW_FIGURE_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_FIGURES)/block_$(corner).tsv $(VIEW_FIGURES)/model_$(corner).tsv)
+$(VIEW_FIGURES)/$(1)/model_%.tsv: $(VIEW_DIR)/$(DESIGN)_%.lib $(PNR)/views_model_$(1).sdc flow/checks/views_compare.tcl
+	@mkdir -p $$(@D) $(PNR)/logs
+	@echo "sta flow/checks/views_compare.tcl model $$* $(1): $$@"
+	@$$(call model_figures,$$*,$$<,$$@.part,$(PNR)/views_model_$(1).sdc) > $(PNR)/logs/views_compare_model_$$*_$(1).log 2>&1 \
+	  || { tail -20 $(PNR)/logs/views_compare_model_$$*_$(1).log; exit 1; }
+	@! grep -E '^(Warning|Error)' $(PNR)/logs/views_compare_model_$$*_$(1).log
+	@mv $$@.part $$@
 
-$(VIEW_COMPARISON): $(VIEW_FIGURE_FILES) flow/checks/views_compare.py
-	$(PYTHON_EXE) flow/checks/views_compare.py --out $@.part \
-	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_FIGURES)/block_$(corner).tsv $(VIEW_FIGURES)/model_$(corner).tsv)
-	mv $@.part $@
+$(PNR)/reports/views_compare_$(1).rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_FIGURES)/$(1)/block_$(corner).tsv $(VIEW_FIGURES)/$(1)/model_$(corner).tsv) flow/checks/views_compare.py
+	$(PYTHON_EXE) flow/checks/views_compare.py --out $$@.part \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_FIGURES)/$(1)/block_$(corner).tsv $(VIEW_FIGURES)/$(1)/model_$(corner).tsv)
+	mv $$@.part $$@
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_comparison,$(grade))))
+
+VIEW_FIGURE_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_FIGURES)/$(GRADE)/block_$(corner).tsv $(VIEW_FIGURES)/$(GRADE)/model_$(corner).tsv)
 
 # The comparison must reject a slow model with the setup of one input
 # lowered and a fast one without the early clock-to-output of one output.
@@ -146,10 +153,10 @@ test-compare-views: $(VIEW_FIGURE_FILES) $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.lib 
 	  sys.exit("no setup arc of haddr[10] to lower") if count != 1 else \
 	    open(sys.argv[2], "w").write(text.replace(pin, lowered))' \
 	  $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.lib $(COMPARE_BAD)/lowered.lib
-	$(call model_figures,ss_100C_1v60,$(COMPARE_BAD)/lowered.lib,$(COMPARE_BAD)/lowered.tsv) \
+	$(call model_figures,ss_100C_1v60,$(COMPARE_BAD)/lowered.lib,$(COMPARE_BAD)/lowered.tsv,$(VIEW_SDC)) \
 	  > $(COMPARE_BAD)/lowered_figures.log 2>&1
 	if $(PYTHON_EXE) flow/checks/views_compare.py --out $(COMPARE_BAD)/lowered.rpt \
-	  --corner ss_100C_1v60 $(VIEW_FIGURES)/block_ss_100C_1v60.tsv $(COMPARE_BAD)/lowered.tsv > /dev/null; then \
+	  --corner ss_100C_1v60 $(VIEW_FIGURES)/$(GRADE)/block_ss_100C_1v60.tsv $(COMPARE_BAD)/lowered.tsv > /dev/null; then \
 	  echo "FAIL the comparison passed a model with the setup of haddr[10] lowered"; exit 1; fi
 	grep '^FAIL ss_100C_1v60 setup: .*haddr\[10\] (hclk, rise)$$' $(COMPARE_BAD)/lowered.rpt
 
@@ -159,10 +166,10 @@ test-compare-views: $(VIEW_FIGURE_FILES) $(VIEW_DIR)/$(DESIGN)_ss_100C_1v60.lib 
 	  sys.exit("no early arcs of ppi_clk_request to remove") if count != 2 else \
 	    open(sys.argv[2], "w").write(text.replace(pin, late))' \
 	  $(VIEW_DIR)/$(DESIGN)_ff_n40C_1v95.lib $(COMPARE_BAD)/late.lib
-	$(call model_figures,ff_n40C_1v95,$(COMPARE_BAD)/late.lib,$(COMPARE_BAD)/late.tsv) \
+	$(call model_figures,ff_n40C_1v95,$(COMPARE_BAD)/late.lib,$(COMPARE_BAD)/late.tsv,$(VIEW_SDC)) \
 	  > $(COMPARE_BAD)/late_figures.log 2>&1
 	if $(PYTHON_EXE) flow/checks/views_compare.py --out $(COMPARE_BAD)/late.rpt \
-	  --corner ff_n40C_1v95 $(VIEW_FIGURES)/block_ff_n40C_1v95.tsv $(COMPARE_BAD)/late.tsv > /dev/null; then \
+	  --corner ff_n40C_1v95 $(VIEW_FIGURES)/$(GRADE)/block_ff_n40C_1v95.tsv $(COMPARE_BAD)/late.tsv > /dev/null; then \
 	  echo "FAIL the comparison passed a model without the early clock-to-output of ppi_clk_request"; exit 1; fi
 	grep '^FAIL ff_n40C_1v95 clock-to-output min: .*ppi_clk_request (core_clk, \(rise\|fall\))$$' $(COMPARE_BAD)/late.rpt
 	@echo "PASS the comparison rejects a lowered setup arc and a missing early clock-to-output arc"
@@ -217,7 +224,7 @@ SIGNOFF_DIR = $(PNR)/signoff
 SIGNOFF_STAGES = 2_1_floorplan 2_2_pdn 2_3_scan 3_1_gplace 3_2_scan_stitch 3_3_dplace 4_0_tree 4_1_cts \
   5_1_groute 5_2_route 6_final $(filter 7_eco,$(FINAL_DB))
 LAYOUT_CHECKS = signoff cell-proof check-floorplan clock-report scan-shift check-views
-RTL_CHECKS = fourstate latency
+RTL_CHECKS = $(foreach grade,$(GRADES),fourstate-$(grade) latency-$(grade))
 SIGNOFF_MAKE = $(MAKE) --no-print-directory PNR=$(PNR) FINAL_DB=$(FINAL_DB) CHECKS_DIR=$(SIGNOFF_DIR)/checks
 
 SIGNOFF_FLOW_TARGETS = $(VIEWS) $(VIEW_COMPARISON) $(PNR)/sram/$(SRAM_CELL).lef check-power-sources
@@ -272,8 +279,16 @@ SIGNOFF_COMMAND_check-floorplan = $(SIGNOFF_MAKE) check-floorplan
 SIGNOFF_COMMAND_clock-report = $(SIGNOFF_MAKE) clock-report CLOCK_DB=$(VIEW_DB)
 SIGNOFF_COMMAND_scan-shift = $(SIGNOFF_MAKE) scan-shift SCAN_DB=$(VIEW_DB)
 SIGNOFF_COMMAND_check-views = $(SIGNOFF_MAKE) check-views test-views-check test-compare-views
-SIGNOFF_COMMAND_fourstate = $(SIGNOFF_MAKE) fourstate
-SIGNOFF_COMMAND_latency = $(SIGNOFF_MAKE) latency
+
+# the RTL checks at each grade's core period
+define grade_rtl_checks
+SIGNOFF_COMMAND_fourstate-$(1) = $$(SIGNOFF_MAKE) fourstate CHECK_PERIOD_NS=$(call grade_period,$(1)) \
+  FOURSTATE_DIR=$$(SIGNOFF_DIR)/checks/fourstate_$(1)
+SIGNOFF_COMMAND_latency-$(1) = $$(SIGNOFF_MAKE) latency CHECK_PERIOD_NS=$(call grade_period,$(1)) \
+  LATENCY_DIR=$$(SIGNOFF_DIR)/checks/latency_$(1)
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_rtl_checks,$(grade))))
 
 # With rows in tb/pending under the configuration's own name, the run
 # renews its rows of runs/signoff.csv. With none it is a release run, which

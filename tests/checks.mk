@@ -8,6 +8,7 @@ CHECK_SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_
 CHECK_SRAM_MODEL = $(CHECKS_DIR)/sram_model.v
 CHECK_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ICARUS = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
+CHECK_PERIOD_NS ?= 12.8
 CHECK_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4
 
 .PHONY: fourstate latency scan-shift test-fourstate-bad test-latency-bad test-scan-bad
@@ -28,7 +29,7 @@ FOURSTATE_TB ?= tests/fourstate/fourstate_tb.sv
 fourstate: $(CHECK_SRAM_MODEL)
 	@mkdir -p $(FOURSTATE_DIR)
 	@test -n "$(strip $(FOURSTATE_RTL))"
-	$(ICARUS) -s fourstate_tb -o $(FOURSTATE_DIR)/fourstate.vvp $(FOURSTATE_RTL) $(CHECK_SRAM_MODEL) \
+	$(ICARUS) -s fourstate_tb -Pfourstate_tb.CORE_PERIOD_NS=$(CHECK_PERIOD_NS) -o $(FOURSTATE_DIR)/fourstate.vvp $(FOURSTATE_RTL) $(CHECK_SRAM_MODEL) \
 	  $(CHECK_CELL_MODELS) $(FOURSTATE_TB) > $(FOURSTATE_DIR)/build.log 2>&1 \
 	  || { grep -v 'sorry: constant selects' $(FOURSTATE_DIR)/build.log | head -20; exit 1; }
 	timeout 300 vvp -n $(FOURSTATE_DIR)/fourstate.vvp > $(FOURSTATE_DIR)/run.log 2>&1 \
@@ -57,7 +58,7 @@ LATENCY_RTL ?= $(CHECK_RTL)
 latency: $(CHECK_SRAM_MODEL)
 	@mkdir -p $(LATENCY_DIR)
 	@test -n "$(strip $(LATENCY_RTL))"
-	$(CHECK_VERILATOR) --top-module latency_tb -Mdir $(LATENCY_DIR)/obj -o latency_tb $(LATENCY_RTL) \
+	$(CHECK_VERILATOR) --top-module latency_tb -GCORE_PERIOD_NS=$(CHECK_PERIOD_NS) -Mdir $(LATENCY_DIR)/obj -o latency_tb $(LATENCY_RTL) \
 	  $(CHECK_SRAM_MODEL) tests/latency/clock_gate_model.sv tests/latency/latency_tb.sv \
 	  > $(LATENCY_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(LATENCY_DIR)/build.log | head -30; exit 1; }
 	timeout 120 $(LATENCY_DIR)/obj/latency_tb > $(LATENCY_DIR)/run.log 2>&1 \

@@ -203,6 +203,14 @@ if {[llength $banks] == 8} {
     hold_units "read capture $slice" [list "g_slice\[$slice\].u_bank/read_data"] \
       [list [$box xMin] [expr {$row_bottom - round($capture_reach * $dbu)}] [$box xMax] $row_bottom]
   }
+  set north [expr {$row_top + round($::env(REGION_MARGIN) * $dbu)}]
+  set middle [expr {([[[lindex $banks 3 1] getBBox] xMax] + [[[lindex $banks 4 1] getBBox] xMin]) / 2}]
+  set half [expr {([[[lindex $banks 4 1] getBBox] xMin] - [[[lindex $banks 3 1] getBBox] xMin]) / 2}]
+  foreach {unit height} $::env(SHARED_UNIT_ROWS) {
+    set top [expr {$north + round($height * $dbu)}]
+    hold_units [string map {u_ {}} $unit] $unit [list [expr {$middle - $half}] $north [expr {$middle + $half}] $top]
+    set north $top
+  }
   hold_units crossbar u_xbar [list [$core xMin] $row_top [$core xMax] [$core yMax]]
   hold_units "reader, gather and packer" {u_read u_gather u_packer} \
     [list [expr {[$die xMin] + [$die dx] * 2 / 3}] [$core yMin] [$core xMax] $row_bottom]

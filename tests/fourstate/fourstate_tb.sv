@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module fourstate_tb;
+module fourstate_tb #(
+  parameter real CORE_PERIOD_NS = 12.8
+);
 
   localparam int WIDTH = 64;
   localparam int WORDS = WIDTH / 8;
@@ -68,7 +70,7 @@ module fourstate_tb;
     .scan_out        (scan_out)
   );
 
-  always #6.4 core_clk = ~core_clk;
+  always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
   always #10.415 rx_clk = ~rx_clk;
   always #12.5 hclk = ~hclk;
 
