@@ -261,3 +261,122 @@ proc synchronizer_first_stages {domain_of} {
   }
   return $stages
 }
+
+# The detailed router's first pass works in squares of ROUTER_SQUARE um from
+# the die origin (seven gcells). A pin whose met1 reaches across a square's
+# edge with no contact on that side is listed in the square where it has
+# no access point, and the router stops with DRT-1231. The RESET_B pin of
+# sdfrtp runs 0.145 um past its last contact, and the closing ECO stopped
+# so at such registers in runs r10 to r15. Each cell with a pin across an
+# edge is moved by a site or two into free room, after every legalization.
+proc pin_edge_zones {master} {
+  set zones {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set metal {}
+    set contacts {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "met1"} {
+          lappend metal [$box xMin] [$box xMax]
+        } elseif {$layer eq "mcon"} {
+          lappend contacts [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    if {$metal eq "" || $contacts eq ""} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$metal]
+    set high [tcl::mathfunc::max {*}$metal]
+    lappend zones [list $low [tcl::mathfunc::min {*}$contacts]] [list [tcl::mathfunc::max {*}$contacts] $high]
+  }
+  return $zones
+}
+
+proc crosses_edge {zones x square {mirrored 0} {width 0}} {
+  foreach zone $zones {
+    lassign $zone low high
+    if {$mirrored} {
+      lassign [list [expr {$width - $high}] [expr {$width - $low}]] low high
+    }
+    set edge [expr {(($x + $low) / $square + 1) * $square}]
+    if {($x + $low) % $square == 0 || $edge < $x + $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_router_squares {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set square [expr {round($::env(ROUTER_SQUARE) * $dbu)}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set zones_of [dict create]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} {
+      continue
+    }
+    dict lappend rows [[$inst getBBox] yMin] $inst
+    if {![dict exists $zones_of $master]} {
+      dict set zones_of $master [pin_edge_zones $master]
+    }
+  }
+  set moved 0
+  set stuck {}
+  dict for {y insts} $rows {
+    foreach inst $insts {
+      set zones [dict get $zones_of [$inst getMaster]]
+      set mirrored [expr {[$inst getOrient] in {MY R180}}]
+      set width [[$inst getMaster] getWidth]
+      if {$zones eq "" || [$inst isFixed] || ![crosses_edge $zones [lindex [$inst getLocation] 0] $square $mirrored $width]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set done 0
+      foreach shift {-1 1 -2 2} {
+        set x0 [expr {[$box xMin] + $shift * $site}]
+        set x1 [expr {[$box xMax] + $shift * $site}]
+        if {[crosses_edge $zones $x0 $square $mirrored $width]} {
+          continue
+        }
+        # a site of room is left beside a tie cell (npc.2)
+        set free 1
+        foreach other $insts {
+          set other_box [$other getBBox]
+          set room [expr {[regexp {__conb_\d+$} [[$other getMaster] getName]] ? $site : 0}]
+          if {$other ne $inst && [$other_box xMax] + $room > $x0 && [$other_box xMin] - $room < $x1} {
+            set free 0
+            break
+          }
+        }
+        set row_free 0
+        foreach row [$block getRows] {
+          set row_box [$row getBBox]
+          if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= $x0 && [$row_box xMax] >= $x1} {
+            set row_free 1
+          }
+        }
+        if {$free && $row_free} {
+          $inst setLocation $x0 [$box yMin]
+          incr moved
+          set done 1
+          break
+        }
+      }
+      if {!$done} {
+        lappend stuck [$inst getName]
+      }
+    }
+  }
+  puts "router squares: $moved cells moved off a square's edge, [llength $stuck] without room"
+  foreach name $stuck {
+    puts "  no room beside $name"
+  }
+}

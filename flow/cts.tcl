@@ -745,6 +745,7 @@ lift_late_gates {estimate_parasitics -placement}
 balance_clocks $::env(CLOCK_BALANCE_PASSES) {estimate_parasitics -placement} 1
 pad_early_registers {estimate_parasitics -placement}
 detailed_placement
+clear_router_squares
 
 estimate_parasitics -placement
 report_clock_skew

@@ -303,6 +303,7 @@ switch $::env(STEP) {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
+    clear_router_squares
 
     # wires of every net whose pins changed or moved, and of the nets of
     # the cells beside new, moved or resized cells

@@ -238,6 +238,7 @@ switch $::env(STEP) {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     optimize_mirroring
+    clear_router_squares
     check_placement -verbose
     global_connect
     check_supplies

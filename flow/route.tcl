@@ -184,6 +184,7 @@ switch $::env(STEP) {
     global_route -start_incremental
     buffer_sram_inputs
     detailed_placement
+    clear_router_squares
     global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
     check_placement -verbose
     check_antennas -report_file $::env(REPORT_DIR)/5_1_groute_antennas.rpt
