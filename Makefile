@@ -80,7 +80,7 @@ define openroad
 	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(THREADS) flow/$(1) \
 	  > $(PNR)/logs/$(basename $(notdir $@)).log 2>&1 \
 	  || { tail -30 $(PNR)/logs/$(basename $(notdir $@)).log; exit 1; }
-	@grep -E '^(outline|floorplan|bank|chain|V(PWR|GND)|slack|wns|tns|placement|synchronizer|repeaters)' \
+	@grep -E '^(outline|floorplan|bank|chain|V(PWR|GND)|slack|wns|tns|placement|synchronizer|repeaters|reset)' \
 	  $(PNR)/logs/$(basename $(notdir $@)).log || true
 endef
 
@@ -191,13 +191,26 @@ REPEATER_BIN_CAP = 12
 # um between two repeaters of a chain, Manhattan (a bank column is about 743)
 REPEATER_MAX_SPAN = 800
 REPEATER_SETTINGS = REPEATER_CELL REPEATER_TAP_BUFFER REPEATER_TAP_INVERTER REPEATER_MIN_COLUMNS REPEATER_MAX_LOADS REPEATER_MIN_SLACK REPEATER_BIN REPEATER_BIN_CAP REPEATER_MAX_SPAN
-DPLACE_INPUTS = $(PNR)/3_2_scan_stitch.odb flow/common.tcl flow/place.tcl flow/repeaters.tcl $(SDC_FILE)
+# reset trees (flow/resets.tcl): an inverter chain along the strip, a tap
+# for each band of a bank column, leaf buffers under the taps
+RESET_CHAIN_CELL = sky130_fd_sc_hd__inv_16
+RESET_TAP_BUFFER = sky130_fd_sc_hd__buf_6
+RESET_TAP_INVERTER = sky130_fd_sc_hd__inv_6
+RESET_LEAF_CELL = sky130_fd_sc_hd__buf_4
+RESET_LEAF_LOADS = 32
+RESET_MAX_SPAN = 800
+RESET_MIN_COLUMNS = 2
+RESET_BAND_MARGIN = 20
+RESET_SETTINGS = RESET_CHAIN_CELL RESET_TAP_BUFFER RESET_TAP_INVERTER RESET_LEAF_CELL RESET_LEAF_LOADS RESET_MAX_SPAN \
+  RESET_MIN_COLUMNS RESET_BAND_MARGIN
+DPLACE_SETTINGS = $(REPEATER_SETTINGS) $(RESET_SETTINGS)
+DPLACE_INPUTS = $(PNR)/3_2_scan_stitch.odb flow/common.tcl flow/place.tcl flow/repeaters.tcl flow/resets.tcl $(SDC_FILE)
 
 $(PNR)/3_3_dplace.md5: $(DPLACE_INPUTS) $(PNR)/3_2_scan_stitch.proof FORCE
-	$(call stamp,$(DPLACE_INPUTS),$(REPEATER_SETTINGS))
+	$(call stamp,$(DPLACE_INPUTS),$(DPLACE_SETTINGS))
 
 $(PNR)/3_3_dplace.odb: $(PNR)/3_3_dplace.md5
-	$(call openroad,place.tcl,$(PNR)/3_2_scan_stitch.odb,detailed,$(foreach name,$(REPEATER_SETTINGS),$(name)='$($(name))'))
+	$(call openroad,place.tcl,$(PNR)/3_2_scan_stitch.odb,detailed,$(foreach name,$(DPLACE_SETTINGS),$(name)='$($(name))'))
 
 # congestion estimate and picture of the placed design
 REPORT_INPUTS = $(PNR)/3_3_dplace.odb flow/common.tcl flow/place.tcl

@@ -318,6 +318,59 @@ Below each tap the tree builder clusters up to 20 sinks within 60 um and balance
 
 The closing ECO balances once more on the extracted layout. Core skew is judged between the latest and the earliest register, with derates below the spine's end, so the ECO also pads every core register that arrives more than 0.1 ns before the median with the delay cell nearest its shortfall, ``clkbuf_1`` included. In r06, without that step, one register and a few gated queue entries stood 0.13 to 0.18 ns before the median and the skew was 0.703 ns at ss.
 
+Reset distribution
+------------------
+
+The reset trees are planned after global placement (``flow/resets.tcl``), before repair. The placer's own trees are removed first, and every reset pin goes back on the output of its synchronizer's bypass mux or of the ``hresetn`` port buffer. The rx and core resets serve the whole strip from the west end, so each runs along the band of its synchronizer on a chain of ``inv_16``. The first chain cell stands beside the synchronizer and drives only the next one, and every other chain cell stands in the middle of a bank column, at most 800 um from the one before. A chain cell drives the next chain cell and one tap for each band of its column. The taps stand beside the chain cell and restore the polarity (``buf_6`` after an even count of inverters, ``inv_6`` after an odd one). Below each tap, ``buf_4`` leaf buffers each take a run of at most 32 reset pins ordered by x. The ``hclk`` reset serves the west end only, so its port buffer drives one tap at the middle of its loads. A chain cell that also drove its column's leaves was slower than the placer's tree, because each stage then carried about 0.3 pF.
+
+Repair leaves the planned cells as they are, since none of their nets breaks a slew or capacitance limit, so they are not marked ``dont_touch``. The cells and their limits are set in the Makefile (``RESET_*``).
+
+The table gives the worst recovery and removal slack at 12.0 ns after the detailed placement step, with placement parasitics at the slow corner, on r15's database after scan stitching (``3_2_scan_stitch``). Levels count the buffers and inverters from the root to the deepest reset pin, the port buffer included. The worst ``core_clk`` setup slack is -1.410 ns with and without the planned trees.
+
+.. list-table:: Reset trees on r15's stitched database (ns)
+   :header-rows: 1
+
+   * - reset
+     - pins
+     - levels, r15
+     - levels, planned
+     - cells, r15
+     - cells, planned
+     - recovery, r15
+     - recovery, planned
+     - removal, r15
+     - removal, planned
+   * - ``hresetn``
+     - 421
+     - 7
+     - 3
+     - 17
+     - 16
+     - 1.944
+     - 7.277
+     - 1.143
+     - 1.976
+   * - core
+     - 1,162
+     - 8
+     - 11
+     - 75
+     - 71
+     - 1.546
+     - 4.643
+     - 2.277
+     - 2.391
+   * - rx
+     - 1,066
+     - 8
+     - 11
+     - 58
+     - 59
+     - 10.382
+     - 14.113
+     - 1.241
+     - 2.430
+
 Scan
 ----
 

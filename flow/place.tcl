@@ -228,6 +228,8 @@ switch $::env(STEP) {
     estimate_parasitics -placement
     source [file dirname [info script]]/repeaters.tcl
     plan_repeaters
+    source [file dirname [info script]]/resets.tcl
+    plan_resets
     estimate_parasitics -placement
     release_test_ports
     repair_design
