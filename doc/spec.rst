@@ -63,7 +63,7 @@ The rx setting set (enable, W/16 and the set number) is shared by the eight lane
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
 
-Each FIFO has 16 rows and two output registers, the head and the word behind it (``next``), and each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a count of the words it holds, rows and output registers together, as defined under Pop pipeline.
+Each FIFO has 16 rows, two output registers, the head and the word behind it (``next``), and a status register that the deskew reads (see Pop pipeline). Each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a count of the words it holds, rows and output registers together, as defined under Pop pipeline.
 
 The deskew starts a line when every head is a first pixel and no FIFO holds more than 11 words, so first pixels spread by up to 10 words are taken. It pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line if a lane holds 12 words while another has no first pixel yet, on any word with ``abort``, or on a first pixel on one lane while others are mid-line. An abort drops the line in line control, flushes every lane to its next first pixel or frame end marker, and is counted. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state. After a reset or a link clear the front ends open no line until they have seen a blanking code, so the lanes restart together at the next frame.
 
@@ -72,13 +72,15 @@ Pop pipeline
 
 The lane slices span the whole strip, about 5.5 mm from lane 0 to lane 7. A decision that gathers eight heads and returns a pop to each head register in the same cycle would cross the strip twice in one core cycle, with the head enable, the read pointer and the 16:1 row select still behind it. The pop is therefore pipelined through a pop register in each FIFO, on its core side. The pop register holds two bits, pop and keep. Keep is set only for a line start or a line pop, and only kept words are presented to the reorder queue. The deskew, placed mid-strip, decides in cycle t, the lane captures the decision at the end of t, and the pop lands in the head at the end of t+1. The core reset and the core link clear clear the pop register.
 
-While a pop is in flight the head still holds the word being popped. Each lane therefore selects its own effective head from its pop register, ``next`` while a pop is in flight and the head otherwise. It sends the deskew the effective valid, the markers, the epoch and a single bit that is set when the FIFO holds 12 words or more without the popped word. The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from a lane's output registers through its head select, across half the strip to the deskew and back to a pop register. The head enable, the read pointer and the row select act in the following cycle, within the lane.
+While a pop is in flight the head still holds the word being popped, so the deskew must see the word behind it. Each lane therefore sends the deskew a status register, which holds the effective head of the current cycle: the valid bit, the markers, the epoch and a single bit that is set when the FIFO holds 12 words or more without the popped word. In every cycle the lane forms two candidates for the next cycle from its own registers and the row being fetched. One assumes that the incoming pop lands (``next``, and the count less one), the other that it does not (the head, and the count). The incoming pop is the last select in front of the status register, so the register shows exactly what a head select on the pop register would show one cycle later, and the deskew sees a register from each lane with no logic after it. The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from the status registers across half the strip to the deskew and back to the pop registers and the status selects of every lane. The head enable, the read pointer and the row select act in the following cycle, within the lane. The core reset and the core link clear clear the status register's valid and 12-word bits. Its markers are neither reset nor cleared, like the head that they follow.
 
 The count in a cycle is the number of rows that the write-pointer view showed in the previous cycle, less the rows fetched since, plus the valid output registers. It is therefore taken at the same instant as the head and ``next`` on every lane. The lane subtracts its pop in flight and nothing else.
 
 At most one row is fetched each cycle. It goes into the head if the head is empty after the landing pop, and otherwise into ``next`` if ``next`` is empty or moving to the head. A lane can then pop in consecutive cycles, which the rate needs, because 48 MHz in against 78 MHz out is 0.62 pops a cycle.
 
 The rules above are applied to the effective head and count, so the start, spread, abort and discard rules keep their meaning. Every output of one deskew decision leaves in the same cycle, two cycles after the decision, including the frame start, epoch, pixel valid and aborted-line event. In that cycle each lane presents the kept word's pixel from a register of its own, loaded from the head in which the pop landed. The whole output stream of the deskew is therefore one core cycle later than with a single-cycle pop. No packet boundary at the PPI and no figure in the latency budget moves.
+
+The return trip could also be removed by sending all eight status registers to every lane, and letting each lane make its own pop and keep decision with its own copy of the deskew's line state. The path would then end at the lane that decides, without the deskew's fan-out tree, although a status bit from lane 0 would still cross the whole strip to lane 7. This is not done for now. It needs eight copies of the decision logic and line state, which must agree in every cycle with the one deskew that drives line control and the reorder queues, and 64 status wires along the whole strip instead of eight from each lane to the middle. The registered status takes the head select out of the path (1.8 ns in lane 1 and 2.3 ns in lane 7 at the slow corner, run r14) and adds about one gate at the status register, a gain larger than the miss at 12.0 ns.
 
 FIFO depth at the largest skew. The spread rule compares counts that every lane takes through a write-pointer synchronizer of the same length, so with a skew of s words the early lane shows s + 1 words when the late lane's first pixel reaches its head: 11 at s = 10 (line taken) and 12 at s = 11 (aborted). In simulation the boundary lies exactly between 10 and 11 words. On silicon each lane's own synchronizer can move it by one word. The words that arrive unseen are bounded by the synchronizer and view register (3 core cycles, at most 2 words at 48 MHz) and the pop register (1 core cycle, at most 1 word), so the early lane holds at most 14 words when its first pop lands. Because every lane of the line pops at the late lane's rate, the early lane holds this many words for the whole line, and the bound must hold in every cycle, not only at the start. Two of the 14 words sit in the output registers, so the rows hold at most 12. The write side sees the read pointer up to 3 rx cycles late and may count up to 3 more rows as filled, 15 of 16, so no push is dropped at a skew of 10 words.
 

@@ -49,9 +49,16 @@ module brg_skew_fifo
   fifo_word_t       head_q;
   fifo_word_t       next_q;
   logic [11:0]      pixel_q;
-  fifo_word_t       effective_head;
-  logic             effective_valid;
-  logic             holds_twelve;
+  logic             head_valid_d;
+  logic             next_valid_d;
+  logic [4:0]       count_d;
+  fifo_word_t       head_d;
+  fifo_word_t       next_d;
+  lane_status_t     status_if_popped;
+  lane_status_t     status_if_held;
+  lane_status_t     status_q;
+  logic             status_valid_q;
+  logic             holds_twelve_q;
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
     logic [4:0] binary;
@@ -138,6 +145,32 @@ module brg_skew_fifo
   assign row_word         = storage[read_binary_q[3:0]];
   assign read_binary_next = read_binary_q + 5'd1;
 
+  // output registers and count for the next cycle
+  always_comb begin
+    if (pop_q) begin
+      head_valid_d = next_valid_q | fetch;
+      next_valid_d = next_valid_q & fetch;
+    end else begin
+      head_valid_d = head_valid_q | fetch;
+      next_valid_d = next_valid_q | (head_valid_q & fetch);
+    end
+    if (pop_q & next_valid_q) begin
+      head_d = next_q;
+    end else if (fetch_to_head) begin
+      head_d = row_word;
+    end else begin
+      head_d = head_q;
+    end
+    if (fetch & ~fetch_to_head) begin
+      next_d = row_word;
+    end else begin
+      next_d = next_q;
+    end
+  end
+
+  // one cycle behind the view, as are the head and next that were loaded from it
+  assign count_d = write_view_q - read_binary_q + 5'(head_valid_q) + 5'(next_valid_q) - 5'(pop_q);
+
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       write_view_q  <= '0;
@@ -161,15 +194,9 @@ module brg_skew_fifo
       write_view_q <= gray_to_binary(write_gray_synced);
       pop_q        <= pop;
       keep_q       <= keep;
-      if (pop_q) begin
-        head_valid_q <= next_valid_q | fetch;
-        next_valid_q <= next_valid_q & fetch;
-      end else begin
-        head_valid_q <= head_valid_q | fetch;
-        next_valid_q <= next_valid_q | (head_valid_q & fetch);
-      end
-      // one cycle behind the view, as are the head and next that were loaded from it
-      count_q <= write_view_q - read_binary_q + 5'(head_valid_q) + 5'(next_valid_q) - 5'(pop_q);
+      head_valid_q <= head_valid_d;
+      next_valid_q <= next_valid_d;
+      count_q      <= count_d;
       if (fetch) begin
         read_binary_q <= read_binary_next;
         read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
@@ -179,14 +206,8 @@ module brg_skew_fifo
 
   // output registers, loaded from the row that the read pointer names
   always_ff @(posedge rd_clk) begin
-    if (pop_q & next_valid_q) begin
-      head_q <= next_q;
-    end else if (fetch_to_head) begin
-      head_q <= row_word;
-    end
-    if (fetch & ~fetch_to_head) begin
-      next_q <= row_word;
-    end
+    head_q <= head_d;
+    next_q <= next_d;
   end
 
   // kept pixel, taken from the head in which its pop lands
@@ -196,21 +217,57 @@ module brg_skew_fifo
     end
   end
 
-  // effective head while a pop is in flight
+  // effective status of the next cycle, with and without the pop that lands then
   // the count is compared before the pop select, which keeps a decrement off the path to the deskew
-  assign effective_head  = pop_q ? next_q : head_q;
-  assign effective_valid = pop_q ? next_valid_q : head_valid_q;
-  assign holds_twelve    = pop_q ? (count_q > SPREAD_WORDS) : (count_q >= SPREAD_WORDS);
+  always_comb begin
+    status_if_popped.holds_twelve = count_d > SPREAD_WORDS;
+    status_if_popped.valid        = next_valid_d;
+    status_if_popped.epoch        = next_d.epoch;
+    status_if_popped.frame_end    = next_d.frame_end;
+    status_if_popped.frame_start  = next_d.frame_start;
+    status_if_popped.abort        = next_d.abort;
+    status_if_popped.last         = next_d.last;
+    status_if_popped.first        = next_d.first;
+    status_if_held.holds_twelve   = count_d >= SPREAD_WORDS;
+    status_if_held.valid          = head_valid_d;
+    status_if_held.epoch          = head_d.epoch;
+    status_if_held.frame_end      = head_d.frame_end;
+    status_if_held.frame_start    = head_d.frame_start;
+    status_if_held.abort          = head_d.abort;
+    status_if_held.last           = head_d.last;
+    status_if_held.first          = head_d.first;
+  end
+
+  // the incoming pop is the last select, so the deskew sees registers and no head select
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      status_valid_q <= 1'b0;
+      holds_twelve_q <= 1'b0;
+    end else if (rd_clear) begin
+      status_valid_q <= 1'b0;
+      holds_twelve_q <= 1'b0;
+    end else if (pop) begin
+      status_valid_q <= status_if_popped.valid;
+      holds_twelve_q <= status_if_popped.holds_twelve;
+    end else begin
+      status_valid_q <= status_if_held.valid;
+      holds_twelve_q <= status_if_held.holds_twelve;
+    end
+  end
+
+  // markers are neither reset nor cleared, like the head that they follow
+  always_ff @(posedge rd_clk) begin
+    if (pop) begin
+      status_q <= status_if_popped;
+    end else begin
+      status_q <= status_if_held;
+    end
+  end
 
   always_comb begin
-    status.holds_twelve = holds_twelve;
-    status.valid        = effective_valid;
-    status.epoch        = effective_head.epoch;
-    status.frame_end    = effective_head.frame_end;
-    status.frame_start  = effective_head.frame_start;
-    status.abort        = effective_head.abort;
-    status.last         = effective_head.last;
-    status.first        = effective_head.first;
+    status              = status_q;
+    status.valid        = status_valid_q;
+    status.holds_twelve = holds_twelve_q;
   end
 
   assign pixel = pixel_q;
