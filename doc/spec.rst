@@ -98,6 +98,8 @@ Line buffer
 
 The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order. The frame start command is queued when the first line of a frame opens in a half, so the frame start packet leaves while that line is still being written and costs the line no time. The frame end command follows the frame's last line.
 
+Each bank's write register stands at the macro's write pins and loads the crossbar's address and data in every cycle, whether or not a write is due. Only its write enable, registered from the crossbar's valid, selects the write port (``csb0``), so the SRAM takes exactly the writes that the crossbar passes. The valid then drives one flop in each bank instead of the enables of 33, which removes about 2.3 ns of fan-out from the end of the crossbar's longest path (lane 1 to bank 7 in the block map). The cost is power. In the block map the crossbar's lane for a bank changes in every cycle, so the 33 flops of every bank toggle with the crossbar's data in every cycle, while in the interleaved map they change only with a write.
+
 Reader, packer and PPI
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -129,6 +131,8 @@ The CRC-16 (x^16+x^12+x^5+1) takes 64 payload bits a cycle. Its data term is com
 Each byte of ``ppi_data`` leaves through an AND gate with its ``ppi_valid`` bit, so a byte that is not flagged reads 0 (interface document, section PPI). The gate lies between the PPI register and the port, in the same cycle, so the latency and the packet timing are those of release 1.1. Release 1.2 added these gates as an ECO on release 1.1's layout (see Releases), and from release 2.0 on they are part of the RTL.
 
 The packer raises ``ppi_clk_request`` at frame start and the first ``ppi_request`` ``CLK_START`` cycles later. For each packet it raises ``ppi_request`` at least ``LP_GAP`` cycles after the previous one fell, issues the first read ``PHY_START`` - 6 cycles after the request, and presents the first word in the cycle at which ``ppi_ready`` is expected. A late, dropped or missing ready ends the packet, is counted and frees the half.
+
+``ppi_ready`` arrives 5.8 ns after the clock, which leaves 6.2 ns at 83.3 MHz. The packer's stop to the reader is therefore only the AND of the four ready bits with its flag of a presented word, and the reader computes its next state as if the packet went on. The stop then clears the read enable and the remaining read count at their registers' inputs. The read address, the last-read flag and the spacing count take their running values in a stop cycle as well, because no read is issued after a stop and the next line's start loads all three.
 
 Registers and configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

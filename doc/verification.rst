@@ -407,7 +407,7 @@ Surviving mutants
 
 The testbench catches none of the mutants below. No sequence at the ports can make them visible, for the reasons given here.
 
-At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. With the byte gates and the ``CLK_START`` floor in the RTL, sign-off at 12.8 ns drew the same mutants with and without the extra benches: 27 of 30 caught overall (bar 26) and 19 of 20 in control logic (bar 14), with 99.6% of lines and 98.6% of branches covered, and the same four survivors as below. Checks added after the testbench is locked go into bound checker files on the design testbench's own file list, so that they count at a release.
+At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. With the byte gates and the ``CLK_START`` floor in the RTL, sign-off at 12.8 ns drew the same mutants with and without the extra benches: 27 of 30 caught overall (bar 26) and 19 of 20 in control logic (bar 14), with 99.6% of lines and 98.6% of branches covered. Since the bank's write register loads in every cycle (specification, section Line buffer), sign-off catches 28 of 30 overall and 19 of 20 in control logic at the same coverage, and a write enable held at 1 in ``csb0`` is caught, because the macro then writes the crossbar's word of every cycle. Checks added after the testbench is locked go into bound checker files on the design testbench's own file list, so that they count at a release.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +422,6 @@ At a release only the design's own testbench counts for mutants and coverage, an
    * - bit 6 of entry 9's term in ``g_slice[3].u_queue.release_addr`` held at 0
      - all
      - the release address loses bit 6 when entry 9 of lane 3 is released
-   * - ``g_slice[1].u_bank.u_sram.write_enable`` held at 1 in ``csb0``
-     - all
-     - the write port of bank 1 is selected in every cycle
    * - bit 0 of lane 7's count held at 1 in the deskew's spread check
      - all
      - the count is compared with 12 as if it were odd
@@ -433,8 +430,6 @@ At a release only the design's own testbench counts for mutants and coverage, an
      - the first stage of the core configuration receiver's reset synchronizer is not cleared by ``hresetn``
 
 A reorder queue never holds more than 8 pairs, so entries 9 to 13 of every queue are never written, and both reorder queue mutants change nothing. In the interleaved map every pair of lane k goes to bank k, which is the lane's slot in every cycle, so a pair leaves in the cycle after it is written. In the block map consecutive pairs of a lane go to consecutive banks and the lane's slot moves on by one bank every cycle, so the slot names every bank once in the 8 cycles after a pair is written. Pairs that wait for the same bank are a multiple of 8 pairs apart, and at most one pair is written in a cycle (padding pairs every cycle, pixel pairs every second cycle at most), so the later pair is written only after the earlier one has left. Every pair therefore leaves within 8 cycles, and at most 8 are held at once. A new pair takes the lowest free entry, so entry 9 is never valid, its term of the release address is always 0, and entry 12 never needs its clock. Note that this holds for any input, and that entries 9 to 13 serve no function at any rate.
-
-With the write enable of bank 1 held at 1 in ``csb0``, the macro writes the word of the bank's write register again in every cycle without a write. That register holds the last word written, which the macro already holds, so the contents do not change. Before the first write after power-up the macro takes an unknown word at an unknown address, but the reader reads only words that the line in the half has written. A write and a read of the same word in one cycle are undefined in the SRAM itself, but the kit's model returns the stored word and prints a warning, so no output changes.
 
 The deskew aborts a line when a lane whose head is a first pixel holds 12 words or more. For an even count c, both c and c + 1 lie on the same side of 12, because 12 is even, so holding bit 0 of the count at 1 never changes the decision. The mutant is equivalent for as long as the threshold is even. The sign-off proof does not always finish within its time, and it then stays a survivor.
 

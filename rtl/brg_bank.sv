@@ -25,11 +25,11 @@ module brg_bank (
     end
   end
 
+  // address and data load in every cycle, so the valid drives one flop and
+  // not the enables of 33. write_enable_q alone selects the write port
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      write_addr_q <= write_addr;
-      write_data_q <= write_data;
-    end
+    write_addr_q <= write_addr;
+    write_data_q <= write_data;
   end
 
   brg_sram_bank u_sram (

@@ -23,10 +23,39 @@ module brg_read_ctrl (
   logic       capture_valid_q;
   logic       capture_last_q;
   logic       issue;
+  logic       enable_next;
+  logic [8:0] addr_next;
+  logic       last_next;
+  logic [7:0] remaining_next;
+  logic [1:0] spacing_next;
 
   // one read every third cycle, all banks at one address
   assign issue = (remaining_q != 8'd0) && (spacing_q == 2'd0);
 
+  // next state of a running packet
+  always_comb begin
+    enable_next = 1'b0;
+    addr_next = addr_q;
+    last_next = last_q;
+    remaining_next = remaining_q;
+    spacing_next = spacing_q - {1'b0, spacing_q != 2'd0};
+    if (start) begin
+      enable_next = 1'b1;
+      addr_next = {start_half, 8'd0};
+      last_next = (start_width16 == 9'd1);
+      remaining_next = 8'(start_width16 - 9'd1);
+      spacing_next = SPACING;
+    end else if (issue) begin
+      enable_next = 1'b1;
+      addr_next[7:0] = addr_q[7:0] + 8'd1;
+      last_next = (remaining_q == 8'd1);
+      remaining_next = remaining_q - 8'd1;
+      spacing_next = SPACING;
+    end
+  end
+
+  // stop arrives late from ppi_ready, so it only clears the enable and the
+  // count at the flops. the address, last flag and spacing run on until the next start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
@@ -34,24 +63,12 @@ module brg_read_ctrl (
       last_q <= 1'b0;
       remaining_q <= 8'd0;
       spacing_q <= 2'd0;
-    end else if (stop) begin
-      enable_q <= 1'b0;
-      remaining_q <= 8'd0;
-    end else if (start) begin
-      enable_q <= 1'b1;
-      addr_q <= {start_half, 8'd0};
-      last_q <= (start_width16 == 9'd1);
-      remaining_q <= 8'(start_width16 - 9'd1);
-      spacing_q <= SPACING;
-    end else if (issue) begin
-      enable_q <= 1'b1;
-      addr_q[7:0] <= addr_q[7:0] + 8'd1;
-      last_q <= (remaining_q == 8'd1);
-      remaining_q <= remaining_q - 8'd1;
-      spacing_q <= SPACING;
     end else begin
-      enable_q <= 1'b0;
-      spacing_q <= spacing_q - {1'b0, spacing_q != 2'd0};
+      enable_q <= enable_next && !stop;
+      addr_q <= addr_next;
+      last_q <= last_next;
+      remaining_q <= remaining_next & {8{!stop}};
+      spacing_q <= spacing_next;
     end
   end
 
