@@ -28,7 +28,7 @@ Data flows from the north edge to the south edge through eight lane slices and t
      - pops the eight FIFOs together once every head is a first pixel, aborts bad lines and flushes to the next SAV
    * - ``brg_reorder_queue`` (x8)
      - core
-     - pixel pairs, bank and word address from the lane map, ``REORDER_DEPTH`` entries, out-of-order release to the scheduler's slot, padding and cutting
+     - pixel pairs, bank and word address from the lane map, ``REORDER_DEPTH`` entries, out-of-order release to the lane's own slot register, padding and cutting
    * - ``brg_write_sched``, ``brg_write_xbar``
      - core
      - one write per bank per cycle, identity map or rotating map
@@ -91,12 +91,19 @@ Pixel pair p (columns 2p and 2p+1) is stored in bank p mod 8 at word address 256
 
 In the interleaved map lane k carries pairs 8j + k, so it always writes bank k, and the scheduler gives bank b to lane b. In the block map lane k carries pairs kW/16 + j. At W = 4,096 every lane then wants the same bank at once, so the scheduler rotates: in cycle c bank b takes lane (b - c) mod 8, which gives every lane one chance at every bank in each eight cycles without a conflict. The queue of each lane holds up to ``REORDER_DEPTH`` pairs and releases the one whose bank the slot names, out of order. A lane receives a pair about every 3.25 core cycles and waits at most 8 cycles for a bank, so about 4 entries are used in the block map and 1 in the interleaved map.
 
+Each queue holds its own slot register, loaded in every cycle from the scheduler's phase and line control's lane map: lane k's slot is k in the interleaved map and (k + c) mod 8 in the block map, where c is the phase, a count of core cycles modulo 8. The scheduler keeps the phase and the crossbar's inverse map (``bank_lane``), which follows the slots one cycle later because a queue releases into its output registers. The slot registers lie beside their queues, so the phase has a whole cycle to cross the strip and the release select starts from a local register. Lanes of the same parity have equal lowest slot bits, and lanes four apart equal two lowest bits, so the always block of the slot register carries a ``keep`` attribute to avoid their merging in synthesis. A ``keep`` on the declaration does not hold the flops when the design is flattened. The synthesized netlist must hold three slot flops in each queue.
+
+Each queue also keeps its own copy of line control's line state (line active, line half, lane map and W/16), loaded one cycle after line control loads it. The first pair index of the block map, LANE x W/16, is formed from the copy. The pixels, markers and valid bits from the deskew and the skew FIFO pass two input registers in the queue instead of one, so the queue sees each line exactly as before, one cycle later. This holds for a line that line control drops on an abort as well, since the copy of line active falls one cycle after line control's, together with the last pixel in flight. Two cases differ:
+
+- A core link clear flushes the queue in its own cycles, as line control's clear does. The copy of line active falls one cycle after line control's, while the clear still holds, because a link clear lasts as long as the other domain's reset.
+- A lane reports ``lane_done`` only while its copy of line active is set. The report reaches line control one cycle later than before, and without this condition a lane that finished the previous line would count as done for a line that line control opens in the cycle after.
+
 At the last pixel of a lane the queue pads the lane with zero pairs up to W/16 pairs if it delivered fewer, and drops pairs beyond W/16, so no write leaves its line half. Both are counted.
 
 Line buffer
 ~~~~~~~~~~~
 
-The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order. The frame start command is queued when the first line of a frame opens in a half, so the frame start packet leaves while that line is still being written and costs the line no time. The frame end command follows the frame's last line.
+The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, one cycle later than with a single input register in the queues (see Reorder queues and write scheduling), and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order. The frame start command is queued when the first line of a frame opens in a half, so the frame start packet leaves while that line is still being written and costs the line no time. The frame end command follows the frame's last line.
 
 Each bank's write register stands at the macro's write pins and loads the crossbar's address and data in every cycle, whether or not a write is due. Only its write enable, registered from the crossbar's valid, selects the write port (``csb0``), so the SRAM takes exactly the writes that the crossbar passes. The valid then drives one flop in each bank instead of the enables of 33, which removes about 2.3 ns of fan-out from the end of the crossbar's longest path (lane 1 to bank 7 in the block map). The cost is power. In the block map the crossbar's lane for a bank changes in every cycle, so the 33 flops of every bank toggle with the crossbar's data in every cycle, while in the interleaved map they change only with a write.
 
@@ -212,7 +219,7 @@ Rates and latency
      - issue to PPI register
      - 6 cycles, limit 6
 
-The pixel payload alone of a 4,096-pixel line takes 512 rx cycles, 832 core cycles. With the eight sync words the shortest line period is 520 rx cycles. The packet and its PPI overheads take 802 cycles, which leaves 43 cycles a line against the shortest line period.
+The pixel payload alone of a 4,096-pixel line takes 512 rx cycles, 832 core cycles. With the eight sync words the shortest line period is 520 rx cycles. The packet and its PPI overheads take 802 cycles, which leaves 43 cycles a line against the shortest line period. The second input register of the reorder queues makes every half full one cycle later, which moves each line's packet by one cycle and changes no figure in the table.
 
 For a narrower line the packet's fixed cost dominates. A line of W pixels takes W/8 + 8 rx cycles, that is 1.625 (W/8 + 8) core cycles, and costs ``PHY_START`` + ceil((1.5 W + 6) / 8) + ``LP_GAP`` core cycles at the PPI. Full rate is held when the second is not larger than the first, which at the reset values holds for W of about 1,400 and more. Narrower lines at minimum blanking need more horizontal blanking, or some lines are dropped for lack of a free half.
 

@@ -13,7 +13,7 @@ module brg_reorder_queue import brg_pkg::*; #(
   input  logic        line_half,
   input  logic        line_map,
   input  logic [8:0]  line_width16,
-  input  logic [2:0]  slot_bank,
+  input  logic [2:0]  phase,
   output logic        write_valid,
   output logic [8:0]  write_addr,
   output logic [23:0] write_data,
@@ -33,10 +33,19 @@ module brg_reorder_queue import brg_pkg::*; #(
     DONE
   } lane_state_t;
 
+  logic             pixel_valid_q;
+  logic             pixel_first_q;
+  logic             pixel_last_q;
+  logic [11:0]      pixel_q;
   logic             in_valid_q;
   logic             in_first_q;
   logic             in_last_q;
   logic [11:0]      in_pixel_q;
+  logic             line_active_q;
+  logic             line_half_q;
+  logic             line_map_q;
+  logic [8:0]       line_width16_q;
+  logic [2:0]       slot_q;
   lane_state_t      state_q;
   lane_state_t      state_next;
   logic             even_valid_q;
@@ -71,26 +80,61 @@ module brg_reorder_queue import brg_pkg::*; #(
   logic [8:0]       release_addr;
   logic [23:0]      release_data;
 
-  // input register
+  // slot register
+  // the keep stops synthesis from merging equal bits of different lanes, which would
+  // leave one flop driving queues across the strip. It must stay on the block, because
+  // a keep on the declaration does not hold the flops.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid_q <= 1'b0;
-      in_first_q <= 1'b0;
-      in_last_q  <= 1'b0;
+      slot_q <= 3'(LANE);
     end else begin
-      in_valid_q <= pixel_valid;
-      in_first_q <= pixel_first;
-      in_last_q  <= pixel_last;
+      slot_q <= line_map ? 3'(LANE + 1) + phase : 3'(LANE);
+    end
+  end
+
+  // line state, one cycle after line control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_active_q <= 1'b0;
+    end else begin
+      line_active_q <= line_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_pixel_q <= pixel;
+    line_half_q    <= line_half;
+    line_map_q     <= line_map;
+    line_width16_q <= line_width16;
+  end
+
+  // input registers, two stages to match the line state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid_q <= 1'b0;
+      pixel_first_q <= 1'b0;
+      pixel_last_q  <= 1'b0;
+      in_valid_q    <= 1'b0;
+      in_first_q    <= 1'b0;
+      in_last_q     <= 1'b0;
+    end else begin
+      pixel_valid_q <= pixel_valid;
+      pixel_first_q <= pixel_first;
+      pixel_last_q  <= pixel_last;
+      in_valid_q    <= pixel_valid_q;
+      in_first_q    <= pixel_first_q;
+      in_last_q     <= pixel_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pixel_q    <= pixel;
+    in_pixel_q <= pixel_q;
   end
 
   // pair forming
-  assign flush        = clear | ~line_active;
-  assign start        = in_valid_q & in_first_q & line_active & (state_q == IDLE);
+  assign flush        = clear | ~line_active_q;
+  assign start        = in_valid_q & in_first_q & line_active_q & (state_q == IDLE);
   assign take_pixel   = in_valid_q & ~in_first_q & (state_q == FORMING);
   assign stream_end   = in_valid_q & ((state_q == FORMING) & in_first_q | (take_pixel | start) & in_last_q);
   assign pixel_excess = take_pixel & (remaining_q == 9'd0);
@@ -100,10 +144,10 @@ module brg_reorder_queue import brg_pkg::*; #(
   assign insert       = advance & ~&entry_valid_q;
 
   assign insert_bank = pair_index_q[2:0];
-  assign insert_addr = {line_half, pair_index_q[10:3]};
+  assign insert_addr = {line_half_q, pair_index_q[10:3]};
   assign insert_data = {in_pixel_q & {12{pixel_pair}}, even_pixel_q & {12{even_valid_q}}};
 
-  assign remaining_next = start ? line_width16 : remaining_q - 9'(advance);
+  assign remaining_next = start ? line_width16_q : remaining_q - 9'(advance);
 
   // a first pixel while forming ends the line like a last pixel
   always_comb begin
@@ -175,9 +219,9 @@ module brg_reorder_queue import brg_pkg::*; #(
   // pair index: LANE * W/16 + j in the block map, 8j + LANE in the interleaved map
   always_ff @(posedge clk) begin
     if (start) begin
-      pair_index_q <= line_map ? 11'(LANE * line_width16) : 11'(LANE);
+      pair_index_q <= line_map_q ? 11'(LANE * line_width16_q) : 11'(LANE);
     end else if (advance) begin
-      pair_index_q <= pair_index_q + (line_map ? 11'd1 : 11'd8);
+      pair_index_q <= pair_index_q + (line_map_q ? 11'd1 : 11'd8);
     end
   end
 
@@ -209,10 +253,10 @@ module brg_reorder_queue import brg_pkg::*; #(
     assign entry_data[i] = data_q;
   end
 
-  // release to the slot bank, lowest matching entry first
+  // release to the slot, lowest matching entry first
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      match[i] = entry_valid_q[i] & (entry_bank[i] == slot_bank);
+      match[i] = entry_valid_q[i] & (entry_bank[i] == slot_q);
     end
   end
 
@@ -249,6 +293,7 @@ module brg_reorder_queue import brg_pkg::*; #(
     end
   end
 
-  assign lane_done = (state_q == DONE);
+  // a lane done with the last line must not count for a line that opened in the cycle after
+  assign lane_done = (state_q == DONE) & line_active_q;
 
 endmodule

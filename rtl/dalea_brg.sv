@@ -71,7 +71,7 @@ module dalea_brg
   logic                   line_half;
   logic                   line_map;
   logic [8:0]             line_width16;
-  logic [LANES-1:0][2:0]  slot_bank;
+  logic [2:0]             write_phase;
   logic [LANES-1:0][2:0]  bank_lane;
   logic [LANES-1:0]       lane_write_valid;
   logic [LANES-1:0][8:0]  lane_write_addr;
@@ -204,7 +204,7 @@ module dalea_brg
       .line_half    (line_half),
       .line_map     (line_map),
       .line_width16 (line_width16),
-      .slot_bank    (slot_bank[k]),
+      .phase        (write_phase),
       .write_valid  (lane_write_valid[k]),
       .write_addr   (lane_write_addr[k]),
       .write_data   (lane_write_data[k]),
@@ -250,7 +250,7 @@ module dalea_brg
     .clk       (core_clk),
     .rst_n     (core_rst_int_n),
     .line_map  (line_map),
-    .slot_bank (slot_bank),
+    .phase     (write_phase),
     .bank_lane (bank_lane)
   );
 

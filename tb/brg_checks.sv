@@ -74,6 +74,58 @@ module brg_fifo_checks (
 
 endmodule
 
+// a lane's slot against the crossbar's inverse map one cycle later
+module brg_slot_checks
+  import brg_pkg::*;
+(
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic [2:0]            lane,
+  input logic [2:0]            slot,
+  input logic [LANES-1:0][2:0] bank_lane
+);
+
+  logic [2:0] slot_before;
+  logic       slot_before_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_before_valid <= 1'b0;
+    end else begin
+      crossbar_follows_slot : assert (!slot_before_valid || bank_lane[slot_before] == lane)
+        else $error("bank %0d takes lane %0d, but lane %0d had the slot", slot_before,
+                    bank_lane[slot_before], lane);
+      slot_before       <= slot;
+      slot_before_valid <= 1'b1;
+    end
+  end
+
+endmodule
+
+// no lane reports done in the first cycle of a line
+module brg_line_checks
+  import brg_pkg::*;
+(
+  input logic             clk,
+  input logic             rst_n,
+  input logic             line_active,
+  input logic [LANES-1:0] lane_done
+);
+
+  logic line_active_before;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_active_before <= 1'b0;
+    end else begin
+      no_done_at_line_open : assert (!line_active || line_active_before || lane_done == '0)
+        else $error("lanes %b report done in the first cycle of a line", lane_done);
+      line_active_before <= line_active;
+    end
+  end
+
+endmodule
+
 module brg_checks_report;
   final begin
     if (brg_checks_pkg::fifo_peak_rows >= 0) begin
@@ -101,3 +153,18 @@ bind brg_skew_fifo brg_fifo_checks u_fifo_checks (
 );
 
 bind dalea_brg brg_checks_report u_checks_report ();
+
+bind brg_reorder_queue brg_slot_checks u_slot_checks (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .lane      (3'(LANE)),
+  .slot      (slot_q),
+  .bank_lane (dalea_brg.bank_lane)
+);
+
+bind brg_line_ctrl brg_line_checks u_line_checks (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .line_active (line_active),
+  .lane_done   (lane_done)
+);
