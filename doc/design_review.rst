@@ -219,7 +219,7 @@ The plan for the 83.3 MHz grade was reviewed against its budgets and both grades
    * - S2
      - A better test beside the locked testbench does not count. At ``--release`` only the design's own testbench counts for mutants. Release 1.2 caught 27 of 30 (bar 26), and new RTL redraws the mutants, so two more survivors fail whatever an extra bench catches.
      - moderate
-     - Checks added after the testbench is locked go into bound checker files on the design testbench's own file list. Mutants are scored with that testbench alone after each RTL change.
+     - Mutants are scored with the design's own testbench alone after each RTL change. Sign-off's design check refuses a design testbench that reaches inside the design, so the project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench, which counts for coverage and mutants only outside a release. With the changes for the 12.0 ns grade the design testbench alone catches 28 of 30 and 18 of 20, so no survivor depends on them.
      - sign-off ``mutants`` and ``coverage`` with ``--release``
    * - S3
      - Constraints shared but for the period. The shift constraints bounded the three crossings by 12.8 ns, which fails the 12.0 ns grade's ``max_delay_ns`` in every mode. The reset ports carried a 12.8 ns bound, and the shared configuration file held the modes with the 12.8 ns constraints, which an including file cannot override.
@@ -239,5 +239,75 @@ The plan for the 83.3 MHz grade was reviewed against its budgets and both grades
    * - S6
      - ``ppi_ready`` misses its budget at 12.0 ns. With 5.8 ns outside, the block has 6.2 ns from ``ppi_ready`` to the reader's address and last-word registers. On release 1.2's layout the path from ``ppi_ready[3]`` misses by 0.258 ns, with 3.985 ns in seven cells of the packer and the reader (run r14). The review counted the PPI outputs only.
      - moderate
-     - To be fixed at the cause in the closure of the grade: the reader computes its next address and last flag for both values of ``ppi_ready``, which selects at the registers' inputs. Found by run r14, not by the review.
-     - sign-off ``slack`` under ``dalea_brg_83mhz``
+     - Fixed at the cause. The reader runs on as if the packet continues, and the stop that ``ppi_ready`` raises clears only the read enable and the remaining count, so the port no longer reaches the address and last-flag registers (specification, section Reader, packer and PPI). Found by run r14, not by the review.
+     - sign-off ``slack`` under ``dalea_brg_83mhz``, and bench run ``phy`` at both periods
+
+Release 2.0 changes
+-------------------
+
+The changes made for the 12.0 ns grade (registered lane status, slot registers and line copies in the queues, the bank's write register, the reader's stop, the regions of the units that serve every lane, the repeater taps and the reset trees) were reviewed against the requirements and the changed specification by a reviewer who had no part in them. Each case was worked through the specification cycle by cycle and then checked against the RTL. No fault of medium or high severity was found, and the three faults in the text were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 42 7 21 10
+
+   * - id
+     - case
+     - finding
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - Line start at skews of 10 and 11 words
+     - Held. The status register of cycle d is loaded from the head and count that the old head select showed in d, so the late lane's first pixel and the early lane's count are still taken at the same instant. The early lane shows 11 words at a skew of 10 (taken) and 12 at 11 (aborted). The pointer seen in d was sampled 3 cycles earlier and the first pop lands at the end of d+1, so at most 3 more words arrive at 12.8 ns (2 at 12.0 ns). That gives 14 words, 12 rows and 15 of 16 as the write side sees them, as stated.
+     - none
+     - No change.
+     - bench runs ``r6`` (cases ``r6_skew10`` and ``r6_skew11``) at 12.8 and 12.0 ns, and the skew FIFO bench
+   * - R2
+     - Loss of lock on one lane mid-line
+     - Held. The abort is decided in d and reaches line control in d+2, which frees the half. Line active falls in d+3 and the queue's copy in d+4. The last kept pixel reaches the second input register in d+3 while the copy is still set, and the queue flushes in d+4. Every lane is flushed to its next first pixel. Line control ignores lane_done once the line is dropped. A queue can still release a pair in d+4 that reaches the freed half in d+6, one cycle later than before. That is harmless, because the next line starts at least 13 cycles later and writes every word that its packet reads.
+     - none
+     - No change.
+     - bench runs ``r6`` (case ``r6_lock_loss``) and ``r7`` at both periods
+   * - R3
+     - Lane map change between frames (interleaved to block)
+     - Held. A line accepted in cycle a gives the new map in a+1, the slot k + phase in a+2 and bank_lane from the same map in a+3. The queue's own copy of the map, half and W/16 is set in a+2, when the first pixel reaches its second input register. A release in cycle t and bank_lane in t+1 always use the map of t-1. The old line has no pairs left, because it completed only when every lane was done with an empty queue. The bank write register loads its address and data in every cycle, and csb0 follows only the registered valid, so the bank takes exactly the crossbar's writes.
+     - none
+     - No change.
+     - bench run ``cfg_change`` at both periods, and the bound checker of each queue's slot against the scheduler's ``bank_lane``
+   * - R4
+     - ppi_ready late, dropped or missing
+     - Held. Stop is the presented flag AND NOT all four ready bits, in cycle s. It clears the read enable and the remaining count. The address, last flag and spacing count run on, but nothing is issued after s. Reads issued up to s still pass the packer with ppi_valid at 0, so their bytes read 0. One error is counted and the half is freed in s+1, after its last read. The next line's read start comes in s+4 at the earliest and loads all four registers. The CRC is seeded again in s+7, before that packet's first term in s+9. A stop never falls in the same cycle as a start.
+     - none
+     - No change.
+     - bench run ``phy`` (late, missing and lane-fault ready) at both periods
+   * - R5
+     - Core link clear or core reset during traffic
+     - The section Clocks, resets and modes says that the core link clear clears the scheduler. The scheduler has no clear. The slot registers and the line copies that moved into the queues ignore it too, so phase, bank_lane and slot run on through the clear. A test of one domain's reset written from that text fails. The function is safe, because all three are loaded in every cycle from the phase and line control's lane map, and those stay consistent. The rest held. The status register's valid and 12-word bits are cleared. Both input stages empty within two cycles of a clear that lasts at least 15.6 cycles. The queue's line copy falls while the clear still holds. The core reset resets every new valid, the slots and write_enable_q, so csb0 is inactive.
+     - low
+     - State in the specification that the link clear leaves the phase, bank_lane and slot registers running, and why that is safe.
+     - specification corrected (section Clocks, resets and modes); bench run ``resets`` at both periods
+   * - R6
+     - Rates and latency
+     - Held. A packet of 4 + 6,144 + 2 = 6,150 bytes at 8 bytes a cycle takes 769 cycles (limit 780). 512 and 520 rx cycles take 832 and 845 cycles at 78 MHz and 888.9 and 902.8 cycles at 83.3 MHz (889 and 903). With 802 cycles a packet the margins are 43 and 101 cycles. Issue to PPI register is still 6 cycles. In the block map the second input register moves line complete to 11 cycles after the last pixel leaves the deskew (the last lane waits 7 cycles for its slot). The next line starts at least 9 rx cycles later, about 14 cycles at 12.8 ns and 15 at 12.0 ns. The margin falls from 3 to 2 cycles at 12.8 ns and is not derived in the specification.
+     - none
+     - No change. Giving that margin in the section Line buffer would help the tests.
+     - bench workload runs at both periods (``bench_max_packet_cycles``, ``bench_lp_gaps_checked``) and ``make latency``; the margin is given in section Line buffer
+   * - R7
+     - Floorplan of deskew, scheduler and line control
+     - The specification puts the deskew in the lowest 90 um of the north band. The flow and the floorplan check start the stack at the region margin, 40 um above the macro row, so the boxes cover 40 to 130, 130 to 160 and 160 to 280 um. The boxes also lie inside the inclusive regions of slices 3 and 4, which the text does not say. Area holds. The boxes give 66,900, 22,300 and 89,200 um2, and slices 3 and 4 keep about 147,000 um2 each.
+     - low
+     - Give the boxes from the region margin (``REGION_MARGIN``) and say that they overlap slices 3 and 4.
+     - specification corrected (section Floorplan); ``check-floorplan`` and ``test-floorplan-deskew``
+   * - R8
+     - Repeaters (inv_16 chain with column taps)
+     - The changed paragraph still names the slot bank among the nets that keep the placer's buffers. That net no longer exists, because the phase and the lane map now go to the slot registers. The figure of 1,098 um for the largest repeater net comes from run r10, which used the old chain. Polarity and taps hold.
+     - low
+     - Name the phase and lane map nets, and give the figure from the new chain or drop it.
+     - specification corrected (section Repeaters)
+   * - R9
+     - Reset distribution
+     - Held. The core and rx trees have 11 levels: the first chain cell, one cell in each of the eight columns, a tap and a leaf. hresetn has 3 levels: the port buffer, a tap and a leaf. This matches the table. The taps restore the polarity after an odd count of inverters.
+     - none
+     - No change.
+     - the placement log of the release run (``reset`` lines of ``3_3_dplace``) and sign-off recovery and removal

@@ -105,6 +105,8 @@ Line buffer
 
 The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, one cycle later than with a single input register in the queues (see Reorder queues and write scheduling), and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order. The frame start command is queued when the first line of a frame opens in a half, so the frame start packet leaves while that line is still being written and costs the line no time. The frame end command follows the frame's last line.
 
+Line control takes a new line only while no line is being written. In the block map the half of a line is complete 11 core cycles after the line's last pixel, and the next line's first pixels can follow the last ones by about 14 core cycles at 12.8 ns (the EAV and SAV words at 48 MHz), so 2 cycles remain, and more at 12.0 ns. The testbench's workload runs take every line at both periods.
+
 Each bank's write register stands at the macro's write pins and loads the crossbar's address and data in every cycle, whether or not a write is due. Only its write enable, registered from the crossbar's valid, selects the write port (``csb0``), so the SRAM takes exactly the writes that the crossbar passes. The valid then drives one flop in each bank instead of the enables of 33, which removes about 2.3 ns of fan-out from the end of the crossbar's longest path (lane 1 to bank 7 in the block map). The cost is power. In the block map the crossbar's lane for a bank changes in every cycle, so the 33 flops of every bank toggle with the crossbar's data in every cycle, while in the interleaved map they change only with a write.
 
 Reader, packer and PPI
@@ -181,7 +183,7 @@ The three clocks are asynchronous to each other. Hold uncertainty is 50 ps on ev
 
 ``rx_rst_n`` and ``core_rst_n`` are asserted asynchronously and released through a reset synchronizer in their domain. ``hresetn`` is used directly in the ``hclk`` domain, because AHB-Lite releases it on an ``hclk`` edge and a master may start a transfer in the next cycle. Synchronized copies of ``hresetn`` reset the configuration receivers in the rx and core domains.
 
-Each domain's internal reset also reaches the other data domain through a two-flop synchronizer and acts there as a synchronous clear (link clear). In the core domain it clears the FIFO read sides, the deskew, the reorder queues, the scheduler and the line being written. In the rx domain it clears the FIFO write sides and the front ends' line state. So the two pointer sets of every FIFO are zero together, and no unit sees a signal change under an asynchronous reset of another domain. The rx and core resets are also synchronized into ``hclk``, where their release restarts the configuration transfer.
+Each domain's internal reset also reaches the other data domain through a two-flop synchronizer and acts there as a synchronous clear (link clear). In the core domain it clears the FIFO read sides, the deskew, the reorder queues' entries and pair forming, and the line being written. The scheduler's phase, the queues' slot registers and their copies of line control's settings are not cleared, because they reload in every cycle from the phase and from line control. In the rx domain it clears the FIFO write sides and the front ends' line state. So the two pointer sets of every FIFO are zero together, and no unit sees a signal change under an asynchronous reset of another domain. The rx and core resets are also synchronized into ``hclk``, where their release restarts the configuration transfer.
 
 Every reset input must be held for at least 200 ns. That covers two ``hclk`` cycles for the synchronizers into ``hclk``, three cycles of the slower data clock for the link clears, and the two-stage release of each reset synchronizer.
 
@@ -297,14 +299,14 @@ The block is a strip of about 6:1 between the receiver (north) and the transmitt
 - South band: the read capture register of each bank at its read pins, the gather bus eastward, the reader and the packer in the east third beside the PPI pins.
 - West end: AHB-Lite slave, reset synchronizers, scan ports.
 
-Global placement holds these areas as regions. Each lane slice, with its bank's crossbar mux (the crossbar's part of the fan-in of the bank's write register), lies between its bank's west edge and the next bank, from 40 um above the macro row to the top of the core. Each read capture register is placed in the first row below its bank, under the read data pin that drives it, and held there through global placement. The reader, gather and packer lie south of the row and east of the first PPI pin, and the register block, configuration crossing and reset synchronizers south of bank 0. The deskew, write scheduler and line control serve every lane and are stacked in the north band over the channel between banks 3 and 4, each in a box one bank pitch wide: the deskew in the lowest 90 um of the band, the scheduler in the next 30 um and line control in the 120 um above (``SHARED_UNIT_ROWS``). The regions are removed after global placement, so that clock and repair buffers can be legalized anywhere. The floorplan check holds every unit to its area with a tolerance of 20 um (read capture to the 60 um below its bank). Buffers and inverters are left out of that count, and up to 1% of a unit's other cells may lie outside.
+Global placement holds these areas as regions. Each lane slice, with its bank's crossbar mux (the crossbar's part of the fan-in of the bank's write register), lies between its bank's west edge and the next bank, from 40 um above the macro row to the top of the core. Each read capture register is placed in the first row below its bank, under the read data pin that drives it, and held there through global placement. The reader, gather and packer lie south of the row and east of the first PPI pin, and the register block, configuration crossing and reset synchronizers south of bank 0. The deskew, write scheduler and line control serve every lane and are stacked in the north band over the channel between banks 3 and 4, each in a box one bank pitch wide from the slices' lower edge, 40 um above the macro row (``REGION_MARGIN``): the deskew in the first 90 um, the scheduler in the next 30 um and line control in the 120 um above (``SHARED_UNIT_ROWS``). The boxes lie inside the regions of slices 3 and 4, which keep about 147,000 um2 each outside them. The regions are removed after global placement, so that clock and repair buffers can be legalized anywhere. The floorplan check holds every unit to its area with a tolerance of 20 um (read capture to the 60 um below its bank). Buffers and inverters are left out of that count, and up to 1% of a unit's other cells may lie outside.
 
 Signals route on met1 to met4. The power grid is met1 followpins, met4 vertical straps over the standard cells and met5 horizontal straps over the whole strip, which cross each SRAM's met4 rings. The block is fed at the west and east ends of the met5 straps.
 
 Repeaters
 ---------
 
-A net whose loads lie in three or more bank columns gets repeaters planned by distance after global placement (``flow/repeaters.tcl``). The crossbar's broadcast is most of them: each lane's write data, address and valid (272 nets) reach a multiplexer leaf in each of the eight slices. The read address and enable, the receiver settings and a few line-control nets follow the same rule. A bank column runs from one bank's west edge to the next bank's, about 743 um. For each such net the placer's timing buffers are taken out. A tap (``buf_6``) beside the driver takes the loads of the driver's own column. Each side that holds loads gets a launch repeater (``inv_16``) beside the driver, and from it a chain of ``inv_16`` with one repeater in every column that holds loads, placed at the centroid of that column's loads. Where two repeaters of a chain would stand more than 800 um apart (Manhattan), evenly spaced repeaters are put between them. The loads of each column hang on a tap of their own beside the chain, ``buf_6`` or ``inv_6`` as the polarity at that point requires, so the chain carries only its wire and the next repeater. In run r15 each ``buf_8`` of the chain drove its column's loads as well, and the block lane map's broadcast from lane 1 to bank 7 took 5.78 ns in nine of them at the slow corner. Each repeater drives one segment, so no net of the broadcast is longer than about one bank pitch and two taps: after detailed placement the largest half-perimeter of a repeater net is 1,098 um (run r10). A net with less than 2.0 ns of slack at the slow corner after global placement keeps the placer's timing-driven buffers: the lane status into the deskew, the slot bank and one bit of the line width are among them.
+A net whose loads lie in three or more bank columns gets repeaters planned by distance after global placement (``flow/repeaters.tcl``). The crossbar's broadcast is most of them: each lane's write data, address and valid (272 nets) reach a multiplexer leaf in each of the eight slices. The read address and enable, the receiver settings and a few line-control nets follow the same rule. A bank column runs from one bank's west edge to the next bank's, about 743 um. For each such net the placer's timing buffers are taken out. A tap (``buf_6``) beside the driver takes the loads of the driver's own column. Each side that holds loads gets a launch repeater (``inv_16``) beside the driver, and from it a chain of ``inv_16`` with one repeater in every column that holds loads, placed at the centroid of that column's loads. Where two repeaters of a chain would stand more than 800 um apart (Manhattan), evenly spaced repeaters are put between them. The loads of each column hang on a tap of their own beside the chain, ``buf_6`` or ``inv_6`` as the polarity at that point requires, so the chain carries only its wire and the next repeater. In run r15 each ``buf_8`` of the chain drove its column's loads as well, and the block lane map's broadcast from lane 1 to bank 7 took 5.78 ns in nine of them at the slow corner. Each repeater drives one segment, so no net of the broadcast is longer than about one bank pitch and a tap. With one repeater in each column that also drove the column's loads, the largest half-perimeter of a repeater net after detailed placement was 1,098 um (run r10). A net with less than 2.0 ns of slack at the slow corner after global placement keeps the placer's timing-driven buffers. In run r15 the lane status into the deskew, the scheduler's slot bank and one bit of the line width were among them.
 
 The reason is in runs r02 to r06. The placer's buffer trees on the broadcast left nets of 1 to 2 mm on met3 with three or four small gates on them. Such a net breaks the side-area antenna rule of met3 (400, or 2,609 plus about 400 per um2 of diode, 0.43 um2 a diode) by more than a few diodes can cover, and global routing put up to 34 diodes on one of them (r06: 124 crossbar nets over the ratio, 20,462 diodes in the block). The diodes and long taps then broke the 1.5 ns slew limit after detailed routing (411 pins in r06). A repeater's input (0.74 um2 of gate) behind one bank pitch of met3 needs one diode at most. In run r09 one repeater beside the driver still fed both chains, so 155 nets ran from one column's centroid to the other side's, with half-perimeters up to 2.1 mm. Those nets held all five pins over the slew limit at sign-off (up to 1.664 ns) and the one net over the antenna ratio, and 24 of them were over 1.2 ns at the slow corner; no other repeater net was over 1.23 ns. The launch repeater for each side and the repeaters between columns (3,351 repeaters in r10 against 2,366) remove those nets.
 
