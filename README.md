@@ -60,7 +60,7 @@ Known weaknesses:
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
 - The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
-- The project's own checks (clock report, views and their comparison, scan shift, floorplan, four-state and latency) run once in `make signoff`, with the flow's 78 MHz constraints. Only the sign-off command runs under the 83.3 MHz configuration, and no hand-off SDC or model comparison is written for that grade yet.
+- The project's own checks run once for the layout where the period does not enter (approved cells, floorplan, views check, scan shift, which runs every clock at 20 MHz in both grades) and at both grades where it does: the clock report in both modes of each grade, the comparison of the timing models with the block under each grade's constraints, and the four-state and latency simulations at 12.8 and 12.0 ns. The timing models are written once, with the 83.3 MHz grade's constraints.
 
 ## The 83.3 MHz grade
 
@@ -86,7 +86,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks under `dalea_brg` and its lock, design and bench checks under `dalea_brg_83mhz`, the project's RTL checks, the flow through scan stitching, and then sign-off's early check under both configurations, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
-| `make constraints` | each grade's constraints by mode in `build/constraints`, the grade's core period followed by the mode's shared file; the flow reads those of `GRADE` (78mhz) |
+| `make constraints` | each grade's constraints by mode in `build/constraints`, the grade's core period followed by the mode's shared file; the flow builds to those of `GRADE` (83mhz) |
 | `make design-83mhz` | the 83.3 MHz grade's design description `build/design_83mhz.json`, generated from `design.json` with that grade's core period |
 | `make synth` | ORFS synthesis on the approved cells, with the approved-cell proof |
 | `make place` | floorplan, power grid, taps, scan flops, global placement in the plan's bands, scan stitching, repeaters on the nets that cross the strip and detailed placement |
@@ -102,7 +102,7 @@ Results go to `build/`, which is not committed. The cell-list script is `flow/ce
 
 ## Hand-off views
 
-At commit b05d65c, `make signoff` writes release 1.2's views to `build/eco/pnr/views` from the ECO's database (`8_eco`). At this commit `make views` writes the views of the one layout to `build/pnr/views`, which are not signed off: `dalea_brg.gds`, the LEF abstract `dalea_brg.lef`, Liberty models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist `dalea_brg.v`, `dalea_brg_func.sdc` and `dalea_brg_shift.sdc`, the pin order `dalea_brg_pins.tsv` and the approved-cell list with its script in `cells/`. The timing models carry the block's derated timing, so release 1.1's models as first handed off must be replaced by release 1.2's. The SDC views are those of the flow's grade, 78 MHz. `doc/integration.rst` describes the views.
+At commit b05d65c, `make signoff` writes release 1.2's views to `build/eco/pnr/views` from the ECO's database (`8_eco`). At this commit `make views` writes the views of the one layout to `build/pnr/views`, which are not signed off: `dalea_brg.gds`, the LEF abstract `dalea_brg.lef`, Liberty models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist `dalea_brg.v`, one SDC for each mode and grade (`dalea_brg_func_78mhz.sdc`, `dalea_brg_shift_78mhz.sdc`, `dalea_brg_func_83mhz.sdc`, `dalea_brg_shift_83mhz.sdc`), the pin order `dalea_brg_pins.tsv` and the approved-cell list with its script in `cells/`. The timing models carry the block's derated timing, so release 1.1's models as first handed off must be replaced by release 1.2's. Release 1.2's SDC views (`dalea_brg_func.sdc`, `dalea_brg_shift.sdc`) are at 78 MHz only. `doc/integration.rst` describes the views.
 
 ## Documents
 
