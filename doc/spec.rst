@@ -230,7 +230,7 @@ Speed grades
 
 The part is sold at two grades that differ only in the core clock, which is the D-PHY transmitter's byte clock: 78 MHz (12.8 ns) at 1.248 Gb/s per lane, and 83.3 MHz (12.0 ns) at 1.333 Gb/s per lane. Both grades have one RTL and one layout, in the same outline with the same pin order and pin sides. A part that passes at 83.3 MHz can be sold at either grade. Every other figure is the same at both grades: the rx and AHB clocks and budgets, the PPI budget of 5.8 ns (which leaves the block 6.2 ns of the 12.0 ns cycle), uncertainties, hold, scan shift at 20 MHz, core skew, IR drop, read latency and the packet limit of 780 cycles.
 
-Each grade is signed off with its own configuration (``signoff/dalea_brg.toml`` and ``signoff/dalea_brg_83mhz.toml``) and its own locked limits. Its constraints are its core period (``constraints/grade_78mhz.sdc`` or ``constraints/grade_83mhz.sdc``) followed by the mode's shared file, so every bound that follows from the core period comes from the grade in both modes: the crossing bounds, the bound on the ``rx_rst_n`` and ``core_rst_n`` ports, and the 20% budget of the core scan ports in ``func``. The flow reads the same files joined into one per mode (``make constraints``).
+Each grade is signed off with its own configuration (``signoff/dalea_brg.toml`` and ``signoff/dalea_brg_83mhz.toml``) and its own locked limits. Its constraints are its core period (``constraints/grade_78mhz.sdc`` or ``constraints/grade_83mhz.sdc``) followed by the mode's shared file, so every bound that follows from the core period comes from the grade in both modes: the crossing bounds, the bound on the ``rx_rst_n`` and ``core_rst_n`` ports, and the 20% budget of the core scan ports in ``func``. The flow reads the same files joined into one per mode (``make constraints``). It builds the one layout to the 12.0 ns grade, from synthesis (ABC's period) through placement, the trees, repair and the closing ECO, and sign-off at 12.8 ns reads the same final database. The 12.8 ns grade's margin is therefore its sign-off slack.
 
 The faster core leaves more cycles for a line, while a packet costs the same number of cycles at both grades.
 
