@@ -195,3 +195,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 692,125
      - r15_grades_first_layout
+   * - r16
+     - placement at 12.0 ns of r15's RTL with the new repeaters and unit regions
+     - -0.169 (core_clk, 12.0 ns, after detailed placement)
+     - -0.43
+     -
+     - 7,067 (estimate at placement)
+     -
+     -
+     - r16_flow_at_12ns
