@@ -299,7 +299,7 @@ The block is a strip of about 6:1 between the receiver (north) and the transmitt
 - South band: the read capture register of each bank at its read pins, the gather bus eastward, the reader and the packer in the east third beside the PPI pins.
 - West end: AHB-Lite slave, reset synchronizers, scan ports.
 
-Global placement holds these areas as regions. Each lane slice, with its bank's crossbar mux (the crossbar's part of the fan-in of the bank's write register), lies between its bank's west edge and the next bank, from 40 um above the macro row to the top of the core. Each read capture register is placed in the first row below its bank, under the read data pin that drives it, and held there through global placement. The reader, gather and packer lie south of the row and east of the first PPI pin, and the register block, configuration crossing and reset synchronizers south of bank 0. The deskew, write scheduler and line control serve every lane and are stacked in the north band over the channel between banks 3 and 4, each in a box one bank pitch wide from the slices' lower edge, 40 um above the macro row (``REGION_MARGIN``): the deskew in the first 90 um, the scheduler in the next 30 um and line control in the 120 um above (``SHARED_UNIT_ROWS``). The boxes lie inside the regions of slices 3 and 4, which keep about 147,000 um2 each outside them. The regions are removed after global placement, so that clock and repair buffers can be legalized anywhere. The floorplan check holds every unit to its area with a tolerance of 20 um (read capture to the 60 um below its bank). Buffers and inverters are left out of that count, and up to 1% of a unit's other cells may lie outside.
+Global placement holds these areas as regions. Each lane slice, with its bank's crossbar mux (the crossbar's part of the fan-in of the bank's write register), lies between its bank's west edge and the next bank, from 40 um above the macro row to the top of the core. Each read capture register is placed in the first row below its bank, under the read data pin that drives it, and held there through global placement. The reader, gather and packer lie south of the row and east of the first PPI pin, and the register block, configuration crossing and reset synchronizers south of bank 0. The deskew and the write scheduler serve every lane and are stacked in the north band over the channel between banks 3 and 4, each in a box one bank pitch wide from the slices' lower edge, 40 um above the macro row (``REGION_MARGIN``): the deskew in the first 90 um and the scheduler in the next 30 um (``SHARED_UNIT_ROWS``). The boxes lie inside the regions of slices 3 and 4. Line control lies in the south band below the same channel, from the core's south edge to 40 um below the macro row (``SOUTH_UNITS``). It takes the two setting slots from the configuration crossing at the west end and hands each packet's command and settings to the packer at the east end, while only line active, the half, the lane map and W/16 go north to the queues. Placed in the north band, its buses crossed the macro row in the channel between banks 1 and 2, and global routing left 6,728 gcells of overflow there (run r17). The regions are removed after global placement, so that clock and repair buffers can be legalized anywhere. The floorplan check holds every unit to its area with a tolerance of 20 um (read capture to the 60 um below its bank). Buffers and inverters are left out of that count, and up to 1% of a unit's other cells may lie outside.
 
 Signals route on met1 to met4. The power grid is met1 followpins, met4 vertical straps over the standard cells and met5 horizontal straps over the whole strip, which cross each SRAM's met4 rings. The block is fed at the west and east ends of the met5 straps.
 

@@ -133,9 +133,9 @@ switch $::env(STEP) {
     add_region west [list [$core xMin] [$core yMin] [[lindex $banks 0] xMax] $south] \
       [get_cells "u_regs/* u_cfg/* u_rx_reset/* u_core_reset/*"]
 
-    # The deskew, the write scheduler and line control serve every lane, so
-    # they are stacked in the north band over the middle channel, deskew
-    # lowest, each box as wide as one bank pitch and as tall as its setting.
+    # The deskew and the write scheduler serve every lane, so they are
+    # stacked in the north band over the middle channel, deskew lowest,
+    # each box as wide as one bank pitch and as tall as its setting.
     set middle [expr {([[lindex $banks 3] xMax] + [[lindex $banks 4] xMin]) / 2}]
     set half [expr {([[lindex $banks 4] xMin] - [[lindex $banks 3] xMin]) / 2}]
     set bottom $north
@@ -144,6 +144,17 @@ switch $::env(STEP) {
       add_region [string map {u_ {}} $unit] [list [expr {$middle - $half}] $bottom [expr {$middle + $half}] $top] \
         [get_cells "$unit/*"]
       set bottom $top
+    }
+
+    # Line control takes the wide setting slots from the configuration
+    # crossing at the west end and hands the packet commands to the packer
+    # at the east end, while only a few line settings go north to the
+    # queues. In the north band (run r17's first placement) those buses
+    # crossed the macro row in the channel between banks 1 and 2, which
+    # global routing left with 6,728 gcells of overflow.
+    foreach unit $::env(SOUTH_UNITS) {
+      add_region [string map {u_ {}} $unit] [list [expr {$middle - $half}] [$core yMin] [expr {$middle + $half}] $south] \
+        [get_cells "$unit/*"]
     }
 
     # Port buffers and tie cells join the region of the only unit that they

@@ -211,6 +211,10 @@ if {[llength $banks] == 8} {
     hold_units [string map {u_ {}} $unit] $unit [list [expr {$middle - $half}] $north [expr {$middle + $half}] $top]
     set north $top
   }
+  foreach unit $::env(SOUTH_UNITS) {
+    hold_units [string map {u_ {}} $unit] $unit [list [expr {$middle - $half}] [$core yMin] [expr {$middle + $half}] \
+      [expr {$row_bottom - round($::env(REGION_MARGIN) * $dbu)}]]
+  }
   hold_units crossbar u_xbar [list [$core xMin] $row_top [$core xMax] [$core yMax]]
   hold_units "reader, gather and packer" {u_read u_gather u_packer} \
     [list [expr {[$die xMin] + [$die dx] * 2 / 3}] [$core yMin] [$core xMax] $row_bottom]
