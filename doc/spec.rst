@@ -72,7 +72,7 @@ Pop pipeline
 
 The lane slices span the whole strip, about 5.5 mm from lane 0 to lane 7. A decision that gathers eight heads and returns a pop to each head register in the same cycle would cross the strip twice in one core cycle, with the head enable, the read pointer and the 16:1 row select still behind it. The pop is therefore pipelined through a pop register in each FIFO, on its core side. The pop register holds two bits, pop and keep. Keep is set only for a line start or a line pop, and only kept words are presented to the reorder queue. The deskew, placed mid-strip, decides in cycle t, the lane captures the decision at the end of t, and the pop lands in the head at the end of t+1. The core reset and the core link clear clear the pop register.
 
-While a pop is in flight the head still holds the word being popped, so the deskew must see the word behind it. Each lane therefore sends the deskew a status register, which holds the effective head of the current cycle: the valid bit, the markers, the epoch and a single bit that is set when the FIFO holds 12 words or more without the popped word. In every cycle the lane forms two candidates for the next cycle from its own registers and the row being fetched. One assumes that the incoming pop lands (``next``, and the count less one), the other that it does not (the head, and the count). The incoming pop is the last select in front of the status register, so the register shows exactly what a head select on the pop register would show one cycle later, and the deskew sees a register from each lane with no logic after it. The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from the status registers across half the strip to the deskew and back to the pop registers and the status selects of every lane. The head enable, the read pointer and the row select act in the following cycle, within the lane. The core reset and the core link clear clear the status register's valid and 12-word bits. Its markers are neither reset nor cleared, like the head that they follow.
+While a pop is in flight the head still holds the word being popped, so the deskew must see the word behind it. Each lane therefore sends the deskew a status register, which holds the effective head of the current cycle: the valid bit, the markers, the epoch and a single bit that is set when the FIFO holds 12 words or more without the popped word. In every cycle the lane forms two candidates for the next cycle from its own registers and the row being fetched. One assumes that the incoming pop lands (``next``, and the count less one), the other that it does not (the head, and the count). The incoming pop is the last select in front of the status register, so the register shows exactly what a head select on the pop register would show one cycle later, and the deskew sees a register from each lane with no logic after it. The candidates of the valid and 12-word bits are kept as nets of their own in synthesis. Without the keep, synthesis merged both 12-word comparisons with the select and put the pop six gates before the register (run r17). The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from the status registers across half the strip to the deskew and back to the pop registers and the status selects of every lane. The head enable, the read pointer and the row select act in the following cycle, within the lane. The core reset and the core link clear clear the status register's valid and 12-word bits. Its markers are neither reset nor cleared, like the head that they follow.
 
 The count in a cycle is the number of rows that the write-pointer view showed in the previous cycle, less the rows fetched since, plus the valid output registers. It is therefore taken at the same instant as the head and ``next`` on every lane. The lane subtracts its pop in flight and nothing else.
 

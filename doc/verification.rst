@@ -407,7 +407,7 @@ Surviving mutants
 
 The testbench catches none of the mutants below. No sequence at the ports can make them visible, for the reasons given here.
 
-At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. With the byte gates and the ``CLK_START`` floor in the RTL, sign-off at 12.8 ns drew the same mutants with and without the extra benches: 27 of 30 caught overall (bar 26) and 19 of 20 in control logic (bar 14), with 99.6% of lines and 98.6% of branches covered. With the changes for the 12.0 ns grade (registered lane status, slot registers and line copies in the queues, the bank's write register loaded in every cycle, the reader's stop), sign-off catches 28 of 30 overall and 18 of 20 in control logic, with 99.6% of lines and 98.6% of branches covered by the design's own testbench alone (``signoff run --only design,bench,coverage,mutants`` on commit 4fa005e). A write enable held at 1 in ``csb0`` is now caught, because the macro then writes the crossbar's word of every cycle. The new control survivor is in a line of the reorder queue that did not change, and the same mutation made by hand in the RTL of commit d8aa6ed also passes every run, so it was not drawn before rather than made possible by the change. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
+At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. With the byte gates and the ``CLK_START`` floor in the RTL, sign-off at 12.8 ns drew the same mutants with and without the extra benches: 27 of 30 caught overall (bar 26) and 19 of 20 in control logic (bar 14), with 99.6% of lines and 98.6% of branches covered. With the changes for the 12.0 ns grade (registered lane status, slot registers and line copies in the queues, the bank's write register loaded in every cycle, the reader's stop), sign-off caught 28 of 30 overall and 18 of 20 in control logic on commit 4fa005e, with 99.6% of lines and 98.6% of branches covered by the design's own testbench alone (``signoff run --only design,bench,coverage,mutants``). With the kept candidates of the status register (specification, section Pop pipeline) the draw changes, and sign-off catches 28 of 30 and 19 of 20 at the same coverage, without the queue mutant below in the draw. A write enable held at 1 in ``csb0`` is now caught, because the macro then writes the crossbar's word of every cycle. The new control survivor is in a line of the reorder queue that did not change, and the same mutation made by hand in the RTL of commit d8aa6ed also passes every run, so it was not drawn before rather than made possible by the change. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
 
 .. list-table::
    :header-rows: 1

@@ -56,6 +56,10 @@ module brg_skew_fifo
   fifo_word_t       next_d;
   lane_status_t     status_if_popped;
   lane_status_t     status_if_held;
+  (* keep *) logic  twelve_if_popped;
+  (* keep *) logic  twelve_if_held;
+  (* keep *) logic  valid_if_popped;
+  (* keep *) logic  valid_if_held;
   lane_status_t     status_q;
   logic             status_valid_q;
   logic             holds_twelve_q;
@@ -238,6 +242,13 @@ module brg_skew_fifo
     status_if_held.first          = head_d.first;
   end
 
+  // Synthesis merged both comparisons with the select and put the late pop
+  // six gates before the register (run r17), so the candidates are kept.
+  assign twelve_if_popped = status_if_popped.holds_twelve;
+  assign twelve_if_held   = status_if_held.holds_twelve;
+  assign valid_if_popped  = status_if_popped.valid;
+  assign valid_if_held    = status_if_held.valid;
+
   // the incoming pop is the last select, so the deskew sees registers and no head select
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -247,11 +258,11 @@ module brg_skew_fifo
       status_valid_q <= 1'b0;
       holds_twelve_q <= 1'b0;
     end else if (pop) begin
-      status_valid_q <= status_if_popped.valid;
-      holds_twelve_q <= status_if_popped.holds_twelve;
+      status_valid_q <= valid_if_popped;
+      holds_twelve_q <= twelve_if_popped;
     end else begin
-      status_valid_q <= status_if_held.valid;
-      holds_twelve_q <= status_if_held.holds_twelve;
+      status_valid_q <= valid_if_held;
+      holds_twelve_q <= twelve_if_held;
     end
   end
 
