@@ -204,3 +204,21 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      - r16_flow_at_12ns
+   * - r17
+     - release 2.0 RTL at 12.0 ns, line control in the north band; stopped in global routing
+     - +0.285 (core_clk, 12.0 ns, after the clock tree)
+     - 0
+     -
+     - 6,728
+     -
+     -
+     - r17_release_2_0_placement
+   * - r17
+     - the same with line control in the south band; global routing stopped with GRT-0232
+     - +0.003 (core_clk, 12.0 ns, after repair at global routing)
+     - -99.1 (starting TNS of the setup repair)
+     - +0.100
+     - 111
+     -
+     -
+     - r17_release_2_0_placement
