@@ -41,7 +41,7 @@ Global routing then ran all 50 of its extra iterations and ended with 6,728 gcel
 Second placement: line control in the south band
 ------------------------------------------------
 
-Every unit stood in its region (``logs/3_1_gplace.log``), and the step after stitching planned the repeaters and the reset trees (``logs/3_3_dplace.log``):
+``doc/images/placed_r17.png`` shows this placement (``3_3_dplace``), drawn by the flow's picture step (``make build/pnr/placed.png``) and reduced as ``make images`` does: the slices above their banks, the register block at the west end, line control under banks 3 and 4, the reader and packer in the east third. Every unit stood in its region (``logs/3_1_gplace.log``), and the step after stitching planned the repeaters and the reset trees (``logs/3_3_dplace.log``):
 
 ::
 
