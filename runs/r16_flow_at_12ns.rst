@@ -35,6 +35,11 @@ The detailed step planned the repeaters (``3_3_dplace.log``):
 
 At 0.8 ns less period the core came out 0.44 ns better after detailed placement. The ``ppi_ready`` path into the reader passed, and the worst path was the pop decision that the RTL of the next commits registers. With the reset trees and the square moves of 2b066f9 on the same global placement, the step gave the same -0.169 ns, moved 44 cells off a square's edge and found 6 without room. The placement's congestion estimate (``reports/congestion.rpt``, global routing with ``-allow_congestion``) gave 7,067 gcells of overflow, at most 11 horizontal and 18 vertical in one gcell, nearly all on met1 and met2, at 38.3% usage. Run r15 did not make this estimate, so there is no figure to compare it with. Its global routing stage ended with no overflow at 38.9% usage.
 
+Repeaters and reset trees on run r15's placement
+------------------------------------------------
+
+Before this run, the detailed step was run on a copy of run r15's stitched database (``3_2_scan_stitch``) with the new repeater plan, and timed with placement parasitics at the slow corner. Lane 1's ``write_valid`` reached bank 7's crossbar multiplexer in 3.049 ns against 5.289 ns with r15's ``buf_8`` chain, and the arrival at ``write_data_q[16]/DE`` fell from 9.475 to 7.367 ns, with 5,041 repeaters against 3,474 (2,399 of them taps). In the same way, the planned reset trees gave the recovery and removal slacks of the specification's section Reset distribution at 12.0 ns.
+
 Global placement's time
 -----------------------
 

@@ -14,7 +14,7 @@ The ECO (specification, section Releases) added 64 `and2_1` between the PPI regi
 
 **Release 2.0 is in preparation and is not signed off.** It will be one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). At this commit:
 
-- Closed: each class of core misses of runs r14 and r15 has a change at its cause in the RTL. Each lane registers its effective status for the deskew, with the pop as the last select, and keeps the candidates of that select apart in synthesis. Each reorder queue holds its own slot register and copies of line control's settings, with the pixel stream one cycle later. The bank's write register loads in every cycle, so the crossbar's valid drives one flop. `ppi_ready` stops the reader through its enable and remaining count only. These changes passed a design review whose findings are in `doc/design_review.rst` (section Release 2.0 changes). The testbench passes at 12.8 and 12.0 ns, and the design's own testbench catches 28 of 30 mutants and 19 of 20 in control logic, with 99.6% of lines and 98.6% of branches covered. The flow builds to 12.0 ns from synthesis on. The crossbar's repeaters are an `inv_16` chain with each column's loads on a tap of their own (5.29 to 3.05 ns from lane 1 to bank 7 at placement, on the stitched database of run r15). The reset trees are planned like the clock tree (`hresetn` recovery +1.94 to +7.28 ns at placement on the same database, `runs/r16_flow_at_12ns.rst` and specification, section Reset distribution). The deskew and the scheduler have regions in the north band and line control one in the south band, which the floorplan check holds. Cells move off the edges of the detailed router's first-pass squares, at which the closing ECO's `DRT-1231` retry fired. The project's own checks run at both grades where the period enters, and the hand-off views hold one SDC per mode and grade. The lock of the testbench is copied in, and the open items stand in `tb/pending`.
+- Closed: each class of core misses of runs r14 and r15 has a change at its cause in the RTL. Each lane registers its effective status for the deskew, with the pop as the last select, and keeps the candidates of that select apart in synthesis. Each reorder queue holds its own slot register and copies of line control's settings, with the pixel stream one cycle later. The bank's write register loads in every cycle, so the crossbar's valid drives one flop. `ppi_ready` stops the reader through its enable and remaining count only. These changes passed a design review whose findings are in `doc/design_review.rst` (section Release 2.0 changes). The testbench passes at 12.8 and 12.0 ns, and the design's own testbench catches 28 of 30 mutants and 19 of 20 in control logic, with 99.6% of lines and 98.6% of branches covered. The flow builds to 12.0 ns from synthesis on. The crossbar's repeaters are an `inv_16` chain with each column's loads on a tap of their own (5.29 to 3.05 ns from lane 1 to bank 7 at placement, on the stitched database of run r15, `runs/r16_flow_at_12ns.rst`). The reset trees are planned like the clock tree (`hresetn` recovery +1.94 to +7.28 ns at placement on the same database, `runs/r16_flow_at_12ns.rst` and specification, section Reset distribution). The deskew and the scheduler have regions in the north band and line control one in the south band, which the floorplan check holds. Cells move off the edges of the detailed router's first-pass squares, at which the closing ECO's `DRT-1231` retry fired. The project's own checks run at both grades where the period enters, and the hand-off views hold one SDC per mode and grade. The lock of the testbench is copied in, and the open items stand in `tb/pending`.
 - Open: no layout of the new RTL has been routed. Run r17 (`runs/r17_release_2_0_placement.rst`) took it through the clock tree with the pop decision as the worst core path (+0.092 ns at 12.0 ns after the tree), but global routing left 111 gcells of overflow and the incremental route after repair stopped with `GRT-0232`. A first placement of r17 with line control in the north band had left 6,728. Neither grade is signed off, and `tb/pending` holds each grade's setup miss from run r15. The kept candidates of the status register (commit 9f06989) have not been laid out.
 
 ## Targets and results of release 1.2
