@@ -51,7 +51,10 @@ PORT_BUFFER = sky130_fd_sc_hd__buf_4
 PLACE_DENSITY = 0.40
 REGION_MARGIN = 40
 SHARED_UNIT_ROWS = u_deskew 90 u_sched 30
-SOUTH_UNITS = u_line
+# line control is placed freely: in the north band (run r17) its buses
+# crossed the macro row, and its south-band region was routed only with the
+# repeater taps that congested the band above the macro row
+SOUTH_UNITS =
 ROUTING_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 # the detailed router's first pass: squares of seven gcells of 6.9 um
 ROUTER_SQUARE = 48.3
@@ -181,9 +184,10 @@ $(PNR)/3_2_scan_stitch.odb: $(PNR)/3_2_scan_stitch.md5
 
 # detailed placement, with repeaters planned by distance on the nets that
 # cross the strip (flow/repeaters.tcl)
-REPEATER_CELL = sky130_fd_sc_hd__inv_16
-REPEATER_TAP_BUFFER = sky130_fd_sc_hd__buf_6
-REPEATER_TAP_INVERTER = sky130_fd_sc_hd__inv_6
+# an inv_16 chain with a tap for each column's loads left 251 gcells of
+# global-routing overflow above the macro row, nearly all on repeater nets,
+# where this cell left none (run r18)
+REPEATER_CELL = sky130_fd_sc_hd__buf_8
 REPEATER_MIN_COLUMNS = 3
 REPEATER_MAX_LOADS = 64
 REPEATER_MIN_SLACK = 2.0
@@ -191,7 +195,7 @@ REPEATER_BIN = 50
 REPEATER_BIN_CAP = 12
 # um between two repeaters of a chain, Manhattan (a bank column is about 743)
 REPEATER_MAX_SPAN = 800
-REPEATER_SETTINGS = REPEATER_CELL REPEATER_TAP_BUFFER REPEATER_TAP_INVERTER REPEATER_MIN_COLUMNS REPEATER_MAX_LOADS REPEATER_MIN_SLACK REPEATER_BIN REPEATER_BIN_CAP REPEATER_MAX_SPAN
+REPEATER_SETTINGS = REPEATER_CELL REPEATER_MIN_COLUMNS REPEATER_MAX_LOADS REPEATER_MIN_SLACK REPEATER_BIN REPEATER_BIN_CAP REPEATER_MAX_SPAN
 # reset trees (flow/resets.tcl): an inverter chain along the strip, a tap
 # for each band of a bank column, leaf buffers under the taps
 RESET_CHAIN_CELL = sky130_fd_sc_hd__inv_16

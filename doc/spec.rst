@@ -299,14 +299,14 @@ The block is a strip of about 6:1 between the receiver (north) and the transmitt
 - South band: the read capture register of each bank at its read pins, the gather bus eastward, the reader and the packer in the east third beside the PPI pins.
 - West end: AHB-Lite slave, reset synchronizers, scan ports.
 
-Global placement holds these areas as regions. Each lane slice, with its bank's crossbar mux (the crossbar's part of the fan-in of the bank's write register), lies between its bank's west edge and the next bank, from 40 um above the macro row to the top of the core. Each read capture register is placed in the first row below its bank, under the read data pin that drives it, and held there through global placement. The reader, gather and packer lie south of the row and east of the first PPI pin, and the register block, configuration crossing and reset synchronizers south of bank 0. The deskew and the write scheduler serve every lane and are stacked in the north band over the channel between banks 3 and 4, each in a box one bank pitch wide from the slices' lower edge, 40 um above the macro row (``REGION_MARGIN``): the deskew in the first 90 um and the scheduler in the next 30 um (``SHARED_UNIT_ROWS``). The boxes lie inside the regions of slices 3 and 4. Line control lies in the south band below the same channel, from the core's south edge to 40 um below the macro row (``SOUTH_UNITS``). It takes the two setting slots from the configuration crossing at the west end and hands each packet's command and settings to the packer at the east end, while only line active, the half, the lane map and W/16 go north to the queues. Placed in the north band, its buses crossed the macro row in the channel between banks 1 and 2, and global routing left 6,728 gcells of overflow there (run r17). The regions are removed after global placement, so that clock and repair buffers can be legalized anywhere. The floorplan check holds every unit to its area with a tolerance of 20 um (read capture to the 60 um below its bank). Buffers and inverters are left out of that count, and up to 1% of a unit's other cells may lie outside.
+Global placement holds these areas as regions. Each lane slice, with its bank's crossbar mux (the crossbar's part of the fan-in of the bank's write register), lies between its bank's west edge and the next bank, from 40 um above the macro row to the top of the core. Each read capture register is placed in the first row below its bank, under the read data pin that drives it, and held there through global placement. The reader, gather and packer lie south of the row and east of the first PPI pin, and the register block, configuration crossing and reset synchronizers south of bank 0. The deskew and the write scheduler serve every lane and are stacked in the north band over the channel between banks 3 and 4, each in a box one bank pitch wide from the slices' lower edge, 40 um above the macro row (``REGION_MARGIN``): the deskew in the first 90 um and the scheduler in the next 30 um (``SHARED_UNIT_ROWS``). The boxes lie inside the regions of slices 3 and 4. Line control is placed freely. It takes the two setting slots from the configuration crossing at the west end and hands each packet's command and settings to the packer at the east end, while only line active, the half, the lane map and W/16 go north to the queues. Placed in the north band, its buses crossed the macro row in the channel between banks 1 and 2, and global routing left 6,728 gcells of overflow there (run r17). A region in the south band below the middle channel (``SOUTH_UNITS``) was routed only together with the repeater taps that congested the band above the macro row, so it is not used. The regions are removed after global placement, so that clock and repair buffers can be legalized anywhere. The floorplan check holds every unit to its area with a tolerance of 20 um (read capture to the 60 um below its bank). Buffers and inverters are left out of that count, and up to 1% of a unit's other cells may lie outside.
 
 Signals route on met1 to met4. The power grid is met1 followpins, met4 vertical straps over the standard cells and met5 horizontal straps over the whole strip, which cross each SRAM's met4 rings. The block is fed at the west and east ends of the met5 straps.
 
 Repeaters
 ---------
 
-A net whose loads lie in three or more bank columns gets repeaters planned by distance after global placement (``flow/repeaters.tcl``). The crossbar's broadcast is most of them: each lane's write data, address and valid (272 nets) reach a multiplexer leaf in each of the eight slices. The read address and enable, the receiver settings and a few line-control nets follow the same rule. A bank column runs from one bank's west edge to the next bank's, about 743 um. For each such net the placer's timing buffers are taken out. A tap (``buf_6``) beside the driver takes the loads of the driver's own column. Each side that holds loads gets a launch repeater (``inv_16``) beside the driver, and from it a chain of ``inv_16`` with one repeater in every column that holds loads, placed at the centroid of that column's loads. Where two repeaters of a chain would stand more than 800 um apart (Manhattan), evenly spaced repeaters are put between them. The loads of each column hang on a tap of their own beside the chain, ``buf_6`` or ``inv_6`` as the polarity at that point requires, so the chain carries only its wire and the next repeater. In run r15 each ``buf_8`` of the chain drove its column's loads as well, and the block lane map's broadcast from lane 1 to bank 7 took 5.78 ns in nine of them at the slow corner. Each repeater drives one segment, so no net of the broadcast is longer than about one bank pitch and a tap. With one repeater in each column that also drove the column's loads, the largest half-perimeter of a repeater net after detailed placement was 1,098 um (run r10). A net with less than 2.0 ns of slack at the slow corner after global placement keeps the placer's timing-driven buffers. In run r15 the lane status into the deskew, the scheduler's slot bank and one bit of the line width were among them.
+A net whose loads lie in three or more bank columns gets repeaters planned by distance after global placement (``flow/repeaters.tcl``). The crossbar's broadcast is most of them: each lane's write data, address and valid (272 nets) reach a multiplexer leaf in each of the eight slices. The read address and enable, the receiver settings and a few line-control nets follow the same rule. A bank column runs from one bank's west edge to the next bank's, about 743 um. For each such net the placer's timing buffers are taken out. A repeater (``buf_8``) beside the driver takes the loads of the driver's own column. Each side that holds loads gets a launch repeater beside the driver, and from it a chain with one repeater in every column that holds loads, placed at the centroid of that column's loads. Where two repeaters of a chain would stand more than 800 um apart (Manhattan), evenly spaced repeaters are put between them. Each repeater drives its column's loads and the next repeater, so no net of the broadcast is longer than about one bank pitch and two taps. In run r15 the block lane map's broadcast from lane 1 to bank 7 took 5.78 ns in nine such repeaters at the slow corner. A chain of ``inv_16`` with each column's loads on a ``buf_6`` or ``inv_6`` tap of its own took that path from 5.29 to 3.05 ns at placement (run r16), but it added about 1,500 cells to the band above the macro row, and global routing then ended with 251 gcells of overflow there, nearly all on repeater nets, where the ``buf_8`` chain left none (run r18). The bank's write register, which now loads in every cycle, removes the 2.3 ns of enable fan-out at the end of that path instead (section Line buffer). After detailed placement the largest half-perimeter of a repeater net was 1,098 um (run r10). A net with less than 2.0 ns of slack at the slow corner after global placement keeps the placer's timing-driven buffers. In run r15 the lane status into the deskew, the scheduler's slot bank and one bit of the line width were among them.
 
 The reason is in runs r02 to r06. The placer's buffer trees on the broadcast left nets of 1 to 2 mm on met3 with three or four small gates on them. Such a net breaks the side-area antenna rule of met3 (400, or 2,609 plus about 400 per um2 of diode, 0.43 um2 a diode) by more than a few diodes can cover, and global routing put up to 34 diodes on one of them (r06: 124 crossbar nets over the ratio, 20,462 diodes in the block). The diodes and long taps then broke the 1.5 ns slew limit after detailed routing (411 pins in r06). A repeater's input (0.74 um2 of gate) behind one bank pitch of met3 needs one diode at most. In run r09 one repeater beside the driver still fed both chains, so 155 nets ran from one column's centroid to the other side's, with half-perimeters up to 2.1 mm. Those nets held all five pins over the slew limit at sign-off (up to 1.664 ns) and the one net over the antenna ratio, and 24 of them were over 1.2 ns at the slow corner; no other repeater net was over 1.23 ns. The launch repeater for each side and the repeaters between columns (3,351 repeaters in r10 against 2,366) remove those nets.
 

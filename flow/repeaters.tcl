@@ -56,17 +56,15 @@ proc leaf_loads {net} {
 # stood up to 65 in a square of 50 um (run r07). Global routing's antenna
 # passes then took 10 to 20 minutes each in that congestion, against about
 # one without the repeaters. Each repeater therefore takes the nearest
-# square of REPEATER_BIN um in its row of squares, then in the two rows
-# above and below, that holds fewer than REPEATER_BIN_CAP repeaters. With
-# one row each way the column taps filled every square near the crossbar's
-# muxes, and late chains were pushed to the ends of the strip.
+# square of REPEATER_BIN um in its row of squares, then in the rows above
+# and below, that holds fewer than REPEATER_BIN_CAP repeaters.
 proc free_bin {x y} {
   global repeater_bins
   set size [expr {round($::env(REPEATER_BIN) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
   set bx [expr {$x / $size}]
   set by [expr {$y / $size}]
   for {set distance 0} {$distance < 200} {incr distance} {
-    foreach dy {0 -1 1 -2 2} {
+    foreach dy {0 -1 1} {
       foreach dx [expr {$distance == 0 ? {0} : [list -$distance $distance]}] {
         set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
         if {![dict exists $repeater_bins $key] || [dict get $repeater_bins $key] < $::env(REPEATER_BIN_CAP)} {
@@ -82,25 +80,19 @@ proc free_bin {x y} {
   utl::error FLW 702 "no free square for a repeater near ($x, $y)"
 }
 
-# A repeater of the given cell on the input net, driving the given loads
-# from a net of its own, at the nearest free square to (x, y). Returns its
-# output net.
-proc add_repeater {input x y loads cell} {
+# A repeater on the input net, driving the given loads from a net of its own,
+# at the nearest free square to (x, y). Returns its output net.
+proc add_repeater {input x y loads} {
   global repeater_index
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
+  set master [[ord::get_db] findMaster $::env(REPEATER_CELL)]
   while {[$block findInst repeater_$repeater_index] ne "NULL" || [$block findNet repeater_net_$repeater_index] ne "NULL"} {
     incr repeater_index
   }
   set repeater [odb::dbInst_create $block $master repeater_$repeater_index]
   set output [odb::dbNet_create $block repeater_net_$repeater_index]
-  foreach iterm [$repeater getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    }
-  }
+  [$repeater findITerm A] connect $input
+  [$repeater findITerm X] connect $output
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
@@ -116,15 +108,10 @@ proc plan_repeaters {} {
   set repeater_index 0
   set repeater_bins [dict create]
   set block [ord::get_db_block]
-  set spine $::env(REPEATER_CELL)
-  set tap_buffer $::env(REPEATER_TAP_BUFFER)
-  set tap_inverter $::env(REPEATER_TAP_INVERTER)
-  foreach cell [list $spine $tap_buffer $tap_inverter] {
-    if {[[ord::get_db] findMaster $cell] eq "NULL"} {
-      utl::error FLW 701 "repeater cell $cell not found"
-    }
+  set master [[ord::get_db] findMaster $::env(REPEATER_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 701 "repeater cell $::env(REPEATER_CELL) not found"
   }
-  set spine_inverts [is_inverter [[ord::get_db] findMaster $spine]]
   set banks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -182,7 +169,6 @@ proc plan_repeaters {} {
   set span [expr {$::env(REPEATER_MAX_SPAN) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set removed 0
   set added 0
-  set taps 0
   set between 0
   foreach plan $plans {
     lassign $plan net source leaves buffers columns
@@ -204,17 +190,15 @@ proc plan_repeaters {} {
 
     lassign [$source getAvgXY] found driver_x driver_y
     set home [column_of $driver_x $edges]
-
-    # The loads of a column hang on a tap of their own, so the chain
-    # carries only wire and the next repeater. In run r15 the chain's
-    # buf_8 repeaters drove the column's loads as well, took 0.58 to 0.74 ns
-    # each at the slow corner, and carried the block lane map's broadcast
-    # from lane 1 to bank 7 in 5.78 ns. An inverting chain costs about half
-    # of that, and each tap then restores the polarity.
+    # The driver's own column gets a repeater beside the driver for its
+    # loads. Each side gets a launch repeater beside the driver, then a
+    # chain with one repeater at the centroid of each column's loads. In
+    # run r09 one repeater beside the driver fed both chains, and those
+    # nets, 1.4 to 1.75 mm long, held the five pins over the slew limit and
+    # the net over the antenna ratio.
     if {[dict exists $columns $home]} {
-      add_repeater $net $driver_x $driver_y [dict get $columns $home] $tap_buffer
+      add_repeater $net $driver_x $driver_y [dict get $columns $home]
       incr added
-      incr taps
     }
     foreach side {west east} {
       set chain [lsort -integer [expr {$side eq "west" ? "-decreasing" : "-increasing"}] \
@@ -222,8 +206,7 @@ proc plan_repeaters {} {
       if {[llength $chain] == 0} {
         continue
       }
-      set previous [add_repeater $net $driver_x $driver_y {} $spine]
-      set inverted $spine_inverts
+      set previous [add_repeater $net $driver_x $driver_y {}]
       incr added
       set px $driver_x
       set py $driver_y
@@ -231,32 +214,22 @@ proc plan_repeaters {} {
         set loads [dict get $columns $column]
         set x [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 1}]] / double([llength $loads]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 2}]] / double([llength $loads]))}]
-
         # evenly spaced repeaters where two in the chain would stand more
         # than REPEATER_MAX_SPAN apart
         set steps [expr {max(1, int(ceil((abs($x - $px) + abs($y - $py)) / double($span))))}]
         for {set step 1} {$step < $steps} {incr step} {
           set previous [add_repeater $previous [expr {round($px + ($x - $px) * $step / double($steps))}] \
-            [expr {round($py + ($y - $py) * $step / double($steps))}] {} $spine]
-          set inverted [expr {$inverted ^ $spine_inverts}]
+            [expr {round($py + ($y - $py) * $step / double($steps))}] {}]
           incr added
           incr between
         }
-
-        # chain repeater at the column, except at the chain's end
-        if {$column != [lindex $chain end]} {
-          set previous [add_repeater $previous $x $y {} $spine]
-          set inverted [expr {$inverted ^ $spine_inverts}]
-          incr added
-        }
-        add_repeater $previous $x $y $loads [expr {$inverted ? $tap_inverter : $tap_buffer}]
+        set previous [add_repeater $previous $x $y $loads]
         incr added
-        incr taps
         set px $x
         set py $y
       }
     }
   }
-  puts [format "repeaters: %d nets over %d or more columns, %d left to repair with under %.1f ns of slack, %d placer buffers removed, %d repeaters added, %d of them taps and %d between columns" \
-    [llength $plans] $min_columns $critical $min_slack $removed $added $taps $between]
+  puts [format "repeaters: %d nets over %d or more columns, %d left to repair with under %.1f ns of slack, %d placer buffers removed, %d repeaters added, %d of them between columns" \
+    [llength $plans] $min_columns $critical $min_slack $removed $added $between]
 }

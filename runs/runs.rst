@@ -222,3 +222,21 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      - r17_release_2_0_placement
+   * - r18
+     - kept status candidates, line control free, inv_16 repeater taps; to global routing
+     - -1.689 (core_clk, 12.0 ns, global routing before repair)
+     - -64.05
+     -
+     - 251
+     -
+     - 2,952,593 (after detailed placement)
+     - r18_congestion_at_global_route
+   * - r18
+     - the same with the buf_8 repeater chain; global routing stage complete
+     - +0.196 (core_clk, 12.0 ns, end of global routing)
+     - 0
+     - +0.100
+     - 0
+     -
+     - 2,927,434 (after detailed placement)
+     - r18_congestion_at_global_route
