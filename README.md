@@ -14,8 +14,8 @@ The ECO (specification, section Releases) added 64 `and2_1` between the PPI regi
 
 **Release 2.0 is in preparation and is not signed off.** It will be one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). At this commit:
 
-- Closed: each class of core misses of runs r14 and r15 has a change at its cause in the RTL. Each lane registers its effective status for the deskew, with the pop as the last select, and keeps the candidates of that select apart in synthesis. Each reorder queue holds its own slot register and copies of line control's settings, with the pixel stream one cycle later. The bank's write register loads in every cycle, so the crossbar's valid drives one flop. `ppi_ready` stops the reader through its enable and remaining count only. These changes passed a design review whose findings are in `doc/design_review.rst` (section Release 2.0 changes). The testbench passes at 12.8 and 12.0 ns, and the design's own testbench catches 28 of 30 mutants and 19 of 20 in control logic, with 99.6% of lines and 98.6% of branches covered. The flow builds to 12.0 ns from synthesis on. The crossbar's repeaters are an `inv_16` chain with each column's loads on a tap of their own (5.29 to 3.05 ns from lane 1 to bank 7 at placement, on the stitched database of run r15, `runs/r16_flow_at_12ns.rst`). The reset trees are planned like the clock tree (`hresetn` recovery +1.94 to +7.28 ns at placement on the same database, `runs/r16_flow_at_12ns.rst` and specification, section Reset distribution). The deskew and the scheduler have regions in the north band and line control one in the south band, which the floorplan check holds. Cells move off the edges of the detailed router's first-pass squares, at which the closing ECO's `DRT-1231` retry fired. The project's own checks run at both grades where the period enters, and the hand-off views hold one SDC per mode and grade. The lock of the testbench is copied in, and the open items stand in `tb/pending`.
-- Open: no layout of the new RTL has been routed. Run r17 (`runs/r17_release_2_0_placement.rst`) took it through the clock tree with the pop decision as the worst core path (+0.092 ns at 12.0 ns after the tree), but global routing left 111 gcells of overflow and the incremental route after repair stopped with `GRT-0232`. A first placement of r17 with line control in the north band had left 6,728. Neither grade is signed off, and `tb/pending` holds each grade's setup miss from run r15. The kept candidates of the status register (commit 9f06989) have not been laid out.
+- Closed: each class of core misses of runs r14 and r15 has a change at its cause in the RTL. Each lane registers its effective status for the deskew, with the pop as the last select, and keeps the candidates of that select apart in synthesis. Each reorder queue holds its own slot register and copies of line control's settings, with the pixel stream one cycle later. The bank's write register loads in every cycle, so the crossbar's valid drives one flop. `ppi_ready` stops the reader through its enable and remaining count only. These changes passed a design review whose findings are in `doc/design_review.rst` (section Release 2.0 changes). The testbench passes at 12.8 and 12.0 ns, and the design's own testbench catches 28 of 30 mutants and 19 of 20 in control logic, with 99.6% of lines and 98.6% of branches covered. The flow builds to 12.0 ns from synthesis on. The reset trees are planned like the clock tree (`hresetn` recovery +1.94 to +7.28 ns at placement on the same database, `runs/r16_flow_at_12ns.rst` and specification, section Reset distribution). The deskew and the scheduler have regions in the north band, which the floorplan check holds. Cells move off the edges of the detailed router's first-pass squares, at which the closing ECO's `DRT-1231` retry fired. The project's own checks run at both grades where the period enters, and the hand-off views hold one SDC per mode and grade. The lock of the testbench is copied in, and the open items stand in `tb/pending`.
+- Open: no layout of the new RTL has been routed in detail, and neither grade is signed off. `tb/pending` holds each grade's setup miss from run r15. Run r17 (`runs/r17_release_2_0_placement.rst`) stopped in global routing twice: with line control in the north band its buses left 6,728 gcells of overflow in the channel between banks 1 and 2, and in the south band 111 gcells on met3 and met4 detoured a clock tap's net (lane 3's queue clocks 2.4 ns late), after which the incremental route stopped with `GRT-0232`. Run r18 (`runs/r18_congestion_at_global_route.rst`) traced the overflow to the crossbar's repeater taps, which were then dropped for the `buf_8` chain, with line control placed freely. With the kept status candidates that placement ended global routing at +0.196 ns on the core at 12.0 ns, the pop decision still the worst path, with no overflow. Line control has no planned place at this commit. The record run and the release run under both configurations are the next work.
 
 ## Targets and results of release 1.2
 
@@ -54,7 +54,7 @@ Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW a
 
 Known weaknesses:
 
-- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path of release 1.2 at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). At 12.0 ns it misses by 0.766 ns (run r14), and the first layout with the byte gates in the RTL misses it by 0.088 ns at 12.8 ns and 0.888 ns at 12.0 ns (run r15). The registered status of release 2.0's RTL took it to +0.092 ns at 12.0 ns after the clock tree (run r17), still the worst core path, with six gates after the pop in the lane that the kept candidates of commit 9f06989 reduce to three in synthesis.
+- The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path of release 1.2 at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). At 12.0 ns it misses by 0.766 ns (run r14), and the first layout with the byte gates in the RTL misses it by 0.088 ns at 12.8 ns and 0.888 ns at 12.0 ns (run r15). The registered status of release 2.0's RTL took it to +0.092 ns at 12.0 ns after the clock tree (run r17), still the worst core path, with six gates after the pop in the lane that the kept candidates of commit 9f06989 reduce to three in synthesis. With them it is +0.196 ns at the end of global routing (run r18). In run r15 the same path read -0.639 ns at the end of global routing and -0.088 ns at sign-off after the closing ECO, both at 12.8 ns, so the estimate at that stage has been pessimistic, but no layout of the new RTL has reached sign-off.
 - The closing ECO's incremental route meets `DRT-1231` (a pin without an access point) on a register's reset pin, once in each of r10, r11 and r13 at the same cell and in r15 at another. The step then runs again with the nets around that cell routed again and completes. It is tried at most four times, and a fourth miss stops the run. Both cells had their reset pin's met1 across an edge of the router's first-pass squares with every access point on one side. The flow now moves such cells off the edges after every legalization (46 moved and 2 without room in run r17), and the retry stays until a closing ECO runs without it.
 - CI (`.ci/run` in a clean clone with an empty HOME) took 24 minutes 10 seconds on commit 8a88e4c and 26 minutes 30 seconds on f617781, against the target of about 20 minutes. On commits 639b85f, b36e53b and 9f06989 it took 29 minutes 56 seconds, 26 minutes 42 seconds and 27 minutes 7 seconds, each with a run of ten or twelve threads of the flow beside it. Global placement is most of it. Timed line by line (run r16), its initial and Nesterov placement take 15 seconds and the first timing-driven `repair_design` more than ten minutes. Placement without the timing-driven repair takes 23 seconds, but the repeater plan chooses its nets by the slack that the repair leaves, so that change waits for a plan that chooses its nets without it.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
@@ -77,7 +77,7 @@ Neither layout below is signed off at 12.0 ns. The timing figures are sign-off's
 | packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
 | `CLK_START` | at least 356.4 ns, 30 cycles | a write below 30 stores 30 | `regs` and `phy` runs at both periods |
 
-Run r14 proposes a change at the cause of each class of core misses, and run r15 adds the write crossbar. Each is in the RTL or the flow at this commit (see the release 2.0 status above), and none of them has reached a routed layout. At placement and after the clock tree in run r17, at 12.0 ns, the slot broadcast, the line settings, the lane status into the deskew, the write crossbar and the packer into the reader kept 3.7 ns or more, and the pop decision +0.58 ns (first placement) and +0.09 ns (second).
+Run r14 proposes a change at the cause of each class of core misses, and run r15 adds the write crossbar. Each is in the RTL or the flow at this commit (see the release 2.0 status above), but the write crossbar's repeater taps were dropped again for congestion (run r18), and none of the changes has reached a detailed-routed layout. At placement and after the clock tree in run r17, at 12.0 ns, the slot broadcast, the line settings, the lane status into the deskew, the write crossbar and the packer into the reader kept 3.7 ns or more, and the pop decision +0.58 ns (first placement) and +0.09 ns (second). In run r18 every core path ended global routing with +0.196 ns or more.
 
 ## Building
 
