@@ -101,7 +101,7 @@ The same global route was run again on the clock tree stage's database (50 extra
      5    1.523    1.139    0.460   15.395 ^ core_clk_tap_3/Y (sky130_fd_sc_hd__clkinv_16)
      1    0.011    0.123    2.179   17.574 ^ core_clk_tap_3_north_gates/X (sky130_fd_sc_hd__clkbuf_16)
 
-The tap stands in the channel between banks 2 and 3 at (2262.7, 416.2) um, and its loads in the north band, at (2470.7, 835.0) and (2636.3, 764.3) um. Clock nets are held to met3 and met4, and those layers carry 110 of the 111 overflowed gcells, so the tap's net was routed a long way round. The channels between the banks hold the clock taps and every net between the bands. Line control's region puts its buses to the configuration crossing and the packer in the south band, but its nets to the deskew and the queues, and the reset trees' taps for the far band, cross the macro row through the middle channels. Which of these fills met3 and met4 there was not separated. Line control's placement, free in run r15, where global routing ended with no overflow, and the reset taps that cross the macro row are the next things to change, judged at global routing.
+The tap stands in the channel between banks 2 and 3 at (2262.7, 416.2) um, and its loads in the north band, at (2470.7, 835.0) and (2636.3, 764.3) um. Clock nets are held to met3 and met4, and those layers carry 110 of the 111 overflowed gcells, so the tap's net was routed a long way round. The channels between the banks hold the clock taps and every net between the bands. Line control's region puts its buses to the configuration crossing and the packer in the south band, but its nets to the deskew and the queues, and the reset trees' taps for the far band, cross the macro row through the middle channels. Which of these fills met3 and met4 there was not separated. Run r18 separated them at global routing: with line control free the overflow stayed, and without the crossbar's repeater taps it went (``runs/r18_congestion_at_global_route.rst``).
 
 Not run
 -------
