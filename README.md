@@ -56,7 +56,7 @@ Known weaknesses:
 
 - The pop decision, a round trip from the lanes' FIFO heads through the deskew to lane 7, keeps the worst core path of release 1.2 at +0.034 ns. Its data path is 11.4 ns across most of the strip, and only the closing ECO's final round closes it (`runs/r10_launch_repeaters.rst`). At 12.0 ns it misses by 0.766 ns (run r14), and the first layout with the byte gates in the RTL misses it by 0.088 ns at 12.8 ns and 0.888 ns at 12.0 ns (run r15). The registered status of release 2.0's RTL took it to +0.092 ns at 12.0 ns after the clock tree (run r17), still the worst core path, with six gates after the pop in the lane that the kept candidates of commit 9f06989 reduce to three in synthesis. With them it is +0.196 ns at the end of global routing (run r18). In run r15 the same path read -0.639 ns at the end of global routing and -0.088 ns at sign-off after the closing ECO, both at 12.8 ns, so the estimate at that stage has been pessimistic, but no layout of the new RTL has reached sign-off.
 - The closing ECO's incremental route meets `DRT-1231` (a pin without an access point) on a register's reset pin, once in each of r10, r11 and r13 at the same cell and in r15 at another. The step then runs again with the nets around that cell routed again and completes. It is tried at most four times, and a fourth miss stops the run. Both cells had their reset pin's met1 across an edge of the router's first-pass squares with every access point on one side. The flow now moves such cells off the edges after every legalization (46 moved and 2 without room in run r17), and the retry stays until a closing ECO runs without it.
-- CI (`.ci/run` in a clean clone with an empty HOME) took 24 minutes 10 seconds on commit 8a88e4c and 26 minutes 30 seconds on f617781, against the target of about 20 minutes. On commits 639b85f, b36e53b and 9f06989 it took 29 minutes 56 seconds, 26 minutes 42 seconds and 27 minutes 7 seconds, each with a run of ten or twelve threads of the flow beside it. Global placement is most of it. Timed line by line (run r16), its initial and Nesterov placement take 15 seconds and the first timing-driven `repair_design` more than ten minutes. Placement without the timing-driven repair takes 23 seconds, but the repeater plan chooses its nets by the slack that the repair leaves, so that change waits for a plan that chooses its nets without it.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 24 minutes 10 seconds on commit 8a88e4c and 26 minutes 30 seconds on f617781, against the target of about 20 minutes. On commits 639b85f, b36e53b and 9f06989 it took 29 minutes 56 seconds, 26 minutes 42 seconds and 27 minutes 7 seconds, each with a run of ten or twelve threads of the flow beside it, and on commit 6f07ec1, alone on the machine, 27 minutes 30 seconds, of which global placement took 20 minutes 7 seconds. Global placement is most of it. Timed line by line (run r16), its initial and Nesterov placement take 15 seconds and the first timing-driven `repair_design` more than ten minutes. Placement without the timing-driven repair takes 23 seconds, but the repeater plan chooses its nets by the slack that the repair leaves, so that change waits for a plan that chooses its nets without it.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
 - The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
