@@ -289,7 +289,7 @@ The changes made for the 12.0 ns grade (registered lane status, slot registers a
      - specification corrected (section Clocks, resets and modes); bench run ``resets`` at both periods
    * - R6
      - Rates and latency
-     - Held. A packet of 4 + 6,144 + 2 = 6,150 bytes at 8 bytes a cycle takes 769 cycles (limit 780). 512 and 520 rx cycles take 832 and 845 cycles at 78 MHz and 888.9 and 902.8 cycles at 83.3 MHz (889 and 903). With 802 cycles a packet the margins are 43 and 101 cycles. Issue to PPI register is still 6 cycles. In the block map the second input register moves line complete to 11 cycles after the last pixel leaves the deskew (the last lane waits 7 cycles for its slot). The next line starts at least 9 rx cycles later, about 14 cycles at 12.8 ns and 15 at 12.0 ns. The margin falls from 3 to 2 cycles at 12.8 ns and is not derived in the specification.
+     - Held. A packet of 4 + 6,144 + 2 = 6,150 bytes at 8 bytes a cycle takes 769 cycles (limit 780). 512 and 520 rx cycles take 832 and 845 cycles at 78 MHz and 888.9 and 902.8 cycles at 83.3 MHz (889 and 903). With 803 cycles a packet the margins are 42 and 100 cycles. Issue to PPI register is still 6 cycles. In the block map the second input register moves line complete to 11 cycles after the last pixel leaves the deskew (the last lane waits 7 cycles for its slot). The next line starts at least 9 rx cycles later, about 14 cycles at 12.8 ns and 15 at 12.0 ns. The margin falls from 3 to 2 cycles at 12.8 ns and is not derived in the specification.
      - none
      - No change. Giving that margin in the section Line buffer would help the tests.
      - bench workload runs at both periods (``bench_max_packet_cycles``, ``bench_lp_gaps_checked``) and ``make latency``; the margin is given in section Line buffer

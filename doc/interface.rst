@@ -211,14 +211,14 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
      - the line is dropped and counted in ``ABORTED_LINES``, the lane loses lock and counts one in ``LOCK_LOSSES``
    * - FFFh 000h 000h and an invalid code word at the locked offset
      - the lane loses lock (``LOCK_LOSSES``), and a line in progress is dropped (``ABORTED_LINES``)
-   * - more than W/16 pairs on a lane
-     - the extra pairs are dropped and the lane counts one in ``LONG_LINES``
+   * - more than W/8 pixels on a lane
+     - ``LONG_LINES`` and ``IRQ_STATUS.LONG`` stay 0: a lane that sends more than W/8 pixels has no EAV at the expected place
    * - first pixels of the eight lanes spread by up to 10 words
      - the line is taken
    * - first pixels spread by 11 words or more, a SAV on one lane while others are mid-line, or an overflow of a lane's skew FIFO
      - the line is dropped and counted in ``ABORTED_LINES``. A skew FIFO can overflow only if ``core_clk`` stops while lines arrive, and no line is then sent with words missing
 
-An unlocked lane relocks at the next valid sync sequence at any offset. After a dropped line every lane is flushed to its next SAV, so the next line is taken whole. ``SHORT_LINES`` and ``LONG_LINES`` count lanes, so one line can add up to eight.
+An unlocked lane relocks at the next valid sync sequence at any offset. After a dropped line every lane is flushed to its next SAV, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
 
 Line buffer
 -----------
@@ -308,7 +308,7 @@ The PHY timing comes from ``PHY_TIMING`` in the frame's setting set. All counts 
    * - ``ppi_clk_request`` falls
      - ``CLK_POST`` cycles after the ``ppi_request`` of the frame end packet fell
 
-If ``ppi_ready`` is not high on all four lanes in the expected cycle, or falls on any lane during the burst, the packet is ended at once: ``ppi_request`` falls in the next cycle, ``ppi_valid`` is 0 from then on, the error is counted in ``PPI_ERRORS`` and the line half is freed. The following packets are sent as usual.
+If ``ppi_ready`` is not high on all four lanes in the expected cycle, or falls on any lane during the burst, the packet is ended at once: ``ppi_request`` falls in the next cycle, ``ppi_valid`` is 0 from then on, the error is counted in ``PPI_ERRORS`` and the line half is freed. The following packets are sent as usual. ``ppi_ready`` is read only in the cycles in which a word is presented, and its value in other cycles has no effect.
 
 The first read of a line is issued ``PHY_START`` - 6 cycles after ``ppi_request`` rises, and reaches ``ppi_data`` 6 cycles after it is issued.
 
@@ -385,7 +385,7 @@ The registers are 32 bits wide at word offsets of ``haddr[11:0]``. ``haddr[1:0]`
      - ``LONG_LINES``
      - RO, write clears
      - 0
-     - lanes cut, one count per lane and line
+     - stays 0, since a lane with more than W/8 pixels has no EAV at the expected place
    * - 030h
      - ``LOCK_LOSSES``
      - RO, write clears
@@ -400,7 +400,7 @@ The registers are 32 bits wide at word offsets of ``haddr[11:0]``. ``haddr[1:0]`
      - ``FRAMES_SENT``
      - RO, write clears
      - 0
-     - frame end packets sent
+     - frame end packets sent complete
    * - 03Ch
      - ``LINES_SENT``
      - RO, write clears
@@ -507,7 +507,7 @@ Interrupts
      - ``SHORT_LINES``
    * - 3
      - ``LONG``
-     - ``LONG_LINES``
+     - ``LONG_LINES``, which stays 0
    * - 4
      - ``LOCK_LOST``
      - ``LOCK_LOSSES``
@@ -516,12 +516,12 @@ Interrupts
      - ``PPI_ERRORS``
    * - 6
      - ``FRAME_END``
-     - ``FRAMES_SENT`` (frame end packet sent)
+     - ``FRAMES_SENT`` (frame end packet sent complete)
 
 Counters
 ~~~~~~~~
 
-The eight event counters are 16 bits wide in bits 15:0 and stop at FFFFh. A write of any value clears a counter. Events from the rx and core domains reach the counters and ``IRQ_STATUS`` within 20 ``hclk`` cycles of the event, and an isolated event within 8, counted from the ``rx_clk`` or ``core_clk`` edge that completes the event. Several events can arrive in one ``hclk`` cycle and add together. No event is lost while ``hclk`` runs and the domains are out of reset.
+The eight event counters are 16 bits wide in bits 15:0 and stop at FFFFh. A write of any value clears a counter. Events from the rx and core domains reach the counters and ``IRQ_STATUS`` within 20 ``hclk`` cycles of the event, and an isolated event within 8, counted from the ``rx_clk`` or ``core_clk`` edge that completes the event. Several events can arrive in one ``hclk`` cycle and add together. No event is lost while ``hclk`` runs and the domains are out of reset. A line that is dropped for lack of a free half and then aborted by the deskew counts in both ``DROPPED_LINES`` and ``ABORTED_LINES``.
 
 Configuration changes
 ---------------------

@@ -209,8 +209,8 @@ Rates and latency
      - 4 + 4,096 x 1.5 + 2 = 6,150 bytes at 8 bytes a cycle
      - 769 cycles, limit 780
    * - line cost at the PPI
-     - ``PHY_START`` + 769 + ``LP_GAP`` = 20 + 769 + 13
-     - 802 cycles
+     - ``PHY_START`` + 769 + ``LP_GAP`` + 1 = 20 + 769 + 13 + 1
+     - 803 cycles
    * - read rate
      - 8 banks x 2 pixels every third cycle
      - 8 bytes a cycle
@@ -221,9 +221,9 @@ Rates and latency
      - issue to PPI register
      - 6 cycles, limit 6
 
-The pixel payload alone of a 4,096-pixel line takes 512 rx cycles, 832 core cycles. With the eight sync words the shortest line period is 520 rx cycles. The packet and its PPI overheads take 802 cycles, which leaves 43 cycles a line against the shortest line period. The second input register of the reorder queues makes every half full one cycle later, which moves each line's packet by one cycle and changes no figure in the table.
+The pixel payload alone of a 4,096-pixel line takes 512 rx cycles, 832 core cycles. With the eight sync words the shortest line period is 520 rx cycles. The packet and its PPI overheads take 803 cycles, because ``ppi_request`` falls in the cycle after the last word and rises again ``LP_GAP`` + 1 cycles after the fall. That leaves 42 cycles a line against the shortest line period. The second input register of the reorder queues makes every half full one cycle later, which moves each line's packet by one cycle and changes no figure in the table.
 
-For a narrower line the packet's fixed cost dominates. A line of W pixels takes W/8 + 8 rx cycles, that is 1.625 (W/8 + 8) core cycles, and costs ``PHY_START`` + ceil((1.5 W + 6) / 8) + ``LP_GAP`` core cycles at the PPI. Full rate is held when the second is not larger than the first, which at the reset values holds for W of about 1,400 and more. Narrower lines at minimum blanking need more horizontal blanking, or some lines are dropped for lack of a free half.
+For a narrower line the packet's fixed cost dominates. A line of W pixels takes W/8 + 8 rx cycles, that is 1.625 (W/8 + 8) core cycles, and costs ``PHY_START`` + ceil((1.5 W + 6) / 8) + ``LP_GAP`` + 1 core cycles at the PPI. Full rate is held when the second is not larger than the first, which at the reset values holds for W of about 1,400 and more. Narrower lines at minimum blanking need more horizontal blanking, or some lines are dropped for lack of a free half.
 
 Speed grades
 ------------
@@ -251,13 +251,13 @@ The faster core leaves more cycles for a line, while a packet costs the same num
      - 845 core cycles
      - 903 core cycles
    * - line cost at the PPI
-     - ``PHY_START`` + 769 + ``LP_GAP`` at the reset values
-     - 802 cycles
-     - 802 cycles
+     - ``PHY_START`` + 769 + ``LP_GAP`` + 1 at the reset values
+     - 803 cycles
+     - 803 cycles
    * - margin per line
      -
-     - 43 cycles
-     - 101 cycles
+     - 42 cycles
+     - 100 cycles
 
 D-PHY minimums are times, so their counts in byte clocks grow with the clock. The clock lane's start (LPX, HS-prepare and HS-zero, with 8 UI) takes 356.4 ns, which is 28 cycles at 12.8 ns and 30 at 12.0 ns. ``CLK_START`` therefore has a floor of 30 at both grades, which costs two cycles at each frame start at 78 MHz. The integration notes give each grade's least counts.
 
