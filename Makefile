@@ -302,6 +302,7 @@ FORCE:
 include flow/backend.mk
 include tests/bench.mk
 include tests/checks.mk
+include tests/faults.mk
 
 # the 83.3 MHz grade's design description: design.json with that grade's
 # core period and constraints

@@ -15,17 +15,19 @@ Reference model
    * - stage
      - what the model does
    * - lane front end
-     - While a lane is unlocked, the model forms the twelve candidate words of the window {raw[m-1], raw[m]} in every cycle m and locks the first offset that shows FFFh 000h 000h and one of the four code words. Once locked, it counts W/8 pixels after an active SAV. An EAV found earlier gives a short lane line. Anything other than FFFh 000h 000h 9D0h at the expected place aborts the lane's line and drops the lock, and so does FFFh 000h 000h with an invalid code word. Blanking SAVs are recorded as frame markers.
+     - While a lane is unlocked, the model forms the twelve candidate words of the window {raw[m-1], raw[m]} in every cycle m and locks the first offset that shows FFFh 000h 000h and one of the four code words. Once locked, it reads only that offset, so a sync sequence at another offset, in pixels or in horizontal blanking, changes nothing. It counts W/8 pixels after an active SAV. An EAV found earlier gives a short lane line, which has no pixel when the EAV follows the SAV directly. Anything other than FFFh 000h 000h 9D0h at the expected place aborts the lane's line and drops the lock, and so does FFFh 000h 000h with an invalid code word, at the first pixel as anywhere else. The lane relocks in the same cycle where a valid sync sequence ends there at any offset, and the code word of the sequence that aborted the line never acts.
+   * - frame state
+     - Each lane is in a frame's active lines, in blanking, or in an unknown state, which it holds from reset until a blanking code acts. A lane in the unknown state opens no line. The code word of the sequence at which a lane locks acts only when its frame state is known, so a lane that lost its lock inside a frame takes the next line and the frame end, while a lane after reset waits for a later blanking code. A blanking SAV after active lines is the lane's frame end marker, and a line opened after a blanking code carries the frame start.
    * - deskew
-     - Lane lines are grouped by the cycle of their first pixel. A lane's next line belongs to the line in progress if its first pixel comes within W/8 words of the earliest lane's, or within 10 words where W/8 is smaller. The deskew starts the line when every lane of the group has its first pixel, the first pixels spread at most 10 words, and no lane has aborted before the last first pixel. A line that is not started, or in which a lane aborts later, is dropped and counted.
+     - Every lane line gets a line tag. A tag window opens at the first pixel of a lane line when no window is open, and every lane line whose first pixel comes while it is open takes its tag, marked late if the first pixel comes 11 words or more after the window opened. The window closes once it is 11 words old and every lane line that took its tag has ended, or when a lane that took its tag starts another line. The deskew takes the oldest tag at the heads of the lanes. It starts the line when all eight lanes hold that tag, none of them late, and no lane has aborted before the last first pixel. Otherwise the line is dropped and counted once, and the lane lines of that tag that come later are discarded without a count. A line in which a lane aborts after the start is dropped and counted.
    * - placement
      - A short lane is padded with zero pixels to W/8. Pairs beyond W/16 are cut and counted. Pairs are placed into columns by the lane map.
    * - frames
-     - The first blanking SAV after active lines ends a frame, and the first line after blanking opens one. The frame uses the setting set that its lines were received with.
+     - A frame ends once every lane has given its frame end marker, and the first line that carries the frame start opens the next one. The frame uses the setting set that its lines were received with.
    * - packets
      - The frame start packet is sent when the deskew starts the first line of a frame, even if a lane aborts that line later. Lines that are not started do not send it, so it moves to the next started line of the frame, and a frame in which no line is started sends nothing. A long packet follows for each line kept, and a frame end packet follows at the frame end if the frame start packet was sent, with or without long packets between them. Header ECC, RAW12 payload and CRC-16 are formed as the interface document gives them. The frame number counts frame start packets from 1.
 
-The model has no clocks. It assumes that every line started by the deskew finds a free line half (so the frame start packet goes with the first started line) and that every line kept is sent, so it does not predict lines dropped for lack of a free line half (``DROPPED_LINES``), PPI errors, resets, ``CTRL.ENABLE`` = 0 or a skew FIFO overflow. Time enters only as the rx cycle number, for the skew between lanes and for the second setting set. The lanes switch to that set at the first frame start after the rx cycle at which it is written. The cases write it during the active lines of a frame, at least 200 rx cycles away from any frame boundary, so the time the crossing takes does not change the outcome. The interface document leaves some lane faults open, such as an early sync sequence with a code word other than 9D0h, or lanes that disagree about a blanking line. The model treats the first as a wrong EAV and takes frame markers from any lane, and no case contains either. Whether a lane aborted before the last lane's first pixel is decided on rx cycles of the raw stream, without the front end's four-word hold. This matters only for an abort inside the skew window (a missing EAV at W of 48 or less, or an early sync sequence), which no case contains.
+The model has no clocks. It assumes that every line started by the deskew finds a free line half (so the frame start packet goes with the first started line) and that every line kept is sent, so it does not predict lines dropped for lack of a free line half (``DROPPED_LINES``), PPI errors, resets, ``CTRL.ENABLE`` = 0 or a skew FIFO overflow. Time enters only as the rx cycle number, for the skew between lanes and for the second setting set. The lanes switch to that set at the first frame start after the rx cycle at which it is written. The cases write it during the active lines of a frame, at least 200 rx cycles away from any frame boundary, so the time the crossing takes does not change the outcome. The model treats an early sync sequence with a code word other than 9D0h as a wrong EAV. A blanking code that acts on some lanes and not on others gives no frame end, and no case contains one. Whether a lane aborted before the last lane's first pixel, and whether a first pixel is late, is decided on rx cycles of the raw stream, without the front end's four-word hold. The first matters only for an abort inside the skew window (a missing EAV at W of 48 or less, or an early sync sequence), where it decides whether a frame's first line sends the frame start packet. The cases place such aborts only on lines after a frame's first.
 
 Self-checks
 ~~~~~~~~~~~
@@ -45,9 +47,9 @@ Self-checks
    * - packing and placement
      - RAW12 byte order, the 6,150-byte packet of a 4,096-pixel line, both lane maps and zero padding on small hand-made lines
    * - front end
-     - one lane at every bit offset, pixels that look like sync words, early, missing and wrong EAVs, an invalid code word
-   * - frame start
-     - eight hand-made lanes: a frame whose only line loses a lane's EAV sends a frame start and a frame end packet, a line with a corrupted SAV sends nothing, the frame start packet moves to the next started line, skews of 10 and 11 words, and at W = 16 a missing EAV before or after the last lane's first pixel
+     - one lane at every bit offset, pixels that look like sync words, early, missing and wrong EAVs, an invalid code word, an EAV right after the SAV, an invalid code word at the first and the second pixel, sync sequences at every other offset with each code word in pixels and in horizontal blanking, B60h and AB0h at the EAV place, a lock on a blanking code after reset, and a frame end after a loss of lock
+   * - deskew and frame start
+     - eight hand-made lanes: a frame whose only line loses a lane's EAV sends a frame start and a frame end packet, a line with a corrupted SAV sends nothing, the frame start packet moves to the next started line, skews of 10 and 11 words, a skew of 11 words on one line at W = 16, 32 and 64, at W = 16 a missing EAV before or after the last lane's first pixel, a lane that misses a line at W = 32, a lane with no pixel, and a lane 13 words late with 6 pixels at W = 256
    * - cases
      - for every case the model's packets and counters equal those that the generator derives from its own pixel images and intended faults, and the files in ``tests/cases`` equal a fresh generation
    * - PPI
@@ -185,6 +187,36 @@ Cases
      - The lead-in holds near misses while every lane is unlocked: FFFh 000h 000h with the invalid code words 123h and 801h, 7FFh 000h 000h 800h, and FFFh 000h 008h AB0h. Lanes 5 and 2 send no EAV on lines 3 and 5. After the frame, lane k sends FFFh 000h 000h and the invalid code word 810h + 20h k at its locked offset, 60 words after lane k - 1, so each lane loses its lock alone.
      - 4 lines, 1 FS, 1 FE
      - aborted 2, lock losses 10
+   * - ``lane_no_pixel``
+     - 10 at W = 32, map 0, then 5 at W = 256, map 1
+     - Lanes in step. Lane 3 on line 1 and lane 6 on line 6 send the EAV right after the SAV, with their horizontal blanking longer by W/8 words, and so does lane 5 on line 1 of the second frame. Each such lane is padded with zero pixels and counted as a short line, and every line is sent. The second set is written at the start of line 5 of the first frame.
+     - 15 lines, 2 FS, 2 FE
+     - short 3
+   * - ``first_pixel_bad_sync``
+     - 4 frames of 2, 1, 2 and 1 at W = 64, map 0
+     - 30 words of horizontal blanking. On the second line of the first frame lane 2 sends FFFh 000h 000h 5A5h right after the SAV, and on the second line of the third frame lane 5 sends it after one pixel. Each lane then sends the rest of the line and its EAV. Only those two lines are dropped, and the one-line frames after them are sent.
+     - 4 lines, 4 FS, 4 FE
+     - aborted 2, lock losses 2
+   * - ``blank_code_at_eav``
+     - 2 frames of 6 at W = 256, map 0
+     - Lane delays up to 3 words and 40 words of horizontal blanking. On line 2 lane 4 ends with FFFh 000h 000h B60h in the first frame, and lane 1 with FFFh 000h 000h AB0h in the second, each at the place of the EAV and followed by FFFh 000h 000h 9D0h. The line is dropped with a loss of lock, and the frame goes on with lines 3 to 5.
+     - 10 lines, 2 FS, 2 FE
+     - aborted 2, lock losses 2
+   * - ``other_offset_sync``
+     - 12 at W = 256, map 1
+     - On every line one lane carries five words whose bits hold FFFh 000h 000h and a valid code word, 1 to 11 bits after its own word boundary: in the pixels of the odd lines and in the horizontal blanking of the even lines, with every shift and every code word. The lanes keep their lock and the pixels are sent as they are.
+     - 12 lines, 1 FS, 1 FE
+     - all 0
+   * - ``late_short_lane``
+     - 3 frames of 5, 4 and 3 at W = 768, map 1
+     - 35 words of horizontal blanking. On line 2 lane 7 is 13 words late and sends 6 pixels before its EAV. In the second frame lane 2 is 15 words late on every line and sends 30 pixels on line 1. Every line with a late lane is dropped and counted, the second frame sends nothing, and the lines after them are whole.
+     - 7 lines, 2 FS, 2 FE
+     - aborted 5
+   * - ``depth_min_short_lane``
+     - 6 at W = 1,792, then 6 at W = 848, map 1
+     - 32 words of horizontal blanking. Lane 5 is 10 words later than the others and sends between 20 and W/8 - 20 pixels on every line, with its blanking longer by the rest. The other lanes' queues fill as they drain their lead after lane 5 has ended, which must lose no pair at the lowest ``REORDER_DEPTH`` allowed (run ``test-depth``). The second set is written at the start of line 3 of the first frame.
+     - 12 lines, 2 FS, 2 FE
+     - short 12
 
 Every case has frames that send a frame start packet, so the clock lane start (S1) is exercised in each case, and ``r1_edge``, ``r7_short_eav`` and ``cfg_change`` stop and restart the clock lane between frames.
 
@@ -257,6 +289,36 @@ Every case has frames that send a frame start packet, so the clock lane start (S
      - 416
      - 28 KiB
      - 0, 1, 3, 7, 9, 11 (every offset on every lane in the testbench)
+   * - ``lane_no_pixel``
+     - 1,400
+     - 2,506
+     - 44 KiB
+     - 3, 6, 10, 11
+   * - ``first_pixel_bad_sync``
+     - 804
+     - 440
+     - 21 KiB
+     - 0, 1, 2, 4, 9, 10
+   * - ``blank_code_at_eav``
+     - 1,499
+     - 3,916
+     - 52 KiB
+     - 0, 2, 6, 7, 9
+   * - ``other_offset_sync``
+     - 1,419
+     - 4,688
+     - 53 KiB
+     - 2, 3, 4, 5, 6, 8, 9
+   * - ``late_short_lane``
+     - 2,520
+     - 8,122
+     - 93 KiB
+     - 2, 5, 6, 8, 9, 10, 11
+   * - ``depth_min_short_lane``
+     - 3,440
+     - 23,848
+     - 177 KiB
+     - 0, 4, 5, 6, 8, 10, 11
 
 Testbench runs
 --------------
@@ -289,8 +351,10 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
      - Reset values, fields, refused and raised writes, read after write, bursts, ignored transfers, ``haddr[1:0]``, ``hresetn`` with a transfer in the first cycle after it, and the interrupt on ``r6_skew11``. Then every lane locks and loses its lock every 8 rx cycles for 65,568 cycles, and ``LOCK_LOSSES`` must stop at FFFFh, stay there and count 8 again after a clear.
    * - ``narrow``
      - Packets slower than lines: every packet that leaves is a line of the stream, in order, and ``DROPPED_LINES`` and the line packets add up to 32.
+   * - ``lane_no_pixel``, ``first_pixel_bad_sync``, ``blank_code_at_eav``, ``other_offset_sync``, ``late_short_lane``, ``depth_min_short_lane``
+     - Each case played once, bit for bit, with its counters (``CASE_RUNS`` in ``tests/bench.mk``, also run alone by ``make -f tests/bench.mk bench-cases``). ``test-depth`` plays ``depth_min_short_lane`` with the workloads at each ``REORDER_DEPTH`` it builds.
 
-The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``.
+The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``, and the six runs of ``CASE_RUNS`` about 3 s more.
 
 Every run must pass at both core periods, 12.8 ns and 12.0 ns, since sign-off gives the testbench ``+period_ns`` from each grade's design description. The testbench takes every cycle count that depends on the period from ``+period_ns``. Until release 2.0 the ``phy`` run used fixed counts (1210_205Ah), with which a line packet repeats every 158 cycles, 2,022 ns at 12.8 ns and 1,896 ns at 12.0 ns, against a line of 2,083 ns. Lines then waited only because of the frame's head start, which shrank by 61 ns a line at 12.8 ns and by 187 ns at 12.0 ns, where only 4 gaps were checked and the run failed. With the counts of the table the wait grows by about 54 ns a line at both periods. The run checks 12 gaps at 12.8 ns and at 12.0 ns, and at every 0.1 ns step between them, with no line dropped. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
 
@@ -354,6 +418,110 @@ Each check was shown to fail on a copy of the RTL with one change, and to pass o
    * - read pointer view one rx cycle later on the write side
      - ``fifo_rows_at_skew_10``, ``r6``
      - assertion failed with 31 rows, a wrap after the reset of the case, because the added stage has no reset; a copy in which the view stays correct through reset and only lags was not run
+
+Fault bench
+-----------
+
+``tb/brg_fault_tb.sv`` is a second top-level bench, for resets in traffic, register writes and PHY settings other than the reset values. It instantiates ``dalea_brg`` through its ports only, with the SRAM and clock gate models of the testbench. ``make bench-faults`` (``tests/faults.mk``) builds it with Verilator and plays every case below at core periods of 12.8 and 12.0 ns. Each run prints PASS or FAIL, and the target fails if any run fails. ``FAULT_RTL_DIR`` builds the bench against a copy of the RTL in another folder.
+
+``model/gen_fault_cases.py`` writes the cases into ``tests/cases/<case>/``, and ``make check-fault-cases`` compares the files with a fresh generation. The generator forms the lane streams itself, with per-lane delays and bit offsets, and takes RAW12 packing, ECC and CRC from the reference model. The outcome of a case is written as expected frames, not as a byte stream, because resets make the exact packet sequence depend on where the reset meets the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - file
+     - content
+   * - ``rx.hex``
+     - the raw lane words, as for the testbench. The bench plays them once and then drives 000h
+   * - ``lines.hex``
+     - the long packet of every active line of the stream in stream order, in the format of ``expected.hex``, with the DI of the virtual channel in force for that line
+   * - ``frames.hex``
+     - the expected frames in order: a word 1xxx_xxxxh per frame (bit 24 optional, bits 17:16 virtual channel) followed by a word 2xxx_xxxxh per line that the frame may hold (bit 24 optional, bits 15:0 the line's index in ``lines.hex``)
+   * - ``events.hex``
+     - four words per event: the rx position, a delay in thousandths of an rx word after the edge that drives that position's word, the kind in bits 31:16 with a register offset in bits 11:0, and an argument. The kinds are a register write, a reset (argument bit 0 ``rx_rst_n``, bit 1 ``core_rst_n``, bit 2 ``hresetn``, bits 31:8 its length in ns), a register read with its expected value, and a wait for ``CFG_BUSY`` with a limit in ``hclk`` cycles
+   * - ``info.hex``
+     - the rx cycles, the entries of ``lines.hex``, the events and the words of ``frames.hex``, then ``PHY_TIMING``, ``LINE_WIDTH``, ``DATA_FORMAT`` and ``CTRL`` written before the stream
+
+The bench checks the following at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - rule
+   * - whole lines
+     - every long packet has a correct ECC and CRC and equals, from its word count to its CRC, one line of ``lines.hex``, with that line's DI. A packet that carries words of two sensor lines matches none. Lines leave in stream order, none twice
+   * - frames
+     - frame start and frame end packets alternate, and a frame end carries the frame number and virtual channel of its frame start. Frame numbers count from 1 after every core reset. Every long packet lies in a frame of its own virtual channel
+   * - expected frames
+     - each frame, at its frame end or when ``core_rst_n`` cuts it, is compared with the next expected frame. Its lines must be among the frame's lines, in order, and hold every line not marked optional (a frame cut by ``core_rst_n`` need not). An optional frame may be missing. At the end every frame not marked optional must have been sent
+   * - PHY
+     - ``ppi_ready`` is given exactly ``PHY_START`` cycles after ``ppi_request`` rises. The first ``ppi_request`` after ``ppi_clk_request`` rises comes ``CLK_START`` cycles later, and ``ppi_request`` stays low at least ``LP_GAP`` cycles. ``ppi_clk_request`` falls, if at all, exactly ``CLK_POST`` cycles after the frame end packet's ``ppi_request`` fell. Once fallen it stays low at least 160 ns (D-PHY ``TCLK-TRAIL`` of 60 ns and ``THS-EXIT`` of 100 ns) before it rises again
+   * - registers
+     - counters read at set points of the stream. A wait for ``CFG_BUSY`` reads ``STATUS`` until ``CFG_BUSY`` is 0 and ``RX_READY`` and ``CORE_READY`` are 1, and fails after 40 ``hclk`` cycles, twice the transfer time of the interface document for lanes in vertical blanking
+   * - end
+     - 200 us after the stream no packet is under way, ``ppi_clk_request`` is low and no frame is open
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - case
+     - stream and events
+     - expected
+   * - ``hresetn_skewed_sav``
+     - W = 64, map 0, lanes 1, 2, 3, 6 and 7 two words and lane 4 six words behind lanes 0 and 5, 40 words of horizontal blanking. Twelve frames of three lines, in each of which ``hresetn`` is asserted for 200 ns 2 to 4.75 words (in steps of a quarter word) after lane 0's first pixel of the second line. ``LINE_WIDTH`` and ``CTRL`` are written again after the release. Each is followed by a blanking line and a frame of three lines
+     - the first line of the reset frame, its other two whole or not at all, and the next frame whole
+   * - ``hresetn_line_start``
+     - W = 4,096, map 1, lane delays up to 3 words, lines back to back. Eight frames of two lines with ``hresetn`` asserted from 1 word before to 9.7 words after lane 0's first pixel of the second line, in steps of 1.53 words, then a blanking line and three lines at full rate
+     - the first line, the second whole or not at all, and all three lines of the next frame, so no line half is left busy
+   * - ``rx_reset_blank_eav``
+     - W = 64, then W = 256 (written in vertical blanking), 30 words of horizontal blanking, lane 5 ten words behind the others. Frames of a blanking line and three lines. In five frames at each width ``rx_rst_n`` is held for 200 ns and released 1.3 to 8.5 words after the early lanes' B60h of the frame's blanking line, before lane 5's. A blanking line and a frame of two lines follow
+     - the frame before the reset and the clean frame whole, the lines after the reset whole or not at all. ``LOCK_LOSSES`` and ``ABORTED_LINES`` 0 at the end
+   * - ``frame_lost_then_reset``
+     - W = 512, map 0, virtual channel 1, 40 words of horizontal blanking. Six frames of one line in which lane 2 sends 6 pixels more than W/8 before its EAV, each with ``hresetn`` asserted 8 to 30 words before the frame's blanking SAV. ``LINE_WIDTH`` and ``CTRL`` are written again, so the next frame of two lines uses virtual channel 0. ``DATA_FORMAT`` is written back to channel 1 during that frame
+     - frame start and frame end on channel 1 with no line, then the two lines in a frame of their own on channel 0
+   * - ``core_reset_blanking``
+     - W = 1,024, map 0, lane delays 5, 0, 1, 2, 0, 2, 1 and 0 words, two blanking lines between frames with no horizontal blanking after them. Five times: ``core_rst_n`` for 200 ns 60 words into a frame's second line, and again 0.2 to 3.8 words after the last blanking line's AB0h, about 2.6 us before the next frame's first SAV
+     - ``CFG_BUSY`` clear within 40 ``hclk`` cycles of the second release, the next frame of three lines whole, and ``DROPPED_LINES`` and ``ABORTED_LINES`` still 0 after it
+   * - ``core_reset_rest_busy``
+     - W = 1,024 with the delays above. Three times a frame of two lines, then 1,400 words of horizontal blanking in which ``core_rst_n`` is held for 200 ns and ``DATA_FORMAT`` is written 40 ``hclk`` cycles after the release with a new virtual channel
+     - ``CFG_BUSY`` clear within 40 ``hclk`` cycles of the write, and the next frame whole on the new channel
+   * - ``core_reset_before_sav``
+     - W = 256, map 1, the delays above, 110 words of horizontal blanking after each frame's blanking line. Nine frames of two lines, before each of which ``core_rst_n`` is released from 12 words before to 36.8 words after the early lanes' B60h, in steps of 6.1 words
+     - ``CFG_BUSY`` clear within 40 ``hclk`` cycles of the release, and every frame whole
+   * - ``clock_lane_restart``
+     - W = 64, ``PHY_TIMING`` 0DC8_2014h (``CLK_POST`` 200), 24 frames of one line with one blanking line between them and no horizontal blanking, then 600 idle words and one more frame
+     - the 24 frames may lose lines, the last frame whole, and the clock lane never restarted within 160 ns
+
+Every run fails on the RTL of commit 718a6e7. The first lines of each run at 12.8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - first failures on commit 718a6e7
+   * - ``hresetn_skewed_sav``
+     - "long packet 5 (DI 2c WC 96, pixels 17 35 61 ...) is no whole line of the stream", the first packet of the frame after the first reset. From the second step on the frames are sent without their lines
+   * - ``hresetn_line_start``
+     - "ppi_clk_request rose 25.6 ns after it fell, the clock lane needs 160 ns in LP" at frame starts due during ``CLK_POST``. Every line is whole and the full-rate frames lose no line: a two-state RTL simulation takes every register of a domain at one edge, so it cannot show flops behind one reset-driven setting that take different values
+   * - ``rx_reset_blank_eav``
+     - "long packet 7 (DI 2c WC 96, pixels 4c 26 2a ...) is no whole line of the stream", after the first ``rx_rst_n``, and the clean frame's packets mix lines as well
+   * - ``frame_lost_then_reset``
+     - "line 1 on virtual channel 0 inside frame 1 of channel 1", then "frame 1 on virtual channel 1 with lines {1 2}, expected frame 0 on virtual channel 1 with lines {}"
+   * - ``core_reset_blanking``
+     - "STATUS 0000ff07 42 hclk cycles on, CFG_BUSY must clear within 40", then "register 024 reads 3 (00000003), expected 0": the next frame is dropped whole
+   * - ``core_reset_rest_busy``
+     - "STATUS 0000ff07 42 hclk cycles on, CFG_BUSY must clear within 40" after each write
+   * - ``core_reset_before_sav``
+     - "STATUS 0000ff07 42 hclk cycles on, CFG_BUSY must clear within 40" from the release at B60h on, and "expected frame 2 on virtual channel 0 with lines {4 5} was never sent" for every such frame
+   * - ``clock_lane_restart``
+     - "ppi_clk_request rose 25.6 ns after it fell, the clock lane needs 160 ns in LP" at every frame start due during ``CLK_POST``
+
+The runs take about 5 s together at each period.
 
 Unflagged PPI bytes
 -------------------

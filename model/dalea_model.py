@@ -113,6 +113,9 @@ class LaneLine:
     status: str
     end: int
     epoch: int
+    frame_start: bool = False
+    tag: int = 0
+    late: bool = False
 
     @property
     def first(self):
@@ -122,7 +125,7 @@ class LaneLine:
 @dataclass
 class LaneResult:
     lines: list = field(default_factory=list)
-    blanks: list = field(default_factory=list)
+    frame_ends: list = field(default_factory=list)
     losses: list = field(default_factory=list)
 
 
@@ -143,26 +146,39 @@ def parse_lane(lane, raw, program):
             return None
         return word(cycle, shift)
 
+    def lock_offset(cycle):
+        for candidate in range(12):
+            if sync_code(cycle, candidate) in CODE_WORDS:
+                return candidate
+        return None
+
     result = LaneResult()
     shift = None
     line = None
-    after_blank = False
+    frame = "unknown"
     epoch = 0
     width = program.first.width
+
+    def open_line(cycle):
+        nonlocal frame, epoch, width
+        start = frame == "blanking"
+        if start:
+            settings = program.at(cycle)
+            width = settings.width
+            epoch = int(settings is not program.first)
+        frame = "active"
+        return LaneLine(lane, cycle, width, [], "open", cycle, epoch, start)
 
     for cycle in range(len(raw)):
 
         # search every offset while unlocked
+        # the code word of the lock sequence acts only in a known frame, so a lane that lost its
+        # lock in a frame takes the next line and frame end, and a lane after reset waits
         if shift is None:
-            for candidate in range(12):
-                code = sync_code(cycle, candidate)
-                if code in CODE_WORDS:
-                    shift = candidate
-                    break
-            else:
+            shift = lock_offset(cycle)
+            if shift is None or frame == "unknown":
                 continue
-        else:
-            code = sync_code(cycle, shift)
+        code = sync_code(cycle, shift)
 
         # pixels of an active line
         if line is not None:
@@ -181,30 +197,47 @@ def parse_lane(lane, raw, program):
             line = None
             if result.lines[-1].status == "abort":
                 result.losses.append(cycle)
-                shift = None
+                shift = lock_offset(cycle)
             continue
 
-        # sync codes outside active lines
+        # sync codes outside active lines, at the locked offset only
         if code is None:
             continue
         if code not in CODE_WORDS:
             result.losses.append(cycle)
-            shift = None
+            shift = lock_offset(cycle)
         elif code == SAV_BLANK:
-            result.blanks.append(cycle)
-            after_blank = True
-        elif code == SAV_ACTIVE:
-            if after_blank:
-                settings = program.at(cycle)
-                width = settings.width
-                epoch = int(settings is not program.first)
-                after_blank = False
-            line = LaneLine(lane, cycle, width, [], "open", cycle, epoch)
+            if frame == "active":
+                result.frame_ends.append(cycle)
+            frame = "blanking"
+        elif code == EAV_BLANK:
+            frame = "blanking"
+        elif code == SAV_ACTIVE and frame != "unknown":
+            line = open_line(cycle)
 
     return result
 
 
-# deskew, line buffer and packer
+# line tags, deskew, line buffer and packer
+
+def tag_lines(lanes):
+    # one tag window shared by the lanes, closed once it is SKEW_LIMIT + 1 words old and every
+    # line that joined it has ended, or when a lane that joined it starts another line
+    lines = sorted((line for result in lanes for line in result.lines), key=lambda line: (line.first, line.lane))
+    tag = 0
+    opened = None
+    joined = {}
+    for line in lines:
+        if opened is not None and max([opened + SKEW_LIMIT + 1, *joined.values()]) < line.first:
+            opened = None
+        if opened is None or line.lane in joined:
+            tag += 1
+            opened = line.first
+            joined = {}
+        line.tag = tag
+        line.late = line.first - opened > SKEW_LIMIT
+        joined[line.lane] = line.end
+
 
 @dataclass
 class Slot:
@@ -214,36 +247,50 @@ class Slot:
     reason: str
     started: bool
 
+    @property
+    def frame_start(self):
+        return any(line.frame_start for line in self.lines.values())
+
 
 def deskew(lanes):
+    tag_lines(lanes)
     queues = [list(result.lines) for result in lanes]
     heads = [0] * LANES
+    dropped = set()
     slots = []
     while True:
-        waiting = [queues[lane][heads[lane]] for lane in range(LANES) if heads[lane] < len(queues[lane])]
+        for lane in range(LANES):
+            while heads[lane] < len(queues[lane]) and queues[lane][heads[lane]].tag in dropped:
+                heads[lane] += 1
+        waiting = {lane: queues[lane][heads[lane]] for lane in range(LANES) if heads[lane] < len(queues[lane])}
         if not waiting:
             return slots
-        earliest = min(waiting, key=lambda line: line.first)
-        start = earliest.first
-        window = max(earliest.width // 8, SKEW_LIMIT)
-        members = {}
-        for lane in range(LANES):
-            if heads[lane] < len(queues[lane]):
-                line = queues[lane][heads[lane]]
-                if line.first <= start + window:
-                    members[lane] = line
-                    heads[lane] += 1
+
+        # the oldest tag at the heads, every lane of it together
+        tag = min(line.tag for line in waiting.values())
+        members = {lane: line for lane, line in waiting.items() if line.tag == tag}
+        for lane in members:
+            heads[lane] += 1
+        start = min(line.first for line in members.values())
         latest = max(line.first for line in members.values())
         aborts = [line.end for line in members.values() if line.status == "abort"]
 
         # a lane that aborts before the last first pixel keeps the line from starting
-        started = len(members) == LANES and latest - start <= SKEW_LIMIT and min(aborts, default=latest) >= latest
+        started = len(members) == LANES and not any(line.late for line in members.values())
+        started = started and min(aborts, default=latest) >= latest
         reason = ""
         if not started:
             reason = "not started"
+            dropped.add(tag)
         elif aborts:
             reason = "lane abort"
         slots.append(Slot(start, members, bool(reason), reason, started))
+
+
+def frame_ends(lanes):
+    # the deskew passes a frame end once every lane has given it
+    count = min(len(result.frame_ends) for result in lanes)
+    return [max(result.frame_ends[index] for result in lanes) for index in range(count)]
 
 
 def place(lines, settings):
@@ -299,27 +346,26 @@ def run(rx_words, program):
     lanes = [parse_lane(lane, raw_lanes[lane], program) for lane in range(LANES)]
     slots = deskew(lanes)
 
-    events = [(cycle, 0, None) for result in lanes for cycle in result.blanks]
+    events = [(cycle, 0, None) for cycle in frame_ends(lanes)]
     events += [(slot.start, 1, slot) for slot in slots]
     events.sort(key=lambda event: (event[0], event[1]))
 
     packets = []
     aborted = short = long = 0
-    in_frame = blank_seen = start_sent = False
+    in_frame = start_sent = False
     frame_number = 0
     settings = program.first
     for cycle, _, slot in events:
 
         # frame end marker
         if slot is None:
-            blank_seen = True
             if in_frame and start_sent:
                 packets.append(Packet("end", short_packet(data_id(settings, FRAME_END_TYPE), frame_number), frame_number, start=cycle))
             in_frame = False
             continue
 
         # frame start marker, with the set that the lanes used
-        if not in_frame and blank_seen:
+        if not in_frame and slot.frame_start:
             in_frame = True
             start_sent = False
             epoch = min(slot.lines.values(), key=lambda line: line.first).epoch

@@ -21,6 +21,8 @@ SHORT_BY = 4
 WRITE_MARGIN = 200
 SYNC = (0xFFF, 0x000, 0x000)
 CORRUPT_SYNC = (0x7FF, 0x000, 0x000)
+BAD_CODE = 0x5A5
+HBLANK_LEAD = 10
 SAV_ACTIVE = 0x800
 EAV_ACTIVE = 0x9D0
 SAV_BLANK = 0xAB0
@@ -73,6 +75,13 @@ def random_image(rng, width):
 
 # aligned words per lane
 
+def sync_pattern(shift, code):
+    # five words whose bits hold FFFh 000h 000h and a code word, shift bits after a word boundary
+    filler = "10" * 30
+    bits = filler[:shift] + "1" * 12 + "0" * 24 + format(code, "012b") + filler[shift:12]
+    return [int(bits[12 * index:12 * index + 12], 2) for index in range(5)]
+
+
 def lane_words(case):
     words = []
     syncs = []
@@ -80,6 +89,7 @@ def lane_words(case):
     for lane in range(LANES):
         stream = [IDLE_WORD] * (LEAD_IN + case.skews[lane])
         starts = []
+        shifted = []
         slip = None
 
         # patterns in the idle lead-in, while the lane is unlocked
@@ -104,6 +114,10 @@ def lane_words(case):
             if fault == "delay":
                 stream += [HBLANK_WORD] * argument
                 hblank -= argument
+            if fault == "late_short":
+                delay, count = argument
+                stream += [HBLANK_WORD] * delay
+                hblank += per_lane - count - delay
             if fault == "bad_sav":
                 stream += [*CORRUPT_SYNC, SAV_ACTIVE]
             else:
@@ -115,17 +129,38 @@ def lane_words(case):
             if fault == "slip":
                 slip = len(stream) + per_lane // 2
             if fault == "short":
-                pixels = pixels[:-SHORT_BY]
-                hblank += SHORT_BY
+                pixels = pixels[:-(argument or SHORT_BY)]
+                hblank += argument or SHORT_BY
+            if fault == "late_short":
+                pixels = pixels[:count]
+            if fault == "no_pixel":
+                pixels = []
+                hblank += per_lane
+            if fault == "bad_sync":
+                starts.append(len(stream) + argument)
+                pixels[argument:argument + 4] = [*SYNC, BAD_CODE]
+            if fault == "pixel_sync":
+                shifted.append(12 * (len(stream) + argument[0]) + argument[1])
             stream += pixels
 
             # end of active video
             if fault == "missing_eav":
                 stream += [HBLANK_WORD] * 4
+            elif fault == "blank_eav":
+                starts += [len(stream), len(stream) + 4]
+                stream += [*SYNC, argument, *SYNC, EAV_ACTIVE]
+                hblank -= 4
             else:
                 starts.append(len(stream))
                 stream += [*SYNC, EAV_ACTIVE]
-            stream += [HBLANK_WORD] * hblank
+            if fault == "hblank_sync":
+                shift, code = argument
+                shifted.append(12 * (len(stream) + HBLANK_LEAD) + shift)
+                blanking = [HBLANK_WORD] * hblank
+                blanking[HBLANK_LEAD:HBLANK_LEAD + 5] = sync_pattern(shift, code)
+                stream += blanking
+            else:
+                stream += [HBLANK_WORD] * hblank
 
         # a sync sequence with an invalid code word at the locked offset, one lane at a time
         if case.tail_spacing:
@@ -133,7 +168,7 @@ def lane_words(case):
             starts.append(len(stream))
             stream += [*SYNC, invalid_code(lane)]
         words.append(stream)
-        syncs.append(starts)
+        syncs.append({12 * start for start in starts} | set(shifted))
         slips.append(slip)
     return words, syncs, slips
 
@@ -156,7 +191,7 @@ def raw_words(aligned, offset, slip, cycles):
     return raw
 
 
-def check_syncs(name, lane, raw, offset, slip, starts):
+def check_syncs(name, lane, raw, offset, slip, intended):
     # every FFFh 000h 000h at any bit offset must be one the case intends
     bits = "".join(format(word, "012b") for word in raw)
     found = set()
@@ -164,7 +199,6 @@ def check_syncs(name, lane, raw, offset, slip, starts):
         position = match.start()
         cycle = position // 12
         found.add(position + offset + (1 if slip is not None and cycle >= slip else 0))
-    intended = {12 * start for start in starts}
     if found != intended:
         extra = sorted(found - intended)[:4]
         missing = sorted(intended - found)[:4]
@@ -193,10 +227,13 @@ def line_starts(case):
 
 # intended output, from the images
 
+LOCK_FAULTS = ("slip", "missing_eav", "bad_sync", "blank_eav")
+
+
 def started(line):
     # a line dropped by a lane's EAV check was started by the deskew, so it opens the frame
     faults = [fault for fault, _ in line.faults.values()]
-    return not line.dropped or all(fault in ("slip", "missing_eav") for fault in faults)
+    return not line.dropped or all(fault in LOCK_FAULTS for fault in faults)
 
 
 def intent(case):
@@ -215,10 +252,11 @@ def intent(case):
         result = [model.short_packet(model.data_id(settings, model.FRAME_START_TYPE), frame_number)]
         for line in sent:
             image = list(line.image)
-            for lane, (fault, _) in line.faults.items():
-                if fault == "short":
-                    for column in lane_columns(line.settings)[lane][-SHORT_BY:]:
-                        image[column] = 0
+            for lane, (fault, argument) in line.faults.items():
+                columns = lane_columns(line.settings)[lane]
+                padded = {"short": argument or SHORT_BY, "no_pixel": len(columns)}.get(fault, 0)
+                for column in columns[len(columns) - padded:]:
+                    image[column] = 0
             result.append(model.long_packet(model.data_id(settings, settings.data_type), model.pack_raw12(image)))
         result.append(model.short_packet(model.data_id(settings, model.FRAME_END_TYPE), frame_number))
         return result
@@ -232,8 +270,8 @@ def intent(case):
         aborted += line.dropped
         faults = [fault for fault, _ in line.faults.values()]
         if not line.dropped:
-            short += faults.count("short")
-        losses += faults.count("slip") + faults.count("missing_eav")
+            short += faults.count("short") + faults.count("no_pixel")
+        losses += sum(faults.count(fault) for fault in LOCK_FAULTS)
     if frame:
         raise ValueError(f"{case.name}: the stream must end in blanking")
     if case.tail_spacing:
@@ -389,6 +427,111 @@ def offsets_case():
     return case
 
 
+def lane_no_pixel():
+    rng = random.Random(21)
+    first = model.Settings(32, 0)
+    second = model.Settings(256, 1)
+    lines = frame_lines(rng, first, 10, 40, 1, 1)
+    lines += frame_lines(rng, second, 5, 40, 0, 1)
+    for number, lane in ((2, 3), (7, 6), (13, 5)):
+        lines[number].faults[lane] = ("no_pixel", 0)
+    case = Case("lane_no_pixel", None, lines, [0] * LANES, offsets(rng), 200)
+    case.program = model.Program(first, line_starts(case)[6], second)
+    return case
+
+
+def first_pixel_bad_sync():
+    # the second line of a frame, so that the frame start packet does not rest on the bad line
+    rng = random.Random(22)
+    settings = model.Settings(64, 0)
+    lines = [Line("blank", settings, 30)]
+    for lane, count in ((2, 0), (5, 1)):
+        frame = frame_lines(rng, settings, 2, 30, 0, 1)
+        frame[1].faults[lane] = ("bad_sync", count)
+        frame[1].dropped = True
+        lines += frame + frame_lines(rng, settings, 1, 30, 0, 1)
+    skews = [rng.randrange(3) for _ in range(LANES)]
+    return Case("first_pixel_bad_sync", model.Program(settings), lines, skews, offsets(rng), 200)
+
+
+def blank_code_at_eav():
+    rng = random.Random(23)
+    settings = model.Settings(256, 0)
+    lines = [Line("blank", settings, 40)]
+    for lane, code in ((4, EAV_BLANK), (1, SAV_BLANK)):
+        frame = frame_lines(rng, settings, 6, 40, 0, 1)
+        frame[2].faults[lane] = ("blank_eav", code)
+        frame[2].dropped = True
+        lines += frame
+    skews = [rng.randrange(4) for _ in range(LANES)]
+    return Case("blank_code_at_eav", model.Program(settings), lines, skews, offsets(rng), 200)
+
+
+def other_offset_sync():
+    # every shift from 1 to 11 bits and every code word, in pixels and in horizontal blanking
+    rng = random.Random(24)
+    settings = model.Settings(256, 1)
+    lines = frame_lines(rng, settings, 12, 40, 1, 1)
+    for number, line in enumerate(lines[1:13]):
+        lane = rng.randrange(LANES)
+        shift = 1 + number % 11
+        code = (SAV_ACTIVE, EAV_ACTIVE, SAV_BLANK, EAV_BLANK)[number % 4]
+        if number % 2:
+            index = rng.randrange(settings.width // 8 - 5)
+            columns = lane_columns(settings)[lane]
+            for position, word in enumerate(sync_pattern(shift, code)):
+                line.image[columns[index + position]] = word
+            line.faults[lane] = ("pixel_sync", (index, shift))
+        else:
+            line.faults[lane] = ("hblank_sync", (shift, code))
+    skews = [rng.randrange(4) for _ in range(LANES)]
+    return Case("other_offset_sync", model.Program(settings), lines, skews, offsets(rng), 200)
+
+
+def late_short_lane():
+    rng = random.Random(25)
+    settings = model.Settings(768, 1)
+    lines = frame_lines(rng, settings, 5, 35, 1, 1)
+    lines[3].faults[7] = ("late_short", (13, 6))
+    lines[3].dropped = True
+
+    # a frame with lane 2 late on every line, then a clean frame
+    late = frame_lines(rng, settings, 4, 35, 0, 1)
+    for number, line in enumerate(late[:4]):
+        line.faults[2] = ("late_short", (15, 30)) if number == 1 else ("delay", 15)
+        line.dropped = True
+    lines += late + frame_lines(rng, settings, 3, 35, 0, 1)
+    return Case("late_short_lane", model.Program(settings), lines, [0] * LANES, offsets(rng), 200)
+
+
+def depth_min_short_lane():
+    rng = random.Random(26)
+    first = model.Settings(1792, 1)
+    second = model.Settings(848, 1)
+    lines = frame_lines(rng, first, 6, 32, 1, 1) + frame_lines(rng, second, 6, 32, 0, 1)
+    late = 5
+    skews = [0] * LANES
+    skews[late] = LARGEST_SKEW
+    for line in lines:
+        per_lane = line.settings.width // 8
+        if line.kind == "active":
+            line.faults[late] = ("short", per_lane - rng.randrange(20, per_lane - 19))
+    case = Case("depth_min_short_lane", None, lines, skews, offsets(rng), 200)
+    case.program = model.Program(first, line_starts(case)[4], second)
+    return case
+
+
+def fault_cases():
+    return [
+        lane_no_pixel(),
+        first_pixel_bad_sync(),
+        blank_code_at_eav(),
+        other_offset_sync(),
+        late_short_lane(),
+        depth_min_short_lane(),
+    ]
+
+
 def all_cases():
     return [
         workload("workload_interleaved", 1, 0),
@@ -403,6 +546,7 @@ def all_cases():
         cfg_change(),
         narrow(),
         offsets_case(),
+        *fault_cases(),
     ]
 
 

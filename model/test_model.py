@@ -57,6 +57,9 @@ def active_line(pixels, end=(0xFFF, 0x000, 0x000, model.EAV_ACTIVE)):
     return [0xFFF, 0x000, 0x000, model.SAV_ACTIVE] + pixels + list(end)
 
 
+SAV = (0xFFF, 0x000, 0x000, model.SAV_ACTIVE)
+EAV = (0xFFF, 0x000, 0x000, model.EAV_ACTIVE)
+BAD_SAV = (0x7FF, 0x000, 0x000, model.SAV_ACTIVE)
 BLANK_LINE = [0xFFF, 0x000, 0x000, model.SAV_BLANK] + [0x040] * 32 + [0xFFF, 0x000, 0x000, model.EAV_BLANK]
 
 
@@ -209,17 +212,69 @@ class FrontEnd(unittest.TestCase):
         self.assertEqual(len(result.losses), 1)
         self.assertEqual([line.status for line in result.lines], ["complete"])
 
+    def test_lane_with_no_pixel(self):
+        result = self.parse(BLANK_LINE + active_line([]) + [0x200] * 32)
+        self.assertEqual([(line.status, line.pixels) for line in result.lines], [("short", [])])
+        self.assertEqual(result.losses, [])
+
+    def test_invalid_sync_at_first_pixel(self):
+        for count in (0, 1):
+            pixels = [0x321 + index for index in range(32)]
+            pixels[count:count + 4] = [0xFFF, 0x000, 0x000, 0x5A5]
+            result = self.parse(BLANK_LINE + active_line(pixels) + [0x200] * 8 + active_line([0x456] * 32), 3)
+            self.assertEqual([line.status for line in result.lines], ["abort", "complete"])
+            self.assertEqual(result.lines[0].pixels, [0x321] * count)
+            self.assertEqual(len(result.losses), 1)
+
+    def test_sync_at_other_offset(self):
+        # a locked lane keeps its offset on sync sequences in pixels and in horizontal blanking
+        for shift in range(1, 12):
+            for code in model.CODE_WORDS:
+                pattern = gen_cases.sync_pattern(shift, code)
+                pixels = [0x321] * 10 + pattern + [0x321] * 17
+                blanking = [0x200] * 4 + pattern + [0x200] * 4
+                result = self.parse(BLANK_LINE + active_line(pixels) + blanking + active_line([0x456] * 32), 5)
+                self.assertEqual([line.status for line in result.lines], ["complete", "complete"], (shift, code))
+                self.assertEqual(result.lines[0].pixels, pixels)
+                self.assertEqual(result.losses, [])
+
+    def test_blanking_code_at_eav(self):
+        for code in (model.EAV_BLANK, model.SAV_BLANK):
+            end = (0xFFF, 0x000, 0x000, code, 0xFFF, 0x000, 0x000, model.EAV_ACTIVE)
+            result = self.parse(BLANK_LINE + active_line([0x321] * 32, end) + [0x200] * 8 + active_line([0x456] * 32))
+            self.assertEqual([line.status for line in result.lines], ["abort", "complete"])
+            self.assertEqual([line.frame_start for line in result.lines], [True, False])
+            self.assertEqual((len(result.losses), result.frame_ends), (1, []))
+
+    def test_lock_code_in_unknown_frame(self):
+        # after reset a lane that locks on a blanking code waits for the next one
+        lead = [0xFFF, 0x000, 0x000, model.EAV_BLANK] + [0x200] * 8
+        result = self.parse(lead + active_line([0x321] * 32) + [0x200] * 8 + BLANK_LINE + active_line([0x456] * 32))
+        self.assertEqual([line.pixels[0] for line in result.lines], [0x456])
+        result = self.parse(active_line([0x321] * 32) + [0x200] * 8 + active_line([0x456] * 32))
+        self.assertEqual(result.lines, [])
+
+    def test_frame_end_after_lock_loss(self):
+        result = self.parse(BLANK_LINE + active_line([0x321] * 32, (0x200,) * 4) + [0x200] * 8 + BLANK_LINE)
+        self.assertEqual([line.status for line in result.lines], ["abort"])
+        self.assertEqual(len(result.frame_ends), 1)
+
 
 class FrameStart(unittest.TestCase):
 
+    def segment(self, number, lane, width, lead=0, start=SAV, count=None, end=EAV):
+        pixels = [number << 8 | lane << 4 | index & 0xF for index in range(width // 8)]
+        return [0x200] * lead + list(start) + pixels[:count] + list(end)
+
     def run_lanes(self, lines, delays=(0,) * 8, width=64):
-        # lines: per line, a dict of lane to (start words, end words) that differ from a clean line
+        # lines: per line, a dict of lane to the words that replace the lane's clean line
+        period = width // 8 + 48
         lanes = []
         for lane in range(8):
             words = [0] * (8 + delays[lane]) + BLANK_LINE + [0x200] * 4
             for number, faults in enumerate(lines):
-                start, end = faults.get(lane, ((0xFFF, 0x000, 0x000, model.SAV_ACTIVE), (0xFFF, 0x000, 0x000, model.EAV_ACTIVE)))
-                words += list(start) + [number << 8 | lane << 4 | index for index in range(width // 8)] + list(end) + [0x200] * 20
+                line = faults.get(lane, self.segment(number, lane, width))
+                words += line + [0x200] * (period - len(line))
             words += BLANK_LINE + [0x200] * 8
             lanes.append(words)
         length = max(len(words) for words in lanes) + 8
@@ -231,18 +286,17 @@ class FrameStart(unittest.TestCase):
         return [packet.kind for packet in result.packets]
 
     def test_first_line_dropped_at_its_end(self):
-        result = self.run_lanes([{3: ((0xFFF, 0x000, 0x000, model.SAV_ACTIVE), (0x200,) * 4)}])
+        result = self.run_lanes([{3: self.segment(0, 3, 64, end=(0x200,) * 4)}])
         self.assertEqual(self.kinds(result), ["start", "end"])
         self.assertEqual((result.aborted_lines, result.lock_losses), (1, 1))
 
     def test_line_never_started(self):
-        result = self.run_lanes([{3: ((0x7FF, 0x000, 0x000, model.SAV_ACTIVE), (0xFFF, 0x000, 0x000, model.EAV_ACTIVE))}])
+        result = self.run_lanes([{3: self.segment(0, 3, 64, start=BAD_SAV)}])
         self.assertEqual(self.kinds(result), [])
         self.assertEqual(result.aborted_lines, 1)
 
     def test_frame_start_carried_to_next_started_line(self):
-        bad_sav = {3: ((0x7FF, 0x000, 0x000, model.SAV_ACTIVE), (0xFFF, 0x000, 0x000, model.EAV_ACTIVE))}
-        result = self.run_lanes([bad_sav, {}])
+        result = self.run_lanes([{3: self.segment(0, 3, 64, start=BAD_SAV)}, {}])
         self.assertEqual(self.kinds(result), ["start", "line", "end"])
         self.assertEqual(result.packets[0].data, model.short_packet(0x00, 1))
         self.assertGreater(result.packets[0].start, result.slots[0].start)
@@ -253,13 +307,39 @@ class FrameStart(unittest.TestCase):
         result = self.run_lanes([{}], (0, 10, 0, 0, 0, 0, 0, 0))
         self.assertEqual(self.kinds(result), ["start", "line", "end"])
 
+    def test_skew_of_eleven_on_one_narrow_line(self):
+        for width in (16, 32, 64):
+            result = self.run_lanes([{}, {6: self.segment(1, 6, width, lead=11)}, {}], width=width)
+            self.assertEqual(self.kinds(result), ["start", "line", "line", "end"], width)
+            self.assertEqual(result.aborted_lines, 1)
+
     def test_abort_before_last_first_pixel(self):
         # lane 0 misses its EAV, which at W = 16 is found before a late lane's first pixel
-        missing_eav = {0: ((0xFFF, 0x000, 0x000, model.SAV_ACTIVE), (0x200,) * 4)}
+        missing_eav = {0: self.segment(0, 0, 16, end=(0x200,) * 4)}
         result = self.run_lanes([missing_eav], (0, 6, 0, 0, 0, 0, 0, 0), width=16)
         self.assertEqual(self.kinds(result), [])
         result = self.run_lanes([missing_eav], (0, 4, 0, 0, 0, 0, 0, 0), width=16)
         self.assertEqual(self.kinds(result), ["start", "end"])
+
+    def test_lane_missing_a_narrow_line(self):
+        # the line is dropped on every lane and the next one is taken whole
+        result = self.run_lanes([{}, {3: []}, {}], width=32)
+        self.assertEqual(self.kinds(result), ["start", "line", "line", "end"])
+        self.assertEqual(result.aborted_lines, 1)
+        self.assertEqual([packet.columns[6] >> 8 for packet in result.packets[1:3]], [0, 2])
+
+    def test_lane_with_no_pixel(self):
+        result = self.run_lanes([{}, {3: self.segment(1, 3, 32, count=0)}, {}], width=32)
+        self.assertEqual(self.kinds(result), ["start", "line", "line", "line", "end"])
+        self.assertEqual((result.aborted_lines, result.short_lines), (0, 1))
+        self.assertEqual(result.packets[2].columns[6:8], [0, 0])
+
+    def test_late_short_lane(self):
+        # the late lane's own first word of the dropped line does not begin the next one
+        result = self.run_lanes([{}, {7: self.segment(1, 7, 256, lead=13, count=6)}, {}], width=256)
+        self.assertEqual(self.kinds(result), ["start", "line", "line", "end"])
+        self.assertEqual((result.aborted_lines, result.short_lines), (1, 0))
+        self.assertEqual(result.packets[2].columns[14] >> 8, 2)
 
 
 class Cases(unittest.TestCase):

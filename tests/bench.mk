@@ -2,10 +2,11 @@ BENCH_DIR = build/bench
 BENCH_TOP = dalea_brg_tb
 BENCH_SOURCES = tb/dalea_brg_tb.sv tb/brg_checks.sv
 BENCH_RUNS = workload_interleaved workload_block r1_edge r6 r7 offsets cfg_change phy resets regs narrow
+CASE_RUNS = lane_no_pixel first_pixel_bad_sync blank_code_at_eav other_offset_sync late_short_lane depth_min_short_lane
 BENCH_CORE_PERIOD = 12.8
 BENCH_THREADS ?= 4
 SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-DEPTH_RUNS = workload_interleaved workload_block
+DEPTH_RUNS = workload_interleaved workload_block depth_min_short_lane
 FIFO_BENCH_DIR ?= build/bench/fifo
 FIFO_RTL_SOURCES ?= rtl/brg_pkg.sv rtl/brg_sync.sv rtl/brg_clock_gate.sv rtl/brg_skew_fifo.sv
 FIFO_BENCH_TOP = brg_skew_fifo_tb
@@ -60,13 +61,17 @@ define bench_runs
 	exit $$failed
 endef
 
-.PHONY: bench bench-build bench-fifo test-depth
+.PHONY: bench bench-build bench-cases bench-fifo test-depth
 
 bench-build:
 	$(call bench_build,$(BENCH_DIR),$(RTL_SOURCES))
 
 bench: bench-build bench-fifo
-	$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
+	$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS) $(CASE_RUNS))
+
+# cases played once by the testbench's plain case run
+bench-cases: bench-build
+	$(call bench_runs,$(BENCH_DIR),$(CASE_RUNS))
 
 # skew FIFO unit bench; a run named TEST.SEED gets +test=TEST +seed=SEED
 bench-fifo:
