@@ -174,7 +174,7 @@ A sync sequence is FFFh, 000h, 000h and a code word.
      - EAV blanking
      - ends a blanking line
 
-Horizontal blanking follows every EAV, with any number of words (zero included) that never form FFFh 000h 000h. A frame is at least one blanking line, the active lines, and at least one blanking line. The frame start is the first active SAV after a blanking line, and the frame end is the first blanking SAV after active lines. W, the line width in pixels, is a multiple of 16 from 16 to 4,096, and each lane carries W/8 pixels of a line.
+Horizontal blanking follows every EAV, with any number of words (zero included) that never form FFFh 000h 000h at the lane's bit offset. Pixel words may form sync sequences at other bit offsets, and so may the horizontal blanking, at most one at each other offset between two sync sequences at the lane's offset. A frame is at least one blanking line, the active lines, and at least one blanking line. The frame start is the first active SAV after a blanking line, and the frame end is the first blanking SAV after active lines. W, the line width in pixels, is a multiple of 16 from 16 to 4,096, and each lane carries W/8 pixels of a line.
 
 The lane map (``CTRL.LANE_MAP``) tells which columns each lane carries. Pixel pair p covers columns 2p and 2p+1, and a lane sends the even column of a pair first.
 
@@ -195,7 +195,7 @@ The lane map (``CTRL.LANE_MAP``) tells which columns each lane carries. Pixel pa
 Lane alignment and line checks
 ------------------------------
 
-An unlocked lane searches all twelve bit offsets for a sync sequence with one of the four code words and locks the offset at which it finds one. ``STATUS.LOCKED`` shows the lock of each lane. Once locked, a lane counts W/8 pixels after each active SAV and expects FFFh 000h 000h 9D0h right after them. The outcome of each case is as follows.
+An unlocked lane searches all twelve bit offsets for a sync sequence with one of the four code words and locks the offset at which it finds one. The code word of the sequence at which a lane locks takes effect only while the lane's frame state is known, and the code word of a sequence that makes a locked lane lose its lock never takes effect. A locked lane ignores sync sequences at other bit offsets in a line. Between lines it ignores one such sequence, and a second valid one at the same other offset, with none at the lane's own offset between them, is taken as a receiver slip: the lane loses lock, counts one in ``LOCK_LOSSES``, and relocks at it. ``STATUS.LOCKED`` shows the lock of each lane. Once locked, a lane counts W/8 pixels after each active SAV and expects FFFh 000h 000h 9D0h right after them. The outcome of each case is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -205,20 +205,24 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
      - outcome
    * - EAV at the expected place
      - the lane's part of the line is complete
-   * - EAV early on a lane (short line)
+   * - EAV early on a lane (short line), including an EAV right after the SAV (a lane with no pixel)
      - the lane ends at its last real pixel, is padded with zero pixels to W/8, and counts one in ``SHORT_LINES``
    * - wrong or missing EAV at the expected place
      - the line is dropped and counted in ``ABORTED_LINES``, the lane loses lock and counts one in ``LOCK_LOSSES``
    * - FFFh 000h 000h and an invalid code word at the locked offset
-     - the lane loses lock (``LOCK_LOSSES``), and a line in progress is dropped (``ABORTED_LINES``)
+     - the lane loses lock (``LOCK_LOSSES``), and a line in progress, with or without a pixel, is dropped (``ABORTED_LINES``)
    * - more than W/8 pixels on a lane
      - ``LONG_LINES`` and ``IRQ_STATUS.LONG`` stay 0: a lane that sends more than W/8 pixels has no EAV at the expected place
    * - first pixels of the eight lanes spread by up to 10 words
      - the line is taken
-   * - first pixels spread by 11 words or more, a SAV on one lane while others are mid-line, or an overflow of a lane's skew FIFO
-     - the line is dropped and counted in ``ABORTED_LINES``. A skew FIFO can overflow only if ``core_clk`` stops while lines arrive, and no line is then sent with words missing
+   * - first pixels spread by 11 words or more, a lane without the line that the others have, a SAV on one lane while others are mid-line, or an overflow of a lane's skew FIFO
+     - the line is dropped and counted once in ``ABORTED_LINES``. A skew FIFO can overflow only if ``core_clk`` stops while lines arrive, and no line is then sent with words missing
 
-An unlocked lane relocks at the next valid sync sequence at any offset. After a dropped line every lane is flushed to its next SAV, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
+In a line a receiver slip shows as a wrong or missing EAV at the expected place, or as FFFh 000h 000h and an invalid code word at the locked offset. A lane that has lost its lock relocks at the next valid sync sequence at any offset. Each lane keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. A loss of lock keeps it, ``rx_rst_n`` makes it unknown, and only a blanking code makes it known. A lane whose frame state is unknown opens no line. A blanking code at the place of an EAV is a wrong EAV, so it drops the line and nothing more.
+
+The lanes' lines are matched by time, in line windows. A window opens at a lane's first pixel when no window is open, or when a lane that has already joined the open window starts another line. Every lane whose first pixel comes while the window is open joins it, and a first pixel that comes 11 words or more after the window opened makes the window's line dropped. The window closes when it is at least 11 words old and every lane that joined it has ended its line. A line is taken only when all eight lanes have joined its window. After a dropped line every lane is flushed to its first pixel of a later window, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
+
+The frame end is taken when every lane gives it, at its first blanking SAV after active lines, whatever ``CTRL.ENABLE`` is. A frame end that one lane gives and the others do not give within 10 words is discarded. The frame start is taken from the line's first pixels on any lane, and a frame start whose line is dropped before it starts passes to the next line taken.
 
 Line buffer
 -----------
@@ -544,9 +548,9 @@ Each of ``rx_rst_n``, ``core_rst_n`` and ``hresetn`` must be held low for at lea
      - after release
    * - ``rx_rst_n``
      - Lanes unlock and ``rx_word`` is ignored. The line being received is lost without a count. Lines already complete in the line buffer are sent, and the PPI works on. ``STATUS.RX_READY`` and ``LOCKED`` read 0.
-     - The crossing sends the whole setting set again, and ``RX_READY`` returns to 1 within about 20 ``hclk`` cycles. The open frame is closed by its frame end packet after the lines already in the buffer. The lanes relock at the next sync sequence. Lines before the next frame start are dropped and counted in ``DROPPED_LINES``, and the next frame is sent whole. ``LOCK_LOSSES`` does not count the reset.
+     - The crossing sends the whole setting set again, and ``RX_READY`` returns to 1 within about 20 ``hclk`` cycles. The open frame is closed by its frame end packet after the lines already in the buffer. The lanes relock at the next sync sequence, whose code word does not take effect, and open no line before they have seen a blanking code. Lines before the next frame start are dropped and counted in ``DROPPED_LINES``, and the next frame is sent whole. ``LOCK_LOSSES`` does not count the reset.
    * - ``core_rst_n``
-     - ``ppi_request``, ``ppi_clk_request``, ``ppi_valid`` and ``ppi_data`` are 0 from the assertion on, and ``ppi_ready`` is ignored. The line buffer is emptied without counts, and the rx side discards its words. ``STATUS.CORE_READY`` reads 0.
+     - ``ppi_request``, ``ppi_clk_request``, ``ppi_valid`` and ``ppi_data`` are 0 from the assertion on, and ``ppi_ready`` is ignored. The line buffer is emptied without counts, and the rx side drops the line in progress and discards its words. The lanes keep their lock and frame state. ``STATUS.CORE_READY`` reads 0.
      - The crossing sends the whole setting set again. Lines before the next frame start, and lines that start before the rx domain has switched to the resent set, are dropped and counted in ``DROPPED_LINES``. The frame number starts again at 1 with the next frame, which is sent whole.
    * - ``hresetn``
      - ``hrdata`` and ``irq`` are 0, ``hreadyout`` is 1 and ``hresp`` 0. The rx and core domains return to the reset setting set (``ENABLE`` = 0) at once, so no new line is taken. Lines already taken are sent. Events are not counted.

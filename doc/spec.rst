@@ -19,13 +19,16 @@ Data flows from the north edge to the south edge through eight lane slices and t
      - function
    * - ``brg_lane_align`` (x8)
      - rx
-     - 24-bit window of the last two raw words, search of all twelve bit offsets for FFFh 000h 000h and a code word, lock, loss of lock, W/8 pixel count after each active SAV, four-word hold, first and last pixel markers, EAV check
+     - 24-bit window of the last two raw words, search of all twelve bit offsets for FFFh 000h 000h and a code word, lock, loss of lock, frame state, W/8 pixel count after each active SAV, four-word hold, first and last word markers, EAV check
+   * - ``brg_line_tagger``
+     - rx
+     - line tag and lateness of every first word, shared by the eight lanes
    * - ``brg_skew_fifo`` (x8)
      - rx to core
-     - asynchronous FIFO of 16 words of 17 bits, Gray pointers, storage in flops written on ``rx_clk`` with one clock gate per row
+     - asynchronous FIFO of 16 words of 19 bits, Gray pointers, storage in flops written on ``rx_clk`` with one clock gate per row
    * - ``brg_deskew``
      - core
-     - pops the eight FIFOs together once every head is a first pixel, aborts bad lines and flushes to the next SAV
+     - pops the eight FIFOs together once every head is a first word of the expected line tag, drops bad lines and flushes to the next line
    * - ``brg_reorder_queue`` (x8)
      - core
      - pixel pairs, bank and word address from the lane map, ``REORDER_DEPTH`` entries, out-of-order release to the lane's own slot register, padding and cutting
@@ -54,25 +57,57 @@ Data flows from the north edge to the south edge through eight lane slices and t
 Lane front end
 ~~~~~~~~~~~~~~
 
-Each front end keeps the last two raw words as a 24-bit window and forms the twelve candidate aligned words, one for each bit offset. While unlocked it looks at every offset for the sequence FFFh, 000h, 000h followed by one of the four code words (800h, 9D0h, AB0h, B60h), and locks the offset at which it is found. Once locked, only the locked offset is used.
+Each front end keeps the last two raw words as a 24-bit window and forms the twelve candidate aligned words, one for each bit offset. While unlocked it looks at every offset for the sequence FFFh, 000h, 000h followed by one of the four code words (800h, 9D0h, AB0h, B60h), and locks the offset at which it is found. The code word of that sequence is acted on only while the lane's frame state is known. Once locked, only the locked offset is used. Sync sequences at other offsets are ignored in a line. Between lines the front end remembers the other offsets of the last valid sync sequences it has seen, and a second one at such an offset, with none at the locked offset between them, is a receiver slip that drops the lock.
 
-After an active SAV (800h) the front end counts W/8 pixels. The pixels pass through a four-word hold, so that when the count ends the next four aligned words, which must be FFFh 000h 000h 9D0h, are checked before the last pixel is pushed. An EAV found early ends the line at the last real pixel (a short line). A wrong or missing EAV marks the last word with ``abort`` and drops the lock. An invalid code word after FFFh 000h 000h at the locked offset also drops the lock. Pixels of blanking lines are not pushed. The first blanking SAV after active lines pushes a ``frame_end`` marker word.
+After an active SAV (800h) the front end counts W/8 pixels. The pixels pass through a four-word hold, so that when the count ends the next four aligned words, which must be FFFh 000h 000h 9D0h, are checked before the last pixel is pushed. An EAV found early ends the line at the last real pixel (a short line). A wrong or missing EAV marks the last word with ``abort`` and drops the lock. An invalid code word after FFFh 000h 000h at the locked offset also drops the lock. A lane that has lost its lock relocks at the next valid sync sequence at any offset, which can be the sequence that dropped the lock. The code word of a sequence that drops the lock is never acted on. Pixels of blanking lines are not pushed.
 
-The rx setting set (enable, W/16 and the set number) is shared by the eight lanes and changes only while every lane is in a blanking line. Each first pixel carries the set number (``epoch``) to the core.
+Every line that a lane opens gives its FIFO exactly one first word. When the line ends before its first pixel has left the hold, the front end pushes a first word with pixel 0 that is also the last word, and marks it with ``abort`` if the line ended on a fault. A first word keeps its ``first`` marker when it also carries ``abort``, so the deskew never mistakes a line start for a stray word.
+
+Each front end keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. The rx reset makes it unknown. A blanking code (AB0h or B60h) at the locked offset sets vertical blanking, and an active SAV in vertical blanking sets active lines and marks the line's first word with ``frame_start``. A loss of lock and a link clear keep the frame state. A lane opens a line only at an active SAV while its frame state is known and ``ENABLE`` is 1. The first blanking SAV after active lines pushes a ``frame_end`` marker word whatever ``ENABLE`` is, so a frame that is open in the core is closed at the sensor's frame end. A link clear ends the line in progress without a push.
+
+The rx setting set (enable, W/16 and the set number) is shared by the eight lanes and changes only while every lane is in a blanking line. Each first word carries the set number (``epoch``) to the core.
+
+Line tagger
+^^^^^^^^^^^
+
+The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one. One tagger on ``rx_clk``, shared by the eight lanes, therefore gives every first word a two-bit line tag as it is pushed. It follows the rule of line windows given in the interface document (section Lane alignment and line checks): a window takes the next tag when it opens, every first word that joins it takes its tag, and a first word that joins it 11 words or more after it opened is late and is stored with ``abort``. The tagger sees the push registers of all eight lanes, so its inputs are registers and its outputs reach the FIFO rows within the same ``rx_clk`` cycle. The tagger is reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
 
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
 
-Each FIFO has 16 rows, two output registers, the head and the word behind it (``next``), and a status register that the deskew reads (see Pop pipeline). Each word holds the pixel and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a count of the words it holds, rows and output registers together, as defined under Pop pipeline.
+Each FIFO has 16 rows, two output registers, the head and the word behind it (``next``), and a status register that the deskew reads (see Pop pipeline). Each word holds the pixel, the line tag and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a count of the words it holds, rows and output registers together, as defined under Pop pipeline.
 
-The deskew starts a line when every head is a first pixel and no FIFO holds more than 11 words, so first pixels spread by up to 10 words are taken. It pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line if a lane holds 12 words while another has no first pixel yet, on any word with ``abort``, or on a first pixel on one lane while others are mid-line. An abort drops the line in line control, flushes every lane to its next first pixel or frame end marker, and is counted. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state. After a reset or a link clear the front ends open no line until they have seen a blanking code, so the lanes restart together at the next frame.
+The deskew keeps the expected tag, the tag of the next line that it deals with. It compares no tags itself. Each FIFO compares the tag of its effective head with the expected tag and shows in its status register whether the head is a current first word (of the expected tag) or a behind one (of the tag before it). Any other first word is ahead, a line that the lane holds while another lane still owes the expected one. Between lines the deskew applies these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - heads
+     - action
+   * - every head a frame end marker
+     - frame end, every head popped
+   * - every head current, none with ``abort``, no FIFO holding 12 words
+     - line start, every head popped and kept
+   * - a current head, and another head ahead, a current head with ``abort``, or a FIFO with a first word at its head holding 12 words
+     - the line of the expected tag is dropped and counted once, and the current heads are discarded
+   * - no head current, a head ahead, and every FIFO holding a word or one of them holding 12 words
+     - the expected tag moves on, without a count
+   * - a word that is neither a first word nor a frame end marker, a behind first word, or a frame end marker whose FIFO holds 12 words
+     - discarded, without a count
+
+A start, a drop and a move each advance the expected tag. The status registers compare with the tag of the previous cycle, so the deskew takes no tag decision and discards no behind word in the cycle after an advance. The late lane's first word of a dropped line arrives behind and is discarded, and the lanes are flushed to their next first word of another tag, so the next line is taken whole. First words spread by up to 10 words are taken, and 11 or more are dropped, by the tagger's late mark or by the 12-word rule, whichever acts first.
+
+Within a line the deskew pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line on any word with ``abort``. An abort drops the line in line control and is counted once. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state.
+
+The frame start of a line is the ``frame_start`` marker of a current head at its start, or one carried from a dropped line. The deskew also tells line control (``line_new_frame``) whether the frame start is new, from the heads or from a line that was dropped before it started, or carried from a line that started and was then aborted, whose frame start line control has already seen. A frame end clears both.
 
 Pop pipeline
 ^^^^^^^^^^^^
 
 The lane slices span the whole strip, about 5.5 mm from lane 0 to lane 7. A decision that gathers eight heads and returns a pop to each head register in the same cycle would cross the strip twice in one core cycle, with the head enable, the read pointer and the 16:1 row select still behind it. The pop is therefore pipelined through a pop register in each FIFO, on its core side. The pop register holds two bits, pop and keep. Keep is set only for a line start or a line pop, and only kept words are presented to the reorder queue. The deskew, placed mid-strip, decides in cycle t, the lane captures the decision at the end of t, and the pop lands in the head at the end of t+1. The core reset and the core link clear clear the pop register.
 
-While a pop is in flight the head still holds the word being popped, so the deskew must see the word behind it. Each lane therefore sends the deskew a status register, which holds the effective head of the current cycle: the valid bit, the markers, the epoch and a single bit that is set when the FIFO holds 12 words or more without the popped word. In every cycle the lane forms two candidates for the next cycle from its own registers and the row being fetched. One assumes that the incoming pop lands (``next``, and the count less one), the other that it does not (the head, and the count). The incoming pop is the last select in front of the status register, so the register shows exactly what a head select on the pop register would show one cycle later, and the deskew sees a register from each lane with no logic after it. The candidates of the valid and 12-word bits are kept as nets of their own in synthesis. Without the keep, synthesis merged both 12-word comparisons with the select and put the pop six gates before the register (run r17). The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from the status registers across half the strip to the deskew and back to the pop registers and the status selects of every lane. The head enable, the read pointer and the row select act in the following cycle, within the lane. The core reset and the core link clear clear the status register's valid and 12-word bits. Its markers are neither reset nor cleared, like the head that they follow.
+While a pop is in flight the head still holds the word being popped, so the deskew must see the word behind it. Each lane therefore sends the deskew a status register, which holds the effective head of the current cycle: the valid bit, the markers, the epoch, a single bit that is set when the FIFO holds 12 words or more without the popped word, and the current and behind bits of the head's tag. In every cycle the lane forms two candidates for the next cycle from its own registers and the row being fetched. One assumes that the incoming pop lands (``next``, and the count less one), the other that it does not (the head, and the count). The incoming pop is the last select in front of the status register, so the register shows exactly what a head select on the pop register would show one cycle later, and the deskew sees a register from each lane with no logic after it. The tag comparison with the deskew's expected tag is made on each candidate, before the pop select, so the deskew receives the current and behind bits as registers like the others. The candidates of the valid, 12-word, current and behind bits are kept as nets of their own in synthesis. Without the keep, synthesis merged both 12-word comparisons with the select and put the pop six gates before the register (run r17). The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from the status registers across half the strip to the deskew and back to the pop registers and the status selects of every lane. The head enable, the read pointer and the row select act in the following cycle, within the lane. The core reset and the core link clear clear the status register's valid, 12-word, current and behind bits. Its markers are neither reset nor cleared, like the head that they follow.
 
 The count in a cycle is the number of rows that the write-pointer view showed in the previous cycle, less the rows fetched since, plus the valid output registers. It is therefore taken at the same instant as the head and ``next`` on every lane. The lane subtracts its pop in flight and nothing else.
 

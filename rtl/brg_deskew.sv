@@ -6,12 +6,14 @@ module brg_deskew
   input  logic                     clear,
   input  lane_status_t [LANES-1:0] status,
   output logic [LANES-1:0]         pop,
+  output logic [TAG_BITS-1:0]      expected_tag,
   output logic [LANES-1:0]         keep,
   output logic [LANES-1:0]         pixel_valid,
   output logic                     pixel_first,
   output logic [LANES-1:0]         pixel_last,
   output logic                     line_start,
   output logic                     line_frame_start,
+  output logic                     line_new_frame,
   output logic                     line_epoch,
   output logic                     line_abort,
   output logic                     frame_end,
@@ -24,68 +26,93 @@ module brg_deskew
     logic [LANES-1:0] pixel_last;
     logic             line_start;
     logic             line_frame_start;
+    logic             line_new_frame;
     logic             line_epoch;
     logic             line_abort;
     logic             frame_end;
     logic             aborted_event;
   } decision_t;
 
-  logic [LANES-1:0] head_valid;
-  logic [LANES-1:0] head_first;
-  logic [LANES-1:0] head_last;
-  logic [LANES-1:0] head_abort;
-  logic [LANES-1:0] head_frame_end;
-  logic [LANES-1:0] head_frame_start;
-  logic [LANES-1:0] head_spread;
-  logic [LANES-1:0] in_line_q;
-  logic             line_running;
-  logic             waiting_frame_end;
-  logic             waiting_abort;
-  logic             waiting_start;
-  logic             running_abort;
-  logic             running_pop;
-  logic             frame_start_pending_q;
-  logic             line_opens_frame_q;
-  logic             opens_frame;
-  decision_t        decision;
-  decision_t        decision_q;
-  decision_t        output_q;
+  logic [LANES-1:0]    head_valid;
+  logic [LANES-1:0]    head_first;
+  logic [LANES-1:0]    head_last;
+  logic [LANES-1:0]    head_abort;
+  logic [LANES-1:0]    head_frame_end;
+  logic [LANES-1:0]    head_current;
+  logic [LANES-1:0]    head_behind;
+  logic [LANES-1:0]    head_ahead;
+  logic [LANES-1:0]    head_current_abort;
+  logic [LANES-1:0]    head_current_start;
+  logic [LANES-1:0]    head_spread;
+  logic [LANES-1:0]    head_stale_end;
+  logic [LANES-1:0]    head_stray;
+  logic [LANES-1:0]    in_line_q;
+  logic [TAG_BITS-1:0] expected_tag_q;
+  logic                settle_q;
+  logic                line_running;
+  logic                deciding;
+  logic                waiting_frame_end;
+  logic                waiting_start;
+  logic                waiting_drop;
+  logic                waiting_skip;
+  logic                advance;
+  logic                running_abort;
+  logic                running_pop;
+  logic                new_start_pending_q;
+  logic                carried_start_q;
+  logic                line_opens_frame_q;
+  logic                new_frame;
+  logic                opens_frame;
+  decision_t           decision;
+  decision_t           decision_q;
+  decision_t           output_q;
 
   // effective head flags of each lane
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_valid[lane]       = status[lane].valid;
-      head_first[lane]       = status[lane].valid & status[lane].first;
-      head_last[lane]        = status[lane].last;
-      head_abort[lane]       = status[lane].valid & status[lane].abort;
-      head_frame_end[lane]   = status[lane].valid & status[lane].frame_end;
-      head_frame_start[lane] = head_first[lane] & status[lane].frame_start;
-      head_spread[lane]      = head_first[lane] & status[lane].holds_twelve;
+      head_valid[lane]         = status[lane].valid;
+      head_first[lane]         = status[lane].valid & status[lane].first;
+      head_last[lane]          = status[lane].last;
+      head_abort[lane]         = status[lane].valid & status[lane].abort;
+      head_frame_end[lane]     = status[lane].valid & status[lane].frame_end;
+      head_current[lane]       = status[lane].current;
+      head_behind[lane]        = status[lane].behind;
+      head_ahead[lane]         = head_first[lane] & ~status[lane].current & ~status[lane].behind;
+      head_current_abort[lane] = status[lane].current & status[lane].abort;
+      head_current_start[lane] = status[lane].current & status[lane].frame_start;
+      head_spread[lane]        = head_first[lane] & ~status[lane].behind & status[lane].holds_twelve;
+      head_stale_end[lane]     = head_frame_end[lane] & status[lane].holds_twelve;
+      head_stray[lane]         = head_valid[lane] & ~status[lane].first & ~status[lane].frame_end;
     end
   end
 
   // decisions between lines
-  // a waiting lane that holds 12 words is more than 10 words ahead of a lane without a first pixel
+  // the status registers compare with the expected tag of the previous cycle, so no tag decision follows an advance
+  // a waiting lane that holds 12 words is more than 10 words ahead of a lane without a first word
   assign line_running      = |in_line_q;
+  assign deciding          = ~line_running & ~settle_q;
   assign waiting_frame_end = ~line_running & (&head_frame_end);
-  assign waiting_abort     = ~line_running & (|head_spread);
-  assign waiting_start     = ~line_running & (&head_first) & ~(|head_spread);
+  assign waiting_start     = deciding & (&head_current) & ~(|head_current_abort) & ~(|head_spread);
+  assign waiting_drop      = deciding & (|head_current) & ((|head_current_abort) | (|head_spread) | (|head_ahead));
+  assign waiting_skip      = deciding & ~(|head_current) & (|head_ahead) & ((&(head_first | head_frame_end)) | (|head_spread));
+  assign advance           = waiting_start | waiting_drop | waiting_skip;
 
   // decisions within a line
   // abort on a first word means that the lane lost the end of the line in its FIFO
   assign running_abort = line_running & (|(in_line_q & head_abort));
   assign running_pop   = line_running & ~running_abort & (&(head_valid | ~in_line_q));
 
-  assign opens_frame = (|head_frame_start) | frame_start_pending_q;
+  assign new_frame   = (|head_current_start) | new_start_pending_q;
+  assign opens_frame = new_frame | carried_start_q;
 
-  // pops, every lane of the line together or discards up to the next first or frame end word
+  // pops, every lane of the line together, the current heads of a dropped line, or discards
   always_comb begin
     if (line_running) begin
       pop = in_line_q & {LANES{running_pop}};
-    end else if (waiting_frame_end | waiting_abort | waiting_start) begin
+    end else if (waiting_frame_end | waiting_start) begin
       pop = head_valid;
     end else begin
-      pop = head_valid & ~head_first & ~head_frame_end;
+      pop = head_stray | (head_behind & {LANES{~settle_q}}) | head_stale_end | (head_current & {LANES{waiting_drop}});
     end
   end
 
@@ -94,14 +121,24 @@ module brg_deskew
   // line state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_line_q             <= '0;
-      frame_start_pending_q <= 1'b0;
-      line_opens_frame_q    <= 1'b0;
+      in_line_q           <= '0;
+      expected_tag_q      <= '0;
+      settle_q            <= 1'b0;
+      new_start_pending_q <= 1'b0;
+      carried_start_q     <= 1'b0;
+      line_opens_frame_q  <= 1'b0;
     end else if (clear) begin
-      in_line_q             <= '0;
-      frame_start_pending_q <= 1'b0;
-      line_opens_frame_q    <= 1'b0;
+      in_line_q           <= '0;
+      expected_tag_q      <= '0;
+      settle_q            <= 1'b0;
+      new_start_pending_q <= 1'b0;
+      carried_start_q     <= 1'b0;
+      line_opens_frame_q  <= 1'b0;
     end else begin
+      settle_q <= advance;
+      if (advance) begin
+        expected_tag_q <= expected_tag_q + TAG_BITS'(1);
+      end
       if (waiting_start) begin
         in_line_q          <= ~head_last;
         line_opens_frame_q <= opens_frame;
@@ -111,14 +148,17 @@ module brg_deskew
         in_line_q <= in_line_q & ~head_last;
       end
       if (waiting_start | waiting_frame_end) begin
-        frame_start_pending_q <= 1'b0;
-      end else if (waiting_abort) begin
-        frame_start_pending_q <= opens_frame;
+        new_start_pending_q <= 1'b0;
+        carried_start_q     <= 1'b0;
+      end else if (waiting_drop) begin
+        new_start_pending_q <= new_frame;
       end else if (running_abort) begin
-        frame_start_pending_q <= line_opens_frame_q;
+        carried_start_q <= line_opens_frame_q;
       end
     end
   end
+
+  assign expected_tag = expected_tag_q;
 
   // outputs to the reorder queues and line control
   always_comb begin
@@ -127,10 +167,11 @@ module brg_deskew
     decision.pixel_last       = head_last;
     decision.line_start       = waiting_start;
     decision.line_frame_start = opens_frame;
+    decision.line_new_frame   = new_frame;
     decision.line_epoch       = status[0].epoch;
     decision.line_abort       = running_abort;
     decision.frame_end        = waiting_frame_end;
-    decision.aborted_event    = waiting_abort | running_abort;
+    decision.aborted_event    = waiting_drop | running_abort;
   end
 
   // every output of a decision is delayed two cycles, to leave with the pixels that the lanes register
@@ -152,6 +193,7 @@ module brg_deskew
   assign pixel_last       = output_q.pixel_last;
   assign line_start       = output_q.line_start;
   assign line_frame_start = output_q.line_frame_start;
+  assign line_new_frame   = output_q.line_new_frame;
   assign line_epoch       = output_q.line_epoch;
   assign line_abort       = output_q.line_abort;
   assign frame_end        = output_q.frame_end;

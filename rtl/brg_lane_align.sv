@@ -6,8 +6,12 @@ module brg_lane_align
   input  logic         clear,
   input  logic [11:0]  raw_word,
   input  rx_settings_t settings,
+  input  logic [TAG_BITS-1:0] line_tag,
+  input  logic         line_late,
   output logic         push,
   output fifo_word_t   push_word,
+  output logic         first_push,
+  output logic         end_push,
   output logic         locked,
   output logic         lock_lost,
   output logic         in_blanking
@@ -42,12 +46,14 @@ module brg_lane_align
 
   logic               locked_q;
   logic [OFFSETS-1:0] offset_q;
-  logic [OFFSETS-1:0] event_offset;
   logic [11:0]        aligned_word;
   logic               locked_sync;
   logic               locked_bad_code;
   logic               locked_eav;
-  logic               other_sync;
+  logic [OFFSETS-1:0] other_sync;
+  logic [OFFSETS-1:0] other_seen_q;
+  logic               slip;
+  logic [OFFSETS-1:0] event_offset;
   logic               eav_seen;
   logic               expected_end;
   logic               fault;
@@ -60,11 +66,13 @@ module brg_lane_align
   logic               line_open_q;
   logic [9:0]         count_q;
   logic               first_pending_q;
+  logic               first_owed_q;
   logic               line_frame_start_q;
   logic               open_line;
   logic               close;
   logic               line_fault;
   logic               push_first;
+  logic               push_empty;
   logic               entering;
 
   logic [HOLD-1:0]    held_valid_q;
@@ -149,24 +157,28 @@ module brg_lane_align
   assign locked_sync     = |(sync & offset_q);
   assign locked_bad_code = |(seen_prefix_q & ~code_valid & offset_q);
   assign locked_eav      = |(eav_active & offset_q);
-  assign other_sync      = |(sync & ~offset_q);
+  assign other_sync      = sync & ~offset_q;
+
+  // a slip between lines shows as two sync sequences at one other offset with none at the locked one between
+  assign slip = ~line_open_q & ~locked_sync & (|(other_sync & other_seen_q));
 
   // line end check
   assign eav_seen     = locked_sync & locked_eav;
   assign expected_end = held_valid_q[HOLD-1] & held_end_q[HOLD-1];
-  assign fault        = locked_q & (locked_bad_code | other_sync
+  assign fault        = locked_q & (locked_bad_code | slip
                                     | (line_open_q & locked_sync & ~locked_eav)
                                     | (expected_end & ~eav_seen));
   assign close        = line_open_q & (fault | eav_seen);
   assign line_fault   = line_open_q & fault;
 
-  // an aborted word is never a first pixel, so the deskew drops the line on every lane
-  assign push_first   = held_first_q[HOLD-1] & ~line_fault;
+  // a line that ends before its first pixel leaves the hold still pushes one first word
+  assign push_first   = held_first_q[HOLD-1];
+  assign push_empty   = close & first_owed_q & ~held_first_q[HOLD-1];
 
-  // sync events, at the locked offset or at a new one
+  // the sequence that ends a lock is not acted on, and one that makes a lane lock only in a known frame state
   assign relock             = (~locked_q | fault) & (|sync);
-  assign event_offset       = relock ? first_sync : offset_q;
-  assign event_valid        = relock | (locked_q & ~fault & locked_sync);
+  assign event_offset       = locked_q ? offset_q : first_sync;
+  assign event_valid        = (locked_q & ~fault & locked_sync) | (~locked_q & (|sync) & frame_known);
   assign event_sav_active   = event_valid & (|(event_offset & sav_active));
   assign event_sav_blanking = event_valid & (|(event_offset & sav_blanking));
   assign event_eav_blanking = event_valid & (|(event_offset & eav_blanking));
@@ -177,14 +189,20 @@ module brg_lane_align
   // lock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      locked_q  <= 1'b0;
-      offset_q  <= '0;
-      lock_lost <= 1'b0;
+      locked_q     <= 1'b0;
+      offset_q     <= '0;
+      lock_lost    <= 1'b0;
+      other_seen_q <= '0;
     end else begin
       locked_q  <= relock | (locked_q & ~fault);
       lock_lost <= fault;
       if (relock) begin
         offset_q <= first_sync;
+      end
+      if (~locked_q | fault | line_open_q | locked_sync) begin
+        other_seen_q <= '0;
+      end else if (|other_sync) begin
+        other_seen_q <= other_sync;
       end
     end
   end
@@ -195,12 +213,15 @@ module brg_lane_align
       line_open_q     <= 1'b0;
       count_q         <= '0;
       first_pending_q <= 1'b0;
+      first_owed_q    <= 1'b0;
     end else if (clear) begin
-      line_open_q <= 1'b0;
-      count_q     <= '0;
+      line_open_q  <= 1'b0;
+      count_q      <= '0;
+      first_owed_q <= 1'b0;
     end else begin
       line_open_q     <= open_line | (line_open_q & ~close);
       first_pending_q <= open_line | (first_pending_q & ~entering);
+      first_owed_q    <= open_line | (first_owed_q & ~push_first & ~close);
       if (open_line) begin
         count_q <= {settings.width16, 1'b0};
       end else if (close) begin
@@ -235,7 +256,7 @@ module brg_lane_align
     end
   end
 
-  // frame state, unknown after a reset or clear until the next blanking code
+  // frame state, unknown after a reset until the next blanking code, kept by a link clear
   assign frame_known = frame_active_q | frame_blanking_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -244,12 +265,8 @@ module brg_lane_align
       frame_blanking_q    <= 1'b0;
       line_frame_start_q  <= 1'b0;
       frame_end_pending_q <= 1'b0;
-    end else if (clear) begin
-      frame_active_q      <= 1'b0;
-      frame_blanking_q    <= 1'b0;
-      frame_end_pending_q <= 1'b0;
     end else begin
-      frame_end_pending_q <= event_sav_blanking & frame_active_q & settings.enable;
+      frame_end_pending_q <= event_sav_blanking & frame_active_q;
       if (event_sav_active & frame_known) begin
         frame_active_q     <= 1'b1;
         frame_blanking_q   <= 1'b0;
@@ -272,25 +289,31 @@ module brg_lane_align
       push_last_q        <= 1'b0;
       push_first_q       <= 1'b0;
     end else begin
-      push_q             <= held_valid_q[HOLD-1] | frame_end_pending_q;
+      push_q             <= held_valid_q[HOLD-1] | push_empty | frame_end_pending_q;
       push_epoch_q       <= settings.epoch;
       push_frame_end_q   <= frame_end_pending_q;
-      push_frame_start_q <= push_first & line_frame_start_q;
+      push_frame_start_q <= (push_first | push_empty) & line_frame_start_q;
       push_abort_q       <= line_fault;
       push_last_q        <= close;
-      push_first_q       <= push_first;
+      push_first_q       <= push_first | push_empty;
     end
   end
 
+  // a first word without a pixel carries pixel 0, which the queue pads like a missing one
   always_ff @(posedge clk) begin
-    push_pixel_q <= held_pixel_q[HOLD-1];
+    push_pixel_q <= held_pixel_q[HOLD-1] & {12{held_valid_q[HOLD-1]}};
   end
 
+  // line tag and lateness from the shared tagger, in the cycle of the push
+  assign first_push = push_q & push_first_q;
+  assign end_push   = push_q & push_last_q;
+
   always_comb begin
+    push_word.tag         = line_tag;
     push_word.epoch       = push_epoch_q;
     push_word.frame_end   = push_frame_end_q;
     push_word.frame_start = push_frame_start_q;
-    push_word.abort       = push_abort_q;
+    push_word.abort       = push_abort_q | line_late;
     push_word.last        = push_last_q;
     push_word.first       = push_first_q;
     push_word.pixel       = push_pixel_q;

@@ -3,8 +3,11 @@ package brg_pkg;
   localparam int LANES = 8;
   localparam int REORDER_DEPTH = 14;
 
+  localparam int TAG_BITS = 2;
+
   // skew fifo word
   typedef struct packed {
+    logic [TAG_BITS-1:0] tag;
     logic        epoch;
     logic        frame_end;
     logic        frame_start;
@@ -19,6 +22,8 @@ package brg_pkg;
   // effective head of a skew fifo, as the deskew sees it
   typedef struct packed {
     logic holds_twelve;
+    logic current;
+    logic behind;
     logic valid;
     logic epoch;
     logic frame_end;

@@ -11,6 +11,7 @@ module brg_skew_fifo
   input  logic         rd_clear,
   input  logic         pop,
   input  logic         keep,
+  input  logic [TAG_BITS-1:0] expected_tag,
   output lane_status_t status,
   output logic [11:0]  pixel,
   input  logic         scan_en
@@ -60,9 +61,16 @@ module brg_skew_fifo
   (* keep *) logic  twelve_if_held;
   (* keep *) logic  valid_if_popped;
   (* keep *) logic  valid_if_held;
+  (* keep *) logic  current_if_popped;
+  (* keep *) logic  current_if_held;
+  (* keep *) logic  behind_if_popped;
+  (* keep *) logic  behind_if_held;
+  logic [TAG_BITS-1:0] previous_tag;
   lane_status_t     status_q;
   logic             status_valid_q;
   logic             holds_twelve_q;
+  logic             current_q;
+  logic             behind_q;
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
     logic [4:0] binary;
@@ -222,9 +230,13 @@ module brg_skew_fifo
   end
 
   // effective status of the next cycle, with and without the pop that lands then
-  // the count is compared before the pop select, which keeps a decrement off the path to the deskew
+  // the count and the tag are compared before the pop select, which keeps both off the path to the deskew
+  assign previous_tag = expected_tag - TAG_BITS'(1);
+
   always_comb begin
     status_if_popped.holds_twelve = count_d > SPREAD_WORDS;
+    status_if_popped.current      = next_valid_d & next_d.first & (next_d.tag == expected_tag);
+    status_if_popped.behind       = next_valid_d & next_d.first & (next_d.tag == previous_tag);
     status_if_popped.valid        = next_valid_d;
     status_if_popped.epoch        = next_d.epoch;
     status_if_popped.frame_end    = next_d.frame_end;
@@ -233,6 +245,8 @@ module brg_skew_fifo
     status_if_popped.last         = next_d.last;
     status_if_popped.first        = next_d.first;
     status_if_held.holds_twelve   = count_d >= SPREAD_WORDS;
+    status_if_held.current        = head_valid_d & head_d.first & (head_d.tag == expected_tag);
+    status_if_held.behind         = head_valid_d & head_d.first & (head_d.tag == previous_tag);
     status_if_held.valid          = head_valid_d;
     status_if_held.epoch          = head_d.epoch;
     status_if_held.frame_end      = head_d.frame_end;
@@ -248,21 +262,33 @@ module brg_skew_fifo
   assign twelve_if_held   = status_if_held.holds_twelve;
   assign valid_if_popped  = status_if_popped.valid;
   assign valid_if_held    = status_if_held.valid;
+  assign current_if_popped = status_if_popped.current;
+  assign current_if_held   = status_if_held.current;
+  assign behind_if_popped  = status_if_popped.behind;
+  assign behind_if_held    = status_if_held.behind;
 
   // the incoming pop is the last select, so the deskew sees registers and no head select
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       status_valid_q <= 1'b0;
       holds_twelve_q <= 1'b0;
+      current_q      <= 1'b0;
+      behind_q       <= 1'b0;
     end else if (rd_clear) begin
       status_valid_q <= 1'b0;
       holds_twelve_q <= 1'b0;
+      current_q      <= 1'b0;
+      behind_q       <= 1'b0;
     end else if (pop) begin
       status_valid_q <= valid_if_popped;
       holds_twelve_q <= twelve_if_popped;
+      current_q      <= current_if_popped;
+      behind_q       <= behind_if_popped;
     end else begin
       status_valid_q <= valid_if_held;
       holds_twelve_q <= twelve_if_held;
+      current_q      <= current_if_held;
+      behind_q       <= behind_if_held;
     end
   end
 
@@ -279,6 +305,8 @@ module brg_skew_fifo
     status              = status_q;
     status.valid        = status_valid_q;
     status.holds_twelve = holds_twelve_q;
+    status.current      = current_q;
+    status.behind       = behind_q;
   end
 
   assign pixel = pixel_q;

@@ -52,9 +52,14 @@ module dalea_brg
   logic [LANES-1:0]       locked;
   logic [LANES-1:0]       lock_lost;
   logic [LANES-1:0]       in_blanking;
+  logic [LANES-1:0]       first_push;
+  logic [LANES-1:0]       end_push;
+  logic [TAG_BITS-1:0]    line_tag;
+  logic [LANES-1:0]       line_late;
 
   lane_status_t [LANES-1:0] lane_status;
   logic [LANES-1:0]       pop;
+  logic [TAG_BITS-1:0]    expected_tag;
   logic [LANES-1:0]       keep;
   logic [LANES-1:0]       pixel_valid;
   logic [11:0]            pixel [LANES];
@@ -62,6 +67,7 @@ module dalea_brg
   logic [LANES-1:0]       pixel_last;
   logic                   line_start;
   logic                   line_frame_start;
+  logic                   line_new_frame;
   logic                   line_epoch;
   logic                   line_abort;
   logic                   frame_end;
@@ -166,27 +172,32 @@ module dalea_brg
       .clear       (rx_link_clear),
       .raw_word    (rx_word[12*k +: 12]),
       .settings    (rx_settings),
+      .line_tag    (line_tag),
+      .line_late   (line_late[k]),
       .push        (push[k]),
       .push_word   (push_word[k]),
+      .first_push  (first_push[k]),
+      .end_push    (end_push[k]),
       .locked      (locked[k]),
       .lock_lost   (lock_lost[k]),
       .in_blanking (in_blanking[k])
     );
 
     brg_skew_fifo u_fifo (
-      .wr_clk    (rx_clk),
-      .wr_rst_n  (rx_rst_int_n),
-      .wr_clear  (rx_link_clear),
-      .push      (push[k]),
-      .push_word (push_word[k]),
-      .rd_clk    (core_clk),
-      .rd_rst_n  (core_rst_int_n),
-      .rd_clear  (core_link_clear),
-      .pop       (pop[k]),
-      .keep      (keep[k]),
-      .status    (lane_status[k]),
-      .pixel     (pixel[k]),
-      .scan_en   (scan_en)
+      .wr_clk       (rx_clk),
+      .wr_rst_n     (rx_rst_int_n),
+      .wr_clear     (rx_link_clear),
+      .push         (push[k]),
+      .push_word    (push_word[k]),
+      .rd_clk       (core_clk),
+      .rd_rst_n     (core_rst_int_n),
+      .rd_clear     (core_link_clear),
+      .pop          (pop[k]),
+      .keep         (keep[k]),
+      .expected_tag (expected_tag),
+      .status       (lane_status[k]),
+      .pixel        (pixel[k]),
+      .scan_en      (scan_en)
     );
 
     brg_reorder_queue #(
@@ -227,6 +238,16 @@ module dalea_brg
     );
   end
 
+  brg_line_tagger u_tagger (
+    .clk        (rx_clk),
+    .rst_n      (rx_rst_int_n),
+    .clear      (rx_link_clear),
+    .first_push (first_push),
+    .end_push   (end_push),
+    .line_tag   (line_tag),
+    .line_late  (line_late)
+  );
+
   // deskew and line writing
   brg_deskew u_deskew (
     .clk              (core_clk),
@@ -234,12 +255,14 @@ module dalea_brg
     .clear            (core_link_clear),
     .status           (lane_status),
     .pop              (pop),
+    .expected_tag     (expected_tag),
     .keep             (keep),
     .pixel_valid      (pixel_valid),
     .pixel_first      (pixel_first),
     .pixel_last       (pixel_last),
     .line_start       (line_start),
     .line_frame_start (line_frame_start),
+    .line_new_frame   (line_new_frame),
     .line_epoch       (line_epoch),
     .line_abort       (line_abort),
     .frame_end        (frame_end),

@@ -20,17 +20,21 @@ module brg_deskew_checks
 );
 
   logic frame_open;
+  logic frame_end_seen;
   logic [LANES-1:0] lane_open;
 
+  // the lanes keep their frame state through a link clear, so the rest of a frame can follow it
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
+      frame_end_seen <= 1'b0;
       lane_open <= '0;
     end else if (clear) begin
       frame_open <= 1'b0;
+      frame_end_seen <= 1'b0;
       lane_open <= '0;
     end else begin
-      frame_start_with_first_line : assert (!line_start || frame_open || line_frame_start)
+      frame_start_with_first_line : assert (!line_start || frame_open || line_frame_start || !frame_end_seen)
         else $error("line_frame_start is 0 with the first line_start of a frame");
       for (int lane = 0; lane < LANES; lane++) begin
         no_pixel_while_discarding : assert (!pixel_valid[lane] || line_start || (lane_open[lane] && !line_abort))
@@ -41,6 +45,9 @@ module brg_deskew_checks
         frame_open <= 1'b1;
       end else if (frame_end) begin
         frame_open <= 1'b0;
+      end
+      if (frame_end) begin
+        frame_end_seen <= 1'b1;
       end
       if (line_abort) begin
         lane_open <= '0;

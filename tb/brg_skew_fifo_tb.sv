@@ -20,23 +20,25 @@ module brg_skew_fifo_tb;
   logic rd_rst_n;
   logic pop;
   logic keep;
+  logic [TAG_BITS-1:0] expected_tag;
   lane_status_t status;
   logic [11:0] pixel;
 
   brg_skew_fifo dut (
-    .wr_clk    (wr_clk),
-    .wr_rst_n  (wr_rst_n),
-    .wr_clear  (1'b0),
-    .push      (push),
-    .push_word (push_word),
-    .rd_clk    (rd_clk),
-    .rd_rst_n  (rd_rst_n),
-    .rd_clear  (1'b0),
-    .pop       (pop),
-    .keep      (keep),
-    .status    (status),
-    .pixel     (pixel),
-    .scan_en   (1'b0)
+    .wr_clk       (wr_clk),
+    .wr_rst_n     (wr_rst_n),
+    .wr_clear     (1'b0),
+    .push         (push),
+    .push_word    (push_word),
+    .rd_clk       (rd_clk),
+    .rd_rst_n     (rd_rst_n),
+    .rd_clear     (1'b0),
+    .pop          (pop),
+    .keep         (keep),
+    .expected_tag (expected_tag),
+    .status       (status),
+    .pixel        (pixel),
+    .scan_en      (1'b0)
   );
 
   // run control
@@ -119,6 +121,7 @@ module brg_skew_fifo_tb;
     word.frame_start = number % 23 == 0;
     word.frame_end = number % 29 == 5;
     word.epoch = number[3];
+    word.tag = TAG_BITS'(number / 7);
     return word;
   endfunction
 
@@ -192,11 +195,20 @@ module brg_skew_fifo_tb;
     end
   endfunction
 
+  // the status compares the head's tag with the expected tag of the previous cycle
   function automatic void check_head();
     fifo_word_t word;
     word = expected_word(head_number);
     if (status.valid !== 1'b1) begin
+      if (status.current !== 1'b0 || status.behind !== 1'b0) begin
+        fail($sformatf("current %b and behind %b without a head", status.current, status.behind));
+      end
       return;
+    end
+    if (status.current !== (word.first && word.tag == expected_tag) ||
+        status.behind !== (word.first && word.tag == TAG_BITS'(expected_tag - 1))) begin
+      fail($sformatf("current %b and behind %b for word %0d (first %b, tag %0d) with expected tag %0d",
+                     status.current, status.behind, head_number, word.first, word.tag, expected_tag));
     end
     if ({status.first, status.last, status.abort, status.frame_start, status.frame_end, status.epoch} !==
         {word.first, word.last, word.abort, word.frame_start, word.frame_end, word.epoch}) begin
@@ -235,6 +247,9 @@ module brg_skew_fifo_tb;
       end
       popped_valid_run = pop ? popped_valid_run + 1 : 0;
       pop_in_flight = pop;
+      if (random_below(4) == 0) begin
+        expected_tag = TAG_BITS'(random_below(1 << TAG_BITS));
+      end
     end
     view_before = dut.write_view_q;
   end
@@ -349,6 +364,7 @@ module brg_skew_fifo_tb;
     push_word = '0;
     pop = 1'b0;
     keep = 1'b0;
+    expected_tag = '0;
     pushing = 1'b0;
     popping = 1'b0;
     pop_every_cycle = 1'b0;
