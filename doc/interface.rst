@@ -216,7 +216,7 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
    * - first pixels of the eight lanes spread by up to 10 words
      - the line is taken
    * - first pixels spread by 11 words or more, a lane without the line that the others have, a SAV on one lane while others are mid-line, or an overflow of a lane's skew FIFO
-     - the line is dropped and counted once in ``ABORTED_LINES``. A skew FIFO can overflow only if ``core_clk`` stops while lines arrive, and no line is then sent with words missing
+     - the line is dropped and counted once in ``ABORTED_LINES``. If the lane with the early SAV ended the line with an early EAV, that line is padded and taken, and the lane's new line is dropped and counted in ``ABORTED_LINES``. A skew FIFO can overflow only if ``core_clk`` stops while lines arrive, and no line is then sent with words missing
 
 In a line a receiver slip shows as a wrong or missing EAV at the expected place, or as FFFh 000h 000h and an invalid code word at the locked offset. A lane that has lost its lock relocks at the next valid sync sequence at any offset. Each lane keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. A loss of lock keeps it, ``rx_rst_n`` makes it unknown, and only a blanking code makes it known. A lane whose frame state is unknown opens no line. A blanking code at the place of an EAV is a wrong EAV, so it drops the line and nothing more.
 
@@ -238,7 +238,7 @@ A line is also dropped and counted in ``DROPPED_LINES`` when it starts in one of
 Output packets
 --------------
 
-For each frame the block sends a frame start short packet, one long packet for each line taken and written whole, and a frame end short packet. The frame start packet is sent when the first line of the frame is taken into a line half, while that line is being written, so its cost does not fall on the first long packet. A frame whose first taken line is later dropped (aborted by the deskew or lost in a link clear) still sends its frame start packet and, at its end, its frame end packet. A frame none of whose lines is taken sends nothing. The frame end packet follows the last line of the frame when the frame end is seen. If a frame start packet is due while a frame is still open (its frame end was lost in a reset), the frame end packet of the open frame is sent first.
+For each frame the block sends a frame start short packet, one long packet for each line taken and written whole, and a frame end short packet. The frame start packet is sent when the first line of the frame is taken into a line half, while that line is being written, so its cost does not fall on the first long packet. A frame whose first taken line is later dropped (aborted by the deskew or lost in a link clear) still sends its frame start packet and, at its end, its frame end packet. The lines after such a line carry its frame start on to the next line, and they belong to the same frame. A frame none of whose lines is taken sends nothing. The frame end packet follows the last line of the frame when the frame end is seen. A new frame start while a frame is still open (its frame end was lost in a reset or with a dropped line) closes the open frame: its frame end packet is sent first, and the new frame starts with the next frame number.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,7 @@ The PHY timing comes from ``PHY_TIMING`` in the frame's setting set. All counts 
    * - event
      - timing
    * - ``ppi_clk_request`` rises
-     - at the frame start packet, if not already high
+     - at the frame start packet, if not already high, and at least 14 cycles after it fell
    * - first ``ppi_request`` of a frame
      - ``CLK_START`` cycles after ``ppi_clk_request`` rose
    * - ``ppi_request`` rises
@@ -310,9 +310,11 @@ The PHY timing comes from ``PHY_TIMING`` in the frame's setting set. All counts 
    * - ``ppi_request`` falls
      - in the cycle after the last word
    * - ``ppi_clk_request`` falls
-     - ``CLK_POST`` cycles after the ``ppi_request`` of the frame end packet fell
+     - ``CLK_POST`` cycles after the ``ppi_request`` of the frame end packet fell, unless the ``ppi_request`` of the next frame start packet rises by then
 
 If ``ppi_ready`` is not high on all four lanes in the expected cycle, or falls on any lane during the burst, the packet is ended at once: ``ppi_request`` falls in the next cycle, ``ppi_valid`` is 0 from then on, the error is counted in ``PPI_ERRORS`` and the line half is freed. The following packets are sent as usual. ``ppi_ready`` is read only in the cycles in which a word is presented, and its value in other cycles has no effect.
+
+When the next frame start packet is ready in time for its ``ppi_request`` to rise, by the ``ppi_request`` rule, no later than the cycle in which ``ppi_clk_request`` would fall, the clock lane stays in high-speed mode. ``ppi_clk_request`` then stays high, and the frame start packet follows without a ``CLK_START`` wait. Otherwise ``ppi_clk_request`` falls, and stays low for at least 14 cycles, which covers the clock lane's ``TCLK-TRAIL`` (60 ns) and ``THS-EXIT`` (100 ns) at 12.0 ns, before it rises for the next frame.
 
 The first read of a line is issued ``PHY_START`` - 6 cycles after ``ppi_request`` rises, and reaches ``ppi_data`` 6 cycles after it is issued.
 
@@ -481,7 +483,7 @@ Status
      - ``LOCKED``
      - bit 8 + k is 1 while lane k is locked, two ``hclk`` cycles behind the lane
 
-``STATUS`` reads 0000_0001h in the first cycle after ``hresetn`` is released, because the reset values are carried to both domains at once (see resets).
+``STATUS`` reads 0000_0001h in the first cycle after ``hresetn`` is released, because the reset values are then waiting to be carried to both domains (see resets).
 
 Queue peak
 ~~~~~~~~~~
@@ -530,9 +532,11 @@ The eight event counters are 16 bits wide in bits 15:0 and stop at FFFFh. A writ
 Configuration changes
 ---------------------
 
-A write to a setting register starts a transfer of the whole setting set. The set is taken from the registers in one ``hclk`` cycle, carried first into the core domain and then into the rx domain, which switches all eight lanes to it together at the next frame boundary: when every lane is in a blanking line or unlocked. A frame therefore uses one whole set from its first line to its frame end packet, and the set is one that the registers held in one ``hclk`` cycle. ``CFG_BUSY`` is 1 from the cycle after the write until the rx domain has switched. When no lane is locked, or the lanes are in vertical blanking, and the core has finished the packets that use the set before last, a transfer takes about 20 ``hclk`` cycles.
+A write to a setting register starts a transfer of the whole setting set. The set is taken from the registers in one ``hclk`` cycle, carried first into the core domain, where it is stored for the set number that the rx domain does not use once no line or frame uses that number, and then into the rx domain, which switches all eight lanes to it together at the next frame boundary: when every lane is in a blanking line or unlocked. A frame therefore uses one whole set from its first line to its frame end packet, and the set is one that the registers held in one ``hclk`` cycle. ``CFG_BUSY`` is 1 from the cycle after the write until the rx domain has switched. When no lane is locked, or the lanes are in vertical blanking, and the core has finished the packets that use the set before last, a transfer takes about 20 ``hclk`` cycles.
 
 Each line half keeps the width, lane map, data type, virtual channel and PHY counts of its line, so lines and packets already under way are not changed by a transfer.
+
+The setting sets in the rx and core domains change only through a transfer, at an edge of their own clock. ``hresetn`` therefore changes no setting in force: it returns the registers to their reset values, and these are carried by a transfer like a write.
 
 Resets
 ------
@@ -548,13 +552,13 @@ Each of ``rx_rst_n``, ``core_rst_n`` and ``hresetn`` must be held low for at lea
      - after release
    * - ``rx_rst_n``
      - Lanes unlock and ``rx_word`` is ignored. The line being received is lost without a count. Lines already complete in the line buffer are sent, and the PPI works on. ``STATUS.RX_READY`` and ``LOCKED`` read 0.
-     - The crossing sends the whole setting set again, and ``RX_READY`` returns to 1 within about 20 ``hclk`` cycles. The open frame is closed by its frame end packet after the lines already in the buffer. The lanes relock at the next sync sequence, whose code word does not take effect, and open no line before they have seen a blanking code. Lines before the next frame start are dropped and counted in ``DROPPED_LINES``, and the next frame is sent whole. ``LOCK_LOSSES`` does not count the reset.
+     - The crossing sends the whole setting set again, and ``RX_READY`` returns to 1 within about 20 ``hclk`` cycles. The open frame is closed by its frame end packet after the lines already in the buffer. The lanes relock at the next sync sequence, whose code word does not take effect, and open no line before they have seen a blanking code. Lines before the next frame start are dropped without a count, and the first frame whose blanking line the lanes receive after they relock is sent whole. ``LOCK_LOSSES`` does not count the reset.
    * - ``core_rst_n``
-     - ``ppi_request``, ``ppi_clk_request``, ``ppi_valid`` and ``ppi_data`` are 0 from the assertion on, and ``ppi_ready`` is ignored. The line buffer is emptied without counts, and the rx side drops the line in progress and discards its words. The lanes keep their lock and frame state. ``STATUS.CORE_READY`` reads 0.
-     - The crossing sends the whole setting set again. Lines before the next frame start, and lines that start before the rx domain has switched to the resent set, are dropped and counted in ``DROPPED_LINES``. The frame number starts again at 1 with the next frame, which is sent whole.
+     - ``ppi_request``, ``ppi_clk_request``, ``ppi_valid`` and ``ppi_data`` are 0 from the assertion on, and ``ppi_ready`` is ignored. The line buffer is emptied without counts, and the rx side drops the line in progress and discards its words. The lanes keep their lock and frame state, and ``STATUS.LOCKED`` does not change. ``STATUS.CORE_READY`` reads 0.
+     - The crossing sends the whole setting set again. When the rx domain holds the same set, the core stores it for the set number that the rx domain uses, so the next frame finds its set at once. Lines before the next frame start are dropped and counted in ``DROPPED_LINES``, and so are lines that start before the rx domain has switched to a set that was still being carried at the reset. The frame number starts again at 1 with the next frame, which is sent whole.
    * - ``hresetn``
-     - ``hrdata`` and ``irq`` are 0, ``hreadyout`` is 1 and ``hresp`` 0. The rx and core domains return to the reset setting set (``ENABLE`` = 0) at once, so no new line is taken. Lines already taken are sent. Events are not counted.
-     - Registers hold their reset values. A transfer in the first cycle after release is taken as usual, and a read of ``STATUS`` there returns 0000_0001h. The reset values are carried to both domains, which takes about 20 ``hclk`` cycles. Counters count events from the release on.
+     - ``hrdata`` and ``irq`` are 0, ``hreadyout`` is 1 and ``hresp`` 0. The rx and core domains keep the setting set in force, so lines are taken and sent as before, and the frame open at the assertion ends with its frame end packet at the sensor's frame end. A transfer under way is abandoned. Its set is either in force in both domains or in neither. Events are not counted.
+     - Registers hold their reset values. A transfer in the first cycle after release is taken as usual, and a read of ``STATUS`` there returns 0000_0001h. The reset values (``ENABLE`` = 0) are carried like a write, so they take effect at the next frame boundary, about 20 ``hclk`` cycles after release when the lanes are in vertical blanking. A setting written before they take effect replaces them. Counters count events from the release on.
 
 ``test_mode`` = 1 bypasses the reset synchronizers, so the reset ports then act directly on every register of their domain.
 
@@ -580,10 +584,14 @@ Outcomes of meeting requests
    * - a setting written while ``CFG_BUSY`` is 1
      - the write is stored and read back at once. If the pending set is still waiting for the rx domain's frame boundary it is replaced, and the new values take effect at that boundary. Otherwise the new set follows in a second transfer
    * - two setting writes before a frame start
-     - both take effect at that frame start if the rx domain has not switched between them. Writes during the active lines of a frame always apply together at the next frame start. Writes during vertical blanking, or while no lane is locked, can take effect one at a time, each frame using a whole set
+     - both take effect at that frame start if the rx domain has not switched between them. Writes during the active lines of a frame apply together: at the next frame start if the set reaches the rx domain before the vertical blanking ends (about 20 ``hclk`` cycles after the last write, once the core has finished the packets that use the set before last), otherwise at the frame start after it. Writes during vertical blanking, or while no lane is locked, can take effect one at a time, each frame using a whole set
    * - a line starts while no line half is free
      - the line is dropped whole and counted in ``DROPPED_LINES`` (``IRQ_STATUS.DROPPED``), and the packets of the two lines in the buffer are sent unchanged
    * - ``ppi_ready`` late, dropped or missing
      - the packet ends, ``PPI_ERRORS`` counts one, the half is freed, and later packets are sent as usual
    * - a frame start while a frame is still open
-     - the frame end packet of the open frame is sent first
+     - the frame end packet of the open frame is sent first, and the new frame takes the next frame number
+   * - a frame start packet ready while ``ppi_clk_request`` waits out ``CLK_POST``
+     - ``ppi_clk_request`` stays high if the packet's ``ppi_request`` can rise by the end of ``CLK_POST``, and otherwise falls and stays low for at least 14 cycles (section PPI)
+   * - ``hresetn`` during a transfer of a setting set
+     - the transfer is abandoned with its set in force in both domains or in neither, and the reset values follow as a new transfer

@@ -124,7 +124,9 @@ Reorder queues and write scheduling
 
 Pixel pair p (columns 2p and 2p+1) is stored in bank p mod 8 at word address 256 h + p div 8, where h is the line half. Bits 23:0 hold the two pixels, the even column in bits 11:0. Bits 31:24 are masked on write.
 
-In the interleaved map lane k carries pairs 8j + k, so it always writes bank k, and the scheduler gives bank b to lane b. In the block map lane k carries pairs kW/16 + j. At W = 4,096 every lane then wants the same bank at once, so the scheduler rotates: in cycle c bank b takes lane (b - c) mod 8, which gives every lane one chance at every bank in each eight cycles without a conflict. The queue of each lane holds up to ``REORDER_DEPTH`` pairs and releases the one whose bank the slot names, out of order. A lane receives a pair about every 3.25 core cycles and waits at most 8 cycles for a bank, so about 4 entries are used in the block map and 1 in the interleaved map.
+In the interleaved map lane k carries pairs 8j + k, so it always writes bank k, and the scheduler gives bank b to lane b. In the block map lane k carries pairs kW/16 + j. At W = 4,096 every lane then wants the same bank at once, so the scheduler rotates: in cycle c bank b takes lane (b - c) mod 8, which gives every lane one chance at every bank in each eight cycles without a conflict. The queue of each lane holds up to ``REORDER_DEPTH`` pairs and releases the one whose bank the slot names, out of order. A lane receives a pair about every 3.25 core cycles and waits at most 8 cycles for a bank, so about 4 entries are used in the block map and 1 in the interleaved map at full rate.
+
+Queue depth. A pair written in cycle t is valid from cycle t+1. In the interleaved map it leaves in cycle t+1. In the block map the slot names every bank once in cycles t+1 to t+8, so the pair leaves by cycle t+8. Pairs that wait for the same bank are 8 pairs apart, and at most one pair is written in a cycle, so the later one is written only after the earlier one has left. A queue therefore holds at most 8 valid entries, those written in the 8 cycles before. The bound is reached in the block map by a run of padding pairs whose bank is the slot of their write cycle, since padding writes a pair in every cycle and each such pair waits the full 8 cycles. A new pair takes an entry that is free in the cycle of the write, and an entry released in that cycle is free only from the next one, so the eighth valid entry and the new pair need 9 entries. ``REORDER_DEPTH`` is therefore 9, and the queue does not elaborate with a depth outside 9 to 16. At these depths every pair finds a free entry, so the queue never holds back a pair or a padding pair.
 
 Each queue holds its own slot register, loaded in every cycle from the scheduler's phase and line control's lane map: lane k's slot is k in the interleaved map and (k + c) mod 8 in the block map, where c is the phase, a count of core cycles modulo 8. The scheduler keeps the phase and the crossbar's inverse map (``bank_lane``), which follows the slots one cycle later because a queue releases into its output registers. The slot registers lie beside their queues, so the phase has a whole cycle to cross the strip and the release select starts from a local register. Lanes of the same parity have equal lowest slot bits, and lanes four apart equal two lowest bits, so the always block of the slot register carries a ``keep`` attribute to avoid their merging in synthesis. A ``keep`` on the declaration does not hold the flops when the design is flattened. The synthesized netlist must hold three slot flops in each queue.
 
@@ -139,6 +141,8 @@ Line buffer
 ~~~~~~~~~~~
 
 The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, one cycle later than with a single input register in the queues (see Reorder queues and write scheduling), and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order. The frame start command is queued when the first line of a frame opens in a half, so the frame start packet leaves while that line is still being written and costs the line no time. The frame end command follows the frame's last line.
+
+Line control opens a frame at a line start whose frame start is new. The deskew marks a frame start carried over from a dropped line (``line_new_frame`` 0), and such a start opens a frame only if line control has seen no frame start since the last frame end, reset or link clear. A new frame start while a frame is open queues the open frame's frame end command ahead of the new frame start command.
 
 Line control takes a new line only while no line is being written. In the block map the half of a line is complete 11 core cycles after the line's last pixel, and the next line's first pixels can follow the last ones by about 14 core cycles at 12.8 ns (the EAV and SAV words at 48 MHz), so 2 cycles remain, and more at 12.0 ns. The testbench's workload runs take every line at both periods.
 
@@ -174,14 +178,16 @@ The CRC-16 (x^16+x^12+x^5+1) takes 64 payload bits a cycle. Its data term is com
 
 Each byte of ``ppi_data`` leaves through an AND gate with its ``ppi_valid`` bit, so a byte that is not flagged reads 0 (interface document, section PPI). The gate lies between the PPI register and the port, in the same cycle, so the latency and the packet timing are those of release 1.1. Release 1.2 added these gates as an ECO on release 1.1's layout (see Releases), and from release 2.0 on they are part of the RTL.
 
-The packer raises ``ppi_clk_request`` at frame start and the first ``ppi_request`` ``CLK_START`` cycles later. For each packet it raises ``ppi_request`` at least ``LP_GAP`` cycles after the previous one fell, issues the first read ``PHY_START`` - 6 cycles after the request, and presents the first word in the cycle at which ``ppi_ready`` is expected. A late, dropped or missing ready ends the packet, is counted and frees the half.
+The packer raises ``ppi_clk_request`` at frame start and the first ``ppi_request`` ``CLK_START`` cycles later. It takes the frame end command from line control's queue in the first cycle of ``CLK_POST``, so the next command is visible while the clock lane waits. A frame start command seen there early enough for its ``ppi_request`` to rise by the end of ``CLK_POST`` is sent without dropping ``ppi_clk_request``. Otherwise the request falls, and a count of 14 cycles holds it low for the clock lane's trail and exit (160 ns, 13.3 cycles at 12.0 ns). For each packet it raises ``ppi_request`` at least ``LP_GAP`` cycles after the previous one fell, issues the first read ``PHY_START`` - 6 cycles after the request, and presents the first word in the cycle at which ``ppi_ready`` is expected. A late, dropped or missing ready ends the packet, is counted and frees the half.
 
 ``ppi_ready`` arrives 5.8 ns after the clock, which leaves 6.2 ns at 83.3 MHz. The packer's stop to the reader is therefore only the AND of the four ready bits with its flag of a presented word, and the reader computes its next state as if the packet went on. The stop then clears the read enable and the remaining read count at their registers' inputs. The read address, the last-read flag and the spacing count take their running values in a stop cycle as well, because no read is issued after a stop and the next line's start loads all three.
 
 Registers and configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave holds the programmed settings. A change starts a transfer of the whole set: first the core set into the core's spare slot (the slot of the next set number), then the rx set with the same number into the rx domain, which applies it to all lanes together in vertical blanking and then acknowledges. Lines carry the set number from the rx domain, so every line of a frame uses one set in both domains. The core takes a set only into a slot that no open line uses. The rx domain switches when every lane is in a blanking line or unlocked, so one dead lane cannot hold a change back. A settings write while a set waits for the frame boundary withdraws that set and sends the new one, so a frame never gets part of a set. Event counts return to ``hclk`` through four-phase handshakes that carry a count of events, so no event is lost while a handshake is in flight.
+The AHB-Lite slave holds the programmed settings. A change starts a transfer of the whole set: first the core set into the core's spare slot (the slot of the set number that the rx domain does not use), then the rx set with the same number into the rx domain, which applies it to all lanes together in vertical blanking and then acknowledges. Lines carry the set number from the rx domain, so every line of a frame uses one set in both domains. The core takes a set only into a slot that no open line uses. The rx domain switches when every lane is in a blanking line or unlocked, so one dead lane cannot hold a change back. A settings write while a set waits for the frame boundary withdraws that set and sends the new one, so a frame never gets part of a set. Event counts return to ``hclk`` through four-phase handshakes that carry a count of events, so no event is lost while a handshake is in flight.
+
+The rx domain's set number returns to ``hclk`` through a two-flop synchronizer, and each transfer takes its number from it when the set is captured, so the sender needs no state of its own that ``hresetn`` could lose. The captured set and its number are registers without reset, loaded only at a capture, so they hold still while a request is high, across ``hresetn`` too. The core slots, the rx settings and both acknowledges are reset only by their own domain's reset. ``hresetn`` clears the sender's requests, and the receivers see them fall through their synchronizers, so a receiver either completes its step at its own clock edge or does not take it. A transfer that starts with the rx domain known to hold the same set, which is the resend after a core reset with no write in between, stores the set for the number in use instead of the spare one. Both slots are free after a core reset, and the rx domain's lines then find their set at once.
 
 Clocks, resets and modes
 ------------------------
@@ -216,7 +222,7 @@ Clocks, resets and modes
 
 The three clocks are asynchronous to each other. Hold uncertainty is 50 ps on every clock.
 
-``rx_rst_n`` and ``core_rst_n`` are asserted asynchronously and released through a reset synchronizer in their domain. ``hresetn`` is used directly in the ``hclk`` domain, because AHB-Lite releases it on an ``hclk`` edge and a master may start a transfer in the next cycle. Synchronized copies of ``hresetn`` reset the configuration receivers in the rx and core domains.
+``rx_rst_n`` and ``core_rst_n`` are asserted asynchronously and released through a reset synchronizer in their domain. ``hresetn`` is used directly in the ``hclk`` domain, because AHB-Lite releases it on an ``hclk`` edge and a master may start a transfer in the next cycle. Synchronized copies of ``hresetn`` reset the source sides of the event and queue peak handshakes in the rx and core domains, whose flops feed only their own handshake. No setting register outside ``hclk`` is reset by ``hresetn``.
 
 Each domain's internal reset also reaches the other data domain through a two-flop synchronizer and acts there as a synchronous clear (link clear). In the core domain it clears the FIFO read sides, the deskew, the reorder queues' entries and pair forming, and the line being written. The scheduler's phase, the queues' slot registers and their copies of line control's settings are not cleared, because they reload in every cycle from the phase and from line control. In the rx domain it clears the FIFO write sides and the front ends' line state. So the two pointer sets of every FIFO are zero together, and no unit sees a signal change under an asynchronous reset of another domain. The rx and core resets are also synchronized into ``hclk``, where their release restarts the configuration transfer.
 
@@ -299,31 +305,31 @@ D-PHY minimums are times, so their counts in byte clocks grow with the clock. Th
 Size
 ----
 
-``REORDER_DEPTH`` (4 to 16, planned 8) is the sizing parameter. It was set after the first synthesis, so that the synthesized cell count without buffers and ties comes nearest the planned 35,000, and before the outline was computed. With ABC's default mapping script the count is 31,025 at depth 8, 33,872 at 12 and 35,226 at 14, so the depth is 14 (run r01). The queues hold at most 3 pairs at full rate, so most entries stay empty in normal operation and serve only as margin.
+``REORDER_DEPTH`` is set by the queue's occupancy bound to 9 (section Reorder queues and write scheduling), and the queues accept 9 to 16. The planned size of about 35,000 cells is an estimate, and no part of the design is sized to reach it. The outline was computed from the netlist at depth 14 (run r02) and is frozen, so the smaller queues leave more room in the same die.
 
-The pipelined deskew pop (Pop pipeline) raised the count at depth 14 from 35,208 to 35,921 logic cells (sign-off's ``size`` check in run r06, 38,414 cells with buffers and ties). In the table the skew FIFO and deskew row carries the 692 cells of the change, and the register row the 75 cells by which the unchanged AHB slave came out larger in the same synthesis. The depth stays at 14, because the outline was computed from it and is frozen.
+The table gives the flow's synthesis (``make synth``, ABC's default mapping script) at depth 9. The eight queues take 8,927 cells against 12,151 at depth 14, and the whole block 34,972 against 38,422. No layout has been run at depth 9.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - synthesized cells at depth 14, buffers included
+     - synthesized cells at depth 9, buffers included
    * - lane front ends
      - 8,120
    * - skew FIFOs and deskew
-     - 8,372
+     - 8,331
    * - reorder queues
-     - 12,151
+     - 8,927
    * - crossbar, scheduler, banks
-     - 2,790
+     - 2,746
    * - line control, reader, gather, packer, CRC, ECC
-     - 2,820
+     - 2,899
    * - registers, crossings, resets
-     - 3,920
+     - 3,740
    * - clock gates
-     - 249
+     - 209
    * - total
-     - 38,422
+     - 34,972
 
 Floorplan
 ---------

@@ -49,6 +49,10 @@ module brg_cfg_cdc
   logic           pending_q;
   logic           pending_next;
   logic           capture;
+  logic           fresh_q;
+  logic           rx_match_q;
+  logic           restore;
+  logic           rx_epoch_sync;
   logic           epoch_q;
   core_settings_t send_q;
   logic           core_request_q;
@@ -65,7 +69,7 @@ module brg_cfg_cdc
   logic           rx_done;
 
   logic           rx_cfg_rst_n;
-  logic           rx_receiver_rst_n;
+  logic           rx_event_rst_n;
   logic           rx_request_sync;
   logic           rx_abort_sync;
   logic           rx_boundary;
@@ -79,12 +83,11 @@ module brg_cfg_cdc
   logic [0:0][7:0]  rx_event_delivered;
 
   logic           core_cfg_rst_n;
-  logic           core_receiver_rst_n;
+  logic           core_event_rst_n;
   logic           core_request_sync;
   logic           core_epoch_sync;
   logic           core_take;
   logic           core_acknowledge_q;
-  logic [1:0]     claim_stale_q;
   core_settings_t [1:0] slot_q;
   logic           aborted_q;
   logic           dropped_q;
@@ -125,6 +128,15 @@ module brg_cfg_cdc
     .rst_n (hresetn),
     .d     (rx_acknowledge_q),
     .q     (rx_acknowledge_sync)
+  );
+
+  // the rx set number is read at the capture in the first cycle after hresetn, so this
+  // synchronizer has no reset
+  brg_sync u_sync_rx_epoch (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (rx_settings_q.epoch),
+    .q     (rx_epoch_sync)
   );
 
   // transfer sequence: core slot first, then the rx switch
@@ -175,12 +187,15 @@ module brg_cfg_cdc
   // rx answer, sampled once its acknowledge has crossed
   assign rx_done = (state_q == RX_REQUEST) & rx_acknowledge_sync;
 
+  // a resend of the set that the rx domain holds goes to the slot of the number in use
+  assign restore = rx_match_q & ~fresh_q & ~settings_written;
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state_q <= IDLE;
       pending_q <= 1'b1;
-      epoch_q <= 1'b1;
-      send_q <= CORE_SETTINGS_RESET;
+      fresh_q <= 1'b1;
+      rx_match_q <= 1'b0;
       core_request_q <= 1'b0;
       rx_request_q <= 1'b0;
       rx_abort_q <= 1'b0;
@@ -191,11 +206,13 @@ module brg_cfg_cdc
     end else begin
       state_q <= state_next;
       pending_q <= pending_next;
-      if (capture) begin
-        send_q <= settings;
-      end
-      if (rx_done & rx_applied_q) begin
-        epoch_q <= ~epoch_q;
+      fresh_q <= (fresh_q & ~capture) | settings_written;
+      if (!rx_alive) begin
+        rx_match_q <= 1'b0;
+      end else if (rx_done & rx_applied_q) begin
+        rx_match_q <= 1'b1;
+      end else if (capture & ~restore) begin
+        rx_match_q <= 1'b0;
       end
       core_request_q <= (state_next == CORE_REQUEST);
       rx_request_q <= (state_next == RX_REQUEST);
@@ -204,6 +221,14 @@ module brg_cfg_cdc
       core_alive_q <= core_alive;
       core_ready_q <= core_alive & (core_ready_q | ((state_q == CORE_REQUEST) & core_acknowledge_sync));
       rx_ready_q <= rx_alive & (rx_ready_q | (rx_done & rx_applied_q));
+    end
+  end
+
+  // held while a request is high, across hresetn as well
+  always_ff @(posedge hclk) begin
+    if (capture) begin
+      send_q <= settings;
+      epoch_q <= restore ? rx_epoch_sync : ~rx_epoch_sync;
     end
   end
 
@@ -223,7 +248,7 @@ module brg_cfg_cdc
 
   assign hresetn_cross = test_mode ? hresetn : hresetn_q;
 
-  // core receiver, two slots
+  // hresetn resets only the event and peak handshakes in the other domains
   brg_reset_sync u_core_cfg_reset (
     .clk       (core_clk),
     .rst_n     (hresetn_cross),
@@ -231,32 +256,27 @@ module brg_cfg_cdc
     .rst_n_out (core_cfg_rst_n)
   );
 
-  assign core_receiver_rst_n = core_rst_n & core_cfg_rst_n;
+  assign core_event_rst_n = core_rst_n & core_cfg_rst_n;
 
+  // core receiver, two slots
   // the epoch settles long before the request rises, so both cross side by side
   brg_sync #(
     .WIDTH (2)
   ) u_sync_core_request (
     .clk   (core_clk),
-    .rst_n (core_receiver_rst_n),
+    .rst_n (core_rst_n),
     .d     ({core_request_q, epoch_q}),
     .q     ({core_request_sync, core_epoch_sync})
   );
 
   // a slot is written only while no line or frame uses it
-  // claims held when this receiver leaves reset are ignored until the slot is first seen
-  // free: after hresetn alone the rx drops to the reset set mid-frame and never sends that
-  // frame's end, so the open frame would keep its slot until a frame start that needs this transfer
-  assign core_take = core_request_sync & ~core_acknowledge_q
-                   & (~slot_in_use[core_epoch_sync] | claim_stale_q[core_epoch_sync]);
+  assign core_take = core_request_sync & ~core_acknowledge_q & ~slot_in_use[core_epoch_sync];
 
-  always_ff @(posedge core_clk or negedge core_receiver_rst_n) begin
-    if (!core_receiver_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       core_acknowledge_q <= 1'b0;
-      claim_stale_q <= 2'b11;
       slot_q <= {CORE_SETTINGS_RESET, CORE_SETTINGS_RESET};
     end else begin
-      claim_stale_q <= claim_stale_q & slot_in_use;
       if (core_take) begin
         slot_q[core_epoch_sync] <= send_q;
         core_acknowledge_q <= 1'b1;
@@ -268,7 +288,6 @@ module brg_cfg_cdc
 
   assign slot_settings = slot_q;
 
-  // rx receiver, switches all lanes together at a frame boundary
   brg_reset_sync u_rx_cfg_reset (
     .clk       (rx_clk),
     .rst_n     (hresetn_cross),
@@ -276,13 +295,14 @@ module brg_cfg_cdc
     .rst_n_out (rx_cfg_rst_n)
   );
 
-  assign rx_receiver_rst_n = rx_rst_n & rx_cfg_rst_n;
+  assign rx_event_rst_n = rx_rst_n & rx_cfg_rst_n;
 
+  // rx receiver, switches all lanes together at a frame boundary
   brg_sync #(
     .WIDTH (2)
   ) u_sync_rx_request (
     .clk   (rx_clk),
-    .rst_n (rx_receiver_rst_n),
+    .rst_n (rx_rst_n),
     .d     ({rx_request_q, rx_abort_q}),
     .q     ({rx_request_sync, rx_abort_sync})
   );
@@ -291,8 +311,8 @@ module brg_cfg_cdc
   assign rx_apply = rx_request_sync & ~rx_acknowledge_q & rx_boundary;
   assign rx_withdraw = rx_request_sync & ~rx_acknowledge_q & rx_abort_sync;
 
-  always_ff @(posedge rx_clk or negedge rx_receiver_rst_n) begin
-    if (!rx_receiver_rst_n) begin
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
       rx_acknowledge_q <= 1'b0;
       rx_applied_q <= 1'b0;
       rx_settings_q <= RX_SETTINGS_RESET;
@@ -325,8 +345,8 @@ module brg_cfg_cdc
   );
 
   // rx events
-  always_ff @(posedge rx_clk or negedge rx_receiver_rst_n) begin
-    if (!rx_receiver_rst_n) begin
+  always_ff @(posedge rx_clk or negedge rx_event_rst_n) begin
+    if (!rx_event_rst_n) begin
       lock_lost_q <= '0;
     end else begin
       lock_lost_q <= lock_lost;
@@ -344,7 +364,7 @@ module brg_cfg_cdc
     .CHANNELS (1)
   ) u_rx_events (
     .src_clk   (rx_clk),
-    .src_rst_n (rx_receiver_rst_n),
+    .src_rst_n (rx_event_rst_n),
     .src_count (rx_event_count),
     .dst_clk   (hclk),
     .dst_rst_n (hresetn),
@@ -352,8 +372,8 @@ module brg_cfg_cdc
   );
 
   // core events
-  always_ff @(posedge core_clk or negedge core_receiver_rst_n) begin
-    if (!core_receiver_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_event_rst_n) begin
+    if (!core_event_rst_n) begin
       aborted_q <= 1'b0;
       dropped_q <= 1'b0;
       short_q <= '0;
@@ -390,7 +410,7 @@ module brg_cfg_cdc
     .CHANNELS (7)
   ) u_core_events (
     .src_clk   (core_clk),
-    .src_rst_n (core_receiver_rst_n),
+    .src_rst_n (core_event_rst_n),
     .src_count (core_event_count),
     .dst_clk   (hclk),
     .dst_rst_n (hresetn),
@@ -419,8 +439,8 @@ module brg_cfg_cdc
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_receiver_rst_n) begin
-    if (!core_receiver_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_event_rst_n) begin
+    if (!core_event_rst_n) begin
       level_q <= '0;
       peak_pending_q <= '0;
     end else begin
@@ -433,7 +453,7 @@ module brg_cfg_cdc
     .WIDTH (REORDER_DEPTH)
   ) u_peak (
     .src_clk   (core_clk),
-    .src_rst_n (core_receiver_rst_n),
+    .src_rst_n (core_event_rst_n),
     .src_valid (|peak_pending_q),
     .src_data  (peak_pending_q),
     .src_take  (peak_take),

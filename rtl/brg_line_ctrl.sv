@@ -4,6 +4,7 @@ module brg_line_ctrl import brg_pkg::*; (
   input  logic                 clear,
   input  logic                 line_start,
   input  logic                 line_frame_start,
+  input  logic                 line_new_frame,
   input  logic                 line_epoch,
   input  logic                 line_abort,
   input  logic                 frame_end,
@@ -39,8 +40,6 @@ module brg_line_ctrl import brg_pkg::*; (
   logic [1:0]     half_epoch_q;
   core_settings_t line_settings_q;
   logic           line_taken_q;
-  logic           line_frame_start_q;
-  logic           start_repeat_q;
   logic           start_due_q;
   logic           start_pending_q;
   logic           in_frame_q;
@@ -76,9 +75,9 @@ module brg_line_ctrl import brg_pkg::*; (
   assign accept         = line_start & ~clear & ~line_active & ~&half_busy_q & start_settings.enable
                         & (in_frame_q | line_frame_start) & ~frame_end_pending_q & ~start_pending_q;
 
-  // the deskew passes the frame start of an aborted line on to the next line, which then
-  // belongs to the same frame, so only a frame start that follows no such abort opens a frame
-  assign new_frame_start = line_start & line_frame_start & ~start_repeat_q;
+  // the deskew passes the frame start of a dropped line on to the next line, which then
+  // belongs to the same frame, unless no frame start has been seen since the last frame end
+  assign new_frame_start = line_start & line_frame_start & (line_new_frame | ~in_frame_q);
   assign open_frame      = accept & (new_frame_start | start_due_q);
 
   // line end
@@ -114,8 +113,6 @@ module brg_line_ctrl import brg_pkg::*; (
       line_half           <= 1'b0;
       line_settings_q     <= CORE_SETTINGS_RESET;
       line_taken_q        <= 1'b0;
-      line_frame_start_q  <= 1'b0;
-      start_repeat_q      <= 1'b0;
       start_due_q         <= 1'b0;
       start_pending_q     <= 1'b0;
       in_frame_q          <= 1'b0;
@@ -128,7 +125,6 @@ module brg_line_ctrl import brg_pkg::*; (
       dropped_event <= line_start & ~accept;
       if (clear) begin
         line_active         <= 1'b0;
-        start_repeat_q      <= 1'b0;
         in_frame_q          <= 1'b0;
         frame_end_pending_q <= 1'b1;
       end else begin
@@ -141,15 +137,7 @@ module brg_line_ctrl import brg_pkg::*; (
           line_active <= 1'b0;
         end
         if (line_start) begin
-          line_taken_q       <= accept;
-          line_frame_start_q <= line_frame_start;
-        end
-        if (frame_end) begin
-          start_repeat_q <= 1'b0;
-        end else if (line_abort) begin
-          start_repeat_q <= line_frame_start_q;
-        end else if (line_start) begin
-          start_repeat_q <= 1'b0;
+          line_taken_q <= accept;
         end
         if (open_frame) begin
           start_due_q <= 1'b0;

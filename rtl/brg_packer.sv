@@ -55,6 +55,10 @@ module brg_packer
   localparam logic [7:0] READ_LEAD = 8'd7;
   localparam logic [7:0] HEADER_LEAD = 8'd2;
 
+  // the clock lane's trail and exit take 160 ns, 14 cycles at 12.0 ns, so the request
+  // stays low for 14 cycles after it falls
+  localparam logic [3:0] CLOCK_EXIT = 4'd13;
+
   state_t      state_q;
   state_t      state_next;
   kind_t       kind_q;
@@ -69,6 +73,10 @@ module brg_packer
   logic [7:0]  gap_next;
   logic        wait_done;
   logic        gap_done;
+  logic [3:0]  exit_q;
+  logic        exit_done;
+  logic        post_take_q;
+  logic        clock_kept;
   logic        frame_begin;
   logic [15:0] frame_number_q;
   logic        is_short;
@@ -120,6 +128,7 @@ module brg_packer
 
   assign wait_done = (wait_q[7:1] == 7'd0);
   assign gap_done = (gap_q[7:1] == 7'd0);
+  assign exit_done = (exit_q == 4'd0);
   assign is_short = (kind_q != KIND_LINE);
   assign header_slot = (state_q == STATE_REQUEST) && (wait_q == HEADER_LEAD);
 
@@ -134,7 +143,7 @@ module brg_packer
     frame_begin = 1'b0;
     case (state_q)
       STATE_IDLE: begin
-        if (cmd_valid && gap_done) begin
+        if (cmd_valid && gap_done && (exit_done || !cmd_frame_start)) begin
           if (cmd_frame_start) begin
             frame_begin = 1'b1;
             kind_next = KIND_FRAME_START;
@@ -183,7 +192,11 @@ module brg_packer
         end
       end
       STATE_POST: begin
-        if (wait_done) begin
+        if (clock_kept) begin
+          frame_begin = 1'b1;
+          kind_next = KIND_FRAME_START;
+          state_next = STATE_GAP;
+        end else if (wait_done) begin
           clk_request_next = 1'b0;
           state_next = STATE_DONE;
         end
@@ -202,6 +215,8 @@ module brg_packer
       clk_request_q <= 1'b0;
       wait_q <= 8'd0;
       gap_q <= 8'd0;
+      exit_q <= 4'd0;
+      post_take_q <= 1'b0;
     end else begin
       state_q <= state_next;
       kind_q <= kind_next;
@@ -209,6 +224,12 @@ module brg_packer
       clk_request_q <= clk_request_next;
       wait_q <= wait_next;
       gap_q <= gap_next;
+      post_take_q <= (state_q == STATE_BURST) && (state_next == STATE_POST);
+      if (clk_request_q && !clk_request_next) begin
+        exit_q <= CLOCK_EXIT;
+      end else if (!exit_done) begin
+        exit_q <= exit_q - 4'd1;
+      end
     end
   end
 
@@ -221,8 +242,12 @@ module brg_packer
     end
   end
 
+  // the frame end command leaves in the first cycle of CLK_POST, so that a frame start
+  // behind it can keep the clock lane in HS when its request rises before the clock would fall
+  assign clock_kept = !post_take_q && cmd_valid && cmd_frame_start && gap_done && !wait_done;
+
   // command queue and reader
-  assign cmd_take = (state_q == STATE_DONE);
+  assign cmd_take = (state_q == STATE_DONE) && (kind_q != KIND_FRAME_END) || post_take_q;
   assign half_release = (state_q == STATE_DONE) && (kind_q == KIND_LINE);
   assign half_release_index = cmd_half;
   assign read_start = (state_q == STATE_REQUEST) && (kind_q == KIND_LINE) && (wait_q == READ_LEAD);

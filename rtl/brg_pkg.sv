@@ -1,7 +1,7 @@
 package brg_pkg;
 
   localparam int LANES = 8;
-  localparam int REORDER_DEPTH = 14;
+  localparam int REORDER_DEPTH = 9;
 
   localparam int TAG_BITS = 2;
 

@@ -25,6 +25,12 @@ module brg_reorder_queue import brg_pkg::*; #(
 
   localparam int DEPTH = REORDER_DEPTH;
 
+  // a queue holds up to 8 pairs and takes a new one in the cycle that frees the eighth,
+  // and the insert has no full check, so a smaller queue would lose pairs
+  if (DEPTH < 9 || DEPTH > 16) begin : g_depth_check
+    $fatal(1, "REORDER_DEPTH %0d is outside 9 to 16", DEPTH);
+  end
+
   typedef enum logic [2:0] {
     IDLE,
     FORMING,
@@ -139,9 +145,9 @@ module brg_reorder_queue import brg_pkg::*; #(
   assign stream_end   = in_valid_q & ((state_q == FORMING) & in_first_q | (take_pixel | start) & in_last_q);
   assign pixel_excess = take_pixel & (remaining_q == 9'd0);
   assign pixel_pair   = take_pixel & even_valid_q & (remaining_q != 9'd0);
-  assign pad_insert   = (state_q == PADDING) & ~&entry_valid_q;
+  assign pad_insert   = (state_q == PADDING);
   assign advance      = pixel_pair | pad_insert;
-  assign insert       = advance & ~&entry_valid_q;
+  assign insert       = advance;
 
   assign insert_bank = pair_index_q[2:0];
   assign insert_addr = {line_half_q, pair_index_q[10:3]};

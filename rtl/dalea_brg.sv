@@ -293,6 +293,7 @@ module dalea_brg
     .clear              (core_link_clear),
     .line_start         (line_start),
     .line_frame_start   (line_frame_start),
+    .line_new_frame     (line_new_frame),
     .line_epoch         (line_epoch),
     .line_abort         (line_abort),
     .frame_end          (frame_end),

@@ -48,12 +48,12 @@ reason = "skew FIFO rows are written on rx_clk and read into the head, next and 
 scheme = "qualified"
 from = ["u_cfg.send_q", "u_cfg.epoch_q"]
 to = ["u_cfg.rx_settings", "u_cfg.slot_settings"]
-reason = "the setting set is held in hclk while the synchronized request is high, and taken only after it"
+reason = "the setting set and its number are loaded only at a capture, have no reset, and are held in hclk while the synchronized request is high, across hresetn as well; they are taken only after the request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.rx_applied_q"]
-to = ["u_cfg.epoch_q", "u_cfg.rx_ready"]
+to = ["u_cfg.rx_match_q", "u_cfg.rx_ready"]
 reason = "held in rx until the synchronized acknowledge reaches hclk"
 
 [[crossing]]
@@ -64,8 +64,8 @@ reason = "event counts and the queue peak are held at the source during a four-p
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_slice[*].u_align.locked", "g_slice[*].u_fifo.read_binary_q", "g_slice[*].u_fifo.read_gray_q", "g_slice[*].u_fifo.write_binary_q", "g_slice[*].u_fifo.write_gray_q", "u_cfg.core_acknowledge_q", "u_cfg.core_request_q", "u_cfg.rx_abort_q", "u_cfg.rx_acknowledge_q", "u_cfg.rx_request_q", "u_cfg.u_core_events.u_handshake.acknowledge_q", "u_cfg.u_core_events.u_handshake.request_q", "u_cfg.u_peak.acknowledge_q", "u_cfg.u_peak.request_q", "u_cfg.u_rx_events.u_handshake.acknowledge_q", "u_cfg.u_rx_events.u_handshake.request_q", "u_cfg.epoch_q"]
-reason = "Gray pointers, lock status, handshake requests and acknowledges; the epoch is stable for the whole handshake and crosses beside the request"
+from = ["g_slice[*].u_align.locked", "g_slice[*].u_fifo.read_binary_q", "g_slice[*].u_fifo.read_gray_q", "g_slice[*].u_fifo.write_binary_q", "g_slice[*].u_fifo.write_gray_q", "u_cfg.core_acknowledge_q", "u_cfg.core_request_q", "u_cfg.rx_abort_q", "u_cfg.rx_acknowledge_q", "u_cfg.rx_request_q", "u_cfg.u_core_events.u_handshake.acknowledge_q", "u_cfg.u_core_events.u_handshake.request_q", "u_cfg.u_peak.acknowledge_q", "u_cfg.u_peak.request_q", "u_cfg.u_rx_events.u_handshake.acknowledge_q", "u_cfg.u_rx_events.u_handshake.request_q", "u_cfg.epoch_q", "u_cfg.rx_settings_q"]
+reason = "Gray pointers, lock status, handshake requests and acknowledges; the epoch is stable for the whole handshake and crosses beside the request, and the rx set number changes only while a request is high and is read back at a capture, after the acknowledge has returned"
 
 [[crossing]]
 scheme = "reset"
@@ -77,4 +77,4 @@ reason = "outside reset pins, asserted asynchronously and released through their
 scheme = "reset"
 from = ["u_cfg.hresetn_q", "u_core_reset.stage2_q", "u_rx_reset.stage2_q"]
 modes = ["func"]
-reason = "each domain's internal reset reaches the other domains only through reset synchronizers and two-flop synchronizers (link clears and the configuration resend)"
+reason = "each domain's internal reset reaches the other domains only through reset synchronizers and two-flop synchronizers (link clears and the configuration resend); in the rx and core domains hresetn resets only the source sides of the event and queue peak handshakes, whose flops feed only their own handshake, and no setting register or settings acknowledge"

@@ -109,6 +109,25 @@ module brg_slot_checks
 
 endmodule
 
+// every insert finds a free entry, as the queue's occupancy bound needs
+module brg_queue_checks
+  import brg_pkg::*;
+(
+  input logic                     clk,
+  input logic                     rst_n,
+  input logic                     insert,
+  input logic [REORDER_DEPTH-1:0] entry_valid
+);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      insert_finds_room : assert (!insert || !(&entry_valid))
+        else $error("reorder queue insert with all %0d entries valid", REORDER_DEPTH);
+    end
+  end
+
+endmodule
+
 // no lane reports done in the first cycle of a line
 module brg_line_checks
   import brg_pkg::*;
@@ -167,6 +186,13 @@ bind brg_reorder_queue brg_slot_checks u_slot_checks (
   .lane      (3'(LANE)),
   .slot      (slot_q),
   .bank_lane (dalea_brg.bank_lane)
+);
+
+bind brg_reorder_queue brg_queue_checks u_queue_checks (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .insert      (insert),
+  .entry_valid (entry_valid_q)
 );
 
 bind brg_line_ctrl brg_line_checks u_line_checks (

@@ -93,12 +93,31 @@ bench-fifo:
 	done; \
 	exit $$failed
 
-# REORDER_DEPTH at both ends of its range, from a copy of the package
+# REORDER_DEPTH at both ends of its range, from a copy of the package, and refused
+# at elaboration just outside it
+DEPTH_RANGE = 9 16
+DEPTH_REFUSED = 8 17
+DEPTH_QUEUE ?= rtl/brg_reorder_queue.sv
+
 test-depth:
-	@for depth in 4 16; do \
+	@for depth in $(DEPTH_RANGE) $(DEPTH_REFUSED); do \
 	  folder=$(BENCH_DIR)/depth$$depth; mkdir -p $$folder; \
 	  sed -E "s/(localparam int REORDER_DEPTH = )[0-9]+;/\1$$depth;/" rtl/brg_pkg.sv > $$folder/brg_pkg.sv; \
 	  grep -q "REORDER_DEPTH = $$depth;" $$folder/brg_pkg.sv || { echo "REORDER_DEPTH not found in rtl/brg_pkg.sv"; exit 1; }; \
+	done
+	@for depth in $(DEPTH_REFUSED); do \
+	  folder=$(BENCH_DIR)/depth$$depth; \
+	  printf '%s\n' "$$CLOCK_GATE_MODEL" > $$folder/clock_gate_model.sv; \
+	  if verilator --lint-only -Wno-lint -Wno-style --top-module brg_reorder_queue $$folder/brg_pkg.sv \
+	    rtl/brg_clock_gate.sv $$folder/clock_gate_model.sv $(DEPTH_QUEUE) > $$folder/build.log 2>&1; then \
+	    echo "REORDER_DEPTH $$depth FAIL the queue elaborates"; exit 1; \
+	  fi; \
+	  grep -q "REORDER_DEPTH $$depth is outside" $$folder/build.log \
+	    || { echo "REORDER_DEPTH $$depth FAIL"; tail -5 $$folder/build.log; exit 1; }; \
+	  echo "REORDER_DEPTH $$depth refused"; \
+	done
+	@for depth in $(DEPTH_RANGE); do \
+	  folder=$(BENCH_DIR)/depth$$depth; \
 	  $(MAKE) --no-print-directory -f tests/bench.mk bench-depth BENCH_DEPTH=$$depth \
 	    RTL_SOURCES="$$(echo $(RTL_SOURCES) | sed "s|rtl/brg_pkg.sv|$$folder/brg_pkg.sv|")" || exit 1; \
 	done
