@@ -361,7 +361,7 @@ Every run must pass at both core periods, 12.8 ns and 12.0 ns, since sign-off gi
 Checks inside the design
 ------------------------
 
-The testbench itself sees only the ports, because the sign-off bench runs it unchanged on the synthesized and final netlists. ``tb/brg_checks.sv`` holds the checks that look inside. It is bound to ``brg_deskew`` and ``brg_skew_fifo`` and compiled into the testbench by ``tests/bench.mk``. A failed check stops the run with an assertion error.
+The testbench itself sees only the ports, because the sign-off bench runs it unchanged on the synthesized and final netlists. ``tb/brg_checks.sv`` holds the checks that look inside. It is bound to ``brg_deskew``, ``brg_skew_fifo``, ``brg_reorder_queue`` and ``brg_line_ctrl`` and compiled into the testbench by ``tests/bench.mk``. A failed check stops the run with an assertion error.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +370,13 @@ The testbench itself sees only the ports, because the sign-off bench runs it unc
    * - check
      - rule
    * - ``frame_start_with_first_line``
-     - At the deskew outputs, ``line_frame_start`` is 1 with the first ``line_start`` after a reset, a link clear or a ``frame_end``.
+     - At the deskew outputs, ``line_frame_start`` is 1 with the first ``line_start`` after a ``frame_end``. After a reset or a link clear the check waits for a ``frame_end``, because the lanes keep their frame state through a link clear and the rest of a frame can follow it.
    * - ``no_pixel_while_discarding``
      - A lane's ``pixel_valid`` reaches its reorder queue only with ``line_start`` or while the lane is in a line, that is after ``line_start`` and before its own ``pixel_last`` or a ``line_abort``.
    * - ``fifo_rows_at_skew_10``
      - While ``r6_skew10`` is played, the rows that the write side of each FIFO counts as filled (write pointer less the read pointer view) never exceed 15. The largest count is printed as ``FIGURE fifo_peak``.
+   * - ``insert_finds_room``
+     - Every insert into a reorder queue finds an entry that is not valid, which the queue's occupancy bound of 8 pairs and its depth of 9 give (specification, section Reorder queues and write scheduling). With ``REORDER_DEPTH`` 4 and the elaboration check taken out of a copy, ``depth_min_short_lane`` stops at this check in lane 6's queue.
 
 The skew FIFO also has a unit bench, ``tb/brg_skew_fifo_tb.sv``, run by ``make -f tests/bench.mk bench-fifo`` and as part of ``bench``. Each word carries its sequence number as the pixel, and in every core cycle the bench checks the count against the definition in the specification: the write-pointer view of the previous cycle, less the read pointer, plus the valid output registers. It also checks the 12-word bit against that count less the pop in flight, the effective head's markers against the next word to pop, and each kept pixel two cycles after its pop. The count, view, read pointer and valid bits are read inside the FIFO.
 
@@ -551,20 +553,18 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - why it stands
    * - At a first-pixel spread of exactly 10 words the write side of the early lane's skew FIFO holds 15 of its 16 words, one word from a false overflow.
      - seen in a probe of the ``r6_skew10`` case before the pop was pipelined. With the pipelined pop, bench ``r6`` prints ``FIGURE fifo_peak 14`` over its 16 plays of the case. A larger FIFO or an earlier start would change the RTL
-   * - The 10/11-word spread boundary is exact in simulation, but the pointer synchronizers can move it by one word on silicon.
-     - inherent in measuring the spread through synchronized Gray pointers
-   * - A lane 12 or more words out of step on one line counts two aborted lines instead of one.
-     - the flush stops at the late lane's own first pixel, which then starts a second abort
-   * - At widths under 96 pixels a lane that misses a whole line is caught only at the frame end.
-     - the spread check needs at least 12 words of the early lane
-   * - If a frame end is lost while a frame start is being carried past an aborted first line, the next frame joins the open one.
-     - the deskew gives line control no way to tell the two apart
    * - At full rate in the block map a line's writes finish 2 cycles before the next line starts.
      - a line whose lanes end very early and need long padding makes the next line drop (counted)
-   * - After ``hresetn`` alone, a slot claim from before the core receiver's reset is ignored until the slot is seen free, so one later transfer may write that slot before the packets that use it have left.
-     - the fix for the deadlock of a frame left open by ``hresetn``; the data are not affected, because taken lines carry their own settings
    * - If the lanes stop mid-frame and never send a frame end, the second settings transfer after that waits until a frame start closes the frame.
      - the open frame holds its setting slot
+   * - A lane that misses a line while it is 9 or more words earlier than the latest lane, with 1 word of horizontal blanking or none, can cost two lines instead of one.
+     - its next first pixel can come before the missed line's window has closed, so it joins that window and the next line lacks it. Found by reasoning on the line tagger, not by a run
+   * - A lane that lags the others by more than a line period can be counted twice in ``ABORTED_LINES``.
+     - each window that it misses is dropped and counted. Found by reasoning, not by a run
+   * - The fault of a lane 12 to 20 words late on every line of a frame at W 128, with a line period only 12 to 15 words longer than that lateness, has no case of its own.
+     - with windows that chain from line to line, the number of aborted lines depends on where each window closes, and the reference model's count was not compared with the RTL's
+   * - That ``hresetn`` reaches no core or rx register part way through a cycle is shown by the design only, not by a run.
+     - a two-state simulation samples every flop at one clock edge, so the fault bench's ``hresetn_line_start`` run cannot see flops behind one setting disagree within a cycle
    * - Event counts wrap if ``hclk`` stops while the other domains keep producing events.
      - the handshakes carry 8-bit counts
    * - In release 1.1 only, bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word, and the last word between packets).
