@@ -77,7 +77,7 @@ Skew FIFO and deskew
 
 Each FIFO has 16 rows, two output registers, the head and the word behind it (``next``), and a status register that the deskew reads (see Pop pipeline). Each word holds the pixel, the line tag and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a count of the words it holds, rows and output registers together, as defined under Pop pipeline.
 
-The deskew keeps the expected tag, the tag of the next line that it deals with. It compares no tags itself. Each FIFO compares the tag of its effective head with the expected tag and shows in its status register whether the head is a current first word (of the expected tag) or a behind one (of the tag before it). Any other first word is ahead, a line that the lane holds while another lane still owes the expected one. Between lines the deskew applies these rules:
+The deskew keeps the expected tag, the tag of the next line that it deals with. It compares no tags and counts no words itself. Each FIFO compares the tag of its effective head with the expected tag and shows in its status register whether the head is a current first word (of the expected tag) or a behind one (of the tag before it). Any other first word is ahead, a line that the lane holds while another lane still owes the expected one. The FIFO also forms the other per-lane terms of the rules below from its head and count, and registers them as head flags (see Pop pipeline). Between lines the deskew applies these rules:
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,36 @@ Pop pipeline
 
 The lane slices span the whole strip, about 5.5 mm from lane 0 to lane 7. A decision that gathers eight heads and returns a pop to each head register in the same cycle would cross the strip twice in one core cycle, with the head enable, the read pointer and the 16:1 row select still behind it. The pop is therefore pipelined through a pop register in each FIFO, on its core side. The pop register holds two bits, pop and keep. Keep is set only for a line start or a line pop, and only kept words are presented to the reorder queue. The deskew, placed mid-strip, decides in cycle t, the lane captures the decision at the end of t, and the pop lands in the head at the end of t+1. The core reset and the core link clear clear the pop register.
 
-While a pop is in flight the head still holds the word being popped, so the deskew must see the word behind it. Each lane therefore sends the deskew a status register, which holds the effective head of the current cycle: the valid bit, the markers, the epoch, a single bit that is set when the FIFO holds 12 words or more without the popped word, and the current and behind bits of the head's tag. In every cycle the lane forms two candidates for the next cycle from its own registers and the row being fetched. One assumes that the incoming pop lands (``next``, and the count less one), the other that it does not (the head, and the count). The incoming pop is the last select in front of the status register, so the register shows exactly what a head select on the pop register would show one cycle later, and the deskew sees a register from each lane with no logic after it. The tag comparison with the deskew's expected tag is made on each candidate, before the pop select, so the deskew receives the current and behind bits as registers like the others. The candidates of the valid, 12-word, current and behind bits are kept as nets of their own in synthesis. Without the keep, synthesis merged both 12-word comparisons with the select and put the pop six gates before the register (run r17). The deskew keeps no copy of the pops and does no arithmetic on the count. The path that remains within one cycle runs from the status registers across half the strip to the deskew and back to the pop registers and the status selects of every lane. The head enable, the read pointer and the row select act in the following cycle, within the lane. The core reset and the core link clear clear the status register's valid, 12-word, current and behind bits. Its markers are neither reset nor cleared, like the head that they follow.
+While a pop is in flight the head still holds the word being popped, so the deskew must see the word behind it. Each lane therefore sends the deskew a status register, which holds the effective head of the current cycle: the markers ``last``, ``abort`` and ``frame_end``, the epoch, and the head flags in the table below. In every cycle the lane forms two candidates for the next cycle from its own registers and the row being fetched. One assumes that the incoming pop lands (``next``, and the count less one), the other that it does not (the head, and the count). The incoming pop is the last select in front of the status register, so the register shows exactly what a head select on the pop register would show one cycle later, and the deskew sees a register from each lane with no logic after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - head flag
+     - set when the effective head is
+   * - ``valid``
+     - a word
+   * - ``current``
+     - a first word of the expected tag
+   * - ``behind``
+     - a first word of the tag before the expected one
+   * - ``drop_cause``
+     - a first word that is neither current nor behind, a first word that is not behind in a FIFO holding 12 words, or a current first word with ``abort``
+   * - ``spread``
+     - a first word that is not behind, in a FIFO holding 12 words
+   * - ``stray``
+     - a word that is neither a first word nor a frame end marker
+   * - ``stale_end``
+     - a frame end marker in a FIFO holding 12 words
+   * - ``current_start``
+     - a current first word with ``frame_start``
+
+Each flag is formed on both candidates before the pop select, from the candidate's markers, the comparison of its tag with the deskew's expected tag, and whether the FIFO holds 12 words or more without the popped word. The candidate flags are kept as nets of their own in synthesis. Without the keep, synthesis merged both 12-word comparisons with the select and put the pop six gates before the register (run r17). The deskew keeps no copy of the pops and does no arithmetic on the count.
+
+For each term of the rules under Skew FIFO and deskew, the deskew reads one flag of each lane, or a marker with the valid bit, and takes at most one AND or OR over the eight lanes. In these terms a drop is a current head and a drop cause at any lane, a start is every head current and no drop cause, and a move is no head current, a drop cause at any lane, and either every head a first word or frame end marker or a spread head at any lane. Because a start finds every head current and a drop discards the current heads, a current head is popped between lines, except in the cycle after an advance, whenever every head is current or any lane shows a drop cause. The pop therefore does not wait for the start decision itself.
+
+The path that remains within one cycle runs from the status registers across half the strip to the deskew and back to the pop registers and the status selects of every lane. The head enable, the read pointer and the row select act in the following cycle, within the lane. The core reset and the core link clear clear the head flags. The markers and the epoch are neither reset nor cleared, like the head that they follow.
 
 The count in a cycle is the number of rows that the write-pointer view showed in the previous cycle, less the rows fetched since, plus the valid output registers. It is therefore taken at the same instant as the head and ``next`` on every lane. The lane subtracts its pop in flight and nothing else.
 

@@ -378,7 +378,7 @@ The testbench itself sees only the ports, because the sign-off bench runs it unc
    * - ``insert_finds_room``
      - Every insert into a reorder queue finds an entry that is not valid, which the queue's occupancy bound of 8 pairs and its depth of 9 give (specification, section Reorder queues and write scheduling). With ``REORDER_DEPTH`` 4 and the elaboration check taken out of a copy, ``depth_min_short_lane`` stops at this check in lane 6's queue.
 
-The skew FIFO also has a unit bench, ``tb/brg_skew_fifo_tb.sv``, run by ``make -f tests/bench.mk bench-fifo`` and as part of ``bench``. Each word carries its sequence number as the pixel, and in every core cycle the bench checks the count against the definition in the specification: the write-pointer view of the previous cycle, less the read pointer, plus the valid output registers. It also checks the 12-word bit against that count less the pop in flight, the effective head's markers against the next word to pop, and each kept pixel two cycles after its pop. The count, view, read pointer and valid bits are read inside the FIFO.
+The skew FIFO also has a unit bench, ``tb/brg_skew_fifo_tb.sv``, run by ``make -f tests/bench.mk bench-fifo`` and as part of ``bench``. Each word carries its sequence number as the pixel, and in every core cycle the bench checks the count against the definition in the specification: the write-pointer view of the previous cycle, less the read pointer, plus the valid output registers. It also checks every head flag of the status register against the next word to pop, the expected tag of the previous cycle and that count less the pop in flight, the effective head's markers against the next word to pop, and each kept pixel two cycles after its pop. The count, view, read pointer and valid bits are read inside the FIFO.
 
 .. list-table::
    :header-rows: 1

@@ -34,14 +34,12 @@ module brg_deskew
   } decision_t;
 
   logic [LANES-1:0]    head_valid;
-  logic [LANES-1:0]    head_first;
   logic [LANES-1:0]    head_last;
   logic [LANES-1:0]    head_abort;
   logic [LANES-1:0]    head_frame_end;
   logic [LANES-1:0]    head_current;
   logic [LANES-1:0]    head_behind;
-  logic [LANES-1:0]    head_ahead;
-  logic [LANES-1:0]    head_current_abort;
+  logic [LANES-1:0]    head_drop_cause;
   logic [LANES-1:0]    head_current_start;
   logic [LANES-1:0]    head_spread;
   logic [LANES-1:0]    head_stale_end;
@@ -56,8 +54,18 @@ module brg_deskew
   logic                waiting_drop;
   logic                waiting_skip;
   logic                advance;
+  logic                all_frame_end;
+  logic                all_current;
+  logic                any_current;
+  logic                any_drop_cause;
+  logic                any_spread;
+  logic                current_pop;
+  logic                line_pop;
   logic                running_abort;
   logic                running_pop;
+  logic [LANES-1:0]    current_pops;
+  logic [LANES-1:0]    line_pops;
+  logic [LANES-1:0]    between_pops;
   logic                new_start_pending_q;
   logic                carried_start_q;
   logic                line_opens_frame_q;
@@ -67,56 +75,59 @@ module brg_deskew
   decision_t           decision_q;
   decision_t           output_q;
 
-  // effective head flags of each lane
+  // head flags of each lane
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_valid[lane]         = status[lane].valid;
-      head_first[lane]         = status[lane].valid & status[lane].first;
+      head_valid[lane]         = status[lane].flags.valid;
       head_last[lane]          = status[lane].last;
-      head_abort[lane]         = status[lane].valid & status[lane].abort;
-      head_frame_end[lane]     = status[lane].valid & status[lane].frame_end;
-      head_current[lane]       = status[lane].current;
-      head_behind[lane]        = status[lane].behind;
-      head_ahead[lane]         = head_first[lane] & ~status[lane].current & ~status[lane].behind;
-      head_current_abort[lane] = status[lane].current & status[lane].abort;
-      head_current_start[lane] = status[lane].current & status[lane].frame_start;
-      head_spread[lane]        = head_first[lane] & ~status[lane].behind & status[lane].holds_twelve;
-      head_stale_end[lane]     = head_frame_end[lane] & status[lane].holds_twelve;
-      head_stray[lane]         = head_valid[lane] & ~status[lane].first & ~status[lane].frame_end;
+      head_abort[lane]         = status[lane].flags.valid & status[lane].abort;
+      head_frame_end[lane]     = status[lane].flags.valid & status[lane].frame_end;
+      head_current[lane]       = status[lane].flags.current;
+      head_behind[lane]        = status[lane].flags.behind;
+      head_drop_cause[lane]    = status[lane].flags.drop_cause;
+      head_current_start[lane] = status[lane].flags.current_start;
+      head_spread[lane]        = status[lane].flags.spread;
+      head_stale_end[lane]     = status[lane].flags.stale_end;
+      head_stray[lane]         = status[lane].flags.stray;
     end
   end
+
+  assign all_frame_end     = &head_frame_end;
+  assign all_current       = &head_current;
+  assign any_current       = |head_current;
+  assign any_drop_cause    = |head_drop_cause;
+  assign any_spread        = |head_spread;
 
   // decisions between lines
   // the status registers compare with the expected tag of the previous cycle, so no tag decision follows an advance
   // a waiting lane that holds 12 words is more than 10 words ahead of a lane without a first word
+  // with no head current, every drop cause is a head ahead
   assign line_running      = |in_line_q;
   assign deciding          = ~line_running & ~settle_q;
-  assign waiting_frame_end = ~line_running & (&head_frame_end);
-  assign waiting_start     = deciding & (&head_current) & ~(|head_current_abort) & ~(|head_spread);
-  assign waiting_drop      = deciding & (|head_current) & ((|head_current_abort) | (|head_spread) | (|head_ahead));
-  assign waiting_skip      = deciding & ~(|head_current) & (|head_ahead) & ((&(head_first | head_frame_end)) | (|head_spread));
+  assign waiting_frame_end = ~line_running & all_frame_end;
+  assign waiting_start     = deciding & all_current & ~any_drop_cause;
+  assign waiting_drop      = deciding & any_current & any_drop_cause;
+  assign waiting_skip      = deciding & ~any_current & any_drop_cause & ((&(head_valid & ~head_stray)) | any_spread);
   assign advance           = waiting_start | waiting_drop | waiting_skip;
 
   // decisions within a line
   // abort on a first word means that the lane lost the end of the line in its FIFO
+  assign line_pop      = ~(|(in_line_q & head_abort)) & (&(head_valid | ~in_line_q));
   assign running_abort = line_running & (|(in_line_q & head_abort));
-  assign running_pop   = line_running & ~running_abort & (&(head_valid | ~in_line_q));
+  assign running_pop   = line_running & line_pop;
+
+  // pops, every lane of the line together, the current heads of a started or dropped line, or discards
+  // A start finds every head current, so the current heads pop on a start and on a drop alike, and the
+  // pops do not wait for the start decision. Every head of a frame end is a frame end marker.
+  assign current_pop  = all_current | any_drop_cause;
+  assign current_pops = head_current & {LANES{current_pop}};
+  assign line_pops    = in_line_q & {LANES{line_pop}};
+  assign between_pops = head_stray | head_stale_end | {LANES{all_frame_end}} | ({LANES{~settle_q}} & (head_behind | current_pops));
+  assign pop          = line_pops | (between_pops & {LANES{~line_running}});
+  assign keep         = line_pops | {LANES{waiting_start}};
 
   assign new_frame   = (|head_current_start) | new_start_pending_q;
   assign opens_frame = new_frame | carried_start_q;
-
-  // pops, every lane of the line together, the current heads of a dropped line, or discards
-  always_comb begin
-    if (line_running) begin
-      pop = in_line_q & {LANES{running_pop}};
-    end else if (waiting_frame_end | waiting_start) begin
-      pop = head_valid;
-    end else begin
-      pop = head_stray | (head_behind & {LANES{~settle_q}}) | head_stale_end | (head_current & {LANES{waiting_drop}});
-    end
-  end
-
-  assign keep = pop & {LANES{waiting_start | running_pop}};
 
   // line state
   always_ff @(posedge clk or negedge rst_n) begin

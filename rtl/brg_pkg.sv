@@ -19,20 +19,27 @@ package brg_pkg;
     logic [11:0] pixel;
   } fifo_word_t;
 
-  // effective head of a skew fifo, as the deskew sees it
+  // effective head flags of a skew fifo, reset and cleared with the pointers
   typedef struct packed {
-    logic holds_twelve;
+    logic valid;
     logic current;
     logic behind;
-    logic valid;
-    logic epoch;
-    logic frame_end;
-    logic frame_start;
+    logic drop_cause;
+    logic spread;
+    logic stray;
+    logic stale_end;
+    logic current_start;
+  } head_flags_t;
+
+  // effective head of a skew fifo, as the deskew sees it
+  typedef struct packed {
+    head_flags_t flags;
+    logic        epoch;
+    logic        frame_end;
     /* verilator lint_off SYMRSVDWORD */
-    logic abort;
+    logic        abort;
     /* verilator lint_on SYMRSVDWORD */
-    logic last;
-    logic first;
+    logic        last;
   } lane_status_t;
 
   // settings in force in the rx domain

@@ -55,22 +55,21 @@ module brg_skew_fifo
   logic [4:0]       count_d;
   fifo_word_t       head_d;
   fifo_word_t       next_d;
+  logic             twelve_if_popped;
+  logic             twelve_if_held;
+  logic             first_if_popped;
+  logic             first_if_held;
+  logic             current_match_if_popped;
+  logic             current_match_if_held;
+  logic             behind_match_if_popped;
+  logic             behind_match_if_held;
+  logic [TAG_BITS-1:0] previous_tag;
   lane_status_t     status_if_popped;
   lane_status_t     status_if_held;
-  (* keep *) logic  twelve_if_popped;
-  (* keep *) logic  twelve_if_held;
-  (* keep *) logic  valid_if_popped;
-  (* keep *) logic  valid_if_held;
-  (* keep *) logic  current_if_popped;
-  (* keep *) logic  current_if_held;
-  (* keep *) logic  behind_if_popped;
-  (* keep *) logic  behind_if_held;
-  logic [TAG_BITS-1:0] previous_tag;
+  (* keep *) head_flags_t flags_if_popped;
+  (* keep *) head_flags_t flags_if_held;
   lane_status_t     status_q;
-  logic             status_valid_q;
-  logic             holds_twelve_q;
-  logic             current_q;
-  logic             behind_q;
+  head_flags_t      flags_q;
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
     logic [4:0] binary;
@@ -231,64 +230,61 @@ module brg_skew_fifo
 
   // effective status of the next cycle, with and without the pop that lands then
   // the count and the tag are compared before the pop select, which keeps both off the path to the deskew
-  assign previous_tag = expected_tag - TAG_BITS'(1);
+  assign previous_tag     = expected_tag - TAG_BITS'(1);
+  assign twelve_if_popped = count_d > SPREAD_WORDS;
+  assign twelve_if_held   = count_d >= SPREAD_WORDS;
 
+  // The flags are formed from the tag matches and not from each other, so no flag waits for another.
+  // A drop cause is a head ahead, a first word not behind in a FIFO that holds 12 words, or a current
+  // head with abort, which for a current head is the 12-word bit or abort and otherwise any tag but behind.
   always_comb begin
-    status_if_popped.holds_twelve = count_d > SPREAD_WORDS;
-    status_if_popped.current      = next_valid_d & next_d.first & (next_d.tag == expected_tag);
-    status_if_popped.behind       = next_valid_d & next_d.first & (next_d.tag == previous_tag);
-    status_if_popped.valid        = next_valid_d;
-    status_if_popped.epoch        = next_d.epoch;
-    status_if_popped.frame_end    = next_d.frame_end;
-    status_if_popped.frame_start  = next_d.frame_start;
-    status_if_popped.abort        = next_d.abort;
-    status_if_popped.last         = next_d.last;
-    status_if_popped.first        = next_d.first;
-    status_if_held.holds_twelve   = count_d >= SPREAD_WORDS;
-    status_if_held.current        = head_valid_d & head_d.first & (head_d.tag == expected_tag);
-    status_if_held.behind         = head_valid_d & head_d.first & (head_d.tag == previous_tag);
-    status_if_held.valid          = head_valid_d;
-    status_if_held.epoch          = head_d.epoch;
-    status_if_held.frame_end      = head_d.frame_end;
-    status_if_held.frame_start    = head_d.frame_start;
-    status_if_held.abort          = head_d.abort;
-    status_if_held.last           = head_d.last;
-    status_if_held.first          = head_d.first;
+    first_if_popped                      = next_valid_d & next_d.first;
+    current_match_if_popped              = next_d.tag == expected_tag;
+    behind_match_if_popped               = next_d.tag == previous_tag;
+    status_if_popped.flags.valid         = next_valid_d;
+    status_if_popped.flags.current       = first_if_popped & current_match_if_popped;
+    status_if_popped.flags.behind        = first_if_popped & behind_match_if_popped;
+    status_if_popped.flags.drop_cause    = first_if_popped & (current_match_if_popped ? twelve_if_popped | next_d.abort : ~behind_match_if_popped);
+    status_if_popped.flags.spread        = first_if_popped & ~behind_match_if_popped & twelve_if_popped;
+    status_if_popped.flags.stray         = next_valid_d & ~next_d.first & ~next_d.frame_end;
+    status_if_popped.flags.stale_end     = next_valid_d & next_d.frame_end & twelve_if_popped;
+    status_if_popped.flags.current_start = first_if_popped & current_match_if_popped & next_d.frame_start;
+    status_if_popped.epoch               = next_d.epoch;
+    status_if_popped.frame_end           = next_d.frame_end;
+    status_if_popped.abort               = next_d.abort;
+    status_if_popped.last                = next_d.last;
+    first_if_held                        = head_valid_d & head_d.first;
+    current_match_if_held                = head_d.tag == expected_tag;
+    behind_match_if_held                 = head_d.tag == previous_tag;
+    status_if_held.flags.valid           = head_valid_d;
+    status_if_held.flags.current         = first_if_held & current_match_if_held;
+    status_if_held.flags.behind          = first_if_held & behind_match_if_held;
+    status_if_held.flags.drop_cause      = first_if_held & (current_match_if_held ? twelve_if_held | head_d.abort : ~behind_match_if_held);
+    status_if_held.flags.spread          = first_if_held & ~behind_match_if_held & twelve_if_held;
+    status_if_held.flags.stray           = head_valid_d & ~head_d.first & ~head_d.frame_end;
+    status_if_held.flags.stale_end       = head_valid_d & head_d.frame_end & twelve_if_held;
+    status_if_held.flags.current_start   = first_if_held & current_match_if_held & head_d.frame_start;
+    status_if_held.epoch                 = head_d.epoch;
+    status_if_held.frame_end             = head_d.frame_end;
+    status_if_held.abort                 = head_d.abort;
+    status_if_held.last                  = head_d.last;
   end
 
   // Synthesis merged both comparisons with the select and put the late pop
-  // six gates before the register (run r17), so the candidates are kept.
-  assign twelve_if_popped = status_if_popped.holds_twelve;
-  assign twelve_if_held   = status_if_held.holds_twelve;
-  assign valid_if_popped  = status_if_popped.valid;
-  assign valid_if_held    = status_if_held.valid;
-  assign current_if_popped = status_if_popped.current;
-  assign current_if_held   = status_if_held.current;
-  assign behind_if_popped  = status_if_popped.behind;
-  assign behind_if_held    = status_if_held.behind;
+  // six gates before the register (run r17), so the candidate flags are kept.
+  assign flags_if_popped = status_if_popped.flags;
+  assign flags_if_held   = status_if_held.flags;
 
   // the incoming pop is the last select, so the deskew sees registers and no head select
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      status_valid_q <= 1'b0;
-      holds_twelve_q <= 1'b0;
-      current_q      <= 1'b0;
-      behind_q       <= 1'b0;
+      flags_q <= '0;
     end else if (rd_clear) begin
-      status_valid_q <= 1'b0;
-      holds_twelve_q <= 1'b0;
-      current_q      <= 1'b0;
-      behind_q       <= 1'b0;
+      flags_q <= '0;
     end else if (pop) begin
-      status_valid_q <= valid_if_popped;
-      holds_twelve_q <= twelve_if_popped;
-      current_q      <= current_if_popped;
-      behind_q       <= behind_if_popped;
+      flags_q <= flags_if_popped;
     end else begin
-      status_valid_q <= valid_if_held;
-      holds_twelve_q <= twelve_if_held;
-      current_q      <= current_if_held;
-      behind_q       <= behind_if_held;
+      flags_q <= flags_if_held;
     end
   end
 
@@ -302,11 +298,8 @@ module brg_skew_fifo
   end
 
   always_comb begin
-    status              = status_q;
-    status.valid        = status_valid_q;
-    status.holds_twelve = holds_twelve_q;
-    status.current      = current_q;
-    status.behind       = behind_q;
+    status       = status_q;
+    status.flags = flags_q;
   end
 
   assign pixel = pixel_q;

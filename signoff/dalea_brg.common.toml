@@ -41,8 +41,8 @@ reason = "registers are whole words at word offsets, and a NONSEQ and a SEQ tran
 [[crossing]]
 scheme = "qualified"
 from = ["g_slice[*].u_fifo.g_row[*].row_q"]
-to = ["g_slice[*].u_fifo.head_q", "g_slice[*].u_fifo.next_q", "g_slice[*].u_fifo.status_q", "g_slice[*].u_fifo.current_q", "g_slice[*].u_fifo.behind_q"]
-reason = "skew FIFO rows are written on rx_clk and read into the head, next and status registers, and through the tag comparison into the current and behind bits, only when the synchronized Gray write pointer shows them full"
+to = ["g_slice[*].u_fifo.head_q", "g_slice[*].u_fifo.next_q", "g_slice[*].u_fifo.status_q", "g_slice[*].u_fifo.flags_q"]
+reason = "skew FIFO rows are written on rx_clk and read into the head, next and status registers, and through the tag comparison into the head flags, only when the synchronized Gray write pointer shows them full"
 
 [[crossing]]
 scheme = "qualified"

@@ -181,40 +181,48 @@ module brg_skew_fifo_tb;
   logic [1:0] kept_pending;
   int kept_numbers [2];
 
-  function automatic void check_count();
+  // returns whether the FIFO holds 12 words or more without the pop in flight
+  function automatic logic check_count();
     logic [4:0] expected;
-    logic expected_twelve;
     expected = view_before - dut.read_binary_q + 5'(dut.head_valid_q) + 5'(dut.next_valid_q);
     if (dut.count_q !== expected) begin
       fail($sformatf("count %0d, expected %0d (view %0d in the previous cycle, read pointer %0d, head %0d, next %0d)",
                      dut.count_q, expected, view_before, dut.read_binary_q, dut.head_valid_q, dut.next_valid_q));
     end
-    expected_twelve = (expected - 5'(pop_in_flight)) >= 5'd12;
-    if (status.holds_twelve !== expected_twelve) begin
-      fail($sformatf("holds_twelve %b with count %0d and pop in flight %b", status.holds_twelve, expected, pop_in_flight));
-    end
+    return (expected - 5'(pop_in_flight)) >= 5'd12;
   endfunction
 
   // the status compares the head's tag with the expected tag of the previous cycle
-  function automatic void check_head();
+  function automatic void check_head(input logic twelve);
     fifo_word_t word;
+    head_flags_t expected;
+    logic ahead;
     word = expected_word(head_number);
-    if (status.valid !== 1'b1) begin
-      if (status.current !== 1'b0 || status.behind !== 1'b0) begin
-        fail($sformatf("current %b and behind %b without a head", status.current, status.behind));
-      end
+    expected = '0;
+    if (status.flags.valid === 1'b1) begin
+      expected.valid         = 1'b1;
+      expected.current       = word.first && word.tag == expected_tag;
+      expected.behind        = word.first && word.tag == TAG_BITS'(expected_tag - 1);
+      expected.spread        = word.first && !expected.behind && twelve;
+      expected.stray         = !word.first && !word.frame_end;
+      expected.stale_end     = word.frame_end && twelve;
+      expected.current_start = expected.current && word.frame_start;
+      ahead                  = word.first && !expected.current && !expected.behind;
+      expected.drop_cause    = ahead || expected.spread || (expected.current && word.abort);
+    end
+    if (status.flags !== expected) begin
+      fail($sformatf("head flags %b (valid current behind drop_cause spread stray stale_end current_start), expected %b for word %0d (first %b, frame end %b, abort %b, frame start %b, tag %0d) with expected tag %0d and 12-word bit %b",
+                     status.flags, expected, head_number, word.first, word.frame_end, word.abort, word.frame_start,
+                     word.tag, expected_tag, twelve));
+    end
+    if (status.flags.valid !== 1'b1) begin
       return;
     end
-    if (status.current !== (word.first && word.tag == expected_tag) ||
-        status.behind !== (word.first && word.tag == TAG_BITS'(expected_tag - 1))) begin
-      fail($sformatf("current %b and behind %b for word %0d (first %b, tag %0d) with expected tag %0d",
-                     status.current, status.behind, head_number, word.first, word.tag, expected_tag));
-    end
-    if ({status.first, status.last, status.abort, status.frame_start, status.frame_end, status.epoch} !==
-        {word.first, word.last, word.abort, word.frame_start, word.frame_end, word.epoch}) begin
-      fail($sformatf("effective head flags %b%b%b%b%b%b, expected those of word %0d (%b%b%b%b%b%b)",
-                     status.first, status.last, status.abort, status.frame_start, status.frame_end, status.epoch,
-                     head_number, word.first, word.last, word.abort, word.frame_start, word.frame_end, word.epoch));
+    if ({status.last, status.abort, status.frame_end, status.epoch} !==
+        {word.last, word.abort, word.frame_end, word.epoch}) begin
+      fail($sformatf("effective head markers %b%b%b%b, expected those of word %0d (%b%b%b%b)",
+                     status.last, status.abort, status.frame_end, status.epoch,
+                     head_number, word.last, word.abort, word.frame_end, word.epoch));
     end
   endfunction
 
@@ -222,8 +230,7 @@ module brg_skew_fifo_tb;
     #(SKEW);
     rd_cycle++;
     if (rd_rst_n) begin
-      check_count();
-      check_head();
+      check_head(check_count());
 
       // kept pixels leave two cycles after their decision
       if (kept_pending[1] && pixel !== kept_pixel[1]) begin
@@ -236,7 +243,7 @@ module brg_skew_fifo_tb;
 
       pop = 1'b0;
       keep = 1'b0;
-      if (popping && status.valid && (pop_every_cycle || random_below(100) < pop_percent)) begin
+      if (popping && status.flags.valid && (pop_every_cycle || random_below(100) < pop_percent)) begin
         pop = 1'b1;
         keep = pop_every_cycle || random_below(4) != 0;
         kept_pending[0] = keep;
@@ -326,8 +333,8 @@ module brg_skew_fifo_tb;
       fail($sformatf("%0d of the %0d held words popped, in runs of at most %0d cycles, expected one pop every cycle",
                      popped, WORDS_HELD, longest_run));
     end
-    if (status.valid !== 1'b0 || dut.count_q !== 5'd0) begin
-      fail($sformatf("valid %b and count %0d after every held word was popped", status.valid, dut.count_q));
+    if (status.flags.valid !== 1'b0 || dut.count_q !== 5'd0) begin
+      fail($sformatf("valid %b and count %0d after every held word was popped", status.flags.valid, dut.count_q));
     end
 
     pushing = 1'b1;
