@@ -385,6 +385,8 @@ ci-rtl-own:
 	$(PYTHON_EXE) model/gen_cases.py --check >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(MAKE) --no-print-directory check-fault-cases bench-faults BENCH_THREADS=2 >> build/ci_rtl_own.log 2>&1 \
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }
+	$(MAKE) --no-print-directory bench-cases BENCH_THREADS=2 BENCH_DIR=build/bench_cases >> build/ci_rtl_own.log 2>&1 \
+	  || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(MAKE) --no-print-directory fourstate latency test-fourstate-bad test-latency-bad >> build/ci_rtl_own.log 2>&1 \
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(MAKE) --no-print-directory fourstate latency CHECK_PERIOD_NS=$(call grade_period,83mhz) \

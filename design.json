@@ -83,13 +83,7 @@
       "+test=phy",
       "+test=resets",
       "+test=regs",
-      "+test=narrow",
-      "+test=lane_no_pixel",
-      "+test=first_pixel_bad_sync",
-      "+test=blank_code_at_eav",
-      "+test=other_offset_sync",
-      "+test=late_short_lane",
-      "+test=depth_min_short_lane"
+      "+test=narrow"
     ]
   },
   "spec": "doc/spec.rst",
