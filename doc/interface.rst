@@ -555,7 +555,7 @@ Each of ``rx_rst_n``, ``core_rst_n`` and ``hresetn`` must be held low for at lea
      - The crossing sends the whole setting set again, and ``RX_READY`` returns to 1 within about 20 ``hclk`` cycles. The open frame is closed by its frame end packet after the lines already in the buffer. The lanes relock at the next sync sequence, whose code word does not take effect, and open no line before they have seen a blanking code. Lines before the next frame start are dropped without a count, and the first frame whose blanking line the lanes receive after they relock is sent whole. ``LOCK_LOSSES`` does not count the reset.
    * - ``core_rst_n``
      - ``ppi_request``, ``ppi_clk_request``, ``ppi_valid`` and ``ppi_data`` are 0 from the assertion on, and ``ppi_ready`` is ignored. The line buffer is emptied without counts, and the rx side drops the line in progress and discards its words. The lanes keep their lock and frame state, and ``STATUS.LOCKED`` does not change. ``STATUS.CORE_READY`` reads 0.
-     - The crossing sends the whole setting set again. When the rx domain holds the same set, the core stores it for the set number that the rx domain uses, so the next frame finds its set at once. Lines before the next frame start are dropped and counted in ``DROPPED_LINES``, and so are lines that start before the rx domain has switched to a set that was still being carried at the reset. The frame number starts again at 1 with the next frame, which is sent whole.
+     - The crossing sends the whole setting set again. When the rx domain holds the same set, the core stores it for the set number that the rx domain uses, so the next frame finds its set at once. Lines before the next frame start are dropped, and may or may not be counted in ``DROPPED_LINES``. Lines that start before the rx domain has switched to a set that was still being carried at the reset are dropped and counted in ``DROPPED_LINES``. The frame number starts again at 1 with the next frame, which is sent whole.
    * - ``hresetn``
      - ``hrdata`` and ``irq`` are 0, ``hreadyout`` is 1 and ``hresp`` 0. The rx and core domains keep the setting set in force, so lines are taken and sent as before, and the frame open at the assertion ends with its frame end packet at the sensor's frame end. A transfer under way is abandoned. Its set is either in force in both domains or in neither. Events are not counted.
      - Registers hold their reset values. A transfer in the first cycle after release is taken as usual, and a read of ``STATUS`` there returns 0000_0001h. The reset values (``ENABLE`` = 0) are carried like a write, so they take effect at the next frame boundary, about 20 ``hclk`` cycles after release when the lanes are in vertical blanking. A setting written before they take effect replaces them. Counters count events from the release on.
