@@ -311,3 +311,87 @@ The changes made for the 12.0 ns grade (registered lane status, slot registers a
      - none
      - No change.
      - the placement log of the release run (``reset`` lines of ``3_3_dplace``) and sign-off recovery and removal
+
+Line matching and reset changes
+-------------------------------
+
+The changes that match each line's lanes by a line tag, keep each lane's frame state across a loss of lock, follow only the locked offset, keep the settings in force through ``hresetn``, store the resend after ``core_rst_n`` under the rx set number, set the reorder queue depth from its occupancy bound and keep the clock lane in HS were reviewed against the requirements, the specification and the interface document by a reviewer who had no part in them and who read neither the RTL nor the testbench. Each case was worked through the text by hand, and no finding was run in simulation by the review itself. Times are in rx words, and P = W/8 + 8 + H is the line period with H words of horizontal blanking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 42 7 21 10
+
+   * - id
+     - case
+     - finding
+     - severity
+     - fix or reason
+     - covered by
+   * - L1
+     - W 16 with H 0 (P = 10), lane 7 late by 12 words on every line
+     - Lanes 0 to 6 open the next window at t = 10, before the first window is 11 words old, and lane 7's line N joins it. Every line of the frame is then taken with lane 7 one line behind, and nothing is counted, while the interface document drops every line of a spread of 11 or more. A lane 2 words early that misses one line at W 32 and H 0 ends in the same state. Time alone cannot tell these cases apart when P is 20 words or less.
+     - high
+     - None in this release. The proposed fix carries each lane's count of active lines since its frame start in the first word and matches windows on it, which changes the front end, the FIFO word and the deskew, and needs its own review of lock loss within a frame. Listed as a known weakness.
+     - no run; verification plan, section Known weaknesses
+   * - L2
+     - W 16, H 20, lane 3 without sync sequences for lines 0 to 9
+     - The other FIFOs hold several short lines before the 12-word guard drops one, and lane 3 returns four windows ahead. With a two-bit tag its tag reads as current, and a packet mixes its line 10 with the others' line 6.
+     - high
+     - The tag has four bits, which cover the nine W 16 lines that a FIFO can hold.
+     - case ``tag_wrap_short_lines``
+   * - L3
+     - Spread of exactly 10 words at W 4,096
+     - The 12-word guard reads the early lane's count through synchronized pointers, so on silicon it can show 12 words as the late head becomes current, and the line is dropped although the interface document takes it.
+     - medium
+     - None in this release: a later guard needs more FIFO rows. Listed as a known weakness.
+     - no run (a two-state simulation has no synchronizer spread)
+   * - L4
+     - Early EAV and early SAV on one lane, lead of 10 words
+     - The outcome table dropped the lane's new line, while the window rule takes a line whose first pixels spread by 10 words.
+     - medium
+     - The table drops the new line only when its first pixel leads by 11 words or more.
+     - interface document corrected (section Lane alignment and line checks)
+   * - L5
+     - A bit error turns one lane's SAV code into AB0h, or a relock at another offset on a pixel-formed AB0h
+     - That lane marks its next line as a frame start, and because a frame start is taken from any lane, line control closes the frame and opens the next one in the middle of the sensor's frame.
+     - medium
+     - None in this release. Taking a frame start only from every lane needs a rule for a lane that missed the blanking line, which was not reviewed. Listed as a known weakness.
+     - no run
+   * - L6
+     - Every lane unlocked in the middle of a frame while a setting write waits
+     - The rx domain switches sets when every lane is unlocked, and the lanes relock with their frame state kept, so the rest of the frame uses the new set.
+     - medium
+     - None in this release. Listed as a known weakness.
+     - no run
+   * - L7
+     - Frame start of a line dropped before it started
+     - The specification defined ``line_new_frame`` in two ways in two sections.
+     - low
+     - Line control's section now names a start carried from a line that started and was then aborted, as the deskew's does.
+     - specification corrected (section Line buffer)
+   * - L8
+     - ``CLK_POST`` of 1
+     - The clock lane then leaves HS before TCLK-POST has passed.
+     - low
+     - None in the RTL. The count is programmable, and the integration notes give the least count of 14 at either grade.
+     - integration notes, section D-PHY transmitter
+   * - L9
+     - Short lane with an odd pixel count
+     - The padding of the odd last pixel of a short lane is not stated.
+     - low
+     - Open in the text.
+     - case ``lane_no_pixel`` and ``r7`` play short lanes, not with an odd count
+   * - L10
+     - A lane that ends a line 30 pixels early and stays early
+     - Its FIFO overflows with ``core_clk`` running, although the table said only a stopped clock overflows it. The outcome is safe, since that lane's line is dropped.
+     - low
+     - The table names both causes.
+     - interface document corrected (section Lane alignment and line checks)
+   * - L11
+     - ``REORDER_DEPTH`` 4 to 8
+     - The requirements accept depths of 4 to 16, and the plan refuses 4 to 8 because padding writes a pair in every cycle without a free-entry check.
+     - low
+     - The depth is set from the occupancy bound, and a smaller depth would lose pairs (case ``depth_min_short_lane`` at depth 4), so the range is 9 to 16. This deviation from the requirements' range is stated in the specification, section Reorder queues and write scheduling.
+     - ``test-depth`` and the bound checker ``insert_finds_room``
+
+Cases that held: spreads of 0 and 10 words taken and of 11 dropped once at W 4,096 with H of 0 and 1, W 16 and 32 at a spread of 0, W 32 at 10, W 16 at 10 with H 1, a lane with no pixel, a late short lane, a lane that misses one line at W 4,096, a blanking code at the EAV place, a slip in horizontal blanking (one line lost), sync sequences at other offsets in pixels, ``rx_rst_n`` and ``core_rst_n`` at a line start and in vertical blanking, ``hresetn`` during a transfer, a lane map change between frames, the queue bound of 8 valid pairs and one insert in the block map with padding, ``ppi_ready`` dropped in a packet, the clock lane rule at ``CLK_POST`` 16 and smaller, and the rates (803 cycles a line against 845 and 902.8, 769 cycles a packet, 6 cycles from read issue to the PPI word).

@@ -237,6 +237,8 @@ The counts are fields of the ``PHY_TIMING`` register (reset value 0D10_2014h), a
      -
      - least gap between two requests
 
+When the next frame start packet is ready in time for its ``ppi_request`` to rise no later than the cycle in which ``ppi_clk_request`` would fall, the clock lane stays in HS. Otherwise ``ppi_clk_request`` falls and stays low for at least 14 cycles, the 160 ns of TCLK-TRAIL and THS-EXIT at either grade, before it rises again. The block does not raise a small ``CLK_POST``: the count must cover the data lanes' trail and TCLK-POST (60 ns + 52 UI), which software meets with 14 or more at either grade.
+
 D-PHY minimums are times, so the least counts depend on the grade. The data lanes' start sequence (LPX, HS-prepare, HS-zero and sync) takes at least 209 ns, and the clock lane's start (LPX, HS-prepare and HS-zero, and 8 UI) 356.4 ns.
 
 .. list-table::

@@ -216,7 +216,7 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
    * - first pixels of the eight lanes spread by up to 10 words
      - the line is taken
    * - first pixels spread by 11 words or more, a lane without the line that the others have, a SAV on one lane while others are mid-line, or an overflow of a lane's skew FIFO
-     - the line is dropped and counted once in ``ABORTED_LINES``. If the lane with the early SAV ended the line with an early EAV, that line is padded and taken, and the lane's new line is dropped and counted in ``ABORTED_LINES``. A skew FIFO can overflow only if ``core_clk`` stops while lines arrive, and no line is then sent with words missing
+     - the line is dropped and counted once in ``ABORTED_LINES``. If the lane with the early SAV ended the line with an early EAV, that line is padded and taken, and the lane's new line is dropped and counted in ``ABORTED_LINES`` when its first pixel leads the other lanes' by 11 words or more. A skew FIFO overflows when ``core_clk`` stops while lines arrive, or when a lane stays far enough ahead of the others that its line is dropped anyway, and no line is then sent with words missing
 
 In a line a receiver slip shows as a wrong or missing EAV at the expected place, or as FFFh 000h 000h and an invalid code word at the locked offset. A lane that has lost its lock relocks at the next valid sync sequence at any offset. Each lane keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. A loss of lock keeps it, ``rx_rst_n`` makes it unknown, and only a blanking code makes it known. A lane whose frame state is unknown opens no line. A blanking code at the place of an EAV is a wrong EAV, so it drops the line and nothing more.
 

@@ -70,7 +70,7 @@ The rx setting set (enable, W/16 and the set number) is shared by the eight lane
 Line tagger
 ^^^^^^^^^^^
 
-The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one. One tagger on ``rx_clk``, shared by the eight lanes, therefore gives every first word a two-bit line tag as it is pushed. It follows the rule of line windows given in the interface document (section Lane alignment and line checks): a window takes the next tag when it opens, every first word that joins it takes its tag, and a first word that joins it 11 words or more after it opened is late and is stored with ``abort``. The tagger sees the push registers of all eight lanes, so its inputs are registers and its outputs reach the FIFO rows within the same ``rx_clk`` cycle. The tagger is reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
+The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one. One tagger on ``rx_clk``, shared by the eight lanes, therefore gives every first word a four-bit line tag as it is pushed. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. It follows the rule of line windows given in the interface document (section Lane alignment and line checks): a window takes the next tag when it opens, every first word that joins it takes its tag, and a first word that joins it 11 words or more after it opened is late and is stored with ``abort``. The tagger sees the push registers of all eight lanes, so its inputs are registers and its outputs reach the FIFO rows within the same ``rx_clk`` cycle. The tagger is reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
 
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +171,7 @@ Line buffer
 
 The two line halves are each free, being written, full or being read. A line that starts while no half is free, or while the core holds no setting set, is dropped whole and counted. A half becomes full when all eight lanes have released their W/16 pairs and the write pipeline has drained, one cycle later than with a single input register in the queues (see Reorder queues and write scheduling), and it is then queued to the reader together with its settings (width, lane map, data type, virtual channel and the PHY counts), which were latched from the line's setting slot when the line opened. The reader frees the half at the end of its packet. Frame start and frame end are queued as commands in line order. The frame start command is queued when the first line of a frame opens in a half, so the frame start packet leaves while that line is still being written and costs the line no time. The frame end command follows the frame's last line.
 
-Line control opens a frame at a line start whose frame start is new. The deskew marks a frame start carried over from a dropped line (``line_new_frame`` 0), and such a start opens a frame only if line control has seen no frame start since the last frame end, reset or link clear. A new frame start while a frame is open queues the open frame's frame end command ahead of the new frame start command.
+Line control opens a frame at a line start whose frame start is new. The deskew marks a frame start carried over from a line that started and was then aborted (``line_new_frame`` 0), and such a start opens a frame only if line control has seen no frame start since the last frame end, reset or link clear. A new frame start while a frame is open queues the open frame's frame end command ahead of the new frame start command.
 
 Line control takes a new line only while no line is being written. In the block map the half of a line is complete 11 core cycles after the line's last pixel, and the next line's first pixels can follow the last ones by about 14 core cycles at 12.8 ns (the EAV and SAV words at 48 MHz), so 2 cycles remain, and more at 12.0 ns. The testbench's workload runs take every line at both periods.
 

@@ -553,6 +553,8 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - why it stands
    * - At a first-pixel spread of exactly 10 words the write side of the early lane's skew FIFO holds 15 of its 16 words, one word from a false overflow.
      - seen in a probe of the ``r6_skew10`` case before the pop was pipelined. With the pipelined pop, bench ``r6`` prints ``FIGURE fifo_peak 14`` over its 16 plays of the case. A larger FIFO or an earlier start would change the RTL
+   * - The 12-word guard against a lane without a first word reads the early lane's count through synchronized Gray pointers, so on silicon it can fire one word early and drop a line whose first pixels spread by exactly 10 words.
+     - the line tagger decides the 10/11-word boundary in the rx domain, but the guard that keeps the FIFOs from filling while a lane is missing needs the count in the core domain. A larger guard needs more FIFO rows
    * - At full rate in the block map a line's writes finish 2 cycles before the next line starts.
      - a line whose lanes end very early and need long padding makes the next line drop (counted)
    * - If the lanes stop mid-frame and never send a frame end, the second settings transfer after that waits until a frame start closes the frame.
@@ -565,6 +567,12 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - with windows that chain from line to line, the number of aborted lines depends on where each window closes, and the reference model's count was not compared with the RTL's
    * - That ``hresetn`` reaches no core or rx register part way through a cycle is shown by the design only, not by a run.
      - a two-state simulation samples every flop at one clock edge, so the fault bench's ``hresetn_line_start`` run cannot see flops behind one setting disagree within a cycle
+   * - With a line period of 20 words or less (W of 96 or less at no horizontal blanking), a lane 11 or more words late can be taken one line behind the others for the rest of a frame, with nothing counted.
+     - the line windows match lines by time, which cannot tell a lane more than a line period late from one that missed a line (design review, row L1). Found by review, not by a run
+   * - A bit error that turns one lane's SAV code into a blanking code, or a relock at another offset on a blanking code formed by pixels, splits the sensor's frame in two.
+     - a frame start is taken from any lane (design review, row L5). Found by review, not by a run
+   * - If every lane is unlocked in the middle of a frame while a setting write waits, the rest of the frame uses the new set.
+     - the rx domain switches sets when every lane is in blanking or unlocked (design review, row L6). Found by review, not by a run
    * - Event counts wrap if ``hclk`` stops while the other domains keep producing events.
      - the handshakes carry 8-bit counts
    * - In release 1.1 only, bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word, and the last word between packets).

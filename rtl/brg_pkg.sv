@@ -3,7 +3,7 @@ package brg_pkg;
   localparam int LANES = 8;
   localparam int REORDER_DEPTH = 9;
 
-  localparam int TAG_BITS = 2;
+  localparam int TAG_BITS = 4;
 
   // skew fifo word
   typedef struct packed {
