@@ -336,29 +336,29 @@ Size
 
 ``REORDER_DEPTH`` is set by the queue's occupancy bound to 9 (section Reorder queues and write scheduling), and the queues accept 9 to 16. The planned size of about 35,000 cells is an estimate, and no part of the design is sized to reach it. The outline was computed from the netlist at depth 14 (run r02) and is frozen, so the smaller queues leave more room in the same die.
 
-The table gives the flow's synthesis (``make synth``, ABC's default mapping script) at depth 9. The eight queues take 8,927 cells against 12,151 at depth 14, and the whole block 34,972 against 38,422. No layout has been run at depth 9.
+The table gives the flow's synthesis (``make synth``, ABC's default mapping script) at depth 9, from run r19. The eight queues take 8,959 cells against 12,151 at depth 14. The line tags, the head flags of the skew FIFOs and the lanes' frame state and slip rule add about 4,100 cells to the lane front ends, the FIFOs and the deskew, so the block is 39,116 cells, 12% over the estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - synthesized cells at depth 9, buffers included
-   * - lane front ends
-     - 8,120
+   * - lane front ends and line tagger
+     - 9,593
    * - skew FIFOs and deskew
-     - 8,331
+     - 10,998
    * - reorder queues
-     - 8,927
+     - 8,959
    * - crossbar, scheduler, banks
-     - 2,746
+     - 2,716
    * - line control, reader, gather, packer, CRC, ECC
-     - 2,899
+     - 2,903
    * - registers, crossings, resets
-     - 3,740
+     - 3,738
    * - clock gates
      - 209
    * - total
-     - 34,972
+     - 39,116
 
 Floorplan
 ---------

@@ -49,9 +49,9 @@ Self-checks
    * - front end
      - one lane at every bit offset, pixels that look like sync words, early, missing and wrong EAVs, an invalid code word, an EAV right after the SAV, an invalid code word at the first and the second pixel, sync sequences at every other offset with each code word in pixels and in horizontal blanking, B60h and AB0h at the EAV place, a lock on a blanking code after reset, and a frame end after a loss of lock
    * - deskew and frame start
-     - eight hand-made lanes: a frame whose only line loses a lane's EAV sends a frame start and a frame end packet, a line with a corrupted SAV sends nothing, the frame start packet moves to the next started line, skews of 10 and 11 words, a skew of 11 words on one line at W = 16, 32 and 64, at W = 16 a missing EAV before or after the last lane's first pixel, a lane that misses a line at W = 32, a lane with no pixel, and a lane 13 words late with 6 pixels at W = 256
+     - eight hand-made lanes: a frame whose only line loses a lane's EAV sends a frame start and a frame end packet, a line with a corrupted SAV sends nothing, the frame start packet moves to the next started line, skews of 10 and 11 words, a skew of 11 words on one line at W = 16, 32 and 64, at W = 16 a missing EAV before or after the last lane's first pixel, a lane that misses a line at W = 32, a lane with no pixel, a lane 13 words late with 6 pixels at W = 256, and a lane that sends no sync sequence for ten lines at W = 16, after which every packet holds one line
    * - cases
-     - for every case the model's packets and counters equal those that the generator derives from its own pixel images and intended faults, and the files in ``tests/cases`` equal a fresh generation
+     - for every case the model's packets and counters equal those that the generator derives from its own pixel images and intended faults, and the files in ``tests/cases`` equal a fresh generation. The lane that misses lines 0 to 9 in ``tag_wrap_short_lines`` carries exactly 20 sync sequences fewer than lane 0
    * - PPI
      - byte order over the four lanes, the 769 cycles of a 4,096-pixel packet with six bytes in the last, and the rebuilding of packets from PPI cycles. Encoded cycles hold 0 in every unflagged byte, and ``--unflagged-zero`` rejects a short packet with a non-zero high byte and an idle cycle that holds the previous word, which the default decoding accepts
 
@@ -217,6 +217,11 @@ Cases
      - 32 words of horizontal blanking. Lane 5 is 10 words later than the others and sends between 20 and W/8 - 20 pixels on every line, with its blanking longer by the rest. The other lanes' queues fill as they drain their lead after lane 5 has ended, which must lose no pair at the lowest ``REORDER_DEPTH`` allowed (run ``test-depth``). The second set is written at the start of line 3 of the first frame.
      - 12 lines, 2 FS, 2 FE
      - short 12
+   * - ``tag_wrap_short_lines``
+     - 3 frames of 3, 14 and 3 at W = 16, map 0
+     - Lane 3 is locked in the blanking line before the second frame and then sends only horizontal blanking words in place of lines 0 to 9, so it stays locked and opens its next line at the SAV of line 10. Those ten lines have 20 words of horizontal blanking. The deskew drops a line only once a skew FIFO holds 12 words, so the other lanes' FIFOs still hold lines 6 to 9 when lane 3 returns, and lane 3's line 10 carries a line tag 4 windows ahead of the expected one, which a two-bit tag would take for the expected tag. Lines 0 to 9 are dropped and counted, and every packet holds one whole sensor line. The other lines have 60 words of horizontal blanking, because with 20 the two line halves cannot absorb the frame start packet at 12.8 ns and a line is dropped for want of a free half.
+     - 10 lines, 3 FS, 3 FE
+     - aborted 10
 
 Every case has frames that send a frame start packet, so the clock lane start (S1) is exercised in each case, and ``r1_edge``, ``r7_short_eav`` and ``cfg_change`` stop and restart the clock lane between frames.
 
@@ -319,6 +324,11 @@ Every case has frames that send a frame start packet, so the clock lane start (S
      - 23,848
      - 177 KiB
      - 0, 4, 5, 6, 8, 10, 11
+   * - ``tag_wrap_short_lines``
+     - 1,648
+     - 324
+     - 41 KiB
+     - 0, 2, 7, 8, 9, 10, 11
 
 Testbench runs
 --------------
@@ -351,10 +361,10 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
      - Reset values, fields, refused and raised writes, read after write, bursts, ignored transfers, ``haddr[1:0]``, ``hresetn`` with a transfer in the first cycle after it, and the interrupt on ``r6_skew11``. Then every lane locks and loses its lock every 8 rx cycles for 65,568 cycles, and ``LOCK_LOSSES`` must stop at FFFFh, stay there and count 8 again after a clear.
    * - ``narrow``
      - Packets slower than lines: every packet that leaves is a line of the stream, in order, and ``DROPPED_LINES`` and the line packets add up to 32.
-   * - ``lane_no_pixel``, ``first_pixel_bad_sync``, ``blank_code_at_eav``, ``other_offset_sync``, ``late_short_lane``, ``depth_min_short_lane``
+   * - ``lane_no_pixel``, ``first_pixel_bad_sync``, ``blank_code_at_eav``, ``other_offset_sync``, ``late_short_lane``, ``depth_min_short_lane``, ``tag_wrap_short_lines``
      - Each case played once, bit for bit, with its counters (``CASE_RUNS`` in ``tests/bench.mk``, also run alone by ``make -f tests/bench.mk bench-cases``). ``test-depth`` plays ``depth_min_short_lane`` with the workloads at each ``REORDER_DEPTH`` it builds.
 
-The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``, and the six runs of ``CASE_RUNS`` about 3 s more.
+The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``, and the seven runs of ``CASE_RUNS`` about 3 s more.
 
 Every run must pass at both core periods, 12.8 ns and 12.0 ns, since sign-off gives the testbench ``+period_ns`` from each grade's design description. The testbench takes every cycle count that depends on the period from ``+period_ns``. Until release 2.0 the ``phy`` run used fixed counts (1210_205Ah), with which a line packet repeats every 158 cycles, 2,022 ns at 12.8 ns and 1,896 ns at 12.0 ns, against a line of 2,083 ns. Lines then waited only because of the frame's head start, which shrank by 61 ns a line at 12.8 ns and by 187 ns at 12.0 ns, where only 4 gaps were checked and the run failed. With the counts of the table the wait grows by about 54 ns a line at both periods. The run checks 12 gaps at 12.8 ns and at 12.0 ns, and at every 0.1 ns step between them, with no line dropped. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
 

@@ -110,6 +110,11 @@ def lane_words(case):
                 stream += [HBLANK_WORD] * hblank
                 continue
 
+            # no sync sequence for the whole line, which the lane takes as horizontal blanking
+            if fault == "absent":
+                stream += [HBLANK_WORD] * (8 + per_lane + hblank)
+                continue
+
             # start of active video
             if fault == "delay":
                 stream += [HBLANK_WORD] * argument
@@ -521,6 +526,23 @@ def depth_min_short_lane():
     return case
 
 
+def tag_wrap_short_lines():
+    # lane 3 returns with a line tag 4 windows ahead, while the other skew FIFOs hold lines 6 to 9.
+    # The taken lines get 60 words of blanking, because at 20 the two line halves cannot absorb
+    # the frame start packet at 12.8 ns and one line is dropped for want of a free half.
+    rng = random.Random(27)
+    settings = model.Settings(16, 0)
+    lines = frame_lines(rng, settings, 3, SMALL_HBLANK, 1, 1)
+    frame = frame_lines(rng, settings, 14, SMALL_HBLANK, 0, 1)
+    for line in frame[:10]:
+        line.hblank = 20
+        line.faults[3] = ("absent", 0)
+        line.dropped = True
+    lines += frame + frame_lines(rng, settings, 3, SMALL_HBLANK, 0, 2)
+    skews = [rng.randrange(3) for _ in range(LANES)]
+    return Case("tag_wrap_short_lines", model.Program(settings), lines, skews, offsets(rng), 200)
+
+
 def fault_cases():
     return [
         lane_no_pixel(),
@@ -529,6 +551,7 @@ def fault_cases():
         other_offset_sync(),
         late_short_lane(),
         depth_min_short_lane(),
+        tag_wrap_short_lines(),
     ]
 
 

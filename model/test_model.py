@@ -341,8 +341,23 @@ class FrameStart(unittest.TestCase):
         self.assertEqual((result.aborted_lines, result.short_lines), (1, 0))
         self.assertEqual(result.packets[2].columns[14] >> 8, 2)
 
+    def test_lane_absent_for_ten_short_lines(self):
+        # the returning lane's line is never paired with an older line of the others
+        result = self.run_lanes([{3: []}] * 10 + [{}] * 4, width=16)
+        self.assertEqual(self.kinds(result), ["start", "line", "line", "line", "line", "end"])
+        self.assertEqual(result.aborted_lines, 10)
+        for number, packet in enumerate(result.packets[1:5], 10):
+            self.assertEqual({column >> 8 for column in packet.columns}, {number})
+
 
 class Cases(unittest.TestCase):
+
+    def test_absent_lane_sends_no_sync(self):
+        case = gen_cases.tag_wrap_short_lines()
+        _, syncs, _ = gen_cases.lane_words(case)
+        absent = sum(3 in line.faults for line in case.lines)
+        self.assertEqual(absent, 10)
+        self.assertEqual(len(syncs[3]), len(syncs[0]) - 2 * absent)
 
     def test_cases_match_intent_and_files(self):
         # generate() raises when the model and the generator's intent disagree
