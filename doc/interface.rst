@@ -222,7 +222,7 @@ In a line a receiver slip shows as a wrong or missing EAV at the expected place,
 
 The lanes' lines are matched by time, in line windows. A window opens at a lane's first pixel when no window is open, or when a lane that has already joined the open window starts another line. Every lane whose first pixel comes while the window is open joins it, and a first pixel that comes 11 words or more after the window opened makes the window's line dropped. The window closes when it is at least 11 words old and every lane that joined it has ended its line. A line is taken only when all eight lanes have joined its window. After a dropped line every lane is flushed to its first pixel of a later window, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
 
-The frame end is taken when every lane gives it, at its first blanking SAV after active lines, whatever ``CTRL.ENABLE`` is. A frame end that one lane gives and the others do not give within 10 words is discarded. The frame start is taken from the line's first pixels on any lane, and a frame start whose line is dropped before it starts passes to the next line taken.
+The frame end is taken when every lane gives it, at its first blanking SAV after active lines, whatever ``CTRL.ENABLE`` is. A lane's frame end is discarded if 12 words or more arrive behind it on that lane before every lane has given its frame end. Otherwise it waits, so a lane that gives its frame end late, for example after missing the first blanking line, still closes the frame with the others. The frame start is taken from the line's first pixels on any lane, and a frame start whose line is dropped before it starts passes to the next line taken.
 
 Line buffer
 -----------

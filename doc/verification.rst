@@ -222,6 +222,11 @@ Cases
      - Lane 3 is locked in the blanking line before the second frame and then sends only horizontal blanking words in place of lines 0 to 9, so it stays locked and opens its next line at the SAV of line 10. Those ten lines have 20 words of horizontal blanking. The deskew drops a line only once a skew FIFO holds 12 words, so the other lanes' FIFOs still hold lines 6 to 9 when lane 3 returns, and lane 3's line 10 carries a line tag 4 windows ahead of the expected one, which a two-bit tag would take for the expected tag. Lines 0 to 9 are dropped and counted, and every packet holds one whole sensor line. The other lines have 60 words of horizontal blanking, because with 20 the two line halves cannot absorb the frame start packet at 12.8 ns and a line is dropped for want of a free half.
      - 10 lines, 3 FS, 3 FE
      - aborted 10
+   * - ``late_narrow_line``
+     - 6 at W = 64, map 0
+     - 60 words of horizontal blanking and lane delays of 3, 0, 7, 10, 1, 5, 2 and 9 words, so the first pixels of every line spread 10 words and every line is taken. Lane 3 comes one word later on line 2 and lane 7 two words later on line 4, a spread of 11. A lane carries 8 words of a line, too few for the deskew's spread check at 12 words, and lanes 2, 5 and 7 are still in the line when the late first pixel comes, so only the tag window's late mark drops those two lines.
+     - 4 lines, 1 FS, 1 FE
+     - aborted 2
 
 Every case has frames that send a frame start packet, so the clock lane start (S1) is exercised in each case, and ``r1_edge``, ``r7_short_eav`` and ``cfg_change`` stop and restart the clock lane between frames.
 
@@ -329,6 +334,11 @@ Every case has frames that send a frame start packet, so the clock lane start (S
      - 324
      - 41 KiB
      - 0, 2, 7, 8, 9, 10, 11
+   * - ``late_narrow_line``
+     - 914
+     - 416
+     - 24 KiB
+     - 1, 4, 6, 9, 10
 
 Testbench runs
 --------------
@@ -361,10 +371,10 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
      - Reset values, fields, refused and raised writes, read after write, bursts, ignored transfers, ``haddr[1:0]``, ``hresetn`` with a transfer in the first cycle after it, and the interrupt on ``r6_skew11``. Then every lane locks and loses its lock every 8 rx cycles for 65,568 cycles, and ``LOCK_LOSSES`` must stop at FFFFh, stay there and count 8 again after a clear.
    * - ``narrow``
      - Packets slower than lines: every packet that leaves is a line of the stream, in order, and ``DROPPED_LINES`` and the line packets add up to 32.
-   * - ``lane_no_pixel``, ``first_pixel_bad_sync``, ``blank_code_at_eav``, ``other_offset_sync``, ``late_short_lane``, ``depth_min_short_lane``, ``tag_wrap_short_lines``
+   * - ``lane_no_pixel``, ``first_pixel_bad_sync``, ``blank_code_at_eav``, ``other_offset_sync``, ``late_short_lane``, ``depth_min_short_lane``, ``tag_wrap_short_lines``, ``late_narrow_line``
      - Each case played once, bit for bit, with its counters (``CASE_RUNS`` in ``tests/bench.mk``, also run alone by ``make -f tests/bench.mk bench-cases``). ``test-depth`` plays ``depth_min_short_lane`` with the workloads at each ``REORDER_DEPTH`` it builds.
 
-The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``, and the seven runs of ``CASE_RUNS`` about 3 s more.
+The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``, and the eight runs of ``CASE_RUNS`` about 3 s more.
 
 Every run must pass at both core periods, 12.8 ns and 12.0 ns, since sign-off gives the testbench ``+period_ns`` from each grade's design description. The testbench takes every cycle count that depends on the period from ``+period_ns``. Until release 2.0 the ``phy`` run used fixed counts (1210_205Ah), with which a line packet repeats every 158 cycles, 2,022 ns at 12.8 ns and 1,896 ns at 12.0 ns, against a line of 2,083 ns. Lines then waited only because of the frame's head start, which shrank by 61 ns a line at 12.8 ns and by 187 ns at 12.0 ns, where only 4 gaps were checked and the run failed. With the counts of the table the wait grows by about 54 ns a line at both periods. The run checks 12 gaps at 12.8 ns and at 12.0 ns, and at every 0.1 ns step between them, with no line dropped. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
 
@@ -507,8 +517,14 @@ The bench checks the following at the ports.
    * - ``clock_lane_restart``
      - W = 64, ``PHY_TIMING`` 0DC8_2014h (``CLK_POST`` 200), 24 frames of one line with one blanking line between them and no horizontal blanking, then 600 idle words and one more frame
      - the 24 frames may lose lines, the last frame whole, and the clock lane never restarted within 160 ns
+   * - ``core_reset_aborted_line``
+     - W = 256, map 0, lane delays 2, 0, 1, 3, 0, 1, 2 and 0 words, 40 words of horizontal blanking. Twice a frame of five lines with ``core_rst_n`` held for 200 ns from 60 words after lane 0's first pixel of the first line. Lane 2, then lane 6, sends 6 pixels more than W/8 on the third line, which the deskew starts and aborts. A blanking line and a frame of two lines follow
+     - the first line's frame, if sent at all, cut by the reset, nothing from the four lines after the reset, and the next frame whole with frame number 1
+   * - ``rx_reset_before_sav``
+     - W = 64, map 0, lane delays up to 3 words, 30 words of horizontal blanking. Three times a frame of two lines followed by two blanking lines, the second with 170 words of horizontal blanking, in which ``rx_rst_n`` is held for 200 ns from 10, 40 or 70 words after lane 0's B60h and ``CFG_BUSY`` must clear. Two lines, a blanking line and a frame of two lines follow
+     - the frame before the reset and the clean frame whole, nothing from the two lines after the reset. ``LOCK_LOSSES``, ``ABORTED_LINES`` and ``DROPPED_LINES`` 0 at the end
 
-Every run fails on the RTL of commit 718a6e7. The first lines of each run at 12.8 ns:
+The first eight runs fail on the RTL of commit 718a6e7, and the last two on the mutants of section Mutants caught by the cases. The first lines of each of the eight at 12.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +549,7 @@ Every run fails on the RTL of commit 718a6e7. The first lines of each run at 12.
    * - ``clock_lane_restart``
      - "ppi_clk_request rose 25.6 ns after it fell, the clock lane needs 160 ns in LP" at every frame start due during ``CLK_POST``
 
-The runs take about 5 s together at each period.
+The runs take about 6 s together at each period.
 
 Unflagged PPI bytes
 -------------------
@@ -587,6 +603,34 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - the handshakes carry 8-bit counts
    * - In release 1.1 only, bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word, and the last word between packets).
      - allowed by the interface document for release 1.1. The pack register has no reset, so these bytes are unknown before the first long packet in a four-state simulation. Release 1.2 sets them to 0, and the testbench and four-state check require it (section Unflagged PPI bytes)
+
+Mutants caught by the cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check plays only the design bench's runs, so the mutants below survive it, while a sensor-only case of ``CASE_RUNS`` or a fault bench case catches each of them. Each mutant was made by hand in a copy of the RTL, and the run named fails on that copy at 12.8 and 12.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - mutant
+     - run
+     - first failure at 12.8 ns
+   * - ``line_opens_frame_q`` inverted where the deskew carries it to ``carried_start_q``
+     - ``core_reset_aborted_line`` (fault bench)
+     - "frame 1 on virtual channel 0 with lines {3 4}, expected frame 1 on virtual channel 0 with lines {5 6}". The line after the aborted one opens a frame in the middle of the sensor's frame.
+   * - ``start_pending_q`` cleared in every cycle after it is set, not only by the frame start command (``push_command[52]`` held at 1 as the condition)
+     - ``clock_lane_restart`` (fault bench)
+     - "ppi_request without ppi_clk_request". A frame start that waits for room among the four queued commands is lost, and its line is sent outside a frame.
+   * - ``~new_window`` held at 0 in the tagger's ``line_late``
+     - ``late_narrow_line``
+     - "packet 3 of the stream (expected packet 2): byte 4 is e8, expected 8b (DI 2c WC 96)". Line 2 is taken with a spread of 11 words.
+   * - ``frame_blanking_q`` of the lane front ends without reset
+     - ``rx_reset_before_sav`` (fault bench), also ``rx_reset_blank_eav``
+     - "frame 2 on virtual channel 0 with lines {2 3}, expected frame 1 on virtual channel 0 with lines {4 5}". The lanes keep vertical blanking through ``rx_rst_n`` and take the lines after it.
+   * - ``first_owed_q & ~push_first & ~close`` held at 0 in the front end's ``first_owed_q``
+     - ``lane_no_pixel``, also ``first_pixel_bad_sync``
+     - "packet 3 of the stream (expected packet 2): byte 4 is 74, expected 3b (DI 2c WC 48)". A lane whose EAV follows its SAV pushes no first word, so the line is dropped instead of padded.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

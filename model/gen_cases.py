@@ -543,6 +543,20 @@ def tag_wrap_short_lines():
     return Case("tag_wrap_short_lines", model.Program(settings), lines, skews, offsets(rng), 200)
 
 
+def late_narrow_line():
+    # lines of 8 words a lane never reach the 12 words of the deskew's spread check, so only the
+    # line tag's late mark drops a line whose first pixels spread 11 words. Lanes 2, 5 and 7 are
+    # still in the line when the late first pixel comes, which keeps the tag window open.
+    rng = random.Random(28)
+    settings = model.Settings(64, 0)
+    lines = frame_lines(rng, settings, 6, SMALL_HBLANK, 1, 1)
+    skews = [3, 0, 7, 10, 1, 5, 2, 9]
+    for number, lane, delay in ((2, 3, 1), (4, 7, 2)):
+        lines[number].faults[lane] = ("delay", delay)
+        lines[number].dropped = True
+    return Case("late_narrow_line", model.Program(settings), lines, skews, offsets(rng), 200)
+
+
 def fault_cases():
     return [
         lane_no_pixel(),
@@ -552,6 +566,7 @@ def fault_cases():
         late_short_lane(),
         depth_min_short_lane(),
         tag_wrap_short_lines(),
+        late_narrow_line(),
     ]
 
 

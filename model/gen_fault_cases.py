@@ -389,8 +389,53 @@ def clock_lane_restart():
     return stream
 
 
+# core_rst_n in a frame's first line, then a line of the same frame that the deskew starts and aborts
+def core_reset_aborted_line():
+    stream = Stream("core_reset_aborted_line", 256, lane_map=0, hblank=40, skews=(2, 0, 1, 3, 0, 1, 2, 0), seed=19)
+    for lane in (2, 6):
+        stream.blank()
+        start, first = stream.active()
+        stream.reset(stream.first_pixel(start) + 60, RESET_CORE)
+        stream.active()
+        stream.active(extra={lane: 6})
+        for _ in range(2):
+            stream.active()
+        stream.blank()
+        clean = [stream.active()[1] for _ in range(2)]
+        stream.frame([(first, True)], optional=True)
+        stream.frame(clean)
+    stream.blank()
+    return stream
+
+
+# rx_rst_n in the horizontal blanking after a frame's last blanking line, released before the next SAV
+def rx_reset_before_sav():
+    stream = Stream("rx_reset_before_sav", 64, lane_map=0, hblank=30, skews=(0, 1, 0, 2, 0, 1, 3, 0), seed=20)
+    for step in range(3):
+        stream.blank()
+        frame = [stream.active()[1] for _ in range(2)]
+        stream.blank()
+        start = stream.blank(hblank=170)
+        eav = start + stream.skews[0] + 7 + stream.width // 8
+        reset_time = eav + 10 + 30 * step
+        stream.reset(reset_time, RESET_RX)
+        stream.settle(reset_time + words(RESET_NS) + 3)
+        for _ in range(2):
+            stream.active()
+        stream.blank()
+        clean = [stream.active()[1] for _ in range(2)]
+        stream.frame(frame)
+        stream.frame(clean)
+    stream.blank()
+    stream.expect(stream.position + 40, REG_LOCK_LOSSES, 0)
+    stream.expect(stream.position + 48, REG_ABORTED_LINES, 0)
+    stream.expect(stream.position + 56, REG_DROPPED_LINES, 0)
+    return stream
+
+
 CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_then_reset, core_reset_blanking,
-         core_reset_rest_busy, core_reset_before_sav, clock_lane_restart)
+         core_reset_rest_busy, core_reset_before_sav, clock_lane_restart,
+         core_reset_aborted_line, rx_reset_before_sav)
 
 
 def main():

@@ -4,7 +4,7 @@ FAULT_RTL_DIR ?= rtl
 FAULT_RTL_SOURCES ?= $(patsubst rtl/%,$(FAULT_RTL_DIR)/%,$(RTL_SOURCES))
 FAULT_PERIODS ?= 12.8 12.0
 FAULT_RUNS = hresetn_skewed_sav hresetn_line_start rx_reset_blank_eav frame_lost_then_reset core_reset_blanking \
-  core_reset_rest_busy core_reset_before_sav clock_lane_restart
+  core_reset_rest_busy core_reset_before_sav clock_lane_restart core_reset_aborted_line rx_reset_before_sav
 
 .PHONY: bench-faults fault-build fault-cases check-fault-cases
 
