@@ -635,9 +635,7 @@ Sign-off's mutant check plays only the design bench's runs, so the mutants below
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The testbench catches none of the mutants below. No sequence at the ports can make them visible, for the reasons given here.
-
-At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. With the byte gates and the ``CLK_START`` floor in the RTL, sign-off at 12.8 ns drew the same mutants with and without the extra benches: 27 of 30 caught overall (bar 26) and 19 of 20 in control logic (bar 14), with 99.6% of lines and 98.6% of branches covered. With the changes for the 12.0 ns grade (registered lane status, slot registers and line copies in the queues, the bank's write register loaded in every cycle, the reader's stop), sign-off caught 28 of 30 overall and 18 of 20 in control logic on commit 4fa005e, with 99.6% of lines and 98.6% of branches covered by the design's own testbench alone (``signoff run --only design,bench,coverage,mutants``). With the kept candidates of the status register (specification, section Pop pipeline) the draw changes, and sign-off catches 28 of 30 and 19 of 20 at the same coverage, without the queue mutant below in the draw. A write enable held at 1 in ``csb0`` is now caught, because the macro then writes the crossbar's word of every cycle. The new control survivor is in a line of the reorder queue that did not change, and the same mutation made by hand in the RTL of commit d8aa6ed also passes every run, so it was not drawn before rather than made possible by the change. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
+At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. Sign-off's mutant check in CI on commit 6e79256 (clean clone, ``.ci/run``) caught 27 of 30 mutants overall (bar 26) and 17 of 20 in control logic (bar 14), with 99.3% of lines and 98.1% of branches covered by the design's own testbench alone. Five of the six survivors are caught by cases that the design bench does not play, because sign-off's design check takes at most 12 runs (subsection Mutants caught by the cases). The sixth is the mutant below, which no sequence at the ports can make visible. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
 
 .. list-table::
    :header-rows: 1
@@ -646,27 +644,9 @@ At a release only the design's own testbench counts for mutants and coverage, an
    * - mutant
      - draw
      - change
-   * - ``g_slice[3].u_queue.g_entry[12].u_gate.enable`` held at 0
-     - all
-     - entry 12 of lane 3's reorder queue is never written
-   * - bit 6 of entry 9's term in ``g_slice[3].u_queue.release_addr`` held at 0
-     - all
-     - the release address loses bit 6 when entry 9 of lane 3 is released
-   * - bit 0 of lane 7's count held at 1 in the deskew's spread check
-     - all
-     - the count is compared with 12 as if it were odd
    * - ``u_cfg.u_core_cfg_reset.stage1_q`` without reset
      - control
-     - the first stage of the core configuration receiver's reset synchronizer is not cleared by ``hresetn``
-   * - ``~in_first_q`` held at 1 in lane 7's ``take_pixel``
-     - control
-     - a first pixel that reaches a queue still forming pairs would also be taken as a pixel of the line
+     - the first stage of the reset synchronizer of the core event and peak handshakes is not cleared by ``hresetn``
 
-A reorder queue never holds more than 8 pairs, so entries 9 to 13 of every queue are never written, and both reorder queue mutants change nothing. In the interleaved map every pair of lane k goes to bank k, which is the lane's slot in every cycle, so a pair leaves in the cycle after it is written. In the block map consecutive pairs of a lane go to consecutive banks and the lane's slot moves on by one bank every cycle, so the slot names every bank once in the 8 cycles after a pair is written. Pairs that wait for the same bank are a multiple of 8 pairs apart, and at most one pair is written in a cycle (padding pairs every cycle, pixel pairs every second cycle at most), so the later pair is written only after the earlier one has left. Every pair therefore leaves within 8 cycles, and at most 8 are held at once. A new pair takes the lowest free entry, so entry 9 is never valid, its term of the release address is always 0, and entry 12 never needs its clock. Note that this holds for any input, and that entries 9 to 13 serve no function at any rate.
-
-The deskew aborts a line when a lane whose head is a first pixel holds 12 words or more. For an even count c, both c and c + 1 lie on the same side of 12, because 12 is even, so holding bit 0 of the count at 1 never changes the decision. The mutant is equivalent for as long as the threshold is even. The sign-off proof does not always finish within its time, and it then stays a survivor.
-
-A reorder queue leaves its idle state only at a line's first pixel and returns to it only through a flush, when its copy of line active falls. The deskew sends a first pixel only at a line start, and it starts no line while a line runs. A line ends at every lane's last pixel, which moves the queue out of pair forming, or by an abort, after which line active falls in the queue's copy four cycles after the decision while the next line start needs the aborted lanes to discard their words first. The locked testbench reaches neither order, and the argument above rests on the specification's cycle counts (design review, row R2), not on a proof. The sign-off proof did not decide the mutant within its time. A bound checker only observes, so it cannot catch a mutant whose condition no input reaches.
-
-Without a reset of its first stage, the core configuration receiver's reset synchronizer releases the receiver at the first ``core_clk`` edge after the registered ``hresetn`` rises, instead of the second. The receiver still takes each request through its own two-flop synchronizer, so the transfer of the reset values after ``hresetn`` ends at most one core cycle sooner, well within the about 20 ``hclk`` cycles that the interface document gives. The only other change is that a core event in that one cycle is counted, and counters must count events from the release on. A test that caught this mutant would have to require that an event be lost, or fix the latency of an asynchronous crossing.
+Without a reset of its first stage, the reset synchronizer of the core side of the event and queue peak handshakes releases them at the first ``core_clk`` edge after the registered ``hresetn`` rises, instead of the second. The settings in force do not depend on it, since ``hresetn`` resets no core setting register. The only change is that a core event in that one cycle is counted, and counters must count events from the release on. A test that caught this mutant would have to require that an event be lost, or fix the latency of an asynchronous crossing.
 
