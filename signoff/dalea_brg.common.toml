@@ -41,7 +41,7 @@ reason = "registers are whole words at word offsets, and a NONSEQ and a SEQ tran
 [[crossing]]
 scheme = "qualified"
 from = ["g_slice[*].u_fifo.g_row[*].row_q"]
-to = ["g_slice[*].u_fifo.head_q", "g_slice[*].u_fifo.next_q", "g_slice[*].u_fifo.status_q", "g_slice[*].u_fifo.flags_q"]
+to = ["g_slice[*].u_fifo.head_q", "g_slice[*].u_fifo.next_q", "g_slice[*].u_fifo.status"]
 reason = "skew FIFO rows are written on rx_clk and read into the head, next and status registers, and through the tag comparison into the head flags, only when the synchronized Gray write pointer shows them full"
 
 [[crossing]]
@@ -64,7 +64,7 @@ reason = "event counts and the queue peak are held at the source during a four-p
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_slice[*].u_align.locked", "g_slice[*].u_fifo.read_binary_q", "g_slice[*].u_fifo.read_gray_q", "g_slice[*].u_fifo.write_binary_q", "g_slice[*].u_fifo.write_gray_q", "u_cfg.core_acknowledge_q", "u_cfg.core_request_q", "u_cfg.rx_abort_q", "u_cfg.rx_acknowledge_q", "u_cfg.rx_request_q", "u_cfg.u_core_events.u_handshake.acknowledge_q", "u_cfg.u_core_events.u_handshake.request_q", "u_cfg.u_peak.acknowledge_q", "u_cfg.u_peak.request_q", "u_cfg.u_rx_events.u_handshake.acknowledge_q", "u_cfg.u_rx_events.u_handshake.request_q", "u_cfg.epoch_q", "u_cfg.rx_settings_q"]
+from = ["g_slice[*].u_align.locked", "g_slice[*].u_fifo.read_binary_q", "g_slice[*].u_fifo.read_gray_q", "g_slice[*].u_fifo.write_binary_q", "g_slice[*].u_fifo.write_gray_q", "u_cfg.core_acknowledge_q", "u_cfg.core_request_q", "u_cfg.rx_abort_q", "u_cfg.rx_acknowledge_q", "u_cfg.rx_request_q", "u_cfg.u_core_events.u_handshake.acknowledge_q", "u_cfg.u_core_events.u_handshake.request_q", "u_cfg.u_peak.acknowledge_q", "u_cfg.u_peak.request_q", "u_cfg.u_rx_events.u_handshake.acknowledge_q", "u_cfg.u_rx_events.u_handshake.request_q", "u_cfg.epoch_q", "u_cfg.rx_settings"]
 reason = "Gray pointers, lock status, handshake requests and acknowledges; the epoch is stable for the whole handshake and crosses beside the request, and the rx set number changes only while a request is high and is read back at a capture, after the acknowledge has returned"
 
 [[crossing]]
