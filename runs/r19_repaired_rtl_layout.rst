@@ -37,3 +37,56 @@ Synthesis gave 39,121 cells (``synth_stat.txt``), of which 39,116 in the units o
      - 285 cells new, moved or resized, then 62 in the final round; antenna rounds of 218, 21, 4 and 1 diodes, then none
 
 The worst path after the clock tree runs from a lane's registered head flags (``status``) across half the strip to the deskew and back to the status select of lane 7. Its cells in the deskew came out of repair as ``nor2_1``, ``nand2_1`` and ``a21oi_1`` with slews of 0.55 to 0.77 ns, and about 3.4 ns of it is the wire there and back. The closing ECO's retry for a pin without an access point (``DRT-1231``) did not fire: no ECO log and no line of the run's log says "a pin without access point".
+
+Sign-off at 78 MHz
+------------------
+
+``build/pnr/signoff/signoff.log``:
+
+::
+
+   signoff run signoff/dalea_brg.toml -D pnr=build/pnr -D final=7_eco -j 12 --record
+   FAIL  crossings    6 of 9 items passed, 218 s
+           fail unlisted/func: 4353 crossings with no [[crossing]] entry: g_slice[7].u_fifo.g_row[9].row_q[21] (rx_clk) to g_slice[7].u_fifo.status[9] (core_clk), u_cfg.rx_settings[0] (rx_clk) to u_cfg.u_sync_rx_epoch.stage1_q (hclk).
+   FAIL  slack        42 of 43 items passed, 372 s
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row dalea_brg:slack:setup/func/ss_100C_1v60: remove the row
+   PASS  drc          3 of 3 items passed, 2907 s
+   SIGNOFF FAIL dalea_brg (not signed off): 27 passed; failed: crossings, slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, LVS, DRC, equivalence (11,136 registers), the bench and the gate-level simulation among them. The setup slack at 12.8 ns is +0.921 ns on the pop decision (``g_slice[0].u_fifo/status[1]`` to ``g_slice[7].u_fifo/keep_q``), and hold +0.094 ns at ff. The row of ``tb/pending`` for this grade therefore goes.
+
+The crossing failure is in the configuration, not in the design. The row entry named the FIFO's ``status_q`` and ``flags_q``, which synthesis merges into one register named ``status``, and the synchronizer entry named ``rx_settings_q``, which synthesis names ``rx_settings``, for the rx set number that ``u_sync_rx_epoch`` reads back into ``hclk``. Sign-off's crossing check had not been run on the changed RTL before this run. With the corrected entries of commit 4549c01, ``signoff run signoff/dalea_brg.toml --only crossings -D pnr=build/pnr -D final=7_eco`` on this run's build passed 9 of 9 items.
+
+.. list-table:: Release 1.2 (run r13) against this layout (r19), 78 MHz
+   :header-rows: 1
+
+   * - figure
+     - r13
+     - r19
+   * - setup, ss
+     - +0.034 ns
+     - +0.921 ns
+   * - hold, ff
+     - +0.100 ns
+     - +0.094 ns
+   * - shift setup, ss
+     - +5.24 ns
+     - +5.11 ns
+   * - logic cells
+     - 35,987
+     - 36,603
+   * - cell area
+     - 689,158 um2
+     - 686,550 um2
+   * - wire
+     - 6.02 m
+     - 6.27 m
+   * - power on the workload
+     - 147.0 mW
+     - 151.0 mW
+   * - IR drop, VGND
+     - 0.75%
+     - 0.77%
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 17 of 20

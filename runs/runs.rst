@@ -240,3 +240,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      - 2,927,434 (after detailed placement)
      - r18_congestion_at_global_route
+   * - r19
+     - layout of the repaired release 2.0 RTL (four-bit line tags, queue depth 9), whole sign-off with ``--record`` under both grades
+     - +0.921 (core_clk, 12.8 ns); +0.121 (12.0 ns, closing ECO)
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 686,550
+     - r19_repaired_rtl_layout
