@@ -336,7 +336,7 @@ Size
 
 ``REORDER_DEPTH`` is set by the queue's occupancy bound to 9 (section Reorder queues and write scheduling), and the queues accept 9 to 16. The planned size of about 35,000 cells is an estimate, and no part of the design is sized to reach it. The outline was computed from the netlist at depth 14 (run r02) and is frozen, so the smaller queues leave more room in the same die.
 
-The table gives the flow's synthesis (``make synth``, ABC's default mapping script) at depth 9, from run r19. The eight queues take 8,959 cells against 12,151 at depth 14. The line tags, the head flags of the skew FIFOs and the lanes' frame state and slip rule add about 4,100 cells to the lane front ends, the FIFOs and the deskew, so the block is 39,116 cells, 12% over the estimate.
+The table gives the flow's synthesis (``make synth``, ABC's default mapping script) at depth 9, from run r19. The eight queues take 8,959 cells against 12,151 at depth 14. The line tags, the head flags of the skew FIFOs and the lanes' frame state and slip rule add about 4,100 cells to the lane front ends, the FIFOs and the deskew, so the block is 39,116 cells in synthesis, 12% over the estimate. Sign-off counts 36,603 logic cells, buffers and ties aside (run r19), 5% over it.
 
 .. list-table::
    :header-rows: 1
