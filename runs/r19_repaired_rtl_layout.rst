@@ -90,3 +90,19 @@ The crossing failure is in the configuration, not in the design. The row entry n
    * - mutants, all and control
      - 27 of 30, 19 of 20
      - 27 of 30, 17 of 20
+
+Sign-off at 83.3 MHz
+--------------------
+
+``build/pnr/signoff_83mhz/signoff.log``:
+
+::
+
+   signoff run signoff/dalea_brg_83mhz.toml -D pnr=build/pnr -D final=7_eco -j 12 --record
+   FAIL  crossings    6 of 9 items passed, 226 s
+   FAIL  slack        42 of 43 items passed, 517 s
+           fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row dalea_brg_83mhz:slack:setup/func/ss_100C_1v60: remove the row
+
+The layout meets 12.0 ns: setup +0.121 ns at ss on the same path (``g_slice[0].u_fifo/status[1]`` to ``g_slice[7].u_fifo/keep_q``), the figure of the closing ECO's last round, and hold +0.094 ns at ff. The crossing failure is the one of the 78 MHz configuration, which shares the crossing entries. With both setup rows gone, ``tb/pending`` is empty, so the next ``make signoff`` runs ``--release`` under both configurations.
+
+The 12.0 ns figure follows the changes of the release 2.0 RTL. Against run r15's -0.888 ns, the registered head flags leave the deskew one AND or OR over the eight lanes per term, and the closing ECO gained 0.64 ns on sign-off's extraction (from -0.523 ns). The pop decision is still the worst core path at both grades.

@@ -10,10 +10,10 @@ The routed layout of run r19 (commit 7201d43), drawn from `build/pnr/7_eco.odb` 
 
 **Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by a four-bit line tag, keeps each lane's frame state across a loss of lock and reads only the locked offset, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`. Run r19 (`runs/r19_repaired_rtl_layout.rst`) took a clean checkout of commit 7201d43 through `make signoff THREADS=12` with `--record` under both configurations. Under `dalea_brg` every check passed but two, `SIGNOFF FAIL dalea_brg (not signed off): 27 passed; failed: crossings, slack`:
 
-- `slack` failed only because `tb/pending` still held this grade's setup row while nothing failed under it (+0.921 ns at 12.8 ns). The row has gone from `tb/pending`.
+- `slack` failed only because `tb/pending` still held this grade's setup row while nothing failed under it (+0.921 ns at 12.8 ns). The row has gone from `tb/pending`, as has the 83.3 MHz grade's.
 - `crossings` failed because two crossing entries named registers by their RTL names (`status_q`, `flags_q`, `rx_settings_q`) where synthesis names them `status` and `rx_settings`. With the corrected entries of commit 4549c01 the check passes on run r19's layout (`signoff run signoff/dalea_brg.toml --only crossings`, 9 of 9 items).
 
-The next work is a `make signoff` from a clean checkout of a commit with these corrections, which then runs `--release` under `dalea_brg`.
+Under `dalea_brg_83mhz` the same two checks failed for the same reasons, with setup +0.121 ns at 12.0 ns (section The 83.3 MHz grade). The next work is a `make signoff` from a clean checkout of a commit with these corrections, which then runs `--release` under both configurations.
 
 ## Targets and results of release 2.0's layout at 78 MHz
 
@@ -59,8 +59,7 @@ Known weaknesses:
 
 ## The 83.3 MHz grade
 
-The layout of run r19 is built to 12.0 ns, and its closing ECO ended at +0.121 ns on the core at 12.0 ns on sign-off's extraction, on the pop decision (`g_slice[7].u_fifo/keep_q`), with hold +0.09 ns. Sign-off under `dalea_brg_83mhz` on that layout had not finished at this commit, so `tb/pending` keeps this grade's setup row, and the latest finished sign-off at 12.0 ns is run r15's (-0.888 ns on an earlier RTL). Every figure that does not depend on the core period is the same as at 78 MHz. The function figures under `dalea_brg_83mhz` from CI on commit 6e79256: the testbench's 11 runs pass at 12.0 ns with 12 `LP_GAP` gaps checked, and a 4,096-pixel packet takes 769 cycles. A write of `CLK_START` below 30 stores 30 (`regs` and `phy` runs at both periods).
-
+Run r19's layout, built to 12.0 ns, meets the 83.3 MHz grade's timing: sign-off under `dalea_brg_83mhz` gives setup +0.121 ns at ss on the pop decision (`g_slice[0].u_fifo/status[1]` to `g_slice[7].u_fifo/keep_q`) and hold +0.094 ns at ff, with rx_clk +5.15 ns, hclk +1.10 ns and recovery +5.71 ns. Its `slack` check failed only because `tb/pending` still held this grade's setup row while nothing failed under it, and its `crossings` check on the entry names that commit 4549c01 corrects, as under `dalea_brg`. The row has gone from `tb/pending`, which is now empty. Every figure that does not depend on the core period is the one of the 78 MHz table. The testbench's 11 runs pass at 12.0 ns with 12 `LP_GAP` gaps checked, a 4,096-pixel packet takes 769 cycles, and a write of `CLK_START` below 30 stores 30 (`regs` and `phy` runs at both periods).
 
 ## Building
 
