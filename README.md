@@ -4,7 +4,7 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of run r19 (commit 7201d43), drawn from `build/pnr/7_eco.odb` by the picture step of `flow/place.tcl` and reduced as `make images` does: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control under banks 3 and 4, and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
+The routed layout of run r19 (commit 7201d43), drawn from `build/pnr/7_eco.odb` by the picture step of `flow/place.tcl` and reduced as `make images` does: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, most of it under bank 3 (median x 2,685 um), and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
 
 **Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
