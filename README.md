@@ -51,7 +51,7 @@ Known weaknesses:
 - The line windows match lines by time. With a line period of 20 words or less (W of 96 or less without horizontal blanking), a lane 11 or more words late can be taken one line behind the others, and a single lane's blanking code can split a frame (design review, section Line matching and reset changes, rows L1 and L5; verification plan, section Known weaknesses, for these and the others found by review).
 - Sign-off's design check takes at most 12 testbench runs, so the project's fault cases (`make bench-cases`, `make bench-faults`) run in CI but not in sign-off's bench, coverage and mutants.
 - The closing ECO's retry for a pin without an access point (`DRT-1231`), which fired in runs r10, r11, r13 and r15, did not fire in run r19, with cells moved off the edges of the router's first-pass squares (41 moved, 3 without room). The retry stays in `flow/eco.tcl` until more runs show the same.
-- CI (`.ci/run` in a clean clone with an empty HOME) took 37 minutes 19 seconds on commit 0c9c68f and 43 minutes 25 seconds on 6e79256, each with run r19 beside it on the machine, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 37 minutes 19 seconds on commit 0c9c68f, 43 minutes 25 seconds on 6e79256 and 42 minutes 0 seconds on b64cb5e, each with run r19 beside it on the machine, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
 - The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
