@@ -103,6 +103,11 @@ Sign-off at 83.3 MHz
    FAIL  slack        42 of 43 items passed, 517 s
            fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row dalea_brg_83mhz:slack:setup/func/ss_100C_1v60: remove the row
 
-The layout meets 12.0 ns: setup +0.121 ns at ss on the same path (``g_slice[0].u_fifo/status[1]`` to ``g_slice[7].u_fifo/keep_q``), the figure of the closing ECO's last round, and hold +0.094 ns at ff. The crossing failure is the one of the 78 MHz configuration, which shares the crossing entries. With both setup rows gone, ``tb/pending`` is empty, so the next ``make signoff`` runs ``--release`` under both configurations.
+The layout meets 12.0 ns: setup +0.121 ns at ss on the same path (``g_slice[0].u_fifo/status[1]`` to ``g_slice[7].u_fifo/keep_q``), the figure of the closing ECO's last round, and hold +0.094 ns at ff. The verdict was ``SIGNOFF FAIL dalea_brg_83mhz (not signed off): 27 passed; failed: crossings, slack``, with DRC (2,957 s) and LVS passing as at 78 MHz. The crossing failure is the one of the 78 MHz configuration, which shares the crossing entries. With both setup rows gone, ``tb/pending`` is empty, so the next ``make signoff`` runs ``--release`` under both configurations.
 
 The 12.0 ns figure follows the changes of the release 2.0 RTL. Against run r15's -0.888 ns, the registered head flags leave the deskew one AND or OR over the eight lanes per term, and the closing ECO gained 0.64 ns on sign-off's extraction (from -0.523 ns). The pop decision is still the worst core path at both grades.
+
+The project's own checks
+------------------------
+
+Every own check passed (``build/pnr/signoff/*.verdict``): the flow, approved cells (481,577 instances of 182 kinds in ``7_eco``, 0 not approved), the floorplan check (0 violations), the clock report (core skew with derates 0.645 ns at ss, 0.417 ns at tt and 0.251 ns at ff, against 0.7 ns), scan shift, the views check and the comparison of the models, and the four-state and latency simulations at 12.8 and 12.0 ns. The whole run took 17,180 s (286 minutes). ``runs/signoff.csv`` holds this run's 16 rows under each configuration.

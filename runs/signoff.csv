@@ -18,16 +18,16 @@ dalea_brg,wire_length_um,6.27444e+06
 dalea_brg_83mhz,bench_lp_gaps_checked,12
 dalea_brg_83mhz,bench_packet_cycles,769
 dalea_brg_83mhz,bench_queue_peak,1
-dalea_brg_83mhz,cell_area_um2,692125
+dalea_brg_83mhz,cell_area_um2,686550
 dalea_brg_83mhz,core_area_um2,5.87814e+06
 dalea_brg_83mhz,die_area_um2,5.99534e+06
-dalea_brg_83mhz,excepted_endpoints,2356
+dalea_brg_83mhz,excepted_endpoints,2946
 dalea_brg_83mhz,exceptions,19
-dalea_brg_83mhz,hold_slack_ns,0.09764
+dalea_brg_83mhz,hold_slack_ns,0.094118
 dalea_brg_83mhz,max_delays_ns,12
 dalea_brg_83mhz,period_ns,12
-dalea_brg_83mhz,power_mw,151.367
-dalea_brg_83mhz,setup_slack_ns,-0.888457
-dalea_brg_83mhz,synth_cells,38577
-dalea_brg_83mhz,timed_endpoints,53773
-dalea_brg_83mhz,wire_length_um,6.15812e+06
+dalea_brg_83mhz,power_mw,155.596
+dalea_brg_83mhz,setup_slack_ns,0.121245
+dalea_brg_83mhz,synth_cells,39113
+dalea_brg_83mhz,timed_endpoints,51145
+dalea_brg_83mhz,wire_length_um,6.27444e+06

@@ -13,7 +13,7 @@ The routed layout of run r19 (commit 7201d43), drawn from `build/pnr/7_eco.odb` 
 - `slack` failed only because `tb/pending` still held this grade's setup row while nothing failed under it (+0.921 ns at 12.8 ns). The row has gone from `tb/pending`, as has the 83.3 MHz grade's.
 - `crossings` failed because two crossing entries named registers by their RTL names (`status_q`, `flags_q`, `rx_settings_q`) where synthesis names them `status` and `rx_settings`. With the corrected entries of commit 4549c01 the check passes on run r19's layout (`signoff run signoff/dalea_brg.toml --only crossings`, 9 of 9 items).
 
-Under `dalea_brg_83mhz` the same two checks failed for the same reasons, with setup +0.121 ns at 12.0 ns (section The 83.3 MHz grade). The next work is a `make signoff` from a clean checkout of a commit with these corrections, which then runs `--release` under both configurations.
+Under `dalea_brg_83mhz` the same two checks failed for the same reasons, with setup +0.121 ns at 12.0 ns (section The 83.3 MHz grade). Every one of the project's own checks passed: approved cells, floorplan, clock report, scan shift, views and the comparison of the models, and the four-state and latency simulations at both periods. The run took 286 minutes. The next work is a `make signoff` from a clean checkout of a commit with these corrections, which then runs `--release` under both configurations.
 
 ## Targets and results of release 2.0's layout at 78 MHz
 
@@ -30,7 +30,7 @@ Every figure is from sign-off under `dalea_brg` in run r19, on `build/pnr/7_eco`
 | equivalence | the layout equals the RTL's synthesis | 112 outputs and 11,136 registers proved | sign-off `equiv` |
 | throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the RTL and on both netlists | sign-off `bench`, `gatesim` |
 | packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
-| core-domain skew | within 0.7 ns at every corner | 0.353 ns (sign-off's clock figure); the own clock report's per-corner figures are in the run record | sign-off `clocks` |
+| core-domain skew | within 0.7 ns at every corner | 0.645 ns at ss, 0.417 ns at tt, 0.251 ns at ff (with derates below the spine) | own check `clock-report` |
 | clock-pin slew | at most 150 ps at tt | 121.0 ps worst | sign-off `clocks` |
 | registers at port paths | within the port skew bounds | 0.164 ns worst (rx_clk at ss) | sign-off `clocks` |
 | insertion delay | | mean arrival at ss / tt / ff: core 5.18 / 2.99 / 2.00 ns, rx 4.79 / 2.74 / 1.81 ns, hclk 2.56 / 1.47 / 0.99 ns | sign-off `clocks` |
@@ -59,7 +59,7 @@ Known weaknesses:
 
 ## The 83.3 MHz grade
 
-Run r19's layout, built to 12.0 ns, meets the 83.3 MHz grade's timing: sign-off under `dalea_brg_83mhz` gives setup +0.121 ns at ss on the pop decision (`g_slice[0].u_fifo/status[1]` to `g_slice[7].u_fifo/keep_q`) and hold +0.094 ns at ff, with rx_clk +5.15 ns, hclk +1.10 ns and recovery +5.71 ns. Its `slack` check failed only because `tb/pending` still held this grade's setup row while nothing failed under it, and its `crossings` check on the entry names that commit 4549c01 corrects, as under `dalea_brg`. The row has gone from `tb/pending`, which is now empty. Every figure that does not depend on the core period is the one of the 78 MHz table. The testbench's 11 runs pass at 12.0 ns with 12 `LP_GAP` gaps checked, a 4,096-pixel packet takes 769 cycles, and a write of `CLK_START` below 30 stores 30 (`regs` and `phy` runs at both periods).
+Run r19's layout, built to 12.0 ns, meets the 83.3 MHz grade's timing: sign-off under `dalea_brg_83mhz` gives setup +0.121 ns at ss on the pop decision (`g_slice[0].u_fifo/status[1]` to `g_slice[7].u_fifo/keep_q`) and hold +0.094 ns at ff, with rx_clk +5.15 ns, hclk +1.10 ns and recovery +5.71 ns. Its `slack` check failed only because `tb/pending` still held this grade's setup row while nothing failed under it, and its `crossings` check on the entry names that commit 4549c01 corrects, as under `dalea_brg`. The row has gone from `tb/pending`, which is now empty. Sign-off under `dalea_brg_83mhz` gave `SIGNOFF FAIL dalea_brg_83mhz (not signed off): 27 passed; failed: crossings, slack`, with DRC, LVS and every other check passing. Every figure that does not depend on the core period is the one of the 78 MHz table, and the workload's power at 12.0 ns is 155.6 mW. The testbench's 11 runs pass at 12.0 ns with 12 `LP_GAP` gaps checked, a 4,096-pixel packet takes 769 cycles, and a write of `CLK_START` below 30 stores 30 (`regs` and `phy` runs at both periods).
 
 ## Building
 
