@@ -341,7 +341,7 @@ The changes that match each line's lanes by a line tag, keep each lane's frame s
      - case ``tag_wrap_short_lines``
    * - L3
      - Spread of exactly 10 words at W 4,096
-     - The 12-word guard reads the early lane's count through synchronized pointers, so on silicon it can show 12 words as the late head becomes current, and the line is dropped although the interface document takes it.
+     - The 12-word guard reads the early lane's count through synchronized pointers, so on silicon it can show 12 words as the late head becomes current, and the line is dropped. The interface document gives this outcome for a spread of exactly 10 words at W of 96 or more.
      - medium
      - None in this release: a later guard needs more FIFO rows. Listed as a known weakness.
      - no run (a two-state simulation has no synchronizer spread)

@@ -213,8 +213,10 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
      - the lane loses lock (``LOCK_LOSSES``), and a line in progress, with or without a pixel, is dropped (``ABORTED_LINES``)
    * - more than W/8 pixels on a lane
      - ``LONG_LINES`` and ``IRQ_STATUS.LONG`` stay 0: a lane that sends more than W/8 pixels has no EAV at the expected place
-   * - first pixels of the eight lanes spread by up to 10 words
+   * - first pixels of the eight lanes spread by up to 9 words
      - the line is taken
+   * - first pixels spread by exactly 10 words
+     - the line is taken. At W of 96 or more, where the 12-word guard acts, it can instead be dropped and counted in ``ABORTED_LINES``
    * - first pixels spread by 11 words or more, a lane without the line that the others have, a SAV on one lane while others are mid-line, or an overflow of a lane's skew FIFO
      - the line is dropped and counted once in ``ABORTED_LINES``. If the lane with the early SAV ended the line with an early EAV, that line is padded and taken, and the lane's new line is dropped and counted in ``ABORTED_LINES`` when its first pixel leads the other lanes' by 11 words or more. A skew FIFO overflows when ``core_clk`` stops while lines arrive, or when a lane stays far enough ahead of the others that its line is dropped anyway, and no line is then sent with words missing
 

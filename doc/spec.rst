@@ -96,7 +96,7 @@ The deskew keeps the expected tag, the tag of the next line that it deals with. 
    * - a word that is neither a first word nor a frame end marker, a behind first word, or a frame end marker whose FIFO holds 12 words
      - discarded, without a count
 
-A start, a drop and a move each advance the expected tag. The status registers compare with the tag of the previous cycle, so the deskew takes no tag decision and discards no behind word in the cycle after an advance. The late lane's first word of a dropped line arrives behind and is discarded, and the lanes are flushed to their next first word of another tag, so the next line is taken whole. First words spread by up to 10 words are taken, and 11 or more are dropped, by the tagger's late mark or by the 12-word rule, whichever acts first.
+A start, a drop and a move each advance the expected tag. The status registers compare with the tag of the previous cycle, so the deskew takes no tag decision and discards no behind word in the cycle after an advance. The late lane's first word of a dropped line arrives behind and is discarded, and the lanes are flushed to their next first word of another tag, so the next line is taken whole. First words spread by up to 9 words are taken, and 11 or more are dropped, by the tagger's late mark or by the 12-word rule, whichever acts first. A spread of exactly 10 words is taken, except that on silicon the 12-word rule can drop it at W of 96 or more (see FIFO depth at the largest skew).
 
 Within a line the deskew pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line on any word with ``abort``. An abort drops the line in line control and is counted once. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state.
 
@@ -146,7 +146,7 @@ The rules above are applied to the effective head and count, so the start, sprea
 
 The return trip could also be removed by sending all eight status registers to every lane, and letting each lane make its own pop and keep decision with its own copy of the deskew's line state. The path would then end at the lane that decides, without the deskew's fan-out tree, although a status bit from lane 0 would still cross the whole strip to lane 7. This is not done for now. It needs eight copies of the decision logic and line state, which must agree in every cycle with the one deskew that drives line control and the reorder queues, and 64 status wires along the whole strip instead of eight from each lane to the middle. The registered status takes the head select out of the path (1.8 ns in lane 1 and 2.3 ns in lane 7 at the slow corner, run r14) and adds about one gate at the status register, a gain larger than the miss at 12.0 ns.
 
-FIFO depth at the largest skew. The spread rule compares counts that every lane takes through a write-pointer synchronizer of the same length, so with a skew of s words the early lane shows s + 1 words when the late lane's first pixel reaches its head: 11 at s = 10 (line taken) and 12 at s = 11 (aborted). In simulation the boundary lies exactly between 10 and 11 words. On silicon each lane's own synchronizer can move it by one word. The words that arrive unseen are bounded by the synchronizer and view register (3 core cycles, at most 2 words at 48 MHz) and the pop register (1 core cycle, at most 1 word), so the early lane holds at most 14 words when its first pop lands. Because every lane of the line pops at the late lane's rate, the early lane holds this many words for the whole line, and the bound must hold in every cycle, not only at the start. Two of the 14 words sit in the output registers, so the rows hold at most 12. The write side sees the read pointer up to 3 rx cycles late and may count up to 3 more rows as filled, 15 of 16, so no push is dropped at a skew of 10 words.
+FIFO depth at the largest skew. The spread rule compares counts that every lane takes through a write-pointer synchronizer of the same length, so with a skew of s words the early lane shows s + 1 words when the late lane's first pixel reaches its head: 11 at s = 10 (line taken) and 12 at s = 11 (aborted). In simulation the boundary lies exactly between 10 and 11 words. On silicon the synchronizers can make the guard fire one word early, so at W of 96 or more, where an early lane's line gives it 11 words by the time a first pixel 10 words behind reaches the late lane's head, a spread of exactly 10 words can drop the line. A spread of 11 words is dropped in every case by the line tagger's late mark. The words that arrive unseen are bounded by the synchronizer and view register (3 core cycles, at most 2 words at 48 MHz) and the pop register (1 core cycle, at most 1 word), so the early lane holds at most 14 words when its first pop lands. Because every lane of the line pops at the late lane's rate, the early lane holds this many words for the whole line, and the bound must hold in every cycle, not only at the start. Two of the 14 words sit in the output registers, so the rows hold at most 12. The write side sees the read pointer up to 3 rx cycles late and may count up to 3 more rows as filled, 15 of 16, so no push is dropped at a skew of 10 words.
 
 Reorder queues and write scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

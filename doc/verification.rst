@@ -579,7 +579,7 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - why it stands
    * - At a first-pixel spread of exactly 10 words the write side of the early lane's skew FIFO holds 15 of its 16 words, one word from a false overflow.
      - seen in a probe of the ``r6_skew10`` case before the pop was pipelined. With the pipelined pop, bench ``r6`` prints ``FIGURE fifo_peak 14`` over its 16 plays of the case. A larger FIFO or an earlier start would change the RTL
-   * - The 12-word guard against a lane without a first word reads the early lane's count through synchronized Gray pointers, so on silicon it can fire one word early and drop a line whose first pixels spread by exactly 10 words.
+   * - The 12-word guard against a lane without a first word reads the early lane's count through synchronized Gray pointers, so on silicon it can fire one word early and drop a line whose first pixels spread by exactly 10 words, at W of 96 or more.
      - the line tagger decides the 10/11-word boundary in the rx domain, but the guard that keeps the FIFOs from filling while a lane is missing needs the count in the core domain. A larger guard needs more FIFO rows
    * - At full rate in the block map a line's writes finish 2 cycles before the next line starts.
      - a line whose lanes end very early and need long padding makes the next line drop (counted)
