@@ -222,7 +222,9 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
 
 In a line a receiver slip shows as a wrong or missing EAV at the expected place, or as FFFh 000h 000h and an invalid code word at the locked offset. A lane that has lost its lock relocks at the next valid sync sequence at any offset. Each lane keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. A loss of lock keeps it, ``rx_rst_n`` makes it unknown, and only a blanking code makes it known. A lane whose frame state is unknown opens no line. A blanking code at the place of an EAV is a wrong EAV, so it drops the line and nothing more.
 
-The lanes' lines are matched by time, in line windows. A window opens at a lane's first pixel when no window is open, or when a lane that has already joined the open window starts another line. Every lane whose first pixel comes while the window is open joins it, and a first pixel that comes 11 words or more after the window opened makes the window's line dropped. The window closes when it is at least 11 words old and every lane that joined it has ended its line. A line is taken only when all eight lanes have joined its window. After a dropped line every lane is flushed to its first pixel of a later window, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
+The lanes' lines are matched by line. Each lane counts its active lines from its frame start, the line that follows a blanking code being line 0. An active EAV that a locked lane sees outside a line counts as a line whose SAV it missed, and in vertical blanking it also starts the lane's active lines. A line window opens at the first pixel of the first lane to give that line, and a lane whose first pixel of the line comes 11 words or more after the window opened makes the line dropped. A line is taken only when all eight lanes have given it in time. A lane is matched by time instead, joining the newest window while it is less than 11 words old and otherwise opening the next one, for its first line after a loss of lock or a link clear, and when its count is two lines or more from the newest window's. After a dropped line every lane is flushed to its first pixel of a later line, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
+
+A lane that loses a whole line, SAV and EAV, without losing its lock counts one line short. Its later lines of that frame then pair with the other lanes' earlier lines wherever the first pixels fall within 10 words of each other. Up to the frame end the lanes then give the same words as a legal input in which that lane falls up to 10 words behind from that line on, so the block cannot tell the two apart.
 
 The frame end is taken when every lane gives it, at its first blanking SAV after active lines, whatever ``CTRL.ENABLE`` is. A lane's frame end is discarded if 12 words or more arrive behind it on that lane before every lane has given its frame end. Otherwise it waits, so a lane that gives its frame end late, for example after missing the first blanking line, still closes the frame with the others. The frame start is taken from the line's first pixels on any lane, and a frame start whose line is dropped before it starts passes to the next line taken.
 
@@ -534,7 +536,7 @@ The eight event counters are 16 bits wide in bits 15:0 and stop at FFFFh. A writ
 Configuration changes
 ---------------------
 
-A write to a setting register starts a transfer of the whole setting set. The set is taken from the registers in one ``hclk`` cycle, carried first into the core domain, where it is stored for the set number that the rx domain does not use once no line or frame uses that number, and then into the rx domain, which switches all eight lanes to it together at the next frame boundary: when every lane is in a blanking line or unlocked. A frame therefore uses one whole set from its first line to its frame end packet, and the set is one that the registers held in one ``hclk`` cycle. ``CFG_BUSY`` is 1 from the cycle after the write until the rx domain has switched. When no lane is locked, or the lanes are in vertical blanking, and the core has finished the packets that use the set before last, a transfer takes about 20 ``hclk`` cycles.
+A write to a setting register starts a transfer of the whole setting set. The set is taken from the registers in one ``hclk`` cycle, carried first into the core domain, where it is stored for the set number that the rx domain does not use once no line or frame uses that number, and then into the rx domain, which switches all eight lanes to it together at the next frame boundary: when every lane is in vertical blanking or has an unknown frame state. A lane that has lost its lock keeps its frame state, so a lane unlocked in the middle of a frame holds the switch off until it gives a blanking code or ``rx_rst_n`` makes its frame state unknown. A frame therefore uses one whole set from its first line to its frame end packet, and the set is one that the registers held in one ``hclk`` cycle. ``CFG_BUSY`` is 1 from the cycle after the write until the rx domain has switched. When every lane is in vertical blanking or has an unknown frame state, and the core has finished the packets that use the set before last, a transfer takes about 20 ``hclk`` cycles.
 
 Each line half keeps the width, lane map, data type, virtual channel and PHY counts of its line, so lines and packets already under way are not changed by a transfer.
 

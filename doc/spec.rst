@@ -63,21 +63,21 @@ After an active SAV (800h) the front end counts W/8 pixels. The pixels pass thro
 
 Every line that a lane opens gives its FIFO exactly one first word. When the line ends before its first pixel has left the hold, the front end pushes a first word with pixel 0 that is also the last word, and marks it with ``abort`` if the line ended on a fault. A first word keeps its ``first`` marker when it also carries ``abort``, so the deskew never mistakes a line start for a stray word.
 
-Each front end keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. The rx reset makes it unknown. A blanking code (AB0h or B60h) at the locked offset sets vertical blanking, and an active SAV in vertical blanking sets active lines and marks the line's first word with ``frame_start``. A loss of lock and a link clear keep the frame state. A lane opens a line only at an active SAV while its frame state is known and ``ENABLE`` is 1. The first blanking SAV after active lines pushes a ``frame_end`` marker word whatever ``ENABLE`` is, so a frame that is open in the core is closed at the sensor's frame end. A link clear ends the line in progress without a push.
+Each front end keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. The rx reset makes it unknown. A blanking code (AB0h or B60h) at the locked offset sets vertical blanking, and an active SAV in vertical blanking sets active lines and marks the line's first word with ``frame_start``. An active EAV outside a line reports a missed line to the tagger, and in vertical blanking it also sets active lines, since the lane missed the SAV of the frame's first line. A loss of lock and a link clear keep the frame state. A lane opens a line only at an active SAV while its frame state is known and ``ENABLE`` is 1. The first blanking SAV after active lines pushes a ``frame_end`` marker word whatever ``ENABLE`` is, so a frame that is open in the core is closed at the sensor's frame end. A link clear ends the line in progress without a push.
 
-The rx setting set (enable, W/16 and the set number) is shared by the eight lanes and changes only while every lane is in a blanking line. Each first word carries the set number (``epoch``) to the core.
+The rx setting set (enable, W/16 and the set number) is shared by the eight lanes and changes only when every lane is in vertical blanking or has an unknown frame state. A lane that lost its lock in the active lines keeps its frame state and so holds the change off. Each first word carries the set number (``epoch``) to the core.
 
 Line tagger
 ^^^^^^^^^^^
 
-The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one. One tagger on ``rx_clk``, shared by the eight lanes, therefore gives every first word a four-bit line tag as it is pushed. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. It follows the rule of line windows given in the interface document (section Lane alignment and line checks): a window takes the next tag when it opens, every first word that joins it takes its tag, and a first word that joins it 11 words or more after it opened is late and is stored with ``abort``. The tagger sees the push registers of all eight lanes, so its inputs are registers and its outputs reach the FIFO rows within the same ``rx_clk`` cycle. The tagger is reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
+The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one, and a lane that is late by about a line period looks, by time alone, like one that missed a line. One tagger on ``rx_clk``, shared by the eight lanes, therefore gives every first word a four-bit line tag as it is pushed, by the rule given in the interface document (section Lane alignment and line checks). Each lane keeps a six-bit count of its lines since its frame start and a frame bit that toggles at each frame start. The tagger keeps the newest window's tag, line number and frame bit, and the ages of the newest and the previous window. A first word whose count equals the newest window's line, or is one less, takes that window's tag, and one whose count is one more opens the next window. A lane with its resync bit set (after a loss of lock or a link clear), a lane whose frame bit differs from the newest window's, and a count two or more lines away are matched by time. Windows open one tag at a time, so the tag of the previous window is always the newest tag less one. A first word that joins a window 11 words or more after it opened is late and is stored with ``abort``. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. The tagger sees the push registers of all eight lanes, so its inputs are registers and its outputs reach the FIFO rows within the same ``rx_clk`` cycle. The tagger is reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
 
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
 
 Each FIFO has 16 rows, two output registers, the head and the word behind it (``next``), and a status register that the deskew reads (see Pop pipeline). Each word holds the pixel, the line tag and the markers ``first``, ``last``, ``abort``, ``frame_start``, ``frame_end`` and ``epoch``. The write pointer crosses to ``core_clk`` and the read pointer to ``rx_clk`` as Gray codes through two-flop synchronizers. A push into a full FIFO is dropped and the next accepted word carries ``abort``. Each FIFO also keeps a count of the words it holds, rows and output registers together, as defined under Pop pipeline.
 
-The deskew keeps the expected tag, the tag of the next line that it deals with. It compares no tags and counts no words itself. Each FIFO compares the tag of its effective head with the expected tag and shows in its status register whether the head is a current first word (of the expected tag) or a behind one (of the tag before it). Any other first word is ahead, a line that the lane holds while another lane still owes the expected one. The FIFO also forms the other per-lane terms of the rules below from its head and count, and registers them as head flags (see Pop pipeline). Between lines the deskew applies these rules:
+The deskew keeps the expected tag, the tag of the next line that it deals with. It compares no tags and counts no words itself. Each FIFO compares the tag of its effective head with the expected tag and shows in its status register whether the head is a current first word (of the expected tag) or a behind one (of one of the eight tags before it, a line already decided). Any other first word, of one of the seven tags after it, is ahead, a line that the lane holds while another lane still owes the expected one. The FIFO also forms the other per-lane terms of the rules below from its head and count, and registers them as head flags (see Pop pipeline). Between lines the deskew applies these rules:
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ While a pop is in flight the head still holds the word being popped, so the desk
    * - ``current``
      - a first word of the expected tag
    * - ``behind``
-     - a first word of the tag before the expected one
+     - a first word of one of the eight tags before the expected one
    * - ``drop_cause``
      - a first word that is neither current nor behind, a first word that is not behind in a FIFO holding 12 words, or a current first word with ``abort``
    * - ``spread``

@@ -17,7 +17,7 @@ module brg_cfg_cdc
   input  logic                           rx_clk,
   input  logic                           rx_rst_n,
   input  logic [LANES-1:0]               locked,
-  input  logic [LANES-1:0]               in_blanking,
+  input  logic [LANES-1:0]               in_frame,
   input  logic [LANES-1:0]               lock_lost,
   output rx_settings_t                   rx_settings,
 
@@ -298,6 +298,7 @@ module brg_cfg_cdc
   assign rx_event_rst_n = rx_rst_n & rx_cfg_rst_n;
 
   // rx receiver, switches all lanes together at a frame boundary
+  // An unlocked lane keeps its frame state, so a lane unlocked in the active lines holds the switch off.
   brg_sync #(
     .WIDTH (2)
   ) u_sync_rx_request (
@@ -307,7 +308,7 @@ module brg_cfg_cdc
     .q     ({rx_request_sync, rx_abort_sync})
   );
 
-  assign rx_boundary = &(in_blanking | ~locked);
+  assign rx_boundary = ~|in_frame;
   assign rx_apply = rx_request_sync & ~rx_acknowledge_q & rx_boundary;
   assign rx_withdraw = rx_request_sync & ~rx_acknowledge_q & rx_abort_sync;
 

@@ -11,10 +11,12 @@ module brg_lane_align
   output logic         push,
   output fifo_word_t   push_word,
   output logic         first_push,
-  output logic         end_push,
+  output logic         frame_start_push,
+  output logic         line_missed,
+  output logic         start_missed,
   output logic         locked,
   output logic         lock_lost,
-  output logic         in_blanking
+  output logic         in_frame
 );
 
   localparam int OFFSETS = 12;
@@ -62,6 +64,7 @@ module brg_lane_align
   logic               event_sav_active;
   logic               event_sav_blanking;
   logic               event_eav_blanking;
+  logic               event_eav_active;
 
   logic               line_open_q;
   logic [9:0]         count_q;
@@ -182,6 +185,7 @@ module brg_lane_align
   assign event_sav_active   = event_valid & (|(event_offset & sav_active));
   assign event_sav_blanking = event_valid & (|(event_offset & sav_blanking));
   assign event_eav_blanking = event_valid & (|(event_offset & eav_blanking));
+  assign event_eav_active   = event_valid & (|(event_offset & eav_active));
 
   assign open_line = event_sav_active & frame_known & settings.enable;
   assign entering  = (count_q != 10'd0) & ~close;
@@ -192,10 +196,15 @@ module brg_lane_align
       locked_q     <= 1'b0;
       offset_q     <= '0;
       lock_lost    <= 1'b0;
+      line_missed  <= 1'b0;
+      start_missed <= 1'b0;
       other_seen_q <= '0;
     end else begin
       locked_q  <= relock | (locked_q & ~fault);
       lock_lost <= fault;
+      // an active EAV outside a line ends a line whose SAV the lane missed, in vertical blanking the frame's first
+      line_missed  <= event_eav_active & ~line_open_q & frame_active_q;
+      start_missed <= event_eav_active & ~line_open_q & frame_blanking_q;
       if (relock) begin
         offset_q <= first_sync;
       end
@@ -274,6 +283,9 @@ module brg_lane_align
       end else if (event_sav_blanking | event_eav_blanking) begin
         frame_active_q   <= 1'b0;
         frame_blanking_q <= 1'b1;
+      end else if (event_eav_active & ~line_open_q & frame_blanking_q) begin
+        frame_active_q   <= 1'b1;
+        frame_blanking_q <= 1'b0;
       end
     end
   end
@@ -305,8 +317,8 @@ module brg_lane_align
   end
 
   // line tag and lateness from the shared tagger, in the cycle of the push
-  assign first_push = push_q & push_first_q;
-  assign end_push   = push_q & push_last_q;
+  assign first_push       = push_q & push_first_q;
+  assign frame_start_push = push_q & push_frame_start_q;
 
   always_comb begin
     push_word.tag         = line_tag;
@@ -321,6 +333,6 @@ module brg_lane_align
 
   assign push        = push_q;
   assign locked      = locked_q;
-  assign in_blanking = frame_blanking_q;
+  assign in_frame    = frame_active_q;
 
 endmodule

@@ -64,6 +64,8 @@ module brg_skew_fifo
   logic             behind_match_if_popped;
   logic             behind_match_if_held;
   logic [TAG_BITS-1:0] previous_tag;
+  logic [TAG_BITS-1:0] behind_distance_if_popped;
+  logic [TAG_BITS-1:0] behind_distance_if_held;
   lane_status_t     status_if_popped;
   lane_status_t     status_if_held;
   (* keep *) head_flags_t flags_if_popped;
@@ -230,7 +232,10 @@ module brg_skew_fifo
 
   // effective status of the next cycle, with and without the pop that lands then
   // the count and the tag are compared before the pop select, which keeps both off the path to the deskew
+  // a head is behind when its tag is 1 to 8 lines before the expected one
   assign previous_tag     = expected_tag - TAG_BITS'(1);
+  assign behind_distance_if_popped = previous_tag - next_d.tag;
+  assign behind_distance_if_held   = previous_tag - head_d.tag;
   assign twelve_if_popped = count_d > SPREAD_WORDS;
   assign twelve_if_held   = count_d >= SPREAD_WORDS;
 
@@ -240,7 +245,7 @@ module brg_skew_fifo
   always_comb begin
     first_if_popped                      = next_valid_d & next_d.first;
     current_match_if_popped              = next_d.tag == expected_tag;
-    behind_match_if_popped               = next_d.tag == previous_tag;
+    behind_match_if_popped               = ~behind_distance_if_popped[TAG_BITS-1];
     status_if_popped.flags.valid         = next_valid_d;
     status_if_popped.flags.current       = first_if_popped & current_match_if_popped;
     status_if_popped.flags.behind        = first_if_popped & behind_match_if_popped;
@@ -255,7 +260,7 @@ module brg_skew_fifo
     status_if_popped.last                = next_d.last;
     first_if_held                        = head_valid_d & head_d.first;
     current_match_if_held                = head_d.tag == expected_tag;
-    behind_match_if_held                 = head_d.tag == previous_tag;
+    behind_match_if_held                 = ~behind_distance_if_held[TAG_BITS-1];
     status_if_held.flags.valid           = head_valid_d;
     status_if_held.flags.current         = first_if_held & current_match_if_held;
     status_if_held.flags.behind          = first_if_held & behind_match_if_held;

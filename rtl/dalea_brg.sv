@@ -51,10 +51,12 @@ module dalea_brg
   fifo_word_t             push_word [LANES];
   logic [LANES-1:0]       locked;
   logic [LANES-1:0]       lock_lost;
-  logic [LANES-1:0]       in_blanking;
+  logic [LANES-1:0]       in_frame;
   logic [LANES-1:0]       first_push;
-  logic [LANES-1:0]       end_push;
-  logic [TAG_BITS-1:0]    line_tag;
+  logic [LANES-1:0]       frame_start_push;
+  logic [LANES-1:0]       line_missed;
+  logic [LANES-1:0]       start_missed;
+  logic [LANES-1:0][TAG_BITS-1:0] line_tag;
   logic [LANES-1:0]       line_late;
 
   lane_status_t [LANES-1:0] lane_status;
@@ -167,20 +169,22 @@ module dalea_brg
   // lane slices
   for (genvar k = 0; k < LANES; k++) begin : g_slice
     brg_lane_align u_align (
-      .clk         (rx_clk),
-      .rst_n       (rx_rst_int_n),
-      .clear       (rx_link_clear),
-      .raw_word    (rx_word[12*k +: 12]),
-      .settings    (rx_settings),
-      .line_tag    (line_tag),
-      .line_late   (line_late[k]),
-      .push        (push[k]),
-      .push_word   (push_word[k]),
-      .first_push  (first_push[k]),
-      .end_push    (end_push[k]),
-      .locked      (locked[k]),
-      .lock_lost   (lock_lost[k]),
-      .in_blanking (in_blanking[k])
+      .clk              (rx_clk),
+      .rst_n            (rx_rst_int_n),
+      .clear            (rx_link_clear),
+      .raw_word         (rx_word[12*k +: 12]),
+      .settings         (rx_settings),
+      .line_tag         (line_tag[k]),
+      .line_late        (line_late[k]),
+      .push             (push[k]),
+      .push_word        (push_word[k]),
+      .first_push       (first_push[k]),
+      .frame_start_push (frame_start_push[k]),
+      .line_missed      (line_missed[k]),
+      .start_missed     (start_missed[k]),
+      .locked           (locked[k]),
+      .lock_lost        (lock_lost[k]),
+      .in_frame         (in_frame[k])
     );
 
     brg_skew_fifo u_fifo (
@@ -239,13 +243,16 @@ module dalea_brg
   end
 
   brg_line_tagger u_tagger (
-    .clk        (rx_clk),
-    .rst_n      (rx_rst_int_n),
-    .clear      (rx_link_clear),
-    .first_push (first_push),
-    .end_push   (end_push),
-    .line_tag   (line_tag),
-    .line_late  (line_late)
+    .clk              (rx_clk),
+    .rst_n            (rx_rst_int_n),
+    .clear            (rx_link_clear),
+    .first_push       (first_push),
+    .frame_start_push (frame_start_push),
+    .lock_lost        (lock_lost),
+    .line_missed      (line_missed),
+    .start_missed     (start_missed),
+    .line_tag         (line_tag),
+    .line_late        (line_late)
   );
 
   // deskew and line writing
@@ -410,7 +417,7 @@ module dalea_brg
     .rx_clk           (rx_clk),
     .rx_rst_n         (rx_rst_int_n),
     .locked           (locked),
-    .in_blanking      (in_blanking),
+    .in_frame         (in_frame),
     .lock_lost        (lock_lost),
     .rx_settings      (rx_settings),
     .core_clk         (core_clk),

@@ -202,7 +202,8 @@ module brg_skew_fifo_tb;
     if (status.flags.valid === 1'b1) begin
       expected.valid         = 1'b1;
       expected.current       = word.first && word.tag == expected_tag;
-      expected.behind        = word.first && word.tag == TAG_BITS'(expected_tag - 1);
+      // behind: the tag is 1 to 8 lines before the expected one
+      expected.behind        = word.first && TAG_BITS'(expected_tag - word.tag) inside {[1:8]};
       expected.spread        = word.first && !expected.behind && twelve;
       expected.stray         = !word.first && !word.frame_end;
       expected.stale_end     = word.frame_end && twelve;
