@@ -331,8 +331,8 @@ The changes that match each line's lanes by a line tag, keep each lane's frame s
      - W 16 with H 0 (P = 10), lane 7 late by 12 words on every line
      - Lanes 0 to 6 open the next window at t = 10, before the first window is 11 words old, and lane 7's line N joins it. Every line of the frame is then taken with lane 7 one line behind, and nothing is counted, while the interface document drops every line of a spread of 11 or more. A lane 2 words early that misses one line at W 32 and H 0 ends in the same state. Time alone cannot tell these cases apart when P is 20 words or less.
      - high
-     - None in this release. The proposed fix carries each lane's count of active lines since its frame start in the first word and matches windows on it, which changes the front end, the FIFO word and the deskew, and needs its own review of lock loss within a frame. Listed as a known weakness.
-     - no run; verification plan, section Known weaknesses
+     - Each lane counts its active lines since its frame start, and the tagger matches windows on the count (section Line count matching).
+     - cases ``spread_ten_no_blanking``, ``late_lane_short_period``, ``late_lane_every_line``
    * - L2
      - W 16, H 20, lane 3 without sync sequences for lines 0 to 9
      - The other FIFOs hold several short lines before the 12-word guard drops one, and lane 3 returns four windows ahead. With a two-bit tag its tag reads as current, and a packet mixes its line 10 with the others' line 6.
@@ -361,8 +361,8 @@ The changes that match each line's lanes by a line tag, keep each lane's frame s
      - Every lane unlocked in the middle of a frame while a setting write waits
      - The rx domain switches sets when every lane is unlocked, and the lanes relock with their frame state kept, so the rest of the frame uses the new set.
      - medium
-     - None in this release. Listed as a known weakness.
-     - no run
+     - The rx domain switches when every lane is in vertical blanking or has an unknown frame state.
+     - case ``setting_switch_unlocked_frame``
    * - L7
      - Frame start of a line dropped before it started
      - The specification defined ``line_new_frame`` in two ways in two sections.
@@ -395,3 +395,62 @@ The changes that match each line's lanes by a line tag, keep each lane's frame s
      - ``test-depth`` and the bound checker ``insert_finds_room``
 
 Cases that held: spreads of 0 and 10 words taken and of 11 dropped once at W 4,096 with H of 0 and 1, W 16 and 32 at a spread of 0, W 32 at 10, W 16 at 10 with H 1, a lane with no pixel, a late short lane, a lane that misses one line at W 4,096, a blanking code at the EAV place, a slip in horizontal blanking (one line lost), sync sequences at other offsets in pixels, ``rx_rst_n`` and ``core_rst_n`` at a line start and in vertical blanking, ``hresetn`` during a transfer, a lane map change between frames, the queue bound of 8 valid pairs and one insert in the block map with padding, ``ppi_ready`` dropped in a packet, the clock lane rule at ``CLK_POST`` 16 and smaller, and the rates (803 cycles a line against 845 and 902.8, 769 cycles a packet, 6 cycles from read issue to the PPI word).
+
+Line count matching
+-------------------
+
+The line tagger matches each lane's first word on its count of active lines since its frame start. The findings below come from working the rules of the interface document through the cases by hand and from the locked bench's runs on the first version of the change. Times are in rx words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 42 7 21 10
+
+   * - id
+     - case
+     - finding
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - A lane that loses a whole line, SAV and EAV, without losing its lock
+     - Its count is one line short, so its later lines of the frame pair with the other lanes' earlier lines wherever the first pixels fall within 10 words. Up to the frame end the words are those of a legal input in which the lane falls up to 10 words behind from that line on, which must be taken.
+     - high
+     - None: the two inputs differ only at the frame end, after the lines have left. Listed as a known weakness.
+     - case ``missed_line_early_lane`` (a listed miss) and case ``lane_skew_jump`` (the legal input, taken)
+   * - C2
+     - First line after a loss of lock or a link clear, line period of 20 words or less
+     - The lane's count may have missed a line while it was unlocked, so that line is matched by time. A lane whose first pixel comes 10 words or less after the previous line's window opened joins that window, and since the lane then takes the count of the window it joined, its later lines of the frame are taken one line behind, with nothing counted after the first drop. At a line period of 10 words (W 16, H 0) a lane in step with the others does this, and at 20 words a lane 10 words early.
+     - medium
+     - None in this release. Listed as a known weakness.
+     - model test ``test_lock_loss_then_relock`` (a lane 10 words late, matched right); no run of the case in step
+   * - C3
+     - A lane more than two line periods late
+     - Its count is two lines or more from the newest window's, the rule for a lane that missed lines, so it is matched by time and can be taken with a later line. Such a lane is more than 20 words late, far outside the 10 words that the interface document takes.
+     - low
+     - None. Listed as a known weakness.
+     - no run
+   * - C4
+     - A lane that misses a SAV and keeps the EAV, in the active lines and in vertical blanking
+     - With counts alone the lane stays one line short for the rest of the frame, and a lane that misses the frame's first SAV marks its next line as a frame start. The locked bench's ``r6_bad_sav`` and ``r7_short_eav`` failed on the first version of the change.
+     - high
+     - An active EAV outside a line counts a line, and in vertical blanking it also starts the active lines.
+     - bench ``r6`` and ``r7``
+   * - C5
+     - A lane that sends horizontal blanking in place of ten lines
+     - With counts alone its next line reads as the frame's line 0. The case ``tag_wrap_short_lines`` failed on the first version of the change.
+     - high
+     - A count two lines or more from the newest window's is matched by time.
+     - case ``tag_wrap_short_lines``
+   * - C6
+     - A lane that stops in the active lines of a frame
+     - It keeps its frame state, so a setting transfer waits for its blanking code or for ``rx_rst_n``.
+     - low
+     - By design: a frame uses one set from its first line to its frame end packet. The interface document states it (section Configuration changes).
+     - case ``setting_switch_unlocked_frame``
+   * - C7
+     - Two lanes open windows of different frames in the same word
+     - The new frame's window wins and the other lane's line is marked late, so the new frame's first line is dropped. Lanes a whole frame apart give this only with faults on several lines.
+     - low
+     - None.
+     - no run
+

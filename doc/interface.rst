@@ -224,7 +224,7 @@ In a line a receiver slip shows as a wrong or missing EAV at the expected place,
 
 The lanes' lines are matched by line. Each lane counts its active lines from its frame start, the line that follows a blanking code being line 0. An active EAV that a locked lane sees outside a line counts as a line whose SAV it missed, and in vertical blanking it also starts the lane's active lines. A line window opens at the first pixel of the first lane to give that line, and a lane whose first pixel of the line comes 11 words or more after the window opened makes the line dropped. A line is taken only when all eight lanes have given it in time. A lane is matched by time instead, joining the newest window while it is less than 11 words old and otherwise opening the next one, for its first line after a loss of lock or a link clear, and when its count is two lines or more from the newest window's. After a dropped line every lane is flushed to its first pixel of a later line, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
 
-A lane that loses a whole line, SAV and EAV, without losing its lock counts one line short. Its later lines of that frame then pair with the other lanes' earlier lines wherever the first pixels fall within 10 words of each other. Up to the frame end the lanes then give the same words as a legal input in which that lane falls up to 10 words behind from that line on, so the block cannot tell the two apart.
+A lane that loses a whole line, SAV and EAV, without losing its lock counts one line short. Its later lines of that frame then pair with the other lanes' earlier lines wherever the first pixels fall within 10 words of each other. Up to the frame end the lanes then give the same words as a legal input in which that lane falls up to 10 words behind from that line on, so the block cannot tell the two apart. Matching by time has a like limit at line periods of 20 words or less: a lane whose first line after a loss of lock comes 10 words or less after the previous line's window opened joins that window, and its later lines of the frame pair with the other lanes' earlier lines. A lane more than two line periods late is matched by time in the same way.
 
 The frame end is taken when every lane gives it, at its first blanking SAV after active lines, whatever ``CTRL.ENABLE`` is. A lane's frame end is discarded if 12 words or more arrive behind it on that lane before every lane has given its frame end. Otherwise it waits, so a lane that gives its frame end late, for example after missing the first blanking line, still closes the frame with the others. The frame start is taken from the line's first pixels on any lane, and a frame start whose line is dropped before it starts passes to the next line taken.
 

@@ -19,7 +19,7 @@ Reference model
    * - frame state
      - Each lane is in a frame's active lines, in blanking, or in an unknown state, which it holds from reset until a blanking code acts. A lane in the unknown state opens no line. The code word of the sequence at which a lane locks acts only when its frame state is known, so a lane that lost its lock inside a frame takes the next line and the frame end, while a lane after reset waits for a later blanking code. A blanking SAV after active lines is the lane's frame end marker, and a line opened after a blanking code carries the frame start.
    * - deskew
-     - Every lane line gets a line tag. A tag window opens at the first pixel of a lane line when no window is open, and every lane line whose first pixel comes while it is open takes its tag, marked late if the first pixel comes 11 words or more after the window opened. The window closes once it is 11 words old and every lane line that took its tag has ended, or when a lane that took its tag starts another line. The deskew takes the oldest tag at the heads of the lanes. It starts the line when all eight lanes hold that tag, none of them late, and no lane has aborted before the last first pixel. Otherwise the line is dropped and counted once, and the lane lines of that tag that come later are discarded without a count. A line in which a lane aborts after the start is dropped and counted.
+     - Every lane line gets the 4-bit tag of the line window that it joins or opens at its first pixel, and the lines whose first pixels share a word are matched against the windows as they were before that word and share any window that they open. Each lane numbers its lines from its frame start and counts an active EAV outside a line as a line whose SAV it missed, so after such an EAV in vertical blanking its frame start line is line 1. A line with the newest window's number joins that window, one less joins the previous window of the same frame and one more opens the next, while a frame start line opens line 0 of a new frame when the newest window belongs to an older one. After a loss of lock, in a frame other than the newest window's, or at any other number, a line joins the newest window if it is less than 11 words old and otherwise opens the next, and a line that joins a window 11 words or more after it opened is late. The deskew takes the oldest window at the heads of the lanes. It starts the line when all eight lanes hold that window, none of them late, and no lane has aborted before the last first pixel. Otherwise the line is dropped and counted once. Lane lines of an earlier window, a lane's second line under one tag among them, are discarded without a count. A line in which a lane aborts after the start is dropped and counted.
    * - placement
      - A short lane is padded with zero pixels to W/8. Pairs beyond W/16 are cut and counted. Pairs are placed into columns by the lane map.
    * - frames
@@ -50,6 +50,8 @@ Self-checks
      - one lane at every bit offset, pixels that look like sync words, early, missing and wrong EAVs, an invalid code word, an EAV right after the SAV, an invalid code word at the first and the second pixel, sync sequences at every other offset with each code word in pixels and in horizontal blanking, B60h and AB0h at the EAV place, a lock on a blanking code after reset, and a frame end after a loss of lock
    * - deskew and frame start
      - eight hand-made lanes: a frame whose only line loses a lane's EAV sends a frame start and a frame end packet, a line with a corrupted SAV sends nothing, the frame start packet moves to the next started line, skews of 10 and 11 words, a skew of 11 words on one line at W = 16, 32 and 64, at W = 16 a missing EAV before or after the last lane's first pixel, a lane that misses a line at W = 32, a lane with no pixel, a lane 13 words late with 6 pixels at W = 256, and a lane that sends no sync sequence for ten lines at W = 16, after which every packet holds one line
+   * - line matching
+     - eight hand-made lanes: a lane 10 words late at W = 16 with no horizontal blanking, a lane 11 words late at a line period of 18 words for 20 lines, whose tags wrap after 15, a short line whose lane starts the next line 74 words ahead of the others, a missed SAV with the EAV kept in the active lines and in vertical blanking, a lane that misses a whole line at line periods of 100 and 10 words, and a lane that loses its lock and misses a line before it relocks
    * - cases
      - for every case the model's packets and counters equal those that the generator derives from its own pixel images and intended faults, and the files in ``tests/cases`` equal a fresh generation. The lane that misses lines 0 to 9 in ``tag_wrap_short_lines`` carries exactly 20 sync sequences fewer than lane 0
    * - PPI
@@ -585,20 +587,16 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - a line whose lanes end very early and need long padding makes the next line drop (counted)
    * - If the lanes stop mid-frame and never send a frame end, the second settings transfer after that waits until a frame start closes the frame.
      - the open frame holds its setting slot
-   * - A lane that misses a line while it is 9 or more words earlier than the latest lane, with 1 word of horizontal blanking or none, can cost two lines instead of one.
-     - its next first pixel can come before the missed line's window has closed, so it joins that window and the next line lacks it. Found by reasoning on the line tagger, not by a run
-   * - A lane that lags the others by more than a line period can be counted twice in ``ABORTED_LINES``.
-     - each window that it misses is dropped and counted. Found by reasoning, not by a run
-   * - The fault of a lane 12 to 20 words late on every line of a frame at W 128, with a line period only 12 to 15 words longer than that lateness, has no case of its own.
-     - with windows that chain from line to line, the number of aborted lines depends on where each window closes, and the reference model's count was not compared with the RTL's
    * - That ``hresetn`` reaches no core or rx register part way through a cycle is shown by the design only, not by a run.
      - a two-state simulation samples every flop at one clock edge, so the fault bench's ``hresetn_line_start`` run cannot see flops behind one setting disagree within a cycle
-   * - With a line period of 20 words or less (W of 96 or less at no horizontal blanking), a lane 11 or more words late can be taken one line behind the others for the rest of a frame, with nothing counted.
-     - the line windows match lines by time, which cannot tell a lane more than a line period late from one that missed a line (design review, row L1). Found by review, not by a run
+   * - A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame paired with the other lanes' earlier lines wherever they fall within 10 words. Case ``missed_line_early_lane`` fails for this reason and is listed in ``FAULT_MISSES``.
+     - up to the frame end the input gives the same words as a legal one in which that lane falls up to 10 words behind (case ``lane_skew_jump``, taken), so no rule on the words can tell them apart (design review, row C1). Found by reasoning on the rules
+   * - With a line period of 20 words or less, a lane's first line after a loss of lock or a link clear can join the window of the line before, and the lane's later lines of that frame are then taken one line behind. At 10 words (W 16, H 0) a lane in step with the others does this.
+     - that line is matched by time, since the lane's count may have missed a line while it was unlocked, and the lane then takes the count of the window it joined (design review, row C2). Found by reasoning on the reference model, not by a run of the RTL
+   * - A lane more than two line periods late is matched by time and can be taken with a later line.
+     - a count two lines or more from the newest window's is taken as a lane that missed lines (design review, row C3). Found by reasoning, not by a run
    * - A bit error that turns one lane's SAV code into a blanking code, or a relock at another offset on a blanking code formed by pixels, splits the sensor's frame in two.
      - a frame start is taken from any lane (design review, row L5). Found by review, not by a run
-   * - If every lane is unlocked in the middle of a frame while a setting write waits, the rest of the frame uses the new set.
-     - the rx domain switches sets when every lane is in blanking or unlocked (design review, row L6). Found by review, not by a run
    * - Event counts wrap if ``hclk`` stops while the other domains keep producing events.
      - the handshakes carry 8-bit counts
    * - In release 1.1 only, bytes that ``ppi_valid`` does not flag carry stale data (bytes 4 to 7 of a short packet, 6 and 7 of a long packet's last word, and the last word between packets).

@@ -11,6 +11,7 @@ SAV_BLANK = 0xAB0
 EAV_BLANK = 0xB60
 CODE_WORDS = (SAV_ACTIVE, EAV_ACTIVE, SAV_BLANK, EAV_BLANK)
 SKEW_LIMIT = 10
+TAG_BITS = 4
 FRAME_START_TYPE = 0x00
 FRAME_END_TYPE = 0x01
 NOT_CHECKED = 0xFFFFFFFF
@@ -114,6 +115,8 @@ class LaneLine:
     end: int
     epoch: int
     frame_start: bool = False
+    skipped: int = 0
+    window: int = 0
     tag: int = 0
     late: bool = False
 
@@ -127,6 +130,7 @@ class LaneResult:
     lines: list = field(default_factory=list)
     frame_ends: list = field(default_factory=list)
     losses: list = field(default_factory=list)
+    missed: list = field(default_factory=list)
 
 
 def split_lanes(rx_words):
@@ -158,6 +162,7 @@ def parse_lane(lane, raw, program):
     frame = "unknown"
     epoch = 0
     width = program.first.width
+    skipped = 0
 
     def open_line(cycle):
         nonlocal frame, epoch, width
@@ -167,7 +172,7 @@ def parse_lane(lane, raw, program):
             width = settings.width
             epoch = int(settings is not program.first)
         frame = "active"
-        return LaneLine(lane, cycle, width, [], "open", cycle, epoch, start)
+        return LaneLine(lane, cycle, width, [], "open", cycle, epoch, start, skipped if start else 0)
 
     for cycle in range(len(raw)):
 
@@ -210,8 +215,16 @@ def parse_lane(lane, raw, program):
             if frame == "active":
                 result.frame_ends.append(cycle)
             frame = "blanking"
+            skipped = 0
         elif code == EAV_BLANK:
             frame = "blanking"
+            skipped = 0
+
+        # an active EAV outside a line closes a line whose SAV the lane missed. In vertical
+        # blanking that line opened the next frame, so the lane's frame start line counts it.
+        elif code == EAV_ACTIVE and frame != "unknown":
+            result.missed.append(cycle)
+            skipped += frame == "blanking"
         elif code == SAV_ACTIVE and frame != "unknown":
             line = open_line(cycle)
 
@@ -220,23 +233,91 @@ def parse_lane(lane, raw, program):
 
 # line tags, deskew, line buffer and packer
 
+@dataclass
+class Window:
+    index: int
+    line: int
+    frame: int
+    opened: int
+
+
+@dataclass
+class LaneCount:
+    count: int = 0
+    frame: int = None
+    previous: int = -1
+
+
+def match_line(line, state, windows, losses):
+    # rule and window of one lane line, from the windows as they were before its word
+    if not windows:
+        return "first", None
+    newest = windows[-1]
+    if line.frame_start:
+        frame = newest.frame if state.frame is None else state.frame + 1
+        number = line.skipped
+    else:
+        frame = state.frame
+        number = state.count
+    if line.frame_start and frame > newest.frame:
+        return "frame", None
+    lost = any(state.previous < cycle < line.first for cycle in losses)
+    by_time = lost or frame != newest.frame
+    if not by_time:
+        if number == newest.line:
+            return "join", newest
+        previous = windows[-2] if len(windows) > 1 else None
+        if number == newest.line - 1 and previous is not None and previous.frame == newest.frame:
+            return "join", previous
+        if number == newest.line + 1:
+            return "open", None
+    if line.first - newest.opened <= SKEW_LIMIT:
+        return "join", newest
+    return "open", None
+
+
 def tag_lines(lanes):
-    # one tag window shared by the lanes, closed once it is SKEW_LIMIT + 1 words old and every
-    # line that joined it has ended, or when a lane that joined it starts another line
+    # lane lines by line count within the frame, or by time where the count cannot be trusted
     lines = sorted((line for result in lanes for line in result.lines), key=lambda line: (line.first, line.lane))
-    tag = 0
-    opened = None
-    joined = {}
-    for line in lines:
-        if opened is not None and max([opened + SKEW_LIMIT + 1, *joined.values()]) < line.first:
-            opened = None
-        if opened is None or line.lane in joined:
-            tag += 1
-            opened = line.first
-            joined = {}
-        line.tag = tag
-        line.late = line.first - opened > SKEW_LIMIT
-        joined[line.lane] = line.end
+    missed = sorted((cycle, lane) for lane, result in enumerate(lanes) for cycle in result.missed)
+    states = [LaneCount() for _ in lanes]
+    windows = []
+    position = 0
+    index = 0
+    while index < len(lines):
+        cycle = lines[index].first
+        word = []
+        while index < len(lines) and lines[index].first == cycle:
+            word.append(lines[index])
+            index += 1
+
+        # missed-line EAVs of earlier words, so one in the word of a first pixel counts after it
+        while position < len(missed) and missed[position][0] < cycle:
+            states[missed[position][1]].count += 1
+            position += 1
+
+        # every line of the word against the windows before it
+        decisions = [match_line(line, states[line.lane], windows, lanes[line.lane].losses) for line in word]
+        openers = [rule for rule, _ in decisions if rule != "join"]
+        if openers:
+            if "first" in openers:
+                opened = Window(0, 0, 0, cycle)
+            elif "frame" in openers:
+                opened = Window(windows[-1].index + 1, 0, windows[-1].frame + 1, cycle)
+            else:
+                opened = Window(windows[-1].index + 1, windows[-1].line + 1, windows[-1].frame, cycle)
+            windows = windows[-1:] + [opened]
+        for line, (rule, window) in zip(word, decisions):
+            if rule == "join":
+                line.late = cycle - window.opened > SKEW_LIMIT
+            else:
+                window = opened
+                line.late = "frame" in openers and rule != "frame"
+            line.window = window.index
+            line.tag = window.index % (1 << TAG_BITS)
+            # every lane of a word that opens a new frame takes that frame, as the tagger's frame bit does
+            frame = opened.frame if "frame" in openers or "first" in openers else window.frame
+            states[line.lane] = LaneCount(window.line + 1, frame, cycle)
 
 
 @dataclass
@@ -256,19 +337,24 @@ def deskew(lanes):
     tag_lines(lanes)
     queues = [list(result.lines) for result in lanes]
     heads = [0] * LANES
-    dropped = set()
+    expected = 0
     slots = []
     while True:
+
+        # heads behind the expected window are discarded, a lane's second line under one tag too.
+        # Windows are compared by number, which orders them as the 4-bit tags do while every head
+        # is at most 8 windows behind the expected one and 7 ahead.
         for lane in range(LANES):
-            while heads[lane] < len(queues[lane]) and queues[lane][heads[lane]].tag in dropped:
+            while heads[lane] < len(queues[lane]) and queues[lane][heads[lane]].window < expected:
                 heads[lane] += 1
         waiting = {lane: queues[lane][heads[lane]] for lane in range(LANES) if heads[lane] < len(queues[lane])}
         if not waiting:
             return slots
 
-        # the oldest tag at the heads, every lane of it together
-        tag = min(line.tag for line in waiting.values())
-        members = {lane: line for lane, line in waiting.items() if line.tag == tag}
+        # the oldest window at the heads, every lane of it together
+        window = min(line.window for line in waiting.values())
+        members = {lane: line for lane, line in waiting.items() if line.window == window}
+        expected = window + 1
         for lane in members:
             heads[lane] += 1
         start = min(line.first for line in members.values())
@@ -281,7 +367,6 @@ def deskew(lanes):
         reason = ""
         if not started:
             reason = "not started"
-            dropped.add(tag)
         elif aborts:
             reason = "lane abort"
         slots.append(Slot(start, members, bool(reason), reason, started))

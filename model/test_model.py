@@ -322,11 +322,11 @@ class FrameStart(unittest.TestCase):
         self.assertEqual(self.kinds(result), ["start", "end"])
 
     def test_lane_missing_a_narrow_line(self):
-        # the line is dropped on every lane and the next one is taken whole
+        # lane 3's count stays one short, so its line 2 joins the others' line 1, 52 words late
         result = self.run_lanes([{}, {3: []}, {}], width=32)
-        self.assertEqual(self.kinds(result), ["start", "line", "line", "end"])
-        self.assertEqual(result.aborted_lines, 1)
-        self.assertEqual([packet.columns[6] >> 8 for packet in result.packets[1:3]], [0, 2])
+        self.assertEqual(self.kinds(result), ["start", "line", "end"])
+        self.assertEqual(result.aborted_lines, 2)
+        self.assertEqual(result.packets[1].columns[6] >> 8, 0)
 
     def test_lane_with_no_pixel(self):
         result = self.run_lanes([{}, {3: self.segment(1, 3, 32, count=0)}, {}], width=32)
@@ -348,6 +348,107 @@ class FrameStart(unittest.TestCase):
         self.assertEqual(result.aborted_lines, 10)
         for number, packet in enumerate(result.packets[1:5], 10):
             self.assertEqual({column >> 8 for column in packet.columns}, {number})
+
+
+class LineMatching(unittest.TestCase):
+
+    def run_frames(self, width, hblank, frames, delay=lambda frame, number, lane: 0, faults=None):
+        # frames: lines per frame, faults: (frame, line, lane) to the words in place of that lane line
+        faults = faults or {}
+        period = width // 8 + 8 + hblank
+        lanes = []
+        for lane in range(8):
+            words = [0] * 8 + BLANK_LINE + [0x200] * 40
+            for frame, count in enumerate(frames):
+                start = len(words)
+                words += [0x200] * (count * period + 40)
+                for number in range(count):
+                    line = faults.get((frame, number, lane), self.line(number, lane, width))
+                    position = start + number * period + delay(frame, number, lane)
+                    words[position:position + len(line)] = line
+                words += BLANK_LINE + [0x200] * 40
+            lanes.append(words)
+        length = max(len(words) for words in lanes) + 8
+        lanes = [words + [0x200] * (length - len(words)) for words in lanes]
+        rx_words = [sum(lanes[lane][cycle] << 12 * lane for lane in range(8)) for cycle in range(length)]
+        return model.run(rx_words, model.Program(model.Settings(width)))
+
+    def line(self, number, lane, width, count=None, start=SAV, end=EAV):
+        pixels = [0x800 | number << 4 | lane for _ in range(width // 8)]
+        return list(start) + pixels[:count] + list(end)
+
+    def sent(self, result):
+        # sensor line numbers in each packet without its padding, None for frame start and end
+        numbers = []
+        for packet in result.packets:
+            if packet.kind == "line":
+                numbers.append(sorted({column >> 4 & 0x7F for column in packet.columns if column}))
+            else:
+                numbers.append(None)
+        return numbers
+
+    def frame(self, *numbers):
+        return [None] + [[number] for number in numbers] + [None]
+
+    def test_ten_late_at_line_period_ten(self):
+        # lane 7's first pixel comes in the word in which the others open their next line
+        result = self.run_frames(16, 0, [6], lambda frame, number, lane: 10 if lane == 7 else 0)
+        self.assertEqual(self.sent(result), self.frame(0, 1, 2, 3, 4, 5))
+        self.assertEqual(result.aborted_lines, 0)
+
+    def test_eleven_late_at_line_period_eighteen(self):
+        # every line of the first frame is dropped once, with lane 3's line under the others' tag
+        late = lambda frame, number, lane: 11 if frame == 0 and lane == 3 else 0
+        result = self.run_frames(16, 8, [20, 3], late)
+        self.assertEqual(self.sent(result), self.frame(0, 1, 2))
+        self.assertEqual(result.aborted_lines, 20)
+        for slot in result.slots[:20]:
+            self.assertEqual(len(slot.lines), 8)
+            self.assertEqual([lane for lane, line in slot.lines.items() if line.late], [3])
+        self.assertEqual([slot.lines[3].tag for slot in result.slots[14:18]], [14, 15, 0, 1])
+
+    def test_early_eav_then_sav_leading_by_74(self):
+        # lane 5 ends line 2 after 16 pixels and starts line 3 74 words before the others
+        short = self.line(2, 5, 256, count=16)
+        leading = lambda frame, number, lane: -74 if (number, lane) == (3, 5) else 0
+        result = self.run_frames(256, 60, [6], leading, {(0, 2, 5): short})
+        self.assertEqual(self.sent(result), self.frame(0, 1, 2, 4, 5))
+        self.assertEqual((result.aborted_lines, result.short_lines), (1, 1))
+        self.assertEqual(result.packets[3].columns.count(0), 16)
+
+    def test_missed_sav(self):
+        # lane 0 keeps its EAV, which counts the line it missed
+        faults = {(0, 2, 0): self.line(2, 0, 16, start=BAD_SAV)}
+        result = self.run_frames(16, 0, [6], faults=faults)
+        self.assertEqual(self.sent(result), self.frame(0, 1, 3, 4, 5))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (1, 0))
+
+        # in vertical blanking the EAV counts line 0, so the frame start line is line 1
+        faults = {(1, 0, 0): self.line(0, 0, 16, start=BAD_SAV)}
+        result = self.run_frames(16, 0, [2, 3], faults=faults)
+        self.assertEqual(self.sent(result), self.frame(0, 1) + self.frame(1, 2))
+        self.assertEqual(result.aborted_lines, 1)
+
+    def test_missed_whole_line(self):
+        # the lane's count stays one short to the frame end, its lines 100 words late are dropped
+        faults = {(0, 2, 4): []}
+        result = self.run_frames(256, 60, [6, 6], faults=faults)
+        self.assertEqual(self.sent(result), self.frame(0, 1) + self.frame(0, 1, 2, 3, 4, 5))
+        self.assertEqual(result.aborted_lines, 4)
+
+        # at a line period of 10 words its next line is taken with the others' line 2
+        result = self.run_frames(16, 0, [6], faults=faults)
+        self.assertEqual(self.sent(result), [None, [0], [1], [2, 3], [3, 4], [4, 5], None])
+        self.assertEqual(result.aborted_lines, 1)
+
+    def test_lock_loss_then_relock(self):
+        # lane 5 loses its EAV on line 2, sends nothing on line 3 and relocks at the SAV of line 4,
+        # which is matched by time and not by its count of one line short
+        late = lambda frame, number, lane: 10 if lane == 5 else 0
+        faults = {(0, 2, 5): self.line(2, 5, 16, end=(0x200,) * 4), (0, 3, 5): []}
+        result = self.run_frames(16, 0, [6], late, faults)
+        self.assertEqual(self.sent(result), self.frame(0, 1, 4, 5))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (2, 1))
 
 
 class Cases(unittest.TestCase):
