@@ -383,7 +383,7 @@ ci-rtl-own:
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(PYTHON_EXE) -m unittest discover -s model >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(PYTHON_EXE) model/gen_cases.py --check >> build/ci_rtl_own.log 2>&1 || { tail -40 build/ci_rtl_own.log; exit 1; }
-	$(MAKE) --no-print-directory check-fault-cases bench-faults BENCH_THREADS=2 >> build/ci_rtl_own.log 2>&1 \
+	$(MAKE) --no-print-directory check-fault-cases bench-faults test-fault-misses BENCH_THREADS=2 >> build/ci_rtl_own.log 2>&1 \
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }
 	$(MAKE) --no-print-directory bench-cases BENCH_THREADS=2 BENCH_DIR=build/bench_cases >> build/ci_rtl_own.log 2>&1 \
 	  || { tail -40 build/ci_rtl_own.log; exit 1; }

@@ -413,7 +413,7 @@ The line tagger matches each lane's first word on its count of active lines sinc
      - covered by
    * - C1
      - A lane that loses a whole line, SAV and EAV, without losing its lock
-     - Its count is one line short, so its later lines of the frame pair with the other lanes' earlier lines wherever the first pixels fall within 10 words. Up to the frame end the words are those of a legal input in which the lane falls up to 10 words behind from that line on, which must be taken.
+     - Its count is one line short, so its later lines of the frame pair with the other lanes' earlier lines wherever the first pixels fall within 10 words. Up to the frame end the words are those of a legal input in which the lane falls up to 10 words behind from that line on, which must be taken. The other lanes' last line of the frame then waits for the lane, whose head is its frame end, until the next frame's words fill their FIFOs, so the frame end packet waits for the next frame, whose first line is dropped.
      - high
      - None: the two inputs differ only at the frame end, after the lines have left. Listed as a known weakness.
      - case ``missed_line_early_lane`` (a listed miss) and case ``lane_skew_jump`` (the legal input, taken)

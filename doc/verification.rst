@@ -525,8 +525,32 @@ The bench checks the following at the ports.
    * - ``rx_reset_before_sav``
      - W = 64, map 0, lane delays up to 3 words, 30 words of horizontal blanking. Three times a frame of two lines followed by two blanking lines, the second with 170 words of horizontal blanking, in which ``rx_rst_n`` is held for 200 ns from 10, 40 or 70 words after lane 0's B60h and ``CFG_BUSY`` must clear. Two lines, a blanking line and a frame of two lines follow
      - the frame before the reset and the clean frame whole, nothing from the two lines after the reset. ``LOCK_LOSSES``, ``ABORTED_LINES`` and ``DROPPED_LINES`` 0 at the end
+   * - ``spread_ten_no_blanking``
+     - W = 16, map 0, no horizontal blanking (10 words a line). Lanes 1 and 3 are 10 words behind lanes 0 and 6, lanes 2 and 5 nine, lane 4 five and lane 7 seven, on every line, so the last lanes' first pixels of a line come in the word of the first lanes' first pixels of the next. A frame of three lines and a frame of twelve, each followed by a blanking line with 200 words of horizontal blanking
+     - the first two lines of each frame whole, the others whole or not at all, since at this period a line finds a free line half only once a packet has left. ``ABORTED_LINES`` 0
+   * - ``late_lane_short_period``
+     - Sixteen times a frame of three lines in which one lane is 11 to 20 words behind the others on every line, at W = 64 (lane 5 11 words late at 18 words a line first), 16, 32, 48 and 96, with line periods of 10 to 20 words and a lateness below two line periods. The late lane's horizontal blanking is longer by the lateness before the frame, and the other lanes' after it. Each is followed by a frame of three lines in step with 60 words of horizontal blanking. ``LINE_WIDTH`` is written in vertical blanking
+     - nothing from the frames with a late lane, whose lines add 3 each to ``ABORTED_LINES``, and every frame in step whole
+   * - ``missed_line_early_lane``
+     - W = 64, map 0, 1 word of horizontal blanking (17 words a line), lane 3 nine words ahead of the others. In a frame of three lines lane 3 sends 17 words of horizontal blanking and no sync sequence in place of line 1. A frame of two lines with 60 words of horizontal blanking follows
+     - lines 0 and 2 whole and line 1 counted once in ``ABORTED_LINES``, as for a lane without the line that the others have, and the next frame whole
+   * - ``lane_skew_jump``
+     - The stream of ``missed_line_early_lane`` with every line on every lane. Lane 3's horizontal blanking before line 1 is 17 words longer, so it is 9 words ahead on line 0 and 8 words behind on lines 1 and 2, and it sends its sync sequences at the same words as in ``missed_line_early_lane`` up to that case's frame end
+     - lines 0 and 1 whole, line 2 whole or not at all (it starts before a line half is free), ``ABORTED_LINES`` 0
+   * - ``late_lane_one_line``
+     - W = 16, 32 and 64, map 0, lanes in step, 60 words of horizontal blanking. Two frames of five lines at each width, in each of which one lane is 12 words late on one of lines 1 to 3: its horizontal blanking is 12 words longer than the others' before that line and 12 words shorter after it
+     - the late line dropped and the other four whole, ``ABORTED_LINES`` up by 1 at each frame
+   * - ``early_sav_leads``
+     - W = 512, map 0, lanes in step, 40 words of horizontal blanking. Four frames of six lines. On line n (1 to 3) one lane sends 10 to 30 pixels, its EAV and at once the SAV of line n+1, so that its first pixel of line n+1 leads the others' by 74 to 94 words and its line n+1 ends before theirs begin. Its horizontal blanking after line n+1 is longer by the lead, so line n+2 is in step
+     - line n padded with zero pixels on that lane and sent, line n+1 dropped, every other line whole. ``SHORT_LINES`` and ``ABORTED_LINES`` up by 1 at each frame
+   * - ``late_lane_every_line``
+     - W = 128, map 0. Seven frames of four lines in which one lane is 12 to 20 words behind the others on every line, with a line period 12 to 20 words longer than that lateness (24 to 40 words), each followed by a frame of three lines in step with 60 words of horizontal blanking
+     - nothing from the frames with a late lane, whose lines add 4 each to ``ABORTED_LINES``, and every frame in step whole
+   * - ``setting_switch_unlocked_frame``
+     - W = 256, lanes in step, 30 words of horizontal blanking, in map 0 and then in map 1 (``CTRL`` and ``DATA_FORMAT`` written in vertical blanking). A frame of six lines on virtual channel 0, in whose line 1 ``DATA_FORMAT`` is written with virtual channel 1. On line 3 every lane sends 1 to 6 pixels more than W/8 before its EAV, so that every lane loses its lock in the active lines. A frame of two lines follows
+     - lines 0, 1, 2, 4 and 5 in a frame of channel 0 and the next frame whole on channel 1. ``ABORTED_LINES`` up by 1 and ``LOCK_LOSSES`` by 8 in each map
 
-The first eight runs fail on the RTL of commit 718a6e7, and the last two on the mutants of section Mutants caught by the cases. The first lines of each of the eight at 12.8 ns:
+The first eight runs fail on the RTL of commit 718a6e7, and ``core_reset_aborted_line`` and ``rx_reset_before_sav`` on the mutants of section Mutants caught by the cases. The first lines of each of the eight at 12.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +575,32 @@ The first eight runs fail on the RTL of commit 718a6e7, and the last two on the 
    * - ``clock_lane_restart``
      - "ppi_clk_request rose 25.6 ns after it fell, the clock lane needs 160 ns in LP" at every frame start due during ``CLK_POST``
 
-The runs take about 6 s together at each period.
+The last eight cases cover the matching of lane lines (interface document, section Lane alignment and line checks) and the switch of setting sets at a frame boundary. All of them except ``lane_skew_jump`` fail on the RTL of commit db1e5df at both periods. The first lines at 12.8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - first failures on commit db1e5df
+   * - ``spread_ten_no_blanking``
+     - "long packet 2 (DI 2c WC 24, pixels 81 87 04 ...) is no whole line of the stream", then "register 020 reads 1 (00000001), expected 0". The late lanes' lines are paired with the early lanes' next ones
+   * - ``late_lane_short_period``
+     - "long packet 2 (DI 2c WC 96, pixels 4f e6 9f ...) is no whole line of the stream" in the first frame with a late lane, then "frame 2 on virtual channel 0 with lines {4 5}, expected frame 1 on virtual channel 0 with lines {9 10 11}"
+   * - ``missed_line_early_lane``
+     - "long packet 3 (DI 2c WC 96, pixels 79 2d 75 ...) is no whole line of the stream", then "register 020 reads 0 (00000000), expected 1"
+   * - ``late_lane_one_line``
+     - "register 020 reads 2 (00000002), expected 1" after the first frame, and two counts for every late line after it
+   * - ``early_sav_leads``
+     - "register 020 reads 2 (00000002), expected 1" after the first frame, and two counts for every early SAV after it
+   * - ``late_lane_every_line``
+     - "register 020 reads 13 (0000000d), expected 12" after the third frame with a late lane, and 35 against 28 after the last
+   * - ``setting_switch_unlocked_frame``
+     - "long packet 5 (DI 6c WC 384, pixels 3f d7 4b ...) is no whole line of the stream", then "frame 1 on virtual channel 0 with lines {0 1 2}, expected frame 0 on virtual channel 0 with lines {0 1 2 4 5}". Lines 4 and 5 leave on virtual channel 1
+
+``missed_line_early_lane`` fails on the RTL at both periods. A lane that loses a whole line without losing its lock counts one line fewer, so lane 3's line 2 joins the other lanes' line 1, and the packet of that line window matches no line of the stream ("long packet 3 (DI 2c WC 96, pixels 79 2d 75 ...) is no whole line of the stream"). The other lanes' line 2 then waits for lane 3 until the next frame's first line fills their skew FIFOs, and only then is it counted and the frame end packet sent. That first line is dropped and counted in ``DROPPED_LINES``, so the second frame is sent with line 4 alone ("frame 2 on virtual channel 0 with lines {4}, expected frame 1 on virtual channel 0 with lines {3 4}").
+
+The eighteen runs take about 7 s together at each period, about 2 s of them in the last eight.
 
 Unflagged PPI bytes
 -------------------
@@ -589,7 +638,7 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - the open frame holds its setting slot
    * - That ``hresetn`` reaches no core or rx register part way through a cycle is shown by the design only, not by a run.
      - a two-state simulation samples every flop at one clock edge, so the fault bench's ``hresetn_line_start`` run cannot see flops behind one setting disagree within a cycle
-   * - A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame paired with the other lanes' earlier lines wherever they fall within 10 words. Case ``missed_line_early_lane`` fails for this reason and is listed in ``FAULT_MISSES``.
+   * - A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame paired with the other lanes' earlier lines wherever they fall within 10 words, and the frame end packet and the next frame's first line wait on the other lanes' last line. Case ``missed_line_early_lane`` fails for this reason and is listed in ``FAULT_MISSES`` with its first failure, "is no whole line of the stream".
      - up to the frame end the input gives the same words as a legal one in which that lane falls up to 10 words behind (case ``lane_skew_jump``, taken), so no rule on the words can tell them apart (design review, row C1). Found by reasoning on the rules
    * - With a line period of 20 words or less, a lane's first line after a loss of lock or a link clear can join the window of the line before, and the lane's later lines of that frame are then taken one line behind. At 10 words (W 16, H 0) a lane in step with the others does this.
      - that line is matched by time, since the lane's count may have missed a line while it was unlocked, and the lane then takes the count of the window it joined (design review, row C2). Found by reasoning on the reference model, not by a run of the RTL

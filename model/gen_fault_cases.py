@@ -30,6 +30,7 @@ REG_LINE_WIDTH = 0x004
 REG_DATA_FORMAT = 0x008
 REG_ABORTED_LINES = 0x020
 REG_DROPPED_LINES = 0x024
+REG_SHORT_LINES = 0x028
 REG_LOCK_LOSSES = 0x030
 
 EVENT_WRITE = 1
@@ -69,6 +70,7 @@ class Stream:
         self.lane_map = lane_map
         self.hblank = hblank
         self.skews = list(skews)
+        self.start_skews = list(skews)
         self.offsets = list(offsets) if offsets else [(3 + 5 * lane) % 12 for lane in range(LANES)]
         self.rng = random.Random(seed)
         self.phy_timing = phy_timing
@@ -97,24 +99,41 @@ class Stream:
         self.position += 8 + per_lane + hblank
         return start
 
-    def active(self, hblank=None, late=None, extra=None, channel=None):
+    # an early lane's lead comes out of the blanking before its line, a short lane's missing pixels go after it
+    def active(self, hblank=None, late=None, extra=None, channel=None, early=None, short=None, missing=()):
         hblank = self.hblank if hblank is None else hblank
         late = late or {}
         extra = extra or {}
+        early = early or {}
+        short = short or {}
         channel = self.channel if channel is None else channel
         start = self.position
+        per_lane = self.width // 8
         image = [self.rng.getrandbits(12) for _ in range(self.width)]
         columns = lane_columns(self.width, self.lane_map)
         for lane in range(LANES):
             delay = late.get(lane, 0)
             added = [self.rng.getrandbits(12) for _ in range(extra.get(lane, 0))]
-            pixels = [image[column] for column in columns[lane]] + added
+            if lane in missing:
+                self.lanes[lane] += [HBLANK_WORD] * (8 + per_lane + hblank)
+                continue
+            lead = early.get(lane, 0)
+            if self.lanes[lane][len(self.lanes[lane]) - lead:] != [HBLANK_WORD] * lead:
+                raise ValueError(f"{self.name} lane {lane}: fewer than {lead} blanking words before the line")
+            del self.lanes[lane][len(self.lanes[lane]) - lead:]
+            count = short.get(lane, per_lane)
+            pixels = [image[column] for column in columns[lane][:count]] + added
             words = [HBLANK_WORD] * delay + [*SYNC, SAV_ACTIVE] + pixels + [*SYNC, EAV_ACTIVE]
-            words += [HBLANK_WORD] * (hblank - delay - len(added))
+            words += [HBLANK_WORD] * (hblank - delay - len(added) + per_lane - count + lead)
             assert hblank - delay - len(added) >= 0
             self.lanes[lane] += words
             self.syncs[lane] += 2
-        self.position += 8 + self.width // 8 + hblank
+        self.position += 8 + per_lane + hblank
+
+        # a short lane is padded with zero pixels
+        for lane, count in short.items():
+            for column in columns[lane][count:]:
+                image[column] = 0
         payload = model.pack_raw12(image)
         self.packets.append(model.long_packet(channel << 6 | RAW12, payload))
         return start, len(self.packets) - 1
@@ -123,6 +142,16 @@ class Stream:
         for lane in range(LANES):
             self.lanes[lane] += [HBLANK_WORD] * words
         self.position += words
+
+    # horizontal blanking on some lanes only, which makes them later from here on. What every lane has gained
+    # moves the base position, so that events keep their place against the lanes
+    def shift(self, delays):
+        for lane, words in delays.items():
+            self.lanes[lane] += [HBLANK_WORD] * words
+            self.skews[lane] += words
+        common = min(self.skews[lane] - self.start_skews[lane] for lane in range(LANES))
+        self.skews = [skew - common for skew in self.skews]
+        self.position += common
 
     # events at a time in rx words from the start of the stream
 
@@ -433,9 +462,206 @@ def rx_reset_before_sav():
     return stream
 
 
+# the frame's setting set in vertical blanking, with time for the transfer before the next frame
+def change_settings(stream, writes, hblank=60):
+    time = stream.position + 16
+    for step, (address, value) in enumerate(writes):
+        stream.write(time + 8 * step, address, value)
+    stream.settle(time + 8 * len(writes) + 20)
+    for _ in range(3):
+        stream.blank(hblank=hblank)
+
+
+# first pixels spread 10 words at a line period of 10 words, so a late lane's line comes with the early lanes' next.
+# Only two lines fit the line buffer at this period, so the second frame is long enough for its halves to free
+def spread_ten_no_blanking():
+    stream = Stream("spread_ten_no_blanking", 16, lane_map=0, hblank=0, skews=(0, 10, 9, 10, 5, 9, 0, 7), seed=21)
+    stream.blank()
+    for count in (3, 12):
+        lines = [stream.active()[1] for _ in range(count)]
+        stream.blank(hblank=200)
+        stream.frame(lines[:2] + [(line, True) for line in lines[2:]])
+        stream.expect(stream.position - 100, REG_ABORTED_LINES, 0)
+    stream.idle(80)
+    return stream
+
+
+# one lane 11 to 20 words late on every line of a frame at line periods of 10 to 20 words, then a frame in step
+LATE_SHORT_PERIODS = ((64, 2, 5, 11), (64, 2, 4, 20), (16, 0, 1, 11), (16, 0, 2, 15), (16, 0, 6, 19), (16, 4, 7, 20),
+                      (16, 10, 0, 13), (32, 0, 3, 12), (32, 0, 4, 17), (32, 8, 5, 20), (48, 0, 6, 14), (48, 3, 7, 11),
+                      (48, 6, 0, 18), (96, 0, 1, 11), (96, 0, 2, 16), (96, 0, 3, 20))
+
+
+def late_lane_short_period():
+    stream = Stream("late_lane_short_period", 64, lane_map=0, hblank=60, seed=22)
+    aborted = 0
+    stream.blank()
+    for width, hblank, lane, lateness in LATE_SHORT_PERIODS:
+        if width != stream.width:
+            stream.width = width
+            change_settings(stream, [(REG_LINE_WIDTH, width)])
+        stream.blank(hblank=hblank)
+        stream.shift({lane: lateness})
+        for _ in range(3):
+            stream.active(hblank=hblank)
+        stream.shift({other: lateness for other in range(LANES) if other != lane})
+        stream.blank()
+        lines = [stream.active()[1] for _ in range(3)]
+        stream.blank()
+        stream.frame(lines)
+        aborted += 3
+        stream.expect(stream.position, REG_ABORTED_LINES, aborted)
+    stream.idle(80)
+    return stream
+
+
+# lane 3 leads by 9 words and sends blanking in place of line 1, a lane without the line that the others have
+def missed_line_early_lane():
+    stream = Stream("missed_line_early_lane", 64, lane_map=0, hblank=1, skews=(9, 9, 9, 0, 9, 9, 9, 9), seed=23)
+    stream.blank()
+    _, first = stream.active()
+    stream.active(missing={3})
+    _, last = stream.active()
+    stream.blank(hblank=60)
+    stream.frame([first, last])
+    stream.expect(stream.position + 40, REG_ABORTED_LINES, 1)
+    stream.idle(80)
+    after = [stream.active(hblank=60)[1] for _ in range(2)]
+    stream.blank(hblank=60)
+    stream.frame(after)
+    stream.expect(stream.position + 40, REG_ABORTED_LINES, 1)
+    stream.idle(80)
+    return stream
+
+
+# the words of missed_line_early_lane up to its last line, from a lane that turns from 9 words early to 8 late
+def lane_skew_jump():
+    stream = Stream("lane_skew_jump", 64, lane_map=0, hblank=1, skews=(9, 9, 9, 0, 9, 9, 9, 9), seed=23)
+    stream.blank()
+    _, first = stream.active()
+    stream.shift({3: 17})
+    _, second = stream.active()
+    _, third = stream.active()
+    stream.blank(hblank=60)
+    stream.frame([first, second, (third, True)])
+    stream.expect(stream.position + 40, REG_ABORTED_LINES, 0)
+    stream.idle(80)
+    return stream
+
+
+# one lane 12 words late on a single line, with the lanes in step before and after it
+LATE_ONE_LINE = ((16, ((3, 1), (6, 3))), (32, ((0, 2), (7, 1))), (64, ((5, 1), (2, 3))))
+
+
+def late_lane_one_line():
+    stream = Stream("late_lane_one_line", 16, lane_map=0, hblank=60, seed=24)
+    aborted = 0
+    stream.blank()
+    for width, faults in LATE_ONE_LINE:
+        if width != stream.width:
+            stream.width = width
+            change_settings(stream, [(REG_LINE_WIDTH, width)])
+        for lane, late_line in faults:
+            lines = []
+            for number in range(5):
+                _, line = stream.active(late={lane: 12} if number == late_line else None)
+                if number != late_line:
+                    lines.append(line)
+            stream.blank()
+            stream.frame(lines)
+            aborted += 1
+            stream.expect(stream.position, REG_ABORTED_LINES, aborted)
+    stream.idle(80)
+    return stream
+
+
+# a lane ends line n after a few pixels and starts line n+1 at once, 74 to 94 words ahead of the other lanes
+EARLY_SAV = ((2, 1, 10), (7, 2, 21), (0, 3, 30), (4, 1, 30))
+
+
+def early_sav_leads():
+    stream = Stream("early_sav_leads", 512, lane_map=0, hblank=40, seed=25)
+    per_lane = stream.width // 8
+    stream.blank()
+    for count, (lane, short_line, pixels) in enumerate(EARLY_SAV, 1):
+        lines = []
+        for number in range(6):
+            if number == short_line:
+                _, line = stream.active(short={lane: pixels})
+            elif number == short_line + 1:
+                _, line = stream.active(early={lane: stream.hblank + per_lane - pixels})
+                continue
+            else:
+                _, line = stream.active()
+            lines.append(line)
+        stream.blank()
+        stream.frame(lines)
+        stream.expect(stream.position, REG_SHORT_LINES, count)
+        stream.expect(stream.position + 8, REG_ABORTED_LINES, count)
+    stream.idle(80)
+    return stream
+
+
+# one lane 12 to 20 words late on every line, at a line period 12 to 20 words longer than that
+LATE_EVERY_LINE = ((2, 12, 12), (5, 12, 20), (0, 16, 14), (7, 20, 12), (3, 20, 20), (6, 15, 17), (1, 18, 13))
+
+
+def late_lane_every_line():
+    stream = Stream("late_lane_every_line", 128, lane_map=0, hblank=60, seed=26)
+    aborted = 0
+    stream.blank()
+    for lane, lateness, margin in LATE_EVERY_LINE:
+        hblank = lateness + margin - 8 - stream.width // 8
+        stream.blank(hblank=hblank)
+        stream.shift({lane: lateness})
+        for _ in range(4):
+            stream.active(hblank=hblank)
+        stream.shift({other: lateness for other in range(LANES) if other != lane})
+        stream.blank()
+        lines = [stream.active()[1] for _ in range(3)]
+        stream.blank()
+        stream.frame(lines)
+        aborted += 4
+        stream.expect(stream.position, REG_ABORTED_LINES, aborted)
+    stream.idle(80)
+    return stream
+
+
+# a channel written in line 1, then every lane unlocked on line 3 by pixels past W/8, in each lane map
+def setting_switch_unlocked_frame():
+    stream = Stream("setting_switch_unlocked_frame", 256, lane_map=0, hblank=30, seed=27)
+    stream.blank()
+    for round_number, lane_map in enumerate((0, 1), 1):
+        if lane_map != stream.lane_map:
+            stream.lane_map = lane_map
+            change_settings(stream, [(REG_CTRL, lane_map << 1 | 1), (REG_DATA_FORMAT, RAW12)])
+        stream.channel = 0
+        lines = []
+        for number in range(6):
+            if number == 3:
+                stream.active(extra={lane: 1 + 5 * lane % 6 for lane in range(LANES)})
+                continue
+            start, line = stream.active()
+            if number == 1:
+                stream.write(stream.first_pixel(start) + 10, REG_DATA_FORMAT, 1 << 8 | RAW12)
+            lines.append(line)
+        stream.blank()
+        stream.frame(lines, channel=0)
+        stream.channel = 1
+        after = [stream.active()[1] for _ in range(2)]
+        stream.blank()
+        stream.frame(after, channel=1)
+        stream.expect(stream.position, REG_ABORTED_LINES, round_number)
+        stream.expect(stream.position + 8, REG_LOCK_LOSSES, 8 * round_number)
+    stream.idle(80)
+    return stream
+
+
 CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_then_reset, core_reset_blanking,
          core_reset_rest_busy, core_reset_before_sav, clock_lane_restart,
-         core_reset_aborted_line, rx_reset_before_sav)
+         core_reset_aborted_line, rx_reset_before_sav, spread_ten_no_blanking, late_lane_short_period,
+         missed_line_early_lane, lane_skew_jump, late_lane_one_line, early_sav_leads, late_lane_every_line,
+         setting_switch_unlocked_frame)
 
 
 def main():
