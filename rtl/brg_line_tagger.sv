@@ -41,6 +41,7 @@ module brg_line_tagger
   logic [LINE_BITS-1:0] push_line [LANES];
   logic [LINE_BITS-1:0] ahead [LANES];
   match_t               match [LANES];
+  logic [LANES-1:0]     by_time;
   logic [LANES-1:0]     opens;
   logic [LANES-1:0]     opens_frame;
   logic                 any_open;
@@ -61,20 +62,23 @@ module brg_line_tagger
       push_frame[lane] = frame_start_push[lane] ? ~lane_frame_q[lane] : lane_frame_q[lane];
       push_line[lane]  = frame_start_push[lane] ? '0 : lane_line_q[lane];
       ahead[lane]      = push_line[lane] - newest_line_q;
+      match[lane]   = OPEN_NEXT;
+      by_time[lane] = 1'b0;
       if (!have_window_q) begin
         match[lane] = OPEN_FRAME;
       end else if (frame_start_push[lane] && push_frame[lane] != newest_frame_q) begin
         match[lane] = OPEN_FRAME;
       end else if ((resync_q[lane] & ~frame_start_push[lane]) | (push_frame[lane] != newest_frame_q)) begin
-        match[lane] = newest_young ? JOIN_NEWEST : OPEN_NEXT;
+        by_time[lane] = 1'b1;
       end else if (ahead[lane] == '0) begin
         match[lane] = JOIN_NEWEST;
       end else if (ahead[lane] == '1 && previous_valid_q) begin
         match[lane] = JOIN_PREVIOUS;
-      end else if (ahead[lane] == LINE_BITS'(1)) begin
-        match[lane] = OPEN_NEXT;
-      end else begin
-        match[lane] = newest_young ? JOIN_NEWEST : OPEN_NEXT;
+      end else if (ahead[lane] != LINE_BITS'(1)) begin
+        by_time[lane] = 1'b1;
+      end
+      if (by_time[lane] && newest_young) begin
+        match[lane] = JOIN_NEWEST;
       end
       opens[lane]       = first_push[lane] & (match[lane] == OPEN_NEXT | match[lane] == OPEN_FRAME);
       opens_frame[lane] = first_push[lane] & (match[lane] == OPEN_FRAME);
