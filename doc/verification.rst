@@ -531,6 +531,9 @@ The bench checks the following at the ports.
    * - ``late_lane_short_period``
      - Sixteen times a frame of three lines in which one lane is 11 to 20 words behind the others on every line, at W = 64 (lane 5 11 words late at 18 words a line first), 16, 32, 48 and 96, with line periods of 10 to 20 words and a lateness below two line periods. The late lane's horizontal blanking is longer by the lateness before the frame, and the other lanes' after it. Each is followed by a frame of three lines in step with 60 words of horizontal blanking. ``LINE_WIDTH`` is written in vertical blanking
      - nothing from the frames with a late lane, whose lines add 3 each to ``ABORTED_LINES``, and every frame in step whole
+   * - ``late_lane_long_frame``
+     - W = 64, map 0, 2 words of horizontal blanking (18 words a line). Lane 5 is 11 words behind the others on every line of a frame of twelve lines, so its line counts pass 8. A frame of three lines in step with 60 words of horizontal blanking follows
+     - nothing from the first frame, ``ABORTED_LINES`` 12, and the second frame whole
    * - ``missed_line_early_lane``
      - W = 64, map 0, 1 word of horizontal blanking (17 words a line), lane 3 nine words ahead of the others. In a frame of three lines lane 3 sends 17 words of horizontal blanking and no sync sequence in place of line 1. A frame of two lines with 60 words of horizontal blanking follows
      - lines 0 and 2 whole and line 1 counted once in ``ABORTED_LINES``, as for a lane without the line that the others have, and the next frame whole
@@ -575,7 +578,7 @@ The first eight runs fail on the RTL of commit 718a6e7, and ``core_reset_aborted
    * - ``clock_lane_restart``
      - "ppi_clk_request rose 25.6 ns after it fell, the clock lane needs 160 ns in LP" at every frame start due during ``CLK_POST``
 
-The last eight cases cover the matching of lane lines (interface document, section Lane alignment and line checks) and the switch of setting sets at a frame boundary. All of them except ``lane_skew_jump`` fail on the RTL of commit db1e5df at both periods. The first lines at 12.8 ns:
+The last nine cases cover the matching of lane lines (interface document, section Lane alignment and line checks) and the switch of setting sets at a frame boundary. All of them except ``lane_skew_jump`` fail on the RTL of commit db1e5df at both periods. The first lines at 12.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +590,8 @@ The last eight cases cover the matching of lane lines (interface document, secti
      - "long packet 2 (DI 2c WC 24, pixels 81 87 04 ...) is no whole line of the stream", then "register 020 reads 1 (00000001), expected 0". The late lanes' lines are paired with the early lanes' next ones
    * - ``late_lane_short_period``
      - "long packet 2 (DI 2c WC 96, pixels 4f e6 9f ...) is no whole line of the stream" in the first frame with a late lane, then "frame 2 on virtual channel 0 with lines {4 5}, expected frame 1 on virtual channel 0 with lines {9 10 11}"
+   * - ``late_lane_long_frame``
+     - "long packet 2 (DI 2c WC 96, pixels 01 76 df ...) is no whole line of the stream", and every line of the first frame after it
    * - ``missed_line_early_lane``
      - "long packet 3 (DI 2c WC 96, pixels 79 2d 75 ...) is no whole line of the stream", then "register 020 reads 0 (00000000), expected 1"
    * - ``late_lane_one_line``
@@ -600,7 +605,7 @@ The last eight cases cover the matching of lane lines (interface document, secti
 
 ``missed_line_early_lane`` fails on the RTL at both periods. A lane that loses a whole line without losing its lock counts one line fewer, so lane 3's line 2 joins the other lanes' line 1, and the packet of that line window matches no line of the stream ("long packet 3 (DI 2c WC 96, pixels 79 2d 75 ...) is no whole line of the stream"). The other lanes' line 2 then waits for lane 3 until the next frame's first line fills their skew FIFOs, and only then is it counted and the frame end packet sent. That first line is dropped and counted in ``DROPPED_LINES``, so the second frame is sent with line 4 alone ("frame 2 on virtual channel 0 with lines {4}, expected frame 1 on virtual channel 0 with lines {3 4}").
 
-The eighteen runs take about 7 s together at each period, about 2 s of them in the last eight.
+The nineteen runs take about 7 s together at each period, about 2 s of them in the last nine.
 
 Unflagged PPI bytes
 -------------------
@@ -669,9 +674,9 @@ Sign-off's mutant check plays only the design bench's runs, so the mutants below
    * - ``start_pending_q`` cleared in every cycle after it is set, not only by the frame start command (``push_command[52]`` held at 1 as the condition)
      - ``clock_lane_restart`` (fault bench)
      - "ppi_request without ppi_clk_request". A frame start that waits for room among the four queued commands is lost, and its line is sent outside a frame.
-   * - ``~new_window`` held at 0 in the tagger's ``line_late``
-     - ``late_narrow_line``
-     - "packet 3 of the stream (expected packet 2): byte 4 is e8, expected 8b (DI 2c WC 96)". Line 2 is taken with a spread of 11 words.
+   * - bit 3 of lane 5's line count held at 0 where the tagger compares it with the newest window's line (``push_line``)
+     - ``late_lane_long_frame`` (fault bench)
+     - "long packet 2 (DI 2c WC 96, pixels 03 3b cc ...) is no whole line of the stream". From line 8 on lane 5's count reads two or more lines from the newest window's, so the late lane is matched by time and its lines are taken with the others' next ones.
    * - ``frame_blanking_q`` of the lane front ends without reset
      - ``rx_reset_before_sav`` (fault bench), also ``rx_reset_blank_eav``
      - "frame 2 on virtual channel 0 with lines {2 3}, expected frame 1 on virtual channel 0 with lines {4 5}". The lanes keep vertical blanking through ``rx_rst_n`` and take the lines after it.

@@ -515,6 +515,24 @@ def late_lane_short_period():
     return stream
 
 
+# lane 5 is 11 words late on every line of a frame of twelve, so its line counts pass 8
+def late_lane_long_frame():
+    stream = Stream("late_lane_long_frame", 64, lane_map=0, hblank=60, seed=26)
+    stream.blank()
+    stream.blank(hblank=2)
+    stream.shift({5: 11})
+    for _ in range(12):
+        stream.active(hblank=2)
+    stream.shift({other: 11 for other in range(LANES) if other != 5})
+    stream.blank()
+    lines = [stream.active()[1] for _ in range(3)]
+    stream.blank()
+    stream.frame(lines)
+    stream.expect(stream.position, REG_ABORTED_LINES, 12)
+    stream.idle(80)
+    return stream
+
+
 # lane 3 leads by 9 words and sends blanking in place of line 1, a lane without the line that the others have
 def missed_line_early_lane():
     stream = Stream("missed_line_early_lane", 64, lane_map=0, hblank=1, skews=(9, 9, 9, 0, 9, 9, 9, 9), seed=23)
@@ -659,7 +677,7 @@ def setting_switch_unlocked_frame():
 
 CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_then_reset, core_reset_blanking,
          core_reset_rest_busy, core_reset_before_sav, clock_lane_restart,
-         core_reset_aborted_line, rx_reset_before_sav, spread_ten_no_blanking, late_lane_short_period,
+         core_reset_aborted_line, rx_reset_before_sav, spread_ten_no_blanking, late_lane_short_period, late_lane_long_frame,
          missed_line_early_lane, lane_skew_jump, late_lane_one_line, early_sav_leads, late_lane_every_line,
          setting_switch_unlocked_frame)
 

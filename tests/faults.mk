@@ -5,7 +5,7 @@ FAULT_RTL_SOURCES ?= $(patsubst rtl/%,$(FAULT_RTL_DIR)/%,$(RTL_SOURCES))
 FAULT_PERIODS ?= 12.8 12.0
 FAULT_RUNS = hresetn_skewed_sav hresetn_line_start rx_reset_blank_eav frame_lost_then_reset core_reset_blanking \
   core_reset_rest_busy core_reset_before_sav clock_lane_restart core_reset_aborted_line rx_reset_before_sav \
-  spread_ten_no_blanking late_lane_short_period missed_line_early_lane lane_skew_jump late_lane_one_line \
+  spread_ten_no_blanking late_lane_short_period late_lane_long_frame missed_line_early_lane lane_skew_jump late_lane_one_line \
   early_sav_leads late_lane_every_line setting_switch_unlocked_frame
 
 # Listed misses: cases that fail on this RTL for a reason given in the verification plan's known

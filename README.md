@@ -79,7 +79,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make signoff` | every stage from a clean checkout, the views, `signoff run` under `dalea_brg` with the project's own checks, then `signoff run` under `dalea_brg_83mhz` on the same layout; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs, the eight sensor-only fault cases and the skew FIFO unit bench in Verilator |
-| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): eighteen cases with resets in traffic, register writes, PHY counts, late, early and missing lane lines and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
+| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): nineteen cases with resets in traffic, register writes, PHY counts, late, early and missing lane lines and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
 
 Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
 
