@@ -486,12 +486,25 @@ def spread_ten_no_blanking():
     return stream
 
 
-# one lane 11 to 20 words late on every line of a frame at line periods of 10 to 20 words, then a frame in step
 LATE_SHORT_PERIODS = ((64, 2, 5, 11), (64, 2, 4, 20), (16, 0, 1, 11), (16, 0, 2, 15), (16, 0, 6, 19), (16, 4, 7, 20),
                       (16, 10, 0, 13), (32, 0, 3, 12), (32, 0, 4, 17), (32, 8, 5, 20), (48, 0, 6, 14), (48, 3, 7, 11),
                       (48, 6, 0, 18), (96, 0, 1, 11), (96, 0, 2, 16), (96, 0, 3, 20))
 
 
+# a frame of count lines with one lane late on every line, then a frame of three lines in step
+def late_lane_frame(stream, lane, lateness, hblank, count):
+    stream.blank(hblank=hblank)
+    stream.shift({lane: lateness})
+    for _ in range(count):
+        stream.active(hblank=hblank)
+    stream.shift({other: lateness for other in range(LANES) if other != lane})
+    stream.blank()
+    lines = [stream.active()[1] for _ in range(3)]
+    stream.blank()
+    stream.frame(lines)
+
+
+# one lane 11 to 20 words late on every line of a frame at line periods of 10 to 20 words, then a frame in step
 def late_lane_short_period():
     stream = Stream("late_lane_short_period", 64, lane_map=0, hblank=60, seed=22)
     aborted = 0
@@ -500,15 +513,7 @@ def late_lane_short_period():
         if width != stream.width:
             stream.width = width
             change_settings(stream, [(REG_LINE_WIDTH, width)])
-        stream.blank(hblank=hblank)
-        stream.shift({lane: lateness})
-        for _ in range(3):
-            stream.active(hblank=hblank)
-        stream.shift({other: lateness for other in range(LANES) if other != lane})
-        stream.blank()
-        lines = [stream.active()[1] for _ in range(3)]
-        stream.blank()
-        stream.frame(lines)
+        late_lane_frame(stream, lane, lateness, hblank, 3)
         aborted += 3
         stream.expect(stream.position, REG_ABORTED_LINES, aborted)
     stream.idle(80)
@@ -519,15 +524,7 @@ def late_lane_short_period():
 def late_lane_long_frame():
     stream = Stream("late_lane_long_frame", 64, lane_map=0, hblank=60, seed=26)
     stream.blank()
-    stream.blank(hblank=2)
-    stream.shift({5: 11})
-    for _ in range(12):
-        stream.active(hblank=2)
-    stream.shift({other: 11 for other in range(LANES) if other != 5})
-    stream.blank()
-    lines = [stream.active()[1] for _ in range(3)]
-    stream.blank()
-    stream.frame(lines)
+    late_lane_frame(stream, 5, 11, 2, 12)
     stream.expect(stream.position, REG_ABORTED_LINES, 12)
     stream.idle(80)
     return stream
@@ -630,15 +627,7 @@ def late_lane_every_line():
     stream.blank()
     for lane, lateness, margin in LATE_EVERY_LINE:
         hblank = lateness + margin - 8 - stream.width // 8
-        stream.blank(hblank=hblank)
-        stream.shift({lane: lateness})
-        for _ in range(4):
-            stream.active(hblank=hblank)
-        stream.shift({other: lateness for other in range(LANES) if other != lane})
-        stream.blank()
-        lines = [stream.active()[1] for _ in range(3)]
-        stream.blank()
-        stream.frame(lines)
+        late_lane_frame(stream, lane, lateness, hblank, 4)
         aborted += 4
         stream.expect(stream.position, REG_ABORTED_LINES, aborted)
     stream.idle(80)
