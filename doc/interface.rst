@@ -222,7 +222,7 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
 
 In a line a receiver slip shows as a wrong or missing EAV at the expected place, or as FFFh 000h 000h and an invalid code word at the locked offset. A lane that has lost its lock relocks at the next valid sync sequence at any offset. Each lane keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. A loss of lock keeps it, ``rx_rst_n`` makes it unknown, and only a blanking code makes it known. A lane whose frame state is unknown opens no line. A blanking code at the place of an EAV is a wrong EAV, so it drops the line and nothing more.
 
-The lanes' lines are matched by line. Each lane counts its active lines from its frame start, the line that follows a blanking code being line 0. An active EAV that a locked lane sees outside a line counts as a line whose SAV it missed, and in vertical blanking it also starts the lane's active lines. A line window opens at the first pixel of the first lane to give that line, and a lane whose first pixel of the line comes 11 words or more after the window opened makes the line dropped. A line is taken only when all eight lanes have given it in time. A lane is matched by time instead, joining the newest window while it is less than 11 words old and otherwise opening the next one, for its first line after a loss of lock or a link clear, and when its count is two lines or more from the newest window's. After a dropped line every lane is flushed to its first pixel of a later line, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
+The lanes' lines are matched by line. Each lane counts its active lines from its frame start, the line that follows a blanking code being line 0. An active EAV that a locked lane sees outside a line counts as a line whose SAV it missed, and in vertical blanking it also starts the lane's active lines. A line window opens at the first pixel of the first lane to give that line, and a lane whose first pixel of the line comes 11 words or more after the window opened makes the line dropped. A line is taken only when all eight lanes have given it in time. A lane is matched by time instead, joining the newest window while it is less than 11 words old and otherwise opening the next one, for its first line after a loss of lock or a link clear, for a line of another frame than the newest window's, and when its count is two lines or more from the newest window's. After a dropped line every lane is flushed to its first pixel of a later line, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
 
 A lane that loses a whole line, SAV and EAV, without losing its lock counts one line short. Its later lines of that frame then pair with the other lanes' earlier lines wherever the first pixels fall within 10 words of each other. Up to the frame end the lanes then give the same words as a legal input in which that lane falls up to 10 words behind from that line on, so the block cannot tell the two apart. Matching by time has a like limit at line periods of 20 words or less: a lane whose first line after a loss of lock comes 10 words or less after the previous line's window opened joins that window, and its later lines of the frame pair with the other lanes' earlier lines. A lane more than two line periods late is matched by time in the same way.
 
