@@ -677,6 +677,9 @@ Sign-off's mutant check plays only the design bench's runs, so the mutants below
    * - bit 3 of lane 5's line count held at 0 where the tagger compares it with the newest window's line (``push_line``)
      - ``late_lane_long_frame`` (fault bench)
      - "long packet 2 (DI 2c WC 96, pixels 03 3b cc ...) is no whole line of the stream". From line 8 on lane 5's count reads two or more lines from the newest window's, so the late lane is matched by time and its lines are taken with the others' next ones.
+   * - a lane whose count is one line less than the newest window's matched by time instead of joining the previous window (``by_time`` inverted where the tagger sets ``JOIN_PREVIOUS``)
+     - ``late_lane_short_period`` (fault bench)
+     - "long packet 7 (DI 2c WC 96, pixels 50 1c de ...) is no whole line of the stream". A lane 15 words late at 10 words a line joins the next line's window, which is then less than 11 words old.
    * - ``frame_blanking_q`` of the lane front ends without reset
      - ``rx_reset_before_sav`` (fault bench), also ``rx_reset_blank_eav``
      - "frame 2 on virtual channel 0 with lines {2 3}, expected frame 1 on virtual channel 0 with lines {4 5}". The lanes keep vertical blanking through ``rx_rst_n`` and take the lines after it.
