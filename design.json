@@ -9,6 +9,7 @@
     "rtl/brg_handshake_sync.sv",
     "rtl/brg_lane_align.sv",
     "rtl/brg_line_tagger.sv",
+    "rtl/brg_line_counter.sv",
     "rtl/brg_skew_fifo.sv",
     "rtl/brg_deskew.sv",
     "rtl/brg_reorder_queue.sv",

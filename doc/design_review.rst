@@ -449,8 +449,8 @@ The line tagger matches each lane's first word on its count of active lines sinc
      - case ``setting_switch_unlocked_frame``
    * - C7
      - Two lanes open windows of different frames in the same word
-     - The new frame's window wins and the other lane's line is marked late, so the new frame's first line is dropped. Lanes a whole frame apart give this only with faults on several lines.
+     - The new frame's window wins, and the other lane's line takes the same tag without a late mark, so it can be taken with the new frame's first line. Each lane's counter decides from its own push and the shared registers, so no counter sees the other lanes' pushes of the same word. Lanes a whole frame apart give this only with faults on several lines.
      - low
-     - None.
+     - None. Listed as a known weakness.
      - no run
 

@@ -20,9 +20,12 @@ Data flows from the north edge to the south edge through eight lane slices and t
    * - ``brg_lane_align`` (x8)
      - rx
      - 24-bit window of the last two raw words, search of all twelve bit offsets for FFFh 000h 000h and a code word, lock, loss of lock, frame state, W/8 pixel count after each active SAV, four-word hold, first and last word markers, EAV check
+   * - ``brg_line_counter`` (x8)
+     - rx
+     - the lane's line count, frame bit and resync bit, and the line tag and lateness of its first words
    * - ``brg_line_tagger``
      - rx
-     - line tag and lateness of every first word, shared by the eight lanes
+     - newest and previous line window, shared by the eight lanes
    * - ``brg_skew_fifo`` (x8)
      - rx to core
      - asynchronous FIFO of 16 words of 19 bits, Gray pointers, storage in flops written on ``rx_clk`` with one clock gate per row
@@ -70,7 +73,7 @@ The rx setting set (enable, W/16 and the set number) is shared by the eight lane
 Line tagger
 ^^^^^^^^^^^
 
-The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one, and a lane that is late by about a line period looks, by time alone, like one that missed a line. One tagger on ``rx_clk``, shared by the eight lanes, therefore gives every first word a four-bit line tag as it is pushed, by the rule given in the interface document (section Lane alignment and line checks). Each lane keeps a six-bit count of its lines since its frame start and a frame bit that toggles at each frame start. The tagger keeps the newest window's tag, line number and frame bit, and the ages of the newest and the previous window. A first word whose count equals the newest window's line, or is one less, takes that window's tag, and one whose count is one more opens the next window. A lane with its resync bit set (after a loss of lock or a link clear), a lane whose frame bit differs from the newest window's, and a count two or more lines away are matched by time. Windows open one tag at a time, so the tag of the previous window is always the newest tag less one. A first word that joins a window 11 words or more after it opened is late and is stored with ``abort``. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. The tagger sees the push registers of all eight lanes, so its inputs are registers and its outputs reach the FIFO rows within the same ``rx_clk`` cycle. The tagger is reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
+The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one, and a lane that is late by about a line period looks, by time alone, like one that missed a line. Every first word therefore gets a four-bit line tag as it is pushed, by the rule given in the interface document (section Lane alignment and line checks). Each lane slice has a line counter (``brg_line_counter``) that keeps a six-bit count of the lane's lines since its frame start, a frame bit that toggles at each frame start and a resync bit set by a loss of lock or a link clear. The shared tagger (``brg_line_tagger``) keeps, in registers that it broadcasts to the eight counters, the newest window's tag, line number and frame bit, whether the newest window is less than 11 words old, whether a previous window of the same frame exists and whether it is 11 words old or more. A first word whose count equals the newest window's line, or is one less, takes that window's tag, and one whose count is one more opens the next window. A lane with its resync bit set, a lane whose frame bit differs from the newest window's, and a count two or more lines away are matched by time. Windows open one tag at a time, so the tag of the previous window is always the newest tag less one. A first word that joins a window 11 words or more after it opened is late and is stored with ``abort``. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. Each counter decides from its own push registers and the broadcast registers, so the tag reaches the lane's FIFO row without leaving the slice, and the tagger sees only whether each lane opens a window. The tagger and the counters are reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
 
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~

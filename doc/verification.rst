@@ -649,6 +649,8 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - that line is matched by time, since the lane's count may have missed a line while it was unlocked, and the lane then takes the count of the window it joined (design review, row C2). Found by reasoning on the reference model, not by a run of the RTL
    * - A lane more than two line periods late is matched by time and can be taken with a later line.
      - a count two lines or more from the newest window's is taken as a lane that missed lines (design review, row C3). Found by reasoning, not by a run
+   * - Two lanes whose first words open windows of different frames in one word share the new frame's tag, so the line of the older frame can be taken with the new frame's first line.
+     - each lane's counter decides without the other lanes' pushes of that word (design review, row C7). Found by reasoning, not by a run
    * - A bit error that turns one lane's SAV code into a blanking code, or a relock at another offset on a blanking code formed by pixels, splits the sensor's frame in two.
      - a frame start is taken from any lane (design review, row L5). Found by review, not by a run
    * - Event counts wrap if ``hclk`` stops while the other domains keep producing events.

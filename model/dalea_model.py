@@ -307,17 +307,23 @@ def tag_lines(lanes):
             else:
                 opened = Window(windows[-1].index + 1, windows[-1].line + 1, windows[-1].frame, cycle)
             windows = windows[-1:] + [opened]
+        newest = windows[-2] if openers and len(windows) > 1 else None
         for line, (rule, window) in zip(word, decisions):
             if rule == "join":
                 line.late = cycle - window.opened > SKEW_LIMIT
+                state = LaneCount(window.line + 1, window.frame, cycle)
+            elif rule == "open" and "frame" in openers:
+                # a lane's counter opens the next line of the frame it is in, under the new frame's tag
+                window = opened
+                line.late = False
+                state = LaneCount(newest.line + 2, newest.frame, cycle)
             else:
                 window = opened
-                line.late = "frame" in openers and rule != "frame"
+                line.late = False
+                state = LaneCount(window.line + 1, window.frame, cycle)
             line.window = window.index
             line.tag = window.index % (1 << TAG_BITS)
-            # every lane of a word that opens a new frame takes that frame, as the tagger's frame bit does
-            frame = opened.frame if "frame" in openers or "first" in openers else window.frame
-            states[line.lane] = LaneCount(window.line + 1, frame, cycle)
+            states[line.lane] = state
 
 
 @dataclass

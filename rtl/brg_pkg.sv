@@ -4,6 +4,7 @@ package brg_pkg;
   localparam int REORDER_DEPTH = 9;
 
   localparam int TAG_BITS = 4;
+  localparam int LINE_BITS = 6;
 
   // skew fifo word
   typedef struct packed {
@@ -80,5 +81,16 @@ package brg_pkg;
     9'd256,   // width16
     1'b0      // epoch
   };
+
+  // shared line window state, registers broadcast to the lanes' line counters
+  typedef struct packed {
+    logic                 have_window;
+    logic [TAG_BITS-1:0]  newest_tag;
+    logic [LINE_BITS-1:0] newest_line;
+    logic                 newest_frame;
+    logic                 newest_young;
+    logic                 previous_valid;
+    logic                 previous_old;
+  } window_state_t;
 
 endpackage

@@ -57,6 +57,10 @@ module dalea_brg
   logic [LANES-1:0]       line_missed;
   logic [LANES-1:0]       start_missed;
   logic [LANES-1:0][TAG_BITS-1:0] line_tag;
+  logic [LANES-1:0]       window_opens;
+  logic [LANES-1:0]       window_opens_frame;
+  logic [LANES-1:0]       window_open_frame;
+  window_state_t          line_window;
   logic [LANES-1:0]       line_late;
 
   lane_status_t [LANES-1:0] lane_status;
@@ -187,6 +191,23 @@ module dalea_brg
       .in_frame         (in_frame[k])
     );
 
+    brg_line_counter u_counter (
+      .clk              (rx_clk),
+      .rst_n            (rx_rst_int_n),
+      .clear            (rx_link_clear),
+      .first_push       (first_push[k]),
+      .frame_start_push (frame_start_push[k]),
+      .lock_lost        (lock_lost[k]),
+      .line_missed      (line_missed[k]),
+      .start_missed     (start_missed[k]),
+      .window           (line_window),
+      .line_tag         (line_tag[k]),
+      .line_late        (line_late[k]),
+      .opens            (window_opens[k]),
+      .opens_frame      (window_opens_frame[k]),
+      .open_frame       (window_open_frame[k])
+    );
+
     brg_skew_fifo u_fifo (
       .wr_clk       (rx_clk),
       .wr_rst_n     (rx_rst_int_n),
@@ -243,17 +264,15 @@ module dalea_brg
   end
 
   brg_line_tagger u_tagger (
-    .clk              (rx_clk),
-    .rst_n            (rx_rst_int_n),
-    .clear            (rx_link_clear),
-    .first_push       (first_push),
-    .frame_start_push (frame_start_push),
-    .lock_lost        (lock_lost),
-    .line_missed      (line_missed),
-    .start_missed     (start_missed),
-    .line_tag         (line_tag),
-    .line_late        (line_late)
+    .clk         (rx_clk),
+    .rst_n       (rx_rst_int_n),
+    .clear       (rx_link_clear),
+    .opens       (window_opens),
+    .opens_frame (window_opens_frame),
+    .open_frame  (window_open_frame),
+    .window      (line_window)
   );
+
 
   // deskew and line writing
   brg_deskew u_deskew (
