@@ -676,12 +676,6 @@ Sign-off's mutant check plays only the design bench's runs, so the mutants below
    * - ``start_pending_q`` cleared in every cycle after it is set, not only by the frame start command (``push_command[52]`` held at 1 as the condition)
      - ``clock_lane_restart`` (fault bench)
      - "ppi_request without ppi_clk_request". A frame start that waits for room among the four queued commands is lost, and its line is sent outside a frame.
-   * - bit 3 of lane 5's line count held at 0 where the tagger compares it with the newest window's line (``push_line``)
-     - ``late_lane_long_frame`` (fault bench)
-     - "long packet 2 (DI 2c WC 96, pixels 03 3b cc ...) is no whole line of the stream". From line 8 on lane 5's count reads two or more lines from the newest window's, so the late lane is matched by time and its lines are taken with the others' next ones.
-   * - a lane whose count is one line less than the newest window's matched by time instead of joining the previous window (``by_time`` inverted where the tagger sets ``JOIN_PREVIOUS``)
-     - ``late_lane_short_period`` (fault bench)
-     - "long packet 7 (DI 2c WC 96, pixels 50 1c de ...) is no whole line of the stream". A lane 15 words late at 10 words a line joins the next line's window, which is then less than 11 words old.
    * - ``frame_blanking_q`` of the lane front ends without reset
      - ``rx_reset_before_sav`` (fault bench), also ``rx_reset_blank_eav``
      - "frame 2 on virtual channel 0 with lines {2 3}, expected frame 1 on virtual channel 0 with lines {4 5}". The lanes keep vertical blanking through ``rx_rst_n`` and take the lines after it.
@@ -692,7 +686,7 @@ Sign-off's mutant check plays only the design bench's runs, so the mutants below
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. Sign-off's mutant check in CI on commit 6e79256 (clean clone, ``.ci/run``) caught 27 of 30 mutants overall (bar 26) and 17 of 20 in control logic (bar 14), with 99.3% of lines and 98.1% of branches covered by the design's own testbench alone. Five of the six survivors are caught by cases that the design bench does not play, because sign-off's design check takes at most 12 runs (subsection Mutants caught by the cases). The sixth is the mutant below, which no sequence at the ports can make visible. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
+At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. Sign-off's mutant check on commit 8798dd6 (``signoff run signoff/dalea_brg.toml --only lock,design,bench,coverage,mutants -j 3``) caught 27 of 30 mutants overall (bar 26) and 17 of 20 in control logic (bar 14), with 98.7% of lines and 97.3% of branches covered by the design's own testbench alone. Four of the six survivors are caught by cases that the design bench does not play, because sign-off's design check takes at most 12 runs (subsection Mutants caught by the cases). The other two are the mutants below, which no sequence at the ports can make visible. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
 
 .. list-table::
    :header-rows: 1
@@ -704,6 +698,11 @@ At a release only the design's own testbench counts for mutants and coverage, an
    * - ``u_cfg.u_core_cfg_reset.stage1_q`` without reset
      - control
      - the first stage of the reset synchronizer of the core event and peak handshakes is not cleared by ``hresetn``
+   * - the constant 1 of ``window.newest_tag - 1`` in lane 6's line counter read as 0
+     - all
+     - a first word that joins the previous window takes the newest window's tag
 
 Without a reset of its first stage, the reset synchronizer of the core side of the event and queue peak handshakes releases them at the first ``core_clk`` edge after the registered ``hresetn`` rises, instead of the second. The settings in force do not depend on it, since ``hresetn`` resets no core setting register. The only change is that a core event in that one cycle is counted, and counters must count events from the release on. A test that caught this mutant would have to require that an event be lost, or fix the latency of an asynchronous crossing.
+
+A lane joins the previous window only when its first pixel comes after the next window opened. Windows of one frame open at least 10 words apart, so that first pixel comes 11 words or more after the previous window opened and is late. With the newest window's tag, the late mark drops the newest window's line instead of the previous one. The previous line lacks that lane's first word and is dropped too, and the lane's next line starts at least 10 words after that late first pixel, so it is 11 words or more behind the newest window and that line is dropped in any case. The same lines are dropped and counted with and without the mutant.
 
