@@ -249,3 +249,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 686,550
      - r19_repaired_rtl_layout
+   * - r20
+     - first layout of the line-count matching with one shared tagger; stopped in the repair after global routing
+     - -4.110 (rx_clk, global routing before repair)
+     - -579.68
+     -
+     - 375
+     -
+     -
+     - r20_shared_line_tagger
