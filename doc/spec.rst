@@ -339,29 +339,29 @@ Size
 
 ``REORDER_DEPTH`` is set by the queue's occupancy bound to 9 (section Reorder queues and write scheduling), and the queues accept 9 to 16. The planned size of about 35,000 cells is an estimate, and no part of the design is sized to reach it. The outline was computed from the netlist at depth 14 (run r02) and is frozen, so the smaller queues leave more room in the same die.
 
-The table gives the flow's synthesis (``make synth``, ABC's default mapping script) at depth 9, from run r19. The eight queues take 8,959 cells against 12,151 at depth 14. The line tags, the head flags of the skew FIFOs and the lanes' frame state and slip rule add about 4,100 cells to the lane front ends, the FIFOs and the deskew, so the block is 39,116 cells in synthesis, 12% over the estimate. Sign-off counts 36,603 logic cells, buffers and ties aside (run r19), 5% over it.
+The table gives the flow's synthesis (``make synth``, ABC's default mapping script) at depth 9, from run r21 (commit 8798dd6), summed by module from ``synth_stat.txt``. The eight queues take 8,906 cells against 12,151 at depth 14. The line tags, the head flags of the skew FIFOs and the lanes' frame state and slip rule add about 4,100 cells to the lane front ends, the FIFOs and the deskew, and the eight line counters take 2,200 cells, so the block is 41,436 cells in synthesis, 18% over the estimate. Sign-off last counted logic cells, buffers and ties aside, on run r19's layout of commit 7201d43: 36,603, 5% over it.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - synthesized cells at depth 9, buffers included
-   * - lane front ends and line tagger
-     - 9,593
+   * - lane front ends, line counters and tagger
+     - 11,889
    * - skew FIFOs and deskew
-     - 10,998
+     - 11,041
    * - reorder queues
-     - 8,959
+     - 8,906
    * - crossbar, scheduler, banks
-     - 2,716
+     - 2,746
    * - line control, reader, gather, packer, CRC, ECC
-     - 2,903
+     - 2,890
    * - registers, crossings, resets
-     - 3,738
+     - 3,755
    * - clock gates
      - 209
    * - total
-     - 39,116
+     - 41,436
 
 Floorplan
 ---------

@@ -6,22 +6,27 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 The routed layout of run r19 (commit 7201d43), drawn from `build/pnr/7_eco.odb` by the picture step of `flow/place.tcl` and reduced as `make images` does: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, most of it under bank 3 (median x 2,685 um), and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
 
-**Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
+**Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches are kept in `eco/` (`eco.mk`, `netlist_diff.py`, `unflagged_bytes.tcl` and its two patches), with `signoff/dalea_brg_eco.toml` and `tests/eco_checks.mk`. The Makefile includes none of them, so neither `make signoff` nor CI reads them: they run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
-**Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by a four-bit line tag, keeps each lane's frame state across a loss of lock and reads only the locked offset, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`. Run r19 (`runs/r19_repaired_rtl_layout.rst`) took a clean checkout of commit 7201d43 through `make signoff THREADS=12` with `--record` under both configurations. Under `dalea_brg` every check passed but two, `SIGNOFF FAIL dalea_brg (not signed off): 27 passed; failed: crossings, slack`:
+**Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, and falls back to matching by time after a loss of lock. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-- `slack` failed only because `tb/pending` still held this grade's setup row while nothing failed under it (+0.921 ns at 12.8 ns). The row has gone from `tb/pending`, as has the 83.3 MHz grade's.
-- `crossings` failed because two crossing entries named registers by their RTL names (`status_q`, `flags_q`, `rx_settings_q`) where synthesis names them `status` and `rx_settings`. With the corrected entries of commit 4549c01 the check passes on run r19's layout (`signoff run signoff/dalea_brg.toml --only crossings`, 9 of 9 items).
+Run r19 (`runs/r19_repaired_rtl_layout.rst`) is the last layout that went through sign-off: a clean checkout of commit 7201d43, with line windows matched by time and the settings switched while every lane was unlocked, through `make signoff THREADS=12` with `--record` under both configurations. Under `dalea_brg` every check passed but `crossings` (entry names, corrected in commit 4549c01) and `slack` (a stale pending row), with setup +0.921 ns at 12.8 ns, and under `dalea_brg_83mhz` the same two, with setup +0.121 ns at 12.0 ns. `runs/signoff.csv` holds r19's record under both configurations. The tables below are r19's.
 
-Under `dalea_brg_83mhz` the same two checks failed for the same reasons, with setup +0.121 ns at 12.0 ns (section The 83.3 MHz grade). Every one of the project's own checks passed: approved cells, floorplan, clock report, scan shift, views and the comparison of the models, and the four-state and latency simulations at both periods. The run took 286 minutes. The next work is a `make signoff` from a clean checkout of a commit with these corrections, which then runs `--release` under both configurations.
+The RTL has since changed in two steps, and neither has a layout that reached detailed routing:
 
-## Targets and results of release 2.0's layout at 78 MHz
+- Run r20 (`runs/r20_shared_line_tagger.rst`, commit a20fa75) had the lines matched by count in one shared tagger. Its round trip across the strip in the rx domain gave -4.110 ns on `rx_clk` and an overflow of 375 at global routing, and the run was stopped.
+- Run r21 (`runs/r21_line_counters_layout.rst`, commit 8798dd6) has a line counter in each lane slice, and 41,436 cells in synthesis (r19: 39,113). At global routing before repair it had no overflow, `rx_clk` -2.434 ns and the core -0.639 ns, repaired to +0.010 ns. The global router then stopped with `GRT-0232` (congestion too high) in the incremental route after the antenna repair's 7,740 diodes and the second repair, about 80 minutes into the stage.
 
-Every figure is from sign-off under `dalea_brg` in run r19, on `build/pnr/7_eco`, unless the row says otherwise. Release 1.2's figures are in `runs/r13_release_1_2.rst`.
+`tb/pending` is empty, since no grade has a figure from a layout of this RTL. The next work is a layout of commit 8798dd6's RTL through that stage. A `make signoff` from a clean checkout then needs `SIGNOFF_FLAGS=--record` first, because `runs/signoff.csv` holds r19's figures, and `--release` afterwards.
+
+## Targets and results of run r19's layout at 78 MHz
+
+Every figure is from sign-off under `dalea_brg` in run r19, on `build/pnr/7_eco`, unless the row says otherwise. The layout is of commit 7201d43's RTL, before the line counters and the settings switch on the frame state. Release 1.2's figures are in `runs/r13_release_1_2.rst`.
 
 | target | specification | measured | source in r19 |
 |---|---|---|---|
 | core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.921 ns (`g_slice[0].u_fifo/status[1]` to `g_slice[7].u_fifo/keep_q`, the pop decision); the PPI ports lie in the same path group | sign-off `slack` |
+| PPI outputs | 5.8 ns output delay | worst `ppi_data` setup +2.466 ns at ss (`ppi_data[45]`), hold +0.325 ns at ff (`ppi_data[13]`); +1.666 ns setup at 12.0 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
 | rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +5.15 ns, hclk +1.10 ns, recovery +6.51 ns | sign-off `slack` |
 | hold | 50 ps uncertainty, ss and ff, both modes | +0.094 ns worst (ff), +0.172 ns (tt), +0.348 ns (ss) | sign-off `slack` |
 | shift mode | every clock at 50 ns | setup +5.11 ns, hold +0.094 ns | sign-off `slack` |
@@ -30,6 +35,8 @@ Every figure is from sign-off under `dalea_brg` in run r19, on `build/pnr/7_eco`
 | equivalence | the layout equals the RTL's synthesis | 112 outputs and 11,136 registers proved | sign-off `equiv` |
 | throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the RTL and on both netlists | sign-off `bench`, `gatesim` |
 | packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
+| unflagged PPI bytes | 0 in every cycle after the core reset | every run of the testbench, and the four-state simulation at 12.8 and 12.0 ns | sign-off `bench`, own checks `fourstate-78mhz`, `fourstate-83mhz` |
+| read issue to PPI word | 6 core cycles | 6 cycles at 12.8 and 12.0 ns | own checks `latency-78mhz`, `latency-83mhz` |
 | core-domain skew | within 0.7 ns at every corner | 0.645 ns at ss, 0.417 ns at tt, 0.251 ns at ff (with derates below the spine) | own check `clock-report` |
 | clock-pin slew | at most 150 ps at tt | 121.0 ps worst | sign-off `clocks` |
 | registers at port paths | within the port skew bounds | 0.164 ns worst (rx_clk at ss) | sign-off `clocks` |
@@ -43,15 +50,18 @@ Every figure is from sign-off under `dalea_brg` in run r19, on `build/pnr/7_eco`
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); each of the five survivors in the changed units is caught by one of the project's own cases (verification plan, section Mutants caught by the cases) | sign-off `mutants` |
 
-Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r19's record under `dalea_brg`.
+Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r19's record under `dalea_brg`. On commit 8798dd6's RTL, sign-off's function checks (`signoff run signoff/dalea_brg.toml --only lock,design,bench,coverage,mutants`) pass with 98.7% of lines and 97.3% of branches covered and 27 of 30 mutants caught, 17 of 20 in control; of the six survivors, four are caught by the project's own cases and two no sequence at the ports can show (verification plan, section Surviving mutants).
 
 Known weaknesses:
 
 - The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.921 ns at 12.8 ns in run r19, after the closing ECO took it from -0.523 to +0.121 ns at 12.0 ns. About 3.4 ns of it is the wire there and back.
-- The line windows match lines by time. With a line period of 20 words or less (W of 96 or less without horizontal blanking), a lane 11 or more words late can be taken one line behind the others, and a single lane's blanking code can split a frame (design review, section Line matching and reset changes, rows L1 and L5; verification plan, section Known weaknesses, for these and the others found by review).
+- Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines, and the frame end packet then waits for the next frame. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
+- A lane's first line after a loss of lock or a link clear is matched by time. At line periods of 20 words or less that line can join the previous line's window, and the lane is then one line behind for the rest of the frame (row C2). A lane more than two line periods late is matched by time in the same way (row C3), and two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
+- A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
+- No layout of the current RTL exists. Run r21's global routing stage stopped with `GRT-0232` after the antenna repair (`runs/r21_line_counters_layout.rst`), so the figures of the tables are run r19's, of an RTL that matched lines by time.
 - Sign-off's design check takes at most 12 testbench runs, so the project's fault cases (`make bench-cases`, `make bench-faults`) run in CI but not in sign-off's bench, coverage and mutants.
 - The closing ECO's retry for a pin without an access point (`DRT-1231`), which fired in runs r10, r11, r13 and r15, did not fire in run r19, with cells moved off the edges of the router's first-pass squares (41 moved, 3 without room). The retry stays in `flow/eco.tcl` until more runs show the same.
-- CI (`.ci/run` in a clean clone with an empty HOME) took 37 minutes 19 seconds on commit 0c9c68f, 43 minutes 25 seconds on 6e79256 and 42 minutes 0 seconds on b64cb5e, each with run r19 beside it on the machine, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 45 minutes 49 seconds on commit ecf22dc with run r20 beside it on the machine, and 41 minutes 8 seconds on commit 2c97fe2 with run r21 beside it, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
 - The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
