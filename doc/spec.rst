@@ -217,7 +217,7 @@ The packer raises ``ppi_clk_request`` at frame start and the first ``ppi_request
 Registers and configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave holds the programmed settings. A change starts a transfer of the whole set: first the core set into the core's spare slot (the slot of the set number that the rx domain does not use), then the rx set with the same number into the rx domain, which applies it to all lanes together in vertical blanking and then acknowledges. Lines carry the set number from the rx domain, so every line of a frame uses one set in both domains. The core takes a set only into a slot that no open line uses. The rx domain switches when every lane is in a blanking line or unlocked, so one dead lane cannot hold a change back. A settings write while a set waits for the frame boundary withdraws that set and sends the new one, so a frame never gets part of a set. Event counts return to ``hclk`` through four-phase handshakes that carry a count of events, so no event is lost while a handshake is in flight.
+The AHB-Lite slave holds the programmed settings. A change starts a transfer of the whole set: first the core set into the core's spare slot (the slot of the set number that the rx domain does not use), then the rx set with the same number into the rx domain, which applies it to all lanes together in vertical blanking and then acknowledges. Lines carry the set number from the rx domain, so every line of a frame uses one set in both domains. The core takes a set only into a slot that no open line uses. The rx domain switches when every lane is in vertical blanking or has an unknown frame state, so a lane that stops in the active lines of a frame holds a change back until it gives a blanking code or ``rx_rst_n`` makes its frame state unknown. A settings write while a set waits for the frame boundary withdraws that set and sends the new one, so a frame never gets part of a set. Event counts return to ``hclk`` through four-phase handshakes that carry a count of events, so no event is lost while a handshake is in flight.
 
 The rx domain's set number returns to ``hclk`` through a two-flop synchronizer, and each transfer takes its number from it when the set is captured, so the sender needs no state of its own that ``hresetn`` could lose. The captured set and its number are registers without reset, loaded only at a capture, so they hold still while a request is high, across ``hresetn`` too. The core slots, the rx settings and both acknowledges are reset only by their own domain's reset. ``hresetn`` clears the sender's requests, and the receivers see them fall through their synchronizers, so a receiver either completes its step at its own clock edge or does not take it. A transfer that starts with the rx domain known to hold the same set, which is the resend after a core reset with no write in between, stores the set for the number in use instead of the spare one. Both slots are free after a core reset, and the rx domain's lines then find their set at once.
 
