@@ -258,3 +258,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      - r20_shared_line_tagger
+   * - r21
+     - line counters in the lane slices; global routing stopped by ``GRT-0232`` in the antenna repair's reroute
+     - -2.434 (rx_clk, global routing before repair); +0.010 after the first repair
+     - -53.86
+     -
+     - 0 (before the antenna repair)
+     -
+     -
+     - r21_line_counters_layout
