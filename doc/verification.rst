@@ -661,7 +661,7 @@ These were found by unit tests, by probes that looked inside the design, or by r
 Mutants caught by the cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check plays only the design bench's runs, so the mutants below survive it, while a sensor-only case of ``CASE_RUNS`` or a fault bench case catches each of them. Each mutant was made by hand in a copy of the RTL, and the run named fails on that copy at 12.8 and 12.0 ns.
+Sign-off's mutant check plays only the design bench's runs, so the mutants below survive it, while a sensor-only case of ``CASE_RUNS`` or a fault bench case catches each of them. Each mutant was made by hand in a copy of the RTL of commit 8798dd6, and the run named fails on that copy at 12.8 and 12.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +681,7 @@ Sign-off's mutant check plays only the design bench's runs, so the mutants below
      - "frame 2 on virtual channel 0 with lines {2 3}, expected frame 1 on virtual channel 0 with lines {4 5}". The lanes keep vertical blanking through ``rx_rst_n`` and take the lines after it.
    * - ``first_owed_q & ~push_first & ~close`` held at 0 in the front end's ``first_owed_q``
      - ``lane_no_pixel``, also ``first_pixel_bad_sync``
-     - "packet 3 of the stream (expected packet 2): byte 4 is 74, expected 3b (DI 2c WC 48)". A lane whose EAV follows its SAV pushes no first word, so the line is dropped instead of padded.
+     - "packet 3 of the stream (expected packet 2): 4 bytes, expected 54 (DI 01 WC 1, expected DI 2c)". A lane whose EAV follows its SAV pushes no first word, so the line is dropped instead of padded.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
