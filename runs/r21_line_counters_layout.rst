@@ -21,9 +21,9 @@ A clean checkout of commit 8798dd6 was taken through ``make signoff THREADS=12 S
    * - first repair in the same stage
      - +0.010 ns after repairing 7 endpoints
      - 298 cells resized and 201 buffers for slew and capacitance, 20 hold buffers, 229 SRAM input buffers
-   * - antenna repair and second repair
+   * - antenna repair
      -
-     - 2,666 antenna violations, 1,046 jumpers, 1,821 left, 7,740 diodes (r19: 2,669, 1,137, 1,726 and 8,173), then ``GRT-0232`` in the incremental route that follows the second repair, about 80 minutes into the stage
+     - 2,666 antenna violations, 1,046 jumpers, 1,821 left, 7,740 diodes (r19: 2,669, 1,137, 1,726 and 8,173), then ``GRT-0232`` in the antenna repair's reroute, before the second repair printed anything, about 80 minutes into the stage
 
 Against run r20 the line counters took the rx domain's worst path from -1.695 to +1.603 ns at detailed placement and the global router's overflow from 375 to 0, and the core's pop decision from -1.045 to -0.090 ns. The rx path that remains crosses the strip once, from a lane's counter to the shared window registers.
 

@@ -15,7 +15,7 @@ Run r19 (`runs/r19_repaired_rtl_layout.rst`) is the last layout that went throug
 The RTL has since changed in two steps, and neither has a layout that reached detailed routing:
 
 - Run r20 (`runs/r20_shared_line_tagger.rst`, commit a20fa75) had the lines matched by count in one shared tagger. Its round trip across the strip in the rx domain gave -4.110 ns on `rx_clk` and an overflow of 375 at global routing, and the run was stopped.
-- Run r21 (`runs/r21_line_counters_layout.rst`, commit 8798dd6) has a line counter in each lane slice, and 41,436 cells in synthesis (r19: 39,113). At global routing before repair it had no overflow, `rx_clk` -2.434 ns and the core -0.639 ns, repaired to +0.010 ns. The global router then stopped with `GRT-0232` (congestion too high) in the incremental route after the antenna repair's 7,740 diodes and the second repair, about 80 minutes into the stage.
+- Run r21 (`runs/r21_line_counters_layout.rst`, commit 8798dd6) has a line counter in each lane slice, and 41,436 cells in synthesis (r19: 39,113). At global routing before repair it had no overflow, `rx_clk` -2.434 ns and the core -0.639 ns, repaired to +0.010 ns. The global router then stopped with `GRT-0232` (congestion too high) in the antenna repair's reroute of the nets that its 7,740 diodes changed, about 80 minutes into the stage.
 
 `tb/pending` is empty, since no grade has a figure from a layout of this RTL. The next work is a layout of commit 8798dd6's RTL through that stage. A `make signoff` from a clean checkout then needs `SIGNOFF_FLAGS=--record` first, because `runs/signoff.csv` holds r19's figures, and `--release` afterwards.
 
