@@ -164,9 +164,13 @@ switch $::env(STEP) {
     global_route -start_incremental
     buffer_sram_inputs
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) \
+      -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    # Without -allow_congestion the reroute of the nets that diodes and
+    # jumpers change stops the stage at its first overflow (GRT-0232 in run
+    # r21). What overflow it leaves goes to detailed routing.
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 
     # Diodes and jumpers load nets after the first repair (r02: 209 nets
     # over the slew limit before it, about 3,000 pins after the antenna
@@ -185,7 +189,8 @@ switch $::env(STEP) {
     buffer_sram_inputs
     detailed_placement
     clear_router_squares
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) \
+      -congestion_report_file $::env(REPORT_DIR)/congestion_antennas.rpt
     check_placement -verbose
     check_antennas -report_file $::env(REPORT_DIR)/5_1_groute_antennas.rpt
 
