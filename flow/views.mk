@@ -225,35 +225,48 @@ SIGNOFF_STAGES = 2_1_floorplan 2_2_pdn 2_3_scan 3_1_gplace 3_2_scan_stitch 3_3_d
   5_1_groute 5_2_route 6_final $(filter 7_eco,$(FINAL_DB))
 LAYOUT_CHECKS = signoff cell-proof check-floorplan clock-report scan-shift check-views
 RTL_CHECKS = $(foreach grade,$(GRADES),fourstate-$(grade) latency-$(grade))
-SIGNOFF_MAKE = $(MAKE) --no-print-directory PNR=$(PNR) FINAL_DB=$(FINAL_DB) CHECKS_DIR=$(SIGNOFF_DIR)/checks
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 PNR=$(PNR) FINAL_DB=$(FINAL_DB) CHECKS_DIR=$(SIGNOFF_DIR)/checks
 
-SIGNOFF_FLOW_TARGETS = $(VIEWS) $(VIEW_COMPARISON) $(PNR)/sram/$(SRAM_CELL).lef check-power-sources
+SIGNOFF_FLOW_TARGETS = $(VIEWS) $(VIEW_COMPARISON) $(PNR)/sram/$(SRAM_CELL).lef check-power-sources $(GRADE_DESIGN)
 
-.PHONY: signoff signoff-level signoff-grade
+.PHONY: signoff signoff-flow signoff-level signoff-grade
 
 # One layout, signed off at 78 MHz with the project's own checks, and by
-# the command again under the 83.3 MHz grade's configuration.
+# the command again under the 83.3 MHz grade's configuration. Once the
+# layout is built the two run side by side on half the threads each,
+# because sign-off's DRC keeps one thread busy for most of an hour (2,907 s
+# in run r19).
 GRADE_SIGNOFF_DIR = $(PNR)/signoff_83mhz
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 signoff:
+	@$(MAKE) --no-print-directory signoff-flow
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-level signoff-grade THREADS=$(SIGNOFF_THREADS) || status=1; \
 	echo; echo "$(SIGNOFF_CONFIG) in $(SIGNOFF_DIR)"; cat $(SIGNOFF_DIR)/summary.txt || status=1; \
 	echo; echo "$(GRADE_CONFIG) in $(GRADE_SIGNOFF_DIR)"; grep '^SIGNOFF ' $(GRADE_SIGNOFF_DIR)/signoff.log | tail -1 || status=1; \
 	grep -qxE 'PASS|OPEN' $(GRADE_SIGNOFF_DIR)/signoff.verdict || status=1; \
 	exit $$status
 
-signoff-grade: $(GRADE_DESIGN) $(SIGNOFF_FLOW_TARGETS)
-	@rm -f $(GRADE_SIGNOFF_DIR)/signoff.verdict
-	$(MAKE) --no-print-directory signoff-signoff SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR)
-
-signoff-level:
+signoff-flow:
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(SIGNOFF_DIR)/*.verdict
+	@rm -f $(SIGNOFF_DIR)/*.verdict $(GRADE_SIGNOFF_DIR)/signoff.verdict
 	@verdict=FAIL; \
 	if $(SIGNOFF_MAKE) $(SIGNOFF_FLOW_TARGETS) 2>&1 | tee $(SIGNOFF_DIR)/flow.log; then verdict=PASS; fi; \
 	echo $$verdict > $(SIGNOFF_DIR)/flow.verdict
+
+signoff-grade:
+	@mkdir -p $(GRADE_SIGNOFF_DIR)
+	@rm -f $(GRADE_SIGNOFF_DIR)/signoff.verdict
+	@if grep -qx PASS $(SIGNOFF_DIR)/flow.verdict 2>/dev/null; then \
+	  $(MAKE) --no-print-directory signoff-signoff SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR); \
+	else \
+	  echo "$(GRADE_CONFIG): not run, since the flow failed ($(SIGNOFF_DIR)/flow.log)"; \
+	  echo FAIL > $(GRADE_SIGNOFF_DIR)/signoff.verdict; \
+	fi
+
+signoff-level:
+	@test -f $(SIGNOFF_DIR)/flow.verdict || { echo "$(SIGNOFF_DIR)/flow.verdict is missing: make signoff-flow first"; exit 1; }
 	@checks="$(RTL_CHECKS)"; \
 	if grep -qx PASS $(SIGNOFF_DIR)/flow.verdict; then checks="$(LAYOUT_CHECKS) $$checks"; fi; \
 	$(SIGNOFF_MAKE) -k $$(printf 'signoff-%s ' $$checks) || true
