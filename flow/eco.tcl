@@ -45,9 +45,11 @@ proc add_diodes {report} {
   set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
   set diode_pin [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]
   set before [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  set buffer_master [[ord::get_db] findMaster $::env(ANTENNA_BUFFER)]
   set nets {}
   set diodes {}
   set added 0
+  set buffered 0
   global_route -start_incremental
   dict for {pin net_name} [violating_pins $report] {
     set iterm [$block findITerm $pin]
@@ -58,6 +60,33 @@ proc add_diodes {report} {
       utl::error FLW 801 "antenna report names an unknown pin $pin"
     }
     set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+
+    # A pin that is still over the ratio with two of these diodes on its net
+    # has them on another piece of the lowest metal: in run r22 a 101 um
+    # met1 run reached a scan input, and its six diodes joined the net on
+    # met2. The pin gets a buffer beside it instead, and the run ends on the
+    # buffer's input, whose gate is about nine times that of a register's.
+    set earlier [lmap peer [$net getITerms] {expr {[string match antenna_diode_* [[$peer getInst] getName]] ? $peer : [continue]}}]
+    if {[llength $earlier] >= 2} {
+      set index 0
+      while {[$block findInst antenna_buffer_$index] ne "NULL" || [$block findNet antenna_buffer_net_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $buffer_master antenna_buffer_$index]
+      set output [odb::dbNet_create $block antenna_buffer_net_$index]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend diodes $buffer
+      lappend nets $net $output
+      incr buffered
+      continue
+    }
+
     set index 0
     while {[$block findInst antenna_diode_$index] ne "NULL"} {
       incr index
@@ -65,7 +94,6 @@ proc add_diodes {report} {
     set diode [odb::dbInst_create $block $master antenna_diode_$index]
     lappend diodes $diode
     [$diode findITerm $diode_pin] connect $net
-    lassign [[$iterm getInst] getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     lappend nets $net
@@ -88,7 +116,7 @@ proc add_diodes {report} {
   }
   access_nets
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_antenna_congestion.rpt
-  puts "eco antenna round: $added diodes on [llength [lsort -unique $nets]] nets"
+  puts "eco antenna round: $added diodes and $buffered buffers on [llength [lsort -unique $nets]] nets"
 }
 
 # Signal nets of the cells that stand within a site of the given cells in
