@@ -226,6 +226,37 @@ proc access_nets {} {
   return $nets
 }
 
+# The right-hand cells of abutting pairs of the given masters, in either
+# order, keyed by name.
+proc npc_pairs {pairs} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set found [dict create]
+  dict for {y cells} $rows {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x0 x1 inst
+      if {$previous ne "" && [lindex $previous 1] == $x0} {
+        set left [[[lindex $previous 2] getMaster] getName]
+        set right [[$inst getMaster] getName]
+        foreach {first second} $pairs {
+          if {($left eq $first && $right eq $second) || ($left eq $second && $right eq $first)} {
+            dict set found [$inst getName] $inst
+          }
+        }
+      }
+      set previous $cell
+    }
+  }
+  return $found
+}
+
 proc route_changed {arguments} {
   if {![catch {detailed_route {*}$arguments} message]} {
     return
@@ -316,11 +347,18 @@ switch $::env(STEP) {
     # on each side. Abutting a register, a new delay cell left its reset
     # pin without an access point (DRT-1231 in r07, also with the
     # neighbours' wires destroyed).
+    # The right-hand cell of each abutting pair in NPC_PAIRS moves with
+    # them, since the two cells' nitride poly cut shapes meet with a step
+    # that breaks the kit's npc.2 rule (run r22: an o21ai_0 beside an
+    # and2_0, seen only in sign-off's DRC).
+    set spaced [npc_pairs $::env(NPC_PAIRS)]
+    puts "eco: [dict size $spaced] cells abut a cell that breaks npc.2 beside them"
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-          && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]} {
+          && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]
+          && ![dict exists $spaced $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       } elseif {[$inst getPlacementStatus] eq "PLACED"} {
