@@ -267,3 +267,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      - r21_line_counters_layout
+   * - r22
+     - line counters, incremental global routes allowed to leave overflow; whole sign-off with ``--record`` under both grades
+     - +0.368 (rx_clk); -0.027 (core_clk at 12.0 ns)
+     - -0.027 (12.0 ns)
+     - +0.086
+     - 46 (one track in each of 46 gcells, end of global routing)
+     - 0
+     - 706,834
+     - r22_line_counters_signoff

@@ -4,63 +4,58 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of run r19 (commit 7201d43), drawn from `build/pnr/7_eco.odb` by the picture step of `flow/place.tcl` and reduced as `make images` does: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, most of it under bank 3 (median x 2,685 um), and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
+The routed layout of run r22 (commit 08b1e32), drawn from `build/pnr/7_eco.odb` by `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices with their line counters above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
 
 **Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches are kept in `eco/` (`eco.mk`, `netlist_diff.py`, `unflagged_bytes.tcl` and its two patches), with `signoff/dalea_brg_eco.toml` and `tests/eco_checks.mk`. The Makefile includes none of them, so neither `make signoff` nor CI reads them: they run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
 **Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, and falls back to matching by time after a loss of lock. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-Run r19 (`runs/r19_repaired_rtl_layout.rst`) is the last layout that went through sign-off: a clean checkout of commit 7201d43, with line windows matched by time and the settings switched while every lane was unlocked, through `make signoff THREADS=12` with `--record` under both configurations. Under `dalea_brg` every check passed but `crossings` (entry names, corrected in commit 4549c01) and `slack` (a stale pending row), with setup +0.921 ns at 12.8 ns, and under `dalea_brg_83mhz` the same two, with setup +0.121 ns at 12.0 ns. `runs/signoff.csv` holds r19's record under both configurations. The tables below are r19's.
+Run r22 (`runs/r22_line_counters_signoff.rst`) is the first layout of this RTL through sign-off: a clean checkout of commit 08b1e32 through `make signoff THREADS=12 SIGNOFF_FLAGS=--record`, under both configurations, on run r21's build folder, whose stages up to global routing matched the checkout by content. Every one of the project's own checks passed. Under `dalea_brg` every check of the command passed but `antenna` (4 nets over the ratio after the closing ECO) and `drc` (one npc.2 marker between two abutting cells in `u_regs`), with setup +0.368 ns (rx_clk) and +0.773 ns on the core clock at 12.8 ns. Under `dalea_brg_83mhz` the same two failed, and `slack` with -0.027 ns at 12.0 ns on the pop decision. `tb/pending` holds these rows, and `runs/signoff.csv` holds r22's record under both configurations. Commits b7e9cc7 and 4f67393 mend the antenna nets and the npc.2 pair in the closing ECO; they have not been through sign-off. Runs r20 and r21 (`runs/r20_shared_line_tagger.rst`, `runs/r21_line_counters_layout.rst`) record the two layouts of the line-count matching that stopped at global routing.
 
-The RTL has since changed in two steps, and neither has a layout that reached detailed routing:
+## Targets and results of run r22's layout at 78 MHz
 
-- Run r20 (`runs/r20_shared_line_tagger.rst`, commit a20fa75) had the lines matched by count in one shared tagger. Its round trip across the strip in the rx domain gave -4.110 ns on `rx_clk` and an overflow of 375 at global routing, and the run was stopped.
-- Run r21 (`runs/r21_line_counters_layout.rst`, commit 8798dd6) has a line counter in each lane slice, and 41,436 cells in synthesis (r19: 39,113). At global routing before repair it had no overflow, `rx_clk` -2.434 ns and the core -0.639 ns, repaired to +0.010 ns. The global router then stopped with `GRT-0232` (congestion too high) in the antenna repair's reroute of the nets that its 7,740 diodes changed, about 80 minutes into the stage.
+Every figure is from sign-off under `dalea_brg` in run r22, on `build/pnr/7_eco` of commit 08b1e32, unless the row says otherwise. Release 1.2's figures are in `runs/r13_release_1_2.rst`, and run r19's, of the RTL before the line counters, in `runs/r19_repaired_rtl_layout.rst`.
 
-`tb/pending` is empty, since no grade has a figure from a layout of this RTL. The next work is a layout of commit 8798dd6's RTL through that stage. A `make signoff` from a clean checkout then needs `SIGNOFF_FLAGS=--record` first, because `runs/signoff.csv` holds r19's figures, and `--release` afterwards.
-
-## Targets and results of run r19's layout at 78 MHz
-
-Every figure is from sign-off under `dalea_brg` in run r19, on `build/pnr/7_eco`, unless the row says otherwise. The layout is of commit 7201d43's RTL, before the line counters and the settings switch on the frame state. Release 1.2's figures are in `runs/r13_release_1_2.rst`.
-
-| target | specification | measured | source in r19 |
+| target | specification | measured | source in r22 |
 |---|---|---|---|
-| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.921 ns (`g_slice[0].u_fifo/status[1]` to `g_slice[7].u_fifo/keep_q`, the pop decision); the PPI ports lie in the same path group | sign-off `slack` |
-| PPI outputs | 5.8 ns output delay | worst `ppi_data` setup +2.466 ns at ss (`ppi_data[45]`), hold +0.325 ns at ff (`ppi_data[13]`); +1.666 ns setup at 12.0 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
-| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +5.15 ns, hclk +1.10 ns, recovery +6.51 ns | sign-off `slack` |
-| hold | 50 ps uncertainty, ss and ff, both modes | +0.094 ns worst (ff), +0.172 ns (tt), +0.348 ns (ss) | sign-off `slack` |
-| shift mode | every clock at 50 ns | setup +5.11 ns, hold +0.094 ns | sign-off `slack` |
-| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.716 ns at ss (`addr1[6]` of bank 5, an SRAM input held to 1.5 ns by the SDC), worst capacitance 47.6 fF against 50.4 fF | sign-off `electrical` |
-| antenna | no violation | 0 nets over the ratio, after the closing ECO's antenna rounds (218, 21, 4 and 1 diodes) | sign-off `antenna` |
-| equivalence | the layout equals the RTL's synthesis | 112 outputs and 11,136 registers proved | sign-off `equiv` |
+| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.773 ns (`g_slice[7].u_fifo/status[10]` to `g_slice[0].u_fifo/status[7]`, the pop decision); the PPI ports lie in the same path group | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| PPI outputs | 5.8 ns output delay | worst `ppi_data` setup +2.643 ns at ss (`ppi_data[48]`), hold +0.272 ns at ff (`ppi_data[14]`); +1.843 ns setup at 12.0 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +0.368 ns (`u_tagger/window[3]` to `u_tagger/window[13]`, through the line counters), hclk +0.997 ns, recovery +6.215 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| hold | 50 ps uncertainty, ss and ff, both modes | +0.086 ns worst (ff), +0.178 ns (tt), +0.399 ns (ss) | sign-off `slack` |
+| shift mode | every clock at 50 ns | setup +4.28 ns, hold +0.086 ns | sign-off `slack` |
+| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.488 ns at ss (`addr0[6]` of bank 4, an SRAM input held to 1.5 ns by the SDC), worst capacitance 48.4 fF against 50.4 fF | sign-off `electrical` |
+| antenna | no violation | **missed**: 4 nets over the ratio after the closing ECO's antenna rounds (224, 28, 9 and 4 diodes, then twice 4), the worst 1,546 against 400 at `g_slice[6].u_bank/read_pending_q`; listed in `tb/pending` | sign-off `antenna` |
+| equivalence | the layout equals the RTL's synthesis | 112 outputs and 11,213 registers proved | sign-off `equiv` |
 | throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the RTL and on both netlists | sign-off `bench`, `gatesim` |
 | packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
 | unflagged PPI bytes | 0 in every cycle after the core reset | every run of the testbench, and the four-state simulation at 12.8 and 12.0 ns | sign-off `bench`, own checks `fourstate-78mhz`, `fourstate-83mhz` |
 | read issue to PPI word | 6 core cycles | 6 cycles at 12.8 and 12.0 ns | own checks `latency-78mhz`, `latency-83mhz` |
-| core-domain skew | within 0.7 ns at every corner | 0.645 ns at ss, 0.417 ns at tt, 0.251 ns at ff (with derates below the spine) | own check `clock-report` |
-| clock-pin slew | at most 150 ps at tt | 121.0 ps worst | sign-off `clocks` |
-| registers at port paths | within the port skew bounds | 0.164 ns worst (rx_clk at ss) | sign-off `clocks` |
-| insertion delay | | mean arrival at ss / tt / ff: core 5.18 / 2.99 / 2.00 ns, rx 4.79 / 2.74 / 1.81 ns, hclk 2.56 / 1.47 / 0.99 ns | sign-off `clocks` |
-| static IR drop | within 3% per rail at 6 mW per SRAM | 0.77% (13.8 mV) on VGND, 0.72% on VPWR | sign-off `ir` |
-| power | | 151.0 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | sign-off `power` |
-| size | about 35,000 cells | 36,603 logic cells (39,113 cells in synthesis), `REORDER_DEPTH` 9 | sign-off `size` |
-| approved cells | no banned cell at any checkpoint | 0 banned cells at every stage database and in `7_eco` (481,577 instances of 182 kinds) and in the hand-off netlist | own check `cell-proof` |
-| outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, 51.4% utilization | sign-off `goals`, `placement` |
-| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); each of the five survivors in the changed units is caught by one of the project's own cases (verification plan, section Mutants caught by the cases) | sign-off `mutants` |
+| core-domain skew | within 0.7 ns at every corner | 0.665 ns at ss, 0.435 ns at tt, 0.254 ns at ff (with derates below the spine) | own check `clock-report` |
+| clock-pin slew | at most 150 ps at tt | 124.8 ps worst | sign-off `clocks` |
+| registers at port paths | within the port skew bounds | 0.195 ns worst (rx_clk at ss, bound 0.625 ns) | sign-off `clocks` |
+| insertion delay | | mean arrival at ss / tt / ff: core 5.32 / 3.06 / 2.05 ns, rx 4.79 / 2.74 / 1.81 ns, hclk 2.49 / 1.42 / 0.96 ns | sign-off `clocks` |
+| static IR drop | within 3% per rail at 6 mW per SRAM | 0.77% (13.9 mV) on VGND, 0.73% (13.1 mV) on VPWR | sign-off `ir` |
+| power | | 152.5 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | sign-off `power` |
+| size | about 35,000 cells | 38,753 logic cells (41,436 cells in synthesis), `REORDER_DEPTH` 9 | sign-off `size` |
+| approved cells | no banned cell at any checkpoint | 0 banned cells at every stage database and in `7_eco` (482,360 instances of 181 kinds) and in the hand-off netlist | own check `cell-proof` |
+| outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, 51.8% utilization | sign-off `goals`, `placement` |
+| DRC and LVS | clean | **missed**: 1 marker (npc.2, where `u_regs/_2796_`, an `o21ai_0`, abuts `u_regs/_2795_`, an `and2_0`), listed in `tb/pending`; LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 98.7% lines, 97.3% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); of the six survivors, four are caught by the project's own cases and two no sequence at the ports can show (verification plan, sections Mutants caught by the cases and Surviving mutants) | sign-off `mutants` |
 
-Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r19's record under `dalea_brg`. On commit 8798dd6's RTL, sign-off's function checks (`signoff run signoff/dalea_brg.toml --only lock,design,bench,coverage,mutants`) pass with 98.7% of lines and 97.3% of branches covered and 27 of 30 mutants caught, 17 of 20 in control; of the six survivors, four are caught by the project's own cases and two no sequence at the ports can show (verification plan, section Surviving mutants).
+Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r22's record under both configurations.
 
 Known weaknesses:
 
-- The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.921 ns at 12.8 ns in run r19, after the closing ECO took it from -0.523 to +0.121 ns at 12.0 ns. About 3.4 ns of it is the wire there and back.
+- The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.773 ns at 12.8 ns in run r22, after the closing ECO took it from -0.520 to -0.027 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
+- The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.368 ns of 20.83 ns in run r22.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines, and the frame end packet then waits for the next frame. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
 - A lane's first line after a loss of lock or a link clear is matched by time. At line periods of 20 words or less that line can join the previous line's window, and the lane is then one line behind for the rest of the frame (row C2). A lane more than two line periods late is matched by time in the same way (row C3), and two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
 - A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
-- No layout of the current RTL exists. Run r21's global routing stage stopped with `GRT-0232` after the antenna repair (`runs/r21_line_counters_layout.rst`), so the figures of the tables are run r19's, of an RTL that matched lines by time.
+- Run r22 misses two sign-off checks under `dalea_brg`: four nets over the antenna ratio and one npc.2 DRC marker. The closing ECO's buffers for pins that two diodes leave over the ratio (commit b7e9cc7) and its separation of `o21ai_0` and `and2_0` pairs (commit 4f67393, which knows only that one pair of the kit's cells) were each tried on a copy of r22's databases and have not been through sign-off.
+- Global routing ends with 46 gcells over capacity by one track in the north band (run r22), which detailed routing resolves.
 - Sign-off's design check takes at most 12 testbench runs, so the project's fault cases (`make bench-cases`, `make bench-faults`) run in CI but not in sign-off's bench, coverage and mutants.
-- The closing ECO's retry for a pin without an access point (`DRT-1231`), which fired in runs r10, r11, r13 and r15, did not fire in run r19, with cells moved off the edges of the router's first-pass squares (41 moved, 3 without room). The retry stays in `flow/eco.tcl` until more runs show the same.
+- The closing ECO's retry for a pin without an access point (`DRT-1231`), which fired in runs r10, r11, r13 and r15, did not fire in runs r19 and r22, with cells moved off the edges of the router's first-pass squares (r22: 49 moved, 4 without room). The retry stays in `flow/eco.tcl` until more runs show the same.
 - CI (`.ci/run` in a clean clone with an empty HOME) took 45 minutes 49 seconds on commit ecf22dc with run r20 beside it on the machine, and 41 minutes 8 seconds on commit 2c97fe2 with run r21 beside it, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
@@ -69,7 +64,7 @@ Known weaknesses:
 
 ## The 83.3 MHz grade
 
-Run r19's layout, built to 12.0 ns, meets the 83.3 MHz grade's timing: sign-off under `dalea_brg_83mhz` gives setup +0.121 ns at ss on the pop decision (`g_slice[0].u_fifo/status[1]` to `g_slice[7].u_fifo/keep_q`) and hold +0.094 ns at ff, with rx_clk +5.15 ns, hclk +1.10 ns and recovery +5.71 ns. Its `slack` check failed only because `tb/pending` still held this grade's setup row while nothing failed under it, and its `crossings` check on the entry names that commit 4549c01 corrects, as under `dalea_brg`. The row has gone from `tb/pending`, which is now empty. Sign-off under `dalea_brg_83mhz` gave `SIGNOFF FAIL dalea_brg_83mhz (not signed off): 27 passed; failed: crossings, slack`, with DRC, LVS and every other check passing. Every figure that does not depend on the core period is the one of the 78 MHz table, and the workload's power at 12.0 ns is 155.6 mW. The testbench's 11 runs pass at 12.0 ns with 12 `LP_GAP` gaps checked, a 4,096-pixel packet takes 769 cycles, and a write of `CLK_START` below 30 stores 30 (`regs` and `phy` runs at both periods).
+Run r22's layout, built to 12.0 ns, misses the 83.3 MHz grade's setup by 0.027 ns on one endpoint: sign-off under `dalea_brg_83mhz` gives -0.027 ns at ss on the pop decision (`g_slice[7].u_fifo/status[10]` to `g_slice[0].u_fifo/status[7]`), hold +0.086 ns at ff, PPI outputs +1.843 ns and recovery +5.415 ns. It gave `SIGNOFF FAIL dalea_brg_83mhz (not signed off): 26 passed; failed: antenna, drc, slack`, with the same antenna nets and DRC marker as under `dalea_brg`, and `tb/pending` holds the three rows. Every figure that does not depend on the core period is the one of the 78 MHz table, and the workload's power at 12.0 ns is 157.1 mW. The testbench's runs pass at 12.0 ns in sign-off's bench with 12 `LP_GAP` gaps checked, and a 4,096-pixel packet takes 769 cycles. Run r19's layout, of the RTL that matched lines by time, met this grade with +0.121 ns (`runs/r19_repaired_rtl_layout.rst`).
 
 ## Building
 
@@ -86,7 +81,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make cts route finish` | clock trees, timing repair, routing, fill and the final database, DEF and GDS |
 | `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with a final round on the ECO's own extraction: the handed-off database |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's derated timing |
-| `make signoff` | every stage from a clean checkout, the views, `signoff run` under `dalea_brg` with the project's own checks, then `signoff run` under `dalea_brg_83mhz` on the same layout; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
+| `make signoff` | every stage from a clean checkout and the views, then `signoff run` under `dalea_brg` with the project's own checks and `signoff run` under `dalea_brg_83mhz` on the same layout, side by side on half the threads each; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs, the eight sensor-only fault cases and the skew FIFO unit bench in Verilator |
 | `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): nineteen cases with resets in traffic, register writes, PHY counts, late, early and missing lane lines and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
