@@ -56,7 +56,7 @@ Known weaknesses:
 - Global routing ends with 46 gcells over capacity by one track in the north band (run r22), which detailed routing resolves.
 - Sign-off's design check takes at most 12 testbench runs, so the project's fault cases (`make bench-cases`, `make bench-faults`) run in CI but not in sign-off's bench, coverage and mutants.
 - The closing ECO's retry for a pin without an access point (`DRT-1231`), which fired in runs r10, r11, r13 and r15, did not fire in runs r19 and r22, with cells moved off the edges of the router's first-pass squares (r22: 49 moved, 4 without room). The retry stays in `flow/eco.tcl` until more runs show the same.
-- CI (`.ci/run` in a clean clone with an empty HOME) took 45 minutes 49 seconds on commit ecf22dc with run r20 beside it on the machine, and 41 minutes 8 seconds on commit 2c97fe2 with run r21 beside it, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 47 minutes 19 seconds on commit b7e9cc7 with the sign-off of run r22 and the closing ECO of run r23 beside it on the machine, and 41 minutes 8 seconds on commit 2c97fe2 with run r21 beside it, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
 - The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
