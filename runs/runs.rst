@@ -276,3 +276,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 706,834
      - r22_line_counters_signoff
+   * - r23
+     - the closing ECO's antenna buffers and npc.2 separation; whole sign-off with ``--record`` under both grades, ``SIGNOFF PASS dalea_brg``
+     - +0.408 (rx_clk); -0.031 (core_clk at 12.0 ns)
+     - -0.066 (12.0 ns)
+     - +0.086
+     - 46 (as r22)
+     - 0
+     - 706,852
+     - r23_closing_eco_fixes

@@ -4,58 +4,58 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of run r22 (commit 08b1e32), drawn from `build/pnr/7_eco.odb` by `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices with their line counters above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
+The routed layout of run r22 (commit 08b1e32; run r23 changed only the closing ECO's few cells), drawn from `build/pnr/7_eco.odb` by `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices with their line counters above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
 
 **Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches are kept in `eco/` (`eco.mk`, `netlist_diff.py`, `unflagged_bytes.tcl` and its two patches), with `signoff/dalea_brg_eco.toml` and `tests/eco_checks.mk`. The Makefile includes none of them, so neither `make signoff` nor CI reads them: they run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
 **Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, and falls back to matching by time after a loss of lock. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-Run r22 (`runs/r22_line_counters_signoff.rst`) is the first layout of this RTL through sign-off: a clean checkout of commit 08b1e32 through `make signoff THREADS=12 SIGNOFF_FLAGS=--record`, under both configurations, on run r21's build folder, whose stages up to global routing matched the checkout by content. Every one of the project's own checks passed. Under `dalea_brg` every check of the command passed but `antenna` (4 nets over the ratio after the closing ECO) and `drc` (one npc.2 marker between two abutting cells in `u_regs`), with setup +0.368 ns (rx_clk) and +0.773 ns on the core clock at 12.8 ns. Under `dalea_brg_83mhz` the same two failed, and `slack` with -0.027 ns at 12.0 ns on the pop decision. `tb/pending` holds these rows, and `runs/signoff.csv` holds r22's record under both configurations. Commits b7e9cc7 and 4f67393 mend the antenna nets and the npc.2 pair in the closing ECO; they have not been through sign-off. Runs r20 and r21 (`runs/r20_shared_line_tagger.rst`, `runs/r21_line_counters_layout.rst`) record the two layouts of the line-count matching that stopped at global routing.
+Run r23 (`runs/r23_closing_eco_fixes.rst`) is the latest sign-off, and every one of the project's own checks passed in it: a clean checkout of commit 4f67393 through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, on a copy of run r22's build folder, whose stages up to `6_final` matched the checkout by content. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.408 ns (rx_clk) and +0.769 ns on the core clock at 12.8 ns. That was a record run, which counts the extra benches for mutants and coverage, so release 2.0 still needs a run with `--release`. Under `dalea_brg_83mhz` only `slack` failed, with -0.031 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row. `runs/signoff.csv` holds r23's record under both configurations. Run r22 (`runs/r22_line_counters_signoff.rst`, commit 08b1e32) was the first layout of this RTL through sign-off, and it failed `antenna` (4 nets) and `drc` (one npc.2 marker), which the closing ECO of commits b7e9cc7 and 4f67393 mends. Runs r20 and r21 (`runs/r20_shared_line_tagger.rst`, `runs/r21_line_counters_layout.rst`) record the two layouts of the line-count matching that stopped at global routing.
 
-## Targets and results of run r22's layout at 78 MHz
+## Targets and results of run r23's layout at 78 MHz
 
-Every figure is from sign-off under `dalea_brg` in run r22, on `build/pnr/7_eco` of commit 08b1e32, unless the row says otherwise. Release 1.2's figures are in `runs/r13_release_1_2.rst`, and run r19's, of the RTL before the line counters, in `runs/r19_repaired_rtl_layout.rst`.
+Every figure is from sign-off under `dalea_brg` in run r23, on `build/pnr/7_eco` of commit 4f67393, unless the row says otherwise. Release 1.2's figures are in `runs/r13_release_1_2.rst`, and run r19's, of the RTL before the line counters, in `runs/r19_repaired_rtl_layout.rst`.
 
-| target | specification | measured | source in r22 |
+| target | specification | measured | source in r23 |
 |---|---|---|---|
-| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.773 ns (`g_slice[7].u_fifo/status[10]` to `g_slice[0].u_fifo/status[7]`, the pop decision); the PPI ports lie in the same path group | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
-| PPI outputs | 5.8 ns output delay | worst `ppi_data` setup +2.643 ns at ss (`ppi_data[48]`), hold +0.272 ns at ff (`ppi_data[14]`); +1.843 ns setup at 12.0 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
-| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +0.368 ns (`u_tagger/window[3]` to `u_tagger/window[13]`, through the line counters), hclk +0.997 ns, recovery +6.215 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
-| hold | 50 ps uncertainty, ss and ff, both modes | +0.086 ns worst (ff), +0.178 ns (tt), +0.399 ns (ss) | sign-off `slack` |
+| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.769 ns (`g_slice[7].u_fifo/status[10]` to `g_slice[0].u_fifo/status[7]`, the pop decision); the PPI ports lie in the same path group | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| PPI outputs | 5.8 ns output delay | worst `ppi_data` setup +2.641 ns at ss (`ppi_data[48]`), hold +0.273 ns at ff (`ppi_data[14]`); +1.841 ns setup at 12.0 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +0.408 ns (`u_tagger/window[3]` to `u_tagger/window[13]`, through the line counters), hclk +0.997 ns, recovery +6.228 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| hold | 50 ps uncertainty, ss and ff, both modes | +0.086 ns worst (ff), +0.178 ns (tt), +0.398 ns (ss) | sign-off `slack` |
 | shift mode | every clock at 50 ns | setup +4.28 ns, hold +0.086 ns | sign-off `slack` |
-| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.488 ns at ss (`addr0[6]` of bank 4, an SRAM input held to 1.5 ns by the SDC), worst capacitance 48.4 fF against 50.4 fF | sign-off `electrical` |
-| antenna | no violation | **missed**: 4 nets over the ratio after the closing ECO's antenna rounds (224, 28, 9 and 4 diodes, then twice 4), the worst 1,546 against 400 at `g_slice[6].u_bank/read_pending_q`; listed in `tb/pending` | sign-off `antenna` |
+| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.490 ns at ss (`addr0[5]` of bank 4, an SRAM input held to 1.5 ns by the SDC), worst capacitance 48.3 fF against 50.4 fF | sign-off `electrical` |
+| antenna | no violation | 0 nets over the ratio, after the closing ECO's antenna rounds (223 diodes, 15 diodes, then 2 diodes and 4 `buf_16` beside pins that two diodes had left over the ratio) | sign-off `antenna` |
 | equivalence | the layout equals the RTL's synthesis | 112 outputs and 11,213 registers proved | sign-off `equiv` |
 | throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the RTL and on both netlists | sign-off `bench`, `gatesim` |
 | packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
 | unflagged PPI bytes | 0 in every cycle after the core reset | every run of the testbench, and the four-state simulation at 12.8 and 12.0 ns | sign-off `bench`, own checks `fourstate-78mhz`, `fourstate-83mhz` |
 | read issue to PPI word | 6 core cycles | 6 cycles at 12.8 and 12.0 ns | own checks `latency-78mhz`, `latency-83mhz` |
-| core-domain skew | within 0.7 ns at every corner | 0.665 ns at ss, 0.435 ns at tt, 0.254 ns at ff (with derates below the spine) | own check `clock-report` |
-| clock-pin slew | at most 150 ps at tt | 124.8 ps worst | sign-off `clocks` |
-| registers at port paths | within the port skew bounds | 0.195 ns worst (rx_clk at ss, bound 0.625 ns) | sign-off `clocks` |
-| insertion delay | | mean arrival at ss / tt / ff: core 5.32 / 3.06 / 2.05 ns, rx 4.79 / 2.74 / 1.81 ns, hclk 2.49 / 1.42 / 0.96 ns | sign-off `clocks` |
+| core-domain skew | within 0.7 ns at every corner | 0.663 ns at ss, 0.433 ns at tt, 0.257 ns at ff (with derates below the spine) | own check `clock-report` |
+| clock-pin slew | at most 150 ps at tt | 123.8 ps worst | sign-off `clocks` |
+| registers at port paths | within the port skew bounds | 0.203 ns worst (rx_clk at ss, bound 0.625 ns) | sign-off `clocks` |
+| insertion delay | | mean arrival at ss / tt / ff: core 5.33 / 3.07 / 2.06 ns, rx 4.80 / 2.75 / 1.81 ns, hclk 2.49 / 1.42 / 0.96 ns | sign-off `clocks` |
 | static IR drop | within 3% per rail at 6 mW per SRAM | 0.77% (13.9 mV) on VGND, 0.73% (13.1 mV) on VPWR | sign-off `ir` |
 | power | | 152.5 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | sign-off `power` |
 | size | about 35,000 cells | 38,753 logic cells (41,436 cells in synthesis), `REORDER_DEPTH` 9 | sign-off `size` |
-| approved cells | no banned cell at any checkpoint | 0 banned cells at every stage database and in `7_eco` (482,360 instances of 181 kinds) and in the hand-off netlist | own check `cell-proof` |
+| approved cells | no banned cell at any checkpoint | 0 banned cells at every stage database and in `7_eco` (482,295 instances of 181 kinds) and in the hand-off netlist | own check `cell-proof` |
 | outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, 51.8% utilization | sign-off `goals`, `placement` |
-| DRC and LVS | clean | **missed**: 1 marker (npc.2, where `u_regs/_2796_`, an `o21ai_0`, abuts `u_regs/_2795_`, an `and2_0`), listed in `tb/pending`; LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | 98.7% lines, 97.3% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); of the six survivors, four are caught by the project's own cases and two no sequence at the ports can show (verification plan, sections Mutants caught by the cases and Surviving mutants) | sign-off `mutants` |
 
-Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r22's record under both configurations.
+Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r23's record under both configurations.
 
 Known weaknesses:
 
-- The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.773 ns at 12.8 ns in run r22, after the closing ECO took it from -0.520 to -0.027 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
-- The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.368 ns of 20.83 ns in run r22.
+- The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.769 ns at 12.8 ns in run r23, after the closing ECO took it from -0.520 to -0.031 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
+- The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.408 ns of 20.83 ns in run r23.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines, and the frame end packet then waits for the next frame. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
 - A lane's first line after a loss of lock or a link clear is matched by time. At line periods of 20 words or less that line can join the previous line's window, and the lane is then one line behind for the rest of the frame (row C2). A lane more than two line periods late is matched by time in the same way (row C3), and two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
 - A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
-- Run r22 misses two sign-off checks under `dalea_brg`: four nets over the antenna ratio and one npc.2 DRC marker. The closing ECO's buffers for pins that two diodes leave over the ratio (commit b7e9cc7) and its separation of `o21ai_0` and `and2_0` pairs (commit 4f67393, which knows only that one pair of the kit's cells) were each tried on a copy of r22's databases and have not been through sign-off.
+- The closing ECO's separation of abutting cells (`NPC_PAIRS`) knows only the one pair that run r22's DRC showed (`o21ai_0` beside `and2_0`); other pairs of the kit's cells may break npc.2 in another placement.
 - Global routing ends with 46 gcells over capacity by one track in the north band (run r22), which detailed routing resolves.
 - Sign-off's design check takes at most 12 testbench runs, so the project's fault cases (`make bench-cases`, `make bench-faults`) run in CI but not in sign-off's bench, coverage and mutants.
-- The closing ECO's retry for a pin without an access point (`DRT-1231`), which fired in runs r10, r11, r13 and r15, did not fire in runs r19 and r22, with cells moved off the edges of the router's first-pass squares (r22: 49 moved, 4 without room). The retry stays in `flow/eco.tcl` until more runs show the same.
+- The closing ECO's retry for a pin without an access point (`DRT-1231`), which fired in runs r10, r11, r13 and r15, did not fire in runs r19, r22 and r23, with cells moved off the edges of the router's first-pass squares (r22: 49 moved, 4 without room). The retry stays in `flow/eco.tcl` until more runs show the same.
 - CI (`.ci/run` in a clean clone with an empty HOME) took 47 minutes 19 seconds on commit b7e9cc7 with the sign-off of run r22 and the closing ECO of run r23 beside it on the machine, and 41 minutes 8 seconds on commit 2c97fe2 with run r21 beside it, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
@@ -64,7 +64,7 @@ Known weaknesses:
 
 ## The 83.3 MHz grade
 
-Run r22's layout, built to 12.0 ns, misses the 83.3 MHz grade's setup by 0.027 ns on one endpoint: sign-off under `dalea_brg_83mhz` gives -0.027 ns at ss on the pop decision (`g_slice[7].u_fifo/status[10]` to `g_slice[0].u_fifo/status[7]`), hold +0.086 ns at ff, PPI outputs +1.843 ns and recovery +5.415 ns. It gave `SIGNOFF FAIL dalea_brg_83mhz (not signed off): 26 passed; failed: antenna, drc, slack`, with the same antenna nets and DRC marker as under `dalea_brg`, and `tb/pending` holds the three rows. Every figure that does not depend on the core period is the one of the 78 MHz table, and the workload's power at 12.0 ns is 157.1 mW. The testbench's runs pass at 12.0 ns in sign-off's bench with 12 `LP_GAP` gaps checked, and a 4,096-pixel packet takes 769 cycles. Run r19's layout, of the RTL that matched lines by time, met this grade with +0.121 ns (`runs/r19_repaired_rtl_layout.rst`).
+Run r23's layout, built to 12.0 ns, misses the 83.3 MHz grade's setup by 0.031 ns on three endpoints: sign-off under `dalea_brg_83mhz` gives -0.031 ns at ss on the pop decision (`g_slice[7].u_fifo/status[10]` to `g_slice[0].u_fifo/status[7]`, 0.066 ns in all), hold +0.086 ns at ff, PPI outputs +1.841 ns and recovery +5.428 ns. It gave `SIGNOFF FAIL dalea_brg_83mhz (not signed off): 28 passed; failed: slack`, and `tb/pending` holds that row. Every figure that does not depend on the core period is the one of the 78 MHz table, and the workload's power at 12.0 ns is 157.1 mW. The testbench's runs pass at 12.0 ns in sign-off's bench with 12 `LP_GAP` gaps checked, and a 4,096-pixel packet takes 769 cycles. Run r19's layout, of the RTL that matched lines by time, met this grade with +0.121 ns (`runs/r19_repaired_rtl_layout.rst`).
 
 ## Building
 
