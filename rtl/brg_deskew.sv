@@ -59,6 +59,7 @@ module brg_deskew
   logic                any_current;
   logic                any_drop_cause;
   logic                any_spread;
+  logic                end_drop;
   logic                current_pop;
   logic                line_pop;
   logic                running_abort;
@@ -98,6 +99,9 @@ module brg_deskew
   assign any_drop_cause    = |head_drop_cause;
   assign any_spread        = |head_spread;
 
+  // a frame end at one head beside first words of a line of its frame shows a lane without that line
+  assign end_drop          = (|head_frame_end) & ~(|head_current_start);
+
   // decisions between lines
   // the status registers compare with the expected tag of the previous cycle, so no tag decision follows an advance
   // a waiting lane that holds 12 words is more than 10 words ahead of a lane without a first word
@@ -106,7 +110,7 @@ module brg_deskew
   assign deciding          = ~line_running & ~settle_q;
   assign waiting_frame_end = ~line_running & all_frame_end;
   assign waiting_start     = deciding & all_current & ~any_drop_cause;
-  assign waiting_drop      = deciding & any_current & any_drop_cause;
+  assign waiting_drop      = deciding & any_current & (any_drop_cause | end_drop);
   assign waiting_skip      = deciding & ~any_current & any_drop_cause & ((&(head_valid & ~head_stray)) | any_spread);
   assign advance           = waiting_start | waiting_drop | waiting_skip;
 
@@ -119,7 +123,7 @@ module brg_deskew
   // pops, every lane of the line together, the current heads of a started or dropped line, or discards
   // A start finds every head current, so the current heads pop on a start and on a drop alike, and the
   // pops do not wait for the start decision. Every head of a frame end is a frame end marker.
-  assign current_pop  = all_current | any_drop_cause;
+  assign current_pop  = all_current | any_drop_cause | end_drop;
   assign current_pops = head_current & {LANES{current_pop}};
   assign line_pops    = in_line_q & {LANES{line_pop}};
   assign between_pops = head_stray | head_stale_end | {LANES{all_frame_end}} | ({LANES{~settle_q}} & (head_behind | current_pops));

@@ -55,6 +55,9 @@ module brg_lane_align
   logic [OFFSETS-1:0] other_sync;
   logic [OFFSETS-1:0] other_seen_q;
   logic               slip;
+  logic               slip_eav;
+  logic               missed_eav;
+  logic               line_lost_q;
   logic [OFFSETS-1:0] event_offset;
   logic               eav_seen;
   logic               expected_end;
@@ -165,6 +168,11 @@ module brg_lane_align
   // a slip between lines shows as two sync sequences at one other offset with none at the locked one between
   assign slip = ~line_open_q & ~locked_sync & (|(other_sync & other_seen_q));
 
+  // An active EAV that ends a slip still counts the line whose SAV was the slip's first sequence,
+  // and the first active EAV after a fault that closed a line is that line's own and counts nothing.
+  assign slip_eav   = slip & (|(other_sync & other_seen_q & eav_active));
+  assign missed_eav = (event_eav_active & ~line_lost_q) | (locked_q & slip_eav);
+
   // line end check
   assign eav_seen     = locked_sync & locked_eav;
   assign expected_end = held_valid_q[HOLD-1] & held_end_q[HOLD-1];
@@ -203,8 +211,8 @@ module brg_lane_align
       locked_q  <= relock | (locked_q & ~fault);
       lock_lost <= fault;
       // an active EAV outside a line ends a line whose SAV the lane missed, in vertical blanking the frame's first
-      line_missed  <= event_eav_active & ~line_open_q & frame_active_q;
-      start_missed <= event_eav_active & ~line_open_q & frame_blanking_q;
+      line_missed  <= missed_eav & ~line_open_q & frame_active_q;
+      start_missed <= missed_eav & ~line_open_q & frame_blanking_q;
       if (relock) begin
         offset_q <= first_sync;
       end
@@ -213,6 +221,19 @@ module brg_lane_align
       end else if (|other_sync) begin
         other_seen_q <= other_sync;
       end
+    end
+  end
+
+  // line closed by a fault
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_lost_q <= 1'b0;
+    end else if (clear) begin
+      line_lost_q <= 1'b0;
+    end else if (line_fault) begin
+      line_lost_q <= 1'b1;
+    end else if (event_valid) begin
+      line_lost_q <= 1'b0;
     end
   end
 
@@ -283,7 +304,7 @@ module brg_lane_align
       end else if (event_sav_blanking | event_eav_blanking) begin
         frame_active_q   <= 1'b0;
         frame_blanking_q <= 1'b1;
-      end else if (event_eav_active & ~line_open_q & frame_blanking_q) begin
+      end else if (missed_eav & ~line_open_q & frame_blanking_q) begin
         frame_active_q   <= 1'b1;
         frame_blanking_q <= 1'b0;
       end

@@ -27,25 +27,29 @@ module brg_line_counter
   logic [LINE_BITS-1:0] line_q;
   logic                 frame_q;
   logic                 resync_q;
+  logic                 relock_q;
 
   logic                 push_frame;
   logic [LINE_BITS-1:0] push_line;
   logic [LINE_BITS-1:0] ahead;
   logic                 by_time;
+  logic                 doubt;
   match_t               match;
   logic [LINE_BITS-1:0] joined_line;
+  logic [LINE_BITS-1:0] counted_line;
 
-  // A lane's line is its count of active lines since its frame start, so a late lane joins the
-  // window of its own line. A lane that lost its lock since its last line, that has had no line
-  // since a link clear, that missed a frame start, or whose count is two or more lines from the
-  // newest window is matched by time: it joins the newest window while that is less than 11 words
-  // old and otherwise opens the next one.
+  // A lane's line is its count of active lines since its frame start, kept across a loss of lock,
+  // so a late lane joins the window of its own line. A lane that has had no line since a link clear,
+  // or whose frame is not the newest window's, is matched by time. A count two or more lines from
+  // the newest window's drops the line, and so does a first line after a loss of lock whose count
+  // and time disagree. A dropped line joins the newest window late.
   always_comb begin
     push_frame = frame_start_push ? ~frame_q : frame_q;
     push_line  = frame_start_push ? '0 : line_q;
     ahead      = push_line - window.newest_line;
     match      = OPEN_NEXT;
     by_time    = 1'b0;
+    doubt      = 1'b0;
     if (!window.have_window) begin
       match = OPEN_FRAME;
     end else if (frame_start_push && push_frame != window.newest_frame) begin
@@ -56,10 +60,13 @@ module brg_line_counter
       match = JOIN_NEWEST;
     end else if (ahead == '1 && window.previous_valid) begin
       match = JOIN_PREVIOUS;
-    end else if (ahead != LINE_BITS'(1)) begin
-      by_time = 1'b1;
+      doubt = relock_q & ~window.previous_old;
+    end else if (ahead == LINE_BITS'(1)) begin
+      doubt = relock_q & window.newest_young;
+    end else begin
+      doubt = 1'b1;
     end
-    if (by_time && window.newest_young) begin
+    if ((by_time & window.newest_young) | doubt) begin
       match = JOIN_NEWEST;
     end
   end
@@ -93,8 +100,10 @@ module brg_line_counter
         joined_line = '0;
       end
     endcase
-    line_late = line_late & first_push;
+    line_late = (line_late | doubt) & first_push;
   end
+
+  assign counted_line = (by_time | match == OPEN_FRAME) ? joined_line : push_line;
 
   // a loss of lock in the cycle of a first push acts on the lane's next line
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,11 +111,13 @@ module brg_line_counter
       line_q   <= '0;
       frame_q  <= 1'b0;
       resync_q <= 1'b0;
+      relock_q <= 1'b0;
     end else if (clear) begin
       resync_q <= 1'b1;
+      relock_q <= 1'b0;
     end else begin
       if (first_push) begin
-        line_q  <= joined_line + LINE_BITS'(1) + LINE_BITS'(line_missed);
+        line_q  <= counted_line + LINE_BITS'(1) + LINE_BITS'(line_missed);
         frame_q <= match == OPEN_FRAME ? push_frame : window.newest_frame;
       end else if (start_missed) begin
         line_q  <= LINE_BITS'(1);
@@ -114,7 +125,8 @@ module brg_line_counter
       end else if (line_missed) begin
         line_q <= line_q + LINE_BITS'(1);
       end
-      resync_q <= lock_lost | (resync_q & ~first_push);
+      resync_q <= resync_q & ~first_push;
+      relock_q <= lock_lost | (relock_q & ~first_push);
     end
   end
 
