@@ -413,22 +413,22 @@ The line tagger matches each lane's first word on its count of active lines sinc
      - covered by
    * - C1
      - A lane that loses a whole line, SAV and EAV, without losing its lock
-     - Its count is one line short, so its later lines of the frame pair with the other lanes' earlier lines wherever the first pixels fall within 10 words. Up to the frame end the words are those of a legal input in which the lane falls up to 10 words behind from that line on, which must be taken. The other lanes' last line of the frame then waits for the lane, whose head is its frame end, until the next frame's words fill their FIFOs, so the frame end packet waits for the next frame, whose first line is dropped.
+     - Its count is one line short, so its later lines of the frame pair with the other lanes' earlier lines wherever the first pixels fall within 10 words, and are dropped where they come 11 words or more after them. Up to the frame end the words are those of a legal input in which the lane falls up to 10 words behind from that line on, which must be taken. The other lanes' last line of the frame waited for the lane, whose head is its frame end, until the next frame's words filled their FIFOs, so the frame end packet waited for the next frame, whose first line was dropped.
      - high
-     - None: the two inputs differ only at the frame end, after the lines have left. Listed as a known weakness.
-     - case ``missed_line_early_lane`` (a listed miss) and case ``lane_skew_jump`` (the legal input, taken)
+     - A frame end marker at one head while other heads hold the first words of a line that starts no frame drops that line, so the frame end is taken at the sensor's frame end. The pairing stays: the two inputs differ only at the frame end, after the lines have left. Listed as a known weakness.
+     - cases ``lost_line_frame_end``, ``missed_line_early_lane`` (a listed miss for the pairing) and ``lane_skew_jump`` (the legal input, taken)
    * - C2
      - First line after a loss of lock or a link clear, line period of 20 words or less
-     - The lane's count may have missed a line while it was unlocked, so that line is matched by time. A lane whose first pixel comes 10 words or less after the previous line's window opened joins that window, and since the lane then takes the count of the window it joined, its later lines of the frame are taken one line behind, with nothing counted after the first drop. At a line period of 10 words (W 16, H 0) a lane in step with the others does this, and at 20 words a lane 10 words early.
-     - medium
-     - None in this release. Listed as a known weakness.
-     - model test ``test_lock_loss_then_relock`` (a lane 10 words late, matched right); no run of the case in step
+     - Matched by time, a lane whose first pixel comes 10 words or less after the previous line's window opened joins that window and takes its count, so its later lines of the frame are taken one line behind. At a line period of 10 words (W 16, H 0) a lane in step with the others does this, and at 20 words a lane 10 words early.
+     - high
+     - The lane keeps its count across a loss of lock. An active EAV that completes a slip counts the line whose SAV it missed, and the first active EAV after a fault that closed a line counts nothing. The first line after a loss of lock is dropped where its count and time disagree. After a link clear lines are still matched by time, but the core takes no line before the next frame start. A lane that loses three sync sequences in a row can still be one line short (row C1's outcome). Listed as a known weakness.
+     - cases ``relock_short_period`` and ``slip_short_period``, ``blank_code_at_eav`` (a blanking code at the EAV place followed by the EAV)
    * - C3
      - A lane more than two line periods late
-     - Its count is two lines or more from the newest window's, the rule for a lane that missed lines, so it is matched by time and can be taken with a later line. Such a lane is more than 20 words late, far outside the 10 words that the interface document takes.
-     - low
-     - None. Listed as a known weakness.
-     - no run
+     - Its count is two lines or more from the newest window's, the rule for a lane that missed lines, so matched by time it can be taken with a later line. Such a lane is more than 20 words late, far outside the 10 words that the interface document takes.
+     - medium
+     - A count two lines or more from the newest window's drops the line, so every line of that lane's frame is dropped and counted once.
+     - case ``late_lane_two_periods``
    * - C4
      - A lane that misses a SAV and keeps the EAV, in the active lines and in vertical blanking
      - With counts alone the lane stays one line short for the rest of the frame, and a lane that misses the frame's first SAV marks its next line as a frame start. The locked bench's ``r6_bad_sav`` and ``r7_short_eav`` failed on the first version of the change.
@@ -439,7 +439,7 @@ The line tagger matches each lane's first word on its count of active lines sinc
      - A lane that sends horizontal blanking in place of ten lines
      - With counts alone its next line reads as the frame's line 0. The case ``tag_wrap_short_lines`` failed on the first version of the change.
      - high
-     - A count two lines or more from the newest window's is matched by time.
+     - A count two lines or more from the newest window's drops the line, so the lane loses the rest of its frame, each line counted once. Matched by time, such a line could be taken with the window of another line (row C3).
      - case ``tag_wrap_short_lines``
    * - C6
      - A lane that stops in the active lines of a frame

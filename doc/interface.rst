@@ -195,7 +195,7 @@ The lane map (``CTRL.LANE_MAP``) tells which columns each lane carries. Pixel pa
 Lane alignment and line checks
 ------------------------------
 
-An unlocked lane searches all twelve bit offsets for a sync sequence with one of the four code words and locks the offset at which it finds one. The code word of the sequence at which a lane locks takes effect only while the lane's frame state is known, and the code word of a sequence that makes a locked lane lose its lock never takes effect. A locked lane ignores sync sequences at other bit offsets in a line. Between lines it ignores one such sequence, and a second valid one at the same other offset, with none at the lane's own offset between them, is taken as a receiver slip: the lane loses lock, counts one in ``LOCK_LOSSES``, and relocks at it. ``STATUS.LOCKED`` shows the lock of each lane. Once locked, a lane counts W/8 pixels after each active SAV and expects FFFh 000h 000h 9D0h right after them. The outcome of each case is as follows.
+An unlocked lane searches all twelve bit offsets for a sync sequence with one of the four code words and locks the offset at which it finds one. The code word of the sequence at which a lane locks takes effect only while the lane's frame state is known, and the code word of a sequence that makes a locked lane lose its lock never takes effect. A locked lane ignores sync sequences at other bit offsets in a line. Between lines it ignores one such sequence, and a second valid one at the same other offset, with none at the lane's own offset between them, is taken as a receiver slip: the lane loses lock, counts one in ``LOCK_LOSSES``, and relocks at it. If that second sequence is an active EAV, the lane counts the line whose SAV was the first one as a line it missed. ``STATUS.LOCKED`` shows the lock of each lane. Once locked, a lane counts W/8 pixels after each active SAV and expects FFFh 000h 000h 9D0h right after them. The outcome of each case is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -222,11 +222,11 @@ An unlocked lane searches all twelve bit offsets for a sync sequence with one of
 
 In a line a receiver slip shows as a wrong or missing EAV at the expected place, or as FFFh 000h 000h and an invalid code word at the locked offset. A lane that has lost its lock relocks at the next valid sync sequence at any offset. Each lane keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. A loss of lock keeps it, ``rx_rst_n`` makes it unknown, and only a blanking code makes it known. A lane whose frame state is unknown opens no line. A blanking code at the place of an EAV is a wrong EAV, so it drops the line and nothing more.
 
-The lanes' lines are matched by line. Each lane counts its active lines from its frame start, the line that follows a blanking code being line 0. An active EAV that a locked lane sees outside a line counts as a line whose SAV it missed, and in vertical blanking it also starts the lane's active lines. A line window opens at the first pixel of the first lane to give that line, and a lane whose first pixel of the line comes 11 words or more after the window opened makes the line dropped. A line is taken only when all eight lanes have given it in time. A lane is matched by time instead, joining the newest window while it is less than 11 words old and otherwise opening the next one, for its first line after a loss of lock or a link clear, for a line of another frame than the newest window's, and when its count is two lines or more from the newest window's. After a dropped line every lane is flushed to its first pixel of a later line, so the next line is taken whole. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
+The lanes' lines are matched by line. Each lane counts its active lines from its frame start, the line that follows a blanking code being line 0. An active EAV that a locked lane sees outside a line counts as a line whose SAV it missed, and in vertical blanking it also starts the lane's active lines. The first active EAV after a line that a loss of lock ended is that line's own and counts nothing, so a lane keeps its count across a loss of lock. A line window opens at the first pixel of the first lane to give that line, and a lane whose first pixel of the line comes 11 words or more after the window opened makes the line dropped. A line is taken only when all eight lanes have given it in time. A lane is matched by time instead, joining the newest window while it is less than 11 words old and otherwise opening the next one, for its first line after a link clear and for a line of another frame than the newest window's. A line is dropped and counted once in ``ABORTED_LINES`` when the lane's count is two lines or more from the newest window's, and when it is a lane's first line after a loss of lock whose count names the next window while the newest is less than 11 words old, or the previous window while that one is. After a dropped line every lane is flushed to its first pixel of a later line, so the next line is taken whole, except in the two cases of the next paragraph where a lane's count stays off for the rest of its frame. ``SHORT_LINES`` counts lanes, so one line can add up to eight.
 
-A lane that loses a whole line, SAV and EAV, without losing its lock counts one line short. Its later lines of that frame then pair with the other lanes' earlier lines wherever the first pixels fall within 10 words of each other. Up to the frame end the lanes then give the same words as a legal input in which that lane falls up to 10 words behind from that line on, so the block cannot tell the two apart. Matching by time has a like limit at line periods of 20 words or less: a lane whose first line after a loss of lock comes 10 words or less after the previous line's window opened joins that window, and its later lines of the frame pair with the other lanes' earlier lines. A lane more than two line periods late is matched by time in the same way.
+A lane that loses a whole line, SAV and EAV, without losing its lock counts one line short. Its later lines of that frame then pair with the other lanes' earlier lines wherever the first pixels fall within 10 words of each other. Up to the frame end the lanes then give the same words as a legal input in which that lane falls up to 10 words behind from that line on, so the block cannot tell the two apart. Where they come 11 words or more after them, every later line of that frame is dropped and counted once in ``ABORTED_LINES``. A lane more than two line periods late, or one that sends blanking in place of two lines or more and returns, has every line of the frame from then on dropped and counted once.
 
-The frame end is taken when every lane gives it, at its first blanking SAV after active lines, whatever ``CTRL.ENABLE`` is. A lane's frame end is discarded if 12 words or more arrive behind it on that lane before every lane has given its frame end. Otherwise it waits, so a lane that gives its frame end late, for example after missing the first blanking line, still closes the frame with the others. The frame start is taken from the line's first pixels on any lane, and a frame start whose line is dropped before it starts passes to the next line taken.
+The frame end is taken when every lane gives it, at its first blanking SAV after active lines, whatever ``CTRL.ENABLE`` is. A lane whose frame end comes while the other lanes hold the first pixels of a line of that frame lacks that line, which is dropped and counted once, so the frame end is taken at the sensor's frame end. A lane's frame end is discarded if 12 words or more arrive behind it on that lane before every lane has given its frame end. Otherwise it waits, so a lane that gives its frame end late, for example after missing the first blanking line, still closes the frame with the others. The frame start is taken from the line's first pixels on any lane, and a frame start whose line is dropped before it starts passes to the next line taken.
 
 Line buffer
 -----------

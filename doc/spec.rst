@@ -62,18 +62,18 @@ Lane front end
 
 Each front end keeps the last two raw words as a 24-bit window and forms the twelve candidate aligned words, one for each bit offset. While unlocked it looks at every offset for the sequence FFFh, 000h, 000h followed by one of the four code words (800h, 9D0h, AB0h, B60h), and locks the offset at which it is found. The code word of that sequence is acted on only while the lane's frame state is known. Once locked, only the locked offset is used. Sync sequences at other offsets are ignored in a line. Between lines the front end remembers the other offsets of the last valid sync sequences it has seen, and a second one at such an offset, with none at the locked offset between them, is a receiver slip that drops the lock.
 
-After an active SAV (800h) the front end counts W/8 pixels. The pixels pass through a four-word hold, so that when the count ends the next four aligned words, which must be FFFh 000h 000h 9D0h, are checked before the last pixel is pushed. An EAV found early ends the line at the last real pixel (a short line). A wrong or missing EAV marks the last word with ``abort`` and drops the lock. An invalid code word after FFFh 000h 000h at the locked offset also drops the lock. A lane that has lost its lock relocks at the next valid sync sequence at any offset, which can be the sequence that dropped the lock. The code word of a sequence that drops the lock is never acted on. Pixels of blanking lines are not pushed.
+After an active SAV (800h) the front end counts W/8 pixels. The pixels pass through a four-word hold, so that when the count ends the next four aligned words, which must be FFFh 000h 000h 9D0h, are checked before the last pixel is pushed. An EAV found early ends the line at the last real pixel (a short line). A wrong or missing EAV marks the last word with ``abort`` and drops the lock. An invalid code word after FFFh 000h 000h at the locked offset also drops the lock. A lane that has lost its lock relocks at the next valid sync sequence at any offset, which can be the sequence that dropped the lock. The code word of a sequence that drops the lock is never acted on, except that an active EAV that completes a receiver slip between lines reports a missed line, since the slip's first sequence was that line's SAV. Pixels of blanking lines are not pushed.
 
 Every line that a lane opens gives its FIFO exactly one first word. When the line ends before its first pixel has left the hold, the front end pushes a first word with pixel 0 that is also the last word, and marks it with ``abort`` if the line ended on a fault. A first word keeps its ``first`` marker when it also carries ``abort``, so the deskew never mistakes a line start for a stray word.
 
-Each front end keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. The rx reset makes it unknown. A blanking code (AB0h or B60h) at the locked offset sets vertical blanking, and an active SAV in vertical blanking sets active lines and marks the line's first word with ``frame_start``. An active EAV outside a line reports a missed line to the tagger, and in vertical blanking it also sets active lines, since the lane missed the SAV of the frame's first line. A loss of lock and a link clear keep the frame state. A lane opens a line only at an active SAV while its frame state is known and ``ENABLE`` is 1. The first blanking SAV after active lines pushes a ``frame_end`` marker word whatever ``ENABLE`` is, so a frame that is open in the core is closed at the sensor's frame end. A link clear ends the line in progress without a push.
+Each front end keeps a frame state: in the active lines of a frame, in vertical blanking, or unknown. The rx reset makes it unknown. A blanking code (AB0h or B60h) at the locked offset sets vertical blanking, and an active SAV in vertical blanking sets active lines and marks the line's first word with ``frame_start``. An active EAV outside a line reports a missed line to the tagger, and in vertical blanking it also sets active lines, since the lane missed the SAV of the frame's first line. The first active EAV after a fault that closed an open line is that line's own EAV, often one that follows a wrong one, and reports nothing, so a lane's count stays exact across a loss of lock. A loss of lock and a link clear keep the frame state. A lane opens a line only at an active SAV while its frame state is known and ``ENABLE`` is 1. The first blanking SAV after active lines pushes a ``frame_end`` marker word whatever ``ENABLE`` is, so a frame that is open in the core is closed at the sensor's frame end. A link clear ends the line in progress without a push.
 
 The rx setting set (enable, W/16 and the set number) is shared by the eight lanes and changes only when every lane is in vertical blanking or has an unknown frame state. A lane that lost its lock in the active lines keeps its frame state and so holds the change off. Each first word carries the set number (``epoch``) to the core.
 
 Line tagger
 ^^^^^^^^^^^
 
-The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one, and a lane that is late by about a line period looks, by time alone, like one that missed a line. Every first word therefore gets a four-bit line tag as it is pushed, by the rule given in the interface document (section Lane alignment and line checks). Each lane slice has a line counter (``brg_line_counter``) that keeps a six-bit count of the lane's lines since its frame start, a frame bit that toggles at each frame start and a resync bit set by a loss of lock or a link clear. The shared tagger (``brg_line_tagger``) keeps, in registers that it broadcasts to the eight counters, the newest window's tag, line number and frame bit, whether the newest window is less than 11 words old, whether a previous window of the same frame exists and whether it is 11 words old or more. A first word whose count equals the newest window's line, or is one less, takes that window's tag, and one whose count is one more opens the next window. A lane with its resync bit set, a lane whose frame bit differs from the newest window's, and a count two or more lines away are matched by time. Windows open one tag at a time, so the tag of the previous window is always the newest tag less one. A first word that joins a window 11 words or more after it opened is late and is stored with ``abort``. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. Each counter decides from its own push registers and the broadcast registers, so the tag reaches the lane's FIFO row without leaving the slice, and the tagger sees only whether each lane opens a window. The tagger and the counters are reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
+The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one, and a lane that is late by about a line period looks, by time alone, like one that missed a line. Every first word therefore gets a four-bit line tag as it is pushed, by the rule given in the interface document (section Lane alignment and line checks). Each lane slice has a line counter (``brg_line_counter``) that keeps a six-bit count of the lane's lines since its frame start, a frame bit that toggles at each frame start, a resync bit set by a link clear and a relock bit set by a loss of lock. The shared tagger (``brg_line_tagger``) keeps, in registers that it broadcasts to the eight counters, the newest window's tag, line number and frame bit, whether the newest window is less than 11 words old, whether a previous window of the same frame exists and whether it is 11 words old or more. A first word whose count equals the newest window's line, or is one less, takes that window's tag, and one whose count is one more opens the next window. A lane with its resync bit set and a lane whose frame bit differs from the newest window's are matched by time, and take the joined window's line as their count. A count two or more lines away drops the line, and so does a lane with its relock bit set whose count opens the next window while the newest is less than 11 words old, or joins the previous window while that one is. A dropped line takes the newest window's tag with the late mark, so that window is dropped and counted once, and the lane keeps its own count. Windows open one tag at a time, so the tag of the previous window is always the newest tag less one. A first word that joins a window 11 words or more after it opened is late and is stored with ``abort``. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. Each counter decides from its own push registers and the broadcast registers, so the tag reaches the lane's FIFO row without leaving the slice, and the tagger sees only whether each lane opens a window. The tagger and the counters are reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
 
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +92,7 @@ The deskew keeps the expected tag, the tag of the next line that it deals with. 
      - frame end, every head popped
    * - every head current, none with ``abort``, no FIFO holding 12 words
      - line start, every head popped and kept
-   * - a current head, and another head ahead, a current head with ``abort``, or a FIFO with a first word at its head holding 12 words
+   * - a current head, and another head ahead, a current head with ``abort``, a FIFO with a first word at its head holding 12 words, or a frame end marker while no current head has ``frame_start``
      - the line of the expected tag is dropped and counted once, and the current heads are discarded
    * - no head current, a head ahead, and every FIFO holding a word or one of them holding 12 words
      - the expected tag moves on, without a count
@@ -137,7 +137,7 @@ While a pop is in flight the head still holds the word being popped, so the desk
 
 Each flag is formed on both candidates before the pop select, from the candidate's markers, the comparison of its tag with the deskew's expected tag, and whether the FIFO holds 12 words or more without the popped word. The candidate flags are kept as nets of their own in synthesis. Without the keep, synthesis merged both 12-word comparisons with the select and put the pop six gates before the register (run r17). The deskew keeps no copy of the pops and does no arithmetic on the count.
 
-For each term of the rules under Skew FIFO and deskew, the deskew reads one flag of each lane, or a marker with the valid bit, and takes at most one AND or OR over the eight lanes. In these terms a drop is a current head and a drop cause at any lane, a start is every head current and no drop cause, and a move is no head current, a drop cause at any lane, and either every head a first word or frame end marker or a spread head at any lane. Because a start finds every head current and a drop discards the current heads, a current head is popped between lines, except in the cycle after an advance, whenever every head is current or any lane shows a drop cause. The pop therefore does not wait for the start decision itself.
+For each term of the rules under Skew FIFO and deskew, the deskew reads one flag of each lane, or a marker with the valid bit, and takes at most one AND or OR over the eight lanes. In these terms a drop is a current head and either a drop cause at any lane or a frame end marker at any lane with no current head a frame start, a start is every head current and no drop cause, and a move is no head current, a drop cause at any lane, and either every head a first word or frame end marker or a spread head at any lane. Because a start finds every head current and a drop discards the current heads, a current head is popped between lines, except in the cycle after an advance, whenever every head is current, any lane shows a drop cause, or a frame end marker stands beside current heads that start no frame. The pop therefore does not wait for the start decision itself.
 
 The path that remains within one cycle runs from the status registers across half the strip to the deskew and back to the pop registers and the status selects of every lane. The head enable, the read pointer and the row select act in the following cycle, within the lane. The core reset and the core link clear clear the head flags. The markers and the epoch are neither reset nor cleared, like the head that they follow.
 

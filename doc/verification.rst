@@ -643,12 +643,12 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - the open frame holds its setting slot
    * - That ``hresetn`` reaches no core or rx register part way through a cycle is shown by the design only, not by a run.
      - a two-state simulation samples every flop at one clock edge, so the fault bench's ``hresetn_line_start`` run cannot see flops behind one setting disagree within a cycle
-   * - A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame paired with the other lanes' earlier lines wherever they fall within 10 words, and the frame end packet and the next frame's first line wait on the other lanes' last line. Case ``missed_line_early_lane`` fails for this reason and is listed in ``FAULT_MISSES`` with its first failure, "is no whole line of the stream".
+   * - A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame paired with the other lanes' earlier lines wherever they fall within 10 words. Where they come 11 words or more after them, every later line of the frame is dropped and counted. Case ``missed_line_early_lane`` fails for this reason and is listed in ``FAULT_MISSES`` with its first failure, "is no whole line of the stream".
      - up to the frame end the input gives the same words as a legal one in which that lane falls up to 10 words behind (case ``lane_skew_jump``, taken), so no rule on the words can tell them apart (design review, row C1). Found by reasoning on the rules
-   * - With a line period of 20 words or less, a lane's first line after a loss of lock or a link clear can join the window of the line before, and the lane's later lines of that frame are then taken one line behind. At 10 words (W 16, H 0) a lane in step with the others does this.
-     - that line is matched by time, since the lane's count may have missed a line while it was unlocked, and the lane then takes the count of the window it joined (design review, row C2). Found by reasoning on the reference model, not by a run of the RTL
-   * - A lane more than two line periods late is matched by time and can be taken with a later line.
-     - a count two lines or more from the newest window's is taken as a lane that missed lines (design review, row C3). Found by reasoning, not by a run
+   * - A lane that loses three or more sync sequences in a row, so that it misses a whole line's SAV and EAV while it is unlocked, keeps a count one line short for the rest of the frame, with the outcome of the row above.
+     - a lane's count follows its own sync sequences across a loss of lock, and none of them shows that line (design review, row C2). Found by reasoning on the rules, not by a run
+   * - A lane that returns after sending blanking in place of two lines or more, or a lane more than two line periods late, loses every line of its frame from then on, each counted once.
+     - its count is two lines or more from the newest window's, and such a line cannot be matched without the risk of a packet of two sensor lines (design review, rows C3 and C5)
    * - Two lanes whose first words open windows of different frames in one word share the new frame's tag, so the line of the older frame can be taken with the new frame's first line.
      - each lane's counter decides without the other lanes' pushes of that word (design review, row C7). Found by reasoning, not by a run
    * - A bit error that turns one lane's SAV code into a blanking code, or a relock at another offset on a blanking code formed by pixels, splits the sensor's frame in two.

@@ -49,8 +49,8 @@ Known weaknesses:
 
 - The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.769 ns at 12.8 ns in run r23, after the closing ECO took it from -0.520 to -0.031 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
 - The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.408 ns of 20.83 ns in run r23.
-- Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines, and the frame end packet then waits for the next frame. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
-- A lane's first line after a loss of lock or a link clear is matched by time. At line periods of 20 words or less that line can join the previous line's window, and the lane is then one line behind for the rest of the frame (row C2). A lane more than two line periods late is matched by time in the same way (row C3), and two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
+- Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`). A lane that loses three sync sequences in a row can miss a line in the same way (row C2).
+- A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). After a loss of lock at line periods of 20 words or less the lane's first line can be dropped (row C2). Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
 - A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
 - The closing ECO's separation of abutting cells (`NPC_PAIRS`) knows only the one pair that run r22's DRC showed (`o21ai_0` beside `and2_0`); other pairs of the kit's cells may break npc.2 in another placement.
 - Global routing ends with 46 gcells over capacity by one track in the north band (run r22), which detailed routing resolves.
