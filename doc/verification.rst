@@ -603,7 +603,7 @@ The last nine cases cover the matching of lane lines (interface document, sectio
    * - ``setting_switch_unlocked_frame``
      - "long packet 5 (DI 6c WC 384, pixels 3f d7 4b ...) is no whole line of the stream", then "frame 1 on virtual channel 0 with lines {0 1 2}, expected frame 0 on virtual channel 0 with lines {0 1 2 4 5}". Lines 4 and 5 leave on virtual channel 1
 
-``missed_line_early_lane`` fails on the RTL at both periods. A lane that loses a whole line without losing its lock counts one line fewer, so lane 3's line 2 joins the other lanes' line 1, and the packet of that line window matches no line of the stream ("long packet 3 (DI 2c WC 96, pixels 79 2d 75 ...) is no whole line of the stream"). The other lanes' line 2 then waits for lane 3 until the next frame's first line fills their skew FIFOs, and only then is it counted and the frame end packet sent. That first line is dropped and counted in ``DROPPED_LINES``, so the second frame is sent with line 4 alone ("frame 2 on virtual channel 0 with lines {4}, expected frame 1 on virtual channel 0 with lines {3 4}").
+``missed_line_early_lane`` fails on the RTL at both periods. A lane that loses a whole line without losing its lock counts one line fewer, so lane 3's line 2 joins the other lanes' line 1, and the packet of that line window matches no line of the stream ("long packet 3 (DI 2c WC 96, pixels 79 2d 75 ...) is no whole line of the stream"). The bench then reads the frame as line 0 alone against lines 0 and 2 expected ("frame 1 on virtual channel 0 with lines {0}, expected frame 0 on virtual channel 0 with lines {0 2}"). The other lanes' line 2 meets lane 3's frame end marker and is dropped, so the frame end packet leaves at the frame end and the second frame is sent whole.
 
 The nineteen runs take about 7 s together at each period, about 2 s of them in the last nine.
 
