@@ -15,11 +15,11 @@ Reference model
    * - stage
      - what the model does
    * - lane front end
-     - While a lane is unlocked, the model forms the twelve candidate words of the window {raw[m-1], raw[m]} in every cycle m and locks the first offset that shows FFFh 000h 000h and one of the four code words. Once locked, it reads only that offset, so a sync sequence at another offset, in pixels or in horizontal blanking, changes nothing. It counts W/8 pixels after an active SAV. An EAV found earlier gives a short lane line, which has no pixel when the EAV follows the SAV directly. Anything other than FFFh 000h 000h 9D0h at the expected place aborts the lane's line and drops the lock, and so does FFFh 000h 000h with an invalid code word, at the first pixel as anywhere else. The lane relocks in the same cycle where a valid sync sequence ends there at any offset, and the code word of the sequence that aborted the line never acts.
+     - While a lane is unlocked, the model forms the twelve candidate words of the window {raw[m-1], raw[m]} in every cycle m and locks the first offset that shows FFFh 000h 000h and one of the four code words. Once locked, it reads only that offset, so a sync sequence at another offset in a line changes nothing. Between lines a second valid sync sequence at one other offset, with none at the locked offset between them, is a receiver slip: the lane loses its lock and relocks at it without acting on its code word. It counts W/8 pixels after an active SAV. An EAV found earlier gives a short lane line, which has no pixel when the EAV follows the SAV directly. Anything other than FFFh 000h 000h 9D0h at the expected place aborts the lane's line and drops the lock, and so does FFFh 000h 000h with an invalid code word, at the first pixel as anywhere else. The lane relocks in the same cycle where a valid sync sequence ends there at any offset, and the code word of the sequence that aborted the line never acts.
    * - frame state
      - Each lane is in a frame's active lines, in blanking, or in an unknown state, which it holds from reset until a blanking code acts. A lane in the unknown state opens no line. The code word of the sequence at which a lane locks acts only when its frame state is known, so a lane that lost its lock inside a frame takes the next line and the frame end, while a lane after reset waits for a later blanking code. A blanking SAV after active lines is the lane's frame end marker, and a line opened after a blanking code carries the frame start.
    * - deskew
-     - Every lane line gets the 4-bit tag of the line window that it joins or opens at its first pixel, and the lines whose first pixels share a word are matched against the windows as they were before that word and share any window that they open. Each lane numbers its lines from its frame start and counts an active EAV outside a line as a line whose SAV it missed, so after such an EAV in vertical blanking its frame start line is line 1. A line with the newest window's number joins that window, one less joins the previous window of the same frame and one more opens the next, while a frame start line opens line 0 of a new frame when the newest window belongs to an older one. After a loss of lock, in a frame other than the newest window's, or at any other number, a line joins the newest window if it is less than 11 words old and otherwise opens the next, and a line that joins a window 11 words or more after it opened is late. The deskew takes the oldest window at the heads of the lanes. It starts the line when all eight lanes hold that window, none of them late, and no lane has aborted before the last first pixel. Otherwise the line is dropped and counted once. Lane lines of an earlier window, a lane's second line under one tag among them, are discarded without a count. A line in which a lane aborts after the start is dropped and counted.
+     - Every lane line gets the 4-bit tag of the line window that it joins or opens at its first pixel, and the lines whose first pixels share a word are matched against the windows as they were before that word and share any window that they open. Each lane numbers its lines from its frame start, modulo 64, and keeps the number across a loss of lock. It counts an active EAV outside a line as a line whose SAV it missed, unless the EAV is the first sync sequence acted on after a loss of lock that aborted a line, and so that line's own. An active EAV at which the lane detects a slip also counts a missed line. After such an EAV in vertical blanking the frame start line is line 1. A line with the newest window's number joins that window, one less joins the previous window of the same frame and one more opens the next, while a frame start line opens line 0 of a new frame when the newest window belongs to an older one. The lane's first line after a loss of lock is in doubt where the windows' ages contradict its number, that is one more while the newest window is less than 11 words old, or one less while the previous window is. A line in doubt, a line two or more from the newest window's number, and a line one less with no previous window of the frame join the newest window with a late mark. After each of these lines the lane's number is its own plus one. A line of a frame other than the newest window's is matched by time instead. It joins the newest window if that is less than 11 words old and otherwise opens the next, and the lane takes that window's number plus one. A line that joins a window 11 words or more after it opened is late. The deskew takes the oldest window at the heads of the lanes. It starts the line when all eight lanes hold that window, none of them late, and no lane has aborted before the last first pixel. Otherwise the line is dropped and counted once, and so is a line that is no frame start while a lane's head is its frame end marker. A frame end marker waits at the head for the other lanes' markers, and is discarded when the oldest window at the other heads starts a frame. Lane lines of an earlier window, a lane's second line under one tag among them, are discarded without a count. A line in which a lane aborts after the start is dropped and counted.
    * - placement
      - A short lane is padded with zero pixels to W/8. Pairs beyond W/16 are cut and counted. Pairs are placed into columns by the lane map.
    * - frames
@@ -49,9 +49,9 @@ Self-checks
    * - front end
      - one lane at every bit offset, pixels that look like sync words, early, missing and wrong EAVs, an invalid code word, an EAV right after the SAV, an invalid code word at the first and the second pixel, sync sequences at every other offset with each code word in pixels and in horizontal blanking, B60h and AB0h at the EAV place, a lock on a blanking code after reset, and a frame end after a loss of lock
    * - deskew and frame start
-     - eight hand-made lanes: a frame whose only line loses a lane's EAV sends a frame start and a frame end packet, a line with a corrupted SAV sends nothing, the frame start packet moves to the next started line, skews of 10 and 11 words, a skew of 11 words on one line at W = 16, 32 and 64, at W = 16 a missing EAV before or after the last lane's first pixel, a lane that misses a line at W = 32, a lane with no pixel, a lane 13 words late with 6 pixels at W = 256, and a lane that sends no sync sequence for ten lines at W = 16, after which every packet holds one line
+     - eight hand-made lanes: a frame whose only line loses a lane's EAV sends a frame start and a frame end packet, a line with a corrupted SAV sends nothing, the frame start packet moves to the next started line, skews of 10 and 11 words, a skew of 11 words on one line at W = 16, 32 and 64, at W = 16 a missing EAV before or after the last lane's first pixel, a lane that misses a line at W = 32, a lane with no pixel, a lane 13 words late with 6 pixels at W = 256, and a lane that sends no sync sequence for ten lines at W = 16 and loses the rest of its frame
    * - line matching
-     - eight hand-made lanes: a lane 10 words late at W = 16 with no horizontal blanking, a lane 11 words late at a line period of 18 words for 20 lines, whose tags wrap after 15, a short line whose lane starts the next line 74 words ahead of the others, a missed SAV with the EAV kept in the active lines and in vertical blanking, a lane that misses a whole line at line periods of 100 and 10 words, and a lane that loses its lock and misses a line before it relocks
+     - eight hand-made lanes: a lane 10 words late at W = 16 with no horizontal blanking, a lane 11 words late at a line period of 18 words for 20 lines, whose tags wrap after 15, a short line whose lane starts the next line 74 words ahead of the others, a missed SAV with the EAV kept in the active lines and in vertical blanking, a lane that misses a whole line at line periods of 100 and 10 words, a lane that loses its lock and misses a line before it relocks, a lane without line 1 whose frame end drops line 4, a lane that relocks at the EAV after an invalid SAV code 9 words ahead of the others, a receiver slip between lines on one lane with a pixel too many on another, and a lane 41 words late at a line period of 19 words
    * - cases
      - for every case the model's packets and counters equal those that the generator derives from its own pixel images and intended faults, and the files in ``tests/cases`` equal a fresh generation. The lane that misses lines 0 to 9 in ``tag_wrap_short_lines`` carries exactly 20 sync sequences fewer than lane 0
    * - PPI
@@ -221,9 +221,9 @@ Cases
      - short 12
    * - ``tag_wrap_short_lines``
      - 3 frames of 3, 14 and 3 at W = 16, map 0
-     - Lane 3 is locked in the blanking line before the second frame and then sends only horizontal blanking words in place of lines 0 to 9, so it stays locked and opens its next line at the SAV of line 10. Those ten lines have 20 words of horizontal blanking. The deskew drops a line only once a skew FIFO holds 12 words, so the other lanes' FIFOs still hold lines 6 to 9 when lane 3 returns, and lane 3's line 10 carries a line tag 4 windows ahead of the expected one, which a two-bit tag would take for the expected tag. Lines 0 to 9 are dropped and counted, and every packet holds one whole sensor line. The other lines have 60 words of horizontal blanking, because with 20 the two line halves cannot absorb the frame start packet at 12.8 ns and a line is dropped for want of a free half.
-     - 10 lines, 3 FS, 3 FE
-     - aborted 10
+     - Lane 3 is locked in the blanking line before the second frame and then sends only horizontal blanking words in place of lines 0 to 9, so it stays locked and opens its next line at the SAV of line 10. Those ten lines have 20 words of horizontal blanking. The deskew drops a line only once a skew FIFO holds 12 words, so the other lanes' FIFOs still hold lines 6 to 9 when lane 3 returns. Lane 3's count is then ten lines behind, so its lines 10 to 13 join the newest window with a late mark. Lines 0 to 13 are dropped and counted once each, the second frame sends nothing, and the third is whole. The other lines have 60 words of horizontal blanking, because with 20 the two line halves cannot absorb the frame start packet at 12.8 ns and a line is dropped for want of a free half.
+     - 6 lines, 2 FS, 2 FE
+     - aborted 14
    * - ``late_narrow_line``
      - 6 at W = 64, map 0
      - 60 words of horizontal blanking and lane delays of 3, 0, 7, 10, 1, 5, 2 and 9 words, so the first pixels of every line spread 10 words and every line is taken. Lane 3 comes one word later on line 2 and lane 7 two words later on line 4, a spread of 11. A lane carries 8 words of a line, too few for the deskew's spread check at 12 words, and lanes 2, 5 and 7 are still in the line when the late first pixel comes, so only the tag window's late mark drops those two lines.
@@ -333,7 +333,7 @@ Every case has frames that send a frame start packet, so the clock lane start (S
      - 0, 4, 5, 6, 8, 10, 11
    * - ``tag_wrap_short_lines``
      - 1,648
-     - 324
+     - 196
      - 41 KiB
      - 0, 2, 7, 8, 9, 10, 11
    * - ``late_narrow_line``

@@ -12,6 +12,7 @@ EAV_BLANK = 0xB60
 CODE_WORDS = (SAV_ACTIVE, EAV_ACTIVE, SAV_BLANK, EAV_BLANK)
 SKEW_LIMIT = 10
 TAG_BITS = 4
+LINE_MODULO = 64
 FRAME_START_TYPE = 0x00
 FRAME_END_TYPE = 0x01
 NOT_CHECKED = 0xFFFFFFFF
@@ -163,6 +164,8 @@ def parse_lane(lane, raw, program):
     epoch = 0
     width = program.first.width
     skipped = 0
+    other_seen = set()
+    own_eav = False
 
     def open_line(cycle):
         nonlocal frame, epoch, width
@@ -174,12 +177,18 @@ def parse_lane(lane, raw, program):
         frame = "active"
         return LaneLine(lane, cycle, width, [], "open", cycle, epoch, start, skipped if start else 0)
 
+    def count_missed(cycle):
+        nonlocal skipped
+        result.missed.append(cycle)
+        skipped += frame == "blanking"
+
     for cycle in range(len(raw)):
 
         # search every offset while unlocked
         # the code word of the lock sequence acts only in a known frame, so a lane that lost its
         # lock in a frame takes the next line and frame end, and a lane after reset waits
         if shift is None:
+            other_seen = set()
             shift = lock_offset(cycle)
             if shift is None or frame == "unknown":
                 continue
@@ -187,6 +196,7 @@ def parse_lane(lane, raw, program):
 
         # pixels of an active line
         if line is not None:
+            other_seen = set()
             sync_at = cycle - 3 - line.first
             expected_end = line.first + line.width // 8 + 3
             if code is not None and sync_at < line.width // 8:
@@ -200,18 +210,37 @@ def parse_lane(lane, raw, program):
             line.end = cycle
             result.lines.append(line)
             line = None
-            if result.lines[-1].status == "abort":
+            own_eav = result.lines[-1].status == "abort"
+            if own_eav:
                 result.losses.append(cycle)
                 shift = lock_offset(cycle)
             continue
 
+        # a second valid sync sequence at one other offset between lines is a receiver slip. The
+        # lane relocks at it without acting on it, except that an active EAV counts a missed line.
+        if code not in CODE_WORDS:
+            others = {candidate for candidate in range(12) if candidate != shift and sync_code(cycle, candidate) in CODE_WORDS}
+            if code is None and others & other_seen:
+                result.losses.append(cycle)
+                shift = min(others)
+                slip_codes = {sync_code(cycle, candidate) for candidate in others & other_seen}
+                if EAV_ACTIVE in slip_codes and frame != "unknown":
+                    count_missed(cycle)
+                other_seen = set()
+                continue
+            other_seen = others or other_seen
+            if code is None:
+                continue
+        other_seen = set()
+
         # sync codes outside active lines, at the locked offset only
-        if code is None:
-            continue
         if code not in CODE_WORDS:
             result.losses.append(cycle)
             shift = lock_offset(cycle)
-        elif code == SAV_BLANK:
+            continue
+        owed = own_eav
+        own_eav = False
+        if code == SAV_BLANK:
             if frame == "active":
                 result.frame_ends.append(cycle)
             frame = "blanking"
@@ -222,9 +251,11 @@ def parse_lane(lane, raw, program):
 
         # an active EAV outside a line closes a line whose SAV the lane missed. In vertical
         # blanking that line opened the next frame, so the lane's frame start line counts it.
+        # As the first sequence acted on after a loss of lock that aborted a line, it is that
+        # line's own EAV.
         elif code == EAV_ACTIVE and frame != "unknown":
-            result.missed.append(cycle)
-            skipped += frame == "blanking"
+            if not owed:
+                count_missed(cycle)
         elif code == SAV_ACTIVE and frame != "unknown":
             line = open_line(cycle)
 
@@ -261,23 +292,28 @@ def match_line(line, state, windows, losses):
         number = state.count
     if line.frame_start and frame > newest.frame:
         return "frame", None
+    young = line.first - newest.opened <= SKEW_LIMIT
+
+    # a count of another frame, or none since reset, is matched by time
+    if frame != newest.frame:
+        return ("time join", newest) if young else ("time open", None)
+
+    # after a loss of lock a count that the window ages contradict is in doubt
     lost = any(state.previous < cycle < line.first for cycle in losses)
-    by_time = lost or frame != newest.frame
-    if not by_time:
-        if number == newest.line:
-            return "join", newest
-        previous = windows[-2] if len(windows) > 1 else None
-        if number == newest.line - 1 and previous is not None and previous.frame == newest.frame:
-            return "join", previous
-        if number == newest.line + 1:
-            return "open", None
-    if line.first - newest.opened <= SKEW_LIMIT:
+    previous = windows[-2] if len(windows) > 1 and windows[-2].frame == newest.frame else None
+    ahead = (number - newest.line) % LINE_MODULO
+    if ahead == 0:
         return "join", newest
-    return "open", None
+    if ahead == 1 and not (lost and young):
+        return "open", None
+    if ahead == LINE_MODULO - 1 and previous is not None:
+        if not (lost and line.first - previous.opened <= SKEW_LIMIT):
+            return "join", previous
+    return "drop", newest
 
 
 def tag_lines(lanes):
-    # lane lines by line count within the frame, or by time where the count cannot be trusted
+    # lane lines by line count within the frame, or by time where the count is not known
     lines = sorted((line for result in lanes for line in result.lines), key=lambda line: (line.first, line.lane))
     missed = sorted((cycle, lane) for lane, result in enumerate(lanes) for cycle in result.missed)
     states = [LaneCount() for _ in lanes]
@@ -298,7 +334,7 @@ def tag_lines(lanes):
 
         # every line of the word against the windows before it
         decisions = [match_line(line, states[line.lane], windows, lanes[line.lane].losses) for line in word]
-        openers = [rule for rule, _ in decisions if rule != "join"]
+        openers = [rule for rule, _ in decisions if rule in ("first", "frame", "open", "time open")]
         if openers:
             if "first" in openers:
                 opened = Window(0, 0, 0, cycle)
@@ -306,24 +342,33 @@ def tag_lines(lanes):
                 opened = Window(windows[-1].index + 1, 0, windows[-1].frame + 1, cycle)
             else:
                 opened = Window(windows[-1].index + 1, windows[-1].line + 1, windows[-1].frame, cycle)
+            newest = windows[-1] if windows else None
             windows = windows[-1:] + [opened]
-        newest = windows[-2] if openers and len(windows) > 1 else None
+
+        # a lane's count goes on from its own line, except after a match by time
         for line, (rule, window) in zip(word, decisions):
-            if rule == "join":
+            state = states[line.lane]
+            number = line.skipped if line.frame_start else state.count
+            line.late = False
+            if rule == "drop":
+                line.late = True
+                count = LaneCount(number + 1, window.frame, cycle)
+            elif rule in ("join", "time join"):
                 line.late = cycle - window.opened > SKEW_LIMIT
-                state = LaneCount(window.line + 1, window.frame, cycle)
-            elif rule == "open" and "frame" in openers:
-                # a lane's counter opens the next line of the frame it is in, under the new frame's tag
+                count = LaneCount(number + 1 if rule == "join" else window.line + 1, window.frame, cycle)
+            elif rule == "open":
+                # a lane's counter opens the next line of the frame it is in, also under a new frame's tag
                 window = opened
-                line.late = False
-                state = LaneCount(newest.line + 2, newest.frame, cycle)
+                count = LaneCount(number + 1, newest.frame, cycle)
+            elif rule == "time open" and "frame" in openers:
+                window = opened
+                count = LaneCount(newest.line + 2, newest.frame, cycle)
             else:
                 window = opened
-                line.late = False
-                state = LaneCount(window.line + 1, window.frame, cycle)
+                count = LaneCount(number + 1 if rule == "frame" else window.line + 1, window.frame, cycle)
             line.window = window.index
             line.tag = window.index % (1 << TAG_BITS)
-            states[line.lane] = state
+            states[line.lane] = count
 
 
 @dataclass
@@ -339,27 +384,53 @@ class Slot:
         return any(line.frame_start for line in self.lines.values())
 
 
+@dataclass
+class FrameEnd:
+    cycle: int
+
+
 def deskew(lanes):
+    # lane queues of lines and frame end markers in arrival order
     tag_lines(lanes)
-    queues = [list(result.lines) for result in lanes]
+    queues = []
+    for result in lanes:
+        items = [(line.first, line) for line in result.lines] + [(cycle, FrameEnd(cycle)) for cycle in result.frame_ends]
+        queues.append([item for _, item in sorted(items, key=lambda pair: pair[0])])
     heads = [0] * LANES
     expected = 0
     slots = []
+    ends = []
     while True:
 
         # heads behind the expected window are discarded, a lane's second line under one tag too.
         # Windows are compared by number, which orders them as the 4-bit tags do while every head
         # is at most 8 windows behind the expected one and 7 ahead.
         for lane in range(LANES):
-            while heads[lane] < len(queues[lane]) and queues[lane][heads[lane]].window < expected:
+            while heads[lane] < len(queues[lane]) and isinstance(queues[lane][heads[lane]], LaneLine) \
+                    and queues[lane][heads[lane]].window < expected:
                 heads[lane] += 1
         waiting = {lane: queues[lane][heads[lane]] for lane in range(LANES) if heads[lane] < len(queues[lane])}
-        if not waiting:
-            return slots
+        markers = [lane for lane, item in waiting.items() if isinstance(item, FrameEnd)]
+        current = {lane: item for lane, item in waiting.items() if isinstance(item, LaneLine)}
+
+        # the frame end once every lane gives it
+        if len(markers) == LANES:
+            ends.append(max(waiting[lane].cycle for lane in markers))
+            heads = [head + 1 for head in heads]
+            continue
+        if not current:
+            return slots, ends
 
         # the oldest window at the heads, every lane of it together
-        window = min(line.window for line in waiting.values())
-        members = {lane: line for lane, line in waiting.items() if line.window == window}
+        window = min(line.window for line in current.values())
+        members = {lane: line for lane, line in current.items() if line.window == window}
+        frame_start = any(line.frame_start for line in members.values())
+
+        # a frame end marker waits for a frame start line, and the words behind it discard it
+        if markers and frame_start:
+            for lane in markers:
+                heads[lane] += 1
+            continue
         expected = window + 1
         for lane in members:
             heads[lane] += 1
@@ -367,21 +438,18 @@ def deskew(lanes):
         latest = max(line.first for line in members.values())
         aborts = [line.end for line in members.values() if line.status == "abort"]
 
-        # a lane that aborts before the last first pixel keeps the line from starting
+        # a lane that aborts before the last first pixel keeps the line from starting, and so
+        # does a lane whose head is its frame end marker
         started = len(members) == LANES and not any(line.late for line in members.values())
         started = started and min(aborts, default=latest) >= latest
         reason = ""
-        if not started:
+        if markers:
+            reason = "frame end"
+        elif not started:
             reason = "not started"
         elif aborts:
             reason = "lane abort"
         slots.append(Slot(start, members, bool(reason), reason, started))
-
-
-def frame_ends(lanes):
-    # the deskew passes a frame end once every lane has given it
-    count = min(len(result.frame_ends) for result in lanes)
-    return [max(result.frame_ends[index] for result in lanes) for index in range(count)]
 
 
 def place(lines, settings):
@@ -435,9 +503,9 @@ class Result:
 def run(rx_words, program):
     raw_lanes = split_lanes(rx_words)
     lanes = [parse_lane(lane, raw_lanes[lane], program) for lane in range(LANES)]
-    slots = deskew(lanes)
+    slots, ends = deskew(lanes)
 
-    events = [(cycle, 0, None) for cycle in frame_ends(lanes)]
+    events = [(cycle, 0, None) for cycle in ends]
     events += [(slot.start, 1, slot) for slot in slots]
     events.sort(key=lambda event: (event[0], event[1]))
 

@@ -236,9 +236,10 @@ LOCK_FAULTS = ("slip", "missing_eav", "bad_sync", "blank_eav")
 
 
 def started(line):
-    # a line dropped by a lane's EAV check was started by the deskew, so it opens the frame
+    # a line dropped by a lane's EAV check was started by the deskew, so it opens the frame, and
+    # one dropped for another lane's line count was not
     faults = [fault for fault, _ in line.faults.values()]
-    return not line.dropped or all(fault in LOCK_FAULTS for fault in faults)
+    return not line.dropped or bool(faults) and all(fault in LOCK_FAULTS for fault in faults)
 
 
 def intent(case):
@@ -527,9 +528,10 @@ def depth_min_short_lane():
 
 
 def tag_wrap_short_lines():
-    # lane 3 returns with a line tag 4 windows ahead, while the other skew FIFOs hold lines 6 to 9.
-    # The taken lines get 60 words of blanking, because at 20 the two line halves cannot absorb
-    # the frame start packet at 12.8 ns and one line is dropped for want of a free half.
+    # lane 3 returns at line 10 while the other skew FIFOs hold lines 6 to 9, with its count ten
+    # lines behind, so it loses the rest of the frame. The lines of the other frames get 60 words
+    # of blanking, because at 20 the two line halves cannot absorb the frame start packet at
+    # 12.8 ns and one line is dropped for want of a free half.
     rng = random.Random(27)
     settings = model.Settings(16, 0)
     lines = frame_lines(rng, settings, 3, SMALL_HBLANK, 1, 1)
@@ -537,6 +539,7 @@ def tag_wrap_short_lines():
     for line in frame[:10]:
         line.hblank = 20
         line.faults[3] = ("absent", 0)
+    for line in frame[:14]:
         line.dropped = True
     lines += frame + frame_lines(rng, settings, 3, SMALL_HBLANK, 0, 2)
     skews = [rng.randrange(3) for _ in range(LANES)]

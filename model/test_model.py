@@ -342,23 +342,23 @@ class FrameStart(unittest.TestCase):
         self.assertEqual(result.packets[2].columns[14] >> 8, 2)
 
     def test_lane_absent_for_ten_short_lines(self):
-        # the returning lane's line is never paired with an older line of the others
+        # the returning lane's count is ten lines behind, so it loses the rest of the frame
         result = self.run_lanes([{3: []}] * 10 + [{}] * 4, width=16)
-        self.assertEqual(self.kinds(result), ["start", "line", "line", "line", "line", "end"])
-        self.assertEqual(result.aborted_lines, 10)
-        for number, packet in enumerate(result.packets[1:5], 10):
-            self.assertEqual({column >> 8 for column in packet.columns}, {number})
+        self.assertEqual(self.kinds(result), [])
+        self.assertEqual(result.aborted_lines, 14)
 
 
 class LineMatching(unittest.TestCase):
 
-    def run_frames(self, width, hblank, frames, delay=lambda frame, number, lane: 0, faults=None):
-        # frames: lines per frame, faults: (frame, line, lane) to the words in place of that lane line
+    def run_frames(self, width, hblank, frames, delay=lambda frame, number, lane: 0, faults=None, slips=()):
+        # frames: lines per frame, faults: (frame, line, lane) to the words in place of that lane line,
+        # slips: (frame, line, lane) whose receiver moves one bit two words before that line
         faults = faults or {}
         period = width // 8 + 8 + hblank
         lanes = []
         for lane in range(8):
             words = [0] * 8 + BLANK_LINE + [0x200] * 40
+            slip = None
             for frame, count in enumerate(frames):
                 start = len(words)
                 words += [0x200] * (count * period + 40)
@@ -366,7 +366,11 @@ class LineMatching(unittest.TestCase):
                     line = faults.get((frame, number, lane), self.line(number, lane, width))
                     position = start + number * period + delay(frame, number, lane)
                     words[position:position + len(line)] = line
+                    if (frame, number, lane) in slips:
+                        slip = position - 2
                 words += BLANK_LINE + [0x200] * 40
+            if slip is not None:
+                words = words[:slip] + lane_stream(words[slip:], 1)
             lanes.append(words)
         length = max(len(words) for words in lanes) + 8
         lanes = [words + [0x200] * (length - len(words)) for words in lanes]
@@ -442,13 +446,53 @@ class LineMatching(unittest.TestCase):
         self.assertEqual(result.aborted_lines, 1)
 
     def test_lock_loss_then_relock(self):
-        # lane 5 loses its EAV on line 2, sends nothing on line 3 and relocks at the SAV of line 4,
-        # which is matched by time and not by its count of one line short
+        # lane 5 loses its EAV on line 2 and sends nothing on line 3, three sync sequences in a row,
+        # so it relocks at the SAV of line 4 with its count one line short. Its lines 4 and 5 join
+        # the windows of lines 3 and 4 late, and each line from 2 on is dropped once.
         late = lambda frame, number, lane: 10 if lane == 5 else 0
         faults = {(0, 2, 5): self.line(2, 5, 16, end=(0x200,) * 4), (0, 3, 5): []}
         result = self.run_frames(16, 0, [6], late, faults)
-        self.assertEqual(self.sent(result), self.frame(0, 1, 4, 5))
+        self.assertEqual(self.sent(result), self.frame(0, 1))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (4, 1))
+
+    def test_lane_without_a_line_at_frame_end(self):
+        # lane 5 leads by 2 words and sends blanking in place of line 1, so its later lines join
+        # the others' earlier lines 18 words late. The frame end at lane 5's head drops line 4.
+        others_late = lambda frame, number, lane: 0 if lane == 5 else 2
+        result = self.run_frames(64, 4, [5, 3], others_late, {(0, 1, 5): []})
+        self.assertEqual(self.sent(result), self.frame(0) + self.frame(0, 1, 2))
+        self.assertEqual(result.aborted_lines, 4)
+        self.assertEqual([slot.reason for slot in result.slots[1:5]], ["not started"] * 3 + ["frame end"])
+        frame_end = [packet for packet in result.packets if packet.kind == "end"][0]
+        self.assertLess(frame_end.start, result.slots[5].start)
+
+    def test_relock_in_doubt(self):
+        # lane 0 leads by 9 words and loses its lock at an invalid SAV code on line 2. Its line 3
+        # comes 9 words after the others' line 2 opened, so its count of 3 is in doubt and dropped.
+        bad_sav = self.line(2, 0, 48, start=(0xFFF, 0x000, 0x000, 0x5A5))
+        others_late = lambda frame, number, lane: 0 if lane == 0 else 9
+        result = self.run_frames(48, 4, [6, 3], others_late, {(0, 2, 0): bad_sav})
+        for numbers in self.sent(result):
+            self.assertLessEqual(len(numbers or []), 1)
+        self.assertEqual(self.sent(result), self.frame(0, 1, 4, 5) + self.frame(0, 1, 2))
         self.assertEqual((result.aborted_lines, result.lock_losses), (2, 1))
+
+    def test_lock_losses_keep_the_count(self):
+        # lane 2 slips between lines 1 and 2, so it misses line 2 and relocks at its EAV, which
+        # counts the line. Lane 6 sends one pixel too many on line 4, and its EAV a word after
+        # the failed check is the line's own and counts nothing.
+        extra_pixel = self.line(4, 6, 64, end=(0x846, *EAV))
+        result = self.run_frames(64, 20, [6], faults={(0, 4, 6): extra_pixel}, slips={(0, 2, 2)})
+        self.assertEqual(self.sent(result), self.frame(0, 1, 3, 5))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (2, 2))
+
+    def test_lane_two_periods_late(self):
+        # lane 3 is 41 words late at a line period of 19 words, so its count is two lines behind
+        # the newest window's and every line of the frame is dropped, each once
+        late = lambda frame, number, lane: 41 if (frame, lane) == (0, 3) else 0
+        result = self.run_frames(64, 3, [4, 3], late)
+        self.assertEqual(self.sent(result), self.frame(0, 1, 2))
+        self.assertEqual(result.aborted_lines, 4)
 
 
 class Cases(unittest.TestCase):
