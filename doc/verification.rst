@@ -448,7 +448,7 @@ Fault bench
 
 ``tb/brg_fault_tb.sv`` is a second top-level bench, for resets in traffic, register writes and PHY settings other than the reset values. It instantiates ``dalea_brg`` through its ports only, with the SRAM and clock gate models of the testbench. ``make bench-faults`` (``tests/faults.mk``) builds it with Verilator and plays every case below at core periods of 12.8 and 12.0 ns. Each run prints PASS or FAIL, and the target fails if any run fails. ``FAULT_RTL_DIR`` builds the bench against a copy of the RTL in another folder.
 
-``model/gen_fault_cases.py`` writes the cases into ``tests/cases/<case>/``, and ``make check-fault-cases`` compares the files with a fresh generation. The generator forms the lane streams itself, with per-lane delays and bit offsets, and takes RAW12 packing, ECC and CRC from the reference model. The outcome of a case is written as expected frames, not as a byte stream, because resets make the exact packet sequence depend on where the reset meets the pipeline.
+``model/gen_fault_cases.py`` writes the cases into ``tests/cases/<case>/``, and ``make check-fault-cases`` compares the files with a fresh generation. The generator forms the lane streams itself, with per-lane delays, bit offsets and receiver slips, and takes RAW12 packing, ECC and CRC from the reference model. It checks that the receiver's words of each lane hold exactly the intended sync sequences, each with its code word, so that a slip cuts no sync sequence. The outcome of a case is written as expected frames, not as a byte stream, because resets make the exact packet sequence depend on where the reset meets the pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -461,9 +461,9 @@ Fault bench
    * - ``lines.hex``
      - the long packet of every active line of the stream in stream order, in the format of ``expected.hex``, with the DI of the virtual channel in force for that line
    * - ``frames.hex``
-     - the expected frames in order: a word 1xxx_xxxxh per frame (bit 24 optional, bits 17:16 virtual channel) followed by a word 2xxx_xxxxh per line that the frame may hold (bit 24 optional, bits 15:0 the line's index in ``lines.hex``)
+     - the expected frames in order: a word 1xxx_xxxxh per frame (bit 24 optional, bit 25 lines unchecked, bits 17:16 virtual channel) followed by a word 2xxx_xxxxh per line that the frame may hold (bit 24 optional, bits 15:0 the line's index in ``lines.hex``)
    * - ``events.hex``
-     - four words per event: the rx position, a delay in thousandths of an rx word after the edge that drives that position's word, the kind in bits 31:16 with a register offset in bits 11:0, and an argument. The kinds are a register write, a reset (argument bit 0 ``rx_rst_n``, bit 1 ``core_rst_n``, bit 2 ``hresetn``, bits 31:8 its length in ns), a register read with its expected value, and a wait for ``CFG_BUSY`` with a limit in ``hclk`` cycles
+     - four words per event: the rx position, a delay in thousandths of an rx word after the edge that drives that position's word, the kind in bits 31:16 with a register offset in bits 11:0, and an argument. The kinds are a register write, a reset (argument bit 0 ``rx_rst_n``, bit 1 ``core_rst_n``, bit 2 ``hresetn``, bits 31:8 its length in ns), a register read with its expected value, a register read with a range (argument bits 31:16 the least value, bits 15:0 the most), a read of several counters whose sum must lie in a range (argument bits 7:0 select the counters from ``ABORTED_LINES`` in bit 0 to ``LINES_SENT`` in bit 7, bits 23:16 the least sum and bits 31:24 the most), and a wait for ``CFG_BUSY`` with a limit in ``hclk`` cycles
    * - ``info.hex``
      - the rx cycles, the entries of ``lines.hex``, the events and the words of ``frames.hex``, then ``PHY_TIMING``, ``LINE_WIDTH``, ``DATA_FORMAT`` and ``CTRL`` written before the stream
 
@@ -476,7 +476,7 @@ The bench checks the following at the ports.
    * - check
      - rule
    * - whole lines
-     - every long packet has a correct ECC and CRC and equals, from its word count to its CRC, one line of ``lines.hex``, with that line's DI. A packet that carries words of two sensor lines matches none. Lines leave in stream order, none twice
+     - every long packet has a correct ECC and CRC and equals, from its word count to its CRC, one line of ``lines.hex``, with that line's DI. A packet that carries words of two sensor lines matches none. Lines leave in stream order, none twice. A frame whose expected frame is marked lines unchecked may also hold packets that match no line, and such a frame matches only an unchecked expected frame
    * - frames
      - frame start and frame end packets alternate, and a frame end carries the frame number and virtual channel of its frame start. Frame numbers count from 1 after every core reset. Every long packet lies in a frame of its own virtual channel
    * - expected frames
@@ -484,7 +484,7 @@ The bench checks the following at the ports.
    * - PHY
      - ``ppi_ready`` is given exactly ``PHY_START`` cycles after ``ppi_request`` rises. The first ``ppi_request`` after ``ppi_clk_request`` rises comes ``CLK_START`` cycles later, and ``ppi_request`` stays low at least ``LP_GAP`` cycles. ``ppi_clk_request`` falls, if at all, exactly ``CLK_POST`` cycles after the frame end packet's ``ppi_request`` fell. Once fallen it stays low at least 160 ns (D-PHY ``TCLK-TRAIL`` of 60 ns and ``THS-EXIT`` of 100 ns) before it rises again
    * - registers
-     - counters read at set points of the stream. A wait for ``CFG_BUSY`` reads ``STATUS`` until ``CFG_BUSY`` is 0 and ``RX_READY`` and ``CORE_READY`` are 1, and fails after 40 ``hclk`` cycles, twice the transfer time of the interface document for lanes in vertical blanking
+     - counters read at set points of the stream, each against a value or a range, or several of them against a range for their sum. A wait for ``CFG_BUSY`` reads ``STATUS`` until ``CFG_BUSY`` is 0 and ``RX_READY`` and ``CORE_READY`` are 1, and fails after 40 ``hclk`` cycles, twice the transfer time of the interface document for lanes in vertical blanking
    * - end
      - 200 us after the stream no packet is under way, ``ppi_clk_request`` is low and no frame is open
 
@@ -552,6 +552,21 @@ The bench checks the following at the ports.
    * - ``setting_switch_unlocked_frame``
      - W = 256, lanes in step, 30 words of horizontal blanking, in map 0 and then in map 1 (``CTRL`` and ``DATA_FORMAT`` written in vertical blanking). A frame of six lines on virtual channel 0, in whose line 1 ``DATA_FORMAT`` is written with virtual channel 1. On line 3 every lane sends 1 to 6 pixels more than W/8 before its EAV, so that every lane loses its lock in the active lines. A frame of two lines follows
      - lines 0, 1, 2, 4 and 5 in a frame of channel 0 and the next frame whole on channel 1. ``ABORTED_LINES`` up by 1 and ``LOCK_LOSSES`` by 8 in each map
+   * - ``lost_line_frame_end``
+     - W = 64, 4 words of horizontal blanking (20 words a line), lane 5 two words ahead of the others, in map 0 and then in map 1, then the same at W = 96 (24 words a line). A blanking line, a frame of five lines in which lane 5 sends horizontal blanking and no sync sequence in place of line 1, a blanking line, and a frame of three lines with 60 words of horizontal blanking. ``LINE_WIDTH`` and ``CTRL`` are written in vertical blanking
+     - line 0 alone and ``ABORTED_LINES`` 4: lane 5's later lines come 18 words after the others' earlier lines, and its frame end marker meets their line 4. The frame end packet before the next frame, which is whole, and ``DROPPED_LINES`` 0. Both counters read and cleared after each pair of frames
+   * - ``lost_line_paired_lines``
+     - W = 16, 2 words of horizontal blanking (12 words a line), lane 0 three words ahead of the others, in map 0 and then in map 1. In a frame of five lines lane 0 sends horizontal blanking in place of line 1, so its lines 2 to 4 come 9 words after the others' lines 1 to 3. A blanking line with 60 words of horizontal blanking, in which ``DROPPED_LINES`` is cleared, then two frames of three lines in step with 60 words of horizontal blanking
+     - line 0 whole and the frame's other packets unchecked, since up to the frame end the input equals a legal one in which lane 0 falls 9 words behind. The frame end packet before the next frame, both next frames whole, and ``DROPPED_LINES`` 0 after them
+   * - ``relock_short_period``
+     - A frame of six lines in which one lane leads the others and sends FFFh 000h 000h 5A5h in place of its SAV of line 2, then its pixels and its EAV, at which it relocks. Lane 0 nine words ahead at W = 48 with 18 words a line, lane 2 nine words ahead at W = 32 (18 words), lane 4 nine at W = 64 (18 words), lane 6 ten at W = 96 with no horizontal blanking (20 words) and lane 3 eight at W = 16 (12 words), in map 0 and then in map 1. Each frame is followed by a frame of three lines in step with 60 words of horizontal blanking. Settings are written in vertical blanking
+     - lines 0 and 1 whole (whole or not at all at W = 96, where the 12-word guard can act on the 10-word lead), line 2 never, lines 3 to 5 whole or not at all, and the next frame whole. ``ABORTED_LINES`` 1 to 4 (1 to 6 at W = 96) and ``LOCK_LOSSES`` 1, and ``LINES_SENT``, ``ABORTED_LINES`` and ``DROPPED_LINES`` add up to the 9 lines of the two frames, so no line is lost uncounted or counted twice. The counters are cleared after each pair of frames
+   * - ``slip_short_period``
+     - Lane 0 slips around line 2 of a frame of six lines at W = 48, nine words ahead of the others with 18 words a line. In one frame the receiver cuts lane 0's words 3 bits later (5 in map 1) from 2 words before the SAV of line 2, so the lane ignores that SAV at the new offset and relocks at the line's EAV. In the next frame the receiver cuts them 8 bits earlier (6 in map 1) in the middle of line 2, so that the EAV at the new offset ends one word after the expected place. The mid-line slip again at W = 16 with the lanes in step and no horizontal blanking (10 words a line, 11 bits). Map 0 and then map 1, each frame followed by a frame of three lines in step. ``PHY_TIMING`` is 0010_2007h (``PHY_START`` 7, ``LP_GAP`` 0), so packets leave faster than lines arrive once the clock lane runs
+     - lines 0, 1, 4 and 5 whole, line 2 never, line 3 whole or not at all, and the next frame whole. ``ABORTED_LINES`` 1 or 2, since lines 4 and 5 are matched by count, and ``LOCK_LOSSES`` 1. ``LINES_SENT``, ``ABORTED_LINES`` and ``DROPPED_LINES`` add up to the 9 lines of the two frames, or 10 after a mid-line slip, whose line can be dropped for want of a free line half and then aborted
+   * - ``late_lane_two_periods``
+     - Lane 3 more than two line periods behind the others on every line of a frame of four lines: 41 words at W = 64, map 0, with 3 words of horizontal blanking (19 words a line), 28 words at W = 16, map 1 (12 words a line), 53 words at W = 16, map 0 (16 words a line) and 53 words at W = 128, map 1, with no horizontal blanking (24 words a line, the shortest at that width). Each frame is followed by a frame of three lines in step with 60 words of horizontal blanking
+     - nothing from the frame with the late lane and ``ABORTED_LINES`` 4 for it, read and cleared after each pair of frames, and every frame in step whole
 
 The first eight runs fail on the RTL of commit 718a6e7, and ``core_reset_aborted_line`` and ``rx_reset_before_sav`` on the mutants of section Mutants caught by the cases. The first lines of each of the eight at 12.8 ns:
 
@@ -605,7 +620,26 @@ The last nine cases cover the matching of lane lines (interface document, sectio
 
 ``missed_line_early_lane`` fails on the RTL at both periods. A lane that loses a whole line without losing its lock counts one line fewer, so lane 3's line 2 joins the other lanes' line 1, and the packet of that line window matches no line of the stream ("long packet 3 (DI 2c WC 96, pixels 79 2d 75 ...) is no whole line of the stream"). The bench then reads the frame as line 0 alone against lines 0 and 2 expected ("frame 1 on virtual channel 0 with lines {0}, expected frame 0 on virtual channel 0 with lines {0 2}"). The other lanes' line 2 meets lane 3's frame end marker and is dropped, so the frame end packet leaves at the frame end and the second frame is sent whole.
 
-The nineteen runs take about 7 s together at each period, about 2 s of them in the last nine.
+The last five cases cover a frame end after a lane lacked a line, the line count across a loss of lock and a lane more than two line periods late (interface document, section Lane alignment and line checks). All five fail on the RTL of commit e78e53f at both periods. The first lines at 12.8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - first failures on commit e78e53f
+   * - ``lost_line_frame_end``
+     - "frame 2 on virtual channel 0 with lines {6 7}, expected frame 1 on virtual channel 0 with lines {5 6 7}", then "register 024 reads 1 (00000001), expected 0". The frame end packet waits for the next frame, whose first line is dropped, at W = 64 in both maps. At W = 96 the 12-word guard drops line 4 and those frames pass
+   * - ``lost_line_paired_lines``
+     - "frame 2 on virtual channel 0 with lines {6}, expected frame 1 on virtual channel 0 with lines {5 6 7}" and "register 024 reads 3 (00000003), expected 0", in both maps
+   * - ``relock_short_period``
+     - "long packet 4 (DI 2c WC 72, pixels 7f 9c a1 ...) is no whole line of the stream". The lane's first line after the relock joins the window of line 2 by time. A packet of two lines follows at every width in both maps except W = 16, where "register 020 reads 0 (00000000), expected 1 to 4" and "counters{ 020:0 024:3 03c:2 } add up to 5, expected 9 to 9"
+   * - ``slip_short_period``
+     - "long packet 4 (DI 2c WC 72, pixels 71 67 2d ...) is no whole line of the stream" after the slip between lines, in both maps. The mid-line slips pass on that RTL, which matches the lane's first line after a loss of lock by time, and that line comes at least 11 words after the window of the line before it opened. They fail on a copy of the RTL in which the EAV after a fault that closed a line counts a missed line: "frame 3 on virtual channel 0 with lines {9 10}, expected frame 2 on virtual channel 0 with lines {9 10 12? 13 14}" and "register 020 reads 4 (00000004), expected 1 to 2". A copy in which the EAV that ends a slip counts nothing fails at the slips between lines ("long packet 4 (DI 2c WC 72, pixels 71 67 2d ...) is no whole line of the stream")
+   * - ``late_lane_two_periods``
+     - "long packet 2 (DI 2c WC 96, pixels 7d 7a 8e ...) is no whole line of the stream". The late lane's line 0 joins the other lanes' line 2 by time. Every frame with the late lane sends packets or miscounts (``ABORTED_LINES`` 3, 8 and 9 against 4)
+
+The twenty-four runs take about 10 s together at each period, about 2 s of them in the last five.
 
 Unflagged PPI bytes
 -------------------

@@ -21,6 +21,7 @@ SAV_ACTIVE = 0x800
 EAV_ACTIVE = 0x9D0
 SAV_BLANK = 0xAB0
 EAV_BLANK = 0xB60
+INVALID_CODE = 0x5A5
 LEAD_IN = 96
 RAW12 = 0x2C
 PHY_TIMING_RESET = 0x0D102014
@@ -32,11 +33,14 @@ REG_ABORTED_LINES = 0x020
 REG_DROPPED_LINES = 0x024
 REG_SHORT_LINES = 0x028
 REG_LOCK_LOSSES = 0x030
+REG_LINES_SENT = 0x03C
 
 EVENT_WRITE = 1
 EVENT_RESET = 2
 EVENT_EXPECT = 3
 EVENT_SETTLE = 4
+EVENT_RANGE = 5
+EVENT_SUM = 6
 
 RESET_RX = 1
 RESET_CORE = 2
@@ -62,6 +66,10 @@ def lane_columns(width, lane_map):
     return columns
 
 
+def sync_codes(bits):
+    return [bits[match.start() + 36:match.start() + 48] for match in re.finditer("1{12}0{24}", bits)]
+
+
 class Stream:
     def __init__(self, name, width, lane_map=0, hblank=40, skews=(0,) * LANES, offsets=None, seed=1,
                  phy_timing=PHY_TIMING_RESET, channel=0):
@@ -78,6 +86,7 @@ class Stream:
         self.settings = [phy_timing, width, channel << 8 | RAW12, lane_map << 1 | 1]
         self.lanes = [[IDLE_WORD] * (LEAD_IN + skew) for skew in self.skews]
         self.syncs = [0] * LANES
+        self.slips = [[] for _ in range(LANES)]
         self.position = LEAD_IN
         self.packets = []
         self.events = []
@@ -100,9 +109,11 @@ class Stream:
         return start
 
     # an early lane's lead comes out of the blanking before its line, a short lane's missing pixels go after it
-    def active(self, hblank=None, late=None, extra=None, channel=None, early=None, short=None, missing=()):
+    def active(self, hblank=None, late=None, extra=None, channel=None, early=None, short=None, missing=(),
+               sav_code=None):
         hblank = self.hblank if hblank is None else hblank
         late = late or {}
+        sav_code = sav_code or {}
         extra = extra or {}
         early = early or {}
         short = short or {}
@@ -123,7 +134,7 @@ class Stream:
             del self.lanes[lane][len(self.lanes[lane]) - lead:]
             count = short.get(lane, per_lane)
             pixels = [image[column] for column in columns[lane][:count]] + added
-            words = [HBLANK_WORD] * delay + [*SYNC, SAV_ACTIVE] + pixels + [*SYNC, EAV_ACTIVE]
+            words = [HBLANK_WORD] * delay + [*SYNC, sav_code.get(lane, SAV_ACTIVE)] + pixels + [*SYNC, EAV_ACTIVE]
             words += [HBLANK_WORD] * (hblank - delay - len(added) + per_lane - count + lead)
             assert hblank - delay - len(added) >= 0
             self.lanes[lane] += words
@@ -153,6 +164,16 @@ class Stream:
         self.skews = [skew - common for skew in self.skews]
         self.position += common
 
+    # a receiver slip from back words before the lane's last word on: the receiver cuts the lane's words bits later,
+    # or earlier for a negative count. Earlier slips can move the cut by whole words, so the slip starts at the
+    # receiver word that begins in that word
+    def slip(self, lane, bits, back=0):
+        self.slips[lane].append((len(self.lanes[lane]) - back - self.cut(lane) // 12, bits))
+
+    # the bit offset at which the receiver cuts the lane's words after its slips so far
+    def cut(self, lane):
+        return self.offsets[lane] + sum(bits for _, bits in self.slips[lane])
+
     # events at a time in rx words from the start of the stream
 
     def event(self, time, kind, address=0, argument=0):
@@ -168,14 +189,28 @@ class Stream:
     def expect(self, time, address, value):
         self.event(time, EVENT_EXPECT, address, value)
 
+    # the counters at the given offsets, from ABORTED_LINES to LINES_SENT, must add up to a total from low to high
+    def expect_sum(self, time, addresses, low, high):
+        assert high < 256
+        mask = sum(1 << (address - REG_ABORTED_LINES) // 4 for address in addresses)
+        self.event(time, EVENT_SUM, 0, high << 24 | low << 16 | mask)
+
+    def expect_range(self, time, address, low, high):
+        if low == high:
+            self.expect(time, address, low)
+        else:
+            self.event(time, EVENT_RANGE, address, low << 16 | high)
+
     def settle(self, time, limit=SETTLE_LIMIT):
         self.event(time, EVENT_SETTLE, 0, limit)
 
-    def frame(self, lines, channel=None, optional=False):
+    # unchecked: the frame's long packets need not be whole lines of the stream, for input that the block
+    # cannot tell from a legal one with other lines
+    def frame(self, lines, channel=None, optional=False, unchecked=False):
         # lines: indices, or (index, True) for a line that may be missing
         channel = self.channel if channel is None else channel
         entries = [line if isinstance(line, tuple) else (line, False) for line in lines]
-        self.frames.append((optional, channel, entries))
+        self.frames.append((optional, channel, entries, unchecked))
 
     # files
 
@@ -183,13 +218,23 @@ class Stream:
         cycles = max(len(words) for words in self.lanes) + tail
         lanes = []
         for lane in range(LANES):
-            aligned = self.lanes[lane] + [IDLE_WORD] * (cycles + 2 - len(self.lanes[lane]))
+            aligned = self.lanes[lane] + [IDLE_WORD] * (cycles + 4 - len(self.lanes[lane]))
             bits = "".join(format(word, "012b") for word in aligned)
-            found = len(re.findall("1{12}0{24}", bits))
-            if found != self.syncs[lane]:
-                raise ValueError(f"{self.name} lane {lane}: {found} sync sequences, {self.syncs[lane]} intended")
-            offset = self.offsets[lane]
-            raw = [(aligned[n] << offset | aligned[n + 1] >> (12 - offset)) & 0xFFF for n in range(cycles)]
+            starts = [12 * n + self.offsets[lane] for n in range(cycles)]
+            for position, shift in self.slips[lane]:
+                for n in range(position, cycles):
+                    starts[n] += shift
+            assert starts[0] >= 0 and starts[-1] + 12 <= len(bits)
+            raw = [int(bits[start:start + 12], 2) for start in starts]
+
+            # every sync sequence that the receiver's words hold must be intended, with its code word kept
+            # across the slips
+            intended = sync_codes(bits)
+            found = sync_codes("".join(format(word, "012b") for word in raw))
+            if len(intended) != self.syncs[lane]:
+                raise ValueError(f"{self.name} lane {lane}: {len(intended)} sync sequences, {self.syncs[lane]} intended")
+            if found != intended:
+                raise ValueError(f"{self.name} lane {lane}: the receiver's words change a sync sequence")
             lanes.append(raw)
         return [sum(lanes[lane][n] << 12 * lane for lane in range(LANES)) for n in range(cycles)]
 
@@ -200,8 +245,8 @@ class Stream:
         for packet in self.packets:
             line_entries += [0x100 | packet[0]] + list(packet[1:])
         frame_words = []
-        for optional, channel, entries in self.frames:
-            frame_words.append(0x1 << 28 | int(optional) << 24 | channel << 16 | len(entries))
+        for optional, channel, entries, unchecked in self.frames:
+            frame_words.append(0x1 << 28 | int(unchecked) << 25 | int(optional) << 24 | channel << 16 | len(entries))
             for index, line_optional in entries:
                 frame_words.append(0x2 << 28 | int(line_optional) << 24 | index)
         event_words = []
@@ -228,6 +273,8 @@ class Stream:
                 length = RESET_NS + 2 * HCLK_PERIOD_NS
             elif kind == EVENT_SETTLE:
                 length = (argument + 6) * HCLK_PERIOD_NS
+            elif kind == EVENT_SUM:
+                length = (3 * bin(argument & 0xFF).count("1") + 2) * HCLK_PERIOD_NS
             else:
                 length = 5 * HCLK_PERIOD_NS
             busy_until = time + length / RX_PERIOD_NS
@@ -664,11 +711,170 @@ def setting_switch_unlocked_frame():
     return stream
 
 
+# counters read and cleared after a group of frames. Given lines, the group's lines sent and counted add up to
+# lines, plus at most twice lines that find no free line half and are then aborted, which count in both counters
+def check_counters(stream, counts, lines=None, twice=0):
+    time = stream.position
+    for address, low, high in counts:
+        stream.expect_range(time, address, low, high)
+        time += 8
+    cleared = [address for address, _, _ in counts]
+    if lines is not None:
+        account = [REG_ABORTED_LINES, REG_DROPPED_LINES, REG_LINES_SENT]
+        stream.expect_sum(time, account, lines, lines + twice)
+        time += 16
+        cleared += [address for address in account if address not in cleared]
+    for address in cleared:
+        stream.write(time, address, 0)
+        time += 8
+    stream.idle(math.ceil(time - stream.position) + 8)
+
+
+# a frame of count lines with one lane lead words ahead of the others, the lanes in step after it.
+# before(number) is called ahead of each line and gives the line's faults
+def early_lane_lines(stream, lane, lead, hblank, count, before):
+    stream.shift({other: lead for other in range(LANES) if other != lane})
+    lines = [stream.active(hblank=hblank, **before(number))[1] for number in range(count)]
+    stream.shift({lane: lead})
+    return lines
+
+
+def set_format(stream, width, lane_map):
+    writes = []
+    if width != stream.width:
+        writes.append((REG_LINE_WIDTH, width))
+    if lane_map != stream.lane_map:
+        writes.append((REG_CTRL, lane_map << 1 | 1))
+    if writes:
+        stream.width = width
+        stream.lane_map = lane_map
+        change_settings(stream, writes)
+
+
+# lane 5 two words ahead sends horizontal blanking in place of line 1, so its count stays one short to the frame end
+LOST_LINE_FORMATS = ((64, 0), (64, 1), (96, 0), (96, 1))
+
+
+def lost_line_frame_end():
+    stream = Stream("lost_line_frame_end", 64, lane_map=0, hblank=4, skews=(2, 2, 2, 2, 2, 0, 2, 2), seed=28)
+    stream.blank()
+    for width, lane_map in LOST_LINE_FORMATS:
+        set_format(stream, width, lane_map)
+        lines = [stream.active(missing={5} if number == 1 else ())[1] for number in range(5)]
+        stream.blank()
+        after = [stream.active(hblank=60)[1] for _ in range(3)]
+        stream.blank(hblank=60)
+        stream.frame(lines[:1])
+        stream.frame(after)
+        check_counters(stream, [(REG_ABORTED_LINES, 4, 4), (REG_DROPPED_LINES, 0, 0)])
+    return stream
+
+
+# lane 0 three words ahead sends horizontal blanking in place of line 1 at 12 words a line. Its later lines pair
+# with the other lanes' earlier lines within 10 words, as in a legal input, so that frame's packets are not judged
+def lost_line_paired_lines():
+    stream = Stream("lost_line_paired_lines", 16, lane_map=0, hblank=60, seed=29)
+    stream.blank()
+    for lane_map in (0, 1):
+        set_format(stream, 16, lane_map)
+        lines = early_lane_lines(stream, 0, 3, 2, 5, lambda number: {"missing": {0} if number == 1 else ()})
+        stream.blank()
+        stream.frame(lines[:1] + [(line, True) for line in lines[1:]], unchecked=True)
+
+        # lines of the paired frame may find no free line half, so the count starts again after its frame end
+        stream.write(stream.position - 20, REG_DROPPED_LINES, 0)
+        for _ in range(2):
+            after = [stream.active()[1] for _ in range(3)]
+            stream.blank()
+            stream.frame(after)
+        stream.expect(stream.position, REG_DROPPED_LINES, 0)
+        stream.idle(24)
+    return stream
+
+
+# one lane gives FFFh 000h 000h 5A5h in place of its SAV of line 2 and relocks at that line's EAV, while it leads
+# the others by 8 to 10 words at line periods of 12 to 20 words. Lines 0 and 1 must leave, line 2 never. At a lead
+# of 10 words, W 96, the 12-word guard may drop any line
+RELOCK_FORMATS = ((48, 4, 0, 9), (32, 6, 2, 9), (64, 2, 4, 9), (96, 0, 6, 10), (16, 2, 3, 8))
+
+
+def relock_short_period():
+    stream = Stream("relock_short_period", 48, lane_map=0, hblank=60, seed=30)
+    stream.blank()
+    for lane_map in (0, 1):
+        for width, hblank, lane, lead in RELOCK_FORMATS:
+            set_format(stream, width, lane_map)
+            codes = {lane: INVALID_CODE}
+            lines = early_lane_lines(stream, lane, lead, hblank, 6,
+                                     lambda number: {"sav_code": codes if number == 2 else None})
+            stream.blank()
+            clean = [stream.active()[1] for _ in range(3)]
+            stream.blank()
+            required = [(line, lead >= 10) for line in lines[:2]]
+            stream.frame(required + [(line, True) for line in lines[3:]])
+            stream.frame(clean)
+            check_counters(stream, [(REG_ABORTED_LINES, 1, 6 if lead >= 10 else 4), (REG_LOCK_LOSSES, 1, 1)], 9)
+    return stream
+
+
+# a receiver slip on lane 0 around line 2 of six. Between lines 1 and 2 the receiver slips by a few bits, so the
+# lane ignores its SAV at the new offset and relocks at the EAV. In the middle of line 2 it slips back far enough
+# that the EAV at the new offset ends one word after the expected place. At W 16 without blanking the lane is in
+# step with the others (10 words a line). Lines 4 and 5 are matched by count, so at most lines 2 and 3 are aborted.
+# The least PHY counts let packets leave faster than lines arrive once the clock lane runs, so lines 4 and 5 find a
+# free line half and must leave
+SLIP_FAULTS = ((48, 4, 9, "between"), (48, 4, 9, "inside"), (16, 0, 0, "inside"))
+SLIP_BETWEEN_BITS = (3, 5)
+PHY_TIMING_FAST = 0x00102007
+
+
+def slip_short_period():
+    stream = Stream("slip_short_period", 48, lane_map=0, hblank=60, seed=31, phy_timing=PHY_TIMING_FAST)
+    stream.blank()
+    for lane_map, between_bits in zip((0, 1), SLIP_BETWEEN_BITS):
+        for width, hblank, lead, place in SLIP_FAULTS:
+            set_format(stream, width, lane_map)
+
+            def before(number):
+                if number == 2 and place == "between":
+                    stream.slip(0, between_bits, back=2)
+                if number == 3 and place == "inside":
+                    # the EAV's code word ends in the next word once the cut falls below the word boundary
+                    offset = stream.cut(0) % 12
+                    assert offset <= 10
+                    stream.slip(0, -min(offset + 2, 11), back=hblank + 4 + width // 16)
+                return {}
+
+            lines = early_lane_lines(stream, 0, lead, hblank, 6, before)
+            stream.blank()
+            clean = [stream.active()[1] for _ in range(3)]
+            stream.blank()
+            stream.frame([lines[0], lines[1], (lines[3], True), lines[4], lines[5]])
+            stream.frame(clean)
+            check_counters(stream, [(REG_ABORTED_LINES, 1, 2), (REG_LOCK_LOSSES, 1, 1)], 9, int(place == "inside"))
+    return stream
+
+
+# lane 3 more than two line periods behind the others on every line of a frame of four lines, then a frame in step
+LATE_TWO_PERIODS = ((64, 0, 3, 41), (16, 1, 2, 28), (16, 0, 6, 53), (128, 1, 0, 53))
+
+
+def late_lane_two_periods():
+    stream = Stream("late_lane_two_periods", 64, lane_map=0, hblank=60, seed=32)
+    stream.blank()
+    for width, lane_map, hblank, lateness in LATE_TWO_PERIODS:
+        set_format(stream, width, lane_map)
+        late_lane_frame(stream, 3, lateness, hblank, 4)
+        check_counters(stream, [(REG_ABORTED_LINES, 4, 4)])
+    return stream
+
+
 CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_then_reset, core_reset_blanking,
          core_reset_rest_busy, core_reset_before_sav, clock_lane_restart,
          core_reset_aborted_line, rx_reset_before_sav, spread_ten_no_blanking, late_lane_short_period, late_lane_long_frame,
          missed_line_early_lane, lane_skew_jump, late_lane_one_line, early_sav_leads, late_lane_every_line,
-         setting_switch_unlocked_frame)
+         setting_switch_unlocked_frame, lost_line_frame_end, lost_line_paired_lines, relock_short_period,
+         slip_short_period, late_lane_two_periods)
 
 
 def main():

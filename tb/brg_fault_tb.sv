@@ -29,6 +29,8 @@ module brg_fault_tb;
   localparam int EVENT_RESET = 2;
   localparam int EVENT_EXPECT = 3;
   localparam int EVENT_SETTLE = 4;
+  localparam int EVENT_RANGE = 5;
+  localparam int EVENT_SUM = 6;
 
   localparam logic [3:0] ENTRY_FRAME = 4'h1;
   localparam logic [3:0] ENTRY_LINE = 4'h2;
@@ -205,6 +207,7 @@ module brg_fault_tb;
 
   int expected_frames;
   bit frame_optional [0:FRAME_LIMIT-1];
+  bit frame_unchecked [0:FRAME_LIMIT-1];
   logic [1:0] frame_channel_expected [0:FRAME_LIMIT-1];
   int frame_first_entry [0:FRAME_LIMIT-1];
   int frame_entries [0:FRAME_LIMIT-1];
@@ -277,6 +280,7 @@ module brg_fault_tb;
     for (int w = 0; w < words; w++) begin
       if (frame_memory[w][31:28] == ENTRY_FRAME) begin
         frame_optional[expected_frames] = frame_memory[w][24];
+        frame_unchecked[expected_frames] = frame_memory[w][25];
         frame_channel_expected[expected_frames] = frame_memory[w][17:16];
         frame_first_entry[expected_frames] = entry;
         frame_entries[expected_frames] = 0;
@@ -401,6 +405,7 @@ module brg_fault_tb;
   logic [1:0] frame_channel;
   int frame_lines [0:LINE_LIMIT-1];
   int frame_line_count;
+  int frame_foreign;
   int next_expected_frame;
   int last_line_sent;
   int packets_seen;
@@ -417,7 +422,11 @@ module brg_fault_tb;
       end
       text = {text, $sformatf("%0d", frame_lines[i])};
     end
-    return {text, "}"};
+    text = {text, "}"};
+    if (frame_foreign > 0) begin
+      text = {text, $sformatf(" and %0d packets of no whole line", frame_foreign)};
+    end
+    return text;
   endfunction
 
   function automatic string expected_text(input int f);
@@ -425,6 +434,9 @@ module brg_fault_tb;
     text = $sformatf("expected frame %0d", f);
     if (frame_optional[f]) begin
       text = {text, " (optional)"};
+    end
+    if (frame_unchecked[f]) begin
+      text = {text, " (lines unchecked)"};
     end
     text = {text, $sformatf(" on virtual channel %0d with lines {", frame_channel_expected[f])};
     for (int i = 0; i < frame_entries[f]; i++) begin
@@ -443,7 +455,7 @@ module brg_fault_tb;
   function automatic bit frame_fits(input int f, input bit cut);
     int position;
     int entry;
-    if (frame_channel != frame_channel_expected[f]) begin
+    if (frame_channel != frame_channel_expected[f] || (frame_foreign > 0 && !frame_unchecked[f])) begin
       return 1'b0;
     end
     position = 0;
@@ -474,6 +486,19 @@ module brg_fault_tb;
       end
     end
     fail($sformatf("%s after every expected frame", frame_text()));
+  endfunction
+
+  // a packet of no whole line is taken only in a frame that may be the next unchecked expected frame
+  function automatic bit foreign_allowed();
+    for (int f = next_expected_frame; f < expected_frames; f++) begin
+      if (frame_unchecked[f]) begin
+        return 1'b1;
+      end
+      if (!frame_optional[f]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic int identify_line();
@@ -526,6 +551,7 @@ module brg_fault_tb;
       frame_number_open = word_count;
       frame_channel = data_id[7:6];
       frame_line_count = 0;
+      frame_foreign = 0;
       frame_number_next = (word_count == 16'hFFFF) ? 1 : int'(word_count) + 1;
     end else if (data_type == 6'h01) begin
       if (log_packets) begin
@@ -560,6 +586,14 @@ module brg_fault_tb;
       line = identify_line();
       if (log_packets) begin
         note($sformatf("packet %0d: DI %02h WC %0d, line %0d of the stream", packets_seen, data_id, word_count, line));
+      end
+      if (line < 0 && frame_open && foreign_allowed()) begin
+        if (data_id[7:6] != frame_channel) begin
+          fail($sformatf("long packet %0d on virtual channel %0d inside frame %0d of channel %0d", packets_seen,
+                         data_id[7:6], frame_number_open, frame_channel));
+        end
+        frame_foreign++;
+        return;
       end
       if (line < 0) begin
         fail($sformatf("long packet %0d (DI %02h WC %0d, pixels %02h %02h %02h ...) is no whole line of the stream",
@@ -846,6 +880,8 @@ module brg_fault_tb;
     logic [11:0] address;
     logic [31:0] argument;
     logic [31:0] value;
+    int total;
+    string named;
     real edge_time;
     real target;
     position = event_memory[4 * e];
@@ -874,6 +910,28 @@ module brg_fault_tb;
         end
       end
       EVENT_SETTLE: settle(int'(argument), $sformatf("event %0d at rx position %0d", e, position));
+      EVENT_RANGE: begin
+        ahb_read(address, value);
+        if (value < argument[31:16] || value > argument[15:0]) begin
+          fail($sformatf("register %03h reads %0d (%08h), expected %0d to %0d (event %0d at rx position %0d)", address,
+                         value, value, argument[31:16], argument[15:0], e, position));
+        end
+      end
+      EVENT_SUM: begin
+        total = 0;
+        named = "";
+        for (int i = 0; i < 8; i++) begin
+          if (argument[i]) begin
+            ahb_read(12'h020 + 12'(4 * i), value);
+            total += int'(value);
+            named = {named, $sformatf(" %03h:%0d", 12'h020 + 12'(4 * i), value)};
+          end
+        end
+        if (total < int'(argument[23:16]) || total > int'(argument[31:24])) begin
+          fail($sformatf("counters{%s } add up to %0d, expected %0d to %0d (event %0d at rx position %0d)", named,
+                         total, argument[23:16], argument[31:24], e, position));
+        end
+      end
       default: fail($sformatf("event %0d of unknown kind %0d", e, kind));
     endcase
   endtask
