@@ -421,7 +421,7 @@ The line tagger matches each lane's first word on its count of active lines sinc
      - First line after a loss of lock or a link clear, line period of 20 words or less
      - Matched by time, a lane whose first pixel comes 10 words or less after the previous line's window opened joins that window and takes its count, so its later lines of the frame are taken one line behind. At a line period of 10 words (W 16, H 0) a lane in step with the others does this, and at 20 words a lane 10 words early.
      - high
-     - The lane keeps its count across a loss of lock. An active EAV that completes a slip counts the line whose SAV it missed, and the first active EAV after a fault that closed a line counts nothing. The first line after a loss of lock is dropped where its count and time disagree. After a link clear lines are still matched by time, but the core takes no line before the next frame start. A lane that loses three sync sequences in a row can still be one line short (row C1's outcome). Listed as a known weakness.
+     - The lane keeps its count across a loss of lock. An active EAV that completes a slip counts the line whose SAV it missed, and the first active EAV after a fault that closed a line counts nothing. The first line after a loss of lock is dropped where its count and time disagree. After a link clear a lane's lines are still matched by time until its next frame start line. A lane that misses the SAV of the first line of the first frame after a link clear therefore has its line 1 matched by time, and at line periods of 20 words or less, 9 or 10 words early, it joins line 0's window and is sent with it. A lane that loses three sync sequences in a row can still be one line short (row C1's outcome). Both are listed as known weaknesses.
      - cases ``relock_short_period`` and ``slip_short_period``, ``blank_code_at_eav`` (a blanking code at the EAV place followed by the EAV)
    * - C3
      - A lane more than two line periods late

@@ -567,6 +567,9 @@ The bench checks the following at the ports.
    * - ``late_lane_two_periods``
      - Lane 3 more than two line periods behind the others on every line of a frame of four lines: 41 words at W = 64, map 0, with 3 words of horizontal blanking (19 words a line), 28 words at W = 16, map 1 (12 words a line), 53 words at W = 16, map 0 (16 words a line) and 53 words at W = 128, map 1, with no horizontal blanking (24 words a line, the shortest at that width). Each frame is followed by a frame of three lines in step with 60 words of horizontal blanking
      - nothing from the frame with the late lane and ``ABORTED_LINES`` 4 for it, read and cleared after each pair of frames, and every frame in step whole
+   * - ``missed_first_sav``
+     - W = 64, 48 and 32 with 2, 5 and 8 words of horizontal blanking (18, 19 and 20 words a line), lane 5 nine words ahead of the others, in map 0 and then in map 1. A frame of two lines in step comes first, so that no lane's line is its first after the link clear. In each format lane 5 then misses the SAV of line 0 of a frame of five lines, once through FFFh 000h 000h 5A5h, at which it loses its lock and relocks at that line's EAV, and once through four horizontal blanking words in place of the SAV. Each frame is followed by a frame of three lines in step with 60 words of horizontal blanking
+     - line 0 never. After the relock at 18 and 19 words a line, lane 5's line 1 is its first after a loss of lock and names the next window while line 0's is 9 or 10 words old, so line 1 is dropped as well, line 2 must leave and ``ABORTED_LINES`` is 2. Otherwise line 1 must leave and ``ABORTED_LINES`` is 1. The later lines whole or not at all, the next frame whole, ``LOCK_LOSSES`` 1 after the relock and 0 otherwise, and ``LINES_SENT``, ``ABORTED_LINES`` and ``DROPPED_LINES`` add up to the 8 lines of the two frames. The counters are cleared after each pair of frames
 
 The first eight runs fail on the RTL of commit 718a6e7, and ``core_reset_aborted_line`` and ``rx_reset_before_sav`` on the mutants of section Mutants caught by the cases. The first lines of each of the eight at 12.8 ns:
 
@@ -639,7 +642,18 @@ The last five cases cover a frame end after a lane lacked a line, the line count
    * - ``late_lane_two_periods``
      - "long packet 2 (DI 2c WC 96, pixels 7d 7a 8e ...) is no whole line of the stream". The late lane's line 0 joins the other lanes' line 2 by time. Every frame with the late lane sends packets or miscounts (``ABORTED_LINES`` 3, 8 and 9 against 4)
 
-The twenty-four runs take about 10 s together at each period, about 2 s of them in the last five.
+The last case covers a lane that misses the SAV of its frame's first line (interface document, section Lane alignment and line checks). It passes on the RTL and fails at both periods on a copy in which ``start_missed`` of the lane front ends is held at 0 (section Mutants caught by the cases). The first lines at 12.8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - first failures on the mutant
+   * - ``missed_first_sav``
+     - "long packet 6 (DI 2c WC 96, pixels 7b 61 32 ...) is no whole line of the stream", then "frame 2 on virtual channel 0 with lines {}, expected frame 1 on virtual channel 0 with lines {4 5? 6?}". Lane 5 keeps the count and frame of the previous frame, so its line 1 is matched by time and joins the other lanes' line 0, and every packet of the frame carries two sensor lines. Both faults fail in this way at 18 and 19 words a line in both maps. At 20 words lane 5's line 1 comes 11 words after line 0's window opened and opens the next window by time, so the mutant sends the same lines as the RTL there
+
+The twenty-five runs take about 10 s together at each period, about 2 s of them in the last six.
 
 Unflagged PPI bytes
 -------------------
@@ -681,6 +695,8 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - up to the frame end the input gives the same words as a legal one in which that lane falls up to 10 words behind (case ``lane_skew_jump``, taken), so no rule on the words can tell them apart (design review, row C1). Found by reasoning on the rules
    * - A lane that loses three or more sync sequences in a row, so that it misses a whole line's SAV and EAV while it is unlocked, keeps a count one line short for the rest of the frame, with the outcome of the row above.
      - a lane's count follows its own sync sequences across a loss of lock, and none of them shows that line (design review, row C2). Found by reasoning on the rules, not by a run
+   * - A lane that misses the SAV of the first line of the first frame after a link clear, at a line period of 20 words or less and 9 or 10 words ahead of the others, has its line 1 sent with the other lanes' line 0.
+     - after a link clear a lane's lines are matched by time until its next frame start line, and the missed SAV was that line. Clearing the match by time at the missed line's EAV as well would mend it (design review, row C2). Found by a run of the fault bench while ``missed_first_sav`` was written, whose fault frames follow a frame in step for this reason
    * - A lane that returns after sending blanking in place of two lines or more, or a lane more than two line periods late, loses every line of its frame from then on, each counted once.
      - its count is two lines or more from the newest window's, and such a line cannot be matched without the risk of a packet of two sensor lines (design review, rows C3 and C5)
    * - Two lanes whose first words open windows of different frames in one word share the new frame's tag, so the line of the older frame can be taken with the new frame's first line.
@@ -695,7 +711,7 @@ These were found by unit tests, by probes that looked inside the design, or by r
 Mutants caught by the cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check plays only the design bench's runs, so the mutants below survive it, while a sensor-only case of ``CASE_RUNS`` or a fault bench case catches each of them. Each mutant was made by hand in a copy of the RTL of commit 8798dd6, and the run named fails on that copy at 12.8 and 12.0 ns.
+Sign-off's mutant check plays only the design bench's runs, so the mutants below survive it, while a sensor-only case of ``CASE_RUNS`` or a fault bench case catches each of them. Each mutant was made by hand in a copy of the RTL of commit 577f486, which is that of commit 76ac2ec, and the run named fails on that copy at 12.8 and 12.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -714,13 +730,16 @@ Sign-off's mutant check plays only the design bench's runs, so the mutants below
      - ``rx_reset_before_sav`` (fault bench), also ``rx_reset_blank_eav``
      - "frame 2 on virtual channel 0 with lines {2 3}, expected frame 1 on virtual channel 0 with lines {4 5}". The lanes keep vertical blanking through ``rx_rst_n`` and take the lines after it.
    * - ``first_owed_q & ~push_first & ~close`` held at 0 in the front end's ``first_owed_q``
-     - ``lane_no_pixel``, also ``first_pixel_bad_sync``
+     - ``lane_no_pixel``
      - "packet 3 of the stream (expected packet 2): 4 bytes, expected 54 (DI 01 WC 1, expected DI 2c)". A lane whose EAV follows its SAV pushes no first word, so the line is dropped instead of padded.
+   * - ``missed_eav & ~line_open_q & frame_blanking_q`` held at 0 in the front end's ``start_missed``
+     - ``missed_first_sav`` (fault bench)
+     - "long packet 6 (DI 2c WC 96, pixels 7b 61 32 ...) is no whole line of the stream". A lane that misses the SAV of its frame's first line neither restarts its count nor takes the new frame, so its next line is matched by time and joins line 0's window. Sign-off draws the mutant in lane 5 only, which the source cannot express in the module, so the copy holds it in every lane. A copy that ties only lane 5's ``start_missed`` to 0 at its line counter fails with the same line.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. Sign-off's mutant check on commit 8798dd6 (``signoff run signoff/dalea_brg.toml --only lock,design,bench,coverage,mutants -j 3``) caught 27 of 30 mutants overall (bar 26) and 17 of 20 in control logic (bar 14), with 98.7% of lines and 97.3% of branches covered by the design's own testbench alone. Four of the six survivors are caught by cases that the design bench does not play, because sign-off's design check takes at most 12 runs (subsection Mutants caught by the cases). The other two are the mutants below, which no sequence at the ports can make visible. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
+At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. Sign-off's mutant check on commit 577f486, whose RTL is that of commit 76ac2ec (``signoff run signoff/dalea_brg.toml --only lock,design,bench,coverage,mutants -j 3``), caught 28 of 30 mutants overall (93.3%, bar 26) and 16 of 20 in control logic (80.0%, bar 14), with 98.6% of lines and 97.4% of branches covered by the design's own testbench alone. Five of the six survivors are caught by cases that the design bench does not play, because sign-off's design check takes at most 12 runs (subsection Mutants caught by the cases). The other is the mutant below, which no sequence at the ports can make visible. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
 
 .. list-table::
    :header-rows: 1
@@ -732,11 +751,6 @@ At a release only the design's own testbench counts for mutants and coverage, an
    * - ``u_cfg.u_core_cfg_reset.stage1_q`` without reset
      - control
      - the first stage of the reset synchronizer of the core event and peak handshakes is not cleared by ``hresetn``
-   * - the constant 1 of ``window.newest_tag - 1`` in lane 6's line counter read as 0
-     - all
-     - a first word that joins the previous window takes the newest window's tag
 
 Without a reset of its first stage, the reset synchronizer of the core side of the event and queue peak handshakes releases them at the first ``core_clk`` edge after the registered ``hresetn`` rises, instead of the second. The settings in force do not depend on it, since ``hresetn`` resets no core setting register. The only change is that a core event in that one cycle is counted, and counters must count events from the release on. A test that caught this mutant would have to require that an event be lost, or fix the latency of an asynchronous crossing.
-
-A lane joins the previous window only when its first pixel comes after the next window opened. Windows of one frame open at least 10 words apart, so that first pixel comes 11 words or more after the previous window opened and is late. With the newest window's tag, the late mark drops the newest window's line instead of the previous one. The previous line lacks that lane's first word and is dropped too, and the lane's next line starts at least 10 words after that late first pixel, so it is 11 words or more behind the newest window and that line is dropped in any case. The same lines are dropped and counted with and without the mutant.
 

@@ -110,7 +110,7 @@ class Stream:
 
     # an early lane's lead comes out of the blanking before its line, a short lane's missing pixels go after it
     def active(self, hblank=None, late=None, extra=None, channel=None, early=None, short=None, missing=(),
-               sav_code=None):
+               sav_code=None, without_sav=()):
         hblank = self.hblank if hblank is None else hblank
         late = late or {}
         sav_code = sav_code or {}
@@ -134,11 +134,12 @@ class Stream:
             del self.lanes[lane][len(self.lanes[lane]) - lead:]
             count = short.get(lane, per_lane)
             pixels = [image[column] for column in columns[lane][:count]] + added
-            words = [HBLANK_WORD] * delay + [*SYNC, sav_code.get(lane, SAV_ACTIVE)] + pixels + [*SYNC, EAV_ACTIVE]
+            sav = [HBLANK_WORD] * 4 if lane in without_sav else [*SYNC, sav_code.get(lane, SAV_ACTIVE)]
+            words = [HBLANK_WORD] * delay + sav + pixels + [*SYNC, EAV_ACTIVE]
             words += [HBLANK_WORD] * (hblank - delay - len(added) + per_lane - count + lead)
             assert hblank - delay - len(added) >= 0
             self.lanes[lane] += words
-            self.syncs[lane] += 2
+            self.syncs[lane] += 1 if lane in without_sav else 2
         self.position += 8 + per_lane + hblank
 
         # a short lane is padded with zero pixels
@@ -869,12 +870,49 @@ def late_lane_two_periods():
     return stream
 
 
+# lane 5 nine words ahead misses the SAV of the frame's first line, through FFFh 000h 000h 5A5h and a relock at the
+# line's EAV, or through horizontal blanking in its place. That EAV starts the lane's frame at line 1, so its next
+# line opens the next window by count even while line 0's window is under 11 words old. After the relock that
+# line is the lane's first after a loss of lock and is then dropped
+MISSED_SAV_FORMATS = ((64, 2), (48, 5), (32, 8))
+MISSED_SAV_LEAD = 9
+
+
+def missed_first_sav():
+    stream = Stream("missed_first_sav", 64, lane_map=0, hblank=60, seed=33)
+
+    # a lane's first line after the link clear is matched by time, so every lane gives a line first
+    stream.blank()
+    lines = [stream.active()[1] for _ in range(2)]
+    stream.blank()
+    stream.frame(lines)
+    check_counters(stream, [(REG_ABORTED_LINES, 0, 0)], 2)
+
+    for lane_map in (0, 1):
+        for width, hblank in MISSED_SAV_FORMATS:
+            for relock in (True, False):
+                set_format(stream, width, lane_map)
+                fault = {"sav_code": {5: INVALID_CODE}} if relock else {"without_sav": {5}}
+                lines = early_lane_lines(stream, 5, MISSED_SAV_LEAD, hblank, 5,
+                                         lambda number: fault if number == 0 else {})
+                stream.blank()
+                clean = [stream.active()[1] for _ in range(3)]
+                stream.blank()
+                period = width // 8 + 8 + hblank
+                aborted = 2 if relock and period - MISSED_SAV_LEAD < 11 else 1
+                stream.frame([lines[aborted]] + [(line, True) for line in lines[aborted + 1:]])
+                stream.frame(clean)
+                check_counters(stream, [(REG_ABORTED_LINES, aborted, aborted),
+                                        (REG_LOCK_LOSSES, int(relock), int(relock))], 8)
+    return stream
+
+
 CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_then_reset, core_reset_blanking,
          core_reset_rest_busy, core_reset_before_sav, clock_lane_restart,
          core_reset_aborted_line, rx_reset_before_sav, spread_ten_no_blanking, late_lane_short_period, late_lane_long_frame,
          missed_line_early_lane, lane_skew_jump, late_lane_one_line, early_sav_leads, late_lane_every_line,
          setting_switch_unlocked_frame, lost_line_frame_end, lost_line_paired_lines, relock_short_period,
-         slip_short_period, late_lane_two_periods)
+         slip_short_period, late_lane_two_periods, missed_first_sav)
 
 
 def main():

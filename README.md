@@ -50,7 +50,7 @@ Known weaknesses:
 - The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.769 ns at 12.8 ns in run r23, after the closing ECO took it from -0.520 to -0.031 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
 - The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.408 ns of 20.83 ns in run r23.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`). A lane that loses three sync sequences in a row can miss a line in the same way (row C2).
-- A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). After a loss of lock at line periods of 20 words or less the lane's first line can be dropped (row C2). Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
+- A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). After a loss of lock at line periods of 20 words or less the lane's first line can be dropped (row C2). A lane that misses the SAV of the first line of the first frame after a link clear, at such line periods and 9 or 10 words ahead, has its line 1 sent with the other lanes' line 0 (row C2), since after a link clear lines are matched by time until the lane's next frame start. Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
 - A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
 - The closing ECO's separation of abutting cells (`NPC_PAIRS`) knows only the one pair that run r22's DRC showed (`o21ai_0` beside `and2_0`); other pairs of the kit's cells may break npc.2 in another placement.
 - Global routing ends with 46 gcells over capacity by one track in the north band (run r22), which detailed routing resolves.
@@ -72,7 +72,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks under `dalea_brg` and its lock, design and bench checks under `dalea_brg_83mhz`, the project's RTL checks (with the fault bench's twenty-four cases and its listed-miss check, and the eight sensor-only cases), the flow through scan stitching, and then sign-off's early check under both configurations, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks under `dalea_brg` and its lock, design and bench checks under `dalea_brg_83mhz`, the project's RTL checks (with the fault bench's twenty-five cases and its listed-miss check, and the eight sensor-only cases), the flow through scan stitching, and then sign-off's early check under both configurations, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
 | `make constraints` | each grade's constraints by mode in `build/constraints`, the grade's core period followed by the mode's shared file; the flow builds to those of `GRADE` (83mhz) |
 | `make design-83mhz` | the 83.3 MHz grade's design description `build/design_83mhz.json`, generated from `design.json` with that grade's core period |
 | `make synth` | ORFS synthesis on the approved cells, with the approved-cell proof |
@@ -84,7 +84,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run` under `dalea_brg` with the project's own checks and `signoff run` under `dalea_brg_83mhz` on the same layout, side by side on half the threads each; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs, the eight sensor-only fault cases and the skew FIFO unit bench in Verilator |
-| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): twenty-four cases with resets in traffic, register writes, PHY counts, late, early and missing lane lines, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
+| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): twenty-five cases with resets in traffic, register writes, PHY counts, late, early and missing lane lines, a missed SAV of a frame's first line, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
 
 Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
 
