@@ -115,7 +115,8 @@ proc add_diodes {report} {
     }
   }
   access_nets
-  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_antenna_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) \
+    -congestion_report_file $::env(REPORT_DIR)/7_eco_antenna_congestion.rpt
   puts "eco antenna round: $added diodes and $buffered buffers on [llength [lsort -unique $nets]] nets"
 }
 
@@ -411,7 +412,13 @@ switch $::env(STEP) {
     }
     puts "eco: $changed nets to route again"
     access_nets
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
+
+    # The layout leaves a few gcells over capacity by a track, which
+    # detailed routing resolves. An incremental route that reaches one of
+    # them stops with GRT-0116 unless congestion is allowed (run r24's
+    # final round, 38 nets).
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) \
+      -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
 
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
       -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
