@@ -8,7 +8,7 @@ The routed layout of run r22 (commit 08b1e32; run r23 changed only the closing E
 
 **Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches are kept in `eco/` (`eco.mk`, `netlist_diff.py`, `unflagged_bytes.tcl` and its two patches), with `signoff/dalea_brg_eco.toml` and `tests/eco_checks.mk`. The Makefile includes none of them, so neither `make signoff` nor CI reads them: they run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
-**Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, and falls back to matching by time after a loss of lock. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
+**Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, keeps that count across a loss of lock, and drops and counts a line whose match is in doubt rather than send it with another line's lanes. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
 Run r23 (`runs/r23_closing_eco_fixes.rst`) is the latest sign-off, and every one of the project's own checks passed in it: a clean checkout of commit 4f67393 through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, on a copy of run r22's build folder, whose stages up to `6_final` matched the checkout by content. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.408 ns (rx_clk) and +0.769 ns on the core clock at 12.8 ns. That was a record run, which counts the extra benches for mutants and coverage, so release 2.0 still needs a run with `--release`. Under `dalea_brg_83mhz` only `slack` failed, with -0.031 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row. `runs/signoff.csv` holds r23's record under both configurations. Run r22 (`runs/r22_line_counters_signoff.rst`, commit 08b1e32) was the first layout of this RTL through sign-off, and it failed `antenna` (4 nets) and `drc` (one npc.2 marker), which the closing ECO of commits b7e9cc7 and 4f67393 mends. Runs r20 and r21 (`runs/r20_shared_line_tagger.rst`, `runs/r21_line_counters_layout.rst`) record the two layouts of the line-count matching that stopped at global routing.
 
@@ -53,10 +53,10 @@ Known weaknesses:
 - A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). After a loss of lock at line periods of 20 words or less the lane's first line can be dropped (row C2). A lane that misses the SAV of the first line of the first frame after a link clear, at such line periods and 9 or 10 words ahead, has its line 1 sent with the other lanes' line 0 (row C2), since after a link clear lines are matched by time until the lane's next frame start. Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
 - A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
 - The closing ECO's separation of abutting cells (`NPC_PAIRS`) knows only the one pair that run r22's DRC showed (`o21ai_0` beside `and2_0`); other pairs of the kit's cells may break npc.2 in another placement.
-- Global routing ends with 46 gcells over capacity by one track in the north band (run r22), which detailed routing resolves.
+- Global routing ends with a total overflow of 160 tracks (run r24; 46 gcells of one track in run r22), which detailed routing resolves. An incremental route of the closing ECO that reaches such a gcell needs `-allow_congestion` (run r24's final round stopped with `GRT-0116` without it).
 - Sign-off's design check takes at most 12 testbench runs, so the project's fault cases (`make bench-cases`, `make bench-faults`) run in CI but not in sign-off's bench, coverage and mutants.
-- The closing ECO's retry for a pin without an access point (`DRT-1231`), which fired in runs r10, r11, r13 and r15, did not fire in runs r19, r22 and r23, with cells moved off the edges of the router's first-pass squares (r22: 49 moved, 4 without room). The retry stays in `flow/eco.tcl` until more runs show the same.
-- CI (`.ci/run` in a clean clone with an empty HOME) took 47 minutes 19 seconds on commit b7e9cc7 with the sign-off of run r22 and the closing ECO of run r23 beside it on the machine, and 41 minutes 8 seconds on commit 2c97fe2 with run r21 beside it, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
+- The closing ECO's retry for a pin without an access point (`DRT-1231`) fired in runs r10, r11, r13, r15 and r24 (r24: the reset pin of `u_packer/state_q[3]`, one of three cells that found no room off the edge of a router's first-pass square), and not in runs r19, r22 and r23.
+- CI (`.ci/run` in a clean clone with an empty HOME) took 55 minutes 43 seconds on commit 0489cd1 with run r24's routing and ECO beside it on the machine, and 47 minutes 19 seconds on commit b7e9cc7 with the sign-off of run r22 and the closing ECO of run r23 beside it, against the target of about 20 minutes. Global placement takes about 20 minutes of it (27 minutes 30 seconds for all of CI on commit 6f07ec1 alone on the machine), and the fault cases add a second build of the testbench.
 - LVS compares no devices, so the SRAM layouts were not compared with a schematic.
 - The testbench is built with Verilator, which has two-state values, so unknown unflagged bytes reach it as 0. Only the four-state simulation sees them, and it sends one frame of two lines with no reset in traffic and no PPI error.
 - The timing models' earliest clock-to-output arcs are marked `min_delay_flag`, which only OpenSTA has read, and the model's scaled clock-to-output slope into a load larger than the block's own 20 fF was not compared with the block.
