@@ -285,3 +285,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 706,852
      - r23_closing_eco_fixes
+   * - r24
+     - the RTL that keeps lane counts across a loss of lock, from an empty build folder; the closing ECO's routes allow congestion; whole sign-off with ``--record`` under both grades, ``SIGNOFF PASS dalea_brg``
+     - +0.431 (rx_clk); -0.088 (core_clk at 12.0 ns)
+     - -0.088 (12.0 ns)
+     - +0.085
+     - 160 (total, end of the first global route)
+     - 0
+     - 716,498
+     - r24_lock_loss_counts_signoff

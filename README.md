@@ -4,51 +4,51 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of run r22 (commit 08b1e32; run r23 changed only the closing ECO's few cells), drawn from `build/pnr/7_eco.odb` by `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices with their line counters above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
+The routed layout of run r24 (RTL of commit 76ac2ec, closing ECO of commit 324dd8a), drawn from `build/pnr/7_eco.odb` by the picture step of `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices with their line counters above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
 
 **Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches are kept in `eco/` (`eco.mk`, `netlist_diff.py`, `unflagged_bytes.tcl` and its two patches), with `signoff/dalea_brg_eco.toml` and `tests/eco_checks.mk`. The Makefile includes none of them, so neither `make signoff` nor CI reads them: they run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
 **Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, keeps that count across a loss of lock, and drops and counts a line whose match is in doubt rather than send it with another line's lanes. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-Run r23 (`runs/r23_closing_eco_fixes.rst`) is the latest sign-off, and every one of the project's own checks passed in it: a clean checkout of commit 4f67393 through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, on a copy of run r22's build folder, whose stages up to `6_final` matched the checkout by content. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.408 ns (rx_clk) and +0.769 ns on the core clock at 12.8 ns. That was a record run, which counts the extra benches for mutants and coverage, so release 2.0 still needs a run with `--release`. Under `dalea_brg_83mhz` only `slack` failed, with -0.031 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row. `runs/signoff.csv` holds r23's record under both configurations. Run r22 (`runs/r22_line_counters_signoff.rst`, commit 08b1e32) was the first layout of this RTL through sign-off, and it failed `antenna` (4 nets) and `drc` (one npc.2 marker), which the closing ECO of commits b7e9cc7 and 4f67393 mends. Runs r20 and r21 (`runs/r20_shared_line_tagger.rst`, `runs/r21_line_counters_layout.rst`) record the two layouts of the line-count matching that stopped at global routing.
+Run r24 (`runs/r24_lock_loss_counts_signoff.rst`) is the latest sign-off and the only layout of this RTL: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
 
-## Targets and results of run r23's layout at 78 MHz
+## Targets and results of run r24's layout at 78 MHz
 
-Every figure is from sign-off under `dalea_brg` in run r23, on `build/pnr/7_eco` of commit 4f67393, unless the row says otherwise. Release 1.2's figures are in `runs/r13_release_1_2.rst`, and run r19's, of the RTL before the line counters, in `runs/r19_repaired_rtl_layout.rst`.
+Every figure is from sign-off under `dalea_brg` in run r24, on `build/pnr/7_eco` of the RTL of commit 76ac2ec, unless the row says otherwise. Release 1.2's figures are in `runs/r13_release_1_2.rst`, and run r19's, of the RTL before the line counters, in `runs/r19_repaired_rtl_layout.rst`.
 
-| target | specification | measured | source in r23 |
+| target | specification | measured | source in r24 |
 |---|---|---|---|
-| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.769 ns (`g_slice[7].u_fifo/status[10]` to `g_slice[0].u_fifo/status[7]`, the pop decision); the PPI ports lie in the same path group | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
-| PPI outputs | 5.8 ns output delay | worst `ppi_data` setup +2.641 ns at ss (`ppi_data[48]`), hold +0.273 ns at ff (`ppi_data[14]`); +1.841 ns setup at 12.0 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
-| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +0.408 ns (`u_tagger/window[3]` to `u_tagger/window[13]`, through the line counters), hclk +0.997 ns, recovery +6.228 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
-| hold | 50 ps uncertainty, ss and ff, both modes | +0.086 ns worst (ff), +0.178 ns (tt), +0.398 ns (ss) | sign-off `slack` |
-| shift mode | every clock at 50 ns | setup +4.28 ns, hold +0.086 ns | sign-off `slack` |
-| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.490 ns at ss (`addr0[5]` of bank 4, an SRAM input held to 1.5 ns by the SDC), worst capacitance 48.3 fF against 50.4 fF | sign-off `electrical` |
-| antenna | no violation | 0 nets over the ratio, after the closing ECO's antenna rounds (223 diodes, 15 diodes, then 2 diodes and 4 `buf_16` beside pins that two diodes had left over the ratio) | sign-off `antenna` |
-| equivalence | the layout equals the RTL's synthesis | 112 outputs and 11,213 registers proved | sign-off `equiv` |
+| core clock | 12.8 ns at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns uncertainty | setup +0.712 ns (`g_slice[0].u_fifo/status[11]` to `g_slice[7].u_fifo/status[10]`, the pop decision); the PPI ports lie in the same path group | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| PPI outputs | 5.8 ns output delay | worst `ppi_data` setup +2.765 ns at ss (`ppi_data[48]`), hold +0.302 ns at ff (`ppi_data[27]`); +1.965 ns setup at 12.0 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| rx and AHB clocks | 20.83 ns and 25.0 ns | rx_clk +0.431 ns (`u_tagger/window[4]` to `u_tagger/window[3]`, through the line counters), hclk +1.214 ns, recovery +6.361 ns | sign-off `slack` (endpoint slacks in `timing/func/*/sta.tsv`) |
+| hold | 50 ps uncertainty, ss and ff, both modes | +0.085 ns worst (ff), +0.173 ns (tt), +0.438 ns (ss) | sign-off `slack` |
+| shift mode | every clock at 50 ns | setup +4.49 ns, hold +0.085 ns | sign-off `slack` |
+| slew, capacitance | Liberty's and the SDC's 1.5 ns | no pin over in either mode at any corner; worst slew 0.530 ns at ss (`addr0[4]` of bank 5, an SRAM input held to 1.5 ns by the SDC), worst capacitance 37.2 fF against 40.3 fF | sign-off `electrical` |
+| antenna | no violation | 0 nets over the ratio, after the closing ECO's antenna rounds (234 diodes and 5 `buf_16`, 17 diodes, then 1 diode and 3 `buf_16` beside pins that two diodes had left over the ratio) | sign-off `antenna` |
+| equivalence | the layout equals the RTL's synthesis | 112 outputs and 11,229 registers proved | sign-off `equiv` |
 | throughput | 8 lanes x 48 MHz, no loss in either lane map | 32-line frames at full rate bit exact in both maps, on the RTL and on both netlists | sign-off `bench`, `gatesim` |
 | packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
 | unflagged PPI bytes | 0 in every cycle after the core reset | every run of the testbench, and the four-state simulation at 12.8 and 12.0 ns | sign-off `bench`, own checks `fourstate-78mhz`, `fourstate-83mhz` |
 | read issue to PPI word | 6 core cycles | 6 cycles at 12.8 and 12.0 ns | own checks `latency-78mhz`, `latency-83mhz` |
 | core-domain skew | within 0.7 ns at every corner | 0.663 ns at ss, 0.433 ns at tt, 0.257 ns at ff (with derates below the spine) | own check `clock-report` |
-| clock-pin slew | at most 150 ps at tt | 123.8 ps worst | sign-off `clocks` |
-| registers at port paths | within the port skew bounds | 0.203 ns worst (rx_clk at ss, bound 0.625 ns) | sign-off `clocks` |
-| insertion delay | | mean arrival at ss / tt / ff: core 5.33 / 3.07 / 2.06 ns, rx 4.80 / 2.75 / 1.81 ns, hclk 2.49 / 1.42 / 0.96 ns | sign-off `clocks` |
-| static IR drop | within 3% per rail at 6 mW per SRAM | 0.77% (13.9 mV) on VGND, 0.73% (13.1 mV) on VPWR | sign-off `ir` |
-| power | | 152.5 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | sign-off `power` |
-| size | about 35,000 cells | 38,753 logic cells (41,436 cells in synthesis), `REORDER_DEPTH` 9 | sign-off `size` |
-| approved cells | no banned cell at any checkpoint | 0 banned cells at every stage database and in `7_eco` (482,295 instances of 181 kinds) and in the hand-off netlist | own check `cell-proof` |
-| outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, 51.8% utilization | sign-off `goals`, `placement` |
+| clock-pin slew | at most 150 ps at tt | 144.5 ps worst | sign-off `clocks` |
+| registers at port paths | within the port skew bounds | 0.134 ns worst (rx_clk at ss, bound 0.625 ns) | sign-off `clocks` |
+| insertion delay | | mean arrival at ss / tt / ff: core 5.57 / 3.20 / 2.14 ns, rx 4.83 / 2.75 / 1.81 ns, hclk 2.55 / 1.46 / 0.98 ns | sign-off `clocks` |
+| static IR drop | within 3% per rail at 6 mW per SRAM | 0.78% (14.0 mV) worst rail | sign-off `ir` |
+| power | | 153.6 mW on the workload, of which 82.7 mW in the SRAMs (estimate: typical-only SRAM view) | sign-off `power` |
+| size | about 35,000 cells | 39,298 logic cells (41,977 cells in synthesis), `REORDER_DEPTH` 9 | sign-off `size` |
+| approved cells | no banned cell at any checkpoint | 0 banned cells at every stage database and in `7_eco` (483,095 instances of 180 kinds) and in the hand-off netlist | own check `cell-proof` |
+| outline | die area within the goal of 5,995,341 um2 | 5,995,340 um2, 51.9% utilization | sign-off `goals`, `placement` |
 | DRC and LVS | clean | 0 markers, LVS clean (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 98.7% lines, 97.3% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); of the six survivors, four are caught by the project's own cases and two no sequence at the ports can show (verification plan, sections Mutants caught by the cases and Surviving mutants) | sign-off `mutants` |
+| coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 16 of 20 (80%); of the six survivors, five are caught by the project's own cases and one no sequence at the ports can show (verification plan, sections Mutants caught by the cases and Surviving mutants) | sign-off `mutants` |
 
-Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r23's record under both configurations.
+Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r24's record under both configurations.
 
 Known weaknesses:
 
-- The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.769 ns at 12.8 ns in run r23, after the closing ECO took it from -0.520 to -0.031 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
-- The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.408 ns of 20.83 ns in run r23.
+- The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.712 ns at 12.8 ns in run r24, after the closing ECO took it from -0.233 to -0.088 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
+- The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.431 ns of 20.83 ns in run r24.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`). A lane that loses three sync sequences in a row can miss a line in the same way (row C2).
 - A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). After a loss of lock at line periods of 20 words or less the lane's first line can be dropped (row C2). A lane that misses the SAV of the first line of the first frame after a link clear, at such line periods and 9 or 10 words ahead, has its line 1 sent with the other lanes' line 0 (row C2), since after a link clear lines are matched by time until the lane's next frame start. Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
 - A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
@@ -64,7 +64,7 @@ Known weaknesses:
 
 ## The 83.3 MHz grade
 
-Run r23's layout, built to 12.0 ns, misses the 83.3 MHz grade's setup by 0.031 ns on three endpoints: sign-off under `dalea_brg_83mhz` gives -0.031 ns at ss on the pop decision (`g_slice[7].u_fifo/status[10]` to `g_slice[0].u_fifo/status[7]`, 0.066 ns in all), hold +0.086 ns at ff, PPI outputs +1.841 ns and recovery +5.428 ns. It gave `SIGNOFF FAIL dalea_brg_83mhz (not signed off): 28 passed; failed: slack`, and `tb/pending` holds that row. Every figure that does not depend on the core period is the one of the 78 MHz table, and the workload's power at 12.0 ns is 157.1 mW. The testbench's runs pass at 12.0 ns in sign-off's bench with 12 `LP_GAP` gaps checked, and a 4,096-pixel packet takes 769 cycles. Run r19's layout, of the RTL that matched lines by time, met this grade with +0.121 ns (`runs/r19_repaired_rtl_layout.rst`).
+Run r24's layout, built to 12.0 ns, misses the 83.3 MHz grade's setup by 0.088 ns on one endpoint: sign-off under `dalea_brg_83mhz` gives -0.088 ns at ss on the pop decision (`g_slice[0].u_fifo/status[11]` to `g_slice[7].u_fifo/status[10]`), hold +0.085 ns at ff, PPI outputs +1.965 ns and recovery +5.561 ns. It gave `SIGNOFF OPEN dalea_brg_83mhz (not signed off): 28 passed; open: slack`, since the miss is the row that `tb/pending` held, and `tb/pending` now holds that row with r24's figure. Every figure that does not depend on the core period is the one of the 78 MHz table. The closing ECO's final round estimated +0.055 ns on that path before it was routed again, and the routed layout read -0.088 ns. Two changes were tried on a copy of run r23's routed database. A delay cell ahead of the clock pin of a pop-decision register, placed only where the core clock's spread would not grow, fitted at none of the three endpoints: the shortest cell, `clkbuf_1`, lands 20 ps past the latest core register, and the repair alone moved the miss from lane 0 to lane 7 (-0.046 ns). The launch register moved to an earlier leaf of its tap read +0.038 ns before the layout was routed again, and was not carried to a routed layout. Run r19's layout, of the RTL that matched lines by time, met this grade with +0.121 ns (`runs/r19_repaired_rtl_layout.rst`).
 
 ## Building
 
