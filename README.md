@@ -10,7 +10,7 @@ The routed layout of run r24 (RTL of commit 76ac2ec, closing ECO of commit 324dd
 
 **Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, keeps that count across a loss of lock, and drops and counts a line whose match is in doubt rather than send it with another line's lanes. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-Run r24 (`runs/r24_lock_loss_counts_signoff.rst`) is the latest sign-off and the only layout of this RTL: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
+Run r24 (`runs/r24_lock_loss_counts_signoff.rst`) is the latest sign-off and the only layout of this RTL: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations. The project's own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
 
 ## Targets and results of run r24's layout at 78 MHz
 
@@ -30,7 +30,7 @@ Every figure is from sign-off under `dalea_brg` in run r24, on `build/pnr/7_eco`
 | packet length, 4,096 pixels | at most 780 core cycles | 769 cycles | sign-off `bench_max_packet_cycles` |
 | unflagged PPI bytes | 0 in every cycle after the core reset | every run of the testbench, and the four-state simulation at 12.8 and 12.0 ns | sign-off `bench`, own checks `fourstate-78mhz`, `fourstate-83mhz` |
 | read issue to PPI word | 6 core cycles | 6 cycles at 12.8 and 12.0 ns | own checks `latency-78mhz`, `latency-83mhz` |
-| core-domain skew | within 0.7 ns at every corner | 0.663 ns at ss, 0.433 ns at tt, 0.257 ns at ff (with derates below the spine) | own check `clock-report` |
+| core-domain skew | within 0.7 ns at every corner | **0.704 ns at ss, 4 ps over** (unmet, listed in `tb/pending`), 0.433 ns at tt, 0.253 ns at ff (with derates below the spine) | own check `clock-report`, which fails |
 | clock-pin slew | at most 150 ps at tt | 144.5 ps worst | sign-off `clocks` |
 | registers at port paths | within the port skew bounds | 0.134 ns worst (rx_clk at ss, bound 0.625 ns) | sign-off `clocks` |
 | insertion delay | | mean arrival at ss / tt / ff: core 5.57 / 3.20 / 2.14 ns, rx 4.83 / 2.75 / 1.81 ns, hclk 2.55 / 1.46 / 0.98 ns | sign-off `clocks` |
@@ -48,6 +48,7 @@ Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW a
 Known weaknesses:
 
 - The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.712 ns at 12.8 ns in run r24, after the closing ECO took it from -0.233 to -0.088 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
+- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The ECO's final round does not balance the clock again, and no run has mended it yet.
 - The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.431 ns of 20.83 ns in run r24.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`). A lane that loses three sync sequences in a row can miss a line in the same way (row C2).
 - A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). After a loss of lock at line periods of 20 words or less the lane's first line can be dropped (row C2). A lane that misses the SAV of the first line of the first frame after a link clear, at such line periods and 9 or 10 words ahead, has its line 1 sent with the other lanes' line 0 (row C2), since after a link clear lines are matched by time until the lane's next frame start. Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
