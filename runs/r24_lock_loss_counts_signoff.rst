@@ -71,7 +71,7 @@ Sign-off
            fail setup/func/ss_100C_1v60: -0.087915 ns (at least 0), g_slice[0].u_fifo/status[11]$_DFF_PN0_/Q to g_slice[7].u_fifo/status[10]$_DFF_PN0_/D; 1 of 24150 endpoints miss, by 0.08791 ns in all
    SIGNOFF OPEN dalea_brg_83mhz (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-Under ``dalea_brg`` every check passed: setup +0.431 ns (rx_clk, ``u_tagger/window[4]`` to ``u_tagger/window[3]``), +0.712 ns on the core clock at 12.8 ns (the pop decision), hold +0.085 ns at ff, 0 antenna nets and 0 DRC markers. Synthesis gave 41,977 cells (39,298 logic cells at sign-off, 11,229 registers), 541 more than run r21's synthesis of the previous RTL. Mutants: 28 of 30 and 16 of 20 in control, lines 98.6% and branches 97.4%, with the extra benches counted, as a record run does. The project's own checks cell-proof (0 banned cells in 483,095 instances of `7_eco` and in the hand-off netlist) and check-floorplan passed, and the four-state and latency checks passed at 12.8 and 12.0 ns; the clock report failed, with a core skew of 0.704 ns at ss against the project's 0.7 ns (0.433 ns at tt, 0.253 ns at ff; ``logs/7_eco_clock_func_78mhz_slow.log`` and the same in the other modes and grades), and ``tb/pending`` lists it. The ECO's balancing pass added 265 delay cells and its tail padding 7, and its final round edits no clock. The scan shift and views checks were still running when this record was written. This was a run with ``--record``, so it is not a release run, and it renewed ``runs/signoff.csv`` under both configurations.
+Under ``dalea_brg`` every check passed: setup +0.431 ns (rx_clk, ``u_tagger/window[4]`` to ``u_tagger/window[3]``), +0.712 ns on the core clock at 12.8 ns (the pop decision), hold +0.085 ns at ff, 0 antenna nets and 0 DRC markers. Synthesis gave 41,977 cells (39,298 logic cells at sign-off, 11,229 registers), 541 more than run r21's synthesis of the previous RTL. Mutants: 28 of 30 and 16 of 20 in control, lines 98.6% and branches 97.4%, with the extra benches counted, as a record run does. The project's own checks cell-proof (0 banned cells in 483,095 instances of `7_eco` and in the hand-off netlist) and check-floorplan passed, and the four-state and latency checks passed at 12.8 and 12.0 ns; the clock report failed, with a core skew of 0.704 ns at ss against the project's 0.7 ns (0.433 ns at tt, 0.253 ns at ff; ``logs/7_eco_clock_func_78mhz_slow.log`` and the same in the other modes and grades), and ``tb/pending`` lists it. The ECO's balancing pass added 265 delay cells and its tail padding 7, and its final round edits no clock. The scan shift check passed (eight chains, 11,229 registers, 0 mismatches) and so did the views check with its two bad inputs (``build/pnr/signoff/summary.txt``). This was a run with ``--record``, so it is not a release run, and it renewed ``runs/signoff.csv`` under both configurations.
 
 The 83.3 MHz grade
 ------------------

@@ -294,3 +294,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - 716,498
      - r24_lock_loss_counts_signoff
+   * - r26
+     - trial on a copy of run r24's layout up to ``6_final``: two final ECO rounds with a 0.15 ns margin; not signed off
+     - +0.432 (rx_clk); -0.136 (core_clk at 12.0 ns, the ECO's extraction)
+     - not read
+     - +0.09
+     - as r24
+     - 0
+     - as r24
+     - r26_eco_final_rounds_trial
