@@ -110,10 +110,11 @@ class Stream:
 
     # an early lane's lead comes out of the blanking before its line, a short lane's missing pixels go after it
     def active(self, hblank=None, late=None, extra=None, channel=None, early=None, short=None, missing=(),
-               sav_code=None, without_sav=()):
+               sav_code=None, without_sav=(), eav_code=None):
         hblank = self.hblank if hblank is None else hblank
         late = late or {}
         sav_code = sav_code or {}
+        eav_code = eav_code or {}
         extra = extra or {}
         early = early or {}
         short = short or {}
@@ -135,7 +136,7 @@ class Stream:
             count = short.get(lane, per_lane)
             pixels = [image[column] for column in columns[lane][:count]] + added
             sav = [HBLANK_WORD] * 4 if lane in without_sav else [*SYNC, sav_code.get(lane, SAV_ACTIVE)]
-            words = [HBLANK_WORD] * delay + sav + pixels + [*SYNC, EAV_ACTIVE]
+            words = [HBLANK_WORD] * delay + sav + pixels + [*SYNC, eav_code.get(lane, EAV_ACTIVE)]
             words += [HBLANK_WORD] * (hblank - delay - len(added) + per_lane - count + lead)
             assert hblank - delay - len(added) >= 0
             self.lanes[lane] += words
@@ -872,8 +873,8 @@ def late_lane_two_periods():
 
 # lane 5 nine words ahead misses the SAV of the frame's first line, through FFFh 000h 000h 5A5h and a relock at the
 # line's EAV, or through horizontal blanking in its place. That EAV starts the lane's frame at line 1, so its next
-# line opens the next window by count even while line 0's window is under 11 words old. After the relock that
-# line is the lane's first after a loss of lock and is then dropped
+# line opens the next window by count even while line 0's window is under 11 words old, also after the relock,
+# since a count is never ahead
 MISSED_SAV_FORMATS = ((64, 2), (48, 5), (32, 8))
 MISSED_SAV_LEAD = 9
 
@@ -898,12 +899,172 @@ def missed_first_sav():
                 stream.blank()
                 clean = [stream.active()[1] for _ in range(3)]
                 stream.blank()
-                period = width // 8 + 8 + hblank
-                aborted = 2 if relock and period - MISSED_SAV_LEAD < 11 else 1
-                stream.frame([lines[aborted]] + [(line, True) for line in lines[aborted + 1:]])
+                stream.frame([lines[1]] + [(line, True) for line in lines[2:]])
                 stream.frame(clean)
-                check_counters(stream, [(REG_ABORTED_LINES, aborted, aborted),
+                check_counters(stream, [(REG_ABORTED_LINES, 1, 1),
                                         (REG_LOCK_LOSSES, int(relock), int(relock))], 8)
+    return stream
+
+
+# rx_rst_n released after some lanes have begun the AB0h of a blanking line and before the lanes 9 words behind
+# them. Only the late lanes see a blanking code before the next frame, so they alone open its three lines, and the
+# early lanes come back at that frame's end. The last of the three lines may be counted as late as frame A's first
+# line, so ABORTED_LINES is read and cleared after that line has started, and must stay 0 from there on
+RX_RESET_LATE_LANES = ((64, 0, (2, 3, 5), 2.5), (64, 0, (0, 7), 4.6), (64, 1, (2, 3, 5), 3.2), (64, 1, (1, 4, 6), 5.3),
+                       (256, 1, (2, 3, 5), 3.9), (256, 0, (6,), 6.0), (256, 0, (1, 2, 3, 4, 5, 6, 7), 3.5))
+RX_RESET_LATENESS = 9
+
+
+def rx_reset_between_lanes():
+    stream = Stream("rx_reset_between_lanes", 64, lane_map=0, hblank=30, seed=34)
+    for width, lane_map, late, release in RX_RESET_LATE_LANES:
+        set_format(stream, width, lane_map)
+        stream.shift({lane: RX_RESET_LATENESS for lane in late})
+        early = min(lane for lane in range(LANES) if lane not in late)
+        stream.blank()
+        start = stream.blank()
+        release_time = start + stream.skews[early] + release
+        stream.reset(release_time - words(RESET_NS), RESET_RX)
+        stream.settle(release_time + 3)
+        for _ in range(3):
+            stream.active()
+        stream.blank()
+        start, first = stream.active()
+        stream.expect_range(start + 38, REG_ABORTED_LINES, 0, 3)
+        stream.write(start + 45, REG_ABORTED_LINES, 0)
+        frame_a = [first, stream.active()[1]]
+        stream.blank()
+        frame_b = [stream.active()[1] for _ in range(2)]
+        stream.blank()
+        stream.shift({lane: RX_RESET_LATENESS for lane in range(LANES) if lane not in late})
+        stream.frame([], optional=True)
+        stream.frame(frame_a)
+        stream.frame(frame_b)
+        check_counters(stream, [(REG_ABORTED_LINES, 0, 0), (REG_LOCK_LOSSES, 0, 0)])
+    return stream
+
+
+# core_rst_n in vertical blanking, then a lane 9 or 10 words ahead misses its SAV of the next frame's line 0,
+# through FFFh 000h 000h 5A5h or horizontal blanking in its place. The lane's first line after the link clear is
+# then its line 1, which must not join line 0's window. After the relock the lane's count of 1 names the next
+# window, so line 1 is taken
+LINK_CLEAR_FORMATS = ((64, 2, 0, 9), (48, 4, 3, 9), (48, 6, 6, 10), (32, 7, 1, 9), (32, 8, 0, 10))
+
+
+def link_clear_missed_sav():
+    stream = Stream("link_clear_missed_sav", 64, lane_map=0, hblank=60, seed=35, phy_timing=PHY_TIMING_FAST)
+    stream.blank()
+    for lane_map in (0, 1):
+        for width, hblank, lane, lead in LINK_CLEAR_FORMATS:
+            for relock in (True, False):
+                set_format(stream, width, lane_map)
+                stream.shift({other: lead for other in range(LANES) if other != lane})
+                before = [stream.active(hblank=hblank)[1] for _ in range(2)]
+
+                # the reset waits for the frame's packets, and the stream for the settings
+                start = stream.blank(hblank=160)
+                reset_time = start + lead + 8 + width // 8 + 60
+                stream.reset(reset_time, RESET_CORE)
+                stream.settle(reset_time + words(RESET_NS) + 3)
+
+                # lines 3 and 4 come 60 words after the line before them, so that no line waits for a free half
+                stream.blank(hblank=hblank)
+                fault = {"sav_code": {lane: INVALID_CODE}} if relock else {"without_sav": {lane}}
+                lines = []
+                for number in range(5):
+                    gap = hblank if number < 2 else 60
+                    lines.append(stream.active(hblank=gap, **(fault if number == 0 else {}))[1])
+                stream.shift({lane: lead})
+                stream.blank()
+                after = [stream.active(hblank=60)[1] for _ in range(2)]
+                stream.blank()
+                stream.frame(before)
+                stream.frame(lines[1:])
+                stream.frame(after)
+                check_counters(stream, [(REG_ABORTED_LINES, 1, 1),
+                                        (REG_LOCK_LOSSES, int(relock), int(relock))], 9, 1)
+    return stream
+
+
+# a lane 7 to 10 words ahead sends FFFh 000h 000h 5A5h in place of its EAV of line 2 and of both sync sequences of
+# line 3, and relocks at its SAV of line 4 with a count one short. At line periods of 20 words or less that line
+# comes within 11 words of the window of the other lanes' line 3
+RELOCK_MISSED_SHORT = ((48, 6, 0, 10), (48, 2, 3, 7), (32, 8, 6, 10), (32, 5, 1, 7), (64, 4, 7, 10), (64, 2, 2, 9))
+
+
+def missed_line_faults(lane):
+    def before(number):
+        if number == 2:
+            return {"eav_code": {lane: INVALID_CODE}}
+        if number == 3:
+            return {"sav_code": {lane: INVALID_CODE}, "eav_code": {lane: INVALID_CODE}}
+        return {}
+    return before
+
+
+def relock_missed_line_short_period():
+    stream = Stream("relock_missed_line_short_period", 48, lane_map=1, hblank=60, seed=36,
+                    phy_timing=PHY_TIMING_FAST)
+    stream.blank()
+    for lane_map in (1, 0):
+        for width, hblank, lane, lead in RELOCK_MISSED_SHORT:
+            set_format(stream, width, lane_map)
+            lines = early_lane_lines(stream, lane, lead, hblank, 6, missed_line_faults(lane))
+            stream.blank()
+            clean = [stream.active()[1] for _ in range(3)]
+            stream.blank()
+            stream.frame(lines[:2] + [(line, True) for line in lines[4:]])
+            stream.frame(clean)
+            check_counters(stream, [(REG_ABORTED_LINES, 2, 4), (REG_LOCK_LOSSES, 1, 1)], 9, 2)
+    return stream
+
+
+# the same loss of lock at line periods of 40 to 178 words, with the failing lane ahead of every other lane,
+# behind all of them, or between. Time tells its line 4 from line 3, so from line 5 on the lines are taken
+RELOCK_MISSED_LONG = ((512, 18, 1, 5, (4, 9, 8, 7, 5, 0, 2, 5)), (512, 18, 0, 5, (4, 9, 8, 7, 5, 0, 2, 5)),
+                      (128, 16, 0, 2, (3, 0, 9, 5, 1, 6, 2, 4)), (128, 24, 1, 6, (1, 7, 3, 0, 5, 2, 9, 4)),
+                      (1040, 40, 1, 7, (9, 9, 9, 9, 9, 9, 9, 0)), (1040, 16, 0, 3, (0, 2, 1, 9, 4, 3, 0, 5)),
+                      (256, 24, 1, 0, (5, 0, 3, 9, 2, 7, 1, 4)), (768, 30, 0, 4, (2, 8, 0, 6, 9, 1, 6, 3)))
+
+
+def set_skews(stream, skews):
+    extra = max(now - new for now, new in zip(stream.skews, skews))
+    stream.shift({lane: skews[lane] - stream.skews[lane] + extra for lane in range(LANES)})
+
+
+def relock_missed_line_long_period():
+    stream = Stream("relock_missed_line_long_period", 512, lane_map=1, hblank=60, seed=37,
+                    phy_timing=PHY_TIMING_FAST)
+    stream.blank()
+    for width, hblank, lane_map, lane, skews in RELOCK_MISSED_LONG:
+        set_format(stream, width, lane_map)
+        set_skews(stream, skews)
+        faults = missed_line_faults(lane)
+        lines = [stream.active(hblank=hblank, **faults(number))[1] for number in range(6)]
+        stream.blank(hblank=hblank)
+        after = [stream.active(hblank=hblank)[1] for _ in range(2)]
+        stream.blank()
+        stream.frame([lines[0], lines[1], (lines[4], True), lines[5]])
+        stream.frame(after)
+        check_counters(stream, [(REG_ABORTED_LINES, 2, 3), (REG_LOCK_LOSSES, 1, 1)], 8)
+    return stream
+
+
+# lane 0 nine words ahead gives FFFh 000h 000h 5A5h in place of its SAV of line 2 and relocks at that line's EAV
+# at 18 words a line. Its count of 3 names the next window, so line 3 is taken, and only line 2 is dropped
+def relock_at_eav_short_period():
+    stream = Stream("relock_at_eav_short_period", 48, lane_map=0, hblank=60, seed=38, phy_timing=PHY_TIMING_FAST)
+    stream.blank()
+    for lane_map in (0, 1):
+        set_format(stream, 48, lane_map)
+        lines = early_lane_lines(stream, 0, 9, 2, 6,
+                                 lambda number: {"sav_code": {0: INVALID_CODE}} if number == 2 else {})
+        stream.blank()
+        clean = [stream.active()[1] for _ in range(3)]
+        stream.blank()
+        stream.frame([lines[0], lines[1], lines[3], lines[4], lines[5]])
+        stream.frame(clean)
+        check_counters(stream, [(REG_ABORTED_LINES, 1, 1), (REG_LOCK_LOSSES, 1, 1)], 9, 1)
     return stream
 
 
@@ -912,7 +1073,8 @@ CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_
          core_reset_aborted_line, rx_reset_before_sav, spread_ten_no_blanking, late_lane_short_period, late_lane_long_frame,
          missed_line_early_lane, lane_skew_jump, late_lane_one_line, early_sav_leads, late_lane_every_line,
          setting_switch_unlocked_frame, lost_line_frame_end, lost_line_paired_lines, relock_short_period,
-         slip_short_period, late_lane_two_periods, missed_first_sav)
+         slip_short_period, late_lane_two_periods, missed_first_sav, rx_reset_between_lanes, link_clear_missed_sav,
+         relock_missed_line_short_period, relock_missed_line_long_period, relock_at_eav_short_period)
 
 
 def main():

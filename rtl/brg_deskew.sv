@@ -67,6 +67,7 @@ module brg_deskew
   logic [LANES-1:0]    current_pops;
   logic [LANES-1:0]    line_pops;
   logic [LANES-1:0]    between_pops;
+  logic [LANES-1:0]    end_pops;
   logic                new_start_pending_q;
   logic                carried_start_q;
   logic                line_opens_frame_q;
@@ -126,7 +127,10 @@ module brg_deskew
   assign current_pop  = all_current | any_drop_cause | end_drop;
   assign current_pops = head_current & {LANES{current_pop}};
   assign line_pops    = in_line_q & {LANES{line_pop}};
-  assign between_pops = head_stray | head_stale_end | {LANES{all_frame_end}} | ({LANES{~settle_q}} & (head_behind | current_pops));
+  // A frame end beside the first words of a frame's first line is one that the other lanes never give, from a frame
+  // that those lanes did not receive, and is discarded.
+  assign end_pops     = head_frame_end & {LANES{|head_current_start}};
+  assign between_pops = head_stray | head_stale_end | {LANES{all_frame_end}} | ({LANES{~settle_q}} & (head_behind | current_pops | end_pops));
   assign pop          = line_pops | (between_pops & {LANES{~line_running}});
   assign keep         = line_pops | {LANES{waiting_start}};
 

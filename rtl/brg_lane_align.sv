@@ -16,7 +16,8 @@ module brg_lane_align
   output logic         start_missed,
   output logic         locked,
   output logic         lock_lost,
-  output logic         in_frame
+  output logic         in_frame,
+  output logic         frame_known
 );
 
   localparam int OFFSETS = 12;
@@ -89,7 +90,6 @@ module brg_lane_align
   logic               frame_active_q;
   logic               frame_blanking_q;
   logic               frame_end_pending_q;
-  logic               frame_known;
 
   logic               push_q;
   logic               push_epoch_q;

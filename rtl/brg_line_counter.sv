@@ -6,6 +6,7 @@ module brg_line_counter
   input  logic                 clear,
   input  logic                 first_push,
   input  logic                 frame_start_push,
+  input  logic                 frame_known,
   input  logic                 lock_lost,
   input  logic                 line_missed,
   input  logic                 start_missed,
@@ -24,49 +25,84 @@ module brg_line_counter
     OPEN_FRAME
   } match_t;
 
-  logic [LINE_BITS-1:0] line_q;
-  logic                 frame_q;
-  logic                 resync_q;
-  logic                 relock_q;
+  // A lane's line period in words is taken from its last two first pixels of consecutive lines in one
+  // frame, saturating at the shortest period at which a window's age tells a late lane from an early one.
+  localparam int                     PERIOD_BITS = 5;
+  localparam int                     SINCE_BITS  = 6;
+  localparam logic [PERIOD_BITS-1:0] LONG_PERIOD = PERIOD_BITS'(21);
+  localparam logic [PERIOD_BITS-1:0] SKEW_WORDS  = PERIOD_BITS'(10);
 
+  logic [LINE_BITS-1:0]   line_q;
+  logic                   frame_q;
+  logic                   resync_q;
+  logic                   relock_q;
+  logic                   steady_q;
+  logic [PERIOD_BITS-1:0] gap_q;
+  logic [SINCE_BITS-1:0]  since_q;
+  logic [PERIOD_BITS-1:0] period_q;
+
+  logic                 counted;
+  logic                 unsure;
   logic                 push_frame;
   logic [LINE_BITS-1:0] push_line;
   logic [LINE_BITS-1:0] ahead;
+  logic                 ambiguous;
   logic                 by_time;
+  logic                 timed;
   logic                 doubt;
   match_t               match;
   logic [LINE_BITS-1:0] joined_line;
   logic [LINE_BITS-1:0] counted_line;
 
-  // A lane's line is its count of active lines since its frame start, kept across a loss of lock,
-  // so a late lane joins the window of its own line. A lane that has had no line since a link clear,
-  // or whose frame is not the newest window's, is matched by time. A count two or more lines from
-  // the newest window's drops the line, and so does a first line after a loss of lock whose count
-  // and time disagree. A dropped line joins the newest window late.
+  // A lane's line is its count of active lines since its frame start, so a late lane joins the window
+  // of its own line, and a count two or more lines from the newest window's drops the line. A lane
+  // whose frame state is unknown takes the newest window's frame, so that a frame that other lanes
+  // open without it leaves its frame bit in step.
+  // A lane is unsure after a reset or a link clear, until its count starts again at a frame start or its
+  // line is matched, and after a loss of lock that may have spanned a line, until its next line is
+  // matched. A relocked lane's count holds when its first pixel comes less than one and a half of its
+  // line periods after its last one. A count is never ahead, since a lane that misses a line while
+  // unlocked counts it short, so a relocked lane whose count names the next window of its frame opens
+  // it. Other lines of an unsure lane, and lines of another frame than the newest window's, are matched
+  // by time: the next window when the newest is old, and the newest when it is young and the lane's
+  // line period exceeds its age by more than 10 words, so that the lane cannot be early for the next
+  // line. Otherwise the line is dropped, joining the newest window late, and the lane stays unsure.
   always_comb begin
-    push_frame = frame_start_push ? ~frame_q : frame_q;
+    counted    = (period_q != '0) &&
+                 since_q <= SINCE_BITS'(period_q) + SINCE_BITS'(period_q >> 1);
+    unsure     = resync_q | (relock_q & ~counted);
     push_line  = frame_start_push ? '0 : line_q;
+    push_frame = frame_start_push ? ~frame_q : frame_q;
     ahead      = push_line - window.newest_line;
+    ambiguous  = PERIOD_BITS'(window.newest_age) + SKEW_WORDS >= period_q;
     match      = OPEN_NEXT;
     by_time    = 1'b0;
+    timed      = 1'b0;
     doubt      = 1'b0;
     if (!window.have_window) begin
       match = OPEN_FRAME;
     end else if (frame_start_push && push_frame != window.newest_frame) begin
       match = OPEN_FRAME;
-    end else if ((resync_q & ~frame_start_push) | (push_frame != window.newest_frame)) begin
-      by_time = 1'b1;
+    end else if (~frame_start_push & (unsure | (push_frame != window.newest_frame))) begin
+      timed = 1'b1;
+      if (~resync_q && push_frame == window.newest_frame && ahead == LINE_BITS'(1)) begin
+        match = OPEN_NEXT;
+      end else if (!window.newest_young) begin
+        by_time = 1'b1;
+      end else if (!ambiguous) begin
+        by_time = 1'b1;
+        match   = JOIN_NEWEST;
+      end else begin
+        doubt = 1'b1;
+      end
     end else if (ahead == '0) begin
       match = JOIN_NEWEST;
     end else if (ahead == '1 && window.previous_valid) begin
       match = JOIN_PREVIOUS;
-      doubt = relock_q & ~window.previous_old;
-    end else if (ahead == LINE_BITS'(1)) begin
-      doubt = relock_q & window.newest_young;
-    end else begin
+    end else if (ahead != LINE_BITS'(1)) begin
       doubt = 1'b1;
     end
-    if ((by_time & window.newest_young) | doubt) begin
+    if (doubt) begin
       match = JOIN_NEWEST;
     end
   end
@@ -106,15 +142,22 @@ module brg_line_counter
   assign counted_line = (by_time | match == OPEN_FRAME) ? joined_line : push_line;
 
   // a loss of lock in the cycle of a first push acts on the lane's next line
+  // a doubtful line leaves the lane as unsure as it was
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_q   <= '0;
       frame_q  <= 1'b0;
-      resync_q <= 1'b0;
+      resync_q <= 1'b1;
       relock_q <= 1'b0;
+      steady_q <= 1'b0;
+      gap_q    <= '0;
+      since_q  <= '0;
+      period_q <= '0;
     end else if (clear) begin
       resync_q <= 1'b1;
       relock_q <= 1'b0;
+      steady_q <= 1'b0;
+      period_q <= '0;
     end else begin
       if (first_push) begin
         line_q  <= counted_line + LINE_BITS'(1) + LINE_BITS'(line_missed);
@@ -124,9 +167,32 @@ module brg_line_counter
         frame_q <= ~frame_q;
       end else if (line_missed) begin
         line_q <= line_q + LINE_BITS'(1);
+      end else if (!frame_known) begin
+        frame_q <= window.newest_frame;
       end
-      resync_q <= resync_q & ~first_push;
-      relock_q <= lock_lost | (relock_q & ~first_push);
+
+      // words since the last first pixel, and since the last one that was matched
+      if (first_push) begin
+        gap_q <= PERIOD_BITS'(1);
+      end else if (gap_q != LONG_PERIOD) begin
+        gap_q <= gap_q + PERIOD_BITS'(1);
+      end
+      if (first_push & ~(timed & doubt)) begin
+        since_q <= SINCE_BITS'(1);
+      end else if (since_q != '1) begin
+        since_q <= since_q + SINCE_BITS'(1);
+      end
+      if ((first_push & frame_start_push) | start_missed) begin
+        period_q <= '0;
+      end else if (first_push & steady_q) begin
+        period_q <= gap_q;
+      end
+      steady_q <= (first_push | steady_q) & ~lock_lost & ~line_missed & ~start_missed;
+
+      // a doubtful line of another frame leaves the lane's count unknown
+      resync_q <= (resync_q & ~(first_push & (frame_start_push | ~doubt)) & ~start_missed) |
+                  (first_push & timed & doubt & (push_frame != window.newest_frame));
+      relock_q <= lock_lost | (relock_q & ~(first_push & ~doubt));
     end
   end
 

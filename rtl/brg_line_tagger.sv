@@ -10,7 +10,6 @@ module brg_line_tagger
   output window_state_t    window
 );
 
-  localparam int          AGE_BITS = 4;
   localparam logic [AGE_BITS-1:0] LATE_AGE = AGE_BITS'(11);
 
   // The lanes' line counters match each first word against the newest and the previous
@@ -18,7 +17,6 @@ module brg_line_tagger
   // a new frame's window outranks the next line of the newest frame in one cycle.
   logic                any_open;
   logic                any_open_frame;
-  logic [AGE_BITS-1:0] newest_age_q;
   logic [AGE_BITS-1:0] previous_age_q;
   logic [AGE_BITS-1:0] newest_age_next;
   logic [AGE_BITS-1:0] previous_age_next;
@@ -29,9 +27,9 @@ module brg_line_tagger
   always_comb begin
     if (any_open) begin
       newest_age_next   = AGE_BITS'(1);
-      previous_age_next = window.newest_young ? newest_age_q + AGE_BITS'(1) : LATE_AGE;
+      previous_age_next = window.newest_young ? window.newest_age + AGE_BITS'(1) : LATE_AGE;
     end else begin
-      newest_age_next   = window.newest_young ? newest_age_q + AGE_BITS'(1) : LATE_AGE;
+      newest_age_next   = window.newest_young ? window.newest_age + AGE_BITS'(1) : LATE_AGE;
       previous_age_next = window.previous_old ? LATE_AGE : previous_age_q + AGE_BITS'(1);
     end
   end
@@ -40,7 +38,7 @@ module brg_line_tagger
     if (!rst_n) begin
       window         <= '0;
       window.newest_tag <= '1;
-      newest_age_q   <= LATE_AGE;
+      window.newest_age <= LATE_AGE;
       previous_age_q <= LATE_AGE;
       window.previous_old <= 1'b1;
     end else if (clear) begin
@@ -48,7 +46,7 @@ module brg_line_tagger
       window.newest_tag     <= '1;
       window.previous_valid <= 1'b0;
     end else begin
-      newest_age_q        <= newest_age_next;
+      window.newest_age   <= newest_age_next;
       previous_age_q      <= previous_age_next;
       window.newest_young <= newest_age_next != LATE_AGE;
       window.previous_old <= previous_age_next == LATE_AGE;

@@ -5,6 +5,8 @@ package brg_pkg;
 
   localparam int TAG_BITS = 4;
   localparam int LINE_BITS = 6;
+  // words since the newest line window opened, saturating at 11, the age at which a first pixel is late
+  localparam int AGE_BITS = 4;
 
   // skew fifo word
   typedef struct packed {
@@ -89,6 +91,7 @@ package brg_pkg;
     logic [LINE_BITS-1:0] newest_line;
     logic                 newest_frame;
     logic                 newest_young;
+    logic [AGE_BITS-1:0]  newest_age;
     logic                 previous_valid;
     logic                 previous_old;
   } window_state_t;

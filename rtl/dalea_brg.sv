@@ -52,6 +52,7 @@ module dalea_brg
   logic [LANES-1:0]       locked;
   logic [LANES-1:0]       lock_lost;
   logic [LANES-1:0]       in_frame;
+  logic [LANES-1:0]       frame_known;
   logic [LANES-1:0]       first_push;
   logic [LANES-1:0]       frame_start_push;
   logic [LANES-1:0]       line_missed;
@@ -188,7 +189,8 @@ module dalea_brg
       .start_missed     (start_missed[k]),
       .locked           (locked[k]),
       .lock_lost        (lock_lost[k]),
-      .in_frame         (in_frame[k])
+      .in_frame         (in_frame[k]),
+      .frame_known      (frame_known[k])
     );
 
     brg_line_counter u_counter (
@@ -197,6 +199,7 @@ module dalea_brg
       .clear            (rx_link_clear),
       .first_push       (first_push[k]),
       .frame_start_push (frame_start_push[k]),
+      .frame_known      (frame_known[k]),
       .lock_lost        (lock_lost[k]),
       .line_missed      (line_missed[k]),
       .start_missed     (start_missed[k]),
