@@ -316,15 +316,18 @@ switch $::env(STEP) {
 
     # One more pass of clock balancing, on extracted parasitics, takes up what
     # the routes around the macros changed.
+    # The early tail is padded in the final round as well: in run r24 the
+    # first round's repair and routes left registers 0.135 ns under the core
+    # clock's median, and the skew at ss 4 ps over the specification.
     set margin $::env(ECO_FINAL_SETUP_MARGIN)
+    set ::clock_procedures_only 1
+    source [file dirname [info script]]/cts.tcl
     if {!$final} {
-      set ::clock_procedures_only 1
-      source [file dirname [info script]]/cts.tcl
       balance_clocks 1 {} 0
-      foreach clock $::env(ECO_TAIL_CLOCKS) {
-        pad_clock_tails $clock $::env(ECO_CLOCK_TAIL)
-      }
       set margin $::env(ECO_SETUP_MARGIN)
+    }
+    foreach clock $::env(ECO_TAIL_CLOCKS) {
+      pad_clock_tails $clock $::env(ECO_CLOCK_TAIL)
     }
 
     # No repair_design here. In run r04 it lost 1.7 ns of setup on nets
