@@ -26,9 +26,12 @@ HOLD_MARGIN = 0.1
 ECO_CLOCK_TAIL = 0.1
 ECO_TAIL_CLOCKS = core_clk
 ECO_SETUP_MARGIN = 0.2
-# the final round on the ECO's own extraction of its routed layout: setup
-# margin and antenna rounds after it
-ECO_FINAL_SETUP_MARGIN = 0.05
+# The final rounds, each a resizing on the ECO's own extraction of its
+# routed layout (flow/eco.tcl): their number, setup margin and antenna
+# rounds after each. A second round repairs what the first one's routing
+# took back.
+ECO_FINAL_ROUNDS = 2
+ECO_FINAL_SETUP_MARGIN = 0.1
 ECO_FINAL_ANTENNA_ROUNDS = 2
 # percent of the slew and capacitance limits held back at global routing
 SLEW_MARGIN = 20
@@ -158,7 +161,7 @@ $(PNR)/7_eco.md5 $(PNR)/7_eco.odb: private ANTENNA_ROUNDS = $(ECO_ANTENNA_ROUNDS
 
 $(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
 	$(call stamp,$(ECO_INPUTS),HOLD_MARGIN ANTENNA_ROUNDS ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN \
-	  ECO_FINAL_SETUP_MARGIN ECO_FINAL_ANTENNA_ROUNDS DIODE_CELL ANTENNA_BUFFER NPC_PAIRS)
+	  ECO_FINAL_ROUNDS ECO_FINAL_SETUP_MARGIN ECO_FINAL_ANTENNA_ROUNDS DIODE_CELL ANTENNA_BUFFER NPC_PAIRS)
 
 # $(1) step, $(2) input database, $(3) output database, $(4) log name,
 # $(5) round, $(6) more settings.
@@ -186,8 +189,19 @@ define eco_step
 
 endef
 
-# repair and routing, the antenna rounds (one session each), then fill and
-# the final netlist and parasitics
+# $(1) final round: extraction, repair on it, and the antenna rounds
+define eco_final_round
+	$(call eco_step,extract,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_extract_$(1),,EXTRACT_SPEF=$(PNR)/7_eco_round_$(1).spef)
+	@grep -E '^(slack|wns|tns)' $(PNR)/logs/7_eco_extract_$(1).log || true
+	$(call eco_step,repair,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_final_$(1),,ECO_PARASITICS='slow $(PNR)/7_eco_round_$(1).spef fast $(PNR)/7_eco_round_$(1).fast.spef')
+	@grep -E '^(eco|slack|wns|tns)' $(PNR)/logs/7_eco_final_$(1).log || true
+	$(foreach round,$(shell seq 1 $(ECO_FINAL_ANTENNA_ROUNDS)),$(call eco_step,antenna,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_final_$(1)_antenna_$(round),f$(1)_$(round)))
+	@grep -hE "^eco antenna|ANT-0002" $(PNR)/logs/7_eco_final_$(1)_antenna_*.log 2>/dev/null || true
+
+endef
+
+# repair and routing, the antenna rounds (one session each), the final
+# rounds, then fill and the final netlist and parasitics
 $(PNR)/7_eco.odb: private THREADS := $(ROUTE_THREADS)
 $(PNR)/7_eco.odb: $(PNR)/7_eco.md5
 	@mkdir -p $(PNR)/reports $(PNR)/logs
@@ -195,12 +209,7 @@ $(PNR)/7_eco.odb: $(PNR)/7_eco.md5
 	@grep -E '^(eco|balance pass|clock tails|slack|wns|tns)' $(PNR)/logs/7_eco.log || true
 	$(foreach round,$(shell seq 1 $(ANTENNA_ROUNDS)),$(call eco_step,antenna,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_antenna_$(round),$(round)))
 	@grep -hE "^eco antenna|ANT-0002" $(PNR)/logs/7_eco_antenna_*.log 2>/dev/null || true
-	$(call eco_step,extract,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_extract,,EXTRACT_SPEF=$(PNR)/7_eco_round.spef)
-	@grep -E '^(slack|wns|tns)' $(PNR)/logs/7_eco_extract.log || true
-	$(call eco_step,repair,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_final,,ECO_PARASITICS='slow $(PNR)/7_eco_round.spef fast $(PNR)/7_eco_round.fast.spef')
-	@grep -E '^(eco|slack|wns|tns)' $(PNR)/logs/7_eco_final.log || true
-	$(foreach round,$(shell seq 1 $(ECO_FINAL_ANTENNA_ROUNDS)),$(call eco_step,antenna,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_final_antenna_$(round),f$(round)))
-	@grep -hE "^eco antenna|ANT-0002" $(PNR)/logs/7_eco_final_antenna_*.log 2>/dev/null || true
+	$(foreach final,$(shell seq 1 $(ECO_FINAL_ROUNDS)),$(call eco_final_round,$(final)))
 	$(call eco_step,finish,$(PNR)/7_eco_routed.odb,$@,7_eco_finish)
 	@grep -E 'ANT-0002|^(slack|wns|tns)' $(PNR)/logs/7_eco_finish.log || true
 

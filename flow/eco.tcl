@@ -274,8 +274,8 @@ switch $::env(STEP) {
     # Sign-off's own parasitics when it has run on this layout, else those
     # that the finishing stage extracted. Extraction here would change the
     # router's wires, which detailed routing then rejects (DRT-1010).
-    # The final round reads the ECO's own extraction of its routed layout
-    # (ECO_PARASITICS, corner and file pairs), and leaves the clocks alone.
+    # The final rounds read the ECO's own extraction of their routed layout
+    # (ECO_PARASITICS, corner and file pairs), and balance no clock.
     set final [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""}]
     set spefs [list slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef]
     if {$final} {
@@ -316,7 +316,7 @@ switch $::env(STEP) {
 
     # One more pass of clock balancing, on extracted parasitics, takes up what
     # the routes around the macros changed.
-    # The early tail is padded in the final round as well: in run r24 the
+    # The early tail is padded in the final rounds as well. In run r24 the
     # first round's repair and routes left registers 0.135 ns under the core
     # clock's median, and the skew at ss 4 ps over the specification.
     set margin $::env(ECO_FINAL_SETUP_MARGIN)
@@ -344,7 +344,18 @@ switch $::env(STEP) {
     # estimated (EST-0027), so a final round repairs again on the routed
     # layout's own extraction, where only its few new or resized cells are
     # estimated.
-    repair_timing -setup -repair_tns 100 -setup_margin $margin
+    # The final rounds only resize. A pin swap or a new buffer reconnects
+    # nets, which then lose their extracted parasitics until they are
+    # routed again, and the repair's estimate of them was far too good: in
+    # run r24 one swap and one resize gave +0.33 ns on the pop decision in
+    # the estimate and +0.19 ns routed, and in run r26 a second final
+    # round of three pin swaps gave +0.27 ns in the estimate and -0.03 ns
+    # routed. A resized cell keeps its nets and their parasitics.
+    set moves {}
+    if {$final} {
+      set moves {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
+    }
+    repair_timing -setup -repair_tns 100 -setup_margin $margin {*}$moves
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
     # Only new and resized cells move in legalization, with a site of room
