@@ -56,8 +56,9 @@ module brg_line_counter
 
   // A lane's line is its count of active lines since its frame start, so a late lane joins the window
   // of its own line, and a count two or more lines from the newest window's drops the line. A lane
-  // whose frame state is unknown takes the newest window's frame, so that a frame that other lanes
-  // open without it leaves its frame bit in step.
+  // whose frame state is unknown takes the newest window's frame once that window is 11 words old, so
+  // that a frame that other lanes open without it leaves its frame bit in step, while a lane that
+  // learns its frame state within 10 words of a frame start still joins that frame.
   // A lane is unsure after a reset or a link clear, until its count starts again at a frame start or its
   // line is matched, and after a loss of lock that may have spanned a line, until its next line is
   // matched. A relocked lane's count holds when its first pixel comes less than one and a half of its
@@ -167,7 +168,7 @@ module brg_line_counter
         frame_q <= ~frame_q;
       end else if (line_missed) begin
         line_q <= line_q + LINE_BITS'(1);
-      end else if (!frame_known) begin
+      end else if (!frame_known && !window.newest_young) begin
         frame_q <= window.newest_frame;
       end
 
