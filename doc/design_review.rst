@@ -421,8 +421,8 @@ The line tagger matches each lane's first word on its count of active lines sinc
      - First line after a loss of lock or a link clear, line period of 20 words or less
      - Matched by time, a lane whose first pixel comes 10 words or less after the previous line's window opened joins that window and takes its count, so its later lines of the frame are taken one line behind. At a line period of 10 words (W 16, H 0) a lane in step with the others does this, and at 20 words a lane 10 words early.
      - high
-     - The lane keeps its count across a loss of lock. An active EAV that completes a slip counts the line whose SAV it missed, and the first active EAV after a fault that closed a line counts nothing. The first line after a loss of lock is dropped where its count and time disagree. After a link clear a lane's lines are still matched by time until its next frame start line. A lane that misses the SAV of the first line of the first frame after a link clear therefore has its line 1 matched by time, and at line periods of 20 words or less, 9 or 10 words early, it joins line 0's window and is sent with it. A lane that loses three sync sequences in a row can still be one line short (row C1's outcome). Both are listed as known weaknesses.
-     - cases ``relock_short_period`` and ``slip_short_period``, ``blank_code_at_eav`` (a blanking code at the EAV place followed by the EAV)
+     - The lane keeps its count across a loss of lock. An active EAV that completes a slip counts the line whose SAV it missed, and the first active EAV after a fault that closed a line counts nothing. A lane that misses a whole line while unlocked counts one line short, so a count is never ahead. Each lane measures its line period P. After a link clear, and after a loss of lock unless the lane's next first pixel comes within 1.5 P of its last matched one, a line is matched by time only where time tells the lines apart: it opens the next window when the newest is 11 words old or more, and joins the newest when P exceeds that window's age by more than 10 words. Otherwise a relocked lane whose count names the next window opens it, and any other line is dropped and counted, so no packet carries two sensor lines. A lane that was unlocked across a whole line can therefore lose the rest of its frame at 20 words or less, and goes on whole at longer periods. These losses are listed as known weaknesses.
+     - cases ``relock_short_period``, ``slip_short_period``, ``relock_at_eav_short_period``, ``relock_missed_line_short_period``, ``relock_missed_line_long_period``, ``link_clear_missed_sav`` and ``missed_first_sav``, ``blank_code_at_eav`` (a blanking code at the EAV place followed by the EAV)
    * - C3
      - A lane more than two line periods late
      - Its count is two lines or more from the newest window's, the rule for a lane that missed lines, so matched by time it can be taken with a later line. Such a lane is more than 20 words late, far outside the 10 words that the interface document takes.

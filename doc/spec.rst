@@ -22,10 +22,10 @@ Data flows from the north edge to the south edge through eight lane slices and t
      - 24-bit window of the last two raw words, search of all twelve bit offsets for FFFh 000h 000h and a code word, lock, loss of lock, frame state, W/8 pixel count after each active SAV, four-word hold, first and last word markers, EAV check
    * - ``brg_line_counter`` (x8)
      - rx
-     - the lane's line count, frame bit and resync bit, and the line tag and lateness of its first words
+     - the lane's line count, frame bit, line period and match state, and the line tag and lateness of its first words
    * - ``brg_line_tagger``
      - rx
-     - newest and previous line window, shared by the eight lanes
+     - newest and previous line window and the newest window's age, shared by the eight lanes
    * - ``brg_skew_fifo`` (x8)
      - rx to core
      - asynchronous FIFO of 16 words of 19 bits, Gray pointers, storage in flops written on ``rx_clk`` with one clock gate per row
@@ -73,7 +73,67 @@ The rx setting set (enable, W/16 and the set number) is shared by the eight lane
 Line tagger
 ^^^^^^^^^^^
 
-The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one, and a lane that is late by about a line period looks, by time alone, like one that missed a line. Every first word therefore gets a four-bit line tag as it is pushed, by the rule given in the interface document (section Lane alignment and line checks). Each lane slice has a line counter (``brg_line_counter``) that keeps a six-bit count of the lane's lines since its frame start, a frame bit that toggles at each frame start, a resync bit set by a link clear and a relock bit set by a loss of lock. The shared tagger (``brg_line_tagger``) keeps, in registers that it broadcasts to the eight counters, the newest window's tag, line number and frame bit, whether the newest window is less than 11 words old, whether a previous window of the same frame exists and whether it is 11 words old or more. A first word whose count equals the newest window's line, or is one less, takes that window's tag, and one whose count is one more opens the next window. A lane with its resync bit set and a lane whose frame bit differs from the newest window's are matched by time, and take the joined window's line as their count. A count two or more lines away drops the line, and so does a lane with its relock bit set whose count opens the next window while the newest is less than 11 words old, or joins the previous window while that one is. A dropped line takes the newest window's tag with the late mark, so that window is dropped and counted once, and the lane keeps its own count. Windows open one tag at a time, so the tag of the previous window is always the newest tag less one. A first word that joins a window 11 words or more after it opened is late and is stored with ``abort``. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. Each counter decides from its own push registers and the broadcast registers, so the tag reaches the lane's FIFO row without leaving the slice, and the tagger sees only whether each lane opens a window. The tagger and the counters are reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
+The deskew must tell whether the first words at the FIFO heads belong to one sensor line. A lane that misses a line, or keeps one that the others have dropped, would otherwise pair its next line with the others' current one, and a lane that is late by about a line period looks, by time alone, like one that missed a line. Every first word therefore gets a four-bit line tag as it is pushed, by the rule given in the interface document (section Lane alignment and line checks).
+
+Each lane slice has a line counter (``brg_line_counter``) with the registers below. The shared tagger (``brg_line_tagger``) keeps, in registers that it broadcasts to the eight counters, the newest window's tag, line number, frame bit and age in words (``newest_age``, saturating at 11), whether a previous window of the same frame exists and whether it is 11 words old or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - register
+     - bits
+     - content
+   * - line count
+     - 6
+     - the lane's lines since its frame start
+   * - frame bit
+     - 1
+     - toggles at the lane's frame start, and takes the frame bit of the window that each of its lines joins or opens. While the front end reports the frame state unknown (``frame_known`` 0) it follows the newest window's frame bit once that window is 11 words old, so a frame that the other lanes open without the lane leaves it in step with them, and a lane that learns its frame state up to 10 words after the others' frame start still joins that frame
+   * - resync
+     - 1
+     - set by reset and link clear. Cleared by the lane's frame start line, by an active EAV that starts its lines in vertical blanking and by its first matched line. Set again when a line of another frame than the newest window's is dropped, since the lane's count is then unknown
+   * - relock
+     - 1
+     - set by a loss of lock, cleared by link clear and by the lane's next matched line
+   * - gap
+     - 5
+     - words since the lane's last first word, saturating at 21
+   * - period
+     - 5
+     - the last line period measured: the gap at a first word that follows the lane's previous first word in the same frame with no loss of lock, missed line or missed frame start between them. 0 (unknown) after a frame start line, a missed frame start, reset and link clear. At such a first word the gap itself is the lane's line period P, and at any other the period register
+   * - since
+     - 6
+     - words since the lane's last first word that was not dropped by time, saturating at 63
+
+P saturates at 21 words, the shortest period at which the window's age, at most 10 words for a lane in time, always tells a late lane from an early one. A lane is unsure while its resync bit is set, and while its relock bit is set unless P is known and the since register reads at most 1.5 P at the first word. A line that is no frame start is matched by time when its lane is unsure or its frame bit differs from the newest window's. Each first word takes the first match of the table whose condition holds, and a line is matched when it joins or opens a window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - condition
+     - match
+   * - no window since reset or link clear, or a frame start line whose frame bit differs from the newest window's
+     - opens line 0 of a new frame
+   * - matched by time, the relock bit set, the resync bit clear, the lane's frame bit equal to the newest window's and a count one more
+     - opens the next window, since a count is never ahead
+   * - matched by time, the newest window 11 words old or more
+     - opens the next window
+   * - matched by time, P more than 10 words above the newest window's age
+     - joins the newest window
+   * - any other line matched by time
+     - dropped, and the lane stays unsure
+   * - a count equal to the newest window's line
+     - joins the newest window
+   * - a count one less, with a previous window of the same frame
+     - joins the previous window
+   * - a count one more
+     - opens the next window
+   * - any other count
+     - dropped
+
+A line matched by time takes the line of the window that it joins or opens as its count. A dropped line takes the newest window's tag with the late mark, so that window is dropped and counted once, and the lane keeps its own count. Windows open one tag at a time, so the tag of the previous window is always the newest tag less one. A first word that joins a window 11 words or more after it opened is late and is stored with ``abort``. Four bits cover the nine lines of W = 16 that a FIFO can hold, so a lane that returns after missing several lines cannot show a tag that reads as current. Each counter decides from its own push registers and the broadcast registers, so the tag reaches the lane's FIFO row without leaving the slice, and the tagger sees only whether each lane opens a window. The tagger and the counters are reset and cleared with the lanes, and the deskew's expected tag with the core side, so both start from tag 0 after either reset.
 
 Skew FIFO and deskew
 ~~~~~~~~~~~~~~~~~~~~
@@ -96,10 +156,10 @@ The deskew keeps the expected tag, the tag of the next line that it deals with. 
      - the line of the expected tag is dropped and counted once, and the current heads are discarded
    * - no head current, a head ahead, and every FIFO holding a word or one of them holding 12 words
      - the expected tag moves on, without a count
-   * - a word that is neither a first word nor a frame end marker, a behind first word, or a frame end marker whose FIFO holds 12 words
+   * - a word that is neither a first word nor a frame end marker, a behind first word, a frame end marker whose FIFO holds 12 words, or a frame end marker while a current head has ``frame_start``
      - discarded, without a count
 
-A start, a drop and a move each advance the expected tag. The status registers compare with the tag of the previous cycle, so the deskew takes no tag decision and discards no behind word in the cycle after an advance. The late lane's first word of a dropped line arrives behind and is discarded, and the lanes are flushed to their next first word of another tag, so the next line is taken whole. First words spread by up to 9 words are taken, and 11 or more are dropped, by the tagger's late mark or by the 12-word rule, whichever acts first. A spread of exactly 10 words is taken, except that on silicon the 12-word rule can drop it at W of 96 or more (see FIFO depth at the largest skew).
+A start, a drop and a move each advance the expected tag. The status registers compare with the tag of the previous cycle, so the deskew takes no tag decision, and discards neither a behind word nor a frame end marker beside a frame start, in the cycle after an advance. A frame end marker beside the first words of a frame's first line belongs to a frame that the other lanes did not receive (after ``rx_rst_n``, for example), and they will never give its frame end. The late lane's first word of a dropped line arrives behind and is discarded, and the lanes are flushed to their next first word of another tag, so the next line is taken whole. First words spread by up to 9 words are taken, and 11 or more are dropped, by the tagger's late mark or by the 12-word rule, whichever acts first. A spread of exactly 10 words is taken, except that on silicon the 12-word rule can drop it at W of 96 or more (see FIFO depth at the largest skew).
 
 Within a line the deskew pops every lane still in the line together, one word a lane a cycle, so the lanes leave aligned on the SAV. It aborts the line on any word with ``abort``. An abort drops the line in line control and is counted once. Because the core pops at 78 MHz and a lane fills at 48 MHz, a FIFO holds a few words in steady state.
 

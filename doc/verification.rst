@@ -19,7 +19,7 @@ Reference model
    * - frame state
      - Each lane is in a frame's active lines, in blanking, or in an unknown state, which it holds from reset until a blanking code acts. A lane in the unknown state opens no line. The code word of the sequence at which a lane locks acts only when its frame state is known, so a lane that lost its lock inside a frame takes the next line and the frame end, while a lane after reset waits for a later blanking code. A blanking SAV after active lines is the lane's frame end marker, and a line opened after a blanking code carries the frame start.
    * - deskew
-     - Every lane line gets the 4-bit tag of the line window that it joins or opens at its first pixel, and the lines whose first pixels share a word are matched against the windows as they were before that word and share any window that they open. Each lane numbers its lines from its frame start, modulo 64, and keeps the number across a loss of lock. It counts an active EAV outside a line as a line whose SAV it missed, unless the EAV is the first sync sequence acted on after a loss of lock that aborted a line, and so that line's own. An active EAV at which the lane detects a slip also counts a missed line. After such an EAV in vertical blanking the frame start line is line 1. A line with the newest window's number joins that window, one less joins the previous window of the same frame and one more opens the next, while a frame start line opens line 0 of a new frame when the newest window belongs to an older one. The lane's first line after a loss of lock is in doubt where the windows' ages contradict its number, that is one more while the newest window is less than 11 words old, or one less while the previous window is. A line in doubt, a line two or more from the newest window's number, and a line one less with no previous window of the frame join the newest window with a late mark. After each of these lines the lane's number is its own plus one. A line of a frame other than the newest window's is matched by time instead. It joins the newest window if that is less than 11 words old and otherwise opens the next, and the lane takes that window's number plus one. A line that joins a window 11 words or more after it opened is late. The deskew takes the oldest window at the heads of the lanes. It starts the line when all eight lanes hold that window, none of them late, and no lane has aborted before the last first pixel. Otherwise the line is dropped and counted once, and so is a line that is no frame start while a lane's head is its frame end marker. A frame end marker waits at the head for the other lanes' markers, and is discarded when the oldest window at the other heads starts a frame. Lane lines of an earlier window, a lane's second line under one tag among them, are discarded without a count. A line in which a lane aborts after the start is dropped and counted.
+     - Every lane line gets the 4-bit tag of the line window that it joins or opens at its first pixel, and the lines whose first pixels share a word are matched against the windows as they were before that word and share any window that they open. Each lane numbers its lines from its frame start, modulo 64, and keeps the number across a loss of lock. It counts an active EAV outside a line as a line whose SAV it missed, unless the EAV is the first sync sequence acted on after a loss of lock that aborted a line, and so that line's own. An active EAV at which the lane detects a slip also counts a missed line. After such an EAV in vertical blanking the frame start line is line 1. A line with the newest window's number joins that window, one less joins the previous window of the same frame and one more opens the next, while a frame start line opens line 0 of a new frame when the newest window belongs to an older one. A line two or more from the newest window's number, and a line one less with no previous window of the frame, join the newest window with a late mark, and the lane's number is then its own plus one. A lane's line period is the distance between its first pixels of two lines in a row of one frame with no loss of lock or missed line between them. A line of a frame other than the newest window's, a lane's next line after a loss of lock unless it comes within one and a half line periods of the lane's last matched line, and a lane's next line after a line dropped by time are matched by time instead. Such a line opens the next window if the newest is 11 words old or more, and joins the newest if the line period exceeds that window's age by more than 10 words. Otherwise it opens the next window after a loss of lock where its number is one more, and any other such line is dropped by time, joining the newest window with a late mark. A lane that joins or opens a window by time takes that window's number plus one. A lane whose frame state is unknown takes the frame of the newest window at its blanking code. A line that joins a window 11 words or more after it opened is late. The deskew takes the oldest window at the heads of the lanes. It starts the line when all eight lanes hold that window, none of them late, and no lane has aborted before the last first pixel. Otherwise the line is dropped and counted once, and so is a line that is no frame start while a lane's head is its frame end marker. A frame end marker waits at the head for the other lanes' markers, and is discarded when a frame's first line stands at another lane's head. Lane lines of an earlier window, a lane's second line under one tag among them, are discarded without a count. A line in which a lane aborts after the start is dropped and counted.
    * - placement
      - A short lane is padded with zero pixels to W/8. Pairs beyond W/16 are cut and counted. Pairs are placed into columns by the lane map.
    * - frames
@@ -569,7 +569,22 @@ The bench checks the following at the ports.
      - nothing from the frame with the late lane and ``ABORTED_LINES`` 4 for it, read and cleared after each pair of frames, and every frame in step whole
    * - ``missed_first_sav``
      - W = 64, 48 and 32 with 2, 5 and 8 words of horizontal blanking (18, 19 and 20 words a line), lane 5 nine words ahead of the others, in map 0 and then in map 1. A frame of two lines in step comes first, so that no lane's line is its first after the link clear. In each format lane 5 then misses the SAV of line 0 of a frame of five lines, once through FFFh 000h 000h 5A5h, at which it loses its lock and relocks at that line's EAV, and once through four horizontal blanking words in place of the SAV. Each frame is followed by a frame of three lines in step with 60 words of horizontal blanking
-     - line 0 never. After the relock at 18 and 19 words a line, lane 5's line 1 is its first after a loss of lock and names the next window while line 0's is 9 or 10 words old, so line 1 is dropped as well, line 2 must leave and ``ABORTED_LINES`` is 2. Otherwise line 1 must leave and ``ABORTED_LINES`` is 1. The later lines whole or not at all, the next frame whole, ``LOCK_LOSSES`` 1 after the relock and 0 otherwise, and ``LINES_SENT``, ``ABORTED_LINES`` and ``DROPPED_LINES`` add up to the 8 lines of the two frames. The counters are cleared after each pair of frames
+     - line 0 never, line 1 whole, since lane 5's count of 1 names the next window also after the relock, the later lines whole or not at all, and the next frame whole. ``ABORTED_LINES`` 1, ``LOCK_LOSSES`` 1 after the relock and 0 otherwise, and ``LINES_SENT``, ``ABORTED_LINES`` and ``DROPPED_LINES`` add up to the 8 lines of the two frames. The counters are cleared after each pair of frames
+   * - ``rx_reset_between_lanes``
+     - W = 64 and 256 in both maps, 30 words of horizontal blanking. Seven times, some lanes 9 words behind the others (lanes 2, 3 and 5, lanes 0 and 7, lanes 1, 4 and 6, lane 6 alone, or every lane but lane 0), two blanking lines, a frame of three lines, a blanking line, frame A of two lines, a blanking line and frame B of two lines. ``rx_rst_n`` is held for 200 ns and released 2.5 to 6 words after the early lanes begin the SAV of the second blanking line, before the late lanes begin theirs, so the late lanes alone see a blanking code before the three-line frame and open its lines. ``ABORTED_LINES`` is read and cleared once frame A's first line has started
+     - nothing or an empty frame from the three-line frame, with ``ABORTED_LINES`` 0 to 3, then frames A and B whole. ``ABORTED_LINES`` 0 from frame A on and ``LOCK_LOSSES`` 0
+   * - ``link_clear_missed_sav``
+     - W = 64, 48, 48, 32 and 32 with 2, 4, 6, 7 and 8 words of horizontal blanking (18, 18, 20, 19 and 20 words a line), one lane (0, 3, 6, 1 and 0) 9 words ahead of the others, 10 at 20 words a line, in map 0 and then in map 1. A frame of two lines, then ``core_rst_n`` for 200 ns in the blanking line after it and a wait for ``CFG_BUSY``. After a blanking line, a frame of five lines in which the early lane misses its SAV of line 0, once through FFFh 000h 000h 5A5h and once through four horizontal blanking words. Lines 3 and 4 come 60 words after the line before them. A frame of two lines in step follows. ``PHY_TIMING`` is 0010_2007h
+     - the frame before the reset whole, line 0 never, lines 1 to 4 whole, and the next frame whole. ``ABORTED_LINES`` 1, ``LOCK_LOSSES`` 1 after the relock and 0 otherwise, and the three counters add up to 9 or 10 for the three frames
+   * - ``relock_missed_line_short_period``
+     - A frame of six lines in which one lane leads the others and sends FFFh 000h 000h 5A5h in place of its EAV of line 2 and of its SAV and EAV of line 3, so that it is unlocked across line 3 and relocks at its SAV of line 4 with a count one short. Lane 0 ten words ahead at W = 48 with 20 words a line, lane 3 seven ahead at W = 48 (16 words), lane 6 ten at W = 32 (20 words), lane 1 seven at W = 32 (17 words), lane 7 ten at W = 64 (20 words) and lane 2 nine at W = 64 (18 words), in map 1 and then in map 0. Each frame is followed by a frame of three lines in step with 60 words of horizontal blanking. ``PHY_TIMING`` is 0010_2007h
+     - lines 0 and 1 whole, lines 2 and 3 never, lines 4 and 5 whole or not at all, and the next frame whole. ``ABORTED_LINES`` 2 to 4, ``LOCK_LOSSES`` 1, and the three counters add up to 9 to 11 for the two frames. The RTL drops lines 4 and 5 as well, since time cannot tell the lane's line 4 from the others' line 3
+   * - ``relock_missed_line_long_period``
+     - The faults of the case above at 40 to 178 words a line: W = 512 with 18 words of horizontal blanking in both maps, W = 128 with 16 and 24, W = 1,040 with 40 and 16, W = 256 with 24 and W = 768 with 30. The failing lane is ahead of every other lane, behind all of them or between, with lane delays of 0 to 9 words. Each frame of six lines is followed by a frame of two lines. ``PHY_TIMING`` is 0010_2007h
+     - lines 0, 1 and 5 whole, lines 2 and 3 never, line 4 whole or not at all, and the next frame whole. ``ABORTED_LINES`` 2 or 3, ``LOCK_LOSSES`` 1, and the three counters add up to the 8 lines of the two frames. The RTL takes line 4 as well
+   * - ``relock_at_eav_short_period``
+     - W = 48, 2 words of horizontal blanking (18 words a line), lane 0 nine words ahead of the others, in map 0 and then in map 1. In a frame of six lines lane 0 sends FFFh 000h 000h 5A5h in place of its SAV of line 2 and relocks at that line's EAV. A frame of three lines in step follows. ``PHY_TIMING`` is 0010_2007h
+     - lines 0, 1 and 3 to 5 whole, since lane 0's count of 3 names the next window, and the next frame whole. ``ABORTED_LINES`` 1, ``LOCK_LOSSES`` 1, and the three counters add up to 9 or 10 for the two frames
 
 The first eight runs fail on the RTL of commit 718a6e7, and ``core_reset_aborted_line`` and ``rx_reset_before_sav`` on the mutants of section Mutants caught by the cases. The first lines of each of the eight at 12.8 ns:
 
@@ -596,7 +611,7 @@ The first eight runs fail on the RTL of commit 718a6e7, and ``core_reset_aborted
    * - ``clock_lane_restart``
      - "ppi_clk_request rose 25.6 ns after it fell, the clock lane needs 160 ns in LP" at every frame start due during ``CLK_POST``
 
-The last nine cases cover the matching of lane lines (interface document, section Lane alignment and line checks) and the switch of setting sets at a frame boundary. All of them except ``lane_skew_jump`` fail on the RTL of commit db1e5df at both periods. The first lines at 12.8 ns:
+The nine cases from ``spread_ten_no_blanking`` to ``setting_switch_unlocked_frame`` cover the matching of lane lines (interface document, section Lane alignment and line checks) and the switch of setting sets at a frame boundary. All of them except ``lane_skew_jump`` fail on the RTL of commit db1e5df at both periods. The first lines at 12.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +638,7 @@ The last nine cases cover the matching of lane lines (interface document, sectio
 
 ``missed_line_early_lane`` fails on the RTL at both periods. A lane that loses a whole line without losing its lock counts one line fewer, so lane 3's line 2 joins the other lanes' line 1, and the packet of that line window matches no line of the stream ("long packet 3 (DI 2c WC 96, pixels 79 2d 75 ...) is no whole line of the stream"). The bench then reads the frame as line 0 alone against lines 0 and 2 expected ("frame 1 on virtual channel 0 with lines {0}, expected frame 0 on virtual channel 0 with lines {0 2}"). The other lanes' line 2 meets lane 3's frame end marker and is dropped, so the frame end packet leaves at the frame end and the second frame is sent whole.
 
-The last five cases cover a frame end after a lane lacked a line, the line count across a loss of lock and a lane more than two line periods late (interface document, section Lane alignment and line checks). All five fail on the RTL of commit e78e53f at both periods. The first lines at 12.8 ns:
+The five cases from ``lost_line_frame_end`` to ``late_lane_two_periods`` cover a frame end after a lane lacked a line, the line count across a loss of lock and a lane more than two line periods late (interface document, section Lane alignment and line checks). All five fail on the RTL of commit e78e53f at both periods. The first lines at 12.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +657,7 @@ The last five cases cover a frame end after a lane lacked a line, the line count
    * - ``late_lane_two_periods``
      - "long packet 2 (DI 2c WC 96, pixels 7d 7a 8e ...) is no whole line of the stream". The late lane's line 0 joins the other lanes' line 2 by time. Every frame with the late lane sends packets or miscounts (``ABORTED_LINES`` 3, 8 and 9 against 4)
 
-The last case covers a lane that misses the SAV of its frame's first line (interface document, section Lane alignment and line checks). It passes on the RTL and fails at both periods on a copy in which ``start_missed`` of the lane front ends is held at 0 (section Mutants caught by the cases). The first lines at 12.8 ns:
+``missed_first_sav`` covers a lane that misses the SAV of its frame's first line (interface document, section Lane alignment and line checks). It passes on the RTL and fails at both periods on a copy in which ``start_missed`` of the lane front ends is held at 0 (section Mutants caught by the cases), and so does ``link_clear_missed_sav``. The first lines at 12.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -651,9 +666,32 @@ The last case covers a lane that misses the SAV of its frame's first line (inter
    * - run
      - first failures on the mutant
    * - ``missed_first_sav``
-     - "long packet 6 (DI 2c WC 96, pixels 7b 61 32 ...) is no whole line of the stream", then "frame 2 on virtual channel 0 with lines {}, expected frame 1 on virtual channel 0 with lines {4 5? 6?}". Lane 5 keeps the count and frame of the previous frame, so its line 1 is matched by time and joins the other lanes' line 0, and every packet of the frame carries two sensor lines. Both faults fail in this way at 18 and 19 words a line in both maps. At 20 words lane 5's line 1 comes 11 words after line 0's window opened and opens the next window by time, so the mutant sends the same lines as the RTL there
+     - "long packet 6 (DI 2c WC 96, pixels 7b 61 32 ...) is no whole line of the stream", then "frame 2 on virtual channel 0 with lines {}, expected frame 1 on virtual channel 0 with lines {3 4? 5? 6?}". Lane 5 keeps the count and frame of the previous frame, so its line 1 is matched by time and joins the other lanes' line 0
+   * - ``link_clear_missed_sav``
+     - "frame 1 on virtual channel 0 with lines {5 6}, expected frame 1 on virtual channel 0 with lines {3 4 5 6}", then "register 020 reads 3 (00000003), expected 1"
 
-The twenty-five runs take about 10 s together at each period, about 2 s of them in the last six.
+The five cases from ``rx_reset_between_lanes`` to ``relock_at_eav_short_period`` cover the frame bit of a lane that did not receive a frame after ``rx_rst_n``, a lane's first line after a link clear and a relock after a whole line missed while unlocked (interface document, section Lane alignment and line checks). All five fail on the RTL of commit b2e8ba1 at both periods, and so does ``missed_first_sav`` with its expectation above. The first lines at 12.8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - first failures on commit b2e8ba1
+   * - ``rx_reset_between_lanes``
+     - "frame 1 on virtual channel 0 with lines {5 6}, expected frame 1 on virtual channel 0 with lines {3 4}", then "register 020 reads 1 (00000001), expected 0". Only the late lanes toggle their frame bits at the three-line frame, so frame A's line 0 is split over two windows, and its line 1 is dropped beside the late lanes' frame end marker
+   * - ``link_clear_missed_sav``
+     - "long packet 6 (DI 2c WC 96, pixels cf d3 a4 ...) is no whole line of the stream". The early lane's line 1, its first line after the link clear, joins line 0's window by time
+   * - ``relock_missed_line_short_period``
+     - "long packet 4 (DI 2c WC 72, pixels 92 2b e8 ...) is no whole line of the stream". The relocked lane's count is one short, so its line 4 joins the other lanes' line 3
+   * - ``relock_missed_line_long_period``
+     - "frame 1 on virtual channel 0 with lines {0 1}, expected frame 0 on virtual channel 0 with lines {0 1 4? 5}", then "register 020 reads 4 (00000004), expected 2 to 3". Each later line of the relocked lane joins the window of the line before it late, so the rest of the frame is dropped
+   * - ``relock_at_eav_short_period``
+     - "frame 1 on virtual channel 0 with lines {0 1 4 5}, expected frame 0 on virtual channel 0 with lines {0 1 3 4 5}", then "register 020 reads 2 (00000002), expected 1". Line 3 is dropped because the relocked lane's count names the next window while line 2's is less than 11 words old
+   * - ``missed_first_sav``
+     - "frame 2 on virtual channel 0 with lines {4 5}, expected frame 1 on virtual channel 0 with lines {3 4? 5? 6?}", then "register 020 reads 2 (00000002), expected 1". After the relock at 18 and 19 words a line, lane 5's line 1 is dropped for the same reason
+
+The thirty runs take about 15 s together at 12.8 ns and 13 s at 12.0 ns, about 4 s of them in the last five.
 
 Unflagged PPI bytes
 -------------------
@@ -693,10 +731,14 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - a two-state simulation samples every flop at one clock edge, so the fault bench's ``hresetn_line_start`` run cannot see flops behind one setting disagree within a cycle
    * - A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame paired with the other lanes' earlier lines wherever they fall within 10 words. Where they come 11 words or more after them, every later line of the frame is dropped and counted. Case ``missed_line_early_lane`` fails for this reason and is listed in ``FAULT_MISSES`` with its first failure, "is no whole line of the stream".
      - up to the frame end the input gives the same words as a legal one in which that lane falls up to 10 words behind (case ``lane_skew_jump``, taken), so no rule on the words can tell them apart (design review, row C1). Found by reasoning on the rules
-   * - A lane that loses three or more sync sequences in a row, so that it misses a whole line's SAV and EAV while it is unlocked, keeps a count one line short for the rest of the frame, with the outcome of the row above.
-     - a lane's count follows its own sync sequences across a loss of lock, and none of them shows that line (design review, row C2). Found by reasoning on the rules, not by a run
-   * - A lane that misses the SAV of the first line of the first frame after a link clear, at a line period of 20 words or less and 9 or 10 words ahead of the others, has its line 1 sent with the other lanes' line 0.
-     - after a link clear a lane's lines are matched by time until its next frame start line, and the missed SAV was that line. Clearing the match by time at the missed line's EAV as well would mend it (design review, row C2). Found by a run of the fault bench while ``missed_first_sav`` was written, whose fault frames follow a frame in step for this reason
+   * - A lane that is unlocked across a whole line, so that it misses that line's SAV and EAV, is matched by time at its next line. At line periods of 20 words or less, where its first pixel comes less than 11 words after the newest window opened and its line period P does not exceed that window's age by more than 10 words, that line and the rest of the frame are dropped, each counted once. At longer periods its next line is taken and the frame goes on whole.
+     - the lane's count is one line short after such a loss of lock, and time cannot tell a lane late by the window's age from one early by P less that age, while no packet may carry two sensor lines (design review, row C2). Cases ``relock_missed_line_short_period`` and ``relock_missed_line_long_period``
+   * - A relocked lane that was unlocked across a whole line and is 11 words or more late at its next line opens the next line's window by time, so its count is one line ahead. Where the other lanes' next line comes within 10 words of that window, that line is sent with the lane's earlier line in one packet, and otherwise that line and the later lines of the frame are dropped, each counted once.
+     - such a lane loses its line in any case, and time alone cannot tell it from a lane early for the next line, since a legal spread is at most 10 words (design review, row C2). Found by reasoning on the rules, not by a run
+   * - A lane that is unlocked across a whole frame, its frame start and frame end included, keeps the previous frame's frame bit, so the first line of the next frame is dropped and counted, and the later lines of that frame are matched by time.
+     - a loss of lock keeps the lane's frame state, and no word tells the lane how many frames it missed (design review, row C2). Found by reasoning on the rules, not by a run
+   * - After a link clear, at line periods of 20 words or less, a lane that is skewed from the first lane can have its lines dropped and counted in ``ABORTED_LINES`` until its next frame start.
+     - the lane's P is unknown before its second line after the clear, and at these periods time cannot tell late from early. No line is lost that the core would have taken, because the core drops every line before the next frame start after a link clear (interface document, section Line buffer). Found by reasoning on the rules, not by a run
    * - A lane that returns after sending blanking in place of two lines or more, or a lane more than two line periods late, loses every line of its frame from then on, each counted once.
      - its count is two lines or more from the newest window's, and such a line cannot be matched without the risk of a packet of two sensor lines (design review, rows C3 and C5)
    * - Two lanes whose first words open windows of different frames in one word share the new frame's tag, so the line of the older frame can be taken with the new frame's first line.

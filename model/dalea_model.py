@@ -132,13 +132,14 @@ class LaneResult:
     frame_ends: list = field(default_factory=list)
     losses: list = field(default_factory=list)
     missed: list = field(default_factory=list)
+    blanking: list = field(default_factory=list)
 
 
 def split_lanes(rx_words):
     return [[word >> 12 * lane & 0xFFF for word in rx_words] for lane in range(LANES)]
 
 
-def parse_lane(lane, raw, program):
+def parse_lane(lane, raw, program, core_resets=()):
     # word at shift s in cycle m is bits s..s+11 of {raw[m-1], raw[m]}
     def word(cycle, shift):
         previous = raw[cycle - 1] if cycle > 0 else 0
@@ -183,6 +184,10 @@ def parse_lane(lane, raw, program):
         skipped += frame == "blanking"
 
     for cycle in range(len(raw)):
+
+        # the link clear of a core reset ends the line in progress without a push
+        if cycle in core_resets:
+            line = None
 
         # search every offset while unlocked
         # the code word of the lock sequence acts only in a known frame, so a lane that lost its
@@ -240,12 +245,10 @@ def parse_lane(lane, raw, program):
             continue
         owed = own_eav
         own_eav = False
-        if code == SAV_BLANK:
-            if frame == "active":
+        if code in (SAV_BLANK, EAV_BLANK):
+            if code == SAV_BLANK and frame == "active":
                 result.frame_ends.append(cycle)
-            frame = "blanking"
-            skipped = 0
-        elif code == EAV_BLANK:
+            result.blanking.append(cycle)
             frame = "blanking"
             skipped = 0
 
@@ -276,48 +279,79 @@ class Window:
 class LaneCount:
     count: int = 0
     frame: int = None
-    previous: int = -1
+    previous: int = None
+    matched: int = None
+    period: int = None
+    steady: bool = False
+    resync: bool = False
+    relock: bool = False
+    timed: bool = False
 
 
-def match_line(line, state, windows, losses):
+def lane_frame(line, state):
+    return state.frame + 1 if line.frame_start else state.frame
+
+
+def line_period(line, state):
+    # first pixels of two lines of one frame in a row, with no loss of lock between
+    if line.frame_start:
+        return None
+    if state.steady:
+        return line.first - state.previous
+    return state.period
+
+
+def match_line(line, state, windows):
     # rule and window of one lane line, from the windows as they were before its word
     if not windows:
         return "first", None
     newest = windows[-1]
-    if line.frame_start:
-        frame = newest.frame if state.frame is None else state.frame + 1
-        number = line.skipped
-    else:
-        frame = state.frame
-        number = state.count
+    frame = lane_frame(line, state)
+    number = line.skipped if line.frame_start else state.count
     if line.frame_start and frame > newest.frame:
         return "frame", None
-    young = line.first - newest.opened <= SKEW_LIMIT
-
-    # a count of another frame, or none since reset, is matched by time
-    if frame != newest.frame:
-        return ("time join", newest) if young else ("time open", None)
-
-    # after a loss of lock a count that the window ages contradict is in doubt
-    lost = any(state.previous < cycle < line.first for cycle in losses)
-    previous = windows[-2] if len(windows) > 1 and windows[-2].frame == newest.frame else None
+    age = line.first - newest.opened
     ahead = (number - newest.line) % LINE_MODULO
+
+    # by time after a link clear up to the frame start, after a line dropped by time, for another
+    # frame, and after a loss of lock unless within one and a half line periods of the last match
+    period = line_period(line, state)
+    counted = None not in (period, state.matched) and line.first - state.matched <= period * 3 // 2
+    cleared = state.resync and not line.frame_start
+    doubtful = ((state.relock and not counted) or cleared or state.timed) and not line.frame_start
+    if doubtful or frame != newest.frame:
+        if age > SKEW_LIMIT:
+            return "time open", None
+        if period is not None and period - age > SKEW_LIMIT:
+            return "time join", newest
+
+        # a count is never ahead
+        if state.relock and not cleared and frame == newest.frame and ahead == 1:
+            return "open", None
+        return "time drop", newest
+
+    previous = windows[-2] if len(windows) > 1 and windows[-2].frame == newest.frame else None
     if ahead == 0:
         return "join", newest
-    if ahead == 1 and not (lost and young):
+    if ahead == 1:
         return "open", None
     if ahead == LINE_MODULO - 1 and previous is not None:
-        if not (lost and line.first - previous.opened <= SKEW_LIMIT):
-            return "join", previous
+        return "join", previous
     return "drop", newest
 
 
-def tag_lines(lanes):
+def tag_lines(lanes, core_resets=()):
     # lane lines by line count within the frame, or by time where the count is not known
     lines = sorted((line for result in lanes for line in result.lines), key=lambda line: (line.first, line.lane))
-    missed = sorted((cycle, lane) for lane, result in enumerate(lanes) for cycle in result.missed)
+    events = [(cycle, "clear", None) for cycle in core_resets]
+    for lane, result in enumerate(lanes):
+        events += [(cycle, "missed", lane) for cycle in result.missed]
+        events += [(cycle, "loss", lane) for cycle in result.losses]
+        events += [(cycle, "blanking", lane) for cycle in result.blanking]
+    events.sort(key=lambda event: event[0])
     states = [LaneCount() for _ in lanes]
     windows = []
+    latest = None
     position = 0
     index = 0
     while index < len(lines):
@@ -327,48 +361,84 @@ def tag_lines(lanes):
             word.append(lines[index])
             index += 1
 
-        # missed-line EAVs of earlier words, so one in the word of a first pixel counts after it
-        while position < len(missed) and missed[position][0] < cycle:
-            states[missed[position][1]].count += 1
+        # events of earlier words, so a missed-line EAV in the word of a first pixel counts after it
+        while position < len(events) and events[position][0] < cycle:
+            when, kind, lane = events[position]
             position += 1
+            if kind == "clear":
+                windows = []
+                for state in states:
+                    state.resync, state.relock, state.steady, state.period = True, False, False, None
+                continue
+            state = states[lane]
+            if kind == "missed":
+                state.count += 1
+                state.steady = False
+            elif kind == "loss":
+                state.relock, state.steady = True, False
+
+            # a lane's count starts again at a blanking code, and a lane with an unknown frame
+            # state has followed the frame of the newest window up to it. A frame's first window
+            # opened up to 10 words earlier is of the frame that the lane is about to join.
+            else:
+                state.relock = False
+                if state.frame is None:
+                    state.frame = latest.frame if latest else -1
+                    if latest and latest.line == 0 and when - latest.opened <= SKEW_LIMIT:
+                        state.frame -= 1
 
         # every line of the word against the windows before it
-        decisions = [match_line(line, states[line.lane], windows, lanes[line.lane].losses) for line in word]
+        decisions = [match_line(line, states[line.lane], windows) for line in word]
         openers = [rule for rule, _ in decisions if rule in ("first", "frame", "open", "time open")]
         if openers:
+            following = latest.index + 1 if latest else 0
             if "first" in openers:
-                opened = Window(0, 0, 0, cycle)
+                opener = word[[rule for rule, _ in decisions].index("first")]
+                opened = Window(following, 0, lane_frame(opener, states[opener.lane]), cycle)
             elif "frame" in openers:
-                opened = Window(windows[-1].index + 1, 0, windows[-1].frame + 1, cycle)
+                opened = Window(following, 0, windows[-1].frame + 1, cycle)
             else:
-                opened = Window(windows[-1].index + 1, windows[-1].line + 1, windows[-1].frame, cycle)
+                opened = Window(following, windows[-1].line + 1, windows[-1].frame, cycle)
             newest = windows[-1] if windows else None
             windows = windows[-1:] + [opened]
+            latest = opened
 
         # a lane's count goes on from its own line, except after a match by time
         for line, (rule, window) in zip(word, decisions):
             state = states[line.lane]
+            frame = lane_frame(line, state)
             number = line.skipped if line.frame_start else state.count
-            line.late = False
-            if rule == "drop":
-                line.late = True
-                count = LaneCount(number + 1, window.frame, cycle)
+            period = line_period(line, state)
+            line.late = rule in ("drop", "time drop")
+            if line.late:
+                count = number + 1
             elif rule in ("join", "time join"):
                 line.late = cycle - window.opened > SKEW_LIMIT
-                count = LaneCount(number + 1 if rule == "join" else window.line + 1, window.frame, cycle)
+                count = number + 1 if rule == "join" else window.line + 1
+                frame = window.frame
             elif rule == "open":
                 # a lane's counter opens the next line of the frame it is in, also under a new frame's tag
                 window = opened
-                count = LaneCount(number + 1, newest.frame, cycle)
+                count, frame = number + 1, newest.frame
             elif rule == "time open" and "frame" in openers:
                 window = opened
-                count = LaneCount(newest.line + 2, newest.frame, cycle)
+                count, frame = newest.line + 2, newest.frame
             else:
                 window = opened
-                count = LaneCount(number + 1 if rule == "frame" else window.line + 1, window.frame, cycle)
+                count = number + 1 if rule == "frame" else window.line + 1
+                frame = window.frame
             line.window = window.index
             line.tag = window.index % (1 << TAG_BITS)
-            states[line.lane] = count
+
+            # a line dropped by time leaves the next one to time as well
+            state.count, state.frame, state.period = count, frame, period
+            state.previous, state.steady = cycle, True
+            state.resync = state.resync and not line.frame_start
+            if rule == "time drop":
+                state.timed = True
+            else:
+                state.matched = cycle
+                state.resync = state.relock = state.timed = False
 
 
 @dataclass
@@ -389,9 +459,9 @@ class FrameEnd:
     cycle: int
 
 
-def deskew(lanes):
+def deskew(lanes, core_resets=()):
     # lane queues of lines and frame end markers in arrival order
-    tag_lines(lanes)
+    tag_lines(lanes, core_resets)
     queues = []
     for result in lanes:
         items = [(line.first, line) for line in result.lines] + [(cycle, FrameEnd(cycle)) for cycle in result.frame_ends]
@@ -421,16 +491,16 @@ def deskew(lanes):
         if not current:
             return slots, ends
 
-        # the oldest window at the heads, every lane of it together
-        window = min(line.window for line in current.values())
-        members = {lane: line for lane, line in current.items() if line.window == window}
-        frame_start = any(line.frame_start for line in members.values())
-
-        # a frame end marker waits for a frame start line, and the words behind it discard it
-        if markers and frame_start:
+        # a frame end marker waits for the other lanes, but a frame's first line at another lane's
+        # head comes from a lane that will not give it
+        if markers and any(line.frame_start for line in current.values()):
             for lane in markers:
                 heads[lane] += 1
             continue
+
+        # the oldest window at the heads, every lane of it together
+        window = min(line.window for line in current.values())
+        members = {lane: line for lane, line in current.items() if line.window == window}
         expected = window + 1
         for lane in members:
             heads[lane] += 1
@@ -500,13 +570,16 @@ class Result:
         return entries
 
 
-def run(rx_words, program):
+def run(rx_words, program, core_resets=()):
+    # core_resets: rx cycles at which core_rst_n is asserted, taken to come after the packets of the
+    # lines before them
     raw_lanes = split_lanes(rx_words)
-    lanes = [parse_lane(lane, raw_lanes[lane], program) for lane in range(LANES)]
-    slots, ends = deskew(lanes)
+    lanes = [parse_lane(lane, raw_lanes[lane], program, core_resets) for lane in range(LANES)]
+    slots, ends = deskew(lanes, core_resets)
 
     events = [(cycle, 0, None) for cycle in ends]
     events += [(slot.start, 1, slot) for slot in slots]
+    events += [(cycle, 2, None) for cycle in core_resets]
     events.sort(key=lambda event: (event[0], event[1]))
 
     packets = []
@@ -514,7 +587,13 @@ def run(rx_words, program):
     in_frame = start_sent = False
     frame_number = 0
     settings = program.first
-    for cycle, _, slot in events:
+    for cycle, kind, slot in events:
+
+        # the core reset forgets the open frame and restarts the frame number
+        if kind == 2:
+            in_frame = start_sent = False
+            frame_number = 0
+            continue
 
         # frame end marker
         if slot is None:

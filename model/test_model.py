@@ -60,6 +60,7 @@ def active_line(pixels, end=(0xFFF, 0x000, 0x000, model.EAV_ACTIVE)):
 SAV = (0xFFF, 0x000, 0x000, model.SAV_ACTIVE)
 EAV = (0xFFF, 0x000, 0x000, model.EAV_ACTIVE)
 BAD_SAV = (0x7FF, 0x000, 0x000, model.SAV_ACTIVE)
+INVALID_SYNC = (0xFFF, 0x000, 0x000, 0x5A5)
 BLANK_LINE = [0xFFF, 0x000, 0x000, model.SAV_BLANK] + [0x040] * 32 + [0xFFF, 0x000, 0x000, model.EAV_BLANK]
 
 
@@ -350,17 +351,24 @@ class FrameStart(unittest.TestCase):
 
 class LineMatching(unittest.TestCase):
 
-    def run_frames(self, width, hblank, frames, delay=lambda frame, number, lane: 0, faults=None, slips=()):
+    def run_frames(self, width, hblank, frames, delay=lambda frame, number, lane: 0, faults=None, slips=(),
+                   late_lock=(), resets=()):
         # frames: lines per frame, faults: (frame, line, lane) to the words in place of that lane line,
-        # slips: (frame, line, lane) whose receiver moves one bit two words before that line
+        # slips: (frame, line, lane) whose receiver moves one bit two words before that line,
+        # late_lock: lanes that miss the first sync sequence after rx_rst_n,
+        # resets: (frame, line) with core_rst_n 20 words before the line's place
         faults = faults or {}
         period = width // 8 + 8 + hblank
         lanes = []
         for lane in range(8):
+            starts = []
             words = [0] * 8 + BLANK_LINE + [0x200] * 40
+            if lane in late_lock:
+                words[8:12] = [0] * 4
             slip = None
             for frame, count in enumerate(frames):
                 start = len(words)
+                starts.append(start)
                 words += [0x200] * (count * period + 40)
                 for number in range(count):
                     line = faults.get((frame, number, lane), self.line(number, lane, width))
@@ -375,7 +383,8 @@ class LineMatching(unittest.TestCase):
         length = max(len(words) for words in lanes) + 8
         lanes = [words + [0x200] * (length - len(words)) for words in lanes]
         rx_words = [sum(lanes[lane][cycle] << 12 * lane for lane in range(8)) for cycle in range(length)]
-        return model.run(rx_words, model.Program(model.Settings(width)))
+        core_resets = [starts[frame] + number * period - 20 for frame, number in resets]
+        return model.run(rx_words, model.Program(model.Settings(width)), core_resets)
 
     def line(self, number, lane, width, count=None, start=SAV, end=EAV):
         pixels = [0x800 | number << 4 | lane for _ in range(width // 8)]
@@ -466,16 +475,97 @@ class LineMatching(unittest.TestCase):
         frame_end = [packet for packet in result.packets if packet.kind == "end"][0]
         self.assertLess(frame_end.start, result.slots[5].start)
 
-    def test_relock_in_doubt(self):
+    def test_relock_opens_next_window(self):
         # lane 0 leads by 9 words and loses its lock at an invalid SAV code on line 2. Its line 3
-        # comes 9 words after the others' line 2 opened, so its count of 3 is in doubt and dropped.
-        bad_sav = self.line(2, 0, 48, start=(0xFFF, 0x000, 0x000, 0x5A5))
+        # comes two line periods of 18 words after its line 1, so it is matched by time, 9 words
+        # after the others' line 2 opened. A count is never ahead, so its count of 3 opens line 3.
+        bad_sav = self.line(2, 0, 48, start=INVALID_SYNC)
         others_late = lambda frame, number, lane: 0 if lane == 0 else 9
         result = self.run_frames(48, 4, [6, 3], others_late, {(0, 2, 0): bad_sav})
         for numbers in self.sent(result):
             self.assertLessEqual(len(numbers or []), 1)
-        self.assertEqual(self.sent(result), self.frame(0, 1, 4, 5) + self.frame(0, 1, 2))
+        self.assertEqual(self.sent(result), self.frame(0, 1, 3, 4, 5) + self.frame(0, 1, 2))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (1, 1))
+
+    def test_relock_within_one_and_a_half_periods(self):
+        # lane 3, 9 words late, loses its lock at an invalid code word right after an EAV and relocks
+        # at the next SAV. After line 1, at 19 words a line, its line 2 keeps its count and joins.
+        late = lambda frame, number, lane: 9 if lane == 3 else 0
+        lock_loss = {(0, 1, 3): self.line(1, 3, 48) + list(INVALID_SYNC)}
+        result = self.run_frames(48, 5, [6], late, lock_loss)
+        self.assertEqual(self.sent(result), self.frame(0, 1, 2, 3, 4, 5))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (0, 1))
+
+        # after line 0 the line period is not known, so line 1 is dropped, and at 40 words a line
+        # line 2 joins by time
+        lock_loss = {(0, 0, 3): self.line(0, 3, 48) + list(INVALID_SYNC)}
+        result = self.run_frames(48, 26, [6], late, lock_loss)
+        self.assertEqual(self.sent(result), self.frame(0, 2, 3, 4, 5))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (1, 1))
+
+    def missed_line(self, lane, width):
+        # an invalid code word in place of the lane's EAV of line 2 and of both sync sequences of line 3
+        return {(0, 2, lane): self.line(2, lane, width, end=INVALID_SYNC),
+                (0, 3, lane): self.line(3, lane, width, start=INVALID_SYNC, end=INVALID_SYNC)}
+
+    def test_relock_after_missed_line_short_period(self):
+        # lane 0, 10 words ahead at 20 words a line, relocks at its SAV of line 4 with a count one
+        # short. That line comes 10 words after the others' line 3 opened, which time cannot tell
+        # from line 4, so the rest of the frame is dropped.
+        early = lambda frame, number, lane: 0 if lane == 0 else 10
+        result = self.run_frames(48, 6, [6, 3], early, self.missed_line(0, 48))
+        for numbers in self.sent(result):
+            self.assertLessEqual(len(numbers or []), 1)
+        self.assertEqual(self.sent(result), self.frame(0, 1) + self.frame(0, 1, 2))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (4, 1))
+
+    def test_relock_after_missed_line_long_period(self):
+        # at 90 words a line lane 5's line 4 comes 88 words after line 3 opened and opens line 4
+        skews = (4, 9, 8, 7, 5, 0, 2, 5)
+        result = self.run_frames(512, 18, [6, 2], lambda frame, number, lane: skews[lane], self.missed_line(5, 512))
+        self.assertEqual(self.sent(result), self.frame(0, 1, 4, 5) + self.frame(0, 1))
         self.assertEqual((result.aborted_lines, result.lock_losses), (2, 1))
+
+    def test_frame_received_without_some_lanes(self):
+        # after rx_rst_n lanes 2, 3 and 5 lock at the first blanking SAV and the others at its EAV, so
+        # only lanes 2, 3 and 5, 9 words behind, know their frame state before the first frame. The
+        # others follow that frame's windows and join the next frame in step.
+        late = lambda frame, number, lane: 9 if lane in (2, 3, 5) else 0
+        result = self.run_frames(64, 30, [3, 4], late, late_lock=(0, 1, 4, 6, 7))
+        self.assertEqual(self.sent(result), self.frame(0, 1, 2, 3))
+        self.assertEqual(result.lock_losses, 0)
+
+    def test_frame_end_beside_next_frame_start(self):
+        # as above, with lane 2 sending blanking in place of line 2. Its frame end marker is discarded
+        # once the others' next frame start line is at their heads, before line 2 is decided.
+        late = lambda frame, number, lane: 9 if lane in (2, 3, 5) else 0
+        result = self.run_frames(64, 30, [3, 4], late, {(0, 2, 2): []}, late_lock=(0, 1, 4, 6, 7))
+        self.assertEqual(self.sent(result), self.frame(0, 1, 2, 3))
+        self.assertEqual([slot.reason for slot in result.slots[:3]], ["not started"] * 3)
+
+    def test_link_clear_missed_first_sav(self):
+        # after a core reset in vertical blanking lane 5, 9 words ahead at 18 words a line, misses its
+        # SAV of line 0, through horizontal blanking or an invalid code word at which it loses its
+        # lock and relocks at the line's EAV. Its line 1 starts its count and opens the next window.
+        early = lambda frame, number, lane: 0 if lane == 5 else 9
+        for start in ((0x200,) * 4, INVALID_SYNC):
+            faults = {(1, 0, 5): self.line(0, 5, 64, start=start)}
+            result = self.run_frames(64, 2, [2, 5], early, faults, resets=[(1, 0)])
+            self.assertEqual(self.sent(result), self.frame(0, 1) + self.frame(1, 2, 3, 4), start)
+            self.assertEqual((result.aborted_lines, result.lock_losses), (1, int(start == INVALID_SYNC)))
+            frame_starts = [packet.data for packet in result.packets if packet.kind == "start"]
+            self.assertEqual(frame_starts, [model.short_packet(0x00, 1)] * 2)
+
+    def test_core_reset_between_lines(self):
+        # the link clear leaves every count to time and makes the line period unknown. Lane 7, 5 words
+        # late at 60 words a line, drops its line 3 once, joins the window that the others open for
+        # line 4, and its count holds from there. The open frame is forgotten, so nothing is sent up
+        # to the next frame start.
+        late = lambda frame, number, lane: 5 if lane == 7 else 0
+        result = self.run_frames(64, 44, [6, 3], late, resets=[(0, 3)])
+        self.assertEqual(self.sent(result), [None, [0], [1], [2]] + self.frame(0, 1, 2))
+        self.assertEqual(result.aborted_lines, 1)
+        self.assertEqual([slot.lines[7].late for slot in result.slots[3:6]], [True, False, False])
 
     def test_lock_losses_keep_the_count(self):
         # lane 2 slips between lines 1 and 2, so it misses line 2 and relocks at its EAV, which

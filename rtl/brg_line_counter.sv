@@ -41,6 +41,7 @@ module brg_line_counter
   logic [SINCE_BITS-1:0]  since_q;
   logic [PERIOD_BITS-1:0] period_q;
 
+  logic [PERIOD_BITS-1:0] period;
   logic                 counted;
   logic                 unsure;
   logic                 push_frame;
@@ -69,13 +70,14 @@ module brg_line_counter
   // line period exceeds its age by more than 10 words, so that the lane cannot be early for the next
   // line. Otherwise the line is dropped, joining the newest window late, and the lane stays unsure.
   always_comb begin
-    counted    = (period_q != '0) &&
-                 since_q <= SINCE_BITS'(period_q) + SINCE_BITS'(period_q >> 1);
+    period     = (steady_q & ~frame_start_push) ? gap_q : period_q;
+    counted    = (period != '0) &&
+                 since_q <= SINCE_BITS'(period) + SINCE_BITS'(period >> 1);
     unsure     = resync_q | (relock_q & ~counted);
     push_line  = frame_start_push ? '0 : line_q;
     push_frame = frame_start_push ? ~frame_q : frame_q;
     ahead      = push_line - window.newest_line;
-    ambiguous  = PERIOD_BITS'(window.newest_age) + SKEW_WORDS >= period_q;
+    ambiguous  = PERIOD_BITS'(window.newest_age) + SKEW_WORDS >= period;
     match      = OPEN_NEXT;
     by_time    = 1'b0;
     timed      = 1'b0;
