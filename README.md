@@ -8,9 +8,9 @@ The routed layout of run r24 (RTL of commit 76ac2ec, closing ECO of commit 324dd
 
 **Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches are kept in `eco/` (`eco.mk`, `netlist_diff.py`, `unflagged_bytes.tcl` and its two patches), with `signoff/dalea_brg_eco.toml` and `tests/eco_checks.mk`. The Makefile includes none of them, so neither `make signoff` nor CI reads them: they run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
-**Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, keeps that count across a loss of lock, and drops and counts a line whose match is in doubt rather than send it with another line's lanes. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
+**Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, keeps that count across a loss of lock, matches a lane by time and its own line period where the count may be off (after a link clear, or a loss of lock across a whole line), and drops and counts a line whose match is in doubt rather than send it with another line's lanes. A lane whose frame state is unknown after `rx_rst_n` follows the other lanes' frames. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-Run r24 (`runs/r24_lock_loss_counts_signoff.rst`) is the latest sign-off and the only layout of this RTL: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations. The project's own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
+The RTL at the head, which mends the line matching after `rx_rst_n`, a link clear and a loss of lock across a whole line, has not been laid out yet. Run r24 (`runs/r24_lock_loss_counts_signoff.rst`), of the RTL of commit 76ac2ec, is the last finished layout and the latest sign-off: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations. The project's own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
 
 ## Targets and results of run r24's layout at 78 MHz
 
@@ -48,10 +48,10 @@ Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW a
 Known weaknesses:
 
 - The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.712 ns at 12.8 ns in run r24, after the closing ECO took it from -0.233 to -0.088 ns at 12.0 ns, a miss of the 83.3 MHz grade. About 3.4 ns of it is the wire there and back (run r19).
-- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The ECO's final round does not balance the clock again, and no run has mended it yet.
+- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The ECO's final round did not pad the early end again. The flow at the head pads it in every final round, which no finished layout has run yet.
 - The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.431 ns of 20.83 ns in run r24.
-- Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`). A lane that loses three sync sequences in a row can miss a line in the same way (row C2).
-- A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). After a loss of lock at line periods of 20 words or less the lane's first line can be dropped (row C2). A lane that misses the SAV of the first line of the first frame after a link clear, at such line periods and 9 or 10 words ahead, has its line 1 sent with the other lanes' line 0 (row C2), since after a link clear lines are matched by time until the lane's next frame start. Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
+- Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
+- A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). A lane unlocked across a whole line is matched by time at its next line, and at line periods of 20 words or less, where time cannot tell a lane late by the window's age from one early by the period less that age, that line and the rest of its frame are dropped, each counted (row C2). At such periods a lane skewed from the others after a link clear can have its lines dropped and counted up to its next frame start, lines that the core drops in any case. A relocked lane 11 words or more late after a whole line unlocked is matched to the next line by time, and can have that line sent with the other lanes' next line. A lane unlocked across a whole frame loses the next frame's first line, counted (verification plan, section Known weaknesses). Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
 - A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
 - The closing ECO's separation of abutting cells (`NPC_PAIRS`) knows only the one pair that run r22's DRC showed (`o21ai_0` beside `and2_0`); other pairs of the kit's cells may break npc.2 in another placement.
 - Global routing ends with a total overflow of 160 tracks (run r24; 46 gcells of one track in run r22), which detailed routing resolves. An incremental route of the closing ECO that reaches such a gcell needs `-allow_congestion` (run r24's final round stopped with `GRT-0116` without it).
@@ -73,7 +73,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks under `dalea_brg` and its lock, design and bench checks under `dalea_brg_83mhz`, the project's RTL checks (with the fault bench's twenty-five cases and its listed-miss check, and the eight sensor-only cases), the flow through scan stitching, and then sign-off's early check under both configurations, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks under `dalea_brg` and its lock, design and bench checks under `dalea_brg_83mhz`, the project's RTL checks (with the fault bench's thirty cases and its listed-miss check, and the eight sensor-only cases), the flow through scan stitching, and then sign-off's early check under both configurations, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
 | `make constraints` | each grade's constraints by mode in `build/constraints`, the grade's core period followed by the mode's shared file; the flow builds to those of `GRADE` (83mhz) |
 | `make design-83mhz` | the 83.3 MHz grade's design description `build/design_83mhz.json`, generated from `design.json` with that grade's core period |
 | `make synth` | ORFS synthesis on the approved cells, with the approved-cell proof |
@@ -85,7 +85,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run` under `dalea_brg` with the project's own checks and `signoff run` under `dalea_brg_83mhz` on the same layout, side by side on half the threads each; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs, the eight sensor-only fault cases and the skew FIFO unit bench in Verilator |
-| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): twenty-five cases with resets in traffic, register writes, PHY counts, late, early and missing lane lines, a missed SAV of a frame's first line, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
+| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): thirty cases with resets in traffic, an `rx_rst_n` released between the lanes' blanking SAVs, a missed SAV after a link clear, relocks after a line missed while unlocked at short and long line periods, register writes, PHY counts, late, early and missing lane lines, a missed SAV of a frame's first line, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
 
 Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
 
