@@ -84,7 +84,8 @@
       "+test=phy",
       "+test=resets",
       "+test=regs",
-      "+test=narrow"
+      "+test=narrow",
+      "+test=lock_loss_lines"
     ]
   },
   "spec": "doc/spec.rst",

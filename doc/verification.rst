@@ -229,6 +229,11 @@ Cases
      - 60 words of horizontal blanking and lane delays of 3, 0, 7, 10, 1, 5, 2 and 9 words, so the first pixels of every line spread 10 words and every line is taken. Lane 3 comes one word later on line 2 and lane 7 two words later on line 4, a spread of 11. A lane carries 8 words of a line, too few for the deskew's spread check at 12 words, and lanes 2, 5 and 7 are still in the line when the late first pixel comes, so only the tag window's late mark drops those two lines.
      - 4 lines, 1 FS, 1 FE
      - aborted 2
+   * - ``lock_loss_lines``
+     - 7 frames of 6, 6, 6, 6, 1, 4 and 6 at W = 64, map 0
+     - Every frame but the fifth holds one loss of lock, with the line periods around it that decide its outcome. The other lines have 60 words of horizontal blanking, so that a line half is free for every line taken. Two lines come before the first blanking line and are taken by no lane, since the frame state is still unknown. In the first frame lane 0 is 9 words ahead of the others at 18 words a line, sends FFFh 000h 000h 5A5h in place of its SAV of line 2 and relocks at that line's EAV. Its count of 3 names the next window, so only line 2 is dropped. In the second frame lane 1 is 10 words ahead at 20 words a line and sends 5A5h in place of its EAV of line 2 and of its SAV and EAV of line 3, so it is unlocked across line 3. Its line 4 cannot be told from the others' line 3 by time, and lines 2 to 5 are dropped. The third frame has the same fault on lane 0, 10 words late at 21 words a line, where the line period exceeds the window's age by 11 words, so lane 0's line 4 joins the newest window by time and lines 4 and 5 are sent. The fourth has it on lane 3 at 90 words a line, where the deskew has started line 2 when the lane aborts it, and lines 4 and 5 are sent. In the fifth, a frame of one line, lane 6 sends its EAV right after the SAV. In the sixth lane 5 is 9 words ahead at 18 words a line and sends 5A5h in place of its SAV of line 0, then relocks at that line's EAV, so line 0 is dropped and lines 1 to 3 are sent. In the seventh lane 2 is 10 words late at 20 words a line, sends 5A5h in place of its EAV of line 2 and relocks at the SAV of line 3, within one and a half line periods, so line 3 is matched by count and sent.
+     - 24 lines, 7 FS, 7 FE
+     - aborted 11, short 1, lock losses 6
 
 Every case has frames that send a frame start packet, so the clock lane start (S1) is exercised in each case, and ``r1_edge``, ``r7_short_eav`` and ``cfg_change`` stop and restart the clock lane between frames.
 
@@ -341,6 +346,11 @@ Every case has frames that send a frame start packet, so the clock lane start (S
      - 416
      - 24 KiB
      - 1, 4, 6, 9, 10
+   * - ``lock_loss_lines``
+     - 3,339
+     - 2,504
+     - 91 KiB
+     - 1, 3, 4, 5, 8, 9, 11
 
 Testbench runs
 --------------
@@ -376,7 +386,7 @@ The testbench is ``tb/dalea_brg_tb.sv``. Each run starts from a random time with
    * - ``lane_no_pixel``, ``first_pixel_bad_sync``, ``blank_code_at_eav``, ``other_offset_sync``, ``late_short_lane``, ``depth_min_short_lane``, ``tag_wrap_short_lines``, ``late_narrow_line``
      - Each case played once, bit for bit, with its counters (``CASE_RUNS`` in ``tests/bench.mk``, also run alone by ``make -f tests/bench.mk bench-cases``). ``test-depth`` plays ``depth_min_short_lane`` with the workloads at each ``REORDER_DEPTH`` it builds.
 
-The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``, and the eight runs of ``CASE_RUNS`` about 3 s more.
+The runs take about 12 s together at 12.8 ns and 10 s at 12.0 ns, about 2.5 s of them in ``r6``, and the nine runs of ``CASE_RUNS`` about 3.5 s more.
 
 Every run must pass at both core periods, 12.8 ns and 12.0 ns, since sign-off gives the testbench ``+period_ns`` from each grade's design description. The testbench takes every cycle count that depends on the period from ``+period_ns``. Until release 2.0 the ``phy`` run used fixed counts (1210_205Ah), with which a line packet repeats every 158 cycles, 2,022 ns at 12.8 ns and 1,896 ns at 12.0 ns, against a line of 2,083 ns. Lines then waited only because of the frame's head start, which shrank by 61 ns a line at 12.8 ns and by 187 ns at 12.0 ns, where only 4 gaps were checked and the run failed. With the counts of the table the wait grows by about 54 ns a line at both periods. The run checks 12 gaps at 12.8 ns and at 12.0 ns, and at every 0.1 ns step between them, with no line dropped. Not checked by any run: the frame number wrap from FFFFh to 1, which needs 65,535 frames, and a non-zero ``LONG_LINES``. A lane counts W/8 pixels by the settings of its own frame and the line is written with the same settings, so the testbench has no stream in which a lane delivers more than W/16 pairs.
 
@@ -753,7 +763,43 @@ These were found by unit tests, by probes that looked inside the design, or by r
 Mutants caught by the cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check plays only the design bench's runs, so the mutants below survive it, while a sensor-only case of ``CASE_RUNS`` or a fault bench case catches each of them. Each mutant was made by hand in a copy of the RTL of commit 577f486, which is that of commit 76ac2ec, and the run named fails on that copy at 12.8 and 12.0 ns.
+``lock_loss_lines`` is the twelfth run of the design bench in ``design.json``, so sign-off's mutant check plays it. It aims at survivors of that check on the RTL of commit 38ee1e0, which is that of commit 871598d, and their numbers in sign-off's draw are given below. Each mutant was made by hand in a copy of that RTL, and the testbench built against the copy fails ``lock_loss_lines`` at 12.8 and 12.0 ns with the same first line, while the RTL passes the case at both periods. Sign-off draws each of these mutants in one lane, so the copy adds a parameter to the module and sets it in that lane only. A register that the mutant inverts is inverted for every reader, its own hold included, as in sign-off's mutant netlist, so the register toggles in every cycle in which nothing loads it. The copy of ``frame_blanking_q`` without reset powers up at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - mutant
+     - lane
+     - first failure at 12.8 ns
+   * - (97) ``window.newest_frame`` inverted in the compare with ``push_frame`` that lets a relocked lane's count open the next window
+     - 0
+     - "packet 4 of the stream (expected packet 3): byte 4 is f6, expected fa (DI 2c WC 96)". Lane 0's line 3 in the first frame is matched by time against line 2's young window, so line 3 is dropped.
+   * - (5) ``steady_q`` held at 1
+     - 1
+     - "packet 11 of the stream (expected packet 10): 102 bytes, expected 4 (DI 2c WC 96, expected DI 01)". After the relock the lane takes its period from its count of words since its last first pixel, which stops at 21, so in the second frame its line 4 joins line 3's window by time and a packet of two sensor lines is sent.
+   * - (30) ``gap_q[0]`` held at 0 where ``period_q`` is loaded
+     - 0
+     - "packet 15 of the stream (expected packet 14): byte 4 is ee, expected f9 (DI 2c WC 96)". A period of 20 words no longer exceeds the window's age of 10 by more than 10, so lane 0's line 4 in the third frame is dropped.
+   * - (6) ``frame_blanking_q`` of the front end inverted
+     - 7
+     - "packet 15 of the stream (expected packet 14): 4 bytes, expected 102 (DI 01 WC 3, expected DI 2c)". Lane 7 marks its line 2 of the third frame, 21 words after line 1, as a frame start, and the frame is split in two.
+   * - (102) ``first_owed_q & ~push_first & ~close`` held at 0 in the front end's ``first_owed_q``
+     - 6
+     - "packet 25 of the stream (expected packet 24): byte 4 is 97, expected ce (DI 2c WC 96)". The frame of one line, in which lane 6 has no pixel, sends nothing, and the next frame loses its line 1 as well.
+   * - (108) ``missed_eav & ~line_open_q & frame_blanking_q`` held at 0 in the front end's ``start_missed``
+     - 5
+     - "packet 28 of the stream (expected packet 27): byte 4 is 97, expected b7 (DI 2c WC 96)". Lane 5 keeps the count and frame of the frame before, so its line 1 is dropped.
+   * - (105) ``~(timed & doubt)`` inverted where ``since_q`` restarts
+     - 2
+     - "packet 35 of the stream (expected packet 34): byte 4 is e2, expected c7 (DI 2c WC 96)". The lane restarts its count of words since its last matched line only at a line dropped by time, so its line 3 after the relock in the last frame is matched by time and dropped.
+   * - (101) ``frame_blanking_q`` of the front end without reset
+     - 0
+     - "ABORTED_LINES reads 13, expected 11". Lane 0 starts in vertical blanking and opens the two lines before the first blanking line, and both are dropped and counted.
+
+Sign-off's mutant netlist of that check was also built in a folder of its own with the check's Verilator command and played with ``lock_loss_lines`` and the check's options (``+verilator+seed+1 +verilator+rand+reset+1``). It gives the same first lines for the eight mutants above and passes with no mutant. The mutant without reset fails at seeds 1 to 7, and passes when every register starts at 0 (``+verilator+rand+reset+0``). Mutants 0 (``line_opens_frame_q`` inverted in the deskew), 8 (``start_pending_q``), 26 (``resync_q``) and 104 (the reset synchronizer below) pass the case on that build, and mutant 0 also on its hand-made copy. By reasoning on the RTL, the frame start that the deskew carries past a line aborted while it runs acts in line control only while no frame is open, and without a reset or a link clear the later lines of the sensor's frame find their frame open. Mutant 8 needs a frame start that waits behind an open frame or a full command queue, which in a sensor-only case needs a frame end lost on some lanes or lines dropped for want of a free half, and the model predicts neither. Mutant 26 needs a link clear.
+
+The mutants of the table below survived sign-off's check on commit 577f486, which plays only the design bench's runs, while a sensor-only case of ``CASE_RUNS`` or a fault bench case catches each of them. Each mutant was made by hand in a copy of the RTL of commit 577f486, which is that of commit 76ac2ec, and the run named fails on that copy at 12.8 and 12.0 ns.
 
 .. list-table::
    :header-rows: 1

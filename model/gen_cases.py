@@ -103,11 +103,11 @@ def lane_words(case):
             per_lane = line.settings.width // 8
             hblank = line.hblank
 
-            # blanking line
+            # blanking line, longer on a lane that moves later from here on
             if line.kind == "blank":
                 starts += [len(stream), len(stream) + 4 + per_lane]
                 stream += [*SYNC, SAV_BLANK] + [BLANK_WORD] * per_lane + [*SYNC, EAV_BLANK]
-                stream += [HBLANK_WORD] * hblank
+                stream += [HBLANK_WORD] * (hblank + (argument if fault == "move" else 0))
                 continue
 
             # no sync sequence for the whole line, which the lane takes as horizontal blanking
@@ -125,6 +125,9 @@ def lane_words(case):
                 hblank += per_lane - count - delay
             if fault == "bad_sav":
                 stream += [*CORRUPT_SYNC, SAV_ACTIVE]
+            elif fault in ("invalid_sav", "invalid_sav_eav"):
+                starts.append(len(stream))
+                stream += [*SYNC, BAD_CODE]
             else:
                 starts.append(len(stream))
                 stream += [*SYNC, SAV_ACTIVE]
@@ -151,6 +154,9 @@ def lane_words(case):
             # end of active video
             if fault == "missing_eav":
                 stream += [HBLANK_WORD] * 4
+            elif fault in ("invalid_eav", "invalid_sav_eav"):
+                starts.append(len(stream))
+                stream += [*SYNC, BAD_CODE]
             elif fault == "blank_eav":
                 starts += [len(stream), len(stream) + 4]
                 stream += [*SYNC, argument, *SYNC, EAV_ACTIVE]
@@ -232,7 +238,7 @@ def line_starts(case):
 
 # intended output, from the images
 
-LOCK_FAULTS = ("slip", "missing_eav", "bad_sync", "blank_eav")
+LOCK_FAULTS = ("slip", "missing_eav", "bad_sync", "blank_eav", "invalid_eav")
 
 
 def started(line):
@@ -272,12 +278,16 @@ def intent(case):
             packets += close(frame)
             frame = []
             continue
+
+        # lines before the first blanking code, which no lane takes
+        if line.kind == "unframed":
+            continue
         frame.append(line)
         aborted += line.dropped
         faults = [fault for fault, _ in line.faults.values()]
         if not line.dropped:
             short += faults.count("short") + faults.count("no_pixel")
-        losses += sum(faults.count(fault) for fault in LOCK_FAULTS)
+        losses += sum(faults.count(fault) for fault in LOCK_FAULTS) + faults.count("invalid_sav")
     if frame:
         raise ValueError(f"{case.name}: the stream must end in blanking")
     if case.tail_spacing:
@@ -560,6 +570,62 @@ def late_narrow_line():
     return Case("late_narrow_line", model.Program(settings), lines, skews, offsets(rng), 200)
 
 
+def move_lanes(blank, skews, targets):
+    # extra blanking after a blanking line on every lane that must fall back, so the next frame has the new delays
+    common = max(skew - target for skew, target in zip(skews, targets))
+    for lane in range(LANES):
+        words = targets[lane] + common - skews[lane]
+        if words:
+            blank.faults[lane] = ("move", words)
+    return list(targets)
+
+
+def lock_loss_lines():
+    # Every frame but the fifth holds one loss of lock, at the line periods that decide its outcome. The lines not
+    # measured get 60 words of horizontal blanking, so that the line halves are free again for the lines taken.
+    rng = random.Random(29)
+    settings = model.Settings(64, 0)
+    ahead = [9] * LANES
+    ahead[0] = 0
+    plans = [
+        # lane 0 nine words ahead at 18 words a line misses line 2 through an invalid SAV code and relocks at
+        # its EAV, and its count of 3 names the next window
+        (ahead, [2, 60, 2, 60, 60, 60], {2: (0, "invalid_sav")}, {2}),
+        # lane 1 ten words ahead is unlocked from the EAV of line 2 to the EAV of line 3 at 20 words a line, and
+        # time cannot tell its line 4 from the others' line 3, so the rest of the frame is dropped
+        ([10, 0, 10, 10, 10, 10, 10, 10], [60, 4, 60, 4, 4, 60],
+         {2: (1, "invalid_eav"), 3: (1, "invalid_sav_eav")}, {2, 3, 4, 5}),
+        # the same on lane 0 ten words late at 21 words a line, which joins line 4 by time
+        ([10, 0, 0, 0, 0, 0, 0, 0], [60, 5, 60, 60, 60, 60],
+         {2: (0, "invalid_eav"), 3: (0, "invalid_sav_eav")}, {2, 3}),
+        # the same on lane 3 at 90 words a line, where the deskew has started line 2 when the lane aborts it
+        ([1, 0, 2, 0, 3, 1, 0, 2], [74] * 6, {2: (3, "invalid_eav"), 3: (3, "invalid_sav_eav")}, {2, 3}),
+        # lane 6 sends no pixel in a frame of one line
+        ([1, 0, 2, 0, 3, 1, 0, 2], [60], {0: (6, "no_pixel")}, set()),
+        # lane 5 nine words ahead misses the SAV of line 0 through an invalid code and relocks at its EAV
+        ([9, 9, 9, 9, 9, 0, 9, 9], [2, 60, 60, 60], {0: (5, "invalid_sav")}, {0}),
+        # lane 2 ten words late at 20 words a line loses line 2 at its EAV and relocks at the SAV of line 3,
+        # within one and a half line periods, so line 3 is matched by count
+        ([0, 0, 10, 0, 0, 0, 0, 0], [60, 4, 4, 60, 60, 60], {2: (2, "invalid_eav")}, {2}),
+    ]
+
+    # two lines before the first blanking code, which no lane takes
+    lines = [Line("unframed", settings, SMALL_HBLANK, random_image(rng, settings.width)) for _ in range(2)]
+    skews = plans[0][0]
+    for targets, hblanks, faults, dropped in plans:
+        blank = Line("blank", settings, SMALL_HBLANK)
+        skews = move_lanes(blank, skews, targets)
+        lines.append(blank)
+        frame = [Line("active", settings, hblank, random_image(rng, settings.width)) for hblank in hblanks]
+        for number, (lane, fault) in faults.items():
+            frame[number].faults[lane] = (fault, 0)
+        for number in dropped:
+            frame[number].dropped = True
+        lines += frame
+    lines.append(Line("blank", settings, SMALL_HBLANK))
+    return Case("lock_loss_lines", model.Program(settings), lines, plans[0][0], offsets(rng), 200)
+
+
 def fault_cases():
     return [
         lane_no_pixel(),
@@ -570,6 +636,7 @@ def fault_cases():
         depth_min_short_lane(),
         tag_wrap_short_lines(),
         late_narrow_line(),
+        lock_loss_lines(),
     ]
 
 

@@ -73,7 +73,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks under `dalea_brg` and its lock, design and bench checks under `dalea_brg_83mhz`, the project's RTL checks (with the fault bench's thirty cases and its listed-miss check, and the eight sensor-only cases), the flow through scan stitching, and then sign-off's early check under both configurations, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks under `dalea_brg` and its lock, design and bench checks under `dalea_brg_83mhz`, the project's RTL checks (with the fault bench's thirty cases and its listed-miss check, and the nine sensor-only cases), the flow through scan stitching, and then sign-off's early check under both configurations, the floorplan check with its two bad inputs, the scan shift checks and the check of sign-off's power feed points with its bad input on the stitched database |
 | `make constraints` | each grade's constraints by mode in `build/constraints`, the grade's core period followed by the mode's shared file; the flow builds to those of `GRADE` (83mhz) |
 | `make design-83mhz` | the 83.3 MHz grade's design description `build/design_83mhz.json`, generated from `design.json` with that grade's core period |
 | `make synth` | ORFS synthesis on the approved cells, with the approved-cell proof |
@@ -84,7 +84,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's derated timing |
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run` under `dalea_brg` with the project's own checks and `signoff run` under `dalea_brg_83mhz` on the same layout, side by side on half the threads each; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
-| `make bench` | the testbench's eleven runs, the eight sensor-only fault cases and the skew FIFO unit bench in Verilator |
+| `make bench` | the testbench's eleven runs, the nine sensor-only cases (the last, `lock_loss_lines`, also a run of sign-off's bench) and the skew FIFO unit bench in Verilator |
 | `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): thirty cases with resets in traffic, an `rx_rst_n` released between the lanes' blanking SAVs, a missed SAV after a link clear, relocks after a line missed while unlocked at short and long line periods, register writes, PHY counts, late, early and missing lane lines, a missed SAV of a frame's first line, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
 
 Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
