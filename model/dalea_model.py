@@ -133,6 +133,7 @@ class LaneResult:
     losses: list = field(default_factory=list)
     missed: list = field(default_factory=list)
     blanking: list = field(default_factory=list)
+    blank_starts: list = field(default_factory=list)
 
 
 def split_lanes(rx_words):
@@ -248,6 +249,8 @@ def parse_lane(lane, raw, program, core_resets=()):
         if code in (SAV_BLANK, EAV_BLANK):
             if code == SAV_BLANK and frame == "active":
                 result.frame_ends.append(cycle)
+            if code == SAV_BLANK:
+                result.blank_starts.append(cycle)
             result.blanking.append(cycle)
             frame = "blanking"
             skipped = 0
@@ -286,18 +289,24 @@ class LaneCount:
     resync: bool = False
     relock: bool = False
     timed: bool = False
+    guess: int = None
 
 
 def lane_frame(line, state):
     return state.frame + 1 if line.frame_start else state.frame
 
 
+PERIOD_LIMIT = 255
+SINCE_LIMIT = 511
+
+
 def line_period(line, state):
-    # first pixels of two lines of one frame in a row, with no loss of lock between
+    # two line starts in a row, a frame's first line timed from the blanking line before it, with no loss
+    # of lock between
+    if state.steady:
+        return min(line.first - state.previous, PERIOD_LIMIT)
     if line.frame_start:
         return None
-    if state.steady:
-        return line.first - state.previous
     return state.period
 
 
@@ -316,18 +325,23 @@ def match_line(line, state, windows):
     # by time after a link clear up to the frame start, after a line dropped by time, for another
     # frame, and after a loss of lock unless within one and a half line periods of the last match
     period = line_period(line, state)
-    counted = None not in (period, state.matched) and line.first - state.matched <= period * 3 // 2
+    counted = None not in (period, state.matched) and min(line.first - state.matched, SINCE_LIMIT) <= period * 3 // 2
     cleared = state.resync and not line.frame_start
     doubtful = ((state.relock and not counted) or cleared or state.timed) and not line.frame_start
     if doubtful or frame != newest.frame:
-        if age > SKEW_LIMIT:
-            return "time open", None
-        if period is not None and period - age > SKEW_LIMIT:
-            return "time join", newest
-
-        # a count is never ahead
-        if state.relock and not cleared and frame == newest.frame and ahead == 1:
+        # a count is never ahead, and one short after a line missed while unlocked. The window's age
+        # is known up to 11 words, so a period of 21 words or less cannot tell a line 11 words late
+        # from one early for the next window
+        relocked = not cleared and frame == newest.frame
+        ambiguous = period is None or period - min(age, SKEW_LIMIT + 1) <= SKEW_LIMIT
+        if relocked and ahead == 1:
             return "open", None
+        if age > SKEW_LIMIT:
+            if relocked and (ahead != 0 or ambiguous):
+                return "time drop", newest
+            return "time open", None
+        if not ambiguous:
+            return "time join", newest
         return "time drop", newest
 
     previous = windows[-2] if len(windows) > 1 and windows[-2].frame == newest.frame else None
@@ -346,6 +360,7 @@ def tag_lines(lanes, core_resets=()):
     events = [(cycle, "clear", None) for cycle in core_resets]
     for lane, result in enumerate(lanes):
         events += [(cycle, "missed", lane) for cycle in result.missed]
+        events += [(cycle, "start", lane) for cycle in result.blank_starts]
         events += [(cycle, "loss", lane) for cycle in result.losses]
         events += [(cycle, "blanking", lane) for cycle in result.blanking]
     events.sort(key=lambda event: event[0])
@@ -374,18 +389,24 @@ def tag_lines(lanes, core_resets=()):
             if kind == "missed":
                 state.count += 1
                 state.steady = False
+                state.guess = None
             elif kind == "loss":
                 state.relock, state.steady = True, False
+            elif kind == "start":
+                state.previous, state.steady = when + 1, True
 
             # a lane's count starts again at a blanking code, and a lane with an unknown frame
-            # state has followed the frame of the newest window up to it. A frame's first window
-            # opened up to 10 words earlier is of the frame that the lane is about to join.
+            # state has followed the frame of the newest window up to it. A window that opens from
+            # then on up to the lane's frame start is of the frame that the lane joins, counting
+            # windows that first pixels pushed from 5 words before the code open, since a first pixel
+            # is pushed 6 words after its SAV and a frame state is known 1 word after its code.
             else:
                 state.relock = False
                 if state.frame is None:
                     state.frame = latest.frame if latest else -1
-                    if latest and latest.line == 0 and when - latest.opened <= SKEW_LIMIT:
-                        state.frame -= 1
+                    state.guess = when
+                    if latest and latest.opened >= when - 5:
+                        state.frame = latest.frame - 1
 
         # every line of the word against the windows before it
         decisions = [match_line(line, states[line.lane], windows) for line in word]
@@ -402,6 +423,9 @@ def tag_lines(lanes, core_resets=()):
             newest = windows[-1] if windows else None
             windows = windows[-1:] + [opened]
             latest = opened
+            for lane, state in enumerate(states):
+                if state.guess is not None and lane not in [line.lane for line in word]:
+                    state.frame = opened.frame - 1
 
         # a lane's count goes on from its own line, except after a match by time
         for line, (rule, window) in zip(word, decisions):
@@ -410,8 +434,9 @@ def tag_lines(lanes, core_resets=()):
             number = line.skipped if line.frame_start else state.count
             period = line_period(line, state)
             line.late = rule in ("drop", "time drop")
+            other_frame = rule == "time drop" and frame != window.frame
             if line.late:
-                count = number + 1
+                count, frame = number + 1, window.frame
             elif rule in ("join", "time join"):
                 line.late = cycle - window.opened > SKEW_LIMIT
                 count = number + 1 if rule == "join" else window.line + 1
@@ -434,8 +459,11 @@ def tag_lines(lanes, core_resets=()):
             state.count, state.frame, state.period = count, frame, period
             state.previous, state.steady = cycle, True
             state.resync = state.resync and not line.frame_start
+            state.guess = None
             if rule == "time drop":
                 state.timed = True
+                # a dropped line of another frame leaves the lane's count unknown
+                state.resync = state.resync or other_frame
             else:
                 state.matched = cycle
                 state.resync = state.relock = state.timed = False

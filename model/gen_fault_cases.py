@@ -110,7 +110,7 @@ class Stream:
 
     # an early lane's lead comes out of the blanking before its line, a short lane's missing pixels go after it
     def active(self, hblank=None, late=None, extra=None, channel=None, early=None, short=None, missing=(),
-               sav_code=None, without_sav=(), eav_code=None):
+               sav_code=None, without_sav=(), eav_code=None, then_eav=()):
         hblank = self.hblank if hblank is None else hblank
         late = late or {}
         sav_code = sav_code or {}
@@ -137,10 +137,12 @@ class Stream:
             pixels = [image[column] for column in columns[lane][:count]] + added
             sav = [HBLANK_WORD] * 4 if lane in without_sav else [*SYNC, sav_code.get(lane, SAV_ACTIVE)]
             words = [HBLANK_WORD] * delay + sav + pixels + [*SYNC, eav_code.get(lane, EAV_ACTIVE)]
-            words += [HBLANK_WORD] * (hblank - delay - len(added) + per_lane - count + lead)
-            assert hblank - delay - len(added) >= 0
+            # a lane in then_eav follows its end code with a clean EAV
+            after = [*SYNC, EAV_ACTIVE] if lane in then_eav else []
+            words += after + [HBLANK_WORD] * (hblank - delay - len(added) - len(after) + per_lane - count + lead)
+            assert hblank - delay - len(added) - len(after) >= 0
             self.lanes[lane] += words
-            self.syncs[lane] += 1 if lane in without_sav else 2
+            self.syncs[lane] += (1 if lane in without_sav else 2) + int(lane in then_eav)
         self.position += 8 + per_lane + hblank
 
         # a short lane is padded with zero pixels
@@ -1068,13 +1070,133 @@ def relock_at_eav_short_period():
     return stream
 
 
+# a lane loses its lock at its EAV of a frame's line 0 and relocks within that line: through four to eight pixel
+# words too many, after which its later words come that much later and its first pixels still spread by 9
+# words or less from the other lanes', or through FFFh 000h 000h B60h in place of
+# the EAV and a clean EAV after it. Its line period is known from the blanking line before the frame, so its
+# line 1 is matched by count and taken, also where the fault comes again in line 1. Last, a lane 9 words ahead
+# that stays unlocked across line 1 relocks at its SAV of line 2 with a count one short: that line is not the
+# newest window's, so the rest of that frame may be dropped but no packet holds two lines
+FIRST_LINE_RELOCKS = ((512, 40, 1, 3, "extra", 7, 1), (512, 40, 1, 0, "blank", 0, 1), (32, 30, 0, 1, "extra", 4, 2),
+                      (32, 30, 1, 2, "blank", 0, 2), (1024, 16, 0, 5, "extra", 4, 1), (64, 20, 0, 7, "extra", 8, 1))
+FIRST_LINE_DELAYS = (2, 1, 5, 2, 3, 2, 5, 2)
+
+
+def relock_first_line():
+    stream = Stream("relock_first_line", 512, lane_map=1, hblank=40, skews=FIRST_LINE_DELAYS, seed=39,
+                    phy_timing=PHY_TIMING_FAST)
+    stream.blank()
+    stream.blank()
+    lines = [stream.active()[1] for _ in range(2)]
+    stream.blank()
+    stream.frame(lines)
+    check_counters(stream, [(REG_ABORTED_LINES, 0, 0)], 2)
+    for width, hblank, lane_map, lane, kind, words_more, faulty in FIRST_LINE_RELOCKS:
+        set_format(stream, width, lane_map)
+        stream.blank(hblank=hblank)
+        lines = []
+        for number in range(4):
+            if number < faulty and kind == "extra":
+                _, line = stream.active(hblank=hblank, extra={lane: words_more})
+                stream.shift({lane: words_more})
+            elif number < faulty:
+                _, line = stream.active(hblank=hblank, eav_code={lane: EAV_BLANK}, then_eav={lane})
+            else:
+                _, line = stream.active(hblank=hblank)
+                lines.append(line)
+        stream.blank(hblank=hblank)
+        set_skews(stream, FIRST_LINE_DELAYS)
+        stream.blank()
+        clean = [stream.active()[1] for _ in range(3)]
+        stream.blank()
+        stream.frame(lines)
+        stream.frame(clean)
+        check_counters(stream, [(REG_ABORTED_LINES, faulty, faulty), (REG_LOCK_LOSSES, faulty, faulty)], 7)
+
+    # the relock after a whole line at 17 words a line
+    set_format(stream, 64, 0)
+    set_skews(stream, (9, 9, 9, 9, 9, 0, 9, 9))
+    stream.blank(hblank=1)
+    lines = [stream.active(hblank=1, **missed_line_faults(5)(number + 2))[1] for number in range(5)]
+    stream.blank(hblank=1)
+    set_skews(stream, FIRST_LINE_DELAYS)
+    stream.blank()
+    clean = [stream.active()[1] for _ in range(3)]
+    stream.blank()
+    stream.frame([(line, True) for line in lines[2:]])
+    stream.frame(clean)
+    check_counters(stream, [(REG_ABORTED_LINES, 2, 5), (REG_LOCK_LOSSES, 1, 1)], 8, 3)
+    return stream
+
+
+# rx_rst_n released before a frame in which one lane is more than two line periods behind the others: that lane
+# learns its frame state from the blanking line before its frame start while the others are in that frame, so it
+# joins their frame with a count two lines short and every line of the frame is dropped. Then a frame in step
+RX_RESET_LATE_FORMATS = ((64, 0, 3, 3, 41), (48, 1, 6, 0, 48), (16, 0, 4, 6, 30), (128, 1, 2, 2, 60))
+
+
+def rx_reset_far_lane():
+    stream = Stream("rx_reset_far_lane", 64, lane_map=0, hblank=3, skews=(0, 0, 0, 41, 0, 0, 0, 0), seed=40)
+    for number, (width, lane_map, hblank, lane, lateness) in enumerate(RX_RESET_LATE_FORMATS):
+        if number:
+            set_format(stream, width, lane_map)
+            stream.idle(60)
+            stream.reset(stream.position + 10, RESET_RX)
+            stream.settle(stream.position + 10 + words(RESET_NS) + 3)
+            stream.idle(40)
+            stream.shift({lane: lateness})
+        stream.blank(hblank=hblank)
+        for _ in range(4):
+            stream.active(hblank=hblank)
+        stream.blank(hblank=hblank)
+        stream.shift({other: lateness for other in range(LANES) if other != lane})
+        stream.blank(hblank=60)
+        after = [stream.active(hblank=60)[1] for _ in range(2)]
+        stream.blank(hblank=60)
+        stream.frame(after)
+        check_counters(stream, [(REG_ABORTED_LINES, 4, 4)])
+    return stream
+
+
+# a lane 11 words or more behind the others on every line of a frame of six loses its lock in line 2 and stays
+# unlocked across line 3, so it relocks at its SAV of line 4 with a count one short while the newest window, the
+# others' line 4, is 11 words old or more. That line is the newest window's, late, so every line of the frame is
+# dropped and no packet holds two lines. Then a frame in step
+RELOCK_LATE_FORMATS = ((16, 8, 0, 1, 16), (512, 37, 1, 7, 102), (32, 6, 1, 4, 11), (64, 9, 0, 2, 20),
+                       (128, 16, 0, 5, 31), (256, 40, 1, 0, 78))
+
+
+def relock_late_lane():
+    stream = Stream("relock_late_lane", 64, lane_map=0, hblank=60, seed=41, phy_timing=PHY_TIMING_FAST)
+    stream.blank()
+    lines = [stream.active()[1] for _ in range(2)]
+    stream.blank()
+    stream.frame(lines)
+    check_counters(stream, [(REG_ABORTED_LINES, 0, 0)], 2)
+    for width, hblank, lane_map, lane, lateness in RELOCK_LATE_FORMATS:
+        set_format(stream, width, lane_map)
+        stream.blank(hblank=hblank)
+        stream.shift({lane: lateness})
+        faults = missed_line_faults(lane)
+        for number in range(6):
+            stream.active(hblank=hblank, **faults(number))
+        stream.shift({other: lateness for other in range(LANES) if other != lane})
+        stream.blank(hblank=hblank)
+        after = [stream.active(hblank=60)[1] for _ in range(2)]
+        stream.blank(hblank=60)
+        stream.frame(after)
+        check_counters(stream, [(REG_ABORTED_LINES, 6, 6), (REG_LOCK_LOSSES, 1, 1)], 8)
+    return stream
+
+
 CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_then_reset, core_reset_blanking,
          core_reset_rest_busy, core_reset_before_sav, clock_lane_restart,
          core_reset_aborted_line, rx_reset_before_sav, spread_ten_no_blanking, late_lane_short_period, late_lane_long_frame,
          missed_line_early_lane, lane_skew_jump, late_lane_one_line, early_sav_leads, late_lane_every_line,
          setting_switch_unlocked_frame, lost_line_frame_end, lost_line_paired_lines, relock_short_period,
          slip_short_period, late_lane_two_periods, missed_first_sav, rx_reset_between_lanes, link_clear_missed_sav,
-         relock_missed_line_short_period, relock_missed_line_long_period, relock_at_eav_short_period)
+         relock_missed_line_short_period, relock_missed_line_long_period, relock_at_eav_short_period,
+         relock_first_line, rx_reset_far_lane, relock_late_lane)
 
 
 def main():

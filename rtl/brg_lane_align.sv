@@ -17,11 +17,14 @@ module brg_lane_align
   output logic         locked,
   output logic         lock_lost,
   output logic         in_frame,
-  output logic         frame_known
+  output logic         frame_known,
+  output logic         blank_start
 );
 
   localparam int OFFSETS = 12;
   localparam int HOLD = 4;
+  // words from a code's cycle to the push of a first pixel that an active SAV in that cycle opens
+  localparam int PUSH_DELAY = 6;
 
   localparam logic [11:0] SAV_ACTIVE   = 12'h800;
   localparam logic [11:0] EAV_ACTIVE   = 12'h9D0;
@@ -90,6 +93,8 @@ module brg_lane_align
   logic               frame_active_q;
   logic               frame_blanking_q;
   logic               frame_end_pending_q;
+
+  logic [PUSH_DELAY-1:0] blank_start_q;
 
   logic               push_q;
   logic               push_epoch_q;
@@ -310,6 +315,18 @@ module brg_lane_align
       end
     end
   end
+
+  // a blanking SAV in the cycle in which an active SAV's first pixel would be pushed, so that a line
+  // counter times its frame's first line from the blanking line before it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_start_q <= '0;
+    end else begin
+      blank_start_q <= {blank_start_q[PUSH_DELAY-2:0], event_sav_blanking};
+    end
+  end
+
+  assign blank_start = blank_start_q[PUSH_DELAY-1];
 
   // push register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,6 +7,7 @@ module brg_line_counter
   input  logic                 first_push,
   input  logic                 frame_start_push,
   input  logic                 frame_known,
+  input  logic                 blank_start,
   input  logic                 lock_lost,
   input  logic                 line_missed,
   input  logic                 start_missed,
@@ -25,15 +26,15 @@ module brg_line_counter
     OPEN_FRAME
   } match_t;
 
-  // A lane's line period in words is taken from its last two first pixels of consecutive lines in one
-  // frame, saturating at the shortest period at which a window's age tells a late lane from an early one.
-  localparam int                     PERIOD_BITS = 5;
-  localparam int                     SINCE_BITS  = 6;
-  localparam logic [PERIOD_BITS-1:0] LONG_PERIOD = PERIOD_BITS'(21);
+  // A lane's line period in words is taken from its last two line starts, a frame's first line from the
+  // blanking line before it, and saturates at 255 words, with the time since a matched line at 511.
+  localparam int                     PERIOD_BITS = 8;
+  localparam int                     SINCE_BITS  = 9;
   localparam logic [PERIOD_BITS-1:0] SKEW_WORDS  = PERIOD_BITS'(10);
 
   logic [LINE_BITS-1:0]   line_q;
   logic                   frame_q;
+  logic                   guess_q;
   logic                   resync_q;
   logic                   relock_q;
   logic                   steady_q;
@@ -44,12 +45,14 @@ module brg_line_counter
   logic [PERIOD_BITS-1:0] period;
   logic                 counted;
   logic                 unsure;
+  logic                 frame_now;
   logic                 push_frame;
   logic [LINE_BITS-1:0] push_line;
   logic [LINE_BITS-1:0] ahead;
   logic                 ambiguous;
   logic                 by_time;
   logic                 timed;
+  logic                 relocked;
   logic                 doubt;
   match_t               match;
   logic [LINE_BITS-1:0] joined_line;
@@ -57,27 +60,33 @@ module brg_line_counter
 
   // A lane's line is its count of active lines since its frame start, so a late lane joins the window
   // of its own line, and a count two or more lines from the newest window's drops the line. A lane
-  // whose frame state is unknown takes the newest window's frame once that window is 11 words old, so
-  // that a frame that other lanes open without it leaves its frame bit in step, while a lane that
-  // learns its frame state within 10 words of a frame start still joins that frame.
+  // whose frame state is unknown takes the newest window's frame. Once its frame state is known, a
+  // window that opens before its frame start makes that frame start join the window's frame: a lane
+  // late into a frame that the others began joins it, and one that missed a whole frame starts the
+  // next one with the others.
   // A lane is unsure after a reset or a link clear, until its count starts again at a frame start or its
   // line is matched, and after a loss of lock that may have spanned a line, until its next line is
   // matched. A relocked lane's count holds when its first pixel comes less than one and a half of its
-  // line periods after its last one. A count is never ahead, since a lane that misses a line while
-  // unlocked counts it short, so a relocked lane whose count names the next window of its frame opens
-  // it. Other lines of an unsure lane, and lines of another frame than the newest window's, are matched
-  // by time: the next window when the newest is old, and the newest when it is young and the lane's
-  // line period exceeds its age by more than 10 words, so that the lane cannot be early for the next
-  // line. Otherwise the line is dropped, joining the newest window late, and the lane stays unsure.
+  // line periods after its last matched one. A count is never ahead, since a lane that misses a line
+  // while unlocked counts it short, so a relocked lane whose count names the next window of its frame
+  // opens it. Other lines of an unsure lane, and lines of another frame than the newest window's, are
+  // matched by time: the newest window when it is young and the lane's line period exceeds its age by
+  // more than 10 words, so that the lane cannot be early for the next line, and the next window when the
+  // newest is old. A relocked lane's line after an old window opens the next one only when its count,
+  // one short after the line it missed, names the newest window, and its line period exceeds 21 words,
+  // so that the line cannot be the newest window's, 11 words late. Otherwise the line is dropped,
+  // joining the newest window late, and the lane stays unsure.
   always_comb begin
-    period     = (steady_q & ~frame_start_push) ? gap_q : period_q;
+    period     = steady_q ? gap_q : period_q;
     counted    = (period != '0) &&
                  since_q <= SINCE_BITS'(period) + SINCE_BITS'(period >> 1);
     unsure     = resync_q | (relock_q & ~counted);
     push_line  = frame_start_push ? '0 : line_q;
-    push_frame = frame_start_push ? ~frame_q : frame_q;
+    frame_now  = (guess_q & frame_known & window.newest_age == AGE_BITS'(1)) ? ~window.newest_frame : frame_q;
+    push_frame = frame_start_push ? ~frame_now : frame_now;
     ahead      = push_line - window.newest_line;
     ambiguous  = PERIOD_BITS'(window.newest_age) + SKEW_WORDS >= period;
+    relocked   = ~resync_q & push_frame == window.newest_frame;
     match      = OPEN_NEXT;
     by_time    = 1'b0;
     timed      = 1'b0;
@@ -88,10 +97,14 @@ module brg_line_counter
       match = OPEN_FRAME;
     end else if (~frame_start_push & (unsure | (push_frame != window.newest_frame))) begin
       timed = 1'b1;
-      if (~resync_q && push_frame == window.newest_frame && ahead == LINE_BITS'(1)) begin
+      if (relocked && ahead == LINE_BITS'(1)) begin
         match = OPEN_NEXT;
       end else if (!window.newest_young) begin
-        by_time = 1'b1;
+        if (relocked && (ahead != '0 || ambiguous)) begin
+          doubt = 1'b1;
+        end else begin
+          by_time = 1'b1;
+        end
       end else if (!ambiguous) begin
         by_time = 1'b1;
         match   = JOIN_NEWEST;
@@ -150,6 +163,7 @@ module brg_line_counter
     if (!rst_n) begin
       line_q   <= '0;
       frame_q  <= 1'b0;
+      guess_q  <= 1'b1;
       resync_q <= 1'b1;
       relock_q <= 1'b0;
       steady_q <= 1'b0;
@@ -167,17 +181,20 @@ module brg_line_counter
         frame_q <= match == OPEN_FRAME ? push_frame : window.newest_frame;
       end else if (start_missed) begin
         line_q  <= LINE_BITS'(1);
-        frame_q <= ~frame_q;
+        frame_q <= ~frame_now;
       end else if (line_missed) begin
         line_q <= line_q + LINE_BITS'(1);
-      end else if (!frame_known && !window.newest_young) begin
+      end else if (!frame_known) begin
         frame_q <= window.newest_frame;
+      end else begin
+        frame_q <= frame_now;
       end
+      guess_q <= ~frame_known | (guess_q & ~first_push & ~start_missed);
 
-      // words since the last first pixel, and since the last one that was matched
-      if (first_push) begin
+      // words since the last line start, and since the last first pixel that was matched
+      if (first_push | blank_start) begin
         gap_q <= PERIOD_BITS'(1);
-      end else if (gap_q != LONG_PERIOD) begin
+      end else if (gap_q != '1) begin
         gap_q <= gap_q + PERIOD_BITS'(1);
       end
       if (first_push & ~(timed & doubt)) begin
@@ -185,12 +202,12 @@ module brg_line_counter
       end else if (since_q != '1) begin
         since_q <= since_q + SINCE_BITS'(1);
       end
-      if ((first_push & frame_start_push) | start_missed) begin
+      if (start_missed | (first_push & frame_start_push & ~steady_q)) begin
         period_q <= '0;
       end else if (first_push & steady_q) begin
         period_q <= gap_q;
       end
-      steady_q <= (first_push | steady_q) & ~lock_lost & ~line_missed & ~start_missed;
+      steady_q <= (first_push | blank_start | steady_q) & ~lock_lost & ~line_missed & ~start_missed;
 
       // a doubtful line of another frame leaves the lane's count unknown
       resync_q <= (resync_q & ~(first_push & (frame_start_push | ~doubt)) & ~start_missed) |

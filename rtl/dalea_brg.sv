@@ -53,6 +53,7 @@ module dalea_brg
   logic [LANES-1:0]       lock_lost;
   logic [LANES-1:0]       in_frame;
   logic [LANES-1:0]       frame_known;
+  logic [LANES-1:0]       blank_start;
   logic [LANES-1:0]       first_push;
   logic [LANES-1:0]       frame_start_push;
   logic [LANES-1:0]       line_missed;
@@ -190,7 +191,8 @@ module dalea_brg
       .locked           (locked[k]),
       .lock_lost        (lock_lost[k]),
       .in_frame         (in_frame[k]),
-      .frame_known      (frame_known[k])
+      .frame_known      (frame_known[k]),
+      .blank_start      (blank_start[k])
     );
 
     brg_line_counter u_counter (
@@ -200,6 +202,7 @@ module dalea_brg
       .first_push       (first_push[k]),
       .frame_start_push (frame_start_push[k]),
       .frame_known      (frame_known[k]),
+      .blank_start      (blank_start[k]),
       .lock_lost        (lock_lost[k]),
       .line_missed      (line_missed[k]),
       .start_missed     (start_missed[k]),
