@@ -595,6 +595,15 @@ The bench checks the following at the ports.
    * - ``relock_at_eav_short_period``
      - W = 48, 2 words of horizontal blanking (18 words a line), lane 0 nine words ahead of the others, in map 0 and then in map 1. In a frame of six lines lane 0 sends FFFh 000h 000h 5A5h in place of its SAV of line 2 and relocks at that line's EAV. A frame of three lines in step follows. ``PHY_TIMING`` is 0010_2007h
      - lines 0, 1 and 3 to 5 whole, since lane 0's count of 3 names the next window, and the next frame whole. ``ABORTED_LINES`` 1, ``LOCK_LOSSES`` 1, and the three counters add up to 9 or 10 for the two frames
+   * - ``relock_first_line``
+     - Lane delays 2, 1, 5, 2, 3, 2, 5 and 2 words. Two blanking lines and a frame of two lines at W = 512, map 1, 40 words of horizontal blanking. Then six frames of four lines, each after one blanking line, in which one lane loses its lock at its EAV of line 0 and relocks within that line: lane 3 through seven pixel words too many at W = 512, map 1 (112 words a line), lane 0 through FFFh 000h 000h B60h in place of its EAV and a clean EAV after it at W = 512, lane 1 through four words too many in lines 0 and 1 at W = 32, map 0, 30 words of blanking (42 words a line), lane 2 through B60h in lines 0 and 1 at W = 32, map 1, lane 5 through four words too many at W = 1,024, map 0, 16 words of blanking, and lane 7 through eight words too many at W = 64, map 0, 20 words of blanking (36 words a line). Extra pixel words make the lane's later words come that much later, so its first pixels spread by 9 words or less from the other lanes'. Each frame is followed by a frame of three lines in step. Last, at W = 64, map 0, 1 word of blanking (17 words a line), lane 5 nine words ahead of the others sends FFFh 000h 000h 5A5h in place of its EAV of line 0 and of its SAV and EAV of line 1 in a frame of five lines, so it relocks at its SAV of line 2 with a count one short
+     - the faulty lines never, the later lines of each frame whole, since the lane's line period is known from the blanking line before the frame, and each next frame whole; ``ABORTED_LINES`` and ``LOCK_LOSSES`` equal to the number of faulty lines. In the last frame lines 0 and 1 never, lines 2 to 4 whole or not at all, so no packet holds two lines, ``ABORTED_LINES`` 2 to 5 and ``LOCK_LOSSES`` 1
+   * - ``rx_reset_far_lane``
+     - ``rx_rst_n`` released before a frame of four lines in which one lane is more than two line periods behind the others: lane 3 41 words at W = 64, map 0, 3 words of blanking (19 words a line), the stream's start, then after an ``rx_rst_n`` in the idle words each time, lane 0 48 words at W = 48, map 1, 6 words (20 words a line), lane 6 30 words at W = 16, map 0, 4 words (14 words a line), and lane 2 60 words at W = 128, map 1, 2 words (26 words a line). The late lane learns its frame state from the blanking line before its frame start while the others are in that frame. A frame of two lines in step with 60 words of blanking follows
+     - the four lines never and the next frame whole; ``ABORTED_LINES`` 4 for each frame
+   * - ``relock_late_lane``
+     - A frame of two lines in step, then six frames of six lines in which one lane is 11 words or more behind the others on every line and sends FFFh 000h 000h 5A5h in place of its EAV of line 2 and of its SAV and EAV of line 3, so it relocks at its SAV of line 4 with a count one short while the others' line 4 window is 11 words old or more: lane 1 16 words late at W = 16, map 0, 8 words of blanking (18 words a line), lane 7 102 words late at W = 512, map 1, 37 words (109 words a line), lane 4 11 words at W = 32, map 1, 6 words (18 words a line), lane 2 20 words at W = 64, map 0, 9 words (25 words a line), lane 5 31 words at W = 128, map 0, 16 words (40 words a line) and lane 0 78 words at W = 256, map 1, 40 words (80 words a line). Each is followed by a frame of two lines in step with 60 words of blanking
+     - the six lines never, no packet of two lines, and the next frame whole; ``ABORTED_LINES`` 6 and ``LOCK_LOSSES`` 1 for each frame, and the three counters add up to 8 for the two frames
 
 The first eight runs fail on the RTL of commit 718a6e7, and ``core_reset_aborted_line`` and ``rx_reset_before_sav`` on the mutants of section Mutants caught by the cases. The first lines of each of the eight at 12.8 ns:
 
@@ -701,7 +710,22 @@ The five cases from ``rx_reset_between_lanes`` to ``relock_at_eav_short_period``
    * - ``missed_first_sav``
      - "frame 2 on virtual channel 0 with lines {4 5}, expected frame 1 on virtual channel 0 with lines {3 4? 5? 6?}", then "register 020 reads 2 (00000002), expected 1". After the relock at 18 and 19 words a line, lane 5's line 1 is dropped for the same reason
 
-The thirty runs take about 15 s together at 12.8 ns and 13 s at 12.0 ns, about 4 s of them in the last five.
+The three cases from ``relock_first_line`` to ``relock_late_lane`` cover a relock within a frame's first line, a lane more than two line periods late after ``rx_rst_n`` and a lane 11 words or more late that relocks after a whole line (interface document, section Lane alignment and line checks). All three fail on the RTL of commit 199e62e at both periods. The first lines at 12.8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - first failures on commit 199e62e
+   * - ``relock_first_line``
+     - "frame 2 on virtual channel 0 with lines {4 5}, expected frame 1 on virtual channel 0 with lines {3 4 5}", then "register 020 reads 2 (00000002), expected 1". The lane's line period is unknown in the frame's first line, so its line 1 is matched by time and dropped
+   * - ``rx_reset_far_lane``
+     - "long packet 2 (DI 2c WC 96, pixels ca 07 7f ...) is no whole line of the stream". The late lane took the others' frame bit before its own frame start and opened a frame of its own, so its line 1 leaves with the others' line 3
+   * - ``relock_late_lane``
+     - "long packet 6 (DI 2c WC 24, pixels 1e d2 95 ...) is no whole line of the stream". The relocked lane's line 4 opens the next window by time, and the others' line 5 joins it
+
+The thirty-three runs take about 15 s together at 12.8 ns and 17 s at 12.0 ns (commit 000fcf5, beside a layout run).
 
 Unflagged PPI bytes
 -------------------
@@ -741,10 +765,10 @@ These were found by unit tests, by probes that looked inside the design, or by r
      - a two-state simulation samples every flop at one clock edge, so the fault bench's ``hresetn_line_start`` run cannot see flops behind one setting disagree within a cycle
    * - A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame paired with the other lanes' earlier lines wherever they fall within 10 words. Where they come 11 words or more after them, every later line of the frame is dropped and counted. Case ``missed_line_early_lane`` fails for this reason and is listed in ``FAULT_MISSES`` with its first failure, "is no whole line of the stream".
      - up to the frame end the input gives the same words as a legal one in which that lane falls up to 10 words behind (case ``lane_skew_jump``, taken), so no rule on the words can tell them apart (design review, row C1). Found by reasoning on the rules
-   * - A lane that is unlocked across a whole line, so that it misses that line's SAV and EAV, is matched by time at its next line. At line periods of 20 words or less, where its first pixel comes less than 11 words after the newest window opened and its line period P does not exceed that window's age by more than 10 words, that line and the rest of the frame are dropped, each counted once. At longer periods its next line is taken and the frame goes on whole.
-     - the lane's count is one line short after such a loss of lock, and time cannot tell a lane late by the window's age from one early by P less that age, while no packet may carry two sensor lines (design review, row C2). Cases ``relock_missed_line_short_period`` and ``relock_missed_line_long_period``
-   * - A relocked lane that was unlocked across a whole line and is 11 words or more late at its next line opens the next line's window by time, so its count is one line ahead. Where the other lanes' next line comes within 10 words of that window, that line is sent with the lane's earlier line in one packet, and otherwise that line and the later lines of the frame are dropped, each counted once.
-     - such a lane loses its line in any case, and time alone cannot tell it from a lane early for the next line, since a legal spread is at most 10 words (design review, row C2). Found by reasoning on the rules, not by a run
+   * - A lane that is unlocked across a whole line, so that it misses that line's SAV and EAV, is matched by time at its next line. At line periods of 20 words or less, where its first pixel comes less than 11 words after the newest window opened and its line period P does not exceed that window's age by more than 10 words, and at 21 words or less where it comes 11 words or more after, that line and the rest of the frame are dropped, each counted once. At longer periods its next line is taken and the frame goes on whole.
+     - the lane's count is one line short after such a loss of lock, and time cannot tell a lane late by the window's age from one early by P less that age, while no packet may carry two sensor lines (design review, row C2). Cases ``relock_missed_line_short_period``, ``relock_missed_line_long_period`` and ``relock_late_lane``
+   * - A lane that relocks within a line and moves by more than half of its line period P, which needs P under 20 words for the 10 words of a legal spread, is matched by time at its next line and can lose that line and the rest of its frame, each counted once. So can a lane that relocks within a frame's first line when P is unknown there, because it lost its lock in the vertical blanking and relocked at the frame's first SAV.
+     - one and a half P then does not tell the relock from one after a whole line, and an unknown P tells nothing (design review, row C2). Found by reasoning on the rules, not by a run
    * - A lane that is unlocked across a whole frame, its frame start and frame end included, keeps the previous frame's frame bit, so the first line of the next frame is dropped and counted, and the later lines of that frame are matched by time.
      - a loss of lock keeps the lane's frame state, and no word tells the lane how many frames it missed (design review, row C2). Found by reasoning on the rules, not by a run
    * - After a link clear, at line periods of 20 words or less, a lane that is skewed from the first lane can have its lines dropped and counted in ``ABORTED_LINES`` until its next frame start.

@@ -51,7 +51,7 @@ Known weaknesses:
 - The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The ECO's final round did not pad the early end again. The flow at the head pads it in every final round, which no finished layout has run yet.
 - The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.431 ns of 20.83 ns in run r24.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
-- A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). A lane unlocked across a whole line is matched by time at its next line, and at line periods of 20 words or less, where time cannot tell a lane late by the window's age from one early by the period less that age, that line and the rest of its frame are dropped, each counted (row C2). At such periods a lane skewed from the others after a link clear can have its lines dropped and counted up to its next frame start, lines that the core drops in any case. A relocked lane 11 words or more late after a whole line unlocked is matched to the next line by time, and can have that line sent with the other lanes' next line. A lane unlocked across a whole frame loses the next frame's first line, counted (verification plan, section Known weaknesses). Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
+- A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). A lane unlocked across a whole line is matched by time at its next line, and at line periods of 21 words or less, where time cannot tell a lane late by the window's age from one early by the period less that age, that line and the rest of its frame are dropped, each counted (row C2). So can a lane that relocks within a line and moves by more than half of a line period under 20 words, or within a frame's first line after losing its lock in vertical blanking. At such periods a lane skewed from the others after a link clear can have its lines dropped and counted up to its next frame start, lines that the core drops in any case. A lane unlocked across a whole frame loses the next frame's first line, counted (verification plan, section Known weaknesses). Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
 - A single lane's blanking code can split a frame, since a frame start is taken from any lane (design review, row L5; verification plan, section Known weaknesses, for these and the others found by reasoning).
 - The closing ECO's separation of abutting cells (`NPC_PAIRS`) knows only the one pair that run r22's DRC showed (`o21ai_0` beside `and2_0`); other pairs of the kit's cells may break npc.2 in another placement.
 - Global routing ends with a total overflow of 160 tracks (run r24; 46 gcells of one track in run r22), which detailed routing resolves. An incremental route of the closing ECO that reaches such a gcell needs `-allow_congestion` (run r24's final round stopped with `GRT-0116` without it).
@@ -85,7 +85,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run` under `dalea_brg` with the project's own checks and `signoff run` under `dalea_brg_83mhz` on the same layout, side by side on half the threads each; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs, the nine sensor-only cases (the last, `lock_loss_lines`, also a run of sign-off's bench) and the skew FIFO unit bench in Verilator |
-| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): thirty cases with resets in traffic, an `rx_rst_n` released between the lanes' blanking SAVs, a missed SAV after a link clear, relocks after a line missed while unlocked at short and long line periods, register writes, PHY counts, late, early and missing lane lines, a missed SAV of a frame's first line, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
+| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): thirty-three cases with resets in traffic, an `rx_rst_n` released between the lanes' blanking SAVs or before a frame with a lane more than two line periods late, a missed SAV after a link clear, relocks after a line missed while unlocked at short and long line periods and with a lane 11 words or more late, relocks within a frame's first line, register writes, PHY counts, late, early and missing lane lines, a missed SAV of a frame's first line, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
 
 Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
 
