@@ -352,11 +352,12 @@ class FrameStart(unittest.TestCase):
 class LineMatching(unittest.TestCase):
 
     def run_frames(self, width, hblank, frames, delay=lambda frame, number, lane: 0, faults=None, slips=(),
-                   late_lock=(), resets=()):
+                   late_lock=(), resets=(), lead=()):
         # frames: lines per frame, faults: (frame, line, lane) to the words in place of that lane line,
         # slips: (frame, line, lane) whose receiver moves one bit two words before that line,
         # late_lock: lanes that miss the first sync sequence after rx_rst_n,
-        # resets: (frame, line) with core_rst_n 20 words before the line's place
+        # resets: (frame, line) with core_rst_n 20 words before the line's place,
+        # lead: (lane, words) whose whole stream comes that many words later
         faults = faults or {}
         period = width // 8 + 8 + hblank
         lanes = []
@@ -379,6 +380,7 @@ class LineMatching(unittest.TestCase):
                 words += BLANK_LINE + [0x200] * 40
             if slip is not None:
                 words = words[:slip] + lane_stream(words[slip:], 1)
+            words = [0] * dict(lead).get(lane, 0) + words
             lanes.append(words)
         length = max(len(words) for words in lanes) + 8
         lanes = [words + [0x200] * (length - len(words)) for words in lanes]
@@ -496,12 +498,30 @@ class LineMatching(unittest.TestCase):
         self.assertEqual(self.sent(result), self.frame(0, 1, 2, 3, 4, 5))
         self.assertEqual((result.aborted_lines, result.lock_losses), (0, 1))
 
-        # after line 0 the line period is not known, so line 1 is dropped, and at 40 words a line
-        # line 2 joins by time
+        # the lane locked at the first blanking SAV, which therefore starts no line period, so after
+        # line 0 the period is not known, line 1 is dropped, and at 40 words a line line 2 joins by time
         lock_loss = {(0, 0, 3): self.line(0, 3, 48) + list(INVALID_SYNC)}
         result = self.run_frames(48, 26, [6], late, lock_loss)
         self.assertEqual(self.sent(result), self.frame(0, 2, 3, 4, 5))
         self.assertEqual((result.aborted_lines, result.lock_losses), (1, 1))
+
+    def test_relock_in_first_line_after_blanking_line(self):
+        # the second frame's line 0 comes one line period of 80 words after the blanking SAV before it,
+        # which gives lane 3 its period there. It loses its lock after that line's EAV and relocks at
+        # the SAV of line 1, which keeps its count
+        late = lambda frame, number, lane: 9 if lane == 3 else 0
+        lock_loss = {(1, 0, 3): self.line(0, 3, 48) + list(INVALID_SYNC)}
+        result = self.run_frames(48, 66, [2, 4], late, lock_loss)
+        self.assertEqual(self.sent(result), self.frame(0, 1) + self.frame(0, 1, 2, 3))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (0, 1))
+
+    def test_far_lane_learns_frame_state_in_the_frame(self):
+        # after rx_rst_n lane 3 comes 60 words behind the others at 19 words a line, its blanking
+        # line too, so it knows its frame state only once the others are in the frame. The windows
+        # that open from then on make it join their frame three lines short, so every line is dropped
+        result = self.run_frames(64, 3, [4], lead=[(3, 60)])
+        self.assertEqual(self.sent(result), [])
+        self.assertEqual(result.aborted_lines, 4)
 
     def missed_line(self, lane, width):
         # an invalid code word in place of the lane's EAV of line 2 and of both sync sequences of line 3
@@ -525,6 +545,15 @@ class LineMatching(unittest.TestCase):
         result = self.run_frames(512, 18, [6, 2], lambda frame, number, lane: skews[lane], self.missed_line(5, 512))
         self.assertEqual(self.sent(result), self.frame(0, 1, 4, 5) + self.frame(0, 1))
         self.assertEqual((result.aborted_lines, result.lock_losses), (2, 1))
+
+    def test_relock_after_missed_line_late_lane(self):
+        # lane 1, 16 words late at 18 words a line, relocks at its SAV of line 4 with a count one
+        # short, 16 words after the others' line 4 opened. The count names that window, so the line
+        # is dropped, and the rest of the frame with it; no packet holds two lines
+        late = lambda frame, number, lane: 16 if (frame, lane) == (0, 1) else 0
+        result = self.run_frames(16, 8, [6, 3], late, self.missed_line(1, 16))
+        self.assertEqual(self.sent(result), self.frame(0, 1, 2))
+        self.assertEqual((result.aborted_lines, result.lock_losses), (6, 1))
 
     def test_frame_received_without_some_lanes(self):
         # after rx_rst_n lanes 2, 3 and 5 lock at the first blanking SAV and the others at its EAV, so
