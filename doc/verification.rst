@@ -604,6 +604,9 @@ The bench checks the following at the ports.
    * - ``relock_late_lane``
      - A frame of two lines in step, then six frames of six lines in which one lane is 11 words or more behind the others on every line and sends FFFh 000h 000h 5A5h in place of its EAV of line 2 and of its SAV and EAV of line 3, so it relocks at its SAV of line 4 with a count one short while the others' line 4 window is 11 words old or more: lane 1 16 words late at W = 16, map 0, 8 words of blanking (18 words a line), lane 7 102 words late at W = 512, map 1, 37 words (109 words a line), lane 4 11 words at W = 32, map 1, 6 words (18 words a line), lane 2 20 words at W = 64, map 0, 9 words (25 words a line), lane 5 31 words at W = 128, map 0, 16 words (40 words a line) and lane 0 78 words at W = 256, map 1, 40 words (80 words a line). Each is followed by a frame of two lines in step with 60 words of blanking
      - the six lines never, no packet of two lines, and the next frame whole; ``ABORTED_LINES`` 6 and ``LOCK_LOSSES`` 1 for each frame, and the three counters add up to 8 for the two frames
+   * - ``link_clear_late_lane``
+     - W = 64, 40 words of horizontal blanking (56 words a line), lane 5 three words behind the others, in map 0 and then in map 1. A frame of six lines with ``core_rst_n`` for 200 ns from 30 words after the first pixels of line 1, then a frame of two lines. It aims at a mutant of the line counter's resync bit (subsection Surviving mutants)
+     - line 0 whole or not at all, the next frame whole; ``ABORTED_LINES`` 1 for each round: lane 5's line 2, matched by time with the line period unknown after the link clear, is dropped and counted, and its later lines join by time
 
 The first eight runs fail on the RTL of commit 718a6e7, and ``core_reset_aborted_line`` and ``rx_reset_before_sav`` on the mutants of section Mutants caught by the cases. The first lines of each of the eight at 12.8 ns:
 
@@ -725,7 +728,7 @@ The three cases from ``relock_first_line`` to ``relock_late_lane`` cover a reloc
    * - ``relock_late_lane``
      - "long packet 6 (DI 2c WC 24, pixels 1e d2 95 ...) is no whole line of the stream". The relocked lane's line 4 opens the next window by time, and the others' line 5 joins it
 
-The thirty-three runs take about 15 s together at 12.8 ns and 17 s at 12.0 ns (commit 000fcf5, beside a layout run).
+The thirty-three runs up to ``relock_late_lane`` take about 15 s together at 12.8 ns and 17 s at 12.0 ns (commit 000fcf5, beside a layout run); ``link_clear_late_lane`` adds 0.1 s.
 
 Unflagged PPI bytes
 -------------------
@@ -851,7 +854,7 @@ The mutants of the table below survived sign-off's check on commit 577f486, whic
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. Sign-off's mutant check on commit 577f486, whose RTL is that of commit 76ac2ec (``signoff run signoff/dalea_brg.toml --only lock,design,bench,coverage,mutants -j 3``), caught 28 of 30 mutants overall (93.3%, bar 26) and 16 of 20 in control logic (80.0%, bar 14), with 98.6% of lines and 97.4% of branches covered by the design's own testbench alone. Five of the six survivors are caught by cases that the design bench does not play, because sign-off's design check takes at most 12 runs (subsection Mutants caught by the cases). The other is the mutant below, which no sequence at the ports can make visible. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
+At a release only the design's own testbench counts for mutants and coverage, and the extra benches do not. Sign-off's mutant check on commit 000fcf5 (``signoff run signoff/dalea_brg.toml --only lock,design,bench,coverage,mutants -j 3``, log ``build/signoff/fn1``, not kept) caught 27 of 30 mutants overall (90.0%, bar 26) and 19 of 20 in control logic (95.0%, bar 14), with 98.7% of lines and 97.7% of branches covered by the design's own testbench alone. The survivors were mutants 0 (``line_opens_frame_q`` inverted in the deskew), 5 (the hold term of lane 5's ``resync_q`` stuck at 0), 8 (``start_pending_q`` cleared in every cycle) and, in control logic, 102 (the reset synchronizer below). The first three are caught by fault bench cases that the design bench does not play, because sign-off's design check takes at most 12 runs: each was made by hand in a copy of the RTL of commit 000fcf5 (mutant 5 through a lane parameter, in lane 5 only), and ``core_reset_aborted_line``, ``link_clear_late_lane`` and ``clock_lane_restart`` fail on the copies at 12.8 and 12.0 ns with the first lines of subsection Mutants caught by the cases, mutant 5 with "register 020 reads 4 (00000004), expected 1": after the link clear lane 5's lines are matched by count against the windows that the others open from line 0, so every later line of the frame is dropped and counted. The RTL passes ``link_clear_late_lane`` at both periods. The fourth is the mutant below, which no sequence at the ports can make visible. The project's bound checkers (``tb/brg_checks.sv``) stay in an extra bench beside the locked testbench, because sign-off's design check refuses a design testbench that reaches inside the design (``bench/inside``, seen when they were put on the design testbench's file list). They therefore count for coverage and mutants only outside a release.
 
 .. list-table::
    :header-rows: 1

@@ -1189,6 +1189,33 @@ def relock_late_lane():
     return stream
 
 
+# core_rst_n after line 1 of a frame of six at 56 words a line, with lane 5 three words behind the others. After
+# the link clear every lane's line is matched by time, with the line period unknown, so lane 5's line 2 joins
+# the window that the others open without a known period and is dropped and counted once; its line 3 then
+# joins by time with the period known, and the lane's count follows the window's. The core drops lines 2 to 5
+# before the next frame start. ABORTED_LINES must read 1 at the frame end, where a lane matched by its count
+# after the clear drops every later line of the frame
+def link_clear_late_lane():
+    stream = Stream("link_clear_late_lane", 64, lane_map=0, hblank=40, skews=(0, 0, 0, 0, 0, 3, 0, 0), seed=42)
+    stream.blank()
+    for lane_map in (0, 1):
+        set_format(stream, 64, lane_map)
+        stream.blank()
+        _, first = stream.active()
+        start, _ = stream.active()
+        reset_time = stream.first_pixel(start) + 30
+        stream.reset(reset_time, RESET_CORE)
+        for _ in range(4):
+            stream.active()
+        stream.blank()
+        after = [stream.active()[1] for _ in range(2)]
+        stream.blank()
+        stream.frame([(first, True)], optional=True)
+        stream.frame(after)
+        check_counters(stream, [(REG_ABORTED_LINES, 1, 1)])
+    return stream
+
+
 CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_then_reset, core_reset_blanking,
          core_reset_rest_busy, core_reset_before_sav, clock_lane_restart,
          core_reset_aborted_line, rx_reset_before_sav, spread_ten_no_blanking, late_lane_short_period, late_lane_long_frame,
@@ -1196,7 +1223,7 @@ CASES = (hresetn_skewed_sav, hresetn_line_start, rx_reset_blank_eav, frame_lost_
          setting_switch_unlocked_frame, lost_line_frame_end, lost_line_paired_lines, relock_short_period,
          slip_short_period, late_lane_two_periods, missed_first_sav, rx_reset_between_lanes, link_clear_missed_sav,
          relock_missed_line_short_period, relock_missed_line_long_period, relock_at_eav_short_period,
-         relock_first_line, rx_reset_far_lane, relock_late_lane)
+         relock_first_line, rx_reset_far_lane, relock_late_lane, link_clear_late_lane)
 
 
 def main():

@@ -85,7 +85,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run` under `dalea_brg` with the project's own checks and `signoff run` under `dalea_brg_83mhz` on the same layout, side by side on half the threads each; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
 | `make bench` | the testbench's eleven runs, the nine sensor-only cases (the last, `lock_loss_lines`, also a run of sign-off's bench) and the skew FIFO unit bench in Verilator |
-| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): thirty-three cases with resets in traffic, an `rx_rst_n` released between the lanes' blanking SAVs or before a frame with a lane more than two line periods late, a missed SAV after a link clear, relocks after a line missed while unlocked at short and long line periods and with a lane 11 words or more late, relocks within a frame's first line, register writes, PHY counts, late, early and missing lane lines, a missed SAV of a frame's first line, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
+| `make bench-faults` | the fault bench (`tb/brg_fault_tb.sv`): thirty-four cases with resets in traffic, a link clear with a lane behind the others, an `rx_rst_n` released between the lanes' blanking SAVs or before a frame with a lane more than two line periods late, a missed SAV after a link clear, relocks after a line missed while unlocked at short and long line periods and with a lane 11 words or more late, relocks within a frame's first line, register writes, PHY counts, late, early and missing lane lines, a missed SAV of a frame's first line, relocks and receiver slips at short line periods and a lock loss while a setting set waits, each at 12.8 and 12.0 ns. A case in `FAULT_MISSES` (`missed_line_early_lane`) must fail with its listed first failure, and `make test-fault-misses` shows that a listed case that passes, or fails otherwise, fails the target |
 
 Results go to `build/`, which is not committed. The cell-list script is `flow/cell_list.py`, and the approved-cell proof is `flow/checks/approved_cells.py`.
 
