@@ -451,7 +451,7 @@ The reason is in runs r02 to r06. The placer's buffer trees on the broadcast lef
 Closing ECO
 -----------
 
-The closing ECO (``flow/eco.tcl``, ``make eco``) works on the routed database against sign-off's own extraction of it. Its first round balances the clocks once more, pads the early end of the core clock (see Clock structure), repairs setup with a 0.2 ns margin and hold with a 0.1 ns margin, legalizes only new and resized cells with a site of room on each side, and routes again the changed nets and the nets of at most 8 pins of the cells beside them. Four antenna rounds follow, each in a session of its own: one diode beside each violating gate pin, and only those nets routed again. A pin that is still over the ratio with two of these diodes on its net gets a ``sky130_fd_sc_hd__buf_16`` beside it instead, which drives the pin, so that the net's long run on the lowest metal ends on the buffer's input gate of 1.485 um2. In run r22 four nets kept a met1 run of up to 101 um at one gate pin while their diodes joined them on met2, and two final rounds of diodes changed nothing. During the first round the nets of its new clock cells are estimated, and in r10 the pop path lost 0.21 ns between that estimate and the routed layout. The ECO therefore extracts its routed layout with the rules that sign-off uses and repairs setup (0.05 ns margin) and hold once more on those parasitics, without clock edits, followed by two more antenna rounds. Its incremental global routes allow congestion with 10 overflow iterations, as those of the routing stage do, since the layout keeps a few gcells a track over capacity that detailed routing resolves. Where the router finds no access point for a pin (``DRT-1231``), the step stops and runs again from its input database, with that cell's nets and the short nets beside every cell on them routed again, at most four times.
+The closing ECO (``flow/eco.tcl``, ``make eco``) works on the routed database against sign-off's own extraction of it. Its first round balances the clocks once more, pads the early end of the core clock (see Clock structure), repairs setup with a 0.2 ns margin and hold with a 0.1 ns margin, legalizes only new and resized cells with a site of room on each side, and routes again the changed nets and the nets of at most 8 pins of the cells beside them. Four antenna rounds follow, each in a session of its own: one diode beside each violating gate pin, and only those nets routed again. A pin that is still over the ratio with two of these diodes on its net gets a ``sky130_fd_sc_hd__buf_16`` beside it instead, which drives the pin, so that the net's long run on the lowest metal ends on the buffer's input gate of 1.485 um2. In run r22 four nets kept a met1 run of up to 101 um at one gate pin while their diodes joined them on met2, and two final rounds of diodes changed nothing. During the first round the nets of its new clock cells are estimated, and in r10 the pop path lost 0.21 ns between that estimate and the routed layout. The ECO therefore extracts its routed layout with the rules that sign-off uses and runs two final rounds on those parasitics, each followed by two antenna rounds and its own extraction. A final round balances no clock but pads the core clock's early end again, as the first round does, and repairs setup with a 0.1 ns margin by resizing cells only, and hold: a pin swap or a new buffer reconnects nets, which lose their extracted parasitics until they are routed again, while a resized cell keeps its nets. Its incremental global routes allow congestion with 10 overflow iterations, as those of the routing stage do, since the layout keeps a few gcells a track over capacity that detailed routing resolves. Where the router finds no access point for a pin (``DRT-1231``), the step stops and runs again from its input database, with that cell's nets and the short nets beside every cell on them routed again, at most four times.
 
 Releases
 --------
@@ -469,7 +469,7 @@ The trunks are chains of ``clkinv_16``. The first inverter stands just inside th
 
 Below each tap the tree builder clusters up to 20 sinks within 60 um and balances the levels. A clock gate that lies far later than the rest of its clock is moved above its leaf buffer before balancing, and a register that arrives early on its own is padded with the delay cell nearest its shortfall. The SRAMs' clock pins hang on their bank's tap.
 
-The closing ECO balances once more on the extracted layout. Core skew is judged between the latest and the earliest register, with derates below the spine's end, so the ECO also pads every core register that arrives more than 0.1 ns before the median with the delay cell nearest its shortfall, ``clkbuf_1`` included. In r06, without that step, one register and a few gated queue entries stood 0.13 to 0.18 ns before the median and the skew was 0.703 ns at ss.
+The closing ECO balances once more on the extracted layout. Core skew is judged between the latest and the earliest register, with derates below the spine's end, so each round of the ECO also pads every core register that arrives more than 0.1 ns before the median with the delay cell nearest its shortfall, ``clkbuf_1`` included. In r06, without that step, one register and a few gated queue entries stood 0.13 to 0.18 ns before the median and the skew was 0.703 ns at ss.
 
 Reset distribution
 ------------------

@@ -303,3 +303,21 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - as r24
      - r26_eco_final_rounds_trial
+   * - r27
+     - the line matching of commit 871598d from an empty build folder, with the resize-only final ECO rounds; ended unread with its session, build folder lost
+     - +0.388 (rx_clk); -0.485 (core_clk at 12.0 ns, the ECO's extraction after its first final round)
+     - -3.71 (12.0 ns, same extraction)
+     - +0.08 (``6_final``)
+     - 0
+     - 0
+     - not read
+     - r27_line_matching_layout_lost
+   * - r28
+     - the line matching of commit 000fcf5 from an empty build folder; closing ECO with resize-only final rounds; sign-off with ``--record`` under both grades stopped before its end: ``electrical`` and ``clocks`` failed, ``dalea_brg_83mhz`` slack open
+     - +0.371 (rx_clk); -0.143 (core_clk at 12.0 ns, sign-off under ``dalea_brg_83mhz``)
+     - not read
+     - +0.09 (the ECO's finish)
+     - 288 (total, end of the first global route)
+     - 0
+     - not read
+     - r28_line_matching_signoff
