@@ -71,6 +71,6 @@ Both sign-offs ran with ``--record`` and six threads each from 04:15. They were 
 - ``dalea_brg``: lock, design, size, structure, equiv, crossings, placement, coverage, bench, antenna, grid, power, macros, parasitics, slack (42 of 42 items, setup met at 12.8 ns), corners, ir, routing, constrained, exceptions, sdc, gatesim, rtl, lvs and mutants passed. ``electrical`` failed: ``g_slice[5].u_queue/_0844_/Y`` at 1.624 ns slew (at most 1.492 ns) and 44.57 fF (at most 40.29 fF) at ss in both modes, with ``antenna_diode_21`` on its net at 1.624 ns. ``clocks`` failed: 3 of 11,493 clock pins over 150 ps at tt, the worst ``g_slice[2].u_fifo/head_q[4]`` at 165.62 ps.
 - ``dalea_brg_83mhz``: ``slack`` open at -0.14288 ns, ``g_slice[0].u_fifo/status[4]`` to ``g_slice[7].u_fifo/status[4]``, 4 of 24,668 endpoints missing by 0.3661 ns in all; ``electrical`` and ``clocks`` failed as above; the other checks read passed.
 
-DRC, the verdicts, the project's own checks after sign-off (clock report, scan shift, views) and the layout pictures were not read, so the run is not signed off and records nothing in ``runs/signoff.csv``. The project's clock report on a copy of ``7_eco.odb`` was started by hand and had not finished when it was stopped.
+DRC, the verdicts, the project's own checks after sign-off (clock report, scan shift, views) and the layout pictures were not read, so the run is not signed off and records nothing in ``runs/signoff.csv``. The project's clock report, started by hand on a copy of ``7_eco.odb`` (``make PNR=<copy> <copy>/reports/7_eco.clock.rpt``), read ``clock core_clk slow: 6181 registers, mean arrival 5.668 ns, spread 0.378 ns, largest distance from the mean 0.255 ns, skew with derates 0.805 ns`` and ``FAIL core skew slow: 0.805 ns, limit 0.700 ns`` in the functional mode of the 78 MHz grade, against 0.632 ns at ss on run r28's clock tree before routing; it was stopped before the other corners.
 
 What the figures show: the clock slew and the one gate output over its limits are new against run r24 and come from the closing ECO's rounds (padding cells on clock pins, an antenna diode on a net that the repair does not see); both need a scripted ECO round on the routed database before this layout can be signed off.

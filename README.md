@@ -10,7 +10,7 @@ The routed layout of run r24 (RTL of commit 76ac2ec, closing ECO of commit 324dd
 
 **Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, keeps that count across a loss of lock, matches a lane by time and its own line period where the count may be off (after a link clear, or a loss of lock across a whole line), and drops and counts a line whose match is in doubt rather than send it with another line's lanes. A lane whose frame state is unknown after `rx_rst_n` follows the other lanes' frames. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-The RTL at the head, which mends the line matching after `rx_rst_n`, a link clear, a loss of lock across a whole line and a loss of lock in a frame's first line, was laid out once in run r28 (`runs/r28_line_matching_signoff.rst`): a clean checkout of commit 000fcf5 (the head's RTL and flow) in an empty build folder, `make signoff THREADS=11`, taken on from its views with `SIGNOFF_FLAGS=--record`. Its layout finished through the closing ECO with 0 routing violations and 0 antenna nets, at -0.143 ns at 12.0 ns on the pop decision (`g_slice[0].u_fifo/status[4]` to `g_slice[7].u_fifo/status[4]`). Its sign-off was stopped at the end of the session, and the checks read by then were: under `dalea_brg` `slack` passed at 12.8 ns, with lock, design, size, structure, equiv, crossings, placement, coverage, bench, antenna, grid, power, macros, parasitics, corners, ir, routing, constrained, exceptions, sdc, gatesim, rtl, lvs and mutants, while `electrical` failed (one gate output, `g_slice[5].u_queue/_0844_/Y`, at 1.624 ns slew and 44.57 fF, with an ECO antenna diode on its net) and `clocks` failed (3 of 11,493 clock pins at 165.6 ps slew at tt against 150 ps, the worst `g_slice[2].u_fifo/head_q[4]`); under `dalea_brg_83mhz` `slack` was open at -0.143 ns (4 of 24,668 endpoints), with the same two failures. DRC, the project's clock report and the verdicts were not read, so run r28 is not signed off. Run r24 (`runs/r24_lock_loss_counts_signoff.rst`), of the RTL of commit 76ac2ec, stays the last signed-off layout: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations. The project's own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
+The RTL at the head, which mends the line matching after `rx_rst_n`, a link clear, a loss of lock across a whole line and a loss of lock in a frame's first line, was laid out once in run r28 (`runs/r28_line_matching_signoff.rst`): a clean checkout of commit 000fcf5 (the head's RTL and flow) in an empty build folder, `make signoff THREADS=11`, taken on from its views with `SIGNOFF_FLAGS=--record`. Its layout finished through the closing ECO with 0 routing violations and 0 antenna nets, at -0.143 ns at 12.0 ns on the pop decision (`g_slice[0].u_fifo/status[4]` to `g_slice[7].u_fifo/status[4]`). Its sign-off was stopped at the end of the session, and the checks read by then were: under `dalea_brg` `slack` passed at 12.8 ns, with lock, design, size, structure, equiv, crossings, placement, coverage, bench, antenna, grid, power, macros, parasitics, corners, ir, routing, constrained, exceptions, sdc, gatesim, rtl, lvs and mutants, while `electrical` failed (one gate output, `g_slice[5].u_queue/_0844_/Y`, at 1.624 ns slew and 44.57 fF, with an ECO antenna diode on its net) and `clocks` failed (3 of 11,493 clock pins at 165.6 ps slew at tt against 150 ps, the worst `g_slice[2].u_fifo/head_q[4]`); under `dalea_brg_83mhz` `slack` was open at -0.143 ns (4 of 24,668 endpoints), with the same two failures. The project's clock report, run by hand on a copy of `7_eco.odb`, read a core skew of 0.805 ns at ss, over the 0.7 ns. DRC, the other corners' skew and the verdicts were not read, so run r28 is not signed off. Run r24 (`runs/r24_lock_loss_counts_signoff.rst`), of the RTL of commit 76ac2ec, stays the last signed-off layout: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations. The project's own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
 
 ## Targets and results of run r24's layout at 78 MHz
 
@@ -48,7 +48,7 @@ Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW a
 Known weaknesses:
 
 - The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.712 ns at 12.8 ns in run r24, after the closing ECO took it from -0.233 to -0.088 ns at 12.0 ns, a miss of the 83.3 MHz grade. In run r28 the resize-only final rounds took it from -0.673 to -0.007 ns and then to -0.143 ns at 12.0 ns (sign-off under `dalea_brg_83mhz`), the second round's padded registers being estimated until routed. About 3.4 ns of it is the wire there and back (run r19).
-- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The flow at the head pads the early end in every final round; in run r28 the rounds padded 281, 635 and 44 registers against a median that each round moves later, and the padding left 3 clock pins over the 150 ps slew limit at tt (sign-off `clocks`). Run r28's skew was not read.
+- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The flow at the head pads the early end in every final round; in run r28 the rounds padded 281, 635 and 44 registers against a median that each round moves later, and the padding left 3 clock pins over the 150 ps slew limit at tt (sign-off `clocks`). The project's clock report on a copy of run r28's `7_eco.odb`, run by hand, reads a core skew of 0.805 ns at ss in the functional mode (spread 0.378 ns), over the 0.7 ns; the other corners were not read.
 - The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.431 ns of 20.83 ns in run r24.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
 - A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). A lane unlocked across a whole line is matched by time at its next line, and at line periods of 21 words or less, where time cannot tell a lane late by the window's age from one early by the period less that age, that line and the rest of its frame are dropped, each counted (row C2). So can a lane that relocks within a line and moves by more than half of a line period under 20 words, or within a frame's first line after losing its lock in vertical blanking. At such periods a lane skewed from the others after a link clear can have its lines dropped and counted up to its next frame start, lines that the core drops in any case. A lane unlocked across a whole frame loses the next frame's first line, counted (verification plan, section Known weaknesses). Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
