@@ -453,6 +453,8 @@ Closing ECO
 
 The closing ECO (``flow/eco.tcl``, ``make eco``) works on the routed database against sign-off's own extraction of it. Its first round balances the clocks once more, pads the early end of the core clock (see Clock structure), repairs setup with a 0.2 ns margin and hold with a 0.1 ns margin, legalizes only new and resized cells with a site of room on each side, and routes again the changed nets and the nets of at most 8 pins of the cells beside them. Four antenna rounds follow, each in a session of its own: one diode beside each violating gate pin, and only those nets routed again. A pin that is still over the ratio with two of these diodes on its net gets a ``sky130_fd_sc_hd__buf_16`` beside it instead, which drives the pin, so that the net's long run on the lowest metal ends on the buffer's input gate of 1.485 um2. In run r22 four nets kept a met1 run of up to 101 um at one gate pin while their diodes joined them on met2, and two final rounds of diodes changed nothing. During the first round the nets of its new clock cells are estimated, and in r10 the pop path lost 0.21 ns between that estimate and the routed layout. The ECO therefore extracts its routed layout with the rules that sign-off uses and runs two final rounds on those parasitics, each followed by two antenna rounds and its own extraction. A final round balances no clock but pads the core clock's early end again, as the first round does, and repairs setup with a 0.1 ns margin by resizing cells only, and hold: a pin swap or a new buffer reconnects nets, which lose their extracted parasitics until they are routed again, while a resized cell keeps its nets. Its incremental global routes allow congestion with 10 overflow iterations, as those of the routing stage do, since the layout keeps a few gcells a track over capacity that detailed routing resolves. Where the router finds no access point for a pin (``DRT-1231``), the step stops and runs again from its input database, with that cell's nets and the short nets beside every cell on them routed again, at most four times.
 
+The resizing of a final round repairs timing only, and antenna diodes added after it load their nets. After the second final round and its antenna rounds the ECO therefore extracts its layout once more and runs an electrical step on those parasitics (``STEP=electrical``). Each pin over 95% of its slew or capacitance limit at the slow corner (``ELECTRICAL_SHARE``), the limits that sign-off's electrical check reads, and each clock pin of a register, a clock gate or an SRAM whose slew at the typical corner is over 95% of the 150 ps bar of sign-off's clocks check (``CLOCK_PIN_SLEW``), has the cell that drives its net replaced by the next larger approved cell of the same drive family (``clkbuf_1`` by ``clkbuf_2``, ``clkdlybuf4s50_1`` by ``clkdlybuf4s50_2``, ``nand2_1`` by ``nand2_2``). The step times the design again after each pass and stops after four passes or when no driver can grow. A resized cell keeps its nets and their extracted parasitics, where a new buffer's nets would be estimated until routed. The typical corner here times the slow corner's extraction, which gives more slew than the nominal extraction that sign-off uses at typical. A pin driven by a port or by the largest cell of its family is named in the step's log as not mended, and the log ends with the pins still over the share. The resized cells are legalized and their nets routed again as in a final round, and two antenna rounds follow.
+
 Releases
 --------
 

@@ -36,6 +36,11 @@ ECO_FINAL_ANTENNA_ROUNDS = 2
 # percent of the slew and capacitance limits held back at global routing
 SLEW_MARGIN = 20
 CAP_MARGIN = 20
+# The ECO's electrical step (flow/eco.tcl) resizes the driver of each pin
+# over this share of its slew or capacitance limit at ss, and of each clock
+# pin over this share of sign-off's clock-pin slew bar at typical (ns).
+ELECTRICAL_SHARE = 0.95
+CLOCK_PIN_SLEW = 0.15
 
 # routing
 MACRO_ANTENNA_GATE_AREA = 0.06
@@ -72,7 +77,8 @@ BACKEND_SETTINGS = SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES RCX_RULES RCX
   CLOCK_WIRE_RESISTANCE CLOCK_WIRE_CAPACITANCE \
   CTS_ARGS CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_PASSES HOLD_MARGIN \
   MACRO_ANTENNA_GATE_AREA GLOBAL_ROUTE_ITERATIONS INCREMENTAL_ROUTE_ITERATIONS DETAILED_ROUTE_ITERATIONS ANTENNA_ROUNDS FILL_CELLS ECO_SPEF_DIR \
-  SLEW_MARGIN CAP_MARGIN ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN ECO_FINAL_SETUP_MARGIN DIODE_CELL ANTENNA_BUFFER NPC_PAIRS
+  SLEW_MARGIN CAP_MARGIN ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN ECO_FINAL_SETUP_MARGIN DIODE_CELL ANTENNA_BUFFER NPC_PAIRS \
+  ELECTRICAL_SHARE CLOCK_PIN_SLEW
 BACKEND_ENV = $(foreach name,$(BACKEND_SETTINGS),$(name)='$($(name))') REPORT_DIR=$(PNR)/reports
 
 .PHONY: cts route finish eco clock-report
@@ -161,7 +167,8 @@ $(PNR)/7_eco.md5 $(PNR)/7_eco.odb: private ANTENNA_ROUNDS = $(ECO_ANTENNA_ROUNDS
 
 $(PNR)/7_eco.md5: $(ECO_INPUTS) $(PNR)/6_final.proof FORCE
 	$(call stamp,$(ECO_INPUTS),HOLD_MARGIN ANTENNA_ROUNDS ECO_CLOCK_TAIL ECO_TAIL_CLOCKS ECO_SETUP_MARGIN \
-	  ECO_FINAL_ROUNDS ECO_FINAL_SETUP_MARGIN ECO_FINAL_ANTENNA_ROUNDS DIODE_CELL ANTENNA_BUFFER NPC_PAIRS)
+	  ECO_FINAL_ROUNDS ECO_FINAL_SETUP_MARGIN ECO_FINAL_ANTENNA_ROUNDS DIODE_CELL ANTENNA_BUFFER NPC_PAIRS \
+	  ELECTRICAL_SHARE CLOCK_PIN_SLEW)
 
 # $(1) step, $(2) input database, $(3) output database, $(4) log name,
 # $(5) round, $(6) more settings.
@@ -200,8 +207,20 @@ define eco_final_round
 
 endef
 
+# the electrical step on the extraction of the last routed layout, with
+# its antenna rounds
+define eco_electrical
+	$(call eco_step,extract,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_extract_electrical,,EXTRACT_SPEF=$(PNR)/7_eco_electrical.spef)
+	$(call eco_step,electrical,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_electrical,,ECO_PARASITICS='slow $(PNR)/7_eco_electrical.spef typical $(PNR)/7_eco_electrical.spef fast $(PNR)/7_eco_electrical.fast.spef')
+	@grep -E '^eco electrical' $(PNR)/logs/7_eco_electrical.log || true
+	$(foreach round,$(shell seq 1 $(ECO_FINAL_ANTENNA_ROUNDS)),$(call eco_step,antenna,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_electrical_antenna_$(round),e_$(round)))
+	@grep -hE "^eco antenna|ANT-0002" $(PNR)/logs/7_eco_electrical_antenna_*.log 2>/dev/null || true
+
+endef
+
 # repair and routing, the antenna rounds (one session each), the final
-# rounds, then fill and the final netlist and parasitics
+# rounds, the electrical step, then fill and the final netlist and
+# parasitics
 $(PNR)/7_eco.odb: private THREADS := $(ROUTE_THREADS)
 $(PNR)/7_eco.odb: $(PNR)/7_eco.md5
 	@mkdir -p $(PNR)/reports $(PNR)/logs
@@ -210,6 +229,7 @@ $(PNR)/7_eco.odb: $(PNR)/7_eco.md5
 	$(foreach round,$(shell seq 1 $(ANTENNA_ROUNDS)),$(call eco_step,antenna,$(PNR)/7_eco_routed.odb,$(PNR)/7_eco_routed.odb,7_eco_antenna_$(round),$(round)))
 	@grep -hE "^eco antenna|ANT-0002" $(PNR)/logs/7_eco_antenna_*.log 2>/dev/null || true
 	$(foreach final,$(shell seq 1 $(ECO_FINAL_ROUNDS)),$(call eco_final_round,$(final)))
+	$(eco_electrical)
 	$(call eco_step,finish,$(PNR)/7_eco_routed.odb,$@,7_eco_finish)
 	@grep -E 'ANT-0002|^(slack|wns|tns)' $(PNR)/logs/7_eco_finish.log || true
 

@@ -1,7 +1,10 @@
 source [file dirname [info script]]/common.tcl
 
-define_corners slow fast
-foreach corner {slow fast} {
+# The electrical step also times the typical corner, where sign-off
+# judges the slew at the clock pins.
+set corners [expr {$::env(STEP) eq "electrical" ? {slow typical fast} : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
   foreach liberty $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $liberty
   }
@@ -269,6 +272,238 @@ proc route_changed {arguments} {
   exit 3
 }
 
+# what each net connects, and where each cell stands and what it is
+proc connections {net} {
+  lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+proc layout_state {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [connections $net]
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  list $nets $cells
+}
+
+# Legalization and routing of what changed since layout_state gave
+# before_nets and before_cells, inside an incremental global route that
+# the caller started before the changes.
+proc place_and_route_changes {before_nets before_cells drc_report} {
+  set block [ord::get_db_block]
+  # Only new and resized cells move in legalization, with a site of room
+  # on each side. Abutting a register, a new delay cell left its reset
+  # pin without an access point (DRT-1231 in r07, also with the
+  # neighbours' wires destroyed).
+  # The right-hand cell of each abutting pair in NPC_PAIRS moves with
+  # them, since the two cells' nitride poly cut shapes meet with a step
+  # that breaks the kit's npc.2 rule (run r22: an o21ai_0 beside an
+  # and2_0, seen only in sign-off's DRC).
+  set spaced [npc_pairs $::env(NPC_PAIRS)]
+  puts "eco: [dict size $spaced] cells abut a cell that breaks npc.2 beside them"
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+        && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]
+        && ![dict exists $spaced $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      dpl::set_padding_inst $inst 1 1
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  clear_router_squares
+
+  # wires of every net whose pins changed or moved, and of the nets of
+  # the cells beside new, moved or resized cells
+  set changed 0
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]
+        || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend changed_cells $inst
+    }
+  }
+  set beside [neighbour_nets $changed_cells]
+  foreach net $beside {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed_cells] cells new, moved or resized, [llength $beside] nets of cells beside them"
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set moved [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [connections $net]}]
+    if {!$moved} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {![dict exists $before_cells [$inst getName]] || [dict get $before_cells [$inst getName]] ne $now} {
+          set moved 1
+          break
+        }
+      }
+    }
+    if {$moved && [$net getSigType] ni {POWER GROUND}} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco: $changed nets to route again"
+  access_nets
+
+  # The layout leaves a few gcells over capacity by a track, which
+  # detailed routing resolves. An incremental route that reaches one of
+  # them stops with GRT-0116 unless congestion is allowed (run r24's
+  # final round, 38 nets).
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) \
+    -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  route_changed [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
+}
+
+# Cells of each drive family (base name and drive number) that the
+# approved list allows, smallest first.
+proc drive_families {} {
+  set handle [open $::env(DONT_USE_FILE)]
+  set banned [split [string trim [read $handle]]]
+  close $handle
+  set families [dict create]
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {[regexp {^(.*)_(\d+)$} $name -> base drive] && $name ni $banned} {
+        dict lappend families $base [list $drive $name]
+      }
+    }
+  }
+  dict map {base cells} $families {lmap cell [lsort -integer -index 0 $cells] {lindex $cell 1}}
+}
+
+# The next larger approved cell of an instance's drive family, or "".
+proc next_drive {families inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_\d+$} $name -> base] || ![dict exists $families $base]} {
+    return ""
+  }
+  set cells [dict get $families $base]
+  set index [lsearch -exact $cells $name]
+  if {$index < 0 || $index + 1 >= [llength $cells]} {
+    return ""
+  }
+  lindex $cells [expr {$index + 1}]
+}
+
+# {pin limit value} of each pin over the given share of its slew or
+# capacitance limit at a corner, from OpenSTA's report of the worst pins.
+# A line of that report that is not a pin's figures, a title or a rule
+# stops the step.
+proc limit_pins {kind corner share} {
+  utl::redirectStringBegin
+  report_check_types -$kind -corner $corner -max_count 2000 -digits 6
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max |min |Pin\s|-+$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line -> pin limit value slack]} {
+      utl::error FLW 803 "unread line in the $kind report: $line"
+    }
+    if {$value > $share * $limit} {
+      lappend pins [list $pin $limit $value]
+    }
+  }
+  return $pins
+}
+
+# slew at a pin at one corner, the larger of rise and fall
+proc corner_slew {pin corner} {
+  array set keys [list -corner $corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [[sta::find_pin $pin] vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge $scenes max 0 6]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# clock pins of registers, clock gates and macros (is_clock_gate is
+# flow/cts.tcl's)
+proc clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst] || [is_clock_gate $inst]} {
+      lappend pins [$inst findITerm CLK]
+    } elseif {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[regexp {^clk\d*$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# the cell that drives the net of a pin given by name, or "" for a port
+proc driving_cell {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  }
+  if {$iterm eq "NULL"} {
+    utl::error FLW 804 "report names an unknown pin $pin_name"
+  }
+  set source [driver [$iterm getNet]]
+  if {$source eq "NULL" || [is_port $source]} {
+    return ""
+  }
+  $source getInst
+}
+
+# {kind pin value limit driver} of each gate pin over ELECTRICAL_SHARE of
+# its slew or capacitance limit at ss, and of each clock pin whose slew at
+# typical is over that share of CLOCK_PIN_SLEW; the driver is "" for a port
+proc electrical_pins {clock_pins} {
+  set share $::env(ELECTRICAL_SHARE)
+  set found {}
+  foreach kind {max_slew max_capacitance} {
+    foreach item [limit_pins $kind slow $share] {
+      lassign $item pin limit value
+      lappend found [list $kind $pin $value $limit [driving_cell $pin]]
+    }
+  }
+  foreach iterm $clock_pins {
+    set slew [corner_slew [$iterm getName] typical]
+    if {$slew > $share * $::env(CLOCK_PIN_SLEW)} {
+      lappend found [list clock_slew [$iterm getName] $slew $::env(CLOCK_PIN_SLEW) [driving_cell [$iterm getName]]]
+    }
+  }
+  return $found
+}
+
 switch $::env(STEP) {
   repair {
     # Sign-off's own parasitics when it has run on this layout, else those
@@ -297,18 +532,7 @@ switch $::env(STEP) {
     report_worst_slack -min
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-    # what each net connects and where each cell stands before the repair
-    proc connections {net} {
-      lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]
-    }
-    set before_nets [dict create]
-    foreach net [$block getNets] {
-      dict set before_nets [$net getName] [connections $net]
-    }
-    set before_cells [dict create]
-    foreach inst [$block getInsts] {
-      dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
+    lassign [layout_state] before_nets before_cells
 
     remove_fillers
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -358,87 +582,82 @@ switch $::env(STEP) {
     repair_timing -setup -repair_tns 100 -setup_margin $margin {*}$moves
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-    # Only new and resized cells move in legalization, with a site of room
-    # on each side. Abutting a register, a new delay cell left its reset
-    # pin without an access point (DRT-1231 in r07, also with the
-    # neighbours' wires destroyed).
-    # The right-hand cell of each abutting pair in NPC_PAIRS moves with
-    # them, since the two cells' nitride poly cut shapes meet with a step
-    # that breaks the kit's npc.2 rule (run r22: an o21ai_0 beside an
-    # and2_0, seen only in sign-off's DRC).
-    set spaced [npc_pairs $::env(NPC_PAIRS)]
-    puts "eco: [dict size $spaced] cells abut a cell that breaks npc.2 beside them"
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-          && [lindex [dict get $before_cells $name] 1] eq [[$inst getMaster] getName]
-          && ![dict exists $spaced $name]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        dpl::set_padding_inst $inst 1 1
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    clear_router_squares
+    place_and_route_changes $before_nets $before_cells $::env(REPORT_DIR)/7_eco_drc.rpt
+    write_db $::env(OUTPUT_DB)
+  }
 
-    # wires of every net whose pins changed or moved, and of the nets of
-    # the cells beside new, moved or resized cells
-    set changed 0
-    set changed_cells {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $before_cells $name]
-          || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        lappend changed_cells $inst
-      }
+  electrical {
+    # Each gate output over ELECTRICAL_SHARE of its slew or capacitance
+    # limit at ss, and each clock pin whose slew at typical is over that
+    # share of CLOCK_PIN_SLEW, has its driver replaced by the next larger
+    # cell of its family, pass by pass on the ECO's extraction of its
+    # routed layout, where a resized cell keeps its nets and their
+    # parasitics. A diode or a new cell is not used: their nets would be
+    # estimated until routed. Sign-off's electrical check reads slew and
+    # capacitance at ss, its clocks check the clock pins' slew at typical;
+    # the typical corner here times the slow corner's extraction, which
+    # gives more slew than sign-off's typical one.
+    foreach {corner spef} $::env(ECO_PARASITICS) {
+      read_spef -corner $corner $spef
     }
-    set beside [neighbour_nets $changed_cells]
-    foreach net $beside {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set ::clock_procedures_only 1
+    source [file dirname [info script]]/cts.tcl
+    set families [drive_families]
+    set clock_pins [clock_pins]
+    lassign [layout_state] before_nets before_cells
+    set started 0
+    set resized {}
+    set unmended {}
+    for {set pass 1} {1} {incr pass} {
+      set over [electrical_pins $clock_pins]
+      if {$pass > 4} {
+        break
       }
-    }
-    puts "eco: [llength $changed_cells] cells new, moved or resized, [llength $beside] nets of cells beside them"
-    foreach net [$block getNets] {
-      set name [$net getName]
-      set moved [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [connections $net]}]
-      if {!$moved} {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set now [list [$inst getLocation] [[$inst getMaster] getName]]
-          if {![dict exists $before_cells [$inst getName]] || [dict get $before_cells [$inst getName]] ne $now} {
-            set moved 1
-            break
-          }
+      set drivers [dict create]
+      foreach item $over {
+        lassign $item kind pin value limit inst
+        puts [format "eco electrical pass %d: %s %s %.4f, limit %.4f, driver %s" $pass $kind $pin $value $limit \
+          [expr {$inst eq "" ? "a port" : [$inst getName]}]]
+        if {$inst eq ""} {
+          dict set unmended $pin "driven by a port"
+        } else {
+          dict set drivers [$inst getName] $inst
         }
       }
-      if {$moved && [$net getSigType] ni {POWER GROUND}} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+      set count 0
+      dict for {name inst} $drivers {
+        set larger [next_drive $families $inst]
+        if {$larger eq ""} {
+          dict set unmended $name "[[$inst getMaster] getName] has no larger approved cell"
+          continue
         }
-        incr changed
+        if {!$started} {
+          remove_fillers
+          global_route -start_incremental
+          set started 1
+        }
+        puts "eco electrical pass $pass: $name [[$inst getMaster] getName] to $larger"
+        replace_cell $inst $larger
+        dict set resized $name $larger
+        incr count
+      }
+      if {$count == 0} {
+        break
       }
     }
-    puts "eco: $changed nets to route again"
-    access_nets
-
-    # The layout leaves a few gcells over capacity by a track, which
-    # detailed routing resolves. An incremental route that reaches one of
-    # them stops with GRT-0116 unless congestion is allowed (run r24's
-    # final round, 38 nets).
-    global_route -end_incremental -allow_congestion -congestion_iterations $::env(INCREMENTAL_ROUTE_ITERATIONS) \
-      -congestion_report_file $::env(REPORT_DIR)/7_eco_congestion.rpt
-
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-      -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set route_arguments [list -output_drc $::env(REPORT_DIR)/7_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
-    route_changed $route_arguments
+    dict for {name reason} $unmended {
+      puts "eco electrical: not mended, $name: $reason"
+    }
+    foreach item $over {
+      lassign $item kind pin value limit
+      puts [format "eco electrical: still over %.2f of the limit, %s %s %.4f, limit %.4f" \
+        $::env(ELECTRICAL_SHARE) $kind $pin $value $limit]
+    }
+    puts "eco electrical: [dict size $resized] cells resized, [llength $over] pins still over\
+      [format %.2f $::env(ELECTRICAL_SHARE)] of their limit on the extraction"
+    if {$started} {
+      place_and_route_changes $before_nets $before_cells $::env(REPORT_DIR)/7_eco_drc_electrical.rpt
+    }
     write_db $::env(OUTPUT_DB)
   }
 

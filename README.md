@@ -80,7 +80,7 @@ The tools are the installed `signoff` command, which is the project's sign-off, 
 | `make place` | floorplan, power grid, taps, scan flops, global placement in the plan's bands, scan stitching, repeaters on the nets that cross the strip and detailed placement |
 | `make power-sources` | rewrites `signoff/dalea_brg.power.toml` from the feed points of the power grid stage (generated file) |
 | `make cts route finish` | clock trees, timing repair, routing, fill and the final database, DEF and GDS |
-| `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with a final round on the ECO's own extraction: the handed-off database |
+| `make eco` | sign-off's extraction of the final layout, then the closing ECO on the routed database against it, with two final rounds on the ECO's own extraction and an electrical step that gives a larger cell to the driver of each pin near its slew or capacitance limit at ss and of each clock pin near 150 ps of slew at typical: the handed-off database |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF at three corners, netlist, SDC by mode, the pin order and the approved-cell list, then the views check and the comparison of the models with the block's derated timing |
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run` under `dalea_brg` with the project's own checks and `signoff run` under `dalea_brg_83mhz` on the same layout, side by side on half the threads each; the summary gives both verdicts. Each configuration takes `--record` while `tb/pending` holds rows under its own name and `--release` once it holds none (`SIGNOFF_FLAGS=--record` renews the record) |
 | `make images` | the pictures in `doc/images` from the placed and a routed database (`ROUTED_DB`, needs ImageMagick's `convert`) |
