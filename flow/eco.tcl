@@ -469,9 +469,17 @@ proc clock_pins {} {
 # the cell that drives the net of a pin given by name, or "" for a port
 proc driving_cell {pin_name} {
   set block [ord::get_db_block]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  # OpenSTA's name of a pin: the cell's name, which may hold slashes and
+  # brackets, a slash and the pin's name
+  set iterm NULL
+  if {[regexp {^(.*)/([^/]+)$} $pin_name -> name mterm]} {
+    foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+      set inst [$block findInst $candidate]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm $mterm]
+        break
+      }
+    }
   }
   if {$iterm eq "NULL"} {
     utl::error FLW 804 "report names an unknown pin $pin_name"
