@@ -645,7 +645,7 @@ switch $::env(STEP) {
           set started 1
         }
         puts "eco electrical pass $pass: $name [[$inst getMaster] getName] to $larger"
-        replace_cell $inst $larger
+        $inst swapMaster [[ord::get_db] findMaster $larger]
         dict set resized $name $larger
         incr count
       }
