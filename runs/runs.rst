@@ -321,3 +321,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0
      - not read
      - r28_line_matching_signoff
+   * - r29
+     - run r28's RTL and flow from an empty build folder through ``6_final``, then the closing ECO with its electrical step (commit 73e3b75) and sign-off with ``--record`` under both grades: ``SIGNOFF OPEN`` under both, ``clocks`` open (3 clock pins at up to 165.62 ps at tt on one leaf), ``dalea_brg_83mhz`` slack open at -0.143 ns; ``electrical``, DRC and LVS passed
+     - +0.371 (rx_clk); -0.143 (core_clk at 12.0 ns, the ECO's finish)
+     - -0.37 (12.0 ns, the ECO's finish)
+     - +0.09 (the ECO's finish)
+     - 288 (total, end of the first global route)
+     - 0
+     - 749,710
+     - r29_electrical_step_signoff

@@ -4,13 +4,13 @@ Dalea-BRG is the Sub-LVDS to MIPI CSI-2 bridge core of the camera converter chip
 
 ![routed design](doc/images/routed.png)
 
-The routed layout of run r24 (RTL of commit 76ac2ec, closing ECO of commit 324dd8a), drawn from `build/pnr/7_eco.odb` by the picture step of `make images`: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices with their line counters above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
+The routed layout of run r29 (RTL of commit 000fcf5, closing ECO of commit 73e3b75), drawn from `build/pnr/7_eco.odb` by the picture step of `flow/place.tcl` that `make images` runs, here run on its own and reduced as `make images` does: the eight SRAMs in one row whose centre lies 77.33 um south of the middle of the strip, the lane slices with their line counters above their banks in the north band under the receiver pins, the deskew and the write scheduler in the north band over the middle channel, the register block at the west end, line control in the south band, and the reader, gather and packer in the east third of the south band by the PPI pins. `doc/images/placed.png` shows the placement of the same run.
 
 **Release 1.2 is commit b05d65c, and it is signed off** (release run r13, `SIGNOFF PASS dalea_brg` and `SIGNOFF PASS dalea_brg-eco` with `--release`, `runs/r13_release_1_2.rst`). It is release 1.1's layout (commit dbf283e, run r11) with the ECO that sets every byte of `ppi_data` that `ppi_valid` does not flag to 0. That ECO's scripts and patches are kept in `eco/` (`eco.mk`, `netlist_diff.py`, `unflagged_bytes.tcl` and its two patches), with `signoff/dalea_brg_eco.toml` and `tests/eco_checks.mk`. The Makefile includes none of them, so neither `make signoff` nor CI reads them: they run at commit b05d65c, where a clean checkout still builds and signs release 1.2 with `make signoff`. The outline is fixed: die 6022.32 x 995.52 um (5,995,340 um2).
 
 **Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, keeps that count across a loss of lock, matches a lane by time and its own line period where the count may be off (after a link clear, or a loss of lock across a whole line), and drops and counts a line whose match is in doubt rather than send it with another line's lanes. A lane whose frame state is unknown after `rx_rst_n` follows the other lanes' frames. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-The RTL at the head, which mends the line matching after `rx_rst_n`, a link clear, a loss of lock across a whole line and a loss of lock in a frame's first line, was laid out once in run r28 (`runs/r28_line_matching_signoff.rst`): a clean checkout of commit 000fcf5 (the head's RTL and flow) in an empty build folder, `make signoff THREADS=11`, taken on from its views with `SIGNOFF_FLAGS=--record`. Its layout finished through the closing ECO with 0 routing violations and 0 antenna nets, at -0.143 ns at 12.0 ns on the pop decision (`g_slice[0].u_fifo/status[4]` to `g_slice[7].u_fifo/status[4]`). Its sign-off was stopped at the end of the session, and the checks read by then were: under `dalea_brg` `slack` passed at 12.8 ns, with lock, design, size, structure, equiv, crossings, placement, coverage, bench, antenna, grid, power, macros, parasitics, corners, ir, routing, constrained, exceptions, sdc, gatesim, rtl, lvs and mutants, while `electrical` failed (one gate output, `g_slice[5].u_queue/_0844_/Y`, at 1.624 ns slew and 44.57 fF, with an ECO antenna diode on its net) and `clocks` failed (3 of 11,493 clock pins at 165.6 ps slew at tt against 150 ps, the worst `g_slice[2].u_fifo/head_q[4]`); under `dalea_brg_83mhz` `slack` was open at -0.143 ns (4 of 24,668 endpoints), with the same two failures. The project's clock report, run by hand on a copy of `7_eco.odb`, read a core skew of 0.805 ns at ss, over the 0.7 ns. DRC, the other corners' skew and the verdicts were not read, so run r28 is not signed off. Run r24 (`runs/r24_lock_loss_counts_signoff.rst`), of the RTL of commit 76ac2ec, stays the last signed-off layout: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations. The project's own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
+The RTL at the head, which mends the line matching after `rx_rst_n`, a link clear, a loss of lock across a whole line and a loss of lock in a frame's first line, was laid out in runs r28 and r29. Run r29 (`runs/r29_electrical_step_signoff.rst`) is the layout of the head: a clean checkout in an empty build folder built through `6_final` at commit 493eaef, whose stages up to the closing ECO are the head's, and taken on through `make signoff THREADS=12 SIGNOFF_FLAGS=--record` with the closing ECO of commit 73e3b75, whose electrical step gives a larger cell to the driver of each pin near its slew or capacitance limit (specification, section Closing ECO). The step gave `g_slice[5].u_queue/_0844_` an `a31oi_2`, whose output run r28 left at 1.624 ns and 44.57 fF, and sign-off's `electrical` passed under both configurations. It gave `SIGNOFF OPEN dalea_brg` (28 passed; open: `clocks`) and `SIGNOFF OPEN dalea_brg_83mhz` (27 passed; open: `slack` and `clocks`), so it is not signed off: under both, 3 of 11,493 clock pins are at up to 165.62 ps of slew at typical against 150 ps, all on one leaf that the clock tree stage built, and under `dalea_brg_83mhz` the pop decision misses by 0.143 ns at 12.0 ns; `tb/pending` lists those items with their figures. Under `dalea_brg` setup is met at 12.8 ns (core_clk +0.657 ns, rx_clk +0.371 ns, hold +0.093 ns), and DRC and LVS passed. The project's clock report reads a core skew of 0.805 ns at ss, over the 0.7 ns, and `tb/pending` lists it too. The run renewed `runs/signoff.csv` under both configurations. Run r28 (`runs/r28_line_matching_signoff.rst`), the same layout without the electrical step, failed `electrical` and `clocks` and was not signed off. Run r24 (`runs/r24_lock_loss_counts_signoff.rst`), of the RTL of commit 76ac2ec, is the last layout that gave `SIGNOFF PASS`: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations then. Its own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
 
 ## Targets and results of run r24's layout at 78 MHz
 
@@ -43,12 +43,13 @@ Every figure is from sign-off under `dalea_brg` in run r24, on `build/pnr/7_eco`
 | coverage | 90% of lines and branches | 98.6% lines, 97.4% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 16 of 20 (80%); of the six survivors, five are caught by the project's own cases and one no sequence at the ports can show (verification plan, sections Mutants caught by the cases and Surviving mutants) | sign-off `mutants` |
 
-Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r24's record under both configurations.
+Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW are estimates. `runs/signoff.csv` holds run r29's record under both configurations, not r24's: cell area 749,710 um2, power 157.0 mW at 78 MHz and 161.7 mW at 83.3 MHz, 44,201 synthesized cells.
 
 Known weaknesses:
 
 - The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.712 ns at 12.8 ns in run r24, after the closing ECO took it from -0.233 to -0.088 ns at 12.0 ns, a miss of the 83.3 MHz grade. In run r28 the resize-only final rounds took it from -0.673 to -0.007 ns and then to -0.143 ns at 12.0 ns (sign-off under `dalea_brg_83mhz`), the second round's padded registers being estimated until routed. About 3.4 ns of it is the wire there and back (run r19).
-- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The flow at the head pads the early end in every final round; in run r28 the rounds padded 281, 635 and 44 registers against a median that each round moves later, and the padding left 3 clock pins over the 150 ps slew limit at tt (sign-off `clocks`). The project's clock report on a copy of run r28's `7_eco.odb`, run by hand, reads a core skew of 0.805 ns at ss in the functional mode (spread 0.378 ns), over the 0.7 ns; the other corners were not read.
+- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The flow at the head pads the early end in every final round; in runs r28 and r29 the rounds padded 281, 635 and 44 registers against a median that each round moves later. The project's clock report on run r29's `7_eco.odb`, run by hand in a folder of its own, reads a core skew of 0.805 ns at ss in both modes at both grades (spread 0.378 ns), over the 0.7 ns, 0.515 ns at tt and 0.287 ns at ff; run r28's read the same 0.805 ns at ss.
+- Three core clock pins on one leaf of tap 2's north registers (`g_slice[2].u_fifo/head_q[4]`, `next_q[18]`, `next_q[19]`) are over the 150 ps slew bar at typical (the sign-offs of runs r28 and r29: 165.62 ps at the worst; `tb/pending` lists the item under both grades). The leaf is a `clkbuf_16` whose input edge slows along the wire from the balancing delay cell ahead of it, 0.094 ns at that cell's output and 0.250 ns at the leaf's input on run r29's `6_final` (typical, slow corner's extraction), so the closing ECO's electrical step finds no larger cell, and a larger cell in the delay cell's place changed that edge by less than 1 ps. The leaf comes from the clock tree stage.
 - The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.431 ns of 20.83 ns in run r24.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
 - A lane more than two line periods late, or one that returns after sending blanking in place of two lines or more, loses the rest of its frame, each line counted (rows C3 and C5). A lane unlocked across a whole line is matched by time at its next line, and at line periods of 21 words or less, where time cannot tell a lane late by the window's age from one early by the period less that age, that line and the rest of its frame are dropped, each counted (row C2). So can a lane that relocks within a line and moves by more than half of a line period under 20 words, or within a frame's first line after losing its lock in vertical blanking. At such periods a lane skewed from the others after a link clear can have its lines dropped and counted up to its next frame start, lines that the core drops in any case. A lane unlocked across a whole frame loses the next frame's first line, counted (verification plan, section Known weaknesses). Two lanes a whole frame apart that open windows in one word share the new frame's tag (row C7).
@@ -65,7 +66,7 @@ Known weaknesses:
 
 ## The 83.3 MHz grade
 
-Run r24's layout, built to 12.0 ns, misses the 83.3 MHz grade's setup by 0.088 ns on one endpoint: sign-off under `dalea_brg_83mhz` gives -0.088 ns at ss on the pop decision (`g_slice[0].u_fifo/status[11]` to `g_slice[7].u_fifo/status[10]`), hold +0.085 ns at ff, PPI outputs +1.965 ns and recovery +5.561 ns. It gave `SIGNOFF OPEN dalea_brg_83mhz (not signed off): 28 passed; open: slack`, since the miss is the row that `tb/pending` held, and `tb/pending` now holds that row with r24's figure. Every figure that does not depend on the core period is the one of the 78 MHz table. The closing ECO's final round estimated +0.055 ns on that path before it was routed again, and the routed layout read -0.088 ns. Two changes were tried on a copy of run r23's routed database. A delay cell ahead of the clock pin of a pop-decision register, placed only where the core clock's spread would not grow, fitted at none of the three endpoints: the shortest cell, `clkbuf_1`, lands 20 ps past the latest core register, and the repair alone moved the miss from lane 0 to lane 7 (-0.046 ns). The launch register moved to an earlier leaf of its tap read +0.038 ns before the layout was routed again, and was not carried to a routed layout. Run r19's layout, of the RTL that matched lines by time, met this grade with +0.121 ns (`runs/r19_repaired_rtl_layout.rst`).
+Run r29's layout, of the RTL at the head, misses the 83.3 MHz grade's setup by 0.143 ns: sign-off under `dalea_brg_83mhz` gives -0.14288 ns at ss on the pop decision (`g_slice[0].u_fifo/status[4]` to `g_slice[7].u_fifo/status[4]`, 4 of 24,668 endpoints), and `tb/pending` holds that row with run r29's figure. Run r24's layout, of the RTL of commit 76ac2ec, built to 12.0 ns, missed it by 0.088 ns on one endpoint: sign-off under `dalea_brg_83mhz` gives -0.088 ns at ss on the pop decision (`g_slice[0].u_fifo/status[11]` to `g_slice[7].u_fifo/status[10]`), hold +0.085 ns at ff, PPI outputs +1.965 ns and recovery +5.561 ns. It gave `SIGNOFF OPEN dalea_brg_83mhz (not signed off): 28 passed; open: slack`, since the miss was the row that `tb/pending` held. Every figure that does not depend on the core period is the one of the 78 MHz table. The closing ECO's final round estimated +0.055 ns on that path before it was routed again, and the routed layout read -0.088 ns. Two changes were tried on a copy of run r23's routed database. A delay cell ahead of the clock pin of a pop-decision register, placed only where the core clock's spread would not grow, fitted at none of the three endpoints: the shortest cell, `clkbuf_1`, lands 20 ps past the latest core register, and the repair alone moved the miss from lane 0 to lane 7 (-0.046 ns). The launch register moved to an earlier leaf of its tap read +0.038 ns before the layout was routed again, and was not carried to a routed layout. Run r19's layout, of the RTL that matched lines by time, met this grade with +0.121 ns (`runs/r19_repaired_rtl_layout.rst`).
 
 ## Building
 
