@@ -28,8 +28,8 @@ Both sign-offs ran with ``--record`` and six threads each from 23:01 (``build/pn
 
 The record run renewed ``runs/signoff.csv`` under both configurations: cell area 749,710 um2 (run r24: 716,498), 2,946 excepted endpoints (2,966), power 157.035 mW at 12.8 ns and 161.709 mW at 12.0 ns (153.61 and 158.211), 44,201 cells in synthesis as sign-off counts them, 7,230,420 um of wire. These are the three figures that a release run of this layout compared with run r24's record. With rows of ``dalea_brg`` in ``tb/pending``, ``make signoff`` runs both configurations with ``--record``.
 
-The project's own checks after sign-off (``build/pnr/signoff/summary.txt``) were still running when this record was written: cell-proof passed, and the clock report, scan shift, views and the four-state and latency checks had not reported.
+The project's own checks after sign-off (``build/pnr/signoff/summary.txt``, finished at 00:43): flow, cell-proof, check-floorplan, scan-shift, check-views and the four-state and latency checks at 12.8 and 12.0 ns passed; clock-report failed on the core skew at ss in all four mode and grade pairs (0.805 ns against 0.7 ns; 0.515 ns at tt and 0.287 ns at ff passed) and reads OPEN, since ``tb/pending`` lists it.
 
-The project's clock report was also run by hand on links to ``7_eco.odb`` and its two extractions in a folder of its own (the rule of ``make clock-report``), before sign-off's own checks reached it: the core skew is 0.805 ns at ss in both modes at both grades (spread 0.378 ns), 0.515 ns at tt and 0.287 ns at ff, and the largest core clock pin slew at typical on the slow corner's extraction is 0.180 ns.
+The project's clock report was also run by hand on links to ``7_eco.odb`` and its two extractions in a folder of its own (the rule of ``make clock-report``), before sign-off's own checks reached it, with the same figures: the core skew is 0.805 ns at ss in both modes at both grades (spread 0.378 ns), 0.515 ns at tt and 0.287 ns at ff, and the largest core clock pin slew at typical on the slow corner's extraction is 0.180 ns.
 
 What the figures show: the electrical step mends the gate output that the resize-only final rounds left over its limits, at no cost in setup (-0.143 ns at 12.0 ns before and after it). The three clock pins over the bar at typical stand on a leaf that the clock tree stage built, and no larger cell mends them; the core skew at ss is run r28's, and the pop decision misses the 83.3 MHz grade by 0.143 ns, as in run r28. Those three items are the rows of ``tb/pending``.

@@ -10,7 +10,7 @@ The routed layout of run r29 (RTL of commit 000fcf5, closing ECO of commit 73e3b
 
 **Release 2.0 is not signed off.** It is one RTL and one layout in release 1.2's outline, pin order and pin sides, built to the 12.0 ns constraints and signed off twice from one `make signoff`: as `dalea_brg` against the 78 MHz limits, where its slack at 12.8 ns is the grade's margin, and as `dalea_brg_83mhz` against those of the 83.3 MHz grade (specification, section Speed grades). Its RTL matches each line's lanes by each lane's count of lines since its frame start, in a line counter in every lane slice, keeps that count across a loss of lock, matches a lane by time and its own line period where the count may be off (after a link clear, or a loss of lock across a whole line), and drops and counts a line whose match is in doubt rather than send it with another line's lanes. A lane whose frame state is unknown after `rx_rst_n` follows the other lanes' frames. It switches setting sets only when every lane is in vertical blanking or has an unknown frame state, keeps each lane's frame state across a loss of lock, keeps the settings in force through `hresetn`, stores the resend after `core_rst_n` under the rx set number, has reorder queues of depth 9 from their occupancy bound, and keeps the clock lane in HS for a frame start that is due during `CLK_POST`.
 
-The RTL at the head, which mends the line matching after `rx_rst_n`, a link clear, a loss of lock across a whole line and a loss of lock in a frame's first line, was laid out in runs r28 and r29. Run r29 (`runs/r29_electrical_step_signoff.rst`) is the layout of the head: a clean checkout in an empty build folder built through `6_final` at commit 493eaef, whose stages up to the closing ECO are the head's, and taken on through `make signoff THREADS=12 SIGNOFF_FLAGS=--record` with the closing ECO of commit 73e3b75, whose electrical step gives a larger cell to the driver of each pin near its slew or capacitance limit (specification, section Closing ECO). The step gave `g_slice[5].u_queue/_0844_` an `a31oi_2`, whose output run r28 left at 1.624 ns and 44.57 fF, and sign-off's `electrical` passed under both configurations. It gave `SIGNOFF OPEN dalea_brg` (28 passed; open: `clocks`) and `SIGNOFF OPEN dalea_brg_83mhz` (27 passed; open: `slack` and `clocks`), so it is not signed off: under both, 3 of 11,493 clock pins are at up to 165.62 ps of slew at typical against 150 ps, all on one leaf that the clock tree stage built, and under `dalea_brg_83mhz` the pop decision misses by 0.143 ns at 12.0 ns; `tb/pending` lists those items with their figures. Under `dalea_brg` setup is met at 12.8 ns (core_clk +0.657 ns, rx_clk +0.371 ns, hold +0.093 ns), and DRC and LVS passed. The project's clock report reads a core skew of 0.805 ns at ss, over the 0.7 ns, and `tb/pending` lists it too. The run renewed `runs/signoff.csv` under both configurations. Run r28 (`runs/r28_line_matching_signoff.rst`), the same layout without the electrical step, failed `electrical` and `clocks` and was not signed off. Run r24 (`runs/r24_lock_loss_counts_signoff.rst`), of the RTL of commit 76ac2ec, is the last layout that gave `SIGNOFF PASS`: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations then. Its own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
+The RTL at the head, which mends the line matching after `rx_rst_n`, a link clear, a loss of lock across a whole line and a loss of lock in a frame's first line, was laid out in runs r28 and r29. Run r29 (`runs/r29_electrical_step_signoff.rst`) is the layout of the head: a clean checkout in an empty build folder built through `6_final` at commit 493eaef, whose stages up to the closing ECO are the head's, and taken on through `make signoff THREADS=12 SIGNOFF_FLAGS=--record` with the closing ECO of commit 73e3b75, whose electrical step gives a larger cell to the driver of each pin near its slew or capacitance limit (specification, section Closing ECO). The step gave `g_slice[5].u_queue/_0844_` an `a31oi_2`, whose output run r28 left at 1.624 ns and 44.57 fF, and sign-off's `electrical` passed under both configurations. It gave `SIGNOFF OPEN dalea_brg` (28 passed; open: `clocks`) and `SIGNOFF OPEN dalea_brg_83mhz` (27 passed; open: `slack` and `clocks`), so it is not signed off: under both, 3 of 11,493 clock pins are at up to 165.62 ps of slew at typical against 150 ps, all on one leaf that the clock tree stage built, and under `dalea_brg_83mhz` the pop decision misses by 0.143 ns at 12.0 ns; `tb/pending` lists those items with their figures. Under `dalea_brg` setup is met at 12.8 ns (core_clk +0.657 ns, rx_clk +0.371 ns, hold +0.093 ns), and DRC and LVS passed. Of the project's own checks after sign-off, the clock report failed on a core skew of 0.805 ns at ss, over the 0.7 ns, which `tb/pending` lists too, and the approved-cell proof, floorplan check, scan shift, views check and the four-state and latency checks at both periods passed. The run renewed `runs/signoff.csv` under both configurations. Run r28 (`runs/r28_line_matching_signoff.rst`), the same layout without the electrical step, failed `electrical` and `clocks` and was not signed off. Run r24 (`runs/r24_lock_loss_counts_signoff.rst`), of the RTL of commit 76ac2ec, is the last layout that gave `SIGNOFF PASS`: a clean checkout in an empty build folder, built through `6_final` at commit 76ac2ec and taken on through `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the closing ECO's last steps at commit 324dd8a. It gave `SIGNOFF PASS dalea_brg` (29 passed), with setup +0.431 ns (rx_clk) and +0.712 ns on the core clock at 12.8 ns, and renewed `runs/signoff.csv` under both configurations then. Its own clock report failed: the core skew at ss is 0.704 ns against the 0.7 ns of the specification, and `tb/pending` lists it. That was a record run, which counts the extra benches for mutants and coverage; a release run, which compares its figures with that record, has not been made. Under `dalea_brg_83mhz` only `slack` failed, with -0.088 ns at 12.0 ns on the pop decision, and `tb/pending` holds that row with r24's figure. Runs r22 and r23 (`runs/r22_line_counters_signoff.rst`, `runs/r23_closing_eco_fixes.rst`) were the layout of the previous RTL, which matched a lane by time after a loss of lock, and r23 gave `SIGNOFF PASS dalea_brg` with `--record` on it.
 
 ## Targets and results of run r24's layout at 78 MHz
 
@@ -48,7 +48,7 @@ Figures that rest on the SRAM's typical-only timing view or on its stated 6 mW a
 Known weaknesses:
 
 - The pop decision, a round trip from the lanes' registered head flags through the deskew in the middle of the strip to every lane's status select, is the worst core path: +0.712 ns at 12.8 ns in run r24, after the closing ECO took it from -0.233 to -0.088 ns at 12.0 ns, a miss of the 83.3 MHz grade. In run r28 the resize-only final rounds took it from -0.673 to -0.007 ns and then to -0.143 ns at 12.0 ns (sign-off under `dalea_brg_83mhz`), the second round's padded registers being estimated until routed. About 3.4 ns of it is the wire there and back (run r19).
-- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The flow at the head pads the early end in every final round; in runs r28 and r29 the rounds padded 281, 635 and 44 registers against a median that each round moves later. The project's clock report on run r29's `7_eco.odb`, run by hand in a folder of its own, reads a core skew of 0.805 ns at ss in both modes at both grades (spread 0.378 ns), over the 0.7 ns, 0.515 ns at tt and 0.287 ns at ff; run r28's read the same 0.805 ns at ss.
+- The core clock's skew at ss is 0.704 ns in run r24, 4 ps over the specification's 0.7 ns, after the closing ECO's balancing pass and its padding of the early end (7 registers). The flow at the head pads the early end in every final round; in runs r28 and r29 the rounds padded 281, 635 and 44 registers against a median that each round moves later. The project's clock report on run r29's `7_eco.odb` (sign-off's own checks, and once by hand in a folder of its own) reads a core skew of 0.805 ns at ss in both modes at both grades (spread 0.378 ns), over the 0.7 ns, 0.515 ns at tt and 0.287 ns at ff; run r28's read the same 0.805 ns at ss.
 - Three core clock pins on one leaf of tap 2's north registers (`g_slice[2].u_fifo/head_q[4]`, `next_q[18]`, `next_q[19]`) are over the 150 ps slew bar at typical (the sign-offs of runs r28 and r29: 165.62 ps at the worst; `tb/pending` lists the item under both grades). The leaf is a `clkbuf_16` whose input edge slows along the wire from the balancing delay cell ahead of it, 0.094 ns at that cell's output and 0.250 ns at the leaf's input on run r29's `6_final` (typical, slow corner's extraction), so the closing ECO's electrical step finds no larger cell, and a larger cell in the delay cell's place changed that edge by less than 1 ps. The leaf comes from the clock tree stage.
 - The rx domain's worst path runs from the shared tagger's window registers through every lane's line counter and back: +0.431 ns of 20.83 ns in run r24.
 - Lanes are matched by their counts of lines since the frame start. A lane that loses a whole line, SAV and EAV, without losing its lock has its later lines of the frame taken with the other lanes' earlier lines wherever they fall within 10 words of them, and dropped and counted where they come 11 words or more after them. Up to the frame end such input gives the same words as a legal one, so the block cannot tell them apart (design review, row C1). The fault bench keeps the case `missed_line_early_lane` as a listed miss (`FAULT_MISSES`).
